@@ -162,7 +162,10 @@ yet, the row says so and the known-issues list in the README carries it.
        Aliasing now needs 16 such events without a write to the bank, which
        stays listed.
      - ``test_timebase.py`` epoch cases, ``test_correlator.py`` tag cases.
-       RTL test not written yet.
+       ``tb/unit`` correlator group ``epoch_change`` (tag of a new epoch
+       writes instead of adding), and ``tb/top`` case ``port_resets`` (core
+       reset, epoch read back, bank of the next second bit for bit), passing
+       in CI. The 16-event alias is not tested.
    * - 15
      - A crossing check against the destination period alone passes a Gray
        pointer whose bits arrive out of order. From eth_rx to ctrl a 20 ns
@@ -173,8 +176,9 @@ yet, the row says so and the known-issues list in the README carries it.
        clock skew, must stay below one source clock period, in addition to
        the total delay below the destination period.
      - Rule in ``clocks.rst``. ``flow/check_crossings.py``, seen to fail on
-       a planted 8.35 ns spread. Not yet passing on the routed design
-       (table mismatches, README known issues).
+       a planted spread (``flow/tests/test_timing_checks.py``),
+       passing on every routed seed of both grades in release run 10
+       (``runs/pnr-grade8.md``, ``runs/pnr-grade7.md``).
    * - 16
      - Each side has two CLKDIVF. CLKDIV0 takes only edge clock 0 of either
        bank on the side and CLKDIV1 only edge clock 1, and nextpnr gives the

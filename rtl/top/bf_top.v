@@ -146,7 +146,88 @@ module bf_top #(
     // only by this copy of the power-on reset.
     reset_sync core_power_on (.clk(core_clk), .async_reset(power_on_request), .reset(core_por));
 
-    wire [6:0] domain_in_reset = {eth_rx_rst, eth_rst, core_rst, ring_tx_rst, ring_rx_rst, fb_b_rst, fb_a_rst};
+    // RESET COPIES
+    // Each unit of the core and Ethernet domains takes its reset from a flop
+    // of its own placed near it, because one released reset routed across
+    // the device limited the core and eth clocks on grade 7. The reset
+    // status read by ctrl comes from a copy too, so it changes on the same
+    // edge as the units.
+
+    wire core_status_rst;
+    wire pps_core_rst;
+    wire core_config_core_rst;
+    wire fb_a_phy_core_rst;
+    wire fb_a_deframer_core_rst;
+    wire fb_a_buffer_core_rst;
+    wire fb_b_phy_core_rst;
+    wire fb_b_deframer_core_rst;
+    wire fb_b_buffer_core_rst;
+    wire ring_rx_phy_core_rst;
+    wire ring_receiver_core_rst;
+    wire block_timebase_core_rst;
+    wire arms_core_rst;
+    wire sample_aligner_core_rst;
+    wire lanes_core_rst;
+    wire partials_core_rst;
+    wire composer_core_rst;
+    wire ring_transmitter_core_rst;
+    wire cells_core_rst;
+    wire subband_statistics_core_rst;
+    wire beamlet_statistics_core_rst;
+    wire packer_core_rst;
+    wire core_registers_core_rst;
+
+    reset_copy core_status_copy             (.clk(core_clk), .reset_in(core_rst), .reset(core_status_rst));
+    reset_copy pps_core_copy                (.clk(core_clk), .reset_in(core_rst), .reset(pps_core_rst));
+    reset_copy core_config_core_copy        (.clk(core_clk), .reset_in(core_rst), .reset(core_config_core_rst));
+    reset_copy fb_a_phy_core_copy           (.clk(core_clk), .reset_in(core_rst), .reset(fb_a_phy_core_rst));
+    reset_copy fb_a_deframer_core_copy      (.clk(core_clk), .reset_in(core_rst), .reset(fb_a_deframer_core_rst));
+    reset_copy fb_a_buffer_core_copy        (.clk(core_clk), .reset_in(core_rst), .reset(fb_a_buffer_core_rst));
+    reset_copy fb_b_phy_core_copy           (.clk(core_clk), .reset_in(core_rst), .reset(fb_b_phy_core_rst));
+    reset_copy fb_b_deframer_core_copy      (.clk(core_clk), .reset_in(core_rst), .reset(fb_b_deframer_core_rst));
+    reset_copy fb_b_buffer_core_copy        (.clk(core_clk), .reset_in(core_rst), .reset(fb_b_buffer_core_rst));
+    reset_copy ring_rx_phy_core_copy        (.clk(core_clk), .reset_in(core_rst), .reset(ring_rx_phy_core_rst));
+    reset_copy ring_receiver_core_copy      (.clk(core_clk), .reset_in(core_rst), .reset(ring_receiver_core_rst));
+    reset_copy block_timebase_core_copy     (.clk(core_clk), .reset_in(core_rst), .reset(block_timebase_core_rst));
+    reset_copy arms_core_copy               (.clk(core_clk), .reset_in(core_rst), .reset(arms_core_rst));
+    reset_copy sample_aligner_core_copy     (.clk(core_clk), .reset_in(core_rst), .reset(sample_aligner_core_rst));
+    reset_copy lanes_core_copy              (.clk(core_clk), .reset_in(core_rst), .reset(lanes_core_rst));
+    reset_copy partials_core_copy           (.clk(core_clk), .reset_in(core_rst), .reset(partials_core_rst));
+    reset_copy composer_core_copy           (.clk(core_clk), .reset_in(core_rst), .reset(composer_core_rst));
+    reset_copy ring_transmitter_core_copy   (.clk(core_clk), .reset_in(core_rst), .reset(ring_transmitter_core_rst));
+    reset_copy cells_core_copy              (.clk(core_clk), .reset_in(core_rst), .reset(cells_core_rst));
+    reset_copy subband_statistics_core_copy (.clk(core_clk), .reset_in(core_rst), .reset(subband_statistics_core_rst));
+    reset_copy beamlet_statistics_core_copy (.clk(core_clk), .reset_in(core_rst), .reset(beamlet_statistics_core_rst));
+    reset_copy packer_core_copy             (.clk(core_clk), .reset_in(core_rst), .reset(packer_core_rst));
+    reset_copy core_registers_core_copy     (.clk(core_clk), .reset_in(core_rst), .reset(core_registers_core_rst));
+
+    wire eth_status_rst;
+    wire packer_eth_rst;
+    wire port0_rgmii_eth_rst;
+    wire port1_rgmii_eth_rst;
+    wire control_port_eth_rst;
+    wire control_framer_eth_rst;
+    wire port2_rgmii_eth_rst;
+    wire registers_eth_rst;
+
+    reset_copy eth_status_copy         (.clk(eth_clk), .reset_in(eth_rst), .reset(eth_status_rst));
+    reset_copy packer_eth_copy         (.clk(eth_clk), .reset_in(eth_rst), .reset(packer_eth_rst));
+    reset_copy port0_rgmii_eth_copy    (.clk(eth_clk), .reset_in(eth_rst), .reset(port0_rgmii_eth_rst));
+    reset_copy port1_rgmii_eth_copy    (.clk(eth_clk), .reset_in(eth_rst), .reset(port1_rgmii_eth_rst));
+    reset_copy control_port_eth_copy   (.clk(eth_clk), .reset_in(eth_rst), .reset(control_port_eth_rst));
+    reset_copy control_framer_eth_copy (.clk(eth_clk), .reset_in(eth_rst), .reset(control_framer_eth_rst));
+    reset_copy port2_rgmii_eth_copy    (.clk(eth_clk), .reset_in(eth_rst), .reset(port2_rgmii_eth_rst));
+    reset_copy registers_eth_copy      (.clk(eth_clk), .reset_in(eth_rst), .reset(registers_eth_rst));
+
+    wire eth_rx_status_rst;
+    wire control_rgmii_rx_eth_rx_rst;
+    wire control_port_eth_rx_rst;
+
+    reset_copy eth_rx_status_copy           (.clk(eth2_rxc), .reset_in(eth_rx_rst), .reset(eth_rx_status_rst));
+    reset_copy control_rgmii_rx_eth_rx_copy (.clk(eth2_rxc), .reset_in(eth_rx_rst), .reset(control_rgmii_rx_eth_rx_rst));
+    reset_copy control_port_eth_rx_copy     (.clk(eth2_rxc), .reset_in(eth_rx_rst), .reset(control_port_eth_rx_rst));
+
+    wire [6:0] domain_in_reset = {eth_rx_status_rst, eth_status_rst, core_status_rst, ring_tx_rst, ring_rx_rst, fb_b_rst, fb_a_rst};
 
     // CONFIGURATION INTO CORE
     wire [2:0]  ctrl_position;
@@ -172,7 +253,7 @@ module bf_top #(
         .src_config ({ctrl_position, ctrl_ring_size_m1, ctrl_mode200, ctrl_requant_shift,
                       ctrl_pps_offset, ctrl_output_enable}),
         .dst_clk    (core_clk),
-        .dst_rst    (core_rst),
+        .dst_rst    (core_config_core_rst),
         .dst_config ({position, ring_size_m1, mode200, requant_shift, pps_offset, output_enable})
     );
 
@@ -214,7 +295,7 @@ module bf_top #(
         pps_sync0 <= pps_in;
         pps_sync1 <= pps_sync0;
         pps_last  <= pps_sync1;
-        pps_edge  <= !core_rst && pps_sync1 && !pps_last;
+        pps_edge  <= !pps_core_rst && pps_sync1 && !pps_last;
     end
 
     // FILTERBANK LINK A
@@ -230,7 +311,7 @@ module bf_top #(
         .sclk         (fb_a_sclk),
         .link_rst     (fb_a_rst),
         .clk          (core_clk),
-        .rst          (core_rst),
+        .rst          (fb_a_phy_core_rst),
         .pair_valid   (a_pair_valid),
         .pair_data    (a_pair_data),
         .link_trained (a_trained)
@@ -254,7 +335,7 @@ module bf_top #(
         .SECOND_BLOCKS_ODD  (SECOND_BLOCKS_ODD)
     ) fb_a_deframer (
         .clk          (core_clk),
-        .rst          (core_rst),
+        .rst          (fb_a_deframer_core_rst),
         .mode200      (fb_a_mode200),
         .pair_valid   (a_pair_valid),
         .pair_data    (a_pair_data),
@@ -279,7 +360,7 @@ module bf_top #(
 
     fb_buffer fb_a_buffer (
         .clk          (core_clk),
-        .rst          (core_rst),
+        .rst          (fb_a_buffer_core_rst),
         .wr_en        (a_wr_en),
         .wr_slot      (a_wr_slot),
         .wr_index     (a_wr_index),
@@ -316,7 +397,7 @@ module bf_top #(
         .sclk         (fb_b_sclk),
         .link_rst     (fb_b_rst),
         .clk          (core_clk),
-        .rst          (core_rst),
+        .rst          (fb_b_phy_core_rst),
         .pair_valid   (b_pair_valid),
         .pair_data    (b_pair_data),
         .link_trained (b_trained)
@@ -340,7 +421,7 @@ module bf_top #(
         .SECOND_BLOCKS_ODD  (SECOND_BLOCKS_ODD)
     ) fb_b_deframer (
         .clk          (core_clk),
-        .rst          (core_rst),
+        .rst          (fb_b_deframer_core_rst),
         .mode200      (fb_b_mode200),
         .pair_valid   (b_pair_valid),
         .pair_data    (b_pair_data),
@@ -365,7 +446,7 @@ module bf_top #(
 
     fb_buffer fb_b_buffer (
         .clk          (core_clk),
-        .rst          (core_rst),
+        .rst          (fb_b_buffer_core_rst),
         .wr_en        (b_wr_en),
         .wr_slot      (b_wr_slot),
         .wr_index     (b_wr_index),
@@ -401,7 +482,7 @@ module bf_top #(
         .sclk         (ring_rx_sclk),
         .link_rst     (ring_rx_rst),
         .clk          (core_clk),
-        .rst          (core_rst),
+        .rst          (ring_rx_phy_core_rst),
         .pair_valid   (ring_pair_valid),
         .pair_data    (ring_pair_data),
         .link_trained (ring_trained)
@@ -421,7 +502,7 @@ module bf_top #(
 
     ring_deframer ring_receiver (
         .clk                (core_clk),
-        .rst                (core_rst),
+        .rst                (ring_receiver_core_rst),
         .position           (position),
         .ring_size_m1       (ring_size_m1),
         .link_trained       (ring_trained),
@@ -478,7 +559,7 @@ module bf_top #(
         .SECOND_BLOCKS_ODD  (SECOND_BLOCKS_ODD)
     ) block_timebase (
         .clk               (core_clk),
-        .rst               (core_rst),
+        .rst               (block_timebase_core_rst),
         .por               (core_por),
         .mode200           (mode200),
         .pps_offset        (pps_offset),
@@ -555,7 +636,7 @@ module bf_top #(
         .SECOND_BLOCKS_ODD  (SECOND_BLOCKS_ODD)
     ) arms (
         .clk                    (core_clk),
-        .rst                    (core_rst),
+        .rst                    (arms_core_rst),
         .por                    (core_por),
         .mode200                (mode200),
         .tick                   (tick),
@@ -600,7 +681,7 @@ module bf_top #(
 
     aligner sample_aligner (
         .clk          (core_clk),
-        .rst          (core_rst),
+        .rst          (sample_aligner_core_rst),
         .tick         (tick),
         .tick_valid_a (tick_valid_a),
         .tick_valid_b (tick_valid_b),
@@ -635,7 +716,7 @@ module bf_top #(
 
     beamformer lanes (
         .clk           (core_clk),
-        .rst           (core_rst),
+        .rst           (lanes_core_rst),
         .tick          (tick),
         .active_bank   (active_bank),
         .issue_valid   (issue_valid),
@@ -665,7 +746,7 @@ module bf_top #(
 
     partial_delay partials (
         .clk           (core_clk),
-        .rst           (core_rst),
+        .rst           (partials_core_rst),
         .tick          (tick),
         .partial_valid (partial_valid),
         .partial_index (partial_index),
@@ -719,7 +800,7 @@ module bf_top #(
         .SECOND_BLOCKS_ODD  (SECOND_BLOCKS_ODD)
     ) composer (
         .clk                (core_clk),
-        .rst                (core_rst),
+        .rst                (composer_core_rst),
         .position           (position),
         .ring_size_m1       (ring_size_m1),
         .mode_200           (mode200),
@@ -789,7 +870,7 @@ module bf_top #(
     // RING TRANSMIT
     ring_tx ring_transmitter (
         .clk           (core_clk),
-        .rst           (core_rst),
+        .rst           (ring_transmitter_core_rst),
         .tx_start      (tx_start),
         .tx_slot       (tx_slot),
         .tx_ready      (tx_ready),
@@ -828,7 +909,7 @@ module bf_top #(
 
     correlator cells (
         .clk                (core_clk),
-        .rst                (core_rst),
+        .rst                (cells_core_rst),
         .tick               (tick),
         .tick_second        (tick_second),
         .tick_block         (tick_block),
@@ -895,7 +976,7 @@ module bf_top #(
 
     subband_power subband_statistics (
         .clk         (core_clk),
-        .rst         (core_rst),
+        .rst         (subband_statistics_core_rst),
         .tick        (tick),
         .tick_second (tick_second),
         .tick_epoch  (tick_epoch),
@@ -915,7 +996,7 @@ module bf_top #(
 
     beamlet_power beamlet_statistics (
         .clk              (core_clk),
-        .rst              (core_rst),
+        .rst              (beamlet_statistics_core_rst),
         .position         (position),
         .tick             (tick),
         .tick_epoch       (tick_epoch),
@@ -959,7 +1040,7 @@ module bf_top #(
         .SECOND_BLOCKS_ODD  (SECOND_BLOCKS_ODD)
     ) packer (
         .clk              (core_clk),
-        .rst              (core_rst),
+        .rst              (packer_core_rst),
         .position         (packer_position),
         .ring_size_m1     (packer_ring_size_m1),
         .mode200          (packer_mode200),
@@ -979,7 +1060,7 @@ module bf_top #(
         .sum_saturated    (sat_event),
         .packet_drop      (packet_drop),
         .eth_clk          (eth_clk),
-        .eth_rst          (eth_rst),
+        .eth_rst          (packer_eth_rst),
         .src_mac          (eth_src_mac),
         .src_ip           (eth_src_ip),
         .dest_mac         (eth_dest_mac),
@@ -997,7 +1078,7 @@ module bf_top #(
     rgmii_tx port0_rgmii (
         .clk          (eth_clk),
         .clk90        (eth_clk90),
-        .rst          (eth_rst),
+        .rst          (port0_rgmii_eth_rst),
         .tx_data      (port0_tx_data),
         .tx_en        (port0_tx_en),
         .tx_er        (port0_tx_er),
@@ -1009,7 +1090,7 @@ module bf_top #(
     rgmii_tx port1_rgmii (
         .clk          (eth_clk),
         .clk90        (eth_clk90),
-        .rst          (eth_rst),
+        .rst          (port1_rgmii_eth_rst),
         .tx_data      (port1_tx_data),
         .tx_en        (port1_tx_en),
         .tx_er        (port1_tx_er),
@@ -1026,7 +1107,7 @@ module bf_top #(
 
     rgmii_rx control_rgmii_rx (
         .clk          (eth2_rxc),
-        .rst          (eth_rx_rst),
+        .rst          (control_rgmii_rx_eth_rx_rst),
         .rgmii_rxd    (eth2_rxd),
         .rgmii_rx_ctl (eth2_rx_ctl),
         .rx_data      (rx_data),
@@ -1078,13 +1159,13 @@ module bf_top #(
         .bus_status        (bus_status),
         .bus_rdata         (bus_rdata),
         .rx_clk            (eth2_rxc),
-        .rx_rst            (eth_rx_rst),
+        .rx_rst            (control_port_eth_rx_rst),
         .rx_data           (rx_data),
         .rx_valid          (rx_valid),
         .rx_end            (rx_end),
         .rx_error          (rx_error),
         .eth_clk           (eth_clk),
-        .eth_rst           (eth_rst),
+        .eth_rst           (control_port_eth_rst),
         .tx_start_valid    (ctrl_tx_start_valid),
         .tx_start_ready    (ctrl_tx_start_ready),
         .tx_start_raw      (ctrl_tx_start_raw),
@@ -1107,7 +1188,7 @@ module bf_top #(
 
     eth_tx control_framer (
         .clk            (eth_clk),
-        .rst            (eth_rst),
+        .rst            (control_framer_eth_rst),
         .start_valid    (ctrl_tx_start_valid),
         .start_ready    (ctrl_tx_start_ready),
         .start_raw      (ctrl_tx_start_raw),
@@ -1129,7 +1210,7 @@ module bf_top #(
     rgmii_tx port2_rgmii (
         .clk          (eth_clk),
         .clk90        (eth_clk90),
-        .rst          (eth_rst),
+        .rst          (port2_rgmii_eth_rst),
         .tx_data      (port2_tx_data),
         .tx_en        (port2_tx_en),
         .tx_er        (port2_tx_er),
@@ -1222,7 +1303,7 @@ module bf_top #(
         .flash_status     (flash_status),
         .flash_rdata      (flash_rdata),
         .eth_clk          (eth_clk),
-        .eth_rst          (eth_rst),
+        .eth_rst          (registers_eth_rst),
         .eth_src_mac      (eth_src_mac),
         .eth_src_ip       (eth_src_ip),
         .eth_src_port     (eth_src_port),
@@ -1235,7 +1316,7 @@ module bf_top #(
     // CORE REGISTERS
     core_regs core_registers (
         .clk                  (core_clk),
-        .rst                  (core_rst),
+        .rst                  (core_registers_core_rst),
         .ctrl_clk             (ctrl_clk),
         .ctrl_rst             (ctrl_rst),
         .req_valid            (core_req_valid),

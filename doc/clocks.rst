@@ -110,6 +110,13 @@ because a decode of several registers can glitch.
        lost. Configuration registers keep their values, because they are
        cleared only at configuration.
 
+Every unit of the core, eth and eth_rx domains takes its reset from a flop
+of its own (``reset_copy``) that follows the synchronizer one cycle later. The
+units then leave reset on the same edge, and no released reset is routed
+across the device within one cycle. The reset status that ctrl reads and the
+crossings carry back comes from such a copy too, so it changes on the same
+edge as the units. Every unit uses its reset synchronously.
+
 The core has a second reset synchronizer (``core_power_on``) that carries the
 power-on reset alone. It clears the epoch and the weight banks, which a core
 reset leaves untouched. The lock of PLL1 also reaches ctrl through two flops,

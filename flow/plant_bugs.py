@@ -1089,7 +1089,7 @@ def draw_pools(root, tests=None):
     return pools
 
 
-def draw(root, table, count, seed, group=None, tests=None):
+def draw(root, table, count, seed, group=None, tests=None, files=None):
     rows = read_table(table) if table.is_file() else []
     active = [row for row in rows if row["status"] == "active"]
     plan = []
@@ -1102,6 +1102,11 @@ def draw(root, table, count, seed, group=None, tests=None):
         plan = (plan + ["any"] * count)[:max(count, 0)]
     rng = random.Random(seed)
     pools = draw_pools(root, tests)
+    if files:
+        unknown = sorted(set(files) - {path for pool in pools.values() for path, _ in pool})
+        if unknown:
+            raise Failed(f"no line to draw from in {', '.join(unknown)}")
+        pools = {name: [(path, index) for path, index in pool if path in files] for name, pool in pools.items()}
     pools["any"] = pools["rtl"] + pools["settings"]
     number = max([int(row["id"][1:]) for row in rows], default=0)
     taken = {(row["file"], normalize(row["line"]), row["operator"], row["before"]) for row in rows}
@@ -1512,6 +1517,7 @@ def main(argv=None):
     command.add_argument("--group", choices=("rtl", "settings"), help="draw only from the RTL or only from "
                          "constraints and flow scripts")
     command.add_argument("--tests", nargs="+", help="draw RTL lines only from files whose every unit test is listed")
+    command.add_argument("--files", nargs="+", help="draw only from these files")
     command = commands.add_parser("run", help="plant every active fault and run its checks")
     command.add_argument("--rows", nargs="+", help="run only these rows")
     command.add_argument("--jobs", type=int, default=2)
@@ -1535,7 +1541,7 @@ def main(argv=None):
     table = args.table.resolve() if args.table else root / TABLE
     try:
         if args.command == "draw":
-            for row in draw(root, table, args.count, args.seed, args.group, args.tests):
+            for row in draw(root, table, args.count, args.seed, args.group, args.tests, args.files):
                 print(f"{row['id']} {row['file']} {row['operator']}: {row['before']} -> {row['after']}")
             return 0
         if args.command == "operators":

@@ -1095,6 +1095,8 @@ def draw(root, table, count, seed, group=None, tests=None, files=None):
     plan = []
     if group:
         plan = [group] * count
+    elif files:
+        plan = ["any"] * count
     else:
         for name, minimum in DRAW_MINIMUM.items():
             have = sum(KIND_CLASS[row["kind"]] == name for row in active)

@@ -322,6 +322,14 @@ def test_draw_keeps_to_the_listed_tests(repo):
         plant_bugs.draw_pools(repo, ["tb/unit/test_absent.py"])
 
 
+def test_draw_keeps_to_the_named_files(repo):
+    table = repo / "tests" / "cases" / "planted_bugs.tsv"
+    drawn = plant_bugs.draw(repo, table, 2, 5, files=["flow/pnr.sh"])
+    assert [row["file"] for row in drawn] == ["flow/pnr.sh", "flow/pnr.sh"]
+    with pytest.raises(Failed, match="no line to draw from in constraints/absent.lpf"):
+        plant_bugs.draw(repo, table, 1, 5, files=["constraints/absent.lpf"])
+
+
 def test_equivalent_row_stays_and_another_is_drawn(repo):
     table = repo / "tests" / "cases" / "planted_bugs.tsv"
     plant_bugs.draw(repo, table, 3, 7)

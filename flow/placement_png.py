@@ -62,6 +62,7 @@ def main():
     parser.add_argument("routed", type=Path, help="routed JSON written by nextpnr-ecp5 --write")
     parser.add_argument("png", type=Path)
     parser.add_argument("--scale", type=int, default=4, help="pixels per tile")
+    parser.add_argument("--regions", action="store_true", help="also print where each unit sits")
     args = parser.parse_args()
 
     # nextpnr writes the routed design as one module named top
@@ -84,6 +85,8 @@ def main():
 
     tiles = defaultdict(Counter)
     totals = Counter()
+    spots = defaultdict(list)
+    blocks = defaultdict(Counter)
     unplaced = 0
     for name, cell in module["cells"].items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
@@ -99,6 +102,9 @@ def main():
             unit = next((net_unit[bit] for bit in bits if bit in net_unit), len(UNITS) + 1)
         tiles[int(match.group(1)), int(match.group(2))][unit] += 1
         totals[unit] += 1
+        spots[unit].append((int(match.group(1)), int(match.group(2))))
+        if cell["type"] in ("DP16KD", "MULT18X18D"):
+            blocks[unit][cell["type"], int(match.group(2))] += 1
 
     if not tiles:
         sys.exit(f"placement_png: no placed cell in {args.routed}")
@@ -117,6 +123,20 @@ def main():
     print(f"{args.png}: {width} x {height} tiles, {sum(totals.values())} placed cells, {unplaced} without a BEL")
     for unit, name in enumerate(names):
         print(f"  {'#%02x%02x%02x' % colours[unit]}  {totals[unit]:6d}  {name}")
+
+    # REGIONS
+    # The box holds the middle 90% of a unit's cells in each direction.
+    if args.regions:
+        print("unit | cells | x (5% to 95%) | y (5% to 95%) | centre | EBR by row | MULT18 by row")
+        for unit, name in enumerate(names):
+            if not spots[unit]:
+                continue
+            xs, ys = np.array(spots[unit]).T
+            rows = {kind: ", ".join(f"{row}: {count}" for (other, row), count in sorted(blocks[unit].items())
+                                    if other == kind) or "none" for kind in ("DP16KD", "MULT18X18D")}
+            print(f"{name} | {len(xs)} | {np.percentile(xs, 5):.0f} to {np.percentile(xs, 95):.0f} | "
+                  f"{np.percentile(ys, 5):.0f} to {np.percentile(ys, 95):.0f} | "
+                  f"({xs.mean():.0f}, {ys.mean():.0f}) | {rows['DP16KD']} | {rows['MULT18X18D']}")
 
 
 if __name__ == "__main__":

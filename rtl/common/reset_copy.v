@@ -8,12 +8,15 @@ module reset_copy (
 );
 
     // Every copy of a domain is one flop behind its synchronizer, so all
-    // units of the domain leave reset on the same edge. The keep attribute
-    // stops synthesis from merging the copies back into one net.
+    // units of the domain leave reset on the same edge.
     /* verilator lint_off PROCASSINIT */
-    (* keep *) reg reset_copy = 1'b1;
+    reg reset_copy = 1'b1;
     /* verilator lint_on PROCASSINIT */
 
+    // The keep attribute stops synthesis from merging the copies back into
+    // one flop. It must sit on the process, since a kept reg alone is still
+    // merged with its equals.
+    (* keep *)
     always @(posedge clk)
         reset_copy <= reset_in;
 

@@ -44,6 +44,13 @@ module async_fifo #(
     reg full;
     reg empty;
 
+    // Each side takes its reset through a flop of its own, because the
+    // released reset of a domain otherwise reaches the flags from across the
+    // device within one cycle. A side then enters and leaves reset one cycle
+    // after the logic around it, while it refuses writes or drains.
+    reg wr_reset;
+    reg rd_reset;
+
     // POWER-UP VALUES
     initial begin
         wr_address      = {ADDR{1'b0}};
@@ -60,6 +67,8 @@ module async_fifo #(
         rd_gray_sync1 = {(ADDR+1){1'b0}};
         full          = 1'b0;
         empty         = 1'b1;
+        wr_reset      = 1'b1;
+        rd_reset      = 1'b1;
         rd_valid      = 1'b0;
         rd_data       = {WIDTH{1'b0}};
     end
@@ -74,7 +83,11 @@ module async_fifo #(
     wire          write = wr_en && wr_ready;
     wire [ADDR:0] wr_gray_after = write ? wr_gray_ahead : wr_gray;
 
-    assign wr_ready = !wr_rst && !full;
+    assign wr_ready = !wr_reset && !full;
+
+    (* keep *)
+    always @(posedge wr_clk)
+        wr_reset <= wr_rst;
 
     always @(posedge wr_clk) begin
         rd_gray_sync0 <= rd_gray;
@@ -95,7 +108,12 @@ module async_fifo #(
 
     // READ SIDE
     wire [ADDR:0] rd_binary_later = rd_binary_ahead + 1'b1;
-    wire          drain = rd_rst || rd_flush;
+    wire          drain = rd_reset || rd_flush;
+
+    (* keep *)
+    always @(posedge rd_clk)
+        rd_reset <= rd_rst;
+
     wire          fetch = !empty && (drain || !rd_valid || rd_en);
     wire [ADDR:0] rd_gray_after = fetch ? rd_gray_ahead : rd_gray;
 

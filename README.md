@@ -16,6 +16,7 @@ access, weight loads, readout and flash updates.
 | `doc/clocks.rst` | clock and reset plan, every crossing with its bound |
 | `doc/pins.rst` | pin and bank plan, generated from the Trellis database |
 | `doc/timing_budgets.rst` | external interface budgets, assumed figures marked |
+| `doc/floorplan.rst` | where each unit sits against the banks and the block RAM and multiplier rows |
 | `doc/design_review.rst` | review table |
 | `doc/protocol_models.rst` | the two Murphi models |
 | `doc/rtl_design.rst` | RTL partition and internal interfaces |

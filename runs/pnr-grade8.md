@@ -127,7 +127,7 @@ clock '$glbnet$core_clk': 9.28 ns (1.32 logic, 7.96 routing)    run 10, seed 4
 
 ## Placement
 
-`runs/placement-grade8.png` is run 10, seed 2, drawn by `flow/placement_png.py` (one pixel a
+`runs/placement-grade8.png` (and `runs/placement-grade7.png` for grade 7) is run 10, seed 2, drawn by `flow/placement_png.py` (one pixel a
 tile). Colours: red link capture (left, banks 6; right, bank 3), orange deframers and
 buffers, yellow timebase and aligner, green beamformer, cyan ring composer and transmitter,
 blue correlator, purple power statistics, magenta beamlet ports, brown control port and

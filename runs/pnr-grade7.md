@@ -27,6 +27,8 @@ Figures in MHz, routed. Targets: core 100, eth and eth_rx 125, link SCLKs 150, c
 | 10 | 3e6e20a | 2 (committed) | none | **108.52** | 189.29 | 143.06 | 166.78 | 159.26 | 166.36 | 193.87 | 66.59 |
 | 10 | 3e6e20a | 3 | none | **109.04** | 182.95 | 146.97 | 179.50 | 162.26 | 152.93 | 193.61 | 70.62 |
 | 10 | 3e6e20a | 4 | none | 96.96 FAIL | 202.02 | 166.83 | 171.32 | 163.91 | 159.11 | 200.36 | 74.73 |
+| 11 | 390e3b6 | 1 | none | 106.96 | 149.68 | 152.04 | 148.88 FAIL | 163.69 | 166.78 | 175.10 | 69.16 |
+| 11 | 390e3b6 | 4 | none | **101.95** | 176.87 | 145.22 | 164.39 | 165.04 | 157.26 | 196.97 | 70.87 |
 
 In run 8 seeds 1 to 3 pack, in run 9 seeds 2 to 4, and in run 10 seeds 2 and 3. A seed
 that misses stops after routing, as `flow/pnr.sh` does on a timing failure without the
@@ -92,6 +94,26 @@ The same reset flops limit eth on grade 7 (`eth_reset` into the packet ports' re
 and the core on grade-8 seeds 3 and 4. The next fix is a registered copy of each domain's
 reset for every unit, asserted with the synchronizer and released a cycle after it, which
 would take these routes off one flop. It is not applied.
+
+Commit 390e3b6 gives every unit of the core, eth and eth_rx domains its own registered
+reset copy (`rtl/common/reset_copy.v`). Run 11 routed only the two seeds that missed in
+run 10, from one synthesis. Seed 4 now meets every clock, with the core at 101.95 MHz
+against 96.96. Seed 1 meets the core and fb_b but misses fb_a by 1 ns on the eye search of
+the link receiver, a path inside one unit:
+
+```
+clock '$glbnet$fb_a_sclk': 6.72 ns (2.29 logic, 4.43 routing)     run 11, seed 1
+  from fb_a_phy.span_less_one_TRELLIS_FF_Q_3.Q
+  to   fb_a_phy.write_track_TRELLIS_FF_Q_29.DI
+clock '$glbnet$eth2_rxc$TRELLIS_IO_IN': 5.65 ns (1.50 logic, 4.15 routing)   run 11, seed 4
+  from control_port_eth_rx_copy.reset_copy_TRELLIS_FF_Q.Q
+  to   control_port.request_fifo.full_TRELLIS_FF_Q.DI
+```
+
+The second path shows the receive FIFO's full flag still taking the reset of its domain
+through logic. Commit 136b246 gives each side of the asynchronous FIFO a local reset flop.
+Run 11 was not checked for hold, pulse width or crossings, and seeds 2 and 3 were not
+routed.
 
 ## Checks on run 10
 

@@ -40,6 +40,9 @@ module rgmii_host #(
     reg [47:0] board_mac;
     reg [31:0] board_ip;
     integer    board_port;
+    reg [47:0] reply_mac;                       // identity that responses must come from
+    reg [31:0] reply_ip;
+    integer    reply_port;
     reg [47:0] host_mac;
     reg [31:0] host_ip;
     integer    host_port;
@@ -78,15 +81,17 @@ module rgmii_host #(
     end
 
     // FRAME DRIVER
-    reg [7:0]  wire_bytes [0:2047];
+    reg [7:0]  wire_bytes [0:4095];
     integer    wire_length;
     integer    wire_position;
+    integer    wire_error_at;                   // byte sent with RX_ER, or -1
     reg        sending;
     reg [7:0]  current;
     reg        valid;
 
     initial begin
         sending = 1'b0;
+        wire_error_at = -1;
         valid = 1'b0;
         current = 8'd0;
     end
@@ -106,10 +111,11 @@ module rgmii_host #(
         rx_ctl = valid;
     end
 
+    // The second half of a byte carries RX_DV xor RX_ER.
     always @(posedge rxc) begin
         #(half_period / 2.0);
         rxd = current[7:4];
-        rx_ctl = valid;
+        rx_ctl = valid ^ (valid && wire_position - 1 == wire_error_at);
     end
 
     // ETHERNET HELPERS
@@ -267,6 +273,14 @@ module rgmii_host #(
     integer    length;
     reg [7:0]  frame [0:2047];
     integer    responses;
+    integer    frames_seen;
+    integer    arp_replies;
+    reg [15:0] arp_operation;
+    reg [47:0] arp_sender_mac;
+    reg [31:0] arp_sender_ip;
+    reg [47:0] arp_target_mac;
+    reg [31:0] arp_target_ip;
+    reg [47:0] arp_source_mac;
     reg [7:0]  response_opcode;
     reg [31:0] response_session;
     reg [31:0] response_sequence;
@@ -280,6 +294,8 @@ module rgmii_host #(
     initial begin
         active = 1'b0;
         responses = 0;
+        frames_seen = 0;
+        arp_replies = 0;
         length = 0;
     end
 
@@ -321,6 +337,7 @@ module rgmii_host #(
         reg [31:0] sum;
         reg        good;
         begin
+            frames_seen = frames_seen + 1;
             good = !frame_error && length >= 72 && length <= 2048;
             for (b = 0; b < 7; b = b + 1)
                 if (frame[b] != 8'h55)
@@ -337,6 +354,18 @@ module rgmii_host #(
             end
             if (!good) begin
                 check(0, "response frame with bad preamble, FCS or RX_ER", 0, length);
+            end else if ({field(8), field(10), field(12)} == host_mac && field(20) == 16'h0806) begin
+                arp_source_mac = {field(14), field(16), field(18)};
+                check(field(22) == 16'h0001 && field(24) == 16'h0800 && field(26) == 16'h0604,
+                      "ARP reply hardware and protocol", 48'h000108000604, {field(22), field(24), field(26)});
+                arp_operation  = field(28);
+                arp_sender_mac = {field(30), field(32), field(34)};
+                arp_sender_ip  = {field(36), field(38)};
+                arp_target_mac = {field(40), field(42), field(44)};
+                arp_target_ip  = {field(46), field(48)};
+                $fdisplay(log_handle, "%0d ARP operation %0d sender %012h %08h", $time, arp_operation,
+                          arp_sender_mac, arp_sender_ip);
+                arp_replies = arp_replies + 1;
             end else if ({field(8), field(10), field(12)} == host_mac && field(20) == 16'h0800) begin
                 sum = 0;
                 for (b = 22; b < 42; b = b + 2)
@@ -344,14 +373,14 @@ module rgmii_host #(
                 sum = (sum & 32'hFFFF) + (sum >> 16);
                 sum = (sum & 32'hFFFF) + (sum >> 16);
                 payload = field(46) - 8;
-                check({field(14), field(16), field(18)} == board_mac, "response source MAC", board_mac,
+                check({field(14), field(16), field(18)} == reply_mac, "response source MAC", reply_mac,
                       {field(14), field(16), field(18)});
                 check(sum[15:0] == 16'hFFFF && frame[31] == 8'h11, "response IPv4 checksum and protocol",
                       16'hFFFF, sum[15:0]);
-                check({field(34), field(36)} == board_ip && {field(38), field(40)} == host_ip,
-                      "response IP addresses", {board_ip, host_ip}, {field(34), field(36), field(38), field(40)});
-                check(field(42) == board_port && field(44) == host_port, "response UDP ports",
-                      {board_port[15:0], host_port[15:0]}, {field(42), field(44)});
+                check({field(34), field(36)} == reply_ip && {field(38), field(40)} == host_ip,
+                      "response IP addresses", {reply_ip, host_ip}, {field(34), field(36), field(38), field(40)});
+                check(field(42) == reply_port && field(44) == host_port, "response UDP ports",
+                      {reply_port[15:0], host_port[15:0]}, {field(42), field(44)});
                 response_payload_length = payload;
                 for (b = 0; b < payload && b < 1101; b = b + 1)
                     response_payload[b] = frame[50 + b];
@@ -395,6 +424,7 @@ module rgmii_host #(
 
     // TRANSACTIONS
     reg [31:0] session;
+    reg [31:0] previous_session;
     reg [31:0] sequence_number;
     reg [31:0] remembered;
 
@@ -453,6 +483,7 @@ module rgmii_host #(
                       "sync status, opcode and count", {8'd0, OP_SYNC, 16'd1}, {response_status[7:0],
                       response_opcode, response_count[15:0]});
                 check(response_words[0] != 0, "nonzero session", 1, response_words[0]);
+                previous_session = session;
                 session = response_words[0];
                 keep_response;
             end
@@ -495,6 +526,184 @@ module rgmii_host #(
         end
     endtask
 
+    // RAW FRAMES
+    // A frame given byte by byte from the preamble on. The host fills in its
+    // next sequence number and a session, then the IPv4 and UDP checksums
+    // and the FCS, as the flags ask.
+    localparam RAW_IP_SUM      = 1;
+    localparam RAW_UDP_SUM     = 2;
+    localparam RAW_BAD_IP_SUM  = 4;
+    localparam RAW_BAD_UDP_SUM = 8;
+    localparam RAW_NO_FCS      = 16;
+    localparam RAW_BAD_FCS     = 32;
+    localparam RAW_RX_ERROR    = 64;
+
+    localparam EXPECT_NOTHING = -1;
+    localparam EXPECT_ARP     = 100;
+
+    reg [7:0]  raw [0:4095];
+    integer    raw_length;
+    integer    raw_expect;
+    integer    raw_done;
+    integer    raw_session_mode;
+    reg [31:0] raw_session_value;
+    integer    raw_sequence_at;
+    integer    raw_session_at;
+    integer    raw_ip_at;
+    integer    raw_udp_at;
+    integer    raw_body_at;
+    integer    raw_flags;
+
+    task raw_put16;
+        input integer at;
+        input [15:0] value;
+        begin
+            raw[at] = value[15:8];
+            raw[at + 1] = value[7:0];
+        end
+    endtask
+
+    task raw_put32;
+        input integer at;
+        input [31:0] value;
+        begin
+            raw_put16(at, value[31:16]);
+            raw_put16(at + 2, value[15:0]);
+        end
+    endtask
+
+    function [31:0] fold;
+        input [31:0] sum;
+        reg [31:0] folded;
+        begin
+            folded = (sum & 32'hFFFF) + (sum >> 16);
+            fold = (folded & 32'hFFFF) + (folded >> 16);
+        end
+    endfunction
+
+    task raw_fill;
+        integer b, header_length, udp_length;
+        reg [31:0] sum;
+        reg [15:0] value16;
+        reg [31:0] crc;
+        begin
+            if (raw_sequence_at >= 0) begin
+                sequence_number = sequence_number + 1;
+                raw_put32(raw_sequence_at, sequence_number);
+            end
+            if (raw_session_at >= 0)
+                case (raw_session_mode)
+                    1: raw_put32(raw_session_at, session);
+                    2: raw_put32(raw_session_at, session ^ raw_session_value);
+                    3: raw_put32(raw_session_at, previous_session);
+                    default: ;
+                endcase
+
+            if (raw_ip_at >= 0 && (raw_flags & RAW_IP_SUM) != 0) begin
+                header_length = 4 * (raw[raw_ip_at] & 8'h0F);
+                raw_put16(raw_ip_at + 10, 16'h0000);
+                sum = 0;
+                for (b = 0; b < header_length; b = b + 2)
+                    sum = sum + {raw[raw_ip_at + b], raw[raw_ip_at + b + 1]};
+                sum = fold(sum);
+                value16 = ~sum[15:0];
+                if ((raw_flags & RAW_BAD_IP_SUM) != 0)
+                    value16 = value16 ^ 16'h0001;
+                raw_put16(raw_ip_at + 10, value16);
+            end
+
+            // A zero UDP checksum means none, so a bad one is kept nonzero.
+            if (raw_udp_at >= 0 && raw_ip_at >= 0 && (raw_flags & RAW_UDP_SUM) != 0) begin
+                udp_length = {raw[raw_udp_at + 4], raw[raw_udp_at + 5]};
+                raw_put16(raw_udp_at + 6, 16'h0000);
+                sum = {raw[raw_ip_at + 12], raw[raw_ip_at + 13]} + {raw[raw_ip_at + 14], raw[raw_ip_at + 15]} +
+                      {raw[raw_ip_at + 16], raw[raw_ip_at + 17]} + {raw[raw_ip_at + 18], raw[raw_ip_at + 19]} +
+                      32'd17 + udp_length;
+                for (b = 0; b < udp_length; b = b + 2)
+                    sum = sum + {raw[raw_udp_at + b], b + 1 < udp_length ? raw[raw_udp_at + b + 1] : 8'h00};
+                sum = fold(sum);
+                value16 = ~sum[15:0];
+                if (value16 == 16'h0000)
+                    value16 = 16'hFFFF;
+                if ((raw_flags & RAW_BAD_UDP_SUM) != 0)
+                    value16 = value16 == 16'hFFFF ? 16'hFFFE : value16 + 16'd1;
+                raw_put16(raw_udp_at + 6, value16);
+            end
+
+            if ((raw_flags & RAW_NO_FCS) == 0) begin
+                crc = 32'hFFFFFFFF;
+                for (b = raw_body_at; b < raw_length; b = b + 1)
+                    crc = fcs_byte(crc, raw[b]);
+                crc = ~crc;
+                if ((raw_flags & RAW_BAD_FCS) != 0)
+                    crc = crc ^ 32'h00000001;
+                raw[raw_length]     = crc[7:0];
+                raw[raw_length + 1] = crc[15:8];
+                raw[raw_length + 2] = crc[23:16];
+                raw[raw_length + 3] = crc[31:24];
+                raw_length = raw_length + 4;
+            end
+        end
+    endtask
+
+    // Sends the raw frame once and checks its outcome: nothing at all from
+    // the board, an ARP reply, or a response with a status and a count.
+    task raw_send;
+        integer b, seen_frames, seen_arp, seen;
+        reg [31:0] wanted;
+        reg        answered;
+        reg [63:0] deadline;
+        begin
+            while ($time < stop_until)
+                #(100000);
+            raw_fill;
+            wanted = sequence_number;
+            seen_frames = frames_seen;
+            seen_arp = arp_replies;
+            seen = responses;
+            for (b = 0; b < raw_length; b = b + 1)
+                wire_bytes[b] = raw[b];
+            wire_length = raw_length;
+            wire_position = 0;
+            wire_error_at = (raw_flags & RAW_RX_ERROR) != 0 ? raw_body_at + 30 : -1;
+            sending = 1'b1;
+            wait (!sending);
+            wire_error_at = -1;
+            #(12 * 8000);
+
+            if (raw_expect == EXPECT_NOTHING) begin
+                #(10000000);
+                check(frames_seen == seen_frames, "no frame for a dropped request", seen_frames, frames_seen);
+            end else if (raw_expect == EXPECT_ARP) begin
+                deadline = $time + 10000000;
+                while (arp_replies == seen_arp && $time < deadline)
+                    #(80000);
+                check(arp_replies == seen_arp + 1, "one ARP reply", seen_arp + 1, arp_replies);
+                if (arp_replies == seen_arp + 1) begin
+                    check(arp_operation == 16'd2 && arp_source_mac == reply_mac && arp_sender_mac == reply_mac &&
+                          arp_sender_ip == reply_ip, "ARP reply operation and sender", {reply_mac, 16'd2},
+                          {arp_sender_mac, arp_operation});
+                    check(arp_target_mac == host_mac && arp_target_ip == host_ip, "ARP reply target",
+                          host_mac, arp_target_mac);
+                end
+            end else begin
+                answered = 1'b0;
+                deadline = $time + time_out(1);
+                while (!answered && $time < deadline) begin
+                    #(80000);
+                    if (responses != seen) begin
+                        seen = responses;
+                        answered = response_sequence == wanted;
+                    end
+                end
+                check(answered, "a response to the raw request", wanted, 0);
+                if (answered)
+                    check(response_status == raw_expect && response_count == raw_done, "raw request status and count",
+                          {raw_expect[31:0], raw_done[31:0]}, {response_status[31:0], response_count[31:0]});
+            end
+        end
+    endtask
+
     // SCRIPT
     reg [31:0] address;
     reg [31:0] mask;
@@ -529,6 +738,7 @@ module rgmii_host #(
         line = 1;
         group = "start";
         session = 0;
+        previous_session = 0;
         sequence_number = 32'hFFFFFF00;
         identification = 16'd1;
         last_request_length = 0;
@@ -542,6 +752,9 @@ module rgmii_host #(
             scanned = $fscanf(handle, " %s %h %h %d %h %h %d %d", tag, board_mac, board_ip, board_port, host_mac,
                               host_ip, host_port, ppb);
             configured = scanned == 8 && tag == "H";
+            reply_mac = board_mac;
+            reply_ip = board_ip;
+            reply_port = board_port;
             if (!configured) begin
                 check(0, "host script header", 8, scanned);
                 done = 1'b1;
@@ -668,6 +881,46 @@ module rgmii_host #(
                 "Y": begin
                     scanned = $fscanf(handle, " %h %d %h %d", address, is_write, value, target_time);
                     yield_access;
+                end
+
+                // X <expect> <done> <session mode> <session value> <sequence at> <session at> <IPv4 at>
+                //   <UDP at> <body at> <flags> <length> <bytes>
+                "X": begin
+                    scanned = $fscanf(handle, " %d %d %d %h %d %d %d %d %d %d %d", raw_expect, raw_done,
+                                      raw_session_mode, raw_session_value, raw_sequence_at, raw_session_at,
+                                      raw_ip_at, raw_udp_at, raw_body_at, raw_flags, raw_length);
+                    for (n = 0; n < raw_length; n = n + 1) begin
+                        scanned = $fscanf(handle, " %h", value);
+                        raw[n] = value[7:0];
+                    end
+                    raw_send;
+                end
+
+                // I sets the board identity that requests go to and responses
+                // come from, J only the one that responses come from.
+                "I", "J": begin
+                    scanned = $fscanf(handle, " %h %h %d", reply_mac, reply_ip, reply_port);
+                    if (tag == "I") begin
+                        board_mac = reply_mac;
+                        board_ip = reply_ip;
+                        board_port = reply_port;
+                    end
+                end
+
+                // A read that stops at its first refused word.
+                "P": begin
+                    scanned = $fscanf(handle, " %h %d %d %d %h", address, expected_status, expected_done, count, mask);
+                    access(OP_READ, address, count, 1'b0, status);
+                    if (status >= 0)
+                        check(status == expected_status && response_count == expected_done,
+                              "read status and words done", {expected_status[31:0], expected_done[31:0]},
+                              {status[31:0], response_count[31:0]});
+                    for (n = 0; n < expected_done; n = n + 1) begin
+                        scanned = $fscanf(handle, " %h", value);
+                        if (status >= 0)
+                            check((response_words[n] & mask) == (value & mask), "read word", {address + n, value},
+                                  response_words[n]);
+                    end
                 end
 
                 "E": done = 1'b1;

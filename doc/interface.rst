@@ -99,9 +99,59 @@ Every request and response starts with a 20-byte header, big-endian:
 
 A write request carries its words after the header. A read response carries
 the words read. A request of ``count`` words reaches consecutive addresses.
-Multi-word writes run in order and stop at the first refused word. The
-response gives the number of words executed and the status of the first
-refusal.
+Multi-word reads and writes run in order and stop at the first refused word.
+The response gives the number of words executed, the status of the first
+refusal and, for a read, the words read before it.
+
+The header is checked first. A request whose magic, version or opcode is
+wrong, whose count is out of range, or whose UDP payload is not 20 bytes
+plus 4 for each word of a write (20 bytes for a read or a sync) gets
+``BAD_REQUEST``, whatever its session. A request refused with
+``BAD_REQUEST`` or ``BAD_SESSION`` is answered with its own sequence number
+and changes neither the session, the last sequence number nor the stored
+response.
+
+Frame checks
+~~~~~~~~~~~~
+
+A frame that fails any check below is dropped without a response and changes
+nothing. No register counts these drops, and no ICMP message is sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Outcome
+   * - FCS wrong, RX_ER in the frame, or shorter than 64 bytes with the FCS
+     - dropped
+   * - Longer than 1,518 bytes with the FCS
+     - dropped
+   * - A byte other than ``55`` before the start frame delimiter
+     - dropped. Any number of preamble bytes is accepted, none included.
+   * - EtherType other than ``0800`` and ``0806``, VLAN-tagged frames
+       included
+     - dropped
+   * - ARP request (hardware type 1, protocol ``0800``, lengths 6 and 4,
+       operation 1) for the board's IPv4 address, to the broadcast address
+       or the board's MAC
+     - ARP reply from the board's MAC and IPv4 address to the sender
+   * - Any other ARP frame
+     - dropped
+   * - IPv4 to a MAC other than the board's, broadcast included
+     - dropped
+   * - IPv4 header with options, a version other than 4, a wrong checksum,
+       MF set or a fragment offset, a protocol other than UDP, or a
+       destination other than ``IP_ADDRESS``
+     - dropped. DF may be set.
+   * - IPv4 total length beyond the frame, or other than the UDP length
+       plus 20 (the frame may be padded beyond it)
+     - dropped
+   * - UDP length below 28, a payload shorter than the request header
+     - dropped
+   * - UDP checksum not zero and wrong
+     - dropped. A zero checksum is not checked.
+   * - UDP destination port other than ``CTRL_UDP_PORT``
+     - dropped
 
 Replay
 ~~~~~~
@@ -157,7 +207,8 @@ Status codes
      - no sync since reset, or another session
    * - 2
      - ``BAD_REQUEST``
-     - magic, version, opcode or count out of range
+     - magic, version, opcode or count out of range, or a payload length
+       that does not match the count
    * - 3
      - ``BAD_ADDRESS``
      - no register at the address
@@ -187,7 +238,17 @@ Register map
 ------------
 
 Addresses count 32-bit words. Unused bits read as zero. Registers marked R
-are read-only, W write-only (reads return zero).
+are read-only, W write-only (reads return zero). An address with no register
+gives ``BAD_ADDRESS``, and a write to an R register ``READ_ONLY``. Weight
+slots above 191 and paths above 11 have no register.
+
+A write of ``MAC_HI``, ``MAC_LO``, ``IP_ADDRESS`` or ``CTRL_UDP_PORT``
+applies to every frame received after it. Its own response is sent from the
+new identity, so the host sends the next request, and any repeat of this one,
+to the new identity, and ARP is answered for the new address only. Beamlet
+packets carry the board's MAC and IPv4 address and the destination registers.
+Like ``OUTPUT_ENABLE``, these are meant to be written while the beamlet
+outputs are disabled.
 
 ``RING_CONFIG``, ``REQUANT_SHIFT``, ``PPS_OFFSET`` and ``OUTPUT_ENABLE`` are
 held in the ctrl domain and copied to the core by a free-running handshake.
@@ -447,10 +508,13 @@ An arm for second ``S`` is evaluated when it reaches the core, against the
 timestamp ``T`` of the latest tick. It is accepted when the first block of
 ``S`` is at least 64 blocks after ``T``, so 64 blocks before is accepted and
 63 refused with ``LATE``, as is any ``S`` whose first block is not after
-``T``. A seated timebase is needed. Arms for later seconds are accepted. While
-a weight arm is pending, writes to ``WEIGHT`` and ``WEIGHT_SET_NUMBER`` are
-refused with ``ARMED``, and a second weight arm with ``BUSY``. The select set
-follows the same rules with its own registers. At the tick of block
+``T``. An arm before the timebase has seated is refused with ``UNSEATED``.
+Arms for later seconds are accepted. While a weight arm is pending, writes to
+``WEIGHT`` and ``WEIGHT_SET_NUMBER`` are refused with ``ARMED``, and a second
+weight arm with ``BUSY``, whatever second it names. Reads of the idle bank
+are allowed. ``DISARM`` clears the pending arm, and the idle bank then takes
+writes again. The select set follows the same rules with ``SELECT_SLOTS``,
+``SELECT_SET_NUMBER`` and ``ARM_SELECT``. At the tick of block
 ``(S, 0)``, or the first tick of a later second if that block was missed,
 the banks swap and the arm clears. The previously active bank
 becomes the idle bank and is written next.

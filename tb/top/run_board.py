@@ -17,6 +17,8 @@ sys.path.insert(0, str(REPO / "model"))
 from bfmodel.board import (ARM_STATUS, BEAMLET_POWER, CORR_COMPLETE, CORRELATION, CRC_ERRORS,  # noqa: E402
                            EPOCH, INPUT_STATE, RING_CONFIG, SAT_COUNT, STATUS, SUBBAND_POWER, TIME_SECOND,
                            VALID_COUNT, WEIGHT_ACTIVE, Timeline)
+from bfmodel.board import (ARMED_SECOND, CORR_FLAGS, DISARM, REQUANT_SHIFT, SELECT_SET_NUMBER,  # noqa: E402
+                           SELECT_SLOTS, TIME_BLOCK, WEIGHT)
 from bfmodel.case import CaseRun, normalize  # noqa: E402
 from bfmodel.frames import flip_bit, retime_ring_frame  # noqa: E402
 from bfmodel.gen import write_outputs  # noqa: E402
@@ -41,9 +43,20 @@ WEIGHT_SET_NUMBER = 0x0020
 DEST_MAC_HI = 0x0044
 ARM_WEIGHTS = 0x0023
 ARM_SELECT = 0x0024
+REBOOT = 0x0006
+PPS_OFFSET = 0x0008
+MAC_HI = 0x0040
+IP_ADDRESS = 0x0042
+CTRL_UDP_PORT = 0x0043
+FLASH_ADDRESS = 0x0060
+FLASH_COMMAND = 0x0061
+FLASH_STATUS = 0x0062
+FLASH_PAGE = 0x0100
 
 OK = 0
 IN_RESET = 9
+BAD_SESSION, BAD_REQUEST, BAD_ADDRESS, READ_ONLY = 1, 2, 3, 4
+ARMED, LATE, BUSY, RANGE, UNSEATED = 5, 6, 7, 8, 10
 REQUIRED, EXACT, HEADER = 1, 2, 3       # ring and packet frame modes
 DOMAINS = {"fb_a": 0, "fb_b": 1, "ring_rx": 2, "ring_tx": 3, "core": 4, "eth": 5, "eth_rx": 6}
 
@@ -69,6 +82,12 @@ READ_WORD_PS = 2_000_000            # a bank word read through the control port,
 COUNT_WORD_PS = 700_000             # a valid-block count word
 REQUEST_PS = 3_000_000              # one short request and its response
 LOST_RETRY_PS = 45_000_000          # time-out and repeat of a request whose response may be lost
+RAW_WAIT_PS = 10_000_000            # the host waits this long to see that nothing comes back
+
+# RAW FRAMES
+SESSION_NONE, SESSION_CURRENT, SESSION_FLIPPED, SESSION_PREVIOUS = 0, 1, 2, 3
+RAW_IP_SUM, RAW_UDP_SUM, RAW_BAD_IP_SUM, RAW_BAD_UDP_SUM, RAW_NO_FCS, RAW_BAD_FCS, RAW_RX_ERROR = 1, 2, 4, 8, 16, 32, 64
+DROPPED, ARP_REPLY = -1, 100
 
 
 def _word_cost(address):
@@ -134,6 +153,7 @@ class Bench:
         self.end_n = None
         self.notes = []
         self.seats = [0]
+        self.packet_identity = None         # destination MAC, source MAC, source IP, destination IP, ports
 
     # TIMES
     def n(self, second, block=0):
@@ -214,6 +234,24 @@ class Bench:
 
     def release_then_access(self, address, write, value, gap_ps):
         self.steps.append(("line", f"Y {address:x} {int(write)} {value:x} {round(gap_ps)}"))
+
+    def read_partial(self, address, count, status, words, mask=0xFFFFFFFF):
+        """A multi-word read that stops at its first refused word, with the words read before it."""
+        self.steps.append(("line", f"P {address:x} {status} {len(words)} {count} {mask:x} "
+                           + " ".join(f"{w & 0xFFFFFFFF:x}" for w in words)))
+
+    def raw(self, frame, expect, done=0, session=SESSION_CURRENT, session_value=0, flags=RAW_IP_SUM):
+        """A frame built here and sent once by the host, which fills in its sequence number, a session,
+        the checksums and the FCS. expect is DROPPED, ARP_REPLY or the status of the response."""
+        data = frame["data"]
+        fields = [expect, done, session, f"{session_value:x}", frame["sequence_at"], frame["session_at"],
+                  frame["ip_at"], frame["udp_at"], frame["body_at"], flags, len(data)]
+        self.steps.append(("line", "X " + " ".join(str(f) for f in fields) + " "
+                           + " ".join(f"{b:02x}" for b in data)))
+
+    def identity(self, mac, ip, port, responses_only=False):
+        """The board identity that the host addresses, or only the one its responses must come from."""
+        self.steps.append(("line", f"{'J' if responses_only else 'I'} {mac:012x} {ip:08x} {port}"))
 
     def configure(self):
         self.steps.append(("config", None))
@@ -385,10 +423,12 @@ class Bench:
         k = self.k
         packets = [p for frame in run.ring.frames[k] for p in frame["packets"]]
         windows = [f"W {a} {b}" for a, b in self.eth_windows]
+        dest_mac, source_mac, source_ip, dest_ip, dest_ports = self.packet_identity or (
+            DEST_MAC, self.board_mac, self.board_ip, DEST_IP, DEST_PORTS)
         for port in (0, 1):
             chosen = [p for p in packets if p["port"] == port]
-            lines = [f"H {DEST_MAC:012x} {self.board_mac:012x} {self.board_ip:08x} {DEST_IP:08x} "
-                     f"{DEST_PORTS[port]} {port} {len(chosen)} {len(windows)}"] + windows
+            lines = [f"H {dest_mac:012x} {source_mac:012x} {source_ip:08x} {dest_ip:08x} "
+                     f"{dest_ports[port]} {port} {len(chosen)} {len(windows)}"] + windows
             for packet in chosen:
                 n_last = self.timeline.index(packet["second"], packet["block"] + packet["count"] - 1)
                 sent = n_last + 2 + 2 * k
@@ -487,6 +527,12 @@ class Bench:
                 address = int(fields[1], 16)
                 count = int(fields[4] if op != "R" else fields[3])
                 busy += REQUEST_PS + count * _word_cost(address) + (LOST_RETRY_PS if op == "L" else 0)
+            elif op == "P":
+                busy += REQUEST_PS + int(fields[4]) * _word_cost(int(fields[1], 16))
+            elif op == "X":
+                busy += REQUEST_PS + 8_000 * int(fields[11])
+                if int(fields[1]) in (DROPPED, ARP_REPLY):
+                    busy += RAW_WAIT_PS
             elif op in ("S", "D", "M", "V", "N"):
                 busy += REQUEST_PS
             elif op == "O":
@@ -1056,6 +1102,365 @@ def scenario_mid_second_release():
     return bench
 
 
+# CONTROL PORT REQUESTS
+PREAMBLE = bytes([0x55] * 7 + [0xD5])
+BROADCAST = 0xFFFFFFFFFFFF
+STRAP_MAC = 0x025042460000
+STRAP_IP = 0x0A000010
+
+
+def control_frame(identity, opcode=2, address=SCRATCH, words=(), count=None, magic=0x5042, version=1,
+                  dest_mac=None, ethertype=0x0800, vlan=False, version_ihl=None, options=b"", fragment=0,
+                  protocol=17, dest_ip=None, total_delta=0, udp_delta=0, dest_port=None, pad_to=60,
+                  preamble=PREAMBLE, payload_extra=b""):
+    """A request frame from the host, field by field, without its FCS. identity is the board's MAC, IP
+    and control port. The session and sequence number are left zero for the host to fill in."""
+    mac, ip, port = identity
+    if count is None:
+        count = len(words) if opcode == 2 else 1
+    payload = (magic.to_bytes(2, "big") + bytes([version, opcode]) + bytes(8) + address.to_bytes(4, "big")
+               + count.to_bytes(2, "big") + bytes(2) + b"".join(w.to_bytes(4, "big") for w in words)
+               + payload_extra)
+    udp_length = 8 + len(payload) + udp_delta
+    udp = (HOST_PORT.to_bytes(2, "big") + (port if dest_port is None else dest_port).to_bytes(2, "big")
+           + (udp_length & 0xFFFF).to_bytes(2, "big") + bytes(2) + payload)
+    header_length = 20 + len(options)
+    total = header_length + len(udp) + total_delta
+    if version_ihl is None:
+        version_ihl = 0x40 | header_length // 4
+    ipv4 = (bytes([version_ihl, 0])
+            + (total & 0xFFFF).to_bytes(2, "big") + (0x1234).to_bytes(2, "big") + fragment.to_bytes(2, "big")
+            + bytes([64, protocol]) + bytes(2) + HOST_IP.to_bytes(4, "big")
+            + (ip if dest_ip is None else dest_ip).to_bytes(4, "big") + options)
+    ethernet = ((mac if dest_mac is None else dest_mac).to_bytes(6, "big") + HOST_MAC.to_bytes(6, "big")
+                + ((0x8100).to_bytes(2, "big") + (5).to_bytes(2, "big") if vlan else b"")
+                + ethertype.to_bytes(2, "big"))
+    body = ethernet + ipv4 + udp
+    body += bytes(max(0, pad_to - len(body)))
+    ip_at = len(preamble) + len(ethernet)
+    udp_at = ip_at + len(ipv4)
+    return {"data": preamble + body, "body_at": len(preamble), "ip_at": ip_at, "udp_at": udp_at,
+            "session_at": udp_at + 12, "sequence_at": udp_at + 16}
+
+
+def arp_frame(target_ip, dest_mac=BROADCAST, operation=1, pad_to=60):
+    """An ARP request from the host for target_ip."""
+    body = (dest_mac.to_bytes(6, "big") + HOST_MAC.to_bytes(6, "big") + (0x0806).to_bytes(2, "big")
+            + bytes.fromhex("000108000604") + operation.to_bytes(2, "big") + HOST_MAC.to_bytes(6, "big")
+            + HOST_IP.to_bytes(4, "big") + bytes(6) + target_ip.to_bytes(4, "big"))
+    body += bytes(max(0, pad_to - len(body)))
+    return {"data": PREAMBLE + body, "body_at": len(PREAMBLE), "ip_at": -1, "udp_at": -1, "session_at": -1,
+            "sequence_at": -1}
+
+
+def control_bench(name, case_file, position, **settings):
+    """Power-on with requests before any sync and arms before the board has seated."""
+    bench = Bench(name, case_file, position, **settings)
+    bench.group("before_sync")
+    bench.at_time(60_000_000)
+    bench.read(IMAGE_ID, words=[0xBF010100], mask=0xFFFFFF00, status=BAD_SESSION)
+    bench.write(SCRATCH, [0x0BAD5E55], status=BAD_SESSION, done=0)
+    bench.write(ARM_WEIGHTS, [21], status=BAD_SESSION, done=0)
+    bench.sync()
+    bench.read(SCRATCH, words=[0])
+    bench.read(RESET_STATUS, words=[0x87], mask=0xFF)
+    bench.group("unseated")
+    bench.write(ARM_WEIGHTS, [21], status=UNSEATED, done=0)
+    bench.write(ARM_SELECT, [21], status=UNSEATED, done=0)
+    bench.read(ARM_STATUS, words=[0], mask=0x3)
+    return bench
+
+
+def scenario_ctrl_frames():
+    """Malformed and refused requests at position 3: framing, ARP, IPv4 and UDP faults, protocol refusals,
+    the register map, weight checks, the flash registers while the flash is busy, and a change of the
+    board's own identity."""
+    bench = control_bench("ctrl_frames", "board_k3_links.json", 3, station_ppb=40_000)
+    n = bench.n
+    strap = (STRAP_MAC + 3, STRAP_IP + 3, CONTROL_PORT)
+    bench.group("configuration")
+    bench.configure()
+
+    # Each frame that must be dropped writes SCRATCH, so a read afterwards
+    # shows that none of them was executed.
+    bench.group("framing")
+    bench.at(n(19, 58))
+    bench.write(SCRATCH, [0x600D0000])
+
+    def bad(tag, **fields):
+        return control_frame(strap, words=[0xDEAD0000 + tag], **fields)
+
+    bench.raw(bad(1), DROPPED, flags=RAW_IP_SUM | RAW_BAD_FCS)
+    bench.raw(bad(2), DROPPED, flags=RAW_IP_SUM | RAW_RX_ERROR)
+    runt = bad(3)
+    runt["data"] = runt["data"][:8 + 40]
+    bench.raw(runt, DROPPED)
+    bench.raw(bad(4, pad_to=2100), DROPPED)
+    bench.raw(bad(5, preamble=bytes([0x55, 0x55, 0x5A, 0x55, 0xD5])), DROPPED)
+    preamble_only = bad(6)
+    preamble_only["data"] = bytes([0x55] * 6)
+    bench.raw(preamble_only, DROPPED, flags=RAW_NO_FCS)
+    bench.read(SCRATCH, words=[0x600D0000])
+    bench.raw(control_frame(strap, words=[0x600D0001], pad_to=1514), OK, done=1)
+    bench.raw(control_frame(strap, words=[0x600D0002], preamble=bytes([0xD5])), OK, done=1)
+    bench.raw(control_frame(strap, words=[0x600D0003], preamble=bytes([0x55, 0x55, 0xD5])), OK, done=1)
+    bench.read(SCRATCH, words=[0x600D0003])
+
+    bench.group("ethernet")
+    bench.raw(bad(7, ethertype=0x86DD), DROPPED)
+    bench.raw(bad(8, vlan=True), DROPPED)
+    bench.raw(bad(9, dest_mac=BROADCAST), DROPPED)
+    bench.raw(bad(10, dest_mac=0x025042460004), DROPPED)
+    bench.read(SCRATCH, words=[0x600D0003])
+
+    bench.group("arp")
+    bench.raw(arp_frame(strap[1]), ARP_REPLY)
+    bench.raw(arp_frame(strap[1], dest_mac=strap[0]), ARP_REPLY)
+    bench.raw(arp_frame(strap[1] + 1), DROPPED)
+    bench.raw(arp_frame(strap[1], dest_mac=0x025042460004), DROPPED)
+    bench.raw(arp_frame(strap[1], operation=2), DROPPED)
+    bench.raw(arp_frame(strap[1], pad_to=0), DROPPED)
+    bench.raw(arp_frame(strap[1]), DROPPED, flags=RAW_BAD_FCS)
+
+    bench.group("ipv4")
+    bench.raw(bad(11), DROPPED, flags=RAW_IP_SUM | RAW_BAD_IP_SUM)
+    bench.raw(bad(12, total_delta=4), DROPPED)
+    bench.raw(bad(13, total_delta=-4), DROPPED)
+    bench.raw(bad(14, total_delta=200, pad_to=400), DROPPED)
+    bench.raw(bad(15, fragment=0x2000), DROPPED)
+    bench.raw(bad(16, fragment=0x0004), DROPPED)
+    bench.raw(bad(17, options=bytes([0x94, 0x04, 0x00, 0x00])), DROPPED)
+    bench.raw(bad(18, version_ihl=0x65), DROPPED)
+    bench.raw(bad(19, protocol=6), DROPPED)
+    bench.raw(bad(20, dest_ip=strap[1] + 1), DROPPED)
+    bench.raw(bad(21, dest_ip=0xFFFFFFFF), DROPPED)
+    bench.read(SCRATCH, words=[0x600D0003])
+    bench.raw(control_frame(strap, words=[0x600D0004], fragment=0x4000), OK, done=1)
+    bench.read(SCRATCH, words=[0x600D0004])
+
+    bench.group("udp")
+    bench.raw(bad(22, dest_port=CONTROL_PORT + 1), DROPPED)
+    bench.raw(bad(23, udp_delta=-4), DROPPED)
+    bench.raw(bad(24, udp_delta=4, total_delta=4), DROPPED)
+    bench.raw(bad(25, udp_delta=-12, total_delta=-12), DROPPED)
+    bench.read(SCRATCH, words=[0x600D0004])
+    bench.raw(control_frame(strap, words=[0x600D0005]), OK, done=1, flags=RAW_IP_SUM | RAW_UDP_SUM)
+    bench.read(SCRATCH, words=[0x600D0005])
+
+    # A refusal moves no sequence number, so a repeat of the last executed
+    # request after one still gets its stored response.
+    bench.group("bad_request")
+    bench.raw(bad(26, magic=0x5043), BAD_REQUEST)
+    bench.raw(bad(27, version=2), BAD_REQUEST)
+    bench.raw(bad(28, opcode=4), BAD_REQUEST)
+    bench.raw(bad(29, opcode=0), BAD_REQUEST)
+    bench.raw(control_frame(strap, opcode=1, address=SCRATCH, count=0), BAD_REQUEST)
+    bench.raw(control_frame(strap, opcode=1, address=SCRATCH, count=257), BAD_REQUEST)
+    bench.raw(control_frame(strap, opcode=3, address=0, count=2), BAD_REQUEST, session=SESSION_NONE)
+    bench.raw(bad(30, count=2), BAD_REQUEST)
+    bench.raw(bad(31, payload_extra=bytes(4)), BAD_REQUEST)
+    bench.raw(control_frame(strap, opcode=1, address=SCRATCH, payload_extra=bytes(4)), BAD_REQUEST)
+    bench.raw(bad(32, magic=0x5043), BAD_REQUEST, session=SESSION_FLIPPED, session_value=0x00010000)
+    bench.write(SCRATCH, [0x600D0006])
+    bench.raw(bad(33, opcode=4), BAD_REQUEST)
+    bench.duplicate()
+    bench.read(SCRATCH, words=[0x600D0006])
+
+    bench.group("sessions")
+    bench.write(SCRATCH, [0x600D0007])
+    bench.raw(bad(34), BAD_SESSION, session=SESSION_FLIPPED, session_value=0x00010000)
+    bench.duplicate()
+    bench.raw(bad(35), BAD_SESSION, session=SESSION_NONE)
+    bench.sync()
+    bench.raw(bad(36), BAD_SESSION, session=SESSION_PREVIOUS)
+    bench.raw(control_frame(strap, opcode=1, address=SCRATCH), BAD_SESSION, session=SESSION_PREVIOUS)
+    bench.read(SCRATCH, words=[0x600D0007])
+
+    bench.group("no_register")
+    for address in (0x0009, 0x000F, 0x00FF, 0x0140, 0x1000 + 192, 0x1000 + 12 * 256, 0x2000, 0x4000 + 11 * 256 + 200,
+                    0x10040, 0x20000 + 0x4800, 0x28000 + 0x4800, 0x41200, 0x48300, 0x80000, 0xFFFFFFFF):
+        bench.read_partial(address, 1, BAD_ADDRESS, [])
+    for address in (0x0009, 0x00FF, 0x1000 + 192, 0x10040, 0xFFFFFFFF):
+        bench.write(address, [1], status=BAD_ADDRESS, done=0)
+    bench.write(PPS_OFFSET, [0xFFFF0000 | 1000])
+    bench.write(SAT_COUNT, [0])
+    bench.read_partial(REQUANT_SHIFT, 3, BAD_ADDRESS, [6, 1000])
+
+    bench.group("read_only")
+    for address in (IMAGE_ID, BUILD_ID, BOARD_ID, TIME_SECOND, TIME_BLOCK, EPOCH, PPS_CYCLES, INPUT_STATE,
+                    CRC_ERRORS, RESET_STATUS, PACKET_DROPS, ARM_STATUS, ARMED_SECOND, CORR_COMPLETE, CORR_FLAGS,
+                    FLASH_STATUS, WEIGHT_ACTIVE, VALID_COUNT, CORRELATION, SUBBAND_POWER, BEAMLET_POWER):
+        bench.write(address, [0], status=READ_ONLY, done=0)
+    for address in (REBOOT, ARM_WEIGHTS, ARM_SELECT, DISARM, FLASH_COMMAND):
+        bench.read(address, words=[0])
+    bench.write(SCRATCH, [0x600D0008, 0x600D0009, 0x0170], status=READ_ONLY, done=1)
+    bench.read(SCRATCH, 3, words=[0x600D0008, 3, 0x0173])
+    bench.read(IMAGE_ID, words=[0xBF010100], mask=0xFFFFFF00)
+
+    # I^2 + Q^2 = 2^30 is the largest weight accepted.
+    bench.group("weights")
+    path_2 = WEIGHT + 2 * 256
+    bench.write(path_2, [0x40000000, 0x5A825A82, 0x5A835A83, 0x00010001], status=RANGE, done=2)
+    bench.read(path_2, 4, words=[0x40000000, 0x5A825A82, 0, 0])
+    for word, status in ((0x80000000, OK), (0x00008000, OK), (0x80000001, RANGE), (0x00018000, RANGE),
+                         (0x7FFF7FFF, RANGE), (0x80008000, RANGE), (0xA57E5A82, OK), (0xA57DA57D, RANGE)):
+        bench.write(path_2 + 8, [word], status=status, done=int(status == OK))
+    bench.read(path_2 + 8, words=[0xA57E5A82])
+    bench.write(SELECT_SLOTS, [0x000000C0], status=RANGE, done=0)
+    bench.write(SELECT_SLOTS, [0xC0000000], status=RANGE, done=0)
+    bench.read(SELECT_SLOTS, words=[0x03020100])
+
+    # The flash pins are not driven in this bench, so the controller polls a
+    # flash that never reports idle and every command meets a busy flash.
+    bench.group("flash_busy")
+    bench.write(FLASH_ADDRESS, [0xFF123456])
+    bench.read(FLASH_ADDRESS, words=[0x123456])
+    bench.write(FLASH_COMMAND, [1], status=BUSY, done=0)
+    bench.read(FLASH_STATUS, words=[3], mask=0x3)
+    bench.read(FLASH_PAGE, words=[0], status=BUSY)
+    bench.write(FLASH_PAGE + 5, [0x12345678], status=BUSY, done=0)
+    bench.read(SCRATCH, words=[0x600D0008])
+
+    # The response to a write of the identity comes from the new identity,
+    # and the host addresses the board by it from then on.
+    bench.group("identity")
+    new_mac, new_ip, new_port = 0x0250424601A3, 0x0A000113, 4700
+    bench.identity(strap[0], strap[1], new_port, responses_only=True)
+    bench.write(CTRL_UDP_PORT, [new_port])
+    bench.identity(strap[0], strap[1], new_port)
+    bench.raw(control_frame(strap, words=[0xDEAD0040]), DROPPED)
+    bench.write(SCRATCH, [0x600D000A])
+    bench.identity(strap[0], new_ip, new_port, responses_only=True)
+    bench.write(IP_ADDRESS, [new_ip])
+    bench.identity(strap[0], new_ip, new_port)
+    bench.raw(arp_frame(strap[1]), DROPPED)
+    bench.raw(control_frame((strap[0], strap[1], new_port), words=[0xDEAD0041]), DROPPED)
+    bench.identity(new_mac, new_ip, new_port, responses_only=True)
+    bench.write(MAC_HI, [new_mac >> 32, new_mac & 0xFFFFFFFF])
+    bench.identity(new_mac, new_ip, new_port)
+    bench.raw(arp_frame(new_ip), ARP_REPLY)
+    bench.raw(control_frame((strap[0], new_ip, new_port), words=[0xDEAD0042]), DROPPED)
+    bench.raw(control_frame((new_mac, new_ip, new_port), words=[0x600D000B]), OK, done=1)
+    bench.read(MAC_HI, 4, words=[new_mac >> 32, new_mac & 0xFFFFFFFF, new_ip, new_port])
+    bench.read(SCRATCH, words=[0x600D000B])
+    bench.identity(*strap, responses_only=True)
+    bench.write(MAC_HI, [0xABCD0000 | strap[0] >> 32, strap[0] & 0xFFFFFFFF, strap[1], 0x10000 | CONTROL_PORT])
+    bench.identity(*strap)
+    bench.read(MAC_HI, 4, words=[strap[0] >> 32, strap[0] & 0xFFFFFFFF, strap[1], CONTROL_PORT])
+    bench.raw(arp_frame(strap[1]), ARP_REPLY)
+
+    bench.group("destination")
+    bench.read(DEST_MAC_HI, 5, words=[0xFFFF, 0xFFFFFFFF, 0xFFFFFFFF, 4661, 4662])
+    bench.write(DEST_MAC_HI, [0x12340002, 0x0000BE03, 0x0A000003, 0xABCD1389, 5002])
+    bench.read(DEST_MAC_HI, 6, words=[0x0002, 0x0000BE03, 0x0A000003, 0x1389, 5002, 0])
+    bench.write(DEST_MAC_HI, [0xFFFF, 0xFFFFFFFF, 0xFFFFFFFF, 4661, 4662])
+
+    final_reads(bench, n(23, 10))
+    return bench
+
+
+def scenario_ctrl_arms():
+    """Position 7 under a new board and destination identity: late and racing arms, writes to an armed
+    bank, and the beamlet packets from the new identity."""
+    bench = control_bench("ctrl_arms", "board_k7.json", 7, station_ppb=-40_000, ring_ppb=30_000)
+    n = bench.n
+    strap = (STRAP_MAC + 7, STRAP_IP + 7, CONTROL_PORT)
+    board_mac, board_ip = 0x02504246A107, 0x0A000217
+    dest_mac, dest_ip, dest_ports = 0x02000000BE07, 0x0A000003, (5001, 5002)
+
+    bench.group("identity")
+    bench.identity(board_mac, board_ip, CONTROL_PORT, responses_only=True)
+    bench.write(MAC_HI, [board_mac >> 32, board_mac & 0xFFFFFFFF, board_ip])
+    bench.identity(board_mac, board_ip, CONTROL_PORT)
+    bench.write(DEST_MAC_HI, [dest_mac >> 32, dest_mac & 0xFFFFFFFF, dest_ip, *dest_ports])
+    bench.read(MAC_HI, 10, words=[board_mac >> 32, board_mac & 0xFFFFFFFF, board_ip, CONTROL_PORT, dest_mac >> 32,
+                                  dest_mac & 0xFFFFFFFF, dest_ip, *dest_ports, 0])
+    bench.raw(arp_frame(board_ip), ARP_REPLY)
+    bench.raw(arp_frame(strap[1]), DROPPED)
+    bench.packet_identity = (dest_mac, board_mac, board_ip, dest_ip, dest_ports)
+    bench.group("configuration")
+    bench.configure()
+
+    # Both kinds are armed for second 21 by the case. A second arm of either
+    # kind and every write to an armed bank are refused, reads are not.
+    bench.group("arms")
+    bench.arm(19, 56)
+    bench.arm(19, 57)
+    bench.group("racing_arms")
+    bench.at(n(20, 1))
+    bench.write(ARM_WEIGHTS, [22], status=BUSY, done=0)
+    bench.write(ARM_SELECT, [21], status=BUSY, done=0)
+    bench.write(ARM_WEIGHTS, [21], status=BUSY, done=0)
+    bench.write(WEIGHT + 5 * 256 + 7, [0x00010001, 0x00020002, 0x00030003], status=ARMED, done=0)
+    bench.write(WEIGHT_SET_NUMBER, [0x33], status=ARMED, done=0)
+    bench.write(SELECT_SLOTS, [0x03020100], status=ARMED, done=0)
+    bench.write(SELECT_SET_NUMBER, [0x44], status=ARMED, done=0)
+    bench.write(SCRATCH, [0x5EED0001, 0x5EED0002], status=READ_ONLY, done=1)
+    bench.read(WEIGHT + 5 * 256 + 7, 3, tick=n(20, 1))
+    bench.read(ARM_STATUS, 3, tick=n(20, 1))
+    bench.read(WEIGHT_SET_NUMBER, 3, tick=n(20, 1))
+
+    bench.group("inputs")
+    timed_read(bench, INPUT_STATE, 1, n(20, 20))
+    timed_read(bench, TIME_SECOND, 2, n(20, 21))
+
+    # After the swap the old active bank is the idle one and takes writes.
+    # Arms for the second that has begun, or 58 blocks ahead, are late.
+    bench.group("after_swap")
+    timed_read(bench, ARM_STATUS, 3, n(21, 2))
+    bench.write(ARM_WEIGHTS, [21], status=LATE, done=0)
+    bench.write(ARM_SELECT, [21], status=LATE, done=0)
+    bench.write(ARM_WEIGHTS, [22], status=LATE, done=0)
+    bench.write(ARM_SELECT, [20], status=LATE, done=0)
+    bench.read(ARM_STATUS, words=[0], mask=0x3)
+    bench.write(WEIGHT + 1 * 256 + 5, [0x12345678])
+    bench.read(WEIGHT + 1 * 256 + 5, words=[0x12345678])
+    bench.read(WEIGHT_ACTIVE + 1 * 256 + 5, tick=n(21, 2))
+    bench.write(WEIGHT_SET_NUMBER, [0x22])
+    bench.read(WEIGHT_SET_NUMBER, words=[0x22])
+
+    # Arms for 23 are accepted and withdrawn before they could swap, so the
+    # model, which never sees them, still holds for the rest of the case.
+    bench.group("disarm")
+    bench.write(ARM_WEIGHTS, [23])
+    bench.write(ARM_SELECT, [23])
+    bench.write(ARM_SELECT, [24], status=BUSY, done=0)
+    bench.read(ARM_STATUS, words=[3], mask=0x3)
+    bench.read(ARMED_SECOND, 2, words=[23, 23])
+    bench.write(WEIGHT + 1 * 256 + 5, [0], status=ARMED, done=0)
+    bench.write(WEIGHT_SET_NUMBER, [0], status=ARMED, done=0)
+    bench.write(SELECT_SLOTS, [0x03020100], status=ARMED, done=0)
+    bench.write(DISARM, [1])
+    bench.read(ARM_STATUS, words=[2], mask=0x3)
+    bench.write(WEIGHT + 1 * 256 + 5, [0])
+    bench.write(WEIGHT_SET_NUMBER, [0])
+    bench.write(DISARM, [2])
+    bench.read(ARM_STATUS, words=[0], mask=0x3)
+    bench.read(ARMED_SECOND, 2, words=[0, 0])
+
+    final_reads(bench, n(21, 40))
+    return bench
+
+
+def scenario_ctrl_misses():
+    """Requests whose outcome in the interface document the board does not meet: an oversized frame and
+    a bad UDP checksum are executed instead of dropped."""
+    bench = control_bench("ctrl_misses", "board_k3_links.json", 3, station_ppb=40_000)
+    n = bench.n
+    strap = (STRAP_MAC + 3, STRAP_IP + 3, CONTROL_PORT)
+    bench.group("configuration")
+    bench.configure()
+    bench.group("misses")
+    bench.at(n(19, 58))
+    bench.write(SCRATCH, [0x600D0000])
+    bench.raw(control_frame(strap, words=[0xDEAD0001], pad_to=1515), DROPPED)
+    bench.read(SCRATCH, words=[0x600D0000])
+    bench.raw(control_frame(strap, words=[0xDEAD0002]), DROPPED, flags=RAW_IP_SUM | RAW_UDP_SUM | RAW_BAD_UDP_SUM)
+    bench.read(SCRATCH, words=[0x600D0000])
+    final_reads(bench, n(20, 30))
+    return bench
+
+
 SCENARIOS = {
     "base": scenario_base,
     "end": scenario_end,
@@ -1067,6 +1472,9 @@ SCENARIOS = {
     "stale_entry": scenario_stale_entry,
     "ctrl_reset_in_flight": scenario_ctrl_reset_in_flight,
     "mid_second_release": scenario_mid_second_release,
+    "ctrl_frames": scenario_ctrl_frames,
+    "ctrl_arms": scenario_ctrl_arms,
+    "ctrl_misses": scenario_ctrl_misses,
 }
 
 

@@ -6,6 +6,8 @@ FAST = ["base"]
 MISSES = {
     "ctrl_reset_in_flight": "the ctrl domain has no reset after power-on that the bench can drive, and the host "
                             "model keeps no copies in flight across one",
+    "ctrl_misses": "a frame of 1,519 bytes with its FCS and a request with a wrong nonzero UDP checksum are "
+                   "executed, where the interface document drops them",
 }
 SLOW = [pytest.param(name, marks=pytest.mark.xfail(strict=True, reason=MISSES[name])) if name in MISSES else name
         for name in run_board.SCENARIOS if name not in FAST]

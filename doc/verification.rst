@@ -76,6 +76,52 @@ from 2.4 ms to 0.6 ms of simulated time. Every lane still sees every one of its
 paths weighted, and the packets still carry all 192 beamlets of each
 polarization, the zero ones included.
 
+Control port cases
+------------------
+
+Three board cases send what a network can deliver to the control port. The
+host model sends frames built byte by byte in ``run_board.py``, from the
+preamble on, and fills in its own sequence number, a session (its own, a
+wrong one, its previous one or none), the IPv4 and UDP checksums and the FCS,
+each of which can be made wrong. It can also assert RX_ER on one byte. A frame
+that must be dropped writes ``SCRATCH``, and the host checks that no frame at
+all comes back within 10 us and reads ``SCRATCH`` afterwards. The expected
+outcome of every request is the one in ``interface.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Position
+     - Requests
+   * - ``ctrl_frames``
+     - 3
+     - bad FCS, RX_ER, runt and 2,100-byte frames, preamble faults, other
+       EtherTypes and MACs, ARP for the board and for others, IPv4 header
+       faults, fragments and options, UDP length and port faults, a correct
+       UDP checksum, ``BAD_REQUEST`` causes, wrong, stale and missing
+       sessions, addresses without a register, writes to R registers, reads
+       of W registers, multi-word reads and writes that stop at a refused
+       word, weights around I^2 + Q^2 = 2^30, flash registers while the
+       flash is busy, a change of the board's MAC, IPv4 address and control
+       port, and the destination registers
+   * - ``ctrl_arms``
+     - 7
+     - requests before any sync, arms before the seat, a new board and
+       destination identity before the configuration with every beamlet
+       packet checked against it, second arms of either kind, writes to an
+       armed bank, late arms after a swap, ``DISARM``
+   * - ``ctrl_misses``
+     - 3
+     - a frame of 1,519 bytes with the FCS and a wrong nonzero UDP checksum,
+       a listed miss (strict xfail in ``tb/top/test_board.py``), because the
+       board executes both
+
+The bench leaves the flash pins undriven, so the flash controller polls a
+flash that never reports idle, and every flash register access through the
+control port meets a busy flash. The flash commands themselves are covered by
+the flash controller testbench in ``tb/unit``.
+
 Cases in CI
 -----------
 
@@ -87,8 +133,9 @@ with its own log in ``build/suite``:
 - the unit testbenches;
 - every case of the board testbench (``base``, ``end``, ``b_on_time``,
   ``b_late``, ``port_resets``, ``readout``, ``link_resets``, ``stale_entry``,
-  ``mid_second_release``) except ``ctrl_reset_in_flight``, a listed miss that
-  cannot run yet (``doc/protocol_models.rst``);
+  ``mid_second_release``, ``ctrl_frames``, ``ctrl_arms``) except the listed
+  misses ``ctrl_reset_in_flight``, which cannot run yet
+  (``doc/protocol_models.rst``), and ``ctrl_misses``;
 - the ``base`` case of the ring testbench;
 - the four-state run of the top after reset (``tb/top/run_xprop.py``) and the
   smoke test of the synthesized netlist (``tb/top/run_netlist.py``);

@@ -6,7 +6,9 @@ used a clean export of commit 1cdbacc (`git archive`) with the coverage option a
 uncommitted file of the working tree was built. Its `rtl/`, `model/` and `tests/` equal
 those of commit e75a180, and so do its testbenches apart from `tb/top/test_board.py`, which
 `make coverage` does not use. Every case passed, and 3,685 of the 3,858 RTL lines that
-carry a coverage point were run, which is 95.5% against the target of 90%.
+carry a coverage point were run, which is 95.5% against the target of 90%. With the
+control port cases of commit 98d5468 the figure is 97.8%, and no file but the two CRC
+files is below 90% (section Control port cases).
 
 ```
 total                         3858     3685      312    95.5%
@@ -167,3 +169,40 @@ the path before the merge. The covered count was 3508 either way.
 Toggle and expression coverage were not measured. The smoke test on the synthesized
 netlist and the four-state run in Icarus are separate checks and are not part of this
 record.
+
+## Control port cases
+
+The board cases `ctrl_frames` and `ctrl_arms` of commit 98d5468 were run with
+`TB_COVERAGE=1 python3 tb/top/run_board.py CASE`. They passed with 1,488 and 1,134 checks,
+in 243 s and 232 s of simulation. The RTL of 98d5468 equals that of 1cdbacc, so the 32
+coverage files of the 1cdbacc run above (22 unit cases, nine board cases, ring base) were
+not run again. Their source paths were rewritten to the new checkout, and the report step
+was run on all 34 files:
+
+```
+python3 flow/coverage.py --out build/coverage/report <32 files of 1cdbacc> \
+  build/coverage/tb_top/runs/ctrl_frames/coverage.dat build/coverage/tb_top/runs/ctrl_arms/coverage.dat
+total                         3858     3773      297    97.8%
+files below 90%: rtl/common/crc32.v 39.3%, rtl/common/crc32_next.v 0.0%
+coverage files merged: 34
+RTL lines covered 97.8%, meets 90%
+```
+
+The same 32 files alone gave 3,685 lines again, which checks the rewritten paths.
+
+| File | 1cdbacc | With the control port cases | The two cases alone |
+|---|---|---|---|
+| rtl/ctrl/regbus.v | 341 of 403, 84.6% | 395 of 403, 98.0% | 387, 96.0% |
+| rtl/eth/eth_tx.v | 105 of 124, 84.7% | 118 of 124, 95.2% | 118, 95.2% |
+| rtl/ctrl/rgmii_rx.v | 35 of 40, 87.5% | 40 of 40, 100.0% | 39, 97.5% |
+| rtl/ctrl/ctrl_port.v | 334 of 352, 94.9% | 343 of 352, 97.4% | 342, 97.2% |
+| rtl/ctrl/core_regs.v | 127 of 135, 94.1% | 134 of 135, 99.3% | |
+| board cases merged | 3565 of 3858, 92.4% | 3671, 95.2% | |
+| all | 3685 of 3858, 95.5% | 3773, 97.8% | 3591, 93.1% |
+
+The lines still not run in these files are a weight access while the core is in reset
+and the reset grace count of a core access (8 lines of `regbus.v`), an empty payload in
+`eth_tx.v`, which no sender of the design starts (6), the held trailer and the overflow
+drop of a full receive FIFO (7 lines of `ctrl_port.v`) and its default state (2). The
+listed miss `ctrl_misses` was not run with coverage, because the Makefile target stops
+on a failing case.

@@ -64,7 +64,9 @@ changed this file:
 | Four-state Icarus run of the top after reset: no unknown on any output | passing in CI (40 checks) | `runs/smoke.md` |
 | Smoke test of the synthesized netlist against the RTL | passing in CI (23 checks) | `runs/smoke.md` |
 | Flash image from `ecpmulti` with its layout check | passing (`make flash-image`, tested in CI) | `doc/interface.rst` |
-| Line coverage of the RTL by the testbenches (90% required) | 95.5% (3,685 of 3,858 lines) on the RTL of 3e6e20a, with three files below 90% (known issue 8) | `runs/coverage.md` |
+| Board cases of refused and malformed control requests, `ctrl_frames` 1,488 and `ctrl_arms` 1,134 checks | passing at 98d5468, run outside CI; listed in CI, where they have not run yet | `runs/coverage.md` |
+| Oversized frame and wrong UDP checksum on the control port (`ctrl_misses`) | **not met** (known issue 14) | `doc/interface.rst` |
+| Line coverage of the RTL by the testbenches (90% required) | 97.8% (3,773 of 3,858 lines) on the RTL of 3e6e20a, with only the two CRC files below 90% | `runs/coverage.md` |
 | Out-of-context timing of every unit at a third above its clock | met on grade 8 and grade 7 at the commits that timed each unit; the units changed since 8d5d405 were timed only in the whole design, except corr_cell and beamlet_packer on grade 7 | `runs/ooc-units.md` |
 | Whole design placed, routed and packed on grade 8, no allow-fail option | every clock met on all four seeds (core 112.7, 120.6, 119.4, 107.8 MHz), all pack | `runs/pnr-grade8.md` |
 | Whole design on grade 7, no allow-fail option | every clock met on the committed seed 2 and on seed 3 (core 108.5, 109.0 MHz); seed 1 misses fb_b (143.5) and seed 4 the core (97.0) | `runs/pnr-grade7.md` |
@@ -111,9 +113,7 @@ changed this file:
 7. Accumulator tags alias after 16 jumps or core resets without a write to the bank
    (review row 14).
 8. Release items not done or not whole: coverage is measured by line only, outside CI
-   (`make coverage`), and `regbus.v`, `eth_tx.v` and `rgmii_rx.v` stay below 90%, because no
-   case sends a refused or malformed request or writes the network identity registers.
-   Every board and ring case runs in 200 MHz mode. The jump counterexamples are not replayed,
+   (`make coverage`). Every board and ring case runs in 200 MHz mode. The jump counterexamples are not replayed,
    because the board model keeps no flywheel and cannot follow a free-running board. The
    ctrl reset with a sync and a write in flight is a listed miss (`ctrl_reset_in_flight`,
    strict xfail), because the ctrl domain has no reset after power-on that the bench can
@@ -136,12 +136,18 @@ changed this file:
     disabled, and the netlist smoke test is two-state and exercises the control path only
     (`runs/smoke.md`). The board and ring testbenches compile every file in
     `tb/sim_models`, so a stray file there breaks their build.
+14. The control port executes two kinds of request that `doc/interface.rst` drops: a
+    frame longer than 1,518 bytes with its FCS, and a request with a wrong nonzero UDP
+    checksum, which it does not check. A frame of 1,519 bytes was executed and one of 2,104
+    bytes dropped, and the receive side reads as dropping from 2,048 bytes on.
+    Both are listed misses in `ctrl_misses` (strict xfail). No case fills the control
+    port's receive FIFO, so the drop of a frame that finds it full is not simulated.
 
 ## Tests in CI
 
 `make test` runs `flow/run_suite.py`, which runs side by side, each with its own log in
 `build/suite`: the model's unit tests, the pin, timing-check and flash-image tests, the
-planted faults, the lint of the whole RTL, the unit testbenches, nine cases of the
+planted faults, the lint of the whole RTL, the unit testbenches, eleven cases of the
 single-board testbench, the base case of the eight-board ring testbench, the four-state run,
 and the whole-design synthesis with the netlist smoke test, place and route and pack with
 the pulse-width and hold checks. It ends on one line of passed and failed steps. Shortened seconds of 41 and 40 blocks (even and odd) in the ring testbench

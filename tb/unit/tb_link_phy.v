@@ -1,0 +1,366 @@
+`timescale 1ps / 1ps
+`default_nettype none
+
+module tb_link_phy #(
+    parameter PAIRS = 8
+);
+
+    localparam WORD_BITS = 4 * PAIRS;
+    localparam [WORD_BITS-1:0] IDLE = {PAIRS{4'hC}};
+    localparam [WORD_BITS-1:0] SYNC = {PAIRS{4'hA}};
+    localparam MAX_SEGMENTS = 8;
+    localparam MAX_EYES = 4;
+    localparam SETTLE_WORDS = 6 * 768;      // words checked after link_trained
+    localparam TIMEOUT_PS = 64'd3_000_000_000;
+
+    `include "tb_report.vh"
+
+    // SETTINGS
+    // settings.txt holds U <unit interval ps> <zone ps> <margin in hundredths of a step>
+    // <shortest and longest training in words>, then P <pair> <phase ps> <eyes> <centre>... with centres in
+    // hundredths of a step, then the traffic as I <idle words> and F <frames> <length> <gap>.
+    // The last segment repeats for ever.
+    reg [8*512-1:0] directory;
+    integer handle, scanned;
+    reg [8*8-1:0] tag;
+    integer unit_interval, zone, margin, training_least, training_most;
+    integer phase [0:PAIRS-1];
+    integer eyes [0:PAIRS-1];
+    integer centre [0:PAIRS*MAX_EYES-1];
+    integer segment_kind [0:MAX_SEGMENTS-1];   // 0 idle, 1 frames
+    integer segment_count [0:MAX_SEGMENTS-1];
+    integer segment_length [0:MAX_SEGMENTS-1];
+    integer segment_gap [0:MAX_SEGMENTS-1];
+    integer segments;
+    integer frame_length;
+    integer pair, eye, value;
+    integer pair_phase, pair_eyes, count, length, gap;
+
+    initial begin
+        if (!$value$plusargs("dir=%s", directory))
+            directory = ".";
+        handle = $fopen({directory, "/settings.txt"}, "r");
+        if (!handle) begin
+            $display("cannot open settings.txt in %0s", directory);
+            $display("0 passed, 1 failed");
+            $finish;
+        end
+        scanned = $fscanf(handle, " %s %d %d %d %d %d", tag, unit_interval, zone, margin, training_least,
+                          training_most);
+        for (pair = 0; pair < PAIRS; pair = pair + 1) begin
+            scanned = $fscanf(handle, " %s %d %d %d", tag, value, pair_phase, pair_eyes);
+            phase[pair] = pair_phase;
+            eyes[pair]  = pair_eyes;
+            for (eye = 0; eye < pair_eyes; eye = eye + 1) begin
+                scanned = $fscanf(handle, " %d", value);
+                centre[MAX_EYES*pair + eye] = value;
+            end
+        end
+        segments = 0;
+        frame_length = 0;
+        while ($fscanf(handle, " %s", tag) == 1) begin
+            segment_kind[segments] = tag == "F";
+            if (tag == "F") begin
+                scanned = $fscanf(handle, " %d %d %d", count, length, gap);
+                frame_length = length;
+            end else begin
+                scanned = $fscanf(handle, " %d", count);
+                length = 0;
+                gap    = 0;
+            end
+            segment_count[segments]  = count;
+            segment_length[segments] = length;
+            segment_gap[segments]    = gap;
+            segments = segments + 1;
+        end
+        $fclose(handle);
+    end
+
+    // FRAME CONTENT
+    function [WORD_BITS-1:0] payload(input integer frame, input integer index);
+        reg [31:0] mixed;
+        begin
+            mixed = frame * 32'h9E37_79B1 ^ index * 32'h85EB_CA77;
+            mixed = mixed ^ (mixed >> 15);
+            mixed = mixed * 32'h2C1B_3C6D;
+            mixed = mixed ^ (mixed >> 12);
+            payload = {2{mixed, mixed[7:0] ^ mixed[31:24]}};
+        end
+    endfunction
+
+    function [WORD_BITS-1:0] frame_word(input integer frame, input integer index);
+        begin
+            if (index == 0)
+                frame_word = SYNC;
+            else if (index == 1)
+                frame_word = frame;
+            else
+                frame_word = payload(frame, index);
+        end
+    endfunction
+
+    // TRAFFIC
+    integer segment = 0;
+    integer segment_done = 0;               // frames or idle words of this segment
+    integer frame_index = 0;
+    integer word_index = 0;                 // within the frame and its gap
+    integer frames_sent = 0;
+    reg [63:0] words_sent = 0;
+
+    task next_word(output [WORD_BITS-1:0] word);
+        begin
+            if (segment_kind[segment] == 0) begin
+                word = IDLE;
+                segment_done = segment_done + 1;
+                if (segment_done == segment_count[segment] && segment + 1 < segments) begin
+                    segment = segment + 1;
+                    segment_done = 0;
+                    word_index = 0;
+                end
+            end else begin
+                word = word_index < segment_length[segment] ? frame_word(frame_index, word_index) : IDLE;
+                word_index = word_index + 1;
+                if (word_index == segment_length[segment] + segment_gap[segment]) begin
+                    word_index = 0;
+                    frame_index = frame_index + 1;
+                    frames_sent = frames_sent + 1;
+                    segment_done = segment_done + 1;
+                    if (segment_done == segment_count[segment] && segment + 1 < segments) begin
+                        segment = segment + 1;
+                        segment_done = 0;
+                    end
+                end
+            end
+            words_sent = words_sent + 1;
+        end
+    endtask
+
+    // LINE
+    // The forwarded clock changes at each bit boundary. A data pair changes
+    // its phase later, and each transition also lands a zone later at random,
+    // so a sample taken inside the zone is old or new with equal chance and
+    // the eye has sharp edges at known delays.
+    reg                  link_clk = 1'b0;
+    reg  [PAIRS-1:0]     link_data = {PAIRS{1'b0}};
+    reg  [WORD_BITS-1:0] word = IDLE;
+    integer              bit_index = 0;
+    event                bit_start;
+
+    initial begin
+        #1;
+        wait (segments > 0);
+        forever begin
+            if (bit_index == 0)
+                next_word(word);
+            link_clk = !link_clk;
+            -> bit_start;
+            #(unit_interval);
+            bit_index = (bit_index + 1) % 4;
+        end
+    end
+
+    genvar i;
+    generate
+        for (i = 0; i < PAIRS; i = i + 1) begin : line
+            reg     level = 1'b0;
+            reg     next_level;
+            integer lane_seed;
+            integer late;
+
+            initial lane_seed = 1000 + i;
+
+            always @(bit_start) begin
+                next_level = word[4*i + 3 - bit_index];
+                if (next_level != level) begin
+                    level = next_level;
+                    late = ($random(lane_seed) & 1) ? zone : 0;
+                    link_data[i] <= #(phase[i] + late) next_level;
+                end
+            end
+        end
+    endgenerate
+
+    // DUT
+    reg                  clk = 1'b0;
+    reg                  rst = 1'b1;
+    reg                  link_rst = 1'b1;
+    wire                 sclk;
+    wire                 pair_valid;
+    wire [8*PAIRS-1:0]   pair_data;
+    wire                 link_trained;
+
+    always #5000 clk = !clk;
+
+    link_phy #(
+        .PAIRS (PAIRS)
+    ) dut (
+        .link_clk     (link_clk),
+        .link_data    (link_data),
+        .sclk         (sclk),
+        .link_rst     (link_rst),
+        .clk          (clk),
+        .rst          (rst),
+        .pair_valid   (pair_valid),
+        .pair_data    (pair_data),
+        .link_trained (link_trained)
+    );
+
+    // RESETS
+    // link_rst is released on SCLK, as the domain's own synchronizer does.
+    reg [63:0] release_cycle = 0;
+    reg [63:0] sclk_cycles = 0;
+    reg [63:0] trained_cycle = 0;
+    reg        trained_seen = 1'b0;
+
+    always @(posedge sclk)
+        sclk_cycles <= sclk_cycles + 1;
+
+    initial begin
+        #200_000;
+        @(posedge clk) rst <= 1'b0;
+        repeat (40) @(posedge sclk);
+        link_rst <= 1'b0;
+        release_cycle = sclk_cycles + 1;
+    end
+
+    always @(posedge sclk)
+        if (!link_rst && dut.trained && !trained_seen) begin
+            trained_seen  <= 1'b1;
+            trained_cycle <= sclk_cycles;
+        end
+
+    // RECEIVED WORDS
+    // Every word after link_trained must be idle or belong to a whole frame
+    // that follows an idle word. The check starts at the first idle word.
+    localparam [2:0] WAIT_IDLE = 3'd0, BETWEEN = 3'd1, NUMBER = 3'd2, BODY = 3'd3;
+
+    reg [2:0]  receive_state = WAIT_IDLE;
+    integer    received_frame;
+    integer    received_index;
+    integer    frames_received = 0;
+    integer    idle_received = 0;
+    integer    stream_errors = 0;
+    integer    words_checked = 0;
+
+    task take(input [WORD_BITS-1:0] received);
+        begin
+            words_checked = words_checked + 1;
+            case (receive_state)
+                WAIT_IDLE:
+                    if (received == IDLE)
+                        receive_state = BETWEEN;
+                BETWEEN:
+                    if (received == IDLE) begin
+                        idle_received = idle_received + 1;
+                    end else if (received == SYNC) begin
+                        receive_state = NUMBER;
+                    end else begin
+                        stream_errors = stream_errors + 1;
+                        if (stream_errors <= 4)
+                            $display("FAIL %0t word %h between frames", $time, received);
+                        receive_state = WAIT_IDLE;
+                    end
+                NUMBER: begin
+                    received_frame = received;
+                    received_index = 2;
+                    receive_state  = BODY;
+                end
+                default: begin
+                    if (received != payload(received_frame, received_index)) begin
+                        stream_errors = stream_errors + 1;
+                        if (stream_errors <= 4)
+                            $display("FAIL %0t frame %0d word %0d is %h", $time, received_frame, received_index,
+                                     received);
+                        receive_state = WAIT_IDLE;
+                    end else begin
+                        received_index = received_index + 1;
+                        if (received_index == frame_length) begin
+                            frames_received = frames_received + 1;
+                            receive_state   = BETWEEN;
+                        end
+                    end
+                end
+            endcase
+        end
+    endtask
+
+    always @(posedge clk)
+        if (!link_trained)
+            receive_state = WAIT_IDLE;
+        else if (pair_valid) begin
+            take(pair_data[8*PAIRS-1:4*PAIRS]);
+            take(pair_data[4*PAIRS-1:0]);
+        end
+
+    // CHECKS
+    integer placement_group, training_group, stream_group;
+    event   finish_checks;
+    reg     training_ok;
+
+    initial begin
+        open_group("placement");
+        placement_group = group_now;
+        open_group("training_time");
+        training_group = group_now;
+        open_group("stream");
+        stream_group = group_now;
+
+        fork
+            begin
+                wait (link_trained);
+                while (words_checked < SETTLE_WORDS)
+                    @(posedge clk);
+            end
+            #(TIMEOUT_PS);
+        join_any
+        disable fork;
+
+        if (!link_trained) begin
+            $display("FAIL %0t link_trained never asserted", $time);
+            count_check(training_group, 1'b0);
+        end else begin
+            training_ok = trained_cycle - release_cycle >= training_least &&
+                          trained_cycle - release_cycle <= training_most;
+            count_check(training_group, training_ok);
+            if (!training_ok)
+                $display("FAIL training took %0d words, expected %0d to %0d", trained_cycle - release_cycle,
+                         training_least, training_most);
+        end
+        $display("trained after %0d words, %0d frames sent", trained_cycle - release_cycle, frames_sent);
+
+        -> finish_checks;
+        #1;
+        count_check(stream_group, stream_errors == 0 && (frame_length == 0 ? idle_received > 1000
+                                                                            : frames_received >= 3));
+        $display("received %0d frames and %0d idle words, %0d errors", frames_received, idle_received,
+                 stream_errors);
+        report_and_finish;
+    end
+
+    generate
+        for (i = 0; i < PAIRS; i = i + 1) begin : landing
+            integer landed;
+            integer k;
+            integer distance;
+            integer best;
+
+            always @(finish_checks) begin
+                landed = dut.lane[i].delay.tap;
+                best = 1 << 30;
+                for (k = 0; k < eyes[i]; k = k + 1) begin
+                    distance = 100 * landed - centre[MAX_EYES*i + k];
+                    if (distance < 0)
+                        distance = -distance;
+                    if (distance < best)
+                        best = distance;
+                end
+                count_check(placement_group, best <= margin);
+                $display("%s pair %0d at step %0d, %0d.%02d steps from the nearest eye centre",
+                         best <= margin ? "pass" : "FAIL", i, landed, best / 100, best % 100);
+            end
+        end
+    endgenerate
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,89 @@
+import pytest
+
+from simulate import BUILD, SIM_MODELS, absent_mark, build, rtl, simulate
+
+UNIT_SOURCES = rtl("link/link_phy.v")
+SOURCES = UNIT_SOURCES + rtl("common/sync_bits.v", "common/async_fifo.v") + [
+    SIM_MODELS / name for name in ("delayf.v", "iddrx2f.v", "eclksyncb.v", "clkdivf.v")]
+
+UNIT_INTERVAL_PS = 1667             # 599.9 Mb/s, an integer bit time keeps every edge on a whole picosecond
+ZONE_PS = 500                       # unstable part of each bit, so the eye is 1,167 ps
+STEP_PS = 25                        # DELAYF step of the simulation model
+STEPS = 128
+MARGIN_STEPS = 2                    # placement limit of the specification, Training
+TRAINING_WORDS = {10: 137_007, 8: 136_749}
+RETRY_WORDS = 1_045                 # one more watch of the placed taps
+SURE_GAP = 13                       # shortest idle gap that always marks a good step
+SIM_TIMEOUT = 900
+
+RING_FRAME = 751
+FB_FRAME = 697
+BLOCK_WORDS = 768
+RETURN_BLOCKS = 63                  # longest return after a seat
+LATE_FRAME_BLOCKS = 16              # return after one late frame
+
+# A case is (pairs, phase of pair 0 in ps, traffic). Traffic segments are ("I", words) or
+# ("F", frames, length, gap), and the last one repeats. Pair i lags pair 0 by 25 (i mod 3) ps,
+# which keeps every edge clear of a step. With a phase of 1,163 ps a ring pair has one bounded
+# eye, steps 21 to 66 (pair 0).
+CASES = {
+    "idle": (10, 313, [("I", 1)]),
+    "fb_gap_71": (10, 613, [("F", 1, FB_FRAME, 71)]),
+    "fb_gap_263": (10, 963, [("F", 1, FB_FRAME, 263)]),
+    "ring_gap_17": (8, 1163, [("F", 1, RING_FRAME, 17)]),
+    "ring_gap_15": (8, 463, [("F", 1, RING_FRAME, 15)]),
+    "ring_gap_209": (8, 1163, [("F", 1, RING_FRAME, 209)]),
+    "return_at_start": (8, 1163, [("F", RETURN_BLOCKS, RING_FRAME, 5), ("F", 1, RING_FRAME, 17)]),
+    "return_early": (8, 1163, [("F", 26, RING_FRAME, 17), ("F", RETURN_BLOCKS, RING_FRAME, 5),
+                               ("F", 1, RING_FRAME, 17)]),
+    "return_middle": (8, 1163, [("F", 58, RING_FRAME, 17), ("F", RETURN_BLOCKS, RING_FRAME, 5),
+                                ("F", 1, RING_FRAME, 17)]),
+    "return_late": (8, 1163, [("F", 130, RING_FRAME, 17), ("F", RETURN_BLOCKS, RING_FRAME, 5),
+                              ("F", 1, RING_FRAME, 17)]),
+    "late_frame": (8, 1163, [("F", 45, RING_FRAME, 17), ("F", LATE_FRAME_BLOCKS, RING_FRAME, 5),
+                             ("F", 1, RING_FRAME, 17)]),
+}
+
+
+def eye_centres(phase):
+    """Centres of the eyes in hundredths of a step. A sample at delay d reads the line at the clock
+    edge less d, so the eye j spans delays j UI - phase to (j + 1) UI - phase - zone."""
+    centres = []
+    edges = []
+    for j in range(-1, 4):
+        low = j * UNIT_INTERVAL_PS - phase
+        high = (j + 1) * UNIT_INTERVAL_PS - phase - ZONE_PS
+        edges += [low, high]
+        middle = (low + high) / 2
+        if 0 <= middle <= (STEPS - 1) * STEP_PS:
+            centres.append(round(100 * middle / STEP_PS))
+    # A step this close to an edge would sample in a race with the line.
+    assert all(abs(step * STEP_PS - edge) >= 3 for step in range(STEPS) for edge in edges), phase
+    return centres
+
+
+def write_settings(path, pairs, phase, traffic):
+    # Short gaps over the last watch hold training back by their length and two retries at most.
+    least = TRAINING_WORDS[pairs]
+    short_gaps = sum(segment[1] * (segment[2] + segment[3]) for segment in traffic
+                     if segment[0] == "F" and segment[3] < SURE_GAP)
+    most = least + (short_gaps + 2 * RETRY_WORDS if short_gaps else 0)
+    lines = [f"U {UNIT_INTERVAL_PS} {ZONE_PS} {100 * MARGIN_STEPS} {least} {most}"]
+    for pair in range(pairs):
+        pair_phase = phase + 25 * (pair % 3)
+        centres = eye_centres(pair_phase)
+        lines.append(f"P {pair} {pair_phase} {len(centres)} " + " ".join(str(c) for c in centres))
+    for segment in traffic:
+        lines.append(" ".join(str(field) for field in segment))
+    (path / "settings.txt").write_text("\n".join(lines) + "\n")
+
+
+@pytest.mark.parametrize("case", list(CASES))
+@pytest.mark.parametrize("unit", [pytest.param("link_phy", marks=absent_mark(UNIT_SOURCES))])
+def test_link_training(unit, case):
+    pairs, phase, traffic = CASES[case]
+    workdir = BUILD / unit / case
+    workdir.mkdir(parents=True, exist_ok=True)
+    write_settings(workdir, pairs, phase, traffic)
+    command = build(unit, "tb_link_phy", SOURCES, parameters=[f"PAIRS={pairs}"])
+    simulate(command, workdir, [f"dir={workdir}"], timeout=SIM_TIMEOUT)

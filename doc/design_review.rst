@@ -237,12 +237,15 @@ yet, the row says so and the known-issues list in the README carries it.
        eye. Simulated with the first bounded run taken, the step landed 3
        to 4 steps inside the eye's edge and the link locked there.
      - medium
-     - The widest run is now taken (row 24), which moved the step of the
-       simulated case to 16 steps from the edge. Not fixed further. A second
-       sweep that marks a step good if either sweep saw the run would remove
-       the case, at 913 us more training.
-     - Review simulation of ``link_phy`` only. No testbench case sweeps the
-       ring input during a return.
+     - The sweep makes two passes over the even steps, and a step is good if
+       either pass saw its run. The two watches of a step are 88 blocks
+       apart, more than a return lasts, and the training time grows by 505
+       words. A pair that sees no run at its placed tap is watched again up
+       to 63 times, so a return over the final watch no longer restarts
+       training. Two returns one pass apart still split the eye (README).
+     - ``tb/unit`` cases ``return_at_start``, ``return_early``,
+       ``return_middle``, ``return_late`` and ``late_frame``
+       (``tb/unit/test_link_phy.py``), which fail on the single sweep.
    * - 23
      - The training text said 32 idle nibbles where the logic needed 34,
        because the run counts repeats and the step is marked one repeat

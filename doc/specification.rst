@@ -291,17 +291,34 @@ stalls for 32 core cycles is ended and rejected.
 Training
 ~~~~~~~~
 
-Each receiver trains on the idle pattern without a PLL. One DELAYF a data
-bit is swept over its 128 steps, each step watched for 1,024 words and taken
-as good when it shows 12 equal idle nibbles in a row. The bit is set in the
-middle of the widest good window of at least 8 steps (the first of equal
-ones), or half a bit (33 steps) from a single unstable zone. Each pair is then
-aligned in fabric so that it reads 1, 1, 0, 0 in time, which absorbs skew
-between pairs of less than two bits. A receiver retrains after 1,024 words
-without an idle word. Training takes 137,007 words (913 us) on a filterbank
-link and 136,749 words on the ring input. ``link_trained`` also requires a
-word pair within the last 64 core cycles, and the core side discards the
-receive FIFO while the link is in reset or untrained.
+Each receiver trains on the idle pattern without a PLL. The DELAYF of every
+data bit is swept twice over the even steps 0, 2, ... 126, 64 steps a pass,
+and each step is watched for 1,024 words. A step is good for a bit when the
+bit shows 12 equal idle nibbles in a row during the watch, and after the
+second pass a step counts as good if either pass found it good. The bit is set
+in the middle of the widest good window (the first of equal ones) that is at
+least 8 taps wide, counted from its first good step to the bad step that
+closes it. Without such a window it is set half a bit (33 taps) from a single
+unstable zone. Each pair is then aligned in fabric so that it reads 1, 1, 0, 0
+in time, which absorbs skew between pairs of less than two bits.
+
+The tap is placed within 2 steps of the eye centre when the eye has sharp
+edges and a bad step on either side within the range. The unit testbench
+checks this limit on every pair.
+
+Training takes 137,512 words (917 us) on a filterbank link and 137,254 words
+on the ring input, from the release of the link reset to ``trained``. A single
+pass over all 128 steps took 505 words less. Each step of a pass now moves the
+delay two taps, which adds 2 x 63 x 8 - 127 x 4 = 500 words of moves, and the
+second pass adds one delay load of 5 words. One pass lasts 67,837 words on the
+ring input and 67,965 on a filterbank link.
+
+After placement every pair must see an idle run at its own tap. A pair that
+sees none is watched again, 1,045 words a time and up to 63 times, before the
+receiver starts over from the first pass. A receiver retrains after 1,024
+words without an idle word. ``link_trained`` also requires a word pair within
+the last 64 core cycles, and the core side discards the receive FIFO while the
+link is in reset or untrained.
 
 Training must work under traffic, because a receiver retrains after a cable
 fault or a domain reset while its sender keeps sending frames. An idle gap of
@@ -315,12 +332,18 @@ holds such a gap, and a step is watched for 1,024.
   spacing of 512 cycles in 200 MHz mode, 15 at 511 cycles and 209 in 160 MHz
   mode.
 - While ticks return to their phase at ``MIN_SPACING`` (see Block timebase),
-  a ring gap in 200 MHz mode is only 5 words, which marks no step good. A
-  sweep that meets such a stretch sees the steps watched during it as bad.
-  This lasts at most 63 blocks (322 us, about 45 steps) after a seat and 16
-  blocks after one late frame. The eye is then split, and the widest part is
-  taken, so the step lands inside the true eye but with less margin to its
-  edge. The review table lists this case.
+  a ring gap in 200 MHz mode is only 5 words, which marks no step good. This
+  lasts at most 63 blocks (48,384 words) after a seat and 16 blocks after one
+  late frame. The two watches of a step lie one pass apart, 88 blocks in
+  200 MHz mode, so one return, or a seat's return followed at once by a late
+  frame's (79 blocks), can hide the runs from only one of them. The second
+  pass then restores the eye that the first one lost, and the reverse.
+- A return over the final watch holds training back until it ends, by at most
+  its own length and two further watches.
+
+Two returns that start one pass apart can still hide a step from both passes.
+The eye is then split, and the widest part is taken, so the tap lands inside
+the true eye but nearer its edge.
 
 CRC-32
 ~~~~~~

@@ -29,14 +29,15 @@ training counts against the eye.
      - 150
    * - Receiver sampling window, IDDRX2F setup plus hold (assumed)
      - 400
-   * - DELAYF step, half a step of placement error (assumed 25 ps step)
-     - 13
+   * - DELAYF placement error of one step, from the sweep on even steps
+       (assumed 25 ps step)
+     - 25
    * - Clock jitter at the edge clock (assumed)
      - 100
    * - Sum
-     - 963
+     - 975
    * - Margin
-     - 704
+     - 692
 
 Static skew after length matching must stay within the DELAYF range of 128
 steps, 3.2 ns (assumed step), including the forwarded clock's own insertion

@@ -23,6 +23,12 @@ Testbenches
        against a model of the SPI flash
      - every output word of the unit; for the flash controller, every
        register response and the flash memory after each command
+   * - ``tb/unit`` (``test_link_phy.py``)
+     - ``link_phy`` with 10 or 8 pairs, driven at bit level through the
+       DELAYF, IDDRX2F, ECLKSYNCB and CLKDIVF models
+     - not the model: the tap of every pair against the centre of an eye of
+       known position, the training time, and every word after
+       ``link_trained``
    * - ``tb/top``
      - one ``bf_top`` at one ring position, with both filterbank links and the
        ring input driven at bit level
@@ -57,6 +63,53 @@ bit, which made the simulation three times faster per simulated microsecond
 (``runs/tb-ring.md``). Training under skew
 and jitter is covered by the board testbench. The ``links_lost`` case runs the
 boards on free oscillators with different offsets.
+
+Link training bench
+-------------------
+
+The link training bench builds an eye with sharp edges. The forwarded clock
+changes at each bit boundary (1,667 ps), and each data pair changes a fixed
+phase later, plus 500 ps more on a random half of its transitions. A sample
+inside those 500 ps reads old or new data with equal chance, so the eye is
+1,167 ps wide and its centre lies at a delay known to the picosecond. Pairs
+lag pair 0 by 0, 25 or 50 ps. Phases are chosen so that no DELAYF step lands
+within 3 ps of an eye edge. Frames carry a sync word, a frame number and
+words derived from both, so the bench can check every word after
+``link_trained``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Pairs
+     - Traffic
+   * - ``idle``
+     - 10
+     - idle only
+   * - ``fb_gap_71``, ``fb_gap_263``
+     - 10
+     - 697-word frames, 71 or 263 idle words apart
+   * - ``ring_gap_17``, ``ring_gap_15``, ``ring_gap_209``
+     - 8
+     - 751-word frames, 17, 15 or 209 idle words apart
+   * - ``return_at_start``, ``return_early``, ``return_middle``,
+       ``return_late``
+     - 8
+     - 63 frames 5 idle words apart, starting 0, 26, 58 or 130 blocks after
+       the source starts, then 17-word gaps
+   * - ``late_frame``
+     - 8
+     - 16 frames 5 idle words apart after 45 blocks, then 17-word gaps
+
+Each case passes when every pair lands within the specification's placement
+limit of an eye centre, training takes exactly the specified time (in the
+return cases up to the return's length and two retries more), and at least
+three frames (in ``idle``, 1,000 idle words) arrive intact after
+``link_trained``. The link reset is released about 70 words after the source
+starts. ``return_at_start``, ``return_early`` and ``late_frame`` then fall in
+the first pass, ``return_middle`` spans the change to the second pass, and
+``return_late`` covers the end of the second pass and the final watch. On a
+single sweep of 128 steps the first four of these split the eye.
 
 Host requests
 -------------

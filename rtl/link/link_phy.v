@@ -22,7 +22,7 @@ module link_phy #(
 );
 
     localparam [4*PAIRS-1:0] IDLE_WORD = {PAIRS{4'b1100}};
-    localparam [6:0] LAST_TAP = 7'd127;
+    localparam [6:0] LAST_STEP = 7'd126;    // sweep steps are the even taps
     localparam RUN_BITS = $clog2(IDLE_RUN + 1);
     localparam TIMER_BITS = $clog2(TAP_DWELL + 1);
     localparam LOSS_BITS = $clog2(LOSS_WORDS);
@@ -123,11 +123,14 @@ module link_phy #(
     reg [PASS_BITS-1:0]  pass;              // pair visited by the shared unit
     reg [6:0]            tap;               // sweep tap, then placement step
     reg                  sweeping;
+    reg                  recheck;           // second pass of the sweep
+    reg                  second_move;
     reg                  watching;          // idle runs are counted
     reg                  trained;
     reg [LOSS_BITS-1:0]  words_since_idle;
     reg                  word_is_idle;
     reg                  place_failed;
+    reg [5:0]            align_retries;
 
     reg [PAIRS-1:0]      seen;              // a full idle run at this tap
     reg [2*PAIRS-1:0]    position;          // first bit of the idle pattern in a nibble
@@ -135,20 +138,19 @@ module link_phy #(
     reg [PAIRS-1:0]      more_delay;        // target above the target of pair 0
     reg [PAIRS-1:0]      arrived;
     reg                  aligned;           // every pair found, and a free start for the cut
+    reg                  all_seen;
 
     wire timer_done = timer[TIMER_BITS];
     wire move_pulse = move_phase == 2'd1 || move_phase == 2'd2;
 
-    // The tap compares are a cycle late. The tap holds still for at least
-    // three cycles before either is used, and the direct compare into the
-    // timer missed the SCLK on grade 7.
-    reg tap_last;
-    reg tap_before_last;
+    // The tap compare is a cycle late. The tap holds still for at least
+    // three cycles before it is used, and the direct compare into the timer
+    // missed the SCLK on grade 7. Tap 126 ends a sweep pass, and in
+    // placement it is the last tap from which a pair still steps up.
+    reg tap_end;
 
-    always @(posedge sclk) begin
-        tap_last        <= tap == LAST_TAP;
-        tap_before_last <= tap == LAST_TAP - 1'b1;
-    end
+    always @(posedge sclk)
+        tap_end <= tap == LAST_STEP;
 
     always @(posedge sclk) begin
         delay_move <= {PAIRS{1'b0}};
@@ -161,6 +163,8 @@ module link_phy #(
             timer            <= LOAD_WAIT;
             tap              <= 7'd0;
             sweeping         <= 1'b1;
+            recheck          <= 1'b0;
+            second_move      <= 1'b0;
             watching         <= 1'b0;
             trained          <= 1'b0;
             delay_loadn      <= 1'b0;
@@ -171,6 +175,7 @@ module link_phy #(
                     delay_loadn <= 1'b0;
                     tap         <= 7'd0;
                     sweeping    <= 1'b1;
+                    second_move <= 1'b0;
                     trained     <= 1'b0;
                     if (timer_done) begin
                         delay_loadn <= 1'b1;
@@ -196,11 +201,21 @@ module link_phy #(
                     end
                 end
 
+                // Each pass visits the even taps. The second starts again
+                // from tap 0 and takes a step as good if either pass saw it.
                 EVALUATE: begin
                     move_phase <= 2'd0;
+                    timer      <= LOAD_WAIT;
                     if (pass == EVALUATE_PASS) begin
-                        pass  <= {PASS_BITS{1'b0}};
-                        state <= tap_last ? PLACE : MOVE;
+                        pass <= {PASS_BITS{1'b0}};
+                        if (!tap_end)
+                            state <= MOVE;
+                        else if (recheck)
+                            state <= PLACE;
+                        else begin
+                            recheck <= 1'b1;
+                            state   <= LOAD;
+                        end
                     end
                 end
 
@@ -208,15 +223,20 @@ module link_phy #(
                     if (move_pulse)
                         delay_move <= {PAIRS{1'b1}};
                     if (&move_phase) begin
-                        tap   <= tap + 1'b1;
-                        timer <= SETTLE_WAIT;
-                        state <= SETTLE;
+                        tap         <= tap + 1'b1;
+                        second_move <= !second_move;
+                        if (second_move) begin
+                            timer <= SETTLE_WAIT;
+                            state <= SETTLE;
+                        end
                     end
                 end
 
                 PLACE: begin
-                    sweeping <= 1'b0;
-                    timer    <= LOAD_WAIT;
+                    sweeping      <= 1'b0;
+                    recheck       <= 1'b0;
+                    align_retries <= 6'd0;
+                    timer         <= LOAD_WAIT;
                     if (pass == PLACE_PASS)
                         state <= place_failed ? LOAD : PLACE_LOAD;
                 end
@@ -237,18 +257,30 @@ module link_phy #(
                         delay_move <= ~arrived;
                     if (&move_phase) begin
                         tap <= tap + 1'b1;
-                        if (tap_before_last) begin
+                        if (tap_end) begin
                             timer <= SETTLE_WAIT;
                             state <= SETTLE;
                         end
                     end
                 end
 
-                // Wait for the cut, then take the window choice.
+                // Wait for the cut, then take the window choice. A pair
+                // that saw no idle run at its placed tap is watched again,
+                // up to 63 times, because a stretch of short idle gaps
+                // hides the runs for up to 63 blocks.
                 ALIGN: begin
                     if (timer_done) begin
-                        timer <= aligned ? FILL_WAIT : LOAD_WAIT;
-                        state <= aligned ? FILL : LOAD;
+                        if (aligned) begin
+                            timer <= FILL_WAIT;
+                            state <= FILL;
+                        end else if (!all_seen && !(&align_retries)) begin
+                            align_retries <= align_retries + 1'b1;
+                            timer         <= SETTLE_WAIT;
+                            state         <= SETTLE;
+                        end else begin
+                            timer <= LOAD_WAIT;
+                            state <= LOAD;
+                        end
                     end
                 end
 
@@ -270,8 +302,9 @@ module link_phy #(
                 end
 
                 default: begin
-                    timer <= LOAD_WAIT;
-                    state <= LOAD;
+                    recheck <= 1'b0;
+                    timer   <= LOAD_WAIT;
+                    state   <= LOAD;
                 end
             endcase
         end
@@ -280,19 +313,31 @@ module link_phy #(
 `ifndef SYNTHESIS
     // SIMULATION CHECKS
     always @(posedge sclk)
-        if (!link_rst && ((state == EVALUATE && pass == EVALUATE_PASS && tap_last != (tap == LAST_TAP)) ||
-                          (state == PLACE_MOVE && &move_phase && tap_before_last != (tap == LAST_TAP - 1'b1)))) begin
+        if (!link_rst && ((state == EVALUATE && pass == EVALUATE_PASS) ||
+                          (state == PLACE_MOVE && &move_phase)) && tap_end != (tap == LAST_STEP)) begin
             $display("%m: late tap compare differs from the tap at %0t", $time);
             $stop;
         end
 `endif
 
+    // FIRST PASS RESULTS
+    // A stretch of short idle gaps marks every step it covers as bad. The
+    // two watches of a step are a whole pass apart, longer than any such
+    // stretch, so the second pass ORs in what the first one saw.
+    reg [PAIRS-1:0] first_seen [0:63];
+    reg [PAIRS-1:0] recalled;
+
+    always @(posedge sclk) begin
+        if (state == EVALUATE && pass == EVALUATE_PASS && !recheck)
+            first_seen[tap[6:1]] <= seen;
+        recalled <= first_seen[tap[6:1]];
+    end
+
     // EYE SEARCH
-    // One unit serves every pair in turn, a pair a cycle, after each tap and
-    // once more to place the taps. It keeps per pair the widest bounded run
-    // of good taps (the first of equal ones) and the span of bad taps, and
-    // finds the target tap. The widest run matters when a stretch of short
-    // idle gaps splits the eye.
+    // One unit serves every pair in turn, a pair a cycle, after each step
+    // and once more to place the taps. It keeps per pair the widest bounded
+    // run of good steps (the first of equal ones) and the span of bad steps,
+    // and finds the target tap.
     localparam [38:0] FRESH_TRACK = {7'd0, 32'h8000_0000};      // last tap good, nothing found
 
     reg [38:0]          track [0:PAIRS-1];
@@ -304,7 +349,7 @@ module link_phy #(
     reg [PAIR_BITS-1:0] step_pair;
     reg [38:0]          step_track;
     reg                 step_seen;
-    reg [6:0]           span_less_one;      // tap - run_start - 1
+    reg [6:0]           span_less_one;      // tap - run_start - 1, in taps
     reg                 write_valid;
     reg [PAIR_BITS-1:0] write_pair;
     reg [38:0]          write_track;
@@ -352,7 +397,7 @@ module link_phy #(
         read_valid <= (state == EVALUATE || state == PLACE) && pass < READ_PASSES;
         read_pair  <= pass[PAIR_BITS-1:0];
         track_word <= tap == 7'd0 ? FRESH_TRACK : track[pass[PAIR_BITS-1:0]];
-        track_seen <= seen[pass[PAIR_BITS-1:0]];
+        track_seen <= seen[pass[PAIR_BITS-1:0]] || (recheck && recalled[pass[PAIR_BITS-1:0]]);
 
         step_valid    <= read_valid && state == EVALUATE;
         step_pair     <= read_pair;
@@ -431,6 +476,7 @@ module link_phy #(
     always @(posedge sclk) begin
         starts      <= occupied;
         upper_later <= position[1] ? !(|other_later) : |other_later;
+        all_seen    <= &seen;
         aligned     <= &seen && !(&starts);
         if (opposite)
             cut <= starts[0] ? (upper_later ? 2'd3 : 2'd1) : (upper_later ? 2'd0 : 2'd2);

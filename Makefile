@@ -3,7 +3,7 @@ BUILD ?= build
 
 include flow/top.mk
 
-.PHONY: test model-test pins-test unit-test plant top-test ring-test build-check timing-check model release release-criterion coverage
+.PHONY: test model-test pins-test unit-test link-test plant top-test ring-test build-check timing-check model release release-criterion coverage
 
 # CI: every check below side by side (flow/run_suite.py), each with its own
 # log in build/suite, the whole-design build first because it takes longest
@@ -17,7 +17,12 @@ pins-test:
 	$(PYTHON) -m pytest -q flow/tests
 
 unit-test:
-	$(PYTHON) -m pytest -q tb/unit
+	$(PYTHON) -m pytest -q tb/unit --ignore=tb/unit/test_link_phy.py
+
+# The link training cases take about a minute each, so CI runs them as a
+# step of their own beside the other unit testbenches.
+link-test:
+	$(PYTHON) -m pytest -q tb/unit/test_link_phy.py
 
 plant:
 	$(PYTHON) flow/plant_bugs.py run
@@ -113,8 +118,10 @@ coverage:
 	  $(COVERAGE_TOP_CASES:%=$(COVERAGE_BUILD)/tb_top/runs/%/coverage.dat) \
 	  $(COVERAGE_BUILD)/tb_ring/runs/base/coverage.dat
 
+# The link training bench relies on Icarus for overlapping delayed updates
+# of one line, so it is left out of the Verilator coverage build.
 coverage-unit:
-	$(COVERAGE_ENV) $(PYTHON) -m pytest -q tb/unit
+	$(COVERAGE_ENV) $(PYTHON) -m pytest -q tb/unit --ignore=tb/unit/test_link_phy.py
 
 coverage-top-%:
 	$(COVERAGE_ENV) $(PYTHON) tb/top/run_board.py $*

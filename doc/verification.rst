@@ -137,7 +137,8 @@ with its own log in ``build/suite``:
 
 - the model's unit tests, the pin, timing-check and planted-fault tests, and
   the lint of the whole RTL;
-- the unit testbenches;
+- the unit testbenches, with the link training bench as a step of its own
+  (``make link-test``);
 - every case of the board testbench (``base``, ``end``, ``b_on_time``,
   ``b_late``, ``port_resets``, ``readout``, ``link_resets``, ``stale_entry``,
   ``mid_second_release``) except ``ctrl_reset_in_flight``, a listed miss that

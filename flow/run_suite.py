@@ -31,6 +31,7 @@ def steps(python):
         ("model-test", [], [make + ["model-test"]]),
         ("pins-test", [], [make + ["pins-test"]]),
         ("unit-test", [], [make + ["unit-test"]]),
+        ("link-test", [], [make + ["link-test"]]),
         ("plant", [], [make + ["plant"]]),
     ]
     table += [(f"ring-{name}", ["ring-build"], [[python, "tb/ring/run_ring.py", name]]) for name in ring_cases]

@@ -138,7 +138,7 @@ module link_phy #(
     reg [PAIRS-1:0]      more_delay;        // target above the target of pair 0
     reg [PAIRS-1:0]      arrived;
     reg                  aligned;           // every pair found, and a free start for the cut
-    reg                  all_seen;
+    reg                  retry_allowed;     // a pair saw no run, and retries are left
 
     wire timer_done = timer[TIMER_BITS];
     wire move_pulse = move_phase == 2'd1 || move_phase == 2'd2;
@@ -273,7 +273,7 @@ module link_phy #(
                         if (aligned) begin
                             timer <= FILL_WAIT;
                             state <= FILL;
-                        end else if (!all_seen && !(&align_retries)) begin
+                        end else if (retry_allowed) begin
                             align_retries <= align_retries + 1'b1;
                             timer         <= SETTLE_WAIT;
                             state         <= SETTLE;
@@ -474,10 +474,10 @@ module link_phy #(
     wire             opposite = starts == 4'b0101 || starts == 4'b1010;
 
     always @(posedge sclk) begin
-        starts      <= occupied;
-        upper_later <= position[1] ? !(|other_later) : |other_later;
-        all_seen    <= &seen;
-        aligned     <= &seen && !(&starts);
+        starts        <= occupied;
+        upper_later   <= position[1] ? !(|other_later) : |other_later;
+        retry_allowed <= !(&seen) && !(&align_retries);
+        aligned       <= &seen && !(&starts);
         if (opposite)
             cut <= starts[0] ? (upper_later ? 2'd3 : 2'd1) : (upper_later ? 2'd0 : 2'd2);
         else

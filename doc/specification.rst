@@ -292,7 +292,7 @@ Training
 ~~~~~~~~
 
 Each receiver trains on the idle pattern without a PLL. The DELAYF of every
-data bit is swept twice over the even steps 0, 2, ... 126, 64 steps a pass,
+data bit is swept twice over its even taps 0, 2, ... 126, 64 steps a pass,
 and each step is watched for 1,024 words. A step is good for a bit when the
 bit shows 12 equal idle nibbles in a row during the watch, and after the
 second pass a step counts as good if either pass found it good. The bit is set
@@ -302,13 +302,13 @@ closes it. Without such a window it is set half a bit (33 taps) from a single
 unstable zone. Each pair is then aligned in fabric so that it reads 1, 1, 0, 0
 in time, which absorbs skew between pairs of less than two bits.
 
-The tap is placed within 2 steps of the eye centre when the eye has sharp
-edges and a bad step on either side within the range. The unit testbench
-checks this limit on every pair.
+The tap is placed within 2 taps (50 ps at the assumed 25 ps a tap) of the eye
+centre when the eye has sharp edges and a bad step on either side within the
+range. The unit testbench checks this limit on every pair.
 
 Training takes 137,512 words (917 us) on a filterbank link and 137,254 words
 on the ring input, from the release of the link reset to ``trained``. A single
-pass over all 128 steps took 505 words less. Each step of a pass now moves the
+pass over all 128 taps took 505 words less. Each step of a pass now moves the
 delay two taps, which adds 2 x 63 x 8 - 127 x 4 = 500 words of moves, and the
 second pass adds one delay load of 5 words. One pass lasts 67,837 words on the
 ring input and 67,965 on a filterbank link.
@@ -333,11 +333,11 @@ holds such a gap, and a step is watched for 1,024.
   mode.
 - While ticks return to their phase at ``MIN_SPACING`` (see Block timebase),
   a ring gap in 200 MHz mode is only 5 words, which marks no step good. This
-  lasts at most 63 blocks (48,384 words) after a seat and 16 blocks after one
-  late frame. The two watches of a step lie one pass apart, 88 blocks in
-  200 MHz mode, so one return, or a seat's return followed at once by a late
-  frame's (79 blocks), can hide the runs from only one of them. The second
-  pass then restores the eye that the first one lost, and the reverse.
+  lasts at most 63 blocks after a seat and 16 blocks after one late frame.
+  The two watches of a step lie one pass apart, 88 blocks in 200 MHz mode, so
+  one return, or a seat's return followed at once by a late frame's (79
+  blocks), can hide the runs from only one of them. The second pass then
+  restores the eye that the first one lost, and the reverse.
 - A return over the final watch holds training back until it ends, by at most
   its own length and two further watches.
 

@@ -33,6 +33,7 @@ access, weight loads, readout and flash updates.
 | `python3 tb/top/run_xprop.py`, `python3 tb/top/run_netlist.py` | four-state run after reset, smoke test of the synthesized netlist |
 | `make release` | every full-size result from committed files, with the release criterion |
 | `make coverage` | line coverage of the unit, board and ring testbenches |
+| `make link-test` | the link training cases of the unit testbench |
 
 CI runs `.ci/run`, which installs what it uses and calls `make test PYTHON=/usr/bin/python3`.
 
@@ -55,6 +56,7 @@ changed this file:
 | Murphi models of ring join and control replay, under a minute each; 22 broken variants fail | passing (`make model`) | `doc/protocol_models.rst` |
 | Full-width RTL of every unit and the top level, lint-clean | written | `rtl/` |
 | Unit testbenches against the model (correlator, beamformer, ring path, filterbank deframer, timebase) and of the flash controller against a flash model, 22 cases | passing in CI | `tb/unit` |
+| Link training testbench (`link_phy` at bit level against an eye of known centre, 11 cases, 116 checks) | passing on the RTL of be23116 (`make link-test`), not yet run in CI | `runs/link-training.md` |
 | Single-board testbench, nine cases, 10,855 checks | passing in CI | `tb/top`, `runs/ci.md` |
 | Replays of protocol counterexamples: stale buffer entry, mid-second release | passing in CI (cases `stale_entry`, `mid_second_release`) | `doc/protocol_models.rst` |
 | Replays of the jump cases and of a ctrl reset with requests in flight | **not replayed** (known issue 8) | `doc/protocol_models.rst` |
@@ -86,11 +88,13 @@ changed this file:
    min-delay analysis, which gives the ECP5 global clock network no delay, so skew inside
    one clock tree is not in the check.
 3. While ticks return to their phase at `MIN_SPACING` in 200 MHz mode, ring frames are only
-   5 idle words apart, which marks no delay step good. A ring receiver that trains during
-   such a stretch (up to 63 blocks after a seat) sees part of its eye as bad and sets its
-   delay inside the true eye but nearer its edge (review row 22, medium). The eye search
-   now takes the widest part. A second sweep would remove the case and is not built. No
-   testbench case trains a ring input during a return.
+   5 idle words apart, which marks no delay step good. The sweep now makes two passes and
+   ORs them, which covers one return or a seat's return followed by a late frame's (review
+   row 22, `runs/link-training.md`). Two returns that start one pass (88 blocks) apart can
+   still hide a step from both passes, and the tap is then set in the widest part of the
+   split eye, inside the true eye but nearer its edge. Only the unit testbench trains a
+   ring input during a return, and it is not in the coverage run (`Makefile`). The
+   placement error of the sweep on even steps is one step.
 4. CI takes longer than the twenty minutes aimed at. Clean-clone runs of `.ci/run` took
    29 and 31 minutes (`runs/ci.md`), set by the ring base case (a 7-minute build and 24 minutes of
    simulation) with synthesis and place and route (26 minutes) beside it. Verilator threads
@@ -141,7 +145,7 @@ changed this file:
 
 `make test` runs `flow/run_suite.py`, which runs side by side, each with its own log in
 `build/suite`: the model's unit tests, the pin, timing-check and flash-image tests, the
-planted faults, the lint of the whole RTL, the unit testbenches, nine cases of the
+planted faults, the lint of the whole RTL, the unit testbenches, the link training cases, nine cases of the
 single-board testbench, the base case of the eight-board ring testbench, the four-state run,
 and the whole-design synthesis with the netlist smoke test, place and route and pack with
 the pulse-width and hold checks. It ends on one line of passed and failed steps. Shortened seconds of 41 and 40 blocks (even and odd) in the ring testbench

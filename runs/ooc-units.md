@@ -128,3 +128,43 @@ The correlator cell's four tag compares and the packet buffer read on every cycl
 
 The copies are 48 flip-flops a cell, and the whole netlist has all 576. The compares of
 7a56775 in beamlet_packer and link_phy were timed only in the whole design (run 10).
+
+## Link receiver with two sweep passes
+
+The training fix of be23116 (two passes over the even steps, a 64-word memory of the
+first pass per pair, and retries of the final watch) was timed with
+`flow/link_timing/run.sh SPEED PAIRS OUTDIR`. It places link_phy in a small test top on the
+balls of filterbank A (10 pairs) or ring RX (8 pairs) from `constraints/board.lpf`, with the
+link clock at 400 MHz so that SCLK is timed at 200 MHz, and the core clock at 133 MHz. The
+pair data leave through registered XOR stages to one pin. Default seed, static placer.
+"Before" is the RTL of a2eaaa5 in the same test top, "after" the RTL of be23116. This test
+top is not the one behind the link figures above, so the two tables are not comparable.
+
+| Unit | Clock | Target | Before, speed 8 | Before, speed 7 | After, speed 8 | After, speed 7 |
+|---|---|---|---|---|---|---|
+| link_phy, 10 pairs | SCLK | 200 | 213.0 | 205.3 | 225.3 | 201.9 |
+| link_phy, 10 pairs | core | 133 | 311.6 | 263.2 | 299.9 | 243.8 |
+| link_phy, 8 pairs | SCLK | 200 | 224.0 | 203.1 | 245.4 | 207.0 |
+| link_phy, 8 pairs | core | 133 | 303.3 | 249.4 | 355.1 | 296.9 |
+
+| Test top | LUT4 before | LUT4 after | TRELLIS_FF before | TRELLIS_FF after | TRELLIS_DPR16X4 before | after |
+|---|---|---|---|---|---|---|
+| 10 pairs | 759 | 803 | 1,021 | 1,039 | 30 | 42 |
+| 8 pairs | 648 | 695 | 875 | 891 | 26 | 34 |
+
+The first-pass memory maps to distributed RAM (12 and 8 TRELLIS_DPR16X4). On speed 7 the
+limiting SCLK path before and after is the eye search, from `span_less_one` through the
+width compare into `new_track` (4.95 ns after, 2.00 ns logic). The ten-pair receiver has
+0.9% margin there on this seed.
+
+A first version decided a retry from `&align_retries` and `&seen` inside the next-state
+logic of `state`. It missed on speed 7 with ten pairs:
+
+```
+ERROR: Max frequency for clock '$glbnet$sclk': 194.10 MHz (FAIL at 200.00 MHz)
+Info: 1.71 ns logic, 3.44 ns routing      (align_retries to state, six LUTs)
+```
+
+The decision is now the register `retry_allowed`, formed beside `aligned` from the same
+inputs, and the path is gone. No other seed was run, and the edge-clock pulse width is not
+covered by these runs.

@@ -105,7 +105,6 @@ module tb_link_phy #(
     integer frame_index = 0;
     integer word_index = 0;                 // within the frame and its gap
     integer frames_sent = 0;
-    reg [63:0] words_sent = 0;
 
     task next_word(output [WORD_BITS-1:0] word);
         begin
@@ -131,7 +130,6 @@ module tb_link_phy #(
                     end
                 end
             end
-            words_sent = words_sent + 1;
         end
     endtask
 

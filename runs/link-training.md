@@ -46,8 +46,27 @@ Other runs on be23116:
 - `make lint`: clean.
 - `TB_BUILD_JOBS=3 python3 tb/top/run_board.py base` and `link_resets`: 1,131 and 1,248
   checks passed, none failed (343 s and 305 s of simulation), the same counts as in CI.
+- `make link-test` on 5886c67 (the same RTL, the bench without an unused counter), one case
+  after another as CI runs it: 11 passed in 570 s.
+- `python3 tb/top/run_xprop.py` on 5886c67: 40 passed, 0 failed. That run carries no link
+  traffic, so it does not reach the second pass. The first-pass memory has no reset, and
+  every word of it is written in the first pass before the second pass reads it.
 - The stream check was seen to fail on a copy of link_phy with the two words of each FIFO
   pair swapped (`ring_gap_17`: 12 word errors, stream 0 of 1).
+
+- Whole design on 5886c67, `make synth` and `make pnr TOP_SPEED=7` (committed seed 2, no
+  allow-fail option), then `flow/check_pulse_width.py`, `flow/check_hold.py` and
+  `flow/check_crossings.py`: every clock met, pulse width PASS (383 checks), no hold
+  violation, crossings PASS (56 synchronizers, 27 table rows). Against release run 10 of
+  3e6e20a on the same seed (`runs/pnr-grade7.md`), in MHz:
+
+| Run | core | eth_rx | eth | fb_a | fb_b | ring_rx | ring_tx | ctrl |
+|---|---|---|---|---|---|---|---|---|
+| 10, 3e6e20a, seed 2 | 108.52 | 189.29 | 143.06 | 166.78 | 159.26 | 166.36 | 193.87 | 66.59 |
+| 5886c67, seed 2 | 106.36 | 188.64 | 156.69 | 171.23 | 170.01 | 165.02 | 213.77 | 74.54 |
+
+  TRELLIS_RAMW is 261 of 10,455. Other seeds and grade 8 were not run on this commit, and
+  the design was not packed.
 
 Not run or not covered: two returns one pass apart, which still split the eye (README known
 issue 3); any board or ring testbench case that trains a ring input during a return; the

@@ -1,0 +1,74 @@
+# Link training during a return at MIN_SPACING
+
+While ticks return to their phase at `MIN_SPACING`, ring frames are 5 idle words apart,
+and no delay step sees the 12 equal idle nibbles that make it good. The single sweep of
+128 taps watched each tap once, so a return of up to 63 blocks (about 45 steps) marked a
+stretch of good taps as bad. The eye was split, and the widest part was taken.
+
+We wrote the link training cases of `tb/unit/test_link_phy.py` first (commit 13645d7) and
+ran them on the RTL of a2eaaa5. The bench drives link_phy at bit level with an eye of
+1,167 ps whose centre is known to the picosecond, and checks every pair against the
+specification's limit of 2 taps from that centre. Each run below is
+`python3 -m pytest -q -s tb/unit/test_link_phy.py` in two groups side by side, with the
+committed bench of the commit named.
+
+```
+FAIL pair 0 at step 55, 11.50 steps from the nearest eye centre     (return_at_start)
+FAIL pair 0 at step 31, 12.50 steps from the nearest eye centre     (return_middle)
+FAIL training took 273489 words, expected 136749 to 186467          (return_late)
+```
+
+The fix sweeps the even taps twice, 64 steps a pass, and keeps the result of the first
+pass in a 64-word memory of one bit a pair. A step counts as good if either pass saw its
+run. The two watches of a step are one pass (67,837 words, 88 blocks) apart, longer than a
+return. In `return_late` the return also covered the final watch at the placed taps, so
+alignment failed and training started over. A pair that sees no run there is now watched
+again, up to 63 times. Every pair of every case now lands half a tap from the centre, and
+training grows by 505 words.
+
+| Case (8 pairs unless noted) | a2eaaa5, bench 13645d7 | be23116 |
+|---|---|---|
+| `idle`, `fb_gap_71`, `fb_gap_263` (10 pairs) | 12 passed each, 137,007 words | 12 passed each, 137,512 words |
+| `ring_gap_17`, `ring_gap_15`, `ring_gap_209` | 10 passed each, 136,749 words | 10 passed each, 137,254 words |
+| `return_at_start` | 8 of 8 pairs 11.5 to 12.5 taps off | passed, 0.5 taps off |
+| `return_early` | 8 of 8 pairs 8.8 taps off (single-zone rule) | passed, 0.5 taps off |
+| `return_middle` | 8 of 8 pairs 11.5 to 12.5 taps off | passed, 0.5 taps off |
+| `return_late` | placed 0.5 taps off after a restart, 273,489 words | passed, 148,749 words (11 retries) |
+| `late_frame` | 8 of 8 pairs 11.5 to 12.5 taps off | passed, 0.5 taps off |
+| Total | 83 passed, 33 failed, 9 min 8 s | 116 passed, 0 failed, 7 min 46 s |
+
+The first version of the fix decided a retry inside the next-state logic and missed SCLK on
+grade 7 with ten pairs (`runs/ooc-units.md`). The decision is now a register, and the
+figures above are from be23116 with it.
+
+Other runs on be23116:
+
+- `make lint`: clean.
+- `TB_BUILD_JOBS=3 python3 tb/top/run_board.py base` and `link_resets`: 1,131 and 1,248
+  checks passed, none failed (343 s and 305 s of simulation), the same counts as in CI.
+- `make link-test` on 5886c67 (the same RTL, the bench without an unused counter), one case
+  after another as CI runs it: 11 passed in 570 s.
+- `python3 tb/top/run_xprop.py` on 5886c67: 40 passed, 0 failed. That run carries no link
+  traffic, so it does not reach the second pass. The first-pass memory has no reset, and
+  every word of it is written in the first pass before the second pass reads it.
+- The stream check was seen to fail on a copy of link_phy with the two words of each FIFO
+  pair swapped (`ring_gap_17`: 12 word errors, stream 0 of 1).
+
+- Whole design on 5886c67, `make synth` and `make pnr TOP_SPEED=7` (committed seed 2, no
+  allow-fail option), then `flow/check_pulse_width.py`, `flow/check_hold.py` and
+  `flow/check_crossings.py`: every clock met, pulse width PASS (383 checks), no hold
+  violation, crossings PASS (56 synchronizers, 27 table rows). Against release run 10 of
+  3e6e20a on the same seed (`runs/pnr-grade7.md`), in MHz:
+
+| Run | core | eth_rx | eth | fb_a | fb_b | ring_rx | ring_tx | ctrl |
+|---|---|---|---|---|---|---|---|---|
+| 10, 3e6e20a, seed 2 | 108.52 | 189.29 | 143.06 | 166.78 | 159.26 | 166.36 | 193.87 | 66.59 |
+| 5886c67, seed 2 | 106.36 | 188.64 | 156.69 | 171.23 | 170.01 | 165.02 | 213.77 | 74.54 |
+
+  TRELLIS_RAMW is 261 of 10,455. Other seeds and grade 8 were not run on this commit, and
+  the design was not packed.
+
+Not run or not covered: two returns one pass apart, which still split the eye (README known
+issue 3); any board or ring testbench case that trains a ring input during a return; the
+coverage run, which leaves this bench out; training in 160 MHz mode, where no ring gap is
+shorter than 13 words; a real DELAYF, whose step is assumed to be 25 ps.

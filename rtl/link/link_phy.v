@@ -350,6 +350,17 @@ module link_phy #(
     reg [38:0]          step_track;
     reg                 step_seen;
     reg [6:0]           span_less_one;      // tap - run_start - 1, in taps
+    reg                 judged_valid;
+    reg [PAIR_BITS-1:0] judged_pair;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg [38:0]          judged_track;       // bit 31 is replaced by judged_seen
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg [6:0]           judged_tap;
+    reg                 judged_seen;
+    reg [6:0]           judged_span;
+    reg                 judged_opens;
+    reg                 judged_closes;
+    reg [6:0]           judged_middle;
     reg                 write_valid;
     reg [PAIR_BITS-1:0] write_pair;
     reg [38:0]          write_track;
@@ -368,30 +379,30 @@ module link_phy #(
     reg [PAIRS-1:0]     later_select;
     reg                 later;
 
+    // The compares and the middle of a closing run are registered a cycle
+    // before the new track word is formed, because the two in one cycle
+    // missed the link clock on grade 7. A pair's track is read again only
+    // at the next step, so the extra cycle is free.
     wire [6:0]  eye_span     = step_track[38:32];  // eye width less one
     wire        last_stable  = step_track[31];
     wire        left_bounded = step_track[30];
     wire        eye_found    = step_track[29];
-    wire        zone_found   = step_track[28];
     wire [6:0]  run_start    = step_track[27:21];
-    wire [6:0]  eye_center   = step_track[20:14];
-    wire [6:0]  zone_low     = step_track[13:7];
-    wire [6:0]  zone_high    = step_track[6:0];
 
     wire        run_opens    = step_seen && !last_stable;
     wire        eye_closes   = !step_seen && last_stable && left_bounded &&
                                span_less_one >= MIN_EYE_TAPS - 1'b1 && (!eye_found || span_less_one > eye_span);
     wire [6:0]  run_middle   = run_start + {1'b0, span_less_one[6:1]};
 
-    wire [38:0] new_track = {eye_closes ? span_less_one : eye_span,
-                             step_seen,
-                             left_bounded || run_opens,
-                             eye_found || eye_closes,
-                             zone_found || !step_seen,
-                             run_opens ? tap : run_start,
-                             eye_closes ? run_middle : eye_center,
-                             !step_seen && !zone_found ? tap : zone_low,
-                             !step_seen ? tap : zone_high};
+    wire [38:0] new_track = {judged_closes ? judged_span : judged_track[38:32],
+                             judged_seen,
+                             judged_track[30] || judged_opens,
+                             judged_track[29] || judged_closes,
+                             judged_track[28] || !judged_seen,
+                             judged_opens ? judged_tap : judged_track[27:21],
+                             judged_closes ? judged_middle : judged_track[20:14],
+                             !judged_seen && !judged_track[28] ? judged_tap : judged_track[13:7],
+                             !judged_seen ? judged_tap : judged_track[6:0]};
 
     always @(posedge sclk) begin
         read_valid <= (state == EVALUATE || state == PLACE) && pass < READ_PASSES;
@@ -405,8 +416,18 @@ module link_phy #(
         step_seen     <= track_seen;
         span_less_one <= tap + ~track_word[27:21];
 
-        write_valid <= step_valid;
-        write_pair  <= step_pair;
+        judged_valid  <= step_valid;
+        judged_pair   <= step_pair;
+        judged_track  <= step_track;
+        judged_tap    <= tap;
+        judged_seen   <= step_seen;
+        judged_span   <= span_less_one;
+        judged_opens  <= run_opens;
+        judged_closes <= eye_closes;
+        judged_middle <= run_middle;
+
+        write_valid <= judged_valid;
+        write_pair  <= judged_pair;
         write_track <= new_track;
         if (write_valid)
             track[write_pair] <= write_track;

@@ -168,3 +168,17 @@ Info: 1.71 ns logic, 3.44 ns routing      (align_retries to state, six LUTs)
 The decision is now the register `retry_allowed`, formed beside `aligned` from the same
 inputs, and the path is gone. No other seed was run, and the edge-clock pulse width is not
 covered by these runs.
+
+Commit after 6741e77 registers the width compare and the middle of a closing run a cycle
+before the track word is formed (a pair's track is read again only at the next step), and
+gives each side of `async_fifo` a local reset flop. The same test top (`flow/link_timing/run.sh`,
+default seed) then gives:
+
+| Unit | Clock | Target | Speed 8 | Speed 7 | Limiting path on speed 7 |
+|---|---|---|---|---|---|
+| link_phy, 10 pairs | SCLK | 200 | 241.8 | 227.1 | |
+| link_phy, 10 pairs | core | 133 | 305.6 | 284.3 | |
+| link_phy, 8 pairs | SCLK | 200 | 233.5 | 207.8 | `recheck` to the write enable of the first-pass memory, 4.81 ns (1.62 logic) |
+| link_phy, 8 pairs | core | 133 | 314.9 | 287.1 | |
+
+The link unit bench (`make link-test`) passed 11 of 11 cases on this RTL.

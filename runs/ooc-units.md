@@ -169,7 +169,7 @@ The decision is now the register `retry_allowed`, formed beside `aligned` from t
 inputs, and the path is gone. No other seed was run, and the edge-clock pulse width is not
 covered by these runs.
 
-Commit after 6741e77 registers the width compare and the middle of a closing run a cycle
+Commit b112f20 registers the width compare and the middle of a closing run a cycle
 before the track word is formed (a pair's track is read again only at the next step), and
 gives each side of `async_fifo` a local reset flop. The same test top (`flow/link_timing/run.sh`,
 default seed) then gives:

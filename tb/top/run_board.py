@@ -2,6 +2,7 @@ import argparse
 import copy
 import hashlib
 import json
+import math
 import os
 import re
 import shutil
@@ -58,7 +59,8 @@ DEST_PORTS = (4661, 4662)
 WORD_PS = 1e12 / 150e6
 FRAME_PS = 697 * WORD_PS
 TICK_LATENCY_PS = 190_000           # last frame word to tick, measured
-SETTLE_BLOCKS = 65                  # a seat can come up to MIN_SPACING late, and ticks return by 8 cycles a block
+# A seat can come up to MIN_SPACING late, and ticks return by 8 cycles a block.
+SETTLE_BLOCKS = {200: 65, 160: 81}
 TX_LEAD_PS = 1_300_000              # tick to the first ring word of the upstream board
 TRAINING_PS = 1_150_000_000         # link clock start to the first frame, for a training of about 920 us
 PPS_LEAD_PS = 5_300_000             # PPS to the first word of block 0 of an even second
@@ -186,7 +188,7 @@ class Bench:
         with a hold must not change over that many ticks after its own."""
         if words is None:
             key = (tick, address, count)
-            if timed and tick - max(self.seats) < SETTLE_BLOCKS:
+            if timed and tick - max(self.seats) < SETTLE_BLOCKS[self.mode]:
                 ticks = range(tick - 2, tick + 2 + hold)
             else:
                 ticks = range(tick, tick + 1 + hold)
@@ -616,8 +618,12 @@ def run(name, simulator="verilator", timeout=3600, t0=None, workdir=None):
 # SCENARIOS
 
 
-def base_bench(name, case_file="board_k3.json", position=3, **settings):
+def base_bench(name, case_file="board_k3.json", position=3, mode=200, **settings):
+    if mode != 200:
+        name = f"{name}_{mode}"
+        case_file = case_file.replace(".json", f"_{mode}.json")
     bench = Bench(name, case_file, position, **settings)
+    assert bench.mode == mode, f"{case_file} is not a {mode} MHz case"
     bench.group("power_on")
     bench.at_time(60_000_000)
     bench.read(IMAGE_ID, words=[0xBF010100], mask=0xFFFFFF00, status=1)
@@ -660,30 +666,36 @@ def readout(bench, second, reads, epoch=None):
     bench.read(CORR_COMPLETE, 2, tick=complete, patch=patch)
 
 
+def blocks_before(bench, second, count):
+    """The timestamp count blocks ahead of the first block of second, where the case files place arms."""
+    return bench.timeline.timestamp(bench.n(second) - count)
+
+
 def timed_read(bench, address, count, tick, offset=600_000, patch=None):
     """A register that changes with the ticks, read as the first request after tick."""
     bench.at(tick, offset)
     bench.read(address, count, tick=tick, patch=patch, timed=True)
 
 
-def scenario_base():
+def scenario_base(mode=200):
     """Position 3 of 8, B 50 ns late, a corrupt B frame, a corrupt ring frame, stalls, arms, replays and
     bank readouts."""
-    bench = base_bench("base", b_late_ps=50_000, station_ppb=80_000, ring_ppb=-20_000)
+    bench = base_bench("base", mode=mode, b_late_ps=50_000, station_ppb=80_000, ring_ppb=-20_000)
     n = bench.n
     k = bench.k
 
     # Arms at 65 and 64 blocks before second 21 are accepted, and a repeated
     # arm gets the stored response instead of BUSY.
     bench.group("arms")
-    bench.arm(19, 56)
-    bench.arm(19, 57)
+    armed = blocks_before(bench, 21, 64)
+    bench.arm(*blocks_before(bench, 21, 65))
+    bench.arm(*armed)
     bench.duplicate()
-    bench.read(ARM_STATUS, 3, tick=n(19, 57))
+    bench.read(ARM_STATUS, 3, tick=n(*armed))
 
     bench.group("seated")
     bench.read(EPOCH, words=[1])
-    bench.read(RING_CONFIG, tick=n(19, 57))
+    bench.read(RING_CONFIG, tick=n(*armed))
 
     bench.group("inputs")
     timed_read(bench, INPUT_STATE, 1, n(20, 3))
@@ -708,7 +720,7 @@ def scenario_base():
     # A weight arm 63 blocks before second 23 and a select arm for a second
     # already begun are refused with LATE.
     bench.group("late_arms")
-    bench.arm(21, 58)
+    bench.arm(*blocks_before(bench, 23, 63))
     bench.arm(22, 1)
     bench.read(ARM_STATUS, 3, tick=n(22, 1))
 
@@ -739,16 +751,17 @@ def final_reads(bench, last, epoch=1, pps=True):
     bench.end_at(last + 6)
 
 
-def scenario_end():
+def scenario_end(mode=200):
     """Position 7 of 8, the beamlet packets of both ports, ring adder saturation and a corrupt A frame."""
-    bench = base_bench("end", "board_k7.json", 7, station_ppb=80_000, ring_ppb=-20_000)
+    bench = base_bench("end", "board_k7.json", 7, mode=mode, station_ppb=80_000, ring_ppb=-20_000)
     n = bench.n
     k = bench.k
 
     bench.group("arms")
-    bench.arm(19, 56)
-    bench.arm(19, 57)
-    bench.read(ARM_STATUS, 3, tick=n(19, 57))
+    armed = blocks_before(bench, 21, 64)
+    bench.arm(*blocks_before(bench, 21, 65))
+    bench.arm(*armed)
+    bench.read(ARM_STATUS, 3, tick=n(*armed))
 
     bench.group("inputs")
     timed_read(bench, INPUT_STATE, 1, n(20, 3))
@@ -825,45 +838,66 @@ def patch_fields(*fields):
     return patch
 
 
-def link_reset(bench, link, domain, n_reset, rejoin_second):
+RETRAIN_PS = 935_000_000            # reset request to a trained link
+
+
+def rejoin_second(bench, n_reset):
+    """The second from which a link reset in the frame of block n_reset is used again."""
+    trained = n_reset + math.ceil(RETRAIN_PS / bench.block_ps)
+    second = bench.timeline.timestamp(trained)[0] + 1
+    assert bench.n(second) - 6 - trained >= 8, f"{bench.name}: a link reset at block {n_reset} retrains too close " \
+                                                "to the end of its second"
+    return second
+
+
+def link_reset(bench, link, domain, n_reset):
     """A link domain held in reset for about 20 us in the frame of block n_reset. The link retrains for
-    about 180 blocks, so the model sees it lost until shortly before the second in which it is used
-    again, and it is Down while it retrains."""
+    about 180 blocks (146 in 160 MHz mode), so the model sees it lost until shortly before the second in
+    which it is used again, and it is Down while it retrains. Returns that second."""
     n = bench.n
     bench.group(f"{domain}_reset")
     bench.at(n_reset - 1)
     bench.write(DOMAIN_RESET, [1 << DOMAINS[domain]])
     bench.read(RESET_STATUS, words=[1 << DOMAINS[domain]], mask=0x7F)
     bench.write(DOMAIN_RESET, [0])
-    lost_until = n(rejoin_second) - 6
+    rejoin = rejoin_second(bench, n_reset)
+    lost_until = n(rejoin) - 6
     if link == "ring":
         first = n_reset - 2 - 2 * bench.k
         bench.emulate_loss("ring", first, lost_until - first)
     else:
         bench.emulate_loss(link, n_reset, lost_until - n_reset)
+    return rejoin
 
 
-def scenario_link_resets():
+def scenario_link_resets(mode=200):
     """Each link domain reset alone in mid-traffic through DOMAIN_RESET, then retrained and rejoined."""
-    bench = base_bench("link_resets", "board_k3_links.json", station_ppb=80_000)
+    bench = base_bench("link_resets", "board_k3_links.json", mode=mode, station_ppb=80_000)
     n = bench.n
     timed_read(bench, INPUT_STATE, 1, n(20, 12))
-    link_reset(bench, "a", "fb_a", n(20, 20), 24)
-    link_reset(bench, "ring", "ring_rx", n(20, 30), 24)
+
+    # The 160 MHz resets come earlier, because a block is longer and the
+    # links would otherwise finish training just before a second boundary.
+    first = (20, 20) if mode == 200 else (20, 14)
+    second = (20, 30) if mode == 200 else (20, 18)
+    rejoin = link_reset(bench, "a", "fb_a", n(*first))
+    rejoin_ring = link_reset(bench, "ring", "ring_rx", n(*second))
+    assert rejoin_ring == rejoin, "link A and the ring input rejoin in different seconds"
     bench.group("retraining")
     timed_read(bench, INPUT_STATE, 1, n(21, 50), patch=patch_fields((0, 2, 0), (4, 2, 0)))
-    timed_read(bench, INPUT_STATE, 1, n(24, 2))
-    link_reset(bench, "b", "fb_b", n(24, 10), 28)
+    timed_read(bench, INPUT_STATE, 1, n(rejoin, 2))
+
+    rejoin_b = link_reset(bench, "b", "fb_b", n(rejoin, 10))
     bench.group("retraining_b")
-    timed_read(bench, INPUT_STATE, 1, n(25, 50), patch=patch_field(2, 2, 0))
-    timed_read(bench, INPUT_STATE, 1, n(28, 2))
+    timed_read(bench, INPUT_STATE, 1, n(rejoin + 1, 50), patch=patch_field(2, 2, 0))
+    timed_read(bench, INPUT_STATE, 1, n(rejoin_b, 2))
     bench.group("cut_frames")
     for register in range(3):
         bench.read_range(CRC_ERRORS + register, 0, 1)
     bench.group("end")
-    timed_read(bench, SAT_COUNT, 1, n(28, 5), offset=2_500_000)
+    timed_read(bench, SAT_COUNT, 1, n(rejoin_b, 5), offset=2_500_000)
     bench.read(EPOCH, words=[1])
-    bench.end_at(n(28, 10))
+    bench.end_at(n(rejoin_b, 10))
     return bench
 
 
@@ -909,10 +943,10 @@ def core_reset(bench, m, hold, gap_ps, epoch):
     return seat
 
 
-def scenario_port_resets():
+def scenario_port_resets(mode=200):
     """The core reset across the first block of a second, further core resets with accesses at the
     release, ring_tx, eth and eth_rx resets alone in mid-traffic, and eth_rx reset pulses."""
-    bench = base_bench("port_resets", "board_k3_links.json", station_ppb=-60_000, ring_ppb=40_000)
+    bench = base_bench("port_resets", "board_k3_links.json", mode=mode, station_ppb=-60_000, ring_ppb=40_000)
     n = bench.n
 
     ring_tx_reset(bench, n(20, 10), 500_000)
@@ -975,10 +1009,10 @@ def scenario_port_resets():
     return bench
 
 
-def scenario_readout():
+def scenario_readout(mode=200):
     """A long second read back through the control port: every cell and subband, the valid counts, the
     subband power of every path."""
-    bench = base_bench("readout", "board_k3_long.json", station_ppb=40_000)
+    bench = base_bench("readout", "board_k3_long.json", mode=mode, station_ppb=40_000)
     n = bench.n
     k = bench.k
     bank = 20 % 2
@@ -1067,6 +1101,11 @@ SCENARIOS = {
     "stale_entry": scenario_stale_entry,
     "ctrl_reset_in_flight": scenario_ctrl_reset_in_flight,
     "mid_second_release": scenario_mid_second_release,
+    "base_160": lambda: scenario_base(160),
+    "end_160": lambda: scenario_end(160),
+    "readout_160": lambda: scenario_readout(160),
+    "port_resets_160": lambda: scenario_port_resets(160),
+    "link_resets_160": lambda: scenario_link_resets(160),
 }
 
 

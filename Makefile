@@ -101,7 +101,8 @@ release-seed-%:
 COVERAGE_BUILD = $(abspath $(BUILD))/coverage
 COVERAGE_ENV = TB_COVERAGE=1 TB_UNIT_BUILD=$(COVERAGE_BUILD)/tb_unit TB_TOP_BUILD=$(COVERAGE_BUILD)/tb_top \
   TB_RING_BUILD=$(COVERAGE_BUILD)/tb_ring
-COVERAGE_TOP_CASES = readout port_resets link_resets end stale_entry mid_second_release base b_on_time b_late
+COVERAGE_TOP_CASES = readout port_resets link_resets end stale_entry mid_second_release base b_on_time b_late \
+  readout_160 port_resets_160 link_resets_160 end_160 base_160 train_in_return
 
 coverage:
 	rm -rf $(COVERAGE_BUILD)/tb_unit $(COVERAGE_BUILD)/report

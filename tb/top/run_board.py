@@ -21,6 +21,7 @@ from bfmodel.board import (ARM_STATUS, BEAMLET_POWER, CORR_COMPLETE, CORRELATION
 from bfmodel.case import CaseRun, normalize  # noqa: E402
 from bfmodel.frames import flip_bit, retime_ring_frame  # noqa: E402
 from bfmodel.gen import write_outputs  # noqa: E402
+from bfmodel.timebase import MIN_SPACING  # noqa: E402
 
 COVERAGE = os.environ.get("TB_COVERAGE") == "1"
 BUILD = Path(os.environ.get("TB_TOP_BUILD", REPO / "build" / ("coverage/tb_top" if COVERAGE else "tb_top")))
@@ -136,6 +137,7 @@ class Bench:
         self.end_n = None
         self.notes = []
         self.seats = [0]
+        self.upstream_late = {}         # upstream tick to extra delay of its ring frame, ps
 
     # TIMES
     def n(self, second, block=0):
@@ -357,7 +359,8 @@ class Bench:
                     words = flip_bit(words, fault.get("word", 100), fault.get("bit", 0))
                 else:
                     words = retime_ring_frame(words, *self.timeline.timestamp(n + 1))
-            lines.append(f"F {round(self.start(sent) + self.tick_lag + TX_LEAD_PS)} {len(words)}")
+            late = self.upstream_late.get(sent, 0)
+            lines.append(f"F {round(self.start(sent) + self.tick_lag + TX_LEAD_PS + late)} {len(words)}")
             lines.extend(f"{w:08X}" for w in words)
         (workdir / "ring_in.txt").write_text("\n".join(lines) + "\n")
 
@@ -1090,6 +1093,62 @@ def scenario_mid_second_release():
     return bench
 
 
+def upstream_return(bench, sent, late_ps):
+    """The upstream board ticks late_ps late at its tick sent and closes the lag at MIN_SPACING, so its
+    ring frames come closer than a block apart until they are back in phase. Returns the blocks it takes."""
+    step = bench.block_ps - MIN_SPACING[bench.mode] * 10_000
+    blocks = math.ceil(late_ps / step)
+    for j in range(blocks):
+        bench.upstream_late[sent + j] = round(late_ps - j * step)
+    return blocks
+
+
+def scenario_train_in_return():
+    """The ring input retrains while the upstream ticks return to their phase at MIN_SPACING, with ring
+    frames 5 idle words apart: once after a seat of the upstream board and once after one late upstream
+    frame. The upstream frames keep the content of an undisturbed board, and only their timing follows the
+    seat and the late frame."""
+    bench = base_bench("train_in_return", "board_k3_links.json", station_ppb=80_000)
+    n = bench.n
+    k = bench.k
+    timed_read(bench, INPUT_STATE, 1, n(20, 12))
+
+    # The sweep after a ring_rx reset watches tap t about 1.3 + 1.375 t
+    # blocks after the reset, and the eyes of the bench lie between taps 50
+    # and 125. The upstream board sends nothing for four ticks and seats
+    # 503 cycles late, the longest return, which then covers taps 67 to 110.
+    reset = n(20, 20)
+    rejoin = link_reset(bench, "ring", "ring_rx", reset)
+    seat = reset + 90
+    bench.fault("ring", "drop", seat - 2 * k - 4, 4)
+    blocks = upstream_return(bench, seat, 5_030_000)
+    bench.notes.append(f"upstream seat at tick {seat}, return of {blocks} blocks")
+    bench.group("seat_return")
+    timed_read(bench, INPUT_STATE, 1, n(21, 50), patch=patch_field(4, 2, 0))
+    timed_read(bench, INPUT_STATE, 1, n(rejoin, 2))
+
+    # One upstream frame comes 128 cycles late, and the return of the ticks
+    # after it covers taps 85 to 97.
+    reset = n(rejoin, 10)
+    rejoin_late = link_reset(bench, "ring", "ring_rx", reset)
+    late = reset + 116
+    blocks = upstream_return(bench, late, 1_280_000)
+    bench.notes.append(f"upstream frame late at tick {late}, return of {blocks} blocks")
+    bench.group("late_return")
+    timed_read(bench, INPUT_STATE, 1, n(rejoin + 1, 50), patch=patch_field(4, 2, 0))
+    timed_read(bench, INPUT_STATE, 1, n(rejoin_late, 2))
+
+    # Each reset may cut the ring frame on the line.
+    bench.group("end")
+    bench.read_range(CRC_ERRORS, 0, 0)
+    bench.read_range(CRC_ERRORS + 1, 0, 0)
+    bench.read_range(CRC_ERRORS + 2, 0, 2)
+    timed_read(bench, SAT_COUNT, 1, n(rejoin_late, 5), offset=2_500_000)
+    bench.read(EPOCH, words=[1])
+    bench.end_at(n(rejoin_late, 10))
+    return bench
+
+
 SCENARIOS = {
     "base": scenario_base,
     "end": scenario_end,
@@ -1101,6 +1160,7 @@ SCENARIOS = {
     "stale_entry": scenario_stale_entry,
     "ctrl_reset_in_flight": scenario_ctrl_reset_in_flight,
     "mid_second_release": scenario_mid_second_release,
+    "train_in_return": scenario_train_in_return,
     "base_160": lambda: scenario_base(160),
     "end_160": lambda: scenario_end(160),
     "readout_160": lambda: scenario_readout(160),

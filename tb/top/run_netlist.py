@@ -10,23 +10,26 @@ import zlib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from run_board import (BOARD_ID as BOARD_ID_REGISTER, BUILD_ID, DEST_IP, DEST_MAC, DEST_MAC_HI, DEST_PORTS, EPOCH,
+                       HOST_IP, HOST_MAC, IMAGE_ID, INPUT_STATE, RING_CONFIG, SCRATCH, Bench, timed_read)
 from run_xprop import primitive_models
 
 TOP_DIR = Path(__file__).resolve().parent
 REPO = TOP_DIR.parents[1]
 BUILD = Path(os.environ.get("TB_SMOKE_BUILD", REPO / "build" / "smoke"))
 
-BOARD_ID = 3
+BOARD_ID = 7
 BOARD_MAC = 0x025042460000 + BOARD_ID
 BOARD_IP = 0x0A000010 + BOARD_ID
-HOST_MAC = 0x02000000AB01
-HOST_IP = 0x0A000001
-HOST_PORT = 50000
-CONTROL_PORT = 4660
 
 ARP_PS = 46_000_000                 # after the power-on reset of 40.96 us
 HOST_START_PS = 52_000_000
-LIMIT_PS = 200_000_000
+LIMIT_PS = 1_700_000_000
+
+# The links run from power-on and train by about 960 us, so the first
+# frame can follow soon after.
+FRAMES_PS = 1_000_000_000
+CASE = "netlist_k7.json"
 
 # DP16KD parameters that the project's model does not declare. They are
 # removed from the netlist only where they hold the value that changes
@@ -37,23 +40,59 @@ NEUTRAL_PARAMETERS = {"CLKAMUX": "CLKA", "CLKBMUX": "CLKB"}
 YOSYS_MODELS = ("common_sim.vh", "ccu2c_sim.vh")
 
 
-def host_script(build_id):
-    lines = [f"H {BOARD_MAC:012x} {BOARD_IP:08x} {CONTROL_PORT} {HOST_MAC:012x} {HOST_IP:08x} {HOST_PORT} 0",
-             "G identity",
-             f"T {HOST_START_PS}",
-             "R 0 1 1 ffffff00 bf010100",
-             "S",
-             "R 0 0 1 ffffff00 bf010100",
-             f"R 1 0 1 ffffffff {build_id:x}",
-             f"R 3 0 1 ffffffff {BOARD_ID:x}",
-             "R 4 0 1 ffffffff 170",
-             "G scratch",
-             "W 2 0 1 1 5eed1234",
-             "R 2 0 1 ffffffff 5eed1234",
-             "G core",
-             "R 12 0 1 0 0",
-             "E"]
-    return "\n".join(lines) + "\n"
+def data_bench(build_id):
+    """Identity reads and a scratch write, which the RTL run repeats, then the configuration and arms of
+    position 7 and a few blocks of traffic, checked against the model."""
+    # The three links run in step, without skew or jitter, so that their
+    # edges fall on common times, which the netlist simulation needs.
+    bench = Bench("netlist", CASE, BOARD_ID, osc_ppb=0, ring_ppb=0, host_ppb=0, skew_ps=0, jitter_ps=0,
+                  t0_ps=FRAMES_PS)
+    bench.fixed_t0 = True
+    bench.link_phases = (1_300, 1_300)
+    for link in ("a", "b", "ring"):
+        bench.stop_link(link, 0, 0)
+    n = bench.n
+
+    bench.group("identity")
+    bench.at_time(HOST_START_PS)
+    bench.read(IMAGE_ID, words=[0xBF010100], mask=0xFFFFFF00, status=1)
+    bench.sync()
+    bench.read(IMAGE_ID, words=[0xBF010100], mask=0xFFFFFF00)
+    bench.read(BUILD_ID, words=[build_id])
+    bench.read(BOARD_ID_REGISTER, words=[BOARD_ID])
+    bench.read(RING_CONFIG, words=[0x170])
+    bench.group("scratch")
+    bench.write(SCRATCH, [0x5EED1234])
+    bench.read(SCRATCH, words=[0x5EED1234])
+    bench.group("core")
+    bench.read(EPOCH, words=[0], mask=0)
+
+    bench.group("configuration")
+    bench.write(DEST_MAC_HI, [DEST_MAC >> 32, DEST_MAC & 0xFFFFFFFF, DEST_IP, *DEST_PORTS])
+    bench.configure()
+    bench.group("arms")
+    bench.arm(19, 195244)
+    bench.arm(19, 195245)
+
+    # The ring input is used from the upstream frame of block (20, 0),
+    # which arrives 16 blocks later.
+    # The last read keeps the host busy until the final frames are out.
+    bench.group("data")
+    timed_read(bench, INPUT_STATE, 1, n(20, 2))
+    timed_read(bench, INPUT_STATE, 1, n(20, 18))
+    timed_read(bench, INPUT_STATE, 1, n(20, 22))
+    bench.end_at(n(20, 23))
+    return bench
+
+
+def quiet_files(folder):
+    """Link files with every link stopped, and monitors that expect nothing, for the RTL run."""
+    for name in ("fb_a.txt", "fb_b.txt", "ring_in.txt"):
+        (folder / name).write_text(f"C 0 1000 0 0 0 {10 * LIMIT_PS}\n")
+    (folder / "ring_expect.txt").write_text(f"H {BOARD_ID} 8 0 0\n")
+    for port in (0, 1):
+        (folder / f"packets_p{port}.txt").write_text(
+            f"H {DEST_MAC:012x} {BOARD_MAC:012x} {BOARD_IP:08x} {DEST_IP:08x} {DEST_PORTS[port]} {port} 0 0\n")
 
 
 def arp_request():
@@ -215,10 +254,23 @@ def main(argv=None):
     (work / "yosys_cells.v").write_text("`define NO_INCLUDES\n"
                                         + "".join(f'`include "{name}"\n' for name in YOSYS_MODELS))
 
+    # STIMULUS
+    # The netlist run carries the traffic. The RTL run in Icarus, whose
+    # build takes seconds but which runs traffic slowly, makes only the
+    # requests before the configuration, with the links stopped.
+    started = time.time()
+    data = data_bench(build_id)
+    data.prepare(work / "netlist")
+    host = (work / "netlist" / "host.txt").read_text().splitlines()
+    (work / "rtl").mkdir()
+    (work / "rtl" / "host.txt").write_text("\n".join(host[:host.index("G configuration")] + ["E"]) + "\n")
+    quiet_files(work / "rtl")
+    times["model"] = time.time() - started
+
     # BENCHES
-    # The netlist runs in the chosen simulator, the RTL always in Icarus,
-    # whose build takes seconds.
-    bench = [str(TOP_DIR / "rgmii_host.v"), str(TOP_DIR / "tb_netlist.v")]
+    # The netlist runs in the chosen simulator, the RTL always in Icarus.
+    bench = [str(TOP_DIR / name) for name in ("lvds_link_source.v", "ring_monitor.v", "rgmii_monitor.v",
+                                              "rgmii_host.v", "tb_netlist.v")]
     runs = {
         "netlist": (args.simulator, ["-DNETLIST", f"-I{library}", str(work / "netlist.v"),
                                      str(work / "yosys_cells.v")]),
@@ -228,8 +280,6 @@ def main(argv=None):
     def build_and_run(kind):
         simulator, files = runs[kind]
         folder = work / kind
-        folder.mkdir()
-        (folder / "host.txt").write_text(host_script(build_id))
         (folder / "arp.txt").write_text(arp_request())
         files = files + [str(p) for p in models] + bench
         if simulator == "icarus":
@@ -280,16 +330,36 @@ def main(argv=None):
         check(len(replies) == 1 and not arp_reply_faults(replies[0]["data"]),
               f"{kind} one ARP reply, correct ({', '.join(arp_reply_faults(replies[0]['data'])) if replies else 'none seen'})")
         check(all(f["error"] == 0 for f in seen), f"{kind} no frame with TX_ER")
-        check(not [f for f in seen if f["port"] != 0], f"{kind} no frame on the beamlet ports")
         print(f"{kind}: {len(seen)} frames, host {host_passed} passed, {host_failed} failed")
 
+        # Every ring frame and packet is checked by its monitor against the
+        # model. The RTL run expects none.
+        monitors = re.search(r"^D" + r" (\d+)" * 10 + "$", text, re.M)
+        if not check(monitors, f"{kind} monitor results printed"):
+            continue
+        ring_passed, ring_failed, ring_frames, *ports, late = (int(v) for v in monitors.groups())
+        check(late == 0, f"{kind} link sources sent no frame late ({late})")
+        if kind == "rtl":
+            check(ring_failed + ports[1] + ports[4] == 0 and ring_frames + ports[2] + ports[5] == 0,
+                  f"{kind} no ring frame or packet without links")
+            continue
+        check(ring_failed == 0 and ring_passed > 0 and ring_frames >= 20,
+              f"{kind} ring frames: {ring_passed} passed, {ring_failed} failed, {ring_frames} seen")
+        for port in (0, 1):
+            passed_port, failed_port, seen_port = ports[3 * port:3 * port + 3]
+            check(failed_port == 0 and passed_port > 0 and seen_port >= 6,
+                  f"{kind} packets on port {port}: {passed_port} passed, {failed_port} failed, {seen_port} seen")
+
     # COMPARISON
+    # The control-port frames of the RTL run are compared with as many
+    # frames of the netlist run, whose later ones answer the configuration.
     if "netlist" in frames and "rtl" in frames:
-        same = [a["data"] for a in frames["netlist"]] == [b["data"] for b in frames["rtl"]]
-        check(same and frames["rtl"], f"netlist frames equal the RTL frames ({len(frames['netlist'])} and "
+        control = [f for f in frames["netlist"] if f["port"] == 0][:len(frames["rtl"])]
+        same = [a["data"] for a in control] == [b["data"] for b in frames["rtl"]]
+        check(same and frames["rtl"], f"netlist control frames equal the RTL frames ({len(control)} and "
               f"{len(frames['rtl'])})")
         if same:
-            shift = max(abs(a["start"] - b["start"]) for a, b in zip(frames["netlist"], frames["rtl"]))
+            shift = max(abs(a["start"] - b["start"]) for a, b in zip(control, frames["rtl"]))
             print(f"largest difference of frame start times: {shift} ps")
 
     print("times: " + ", ".join(f"{name} {seconds:.0f} s" for name, seconds in times.items()))

@@ -103,6 +103,29 @@ module tb_netlist;
     wire       eth2_rx_ctl = arp_ctl ? 1'b1 : host_rx_ctl;
     wire [3:0] eth2_rxd    = arp_ctl ? arp_rxd : host_rxd;
 
+    // LINKS
+    // Each link follows its file. The RTL run gets files that hold the
+    // links stopped for the whole run.
+    wire       fb_a_clk;
+    wire [9:0] fb_a_data;
+    wire       fb_b_clk;
+    wire [9:0] fb_b_data;
+    wire       ring_rx_clk;
+    wire [7:0] ring_rx_data;
+    integer    fb_a_frames, fb_a_late;
+    integer    fb_b_frames, fb_b_late;
+    integer    ring_in_frames, ring_in_late;
+
+    lvds_link_source #(.PAIRS(10), .FILE("fb_a.txt")) link_a (
+        .link_clk (fb_a_clk), .link_data (fb_a_data), .frames_sent (fb_a_frames), .frames_late (fb_a_late));
+
+    lvds_link_source #(.PAIRS(10), .FILE("fb_b.txt")) link_b (
+        .link_clk (fb_b_clk), .link_data (fb_b_data), .frames_sent (fb_b_frames), .frames_late (fb_b_late));
+
+    lvds_link_source #(.PAIRS(8), .FILE("ring_in.txt")) ring_in (
+        .link_clk (ring_rx_clk), .link_data (ring_rx_data), .frames_sent (ring_in_frames),
+        .frames_late (ring_in_late));
+
     // DESIGN
     wire       ring_tx_clk;
     wire [7:0] ring_tx_data;
@@ -121,20 +144,18 @@ module tb_netlist;
     wire       flash_wp_n;
     wire       flash_hold_n;
 
-    // The link clocks are absent, so the link domains stay held by their
-    // clock detectors.
 `ifdef NETLIST
     bf_top dut (
 `else
     bf_top #(.BUILD_ID (`BUILD_ID)) dut (
 `endif
         .clk_osc      (clk_osc),
-        .fb_a_clk     (1'b0),
-        .fb_a_data    (10'd0),
-        .fb_b_clk     (1'b0),
-        .fb_b_data    (10'd0),
-        .ring_rx_clk  (1'b0),
-        .ring_rx_data (8'd0),
+        .fb_a_clk     (fb_a_clk),
+        .fb_a_data    (fb_a_data),
+        .fb_b_clk     (fb_b_clk),
+        .fb_b_data    (fb_b_data),
+        .ring_rx_clk  (ring_rx_clk),
+        .ring_rx_data (ring_rx_data),
         .ring_tx_clk  (ring_tx_clk),
         .ring_tx_data (ring_tx_data),
         .eth2_rxc     (eth2_rxc),
@@ -155,13 +176,33 @@ module tb_netlist;
         .pps_in       (1'b0),
         .reboot_n     (reboot_n),
         .led          (led),
-        .board_id     (3'd3),
+        .board_id     (3'd7),
         .flash_cs_n   (flash_cs_n),
         .flash_mosi   (flash_mosi),
         .flash_miso   (1'b1),
         .flash_wp_n   (flash_wp_n),
         .flash_hold_n (flash_hold_n)
     );
+
+    // DATA CHECKS
+    reg     finish;
+    integer ring_passed, ring_failed, ring_frames, ring_cut;
+    integer port0_passed, port0_failed, port0_frames, port0_truncated;
+    integer port1_passed, port1_failed, port1_frames, port1_truncated;
+
+    ring_monitor #(.FILE("ring_expect.txt"), .LOG("ring_seen.txt")) ring_check (
+        .ring_clk (ring_tx_clk), .ring_data (ring_tx_data), .finish (finish),
+        .passed (ring_passed), .failed (ring_failed), .frames_seen (ring_frames), .frames_cut (ring_cut));
+
+    rgmii_monitor #(.FILE("packets_p0.txt"), .LOG("packets_p0_seen.txt")) port0_check (
+        .txc (eth0_txc), .tx_ctl (eth0_tx_ctl), .txd (eth0_txd), .finish (finish),
+        .passed (port0_passed), .failed (port0_failed), .frames_seen (port0_frames),
+        .frames_truncated (port0_truncated));
+
+    rgmii_monitor #(.FILE("packets_p1.txt"), .LOG("packets_p1_seen.txt")) port1_check (
+        .txc (eth1_txc), .tx_ctl (eth1_tx_ctl), .txd (eth1_txd), .finish (finish),
+        .passed (port1_passed), .failed (port1_failed), .frames_seen (port1_frames),
+        .frames_truncated (port1_truncated));
 
     // FRAME LOG
     // Every frame leaving the three RGMII ports is written to frames.txt
@@ -234,6 +275,7 @@ module tb_netlist;
 
     initial begin
         timed_out = 1'b0;
+        finish = 1'b0;
         #1;
         fork
             begin
@@ -246,8 +288,13 @@ module tb_netlist;
             end
         join_any
         $fclose(log_handle);
+        finish = 1'b1;
+        #1000;
         $display("H %0d %0d %0d %0d", host_passed, host_failed, host_retries, host_done);
         $display("L %0d %0d %0d %b %b %b", arp_read, frames_logged, timed_out, reboot_n, phy_reset_n, led);
+        $display("D %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", ring_passed, ring_failed, ring_frames,
+                 port0_passed, port0_failed, port0_frames, port1_passed, port1_failed, port1_frames,
+                 fb_a_late + fb_b_late + ring_in_late);
         $display("END %0t", $time);
         $finish;
     end

@@ -42,21 +42,107 @@ them from the simulation parameters ``SECOND_BLOCKS_EVEN`` and
 ``SECOND_BLOCKS_ODD``. Nothing else in the design is reduced: every unit runs
 at full width and count.
 
-Link stimulus
--------------
+Clock modes
+-----------
 
-The board testbench gives every data pair its own skew (up to 350 ps) and
-random jitter on every edge (up to 200 ps), and runs the board oscillator,
-the ring sender and the host off frequency against the station clock, so
-training, word alignment and the clock crossings see drifting clocks.
+Every board and ring case runs in 200 MHz mode, and the board cases ``base``,
+``end``, ``readout``, ``port_resets`` and ``link_resets`` also run in 160 MHz
+mode as ``base_160`` and so on. Their case files (``*_160.json``) set
+``"mode": 160``, so the model writes ``RING_CONFIG`` bit 8 as 0 and clears the
+clock-mode bit of every filterbank frame and packet header. The ring frame has
+no such bit, and its timing and second lengths follow the mode. A 160
+MHz second always holds the same number of blocks, so these cases use seconds
+of 61 blocks (500 for ``readout_160``) and odd seconds start on their PPS.
+Arms keep their distance in blocks from the second they name (65, 64 and 63
+blocks), which places them one block later than in 200 MHz mode.
 
-The ring testbench models the station as cabled, with locked oscillators of
-one phase, equal cable delays of three edge-clock half periods, and no pair
-skew or jitter. Events of the eight boards then fall on a few common times a
-bit, which made the simulation three times faster per simulated microsecond
-(``runs/tb-ring.md``). Training under skew
-and jitter is covered by the board testbench. The ``links_lost`` case runs the
-boards on free oscillators with different offsets.
+The timing constants of ``tb/top/run_board.py`` were measured in 200 MHz mode.
+We kept those that do not depend on the block length and derived the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - 200 MHz mode
+     - 160 MHz mode
+     - Reason
+   * - ``FRAME_PS``, ``TICK_LATENCY_PS``
+     - 4.647 us, 190 ns
+     - same
+     - 697 words at 150 MHz, then a fixed number of core cycles to the tick
+   * - ``TX_LEAD_PS``
+     - 1.3 us
+     - same
+     - the transmitter starts a fixed number of core cycles after its tick
+   * - ``PPS_LEAD_PS``
+     - 5.3 us
+     - same
+     - puts the measured PPS offset (PPS to the count of frame (S, 0), about
+       5.3 + 4.65 us) at the ``PPS_OFFSET`` reset value of 1,000 cycles
+   * - ``SETTLE_BLOCKS``
+     - 65
+     - 81
+     - a seat can come up to ``MIN_SPACING`` late and the ticks return by 8
+       cycles a block, so 504 / 8 + 2 and 632 / 8 + 2
+   * - ``CONFIG_WORD_PS``, ``READ_WORD_PS``, ``COUNT_WORD_PS``
+     - 1.05, 2.0, 0.7 us
+     - same
+     - the correlator has more idle issue cycles a block in 160 MHz mode
+       (256 of 640 against 128 of 512), and the other costs are set by the
+       control port
+   * - ``RETRAIN_PS``
+     - 935 us
+     - same
+     - reset request to a trained link (about 137,000 words of training and
+       the reset itself), 183 blocks or 147 in 160 MHz mode. The link is used
+       again from the next second, which must start at least 14 blocks later
+
+The figures that confirm these choices, and the results of the 160 MHz cases,
+are recorded in ``runs/tb-board.md``.
+
+Ring input trained during a return
+----------------------------------
+
+While the ticks of a board return to their phase at ``MIN_SPACING``, its ring
+frames in 200 MHz mode are 5 idle words apart, which marks no delay step of the
+downstream receiver good (specification, Training). The board case
+``train_in_return`` (position 3, 200 MHz mode) resets ``ring_rx`` twice
+through ``DOMAIN_RESET`` and lets the upstream board return during each sweep:
+
+- 90 blocks after the first reset, the upstream board sends nothing for four
+  ticks and then seats 503 cycles late, so its frames are 504 cycles apart for
+  about 63 blocks;
+- 116 blocks after the second reset, one upstream frame comes 128 cycles late,
+  and the return after it lasts 16 blocks.
+
+The sweep watches tap ``t`` about 1.3 + 1.375 ``t`` blocks after the reset,
+and the eyes of this bench lie between taps 50 and 125, so the returns fall
+on taps 67 to 110 and 85 to 95. The upstream frames keep the content of an
+undisturbed board, and only their timing follows the seat and the late frame.
+The case checks what the specification requires: the ring input trains, is
+Down while it trains, is used again from the first block of the second after
+training, and every ring frame matches the model, before and after the rejoin.
+
+A traced copy of the bench showed that both returns split the eye of every
+pair, and where the taps were placed (``runs/tb-board.md``). The case itself
+cannot see the margin that is lost.
+
+Netlist smoke test
+------------------
+
+``tb/top/run_netlist.py`` simulates the synthesized netlist in Verilator at
+ring position 7 with seconds of full length. Its stimulus and expected frames
+come from the board bench's ``Bench`` and the case ``netlist_k7.json``, and
+``tb_netlist.v`` uses the board bench's link sources and monitors. The links
+train from power-on, the board seats on the first frame 70 blocks before
+second 20, and weights for slots 0 to 7 are armed for that second. Every ring
+frame and every packet on ports 0 and 1 up to the frame of (20, 5) must match
+the model, and those of second 20 carry weighted sums of all eight boards. The
+three links run in step, without skew or jitter, because the netlist
+simulation is slow when their edges fall apart. The same bench runs the RTL in
+Icarus with the links stopped and only the control-path requests, and its
+control-port frames must equal the first ones of the netlist byte for byte.
+Figures are in ``runs/smoke.md``.
 
 Host requests
 -------------
@@ -85,13 +171,17 @@ with its own log in ``build/suite``:
 - the model's unit tests, the pin, timing-check and planted-fault tests, and
   the lint of the whole RTL;
 - the unit testbenches;
-- every case of the board testbench (``base``, ``end``, ``b_on_time``,
-  ``b_late``, ``port_resets``, ``readout``, ``link_resets``, ``stale_entry``,
-  ``mid_second_release``) except ``ctrl_reset_in_flight``, a listed miss that
-  cannot run yet (``doc/protocol_models.rst``);
+- the board testbench cases ``base``, ``end``, ``b_on_time``, ``b_late``,
+  ``port_resets``, ``readout``, ``link_resets``, ``stale_entry``,
+  ``mid_second_release``, ``train_in_return`` and, in 160 MHz mode, ``end_160``,
+  the shortest case that carries ring frames and beamlet packets. The other
+  160 MHz cases run with ``make top-test``, and ``ctrl_reset_in_flight`` is a
+  listed miss that cannot run yet (``doc/protocol_models.rst``);
 - the ``base`` case of the ring testbench;
 - the four-state run of the top after reset (``tb/top/run_xprop.py``) and the
-  smoke test of the synthesized netlist (``tb/top/run_netlist.py``);
+  smoke test of the synthesized netlist (``tb/top/run_netlist.py``), which
+  carries filterbank and ring traffic at position 7 and checks its ring frames
+  and beamlet packets against the model (``runs/smoke.md``);
 - whole-design synthesis, place and route with ``--timing-allow-fail``, and
   packing, with the pulse-width and hold checks.
 

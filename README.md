@@ -56,13 +56,14 @@ changed this file:
 | Full-width RTL of every unit and the top level, lint-clean | written | `rtl/` |
 | Unit testbenches against the model (correlator, beamformer, ring path, filterbank deframer, timebase) and of the flash controller against a flash model, 22 cases | passing in CI | `tb/unit` |
 | Single-board testbench, nine cases, 10,855 checks | passing in CI | `tb/top`, `runs/ci.md` |
+| Single-board testbench in 160 MHz mode, five cases, 8,623 checks, and `train_in_return`, 1,225 checks | passing outside CI on the RTL of 3e6e20a; `end_160` and `train_in_return` are in the CI list but have not run there | `runs/tb-board.md` |
 | Replays of protocol counterexamples: stale buffer entry, mid-second release | passing in CI (cases `stale_entry`, `mid_second_release`) | `doc/protocol_models.rst` |
 | Replays of the jump cases and of a ctrl reset with requests in flight | **not replayed** (known issue 8) | `doc/protocol_models.rst` |
 | Eight-board ring testbench, base case (station beamlets and the 96 x 96 matrix of four subbands against the model), 7,392 checks | passing in CI | `tb/ring`, `runs/tb-ring.md` |
 | Eight-board ring testbench, `links_lost` (free oscillators, every filterbank link lost and restored), 9,914 checks | passing outside CI on the RTL of 3e6e20a | `runs/tb-ring.md` |
 | Eight-board ring testbench, `matrix` case | not run (known issue 5) | |
 | Four-state Icarus run of the top after reset: no unknown on any output | passing in CI (40 checks) | `runs/smoke.md` |
-| Smoke test of the synthesized netlist against the RTL | passing in CI (23 checks) | `runs/smoke.md` |
+| Smoke test of the synthesized netlist with traffic at position 7, against the model and the RTL | passing outside CI (29 checks), control path alone passing in CI (23 checks) | `runs/smoke.md` |
 | Flash image from `ecpmulti` with its layout check | passing (`make flash-image`, tested in CI) | `doc/interface.rst` |
 | Line coverage of the RTL by the testbenches (90% required) | 95.5% (3,685 of 3,858 lines) on the RTL of 3e6e20a, with three files below 90% (known issue 8) | `runs/coverage.md` |
 | Out-of-context timing of every unit at a third above its clock | met on grade 8 and grade 7 at the commits that timed each unit; the units changed since 8d5d405 were timed only in the whole design, except corr_cell and beamlet_packer on grade 7 | `runs/ooc-units.md` |
@@ -89,8 +90,10 @@ changed this file:
    5 idle words apart, which marks no delay step good. A ring receiver that trains during
    such a stretch (up to 63 blocks after a seat) sees part of its eye as bad and sets its
    delay inside the true eye but nearer its edge (review row 22, medium). The eye search
-   now takes the widest part. A second sweep would remove the case and is not built. No
-   testbench case trains a ring input during a return.
+   now takes the widest part. A second sweep would remove the case and is not built. The
+   board case `train_in_return` retrains the ring input during a seat return and a
+   late-frame return and passes, and a traced run placed the taps after the seat return 4
+   to 8 taps from the nearest bad tap, against 31 to 33 (`runs/tb-board.md`).
 4. CI takes longer than the twenty minutes aimed at. Clean-clone runs of `.ci/run` took
    29 and 31 minutes (`runs/ci.md`), set by the ring base case (a 7-minute build and 24 minutes of
    simulation) with synthesis and place and route (26 minutes) beside it. Verilator threads
@@ -113,7 +116,8 @@ changed this file:
 8. Release items not done or not whole: coverage is measured by line only, outside CI
    (`make coverage`), and `regbus.v`, `eth_tx.v` and `rgmii_rx.v` stay below 90%, because no
    case sends a refused or malformed request or writes the network identity registers.
-   Every board and ring case runs in 200 MHz mode. The jump counterexamples are not replayed,
+   The ring cases run in 200 MHz mode only, and five board cases also in 160 MHz mode. The
+   jump counterexamples are not replayed,
    because the board model keeps no flywheel and cannot follow a free-running board. The
    ctrl reset with a sync and a write in flight is a listed miss (`ctrl_reset_in_flight`,
    strict xfail), because the ctrl domain has no reset after power-on that the bench can
@@ -133,15 +137,16 @@ changed this file:
     the update image is expected to load the golden image, and a second `REBOOT` the update
     (`doc/interface.rst`, Flash access).
 13. The four-state run carries no filterbank or ring traffic and leaves the beamlet ports
-    disabled, and the netlist smoke test is two-state and exercises the control path only
-    (`runs/smoke.md`). The board and ring testbenches compile every file in
+    disabled. The netlist smoke test is two-state, runs its links in step without skew or
+    jitter, and checks 76 blocks of traffic at one ring position, with weighted sums in the
+    last six (`runs/smoke.md`). The board and ring testbenches compile every file in
     `tb/sim_models`, so a stray file there breaks their build.
 
 ## Tests in CI
 
 `make test` runs `flow/run_suite.py`, which runs side by side, each with its own log in
 `build/suite`: the model's unit tests, the pin, timing-check and flash-image tests, the
-planted faults, the lint of the whole RTL, the unit testbenches, nine cases of the
+planted faults, the lint of the whole RTL, the unit testbenches, eleven cases of the
 single-board testbench, the base case of the eight-board ring testbench, the four-state run,
 and the whole-design synthesis with the netlist smoke test, place and route and pack with
 the pulse-width and hold checks. It ends on one line of passed and failed steps. Shortened seconds of 41 and 40 blocks (even and odd) in the ring testbench

@@ -1,7 +1,8 @@
 # Four-state run and netlist smoke test
 
-Both were run on the design of commit 3e6e20a (BUILD_ID `3e6e20a8`) with Yosys 0.69+post, Icarus Verilog 13.0 and
-Verilator 5.046, outside CI. Each script ends with one line `N passed, N failed` and exits non-zero on a
+Both were first run on the design of commit 3e6e20a (BUILD_ID `3e6e20a8`) with Yosys 0.69+post, Icarus Verilog
+13.0 and Verilator 5.046, outside CI. The netlist run with traffic of commit 629d1ed ran on the netlist of
+a2eaaa5, whose RTL is that of 3e6e20a. Each script ends with one line `N passed, N failed` and exits non-zero on a
 failure, a missing tool, a crash or a time-out.
 
 | Run | Command | Result | Time (s) |
@@ -91,6 +92,9 @@ Two primitives needed attention:
 The script also fails if a cell type of the netlist has no model. With `mult18x18d.v` moved away it
 reported `FAIL every netlist primitive has a model (missing: MULT18X18D)`.
 
+The rest of this section describes the control-path run of commit 3e6e20a. The run with traffic
+that replaced it is described under "Netlist run with traffic" below.
+
 The bench leaves the link clocks absent, so the link domains stay held by their clock detectors. At 46 us
 it sends an ARP request for `10.0.0.19` (board ID 3), and from 52 us the host model makes these
 requests. Every response frame of both runs is logged.
@@ -138,14 +142,91 @@ FAIL netlist frames equal the RTL frames (2 and 10)
 20 passed, 4 failed
 ```
 
+## Netlist run with traffic
+
+Since commit 629d1ed the netlist carries filterbank and ring traffic at ring position 7 (board ID 7,
+`10.0.0.23`). `run_netlist.py` writes the stimulus and the expected frames with the board bench's
+`Bench` from `tests/cases/netlist_k7.json`, and `tb_netlist.v` drives them with the board bench's link
+sources and checks them with its ring and packet monitors. Seconds have their full length, because the
+netlist is synthesized without the simulation parameters. The timeline is:
+
+- the three links run from power-on and have trained before the first frame, on which the board
+  seats as the model requires;
+- after the control-path requests above, the host loads the configuration of position 7, the
+  destination registers and the weights of slots 0 to 7 (96 words);
+- filterbank frames start at 1.0 ms with block (19, 195242), 70 blocks before second 20, and the board
+  seats on the first of them;
+- weights and select set are armed for second 20 at 68 and 67 blocks before it;
+- every input is used from the first block of second 20, the ring input from the upstream frame of
+  (20, 0), which arrives 16 blocks later;
+- the run ends at 1.48 ms after block (20, 22), once the ring frame of (20, 5) and the packets of
+  (20, 0) to (20, 2) are out.
+
+The ring frames and packets of second 20 therefore carry the weighted sums of all eight boards. In
+frame (20, 0) 20 of the 480 partial-sum words are nonzero, and in its packet on port 0 65 of the 1,152
+beamlet bytes.
+The links run in step, with one phase, no frequency offset and no skew or jitter, so that the
+simulator meets their edges at common times. The RTL run in Icarus makes only the control-path
+requests, with every link stopped and monitors that expect nothing, and its control-port frames are
+compared with the first ten of the netlist.
+
+It was run as `python3 tb/top/run_netlist.py --json build/top/bf_top.json` with the testbench of
+commit 629d1ed, on a netlist made by `make synth` of commit a2eaaa5 (BUILD_ID `a2eaaa54`, RTL
+unchanged since 3e6e20a), and passed.
+
+```
+netlist: 82 frames, host 246 passed, 0 failed
+rtl: 10 frames, host 70 passed, 0 failed
+largest difference of frame start times: 0 ps
+times: write_verilog 6 s, model 12 s, netlist build 320 s, netlist simulation 455 s, rtl build 18 s, rtl simulation 22 s
+29 passed, 0 failed
+```
+
+| Run | Ring frames | Port 0 packets | Port 1 packets | Host checks | Control frames |
+|---|---|---|---|---|---|
+| Netlist, Verilator | 76 seen, 153 checks passed | 24 seen, 49 passed | 24 seen, 49 passed | 246 passed, 0 failed | 82 |
+| RTL, Icarus | none | none | none | 70 passed, 0 failed | 10, equal to the netlist's first 10 |
+
+The whole run took about 14 minutes on a loaded machine, against 5 for the control path alone. It has
+not been run in CI yet. In the clean-clone CI run of 4803d33 place and route with its checks took
+1,075 s after synthesis, so the netlist step, which also starts after synthesis, should end before it.
+
+| Version | Build (s) | Simulation (s) | Simulated |
+|---|---|---|---|
+| first run, links at phases 1.0, 1.7 and 1.3 ns, ring 20 ppm fast | 363 | 544 | 1.46 ms |
+| links in step (committed) | 320 | 455 | 1.48 ms |
+| links in step, the binary of the first run | | 382 | 1.48 ms |
+| C++ at -O1 | stopped after 12 minutes of building | | |
+
+The first run ended 20 us too early, because the bench stops 2 us after the last host request, and
+it failed on frames that the model required:
+
+```
+netlist: FAIL 1460607000 ring frame (20, 2) never sent
+netlist: FAIL 1460607000 port 0 packet (20, 0) never sent
+FAIL netlist ring frames: 144 passed, 2 failed, 72 seen
+26 passed, 3 failed
+```
+
+A last register read at block (20, 22) now keeps the host busy to the end. The monitors were also
+seen to fail on a bad expectation. With one bit of word 10 of ring frame (20, 0) and one bit of
+payload byte 37 of packet (20, 0) on port 0 flipped in the expected files, the same netlist binary
+reported both:
+
+```
+FAIL 1446288838 ring frame (20, 0) word 10: expected 740004a1 got 740004a0
+FAIL 1459626500 port 0 packet (20, 0) of 1172 bytes, byte 37: expected 00 got 01
+```
+
 ## Not covered
 
 - The four-state run has no filterbank or ring frames and leaves `OUTPUT_ENABLE` at zero. Outputs under
   traffic (ring frames with data, beamlet packets) are not checked for unknowns, and neither are the
   resets of fb_a, fb_b, ring_rx and eth_rx alone.
-- The netlist run is two-state in Verilator, so it checks function, not unknowns. It exercises the
-  control path and the resets only. The link, beamformer, correlator and statistics logic see no data,
-  so the multipliers and most block RAM in the netlist only ever see zeros.
+- The netlist run is two-state in Verilator, so it checks function, not unknowns. It carries traffic
+  at position 7 only, with the links in step and without link faults, resets in mid-traffic or a PPS.
+  The correlator and statistics banks are filled but never read back, and only the weights of slots 0
+  to 7 are nonzero.
 - The netlist bench has no flash model and holds `flash_miso` high, because the USRMCLK pin has no
   stable hierarchical name after synthesis.
 - The PLL model locks after 20 reference cycles (0.94 us), far sooner than the device. The resets wait

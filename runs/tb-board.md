@@ -1,0 +1,76 @@
+# Board testbench in 160 MHz mode and the ring input trained during a return
+
+We ran the new board cases one at a time with `python3 tb/top/run_board.py CASE` on the RTL
+of commit 3e6e20a (unchanged at a2eaaa5), with the testbench of commit 74db2d8 for the
+160 MHz cases and cd8bba4 for `train_in_return`. The stimulus and expected files of every
+case were regenerated at cd8bba4 and equalled those of the runs. The machine carried 18 to
+26 other jobs on 15 cores, so the times are those of a loaded machine.
+
+| Case | Checks passed | Failed | Simulation (s) |
+|---|---|---|---|
+| `base_160` | 1,157 | 0 | 272 |
+| `end_160` | 1,316 | 0 | 294 |
+| `readout_160` | 3,517 | 0 | 656 |
+| `port_resets_160` | 1,617 | 0 | 368 |
+| `link_resets_160` | 1,016 | 0 | 335 |
+| `train_in_return` | 1,225 | 0 | 351, after an 82 s build |
+
+```
+group ring: 501 passed, 0 failed, 250 frames, 0 cut by resets
+group port0: 171 passed, 0 failed, 85 frames, 0 cut by resets
+group port1: 171 passed, 0 failed, 85 frames, 0 cut by resets
+end_160: model and files 26 s, build 0 s, simulation 294 s, 1316 passed, 0 failed
+```
+
+The 160 MHz build (seconds of 61 blocks) took 51 s and that of `readout_160` (500 blocks)
+60 s. No RTL fault was found. The 200 MHz cases `base`, `end`, `readout`, `port_resets`
+and `link_resets` write the same files at cd8bba4 as at a2eaaa5, so their CI results stand.
+We did not run them again.
+
+## Timing constants in 160 MHz mode
+
+The first `base_160` was refused by the case generator before any simulation:
+
+```
+ValueError: base_160: read of 0x10 at tick 76 is too close to a seat or a change of the register
+```
+
+The read of `TIME_SECOND` at (20, 4) came 76 blocks after the seat, inside the 81 blocks that
+ticks need to return after a seat at `MIN_SPACING` 632, and `SETTLE_BLOCKS` had been the
+200 MHz figure of 65. `SETTLE_BLOCKS` now follows the mode, and the 160 MHz case files of
+`base` and `end` start at (18, 40) instead of (18, 50).
+
+The other constants were checked against the runs.
+
+| Figure | 200 MHz mode | 160 MHz mode | Source |
+|---|---|---|---|
+| estimated tick to the start of the board's ring frame, median | 1.128 us | 1.127 to 1.133 us | `ring_seen.txt` of `train_in_return`, `base_160`, `end_160`, `port_resets_160` |
+| 16-word correlator bank read, previous response to response | | 25.6 us median of 49, 1.4 us a word | `host_seen.txt` of `readout_160` |
+| 32-word valid-count read | | 19.8 us, 0.53 us a word | same |
+| 192-word weight write | | 194.1 us median of 12, 1.01 us a word | `host_seen.txt` of `end_160` |
+
+The tick-to-frame time does not depend on the mode, so `TX_LEAD_PS` stays at 1.3 us, and
+every read cost stays below the figure that the schedule check assumes.
+
+## Ring input trained during a return
+
+For `train_in_return` we built a copy of `tb_board.v` outside the repository that prints, for
+the ring receiver, the taps each sweep marks good and the taps it places. It ran the same
+case files (its end-of-run CRC range was 0 to 1 on all three counters, against 0, 0 and 0 to 2
+in the committed case), and passed all 1,225 checks. The seat return made taps 67 to 110 bad
+on all eight pairs, and the late-frame return taps 85 to 95.
+
+| Training | Placed taps, pairs 0 to 7 |
+|---|---|
+| at power-on, undisturbed | 90, 92, 94, 97, 81, 84, 86, 88 |
+| after the reset at (20, 20), during the seat return | 115, 116, 117, 118, 59, 60, 61, 62 |
+| after the reset at (24, 10), during the late-frame return | 72, 109, 109, 110, 68, 69, 70, 71 |
+
+After the seat return every pair sits 4 to 8 taps from the nearest bad tap, against 31 to 33
+after the undisturbed training. Pair 0, for example, has its unstable zone at taps 120 to 126
+and was placed at 115, the middle of the 9 good taps between the return and that zone. After
+the late-frame return the pairs sit 12 to 16 taps from the nearest bad tap. Both times the link trained in one sweep and was used again from the
+first block of the next second (24 and 28), and every ring frame matched the model, so the
+200 ps of jitter in the bench did not make the receiver reject a frame at these taps. The
+case does not measure the remaining margin, which the bench model of DELAYF, with its assumed
+25 ps a tap, cannot give for the device.

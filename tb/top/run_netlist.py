@@ -26,8 +26,7 @@ ARP_PS = 46_000_000                 # after the power-on reset of 40.96 us
 HOST_START_PS = 52_000_000
 LIMIT_PS = 1_700_000_000
 
-# The links run from power-on and train by about 960 us, so the first
-# frame can follow soon after.
+# The links run from power-on and have trained by then.
 FRAMES_PS = 1_000_000_000
 CASE = "netlist_k7.json"
 
@@ -44,7 +43,7 @@ def data_bench(build_id):
     """Identity reads and a scratch write, which the RTL run repeats, then the configuration and arms of
     position 7 and a few blocks of traffic, checked against the model."""
     # The three links run in step, without skew or jitter, so that their
-    # edges fall on common times, which the netlist simulation needs.
+    # edges fall on common times, which shortens the netlist simulation.
     bench = Bench("netlist", CASE, BOARD_ID, osc_ppb=0, ring_ppb=0, host_ppb=0, skew_ps=0, jitter_ps=0,
                   t0_ps=FRAMES_PS)
     bench.fixed_t0 = True
@@ -75,8 +74,8 @@ def data_bench(build_id):
     bench.arm(19, 195245)
 
     # The ring input is used from the upstream frame of block (20, 0),
-    # which arrives 16 blocks later.
-    # The last read keeps the host busy until the final frames are out.
+    # which arrives 16 blocks later, and the last read keeps the host busy
+    # until the final frames are out.
     bench.group("data")
     timed_read(bench, INPUT_STATE, 1, n(20, 2))
     timed_read(bench, INPUT_STATE, 1, n(20, 18))

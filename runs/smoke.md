@@ -11,6 +11,8 @@ failure, a missing tool, a crash or a time-out.
 | Four-state run, planted fault | `python3 tb/top/run_xprop.py --plant` | 39 passed, 1 failed | 103 |
 | Netlist smoke test | `python3 tb/top/run_netlist.py` | 23 passed, 0 failed | 603 |
 | Netlist smoke test, planted fault | `python3 tb/top/run_netlist.py --plant --json <netlist>` | 20 passed, 4 failed | 313 |
+| Netlist smoke test with traffic, commit 629d1ed | `python3 tb/top/run_netlist.py --json build/top/bf_top.json` | 29 passed, 0 failed | 800 |
+| Same, planted fault | `python3 tb/top/run_netlist.py --plant --json build/top/bf_top.json` | 23 passed, 7 failed | 710 |
 
 ## Four-state run
 
@@ -208,7 +210,21 @@ FAIL netlist ring frames: 144 passed, 2 failed, 72 seen
 26 passed, 3 failed
 ```
 
-A last register read at block (20, 22) now keeps the host busy to the end. The monitors were also
+A last register read at block (20, 22) now keeps the host busy to the end. With `--plant` the host
+never gets a clean response, so the board is never configured and sends its ring frames as position 0,
+and the run failed as intended:
+
+```
+netlist: FAIL 1019836898 ring frame (19, 195242): header word 2 00e2faaa names sender 0 of 8
+FAIL netlist host script finished before the limit
+FAIL netlist register reads and write: 1 passed, 16 failed, 6 retries
+FAIL netlist ring frames: 1 passed, 266 failed, 133 seen
+FAIL netlist packets on port 0: 0 passed, 24 failed, 0 seen
+FAIL netlist control frames equal the RTL frames (9 and 10)
+23 passed, 7 failed
+```
+
+The monitors were also
 seen to fail on a bad expectation. With one bit of word 10 of ring frame (20, 0) and one bit of
 payload byte 37 of packet (20, 0) on port 0 flipped in the expected files, the same netlist binary
 reported both:

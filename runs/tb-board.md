@@ -23,7 +23,17 @@ end_160: model and files 26 s, build 0 s, simulation 294 s, 1316 passed, 0 faile
 ```
 
 The 160 MHz build (seconds of 61 blocks) took 51 s and that of `readout_160` (500 blocks)
-60 s. No RTL fault was found. The 200 MHz cases `base`, `end`, `readout`, `port_resets`
+60 s. The two cases added to CI also passed through the suite runner at commit d17f1de, as
+`python3 flow/run_suite.py --only top-end_160 top-train_in_return --jobs 2`:
+
+```
+[   203 s] top-build: passed in 203 s, log build/suite_check/top-build.log
+[   578 s] top-train_in_return: passed in 374 s, log build/suite_check/top-train_in_return.log
+[   582 s] top-end_160: passed in 378 s, log build/suite_check/top-end_160.log
+3 passed, 0 failed
+```
+
+The `top-build` step now also builds the 61-block seconds of `end_160`. No RTL fault was found. The 200 MHz cases `base`, `end`, `readout`, `port_resets`
 and `link_resets` write the same files at cd8bba4 as at a2eaaa5, so their CI results stand.
 We did not run them again.
 
@@ -51,6 +61,15 @@ The other constants were checked against the runs.
 
 The tick-to-frame time does not depend on the mode, so `TX_LEAD_PS` stays at 1.3 us, and
 every read cost stays below the figure that the schedule check assumes.
+
+The rejoin second of a link reset is now derived from `RETRAIN_PS`, and the case generator
+refuses a reset whose training would end less than 14 blocks before that second. With the
+200 MHz reset block (20, 30) in 160 MHz mode it stopped as intended, which is why
+`link_resets_160` resets link A and the ring input at (20, 14) and (20, 18):
+
+```
+AssertionError: x_160: a link reset at block 36 retrains too close to the end of its second
+```
 
 ## Ring input trained during a return
 

@@ -115,17 +115,18 @@ through ``DOMAIN_RESET`` and lets the upstream board return during each sweep:
 - 116 blocks after the second reset, one upstream frame comes 128 cycles late,
   and the return after it lasts 16 blocks.
 
-The sweep watches tap ``t`` about 1.3 + 1.375 ``t`` blocks after the reset,
-and the eyes of this bench lie between taps 50 and 125, so the returns fall
-on taps 67 to 110 and 85 to 95. The upstream frames keep the content of an
-undisturbed board, and only their timing follows the seat and the late frame.
+The sweep watches tap ``t`` about 1.3 + 1.375 ``t`` blocks after the reset
+(1,056 words a tap), so the offsets of 90 and 116 blocks put the returns on
+the middle of the eyes, whose unstable zones in this bench lie near taps 50
+and 120. The upstream frames keep the content of an undisturbed board, and
+only their timing follows the seat and the late frame.
 The case checks what the specification requires: the ring input trains, is
 Down while it trains, is used again from the first block of the second after
 training, and every ring frame matches the model, before and after the rejoin.
 
 A traced copy of the bench showed that both returns split the eye of every
-pair, and where the taps were placed (``runs/tb-board.md``). The case itself
-cannot see the margin that is lost.
+pair, on taps 67 to 110 and 85 to 95, and where the taps were then placed
+(``runs/tb-board.md``). The case itself cannot see the margin that is lost.
 
 Netlist smoke test
 ------------------

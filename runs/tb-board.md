@@ -33,9 +33,9 @@ The 160 MHz build (seconds of 61 blocks) took 51 s and that of `readout_160` (50
 3 passed, 0 failed
 ```
 
-The `top-build` step now also builds the 61-block seconds of `end_160`. No RTL fault was found. The 200 MHz cases `base`, `end`, `readout`, `port_resets`
-and `link_resets` write the same files at cd8bba4 as at a2eaaa5, so their CI results stand.
-We did not run them again.
+The `top-build` step now also builds the 61-block seconds of `end_160`. No RTL fault was found.
+The 200 MHz cases `base`, `end`, `readout`, `port_resets` and `link_resets` write the same
+files at cd8bba4 as at a2eaaa5, so their CI results stand. We did not run them again.
 
 ## Timing constants in 160 MHz mode
 
@@ -88,8 +88,8 @@ on all eight pairs, and the late-frame return taps 85 to 95.
 After the seat return every pair sits 4 to 8 taps from the nearest bad tap, against 31 to 33
 after the undisturbed training. Pair 0, for example, has its unstable zone at taps 120 to 126
 and was placed at 115, the middle of the 9 good taps between the return and that zone. After
-the late-frame return the pairs sit 12 to 16 taps from the nearest bad tap. Both times the link trained in one sweep and was used again from the
-first block of the next second (24 and 28), and every ring frame matched the model, so the
-200 ps of jitter in the bench did not make the receiver reject a frame at these taps. The
-case does not measure the remaining margin, which the bench model of DELAYF, with its assumed
-25 ps a tap, cannot give for the device.
+the late-frame return the pairs sit 12 to 16 taps from the nearest bad tap. Both times the link
+trained in one sweep and was used again from the first block of the next second (24 and 28),
+and every ring frame matched the model, so the 200 ps of jitter in the bench did not make the
+receiver reject a frame at these taps. The case does not measure the remaining margin, which
+the bench model of DELAYF, with its assumed 25 ps a tap, cannot give for the device.

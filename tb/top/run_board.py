@@ -2,6 +2,7 @@ import argparse
 import copy
 import hashlib
 import json
+import math
 import os
 import re
 import shutil
@@ -22,6 +23,7 @@ from bfmodel.board import (ARMED_SECOND, CORR_FLAGS, DISARM, REQUANT_SHIFT, SELE
 from bfmodel.case import CaseRun, normalize  # noqa: E402
 from bfmodel.frames import flip_bit, retime_ring_frame  # noqa: E402
 from bfmodel.gen import write_outputs  # noqa: E402
+from bfmodel.timebase import MIN_SPACING  # noqa: E402
 
 COVERAGE = os.environ.get("TB_COVERAGE") == "1"
 BUILD = Path(os.environ.get("TB_TOP_BUILD", REPO / "build" / ("coverage/tb_top" if COVERAGE else "tb_top")))
@@ -71,7 +73,8 @@ DEST_PORTS = (4661, 4662)
 WORD_PS = 1e12 / 150e6
 FRAME_PS = 697 * WORD_PS
 TICK_LATENCY_PS = 190_000           # last frame word to tick, measured
-SETTLE_BLOCKS = 65                  # a seat can come up to MIN_SPACING late, and ticks return by 8 cycles a block
+# A seat can come up to MIN_SPACING late, and ticks return by 8 cycles a block.
+SETTLE_BLOCKS = {200: 65, 160: 81}
 TX_LEAD_PS = 1_300_000              # tick to the first ring word of the upstream board
 TRAINING_PS = 1_150_000_000         # link clock start to the first frame, for a training of about 920 us
 PPS_LEAD_PS = 5_300_000             # PPS to the first word of block 0 of an even second
@@ -154,6 +157,7 @@ class Bench:
         self.notes = []
         self.seats = [0]
         self.packet_identity = None         # destination MAC, source MAC, source IP, destination IP, ports
+        self.upstream_late = {}         # upstream tick to extra delay of its ring frame, ps
 
     # TIMES
     def n(self, second, block=0):
@@ -206,7 +210,7 @@ class Bench:
         with a hold must not change over that many ticks after its own."""
         if words is None:
             key = (tick, address, count)
-            if timed and tick - max(self.seats) < SETTLE_BLOCKS:
+            if timed and tick - max(self.seats) < SETTLE_BLOCKS[self.mode]:
                 ticks = range(tick - 2, tick + 2 + hold)
             else:
                 ticks = range(tick, tick + 1 + hold)
@@ -393,7 +397,8 @@ class Bench:
                     words = flip_bit(words, fault.get("word", 100), fault.get("bit", 0))
                 else:
                     words = retime_ring_frame(words, *self.timeline.timestamp(n + 1))
-            lines.append(f"F {round(self.start(sent) + self.tick_lag + TX_LEAD_PS)} {len(words)}")
+            late = self.upstream_late.get(sent, 0)
+            lines.append(f"F {round(self.start(sent) + self.tick_lag + TX_LEAD_PS + late)} {len(words)}")
             lines.extend(f"{w:08X}" for w in words)
         (workdir / "ring_in.txt").write_text("\n".join(lines) + "\n")
 
@@ -662,8 +667,12 @@ def run(name, simulator="verilator", timeout=3600, t0=None, workdir=None):
 # SCENARIOS
 
 
-def base_bench(name, case_file="board_k3.json", position=3, **settings):
+def base_bench(name, case_file="board_k3.json", position=3, mode=200, **settings):
+    if mode != 200:
+        name = f"{name}_{mode}"
+        case_file = case_file.replace(".json", f"_{mode}.json")
     bench = Bench(name, case_file, position, **settings)
+    assert bench.mode == mode, f"{case_file} is not a {mode} MHz case"
     bench.group("power_on")
     bench.at_time(60_000_000)
     bench.read(IMAGE_ID, words=[0xBF010100], mask=0xFFFFFF00, status=1)
@@ -706,30 +715,36 @@ def readout(bench, second, reads, epoch=None):
     bench.read(CORR_COMPLETE, 2, tick=complete, patch=patch)
 
 
+def blocks_before(bench, second, count):
+    """The timestamp count blocks ahead of the first block of second, where the case files place arms."""
+    return bench.timeline.timestamp(bench.n(second) - count)
+
+
 def timed_read(bench, address, count, tick, offset=600_000, patch=None):
     """A register that changes with the ticks, read as the first request after tick."""
     bench.at(tick, offset)
     bench.read(address, count, tick=tick, patch=patch, timed=True)
 
 
-def scenario_base():
+def scenario_base(mode=200):
     """Position 3 of 8, B 50 ns late, a corrupt B frame, a corrupt ring frame, stalls, arms, replays and
     bank readouts."""
-    bench = base_bench("base", b_late_ps=50_000, station_ppb=80_000, ring_ppb=-20_000)
+    bench = base_bench("base", mode=mode, b_late_ps=50_000, station_ppb=80_000, ring_ppb=-20_000)
     n = bench.n
     k = bench.k
 
     # Arms at 65 and 64 blocks before second 21 are accepted, and a repeated
     # arm gets the stored response instead of BUSY.
     bench.group("arms")
-    bench.arm(19, 56)
-    bench.arm(19, 57)
+    armed = blocks_before(bench, 21, 64)
+    bench.arm(*blocks_before(bench, 21, 65))
+    bench.arm(*armed)
     bench.duplicate()
-    bench.read(ARM_STATUS, 3, tick=n(19, 57))
+    bench.read(ARM_STATUS, 3, tick=n(*armed))
 
     bench.group("seated")
     bench.read(EPOCH, words=[1])
-    bench.read(RING_CONFIG, tick=n(19, 57))
+    bench.read(RING_CONFIG, tick=n(*armed))
 
     bench.group("inputs")
     timed_read(bench, INPUT_STATE, 1, n(20, 3))
@@ -754,7 +769,7 @@ def scenario_base():
     # A weight arm 63 blocks before second 23 and a select arm for a second
     # already begun are refused with LATE.
     bench.group("late_arms")
-    bench.arm(21, 58)
+    bench.arm(*blocks_before(bench, 23, 63))
     bench.arm(22, 1)
     bench.read(ARM_STATUS, 3, tick=n(22, 1))
 
@@ -785,16 +800,17 @@ def final_reads(bench, last, epoch=1, pps=True):
     bench.end_at(last + 6)
 
 
-def scenario_end():
+def scenario_end(mode=200):
     """Position 7 of 8, the beamlet packets of both ports, ring adder saturation and a corrupt A frame."""
-    bench = base_bench("end", "board_k7.json", 7, station_ppb=80_000, ring_ppb=-20_000)
+    bench = base_bench("end", "board_k7.json", 7, mode=mode, station_ppb=80_000, ring_ppb=-20_000)
     n = bench.n
     k = bench.k
 
     bench.group("arms")
-    bench.arm(19, 56)
-    bench.arm(19, 57)
-    bench.read(ARM_STATUS, 3, tick=n(19, 57))
+    armed = blocks_before(bench, 21, 64)
+    bench.arm(*blocks_before(bench, 21, 65))
+    bench.arm(*armed)
+    bench.read(ARM_STATUS, 3, tick=n(*armed))
 
     bench.group("inputs")
     timed_read(bench, INPUT_STATE, 1, n(20, 3))
@@ -871,45 +887,66 @@ def patch_fields(*fields):
     return patch
 
 
-def link_reset(bench, link, domain, n_reset, rejoin_second):
+RETRAIN_PS = 935_000_000            # reset request to a trained link
+
+
+def rejoin_second(bench, n_reset):
+    """The second from which a link reset in the frame of block n_reset is used again."""
+    trained = n_reset + math.ceil(RETRAIN_PS / bench.block_ps)
+    second = bench.timeline.timestamp(trained)[0] + 1
+    assert bench.n(second) - 6 - trained >= 8, f"{bench.name}: a link reset at block {n_reset} retrains too close " \
+                                                "to the end of its second"
+    return second
+
+
+def link_reset(bench, link, domain, n_reset):
     """A link domain held in reset for about 20 us in the frame of block n_reset. The link retrains for
-    about 180 blocks, so the model sees it lost until shortly before the second in which it is used
-    again, and it is Down while it retrains."""
+    about 180 blocks (146 in 160 MHz mode), so the model sees it lost until shortly before the second in
+    which it is used again, and it is Down while it retrains. Returns that second."""
     n = bench.n
     bench.group(f"{domain}_reset")
     bench.at(n_reset - 1)
     bench.write(DOMAIN_RESET, [1 << DOMAINS[domain]])
     bench.read(RESET_STATUS, words=[1 << DOMAINS[domain]], mask=0x7F)
     bench.write(DOMAIN_RESET, [0])
-    lost_until = n(rejoin_second) - 6
+    rejoin = rejoin_second(bench, n_reset)
+    lost_until = n(rejoin) - 6
     if link == "ring":
         first = n_reset - 2 - 2 * bench.k
         bench.emulate_loss("ring", first, lost_until - first)
     else:
         bench.emulate_loss(link, n_reset, lost_until - n_reset)
+    return rejoin
 
 
-def scenario_link_resets():
+def scenario_link_resets(mode=200):
     """Each link domain reset alone in mid-traffic through DOMAIN_RESET, then retrained and rejoined."""
-    bench = base_bench("link_resets", "board_k3_links.json", station_ppb=80_000)
+    bench = base_bench("link_resets", "board_k3_links.json", mode=mode, station_ppb=80_000)
     n = bench.n
     timed_read(bench, INPUT_STATE, 1, n(20, 12))
-    link_reset(bench, "a", "fb_a", n(20, 20), 24)
-    link_reset(bench, "ring", "ring_rx", n(20, 30), 24)
+
+    # The 160 MHz resets come earlier, because a block is longer and the
+    # links would otherwise finish training just before a second boundary.
+    first = (20, 20) if mode == 200 else (20, 14)
+    second = (20, 30) if mode == 200 else (20, 18)
+    rejoin = link_reset(bench, "a", "fb_a", n(*first))
+    rejoin_ring = link_reset(bench, "ring", "ring_rx", n(*second))
+    assert rejoin_ring == rejoin, "link A and the ring input rejoin in different seconds"
     bench.group("retraining")
     timed_read(bench, INPUT_STATE, 1, n(21, 50), patch=patch_fields((0, 2, 0), (4, 2, 0)))
-    timed_read(bench, INPUT_STATE, 1, n(24, 2))
-    link_reset(bench, "b", "fb_b", n(24, 10), 28)
+    timed_read(bench, INPUT_STATE, 1, n(rejoin, 2))
+
+    rejoin_b = link_reset(bench, "b", "fb_b", n(rejoin, 10))
     bench.group("retraining_b")
-    timed_read(bench, INPUT_STATE, 1, n(25, 50), patch=patch_field(2, 2, 0))
-    timed_read(bench, INPUT_STATE, 1, n(28, 2))
+    timed_read(bench, INPUT_STATE, 1, n(rejoin + 1, 50), patch=patch_field(2, 2, 0))
+    timed_read(bench, INPUT_STATE, 1, n(rejoin_b, 2))
     bench.group("cut_frames")
     for register in range(3):
         bench.read_range(CRC_ERRORS + register, 0, 1)
     bench.group("end")
-    timed_read(bench, SAT_COUNT, 1, n(28, 5), offset=2_500_000)
+    timed_read(bench, SAT_COUNT, 1, n(rejoin_b, 5), offset=2_500_000)
     bench.read(EPOCH, words=[1])
-    bench.end_at(n(28, 10))
+    bench.end_at(n(rejoin_b, 10))
     return bench
 
 
@@ -955,10 +992,10 @@ def core_reset(bench, m, hold, gap_ps, epoch):
     return seat
 
 
-def scenario_port_resets():
+def scenario_port_resets(mode=200):
     """The core reset across the first block of a second, further core resets with accesses at the
     release, ring_tx, eth and eth_rx resets alone in mid-traffic, and eth_rx reset pulses."""
-    bench = base_bench("port_resets", "board_k3_links.json", station_ppb=-60_000, ring_ppb=40_000)
+    bench = base_bench("port_resets", "board_k3_links.json", mode=mode, station_ppb=-60_000, ring_ppb=40_000)
     n = bench.n
 
     ring_tx_reset(bench, n(20, 10), 500_000)
@@ -1021,10 +1058,10 @@ def scenario_port_resets():
     return bench
 
 
-def scenario_readout():
+def scenario_readout(mode=200):
     """A long second read back through the control port: every cell and subband, the valid counts, the
     subband power of every path."""
-    bench = base_bench("readout", "board_k3_long.json", station_ppb=40_000)
+    bench = base_bench("readout", "board_k3_long.json", mode=mode, station_ppb=40_000)
     n = bench.n
     k = bench.k
     bank = 20 % 2
@@ -1458,6 +1495,59 @@ def scenario_ctrl_misses():
     bench.raw(control_frame(strap, words=[0xDEAD0002]), DROPPED, flags=RAW_IP_SUM | RAW_UDP_SUM | RAW_BAD_UDP_SUM)
     bench.read(SCRATCH, words=[0x600D0000])
     final_reads(bench, n(20, 30))
+def upstream_return(bench, sent, late_ps):
+    """The upstream board ticks late_ps late at its tick sent and closes the lag at MIN_SPACING, so its
+    ring frames come closer than a block apart until they are back in phase. Returns the blocks it takes."""
+    step = bench.block_ps - MIN_SPACING[bench.mode] * 10_000
+    blocks = math.ceil(late_ps / step)
+    for j in range(blocks):
+        bench.upstream_late[sent + j] = round(late_ps - j * step)
+    return blocks
+
+
+def scenario_train_in_return():
+    """The ring input retrains while the upstream ticks return to their phase at MIN_SPACING, with ring
+    frames 5 idle words apart: once after a seat of the upstream board and once after one late upstream
+    frame. The upstream frames keep the content of an undisturbed board, and only their timing follows the
+    seat and the late frame."""
+    bench = base_bench("train_in_return", "board_k3_links.json", station_ppb=80_000)
+    n = bench.n
+    k = bench.k
+    timed_read(bench, INPUT_STATE, 1, n(20, 12))
+
+    # The sweep after a ring_rx reset watches tap t about 1.3 + 1.375 t
+    # blocks after the reset, and the eyes of the bench lie between taps 50
+    # and 125. The upstream board sends nothing for four ticks and seats
+    # 503 cycles late, the longest return, which then covers taps 67 to 110.
+    reset = n(20, 20)
+    rejoin = link_reset(bench, "ring", "ring_rx", reset)
+    seat = reset + 90
+    bench.fault("ring", "drop", seat - 2 * k - 4, 4)
+    blocks = upstream_return(bench, seat, 5_030_000)
+    bench.notes.append(f"upstream seat at tick {seat}, return of {blocks} blocks")
+    bench.group("seat_return")
+    timed_read(bench, INPUT_STATE, 1, n(21, 50), patch=patch_field(4, 2, 0))
+    timed_read(bench, INPUT_STATE, 1, n(rejoin, 2))
+
+    # One upstream frame comes 128 cycles late, and the return of the ticks
+    # after it covers taps 85 to 97.
+    reset = n(rejoin, 10)
+    rejoin_late = link_reset(bench, "ring", "ring_rx", reset)
+    late = reset + 116
+    blocks = upstream_return(bench, late, 1_280_000)
+    bench.notes.append(f"upstream frame late at tick {late}, return of {blocks} blocks")
+    bench.group("late_return")
+    timed_read(bench, INPUT_STATE, 1, n(rejoin + 1, 50), patch=patch_field(4, 2, 0))
+    timed_read(bench, INPUT_STATE, 1, n(rejoin_late, 2))
+
+    # Each reset may cut the ring frame on the line.
+    bench.group("end")
+    bench.read_range(CRC_ERRORS, 0, 0)
+    bench.read_range(CRC_ERRORS + 1, 0, 0)
+    bench.read_range(CRC_ERRORS + 2, 0, 2)
+    timed_read(bench, SAT_COUNT, 1, n(rejoin_late, 5), offset=2_500_000)
+    bench.read(EPOCH, words=[1])
+    bench.end_at(n(rejoin_late, 10))
     return bench
 
 
@@ -1475,6 +1565,12 @@ SCENARIOS = {
     "ctrl_frames": scenario_ctrl_frames,
     "ctrl_arms": scenario_ctrl_arms,
     "ctrl_misses": scenario_ctrl_misses,
+    "train_in_return": scenario_train_in_return,
+    "base_160": lambda: scenario_base(160),
+    "end_160": lambda: scenario_end(160),
+    "readout_160": lambda: scenario_readout(160),
+    "port_resets_160": lambda: scenario_port_resets(160),
+    "link_resets_160": lambda: scenario_link_resets(160),
 }
 
 

@@ -59,13 +59,14 @@ changed this file:
 | Unit testbenches against the model (correlator, beamformer, ring path, filterbank deframer, timebase) and of the flash controller against a flash model, 22 cases | passing in CI | `tb/unit` |
 | Link training testbench (`link_phy` at bit level against an eye of known centre, 11 cases, 116 checks) | passing on the RTL of be23116 (`make link-test`), not yet run in CI | `runs/link-training.md` |
 | Single-board testbench, nine cases, 10,855 checks | passing in CI | `tb/top`, `runs/ci.md` |
+| Single-board testbench in 160 MHz mode, five cases, 8,623 checks, and `train_in_return`, 1,225 checks | passing outside CI on the RTL of 3e6e20a; `end_160` and `train_in_return` are in the CI list but have not run there | `runs/tb-board.md` |
 | Replays of protocol counterexamples: stale buffer entry, mid-second release | passing in CI (cases `stale_entry`, `mid_second_release`) | `doc/protocol_models.rst` |
 | Replays of the jump cases and of a ctrl reset with requests in flight | **not replayed** (known issue 8) | `doc/protocol_models.rst` |
 | Eight-board ring testbench, base case (station beamlets and the 96 x 96 matrix of four subbands against the model), 7,392 checks | passing in CI | `tb/ring`, `runs/tb-ring.md` |
 | Eight-board ring testbench, `links_lost` (free oscillators, every filterbank link lost and restored), 9,914 checks | passing outside CI on the RTL of 3e6e20a | `runs/tb-ring.md` |
 | Eight-board ring testbench, `matrix` case | not run (known issue 5) | |
 | Four-state Icarus run of the top after reset: no unknown on any output | passing in CI (40 checks) | `runs/smoke.md` |
-| Smoke test of the synthesized netlist against the RTL | passing in CI (23 checks) | `runs/smoke.md` |
+| Smoke test of the synthesized netlist with traffic at position 7, against the model and the RTL | passing outside CI (29 checks), control path alone passing in CI (23 checks) | `runs/smoke.md` |
 | Flash image from `ecpmulti` with its layout check | passing (`make flash-image`, tested in CI) | `doc/interface.rst` |
 | Board cases of refused and malformed control requests, `ctrl_frames` 1,488 and `ctrl_arms` 1,134 checks | passing at 98d5468, run outside CI; listed in CI, where they have not run yet | `runs/coverage.md` |
 | Oversized frame and wrong UDP checksum on the control port (`ctrl_misses`) | **not met** (known issue 14) | `doc/interface.rst` |
@@ -95,9 +96,11 @@ changed this file:
    ORs them, which covers one return or a seat's return followed by a late frame's (review
    row 22, `runs/link-training.md`). Two returns that start one pass (88 blocks) apart can
    still hide a step from both passes, and the tap is then set in the widest part of the
-   split eye, inside the true eye but nearer its edge. Only the unit testbench trains a
-   ring input during a return, and it is not in the coverage run (`Makefile`). The
-   placement error of the sweep on even steps is one step.
+   split eye, inside the true eye but nearer its edge. The placement error of the sweep on
+   even steps is one step. The board case `train_in_return` retrains the ring input during
+   a seat return and a late-frame return. On the one-pass receiver it passed, and a traced
+   run placed the taps after the seat return 4 to 8 taps from the nearest bad tap, against
+   31 to 33 (`runs/tb-board.md`).
 4. CI takes longer than the twenty minutes aimed at. Clean-clone runs of `.ci/run` took
    29 and 31 minutes (`runs/ci.md`), set by the ring base case (a 7-minute build and 24 minutes of
    simulation) with synthesis and place and route (26 minutes) beside it. Verilator threads
@@ -118,7 +121,8 @@ changed this file:
 7. Accumulator tags alias after 16 jumps or core resets without a write to the bank
    (review row 14).
 8. Release items not done or not whole: coverage is measured by line only, outside CI
-   (`make coverage`). Every board and ring case runs in 200 MHz mode. The jump counterexamples are not replayed,
+   (`make coverage`). The ring cases run in 200 MHz mode only, and five board cases also
+   in 160 MHz mode. The jump counterexamples are not replayed,
    because the board model keeps no flywheel and cannot follow a free-running board. The
    ctrl reset with a sync and a write in flight is a listed miss (`ctrl_reset_in_flight`,
    strict xfail), because the ctrl domain has no reset after power-on that the bench can
@@ -138,8 +142,9 @@ changed this file:
     the update image is expected to load the golden image, and a second `REBOOT` the update
     (`doc/interface.rst`, Flash access).
 13. The four-state run carries no filterbank or ring traffic and leaves the beamlet ports
-    disabled, and the netlist smoke test is two-state and exercises the control path only
-    (`runs/smoke.md`). The board and ring testbenches compile every file in
+    disabled. The netlist smoke test is two-state, runs its links in step without skew or
+    jitter, and checks 76 blocks of traffic at one ring position, with weighted sums in the
+    last six (`runs/smoke.md`). The board and ring testbenches compile every file in
     `tb/sim_models`, so a stray file there breaks their build.
 14. The control port executes two kinds of request that `doc/interface.rst` drops: a
     frame longer than 1,518 bytes with its FCS, and a request with a wrong nonzero UDP
@@ -152,7 +157,7 @@ changed this file:
 
 `make test` runs `flow/run_suite.py`, which runs side by side, each with its own log in
 `build/suite`: the model's unit tests, the pin, timing-check and flash-image tests, the
-planted faults, the lint of the whole RTL, the unit testbenches, the link training cases, eleven cases of the
+planted faults, the lint of the whole RTL, the unit testbenches, the link training cases, thirteen cases of the
 single-board testbench, the base case of the eight-board ring testbench, the four-state run,
 and the whole-design synthesis with the netlist smoke test, place and route and pack with
 the pulse-width and hold checks. It ends on one line of passed and failed steps. Shortened seconds of 41 and 40 blocks (even and odd) in the ring testbench

@@ -42,6 +42,7 @@ READ_ONLY_ADDRESSES = {TIME_SECOND, TIME_BLOCK, EPOCH, INPUT_STATE, CRC_ERRORS, 
 ARM_LEAD = 64
 KINDS = ("weights", "select")
 COUNTER_LIMIT = 0xFFFFFFFF
+RUN_LIMIT = 63
 
 DOWN, EXCLUDED, CANDIDATE, USED = 0, 1, 2, 3
 
@@ -158,6 +159,14 @@ class Board:
 
         self.seated = None
         self.last_tick = None
+        self.label = None
+        self.free_running = False
+        self.run_ticks = 0
+        self.ring_history = False
+        self.jump_second = None
+        self.jumps = []
+        self.seconds = None
+        self.pending = None
         self.disturbed = set()
         self.completed = {}
         self.sat_count = 0
@@ -239,7 +248,7 @@ class Board:
             if self.last_tick is None:
                 return 0
             second, block = self.timeline.timestamp(self.last_tick)
-            return second & COUNTER_LIMIT if address == TIME_SECOND else block | (1 << 31)
+            return second & COUNTER_LIMIT if address == TIME_SECOND else block | (int(self.free_running) << 30) | (1 << 31)
         if address == EPOCH:
             return self.epoch & 0xF
         if address == INPUT_STATE:
@@ -303,27 +312,52 @@ class Board:
 
     # BLOCK PROCESSING
 
+    # Tick is the board's own tick index, which equals the station block
+    # index until the timebase slips or jumps. The timestamp of the tick is
+    # kept apart as a timeline index (label).
     def step(self, tick, fb, link_valid=None, upstream=None, disturbed=False):
-        second, block = self.timeline.timestamp(tick)
         if self.seated is None:
             self.seated = tick
-        self.last_tick = tick
-        for kind in KINDS:
-            if self.armed[kind] is not None and second >= self.armed[kind]:
-                self.active[kind] ^= 1
-                self.armed[kind] = None
+            self.label = None
+            self.seconds = None
+            self.pending = None
+        frames = self._frames(fb)
+        kind, label, winner = self._advance(tick, frames, link_valid)
+        previous = self.label
+        self.label = self.last_tick = label
+        second, block = self.timeline.timestamp(label)
+        for kind_name in KINDS:
+            if self.armed[kind_name] is not None and second >= self.armed[kind_name]:
+                self.active[kind_name] ^= 1
+                self.armed[kind_name] = None
+
+        # A jump starts a new epoch and disturbs the second it leaves and
+        # the one it lands in, from the jump onward.
+        if kind == "jump":
+            self.epoch += 1
+            old_second = self.timeline.timestamp(previous)[0]
+            self.disturbed.update((old_second, second))
+            self.jump_second = second
+            self.jumps.append((tick, previous, label, winner))
+        disturbed = disturbed or kind == "jump" or second == self.jump_second
         if disturbed:
             self.disturbed.add(second)
 
-        x_i, x_q, valid = self._inputs(second, block, fb, link_valid)
+        # ring history and free-running status
+        run_before = self.run_ticks
+        self.run_ticks = 1 if kind in ("seat", "jump") else min(self.run_ticks + 1, RUN_LIMIT)
+        self.ring_history = kind in ("frames", "free") and run_before >= self._ring_back()
+        self.free_running = kind == "free"
+
+        x_i, x_q, valid = self._inputs(second, block, fb, link_valid, frames, kind)
         bank = self.active["weights"]
         local_i, local_q = local_partial(x_i, x_q, self.weight_i[bank], self.weight_q[bank], valid)
         self.partials[tick] = {"sums_i": local_i, "sums_q": local_q, "weight_set": self.weight_number[bank],
-                               "links": valid, "disturbed": bool(disturbed)}
+                               "links": valid, "disturbed": bool(disturbed), "label": label}
         select = self.active["select"]
         slots = self.select_slots[select]
         self.store[tick] = {"second": second, "block": block, "epoch": self.epoch, "links": valid,
-                            "select_set": self.select_number[select],
+                            "select_set": self.select_number[select], "label": label,
                             "samples_i": x_i[:, slots].T.copy(), "samples_q": x_q[:, slots].T.copy()}
         self.subband.add_block(second, self.epoch, x_i, x_q)
 
@@ -331,25 +365,62 @@ class Board:
 
         self.store.pop(tick - 32, None)
         self.partials.pop(tick - 2 - 2 * self.position, None)
-        self.correlator.expire(self.timeline.timestamp(tick)[0])
-        self._complete(tick)
+        self.correlator.expire(second)
+        self._complete(second, block, disturbed)
         return frame
 
-    def _inputs(self, second, block, fb, link_valid):
-        if isinstance(fb[0], np.ndarray):
-            valid = tuple(bool(v) for v in link_valid)
-            keep = np.repeat(valid, 6)[:, None]
-            return np.asarray(fb[0], np.int64) * keep, np.asarray(fb[1], np.int64) * keep, valid
+    def ring_expected(self):
+        """Timestamp index of the upstream frame that the next tick judges, if it can be judged."""
+        if self.label is None:
+            return None
+        return self.label + 1 - self._ring_back()
 
-        x_i = np.zeros((12, 192), np.int64)
-        x_q = np.zeros((12, 192), np.int64)
-        valid = []
+    def _ring_back(self):
+        """Ticks since a seat or jump before the ring input can be judged, 2N more at position 0."""
+        return 2 + 2 * self.position + (2 * self.size if self.position == 0 else 0)
+
+    def _frames(self, fb):
+        if isinstance(fb[0], np.ndarray):
+            return None
+        frames = []
         for link, words in enumerate(fb):
             frame = unpack_fb_frame(words) if words is not None else None
             accepted = fb_frame_accepted(frame, self.mode200, self.timeline.length)
             if frame is not None and not accepted:
                 self.crc_errors[link] = min(self.crc_errors[link] + 1, COUNTER_LIMIT)
-            good = accepted and frame["second"] == (second & 0xFFFFFFFF) and frame["block"] == block
+            frames.append(frame if accepted else None)
+        return frames
+
+    def _advance(self, tick, frames, link_valid):
+        """Kind and timestamp of this tick: seat, frames, free or jump."""
+        if self.label is None:
+            return "seat", tick, None
+        expected = self.label + 1
+        if frames is None:
+            return ("frames" if any(link_valid) else "free"), expected, None
+        stamp = self.timeline.timestamp(expected)
+        if any(frame is not None and same_time(frame, stamp) for frame in frames):
+            return "frames", expected, None
+
+        # Link A wins when both links offer another first block.
+        for link, frame in enumerate(frames):
+            if frame is not None and frame["block"] == 0:
+                return "jump", self.timeline.index(frame["second"], 0), link
+        return "free", expected, None
+
+    def _inputs(self, second, block, fb, link_valid, frames, kind):
+        if frames is None:
+            valid = tuple(bool(v) for v in link_valid)
+            keep = np.repeat(valid, 6)[:, None]
+            return np.asarray(fb[0], np.int64) * keep, np.asarray(fb[1], np.int64) * keep, valid
+
+        # A jump counts as a missing frame on every input.
+        x_i = np.zeros((12, 192), np.int64)
+        x_q = np.zeros((12, 192), np.int64)
+        valid = []
+        for link, frame in enumerate(frames):
+            good = (kind != "jump" and frame is not None and frame["second"] == (second & 0xFFFFFFFF)
+                    and frame["block"] == block)
             used = self.links[link].update(good, second, block)
             if used:
                 x_i[6 * link:6 * link + 6] = frame["samples_i"].T
@@ -360,19 +431,28 @@ class Board:
     def _upstream_valid(self, expected, upstream):
         stamp = self.timeline.timestamp(expected)
         complete = upstream is not None and upstream["length_ok"] and upstream["sync_ok"] and upstream["crc_ok"]
-        if upstream is not None and not complete:
+        if upstream is not None and not complete and not upstream.get("counted"):
             self.crc_errors[2] = min(self.crc_errors[2] + 1, COUNTER_LIMIT)
-        good = complete and same_time(upstream, stamp) and upstream["sender"] == (self.position - 1) % self.size
+        if upstream is not None:
+            upstream["counted"] = True
+        good = (complete and self.ring_history and same_time(upstream, stamp)
+                and upstream["sender"] == (self.position - 1) % self.size)
         return self.ring_input.update(good, *stamp)
 
+    # The frame of the block ticked 2 + 2k ticks ago, which is judged
+    # against the timestamp 2 + 2k blocks before this tick.
     def _send(self, T, upstream):
         if T < self.seated:
             return None
         k, size = self.position, self.size
-        wrapped = T - 2 * size
         partial = self.partials[T]
         own = self.store[T]
-        up_valid = self._upstream_valid(T if k > 0 else wrapped, upstream)
+        block_index = own["label"]
+        wrapped = block_index - 2 * size
+        judged = self.label - 2 - 2 * k
+        up_valid = self._upstream_valid(judged if k > 0 else judged - 2 * size, upstream)
+        expected = self.timeline.timestamp(block_index if k > 0 else wrapped)
+        up_valid = up_valid and same_time(upstream, expected)
         use_sums = k > 0 and up_valid
 
         # sums and header
@@ -407,7 +487,7 @@ class Board:
             elif up_valid:
                 groups.append(upstream["groups"][g - 1])
             else:
-                second, block = self.timeline.timestamp(T if g <= k else wrapped)
+                second, block = self.timeline.timestamp(block_index if g <= k else wrapped)
                 groups.append({"second": second & 0xFFFFFFFF, "block": block, "source": (k - g) % size,
                                "present": False})
 
@@ -417,7 +497,7 @@ class Board:
         frame = dict(header, tick=T, sums_i=sums_i, sums_q=sums_q, groups=groups,
                      words=pack_ring_frame(header, sums_i, sums_q, groups), packets=[])
 
-        self._issue(T, own, upstream if up_valid else None)
+        self._issue(T, block_index, own, upstream if up_valid else None)
         self.beamlet.add_block(own["second"], own["epoch"], sums_i, sums_q)
         if k == size - 1:
             out_i, out_q, clipped = requantize(sums_i, sums_q, self.requant_shift)
@@ -429,7 +509,7 @@ class Board:
                                     if (self.output_enable >> p["port"]) & 1]
         return frame
 
-    def _issue(self, T, own, upstream):
+    def _issue(self, T, block_index, own, upstream):
         k, size = self.position, self.size
         self.correlator.issue_group(k, own["second"], own["epoch"], own["samples_i"], own["samples_q"],
                                     own["links"], own["samples_i"], own["samples_q"], own["links"], True)
@@ -438,9 +518,9 @@ class Board:
             if g > size - 2:
                 continue
             source = (k - 1 - g) % size
-            expected = T if (k > 0 and source < k) else T - 2 * size
-            stamp = self.timeline.timestamp(expected)
-            mine = self.store.get(expected)
+            near = k > 0 and source < k
+            stamp = self.timeline.timestamp(block_index if near else block_index - 2 * size)
+            mine = self.store.get(T if near else T - 2 * size)
             group = upstream["groups"][g] if upstream is not None else None
             used = (group is not None and group["present"] and same_time(group, stamp)
                     and group["source"] == source and mine is not None
@@ -452,18 +532,38 @@ class Board:
                 source, stamp[0], mine["epoch"], mine["samples_i"], mine["samples_q"], mine["links"],
                 group["samples_i"] if used else zeros, group["samples_q"] if used else zeros, source_links, used)
 
-    def _complete(self, tick):
-        last = tick - 4 * self.size
-        if last < self.seated or not self.timeline.is_last(last):
+    # A second completes 4N ticks after the first tick of the next one. It
+    # is reported only when it was entered at block 0, and is disturbed
+    # when it did not run on into the next second.
+    def _complete(self, second, block, disturbed):
+        last = block == self.timeline.length(second) - 1
+        state = self.seconds
+        if state is None or second != state["second"]:
+            if state is not None:
+                continuous = state["last"] and second == state["second"] + 1 and block == 0
+                self.pending = {"second": state["second"], "whole": state["whole"],
+                                "disturbed": state["disturbed"] or not continuous, "count": 4 * self.size - 1}
+                disturbed = disturbed or not continuous
+            else:
+                self.pending = None
+            self.seconds = {"second": second, "whole": block == 0, "disturbed": disturbed, "last": last}
             return
-        second = self.timeline.timestamp(last)[0]
-        if self.timeline.first(second) < self.seated:
+        state["disturbed"] = state["disturbed"] or disturbed
+        state["last"] = last
+        pending = self.pending
+        if pending is None:
             return
-        disturbed = second in self.disturbed
-        self.completed[second] = {
-            "correlator": self.correlator.complete(second, disturbed),
-            "subband": dict(self.subband.snapshot(second), disturbed=disturbed),
-            "beamlet": dict(self.beamlet.snapshot(second), disturbed=disturbed)}
+        pending["count"] -= 1
+        if pending["count"] > 0:
+            return
+        self.pending = None
+        if not pending["whole"]:
+            return
+        done, flagged = pending["second"], pending["disturbed"]
+        self.completed[done] = {
+            "correlator": self.correlator.complete(done, flagged),
+            "subband": dict(self.subband.snapshot(done), disturbed=flagged),
+            "beamlet": dict(self.beamlet.snapshot(done), disturbed=flagged)}
 
 
 def _split(value, high):

@@ -12,7 +12,7 @@ DEFAULTS = {
     "ring_size": 8, "positions": None, "mode": 200, "start": [1, 0], "blocks": 64, "short": None,
     "seed": 1, "noise_rms": 1.0, "tones": [], "slot_map": 0, "epoch": 1, "input_state": "used",
     "requant_shift": 3, "weights": {"kind": "zero"}, "weight_set": 1,
-    "select_slots": [0, 1, 2, 3], "select_set": 1, "arms": [], "faults": [], "disturbed": [],
+    "select_slots": [0, 1, 2, 3], "select_set": 1, "arms": [], "faults": [], "disturbed": [], "slips": [],
 }
 LINKS = {"a": 0, "b": 1}
 FAULT_KINDS = ("drop", "corrupt", "time")
@@ -46,6 +46,9 @@ def normalize(case):
     for arm in out["arms"]:
         if arm["kind"] not in ("weights", "select"):
             raise ValueError(f"bad arm {arm}")
+    for slip in out["slips"]:
+        if slip["board"] not in out["positions"] or slip["blocks"] not in (-1, 1):
+            raise ValueError(f"bad slip {slip}")
     return out
 
 
@@ -101,8 +104,11 @@ class CaseRun:
         self.mode200 = case["mode"] == 200
         self.timeline = Timeline(case["mode"], tuple(case["start"]), case["short"])
         state = USED if case["input_state"] == "used" else EXCLUDED
+        slips = {}
+        for slip in case["slips"]:
+            slips.setdefault(slip["board"], []).append((self.timeline.index(*slip["at"]), slip["blocks"]))
         self.ring = Ring(case["ring_size"], self.timeline, case["positions"], epoch=case["epoch"],
-                         input_state=state)
+                         input_state=state, slips=slips)
         self.stimulus = Stimulus(case["seed"], case["noise_rms"], [
             Tone(t["amplitude"], t["slots"], t.get("paths"), t.get("phases"), t.get("phase_seed", 0),
                  t.get("rate", 0.0)) for t in case["tones"]])
@@ -189,9 +195,6 @@ class CaseRun:
             words = pack_fb_frame(second, block, self.mode200, self.case["slot_map"], *samples)
             return "corrupt", flip_bit(words, fault.get("word", CORRUPT_WORD), fault.get("bit", CORRUPT_BIT))
         carried = self.timeline.timestamp(n + fault.get("offset", 1))
-        if carried[1] == 0 and (k, 1 - link, n) in self.fb_faults:
-            raise ValueError("an out-of-time first block with the other link faulty is a timestamp jump, "
-                             "which case files do not model")
         return "time", pack_fb_frame(*carried, self.mode200, self.case["slot_map"], *samples)
 
     def _inputs(self, k, n):

@@ -70,12 +70,18 @@ def test_case_validation():
         normalize({"faults": [{"board": 0, "link": "c", "kind": "drop", "at": [1, 0]}]})
 
 
-def test_jump_is_refused():
+def test_early_first_block_jumps_there_and_back():
+    # Link B carries (4, 0) a block early while A is lost, so the board jumps
+    # forward onto it, and the true (4, 0) then pulls it back.
     case = {"ring_size": 2, "positions": [0], "start": [3, 0], "short": [10, 10], "blocks": 20,
             "faults": [{"board": 0, "link": "a", "kind": "drop", "at": [3, 9]},
                        {"board": 0, "link": "b", "kind": "time", "at": [3, 9]}]}
-    with pytest.raises(ValueError):
-        CaseRun(case).run()
+    run = CaseRun(case).run()
+    timeline = run.timeline
+    board = run.ring.boards[0]
+    assert [(tick, timeline.timestamp(old), timeline.timestamp(new), link)
+            for tick, old, new, link in board.jumps] == [(9, (3, 8), (4, 0), 1), (10, (4, 0), (4, 0), 0)]
+    assert board.epoch == 3
 
 
 def test_late_arm_is_recorded():

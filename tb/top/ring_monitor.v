@@ -229,7 +229,7 @@ module ring_monitor #(
     endtask
 
     task check_frame;
-        integer n, w, found, first_bad;
+        integer n, w, found, repeated, first_bad;
         reg [31:0] crc;
         reg [31:0] second;
         reg [17:0] block;
@@ -241,10 +241,17 @@ module ring_monitor #(
             for (w = 1; w < WORDS - 1; w = w + 1)
                 crc = crc_word(crc, frame[w]);
 
+            // A board that jumps back sends one block twice, so a repeated
+            // timestamp takes the next expected copy that has not arrived.
             found = -1;
+            repeated = 0;
             for (n = 0; n < expected_count && found < 0; n = n + 1)
-                if (expected_second[n] == second && expected_block[n] == block)
-                    found = n;
+                if (expected_second[n] == second && expected_block[n] == block) begin
+                    if (received[n])
+                        repeated = 1;
+                    else
+                        found = n;
+                end
 
             // sent whole, with its own header
             if (crc != frame[WORDS - 1]) begin
@@ -265,12 +272,10 @@ module ring_monitor #(
             first_bad = -1;
             if (found < 0) begin
                 failed = failed + 1;
-                if (failed <= SHOW)
-                    $display("FAIL %0t ring frame (%0d, %0d) is not expected", frame_time, second, block);
-            end else if (received[found]) begin
-                failed = failed + 1;
-                if (failed <= SHOW)
+                if (failed <= SHOW && repeated)
                     $display("FAIL %0t ring frame (%0d, %0d) sent twice", frame_time, second, block);
+                else if (failed <= SHOW)
+                    $display("FAIL %0t ring frame (%0d, %0d) is not expected", frame_time, second, block);
             end else begin
                 received[found] = 1'b1;
                 if (expected_mode[found] != HEADER) begin

@@ -92,7 +92,7 @@ class Bench:
     """One board at ring position k, driven and checked from a model case."""
 
     def __init__(self, name, case_file, position, osc_ppb=-80_000, fb_ppb=0, ring_ppb=20_000, host_ppb=30_000,
-                 b_late_ps=0, skew_ps=350, jitter_ps=200, t0_ps=1_300_000_000, station_ppb=0):
+                 b_late_ps=0, skew_ps=350, jitter_ps=200, t0_ps=1_300_000_000, station_ppb=0, ring_late_ps=0):
         self.name = name
         self.case_file = case_file
         with open(CASES / case_file) as handle:
@@ -114,6 +114,7 @@ class Bench:
         self.ring_ppb = ring_ppb
         self.host_ppb = host_ppb
         self.b_late_ps = b_late_ps
+        self.ring_late_ps = ring_late_ps
         self.skew_ps = skew_ps
         self.jitter_ps = jitter_ps
         self.t0 = t0_ps
@@ -134,13 +135,18 @@ class Bench:
         self.end_n = None
         self.notes = []
         self.seats = [0]
+        self.slips = [(self.timeline.index(*slip["at"]), slip["blocks"]) for slip in self.case["slips"]
+                      if slip["board"] == position]
+        self.pps_lost = None
 
     # TIMES
     def n(self, second, block=0):
         return self.timeline.index(second, block)
 
     def start(self, n):
-        return self.t0 + n * self.block_ps
+        """Start of station block n. A slip of the board's timebase moves every later station event."""
+        shift = sum(blocks for at, blocks in self.slips if at <= n)
+        return self.t0 + (n + shift) * self.block_ps
 
     def after_tick(self, n, offset=600_000):
         """A time at which the latest tick is n and the next is at least 3 us away."""
@@ -253,6 +259,10 @@ class Bench:
     def end_at(self, n):
         self.end_n = n
 
+    def lose_pps(self, second):
+        """No PPS edge from that of second onward."""
+        self.pps_lost = second
+
     # MODEL RUNS
     def _model_case(self, expected):
         case = copy.deepcopy(self.case)
@@ -355,7 +365,7 @@ class Bench:
                     words = flip_bit(words, fault.get("word", 100), fault.get("bit", 0))
                 else:
                     words = retime_ring_frame(words, *self.timeline.timestamp(n + 1))
-            lines.append(f"F {round(self.start(sent) + self.tick_lag + TX_LEAD_PS)} {len(words)}")
+            lines.append(f"F {round(self.start(sent) + self.tick_lag + TX_LEAD_PS + self.ring_late_ps)} {len(words)}")
             lines.extend(f"{w:08X}" for w in words)
         (workdir / "ring_in.txt").write_text("\n".join(lines) + "\n")
 
@@ -502,7 +512,7 @@ class Bench:
         while True:
             n = self.timeline.first(second)
             edge = self.start(n) - PPS_LEAD_PS - (self.block_ps // 2 if pair % 2 and second % 2 else 0)
-            if n > self.end_n + 2:
+            if n > self.end_n + 2 or (self.pps_lost is not None and second >= self.pps_lost):
                 break
             if edge > 50_000_000:
                 edges.append(round(edge))
@@ -1056,6 +1066,57 @@ def scenario_mid_second_release():
     return bench
 
 
+def jump_bench(name, case_file, jump_tick_read=False):
+    """Position 3 loses both filterbank links from (21, 20) to (21, 56) and its PPS from second 22, and its
+    free-running timebase slips a block against the station at (21, 30). The links return in time with the
+    station, and the board jumps onto (22, 0). Upstream frames arrive 1 us later than usual, because free
+    ticks come 1.28 us after the frames and would otherwise meet the frames that complete at the same time."""
+    bench = base_bench(name, case_file, station_ppb=60_000, ring_ppb=40_000, ring_late_ps=1_000_000)
+    n = bench.n
+    bench.lose_pps(22)
+
+    bench.group("in_use")
+    timed_read(bench, INPUT_STATE, 1, n(21, 12))
+
+    bench.group("free_run")
+    timed_read(bench, TIME_SECOND, 2, n(21, 26), offset=2_500_000)
+    timed_read(bench, INPUT_STATE, 1, n(21, 29), offset=2_500_000)
+    timed_read(bench, TIME_SECOND, 2, n(21, 40), offset=2_500_000)
+    timed_read(bench, INPUT_STATE, 1, n(21, 45), offset=2_500_000)
+    timed_read(bench, TIME_SECOND, 2, n(21, 58), offset=2_500_000)
+
+    bench.group("jump")
+    if jump_tick_read:
+        timed_read(bench, INPUT_STATE, 1, n(22, 0), offset=2_500_000)
+    else:
+        timed_read(bench, TIME_SECOND, 2, n(22, 0), offset=2_500_000)
+    bench.read(EPOCH, tick=n(22, 0))
+    timed_read(bench, TIME_SECOND, 2, n(22, 2))
+    timed_read(bench, INPUT_STATE, 1, n(22, 8))
+
+    # Every input is back in use within two seconds of the links' return.
+    bench.group("rejoined")
+    timed_read(bench, CORR_COMPLETE, 1, n(22, 40))
+    timed_read(bench, INPUT_STATE, 1, n(23, 0))
+    timed_read(bench, INPUT_STATE, 1, n(23, 8))
+    final_reads(bench, n(23, 10), epoch=2, pps=False)
+    return bench
+
+
+def scenario_jump_back():
+    """Replay of ring_jump_keeps_inputs. The board runs a block ahead of the station and jumps back, so it
+    ticks (22, 0) twice. Both frames of (22, 0) must go out without upstream, and no upstream frame may be
+    used twice. INPUT_STATE at the jump tick shows every input Excluded."""
+    return jump_bench("jump_back", "board_k3_jump_back.json", jump_tick_read=True)
+
+
+def scenario_jump_forward():
+    """Replay of ring_jump_backward_only and ring_jump_waits_for_input. The board runs a block behind the
+    station, still using upstream frames that it holds, and jumps forward over (21, 59). The frames after
+    the jump must go out without upstream, and every input must be back by (23, 8)."""
+    return jump_bench("jump_forward", "board_k3_jump_forward.json")
+
+
 SCENARIOS = {
     "base": scenario_base,
     "end": scenario_end,
@@ -1067,6 +1128,8 @@ SCENARIOS = {
     "stale_entry": scenario_stale_entry,
     "ctrl_reset_in_flight": scenario_ctrl_reset_in_flight,
     "mid_second_release": scenario_mid_second_release,
+    "jump_back": scenario_jump_back,
+    "jump_forward": scenario_jump_forward,
 }
 
 

@@ -42,7 +42,6 @@ TRAINED_PS = 1_100_000_000          # PLL lock, power-on count and 914 us of lin
 FAULT_PS = 20_000                   # a cable fault flips a few words in the middle of a frame
 DUMP_DELAY_PS = 2_000_000           # bank copy after the completing tick
 STATE_OFFSET_PS = 2_500_000         # state reads after their tick, see read_state
-FREE_RUNNING = 1 << 30              # TIME_BLOCK bit
 BUILD_JOBS = int(os.environ.get("TB_BUILD_JOBS", "4"))
 
 # Clock plans. Locked boards share one oscillator frequency and phase, which
@@ -136,9 +135,7 @@ class RingBench:
     # cycles), and the ticks then return by 8 cycles a block, so a read 2.5 us
     # after its tick must come at least 32 blocks after seating. Free-running
     # ticks come 1.28 us late, which the offset also covers.
-    # The model keeps no flywheel, so the free-running bit of TIME_BLOCK is
-    # added here for a read made while every filterbank link is lost.
-    def read_state(self, name, n, registers=((TIME_SECOND, 2), (EPOCH, 1), (INPUT_STATE, 1)), free_running=False):
+    def read_state(self, name, n, registers=((TIME_SECOND, 2), (EPOCH, 1), (INPUT_STATE, 1))):
         assert n >= 32, "state read before the ticks have settled"
         self.group(name)
         for bench in self.boards:
@@ -146,10 +143,7 @@ class RingBench:
             # Only the time changes at every tick. The others are read a few
             # microseconds after their tick and must hold through the next.
             for address, count in registers:
-                patch = None
-                if address == TIME_SECOND and count == 2 and free_running:
-                    patch = lambda words: [words[0], words[1] | FREE_RUNNING]
-                bench.read(address, count, tick=n, hold=0 if address == TIME_SECOND else 1, patch=patch)
+                bench.read(address, count, tick=n, hold=0 if address == TIME_SECOND else 1)
 
     def read_bank(self, second, reads):
         """Control-port reads of the bank of second on every board, reads(k) giving (address, count) pairs."""
@@ -567,7 +561,7 @@ def scenario_links_lost():
     for k in range(BOARDS):
         for link in "ab":
             ring.emulate_loss(k, link, stop, trained - stop)
-    ring.read_state("free_run", n(23, 20), ((TIME_SECOND, 2), (EPOCH, 1)), free_running=True)
+    ring.read_state("free_run", n(23, 20), ((TIME_SECOND, 2), (EPOCH, 1)))
     ring.read_state("rejoined", n(28, 3))
     for second in (26, 28):
         ring.dump_bank(second)

@@ -313,8 +313,8 @@ class Board:
     # BLOCK PROCESSING
 
     # Tick is the board's own tick index, which equals the station block
-    # index until the timebase slips or jumps. The timestamp of the tick is
-    # kept apart as a timeline index (label).
+    # index until the timebase slips against the station. The timestamp of
+    # the tick is kept apart as a timeline index (label), which a jump moves.
     def step(self, tick, fb, link_valid=None, upstream=None, disturbed=False):
         if self.seated is None:
             self.seated = tick
@@ -343,9 +343,15 @@ class Board:
         if disturbed:
             self.disturbed.add(second)
 
-        # ring history and free-running status
+        # Ring history and free-running status. A seat starts a full run,
+        # because the ring input is not judged before the first frame at
+        # 2 + 2k ticks, and the longer wait of position 0 after a seat is
+        # not modelled.
         run_before = self.run_ticks
-        self.run_ticks = 1 if kind in ("seat", "jump") else min(self.run_ticks + 1, RUN_LIMIT)
+        if kind == "seat":
+            run_before = self.run_ticks = RUN_LIMIT
+        else:
+            self.run_ticks = 1 if kind == "jump" else min(self.run_ticks + 1, RUN_LIMIT)
         self.ring_history = kind in ("frames", "free") and run_before >= self._ring_back()
         self.free_running = kind == "free"
 
@@ -370,7 +376,7 @@ class Board:
         return frame
 
     def ring_expected(self):
-        """Timestamp index of the upstream frame that the next tick judges, if it can be judged."""
+        """Timestamp index of the upstream frame that the next tick judges."""
         if self.label is None:
             return None
         return self.label + 1 - self._ring_back()

@@ -6,7 +6,7 @@ it. They worked concrete cases through it and reported only faults they could
 show. A second reading of the plan added cases 11 to 15. Row 16 records a
 change to the bank plan and rows 17 to 20 the findings of its own review. Row
 21 is a fault found by the top-level testbench, and rows 22 to 25 come from the
-review of its fix. Every architecture
+review of its fix. Row 27 was found by the jump replays. Every architecture
 change since then gets the same review, and its serious findings are added
 here. The "Covered by" column names the test or run. Where it does not exist
 yet, the row says so and the known-issues list in the README carries it.
@@ -40,11 +40,11 @@ yet, the row says so and the known-issues list in the README carries it.
      - Core-clock timebase per board, seated by filterbank timestamps,
        flywheel with a PPS-measured block length, never ticked by ring
        frames. Jumps only at a second boundary, that second disturbed.
-     - ``test_timebase.py`` free-run cases. ``tb/ring`` case
-       ``links_lost`` (outside CI): the ring kept running and every board
-       rejoined at second 28 with banks equal to the model; 8 reads of the
-       free-running bit, which the model does not set, failed and are fixed
-       in the case but not rerun.
+     - ``test_timebase.py`` and ``test_flywheel.py`` free-run cases.
+       ``tb/ring`` case ``links_lost`` (outside CI): the ring kept running
+       and every board rejoined at second 28 with banks equal to the model.
+       Its free-running reads now come from the model's flywheel, and the
+       case has not been rerun in full since.
    * - 3
      - A 10 us core reset across block (S, 0) left second S - 2 in the bank
        and doubled the correlations and powers of S with normal counts.
@@ -276,3 +276,17 @@ yet, the row says so and the known-issues list in the README carries it.
        until the flash is idle (``doc/interface.rst``, Flash access).
      - ``tb/unit`` flash cases ``reset`` and ``reset_busy``, passing, and
        failing on the controller before the fix.
+   * - 27
+     - A jump counts as a missing frame on every input, but the timebase
+       takes the links that carry the jump's first block as good for that
+       block. In ``jump_back`` both links read Candidate at the jump tick
+       instead of Excluded, and a link that was Candidate or Used before a
+       jump stays in use through it.
+     - low
+     - Not fixed. The ring input is excluded at every jump, which the
+       counterexamples need, and the links' data at the jump block belong to
+       the new timestamp, so no sum or correlation takes wrong data. Only the
+       second boundary of the rejoin differs from the specification.
+     - ``tb/top`` case ``jump_back``, failing one read (strict xfail in
+       ``tb/top/test_board.py``). The ``tb/unit`` timebase case
+       ``jump_reset`` expects the RTL's behaviour and passes.

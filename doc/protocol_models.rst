@@ -291,13 +291,11 @@ Slots are written as (second, block). So far the top-level testbench's base
 case replays a lost (corrupt) ring frame with the board sending its own
 partial in that slot, and duplicated and old duplicate control requests. The
 unit testbench of the timebase replays the jump and reseat cases tick for
-tick against the model, but not the buffer and input effects that follow at
-the top level. The jump cases are not replayed there yet, because the board
-model keeps every board on the station's timestamps and cannot follow one
-that free-runs. The stale buffer entry and the mid-second release have board
-testbench cases of their own, described at the end of this section. The
-control-domain reset with a sync and a write in flight has a case that
-cannot run yet and is listed as a miss there.
+tick against the model. The jump cases, the stale buffer entry and the
+mid-second release have board testbench cases of their own, described at the
+end of this section, where the buffer and input effects at the top level are
+checked too. The control-domain reset with a sync and a write in flight has
+a case that cannot run yet and is listed as a miss there.
 
 Found while the rules were settled
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -386,12 +384,13 @@ Broken variants
      - With the ring input out, a frame must still leave every block.
    * - ``ring_jump_keeps_inputs``, ``ring_jump_backward_only``
      - upstream frame added twice, frames added out of order.
-     - The two jump cases above.
+     - The two jump cases above (``jump_back``, ``jump_forward``).
    * - ``ring_jump_waits_for_input``
      - every input rejoins violated. Board 0 free-runs a block slow and never
        jumps after its filterbank input returns.
      - Restore the link of a board that is out of time. All its inputs must be
-       back within two seconds.
+       back within two seconds (``jump_forward``, and ``jump_back`` for a
+       board a block fast).
    * - ``control_replay_executes``
      - request executed twice. A second copy of read 1 executes again.
      - Deliver two copies of one request. The second gets the stored response.
@@ -437,11 +436,12 @@ Broken variants
 Board testbench replays
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Three cases in ``tb/top/run_board.py`` replay the counterexamples above. They
+Five cases in ``tb/top/run_board.py`` replay the counterexamples above. They
 run like every other board case, with the model giving every ring frame and
 register read, and start from ``board_k3_links.json`` (position 3 of 8,
-seconds of 61 and 60 blocks). Each simulates 2.03 ms, against 3.61 ms for
-``base``.
+seconds of 61 and 60 blocks) or from a copy of it with the faults of the
+case. ``stale_entry`` and ``mid_second_release`` each simulate 2.03 ms,
+against 3.61 ms for ``base``.
 
 Stale buffer entry (``stale_entry``). The RTL judges a ring frame on the frame
 report that the receiver holds until the next frame arrives, and the composer
@@ -480,7 +480,47 @@ that the board seats on (21, 0). Its first good frames are those of block 0,
 so the links wait a full second and are used from (22, 0). The ring input
 follows at tick (22, 8), the tick that uses upstream frame (22, 0).
 
-Each case was also run once on a copy of the RTL with one fault. Without the
+Jumps (``jump_back``, ``jump_forward``). The counterexamples have a board
+gain or lose a block while it has neither filterbank frames nor PPS. The
+board testbench makes the same happen by moving every station event (both
+filterbank links, the ring input and the PPS) a block later or earlier from
+(21, 30), while the board free-runs on its own oscillator. Both links are lost
+from (21, 20) to (21, 56) and the PPS from second 22 on, so nothing re-phases
+the board before its links return in time with the station at (21, 57). Its
+timebase jumps at the first block 0 that they carry, (22, 0). The model
+follows the same slip (the ``slips`` field of ``board_k3_jump_back.json`` and
+``board_k3_jump_forward.json``). Ring frames arrive 1 us later than in the
+other cases, because a free-running board ticks 1.28 us after its frames, and
+the upstream frames that complete at the same time would make the judged
+frame depend on a few nanoseconds.
+
+- ``jump_back`` replays ``ring_jump_keeps_inputs``. The board runs a block
+  ahead, so its ring input goes Excluded at the slip, and it ticks (22, 0)
+  twice. Both frames of (22, 0) must go out without upstream, every upstream
+  frame is used at most once (``test_flywheel.py`` checks this on the
+  model's frames, and the bench compares every frame with them), and every
+  input is back in use at (23, 8). It also reads ``INPUT_STATE`` at the jump
+  tick, where the specification wants every input Excluded.
+- ``jump_forward`` replays ``ring_jump_backward_only`` and
+  ``ring_jump_waits_for_input``. The board runs a block behind. It still
+  finds every upstream frame held at its tick, so its ring input is judged
+  good and turns Candidate, but it is never used because no block 0 of the
+  upstream comes before the jump. The jump skips (21, 59), so that frame is
+  never sent, the frames after the jump go out without upstream, and every
+  input is back at (23, 8). The upstream frame of (21, 23) is dropped,
+  because after the slip it would leave at the same time as that of (21, 24).
+
+The RTL fails one check of ``jump_back``. At the jump tick ``INPUT_STATE``
+reads ``1a`` (both links Candidate, ring Excluded) where the model gives
+``15`` (every input Excluded). The timebase takes the links that carry the
+jump's first block as good for that block, so a link that was Excluded turns
+Candidate a block early, and a link that was Candidate or Used before the
+jump stays in use through it. In this case the links are used from (23, 0)
+either way and every ring frame matches, so only the state read differs. The
+failing read stays in the case. The RTL is unchanged (review row 27).
+
+Each of the first three cases was also run once on a copy of the RTL with one
+fault. Without the
 second in the ring report compare, ``INPUT_STATE`` at tick (21, 8) shows the
 ring input Candidate instead of Excluded. Without it in the lookup, the frame
 sent for (22, 0) carries the groups of upstream frame (20, 0), and its first
@@ -515,6 +555,14 @@ Used on any good frame, the inputs are used in mid-second, and six
      - Candidate goes to Used without waiting for block 0 (``input_state.v``)
      - 464
      - 91
+   * - ``jump_back``
+     - as committed
+     - 659
+     - 1 (``INPUT_STATE`` at the jump tick)
+   * - ``jump_forward``
+     - as committed
+     - 657
+     - 0
    * - ``ctrl_reset_in_flight``
      - not run
      -

@@ -463,6 +463,14 @@ frame ``T`` counted and ``L`` the block length. Without a counted frame,
 128 cycles after the predicted frames, within one skew allowance of the ticks
 of boards that still receive frames.
 
+A seated tick without a counted frame that is neither a seat nor a jump is a
+free tick. Bit 30 of ``TIME_BLOCK`` shows whether the latest tick was a free
+tick. Free ticks advance the timestamp by one block each, so a free-running
+board sends a ring frame on every tick, with its filterbank links missing for
+every block. A free-running board that gains or loses a block against the
+station (a lost PPS, an oscillator step) keeps its own timestamps. Only the
+PPS or the return of a filterbank link brings it back.
+
 - ``L`` is fractional, with 16 fractional bits. The timebase counts the core
   cycles ``I`` between accepted PPS edges and sets
   ``L = (2 I 2^16 + D / 2) div D``, with ``D`` = 390,625 (312,500) blocks in
@@ -526,10 +534,21 @@ jump skips a slot with the input still Used. The repeated frame that the
 jumping board sends carries the right timestamp, and its downstream neighbor
 uses it once. Link A wins if both links
 present different first blocks. The second that the jump ends and the second
-that it starts are both disturbed, and the epoch is incremented. A single link
+that it starts are both disturbed, and the epoch is incremented. A jump is
+decided on the frames of one window, so frames that return after a loss
+carrying another second, or a block off, move the timebase at their first
+block 0 and not before. A single link
 that disagrees while the other agrees never moves the timebase, so one
 filterbank board restarted with the wrong second number takes only its own six
 paths out of the sums.
+
+The frame that a board sends at a tick is that of the block it ticked
+``2 + 2k`` ticks earlier, counted in ticks and not in timestamps. After a jump
+back the repeated block is sent twice, each copy formed from what the board
+held at its own tick of that block, and after a jump forward the skipped
+block is never sent. The ring input is not good at a seat or jump tick, nor
+at the ``1 + 2k`` ticks after it (``2N + 1`` at position 0), because the
+upstream block that those ticks judge was not ticked in the present run.
 
 Ring frames are checked against the timebase and never tick it or seat it,
 because boards ticking on one another's frames would form a loop with no time
@@ -585,7 +604,12 @@ input that turns Candidate at block 0 is used from the first block of the
 next second. Losing training sends an input to Down from any state, and a
 core reset sends every input to Down. The ring input's second boundary is
 judged on the expected upstream timestamp (``T - 2N`` at position 0), and a
-frame from the wrong sender counts as disagreeing. A loss takes effect in the block where it happens, and
+frame from the wrong sender counts as disagreeing. A tick judges the ring
+frame that the receiver held at the previous tick and any frame completed
+since, and the input is good when one of them passes its CRC and carries the
+expected timestamp. A free-running board a block behind its upstream
+therefore still finds the expected frame held and keeps its ring input, while
+a board a block ahead finds the expected frame not yet complete and loses it. A loss takes effect in the block where it happens, and
 the input stays out until the first block of a later second, without a
 reload. A ring input also needs the frame's sender position to be
 ``(k - 1) mod N``. Rejoining only at a second boundary keeps every second's
@@ -719,8 +743,10 @@ like the accumulators.
 
 Completion and readout. A bank of second ``S`` is complete ``4N`` blocks
 after the last block of ``S``, which needs seconds of at least ``4N`` blocks
-(simulations that shorten seconds use 40 or more). Seconds that did not start
-wholly after seating are not reported. The ``CORR_COMPLETE`` register then holds
+(simulations that shorten seconds use 40 or more). The delay is counted in
+ticks from the first tick of the next second, and a second whose last tick is
+not followed by block 0 of the next second (a jump) is disturbed. Seconds that
+did not start wholly after seating are not reported. The ``CORR_COMPLETE`` register then holds
 ``S`` and whether ``S`` is disturbed. The bank stays readable until the first
 tick of ``S + 2``, where the complete flag clears because the bank is written
 again from block ``(S + 2, 2)``. A read waits for an idle issue cycle of its

@@ -70,6 +70,29 @@ case generator refuses any read whose register changes at the next tick
 around the seat, because the seating tick can trail its frame by up to
 ``MIN_SPACING``.
 
+Free run and jumps
+------------------
+
+The board model keeps its own timestamp for every tick, as the timebase
+does. A tick without a counted filterbank frame is a free tick that advances
+the timestamp by one block and sets the free-running bit of ``TIME_BLOCK``,
+and a first block of another second makes the board jump. Frames, the local
+partial delay and the own-sample store follow the board's tick count, so a
+board that jumps back sends a block twice and one that jumps forward skips
+one. The ring input is judged on the frame the receiver holds at each tick.
+The model runs one tick per station block, which holds while a free-running
+board stays within a few cycles of its frames (``test_flywheel.py``, one
+second at 50 ppm without frames or PPS, 3 cycles at most).
+
+A case can slip a board's timebase a block against the station (the
+``slips`` field). The model then gives that board two ticks in one station
+block, or none, and the board testbench moves every station event after the
+slip by the same block, which a board without frames or PPS cannot tell from
+its own timebase slipping. This is how ``jump_back`` and ``jump_forward``
+replay the jump counterexamples (``doc/protocol_models.rst``). Links that
+return with another second are a ``time`` fault with an offset. The ring
+testbench case ``links_lost`` takes its free-running reads from the model.
+
 The ring base case loads weights only for slots 0 to 23 and 144 to 167 and
 leaves the rest zero, which shortens the weight load through the control port
 from 2.4 ms to 0.6 ms of simulated time. Every lane still sees every one of its
@@ -87,8 +110,9 @@ with its own log in ``build/suite``:
 - the unit testbenches;
 - every case of the board testbench (``base``, ``end``, ``b_on_time``,
   ``b_late``, ``port_resets``, ``readout``, ``link_resets``, ``stale_entry``,
-  ``mid_second_release``) except ``ctrl_reset_in_flight``, a listed miss that
-  cannot run yet (``doc/protocol_models.rst``);
+  ``mid_second_release``, ``jump_forward``) except ``ctrl_reset_in_flight``, a
+  listed miss that cannot run yet, and ``jump_back``, a listed miss that fails
+  one read on the RTL (``doc/protocol_models.rst``);
 - the ``base`` case of the ring testbench;
 - the four-state run of the top after reset (``tb/top/run_xprop.py``) and the
   smoke test of the synthesized netlist (``tb/top/run_netlist.py``);

@@ -57,7 +57,8 @@ changed this file:
 | Unit testbenches against the model (correlator, beamformer, ring path, filterbank deframer, timebase) and of the flash controller against a flash model, 22 cases | passing in CI | `tb/unit` |
 | Single-board testbench, nine cases, 10,855 checks | passing in CI | `tb/top`, `runs/ci.md` |
 | Replays of protocol counterexamples: stale buffer entry, mid-second release | passing in CI (cases `stale_entry`, `mid_second_release`) | `doc/protocol_models.rst` |
-| Replays of the jump cases and of a ctrl reset with requests in flight | **not replayed** (known issue 8) | `doc/protocol_models.rst` |
+| Replays of the jump counterexamples in the board testbench, case `jump_forward` (657 checks, in CI) and `jump_back` (659 of 660, strict xfail) | `jump_back` **fails one read** on the RTL (known issue 14) | `doc/protocol_models.rst`, `runs/tb-top-jumps.md` |
+| Replay of a ctrl reset with requests in flight | **not replayed** (known issue 8) | `doc/protocol_models.rst` |
 | Eight-board ring testbench, base case (station beamlets and the 96 x 96 matrix of four subbands against the model), 7,392 checks | passing in CI | `tb/ring`, `runs/tb-ring.md` |
 | Eight-board ring testbench, `links_lost` (free oscillators, every filterbank link lost and restored), 9,914 checks | passing outside CI on the RTL of 3e6e20a | `runs/tb-ring.md` |
 | Eight-board ring testbench, `matrix` case | not run (known issue 5) | |
@@ -113,8 +114,7 @@ changed this file:
 8. Release items not done or not whole: coverage is measured by line only, outside CI
    (`make coverage`), and `regbus.v`, `eth_tx.v` and `rgmii_rx.v` stay below 90%, because no
    case sends a refused or malformed request or writes the network identity registers.
-   Every board and ring case runs in 200 MHz mode. The jump counterexamples are not replayed,
-   because the board model keeps no flywheel and cannot follow a free-running board. The
+   Every board and ring case runs in 200 MHz mode. The
    ctrl reset with a sync and a write in flight is a listed miss (`ctrl_reset_in_flight`,
    strict xfail), because the ctrl domain has no reset after power-on that the bench can
    drive. Boot and fallback of the flash image have not been tried on a board.
@@ -136,6 +136,13 @@ changed this file:
     disabled, and the netlist smoke test is two-state and exercises the control path only
     (`runs/smoke.md`). The board and ring testbenches compile every file in
     `tb/sim_models`, so a stray file there breaks their build.
+14. At a timestamp jump the timebase takes the links that carry the jump's first block as
+    good for that block, where the specification counts the jump as a missing frame on every
+    input. `INPUT_STATE` at the jump tick of `jump_back` reads both links Candidate instead of
+    Excluded (review row 27), and a link in use before a jump stays in use through it. The
+    ring input is excluded as specified, and no frame of the case differs. The RTL is not
+    changed. The `links_lost` ring case now takes its free-running reads from the model and
+    was run for its first 1.9 ms only (`runs/tb-top-jumps.md`).
 
 ## Tests in CI
 

@@ -93,6 +93,14 @@ replay the jump counterexamples (``doc/protocol_models.rst``). Links that
 return with another second are a ``time`` fault with an offset. The ring
 testbench case ``links_lost`` takes its free-running reads from the model.
 
+The model holds the ring input out for ``2 + 2k`` ticks after a jump (``2N + 2``
+at position 0), as the timebase does. After a seat it waits only for the first
+frame that the board sends, so at position 0 it may judge the ring input 16
+ticks earlier than the RTL. No board testbench case runs at position 0, and in
+the ring cases the frames that position 0 would judge in those ticks belong to
+blocks before the first seat, which no board sent. The unit testbench vectors
+keep their old form.
+
 The ring base case loads weights only for slots 0 to 23 and 144 to 167 and
 leaves the rest zero, which shortens the weight load through the control port
 from 2.4 ms to 0.6 ms of simulated time. Every lane still sees every one of its

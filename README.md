@@ -48,7 +48,7 @@ changed this file:
 | Item | State | Record |
 |---|---|---|
 | Specification, interface, clock, pin, budget, review and verification documents | written | `doc/` |
-| Bit-exact model of a board and of the eight-board ring, 132 unit tests | passing | `model/tests` |
+| Bit-exact model of a board and of the eight-board ring, with the timebase flywheel, 139 unit tests | passing (cfaf4e5) | `model/tests` |
 | 40 dB tone unclipped up to the requantizer in both modes, and at shift 12 through it | met | `runs/model-tone-noise.md` |
 | Ring rounding noise against input quantization: -19.83 dB at abs(w) = 1 | met | `runs/model-tone-noise.md` |
 | Same at abs(w) = 0.1: +0.17 dB | **not met** (known issue 1) | `runs/model-tone-noise.md` |

@@ -1,0 +1,65 @@
+# Board testbench, jump replays and the flywheel model
+
+The board model gained a flywheel in commit 9ca07d0, and the board testbench the cases
+`jump_back` and `jump_forward` in 10300c6. Both cases were run with
+`TB_BUILD_JOBS=3 python3 tb/top/run_board.py CASE` on the RTL of 3e6e20a (unchanged since),
+with the model of 10300c6. The model of cfaf4e5 gives the same host script and expected ring
+frames for both cases, byte for byte.
+
+| Case | Checks passed | Checks failed | Ring frames | Simulation |
+|---|---|---|---|---|
+| `jump_back` | 659 | 1 | 194 | 247 s |
+| `jump_forward` | 657 | 0 | 192 | 243 s |
+
+```
+FAIL 1960068256 host line 38 (jump): read word expected 1400000015 got 1a
+group host: 268 passed, 1 failed, 0 retries
+group ring: 389 passed, 0 failed, 194 frames, 0 cut by resets
+jump_back: model and files 4 s, build 0 s, simulation 247 s, 659 passed, 1 failed
+```
+
+Every ring frame matched the model in both cases, including both copies of (22, 0) sent by
+`jump_back` and the missing (21, 59) of `jump_forward`. The failing check is the read of
+`INPUT_STATE` at the jump tick. The model gives 15 (every input Excluded), which is what the
+specification asks for, and the RTL gives 1a, with both links Candidate. The timebase takes
+the links that carry the jump's first block as good for that block (`good_a` and `good_b`
+for `KIND_JUMP` in `rtl/core/timebase.v`). The RTL was not changed. The case is a strict
+xfail in `tb/top/test_board.py` and review row 27.
+
+The upstream frames of both cases arrive 1 us later than in the other board cases. Without
+that, the free ticks of a board a block fast would come about 0.1 us after the completion of
+the upstream frame one block ahead of the expected one, and the ring input would depend on
+the deframer latency. This was found by working the timing through, and no run was made
+without the extra 1 us.
+
+## Unchanged cases
+
+The cases that must still pass were run on commit 324d352 with the same command.
+
+| Case | Checks passed | Checks failed | Simulation |
+|---|---|---|---|
+| `base` | 1,131 | 0 | 260 s |
+| `mid_second_release` | 555 | 0 | 202 s |
+| `link_resets` | 1,248 | 0 | 349 s |
+
+`python3 -m pytest -q` in `model/` passed 139 tests on cfaf4e5.
+
+The model's outputs were also compared with those of a2eaaa5 by script, outside the
+repository. The files that `Bench.prepare` writes for the nine older board cases, and those
+that `RingBench.prepare` writes for `links_lost`, are identical apart from the copy of the
+case, which gained an empty `slips` field. For `links_lost` this means that the model now
+gives the free-running bit exactly where the hand-added patch put it. `python3 -m bfmodel.gen`
+gives identical outputs for every case file of a2eaaa5, and the vectors of the correlator
+and ring-path unit testbenches (positions 0, 3 and 7, and 0 and 3 with real and short
+seconds) are identical on cfaf4e5. The first model version also changed the position-0 unit
+vectors, because it held the ring input of position 0 out for 18 ticks after every seat. That
+gate now follows jumps only (cfaf4e5).
+
+## Not run
+
+- The CI suite, with `jump_forward` added to it, was not run.
+- The other board cases (`end`, `b_on_time`, `b_late`, `port_resets`, `readout`,
+  `stale_entry`) were not run, only compared through their prepared files.
+- Neither replay was run on an RTL with a planted fault, so the only failure seen is the
+  jump-tick read of `jump_back`.
+- The unit testbenches and the ring base case were not rerun.

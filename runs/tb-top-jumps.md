@@ -32,6 +32,21 @@ the upstream frame one block ahead of the expected one, and the ring input would
 the deframer latency. This was found by working the timing through, and no run was made
 without the extra 1 us.
 
+## Planted fault
+
+`jump_forward` was run once more on a copy of the RTL in which the timebase judges the ring
+input without waiting `2 + 2k` ticks after a seat or jump (`ring_seen <= ring_good &&
+from_frames;` in `timebase.v`), with the same command and `TB_TOP_BUILD` set to the copy's
+own build folder. It failed 63 checks of 657. The ring input turned Candidate right after
+the jump and Used at (22, 8), a second early, and the frames from (22, 0) carried the
+upstream contribution.
+
+```
+FAIL 1988971391 host line 43 (jump): read word expected 140000002a got 3a
+FAIL 1987530412 ring frame (22, 0) word 3: expected 00020000 got 00020004
+jump_forward: model and files 4 s, build 94 s, simulation 233 s, 594 passed, 63 failed
+```
+
 ## Unchanged cases
 
 The cases that must still pass were run on commit 324d352 with the same command.
@@ -60,6 +75,6 @@ gate now follows jumps only (cfaf4e5).
 - The CI suite, with `jump_forward` added to it, was not run.
 - The other board cases (`end`, `b_on_time`, `b_late`, `port_resets`, `readout`,
   `stale_entry`) were not run, only compared through their prepared files.
-- Neither replay was run on an RTL with a planted fault, so the only failure seen is the
-  jump-tick read of `jump_back`.
+- `jump_back` was not run on an RTL with a planted fault. Its only failure seen is the
+  jump-tick read on the committed RTL.
 - The unit testbenches and the ring base case were not rerun.

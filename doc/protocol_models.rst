@@ -519,11 +519,11 @@ jump stays in use through it. In this case the links are used from (23, 0)
 either way and every ring frame matches, so only the state read differs. The
 failing read stays in the case. The RTL is unchanged (review row 27).
 
-Each of the first three cases and ``jump_forward`` was also run once on a copy
-of the RTL with one fault. For ``jump_forward`` the timebase judged the ring
-input without its wait after a seat or jump. The ring input was then used
-from (22, 8), a second early, and 61 ring frames and two ``INPUT_STATE`` reads
-differed. Without the
+``stale_entry``, ``mid_second_release`` and ``jump_forward`` were also run
+once each on a copy of the RTL with one fault. For ``jump_forward`` the
+timebase judged the ring input without its wait after a seat or jump. The ring
+input was then used from (22, 8), a second early, and 61 ring frames and two
+``INPUT_STATE`` reads differed. Without the
 second in the ring report compare, ``INPUT_STATE`` at tick (21, 8) shows the
 ring input Candidate instead of Excluded. Without it in the lookup, the frame
 sent for (22, 0) carries the groups of upstream frame (20, 0), and its first

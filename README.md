@@ -60,7 +60,7 @@ changed this file:
 | Replays of the jump counterexamples in the board testbench, case `jump_forward` (657 checks, in CI) and `jump_back` (659 of 660, strict xfail) | `jump_back` **fails one read** on the RTL (known issue 14) | `doc/protocol_models.rst`, `runs/tb-top-jumps.md` |
 | Replay of a ctrl reset with requests in flight | **not replayed** (known issue 8) | `doc/protocol_models.rst` |
 | Eight-board ring testbench, base case (station beamlets and the 96 x 96 matrix of four subbands against the model), 7,392 checks | passing in CI | `tb/ring`, `runs/tb-ring.md` |
-| Eight-board ring testbench, `links_lost` (free oscillators, every filterbank link lost and restored), 9,914 checks | passing outside CI on the RTL of 3e6e20a | `runs/tb-ring.md` |
+| Eight-board ring testbench, `links_lost` (free oscillators, every filterbank link lost and restored), 9,914 checks | passing outside CI on the RTL of 3e6e20a; with the free-running reads from the model, run to 2,100 us only (known issue 14) | `runs/tb-ring.md`, `runs/tb-top-jumps.md` |
 | Eight-board ring testbench, `matrix` case | not run (known issue 5) | |
 | Four-state Icarus run of the top after reset: no unknown on any output | passing in CI (40 checks) | `runs/smoke.md` |
 | Smoke test of the synthesized netlist against the RTL | passing in CI (23 checks) | `runs/smoke.md` |
@@ -142,7 +142,8 @@ changed this file:
     Excluded (review row 27), and a link in use before a jump stays in use through it. The
     ring input is excluded as specified, and no frame of the case differs. The RTL is not
     changed. The `links_lost` ring case now takes its free-running reads from the model and
-    was run for its first 1.9 ms only (`runs/tb-top-jumps.md`).
+    was run for its first 2,100 of 3,204 us only, through the free run and its reads
+    (`runs/tb-top-jumps.md`).
 
 ## Tests in CI
 

@@ -70,6 +70,19 @@ seconds) are identical on cfaf4e5. The first model version also changed the posi
 vectors, because it held the ring input of position 0 out for 18 ticks after every seat. That
 gate now follows jumps only (cfaf4e5).
 
+## Ring case links_lost, shortened
+
+`python3 tb/ring/run_ring.py --timeout 7200 links_lost` was started on commit 345a1e2 (the
+ring testbench built with `TB_BUILD_JOBS=2`) and stopped by hand after 2,100 us of the
+case's 3,204 us, 84 minutes of simulation on a machine shared with three other ring
+simulations. The runner has no option to end a case early, so the case was not completed
+and gave no summary line. Up to the stop, `sim.log` held no `FAIL` line, and the ring frame
+logs of all eight boards, flushed up to frame (24, 4), held 166 frames each, every one with
+a good CRC and equal to the model. That span covers the links stopped from (22, 30) to
+(23, 3) and the `free_run` reads at (23, 20), which now take the free-running bit from the
+model (board 0 expects `TIME_BLOCK` = c0000014). The rejoin at second 28, the bank copies
+and the end reads were not reached.
+
 ## Not run
 
 - The CI suite, with `jump_forward` added to it, was not run.

@@ -210,6 +210,37 @@ case generator refuses any read whose register changes at the next tick
 around the seat, because the seating tick can trail its frame by up to
 ``MIN_SPACING``.
 
+Free run and jumps
+------------------
+
+The board model keeps its own timestamp for every tick, as the timebase
+does. A tick without a counted filterbank frame is a free tick that advances
+the timestamp by one block and sets the free-running bit of ``TIME_BLOCK``,
+and a first block of another second makes the board jump. Frames, the local
+partial delay and the own-sample store follow the board's tick count, so a
+board that jumps back sends a block twice and one that jumps forward skips
+one. The ring input is judged on the frame the receiver holds at each tick.
+The model runs one tick per station block, which holds while a free-running
+board stays within a few cycles of its frames (``test_flywheel.py``, one
+second at 50 ppm without frames or PPS, 3 cycles at most).
+
+A case can slip a board's timebase a block against the station (the
+``slips`` field). The model then gives that board two ticks in one station
+block, or none, and the board testbench moves every station event after the
+slip by the same block, which a board without frames or PPS cannot tell from
+its own timebase slipping. This is how ``jump_back`` and ``jump_forward``
+replay the jump counterexamples (``doc/protocol_models.rst``). Links that
+return with another second are a ``time`` fault with an offset. The ring
+testbench case ``links_lost`` takes its free-running reads from the model.
+
+The model holds the ring input out for ``2 + 2k`` ticks after a jump (``2N + 2``
+at position 0), as the timebase does. After a seat it waits only for the first
+frame that the board sends, so at position 0 it may judge the ring input 16
+ticks earlier than the RTL. No board testbench case runs at position 0, and in
+the ring cases the frames that position 0 would judge in those ticks belong to
+blocks before the first seat, which no board sent. The unit testbench vectors
+keep their old form.
+
 The ring base case loads weights only for slots 0 to 23 and 144 to 167 and
 leaves the rest zero, which shortens the weight load through the control port
 from 2.4 ms to 0.6 ms of simulated time. Every lane still sees every one of its
@@ -274,11 +305,12 @@ with its own log in ``build/suite``:
   (``make link-test``);
 - the board testbench cases ``base``, ``end``, ``b_on_time``, ``b_late``,
   ``port_resets``, ``readout``, ``link_resets``, ``stale_entry``,
-  ``mid_second_release``, ``ctrl_frames``, ``ctrl_arms``, ``train_in_return``
-  and, in 160 MHz mode, ``end_160``, the shortest case that carries ring
-  frames and beamlet packets. The other 160 MHz cases run with ``make
-  top-test``. The listed misses are ``ctrl_reset_in_flight``, which cannot
-  run yet (``doc/protocol_models.rst``), and ``ctrl_misses``;
+  ``mid_second_release``, ``ctrl_frames``, ``ctrl_arms``, ``train_in_return``,
+  ``jump_forward`` and, in 160 MHz mode, ``end_160``, the shortest case that
+  carries ring frames and beamlet packets. The other 160 MHz cases run with
+  ``make top-test``. The listed misses are ``ctrl_reset_in_flight``, which
+  cannot run yet (``doc/protocol_models.rst``), ``ctrl_misses`` and
+  ``jump_back``, which fails one read on the RTL;
 - the ``base`` case of the ring testbench;
 - the four-state run of the top after reset (``tb/top/run_xprop.py``) and the
   smoke test of the synthesized netlist (``tb/top/run_netlist.py``), which

@@ -50,7 +50,7 @@ changed this file:
 | Item | State | Record |
 |---|---|---|
 | Specification, interface, clock, pin, budget, review and verification documents | written | `doc/` |
-| Bit-exact model of a board and of the eight-board ring, 132 unit tests | passing | `model/tests` |
+| Bit-exact model of a board and of the eight-board ring, with the timebase flywheel, 139 unit tests | passing (cfaf4e5) | `model/tests` |
 | 40 dB tone unclipped up to the requantizer in both modes, and at shift 12 through it | met | `runs/model-tone-noise.md` |
 | Ring rounding noise against input quantization: -19.83 dB at abs(w) = 1 | met | `runs/model-tone-noise.md` |
 | Same at abs(w) = 0.1: +0.17 dB | **not met** (known issue 1) | `runs/model-tone-noise.md` |
@@ -61,9 +61,10 @@ changed this file:
 | Single-board testbench, nine cases, 10,855 checks | passing in CI | `tb/top`, `runs/ci.md` |
 | Single-board testbench in 160 MHz mode, five cases, 8,623 checks, and `train_in_return`, 1,225 checks | passing outside CI on the RTL of 3e6e20a; `end_160` and `train_in_return` are in the CI list but have not run there | `runs/tb-board.md` |
 | Replays of protocol counterexamples: stale buffer entry, mid-second release | passing in CI (cases `stale_entry`, `mid_second_release`) | `doc/protocol_models.rst` |
-| Replays of the jump cases and of a ctrl reset with requests in flight | **not replayed** (known issue 8) | `doc/protocol_models.rst` |
+| Replays of the jump counterexamples in the board testbench, case `jump_forward` (657 checks, in CI) and `jump_back` (659 of 660, strict xfail) | `jump_back` **fails one read** on the RTL (known issue 14) | `doc/protocol_models.rst`, `runs/tb-top-jumps.md` |
+| Replay of a ctrl reset with requests in flight | **not replayed** (known issue 8) | `doc/protocol_models.rst` |
 | Eight-board ring testbench, base case (station beamlets and the 96 x 96 matrix of four subbands against the model), 7,392 checks | passing in CI | `tb/ring`, `runs/tb-ring.md` |
-| Eight-board ring testbench, `links_lost` (free oscillators, every filterbank link lost and restored), 9,914 checks | passing outside CI on the RTL of 3e6e20a | `runs/tb-ring.md` |
+| Eight-board ring testbench, `links_lost` (free oscillators, every filterbank link lost and restored), 9,914 checks | passing outside CI on the RTL of 3e6e20a; with the free-running reads from the model, run to 2,100 us only (known issue 14) | `runs/tb-ring.md`, `runs/tb-top-jumps.md` |
 | Eight-board ring testbench, `matrix` case | not run (known issue 5) | |
 | Four-state Icarus run of the top after reset: no unknown on any output | passing in CI (40 checks) | `runs/smoke.md` |
 | Smoke test of the synthesized netlist with traffic at position 7, against the model and the RTL | passing outside CI (29 checks), control path alone passing in CI (23 checks) | `runs/smoke.md` |
@@ -122,8 +123,7 @@ changed this file:
    (review row 14).
 8. Release items not done or not whole: coverage is measured by line only, outside CI
    (`make coverage`). The ring cases run in 200 MHz mode only, and five board cases also
-   in 160 MHz mode. The jump counterexamples are not replayed,
-   because the board model keeps no flywheel and cannot follow a free-running board. The
+   in 160 MHz mode. The
    ctrl reset with a sync and a write in flight is a listed miss (`ctrl_reset_in_flight`,
    strict xfail), because the ctrl domain has no reset after power-on that the bench can
    drive. Boot and fallback of the flash image have not been tried on a board.
@@ -152,12 +152,20 @@ changed this file:
     bytes dropped, and the receive side reads as dropping from 2,048 bytes on.
     Both are listed misses in `ctrl_misses` (strict xfail). No case fills the control
     port's receive FIFO, so the drop of a frame that finds it full is not simulated.
+15. At a timestamp jump the timebase takes the links that carry the jump's first block as
+    good for that block, where the specification counts the jump as a missing frame on every
+    input. `INPUT_STATE` at the jump tick of `jump_back` reads both links Candidate instead of
+    Excluded (review row 27), and a link in use before a jump stays in use through it. The
+    ring input is excluded as specified, and no frame of the case differs. The RTL is not
+    changed. The `links_lost` ring case now takes its free-running reads from the model and
+    was run for its first 2,100 of 3,204 us only, through the free run and its reads
+    (`runs/tb-top-jumps.md`).
 
 ## Tests in CI
 
 `make test` runs `flow/run_suite.py`, which runs side by side, each with its own log in
 `build/suite`: the model's unit tests, the pin, timing-check and flash-image tests, the
-planted faults, the lint of the whole RTL, the unit testbenches, the link training cases, thirteen cases of the
+planted faults, the lint of the whole RTL, the unit testbenches, the link training cases, fourteen cases of the
 single-board testbench, the base case of the eight-board ring testbench, the four-state run,
 and the whole-design synthesis with the netlist smoke test, place and route and pack with
 the pulse-width and hold checks. It ends on one line of passed and failed steps. Shortened seconds of 41 and 40 blocks (even and odd) in the ring testbench

@@ -1506,6 +1506,9 @@ def scenario_ctrl_misses():
     bench.raw(control_frame(strap, words=[0xDEAD0002]), DROPPED, flags=RAW_IP_SUM | RAW_UDP_SUM | RAW_BAD_UDP_SUM)
     bench.read(SCRATCH, words=[0x600D0000])
     final_reads(bench, n(20, 30))
+    return bench
+
+
 def upstream_return(bench, sent, late_ps):
     """The upstream board ticks late_ps late at its tick sent and closes the lag at MIN_SPACING, so its
     ring frames come closer than a block apart until they are back in phase. Returns the blocks it takes."""
@@ -1560,6 +1563,8 @@ def scenario_train_in_return():
     bench.read(EPOCH, words=[1])
     bench.end_at(n(rejoin_late, 10))
     return bench
+
+
 def jump_bench(name, case_file, jump_tick_read=False):
     """Position 3 loses both filterbank links from (21, 20) to (21, 56) and its PPS from second 22, and its
     free-running timebase slips a block against the station at (21, 30). The links return in time with the

@@ -31,12 +31,15 @@ def input_trace(blocks, state=DOWN):
     return states, valid
 
 
+# The frame that a jump takes still reads OK in the tick's status, but a jump
+# counts as a missing frame on every input.
 def link_trace(ticks, link, trained=True):
     blocks = []
     for tick in ticks:
         first_block = tick.timestamp is not None and tick.timestamp[1] == 0
         ready = trained(tick.cycle) if callable(trained) else trained
-        blocks.append((tick.status[link], first_block, ready, tick.released))
+        status = MISSING if tick.kind == "jump" else tick.status[link]
+        blocks.append((status, first_block, ready, tick.released))
     return input_trace(blocks)
 
 

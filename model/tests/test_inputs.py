@@ -92,3 +92,18 @@ def test_untrained_link_stays_down():
     states, valid = link_trace(ticks, 1, trained=lambda cycle: cycle > 2600)
     assert states == [D, D, D, D, D, X, C]
     assert not any(valid)
+
+
+def test_jump_excludes_every_link():
+    # Seconds of 6 and 5 blocks. Both links are used from (1, 0) and jump
+    # together from (2, 1) to (4, 0), which takes them out until (5, 0).
+    stamps = [(0, k) for k in range(6)] + [(1, k) for k in range(5)] + [(2, 0), (2, 1)]
+    stamps += [(4, k) for k in range(6)] + [(5, k) for k in range(5)] + [(6, 0)]
+    frames = [Frame(1020 + 512 * k, link, stamp) for k, stamp in enumerate(stamps) for link in (0, 1)]
+    ticks = Timebase(200, short=(6, 5)).run(frames, end=1020 + 512 * (len(stamps) - 1) + 200).ticks
+    jump = ticks.index(next(t for t in ticks if t.kind == "jump"))
+    assert ticks[jump].timestamp == (4, 0) and ticks[jump].status == (OK, OK)
+    for link in (0, 1):
+        states, valid = link_trace(ticks, link)
+        assert states == [X] + [C] * 6 + [U] * 7 + [X] + [C] * 5 + [U] * 6
+        assert valid == [False] * 7 + [True] * 7 + [False] * 6 + [True] * 6

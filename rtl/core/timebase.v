@@ -524,7 +524,9 @@ module timebase #(
         end else if (phase == 2'd1) begin
             next_kind   <= kind;
             next_seated <= kind != KIND_UNSEATED;
-            next_good   <= {good_b, good_a};
+            // A jump is a missing frame on every input. Its candidates still
+            // give F, so only the input states ignore them.
+            next_good   <= kind == KIND_JUMP ? 2'b00 : {good_b, good_a};
             first_cycle <= a_first ? cycle_a : cycle_b;
         end
 

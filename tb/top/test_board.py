@@ -8,8 +8,6 @@ MISSES = {
                             "model keeps no copies in flight across one",
     "ctrl_misses": "a frame of 1,519 bytes with its FCS and a request with a wrong nonzero UDP checksum are "
                    "executed, where the interface document drops them",
-    "jump_back": "the timebase keeps the links that carry a jump's first block good for that block, so "
-                 "INPUT_STATE at the jump tick shows them Candidate where every input must be Excluded",
 }
 SLOW = [pytest.param(name, marks=pytest.mark.xfail(strict=True, reason=MISSES[name])) if name in MISSES else name
         for name in run_board.SCENARIOS if name not in FAST]

@@ -285,15 +285,16 @@ yet, the row says so and the known-issues list in the README carries it.
        failing on the controller before the fix.
    * - 27
      - A jump counts as a missing frame on every input, but the timebase
-       takes the links that carry the jump's first block as good for that
+       took the links that carry the jump's first block as good for that
        block. In ``jump_back`` both links read Candidate at the jump tick
        instead of Excluded, and a link that was Candidate or Used before a
-       jump stays in use through it.
+       jump stayed in use through it.
      - low
-     - Not fixed. The ring input is excluded at every jump, which the
-       counterexamples need, and the links' data at the jump block belong to
-       the new timestamp, so no sum or correlation takes wrong data. Only the
-       second boundary of the rejoin differs from the specification.
-     - ``tb/top`` case ``jump_back``, failing one read (strict xfail in
-       ``tb/top/test_board.py``). The ``tb/unit`` timebase case
-       ``jump_reset`` expects the RTL's behaviour and passes.
+     - The timebase clears the good flags of both links at a jump tick, so
+       every input goes Excluded and rejoins at a later second. The jump's
+       candidate still sets ``F`` and the new timestamp, so the rules of
+       rows 13 and 14 are unchanged.
+     - ``tb/top`` case ``jump_back`` (``INPUT_STATE`` read at the jump
+       tick) and ``tb/unit`` timebase case ``jump_reset`` (links in use
+       across a jump), passing. ``jump_reset`` fails 40 checks on the
+       timebase before the fix.

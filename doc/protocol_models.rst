@@ -110,8 +110,8 @@ Rules checked for the ring
   rejects a stale entry.
 - A timestamp jump lands on the first block of a second and counts as a bad
   frame on every input of the board, which all go to Excluded. The repeated or
-  skipped slot therefore never reaches the adder. The specification does not
-  have this rule yet (see the findings).
+  skipped slot therefore never reaches the adder. The specification took this
+  rule from the findings below (Block timebase, Timestamps, seating and jumps).
 - A PPS re-phase moves ticks without a jump and leaves the input states alone.
 - While a board's timebase disagrees with its filterbank timestamps, its own
   input sees no good frame.
@@ -510,14 +510,16 @@ frame depend on a few nanoseconds.
   input is back at (23, 8). The upstream frame of (21, 23) is dropped,
   because after the slip it would leave at the same time as that of (21, 24).
 
-The RTL fails one check of ``jump_back``. At the jump tick ``INPUT_STATE``
-reads ``1a`` (both links Candidate, ring Excluded) where the model gives
-``15`` (every input Excluded). The timebase takes the links that carry the
-jump's first block as good for that block, so a link that was Excluded turns
-Candidate a block early, and a link that was Candidate or Used before the
-jump stays in use through it. In this case the links are used from (23, 0)
-either way and every ring frame matches, so only the state read differs. The
-failing read stays in the case. The RTL is unchanged (review row 27).
+The RTL of 003e9ac failed one check of ``jump_back``. At the jump tick
+``INPUT_STATE`` read ``1a`` (both links Candidate, ring Excluded) where the
+model gives ``15`` (every input Excluded). The timebase took the links that
+carry the jump's first block as good for that block, so a link that was
+Excluded turned Candidate a block early, and a link that was Candidate or
+Used before the jump stayed in use through it. In this case the links are
+used from (23, 0) either way and every ring frame matched, so only the state
+read differed. Since 517f3a7 a jump tick clears the good flags of both links,
+and the case passes (review row 27). The unit testbench case ``jump_reset``
+covers the other half, with both links in use across a jump.
 
 ``stale_entry``, ``mid_second_release`` and ``jump_forward`` were also run
 once each on a copy of the RTL with one fault. For ``jump_forward`` the
@@ -559,9 +561,13 @@ Used on any good frame, the inputs are used in mid-second, and six
      - 464
      - 91
    * - ``jump_back``
-     - as committed
+     - 003e9ac, links good at a jump tick
      - 659
      - 1 (``INPUT_STATE`` at the jump tick)
+   * - ``jump_back``
+     - as committed
+     - 660
+     - 0
    * - ``jump_forward``
      - as committed
      - 657

@@ -307,10 +307,10 @@ with its own log in ``build/suite``:
   ``port_resets``, ``readout``, ``link_resets``, ``stale_entry``,
   ``mid_second_release``, ``ctrl_frames``, ``ctrl_arms``, ``train_in_return``,
   ``jump_forward`` and, in 160 MHz mode, ``end_160``, the shortest case that
-  carries ring frames and beamlet packets. The other 160 MHz cases run with
-  ``make top-test``. The listed misses are ``ctrl_reset_in_flight``, which
-  cannot run yet (``doc/protocol_models.rst``), ``ctrl_misses`` and
-  ``jump_back``, which fails one read on the RTL;
+  carries ring frames and beamlet packets. The other 160 MHz cases and
+  ``jump_back`` run with ``make top-test``. The listed misses are
+  ``ctrl_reset_in_flight``, which cannot run yet
+  (``doc/protocol_models.rst``), and ``ctrl_misses``;
 - the ``base`` case of the ring testbench;
 - the four-state run of the top after reset (``tb/top/run_xprop.py``) and the
   smoke test of the synthesized netlist (``tb/top/run_netlist.py``), which

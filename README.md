@@ -44,8 +44,9 @@ Whole-design figures come from commit 3e6e20a (release run 10 in `runs/pnr-grade
 `runs/pnr-grade7.md`), testbench figures from the clean-clone CI runs of commits 4803d33 and 4e9e7fe
 recorded in `runs/ci.md` and from `runs/tb-ring.md`, the four-state and netlist figures from
 `runs/smoke.md` (commit 3e6e20a), and unit figures from the commits that landed each unit.
-The RTL has not changed since 3e6e20a. What is met and what is open at the commit that last
-changed this file:
+The RTL has changed since 3e6e20a in the link receiver, the reset copies and, in 517f3a7,
+the jump rule of the timebase. No whole-design run has been made on 517f3a7. What is met and
+what is open at the commit that last changed this file:
 
 | Item | State | Record |
 |---|---|---|
@@ -61,10 +62,10 @@ changed this file:
 | Single-board testbench, nine cases, 10,855 checks | passing in CI | `tb/top`, `runs/ci.md` |
 | Single-board testbench in 160 MHz mode, five cases, 8,623 checks, and `train_in_return`, 1,225 checks | passing outside CI on the RTL of 3e6e20a; `end_160` and `train_in_return` are in the CI list but have not run there | `runs/tb-board.md` |
 | Replays of protocol counterexamples: stale buffer entry, mid-second release | passing in CI (cases `stale_entry`, `mid_second_release`) | `doc/protocol_models.rst` |
-| Replays of the jump counterexamples in the board testbench, case `jump_forward` (657 checks, in CI) and `jump_back` (659 of 660, strict xfail) | `jump_back` **fails one read** on the RTL (known issue 14) | `doc/protocol_models.rst`, `runs/tb-top-jumps.md` |
+| Replays of the jump counterexamples in the board testbench, cases `jump_forward` (657 checks, in CI) and `jump_back` (660 checks, outside CI) | passing on the RTL of 517f3a7 | `doc/protocol_models.rst`, `runs/tb-top-jumps.md` |
 | Replay of a ctrl reset with requests in flight | **not replayed** (known issue 8) | `doc/protocol_models.rst` |
 | Eight-board ring testbench, base case (station beamlets and the 96 x 96 matrix of four subbands against the model), 7,392 checks | passing in CI | `tb/ring`, `runs/tb-ring.md` |
-| Eight-board ring testbench, `links_lost` (free oscillators, every filterbank link lost and restored), 9,914 checks | passing outside CI on the RTL of 3e6e20a; with the free-running reads from the model, run to 2,100 us only (known issue 14) | `runs/tb-ring.md`, `runs/tb-top-jumps.md` |
+| Eight-board ring testbench, `links_lost` (free oscillators, every filterbank link lost and restored), 9,914 checks | passing outside CI on the RTL of 3e6e20a; with the free-running reads from the model, run to 2,100 us only (known issue 5) | `runs/tb-ring.md`, `runs/tb-top-jumps.md` |
 | Eight-board ring testbench, `matrix` case | not run (known issue 5) | |
 | Four-state Icarus run of the top after reset: no unknown on any output | passing in CI (40 checks) | `runs/smoke.md` |
 | Smoke test of the synthesized netlist with traffic at position 7, against the model and the RTL | passing outside CI (29 checks), control path alone passing in CI (23 checks) | `runs/smoke.md` |
@@ -72,7 +73,7 @@ changed this file:
 | Board cases of refused and malformed control requests, `ctrl_frames` 1,488 and `ctrl_arms` 1,134 checks | passing at 98d5468, run outside CI; listed in CI, where they have not run yet | `runs/coverage.md` |
 | Oversized frame and wrong UDP checksum on the control port (`ctrl_misses`) | **not met** (known issue 14) | `doc/interface.rst` |
 | Line coverage of the RTL by the testbenches (90% required) | 97.8% (3,773 of 3,858 lines) on the RTL of 3e6e20a, with only the two CRC files below 90% | `runs/coverage.md` |
-| Out-of-context timing of every unit at a third above its clock | met on grade 8 and grade 7 at the commits that timed each unit; the units changed since 8d5d405 were timed only in the whole design, except corr_cell and beamlet_packer on grade 7 | `runs/ooc-units.md` |
+| Out-of-context timing of every unit at a third above its clock | met on grade 8 and grade 7 at the commits that timed each unit; the units changed since 8d5d405 were timed only in the whole design, except corr_cell and beamlet_packer on grade 7; the timebase, first timed alone at 517f3a7, **misses** on grade 7 at 131.5 MHz (known issue 2) | `runs/ooc-units.md` |
 | Whole design placed, routed and packed on grade 8, no allow-fail option | every clock met on all four seeds (core 112.7, 120.6, 119.4, 107.8 MHz), all pack | `runs/pnr-grade8.md` |
 | Whole design on grade 7, no allow-fail option | every clock met on the committed seed 2 and on seed 3 (core 108.5, 109.0 MHz); seed 1 misses fb_b (143.5) and seed 4 the core (97.0) | `runs/pnr-grade7.md` |
 | Hold, from nextpnr's routed min-delay analysis with `flow/check_hold.py` | no violation on any seed of either grade; skew inside a clock tree not modelled (known issue 2) | `runs/pnr-grade8.md` |
@@ -88,7 +89,10 @@ changed this file:
    specification.
 2. Timing: grade 7 meets the release criterion (committed seed and one other) but misses on
    two seeds of four in run 10, on a synchronized reset routed across the device, and its
-   core margin on the passing seeds is about 8%. A registered copy of each domain's reset
+   core margin on the passing seeds is about 8%. The timebase alone reaches 131.5 MHz on
+   grade 7 against its 133 MHz out-of-context target, through the 50-bit report compare and
+   the choice of the first frame's cycle (`runs/ooc-units.md`), and is not yet restructured.
+   A registered copy of each domain's reset
    for every unit is the next fix and is not applied. Hold is checked by nextpnr's own
    min-delay analysis, which gives the ECP5 global clock network no delay, so skew inside
    one clock tree is not in the check.
@@ -116,7 +120,9 @@ changed this file:
    all 9,914 checks on the RTL of 8d5d405 (commit 986d310) and again on the RTL of 3e6e20a,
    outside CI (`runs/tb-ring.md`). The `matrix` case (the
    whole bank through every control port, about 37 ms of simulated time) has not been run;
-   the same comparison is made by copying the banks from the cells.
+   the same comparison is made by copying the banks from the cells. Since the model gives
+   the free-running reads, `links_lost` has been run for its first 2,100 of 3,204 us only
+   (`runs/tb-top-jumps.md`).
 6. Resources: the control, timebase, register bus and flash units use about 3,900 LUTs
    against 2,500, the ring transmitter 10 EBR against 2.
 7. Accumulator tags alias after 16 jumps or core resets without a write to the bank
@@ -152,14 +158,6 @@ changed this file:
     bytes dropped, and the receive side reads as dropping from 2,048 bytes on.
     Both are listed misses in `ctrl_misses` (strict xfail). No case fills the control
     port's receive FIFO, so the drop of a frame that finds it full is not simulated.
-15. At a timestamp jump the timebase takes the links that carry the jump's first block as
-    good for that block, where the specification counts the jump as a missing frame on every
-    input. `INPUT_STATE` at the jump tick of `jump_back` reads both links Candidate instead of
-    Excluded (review row 27), and a link in use before a jump stays in use through it. The
-    ring input is excluded as specified, and no frame of the case differs. The RTL is not
-    changed. The `links_lost` ring case now takes its free-running reads from the model and
-    was run for its first 2,100 of 3,204 us only, through the free run and its reads
-    (`runs/tb-top-jumps.md`).
 
 ## Tests in CI
 

@@ -182,3 +182,28 @@ default seed) then gives:
 | link_phy, 8 pairs | core | 133 | 314.9 | 287.1 | |
 
 The link unit bench (`make link-test`) passed 11 of 11 cases on this RTL.
+
+## Timebase
+
+The timebase had been timed only in the whole design. It was placed and routed alone on
+speed 7 after the jump fix of 517f3a7, which clears the two link good flags at a jump tick,
+and on the RTL of 003e9ac before it, with
+`flow/ooc.sh timebase 7 OUTDIR clk=133 rtl/core/timebase.v rtl/core/input_state.v`
+(default seed, static placer). Speed 8 was not run.
+
+| RTL | Clock | Target | Speed 7 | LUT4 | TRELLIS_FF | CCU2C | Limiting path on speed 7 |
+|---|---|---|---|---|---|---|---|
+| 003e9ac | core | 133 | **131.7, misses** | 1,216 | 1,008 | 276 | `expected_block` through the report compare into `count_1`, 7.59 ns |
+| 517f3a7 | core | 133 | **131.5, misses** | 1,215 | 1,008 | 276 | `candidate_now` through `kind` and `good_b` into `first_cycle`, 7.61 ns |
+
+```
+ERROR: Max frequency for clock 'clk': 131.70 MHz (FAIL at 133.01 MHz)   003e9ac
+ERROR: Max frequency for clock 'clk': 131.48 MHz (FAIL at 133.01 MHz)   517f3a7
+Info: 1.92 ns logic, 5.69 ns routing
+```
+
+The fix adds no logic to either path. The jump term shares its inputs with `kind`, and the
+two results differ by placement. Both paths are about three quarters routing. The unit
+misses its out-of-context target by about 1% on both RTLs, and this stays a listed miss. Its
+two limiting paths are the 50-bit report compare and the phase-1 choice of `F`, and neither
+was changed here.

@@ -91,3 +91,49 @@ and the end reads were not reached.
 - `jump_back` was not run on an RTL with a planted fault. Its only failure seen is the
   jump-tick read on the committed RTL.
 - The unit testbenches and the ring base case were not rerun.
+
+## Jump rule fixed in the timebase
+
+Cause. The specification counts a jump as a missing frame on every input, and the board
+model and the Murphi ring model follow it. The timebase instead passed `good_a` and
+`good_b` of a jump tick to the input states, and those are true for the links that carry
+the jump's first block. An Excluded link therefore turned Candidate at the jump tick, and a
+link that was Candidate or Used stayed in use through the jump. The unit vectors of the
+timebase took their input states from `link_trace`, which read the jump's frame as OK, so
+the unit bench agreed with the RTL and not with the board model. We kept the specification,
+because the rule is what closes the repeated and skipped slots of the jump counterexamples
+and nothing in the cases shows it wrong.
+
+Fix (517f3a7). `next_good` is cleared for `KIND_JUMP`. `good_a` and `good_b` still pick
+the cycle `F` of the jump, and the jump still needs a block-0 frame with no agreeing link,
+link A still wins and the epoch still increments, so review rows 13 and 14 are untouched.
+`link_trace` takes a jump tick as missing for both links, and `test_inputs.py` gained a
+jump of two links in use.
+
+| Run | Before (RTL 003e9ac) | After (RTL 517f3a7) |
+|---|---|---|
+| `jump_back` | 659 passed, 1 failed | 660 passed, 0 failed, 325 s |
+| `jump_forward` | 657 passed | 657 passed, 261 s |
+| `mid_second_release` | 555 passed | 555 passed, 272 s |
+| `link_resets` | 1,248 passed | 1,248 passed, 396 s |
+| `base` | 1,131 passed | 1,131 passed, 379 s |
+| `tb/unit` timebase `jump_reset`, new vectors | 117,708 passed, 40 failed | 117,748 passed, 0 failed |
+| `tb/unit/test_timebase.py` | not run | 4 passed |
+| `model/` pytest | 139 passed | 140 passed |
+
+The board cases were run with `TB_BUILD_JOBS=3 python3 tb/top/run_board.py CASE` after
+`--build-only`. The "before" board figures are those of the tables above. The 40 unit
+failures are the ticks of second 7, where the RTL of 003e9ac kept both links valid after
+the jump from (4, 10) to (7, 0):
+
+```
+FAIL tick 96 at cycle 49239 (model 49239, offset 3) fields: seated 1 7.0 epoch 2 valid 11 dist 1 last 0, expected seated 1 7.0 epoch 2 valid 00 dist 1 last 0
+group jump: 20 passed, 40 failed
+```
+
+That run used the old `timebase.v` in a copy of `rtl/` through `TB_UNIT_RTL`. The timebase
+was also timed out of context on grade 7 before and after (`runs/ooc-units.md`). It misses
+133 MHz on both, at 131.7 and 131.5 MHz, on paths that the fix does not touch.
+
+Not run on 517f3a7: the CI suite, the other board cases, the ring cases including
+`links_lost`, the timebase out of context on speed 8, and any whole-design run.

@@ -135,5 +135,5 @@ That run used the old `timebase.v` in a copy of `rtl/` through `TB_UNIT_RTL`. Th
 was also timed out of context on grade 7 before and after (`runs/ooc-units.md`). It misses
 133 MHz on both, at 131.7 and 131.5 MHz, on paths that the fix does not touch.
 
-Not run on 517f3a7: the CI suite, the other board cases, the ring cases including
+`make lint` passed on 517f3a7 with no warning. Not run on 517f3a7: the rest of the CI suite, the other board cases, the ring cases including
 `links_lost`, the timebase out of context on speed 8, and any whole-design run.

@@ -12,6 +12,10 @@ module ctrl_port #(
     input  wire [15:0] udp_port,
     input  wire        eth_in_reset,        // eth domain reset, synchronized to ctrl
     input  wire        eth_settled,         // eth copies of the address registers are current
+    input  wire        reset_pending,       // DOMAIN_RESET bit 7 written
+    output wire        reset_start,         // starts the ctrl reset
+    input  wire        time_valid,          // timebase seated and core out of reset
+    input  wire [30:0] time_stamp,          // latest tick, second modulo 2^13 and block
     output reg         request_seen,        // pulse per request to this board
 
     output reg         bus_valid,
@@ -131,6 +135,19 @@ module ctrl_port #(
     reg  [35:0] rx_fifo_data;
 
     wire rx_hold_free = !rx_fifo_write || rx_fifo_ready;
+
+    // While ctrl is in reset, a frame that starts is dropped whole and one
+    // under way is closed as bad, so no request received then is executed.
+    wire rx_ctrl_held;
+
+    sync_bits #(
+        .WIDTH (1),
+        .INIT  (1'b1)
+    ) ctrl_reset_sync (
+        .clk      (rx_clk),
+        .bits_in  (rst),
+        .bits_out (rx_ctrl_held)
+    );
     wire rx_put_data  = rx_word_full && !rx_overflow;
     wire rx_put_close = rx_end && rx_started;
 
@@ -180,8 +197,11 @@ module ctrl_port #(
 
             if (rx_valid && !rx_in_frame) begin
                 rx_in_frame <= 1'b1;
-                rx_skip     <= rx_trailer_pending;
+                rx_skip     <= rx_trailer_pending || rx_ctrl_held;
             end
+
+            if (rx_ctrl_held && rx_in_frame)
+                rx_overflow <= 1'b1;
 
             if (rx_valid) begin
                 rx_crc  <= rx_crc_next;
@@ -249,6 +269,7 @@ module ctrl_port #(
 
     reg [3:0] state;
     reg [2:0] action;
+    reg       send_busy;
 
     // FRAME PARSER
     // Words are numbered from the destination MAC. The UDP payload starts
@@ -257,7 +278,9 @@ module ctrl_port #(
     wire [1:0]  fifo_count = fifo_data[33:32];
     wire [31:0] word       = fifo_data[31:0];
 
-    assign fifo_take = state == S_PARSE && fifo_valid;
+    // Nothing is parsed between a write of DOMAIN_RESET bit 7 and the
+    // reset, which empties the FIFO.
+    assign fifo_take = state == S_PARSE && fifo_valid && !reset_pending;
 
     reg        in_frame;
     reg [8:0]  word_index;                      // saturates at 511
@@ -438,20 +461,43 @@ module ctrl_port #(
 
     wire [31:0] distance = request_sequence - last_sequence;
 
-    // Sessions are drawn from a free-running maximal-length LFSR, which
-    // never holds zero and costs less than a counter. It is never reset,
-    // because a source that restarts at a ctrl reset can draw a session that
-    // old copies in the network still carry.
+    // SESSION DRAW
+    // A seated board draws {1, time_stamp}, the time of the latest tick, so
+    // a session drawn after a reboot differs from every one drawn before it
+    // within 2^13 seconds. A sync waits for the next tick if the previous
+    // draw took the same one, and takes the previous draw plus one after a
+    // backward timestamp jump or 1,023 cycles without a tick. The last draw
+    // is kept from configuration on, never reset.
+    reg [30:0] drawn_time;
+    reg        drawn_any;
+    reg [9:0]  draw_wait;
+
+    initial begin
+        drawn_time = 31'd0;
+        drawn_any  = 1'b0;
+        draw_wait  = 10'd0;
+    end
+
+    wire [30:0] time_ahead = time_stamp - drawn_time;
+    wire        time_later = !drawn_any || (time_ahead != 31'd0 && !time_ahead[30]);
+    wire        draw_ready = !time_valid || time_ahead != 31'd0 || !drawn_any || &draw_wait;
+    wire [30:0] draw_time  = time_later ? time_stamp : drawn_time + 31'd1;
+
+    // Unseated, the session comes from a free-running maximal-length LFSR
+    // with bit 31 clear. The LFSR is never reset, because a source that
+    // restarted at a ctrl reset could draw a session that old copies in the
+    // network still carry, but it does restart at configuration.
     initial session_source = 32'h00000001;
 
     always @(posedge clk)
         session_source <= {session_source[30:0], 1'b0} ^ (session_source[31] ? 32'h000000C5 : 32'd0);
 
+    wire [31:0] session_drawn = time_valid ? {1'b1, draw_time} : {1'b0, session_source[30:1], 1'b1};
+
     // SLOTS
     // A frame is parsed into a slot that neither the stored response nor the
     // frame in transmission uses. Of four slots at most three are taken.
     reg  [1:0] parse_slot;
-    reg        send_busy;
     reg  [1:0] send_dest_slot;
     reg  [1:0] send_header_slot;
     reg  [1:0] free_slot;
@@ -528,6 +574,22 @@ module ctrl_port #(
         build_step == 3'd0 ? slot_word(parse_slot, SLOT_HEADER) :
         build_step == 3'd1 ? slot_word(parse_slot, SLOT_HEADER + 5'd4) : 9'd0;
 
+    wire sync_waiting = state == S_WAIT && action == ACT_SYNC;
+    wire wait_done    = !send_busy && (action != ACT_SYNC || draw_ready);
+
+    always @(posedge clk) begin
+        draw_wait <= sync_waiting && !draw_ready ? draw_wait + 10'd1 : 10'd0;
+
+        if (!rst && sync_waiting && wait_done && time_valid) begin
+            drawn_time <= draw_time;
+            drawn_any  <= 1'b1;
+        end
+    end
+
+    // The ctrl reset starts once the response to the write that asked for
+    // it has been handed over and its completion has come back.
+    assign reset_start = !rst && reset_pending && state == S_PARSE && !send_busy;
+
     // MAIN STATE MACHINE
     always @(posedge clk) begin
         bus_valid      <= 1'b0;
@@ -596,7 +658,7 @@ module ctrl_port #(
 
                     if (action == ACT_DROP) begin
                         state <= S_PARSE;
-                    end else if (!send_busy) begin
+                    end else if (wait_done) begin
                         state <= S_BUILD;
                         case (action)
                             ACT_ARP: begin
@@ -611,7 +673,7 @@ module ctrl_port #(
                             end
 
                             ACT_SYNC: begin
-                                board_session   <= session_source;
+                                board_session   <= session_drawn;
                                 synced          <= 1'b1;
                                 last_sequence   <= request_sequence;
                                 stored_sync     <= 1'b1;

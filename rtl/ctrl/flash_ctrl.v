@@ -112,7 +112,6 @@ module flash_ctrl #(
         if (rst) begin
             refused           <= 1'b0;
             flash_address     <= 24'd0;
-            reboot_accepted   <= 1'b0;
             page_read_pending <= 1'b0;
         end else if (page_read_pending) begin
             page_read_delay <= page_read_delay + 2'd1;
@@ -176,16 +175,20 @@ module flash_ctrl #(
 
     // REBOOT PULSE
     // reboot_n falls only after a delay, so the response to the REBOOT
-    // write leaves the board first.
+    // write leaves the board first. An accepted reboot is cleared only by
+    // configuration, so a ctrl reset in the delay cannot cancel it.
     reg [15:0] reboot_timer;
     reg        reboot_low;
 
+    initial begin
+        reboot_accepted = 1'b0;
+        reboot_n        = 1'b1;
+        reboot_timer    = 16'd0;
+        reboot_low      = 1'b0;
+    end
+
     always @(posedge clk) begin
-        if (rst) begin
-            reboot_n     <= 1'b1;
-            reboot_timer <= 16'd0;
-            reboot_low   <= 1'b0;
-        end else if (reboot_accepted) begin
+        if (reboot_accepted) begin
             if (!reboot_low) begin
                 reboot_timer <= reboot_timer + 16'd1;
                 if (reboot_timer == REBOOT_DELAY[15:0] - 16'd1) begin

@@ -36,6 +36,7 @@ module regbus #(
     input  wire [6:0]  domain_in_reset,         // each domain's own reset, bit order as DOMAIN_RESET
     output wire        core_in_reset,
     output wire        eth_in_reset,
+    output reg         ctrl_reset_pending,      // DOMAIN_RESET bit 7 written, the ctrl reset follows
     output wire        eth_settled,             // eth copies hold every written address word
 
     // CORE REGISTERS
@@ -709,6 +710,15 @@ module regbus #(
             rx_pulse_left <= RX_PULSE_CYCLES;
         else if (rx_pulse_left != 4'd0)
             rx_pulse_left <= rx_pulse_left - 4'd1;
+
+    // CTRL RESET REQUEST
+    // Bit 7 is self-clearing as well. The control port finishes the response
+    // to the write and then starts the reset, which clears this flag.
+    always @(posedge clk)
+        if (rst)
+            ctrl_reset_pending <= 1'b0;
+        else if (local_write && low[7:0] == 8'h05 && wdata[7])
+            ctrl_reset_pending <= 1'b1;
 
     // Bits that a register does not hold read as zero.
     reg [31:0] write_mask;

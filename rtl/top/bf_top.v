@@ -90,7 +90,31 @@ module bf_top #(
             power_on <= 1'b0;
     end
 
-    wire ctrl_rst = power_on;
+    // CTRL RESET
+    // DOMAIN_RESET bit 7 resets ctrl alone, once the response to the write
+    // has left. The counter is cleared only at configuration, so the reset
+    // it drives cannot cut itself short. The pulse outlasts the emptying of
+    // a full request FIFO (512 words, one a cycle), so no frame received
+    // before or during the reset is left for the engine at release.
+    localparam [10:0] CTRL_RESET_CYCLES = 11'd1024;
+
+    wire       ctrl_reset_start;
+    reg [10:0] ctrl_reset_left;
+    reg        ctrl_rst;
+
+    initial begin
+        ctrl_reset_left = 11'd0;
+        ctrl_rst        = 1'b1;
+    end
+
+    always @(posedge ctrl_clk) begin
+        if (ctrl_reset_start)
+            ctrl_reset_left <= CTRL_RESET_CYCLES;
+        else if (ctrl_reset_left != 11'd0)
+            ctrl_reset_left <= ctrl_reset_left - 11'd1;
+
+        ctrl_rst <= power_on || ctrl_reset_start || ctrl_reset_left > 11'd1;
+    end
 
     // A separate copy feeds the asynchronous power-on reset of the core
     // epoch and weight banks.
@@ -107,10 +131,12 @@ module bf_top #(
     wire ring_rx_present;
     wire eth_rx_present;
 
-    clock_present fb_a_watch    (.watched_clk(fb_a_sclk),    .ctrl_clk(ctrl_clk), .ctrl_rst(ctrl_rst), .present(fb_a_present));
-    clock_present fb_b_watch    (.watched_clk(fb_b_sclk),    .ctrl_clk(ctrl_clk), .ctrl_rst(ctrl_rst), .present(fb_b_present));
-    clock_present ring_rx_watch (.watched_clk(ring_rx_sclk), .ctrl_clk(ctrl_clk), .ctrl_rst(ctrl_rst), .present(ring_rx_present));
-    clock_present eth_rx_watch  (.watched_clk(eth2_rxc),     .ctrl_clk(ctrl_clk), .ctrl_rst(ctrl_rst), .present(eth_rx_present));
+    // The detectors are cleared at power-on only, because a ctrl reset that
+    // cleared them would reset the watched domains as well.
+    clock_present fb_a_watch    (.watched_clk(fb_a_sclk),    .ctrl_clk(ctrl_clk), .ctrl_rst(power_on), .present(fb_a_present));
+    clock_present fb_b_watch    (.watched_clk(fb_b_sclk),    .ctrl_clk(ctrl_clk), .ctrl_rst(power_on), .present(fb_b_present));
+    clock_present ring_rx_watch (.watched_clk(ring_rx_sclk), .ctrl_clk(ctrl_clk), .ctrl_rst(power_on), .present(ring_rx_present));
+    clock_present eth_rx_watch  (.watched_clk(eth2_rxc),     .ctrl_clk(ctrl_clk), .ctrl_rst(power_on), .present(eth_rx_present));
 
     // DOMAIN RESETS
     // Every request is or-ed in a ctrl register, so the asynchronous reset
@@ -1035,12 +1061,31 @@ module bf_top #(
         .rx_error     (rx_error)
     );
 
+    // STATION TIME INTO CTRL
+    // Sessions are drawn from the latest tick, second modulo 2^13 and block.
+    // The copy keeps refreshing while the core is in reset, so that it then
+    // shows the timebase unseated.
+    wire [31:0] session_time;
+    wire        core_in_reset;
+
+    config_sync #(
+        .WIDTH (32)
+    ) session_clock (
+        .src_clk    (core_clk),
+        .src_rst    (1'b0),
+        .src_config ({seated, tick_second[12:0], tick_block}),
+        .dst_clk    (ctrl_clk),
+        .dst_rst    (ctrl_rst),
+        .dst_config (session_time)
+    );
+
     // CONTROL PORT ENGINE
     wire [47:0] mac_address;
     wire [31:0] ip_address;
     wire [15:0] udp_port;
     wire        eth_in_reset;
     wire        eth_settled;
+    wire        ctrl_reset_pending;
     wire        request_seen;
     wire        bus_valid;
     wire        bus_write;
@@ -1069,6 +1114,10 @@ module bf_top #(
         .udp_port          (udp_port),
         .eth_in_reset      (eth_in_reset),
         .eth_settled       (eth_settled),
+        .reset_pending     (ctrl_reset_pending),
+        .reset_start       (ctrl_reset_start),
+        .time_valid        (session_time[31] && !core_in_reset),
+        .time_stamp        (session_time[30:0]),
         .request_seen      (request_seen),
         .bus_valid         (bus_valid),
         .bus_write         (bus_write),
@@ -1186,11 +1235,9 @@ module bf_top #(
         .domain_reset     (domain_reset),
         .output_enable    (ctrl_output_enable),
         .domain_in_reset  (domain_in_reset),
-        /* verilator lint_off PINCONNECTEMPTY */
-        // Core accesses are refused inside the register bus.
-        .core_in_reset    (),
-        /* verilator lint_on PINCONNECTEMPTY */
+        .core_in_reset    (core_in_reset),
         .eth_in_reset     (eth_in_reset),
+        .ctrl_reset_pending (ctrl_reset_pending),
         .eth_settled      (eth_settled),
         .core_req_valid   (core_req_valid),
         .core_req_ready   (core_req_ready),

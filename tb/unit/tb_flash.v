@@ -456,8 +456,12 @@ module tb_flash;
 
             open_group("reboot");
             write_register(REBOOT, 32'h52454255, RANGE);
-            sent_before = flash.transactions;
             write_register(REBOOT, REBOOT_MAGIC, OK);
+
+            // A ctrl reset in the delay leaves the reboot pending.
+            reset_pulse(2);
+            wait_idle;
+            sent_before = flash.transactions;
             write_register(FLASH_ADDRESS, 24'h050000, OK);
             write_register(FLASH_COMMAND, ERASE_SECTOR, BUSY);
             write_register(FLASH_COMMAND, READ_PAGE, BUSY);

@@ -3,7 +3,7 @@ const
   SEQUENCES: 4;                 -- modulus of the sequence number
   WINDOW: 2;                    -- sequence numbers that can be in flight at once
   SESSIONS: 8;                  -- more than the messages and registers can hold
-  RESETS: 1;                    -- control-domain resets after power-up
+  RESETS: 1;                    -- control-domain resets or reboots after power-up
   DUPLICATES: 2;                -- copies the network makes in a run
   CORE_UPDATES: 1;
   REQUEST_SLOTS: 3;
@@ -46,6 +46,7 @@ var
   last: Sequence;                       -- defined from a sync to the next reset
   stored: Response;                     -- defined from a sync to the next reset
   register: Sequence;                   -- last write, or a count the core advances
+  clock: Session;                       -- station time, the session the next sync draws
 
   -- network, an empty slot is undefined
   requests: array [RequestSlot] of Request;
@@ -70,32 +71,6 @@ end;
 function Age(s: Sequence): Sequence;
 begin
   return (host_sequence + SEQUENCES - s) % SEQUENCES;
-end;
-
--- A new session number is the lowest one that no message or register holds.
--- This stands for a free-running counter far longer than any packet lifetime.
-function Unused(s: Session): boolean;
-begin
-  if !isundefined(session) then
-    if session = s then return false; end;
-  end;
-  if !isundefined(host_session) then
-    if host_session = s then return false; end;
-  end;
-  if !isundefined(stored.session) then
-    if stored.session = s then return false; end;
-  end;
-  for i: RequestSlot do
-    if !isundefined(requests[i].session) then
-      if requests[i].session = s then return false; end;
-    end;
-  end;
-  for j: ResponseSlot do
-    if !isundefined(responses[j].session) then
-      if responses[j].session = s then return false; end;
-    end;
-  end;
-  return true;
 end;
 
 function ExecutesSync(q: Request): boolean;
@@ -268,12 +243,9 @@ ruleset i: RequestSlot do
     undefine requests[i];
     undefine fresh;
     if ExecutesSync(q) then
-      for s: Session do
-        if isundefined(fresh) & Unused(s) then
-          fresh := s;
-        end;
-      end;
-      assert !isundefined(fresh) "no free session number";
+      -- A sync draws the station time, and no two draws take the same tick.
+      fresh := clock;
+      clock := (clock + 1) % SESSIONS;
       Execute(q, fresh);
     elsif q.operation = SYNC then
       Respond(stored);
@@ -289,7 +261,9 @@ ruleset i: RequestSlot do
   end;
 end;
 
-rule "control-domain reset"
+-- A reboot clears the same state as a control-domain reset, and the station
+-- time runs on through both.
+rule "control-domain reset or reboot"
   resets > 0
 ==>
 begin
@@ -366,6 +340,7 @@ begin
   undefine last;
   undefine stored;
   register := 0;
+  clock := 0;
   undefine requests;
   undefine responses;
   undefine applied;

@@ -17,7 +17,7 @@ ROOT = Path(__file__).resolve().parent.parent
 # and the netlist smoke test takes its synthesized netlist.
 def steps(python):
     top_cases = ["base", "end", "b_on_time", "b_late", "port_resets", "readout", "link_resets", "stale_entry",
-                 "mid_second_release"]
+                 "mid_second_release", "ctrl_reset_in_flight", "session_reboot"]
     ring_cases = ["base"]
     make = ["make", f"PYTHON={python}"]
     table = [

@@ -259,6 +259,21 @@ module rgmii_host #(
         end
     endtask
 
+    // HELD COPIES
+    // Two request frames kept to be delivered later. A copy delivered while
+    // it must be dropped may never be answered, however late.
+    reg [7:0]  held_frames [0:2*1536-1];
+    integer    held_length [0:1];
+    reg [31:0] held_sequence [0:1];
+    reg        held_dropped [0:1];
+
+    initial begin
+        held_dropped[0] = 1'b0;
+        held_dropped[1] = 1'b0;
+        held_sequence[0] = 32'd0;
+        held_sequence[1] = 32'd0;
+    end
+
     // RESPONSE CAPTURE
     reg [3:0]  low_nibble;
     reg        control_rise;
@@ -276,6 +291,7 @@ module rgmii_host #(
     reg [31:0] response_words [0:MAX_WORDS-1];
     reg [7:0]  response_payload [0:1100];
     integer    response_payload_length;
+    reg [63:0] response_end;                    // time the last response frame ended
 
     initial begin
         active = 1'b0;
@@ -304,6 +320,7 @@ module rgmii_host #(
             length = length + 1;
         end else if (active) begin
             active = 1'b0;
+            response_end = $time;
             take_response;
         end
     end
@@ -368,6 +385,10 @@ module rgmii_host #(
                 $fdisplay(log_handle, "%0d response op %0d sequence_number %08h address %08h count %0d status %0d",
                           $time, response_opcode, response_sequence, response_address, response_count,
                           response_status);
+                for (b = 0; b < 2; b = b + 1)
+                    if (held_dropped[b] && response_sequence == held_sequence[b])
+                        check(0, "no response to a copy dropped in a ctrl reset", held_sequence[b],
+                              response_sequence);
                 responses = responses + 1;
             end
         end
@@ -390,6 +411,30 @@ module rgmii_host #(
                 $fdisplay(log_handle, "FAIL %0t line %0d (%0s): %0s expected %0h got %0h", $time, line, group,
                           what, expected, got);
             end
+        end
+    endtask
+
+    // SESSIONS
+    // Every session drawn in a run, and any injected from a previous
+    // configuration, must differ from all drawn before it.
+    reg [31:0] seen_sessions [0:63];
+    integer    seen_count;
+
+    task new_session;
+        input [31:0] drawn;
+        integer k;
+        reg     fresh;
+        begin
+            fresh = drawn != 32'd0;
+            for (k = 0; k < seen_count; k = k + 1)
+                if (seen_sessions[k] == drawn)
+                    fresh = 1'b0;
+            check(fresh, "session never drawn before", 1, drawn);
+            if (seen_count < 64) begin
+                seen_sessions[seen_count] = drawn;
+                seen_count = seen_count + 1;
+            end
+            $fdisplay(log_handle, "%0d session %08h", $time, drawn);
         end
     endtask
 
@@ -453,6 +498,7 @@ module rgmii_host #(
                       "sync status, opcode and count", {8'd0, OP_SYNC, 16'd1}, {response_status[7:0],
                       response_opcode, response_count[15:0]});
                 check(response_words[0] != 0, "nonzero session", 1, response_words[0]);
+                new_session(response_words[0]);
                 session = response_words[0];
                 keep_response;
             end
@@ -507,8 +553,11 @@ module rgmii_host #(
     integer    expected_done;
     integer    status;
     integer    n;
+    integer    k;
     integer    is_write;
     reg        answered;
+    integer    release_taken;
+    integer    release_dropped;
 
     task read_words;
         input integer count;
@@ -533,6 +582,9 @@ module rgmii_host #(
         identification = 16'd1;
         last_request_length = 0;
         kept_payload_length = 0;
+        seen_count = 0;
+        release_taken = 0;
+        release_dropped = 0;
         log_handle = $fopen(LOG, "w");
         handle = $fopen(FILE, "r");
         if (handle == 0) begin
@@ -670,6 +722,63 @@ module rgmii_host #(
                     yield_access;
                 end
 
+                // Q checks the session of the last sync under a mask.
+                "Q": begin
+                    scanned = $fscanf(handle, " %h %h", value, mask);
+                    check((session & mask) == (value & mask), "session drawn", value, session);
+                end
+
+                // C keeps a copy of the last request in a held slot.
+                "C": begin
+                    scanned = $fscanf(handle, " %d", n);
+                    for (k = 0; k < last_request_length; k = k + 1)
+                        held_frames[1536 * n + k] = last_request[k];
+                    held_length[n] = last_request_length;
+                    held_sequence[n] = last_request_sequence;
+                end
+
+                // P delivers a held copy once. A status of -1 means it must
+                // be dropped and never answered, otherwise the status is
+                // checked, and the session if it is a sync that executes.
+                "P": begin
+                    scanned = $fscanf(handle, " %d %d %d", n, expected_status, target_time);
+                    held_dropped[n] = 1'b0;
+                    for (k = 0; k < held_length[n]; k = k + 1)
+                        request[k] = held_frames[1536 * n + k];
+                    request_length = held_length[n];
+                    deliver(held_sequence[n], expected_status, target_time);
+                    held_dropped[n] = expected_status < 0;
+                end
+
+                // F sends a request made up from its fields once, as a
+                // stale copy from an earlier configuration would arrive:
+                // opcode, session, sequence number, address, data word.
+                "F": begin
+                    scanned = $fscanf(handle, " %d %h %h %h %h %d %d", is_write, address, value, low, high,
+                                      expected_status, target_time);
+                    request_data[0] = high;
+                    build_request(is_write[7:0], address, value, low, 1);
+                    deliver(value, expected_status, target_time);
+                end
+
+                // I adds a session drawn by an earlier configuration.
+                "I": begin
+                    scanned = $fscanf(handle, " %h", value);
+                    new_session(value);
+                end
+
+                // X resets ctrl through DOMAIN_RESET bit 7 and syncs at a
+                // set time after the response to that write has ended.
+                "X": begin
+                    scanned = $fscanf(handle, " %d", target_time);
+                    release_sync;
+                end
+
+                // U checks that the syncs of X met the release from both
+                // sides: some dropped in the reset, some taken first time.
+                "U": check(release_taken > 0 && release_dropped > 0, "syncs on both sides of the ctrl release",
+                           1, {release_taken[31:0], release_dropped[31:0]});
+
                 "E": done = 1'b1;
 
                 default: begin
@@ -680,6 +789,74 @@ module rgmii_host #(
         end
         $fclose(log_handle);
     end
+
+    // Sends the frame in request once and waits up to wait_ps for the
+    // response with its sequence number.
+    task deliver;
+        input [31:0]  wanted;
+        input integer expected;
+        input [63:0]  wait_ps;
+        integer       seen;
+        reg           got;
+        reg [63:0]    deadline;
+        begin
+            seen = responses;
+            got = 1'b0;
+            send_request;
+            deadline = $time + wait_ps;
+            while (!got && $time < deadline) begin
+                #(80000);
+                if (responses != seen) begin
+                    seen = responses;
+                    got = response_sequence == wanted;
+                end
+            end
+            if (expected < 0) begin
+                check(!got, "no response to a copy delivered in a ctrl reset", wanted, response_status);
+            end else begin
+                check(got && response_status == expected, "status of a delivered copy", expected,
+                      got ? response_status : -1);
+                if (got && response_status == OK && response_opcode == OP_SYNC)
+                    new_session(response_words[0]);
+            end
+        end
+    endtask
+
+    task release_sync;
+        integer retries_before;
+        reg     got;
+        begin
+            sequence_number = sequence_number + 1;
+            request_data[0] = 32'h00000080;
+            build_request(OP_WRITE, session, sequence_number, 32'h0005, 1);
+            keep_request(sequence_number);
+            transact(sequence_number, time_out(1), 1'b0, got);
+            check(got && response_status == OK && response_count == 1, "ctrl reset write answered",
+                  OK, got ? response_status : -1);
+            if (response_end + target_time > $time)
+                #(response_end + target_time - $time);
+            else
+                check(0, "sync after the ctrl reset write on time", response_end + target_time, $time);
+
+            retries_before = retries;
+            sequence_number = sequence_number + 1;
+            build_request(OP_SYNC, 32'd0, sequence_number, 32'd0, 1);
+            keep_request(sequence_number);
+            transact(sequence_number, 64'd40000000, 1'b1, got);
+            if (got) begin
+                check(response_status == OK && response_opcode == OP_SYNC, "sync after the ctrl reset", OK,
+                      response_status);
+                new_session(response_words[0]);
+                session = response_words[0];
+                keep_response;
+            end
+            if (retries == retries_before)
+                release_taken = release_taken + 1;
+            else
+                release_dropped = release_dropped + 1;
+            $fdisplay(log_handle, "%0d ctrl release gap %0d tries %0d", $time, target_time, 1 + retries - retries_before);
+        end
+    endtask
 
     task yield_access;
         reg [31:0] clear_sequence;

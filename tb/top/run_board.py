@@ -215,6 +215,34 @@ class Bench:
     def release_then_access(self, address, write, value, gap_ps):
         self.steps.append(("line", f"Y {address:x} {int(write)} {value:x} {round(gap_ps)}"))
 
+    def hold(self, slot):
+        """Keeps a copy of the last request to deliver later."""
+        self.steps.append(("line", f"C {slot}"))
+
+    def deliver(self, slot, status=None, wait_ps=60_000_000):
+        """Sends a held copy once. Without a status it must be dropped and never answered."""
+        self.steps.append(("line", f"P {slot} {-1 if status is None else status} {round(wait_ps)}"))
+
+    def stale_request(self, opcode, session, sequence, address, word, status=None, wait_ps=60_000_000):
+        """A request as a copy from an earlier configuration carries it. Session and sequence may be
+        placeholders that are filled in once that configuration has run."""
+        self.steps.append(("line", f"F {opcode} {session} {sequence} {address:x} {word:x} "
+                           f"{-1 if status is None else status} {round(wait_ps)}"))
+
+    def check_session(self, value, mask=0xFFFFFFFF):
+        self.steps.append(("line", f"Q {value:x} {mask:x}"))
+
+    def known_session(self, value):
+        """A session drawn by an earlier configuration, which no later draw may repeat."""
+        self.steps.append(("line", f"I {value}"))
+
+    def ctrl_reset_then_sync(self, gap_ps):
+        """Resets ctrl through DOMAIN_RESET bit 7 and syncs gap_ps after the response has ended."""
+        self.steps.append(("line", f"X {round(gap_ps)}"))
+
+    def release_straddled(self):
+        self.steps.append(("line", "U"))
+
     def configure(self):
         self.steps.append(("config", None))
 
@@ -493,6 +521,12 @@ class Bench:
                 busy += REQUEST_PS + 60_000_000
             elif op == "Y":
                 busy += 3 * REQUEST_PS + 20_000_000
+            elif op == "P":
+                busy += REQUEST_PS + int(fields[3])
+            elif op == "F":
+                busy += REQUEST_PS + int(fields[7])
+            elif op == "X":
+                busy += 2 * REQUEST_PS + int(fields[1]) + LOST_RETRY_PS
         return busy
 
     def _write_bench(self, workdir):
@@ -1023,12 +1057,155 @@ def scenario_stale_entry():
     return bench
 
 
+def session_word(bench, n):
+    """The session that a sync draws while tick n is the latest."""
+    second, block = bench.timeline.timestamp(n)
+    return 1 << 31 | (second & 0x1FFF) << 18 | block
+
+
+BAD_SESSION = 1
+CTRL_RESET = 0x80
+OP_WRITE = 2
+
+# Host gaps from the end of the response to a ctrl reset write to the sync sent after it. The reset ends
+# about 41.1 us after that response, and the sync must meet the release from both sides.
+RELEASE_GAPS_PS = [40_900_000 + 40_000 * step for step in range(8)]
+
+
 def scenario_ctrl_reset_in_flight():
-    """A ctrl-domain reset with copies of a sync and a write in flight, delivered after the reset. The write
-    must be applied once, and the stale copies are refused."""
-    raise NotImplementedError(
-        "ctrl_reset_in_flight: the ctrl domain is reset only at power-on, DOMAIN_RESET has no ctrl bit, and "
-        "the host model cannot hold copies of a sync and a write to deliver after a reset")
+    """A ctrl reset alone in mid-traffic. Copies of a sync and a write held by the host are dropped while ctrl
+    is in reset and delivered again after it: the sync executes and the write is refused. Syncs sent at
+    steps of one ctrl cycle across the end of further resets are either dropped whole or taken."""
+    bench = base_bench("ctrl_reset_in_flight", "board_k3_links.json", station_ppb=-60_000, ring_ppb=40_000)
+    n = bench.n
+
+    # The power-on sync comes before the timebase is seated.
+    bench.check_session(1, 0x80000001)
+    timed_read(bench, INPUT_STATE, 1, n(20, 5))
+
+    bench.group("seated_sync")
+    bench.at(n(20, 8))
+    bench.sync()
+    bench.check_session(session_word(bench, n(20, 8)))
+    bench.hold(0)
+    bench.write(SCRATCH, [0xC7A10001])
+    bench.hold(1)
+    bench.write(SCRATCH, [0xC7A10002])
+
+    bench.group("copies_in_reset")
+    bench.write(DOMAIN_RESET, [CTRL_RESET])
+    bench.deliver(0, wait_ps=10_000_000)
+    bench.deliver(1, wait_ps=10_000_000)
+    bench.wait(30_000_000)
+
+    bench.group("copies_after_reset")
+    bench.read(RESET_STATUS, words=[0], status=BAD_SESSION)
+    bench.deliver(0, OK, wait_ps=20_000_000)
+    bench.deliver(1, BAD_SESSION, wait_ps=20_000_000)
+    bench.read(SCRATCH, words=[0], status=BAD_SESSION)
+    bench.sync()
+    bench.read(SCRATCH, words=[0xC7A10002])
+    bench.read(RESET_STATUS, words=[0x80], mask=0xFF)
+    bench.read(RESET_STATUS, words=[0], mask=0xFF)
+    bench.read(DOMAIN_RESET, words=[0])
+    bench.read(RING_CONFIG, tick=n(20, 8))
+    timed_read(bench, INPUT_STATE, 1, n(20, 50))
+
+    bench.group("first_cycle")
+    for gap in RELEASE_GAPS_PS:
+        bench.ctrl_reset_then_sync(gap)
+    bench.release_straddled()
+    bench.read(RESET_STATUS, words=[0x80], mask=0xFF)
+    bench.write(SCRATCH, [0xC7A10003])
+    bench.read(SCRATCH, words=[0xC7A10003])
+
+    bench.group("after")
+    timed_read(bench, INPUT_STATE, 1, n(23, 40))
+    final_reads(bench, n(23, 50))
+    return bench
+
+
+# The previous configuration runs the same script up to its seated sync, with the station six seconds
+# earlier, so that its whole run lies before the power-on of the one under test.
+REBOOT_SHIFT = 6
+REBOOT_WRITE = 0xB0070001
+
+
+def reboot_bench(name, shift):
+    bench = base_bench(name, "board_k3_links.json", station_ppb=-60_000, ring_ppb=40_000)
+    second, block = bench.case["start"]
+    bench.case["start"] = [second - shift, block]
+    bench.timeline = Timeline(bench.mode, tuple(bench.case["start"]), bench.short)
+    return bench
+
+
+def scenario_session_reboot_previous():
+    bench = reboot_bench("session_reboot_previous", REBOOT_SHIFT)
+    n = bench.n
+    second = 20 - REBOOT_SHIFT
+    timed_read(bench, INPUT_STATE, 1, n(second, 5))
+    bench.group("seated_sync")
+    bench.at(n(second, 8))
+    bench.sync()
+    bench.check_session(session_word(bench, n(second, 8)))
+    bench.write(SCRATCH, [REBOOT_WRITE])
+    bench.read(SCRATCH, words=[REBOOT_WRITE])
+    bench.end_at(n(second, 20))
+    return bench
+
+
+def previous_session(log):
+    """The seated session of the previous configuration and the sequence number of its write."""
+    session = sequence = None
+    for line in Path(log).read_text().splitlines():
+        fields = line.split()
+        if fields[1:2] == ["session"] and int(fields[2], 16) >> 31:
+            session = int(fields[2], 16)
+        elif session is not None and fields[1:2] == ["response"] and int(fields[7], 16) == SCRATCH:
+            sequence = int(fields[5], 16)
+            break
+    if session is None or sequence is None:
+        raise RuntimeError(f"{log}: no seated session and write of the previous configuration")
+    return session, sequence
+
+
+def scenario_session_reboot():
+    """The replay control_session_reused across a reboot. The previous configuration syncs once seated and
+    writes SCRATCH. The board is then powered on again while the station runs on, and the same sync reaches
+    it at the same ctrl cycle after configuration, followed by a stale copy of the write."""
+    bench = reboot_bench("session_reboot", 0)
+    n = bench.n
+    bench.known_session("PREVIOUS_SESSION")
+    timed_read(bench, INPUT_STATE, 1, n(20, 5))
+
+    bench.group("stale_sync")
+    bench.at(n(20, 8))
+    bench.sync()
+    bench.check_session(session_word(bench, n(20, 8)))
+    bench.stale_request(OP_WRITE, "PREVIOUS_SESSION", "PREVIOUS_SEQUENCE", SCRATCH, REBOOT_WRITE, BAD_SESSION)
+    bench.read(SCRATCH, words=[0x5EED0001])
+    final_reads(bench, n(20, 30))
+
+    def prepare(workdir):
+        workdir = Bench.prepare(bench, workdir)
+        previous = scenario_session_reboot_previous()
+        previous.t0, previous.fixed_t0 = bench.t0, True
+        previous.prepare(workdir / "previous")
+        run_command, _ = build(previous.short)
+        passed, failed, elapsed, _ = simulate(run_command, workdir / "previous", 3600)
+        if failed or not passed:
+            raise RuntimeError(f"previous configuration: {passed} passed, {failed} failed, see {workdir}/previous")
+        session, sequence = previous_session(workdir / "previous" / "host_seen.txt")
+        host = workdir / "host.txt"
+        host.write_text(host.read_text().replace("PREVIOUS_SESSION", f"{session:x}")
+                        .replace("PREVIOUS_SEQUENCE", f"{sequence:x}"))
+        with open(workdir / "notes.txt", "a") as handle:
+            handle.write(f"previous configuration: {passed} passed in {elapsed:.0f} s, session {session:08x}, "
+                         f"write sequence number {sequence:08x}\n")
+        return workdir
+
+    bench.prepare = prepare
+    return bench
 
 
 def scenario_mid_second_release():
@@ -1066,6 +1243,7 @@ SCENARIOS = {
     "readout": scenario_readout,
     "stale_entry": scenario_stale_entry,
     "ctrl_reset_in_flight": scenario_ctrl_reset_in_flight,
+    "session_reboot": scenario_session_reboot,
     "mid_second_release": scenario_mid_second_release,
 }
 

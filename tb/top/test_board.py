@@ -3,10 +3,7 @@ import pytest
 import run_board
 
 FAST = ["base"]
-MISSES = {
-    "ctrl_reset_in_flight": "the ctrl domain has no reset after power-on that the bench can drive, and the host "
-                            "model keeps no copies in flight across one",
-}
+MISSES = {}
 SLOW = [pytest.param(name, marks=pytest.mark.xfail(strict=True, reason=MISSES[name])) if name in MISSES else name
         for name in run_board.SCENARIOS if name not in FAST]
 

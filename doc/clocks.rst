@@ -105,10 +105,17 @@ because a decode of several registers can glitch.
      - clock-present detector, ``DOMAIN_RESET``, power-on
      - Control requests are not received.
    * - ctrl
-     - power-on only
+     - ``DOMAIN_RESET`` bit 7 (1,024 cycles after the response), power-on
      - Protocol engine, register bus and flash controller cleared, session
-       lost. Configuration registers keep their values, because they are
-       cleared only at configuration.
+       lost, frames received meanwhile dropped. Configuration registers,
+       the session sources, the clock detectors and an accepted reboot keep
+       their state, because they are cleared only at configuration.
+
+The ctrl reset is a register of its own domain (``ctrl_rst``), set by the
+power-on counter or by a 1,024-cycle pulse. The pulse counter is cleared only
+at configuration, so the reset it drives cannot cut itself short. The clock
+detectors and the domain reset requests do not follow the ctrl reset, so
+resetting ctrl resets no other domain.
 
 The core has a second reset synchronizer (``core_power_on``) that carries the
 power-on reset alone. It clears the epoch and the weight banks, which a core
@@ -117,7 +124,9 @@ and the PHYs are held in reset until it is set.
 
 No port accepts a transfer while the logic behind it is in reset. Every
 crossing carries the destination's reset status back to the source, which
-then holds its request. The tests reset each domain alone, in mid-traffic,
+then holds its request. Every handshake out of ctrl holds its request while
+ctrl is in reset, and the control port receiver sees the ctrl reset through
+its own synchronizer and drops the frames that meet it. The tests reset each domain alone, in mid-traffic,
 and make an access in the first cycle after each reset ends.
 
 Crossings
@@ -267,6 +276,25 @@ following group of domains, which the script expands as listed:
      - ``core_registers.response_handshake``,
        ``core_registers.request_handshake``, ``core_config.refresh``
      - 80 ns
+   * - core
+     - ctrl
+     - timebase seated, second modulo 2^13 and block of the latest tick,
+       for the session draw
+     - ``config_sync`` through ``handshake``, data held
+     - ``session_clock.refresh``
+     - 80 ns
+   * - ctrl
+     - core
+     - acknowledge of the station time copy
+     - ``handshake``
+     - ``session_clock.refresh``
+     - 20 ns
+   * - ctrl
+     - eth_rx
+     - ctrl reset, for dropping frames
+     - ``sync_bits``
+     - ``control_port.ctrl_reset_sync``
+     - 8 ns
    * - ctrl
      - core
      - weight memories

@@ -6,7 +6,8 @@ it. They worked concrete cases through it and reported only faults they could
 show. A second reading of the plan added cases 11 to 15. Row 16 records a
 change to the bank plan and rows 17 to 20 the findings of its own review. Row
 21 is a fault found by the top-level testbench, and rows 22 to 25 come from the
-review of its fix. Every architecture
+review of its fix. Row 26 and rows 27 to 31 come from the flash controller
+testbench and from adding a ctrl reset. Every architecture
 change since then gets the same review, and its serious findings are added
 here. The "Covered by" column names the test or run. Where it does not exist
 yet, the row says so and the known-issues list in the README carries it.
@@ -276,3 +277,53 @@ yet, the row says so and the known-issues list in the README carries it.
        until the flash is idle (``doc/interface.rst``, Flash access).
      - ``tb/unit`` flash cases ``reset`` and ``reset_busy``, passing, and
        failing on the controller before the fix.
+   * - 27
+     - The ctrl domain had no reset after power-on that the design or a
+       testbench could drive, so no case could reset it alone in
+       mid-traffic. The only ctrl reset after power-up was a
+       reconfiguration.
+     - medium
+     - ``DOMAIN_RESET`` bit 7 resets ctrl for 1,024 ctrl cycles once the
+       response to the write has left. The control port parses nothing
+       between the write and the reset, and the pulse outlasts the emptying
+       of a full request FIFO.
+     - ``tb/top`` case ``ctrl_reset_in_flight``, passing.
+   * - 28
+     - The clock detectors of fb_a, fb_b, ring_rx and eth_rx were cleared by
+       the ctrl reset. Once ctrl has a reset of its own, every detector then
+       reports its clock absent and resets its domain, so a ctrl reset would
+       retrain every link and cut the control receiver.
+     - medium
+     - The detectors are cleared by the power-on reset only.
+     - ``ctrl_reset_in_flight`` (every ring frame and ``INPUT_STATE`` read
+       unchanged by nine ctrl resets).
+   * - 29
+     - An accepted ``REBOOT`` was cleared by a ctrl reset within its 1 ms
+       delay. The board had answered ``OK`` and never reloaded.
+     - low
+     - The reboot state is cleared only at configuration.
+     - ``tb/unit`` flash case ``reboot``, passing, and failing on the
+       controller before the fix.
+   * - 30
+     - The session LFSR restarted at configuration, so across a reboot a
+       stale sync executed at the same ctrl cycle after configuration as the
+       original drew the old session, and a stale copy of a write of that
+       session was applied a second time (``control_session_reused``).
+     - medium
+     - A seated board draws the timestamp of the latest tick, and two draws
+       never take one tick. Before seating the draw is still the LFSR and
+       the guarantee across a reboot is by timing only
+       (``doc/interface.rst``, Replay).
+     - ``tb/top`` case ``session_reboot``, and the control model with its
+       variants ``control_session_reused`` and
+       ``control_session_same_tick``.
+   * - 31
+     - During a ctrl reset, long frames arriving back to back fill the
+       request FIFO at up to 31 million words a second, faster than its read
+       side empties it at 25 million, so frames received in the reset would
+       be left in the FIFO at release and executed after it.
+     - low
+     - The receiver sees the ctrl reset through its own synchronizer, drops
+       a frame that starts while it is set and closes one under way as bad.
+     - Not covered. No case sends long frames at line rate during a ctrl
+       reset.

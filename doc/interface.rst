@@ -128,17 +128,39 @@ request's sequence number. After it the host sends a sync with its next
 number, and reads back or rewrites a write that was refused this way,
 because an earlier copy of it may have been applied.
 
-A control-domain reset clears the session, the last sequence number and the
-stored response. The counter that session numbers are drawn from is not
-cleared by that reset, because a stale sync arriving after the reset would
-otherwise draw the old session again and let an old read execute twice. An
-old duplicate arriving after the reset is therefore refused, and every write
-is applied at most once per sequence number. A duplicated old sync can end
-the host's session or move the last sequence number backwards. The host then
-syncs again and nothing is executed twice, because reads and writes carry the
-session. The sequence space must exceed the numbers in flight by two, which
-32 bits do by far. These rules were checked with the control-port model in
-``protocol_models.rst``.
+A ctrl reset and a reboot both clear the session, the last sequence number
+and the stored response. A stale sync that arrives afterwards executes, so the
+session it draws must differ from the one that old copies of reads and writes
+still carry. Sessions are drawn as follows.
+
+- While the timebase is seated, the session is the timestamp of the latest
+  tick, as ctrl sees it a few ctrl cycles after the core: bit 31 set, the second modulo 2^13 in bits 30 to 18 and the block
+  index in bits 17 to 0. A sync whose latest tick is the one of the previous
+  seated draw waits for the next tick. After a backward timestamp jump, or
+  after 1,023 ctrl cycles without a new tick, it takes the previous draw plus
+  one instead. The previous draw is kept from configuration on, so seated
+  sessions increase with every sync and a ctrl reset never repeats one.
+- Before the timebase is seated, after configuration or after a core reset,
+  bit 31 is clear, bits 30 to 1 come from a free-running 32-bit LFSR and bit 0
+  is set. The LFSR is not touched by a ctrl reset.
+
+Across a reboot the station time runs on, so a seated session drawn after the
+reboot differs from every seated session drawn before it, provided that the
+two are less than 2^13 seconds (2 h 16 min) apart, and seated and unseated
+sessions never meet. This holds by design. Two cases are left to timing. The
+LFSR restarts at configuration, so an unseated sync that executes at the same
+ctrl cycle after configuration as an unseated sync before the reboot draws
+the same session. A station time that jumps backwards before a reboot can
+also bring a later draw onto an earlier session. A host that needs the
+guarantee across a reboot waits for ``TIME_BLOCK`` bit 31 before its sync.
+
+An old duplicate arriving after a reset or a reboot is therefore refused, and
+every write is applied at most once per sequence number. A duplicated old
+sync can end the host's session or move the last sequence number backwards.
+The host then syncs again and nothing is executed twice, because reads and
+writes carry the session. The sequence space must exceed the numbers in flight
+by two, which 32 bits do by far. These rules were checked with the
+control-port model in ``protocol_models.rst``.
 
 Status codes
 ~~~~~~~~~~~~
@@ -235,10 +257,12 @@ disabled.
      - RW
      - 0
      - a set bit holds its domain in reset: [0] fb_a, [1] fb_b, [2] ring_rx,
-       [3] ring_tx, [4] core, [5] eth. [6] eth_rx is self-clearing and
-       always reads 0. Writing it as 1 resets eth_rx for 8 ctrl cycles
-       (320 ns), and ``RESET_STATUS`` bit 6 is then set from the next ctrl
-       cycle until 12 or 13 ctrl cycles after the write.
+       [3] ring_tx, [4] core, [5] eth. [6] eth_rx and [7] ctrl are
+       self-clearing and always read 0. Writing [6] as 1 resets eth_rx for
+       8 ctrl cycles (320 ns), and ``RESET_STATUS`` bit 6 is then set from
+       the next ctrl cycle until 12 or 13 ctrl cycles after the write.
+       Writing [7] as 1 resets ctrl for 1,024 ctrl cycles once the response
+       has left (Ctrl reset below).
    * - ``0006``
      - ``REBOOT``
      - W
@@ -504,6 +528,65 @@ golden image and a ``REBOOT`` from the golden image the update. This has not
 been tried on a board. The jump is the last 256 bytes of the flash, at
 ``FFFF00``.
 
+Ctrl reset
+~~~~~~~~~~
+
+A write that sets ``DOMAIN_RESET`` bit 7 resets the ctrl domain alone. Its
+request executes whole, with any other bits of the word taking effect at once,
+and its response is sent. The control port parses no further frame from then
+on. The reset starts when the transmitter reports the response sent, or when
+the eth domain is in reset or 4,096 ctrl cycles pass without that report, and
+it lasts 1,024 ctrl cycles (40.96 us). A repeated copy of the write gets the
+stored response and starts no reset. The pulse is long enough for the request
+FIFO, which empties one word a ctrl cycle during the reset, to be empty at its
+end even when it was full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port or state
+     - During the ctrl reset
+     - After it
+   * - Control port receive
+     - Frames that follow the write are dropped without a response. Frames
+       waiting in the request FIFO are emptied, a frame under way when the
+       receiver sees the reset is closed as bad, and a frame that starts
+       while the receiver sees it is dropped whole.
+     - The receiver sees the release two or three eth_rx cycles after ctrl.
+       A frame that starts after that is taken by the rules above.
+   * - Session and replay state
+     - cleared
+     - A read or write gets ``BAD_SESSION`` until a sync (Replay).
+   * - Control port transmit
+     - nothing is sent, no response being in progress at the start
+     - normal
+   * - Core registers reached from ctrl
+     - no request is sent, and a response arriving is dropped. No core
+       access is open at the start, because the write has finished.
+     - normal, the core keeps running through the reset
+   * - Weight memories
+     - the ctrl write port is idle
+     - normal
+   * - Configuration registers, ``SCRATCH``, the address registers and
+       ``DOMAIN_RESET`` bits 0 to 5
+     - keep their values, and so do their core and eth copies
+     - unchanged
+   * - Flash
+     - A command in progress is cut (Flash access) and ``FLASH_ADDRESS`` is
+       cleared. An accepted ``REBOOT`` is kept and ``reboot_n`` falls at its
+       time.
+     - ``FLASH_STATUS`` shows busy until the flash is idle
+   * - ``RESET_STATUS``
+     - bit 7 set, bits 0 to 6 follow their domains
+     - bit 7 clears when the register is read
+   * - Beamlet ports, ring, filterbank links and the core
+     - unaffected, their resets and clock detectors do not follow the ctrl
+       reset
+     - unaffected
+   * - ``phy_reset_n`` and the LEDs
+     - unchanged
+     - unchanged
+
 Requests that meet
 ------------------
 
@@ -535,6 +618,18 @@ Requests that meet
    * - Flash command and ctrl reset
      - A command cut by the reset is not resumed. Commands after the reset
        are refused with ``BUSY`` until the flash reports idle.
+   * - Accepted ``REBOOT`` and ctrl reset
+     - The reboot goes ahead at its time.
+   * - Write of ``DOMAIN_RESET`` bit 7 and its own response
+     - The response is sent first, unless the same write sets bit 5, and the
+       reset starts after it.
+   * - Write of ``DOMAIN_RESET`` bit 7 and later requests
+     - Every frame received after the write until the receiver sees the end
+       of the reset is dropped without a response. The host repeats its
+       request after its time-out. A read or write then gets ``BAD_SESSION``
+       and a sync executes.
+   * - Two syncs with the same latest tick, seated
+     - The second waits for the next tick and draws that tick's timestamp.
    * - Register access and reset of the domain behind it
      - Refused with ``IN_RESET``. Nothing is written.
    * - Write of ``DOMAIN_RESET`` bit 6 and its own response

@@ -139,22 +139,29 @@ The model contains one host, one board and the network between them.
 - Sequence numbers run modulo 4. A message leaves the network once the host
   has moved two numbers past it, which models a bounded packet lifetime and is
   the window that the wrap rules must cover.
-- A sync takes the lowest session number that no message, the host or the
-  board holds. This stands for a free-running counter that is far longer than
-  any packet lifetime and is not cleared by a control-domain reset.
+- A sync draws its session from the station clock, a counter modulo 8 that
+  advances by one at every draw and that neither a control-domain reset nor a
+  reboot touches. This is the seated draw of the interface document, the
+  timestamp of the latest tick with no two draws on one tick. Its 2^13-second
+  wrap stands far beyond any packet lifetime, and the modulus of 8 is more
+  than the sessions that the messages, the host and the board can hold at
+  once.
 - One register is written by WRITE with the request's sequence number, and the
   core side changes it once per run, so that a replayed read can be told from
   a second read.
-- After power-up the board has one control-domain reset, which clears the
-  session, the last number and the stored response.
+- After power-up the board has one control-domain reset or reboot, which
+  clears the session, the last number and the stored response and leaves the
+  station clock running.
 - Ghosts hold the number of times each write in the window has been applied,
   whether the host's current request has executed, and the data of that
   execution.
 
-The model leaves out a host restart, more than one host, board power cycles,
+The model leaves out a host restart, more than one host, the unseated draw,
 multi-word requests and their partial refusals, status codes other than
 ``OK`` and ``BAD_SESSION``, more than one register, and the framing, ARP and
-UDP layers.
+UDP layers. The unseated draw comes from an LFSR that restarts at
+configuration, which across a reboot is the broken variant
+``control_session_reused``.
 
 .. list-table:: Control properties
    :header-rows: 1
@@ -189,11 +196,16 @@ them.
 
 - A control-domain reset clears the session, the last number and the stored
   response.
-- The counter that session numbers are drawn from must not restart at a
-  control-domain reset. With a counter that restarts, the first sync after a
-  reset can draw the session that old copies in the network still carry
-  (``control_session_reused`` below). A free-running 32-bit counter in a domain
-  that the control reset does not touch meets the rule.
+- The source that session numbers are drawn from must not restart at a
+  control-domain reset or a reboot. With a source that restarts, the first
+  sync after a reset can draw the session that old copies in the network
+  still carry (``control_session_reused`` below). A free-running counter in
+  ctrl meets the rule for a ctrl reset only, because configuration restarts
+  it. The station time meets it for both.
+- Two syncs must not draw one session, even with no reset between them, or a
+  stale sync can revive the session of the read it was followed by
+  (``control_session_same_tick``). A seated sync therefore waits for the next
+  tick when the previous draw took the latest one.
 - ``BAD_SESSION`` carries the request's sequence number. The host ignores every
   response with another number.
 - After ``BAD_SESSION`` the host sends its sync with the next sequence number.
@@ -251,8 +263,9 @@ window of 2.
 Runs
 ----
 
-``protocol/run_models.sh`` with two verifier threads gave the following. The
-times are rumur's own and vary by a few seconds with the load on the machine.
+``make model`` with two verifier threads gave the following at commit
+11968da. The times are rumur's own and vary by a few seconds with the load on
+the machine.
 
 .. list-table::
    :header-rows: 1
@@ -266,22 +279,25 @@ times are rumur's own and vary by a few seconds with the load on the machine.
      - 3 boards, 3 blocks a second, 12 timestamps, 2 frame faults
      - 315,178
      - 938,817
-     - 20 s
+     - 26 s
    * - control
-     - modulus 4, window 2, 3 + 2 slots, 2 copies, 1 reset
-     - 1,361,427
-     - 12,354,371
-     - 49 s
+     - modulus 4, window 2, 3 + 2 slots, 2 copies, 1 reset, station clock
+       modulo 8
+     - 2,856,728
+     - 25,834,490
+     - 117 s
 
-Two larger configurations also pass. The ring with three frame faults
-explores 1,268,949 states in 95 s, and the control port with two resets
-explores 3,208,688 states in 122 s. Both were run by editing the constants,
-and neither is part of ``make model``.
+The station clock doubled the control model, from 1,361,427 states in 49 s
+with the abstract draw. Two larger configurations also passed on the earlier
+model, the ring with three frame faults (1,268,949 states in 95 s) and the
+control port with two resets (3,208,688 states in 122 s). Both were run by
+editing the constants, neither is part of ``make model``, and the control
+port with two resets has not been run again with the clock.
 
 ``run_models.sh --expect-fail`` runs the 22 patches in ``protocol/bad/`` with
 one verifier thread, so that each counterexample is the same on every run. All
-22 fail with their named error, in 3 min 58 s in all. The longest is
-``control_replay_dropped`` at 61 s.
+22 fail with their named error. The whole of ``make model`` took 435 s, and
+the longest patch is ``control_replay_dropped`` at 130 s.
 
 Counterexamples and testbench cases
 -----------------------------------
@@ -294,10 +310,10 @@ unit testbench of the timebase replays the jump and reseat cases tick for
 tick against the model, but not the buffer and input effects that follow at
 the top level. The jump cases are not replayed there yet, because the board
 model keeps every board on the station's timestamps and cannot follow one
-that free-runs. The stale buffer entry and the mid-second release have board
-testbench cases of their own, described at the end of this section. The
-control-domain reset with a sync and a write in flight has a case that
-cannot run yet and is listed as a miss there.
+that free-runs. The stale buffer entry, the mid-second release, the
+control-domain reset with a sync and a write in flight, and the same across a
+reboot have board testbench cases of their own, described at the end of this
+section.
 
 Found while the rules were settled
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -340,12 +356,22 @@ Found while the rules were settled
   and a modulus of 4, a stale copy of sync 0 sets the last number back to 0
   and draws session 1. The host's read 3 is refused, its sync takes number 4,
   which is 0 again, and it gets the stored response of the stale sync.
-- Session numbers drawn again after a reset (``control_session_reused``).
-  Sync 0 draws session 0, and read 1 executes. The board is reset, a stale copy
-  of sync 0 draws session 0 again and sets the last number to 0, and the old
-  copy of read 1 then executes a second time. Testbench: reset the control
-  domain while copies of a sync and a write are in flight, and deliver them
-  after the reset. The write must not be applied again.
+- Session numbers drawn again after a reset or reboot
+  (``control_session_reused``). Sync 0 draws session 0, and read 1 executes.
+  The board is reset and its clock restarts, a stale copy of sync 0 draws
+  session 0 again and sets the last number to 0, and the old copy of read 1
+  then executes a second time. Testbench: reset the control domain while
+  copies of a sync and a write are in flight, and deliver them after the
+  reset, and replay the same across a reboot. The write must not be applied
+  again.
+- Two draws on one tick (``control_session_same_tick``). The same trace
+  without the reset: the stale copy of sync 0 arrives after read 1 has
+  executed, draws session 0 again because the clock has not moved, and the
+  second copy of read 1 executes again.
+- A host that keeps its first session (``control_host_keeps_session``). Its
+  reads and writes are refused and it syncs again and again, until the clock
+  comes round to the kept session and an old copy executes a second time. On
+  the board the clock comes round after 2^13 seconds.
 
 Broken variants
 ~~~~~~~~~~~~~~~
@@ -422,25 +448,28 @@ Broken variants
        back, and an old copy of read 1 executes again.
      - Deliver a stale sync and then an old read or write of the ended
        session. The read or write gets ``BAD_SESSION``.
-   * - ``control_session_reused``, ``control_window_too_wide``
-     - request executed twice, host accepted a response that no execution
-       produced.
+   * - ``control_session_reused``, ``control_session_same_tick``,
+       ``control_window_too_wide``
+     - request executed twice for the first two, host accepted a response
+       that no execution produced for the third.
      - The cases above. At 32 bits the window cannot be replayed, so the
        compare is tested at its edges instead, with last = 2^32 - 1 and s = 0
        newer, s - last = 2^31 older, and s - last = 2^31 - 1 newer.
    * - ``control_host_ignores_sequence``, ``control_host_keeps_session``
-     - response to another operation, and a read or write is executed
-       violated.
+     - response to another operation, and board executed a read or write the
+       host has finished with.
      - Host software. The host takes only a response with its own number,
        and the session from the latest sync.
 
 Board testbench replays
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Three cases in ``tb/top/run_board.py`` replay the counterexamples above. They
+Four cases in ``tb/top/run_board.py`` replay the counterexamples above. They
 run like every other board case, with the model giving every ring frame and
 register read, and start from ``board_k3_links.json`` (position 3 of 8,
-seconds of 61 and 60 blocks). Each simulates 2.03 ms, against 3.61 ms for
+seconds of 61 and 60 blocks). ``stale_entry`` and ``mid_second_release``
+simulate 2.03 ms each, ``ctrl_reset_in_flight`` 2.54 ms and
+``session_reboot`` 1.43 ms and 1.51 ms in its two runs, against 3.61 ms for
 ``base``.
 
 Stale buffer entry (``stale_entry``). The RTL judges a ring frame on the frame
@@ -460,16 +489,39 @@ the buffer, so it goes Excluded and Candidate in turn and is used again from
 (22, 0).
 
 Control-domain reset with a sync and a write in flight
-(``ctrl_reset_in_flight``). This case is not replayed and is a listed miss
-(a strict xfail in ``tb/top/test_board.py``). The ctrl domain is reset only at
-power-on (``clocks.rst``) and ``DOMAIN_RESET`` has no ctrl bit, so the bench
-cannot reset it during a run. The host model also repeats a request only
-until it is answered, and keeps no copy to deliver after a reset. Note that
-on the board the only ctrl reset after power-up is a reconfiguration, which
-loads the session LFSR with its initial value as well. A stale sync that runs
-at the same ctrl cycle after configuration as the original one draws the old
-session again, so across a reboot ``control_session_reused`` is closed only
-by timing.
+(``ctrl_reset_in_flight``). The board syncs at tick (20, 8), once seated, and
+must draw session ``80500008``, the timestamp of that tick. The host keeps a
+copy of that sync and of a write of ``SCRATCH``, writes ``SCRATCH`` again with
+another value, and sets ``DOMAIN_RESET`` bit 7 with the filterbank links and
+the ring running. Both copies are delivered during the reset and must never
+be answered. After the reset the sync copy executes and draws a new session,
+the write copy gets ``BAD_SESSION``, and ``SCRATCH`` keeps the second value,
+so the write was applied once. ``RESET_STATUS`` shows bit 7 once, the
+configuration registers keep their values, every ring frame is sent as the
+model gives it and ``EPOCH`` stays 1, so neither the core nor the links saw
+the reset. Eight more ctrl resets follow, each with a sync sent 40.90 to
+41.18 us after the end of the response to the write, in steps of 40 ns (one
+ctrl cycle). The host requires that some of these syncs meet the reset and
+go unanswered and that the others are taken at once. In the committed run
+the syncs at 40.90, 40.94 and 40.98 us were dropped and answered on their
+repeat, and those from 41.02 us on were answered first time. Every sync of
+the run must draw a session never drawn before in it.
+
+Stale session across a reboot (``session_reboot``). The reboot is modelled as
+a power-on of the whole design while the station runs on. The case first
+runs the same host script on a previous configuration whose station time is
+six seconds earlier, so that the whole of that run lies before the power-on
+of the second, with the board timed alike to the cycle. The previous
+configuration syncs once seated, at its tick (14, 8), draws session
+``80380008`` and writes ``SCRATCH``. In the second run the same sync frame
+reaches the board at the same ctrl cycle after configuration, which is when
+the LFSR used to draw the old session again. It must draw a session that the
+previous configuration never drew, here ``80500008``. A copy of the previous
+write, with the old session and sequence number, must get ``BAD_SESSION``,
+and ``SCRATCH`` must still hold the value written at power-on. The power-on
+syncs of both runs come before seating and draw the same unseated session
+(``3ad012cf``), which the interface document allows and the case does not
+count as a failure.
 
 Mid-second release (``mid_second_release``). The board first seats on the
 frames of (19, 55) after power-on, which is the ``ring_rejoin_mid_second``
@@ -486,7 +538,15 @@ ring input Candidate instead of Excluded. Without it in the lookup, the frame
 sent for (22, 0) carries the groups of upstream frame (20, 0), and its first
 copied group header holds second 20 instead of 22. With Candidate going to
 Used on any good frame, the inputs are used in mid-second, and six
-``INPUT_STATE`` reads and the masks of 85 ring frames differ.
+``INPUT_STATE`` reads and the masks of 85 ring frames differ. With the clock
+detectors cleared by the ctrl reset again, the first ctrl reset takes both
+filterbank links and the ring input out, and 226 ring frame checks and five
+register reads fail. With every session drawn from the LFSR, the previous
+configuration already fails its check of the seated session. Without that
+check in either run, the second run draws the previous session ``9992335c``
+again at the same cycle, the stale write is applied, and the next read gets
+the write's stored response, because the stale write took its sequence
+number.
 
 .. list-table::
    :header-rows: 1
@@ -516,9 +576,22 @@ Used on any good frame, the inputs are used in mid-second, and six
      - 464
      - 91
    * - ``ctrl_reset_in_flight``
-     - not run
-     -
-     -
+     - as committed
+     - 891
+     - 0
+   * - ``ctrl_reset_in_flight``
+     - clock detectors cleared by the ctrl reset (``bf_top.v``)
+     - 660
+     - 231
+   * - ``session_reboot``
+     - as committed
+     - 257
+     - 0
+   * - ``session_reboot``
+     - every session drawn from the LFSR (``ctrl_port.v``), checks of the
+       seated session taken out of both runs
+     - 252
+     - 4
 
 Findings for the specification
 ------------------------------
@@ -538,8 +611,9 @@ Findings for the specification
   PPS then holds the next tick back, so the timestamps run on without a jump.
   The specification should state it.
 - The interface document should add the decisions on the control port listed
-  above, in particular that the session counter is not restarted by a
-  control-domain reset.
+  above, in particular that the session source is restarted neither by a
+  control-domain reset nor by a reboot, and that two syncs never draw one
+  session.
 - A stale sync lowers the last number. This is safe, and it is why reads and
   writes must carry the session. It also tightens the wrap bound to
   M >= W + 2, which 32-bit numbers meet by far.

@@ -70,6 +70,15 @@ case generator refuses any read whose register changes at the next tick
 around the seat, because the seating tick can trail its frame by up to
 ``MIN_SPACING``.
 
+The host can also keep a copy of a request and deliver it later, once, with
+the outcome the interface document gives (no answer at all, for a copy that
+meets a ctrl reset), and send a request made up from its fields, as a stale
+copy from an earlier configuration would arrive. It fails the case if any
+sync of the run draws a session that an earlier one drew. For a reset that
+the host itself cannot time to the cycle, it sends its access at a sweep of
+delays in steps of one cycle of the reset domain and requires that the sweep
+meets the release from both sides.
+
 The ring base case loads weights only for slots 0 to 23 and 144 to 167 and
 leaves the rest zero, which shortens the weight load through the control port
 from 2.4 ms to 0.6 ms of simulated time. Every lane still sees every one of its
@@ -87,8 +96,7 @@ with its own log in ``build/suite``:
 - the unit testbenches;
 - every case of the board testbench (``base``, ``end``, ``b_on_time``,
   ``b_late``, ``port_resets``, ``readout``, ``link_resets``, ``stale_entry``,
-  ``mid_second_release``) except ``ctrl_reset_in_flight``, a listed miss that
-  cannot run yet (``doc/protocol_models.rst``);
+  ``mid_second_release``, ``ctrl_reset_in_flight``, ``session_reboot``);
 - the ``base`` case of the ring testbench;
 - the four-state run of the top after reset (``tb/top/run_xprop.py``) and the
   smoke test of the synthesized netlist (``tb/top/run_netlist.py``);

@@ -42,8 +42,10 @@ Whole-design figures come from commit 3e6e20a (release run 10 in `runs/pnr-grade
 `runs/pnr-grade7.md`), testbench figures from the clean-clone CI runs of commits 4803d33 and 4e9e7fe
 recorded in `runs/ci.md` and from `runs/tb-ring.md`, the four-state and netlist figures from
 `runs/smoke.md` (commit 3e6e20a), and unit figures from the commits that landed each unit.
-The RTL has not changed since 3e6e20a. What is met and what is open at the commit that last
-changed this file:
+The RTL has changed since 3e6e20a only in the ctrl domain and its reset lines in `bf_top.v`
+(the ctrl reset and the session draw), and the figures of the ctrl cases and of the control
+model come from the commits named in `doc/protocol_models.rst`. What is met and what is open
+at the commit that last changed this file:
 
 | Item | State | Record |
 |---|---|---|
@@ -52,12 +54,13 @@ changed this file:
 | 40 dB tone unclipped up to the requantizer in both modes, and at shift 12 through it | met | `runs/model-tone-noise.md` |
 | Ring rounding noise against input quantization: -19.83 dB at abs(w) = 1 | met | `runs/model-tone-noise.md` |
 | Same at abs(w) = 0.1: +0.17 dB | **not met** (known issue 1) | `runs/model-tone-noise.md` |
-| Murphi models of ring join and control replay, under a minute each; 22 broken variants fail | passing (`make model`) | `doc/protocol_models.rst` |
+| Murphi models of ring join and control replay, 26 s and 117 s; 22 broken variants fail | passing (`make model`) | `doc/protocol_models.rst` |
 | Full-width RTL of every unit and the top level, lint-clean | written | `rtl/` |
 | Unit testbenches against the model (correlator, beamformer, ring path, filterbank deframer, timebase) and of the flash controller against a flash model, 22 cases | passing in CI | `tb/unit` |
-| Single-board testbench, nine cases, 10,855 checks | passing in CI | `tb/top`, `runs/ci.md` |
+| Single-board testbench, eleven cases: nine with 10,855 checks in the CI runs of `runs/ci.md`, and `ctrl_reset_in_flight` (891 checks) and `session_reboot` (257), in the CI list but so far run only outside CI at 17c440a | passing | `tb/top`, `runs/ci.md`, `doc/protocol_models.rst` |
 | Replays of protocol counterexamples: stale buffer entry, mid-second release | passing in CI (cases `stale_entry`, `mid_second_release`) | `doc/protocol_models.rst` |
-| Replays of the jump cases and of a ctrl reset with requests in flight | **not replayed** (known issue 8) | `doc/protocol_models.rst` |
+| Replays of a ctrl reset with a sync and a write in flight, and of `control_session_reused` across a reboot | passing (cases `ctrl_reset_in_flight`, `session_reboot`) | `doc/protocol_models.rst` |
+| Replays of the jump cases | **not replayed** (known issue 8) | `doc/protocol_models.rst` |
 | Eight-board ring testbench, base case (station beamlets and the 96 x 96 matrix of four subbands against the model), 7,392 checks | passing in CI | `tb/ring`, `runs/tb-ring.md` |
 | Eight-board ring testbench, `links_lost` (free oscillators, every filterbank link lost and restored), 9,914 checks | passing outside CI on the RTL of 3e6e20a | `runs/tb-ring.md` |
 | Eight-board ring testbench, `matrix` case | not run (known issue 5) | |
@@ -114,10 +117,8 @@ changed this file:
    (`make coverage`), and `regbus.v`, `eth_tx.v` and `rgmii_rx.v` stay below 90%, because no
    case sends a refused or malformed request or writes the network identity registers.
    Every board and ring case runs in 200 MHz mode. The jump counterexamples are not replayed,
-   because the board model keeps no flywheel and cannot follow a free-running board. The
-   ctrl reset with a sync and a write in flight is a listed miss (`ctrl_reset_in_flight`,
-   strict xfail), because the ctrl domain has no reset after power-on that the bench can
-   drive. Boot and fallback of the flash image have not been tried on a board.
+   because the board model keeps no flywheel and cannot follow a free-running board. Boot
+   and fallback of the flash image have not been tried on a board.
 9. The crossing check times the toggle of each handshake but not the data word it carries,
    nor FIFO memory reads, and its clock skew (0.5 ns a tree) is an assumed figure. The PLL
    simulation model rounds half periods to whole picoseconds, so clock drift in the board
@@ -125,10 +126,12 @@ changed this file:
 10. `RESET_STATUS` bit 6 during an eth_rx pulse cannot be seen through the control port,
     because a request takes longer to parse than the pulse lasts. Only the clearing is
     checked.
-11. The only ctrl reset after power-up is a reconfiguration, which also restarts the session
-    LFSR from its initial value. A stale sync that runs at the same ctrl cycle after
-    configuration as the original one draws the old session again, so across a reboot
-    the replay case `control_session_reused` is closed only by timing.
+11. A session drawn before the timebase is seated comes from an LFSR that restarts at
+    configuration. Across a reboot, an unseated stale sync that executes at the same ctrl
+    cycle after configuration as the original draws the old session again, so there the
+    replay case `control_session_reused` is closed only by timing. Seated sessions are the
+    station time and are safe by design within 2^13 seconds (`doc/interface.rst`, Replay).
+    No case floods the control port with long frames during a ctrl reset (review row 31).
 12. `ecpmulti` sets the update image's boot address to the golden image, so a `REBOOT` from
     the update image is expected to load the golden image, and a second `REBOOT` the update
     (`doc/interface.rst`, Flash access).
@@ -141,7 +144,7 @@ changed this file:
 
 `make test` runs `flow/run_suite.py`, which runs side by side, each with its own log in
 `build/suite`: the model's unit tests, the pin, timing-check and flash-image tests, the
-planted faults, the lint of the whole RTL, the unit testbenches, nine cases of the
+planted faults, the lint of the whole RTL, the unit testbenches, eleven cases of the
 single-board testbench, the base case of the eight-board ring testbench, the four-state run,
 and the whole-design synthesis with the netlist smoke test, place and route and pack with
 the pulse-width and hold checks. It ends on one line of passed and failed steps. Shortened seconds of 41 and 40 blocks (even and odd) in the ring testbench

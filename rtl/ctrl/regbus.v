@@ -798,7 +798,9 @@ module regbus #(
         if (eth_in_reset || strap_step != 3'd4) begin
             eth_dirty <= 9'h1FF;
         end else begin
-            if (eth_fetch)
+            // A word fetched in the cycle a ctrl reset starts is refused by
+            // the handshake, so it stays marked and is sent again.
+            if (eth_fetch && eth_ready)
                 eth_dirty[eth_fetched] <= 1'b0;
             if (local_write && low[7:4] == 4'h4 && low[3:0] <= 4'd8)
                 eth_dirty[low[3:0]] <= 1'b1;

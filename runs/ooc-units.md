@@ -128,3 +128,31 @@ The correlator cell's four tag compares and the packet buffer read on every cycl
 
 The copies are 48 flip-flops a cell, and the whole netlist has all 576. The compares of
 7a56775 in beamlet_packer and link_phy were timed only in the whole design (run 10).
+
+## Ctrl reset and session draw of a93adcb
+
+The ctrl reset and the session draw added the ctrl reset synchronizer on the receive side,
+the parse hold and the draw from the station time to ctrl_port. It was timed out of context
+on speed 7 only, on the file of a2eaaa5 (before) and of a93adcb (after), in the same session
+with the same tools:
+
+```
+flow/ooc.sh ctrl_port 7 OUT "clk=33,rx_clk=167,eth_clk=167" rtl/ctrl/ctrl_port.v \
+    rtl/common/async_fifo.v rtl/common/crc32_next.v rtl/common/ebr_ram.v \
+    rtl/common/handshake.v rtl/common/sync_bits.v
+```
+
+| Unit | Clock | Target | Speed 7 before (a2eaaa5) | Speed 7 after (a93adcb) |
+|---|---|---|---|---|
+| ctrl_port | eth | 167 | 192.3 | 208.7 |
+| ctrl_port | eth_rx | 167 | 182.9 | 200.9 |
+| ctrl_port | ctrl | 33 | 75.1 | 69.7 |
+
+| Unit | LUT4 before | LUT4 after | TRELLIS_FF before | TRELLIS_FF after | CCU2C before | CCU2C after |
+|---|---|---|---|---|---|---|
+| ctrl_port | 1,099 | 1,179 | 1,132 | 1,175 | 168 | 206 |
+
+The eth and eth_rx logic did not change beyond one synchronizer and one term, so their
+moves (and the 182.9 against the 207.6 recorded above for the same file) are placement
+spread. The ctrl figure keeps more than twice its target. regbus and flash_ctrl changed by a
+flag and a removed reset term and were not timed alone. Speed 8 was not run.

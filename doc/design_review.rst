@@ -6,7 +6,7 @@ it. They worked concrete cases through it and reported only faults they could
 show. A second reading of the plan added cases 11 to 15. Row 16 records a
 change to the bank plan and rows 17 to 20 the findings of its own review. Row
 21 is a fault found by the top-level testbench, and rows 22 to 25 come from the
-review of its fix. Row 26 and rows 27 to 31 come from the flash controller
+review of its fix. Row 26 and rows 27 to 32 come from the flash controller
 testbench and from adding a ctrl reset. Every architecture
 change since then gets the same review, and its serious findings are added
 here. The "Covered by" column names the test or run. Where it does not exist
@@ -327,3 +327,14 @@ yet, the row says so and the known-issues list in the README carries it.
        a frame that starts while it is set and closes one under way as bad.
      - Not covered. No case sends long frames at line rate during a ctrl
        reset.
+   * - 32
+     - A write that clears ``DOMAIN_RESET`` bit 5 and sets bit 7 releases eth
+       and starts the ctrl reset while the register bus is still sending its
+       address registers to the eth copies. A word fetched in the cycle the
+       reset starts was refused by the handshake but marked as sent, so that
+       eth copy (a source MAC or IP word, for example) stayed stale until the
+       register was written again.
+     - low
+     - A word is marked as sent only when the handshake takes it.
+     - Not covered. No case starts a ctrl reset while the eth copies are
+       being refreshed, and the cycle cannot be aimed at from the port.

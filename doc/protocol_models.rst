@@ -502,8 +502,8 @@ model gives it and ``EPOCH`` stays 1, so neither the core nor the links saw
 the reset. Eight more ctrl resets follow, each with a sync sent 40.90 to
 41.18 us after the end of the response to the write, in steps of 40 ns (one
 ctrl cycle). The host requires that some of these syncs meet the reset and
-go unanswered and that the others are taken at once. In the committed run
-the syncs at 40.90, 40.94 and 40.98 us were dropped and answered on their
+go unanswered and that the others are taken at once. In the run at commit
+70168e0 the syncs at 40.90, 40.94 and 40.98 us were dropped and answered on their
 repeat, and those from 41.02 us on were answered first time. Every sync of
 the run must draw a session never drawn before in it.
 
@@ -538,8 +538,9 @@ ring input Candidate instead of Excluded. Without it in the lookup, the frame
 sent for (22, 0) carries the groups of upstream frame (20, 0), and its first
 copied group header holds second 20 instead of 22. With Candidate going to
 Used on any good frame, the inputs are used in mid-second, and six
-``INPUT_STATE`` reads and the masks of 85 ring frames differ. With the clock
-detectors cleared by the ctrl reset again, the first ctrl reset takes both
+``INPUT_STATE`` reads and the masks of 85 ring frames differ. The two ctrl
+cases were run on copies of commit 17c440a. With the clock detectors cleared
+by the ctrl reset again, the first ctrl reset takes both
 filterbank links and the ring input out, and 226 ring frame checks and five
 register reads fail. With every session drawn from the LFSR, the previous
 configuration already fails its check of the seated session. Without that
@@ -576,7 +577,7 @@ number.
      - 464
      - 91
    * - ``ctrl_reset_in_flight``
-     - as committed
+     - as committed (70168e0)
      - 891
      - 0
    * - ``ctrl_reset_in_flight``
@@ -584,7 +585,7 @@ number.
      - 660
      - 231
    * - ``session_reboot``
-     - as committed
+     - as committed (70168e0)
      - 257
      - 0
    * - ``session_reboot``

@@ -57,7 +57,7 @@ at the commit that last changed this file:
 | Murphi models of ring join and control replay, 26 s and 117 s; 22 broken variants fail | passing (`make model`) | `doc/protocol_models.rst` |
 | Full-width RTL of every unit and the top level, lint-clean | written | `rtl/` |
 | Unit testbenches against the model (correlator, beamformer, ring path, filterbank deframer, timebase) and of the flash controller against a flash model, 22 cases | passing in CI | `tb/unit` |
-| Single-board testbench, eleven cases: nine with 10,855 checks in the CI runs of `runs/ci.md`, and `ctrl_reset_in_flight` (891 checks) and `session_reboot` (257), in the CI list but so far run only outside CI at 17c440a | passing | `tb/top`, `runs/ci.md`, `doc/protocol_models.rst` |
+| Single-board testbench, eleven cases: nine with 10,855 checks in the CI runs of `runs/ci.md`, and `ctrl_reset_in_flight` (891 checks) and `session_reboot` (257), in the CI list but so far run only outside CI at 70168e0 | passing | `tb/top`, `runs/ci.md`, `doc/protocol_models.rst` |
 | Replays of protocol counterexamples: stale buffer entry, mid-second release | passing in CI (cases `stale_entry`, `mid_second_release`) | `doc/protocol_models.rst` |
 | Replays of a ctrl reset with a sync and a write in flight, and of `control_session_reused` across a reboot | passing (cases `ctrl_reset_in_flight`, `session_reboot`) | `doc/protocol_models.rst` |
 | Replays of the jump cases | **not replayed** (known issue 8) | `doc/protocol_models.rst` |

@@ -15,7 +15,7 @@ module ctrl_port #(
     input  wire        reset_pending,       // DOMAIN_RESET bit 7 written
     output wire        reset_start,         // starts the ctrl reset
     input  wire        time_valid,          // timebase seated and core out of reset
-    input  wire [30:0] time_stamp,          // latest tick, second modulo 2^13 and block
+    input  wire [49:0] time_stamp,          // latest tick, second and block
     output reg         request_seen,        // pulse per request to this board
 
     output reg         bus_valid,
@@ -462,26 +462,26 @@ module ctrl_port #(
     wire [31:0] distance = request_sequence - last_sequence;
 
     // SESSION DRAW
-    // A seated board draws {1, time_stamp}, the time of the latest tick, so
-    // a session drawn after a reboot differs from every one drawn before it
-    // within 2^13 seconds. A sync waits for the next tick if the previous
-    // draw took the same one, and takes the previous draw plus one after a
-    // backward timestamp jump or 1,023 cycles without a tick. The last draw
-    // is kept from configuration on, never reset.
-    reg [30:0] drawn_time;
+    // A seated board draws the time of the latest tick, and the session is
+    // bit 31 set over the second modulo 2^13 and the block. A session drawn
+    // after a reboot then differs from every one drawn before it within 2^13
+    // seconds. A sync waits for the next tick if the previous draw took the
+    // same one, and takes the previous draw plus one after a backward
+    // timestamp jump or 1,023 cycles without a tick, so draws increase. The
+    // last draw is kept from configuration on, never reset.
+    reg [49:0] drawn_time;
     reg        drawn_any;
     reg [9:0]  draw_wait;
 
     initial begin
-        drawn_time = 31'd0;
+        drawn_time = 50'd0;
         drawn_any  = 1'b0;
         draw_wait  = 10'd0;
     end
 
-    wire [30:0] time_ahead = time_stamp - drawn_time;
-    wire        time_later = !drawn_any || (time_ahead != 31'd0 && !time_ahead[30]);
-    wire        draw_ready = !time_valid || time_ahead != 31'd0 || !drawn_any || &draw_wait;
-    wire [30:0] draw_time  = time_later ? time_stamp : drawn_time + 31'd1;
+    wire        time_later = !drawn_any || time_stamp > drawn_time;
+    wire        draw_ready = !time_valid || time_stamp != drawn_time || !drawn_any || &draw_wait;
+    wire [49:0] draw_time  = time_later ? time_stamp : drawn_time + 50'd1;
 
     // Unseated, the session comes from a free-running maximal-length LFSR
     // with bit 31 clear. The LFSR is never reset, because a source that
@@ -492,7 +492,7 @@ module ctrl_port #(
     always @(posedge clk)
         session_source <= {session_source[30:0], 1'b0} ^ (session_source[31] ? 32'h000000C5 : 32'd0);
 
-    wire [31:0] session_drawn = time_valid ? {1'b1, draw_time} : {1'b0, session_source[30:1], 1'b1};
+    wire [31:0] session_drawn = time_valid ? {1'b1, draw_time[30:0]} : {1'b0, session_source[30:1], 1'b1};
 
     // SLOTS
     // A frame is parsed into a slot that neither the stored response nor the

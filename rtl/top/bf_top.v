@@ -1062,18 +1062,18 @@ module bf_top #(
     );
 
     // STATION TIME INTO CTRL
-    // Sessions are drawn from the latest tick, second modulo 2^13 and block.
-    // The copy keeps refreshing while the core is in reset, so that it then
+    // Sessions are drawn from the second and block of the latest tick. The
+    // copy keeps refreshing while the core is in reset, so that it then
     // shows the timebase unseated.
-    wire [31:0] session_time;
+    wire [50:0] session_time;
     wire        core_in_reset;
 
     config_sync #(
-        .WIDTH (32)
+        .WIDTH (51)
     ) session_clock (
         .src_clk    (core_clk),
         .src_rst    (1'b0),
-        .src_config ({seated, tick_second[12:0], tick_block}),
+        .src_config ({seated, tick_second, tick_block}),
         .dst_clk    (ctrl_clk),
         .dst_rst    (ctrl_rst),
         .dst_config (session_time)
@@ -1116,8 +1116,8 @@ module bf_top #(
         .eth_settled       (eth_settled),
         .reset_pending     (ctrl_reset_pending),
         .reset_start       (ctrl_reset_start),
-        .time_valid        (session_time[31] && !core_in_reset),
-        .time_stamp        (session_time[30:0]),
+        .time_valid        (session_time[50] && !core_in_reset),
+        .time_stamp        (session_time[49:0]),
         .request_seen      (request_seen),
         .bus_valid         (bus_valid),
         .bus_write         (bus_write),

@@ -278,8 +278,8 @@ following group of domains, which the script expands as listed:
      - 80 ns
    * - core
      - ctrl
-     - timebase seated, second modulo 2^13 and block of the latest tick,
-       for the session draw
+     - timebase seated, second and block of the latest tick, for the
+       session draw
      - ``config_sync`` through ``handshake``, data held
      - ``session_clock.refresh``
      - 80 ns

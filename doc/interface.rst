@@ -111,9 +111,9 @@ it executed and that request's stored response.
 
 - Sync executes whatever the session field holds, unless its sequence number
   equals the last one and the stored response is a sync response, in which
-  case that response is sent again. It draws a new nonzero session number from
-  a free-running counter, sets the last sequence number to its own and
-  returns the session in its one data word.
+  case that response is sent again. It draws a new nonzero session number
+  (below), sets the last sequence number to its own and returns the session
+  in its one data word.
 - A read or write whose session differs from the board's, or that arrives
   before any sync, gets status ``BAD_SESSION`` and changes nothing.
 - Otherwise, with ``d = (sequence - last) mod 2^32``: ``d = 0`` sends the
@@ -134,25 +134,26 @@ session it draws must differ from the one that old copies of reads and writes
 still carry. Sessions are drawn as follows.
 
 - While the timebase is seated, the session is the timestamp of the latest
-  tick, as ctrl sees it a few ctrl cycles after the core: bit 31 set, the second modulo 2^13 in bits 30 to 18 and the block
-  index in bits 17 to 0. A sync whose latest tick is the one of the previous
+  tick, as ctrl sees it a few ctrl cycles after the core: bit 31 set, the
+  second modulo 2^13 in bits 30 to 18 and the block index in bits 17 to 0. A sync whose latest tick is the one of the previous
   seated draw waits for the next tick. After a backward timestamp jump, or
   after 1,023 ctrl cycles without a new tick, it takes the previous draw plus
-  one instead. The previous draw is kept from configuration on, so seated
-  sessions increase with every sync and a ctrl reset never repeats one.
+  one instead. Draws are ordered on the whole second and the block, and the
+  previous draw is kept from configuration on, so every seated draw is later
+  than the one before it and a ctrl reset never repeats one.
 - Before the timebase is seated, after configuration or after a core reset,
   bit 31 is clear, bits 30 to 1 come from a free-running 32-bit LFSR and bit 0
   is set. The LFSR is not touched by a ctrl reset.
 
-Across a reboot the station time runs on, so a seated session drawn after the
-reboot differs from every seated session drawn before it, provided that the
-two are less than 2^13 seconds (2 h 16 min) apart, and seated and unseated
+Two seated draws can take the same session only when they lie a multiple of
+2^13 seconds (2 h 16 min) apart. Across a reboot the station time runs on, so
+a seated session drawn after the reboot differs from every seated session
+drawn before it less than 2^13 seconds earlier, and seated and unseated
 sessions never meet. This holds by design. Two cases are left to timing. The
 LFSR restarts at configuration, so an unseated sync that executes at the same
 ctrl cycle after configuration as an unseated sync before the reboot draws
 the same session. A station time that jumps backwards before a reboot can
-also bring a later draw onto an earlier session. A host that needs the
-guarantee across a reboot waits for ``TIME_BLOCK`` bit 31 before its sync.
+also bring a later draw onto an earlier session.
 
 An old duplicate arriving after a reset or a reboot is therefore refused, and
 every write is applied at most once per sequence number. A duplicated old

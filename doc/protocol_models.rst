@@ -503,7 +503,7 @@ the reset. Eight more ctrl resets follow, each with a sync sent 40.90 to
 41.18 us after the end of the response to the write, in steps of 40 ns (one
 ctrl cycle). The host requires that some of these syncs meet the reset and
 go unanswered and that the others are taken at once. In the run at commit
-70168e0 the syncs at 40.90, 40.94 and 40.98 us were dropped and answered on their
+7469fa9 the syncs at 40.90, 40.94 and 40.98 us were dropped and answered on their
 repeat, and those from 41.02 us on were answered first time. Every sync of
 the run must draw a session never drawn before in it.
 
@@ -577,7 +577,7 @@ number.
      - 464
      - 91
    * - ``ctrl_reset_in_flight``
-     - as committed (70168e0)
+     - as committed (7469fa9)
      - 891
      - 0
    * - ``ctrl_reset_in_flight``
@@ -585,7 +585,7 @@ number.
      - 660
      - 231
    * - ``session_reboot``
-     - as committed (70168e0)
+     - as committed (7469fa9)
      - 257
      - 0
    * - ``session_reboot``

@@ -57,7 +57,7 @@ at the commit that last changed this file:
 | Murphi models of ring join and control replay, 26 s and 117 s; 22 broken variants fail | passing (`make model`) | `doc/protocol_models.rst` |
 | Full-width RTL of every unit and the top level, lint-clean | written | `rtl/` |
 | Unit testbenches against the model (correlator, beamformer, ring path, filterbank deframer, timebase) and of the flash controller against a flash model, 22 cases | passing in CI | `tb/unit` |
-| Single-board testbench, eleven cases: nine with 10,855 checks in the CI runs of `runs/ci.md`, and `ctrl_reset_in_flight` (891 checks) and `session_reboot` (257), in the CI list but so far run only outside CI at 70168e0 | passing | `tb/top`, `runs/ci.md`, `doc/protocol_models.rst` |
+| Single-board testbench, eleven cases: nine with 10,855 checks in the CI runs of `runs/ci.md`, and `ctrl_reset_in_flight` (891 checks) and `session_reboot` (257), in the CI list but so far run only outside CI at 7469fa9 | passing | `tb/top`, `runs/ci.md`, `doc/protocol_models.rst` |
 | Replays of protocol counterexamples: stale buffer entry, mid-second release | passing in CI (cases `stale_entry`, `mid_second_release`) | `doc/protocol_models.rst` |
 | Replays of a ctrl reset with a sync and a write in flight, and of `control_session_reused` across a reboot | passing (cases `ctrl_reset_in_flight`, `session_reboot`) | `doc/protocol_models.rst` |
 | Replays of the jump cases | **not replayed** (known issue 8) | `doc/protocol_models.rst` |
@@ -110,7 +110,9 @@ at the commit that last changed this file:
    whole bank through every control port, about 37 ms of simulated time) has not been run;
    the same comparison is made by copying the banks from the cells.
 6. Resources: the control, timebase, register bus and flash units use about 3,900 LUTs
-   against 2,500, the ring transmitter 10 EBR against 2.
+   against 2,500, the ring transmitter 10 EBR against 2. The ctrl reset and the session
+   draw added 151 LUT4 and 237 flip-flops to the synthesized design (17,795 LUT4 at
+   7469fa9 against 17,644 at a2eaaa5).
 7. Accumulator tags alias after 16 jumps or core resets without a write to the bank
    (review row 14).
 8. Release items not done or not whole: coverage is measured by line only, outside CI

@@ -129,12 +129,12 @@ The correlator cell's four tag compares and the packet buffer read on every cycl
 The copies are 48 flip-flops a cell, and the whole netlist has all 576. The compares of
 7a56775 in beamlet_packer and link_phy were timed only in the whole design (run 10).
 
-## Ctrl reset and session draw of a93adcb
+## Ctrl reset and session draw
 
 The ctrl reset and the session draw added the ctrl reset synchronizer on the receive side,
-the parse hold and the draw from the station time to ctrl_port. It was timed out of context
-on speed 7 only, on the file of a2eaaa5 (before) and of a93adcb (after), in the same session
-with the same tools:
+the parse hold and the draw from the station time to ctrl_port, and 7469fa9 widened the
+draw to the whole second. ctrl_port was timed out of context on speed 7 only, on the file
+of a2eaaa5 (before), of a93adcb and of 7469fa9, in one session with the same tools:
 
 ```
 flow/ooc.sh ctrl_port 7 OUT "clk=33,rx_clk=167,eth_clk=167" rtl/ctrl/ctrl_port.v \
@@ -142,17 +142,20 @@ flow/ooc.sh ctrl_port 7 OUT "clk=33,rx_clk=167,eth_clk=167" rtl/ctrl/ctrl_port.v
     rtl/common/handshake.v rtl/common/sync_bits.v
 ```
 
-| Unit | Clock | Target | Speed 7 before (a2eaaa5) | Speed 7 after (a93adcb) |
-|---|---|---|---|---|
-| ctrl_port | eth | 167 | 192.3 | 208.7 |
-| ctrl_port | eth_rx | 167 | 182.9 | 200.9 |
-| ctrl_port | ctrl | 33 | 75.1 | 69.7 |
+| Unit | Clock | Target | Speed 7, a2eaaa5 | Speed 7, a93adcb | Speed 7, 7469fa9 |
+|---|---|---|---|---|---|
+| ctrl_port | eth | 167 | 192.3 | 208.7 | 210.5 |
+| ctrl_port | eth_rx | 167 | 182.9 | 200.9 | 177.8 |
+| ctrl_port | ctrl | 33 | 75.1 | 69.7 | 77.6 |
 
-| Unit | LUT4 before | LUT4 after | TRELLIS_FF before | TRELLIS_FF after | CCU2C before | CCU2C after |
-|---|---|---|---|---|---|---|
-| ctrl_port | 1,099 | 1,179 | 1,132 | 1,175 | 168 | 206 |
+| Unit | Commit | LUT4 | TRELLIS_FF | CCU2C | DP16KD |
+|---|---|---|---|---|---|
+| ctrl_port | a2eaaa5 | 1,099 | 1,132 | 168 | 3 |
+| ctrl_port | a93adcb | 1,179 | 1,175 | 206 | 3 |
+| ctrl_port | 7469fa9 | 1,276 | 1,194 | 224 | 3 |
 
-The eth and eth_rx logic did not change beyond one synchronizer and one term, so their
-moves (and the 182.9 against the 207.6 recorded above for the same file) are placement
-spread. The ctrl figure keeps more than twice its target. regbus and flash_ctrl changed by a
-flag and a removed reset term and were not timed alone. Speed 8 was not run.
+The eth and eth_rx logic changed by one synchronizer and two terms, so their moves (and
+the 182.9 against the 207.6 recorded above for the same file) are placement spread. Every
+clock keeps its target, eth_rx with the smallest margin at 6%. regbus and flash_ctrl
+changed by a flag, a gated clear and a removed reset term and were not timed alone. Speed 8
+was not run.

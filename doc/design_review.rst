@@ -7,7 +7,8 @@ show. A second reading of the plan added cases 11 to 15. Row 16 records a
 change to the bank plan and rows 17 to 20 the findings of its own review. Row
 21 is a fault found by the top-level testbench, and rows 22 to 25 come from the
 review of its fix. Row 26 and rows 27 to 32 come from the flash controller
-testbench and from adding a ctrl reset. Every architecture
+testbench and from adding a ctrl reset, and row 33 was found by the jump replays.
+Every architecture
 change since then gets the same review, and its serious findings are added
 here. The "Covered by" column names the test or run. Where it does not exist
 yet, the row says so and the known-issues list in the README carries it.
@@ -41,11 +42,11 @@ yet, the row says so and the known-issues list in the README carries it.
      - Core-clock timebase per board, seated by filterbank timestamps,
        flywheel with a PPS-measured block length, never ticked by ring
        frames. Jumps only at a second boundary, that second disturbed.
-     - ``test_timebase.py`` free-run cases. ``tb/ring`` case
-       ``links_lost`` (outside CI): the ring kept running and every board
-       rejoined at second 28 with banks equal to the model; 8 reads of the
-       free-running bit, which the model does not set, failed and are fixed
-       in the case but not rerun.
+     - ``test_timebase.py`` and ``test_flywheel.py`` free-run cases.
+       ``tb/ring`` case ``links_lost`` (outside CI): the ring kept running
+       and every board rejoined at second 28 with banks equal to the model.
+       Its free-running reads now come from the model's flywheel, and the
+       case has not been rerun in full since.
    * - 3
      - A 10 us core reset across block (S, 0) left second S - 2 in the bank
        and doubled the correlations and powers of S with normal counts.
@@ -163,7 +164,10 @@ yet, the row says so and the known-issues list in the README carries it.
        Aliasing now needs 16 such events without a write to the bank, which
        stays listed.
      - ``test_timebase.py`` epoch cases, ``test_correlator.py`` tag cases.
-       RTL test not written yet.
+       ``tb/unit`` correlator group ``epoch_change`` (tag of a new epoch
+       writes instead of adding), and ``tb/top`` case ``port_resets`` (core
+       reset, epoch read back, bank of the next second bit for bit), passing
+       in CI. The 16-event alias is not tested.
    * - 15
      - A crossing check against the destination period alone passes a Gray
        pointer whose bits arrive out of order. From eth_rx to ctrl a 20 ns
@@ -174,8 +178,9 @@ yet, the row says so and the known-issues list in the README carries it.
        clock skew, must stay below one source clock period, in addition to
        the total delay below the destination period.
      - Rule in ``clocks.rst``. ``flow/check_crossings.py``, seen to fail on
-       a planted 8.35 ns spread. Not yet passing on the routed design
-       (table mismatches, README known issues).
+       a planted spread (``flow/tests/test_timing_checks.py``),
+       passing on every routed seed of both grades in release run 10
+       (``runs/pnr-grade8.md``, ``runs/pnr-grade7.md``).
    * - 16
      - Each side has two CLKDIVF. CLKDIV0 takes only edge clock 0 of either
        bank on the side and CLKDIV1 only edge clock 1, and nextpnr gives the
@@ -238,12 +243,15 @@ yet, the row says so and the known-issues list in the README carries it.
        eye. Simulated with the first bounded run taken, the step landed 3
        to 4 steps inside the eye's edge and the link locked there.
      - medium
-     - The widest run is now taken (row 24), which moved the step of the
-       simulated case to 16 steps from the edge. Not fixed further. A second
-       sweep that marks a step good if either sweep saw the run would remove
-       the case, at 913 us more training.
-     - Review simulation of ``link_phy`` only. No testbench case sweeps the
-       ring input during a return.
+     - The sweep makes two passes over the even steps, and a step is good if
+       either pass saw its run. The two watches of a step are 88 blocks
+       apart, more than a return lasts, and the training time grows by 505
+       words. A pair that sees no run at its placed tap is watched again up
+       to 63 times, so a return over the final watch no longer restarts
+       training. Two returns one pass apart still split the eye (README).
+     - ``tb/unit`` cases ``return_at_start``, ``return_early``,
+       ``return_middle``, ``return_late`` and ``late_frame``
+       (``tb/unit/test_link_phy.py``), which fail on the single sweep.
    * - 23
      - The training text said 32 idle nibbles where the logic needed 34,
        because the run counts repeats and the step is marked one repeat
@@ -338,3 +346,17 @@ yet, the row says so and the known-issues list in the README carries it.
      - A word is marked as sent only when the handshake takes it.
      - Not covered. No case starts a ctrl reset while the eth copies are
        being refreshed, and the cycle cannot be aimed at from the port.
+   * - 33
+     - A jump counts as a missing frame on every input, but the timebase
+       takes the links that carry the jump's first block as good for that
+       block. In ``jump_back`` both links read Candidate at the jump tick
+       instead of Excluded, and a link that was Candidate or Used before a
+       jump stays in use through it.
+     - low
+     - Not fixed. The ring input is excluded at every jump, which the
+       counterexamples need, and the links' data at the jump block belong to
+       the new timestamp, so no sum or correlation takes wrong data. Only the
+       second boundary of the rejoin differs from the specification.
+     - ``tb/top`` case ``jump_back``, failing one read (strict xfail in
+       ``tb/top/test_board.py``). The ``tb/unit`` timebase case
+       ``jump_reset`` expects the RTL's behaviour and passes.

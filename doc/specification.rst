@@ -291,17 +291,34 @@ stalls for 32 core cycles is ended and rejected.
 Training
 ~~~~~~~~
 
-Each receiver trains on the idle pattern without a PLL. One DELAYF a data
-bit is swept over its 128 steps, each step watched for 1,024 words and taken
-as good when it shows 12 equal idle nibbles in a row. The bit is set in the
-middle of the widest good window of at least 8 steps (the first of equal
-ones), or half a bit (33 steps) from a single unstable zone. Each pair is then
-aligned in fabric so that it reads 1, 1, 0, 0 in time, which absorbs skew
-between pairs of less than two bits. A receiver retrains after 1,024 words
-without an idle word. Training takes 137,007 words (913 us) on a filterbank
-link and 136,749 words on the ring input. ``link_trained`` also requires a
-word pair within the last 64 core cycles, and the core side discards the
-receive FIFO while the link is in reset or untrained.
+Each receiver trains on the idle pattern without a PLL. The DELAYF of every
+data bit is swept twice over its even taps 0, 2, ... 126, 64 steps a pass,
+and each step is watched for 1,024 words. A step is good for a bit when the
+bit shows 12 equal idle nibbles in a row during the watch, and after the
+second pass a step counts as good if either pass found it good. The bit is set
+in the middle of the widest good window (the first of equal ones) that is at
+least 8 taps wide, counted from its first good step to the bad step that
+closes it. Without such a window it is set half a bit (33 taps) from a single
+unstable zone. Each pair is then aligned in fabric so that it reads 1, 1, 0, 0
+in time, which absorbs skew between pairs of less than two bits.
+
+The tap is placed within 2 taps (50 ps at the assumed 25 ps a tap) of the eye
+centre when the eye has sharp edges and a bad step on either side within the
+range. The unit testbench checks this limit on every pair.
+
+Training takes 137,512 words (917 us) on a filterbank link and 137,254 words
+on the ring input, from the release of the link reset to ``trained``. A single
+pass over all 128 taps took 505 words less. Each step of a pass now moves the
+delay two taps, which adds 2 x 63 x 8 - 127 x 4 = 500 words of moves, and the
+second pass adds one delay load of 5 words. One pass lasts 67,837 words on the
+ring input and 67,965 on a filterbank link.
+
+After placement every pair must see an idle run at its own tap. A pair that
+sees none is watched again, 1,045 words a time and up to 63 times, before the
+receiver starts over from the first pass. A receiver retrains after 1,024
+words without an idle word. ``link_trained`` also requires a word pair within
+the last 64 core cycles, and the core side discards the receive FIFO while the
+link is in reset or untrained.
 
 Training must work under traffic, because a receiver retrains after a cable
 fault or a domain reset while its sender keeps sending frames. An idle gap of
@@ -315,12 +332,18 @@ holds such a gap, and a step is watched for 1,024.
   spacing of 512 cycles in 200 MHz mode, 15 at 511 cycles and 209 in 160 MHz
   mode.
 - While ticks return to their phase at ``MIN_SPACING`` (see Block timebase),
-  a ring gap in 200 MHz mode is only 5 words, which marks no step good. A
-  sweep that meets such a stretch sees the steps watched during it as bad.
-  This lasts at most 63 blocks (322 us, about 45 steps) after a seat and 16
-  blocks after one late frame. The eye is then split, and the widest part is
-  taken, so the step lands inside the true eye but with less margin to its
-  edge. The review table lists this case.
+  a ring gap in 200 MHz mode is only 5 words, which marks no step good. This
+  lasts at most 63 blocks after a seat and 16 blocks after one late frame.
+  The two watches of a step lie one pass apart, 88 blocks in 200 MHz mode, so
+  one return, or a seat's return followed at once by a late frame's (79
+  blocks), can hide the runs from only one of them. The second pass then
+  restores the eye that the first one lost, and the reverse.
+- A return over the final watch holds training back until it ends, by at most
+  its own length and two further watches.
+
+Two returns that start one pass apart can still hide a step from both passes.
+The eye is then split, and the widest part is taken, so the tap lands inside
+the true eye but nearer its edge.
 
 CRC-32
 ~~~~~~
@@ -463,6 +486,14 @@ frame ``T`` counted and ``L`` the block length. Without a counted frame,
 128 cycles after the predicted frames, within one skew allowance of the ticks
 of boards that still receive frames.
 
+A seated tick without a counted frame that is neither a seat nor a jump is a
+free tick. Bit 30 of ``TIME_BLOCK`` shows whether the latest tick was a free
+tick. Free ticks advance the timestamp by one block each, so a free-running
+board sends a ring frame on every tick, with its filterbank links missing for
+every block. A free-running board that gains or loses a block against the
+station (a lost PPS, an oscillator step) keeps its own timestamps. Only the
+PPS or the return of a filterbank link brings it back.
+
 - ``L`` is fractional, with 16 fractional bits. The timebase counts the core
   cycles ``I`` between accepted PPS edges and sets
   ``L = (2 I 2^16 + D / 2) div D``, with ``D`` = 390,625 (312,500) blocks in
@@ -526,10 +557,21 @@ jump skips a slot with the input still Used. The repeated frame that the
 jumping board sends carries the right timestamp, and its downstream neighbor
 uses it once. Link A wins if both links
 present different first blocks. The second that the jump ends and the second
-that it starts are both disturbed, and the epoch is incremented. A single link
+that it starts are both disturbed, and the epoch is incremented. A jump is
+decided on the frames of one window, so frames that return after a loss
+carrying another second, or a block off, move the timebase at their first
+block 0 and not before. A single link
 that disagrees while the other agrees never moves the timebase, so one
 filterbank board restarted with the wrong second number takes only its own six
 paths out of the sums.
+
+The frame that a board sends at a tick is that of the block it ticked
+``2 + 2k`` ticks earlier, counted in ticks and not in timestamps. After a jump
+back the repeated block is sent twice, each copy formed from what the board
+held at its own tick of that block, and after a jump forward the skipped
+block is never sent. The ring input is not good at a seat or jump tick, nor
+at the ``1 + 2k`` ticks after it (``2N + 1`` at position 0), because the
+upstream block that those ticks judge was not ticked in the present run.
 
 Ring frames are checked against the timebase and never tick it or seat it,
 because boards ticking on one another's frames would form a loop with no time
@@ -585,7 +627,12 @@ input that turns Candidate at block 0 is used from the first block of the
 next second. Losing training sends an input to Down from any state, and a
 core reset sends every input to Down. The ring input's second boundary is
 judged on the expected upstream timestamp (``T - 2N`` at position 0), and a
-frame from the wrong sender counts as disagreeing. A loss takes effect in the block where it happens, and
+frame from the wrong sender counts as disagreeing. A tick judges the ring
+frame that the receiver held at the previous tick and any frame completed
+since, and the input is good when one of them passes its CRC and carries the
+expected timestamp. A free-running board a block behind its upstream
+therefore still finds the expected frame held and keeps its ring input, while
+a board a block ahead finds the expected frame not yet complete and loses it. A loss takes effect in the block where it happens, and
 the input stays out until the first block of a later second, without a
 reload. A ring input also needs the frame's sender position to be
 ``(k - 1) mod N``. Rejoining only at a second boundary keeps every second's
@@ -719,8 +766,10 @@ like the accumulators.
 
 Completion and readout. A bank of second ``S`` is complete ``4N`` blocks
 after the last block of ``S``, which needs seconds of at least ``4N`` blocks
-(simulations that shorten seconds use 40 or more). Seconds that did not start
-wholly after seating are not reported. The ``CORR_COMPLETE`` register then holds
+(simulations that shorten seconds use 40 or more). The delay is counted in
+ticks from the first tick of the next second, and a second whose last tick is
+not followed by block 0 of the next second (a jump) is disturbed. Seconds that
+did not start wholly after seating are not reported. The ``CORR_COMPLETE`` register then holds
 ``S`` and whether ``S`` is disturbed. The bank stays readable until the first
 tick of ``S + 2``, where the complete flag clears because the bank is written
 again from block ``(S + 2, 2)``. A read waits for an idle issue cycle of its

@@ -23,6 +23,12 @@ Testbenches
        against a model of the SPI flash
      - every output word of the unit; for the flash controller, every
        register response and the flash memory after each command
+   * - ``tb/unit`` (``test_link_phy.py``)
+     - ``link_phy`` with 10 or 8 pairs, driven at bit level through the
+       DELAYF, IDDRX2F, ECLKSYNCB and CLKDIVF models
+     - not the model: the tap of every pair against the centre of an eye of
+       known position, the training time, and every word after
+       ``link_trained``
    * - ``tb/top``
      - one ``bf_top`` at one ring position, with both filterbank links and the
        ring input driven at bit level
@@ -42,21 +48,155 @@ them from the simulation parameters ``SECOND_BLOCKS_EVEN`` and
 ``SECOND_BLOCKS_ODD``. Nothing else in the design is reduced: every unit runs
 at full width and count.
 
-Link stimulus
--------------
+Clock modes
+-----------
 
-The board testbench gives every data pair its own skew (up to 350 ps) and
-random jitter on every edge (up to 200 ps), and runs the board oscillator,
-the ring sender and the host off frequency against the station clock, so
-training, word alignment and the clock crossings see drifting clocks.
+Every board and ring case runs in 200 MHz mode, and the board cases ``base``,
+``end``, ``readout``, ``port_resets`` and ``link_resets`` also run in 160 MHz
+mode as ``base_160`` and so on. Their case files (``*_160.json``) set
+``"mode": 160``, so the model writes ``RING_CONFIG`` bit 8 as 0 and clears the
+clock-mode bit of every filterbank frame and packet header. The ring frame has
+no such bit, and its timing and second lengths follow the mode. A 160
+MHz second always holds the same number of blocks, so these cases use seconds
+of 61 blocks (500 for ``readout_160``) and odd seconds start on their PPS.
+Arms keep their distance in blocks from the second they name (65, 64 and 63
+blocks), which places them one block later than in 200 MHz mode.
 
-The ring testbench models the station as cabled, with locked oscillators of
-one phase, equal cable delays of three edge-clock half periods, and no pair
-skew or jitter. Events of the eight boards then fall on a few common times a
-bit, which made the simulation three times faster per simulated microsecond
-(``runs/tb-ring.md``). Training under skew
-and jitter is covered by the board testbench. The ``links_lost`` case runs the
-boards on free oscillators with different offsets.
+The timing constants of ``tb/top/run_board.py`` were measured in 200 MHz mode.
+We kept those that do not depend on the block length and derived the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - 200 MHz mode
+     - 160 MHz mode
+     - Reason
+   * - ``FRAME_PS``, ``TICK_LATENCY_PS``
+     - 4.647 us, 190 ns
+     - same
+     - 697 words at 150 MHz, then a fixed number of core cycles to the tick
+   * - ``TX_LEAD_PS``
+     - 1.3 us
+     - same
+     - the transmitter starts a fixed number of core cycles after its tick
+   * - ``PPS_LEAD_PS``
+     - 5.3 us
+     - same
+     - puts the measured PPS offset (PPS to the count of frame (S, 0), about
+       5.3 + 4.65 us) at the ``PPS_OFFSET`` reset value of 1,000 cycles
+   * - ``SETTLE_BLOCKS``
+     - 65
+     - 81
+     - a seat can come up to ``MIN_SPACING`` late and the ticks return by 8
+       cycles a block, so 504 / 8 + 2 and 632 / 8 + 2
+   * - ``CONFIG_WORD_PS``, ``READ_WORD_PS``, ``COUNT_WORD_PS``
+     - 1.05, 2.0, 0.7 us
+     - same
+     - the correlator has more idle issue cycles a block in 160 MHz mode
+       (256 of 640 against 128 of 512), and the other costs are set by the
+       control port
+   * - ``RETRAIN_PS``
+     - 935 us
+     - same
+     - reset request to a trained link (about 137,000 words of training and
+       the reset itself), 183 blocks or 147 in 160 MHz mode. The link is used
+       again from the next second, which must start at least 14 blocks later
+
+The figures that confirm these choices, and the results of the 160 MHz cases,
+are recorded in ``runs/tb-board.md``.
+
+Ring input trained during a return
+----------------------------------
+
+While the ticks of a board return to their phase at ``MIN_SPACING``, its ring
+frames in 200 MHz mode are 5 idle words apart, which marks no delay step of the
+downstream receiver good (specification, Training). The board case
+``train_in_return`` (position 3, 200 MHz mode) resets ``ring_rx`` twice
+through ``DOMAIN_RESET`` and lets the upstream board return during each sweep:
+
+- 90 blocks after the first reset, the upstream board sends nothing for four
+  ticks and then seats 503 cycles late, so its frames are 504 cycles apart for
+  about 63 blocks;
+- 116 blocks after the second reset, one upstream frame comes 128 cycles late,
+  and the return after it lasts 16 blocks.
+
+The sweep watches tap ``t`` about 1.3 + 1.375 ``t`` blocks after the reset
+(1,056 words a tap), so the offsets of 90 and 116 blocks put the returns on
+the middle of the eyes, whose unstable zones in this bench lie near taps 50
+and 120. The upstream frames keep the content of an undisturbed board, and
+only their timing follows the seat and the late frame.
+The case checks what the specification requires: the ring input trains, is
+Down while it trains, is used again from the first block of the second after
+training, and every ring frame matches the model, before and after the rejoin.
+
+A traced copy of the bench showed that both returns split the eye of every
+pair, on taps 67 to 110 and 85 to 95, and where the taps were then placed
+(``runs/tb-board.md``). The case itself cannot see the margin that is lost.
+
+Netlist smoke test
+------------------
+
+``tb/top/run_netlist.py`` simulates the synthesized netlist in Verilator at
+ring position 7 with seconds of full length. Its stimulus and expected frames
+come from the board bench's ``Bench`` and the case ``netlist_k7.json``, and
+``tb_netlist.v`` uses the board bench's link sources and monitors. The links
+train from power-on, the board seats on the first frame 70 blocks before
+second 20, and weights for slots 0 to 7 are armed for that second. Every ring
+frame and every packet on ports 0 and 1 up to the frame of (20, 5) must match
+the model, and those of second 20 carry weighted sums of all eight boards. The
+three links run in step, without skew or jitter, because the netlist
+simulation is slow when their edges fall apart. The same bench runs the RTL in
+Icarus with the links stopped and only the control-path requests, and its
+control-port frames must equal the first ones of the netlist byte for byte.
+Figures are in ``runs/smoke.md``.
+
+Link training bench
+-------------------
+
+The link training bench builds an eye with sharp edges. The forwarded clock
+changes at each bit boundary (1,667 ps), and each data pair changes a fixed
+phase later, plus 500 ps more on a random half of its transitions. A sample
+inside those 500 ps reads old or new data with equal chance, so the eye is
+1,167 ps wide and its centre lies at a delay known to the picosecond. Pairs
+lag pair 0 by 0, 25 or 50 ps. Phases are chosen so that no DELAYF step lands
+within 3 ps of an eye edge. Frames carry a sync word, a frame number and
+words derived from both, so the bench can check every word after
+``link_trained``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Pairs
+     - Traffic
+   * - ``idle``
+     - 10
+     - idle only
+   * - ``fb_gap_71``, ``fb_gap_263``
+     - 10
+     - 697-word frames, 71 or 263 idle words apart
+   * - ``ring_gap_17``, ``ring_gap_15``, ``ring_gap_209``
+     - 8
+     - 751-word frames, 17, 15 or 209 idle words apart
+   * - ``return_at_start``, ``return_early``, ``return_middle``,
+       ``return_late``
+     - 8
+     - 63 frames 5 idle words apart, starting 0, 26, 58 or 130 blocks after
+       the source starts, then 17-word gaps
+   * - ``late_frame``
+     - 8
+     - 16 frames 5 idle words apart after 45 blocks, then 17-word gaps
+
+Each case passes when every pair lands within the specification's placement
+limit of an eye centre, training takes exactly the specified time (in the
+return cases up to the return's length and two retries more), and at least
+three frames (in ``idle``, 1,000 idle words) arrive intact after
+``link_trained``. The link reset is released about 70 words after the source
+starts. ``return_at_start``, ``return_early`` and ``late_frame`` then fall in
+the first pass, ``return_middle`` spans the change to the second pass, and
+``return_late`` covers the end of the second pass and the final watch. On a
+single sweep of 128 steps the first four of these split the eye.
 
 Host requests
 -------------
@@ -79,11 +219,88 @@ the host itself cannot time to the cycle, it sends its access at a sweep of
 delays in steps of one cycle of the reset domain and requires that the sweep
 meets the release from both sides.
 
+Free run and jumps
+------------------
+
+The board model keeps its own timestamp for every tick, as the timebase
+does. A tick without a counted filterbank frame is a free tick that advances
+the timestamp by one block and sets the free-running bit of ``TIME_BLOCK``,
+and a first block of another second makes the board jump. Frames, the local
+partial delay and the own-sample store follow the board's tick count, so a
+board that jumps back sends a block twice and one that jumps forward skips
+one. The ring input is judged on the frame the receiver holds at each tick.
+The model runs one tick per station block, which holds while a free-running
+board stays within a few cycles of its frames (``test_flywheel.py``, one
+second at 50 ppm without frames or PPS, 3 cycles at most).
+
+A case can slip a board's timebase a block against the station (the
+``slips`` field). The model then gives that board two ticks in one station
+block, or none, and the board testbench moves every station event after the
+slip by the same block, which a board without frames or PPS cannot tell from
+its own timebase slipping. This is how ``jump_back`` and ``jump_forward``
+replay the jump counterexamples (``doc/protocol_models.rst``). Links that
+return with another second are a ``time`` fault with an offset. The ring
+testbench case ``links_lost`` takes its free-running reads from the model.
+
+The model holds the ring input out for ``2 + 2k`` ticks after a jump (``2N + 2``
+at position 0), as the timebase does. After a seat it waits only for the first
+frame that the board sends, so at position 0 it may judge the ring input 16
+ticks earlier than the RTL. No board testbench case runs at position 0, and in
+the ring cases the frames that position 0 would judge in those ticks belong to
+blocks before the first seat, which no board sent. The unit testbench vectors
+keep their old form.
+
 The ring base case loads weights only for slots 0 to 23 and 144 to 167 and
 leaves the rest zero, which shortens the weight load through the control port
 from 2.4 ms to 0.6 ms of simulated time. Every lane still sees every one of its
 paths weighted, and the packets still carry all 192 beamlets of each
 polarization, the zero ones included.
+
+Control port cases
+------------------
+
+Three board cases send what a network can deliver to the control port. The
+host model sends frames built byte by byte in ``run_board.py``, from the
+preamble on, and fills in its own sequence number, a session (its own, a
+wrong one, its previous one or none), the IPv4 and UDP checksums and the FCS,
+each of which can be made wrong. It can also assert RX_ER on one byte. A frame
+that must be dropped writes ``SCRATCH``, and the host checks that no frame at
+all comes back within 10 us and reads ``SCRATCH`` afterwards. The expected
+outcome of every request is the one in ``interface.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Position
+     - Requests
+   * - ``ctrl_frames``
+     - 3
+     - bad FCS, RX_ER, runt and 2,100-byte frames, preamble faults, other
+       EtherTypes and MACs, ARP for the board and for others, IPv4 header
+       faults, fragments and options, UDP length and port faults, a correct
+       UDP checksum, ``BAD_REQUEST`` causes, wrong, stale and missing
+       sessions, addresses without a register, writes to R registers, reads
+       of W registers, multi-word reads and writes that stop at a refused
+       word, weights around I^2 + Q^2 = 2^30, flash registers while the
+       flash is busy, a change of the board's MAC, IPv4 address and control
+       port, and the destination registers
+   * - ``ctrl_arms``
+     - 7
+     - requests before any sync, arms before the seat, a new board and
+       destination identity before the configuration with every beamlet
+       packet checked against it, second arms of either kind, writes to an
+       armed bank, late arms after a swap, ``DISARM``
+   * - ``ctrl_misses``
+     - 3
+     - a frame of 1,519 bytes with the FCS and a wrong nonzero UDP checksum,
+       a listed miss (strict xfail in ``tb/top/test_board.py``), because the
+       board executes both
+
+The bench leaves the flash pins undriven, so the flash controller polls a
+flash that never reports idle, and every flash register access through the
+control port meets a busy flash. The flash commands themselves are covered by
+the flash controller testbench in ``tb/unit``.
 
 Cases in CI
 -----------
@@ -93,13 +310,20 @@ with its own log in ``build/suite``:
 
 - the model's unit tests, the pin, timing-check and planted-fault tests, and
   the lint of the whole RTL;
-- the unit testbenches;
-- every case of the board testbench (``base``, ``end``, ``b_on_time``,
-  ``b_late``, ``port_resets``, ``readout``, ``link_resets``, ``stale_entry``,
-  ``mid_second_release``, ``ctrl_reset_in_flight``, ``session_reboot``);
+- the unit testbenches, with the link training bench as a step of its own
+  (``make link-test``);
+- the board testbench cases ``base``, ``end``, ``b_on_time``, ``b_late``,
+  ``port_resets``, ``readout``, ``link_resets``, ``stale_entry``,
+  ``mid_second_release``, ``ctrl_frames``, ``ctrl_arms``, ``train_in_return``,
+  ``jump_forward``, ``ctrl_reset_in_flight``, ``session_reboot`` and, in
+  160 MHz mode, ``end_160``, the shortest case that carries ring frames and
+  beamlet packets. The other 160 MHz cases and the listed miss ``jump_back``,
+  which fails one read on the RTL, run with ``make top-test``;
 - the ``base`` case of the ring testbench;
 - the four-state run of the top after reset (``tb/top/run_xprop.py``) and the
-  smoke test of the synthesized netlist (``tb/top/run_netlist.py``);
+  smoke test of the synthesized netlist (``tb/top/run_netlist.py``), which
+  carries filterbank and ring traffic at position 7 and checks its ring frames
+  and beamlet packets against the model (``runs/smoke.md``);
 - whole-design synthesis, place and route with ``--timing-allow-fail``, and
   packing, with the pulse-width and hold checks.
 

@@ -17,7 +17,8 @@ ROOT = Path(__file__).resolve().parent.parent
 # and the netlist smoke test takes its synthesized netlist.
 def steps(python):
     top_cases = ["base", "end", "b_on_time", "b_late", "port_resets", "readout", "link_resets", "stale_entry",
-                 "mid_second_release", "ctrl_reset_in_flight", "session_reboot"]
+                 "mid_second_release", "ctrl_frames", "ctrl_arms", "end_160", "train_in_return",
+                 "jump_forward", "ctrl_reset_in_flight", "session_reboot"]
     ring_cases = ["base"]
     make = ["make", f"PYTHON={python}"]
     table = [
@@ -31,6 +32,7 @@ def steps(python):
         ("model-test", [], [make + ["model-test"]]),
         ("pins-test", [], [make + ["pins-test"]]),
         ("unit-test", [], [make + ["unit-test"]]),
+        ("link-test", [], [make + ["link-test"]]),
         ("plant", [], [make + ["plant"]]),
     ]
     table += [(f"ring-{name}", ["ring-build"], [[python, "tb/ring/run_ring.py", name]]) for name in ring_cases]

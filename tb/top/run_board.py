@@ -2,6 +2,7 @@ import argparse
 import copy
 import hashlib
 import json
+import math
 import os
 import re
 import shutil
@@ -17,9 +18,12 @@ sys.path.insert(0, str(REPO / "model"))
 from bfmodel.board import (ARM_STATUS, BEAMLET_POWER, CORR_COMPLETE, CORRELATION, CRC_ERRORS,  # noqa: E402
                            EPOCH, INPUT_STATE, RING_CONFIG, SAT_COUNT, STATUS, SUBBAND_POWER, TIME_SECOND,
                            VALID_COUNT, WEIGHT_ACTIVE, Timeline)
+from bfmodel.board import (ARMED_SECOND, CORR_FLAGS, DISARM, REQUANT_SHIFT, SELECT_SET_NUMBER,  # noqa: E402
+                           SELECT_SLOTS, TIME_BLOCK, WEIGHT)
 from bfmodel.case import CaseRun, normalize  # noqa: E402
 from bfmodel.frames import flip_bit, retime_ring_frame  # noqa: E402
 from bfmodel.gen import write_outputs  # noqa: E402
+from bfmodel.timebase import MIN_SPACING  # noqa: E402
 
 COVERAGE = os.environ.get("TB_COVERAGE") == "1"
 BUILD = Path(os.environ.get("TB_TOP_BUILD", REPO / "build" / ("coverage/tb_top" if COVERAGE else "tb_top")))
@@ -41,9 +45,20 @@ WEIGHT_SET_NUMBER = 0x0020
 DEST_MAC_HI = 0x0044
 ARM_WEIGHTS = 0x0023
 ARM_SELECT = 0x0024
+REBOOT = 0x0006
+PPS_OFFSET = 0x0008
+MAC_HI = 0x0040
+IP_ADDRESS = 0x0042
+CTRL_UDP_PORT = 0x0043
+FLASH_ADDRESS = 0x0060
+FLASH_COMMAND = 0x0061
+FLASH_STATUS = 0x0062
+FLASH_PAGE = 0x0100
 
 OK = 0
 IN_RESET = 9
+BAD_SESSION, BAD_REQUEST, BAD_ADDRESS, READ_ONLY = 1, 2, 3, 4
+ARMED, LATE, BUSY, RANGE, UNSEATED = 5, 6, 7, 8, 10
 REQUIRED, EXACT, HEADER = 1, 2, 3       # ring and packet frame modes
 DOMAINS = {"fb_a": 0, "fb_b": 1, "ring_rx": 2, "ring_tx": 3, "core": 4, "eth": 5, "eth_rx": 6}
 
@@ -58,7 +73,8 @@ DEST_PORTS = (4661, 4662)
 WORD_PS = 1e12 / 150e6
 FRAME_PS = 697 * WORD_PS
 TICK_LATENCY_PS = 190_000           # last frame word to tick, measured
-SETTLE_BLOCKS = 65                  # a seat can come up to MIN_SPACING late, and ticks return by 8 cycles a block
+# A seat can come up to MIN_SPACING late, and ticks return by 8 cycles a block.
+SETTLE_BLOCKS = {200: 65, 160: 81}
 TX_LEAD_PS = 1_300_000              # tick to the first ring word of the upstream board
 TRAINING_PS = 1_150_000_000         # link clock start to the first frame, for a training of about 920 us
 PPS_LEAD_PS = 5_300_000             # PPS to the first word of block 0 of an even second
@@ -69,6 +85,12 @@ READ_WORD_PS = 2_000_000            # a bank word read through the control port,
 COUNT_WORD_PS = 700_000             # a valid-block count word
 REQUEST_PS = 3_000_000              # one short request and its response
 LOST_RETRY_PS = 45_000_000          # time-out and repeat of a request whose response may be lost
+RAW_WAIT_PS = 10_000_000            # the host waits this long to see that nothing comes back
+
+# RAW FRAMES
+SESSION_NONE, SESSION_CURRENT, SESSION_FLIPPED, SESSION_PREVIOUS = 0, 1, 2, 3
+RAW_IP_SUM, RAW_UDP_SUM, RAW_BAD_IP_SUM, RAW_BAD_UDP_SUM, RAW_NO_FCS, RAW_BAD_FCS, RAW_RX_ERROR = 1, 2, 4, 8, 16, 32, 64
+DROPPED, ARP_REPLY = -1, 100
 
 
 def _word_cost(address):
@@ -92,7 +114,7 @@ class Bench:
     """One board at ring position k, driven and checked from a model case."""
 
     def __init__(self, name, case_file, position, osc_ppb=-80_000, fb_ppb=0, ring_ppb=20_000, host_ppb=30_000,
-                 b_late_ps=0, skew_ps=350, jitter_ps=200, t0_ps=1_300_000_000, station_ppb=0):
+                 b_late_ps=0, skew_ps=350, jitter_ps=200, t0_ps=1_300_000_000, station_ppb=0, ring_late_ps=0):
         self.name = name
         self.case_file = case_file
         with open(CASES / case_file) as handle:
@@ -114,6 +136,7 @@ class Bench:
         self.ring_ppb = ring_ppb
         self.host_ppb = host_ppb
         self.b_late_ps = b_late_ps
+        self.ring_late_ps = ring_late_ps
         self.skew_ps = skew_ps
         self.jitter_ps = jitter_ps
         self.t0 = t0_ps
@@ -134,13 +157,20 @@ class Bench:
         self.end_n = None
         self.notes = []
         self.seats = [0]
+        self.packet_identity = None         # destination MAC, source MAC, source IP, destination IP, ports
+        self.upstream_late = {}         # upstream tick to extra delay of its ring frame, ps
+        self.slips = [(self.timeline.index(*slip["at"]), slip["blocks"]) for slip in self.case["slips"]
+                      if slip["board"] == position]
+        self.pps_lost = None
 
     # TIMES
     def n(self, second, block=0):
         return self.timeline.index(second, block)
 
     def start(self, n):
-        return self.t0 + n * self.block_ps
+        """Start of station block n. A slip of the board's timebase moves every later station event."""
+        shift = sum(blocks for at, blocks in self.slips if at <= n)
+        return self.t0 + (n + shift) * self.block_ps
 
     def after_tick(self, n, offset=600_000):
         """A time at which the latest tick is n and the next is at least 3 us away."""
@@ -186,7 +216,7 @@ class Bench:
         with a hold must not change over that many ticks after its own."""
         if words is None:
             key = (tick, address, count)
-            if timed and tick - max(self.seats) < SETTLE_BLOCKS:
+            if timed and tick - max(self.seats) < SETTLE_BLOCKS[self.mode]:
                 ticks = range(tick - 2, tick + 2 + hold)
             else:
                 ticks = range(tick, tick + 1 + hold)
@@ -221,7 +251,7 @@ class Bench:
 
     def deliver(self, slot, status=None, wait_ps=60_000_000):
         """Sends a held copy once. Without a status it must be dropped and never answered."""
-        self.steps.append(("line", f"P {slot} {-1 if status is None else status} {round(wait_ps)}"))
+        self.steps.append(("line", f"H {slot} {-1 if status is None else status} {round(wait_ps)}"))
 
     def stale_request(self, opcode, session, sequence, address, word, status=None, wait_ps=60_000_000):
         """A request as a copy from an earlier configuration carries it. Session and sequence may be
@@ -234,14 +264,31 @@ class Bench:
 
     def known_session(self, value):
         """A session drawn by an earlier configuration, which no later draw may repeat."""
-        self.steps.append(("line", f"I {value}"))
+        self.steps.append(("line", f"B {value}"))
 
     def ctrl_reset_then_sync(self, gap_ps):
         """Resets ctrl through DOMAIN_RESET bit 7 and syncs gap_ps after the response has ended."""
-        self.steps.append(("line", f"X {round(gap_ps)}"))
+        self.steps.append(("line", f"Z {round(gap_ps)}"))
 
     def release_straddled(self):
         self.steps.append(("line", "U"))
+    def read_partial(self, address, count, status, words, mask=0xFFFFFFFF):
+        """A multi-word read that stops at its first refused word, with the words read before it."""
+        self.steps.append(("line", f"P {address:x} {status} {len(words)} {count} {mask:x} "
+                           + " ".join(f"{w & 0xFFFFFFFF:x}" for w in words)))
+
+    def raw(self, frame, expect, done=0, session=SESSION_CURRENT, session_value=0, flags=RAW_IP_SUM):
+        """A frame built here and sent once by the host, which fills in its sequence number, a session,
+        the checksums and the FCS. expect is DROPPED, ARP_REPLY or the status of the response."""
+        data = frame["data"]
+        fields = [expect, done, session, f"{session_value:x}", frame["sequence_at"], frame["session_at"],
+                  frame["ip_at"], frame["udp_at"], frame["body_at"], flags, len(data)]
+        self.steps.append(("line", "X " + " ".join(str(f) for f in fields) + " "
+                           + " ".join(f"{b:02x}" for b in data)))
+
+    def identity(self, mac, ip, port, responses_only=False):
+        """The board identity that the host addresses, or only the one its responses must come from."""
+        self.steps.append(("line", f"{'J' if responses_only else 'I'} {mac:012x} {ip:08x} {port}"))
 
     def configure(self):
         self.steps.append(("config", None))
@@ -280,6 +327,10 @@ class Bench:
 
     def end_at(self, n):
         self.end_n = n
+
+    def lose_pps(self, second):
+        """No PPS edge from that of second onward."""
+        self.pps_lost = second
 
     # MODEL RUNS
     def _model_case(self, expected):
@@ -383,7 +434,9 @@ class Bench:
                     words = flip_bit(words, fault.get("word", 100), fault.get("bit", 0))
                 else:
                     words = retime_ring_frame(words, *self.timeline.timestamp(n + 1))
-            lines.append(f"F {round(self.start(sent) + self.tick_lag + TX_LEAD_PS)} {len(words)}")
+            late = self.upstream_late.get(sent, 0)
+            lines.append(f"F {round(self.start(sent) + self.tick_lag + TX_LEAD_PS + self.ring_late_ps + late)} "
+                         f"{len(words)}")
             lines.extend(f"{w:08X}" for w in words)
         (workdir / "ring_in.txt").write_text("\n".join(lines) + "\n")
 
@@ -413,10 +466,12 @@ class Bench:
         k = self.k
         packets = [p for frame in run.ring.frames[k] for p in frame["packets"]]
         windows = [f"W {a} {b}" for a, b in self.eth_windows]
+        dest_mac, source_mac, source_ip, dest_ip, dest_ports = self.packet_identity or (
+            DEST_MAC, self.board_mac, self.board_ip, DEST_IP, DEST_PORTS)
         for port in (0, 1):
             chosen = [p for p in packets if p["port"] == port]
-            lines = [f"H {DEST_MAC:012x} {self.board_mac:012x} {self.board_ip:08x} {DEST_IP:08x} "
-                     f"{DEST_PORTS[port]} {port} {len(chosen)} {len(windows)}"] + windows
+            lines = [f"H {dest_mac:012x} {source_mac:012x} {source_ip:08x} {dest_ip:08x} "
+                     f"{dest_ports[port]} {port} {len(chosen)} {len(windows)}"] + windows
             for packet in chosen:
                 n_last = self.timeline.index(packet["second"], packet["block"] + packet["count"] - 1)
                 sent = n_last + 2 + 2 * k
@@ -515,17 +570,23 @@ class Bench:
                 address = int(fields[1], 16)
                 count = int(fields[4] if op != "R" else fields[3])
                 busy += REQUEST_PS + count * _word_cost(address) + (LOST_RETRY_PS if op == "L" else 0)
+            elif op == "P":
+                busy += REQUEST_PS + int(fields[4]) * _word_cost(int(fields[1], 16))
+            elif op == "X":
+                busy += REQUEST_PS + 8_000 * int(fields[11])
+                if int(fields[1]) in (DROPPED, ARP_REPLY):
+                    busy += RAW_WAIT_PS
             elif op in ("S", "D", "M", "V", "N"):
                 busy += REQUEST_PS
             elif op == "O":
                 busy += REQUEST_PS + 60_000_000
             elif op == "Y":
                 busy += 3 * REQUEST_PS + 20_000_000
-            elif op == "P":
+            elif op == "H":
                 busy += REQUEST_PS + int(fields[3])
             elif op == "F":
                 busy += REQUEST_PS + int(fields[7])
-            elif op == "X":
+            elif op == "Z":
                 busy += 2 * REQUEST_PS + int(fields[1]) + LOST_RETRY_PS
         return busy
 
@@ -536,7 +597,7 @@ class Bench:
         while True:
             n = self.timeline.first(second)
             edge = self.start(n) - PPS_LEAD_PS - (self.block_ps // 2 if pair % 2 and second % 2 else 0)
-            if n > self.end_n + 2:
+            if n > self.end_n + 2 or (self.pps_lost is not None and second >= self.pps_lost):
                 break
             if edge > 50_000_000:
                 edges.append(round(edge))
@@ -650,8 +711,12 @@ def run(name, simulator="verilator", timeout=3600, t0=None, workdir=None):
 # SCENARIOS
 
 
-def base_bench(name, case_file="board_k3.json", position=3, **settings):
+def base_bench(name, case_file="board_k3.json", position=3, mode=200, **settings):
+    if mode != 200:
+        name = f"{name}_{mode}"
+        case_file = case_file.replace(".json", f"_{mode}.json")
     bench = Bench(name, case_file, position, **settings)
+    assert bench.mode == mode, f"{case_file} is not a {mode} MHz case"
     bench.group("power_on")
     bench.at_time(60_000_000)
     bench.read(IMAGE_ID, words=[0xBF010100], mask=0xFFFFFF00, status=1)
@@ -694,30 +759,36 @@ def readout(bench, second, reads, epoch=None):
     bench.read(CORR_COMPLETE, 2, tick=complete, patch=patch)
 
 
+def blocks_before(bench, second, count):
+    """The timestamp count blocks ahead of the first block of second, where the case files place arms."""
+    return bench.timeline.timestamp(bench.n(second) - count)
+
+
 def timed_read(bench, address, count, tick, offset=600_000, patch=None):
     """A register that changes with the ticks, read as the first request after tick."""
     bench.at(tick, offset)
     bench.read(address, count, tick=tick, patch=patch, timed=True)
 
 
-def scenario_base():
+def scenario_base(mode=200):
     """Position 3 of 8, B 50 ns late, a corrupt B frame, a corrupt ring frame, stalls, arms, replays and
     bank readouts."""
-    bench = base_bench("base", b_late_ps=50_000, station_ppb=80_000, ring_ppb=-20_000)
+    bench = base_bench("base", mode=mode, b_late_ps=50_000, station_ppb=80_000, ring_ppb=-20_000)
     n = bench.n
     k = bench.k
 
     # Arms at 65 and 64 blocks before second 21 are accepted, and a repeated
     # arm gets the stored response instead of BUSY.
     bench.group("arms")
-    bench.arm(19, 56)
-    bench.arm(19, 57)
+    armed = blocks_before(bench, 21, 64)
+    bench.arm(*blocks_before(bench, 21, 65))
+    bench.arm(*armed)
     bench.duplicate()
-    bench.read(ARM_STATUS, 3, tick=n(19, 57))
+    bench.read(ARM_STATUS, 3, tick=n(*armed))
 
     bench.group("seated")
     bench.read(EPOCH, words=[1])
-    bench.read(RING_CONFIG, tick=n(19, 57))
+    bench.read(RING_CONFIG, tick=n(*armed))
 
     bench.group("inputs")
     timed_read(bench, INPUT_STATE, 1, n(20, 3))
@@ -742,7 +813,7 @@ def scenario_base():
     # A weight arm 63 blocks before second 23 and a select arm for a second
     # already begun are refused with LATE.
     bench.group("late_arms")
-    bench.arm(21, 58)
+    bench.arm(*blocks_before(bench, 23, 63))
     bench.arm(22, 1)
     bench.read(ARM_STATUS, 3, tick=n(22, 1))
 
@@ -773,16 +844,17 @@ def final_reads(bench, last, epoch=1, pps=True):
     bench.end_at(last + 6)
 
 
-def scenario_end():
+def scenario_end(mode=200):
     """Position 7 of 8, the beamlet packets of both ports, ring adder saturation and a corrupt A frame."""
-    bench = base_bench("end", "board_k7.json", 7, station_ppb=80_000, ring_ppb=-20_000)
+    bench = base_bench("end", "board_k7.json", 7, mode=mode, station_ppb=80_000, ring_ppb=-20_000)
     n = bench.n
     k = bench.k
 
     bench.group("arms")
-    bench.arm(19, 56)
-    bench.arm(19, 57)
-    bench.read(ARM_STATUS, 3, tick=n(19, 57))
+    armed = blocks_before(bench, 21, 64)
+    bench.arm(*blocks_before(bench, 21, 65))
+    bench.arm(*armed)
+    bench.read(ARM_STATUS, 3, tick=n(*armed))
 
     bench.group("inputs")
     timed_read(bench, INPUT_STATE, 1, n(20, 3))
@@ -859,45 +931,66 @@ def patch_fields(*fields):
     return patch
 
 
-def link_reset(bench, link, domain, n_reset, rejoin_second):
+RETRAIN_PS = 935_000_000            # reset request to a trained link
+
+
+def rejoin_second(bench, n_reset):
+    """The second from which a link reset in the frame of block n_reset is used again."""
+    trained = n_reset + math.ceil(RETRAIN_PS / bench.block_ps)
+    second = bench.timeline.timestamp(trained)[0] + 1
+    assert bench.n(second) - 6 - trained >= 8, f"{bench.name}: a link reset at block {n_reset} retrains too close " \
+                                                "to the end of its second"
+    return second
+
+
+def link_reset(bench, link, domain, n_reset):
     """A link domain held in reset for about 20 us in the frame of block n_reset. The link retrains for
-    about 180 blocks, so the model sees it lost until shortly before the second in which it is used
-    again, and it is Down while it retrains."""
+    about 180 blocks (146 in 160 MHz mode), so the model sees it lost until shortly before the second in
+    which it is used again, and it is Down while it retrains. Returns that second."""
     n = bench.n
     bench.group(f"{domain}_reset")
     bench.at(n_reset - 1)
     bench.write(DOMAIN_RESET, [1 << DOMAINS[domain]])
     bench.read(RESET_STATUS, words=[1 << DOMAINS[domain]], mask=0x7F)
     bench.write(DOMAIN_RESET, [0])
-    lost_until = n(rejoin_second) - 6
+    rejoin = rejoin_second(bench, n_reset)
+    lost_until = n(rejoin) - 6
     if link == "ring":
         first = n_reset - 2 - 2 * bench.k
         bench.emulate_loss("ring", first, lost_until - first)
     else:
         bench.emulate_loss(link, n_reset, lost_until - n_reset)
+    return rejoin
 
 
-def scenario_link_resets():
+def scenario_link_resets(mode=200):
     """Each link domain reset alone in mid-traffic through DOMAIN_RESET, then retrained and rejoined."""
-    bench = base_bench("link_resets", "board_k3_links.json", station_ppb=80_000)
+    bench = base_bench("link_resets", "board_k3_links.json", mode=mode, station_ppb=80_000)
     n = bench.n
     timed_read(bench, INPUT_STATE, 1, n(20, 12))
-    link_reset(bench, "a", "fb_a", n(20, 20), 24)
-    link_reset(bench, "ring", "ring_rx", n(20, 30), 24)
+
+    # The 160 MHz resets come earlier, because a block is longer and the
+    # links would otherwise finish training just before a second boundary.
+    first = (20, 20) if mode == 200 else (20, 14)
+    second = (20, 30) if mode == 200 else (20, 18)
+    rejoin = link_reset(bench, "a", "fb_a", n(*first))
+    rejoin_ring = link_reset(bench, "ring", "ring_rx", n(*second))
+    assert rejoin_ring == rejoin, "link A and the ring input rejoin in different seconds"
     bench.group("retraining")
     timed_read(bench, INPUT_STATE, 1, n(21, 50), patch=patch_fields((0, 2, 0), (4, 2, 0)))
-    timed_read(bench, INPUT_STATE, 1, n(24, 2))
-    link_reset(bench, "b", "fb_b", n(24, 10), 28)
+    timed_read(bench, INPUT_STATE, 1, n(rejoin, 2))
+
+    rejoin_b = link_reset(bench, "b", "fb_b", n(rejoin, 10))
     bench.group("retraining_b")
-    timed_read(bench, INPUT_STATE, 1, n(25, 50), patch=patch_field(2, 2, 0))
-    timed_read(bench, INPUT_STATE, 1, n(28, 2))
+    timed_read(bench, INPUT_STATE, 1, n(rejoin + 1, 50), patch=patch_field(2, 2, 0))
+    timed_read(bench, INPUT_STATE, 1, n(rejoin_b, 2))
     bench.group("cut_frames")
     for register in range(3):
         bench.read_range(CRC_ERRORS + register, 0, 1)
     bench.group("end")
-    timed_read(bench, SAT_COUNT, 1, n(28, 5), offset=2_500_000)
+    timed_read(bench, SAT_COUNT, 1, n(rejoin_b, 5), offset=2_500_000)
     bench.read(EPOCH, words=[1])
-    bench.end_at(n(28, 10))
+    bench.end_at(n(rejoin_b, 10))
     return bench
 
 
@@ -943,10 +1036,10 @@ def core_reset(bench, m, hold, gap_ps, epoch):
     return seat
 
 
-def scenario_port_resets():
+def scenario_port_resets(mode=200):
     """The core reset across the first block of a second, further core resets with accesses at the
     release, ring_tx, eth and eth_rx resets alone in mid-traffic, and eth_rx reset pulses."""
-    bench = base_bench("port_resets", "board_k3_links.json", station_ppb=-60_000, ring_ppb=40_000)
+    bench = base_bench("port_resets", "board_k3_links.json", mode=mode, station_ppb=-60_000, ring_ppb=40_000)
     n = bench.n
 
     ring_tx_reset(bench, n(20, 10), 500_000)
@@ -1009,10 +1102,10 @@ def scenario_port_resets():
     return bench
 
 
-def scenario_readout():
+def scenario_readout(mode=200):
     """A long second read back through the control port: every cell and subband, the valid counts, the
     subband power of every path."""
-    bench = base_bench("readout", "board_k3_long.json", station_ppb=40_000)
+    bench = base_bench("readout", "board_k3_long.json", mode=mode, station_ppb=40_000)
     n = bench.n
     k = bench.k
     bank = 20 % 2
@@ -1063,7 +1156,6 @@ def session_word(bench, n):
     return 1 << 31 | (second & 0x1FFF) << 18 | block
 
 
-BAD_SESSION = 1
 CTRL_RESET = 0x80
 OP_WRITE = 2
 
@@ -1233,6 +1325,467 @@ def scenario_mid_second_release():
     return bench
 
 
+# CONTROL PORT REQUESTS
+PREAMBLE = bytes([0x55] * 7 + [0xD5])
+BROADCAST = 0xFFFFFFFFFFFF
+STRAP_MAC = 0x025042460000
+STRAP_IP = 0x0A000010
+
+
+def control_frame(identity, opcode=2, address=SCRATCH, words=(), count=None, magic=0x5042, version=1,
+                  dest_mac=None, ethertype=0x0800, vlan=False, version_ihl=None, options=b"", fragment=0,
+                  protocol=17, dest_ip=None, total_delta=0, udp_delta=0, dest_port=None, pad_to=60,
+                  preamble=PREAMBLE, payload_extra=b""):
+    """A request frame from the host, field by field, without its FCS. identity is the board's MAC, IP
+    and control port. The session and sequence number are left zero for the host to fill in."""
+    mac, ip, port = identity
+    if count is None:
+        count = len(words) if opcode == 2 else 1
+    payload = (magic.to_bytes(2, "big") + bytes([version, opcode]) + bytes(8) + address.to_bytes(4, "big")
+               + count.to_bytes(2, "big") + bytes(2) + b"".join(w.to_bytes(4, "big") for w in words)
+               + payload_extra)
+    udp_length = 8 + len(payload) + udp_delta
+    udp = (HOST_PORT.to_bytes(2, "big") + (port if dest_port is None else dest_port).to_bytes(2, "big")
+           + (udp_length & 0xFFFF).to_bytes(2, "big") + bytes(2) + payload)
+    header_length = 20 + len(options)
+    total = header_length + len(udp) + total_delta
+    if version_ihl is None:
+        version_ihl = 0x40 | header_length // 4
+    ipv4 = (bytes([version_ihl, 0])
+            + (total & 0xFFFF).to_bytes(2, "big") + (0x1234).to_bytes(2, "big") + fragment.to_bytes(2, "big")
+            + bytes([64, protocol]) + bytes(2) + HOST_IP.to_bytes(4, "big")
+            + (ip if dest_ip is None else dest_ip).to_bytes(4, "big") + options)
+    ethernet = ((mac if dest_mac is None else dest_mac).to_bytes(6, "big") + HOST_MAC.to_bytes(6, "big")
+                + ((0x8100).to_bytes(2, "big") + (5).to_bytes(2, "big") if vlan else b"")
+                + ethertype.to_bytes(2, "big"))
+    body = ethernet + ipv4 + udp
+    body += bytes(max(0, pad_to - len(body)))
+    ip_at = len(preamble) + len(ethernet)
+    udp_at = ip_at + len(ipv4)
+    return {"data": preamble + body, "body_at": len(preamble), "ip_at": ip_at, "udp_at": udp_at,
+            "session_at": udp_at + 12, "sequence_at": udp_at + 16}
+
+
+def arp_frame(target_ip, dest_mac=BROADCAST, operation=1, pad_to=60):
+    """An ARP request from the host for target_ip."""
+    body = (dest_mac.to_bytes(6, "big") + HOST_MAC.to_bytes(6, "big") + (0x0806).to_bytes(2, "big")
+            + bytes.fromhex("000108000604") + operation.to_bytes(2, "big") + HOST_MAC.to_bytes(6, "big")
+            + HOST_IP.to_bytes(4, "big") + bytes(6) + target_ip.to_bytes(4, "big"))
+    body += bytes(max(0, pad_to - len(body)))
+    return {"data": PREAMBLE + body, "body_at": len(PREAMBLE), "ip_at": -1, "udp_at": -1, "session_at": -1,
+            "sequence_at": -1}
+
+
+def control_bench(name, case_file, position, **settings):
+    """Power-on with requests before any sync and arms before the board has seated."""
+    bench = Bench(name, case_file, position, **settings)
+    bench.group("before_sync")
+    bench.at_time(60_000_000)
+    bench.read(IMAGE_ID, words=[0xBF010100], mask=0xFFFFFF00, status=BAD_SESSION)
+    bench.write(SCRATCH, [0x0BAD5E55], status=BAD_SESSION, done=0)
+    bench.write(ARM_WEIGHTS, [21], status=BAD_SESSION, done=0)
+    bench.sync()
+    bench.read(SCRATCH, words=[0])
+    bench.read(RESET_STATUS, words=[0x87], mask=0xFF)
+    bench.group("unseated")
+    bench.write(ARM_WEIGHTS, [21], status=UNSEATED, done=0)
+    bench.write(ARM_SELECT, [21], status=UNSEATED, done=0)
+    bench.read(ARM_STATUS, words=[0], mask=0x3)
+    return bench
+
+
+def scenario_ctrl_frames():
+    """Malformed and refused requests at position 3: framing, ARP, IPv4 and UDP faults, protocol refusals,
+    the register map, weight checks, the flash registers while the flash is busy, and a change of the
+    board's own identity."""
+    bench = control_bench("ctrl_frames", "board_k3_links.json", 3, station_ppb=40_000)
+    n = bench.n
+    strap = (STRAP_MAC + 3, STRAP_IP + 3, CONTROL_PORT)
+    bench.group("configuration")
+    bench.configure()
+
+    # Each frame that must be dropped writes SCRATCH, so a read afterwards
+    # shows that none of them was executed.
+    bench.group("framing")
+    bench.at(n(19, 58))
+    bench.write(SCRATCH, [0x600D0000])
+
+    def bad(tag, **fields):
+        return control_frame(strap, words=[0xDEAD0000 + tag], **fields)
+
+    bench.raw(bad(1), DROPPED, flags=RAW_IP_SUM | RAW_BAD_FCS)
+    bench.raw(bad(2), DROPPED, flags=RAW_IP_SUM | RAW_RX_ERROR)
+    runt = bad(3)
+    runt["data"] = runt["data"][:8 + 40]
+    bench.raw(runt, DROPPED)
+    bench.raw(bad(4, pad_to=2100), DROPPED)
+    bench.raw(bad(5, preamble=bytes([0x55, 0x55, 0x5A, 0x55, 0xD5])), DROPPED)
+    preamble_only = bad(6)
+    preamble_only["data"] = bytes([0x55] * 6)
+    bench.raw(preamble_only, DROPPED, flags=RAW_NO_FCS)
+    bench.read(SCRATCH, words=[0x600D0000])
+    bench.raw(control_frame(strap, words=[0x600D0001], pad_to=1514), OK, done=1)
+    bench.raw(control_frame(strap, words=[0x600D0002], preamble=bytes([0xD5])), OK, done=1)
+    bench.raw(control_frame(strap, words=[0x600D0003], preamble=bytes([0x55, 0x55, 0xD5])), OK, done=1)
+    bench.read(SCRATCH, words=[0x600D0003])
+
+    bench.group("ethernet")
+    bench.raw(bad(7, ethertype=0x86DD), DROPPED)
+    bench.raw(bad(8, vlan=True), DROPPED)
+    bench.raw(bad(9, dest_mac=BROADCAST), DROPPED)
+    bench.raw(bad(10, dest_mac=0x025042460004), DROPPED)
+    bench.read(SCRATCH, words=[0x600D0003])
+
+    bench.group("arp")
+    bench.raw(arp_frame(strap[1]), ARP_REPLY)
+    bench.raw(arp_frame(strap[1], dest_mac=strap[0]), ARP_REPLY)
+    bench.raw(arp_frame(strap[1] + 1), DROPPED)
+    bench.raw(arp_frame(strap[1], dest_mac=0x025042460004), DROPPED)
+    bench.raw(arp_frame(strap[1], operation=2), DROPPED)
+    bench.raw(arp_frame(strap[1], pad_to=0), DROPPED)
+    bench.raw(arp_frame(strap[1]), DROPPED, flags=RAW_BAD_FCS)
+
+    bench.group("ipv4")
+    bench.raw(bad(11), DROPPED, flags=RAW_IP_SUM | RAW_BAD_IP_SUM)
+    bench.raw(bad(12, total_delta=4), DROPPED)
+    bench.raw(bad(13, total_delta=-4), DROPPED)
+    bench.raw(bad(14, total_delta=200, pad_to=400), DROPPED)
+    bench.raw(bad(15, fragment=0x2000), DROPPED)
+    bench.raw(bad(16, fragment=0x0004), DROPPED)
+    bench.raw(bad(17, options=bytes([0x94, 0x04, 0x00, 0x00])), DROPPED)
+    bench.raw(bad(18, version_ihl=0x65), DROPPED)
+    bench.raw(bad(19, protocol=6), DROPPED)
+    bench.raw(bad(20, dest_ip=strap[1] + 1), DROPPED)
+    bench.raw(bad(21, dest_ip=0xFFFFFFFF), DROPPED)
+    bench.read(SCRATCH, words=[0x600D0003])
+    bench.raw(control_frame(strap, words=[0x600D0004], fragment=0x4000), OK, done=1)
+    bench.read(SCRATCH, words=[0x600D0004])
+
+    bench.group("udp")
+    bench.raw(bad(22, dest_port=CONTROL_PORT + 1), DROPPED)
+    bench.raw(bad(23, udp_delta=-4), DROPPED)
+    bench.raw(bad(24, udp_delta=4, total_delta=4), DROPPED)
+    bench.raw(bad(25, udp_delta=-12, total_delta=-12), DROPPED)
+    bench.read(SCRATCH, words=[0x600D0004])
+    bench.raw(control_frame(strap, words=[0x600D0005]), OK, done=1, flags=RAW_IP_SUM | RAW_UDP_SUM)
+    bench.read(SCRATCH, words=[0x600D0005])
+
+    # A refusal moves no sequence number, so a repeat of the last executed
+    # request after one still gets its stored response.
+    bench.group("bad_request")
+    bench.raw(bad(26, magic=0x5043), BAD_REQUEST)
+    bench.raw(bad(27, version=2), BAD_REQUEST)
+    bench.raw(bad(28, opcode=4), BAD_REQUEST)
+    bench.raw(bad(29, opcode=0), BAD_REQUEST)
+    bench.raw(control_frame(strap, opcode=1, address=SCRATCH, count=0), BAD_REQUEST)
+    bench.raw(control_frame(strap, opcode=1, address=SCRATCH, count=257), BAD_REQUEST)
+    bench.raw(control_frame(strap, opcode=3, address=0, count=2), BAD_REQUEST, session=SESSION_NONE)
+    bench.raw(bad(30, count=2), BAD_REQUEST)
+    bench.raw(bad(31, payload_extra=bytes(4)), BAD_REQUEST)
+    bench.raw(control_frame(strap, opcode=1, address=SCRATCH, payload_extra=bytes(4)), BAD_REQUEST)
+    bench.raw(bad(32, magic=0x5043), BAD_REQUEST, session=SESSION_FLIPPED, session_value=0x00010000)
+    bench.write(SCRATCH, [0x600D0006])
+    bench.raw(bad(33, opcode=4), BAD_REQUEST)
+    bench.duplicate()
+    bench.read(SCRATCH, words=[0x600D0006])
+
+    bench.group("sessions")
+    bench.write(SCRATCH, [0x600D0007])
+    bench.raw(bad(34), BAD_SESSION, session=SESSION_FLIPPED, session_value=0x00010000)
+    bench.duplicate()
+    bench.raw(bad(35), BAD_SESSION, session=SESSION_NONE)
+    bench.sync()
+    bench.raw(bad(36), BAD_SESSION, session=SESSION_PREVIOUS)
+    bench.raw(control_frame(strap, opcode=1, address=SCRATCH), BAD_SESSION, session=SESSION_PREVIOUS)
+    bench.read(SCRATCH, words=[0x600D0007])
+
+    bench.group("no_register")
+    for address in (0x0009, 0x000F, 0x00FF, 0x0140, 0x1000 + 192, 0x1000 + 12 * 256, 0x2000, 0x4000 + 11 * 256 + 200,
+                    0x10040, 0x20000 + 0x4800, 0x28000 + 0x4800, 0x41200, 0x48300, 0x80000, 0xFFFFFFFF):
+        bench.read_partial(address, 1, BAD_ADDRESS, [])
+    for address in (0x0009, 0x00FF, 0x1000 + 192, 0x10040, 0xFFFFFFFF):
+        bench.write(address, [1], status=BAD_ADDRESS, done=0)
+    bench.write(PPS_OFFSET, [0xFFFF0000 | 1000])
+    bench.write(SAT_COUNT, [0])
+    bench.read_partial(REQUANT_SHIFT, 3, BAD_ADDRESS, [6, 1000])
+
+    bench.group("read_only")
+    for address in (IMAGE_ID, BUILD_ID, BOARD_ID, TIME_SECOND, TIME_BLOCK, EPOCH, PPS_CYCLES, INPUT_STATE,
+                    CRC_ERRORS, RESET_STATUS, PACKET_DROPS, ARM_STATUS, ARMED_SECOND, CORR_COMPLETE, CORR_FLAGS,
+                    FLASH_STATUS, WEIGHT_ACTIVE, VALID_COUNT, CORRELATION, SUBBAND_POWER, BEAMLET_POWER):
+        bench.write(address, [0], status=READ_ONLY, done=0)
+    for address in (REBOOT, ARM_WEIGHTS, ARM_SELECT, DISARM, FLASH_COMMAND):
+        bench.read(address, words=[0])
+    bench.write(SCRATCH, [0x600D0008, 0x600D0009, 0x0170], status=READ_ONLY, done=1)
+    bench.read(SCRATCH, 3, words=[0x600D0008, 3, 0x0173])
+    bench.read(IMAGE_ID, words=[0xBF010100], mask=0xFFFFFF00)
+
+    # I^2 + Q^2 = 2^30 is the largest weight accepted.
+    bench.group("weights")
+    path_2 = WEIGHT + 2 * 256
+    bench.write(path_2, [0x40000000, 0x5A825A82, 0x5A835A83, 0x00010001], status=RANGE, done=2)
+    bench.read(path_2, 4, words=[0x40000000, 0x5A825A82, 0, 0])
+    for word, status in ((0x80000000, OK), (0x00008000, OK), (0x80000001, RANGE), (0x00018000, RANGE),
+                         (0x7FFF7FFF, RANGE), (0x80008000, RANGE), (0xA57E5A82, OK), (0xA57DA57D, RANGE)):
+        bench.write(path_2 + 8, [word], status=status, done=int(status == OK))
+    bench.read(path_2 + 8, words=[0xA57E5A82])
+    bench.write(SELECT_SLOTS, [0x000000C0], status=RANGE, done=0)
+    bench.write(SELECT_SLOTS, [0xC0000000], status=RANGE, done=0)
+    bench.read(SELECT_SLOTS, words=[0x03020100])
+
+    # The flash pins are not driven in this bench, so the controller polls a
+    # flash that never reports idle and every command meets a busy flash.
+    bench.group("flash_busy")
+    bench.write(FLASH_ADDRESS, [0xFF123456])
+    bench.read(FLASH_ADDRESS, words=[0x123456])
+    bench.write(FLASH_COMMAND, [1], status=BUSY, done=0)
+    bench.read(FLASH_STATUS, words=[3], mask=0x3)
+    bench.read(FLASH_PAGE, words=[0], status=BUSY)
+    bench.write(FLASH_PAGE + 5, [0x12345678], status=BUSY, done=0)
+    bench.read(SCRATCH, words=[0x600D0008])
+
+    # The response to a write of the identity comes from the new identity,
+    # and the host addresses the board by it from then on.
+    bench.group("identity")
+    new_mac, new_ip, new_port = 0x0250424601A3, 0x0A000113, 4700
+    bench.identity(strap[0], strap[1], new_port, responses_only=True)
+    bench.write(CTRL_UDP_PORT, [new_port])
+    bench.identity(strap[0], strap[1], new_port)
+    bench.raw(control_frame(strap, words=[0xDEAD0040]), DROPPED)
+    bench.write(SCRATCH, [0x600D000A])
+    bench.identity(strap[0], new_ip, new_port, responses_only=True)
+    bench.write(IP_ADDRESS, [new_ip])
+    bench.identity(strap[0], new_ip, new_port)
+    bench.raw(arp_frame(strap[1]), DROPPED)
+    bench.raw(control_frame((strap[0], strap[1], new_port), words=[0xDEAD0041]), DROPPED)
+    bench.identity(new_mac, new_ip, new_port, responses_only=True)
+    bench.write(MAC_HI, [new_mac >> 32, new_mac & 0xFFFFFFFF])
+    bench.identity(new_mac, new_ip, new_port)
+    bench.raw(arp_frame(new_ip), ARP_REPLY)
+    bench.raw(control_frame((strap[0], new_ip, new_port), words=[0xDEAD0042]), DROPPED)
+    bench.raw(control_frame((new_mac, new_ip, new_port), words=[0x600D000B]), OK, done=1)
+    bench.read(MAC_HI, 4, words=[new_mac >> 32, new_mac & 0xFFFFFFFF, new_ip, new_port])
+    bench.read(SCRATCH, words=[0x600D000B])
+    bench.identity(*strap, responses_only=True)
+    bench.write(MAC_HI, [0xABCD0000 | strap[0] >> 32, strap[0] & 0xFFFFFFFF, strap[1], 0x10000 | CONTROL_PORT])
+    bench.identity(*strap)
+    bench.read(MAC_HI, 4, words=[strap[0] >> 32, strap[0] & 0xFFFFFFFF, strap[1], CONTROL_PORT])
+    bench.raw(arp_frame(strap[1]), ARP_REPLY)
+
+    bench.group("destination")
+    bench.read(DEST_MAC_HI, 5, words=[0xFFFF, 0xFFFFFFFF, 0xFFFFFFFF, 4661, 4662])
+    bench.write(DEST_MAC_HI, [0x12340002, 0x0000BE03, 0x0A000003, 0xABCD1389, 5002])
+    bench.read(DEST_MAC_HI, 6, words=[0x0002, 0x0000BE03, 0x0A000003, 0x1389, 5002, 0])
+    bench.write(DEST_MAC_HI, [0xFFFF, 0xFFFFFFFF, 0xFFFFFFFF, 4661, 4662])
+
+    final_reads(bench, n(23, 10))
+    return bench
+
+
+def scenario_ctrl_arms():
+    """Position 7 under a new board and destination identity: late and racing arms, writes to an armed
+    bank, and the beamlet packets from the new identity."""
+    bench = control_bench("ctrl_arms", "board_k7.json", 7, station_ppb=-40_000, ring_ppb=30_000)
+    n = bench.n
+    strap = (STRAP_MAC + 7, STRAP_IP + 7, CONTROL_PORT)
+    board_mac, board_ip = 0x02504246A107, 0x0A000217
+    dest_mac, dest_ip, dest_ports = 0x02000000BE07, 0x0A000003, (5001, 5002)
+
+    bench.group("identity")
+    bench.identity(board_mac, board_ip, CONTROL_PORT, responses_only=True)
+    bench.write(MAC_HI, [board_mac >> 32, board_mac & 0xFFFFFFFF, board_ip])
+    bench.identity(board_mac, board_ip, CONTROL_PORT)
+    bench.write(DEST_MAC_HI, [dest_mac >> 32, dest_mac & 0xFFFFFFFF, dest_ip, *dest_ports])
+    bench.read(MAC_HI, 10, words=[board_mac >> 32, board_mac & 0xFFFFFFFF, board_ip, CONTROL_PORT, dest_mac >> 32,
+                                  dest_mac & 0xFFFFFFFF, dest_ip, *dest_ports, 0])
+    bench.raw(arp_frame(board_ip), ARP_REPLY)
+    bench.raw(arp_frame(strap[1]), DROPPED)
+    bench.packet_identity = (dest_mac, board_mac, board_ip, dest_ip, dest_ports)
+    bench.group("configuration")
+    bench.configure()
+
+    # Both kinds are armed for second 21 by the case. A second arm of either
+    # kind and every write to an armed bank are refused, reads are not.
+    bench.group("arms")
+    bench.arm(19, 56)
+    bench.arm(19, 57)
+    bench.group("racing_arms")
+    bench.at(n(20, 1))
+    bench.write(ARM_WEIGHTS, [22], status=BUSY, done=0)
+    bench.write(ARM_SELECT, [21], status=BUSY, done=0)
+    bench.write(ARM_WEIGHTS, [21], status=BUSY, done=0)
+    bench.write(WEIGHT + 5 * 256 + 7, [0x00010001, 0x00020002, 0x00030003], status=ARMED, done=0)
+    bench.write(WEIGHT_SET_NUMBER, [0x33], status=ARMED, done=0)
+    bench.write(SELECT_SLOTS, [0x03020100], status=ARMED, done=0)
+    bench.write(SELECT_SET_NUMBER, [0x44], status=ARMED, done=0)
+    bench.write(SCRATCH, [0x5EED0001, 0x5EED0002], status=READ_ONLY, done=1)
+    bench.read(WEIGHT + 5 * 256 + 7, 3, tick=n(20, 1))
+    bench.read(ARM_STATUS, 3, tick=n(20, 1))
+    bench.read(WEIGHT_SET_NUMBER, 3, tick=n(20, 1))
+
+    bench.group("inputs")
+    timed_read(bench, INPUT_STATE, 1, n(20, 20))
+    timed_read(bench, TIME_SECOND, 2, n(20, 21))
+
+    # After the swap the old active bank is the idle one and takes writes.
+    # Arms for the second that has begun, or 58 blocks ahead, are late.
+    bench.group("after_swap")
+    timed_read(bench, ARM_STATUS, 3, n(21, 2))
+    bench.write(ARM_WEIGHTS, [21], status=LATE, done=0)
+    bench.write(ARM_SELECT, [21], status=LATE, done=0)
+    bench.write(ARM_WEIGHTS, [22], status=LATE, done=0)
+    bench.write(ARM_SELECT, [20], status=LATE, done=0)
+    bench.read(ARM_STATUS, words=[0], mask=0x3)
+    bench.write(WEIGHT + 1 * 256 + 5, [0x12345678])
+    bench.read(WEIGHT + 1 * 256 + 5, words=[0x12345678])
+    bench.read(WEIGHT_ACTIVE + 1 * 256 + 5, tick=n(21, 2))
+    bench.write(WEIGHT_SET_NUMBER, [0x22])
+    bench.read(WEIGHT_SET_NUMBER, words=[0x22])
+
+    # Arms for 23 are accepted and withdrawn before they could swap, so the
+    # model, which never sees them, still holds for the rest of the case.
+    bench.group("disarm")
+    bench.write(ARM_WEIGHTS, [23])
+    bench.write(ARM_SELECT, [23])
+    bench.write(ARM_SELECT, [24], status=BUSY, done=0)
+    bench.read(ARM_STATUS, words=[3], mask=0x3)
+    bench.read(ARMED_SECOND, 2, words=[23, 23])
+    bench.write(WEIGHT + 1 * 256 + 5, [0], status=ARMED, done=0)
+    bench.write(WEIGHT_SET_NUMBER, [0], status=ARMED, done=0)
+    bench.write(SELECT_SLOTS, [0x03020100], status=ARMED, done=0)
+    bench.write(DISARM, [1])
+    bench.read(ARM_STATUS, words=[2], mask=0x3)
+    bench.write(WEIGHT + 1 * 256 + 5, [0])
+    bench.write(WEIGHT_SET_NUMBER, [0])
+    bench.write(DISARM, [2])
+    bench.read(ARM_STATUS, words=[0], mask=0x3)
+    bench.read(ARMED_SECOND, 2, words=[0, 0])
+
+    final_reads(bench, n(21, 40))
+    return bench
+
+
+def scenario_ctrl_misses():
+    """Requests whose outcome in the interface document the board does not meet: an oversized frame and
+    a bad UDP checksum are executed instead of dropped."""
+    bench = control_bench("ctrl_misses", "board_k3_links.json", 3, station_ppb=40_000)
+    n = bench.n
+    strap = (STRAP_MAC + 3, STRAP_IP + 3, CONTROL_PORT)
+    bench.group("configuration")
+    bench.configure()
+    bench.group("misses")
+    bench.at(n(19, 58))
+    bench.write(SCRATCH, [0x600D0000])
+    bench.raw(control_frame(strap, words=[0xDEAD0001], pad_to=1515), DROPPED)
+    bench.read(SCRATCH, words=[0x600D0000])
+    bench.raw(control_frame(strap, words=[0xDEAD0002]), DROPPED, flags=RAW_IP_SUM | RAW_UDP_SUM | RAW_BAD_UDP_SUM)
+    bench.read(SCRATCH, words=[0x600D0000])
+    final_reads(bench, n(20, 30))
+def upstream_return(bench, sent, late_ps):
+    """The upstream board ticks late_ps late at its tick sent and closes the lag at MIN_SPACING, so its
+    ring frames come closer than a block apart until they are back in phase. Returns the blocks it takes."""
+    step = bench.block_ps - MIN_SPACING[bench.mode] * 10_000
+    blocks = math.ceil(late_ps / step)
+    for j in range(blocks):
+        bench.upstream_late[sent + j] = round(late_ps - j * step)
+    return blocks
+
+
+def scenario_train_in_return():
+    """The ring input retrains while the upstream ticks return to their phase at MIN_SPACING, with ring
+    frames 5 idle words apart: once after a seat of the upstream board and once after one late upstream
+    frame. The upstream frames keep the content of an undisturbed board, and only their timing follows the
+    seat and the late frame."""
+    bench = base_bench("train_in_return", "board_k3_links.json", station_ppb=80_000)
+    n = bench.n
+    k = bench.k
+    timed_read(bench, INPUT_STATE, 1, n(20, 12))
+
+    # The sweep after a ring_rx reset watches tap t about 1.3 + 1.375 t
+    # blocks after the reset, and the eyes of the bench lie between taps 50
+    # and 125. The upstream board sends nothing for four ticks and seats
+    # 503 cycles late, the longest return, which then covers taps 67 to 110.
+    reset = n(20, 20)
+    rejoin = link_reset(bench, "ring", "ring_rx", reset)
+    seat = reset + 90
+    bench.fault("ring", "drop", seat - 2 * k - 4, 4)
+    blocks = upstream_return(bench, seat, 5_030_000)
+    bench.notes.append(f"upstream seat at tick {seat}, return of {blocks} blocks")
+    bench.group("seat_return")
+    timed_read(bench, INPUT_STATE, 1, n(21, 50), patch=patch_field(4, 2, 0))
+    timed_read(bench, INPUT_STATE, 1, n(rejoin, 2))
+
+    # One upstream frame comes 128 cycles late, and the return of the ticks
+    # after it covers taps 85 to 97.
+    reset = n(rejoin, 10)
+    rejoin_late = link_reset(bench, "ring", "ring_rx", reset)
+    late = reset + 116
+    blocks = upstream_return(bench, late, 1_280_000)
+    bench.notes.append(f"upstream frame late at tick {late}, return of {blocks} blocks")
+    bench.group("late_return")
+    timed_read(bench, INPUT_STATE, 1, n(rejoin + 1, 50), patch=patch_field(4, 2, 0))
+    timed_read(bench, INPUT_STATE, 1, n(rejoin_late, 2))
+
+    # Each reset may cut the ring frame on the line.
+    bench.group("end")
+    bench.read_range(CRC_ERRORS, 0, 0)
+    bench.read_range(CRC_ERRORS + 1, 0, 0)
+    bench.read_range(CRC_ERRORS + 2, 0, 2)
+    timed_read(bench, SAT_COUNT, 1, n(rejoin_late, 5), offset=2_500_000)
+    bench.read(EPOCH, words=[1])
+    bench.end_at(n(rejoin_late, 10))
+    return bench
+def jump_bench(name, case_file, jump_tick_read=False):
+    """Position 3 loses both filterbank links from (21, 20) to (21, 56) and its PPS from second 22, and its
+    free-running timebase slips a block against the station at (21, 30). The links return in time with the
+    station, and the board jumps onto (22, 0). Upstream frames arrive 1 us later than usual, because free
+    ticks come 1.28 us after the frames and would otherwise meet the frames that complete at the same time."""
+    bench = base_bench(name, case_file, station_ppb=60_000, ring_ppb=40_000, ring_late_ps=1_000_000)
+    n = bench.n
+    bench.lose_pps(22)
+
+    bench.group("in_use")
+    timed_read(bench, INPUT_STATE, 1, n(21, 12))
+
+    bench.group("free_run")
+    timed_read(bench, TIME_SECOND, 2, n(21, 26), offset=2_500_000)
+    timed_read(bench, INPUT_STATE, 1, n(21, 29), offset=2_500_000)
+    timed_read(bench, TIME_SECOND, 2, n(21, 40), offset=2_500_000)
+    timed_read(bench, INPUT_STATE, 1, n(21, 45), offset=2_500_000)
+    timed_read(bench, TIME_SECOND, 2, n(21, 58), offset=2_500_000)
+
+    bench.group("jump")
+    if jump_tick_read:
+        timed_read(bench, INPUT_STATE, 1, n(22, 0), offset=2_500_000)
+    else:
+        timed_read(bench, TIME_SECOND, 2, n(22, 0), offset=2_500_000)
+    bench.read(EPOCH, tick=n(22, 0))
+    timed_read(bench, TIME_SECOND, 2, n(22, 2))
+    timed_read(bench, INPUT_STATE, 1, n(22, 8))
+
+    # Every input is back in use within two seconds of the links' return.
+    bench.group("rejoined")
+    timed_read(bench, CORR_COMPLETE, 1, n(22, 40))
+    timed_read(bench, INPUT_STATE, 1, n(23, 0))
+    timed_read(bench, INPUT_STATE, 1, n(23, 8))
+    final_reads(bench, n(23, 10), epoch=2, pps=False)
+    return bench
+
+
+def scenario_jump_back():
+    """Replay of ring_jump_keeps_inputs. The board runs a block ahead of the station and jumps back, so it
+    ticks (22, 0) twice. Both frames of (22, 0) must go out without upstream, and no upstream frame may be
+    used twice. INPUT_STATE at the jump tick shows every input Excluded."""
+    return jump_bench("jump_back", "board_k3_jump_back.json", jump_tick_read=True)
+
+
+def scenario_jump_forward():
+    """Replay of ring_jump_backward_only and ring_jump_waits_for_input. The board runs a block behind the
+    station, still using upstream frames that it holds, and jumps forward over (21, 59). The frames after
+    the jump must go out without upstream, and every input must be back by (23, 8)."""
+    return jump_bench("jump_forward", "board_k3_jump_forward.json")
+
+
 SCENARIOS = {
     "base": scenario_base,
     "end": scenario_end,
@@ -1245,6 +1798,17 @@ SCENARIOS = {
     "ctrl_reset_in_flight": scenario_ctrl_reset_in_flight,
     "session_reboot": scenario_session_reboot,
     "mid_second_release": scenario_mid_second_release,
+    "ctrl_frames": scenario_ctrl_frames,
+    "ctrl_arms": scenario_ctrl_arms,
+    "ctrl_misses": scenario_ctrl_misses,
+    "train_in_return": scenario_train_in_return,
+    "base_160": lambda: scenario_base(160),
+    "end_160": lambda: scenario_end(160),
+    "readout_160": lambda: scenario_readout(160),
+    "port_resets_160": lambda: scenario_port_resets(160),
+    "link_resets_160": lambda: scenario_link_resets(160),
+    "jump_back": scenario_jump_back,
+    "jump_forward": scenario_jump_forward,
 }
 
 

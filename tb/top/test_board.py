@@ -3,7 +3,10 @@ import pytest
 import run_board
 
 FAST = ["base"]
-MISSES = {}
+MISSES = {
+    "jump_back": "the timebase keeps the links that carry a jump's first block good for that block, so "
+                 "INPUT_STATE at the jump tick shows them Candidate where every input must be Excluded",
+}
 SLOW = [pytest.param(name, marks=pytest.mark.xfail(strict=True, reason=MISSES[name])) if name in MISSES else name
         for name in run_board.SCENARIOS if name not in FAST]
 

@@ -16,6 +16,7 @@ access, weight loads, readout and flash updates.
 | `doc/clocks.rst` | clock and reset plan, every crossing with its bound |
 | `doc/pins.rst` | pin and bank plan, generated from the Trellis database |
 | `doc/timing_budgets.rst` | external interface budgets, assumed figures marked |
+| `doc/floorplan.rst` | where each unit sits against the banks and the block RAM and multiplier rows |
 | `doc/design_review.rst` | review table |
 | `doc/protocol_models.rst` | the two Murphi models |
 | `doc/rtl_design.rst` | RTL partition and internal interfaces |
@@ -33,6 +34,7 @@ access, weight loads, readout and flash updates.
 | `python3 tb/top/run_xprop.py`, `python3 tb/top/run_netlist.py` | four-state run after reset, smoke test of the synthesized netlist |
 | `make release` | every full-size result from committed files, with the release criterion |
 | `make coverage` | line coverage of the unit, board and ring testbenches |
+| `make link-test` | the link training cases of the unit testbench |
 
 CI runs `.ci/run`, which installs what it uses and calls `make test PYTHON=/usr/bin/python3`.
 
@@ -50,24 +52,28 @@ at the commit that last changed this file:
 | Item | State | Record |
 |---|---|---|
 | Specification, interface, clock, pin, budget, review and verification documents | written | `doc/` |
-| Bit-exact model of a board and of the eight-board ring, 132 unit tests | passing | `model/tests` |
+| Bit-exact model of a board and of the eight-board ring, with the timebase flywheel, 139 unit tests | passing (cfaf4e5) | `model/tests` |
 | 40 dB tone unclipped up to the requantizer in both modes, and at shift 12 through it | met | `runs/model-tone-noise.md` |
 | Ring rounding noise against input quantization: -19.83 dB at abs(w) = 1 | met | `runs/model-tone-noise.md` |
 | Same at abs(w) = 0.1: +0.17 dB | **not met** (known issue 1) | `runs/model-tone-noise.md` |
 | Murphi models of ring join and control replay, 26 s and 117 s; 22 broken variants fail | passing (`make model`) | `doc/protocol_models.rst` |
 | Full-width RTL of every unit and the top level, lint-clean | written | `rtl/` |
 | Unit testbenches against the model (correlator, beamformer, ring path, filterbank deframer, timebase) and of the flash controller against a flash model, 22 cases | passing in CI | `tb/unit` |
-| Single-board testbench, eleven cases: nine with 10,855 checks in the CI runs of `runs/ci.md`, and `ctrl_reset_in_flight` (891 checks) and `session_reboot` (257), in the CI list but so far run only outside CI at 7469fa9 | passing | `tb/top`, `runs/ci.md`, `doc/protocol_models.rst` |
+| Link training testbench (`link_phy` at bit level against an eye of known centre, 11 cases, 116 checks) | passing on the RTL of be23116 (`make link-test`), not yet run in CI | `runs/link-training.md` |
+| Single-board testbench, nine cases, 10,855 checks in the CI runs of `runs/ci.md`; `ctrl_reset_in_flight` (891 checks) and `session_reboot` (257) run outside CI at 7469fa9 | passing | `tb/top`, `runs/ci.md`, `doc/protocol_models.rst` |
+| Single-board testbench in 160 MHz mode, five cases, 8,623 checks, and `train_in_return`, 1,225 checks | passing outside CI on the RTL of 3e6e20a; `end_160` and `train_in_return` are in the CI list but have not run there | `runs/tb-board.md` |
 | Replays of protocol counterexamples: stale buffer entry, mid-second release | passing in CI (cases `stale_entry`, `mid_second_release`) | `doc/protocol_models.rst` |
 | Replays of a ctrl reset with a sync and a write in flight, and of `control_session_reused` across a reboot | passing (cases `ctrl_reset_in_flight`, `session_reboot`) | `doc/protocol_models.rst` |
-| Replays of the jump cases | **not replayed** (known issue 8) | `doc/protocol_models.rst` |
+| Replays of the jump counterexamples in the board testbench, case `jump_forward` (657 checks, in CI) and `jump_back` (659 of 660, strict xfail) | `jump_back` **fails one read** on the RTL (known issue 15) | `doc/protocol_models.rst`, `runs/tb-top-jumps.md` |
 | Eight-board ring testbench, base case (station beamlets and the 96 x 96 matrix of four subbands against the model), 7,392 checks | passing in CI | `tb/ring`, `runs/tb-ring.md` |
-| Eight-board ring testbench, `links_lost` (free oscillators, every filterbank link lost and restored), 9,914 checks | passing outside CI on the RTL of 3e6e20a | `runs/tb-ring.md` |
+| Eight-board ring testbench, `links_lost` (free oscillators, every filterbank link lost and restored), 9,914 checks | passing outside CI on the RTL of 3e6e20a; with the free-running reads from the model, run to 2,100 us only (known issue 15) | `runs/tb-ring.md`, `runs/tb-top-jumps.md` |
 | Eight-board ring testbench, `matrix` case | not run (known issue 5) | |
 | Four-state Icarus run of the top after reset: no unknown on any output | passing in CI (40 checks) | `runs/smoke.md` |
-| Smoke test of the synthesized netlist against the RTL | passing in CI (23 checks) | `runs/smoke.md` |
+| Smoke test of the synthesized netlist with traffic at position 7, against the model and the RTL | passing outside CI (29 checks), control path alone passing in CI (23 checks) | `runs/smoke.md` |
 | Flash image from `ecpmulti` with its layout check | passing (`make flash-image`, tested in CI) | `doc/interface.rst` |
-| Line coverage of the RTL by the testbenches (90% required) | 95.5% (3,685 of 3,858 lines) on the RTL of 3e6e20a, with three files below 90% (known issue 8) | `runs/coverage.md` |
+| Board cases of refused and malformed control requests, `ctrl_frames` 1,488 and `ctrl_arms` 1,134 checks | passing at 98d5468, run outside CI; listed in CI, where they have not run yet | `runs/coverage.md` |
+| Oversized frame and wrong UDP checksum on the control port (`ctrl_misses`) | **not met** (known issue 14) | `doc/interface.rst` |
+| Line coverage of the RTL by the testbenches (90% required) | 97.8% (3,773 of 3,858 lines) on the RTL of 3e6e20a, with only the two CRC files below 90% | `runs/coverage.md` |
 | Out-of-context timing of every unit at a third above its clock | met on grade 8 and grade 7 at the commits that timed each unit; the units changed since 8d5d405 were timed only in the whole design, except corr_cell and beamlet_packer on grade 7 | `runs/ooc-units.md` |
 | Whole design placed, routed and packed on grade 8, no allow-fail option | every clock met on all four seeds (core 112.7, 120.6, 119.4, 107.8 MHz), all pack | `runs/pnr-grade8.md` |
 | Whole design on grade 7, no allow-fail option | every clock met on the committed seed 2 and on seed 3 (core 108.5, 109.0 MHz); seed 1 misses fb_b (143.5) and seed 4 the core (97.0) | `runs/pnr-grade7.md` |
@@ -89,11 +95,15 @@ at the commit that last changed this file:
    min-delay analysis, which gives the ECP5 global clock network no delay, so skew inside
    one clock tree is not in the check.
 3. While ticks return to their phase at `MIN_SPACING` in 200 MHz mode, ring frames are only
-   5 idle words apart, which marks no delay step good. A ring receiver that trains during
-   such a stretch (up to 63 blocks after a seat) sees part of its eye as bad and sets its
-   delay inside the true eye but nearer its edge (review row 22, medium). The eye search
-   now takes the widest part. A second sweep would remove the case and is not built. No
-   testbench case trains a ring input during a return.
+   5 idle words apart, which marks no delay step good. The sweep now makes two passes and
+   ORs them, which covers one return or a seat's return followed by a late frame's (review
+   row 22, `runs/link-training.md`). Two returns that start one pass (88 blocks) apart can
+   still hide a step from both passes, and the tap is then set in the widest part of the
+   split eye, inside the true eye but nearer its edge. The placement error of the sweep on
+   even steps is one step. The board case `train_in_return` retrains the ring input during
+   a seat return and a late-frame return. On the one-pass receiver it passed, and a traced
+   run placed the taps after the seat return 4 to 8 taps from the nearest bad tap, against
+   31 to 33 (`runs/tb-board.md`).
 4. CI takes longer than the twenty minutes aimed at. Clean-clone runs of `.ci/run` took
    29 and 31 minutes (`runs/ci.md`), set by the ring base case (a 7-minute build and 24 minutes of
    simulation) with synthesis and place and route (26 minutes) beside it. Verilator threads
@@ -116,11 +126,8 @@ at the commit that last changed this file:
 7. Accumulator tags alias after 16 jumps or core resets without a write to the bank
    (review row 14).
 8. Release items not done or not whole: coverage is measured by line only, outside CI
-   (`make coverage`), and `regbus.v`, `eth_tx.v` and `rgmii_rx.v` stay below 90%, because no
-   case sends a refused or malformed request or writes the network identity registers.
-   Every board and ring case runs in 200 MHz mode. The jump counterexamples are not replayed,
-   because the board model keeps no flywheel and cannot follow a free-running board. Boot
-   and fallback of the flash image have not been tried on a board.
+   (`make coverage`). The ring cases run in 200 MHz mode only, and five board cases also
+   in 160 MHz mode. Boot and fallback of the flash image have not been tried on a board.
 9. The crossing check times the toggle of each handshake but not the data word it carries,
    nor FIFO memory reads, and its clock skew (0.5 ns a tree) is an assumed figure. The PLL
    simulation model rounds half periods to whole picoseconds, so clock drift in the board
@@ -138,15 +145,30 @@ at the commit that last changed this file:
     the update image is expected to load the golden image, and a second `REBOOT` the update
     (`doc/interface.rst`, Flash access).
 13. The four-state run carries no filterbank or ring traffic and leaves the beamlet ports
-    disabled, and the netlist smoke test is two-state and exercises the control path only
-    (`runs/smoke.md`). The board and ring testbenches compile every file in
+    disabled. The netlist smoke test is two-state, runs its links in step without skew or
+    jitter, and checks 76 blocks of traffic at one ring position, with weighted sums in the
+    last six (`runs/smoke.md`). The board and ring testbenches compile every file in
     `tb/sim_models`, so a stray file there breaks their build.
+14. The control port executes two kinds of request that `doc/interface.rst` drops: a
+    frame longer than 1,518 bytes with its FCS, and a request with a wrong nonzero UDP
+    checksum, which it does not check. A frame of 1,519 bytes was executed and one of 2,104
+    bytes dropped, and the receive side reads as dropping from 2,048 bytes on.
+    Both are listed misses in `ctrl_misses` (strict xfail). No case fills the control
+    port's receive FIFO, so the drop of a frame that finds it full is not simulated.
+15. At a timestamp jump the timebase takes the links that carry the jump's first block as
+    good for that block, where the specification counts the jump as a missing frame on every
+    input. `INPUT_STATE` at the jump tick of `jump_back` reads both links Candidate instead of
+    Excluded (review row 33), and a link in use before a jump stays in use through it. The
+    ring input is excluded as specified, and no frame of the case differs. The RTL is not
+    changed. The `links_lost` ring case now takes its free-running reads from the model and
+    was run for its first 2,100 of 3,204 us only, through the free run and its reads
+    (`runs/tb-top-jumps.md`).
 
 ## Tests in CI
 
 `make test` runs `flow/run_suite.py`, which runs side by side, each with its own log in
 `build/suite`: the model's unit tests, the pin, timing-check and flash-image tests, the
-planted faults, the lint of the whole RTL, the unit testbenches, eleven cases of the
+planted faults, the lint of the whole RTL, the unit testbenches, the link training cases, sixteen cases of the
 single-board testbench, the base case of the eight-board ring testbench, the four-state run,
 and the whole-design synthesis with the netlist smoke test, place and route and pack with
 the pulse-width and hold checks. It ends on one line of passed and failed steps. Shortened seconds of 41 and 40 blocks (even and odd) in the ring testbench

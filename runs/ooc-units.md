@@ -159,3 +159,57 @@ the 182.9 against the 207.6 recorded above for the same file) are placement spre
 clock keeps its target, eth_rx with the smallest margin at 6%. regbus and flash_ctrl
 changed by a flag, a gated clear and a removed reset term and were not timed alone. Speed 8
 was not run.
+
+## Link receiver with two sweep passes
+
+The training fix of be23116 (two passes over the even steps, a 64-word memory of the
+first pass per pair, and retries of the final watch) was timed with
+`flow/link_timing/run.sh SPEED PAIRS OUTDIR`. It places link_phy in a small test top on the
+balls of filterbank A (10 pairs) or ring RX (8 pairs) from `constraints/board.lpf`, with the
+link clock at 400 MHz so that SCLK is timed at 200 MHz, and the core clock at 133 MHz. The
+pair data leave through registered XOR stages to one pin. Default seed, static placer.
+"Before" is the RTL of a2eaaa5 in the same test top, "after" the RTL of be23116. This test
+top is not the one behind the link figures above, so the two tables are not comparable.
+
+| Unit | Clock | Target | Before, speed 8 | Before, speed 7 | After, speed 8 | After, speed 7 |
+|---|---|---|---|---|---|---|
+| link_phy, 10 pairs | SCLK | 200 | 213.0 | 205.3 | 225.3 | 201.9 |
+| link_phy, 10 pairs | core | 133 | 311.6 | 263.2 | 299.9 | 243.8 |
+| link_phy, 8 pairs | SCLK | 200 | 224.0 | 203.1 | 245.4 | 207.0 |
+| link_phy, 8 pairs | core | 133 | 303.3 | 249.4 | 355.1 | 296.9 |
+
+| Test top | LUT4 before | LUT4 after | TRELLIS_FF before | TRELLIS_FF after | TRELLIS_DPR16X4 before | after |
+|---|---|---|---|---|---|---|
+| 10 pairs | 759 | 803 | 1,021 | 1,039 | 30 | 42 |
+| 8 pairs | 648 | 695 | 875 | 891 | 26 | 34 |
+
+The first-pass memory maps to distributed RAM (12 and 8 TRELLIS_DPR16X4). On speed 7 the
+limiting SCLK path before and after is the eye search, from `span_less_one` through the
+width compare into `new_track` (4.95 ns after, 2.00 ns logic). The ten-pair receiver has
+0.9% margin there on this seed.
+
+A first version decided a retry from `&align_retries` and `&seen` inside the next-state
+logic of `state`. It missed on speed 7 with ten pairs:
+
+```
+ERROR: Max frequency for clock '$glbnet$sclk': 194.10 MHz (FAIL at 200.00 MHz)
+Info: 1.71 ns logic, 3.44 ns routing      (align_retries to state, six LUTs)
+```
+
+The decision is now the register `retry_allowed`, formed beside `aligned` from the same
+inputs, and the path is gone. No other seed was run, and the edge-clock pulse width is not
+covered by these runs.
+
+Commit b112f20 registers the width compare and the middle of a closing run a cycle
+before the track word is formed (a pair's track is read again only at the next step), and
+gives each side of `async_fifo` a local reset flop. The same test top (`flow/link_timing/run.sh`,
+default seed) then gives:
+
+| Unit | Clock | Target | Speed 8 | Speed 7 | Limiting path on speed 7 |
+|---|---|---|---|---|---|
+| link_phy, 10 pairs | SCLK | 200 | 241.8 | 227.1 | |
+| link_phy, 10 pairs | core | 133 | 305.6 | 284.3 | |
+| link_phy, 8 pairs | SCLK | 200 | 233.5 | 207.8 | `recheck` to the write enable of the first-pass memory, 4.81 ns (1.62 logic) |
+| link_phy, 8 pairs | core | 133 | 314.9 | 287.1 | |
+
+The link unit bench (`make link-test`) passed 11 of 11 cases on this RTL.

@@ -70,7 +70,7 @@ at the commit that last changed this file:
 | Line coverage of the RTL by the testbenches (90% required) | 95.5% (3,685 of 3,858 lines) on the RTL of 3e6e20a, with three files below 90% (known issue 8) | `runs/coverage.md` |
 | Out-of-context timing of every unit at a third above its clock | met on grade 8 and grade 7 at the commits that timed each unit; the units changed since 8d5d405 were timed only in the whole design, except corr_cell and beamlet_packer on grade 7 | `runs/ooc-units.md` |
 | Whole design placed, routed and packed on grade 8, no allow-fail option | every clock met on all four seeds (core 112.7, 120.6, 119.4, 107.8 MHz), all pack | `runs/pnr-grade8.md` |
-| Whole design on grade 7, no allow-fail option | every clock met on the committed seed 2 and on seed 3 (core 108.5, 109.0 MHz); seed 1 misses fb_b (143.5) and seed 4 the core (97.0) | `runs/pnr-grade7.md` |
+| Whole design on grade 7, no allow-fail option | every clock met on the committed seed 2 and on seed 3 (core 108.5, 109.0 MHz) at 3e6e20a; seed 1 misses fb_b (143.5) and seed 4 the core (97.0). At 7469fa9 seeds 1 to 3 miss a link SCLK (**not met**, known issue 2) | `runs/pnr-grade7.md` |
 | Hold, from nextpnr's routed min-delay analysis with `flow/check_hold.py` | no violation on any seed of either grade; skew inside a clock tree not modelled (known issue 2) | `runs/pnr-grade8.md` |
 | Crossing check on the routed design (every crossing listed, synchronized, within its bound) | passing on every seed that routes, both grades (56 synchronizers, 27 table rows) | `runs/pnr-grade8.md` |
 | Pulse-width check | passing on every seed that routes, both grades (383 checks) | `runs/pnr-grade8.md` |
@@ -85,7 +85,10 @@ at the commit that last changed this file:
 2. Timing: grade 7 meets the release criterion (committed seed and one other) but misses on
    two seeds of four in run 10, on a synchronized reset routed across the device, and its
    core margin on the passing seeds is about 8%. A registered copy of each domain's reset
-   for every unit is the next fix and is not applied. Hold is checked by nextpnr's own
+   for every unit is the next fix and is not applied. On the RTL of 7469fa9 (ctrl reset and
+   session draw) seeds 1, 2 and 3 of grade 7 each miss a link SCLK (fb_b 137.2 and 141.7 MHz,
+   ring_rx 141.2 MHz) on link receiver paths the change does not touch, so grade 7 does not
+   meet the release criterion there (`runs/pnr-grade7.md`). Hold is checked by nextpnr's own
    min-delay analysis, which gives the ECP5 global clock network no delay, so skew inside
    one clock tree is not in the check.
 3. While ticks return to their phase at `MIN_SPACING` in 200 MHz mode, ring frames are only
@@ -112,7 +115,7 @@ at the commit that last changed this file:
 6. Resources: the control, timebase, register bus and flash units use about 3,900 LUTs
    against 2,500, the ring transmitter 10 EBR against 2. The ctrl reset and the session
    draw added 151 LUT4 and 237 flip-flops to the synthesized design (17,795 LUT4 at
-   7469fa9 against 17,644 at a2eaaa5).
+   7469fa9 against 17,644 in run 10 at 3e6e20a, `runs/pnr-grade8.md`).
 7. Accumulator tags alias after 16 jumps or core resets without a write to the bank
    (review row 14).
 8. Release items not done or not whole: coverage is measured by line only, outside CI

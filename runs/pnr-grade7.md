@@ -114,3 +114,52 @@ check_crossings: PASS, 56 synchronizers with 116 bits, 27 table rows
 - In run 9 the per-seed checks ran beside place and route under `make -j`, so those of seeds
   2 and 3 read unfinished logs and failed. The hold check was then run on all eight logs of
   run 9 and passed. Commit 7a56775 makes the checks wait for the routed result.
+
+## Ctrl reset and session draw (commit 7469fa9)
+
+The ctrl reset and the session draw add 151 LUT4 and 237 flip-flops to the synthesis. The
+design was synthesized afresh (`make synth`) and placed and routed on grade 7 with
+`make timing-check TOP_SPEED=7` (seed 2) and `flow/pnr.sh 7 N build/top` (seeds 3 and 1),
+without any allow-fail option. Every seed run misses a link SCLK, on paths in the link
+receivers that the change does not touch:
+
+```
+$glbnet$fb_b_sclk      137.21 MHz  FAIL at 150.01 MHz        seed 2
+  clock '$glbnet$fb_b_sclk' (posedge -> posedge): 7.29 ns (2.12 logic, 5.16 routing)
+    from fb_b_phy.span_less_one_TRELLIS_FF_Q.Q
+    to   fb_b_phy.write_track_TRELLIS_FF_Q_20.DI
+$glbnet$ring_rx_sclk   141.24 MHz  FAIL at 150.01 MHz        seed 1
+  clock '$glbnet$ring_rx_sclk' (posedge -> posedge): 7.08 ns (1.71 logic, 5.37 routing)
+    from ring_rx_reset.reset_sync1_TRELLIS_FF_Q.Q
+    to   ring_rx_phy.pair_fifo.full_TRELLIS_FF_Q.DI
+```
+
+| Run | Commit | Seed | core | eth_rx | eth | fb_a | fb_b | ring_rx | ring_tx | ctrl |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 10 | 3e6e20a | 2 (committed) | 108.52 | 189.29 | 143.06 | 166.78 | 159.26 | 166.36 | 193.87 | 66.59 |
+| 10 | 3e6e20a | 3 | 109.04 | 182.95 | 146.97 | 179.50 | 162.26 | 152.93 | 193.61 | 70.62 |
+| 10 | 3e6e20a | 1 | 105.90 | 195.39 | 146.09 | 157.46 | 143.47 FAIL | 172.68 | 192.94 | 66.58 |
+| ctrl | 7469fa9 | 2 (committed) | 101.41 | 168.27 | 137.38 | 165.26 | 137.21 FAIL | 164.91 | 191.94 | 65.05 |
+| ctrl | 7469fa9 | 3 | 100.15 | 159.72 | 145.14 | 179.86 | 141.66 FAIL | 167.34 | 182.02 | 68.47 |
+| ctrl | 7469fa9 | 1 | 120.21 | 150.53 | 140.88 | 171.85 | 158.73 | 141.24 FAIL | 178.60 | 67.49 |
+
+The added logic sits in the ctrl domain, which keeps 2.6 times its 25 MHz target. The
+misses are the thin link-SCLK and reset-path margins of grade 7 that run 10 already showed
+on seed 1, moved by a changed placement, and the core lost 7 to 9 MHz on seeds 2 and 3 for
+the same reason. No fix is applied here. The registered reset copies on main since 8664431
+are aimed at the reset paths (the seed 1 miss is one) and have not been combined with this
+change, and the fb_b path of seeds 2 and 3 is inside link_phy.
+
+Seed 2 was run again with `--timing-allow-fail` to keep the routed netlist for the checks.
+The placement is the same, and so are the clocks:
+
+```
+check_hold: PASS, build/top/pnr_s7_seed2.log, no hold violation, 8 clocks in the routed report
+check_pulse_width: PASS, 383 checks
+check_crossings: PASS, 59 synchronizers with 119 bits, 30 table rows
+  control_port.ctrl_reset_sync.bits_sync0                   ctrl -> eth_rx        1 level    1.97   8.00      -      -  PASS
+  session_clock.refresh.acknowledge_sync0                   ctrl -> core          1 level    1.05  10.00      -      -  PASS
+  session_clock.refresh.request_sync0                       core -> ctrl          1 level    1.30  40.00      -      -  PASS
+```
+
+Seed 4 was not run. The grade-8 run of the same synthesis is in `runs/pnr-grade8.md`.

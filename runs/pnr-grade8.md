@@ -160,3 +160,24 @@ skew inside one clock tree is not in the hold analysis. The I/O interfaces are c
   its clock skew figure (0.5 ns per clock tree) is assumed.
 - No run used another placer or router option than `--placer static` with the default
   router.
+
+## Ctrl reset and session draw (commit 7469fa9)
+
+The synthesis of `runs/pnr-grade7.md` (ctrl reset and session draw, 17,795 LUT4 and 29,675
+flip-flops against 17,644 and 29,438 in run 10) was placed and routed on grade 8, seed 2
+only, with `flow/pnr.sh 8 2 build/top` and no allow-fail option. Every clock is met, and the
+hold, pulse-width and crossing checks pass:
+
+| Run | Commit | Seed | core | eth_rx | eth | fb_a | fb_b | ring_rx | ring_tx | ctrl |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 10 | 3e6e20a | 2 (committed) | 120.63 | 187.34 | 169.35 | 180.51 | 196.73 | 187.86 | 230.47 | 82.16 |
+| ctrl | 7469fa9 | 2 (committed) | 128.50 | 167.17 | 165.21 | 189.07 | 154.77 | 188.01 | 193.31 | 77.65 |
+
+```
+check_hold: PASS, build/top/pnr_s8_seed2.log, no hold violation, 8 clocks in the routed report
+check_pulse_width: PASS, 383 checks
+check_crossings: PASS, 59 synchronizers with 119 bits, 30 table rows
+```
+
+fb_b keeps 3% and ring_tx fell by 37 MHz with the new placement. Seeds 1, 3 and 4 were not
+run, and the design was not packed.

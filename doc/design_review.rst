@@ -7,7 +7,8 @@ show. A second reading of the plan added cases 11 to 15. Row 16 records a
 change to the bank plan and rows 17 to 20 the findings of its own review. Row
 21 is a fault found by the top-level testbench, and rows 22 to 25 come from the
 review of its fix. Row 26 and rows 27 to 32 come from the flash controller
-testbench and from adding a ctrl reset, and row 33 was found by the jump replays.
+testbench and from adding a ctrl reset, row 33 was found by the jump replays and
+row 34 by the control port cases.
 Every architecture
 change since then gets the same review, and its serious findings are added
 here. The "Covered by" column names the test or run. Where it does not exist
@@ -360,3 +361,14 @@ yet, the row says so and the known-issues list in the README carries it.
      - ``tb/top`` case ``jump_back``, failing one read (strict xfail in
        ``tb/top/test_board.py``). The ``tb/unit`` timebase case
        ``jump_reset`` expects the RTL's behaviour and passes.
+   * - 34
+     - The control port executed a request in a frame of 1,519 bytes with
+       its FCS, which ``interface.rst`` drops, because the receiver dropped
+       frames only from 2,048 bytes. It also executed a request with a wrong
+       nonzero UDP checksum, which it did not compute.
+     - medium
+     - Frames longer than 1,514 bytes without the FCS are dropped, and the
+       UDP checksum over the pseudo-header, header and payload is checked
+       unless it is zero.
+     - ``tb/top`` case ``ctrl_limits``, passing, and failing on the control
+       port before the fix.

@@ -291,11 +291,10 @@ outcome of every request is the one in ``interface.rst``.
        destination identity before the configuration with every beamlet
        packet checked against it, second arms of either kind, writes to an
        armed bank, late arms after a swap, ``DISARM``
-   * - ``ctrl_misses``
+   * - ``ctrl_limits``
      - 3
      - a frame of 1,519 bytes with the FCS and a wrong nonzero UDP checksum,
-       a listed miss (strict xfail in ``tb/top/test_board.py``), because the
-       board executes both
+       both dropped
 
 The bench leaves the flash pins undriven, so the flash controller polls a
 flash that never reports idle, and every flash register access through the

@@ -61,6 +61,7 @@ module ctrl_port #(
 
     // Request FIFO word: {kind, byte count, data}. A last word carries the
     // 0 to 3 bytes left after the whole words, left aligned.
+    localparam [10:0] MAX_FRAME = 11'd1514;     // bytes without FCS
     localparam [1:0] KIND_MIDDLE = 2'd0;
     localparam [1:0] KIND_FIRST  = 2'd1;
     localparam [1:0] KIND_GOOD   = 2'd2;
@@ -305,6 +306,9 @@ module ctrl_port #(
     reg        ip_low_own;
     reg        port_own;
     reg [15:0] udp_length;
+    reg [16:0] udp_end;                         // byte after the UDP datagram
+    reg        udp_unchecked;                   // checksum field zero
+    reg [25:0] udp_sum;
     reg        target_high_own;
     reg        target_low_own;
     reg [15:0] peer_mac_low;                    // Ethernet source, low half
@@ -318,6 +322,12 @@ module ctrl_port #(
     reg [15:0] previous_low;
 
     wire is_arp = ethertype == 16'h0806;
+
+    // The UDP checksum covers both addresses from byte 26, the UDP header and
+    // the payload up to the UDP length, so padding is left out. Bytes below
+    // 60 always lie inside a datagram long enough to be accepted.
+    wire high_in_udp = index < 9'd15 || {6'd0, index, 2'b00} < udp_end;
+    wire low_in_udp  = index < 9'd15 || {6'd0, index, 2'b10} < udp_end;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -335,6 +345,12 @@ module ctrl_port #(
             frame_good   <= fifo_kind == KIND_GOOD;
             frame_long   <= index == 9'd511;
             frame_length <= {index[8:0], fifo_count};
+
+            if (index == 9'd6)
+                udp_sum <= {10'd0, word[15:0]};
+            else if (index > 9'd6)
+                udp_sum <= udp_sum + (high_in_udp ? {10'd0, word[31:16]} : 26'd0) +
+                                     (low_in_udp ? {10'd0, word[15:0]} : 26'd0);
 
             case (index)
                 9'd0: begin
@@ -379,6 +395,8 @@ module ctrl_port #(
                     target_high_own <= word[15:0] == ip_address[31:16];
                 end
                 9'd10: begin
+                    udp_end        <= {1'b0, udp_length} + 17'd34;
+                    udp_unchecked  <= word[31:16] == 16'd0;
                     magic_ok       <= word[15:0] == 16'h5042;
                     target_low_own <= word[31:16] == ip_address[15:0];
                 end
@@ -429,6 +447,10 @@ module ctrl_port #(
 
     wire [16:0] ip_fold1 = {1'b0, ip_sum[15:0]} + {13'd0, ip_sum[19:16]};
     wire [15:0] ip_fold2 = ip_fold1[15:0] + {15'd0, ip_fold1[16]};
+    wire [26:0] udp_total  = {1'b0, udp_sum} + {11'd0, udp_length} + 27'd17;
+    wire [16:0] udp_fold1  = {6'd0, udp_total[26:16]} + {1'b0, udp_total[15:0]};
+    wire [15:0] udp_fold2  = udp_fold1[15:0] + {15'd0, udp_fold1[16]};
+    wire        udp_sum_ok = udp_unchecked || udp_fold2 == 16'hFFFF;
     wire        mac_own  = mac_high_own && mac_low_own;
     wire        op_read  = opcode == OP_READ;
     wire        op_write = opcode == OP_WRITE;
@@ -437,11 +459,12 @@ module ctrl_port #(
     wire        count_ok = op_sync ? count == 16'd1 : count != 16'd0 && count <= 16'd256;
 
     always @(posedge clk) begin
-        arp_ok <= frame_good && !frame_long && is_arp && frame_length >= 11'd42 &&
+        arp_ok <= frame_good && !frame_long && is_arp && frame_length >= 11'd42 && frame_length <= MAX_FRAME &&
                   (mac_own || (mac_high_broadcast && mac_low_broadcast)) &&
                   type_word == 16'h0001 && arp_format && arp_request &&
                   target_high_own && target_low_own;
-        udp_ok <= frame_good && !frame_long && ethertype == 16'h0800 && mac_own &&
+        udp_ok <= frame_good && !frame_long && frame_length <= MAX_FRAME && udp_sum_ok &&
+                  ethertype == 16'h0800 && mac_own &&
                   type_word[15:8] == 8'h45 && ip_whole && ip_udp && ip_fold2 == 16'hFFFF &&
                   ip_high_own && ip_low_own && port_own &&
                   {5'd0, ip_total} + 21'd14 <= {10'd0, frame_length} &&

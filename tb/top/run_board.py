@@ -1665,10 +1665,9 @@ def scenario_ctrl_arms():
     return bench
 
 
-def scenario_ctrl_misses():
-    """Requests whose outcome in the interface document the board does not meet: an oversized frame and
-    a bad UDP checksum are executed instead of dropped."""
-    bench = control_bench("ctrl_misses", "board_k3_links.json", 3, station_ppb=40_000)
+def scenario_ctrl_limits():
+    """An oversized frame and a request with a wrong nonzero UDP checksum, both dropped."""
+    bench = control_bench("ctrl_limits", "board_k3_links.json", 3, station_ppb=40_000)
     n = bench.n
     strap = (STRAP_MAC + 3, STRAP_IP + 3, CONTROL_PORT)
     bench.group("configuration")
@@ -1805,7 +1804,7 @@ SCENARIOS = {
     "mid_second_release": scenario_mid_second_release,
     "ctrl_frames": scenario_ctrl_frames,
     "ctrl_arms": scenario_ctrl_arms,
-    "ctrl_misses": scenario_ctrl_misses,
+    "ctrl_limits": scenario_ctrl_limits,
     "train_in_return": scenario_train_in_return,
     "base_160": lambda: scenario_base(160),
     "end_160": lambda: scenario_end(160),

@@ -72,7 +72,7 @@ at the commit that last changed this file:
 | Smoke test of the synthesized netlist with traffic at position 7, against the model and the RTL | passing outside CI (29 checks), control path alone passing in CI (23 checks) | `runs/smoke.md` |
 | Flash image from `ecpmulti` with its layout check | passing (`make flash-image`, tested in CI) | `doc/interface.rst` |
 | Board cases of refused and malformed control requests, `ctrl_frames` 1,488 and `ctrl_arms` 1,134 checks | passing at 98d5468, run outside CI; listed in CI, where they have not run yet | `runs/coverage.md` |
-| Oversized frame and wrong UDP checksum on the control port (`ctrl_misses`) | **not met** (known issue 14) | `doc/interface.rst` |
+| Oversized frame and wrong UDP checksum on the control port (`ctrl_limits`, 239 checks) | passing on the RTL of the commit that adds the UDP checksum, outside CI | `doc/interface.rst` |
 | Line coverage of the RTL by the testbenches (90% required) | 97.8% (3,773 of 3,858 lines) on the RTL of 3e6e20a, with only the two CRC files below 90% | `runs/coverage.md` |
 | Out-of-context timing of every unit at a third above its clock | met on grade 8 and grade 7 at the commits that timed each unit; the units changed since 8d5d405 were timed only in the whole design, except corr_cell and beamlet_packer on grade 7 | `runs/ooc-units.md` |
 | Whole design placed, routed and packed on grade 8, no allow-fail option | every clock met on all four seeds (core 112.7, 120.6, 119.4, 107.8 MHz), all pack, at 3e6e20a; at 7469fa9 seed 2 meets every clock (core 128.5 MHz), other seeds and packing not run | `runs/pnr-grade8.md` |
@@ -152,12 +152,8 @@ at the commit that last changed this file:
     jitter, and checks 76 blocks of traffic at one ring position, with weighted sums in the
     last six (`runs/smoke.md`). The board and ring testbenches compile every file in
     `tb/sim_models`, so a stray file there breaks their build.
-14. The control port executes two kinds of request that `doc/interface.rst` drops: a
-    frame longer than 1,518 bytes with its FCS, and a request with a wrong nonzero UDP
-    checksum, which it does not check. A frame of 1,519 bytes was executed and one of 2,104
-    bytes dropped, and the receive side reads as dropping from 2,048 bytes on.
-    Both are listed misses in `ctrl_misses` (strict xfail). No case fills the control
-    port's receive FIFO, so the drop of a frame that finds it full is not simulated.
+14. No case fills the control port's receive FIFO, so the drop of a frame that finds it
+    full is not simulated.
 15. At a timestamp jump the timebase takes the links that carry the jump's first block as
     good for that block, where the specification counts the jump as a missing frame on every
     input. `INPUT_STATE` at the jump tick of `jump_back` reads both links Candidate instead of

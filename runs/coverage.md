@@ -204,5 +204,4 @@ The lines still not run in these files are a weight access while the core is in 
 and the reset grace count of a core access (8 lines of `regbus.v`), an empty payload in
 `eth_tx.v`, which no sender of the design starts (6), the held trailer and the overflow
 drop of a full receive FIFO (7 lines of `ctrl_port.v`) and its default state (2). The
-listed miss `ctrl_misses` was not run with coverage, because the Makefile target stops
-on a failing case.
+case `ctrl_limits` (then a listed miss) was not run with coverage.

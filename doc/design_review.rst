@@ -6,7 +6,10 @@ it. They worked concrete cases through it and reported only faults they could
 show. A second reading of the plan added cases 11 to 15. Row 16 records a
 change to the bank plan and rows 17 to 20 the findings of its own review. Row
 21 is a fault found by the top-level testbench, and rows 22 to 25 come from the
-review of its fix. Row 27 was found by the jump replays. Every architecture
+review of its fix. Row 26 and rows 27 to 32 come from the flash controller
+testbench and from adding a ctrl reset, row 33 was found by the jump replays and
+row 34 by the control port cases.
+Every architecture
 change since then gets the same review, and its serious findings are added
 here. The "Covered by" column names the test or run. Where it does not exist
 yet, the row says so and the known-issues list in the README carries it.
@@ -284,6 +287,67 @@ yet, the row says so and the known-issues list in the README carries it.
      - ``tb/unit`` flash cases ``reset`` and ``reset_busy``, passing, and
        failing on the controller before the fix.
    * - 27
+     - The ctrl domain had no reset after power-on that the design or a
+       testbench could drive, so no case could reset it alone in
+       mid-traffic. The only ctrl reset after power-up was a
+       reconfiguration.
+     - medium
+     - ``DOMAIN_RESET`` bit 7 resets ctrl for 1,024 ctrl cycles once the
+       response to the write has left. The control port parses nothing
+       between the write and the reset, and the pulse outlasts the emptying
+       of a full request FIFO.
+     - ``tb/top`` case ``ctrl_reset_in_flight``, passing.
+   * - 28
+     - The clock detectors of fb_a, fb_b, ring_rx and eth_rx were cleared by
+       the ctrl reset. Once ctrl has a reset of its own, every detector then
+       reports its clock absent and resets its domain, so a ctrl reset would
+       retrain every link and cut the control receiver.
+     - medium
+     - The detectors are cleared by the power-on reset only.
+     - ``ctrl_reset_in_flight`` (every ring frame and ``INPUT_STATE`` read
+       unchanged by nine ctrl resets).
+   * - 29
+     - An accepted ``REBOOT`` was cleared by a ctrl reset within its 1 ms
+       delay. The board had answered ``OK`` and never reloaded.
+     - low
+     - The reboot state is cleared only at configuration.
+     - ``tb/unit`` flash case ``reboot``, passing, and failing on the
+       controller before the fix.
+   * - 30
+     - The session LFSR restarted at configuration, so across a reboot a
+       stale sync executed at the same ctrl cycle after configuration as the
+       original drew the old session, and a stale copy of a write of that
+       session was applied a second time (``control_session_reused``).
+     - medium
+     - A seated board draws the timestamp of the latest tick, and two draws
+       never take one tick. Before seating the draw is still the LFSR and
+       the guarantee across a reboot is by timing only
+       (``doc/interface.rst``, Replay).
+     - ``tb/top`` case ``session_reboot``, and the control model with its
+       variants ``control_session_reused`` and
+       ``control_session_same_tick``.
+   * - 31
+     - During a ctrl reset, long frames arriving back to back fill the
+       request FIFO at up to 31 million words a second, faster than its read
+       side empties it at 25 million, so frames received in the reset would
+       be left in the FIFO at release and executed after it.
+     - low
+     - The receiver sees the ctrl reset through its own synchronizer, drops
+       a frame that starts while it is set and closes one under way as bad.
+     - Not covered. No case sends long frames at line rate during a ctrl
+       reset.
+   * - 32
+     - A write that clears ``DOMAIN_RESET`` bit 5 and sets bit 7 releases eth
+       and starts the ctrl reset while the register bus is still sending its
+       address registers to the eth copies. A word fetched in the cycle the
+       reset starts was refused by the handshake but marked as sent, so that
+       eth copy (a source MAC or IP word, for example) stayed stale until the
+       register was written again.
+     - low
+     - A word is marked as sent only when the handshake takes it.
+     - Not covered. No case starts a ctrl reset while the eth copies are
+       being refreshed, and the cycle cannot be aimed at from the port.
+   * - 33
      - A jump counts as a missing frame on every input, but the timebase
        took the links that carry the jump's first block as good for that
        block. In ``jump_back`` both links read Candidate at the jump tick
@@ -298,3 +362,14 @@ yet, the row says so and the known-issues list in the README carries it.
        tick) and ``tb/unit`` timebase case ``jump_reset`` (links in use
        across a jump), passing. ``jump_reset`` fails 40 checks on the
        timebase before the fix.
+   * - 34
+     - The control port executed a request in a frame of 1,519 bytes with
+       its FCS, which ``interface.rst`` drops, because the receiver dropped
+       frames only from 2,048 bytes. It also executed a request with a wrong
+       nonzero UDP checksum, which it did not compute.
+     - medium
+     - Frames longer than 1,514 bytes without the FCS are dropped, and the
+       UDP checksum over the pseudo-header, header and payload is checked
+       unless it is zero.
+     - ``tb/top`` case ``ctrl_limits``, passing, and failing on the control
+       port before the fix.

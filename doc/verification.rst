@@ -210,6 +210,15 @@ case generator refuses any read whose register changes at the next tick
 around the seat, because the seating tick can trail its frame by up to
 ``MIN_SPACING``.
 
+The host can also keep a copy of a request and deliver it later, once, with
+the outcome the interface document gives (no answer at all, for a copy that
+meets a ctrl reset), and send a request made up from its fields, as a stale
+copy from an earlier configuration would arrive. It fails the case if any
+sync of the run draws a session that an earlier one drew. For a reset that
+the host itself cannot time to the cycle, it sends its access at a sweep of
+delays in steps of one cycle of the reset domain and requires that the sweep
+meets the release from both sides.
+
 Free run and jumps
 ------------------
 
@@ -282,11 +291,10 @@ outcome of every request is the one in ``interface.rst``.
        destination identity before the configuration with every beamlet
        packet checked against it, second arms of either kind, writes to an
        armed bank, late arms after a swap, ``DISARM``
-   * - ``ctrl_misses``
+   * - ``ctrl_limits``
      - 3
      - a frame of 1,519 bytes with the FCS and a wrong nonzero UDP checksum,
-       a listed miss (strict xfail in ``tb/top/test_board.py``), because the
-       board executes both
+       both dropped
 
 The bench leaves the flash pins undriven, so the flash controller polls a
 flash that never reports idle, and every flash register access through the
@@ -306,11 +314,10 @@ with its own log in ``build/suite``:
 - the board testbench cases ``base``, ``end``, ``b_on_time``, ``b_late``,
   ``port_resets``, ``readout``, ``link_resets``, ``stale_entry``,
   ``mid_second_release``, ``ctrl_frames``, ``ctrl_arms``, ``train_in_return``,
-  ``jump_forward`` and, in 160 MHz mode, ``end_160``, the shortest case that
-  carries ring frames and beamlet packets. The other 160 MHz cases and
-  ``jump_back`` run with ``make top-test``. The listed misses are
-  ``ctrl_reset_in_flight``, which cannot run yet
-  (``doc/protocol_models.rst``), and ``ctrl_misses``;
+  ``jump_forward``, ``ctrl_reset_in_flight``, ``session_reboot`` and, in
+  160 MHz mode, ``end_160``, the shortest case that carries ring frames and
+  beamlet packets. The other 160 MHz cases, ``jump_back`` and
+  ``ctrl_limits`` run with ``make top-test``;
 - the ``base`` case of the ring testbench;
 - the four-state run of the top after reset (``tb/top/run_xprop.py``) and the
   smoke test of the synthesized netlist (``tb/top/run_netlist.py``), which

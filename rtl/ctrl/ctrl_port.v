@@ -12,6 +12,10 @@ module ctrl_port #(
     input  wire [15:0] udp_port,
     input  wire        eth_in_reset,        // eth domain reset, synchronized to ctrl
     input  wire        eth_settled,         // eth copies of the address registers are current
+    input  wire        reset_pending,       // DOMAIN_RESET bit 7 written
+    output wire        reset_start,         // starts the ctrl reset
+    input  wire        time_valid,          // timebase seated and core out of reset
+    input  wire [49:0] time_stamp,          // latest tick, second and block
     output reg         request_seen,        // pulse per request to this board
 
     output reg         bus_valid,
@@ -57,6 +61,7 @@ module ctrl_port #(
 
     // Request FIFO word: {kind, byte count, data}. A last word carries the
     // 0 to 3 bytes left after the whole words, left aligned.
+    localparam [10:0] MAX_FRAME = 11'd1514;     // bytes without FCS
     localparam [1:0] KIND_MIDDLE = 2'd0;
     localparam [1:0] KIND_FIRST  = 2'd1;
     localparam [1:0] KIND_GOOD   = 2'd2;
@@ -131,6 +136,19 @@ module ctrl_port #(
     reg  [35:0] rx_fifo_data;
 
     wire rx_hold_free = !rx_fifo_write || rx_fifo_ready;
+
+    // While ctrl is in reset, a frame that starts is dropped whole and one
+    // under way is closed as bad, so no request received then is executed.
+    wire rx_ctrl_held;
+
+    sync_bits #(
+        .WIDTH (1),
+        .INIT  (1'b1)
+    ) ctrl_reset_sync (
+        .clk      (rx_clk),
+        .bits_in  (rst),
+        .bits_out (rx_ctrl_held)
+    );
     wire rx_put_data  = rx_word_full && !rx_overflow;
     wire rx_put_close = rx_end && rx_started;
 
@@ -180,8 +198,11 @@ module ctrl_port #(
 
             if (rx_valid && !rx_in_frame) begin
                 rx_in_frame <= 1'b1;
-                rx_skip     <= rx_trailer_pending;
+                rx_skip     <= rx_trailer_pending || rx_ctrl_held;
             end
+
+            if (rx_ctrl_held && rx_in_frame)
+                rx_overflow <= 1'b1;
 
             if (rx_valid) begin
                 rx_crc  <= rx_crc_next;
@@ -249,6 +270,7 @@ module ctrl_port #(
 
     reg [3:0] state;
     reg [2:0] action;
+    reg       send_busy;
 
     // FRAME PARSER
     // Words are numbered from the destination MAC. The UDP payload starts
@@ -257,7 +279,9 @@ module ctrl_port #(
     wire [1:0]  fifo_count = fifo_data[33:32];
     wire [31:0] word       = fifo_data[31:0];
 
-    assign fifo_take = state == S_PARSE && fifo_valid;
+    // Nothing is parsed between a write of DOMAIN_RESET bit 7 and the
+    // reset, which empties the FIFO.
+    assign fifo_take = state == S_PARSE && fifo_valid && !reset_pending;
 
     reg        in_frame;
     reg [8:0]  word_index;                      // saturates at 511
@@ -282,6 +306,9 @@ module ctrl_port #(
     reg        ip_low_own;
     reg        port_own;
     reg [15:0] udp_length;
+    reg [16:0] udp_end;                         // byte after the UDP datagram
+    reg        udp_unchecked;                   // checksum field zero
+    reg [25:0] udp_sum;
     reg        target_high_own;
     reg        target_low_own;
     reg [15:0] peer_mac_low;                    // Ethernet source, low half
@@ -295,6 +322,12 @@ module ctrl_port #(
     reg [15:0] previous_low;
 
     wire is_arp = ethertype == 16'h0806;
+
+    // The UDP checksum covers both addresses from byte 26, the UDP header and
+    // the payload up to the UDP length, so padding is left out. Bytes below
+    // 60 always lie inside a datagram long enough to be accepted.
+    wire high_in_udp = index < 9'd15 || {6'd0, index, 2'b00} < udp_end;
+    wire low_in_udp  = index < 9'd15 || {6'd0, index, 2'b10} < udp_end;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -312,6 +345,12 @@ module ctrl_port #(
             frame_good   <= fifo_kind == KIND_GOOD;
             frame_long   <= index == 9'd511;
             frame_length <= {index[8:0], fifo_count};
+
+            if (index == 9'd6)
+                udp_sum <= {10'd0, word[15:0]};
+            else if (index > 9'd6)
+                udp_sum <= udp_sum + (high_in_udp ? {10'd0, word[31:16]} : 26'd0) +
+                                     (low_in_udp ? {10'd0, word[15:0]} : 26'd0);
 
             case (index)
                 9'd0: begin
@@ -356,6 +395,8 @@ module ctrl_port #(
                     target_high_own <= word[15:0] == ip_address[31:16];
                 end
                 9'd10: begin
+                    udp_end        <= {1'b0, udp_length} + 17'd34;
+                    udp_unchecked  <= word[31:16] == 16'd0;
                     magic_ok       <= word[15:0] == 16'h5042;
                     target_low_own <= word[31:16] == ip_address[15:0];
                 end
@@ -406,6 +447,10 @@ module ctrl_port #(
 
     wire [16:0] ip_fold1 = {1'b0, ip_sum[15:0]} + {13'd0, ip_sum[19:16]};
     wire [15:0] ip_fold2 = ip_fold1[15:0] + {15'd0, ip_fold1[16]};
+    wire [26:0] udp_total  = {1'b0, udp_sum} + {11'd0, udp_length} + 27'd17;
+    wire [16:0] udp_fold1  = {6'd0, udp_total[26:16]} + {1'b0, udp_total[15:0]};
+    wire [15:0] udp_fold2  = udp_fold1[15:0] + {15'd0, udp_fold1[16]};
+    wire        udp_sum_ok = udp_unchecked || udp_fold2 == 16'hFFFF;
     wire        mac_own  = mac_high_own && mac_low_own;
     wire        op_read  = opcode == OP_READ;
     wire        op_write = opcode == OP_WRITE;
@@ -414,11 +459,12 @@ module ctrl_port #(
     wire        count_ok = op_sync ? count == 16'd1 : count != 16'd0 && count <= 16'd256;
 
     always @(posedge clk) begin
-        arp_ok <= frame_good && !frame_long && is_arp && frame_length >= 11'd42 &&
+        arp_ok <= frame_good && !frame_long && is_arp && frame_length >= 11'd42 && frame_length <= MAX_FRAME &&
                   (mac_own || (mac_high_broadcast && mac_low_broadcast)) &&
                   type_word == 16'h0001 && arp_format && arp_request &&
                   target_high_own && target_low_own;
-        udp_ok <= frame_good && !frame_long && ethertype == 16'h0800 && mac_own &&
+        udp_ok <= frame_good && !frame_long && frame_length <= MAX_FRAME && udp_sum_ok &&
+                  ethertype == 16'h0800 && mac_own &&
                   type_word[15:8] == 8'h45 && ip_whole && ip_udp && ip_fold2 == 16'hFFFF &&
                   ip_high_own && ip_low_own && port_own &&
                   {5'd0, ip_total} + 21'd14 <= {10'd0, frame_length} &&
@@ -438,20 +484,43 @@ module ctrl_port #(
 
     wire [31:0] distance = request_sequence - last_sequence;
 
-    // Sessions are drawn from a free-running maximal-length LFSR, which
-    // never holds zero and costs less than a counter. It is never reset,
-    // because a source that restarts at a ctrl reset can draw a session that
-    // old copies in the network still carry.
+    // SESSION DRAW
+    // A seated board draws the time of the latest tick, and the session is
+    // bit 31 set over the second modulo 2^13 and the block. A session drawn
+    // after a reboot then differs from every one drawn before it within 2^13
+    // seconds. A sync waits for the next tick if the previous draw took the
+    // same one, and takes the previous draw plus one after a backward
+    // timestamp jump or 1,023 cycles without a tick, so draws increase. The
+    // last draw is kept from configuration on, never reset.
+    reg [49:0] drawn_time;
+    reg        drawn_any;
+    reg [9:0]  draw_wait;
+
+    initial begin
+        drawn_time = 50'd0;
+        drawn_any  = 1'b0;
+        draw_wait  = 10'd0;
+    end
+
+    wire        time_later = !drawn_any || time_stamp > drawn_time;
+    wire        draw_ready = !time_valid || time_stamp != drawn_time || !drawn_any || &draw_wait;
+    wire [49:0] draw_time  = time_later ? time_stamp : drawn_time + 50'd1;
+
+    // Unseated, the session comes from a free-running maximal-length LFSR
+    // with bit 31 clear. The LFSR is never reset, because a source that
+    // restarted at a ctrl reset could draw a session that old copies in the
+    // network still carry, but it does restart at configuration.
     initial session_source = 32'h00000001;
 
     always @(posedge clk)
         session_source <= {session_source[30:0], 1'b0} ^ (session_source[31] ? 32'h000000C5 : 32'd0);
 
+    wire [31:0] session_drawn = time_valid ? {1'b1, draw_time[30:0]} : {1'b0, session_source[30:1], 1'b1};
+
     // SLOTS
     // A frame is parsed into a slot that neither the stored response nor the
     // frame in transmission uses. Of four slots at most three are taken.
     reg  [1:0] parse_slot;
-    reg        send_busy;
     reg  [1:0] send_dest_slot;
     reg  [1:0] send_header_slot;
     reg  [1:0] free_slot;
@@ -528,6 +597,22 @@ module ctrl_port #(
         build_step == 3'd0 ? slot_word(parse_slot, SLOT_HEADER) :
         build_step == 3'd1 ? slot_word(parse_slot, SLOT_HEADER + 5'd4) : 9'd0;
 
+    wire sync_waiting = state == S_WAIT && action == ACT_SYNC;
+    wire wait_done    = !send_busy && (action != ACT_SYNC || draw_ready);
+
+    always @(posedge clk) begin
+        draw_wait <= sync_waiting && !draw_ready ? draw_wait + 10'd1 : 10'd0;
+
+        if (!rst && sync_waiting && wait_done && time_valid) begin
+            drawn_time <= draw_time;
+            drawn_any  <= 1'b1;
+        end
+    end
+
+    // The ctrl reset starts once the response to the write that asked for
+    // it has been handed over and its completion has come back.
+    assign reset_start = !rst && reset_pending && state == S_PARSE && !send_busy;
+
     // MAIN STATE MACHINE
     always @(posedge clk) begin
         bus_valid      <= 1'b0;
@@ -596,7 +681,7 @@ module ctrl_port #(
 
                     if (action == ACT_DROP) begin
                         state <= S_PARSE;
-                    end else if (!send_busy) begin
+                    end else if (wait_done) begin
                         state <= S_BUILD;
                         case (action)
                             ACT_ARP: begin
@@ -611,7 +696,7 @@ module ctrl_port #(
                             end
 
                             ACT_SYNC: begin
-                                board_session   <= session_source;
+                                board_session   <= session_drawn;
                                 synced          <= 1'b1;
                                 last_sequence   <= request_sequence;
                                 stored_sync     <= 1'b1;

@@ -44,9 +44,9 @@ Whole-design figures come from commit 3e6e20a (release run 10 in `runs/pnr-grade
 `runs/pnr-grade7.md`), testbench figures from the clean-clone CI runs of commits 4803d33 and 4e9e7fe
 recorded in `runs/ci.md` and from `runs/tb-ring.md`, the four-state and netlist figures from
 `runs/smoke.md` (commit 3e6e20a), and unit figures from the commits that landed each unit.
-The RTL has changed since 3e6e20a in the link receiver, the reset copies and, in 517f3a7,
-the jump rule of the timebase. No whole-design run has been made on 517f3a7. What is met and
-what is open at the commit that last changed this file:
+The RTL has changed since 3e6e20a in the link receiver, the reset copies, the jump rule of
+the timebase, the ctrl reset and session draw and the control port's frame checks. What is
+met and what is open at the commit that last changed this file:
 
 | Item | State | Record |
 |---|---|---|
@@ -55,15 +55,15 @@ what is open at the commit that last changed this file:
 | 40 dB tone unclipped up to the requantizer in both modes, and at shift 12 through it | met | `runs/model-tone-noise.md` |
 | Ring rounding noise against input quantization: -19.83 dB at abs(w) = 1 | met | `runs/model-tone-noise.md` |
 | Same at abs(w) = 0.1: +0.17 dB | **not met** (known issue 1) | `runs/model-tone-noise.md` |
-| Murphi models of ring join and control replay, under a minute each; 22 broken variants fail | passing (`make model`) | `doc/protocol_models.rst` |
+| Murphi models of ring join and control replay, 26 s and 117 s; 22 broken variants fail | passing (`make model`) | `doc/protocol_models.rst` |
 | Full-width RTL of every unit and the top level, lint-clean | written | `rtl/` |
 | Unit testbenches against the model (correlator, beamformer, ring path, filterbank deframer, timebase) and of the flash controller against a flash model, 22 cases | passing in CI | `tb/unit` |
 | Link training testbench (`link_phy` at bit level against an eye of known centre, 11 cases, 116 checks) | passing on the RTL of be23116 (`make link-test`), not yet run in CI | `runs/link-training.md` |
-| Single-board testbench, nine cases, 10,855 checks | passing in CI | `tb/top`, `runs/ci.md` |
+| Single-board testbench, nine cases, 10,855 checks in the CI runs of `runs/ci.md`; `ctrl_reset_in_flight` (891 checks) and `session_reboot` (257) run outside CI at 7469fa9 | passing | `tb/top`, `runs/ci.md`, `doc/protocol_models.rst` |
 | Single-board testbench in 160 MHz mode, five cases, 8,623 checks, and `train_in_return`, 1,225 checks | passing outside CI on the RTL of 3e6e20a; `end_160` and `train_in_return` are in the CI list but have not run there | `runs/tb-board.md` |
 | Replays of protocol counterexamples: stale buffer entry, mid-second release | passing in CI (cases `stale_entry`, `mid_second_release`) | `doc/protocol_models.rst` |
 | Replays of the jump counterexamples in the board testbench, cases `jump_forward` (657 checks, in CI) and `jump_back` (660 checks, outside CI) | passing on the RTL of 517f3a7 | `doc/protocol_models.rst`, `runs/tb-top-jumps.md` |
-| Replay of a ctrl reset with requests in flight | **not replayed** (known issue 8) | `doc/protocol_models.rst` |
+| Replays of a ctrl reset with a sync and a write in flight, and of `control_session_reused` across a reboot | passing (cases `ctrl_reset_in_flight`, `session_reboot`) | `doc/protocol_models.rst` |
 | Eight-board ring testbench, base case (station beamlets and the 96 x 96 matrix of four subbands against the model), 7,392 checks | passing in CI | `tb/ring`, `runs/tb-ring.md` |
 | Eight-board ring testbench, `links_lost` (free oscillators, every filterbank link lost and restored), 9,914 checks | passing outside CI on the RTL of 3e6e20a; with the free-running reads from the model, run to 2,100 us only (known issue 5) | `runs/tb-ring.md`, `runs/tb-top-jumps.md` |
 | Eight-board ring testbench, `matrix` case | not run (known issue 5) | |
@@ -71,11 +71,11 @@ what is open at the commit that last changed this file:
 | Smoke test of the synthesized netlist with traffic at position 7, against the model and the RTL | passing outside CI (29 checks), control path alone passing in CI (23 checks) | `runs/smoke.md` |
 | Flash image from `ecpmulti` with its layout check | passing (`make flash-image`, tested in CI) | `doc/interface.rst` |
 | Board cases of refused and malformed control requests, `ctrl_frames` 1,488 and `ctrl_arms` 1,134 checks | passing at 98d5468, run outside CI; listed in CI, where they have not run yet | `runs/coverage.md` |
-| Oversized frame and wrong UDP checksum on the control port (`ctrl_misses`) | **not met** (known issue 14) | `doc/interface.rst` |
+| Oversized frame and wrong UDP checksum on the control port (`ctrl_limits`, 239 checks) | passing on the RTL of the commit that adds the UDP checksum, outside CI | `doc/interface.rst` |
 | Line coverage of the RTL by the testbenches (90% required) | 97.8% (3,773 of 3,858 lines) on the RTL of 3e6e20a, with only the two CRC files below 90% | `runs/coverage.md` |
 | Out-of-context timing of every unit at a third above its clock | met on grade 8 and grade 7 at the commits that timed each unit; the units changed since 8d5d405 were timed only in the whole design, except corr_cell and beamlet_packer on grade 7; the timebase, first timed alone at 517f3a7, **misses** on grade 7 at 131.5 MHz (known issue 2) | `runs/ooc-units.md` |
-| Whole design placed, routed and packed on grade 8, no allow-fail option | every clock met on all four seeds (core 112.7, 120.6, 119.4, 107.8 MHz), all pack | `runs/pnr-grade8.md` |
-| Whole design on grade 7, no allow-fail option | every clock met on the committed seed 2 and on seed 3 (core 108.5, 109.0 MHz); seed 1 misses fb_b (143.5) and seed 4 the core (97.0) | `runs/pnr-grade7.md` |
+| Whole design placed, routed and packed on grade 8, no allow-fail option | every clock met on all four seeds (core 112.7, 120.6, 119.4, 107.8 MHz), all pack, at 3e6e20a; at 7469fa9 seed 2 meets every clock (core 128.5 MHz), other seeds and packing not run | `runs/pnr-grade8.md` |
+| Whole design on grade 7, no allow-fail option | every clock met on the committed seed 2 and on seed 3 (core 108.5, 109.0 MHz) at 3e6e20a; seed 1 misses fb_b (143.5) and seed 4 the core (97.0). At 7469fa9 seeds 1 to 3 miss a link SCLK (**not met**, known issue 2) | `runs/pnr-grade7.md` |
 | Hold, from nextpnr's routed min-delay analysis with `flow/check_hold.py` | no violation on any seed of either grade; skew inside a clock tree not modelled (known issue 2) | `runs/pnr-grade8.md` |
 | Crossing check on the routed design (every crossing listed, synchronized, within its bound) | passing on every seed that routes, both grades (56 synchronizers, 27 table rows) | `runs/pnr-grade8.md` |
 | Pulse-width check | passing on every seed that routes, both grades (383 checks) | `runs/pnr-grade8.md` |
@@ -92,8 +92,8 @@ what is open at the commit that last changed this file:
    core margin on the passing seeds is about 8%. The timebase alone reaches 131.5 MHz on
    grade 7 against its 133 MHz out-of-context target, through the 50-bit report compare and
    the choice of the first frame's cycle (`runs/ooc-units.md`), and is not yet restructured.
-   A registered copy of each domain's reset
-   for every unit is the next fix and is not applied. Hold is checked by nextpnr's own
+   On the RTL of 7469fa9 (ctrl reset and session draw, before the reset copies) seeds 1, 2
+   and 3 of grade 7 each missed a link SCLK on link receiver paths. Hold is checked by nextpnr's own
    min-delay analysis, which gives the ECP5 global clock network no delay, so skew inside
    one clock tree is not in the check.
 3. While ticks return to their phase at `MIN_SPACING` in 200 MHz mode, ring frames are only
@@ -124,15 +124,14 @@ what is open at the commit that last changed this file:
    the free-running reads, `links_lost` has been run for its first 2,100 of 3,204 us only
    (`runs/tb-top-jumps.md`).
 6. Resources: the control, timebase, register bus and flash units use about 3,900 LUTs
-   against 2,500, the ring transmitter 10 EBR against 2.
+   against 2,500, the ring transmitter 10 EBR against 2. The ctrl reset and the session
+   draw added 151 LUT4 and 237 flip-flops to the synthesized design (17,795 LUT4 at
+   7469fa9 against 17,644 in run 10 at 3e6e20a, `runs/pnr-grade8.md`).
 7. Accumulator tags alias after 16 jumps or core resets without a write to the bank
    (review row 14).
 8. Release items not done or not whole: coverage is measured by line only, outside CI
    (`make coverage`). The ring cases run in 200 MHz mode only, and five board cases also
-   in 160 MHz mode. The
-   ctrl reset with a sync and a write in flight is a listed miss (`ctrl_reset_in_flight`,
-   strict xfail), because the ctrl domain has no reset after power-on that the bench can
-   drive. Boot and fallback of the flash image have not been tried on a board.
+   in 160 MHz mode. Boot and fallback of the flash image have not been tried on a board.
 9. The crossing check times the toggle of each handshake but not the data word it carries,
    nor FIFO memory reads, and its clock skew (0.5 ns a tree) is an assumed figure. The PLL
    simulation model rounds half periods to whole picoseconds, so clock drift in the board
@@ -140,10 +139,12 @@ what is open at the commit that last changed this file:
 10. `RESET_STATUS` bit 6 during an eth_rx pulse cannot be seen through the control port,
     because a request takes longer to parse than the pulse lasts. Only the clearing is
     checked.
-11. The only ctrl reset after power-up is a reconfiguration, which also restarts the session
-    LFSR from its initial value. A stale sync that runs at the same ctrl cycle after
-    configuration as the original one draws the old session again, so across a reboot
-    the replay case `control_session_reused` is closed only by timing.
+11. A session drawn before the timebase is seated comes from an LFSR that restarts at
+    configuration. Across a reboot, an unseated stale sync that executes at the same ctrl
+    cycle after configuration as the original draws the old session again, so there the
+    replay case `control_session_reused` is closed only by timing. Seated sessions are the
+    station time and are safe by design within 2^13 seconds (`doc/interface.rst`, Replay).
+    No case floods the control port with long frames during a ctrl reset (review row 31).
 12. `ecpmulti` sets the update image's boot address to the golden image, so a `REBOOT` from
     the update image is expected to load the golden image, and a second `REBOOT` the update
     (`doc/interface.rst`, Flash access).
@@ -152,18 +153,14 @@ what is open at the commit that last changed this file:
     jitter, and checks 76 blocks of traffic at one ring position, with weighted sums in the
     last six (`runs/smoke.md`). The board and ring testbenches compile every file in
     `tb/sim_models`, so a stray file there breaks their build.
-14. The control port executes two kinds of request that `doc/interface.rst` drops: a
-    frame longer than 1,518 bytes with its FCS, and a request with a wrong nonzero UDP
-    checksum, which it does not check. A frame of 1,519 bytes was executed and one of 2,104
-    bytes dropped, and the receive side reads as dropping from 2,048 bytes on.
-    Both are listed misses in `ctrl_misses` (strict xfail). No case fills the control
-    port's receive FIFO, so the drop of a frame that finds it full is not simulated.
+14. No case fills the control port's receive FIFO, so the drop of a frame that finds it
+    full is not simulated.
 
 ## Tests in CI
 
 `make test` runs `flow/run_suite.py`, which runs side by side, each with its own log in
 `build/suite`: the model's unit tests, the pin, timing-check and flash-image tests, the
-planted faults, the lint of the whole RTL, the unit testbenches, the link training cases, fourteen cases of the
+planted faults, the lint of the whole RTL, the unit testbenches, the link training cases, sixteen cases of the
 single-board testbench, the base case of the eight-board ring testbench, the four-state run,
 and the whole-design synthesis with the netlist smoke test, place and route and pack with
 the pulse-width and hold checks. It ends on one line of passed and failed steps. Shortened seconds of 41 and 40 blocks (even and odd) in the ring testbench

@@ -24,7 +24,7 @@ Every ring frame matched the model in both cases, including both copies of (22, 
 specification asks for, and the RTL gives 1a, with both links Candidate. The timebase takes
 the links that carry the jump's first block as good for that block (`good_a` and `good_b`
 for `KIND_JUMP` in `rtl/core/timebase.v`). The RTL was not changed. The case is a strict
-xfail in `tb/top/test_board.py` and review row 27.
+xfail in `tb/top/test_board.py` and review row 33.
 
 The upstream frames of both cases arrive 1 us later than in the other board cases. Without
 that, the free ticks of a board a block fast would come about 0.1 us after the completion of

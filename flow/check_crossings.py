@@ -611,6 +611,340 @@ def evaluate(group, skew, clock_out):
     return delay, delay_limit, spread, spread_limit, problems
 
 
+# DATA PATHS
+# Every path between two clock domains that does not end on a _sync0 flop is
+# traced from the launching flop or memory to the capturing pin. The write
+# pins of a distributed RAM end a path, and the RAM output starts one at its
+# write clock, because the word is latched on WCK.
+FLOP_PINS = ("DI", "M", "CE", "LSR")
+DPRAM_WRITE_PINS = ("WD", "WAD0", "WAD1", "WAD2", "WAD3", "WRE")
+EBR_PIN = re.compile(r"(DI|AD|WE|CE|OCE|RST|CS)([AB])\d*")
+HOLD = re.compile(r"^(.*)\.data_hold(\[\d+\])?$")
+MEMORY = re.compile(r"^(.*)\.memory\b")
+HARD_CLOCKS = {"IOLOGIC": ("CLK",), "SIOLOGIC": ("CLK",), "MULT18X18D": ("CLK0", "CLK1", "CLK2", "CLK3"),
+               "ALU54B": ("CLK0", "CLK1", "CLK2", "CLK3")}
+
+
+def cell_delays(speed):
+    """Worst delays of the cells on a data path and the flop setup and hold, in ns."""
+    with open(speed_folder(speed) / "cells.json") as source:
+        cells = json.load(source)
+
+    def worst(keys, accept):
+        values = [value for key in keys for entry in cells.get(key, [])
+                  if entry["type"] == "IOPath" and accept(entry["from_pin"], entry["to_pin"])
+                  for value in entry["rising"] + entry["falling"]]
+        if not values:
+            raise ValueError(f"no {', '.join(keys)} delay in {speed_folder(speed) / 'cells.json'}")
+        return max(values) / 1000
+
+    def flop(field):
+        values = [max(entry[field]) for entry in cells.get("SLOGICB", [])
+                  if entry["type"] == "SetupHold" and re.fullmatch(r"(DI|M)[01]|CE", entry.get("pin", ""))]
+        if not values:
+            raise ValueError(f"no SLOGICB {field} time in {speed_folder(speed) / 'cells.json'}")
+        return max(values) / 1000
+
+    ebr = [key for key in cells if key.startswith("DP16KD")]
+    return {
+        "logic": worst(("SLOGICB", "SCCU2C", "SDPRAME"), lambda start, end: start not in ("CLK", "WCK")),
+        "dpram": worst(("SDPRAME",), lambda start, end: start == "WCK"),
+        "ebr": worst(ebr, lambda start, end: start.startswith("CLK")),
+        "multiplier": worst([key for key in cells if key.startswith("MULT18X18D")], lambda start, end: True),
+        "setup": flop("setup"),
+        "hold": flop("hold"),
+    }
+
+
+class Launch:
+    def __init__(self, cell, domain, kind, delay):
+        self.cell, self.domain, self.kind, self.delay = cell, domain, kind, delay
+
+    def key(self):
+        return (self.cell, self.kind)
+
+
+class DataPaths:
+    def __init__(self, netlist, clocks, domains, pins, delays, late_out):
+        self.netlist = netlist
+        self.clocks = clocks
+        self.domains = domains
+        self.pins = pins
+        self.delays = delays
+        self.late_out = late_out
+        self.launches = {}
+        self.arrivals = {}
+        self.problems = set()
+
+    def domain(self, cell_name, pin):
+        bit = self.netlist.bit(cell_name, pin)
+        return domain_of(self.clocks.of(bit), self.domains) if bit is not None else None
+
+    def port_clock(self, cell_name, pin):
+        """Clock pin of the block RAM port that a pin belongs to."""
+        parameters = self.netlist.cells[cell_name]["parameters"]
+        wide = 36 in (parameter(parameters.get("DATA_WIDTH_A", 18)), parameter(parameters.get("DATA_WIDTH_B", 18)))
+        # At 36 bits the block RAM is one write port A and one read port B,
+        # and both halves of the data buses belong to them.
+        if wide and pin.startswith("DI"):
+            return "CLKA"
+        if wide and pin.startswith("DO"):
+            return "CLKB"
+        match = EBR_PIN.fullmatch(pin) or re.fullmatch(r"(DO)([AB])\d*", pin)
+        return "CLK" + match.group(2)
+
+    def used_domains(self, cell_name, prefix):
+        cell = self.netlist.cells[cell_name]
+        found = set()
+        for pin, bits in cell["connections"].items():
+            if not pin.startswith(prefix) or not bits or not isinstance(bits[0], int):
+                continue
+            if prefix == "DO" and not self.netlist.users.get(bits[0]):
+                continue
+            if prefix == "DI" and constant(self.netlist, bits[0]) is not None:
+                continue
+            found.add(self.domain(cell_name, self.port_clock(cell_name, pin)))
+        return found
+
+    def inputs(self, cell_name):
+        """Inputs that pass through a cell without a clock."""
+        cell = self.netlist.cells[cell_name]
+        kind = cell["type"]
+        skip = ("WCK", "WRE", "WD", "WAD0", "WAD1", "WAD2", "WAD3") if kind == "TRELLIS_COMB" else HARD_CLOCKS.get(kind, ())
+        found = []
+        for pin, bits in cell["connections"].items():
+            if cell["port_directions"].get(pin) != "input" or pin in skip:
+                continue
+            for bit in bits:
+                if isinstance(bit, int) and constant(self.netlist, bit) is None:
+                    found.append((pin, bit))
+        return found
+
+    def sources(self, bit):
+        """Launches that reach a net, each with its latest arrival at the driver output."""
+        if bit in self.arrivals:
+            return self.arrivals[bit]
+        pending = [(bit, False)]
+        while pending:
+            current, expanded = pending.pop()
+            if current in self.arrivals:
+                continue
+            driver = self.netlist.drivers.get(current)
+            if driver is None or constant(self.netlist, current) is not None:
+                self.arrivals[current] = {}
+                continue
+            cell_name, port = driver
+            kind = self.netlist.cells[cell_name]["type"]
+            mode = str(parameter(self.netlist.cells[cell_name]["parameters"].get("MODE", "LOGIC")))
+            own = []
+            through = []
+            cell_delay = 0.0
+            if kind == "TRELLIS_FF":
+                own.append(Launch(cell_name, self.domain(cell_name, "CLK"), "register", self.late_out))
+            elif kind == "TRELLIS_COMB":
+                through = self.inputs(cell_name)
+                cell_delay = self.delays["logic"]
+                if mode == "DPRAM":
+                    own.append(Launch(cell_name, self.domain(cell_name, "WCK"), "distributed RAM", self.delays["dpram"]))
+            elif kind == "TRELLIS_RAMW":
+                through = self.inputs(cell_name)
+            elif kind == "DP16KD":
+                if port.startswith("DO"):
+                    own.append(Launch(cell_name, self.domain(cell_name, self.port_clock(cell_name, port)), "block RAM",
+                                      self.delays["ebr"]))
+            elif kind in HARD_CLOCKS:
+                for pin in HARD_CLOCKS[kind]:
+                    if self.netlist.bit(cell_name, pin) is not None:
+                        own.append(Launch(cell_name, self.domain(cell_name, pin), kind, 0.0))
+                if kind in ("MULT18X18D", "ALU54B"):
+                    through = self.inputs(cell_name)
+                    cell_delay = self.delays["multiplier"]
+            if not expanded and through:
+                pending.append((current, True))
+                pending += [(upstream, False) for _, upstream in through if upstream not in self.arrivals]
+                continue
+
+            result = {}
+            for launch in own:
+                result[launch.key()] = (launch, launch.delay)
+            for pin, upstream in through:
+                route = self.route(cell_name, pin)
+                for key, (launch, arrival) in self.arrivals.get(upstream, {}).items():
+                    value = arrival + route + cell_delay
+                    if key not in result or result[key][1] < value:
+                        result[key] = (launch, value)
+            self.arrivals[current] = result
+        return self.arrivals[bit]
+
+    def route(self, cell_name, pin):
+        delay = self.pins.get(cell_name, {}).get(pin)
+        if delay is None:
+            self.problems.add(f"no routed delay for {cell_name}.{pin}")
+            return 0.0
+        return delay
+
+    def endpoints(self, skipped):
+        """Capturing pins with the domain of their clock."""
+        for cell_name, cell in sorted(self.netlist.cells.items()):
+            kind = cell["type"]
+            if kind == "TRELLIS_FF" and cell_name not in skipped:
+                domain = self.domain(cell_name, "CLK")
+                for pin in FLOP_PINS:
+                    if pin == "LSR" and self.netlist.bit(cell_name, pin) in skipped:
+                        continue
+                    yield cell_name, pin, domain
+            elif kind == "TRELLIS_COMB" and str(parameter(cell["parameters"].get("MODE", "LOGIC"))) == "DPRAM":
+                domain = self.domain(cell_name, "WCK")
+                for pin in DPRAM_WRITE_PINS:
+                    yield cell_name, pin, domain
+            elif kind == "DP16KD":
+                for pin in cell["connections"]:
+                    match = EBR_PIN.fullmatch(pin)
+                    if match and cell["port_directions"].get(pin) == "input":
+                        yield cell_name, pin, self.domain(cell_name, self.port_clock(cell_name, pin))
+
+    def crossings(self, skipped):
+        """Every endpoint reached from a launch of another known domain, with the launch and arrival."""
+        known = set(self.domains.values())
+        found = []
+        for cell_name, pin, domain in self.endpoints(skipped):
+            bit = self.netlist.bit(cell_name, pin)
+            if bit is None or domain not in known:
+                continue
+            route = None
+            for launch, arrival in self.sources(bit).values():
+                if launch.domain in known and launch.domain != domain:
+                    if route is None:
+                        route = self.route(cell_name, pin)
+                    found.append((cell_name, pin, domain, launch, arrival + route))
+        return found
+
+    def reaches(self, cell_name, source):
+        """Whether a register whose output is named by the pattern feeds a flop through logic."""
+        queue = [self.netlist.bit(cell_name, pin) for pin in ("DI", "M", "CE")]
+        seen = set()
+        while queue:
+            current = queue.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            driver = self.netlist.drivers.get(current)
+            if driver is None:
+                continue
+            if self.netlist.cells[driver[0]]["type"] == "TRELLIS_FF":
+                if alias(self.netlist, driver[0], source):
+                    return True
+            elif self.netlist.cells[driver[0]]["type"] == "TRELLIS_COMB":
+                queue += [upstream for _, upstream in self.inputs(driver[0])]
+        return False
+
+
+def alias(netlist, cell_name, pattern):
+    """Match of the pattern on a name of the flop or of its output."""
+    q = netlist.bit(cell_name, "Q")
+    names = [re.sub(r"_TRELLIS_FF_Q(_\d+)?$", "", cell_name)] + (netlist.names.get(q, []) if q is not None else [])
+    for name in names:
+        match = pattern.search(name)
+        if match:
+            return match
+    return None
+
+
+class DataGroup:
+    def __init__(self, instance, kind, source, destination):
+        self.instance, self.kind, self.source, self.destination = instance, kind, source, destination
+        self.paths = []
+        self.bound = None
+        self.problems = []
+        self.note = ""
+
+
+def data_groups(netlist, paths, found, groups, skew, early_out, delays):
+    """Sort the data paths by the crossing that guards them and bound each one."""
+    synchronizers = {group.name: group for group in groups}
+    sorted_groups = {}
+    for cell_name, pin, domain, launch, arrival in found:
+        hold = alias(netlist, launch.cell, HOLD) if launch.kind == "register" else None
+        memory = MEMORY.search(launch.cell) if launch.kind in ("distributed RAM", "block RAM") else None
+        if hold:
+            instance, kind = hold.group(1), "handshake"
+        elif memory:
+            instance, kind = memory.group(1), "fifo"
+        else:
+            instance, kind = launch.cell, "unsynchronized"
+        key = (instance, kind, launch.domain, domain)
+        if key not in sorted_groups:
+            sorted_groups[key] = DataGroup(*key)
+        sorted_groups[key].paths.append((cell_name, pin, launch, arrival))
+
+    for group in sorted_groups.values():
+        names = {"handshake": ".request_sync0", "fifo": ".wr_gray_sync0"}
+        if group.kind == "unsynchronized":
+            group.problems.append(f"path from {group.source} to {group.destination} passes no synchronizer")
+            continue
+        toggle = synchronizers.get(group.instance + names[group.kind])
+        if toggle is None or toggle.source != group.source or toggle.destination != group.destination:
+            group.problems.append(f"no synchronizer {group.instance}{names[group.kind]} from {group.source} to {group.destination}")
+            continue
+        first = toggle.bits[0]
+        period = 1e3 / first.clock.frequency if first.clock and first.clock.frequency else None
+        routes = [bit.route for bit in toggle.bits if bit.route is not None]
+        if period is None or not routes:
+            group.problems.append(f"{toggle.name} has no destination period or routed delay")
+            continue
+        cycles = 2 if group.kind == "handshake" else 3
+        group.bound = early_out + min(routes) - delays["hold"] + cycles * period - delays["setup"] - 2 * skew
+        group.note = (f"{toggle.name} arrives after {early_out + min(routes):.2f} ns, "
+                      f"captured {cycles} cycles of {period:.2f} ns later")
+        for cell_name, pin, launch, arrival in group.paths:
+            if group.kind == "handshake":
+                request = re.compile(re.escape(group.instance) + r"\.request_sync1$")
+                if not paths.reaches(cell_name, request):
+                    group.problems.append(f"{cell_name} captures the data without the request toggle")
+            elif not cell_name.startswith(group.instance + "."):
+                group.problems.append(f"{cell_name} reads the FIFO memory outside the FIFO")
+    return sorted(sorted_groups.values(), key=lambda group: (group.kind, group.instance, group.destination))
+
+
+def block_ram_fifos(netlist, paths, groups, skew, early_out, delays):
+    """Block RAM of each FIFO with the time from its write to the first read, and the other dual-clock block RAMs."""
+    synchronizers = {group.name: group for group in groups}
+    fifos, others = [], []
+    for cell_name, cell in sorted(netlist.cells.items()):
+        if cell["type"] != "DP16KD":
+            continue
+        writes = paths.used_domains(cell_name, "DI")
+        reads = paths.used_domains(cell_name, "DO") - writes
+        if len(writes) != 1 or not reads:
+            continue
+        write_domain = writes.pop()
+        if len(reads) != 1:
+            others.append((cell_name, write_domain, ", ".join(sorted(map(str, reads)))))
+            continue
+        read_domain = reads.pop()
+        memory = MEMORY.search(cell_name)
+        toggle = synchronizers.get(memory.group(1) + ".wr_gray_sync0") if memory else None
+        if toggle is None:
+            others.append((cell_name, write_domain, read_domain))
+            continue
+        group = DataGroup(memory.group(1), "fifo", write_domain, read_domain)
+        group.paths.append((cell_name, "DO", Launch(cell_name, write_domain, "block RAM", 0.0), None))
+        first = toggle.bits[0]
+        routes = [bit.route for bit in toggle.bits if bit.route is not None]
+        source_clock = first.source_clock
+        if toggle.source != write_domain or toggle.destination != read_domain or not routes \
+                or not (first.clock and first.clock.frequency) or not (source_clock and source_clock.frequency):
+            group.problems.append(f"{toggle.name} does not cross from {write_domain} to {read_domain} with known clocks")
+        else:
+            period = 1e3 / first.clock.frequency
+            group.bound = early_out + min(routes) - delays["hold"] + 3 * period - 2 * skew
+            group.write_period = 1e3 / source_clock.frequency
+            group.note = (f"{toggle.name} arrives after {early_out + min(routes):.2f} ns, the word is read 3 cycles "
+                          f"of {period:.2f} ns later and needs one write cycle of {group.write_period:.2f} ns (assumed)")
+        fifos.append(group)
+    return fifos, others
+
+
 def known_names(netlist, domains):
     """Domains, PLL locks and input ports that a table row may name."""
     known = set(domains.values()) | set(LOCKS.values())
@@ -655,8 +989,12 @@ def main():
             dump = args.dump or args.routed.with_name(args.routed.stem + ".crossings.json")
             run_dump(args.routed, netlist, dump)
         with open(dump) as source:
-            records = {record["cell"]: record for record in json.load(source)["records"]}
+            dumped = json.load(source)
+        records = {record["cell"]: record for record in dumped["records"]}
+        delays = cell_delays(speed)
         bits = collect(netlist, clocks, domains, records, lut_delay)
+        if "pins" not in dumped:
+            raise ValueError(f"{dump}: the routed delay dump has no pin delays")
     except (OSError, ValueError, KeyError, subprocess.TimeoutExpired) as error:
         sys.exit(f"check_crossings: {error}")
     if not bits:
@@ -678,7 +1016,8 @@ def main():
     skew = args.clock_skew
     print(f"Crossings on grade {speed}, bounds from {args.table}")
     print(f"Clock-to-out {early_out:.3f} to {late_out:.3f} ns and LUT {lut_delay:.3f} ns (SLOGICB, {speed_folder(speed) / 'cells.json'}).")
-    print(f"Clock skew is assumed to be {skew:.2f} ns on each global clock tree, because nextpnr gives the global network no delay.")
+    print(f"Clock skew is assumed to be {skew:.2f} ns on each global clock tree, because nextpnr gives the global network no delay"
+          f" and the Trellis interconnect data for grade {speed} have no class for it.")
     for problem in table_problems:
         print(f"  table: {problem}  FAIL")
     width = max(len(group.name) for group in groups)
@@ -715,6 +1054,46 @@ def main():
     for message in missing:
         print(f"  {message}  FAIL")
         failures.append(message)
+
+    # Data words
+    skipped = {bit.cell for bit in bits} | {async_reset(netlist, bit.cell) for bit in bits} - {None}
+    paths = DataPaths(netlist, clocks, domains, dumped["pins"], delays, late_out)
+    try:
+        found = paths.crossings(skipped)
+        data = data_groups(netlist, paths, found, groups, skew, early_out, delays)
+        fifos, others = block_ram_fifos(netlist, paths, groups, skew, early_out, delays)
+    except (KeyError, ValueError) as error:
+        sys.exit(f"check_crossings: data paths not traced: {error}")
+    print(f"Data paths between domains, {len(found)} in all (slice setup {delays['setup']:.3f} ns, hold {delays['hold']:.3f} ns,"
+          f" distributed RAM WCK to F {delays['dpram']:.3f} ns, logic {delays['logic']:.3f} ns a cell)")
+    print(f"  {'Instance':{width}s} {'From':>10s} -> {'To':10s} {'Bits':>4s} {'Kind':9s} {'Delay':>6s} {'Bound':>6s}  Result")
+    for group in data + fifos:
+        arrivals = [arrival for _, _, _, arrival in group.paths if arrival is not None]
+        delay = max(arrivals) if arrivals else None
+        problems = list(group.problems)
+        if group.bound is not None and delay is not None and delay >= group.bound:
+            problems.append(f"data delay {delay:.2f} ns is not below {group.bound:.2f} ns")
+        if group.bound is not None and delay is None and group.bound <= group.write_period:
+            problems.append(f"write to read {group.bound:.2f} ns is not above one write cycle of {group.write_period:.2f} ns")
+        kind = group.kind if delay is not None or group.kind != "fifo" else "fifo EBR"
+        verdict = "FAIL" if problems else "PASS"
+        shown = f"{delay:6.2f}" if delay is not None else f"{'-':>6s}"
+        bound = f"{group.bound:6.2f}" if group.bound is not None else f"{'-':>6s}"
+        print(f"  {group.instance:{width}s} {str(group.source):>10s} -> {str(group.destination):10s} {len(group.paths):4d} "
+              f"{kind:9s} {shown} {bound}  {verdict}")
+        if group.note:
+            print(f"      {group.note}")
+        if delay is not None:
+            worst = max((path for path in group.paths if path[3] is not None), key=lambda path: path[3])
+            print(f"      worst from {worst[2].kind} {worst[2].cell} to {worst[0]}.{worst[1]}")
+        for problem in problems:
+            print(f"      {problem}")
+        failures += [f"{group.instance}: {problem}" for problem in problems]
+    for problem in sorted(paths.problems):
+        print(f"  {problem}  FAIL")
+        failures.append(problem)
+    for cell_name, write_domain, read_domain in others:
+        print(f"  note: dual-clock block RAM {cell_name}, written in {write_domain} and read in {read_domain}, is not timed here")
     for row in rows:
         if not row.synchronized:
             print(f"  row '{row.label()}' has no fabric synchronizer and no bound ({row.bound_text})")
@@ -722,9 +1101,11 @@ def main():
         print(f"  note: {note}")
 
     if failures:
-        print(f"check_crossings: FAIL, {len(failures)} problem{'s' if len(failures) != 1 else ''} in {len(groups)} synchronizers and {len(rows)} table rows")
+        print(f"check_crossings: FAIL, {len(failures)} problem{'s' if len(failures) != 1 else ''} in {len(groups)} synchronizers,"
+              f" {len(data) + len(fifos)} data crossings and {len(rows)} table rows")
         sys.exit(1)
-    print(f"check_crossings: PASS, {len(groups)} synchronizers with {sum(len(group.bits) for group in groups)} bits, {len(rows)} table rows")
+    print(f"check_crossings: PASS, {len(groups)} synchronizers with {sum(len(group.bits) for group in groups)} bits,"
+          f" {len(data) + len(fifos)} data crossings with {len(found)} paths, {len(rows)} table rows")
 
 
 if __name__ == "__main__":

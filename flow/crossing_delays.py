@@ -2,9 +2,6 @@ import json
 import os
 import re
 
-# Runs inside nextpnr-ecp5, either as --post-route or with --no-pack --run on
-# a routed JSON, and writes the routed delays that flow/check_crossings.py
-# reads to the file named by CROSSING_DELAYS.
 SYNC0 = re.compile(r"_sync0(\[\d+\])?$|_sync0_TRELLIS_FF_Q(_\d+)?$")
 DATA_PINS = ("DI", "M")
 LUT_INPUTS = ("A", "B", "C", "D")
@@ -85,5 +82,18 @@ for name, cell in ctx.cells:
             record["source"]["clock"] = clock_pin(driver.cell)
     records.append(record)
 
+# ROUTED DELAY OF EVERY PIN
+# Clock and constant nets are left out, because the data paths between the
+# synchronizers are traced through logic and memory only.
+pins = {}
+for name, net in ctx.nets:
+    driver = net.driver.cell
+    if driver is None or driver.type in ("DCCA", "TRELLIS_ECLKBUF", "ECLKSYNCB", "CLKDIVF") or name.startswith("$PACKER_"):
+        continue
+    for index in range(len(net.users)):
+        user = net.users[index]
+        if user.cell is not None:
+            pins.setdefault(user.cell.name, {})[user.port] = round(ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user)), 4)
+
 with open(os.environ.get("CROSSING_DELAYS", "crossing_delays.json"), "w") as output:
-    json.dump({"records": records}, output, indent=1)
+    json.dump({"records": records, "pins": pins}, output)

@@ -29,6 +29,19 @@ MISSING_ROW = """   * - ctrl
      - ``flag_sync``
      - 6.6 ns
 """
+SLOW_ROWS = """   * - ctrl
+     - core
+     - slow setting bit
+     - ``handshake``, data held
+     - ``slow_handshake``
+     - 20 ns
+   * - core
+     - ctrl
+     - slow setting acknowledge
+     - ``handshake``
+     - ``slow_handshake``
+     - 40 ns
+"""
 LOCK_ROW = """   * - PLL0 lock
      - ring_tx, core
      - loss of lock
@@ -51,7 +64,7 @@ def routed(tmp_path_factory):
     """Place and route each variant of the test design once, on grade 8."""
     folder = tmp_path_factory.mktemp("timing")
     designs = {}
-    for variant in ("BASE", "TX_400", "SKEWED_GRAY", "LOGIC_SYNC", "RESET_DATA"):
+    for variant in ("BASE", "TX_400", "SKEWED_GRAY", "LOGIC_SYNC", "RESET_DATA", "DATA_FAULTS"):
         netlist = folder / f"{variant}.json"
         result = subprocess.run(
             ["yosys", "-q", "-p",
@@ -158,6 +171,94 @@ def test_crossings_pass(routed, tmp_path):
     status = result_lines(result, "reset_status_sync.bits_sync0")
     assert sorted(line.split()[1] for line in status) == ["core", "ring_rx", "ring_tx"]
     assert "row: PLL0 lock -> ctrl: lock" in result.stdout
+    assert "3 data crossings with 12 paths" in result.stdout
+    for name, kind in (("setting_handshake", " handshake "), ("tx_fifo", " fifo "), ("rx_fifo", " fifo EBR ")):
+        line = data_line(result, name)
+        assert kind in line and line.endswith("PASS")
+
+
+# DATA WORDS
+def data_line(result, name):
+    start = next(index for index, line in enumerate(result.stdout.splitlines()) if line.startswith("Data paths"))
+    lines = [line for line in result.stdout.splitlines()[start:] if line.strip().startswith(name + " ")]
+    assert len(lines) == 1, result.stdout
+    return lines[0]
+
+
+def test_crossings_fail_on_slow_handshake_data_and_unsynchronized_path(routed, tmp_path):
+    result = crossings(routed["DATA_FAULTS"], table(tmp_path, SLOW_ROWS))
+    assert result.returncode == 1
+    slow = data_line(result, "slow_handshake")
+    assert " handshake " in slow and slow.endswith("FAIL")
+    assert data_line(result, "setting_handshake").endswith("PASS")
+    assert "data delay 3" in result.stdout or "data delay 2" in result.stdout
+    assert "path from core to ring_tx passes no synchronizer" in result.stdout
+    assert "tx_hold_TRELLIS_FF_Q.DI" in result.stdout
+    assert "FAIL, 2 problems in 18 synchronizers" in result.stdout
+
+
+def test_crossings_fail_on_slow_fifo_read(routed, base_delays, tmp_path):
+    dump = json.loads(base_delays.read_text())
+    slowed = 0
+    for cell, pins in dump["pins"].items():
+        if cell.startswith("tx_fifo.rd_data"):
+            for pin in pins:
+                pins[pin] += 25.0
+                slowed += 1
+    assert slowed
+    edited = tmp_path / "slow.json"
+    edited.write_text(json.dumps(dump))
+    result = crossings(routed["BASE"], TABLE, "--delays", edited)
+    assert result.returncode == 1
+    assert data_line(result, "tx_fifo").endswith("FAIL")
+    assert data_line(result, "setting_handshake").endswith("PASS")
+    assert "is not below 19." in result.stdout
+    assert "FAIL, 1 problem in 16 synchronizers" in result.stdout
+
+
+def test_crossings_fail_on_block_ram_fifo_and_handshake_with_large_skew(routed, base_delays):
+    result = crossings(routed["BASE"], TABLE, "--delays", base_delays, "--clock-skew", "12")
+    assert result.returncode == 1
+    assert data_line(result, "rx_fifo").endswith("FAIL")
+    assert "is not above one write cycle of 6.67 ns" in result.stdout
+    assert data_line(result, "setting_handshake").endswith("FAIL")
+
+
+def test_crossings_fail_on_handshake_capture_without_request(routed, base_delays, tmp_path):
+    design = json.loads(routed["BASE"].read_text())
+    cells = design["modules"]["top"]["cells"]
+    high = cells["$PACKER_VCC"]["connections"]["F"]
+    captures = [cell for name, cell in cells.items() if name.startswith("setting_handshake.dst_data")]
+    assert captures
+    for cell in captures:
+        cell["connections"]["CE"] = high
+    edited = tmp_path / "edited.json"
+    edited.write_text(json.dumps(design))
+    result = crossings(edited, TABLE, "--delays", base_delays)
+    assert result.returncode == 1
+    assert "captures the data without the request toggle" in result.stdout
+    assert data_line(result, "setting_handshake").endswith("FAIL")
+
+
+def test_crossings_fail_on_missing_pin_delay(routed, base_delays, tmp_path):
+    dump = json.loads(base_delays.read_text())
+    name = next(cell for cell in dump["pins"] if cell.startswith("setting_handshake.dst_data"))
+    del dump["pins"][name]
+    edited = tmp_path / "missing.json"
+    edited.write_text(json.dumps(dump))
+    result = crossings(routed["BASE"], TABLE, "--delays", edited)
+    assert result.returncode == 1
+    assert f"no routed delay for {name}." in result.stdout
+
+
+def test_crossings_fail_without_pin_delays(routed, base_delays, tmp_path):
+    dump = json.loads(base_delays.read_text())
+    del dump["pins"]
+    edited = tmp_path / "records.json"
+    edited.write_text(json.dumps(dump))
+    result = crossings(routed["BASE"], TABLE, "--delays", edited)
+    assert result.returncode != 0
+    assert "the routed delay dump has no pin delays" in result.stderr
 
 
 def test_crossings_fail_on_spread_of_gray_pointer(routed, tmp_path):

@@ -159,13 +159,28 @@ module crossing_top (
         .dst_clk(core_clk), .dst_rst(1'b0), .dst_valid(core_request), .dst_data(core_setting)
     );
 
+`ifdef DATA_FAULTS
+    // SLOW HANDSHAKE
+    // The data bit passes a chain of LUTs that is longer than the two core
+    // cycles between the arrival of the request and the capture.
+    wire slow_ready;
+    wire slow_bit;
+
+    slow_handshake slow_handshake (
+        .src_clk(clk_osc), .src_data(ctrl_count[0]), .src_ready(slow_ready),
+        .dst_clk(core_clk), .dst_data(slow_bit)
+    );
+`else
+    wire slow_bit = 1'b0;
+`endif
+
     // CORE TO RING TX
     reg  [7:0] core_mix;
     wire       tx_valid;
     wire [3:0] tx_nibble;
 
     always @(posedge core_clk)
-        core_mix <= (core_valid ? core_word : core_mix) ^ (core_request ? core_setting : 8'd0) ^ {7'd0, rx_seen_core};
+        core_mix <= (core_valid ? core_word : core_mix) ^ (core_request ? core_setting : 8'd0) ^ {6'd0, slow_bit, rx_seen_core};
 
     async_fifo #(.WIDTH(4), .DEPTH(16)) tx_fifo (
         .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(1'b1), .wr_data(core_mix[3:0] ^ core_mix[7:4]), .wr_ready(),
@@ -222,9 +237,16 @@ module crossing_top (
     // TRANSMIT
     reg [3:0] tx_hold;
 
+`ifdef DATA_FAULTS
+    // A core register read on the transmit clock without a synchronizer.
+    always @(posedge tx_sclk)
+        if (tx_valid)
+            tx_hold <= tx_nibble ^ {3'd0, core_mix[7]};
+`else
     always @(posedge tx_sclk)
         if (tx_valid)
             tx_hold <= tx_nibble;
+`endif
 
     ODDRX2F clock_out (
         .SCLK(tx_sclk), .ECLK(tx_eclk), .RST(1'b0),
@@ -276,6 +298,68 @@ module leaky_reset_sync (
         end
 
     assign reset = reset_sync1;
+
+endmodule
+`endif
+
+`ifdef DATA_FAULTS
+// Toggle handshake with a slow data path, named like the project's own.
+module slow_handshake #(
+    parameter STAGES = 40
+) (
+    input  wire src_clk,
+    input  wire src_data,
+    output wire src_ready,
+    input  wire dst_clk,
+    output reg  dst_data
+);
+
+    reg request = 1'b0;
+    reg acknowledge = 1'b0;
+    reg data_hold = 1'b0;
+
+    (* async_reg = "true" *) reg request_sync0 = 1'b0;
+    (* async_reg = "true" *) reg request_sync1 = 1'b0;
+    (* async_reg = "true" *) reg acknowledge_sync0 = 1'b0;
+    (* async_reg = "true" *) reg acknowledge_sync1 = 1'b0;
+
+    initial dst_data = 1'b0;
+
+    // DELAY CHAIN
+    wire [STAGES:0] chain;
+
+    assign chain[0] = data_hold;
+
+    genvar stage;
+    generate
+        for (stage = 0; stage < STAGES; stage = stage + 1) begin : delay
+            (* keep *) LUT4 #(.INIT(16'hAAAA)) buffer (
+                .A(chain[stage]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(chain[stage+1])
+            );
+        end
+    endgenerate
+
+    // SOURCE SIDE
+    assign src_ready = acknowledge_sync1 == request;
+
+    always @(posedge src_clk) begin
+        acknowledge_sync0 <= acknowledge;
+        acknowledge_sync1 <= acknowledge_sync0;
+        if (src_ready) begin
+            data_hold <= src_data;
+            request   <= !request;
+        end
+    end
+
+    // DESTINATION SIDE
+    always @(posedge dst_clk) begin
+        request_sync0 <= request;
+        request_sync1 <= request_sync0;
+        if (request_sync1 != acknowledge) begin
+            acknowledge <= request_sync1;
+            dst_data    <= chain[STAGES];
+        end
+    end
 
 endmodule
 `endif

@@ -50,6 +50,7 @@ timing-check: $(TOP_RUN).config
 	$(PYTHON) flow/check_hold.py $(TOP_RUN).log
 	$(PYTHON) flow/check_pulse_width.py $(TOP_RUN).json --log $(TOP_RUN).log --speed $(TOP_SPEED)
 	$(PYTHON) flow/check_crossings.py $(TOP_RUN).json
+	$(PYTHON) flow/io_budget.py $(TOP_RUN).json
 
 model:
 	protocol/run_models.sh

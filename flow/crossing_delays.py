@@ -83,16 +83,19 @@ for name, cell in ctx.cells:
     records.append(record)
 
 # ROUTED DELAY OF EVERY PIN
-# Clock and constant nets are left out, because the data paths between the
-# synchronizers are traced through logic and memory only.
+# Of a clock net only the I/O and clock cells are kept, for the interface
+# budgets, because the fabric flops add tens of thousands of zero delays.
+CLOCK_DRIVERS = ("DCCA", "TRELLIS_ECLKBUF", "ECLKSYNCB", "CLKDIVF")
+CLOCK_USERS = ("IOLOGIC", "SIOLOGIC", "DCCA", "TRELLIS_ECLKBUF", "ECLKSYNCB", "CLKDIVF", "EHXPLLL")
 pins = {}
 for name, net in ctx.nets:
     driver = net.driver.cell
-    if driver is None or driver.type in ("DCCA", "TRELLIS_ECLKBUF", "ECLKSYNCB", "CLKDIVF") or name.startswith("$PACKER_"):
+    if driver is None or name.startswith("$PACKER_"):
         continue
+    clock = driver.type in CLOCK_DRIVERS
     for index in range(len(net.users)):
         user = net.users[index]
-        if user.cell is not None:
+        if user.cell is not None and (not clock or user.cell.type in CLOCK_USERS):
             pins.setdefault(user.cell.name, {})[user.port] = round(ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user)), 4)
 
 with open(os.environ.get("CROSSING_DELAYS", "crossing_delays.json"), "w") as output:

@@ -341,3 +341,65 @@ the idle bank, and its view of the arm state moves through a Gray code:
 0 (bank 0 active), 1 (bank 0 active, armed), 3 (bank 1 active), 2 (bank 1
 active, armed). A stale view is always an earlier state, which either refuses
 the write or names the same idle bank.
+
+Data words
+~~~~~~~~~~
+
+A synchronizer makes the toggle or pointer safe, but the word it guards
+crosses without one, so the script also times every data path between two
+domains in the routed design. It traces each path from a flop, distributed
+RAM or block RAM output of one domain to a flop, RAM write pin or block RAM
+input of another, and adds the routed delay of every pin on the way and the
+worst cell delay of the grade for every LUT. A path that does not start at a
+handshake's ``data_hold`` register or a FIFO's memory fails, unless it ends on
+a ``_sync0`` flop and is timed as above.
+
+For a ``handshake`` (also inside ``config_sync``) the source loads
+``data_hold`` and flips ``request`` on the same edge, at time 0. The request
+reaches ``request_sync0`` after its earliest clock-to-out and routed delay
+``t_r``. The first destination edge that can take it comes no earlier than
+``t_r - t_hold``, because a flop sampling within its hold window may still
+resolve to the new value. ``request_sync1`` follows one destination period
+``T`` later and the capture register loads the word on the edge after that,
+so every data bit must settle before
+
+``t_data + t_setup + 2 t_skew < t_r - t_hold + 2 T``
+
+where ``t_data`` is the latest clock-to-out plus path delay of a data bit and
+``t_skew`` is the skew of one clock tree, counted once for each side. yosys
+merges some ``dst_data`` bits into the registers they feed (for example
+``core_registers.write``). Such a register is accepted only if the output of
+``request_sync1`` reaches its data or enable input. The other direction needs
+no check, because the source changes ``data_hold`` only after the acknowledge
+has come back through two source flops.
+
+For an ``async_fifo`` the write side stores the word and moves ``wr_gray`` on
+the same edge. The read side takes the pointer into ``wr_gray_sync0`` no
+earlier than ``t_p - t_hold``, into ``wr_gray_sync1`` one read period later,
+clears ``empty`` on the next edge and loads ``rd_data`` on the one after, so
+
+``t_mem + t_setup + 2 t_skew < t_p - t_hold + 3 T``
+
+with ``t_p`` the shortest pointer path over all bits. For distributed RAM,
+``t_mem`` is the WCK to F delay of the RAM (SDPRAME in the Trellis timing
+data) plus the routed path to ``rd_data``. A block RAM reads inside itself, so
+for ``control_port.request_fifo`` the script requires the time from the write
+edge to the first possible read edge, ``t_p - t_hold + 3 T - 2 t_skew``, to
+exceed one write period. The device data give no figure for a read on one
+port of a word just written on the other, so that one-period figure is
+assumed. A writer reuses an entry only after the read pointer has passed its
+own two flops, so an entry is never overwritten while it is read.
+
+The dual-clock block RAMs that no FIFO pointer guards (the weight memories,
+the response memory and the beamlet packet buffers) are listed by the script
+and not timed. Their rows above say what protects them.
+
+Clock skew
+~~~~~~~~~~
+
+The skew of a global clock tree is taken as 0.5 ns (assumed), and the script
+prints it as such. Neither tool gives a figure. nextpnr gives every pin on the
+global network zero delay (0.000 ns on all 113 synchronizer clock pins of
+both grades in run 10, seed 2), and the Trellis interconnect data of grades 7
+and 8 have delay classes for the fabric wires, slice and EBR only, none for
+the global spines and branches.

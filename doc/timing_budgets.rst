@@ -3,7 +3,10 @@ External timing budgets
 
 Every figure marked (assumed) is taken without a data sheet or measurement of
 the board and must be confirmed on hardware. The others follow from the
-specification or the device timing data that nextpnr uses.
+specification, the device timing data that nextpnr uses, or the routed
+design. ``flow/io_budget.py`` computes the LVDS and RGMII budgets below from a
+routed netlist and fails when a margin is negative or a figure cannot be
+read. ``make timing-check`` runs it on every routed seed.
 
 LVDS links
 ----------
@@ -38,52 +41,120 @@ training counts against the eye.
    * - Margin
      - 704
 
-Static skew after length matching must stay within the DELAYF range of 128
-steps, 3.2 ns (assumed step), including the forwarded clock's own insertion
-delay through ECLKSYNCB. Word alignment is per pair, so skew between pairs
-may exceed one unit interval.
-
-RGMII
------
-
-All three ports transmit with the data launched on PLL1's CLKOP and the
-clock on CLKOS at 90 degrees, 2 ns after the data at 125 MHz. The control
-port PHY adds its own receive clock delay (assumed RGMII-ID mode), so data
-are centred on ``eth2_rxc``.
+The DELAYF must also reach the middle of an eye whatever the static phase of
+the data against the forwarded clock. We require that the 128 steps cover the
+clock's insertion delay less the data input delay, the static skew and one
+more unit interval, so a whole eye always lies inside the range. Word
+alignment is per pair, so skew between pairs may exceed one unit interval.
+``flow/io_budget.py`` takes the insertion from the routed design (pad to
+ECLKSYNCB, edge clock buffer and IOLOGIC pins, less the pad to IOLOGIC data
+pin). The figures below are from run 10, seed 2, on both grades, read by
+``python3 flow/io_budget.py build/top/pnr_s8_seed2.json`` (and ``s7``) at the
+commit that added the script.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Transmit (ns)
-     - Receive (ns)
+     - ns
+   * - DELAYF range, 128 steps of 25 ps (assumed step)
+     - 3.200
+   * - Clock insertion less data input delay, worst pair (routed)
+     - 0.300
+   * - Static skew after length matching (assumed)
+     - 0.500
+   * - One unit interval
+     - 1.667
+   * - Range left
+     - 0.733
+
+The routed insertion is the same on both grades and for all three links,
+because nextpnr gives the dedicated clock wires fixed delays and the edge
+clock tree none. The Trellis timing data have no DELAYF step and no
+ECLKSYNCB delay, so the step and any insertion inside the edge clock tree
+beyond nextpnr's model are not checked. The range stays positive for up to
+0.73 ns of such delay.
+
+RGMII
+-----
+
+All three ports transmit with the data launched on PLL1's CLKOP and the
+clock on CLKOS. The control port PHY adds its own receive clock delay
+(assumed RGMII-ID mode), so data are centred on ``eth2_rxc``. The script
+reads the PLL phase from the routed netlist and the I/O paths from the routed
+delays and the Trellis timing data of the grade. Figures are from run 10,
+seed 2, read as above. Where the grades differ, grade 8 is given first.
+
+.. list-table:: Receive, ``eth2``
+   :header-rows: 1
+
+   * - Item
+     - ns
+     - Source
    * - Half period
-     - 4.0
-     - 4.0
-   * - Clock to data offset
-     - 2.0 from the PLL phase
-     - 2.0 from the PHY delay (assumed)
-   * - Output skew between data and clock pins (assumed)
-     - 0.5
-     -
-   * - PHY output skew (assumed)
-     -
-     - 0.5
-   * - Trace mismatch (assumed)
-     - 0.1
-     - 0.1
-   * - PHY setup and hold required (assumed)
-     - 1.0 and 0.8
-     -
-   * - FPGA input setup and hold (assumed)
-     -
-     - 0.5 and 0.5
+     - 4.000
+     - specification
+   * - Clock to data offset at the pins
+     - 2.000
+     - PHY delay (assumed)
+   * - PHY output skew
+     - 0.500
+     - assumed
+   * - Trace mismatch
+     - 0.100
+     - assumed
+   * - Clock insertion less data input delay, worst pin
+     - 0.250, 0.283
+     - routed (pad to DCCA 0.250) and input buffer spread
+   * - IDDRX1F setup and hold
+     - 0.305 and 0.197, 0.353 and 0.215
+     - device
    * - Setup margin
-     - 0.4
-     - 0.9
+     - 1.345, 1.330
+     -
    * - Hold margin
-     - 0.6
-     - 0.9
+     - 0.953, 0.902
+     -
+
+.. list-table:: Transmit, ``eth0``, ``eth1`` and ``eth2``
+   :header-rows: 1
+
+   * - Item
+     - ns
+     - Source
+   * - Half period
+     - 4.000
+     - specification
+   * - Clock to data offset
+     - 2.000
+     - PLL1 phase, CLKOS 1.25 VCO cycles after CLKOP
+   * - Output skew between data and clock pins
+     - 0.034, 0.007
+     - ODDRX1F and output buffer spread, routed difference
+   * - Skew between the CLKOP and CLKOS trees
+     - 0.500
+     - assumed
+   * - Trace mismatch
+     - 0.100
+     - assumed
+   * - PHY setup and hold
+     - 1.0 and 0.8
+     - assumed
+   * - Setup margin
+     - 0.366, 0.393
+     -
+   * - Hold margin
+     - 0.566, 0.593
+     -
+
+Every margin is positive with these figures, so no input delay is added and
+the PLL phase stays at 90 degrees. Note that nextpnr gives the global clock
+network no delay, so the receive insertion above holds only the pad to DCCA
+wire. The real insertion of the ``eth2_rxc`` tree is larger by an amount that
+no run gives, and it moves the receive window towards hold. The receive side
+keeps positive hold margin for up to 0.90 ns of it (grade 7). If a board
+measurement shows more, the five ``eth2`` data inputs need a fixed DELAYG of
+that amount less the margin, which costs setup margin one for one.
 
 SPI flash
 ---------

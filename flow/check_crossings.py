@@ -621,6 +621,7 @@ DPRAM_WRITE_PINS = ("WD", "WAD0", "WAD1", "WAD2", "WAD3", "WRE")
 EBR_PIN = re.compile(r"(DI|AD|WE|CE|OCE|RST|CS)([AB])\d*")
 HOLD = re.compile(r"^(.*)\.data_hold(\[\d+\])?$")
 MEMORY = re.compile(r"^(.*)\.memory\b")
+GUARDS = {"handshake": ".request_sync0", "fifo": ".wr_gray_sync0"}
 HARD_CLOCKS = {"IOLOGIC": ("CLK",), "SIOLOGIC": ("CLK",), "MULT18X18D": ("CLK0", "CLK1", "CLK2", "CLK3"),
                "ALU54B": ("CLK0", "CLK1", "CLK2", "CLK3")}
 
@@ -855,6 +856,7 @@ class DataGroup:
         self.instance, self.kind, self.source, self.destination = instance, kind, source, destination
         self.paths = []
         self.bound = None
+        self.write_period = None
         self.problems = []
         self.note = ""
 
@@ -878,13 +880,12 @@ def data_groups(netlist, paths, found, groups, skew, early_out, delays):
         sorted_groups[key].paths.append((cell_name, pin, launch, arrival))
 
     for group in sorted_groups.values():
-        names = {"handshake": ".request_sync0", "fifo": ".wr_gray_sync0"}
         if group.kind == "unsynchronized":
             group.problems.append(f"path from {group.source} to {group.destination} passes no synchronizer")
             continue
-        toggle = synchronizers.get(group.instance + names[group.kind])
+        toggle = synchronizers.get(group.instance + GUARDS[group.kind])
         if toggle is None or toggle.source != group.source or toggle.destination != group.destination:
-            group.problems.append(f"no synchronizer {group.instance}{names[group.kind]} from {group.source} to {group.destination}")
+            group.problems.append(f"no synchronizer {group.instance}{GUARDS[group.kind]} from {group.source} to {group.destination}")
             continue
         first = toggle.bits[0]
         period = 1e3 / first.clock.frequency if first.clock and first.clock.frequency else None

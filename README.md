@@ -73,6 +73,8 @@ changed this file:
 | Whole design on grade 7, no allow-fail option | every clock met on the committed seed 2 and on seed 3 (core 108.5, 109.0 MHz); seed 1 misses fb_b (143.5) and seed 4 the core (97.0) | `runs/pnr-grade7.md` |
 | Hold, from nextpnr's routed min-delay analysis with `flow/check_hold.py` | no violation on any seed of either grade; skew inside a clock tree not modelled (known issue 2) | `runs/pnr-grade8.md` |
 | Crossing check on the routed design (every crossing listed, synchronized, within its bound) | passing on every seed that routes, both grades (56 synchronizers, 27 table rows) | `runs/pnr-grade8.md` |
+| Data words of every handshake and FIFO memory reads within their protocol bounds, no other path between domains | passing on run 10, seed 2, both grades (11 data crossings, 451 paths) | `runs/pnr-grade8.md` |
+| Interface budgets from the routed design (`flow/io_budget.py`) | every margin positive on run 10, seed 2, both grades (7 budgets), assumed figures marked | `doc/timing_budgets.rst` |
 | Pulse-width check | passing on every seed that routes, both grades (383 checks) | `runs/pnr-grade8.md` |
 | Planted faults caught by the checks (3 rows) | passing in CI | `tests/cases/planted_bugs.tsv` |
 
@@ -119,10 +121,12 @@ changed this file:
    ctrl reset with a sync and a write in flight is a listed miss (`ctrl_reset_in_flight`,
    strict xfail), because the ctrl domain has no reset after power-on that the bench can
    drive. Boot and fallback of the flash image have not been tried on a board.
-9. The crossing check times the toggle of each handshake but not the data word it carries,
-   nor FIFO memory reads, and its clock skew (0.5 ns a tree) is an assumed figure. The PLL
-   simulation model rounds half periods to whole picoseconds, so clock drift in the board
-   testbench is applied on the station side.
+9. nextpnr gives the ECP5 global clock network no delay and the Trellis data have no figure
+   for it, so the crossing check's clock skew (0.5 ns a tree) is assumed, and the control
+   port's receive budget holds only for up to 0.90 ns of `eth2_rxc` tree insertion
+   (`doc/timing_budgets.rst`). The dual-clock block RAMs that no FIFO pointer guards are not
+   timed. The PLL simulation model rounds half periods to whole picoseconds, so clock drift
+   in the board testbench is applied on the station side.
 10. `RESET_STATUS` bit 6 during an eth_rx pulse cannot be seen through the control port,
     because a request takes longer to parse than the pulse lasts. Only the clearing is
     checked.

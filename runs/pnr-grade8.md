@@ -152,11 +152,53 @@ The eight logs of run 8 also pass it. nextpnr gives the global clock network no 
 skew inside one clock tree is not in the hold analysis. The I/O interfaces are covered by
 `doc/timing_budgets.rst`, not by this check.
 
+## Data words and interface budgets
+
+The crossing check used to time only the toggle or pointer of each crossing. It now also
+traces every path between two domains and bounds the data word of each handshake and the
+memory read of each asynchronous FIFO by the protocol (`doc/clocks.rst`, Data words).
+`flow/io_budget.py` takes the RGMII and LVDS figures of `doc/timing_budgets.rst` from the
+routed design. Both ran with the scripts at 326f2fe on the routed netlist of run 10, seed 2
+(RTL of 3e6e20a), and through `make timing-check TOP_SPEED=8` on a new route of 883edfb,
+seed 2, which met every clock (core 125.71 MHz):
+
+```
+python3 flow/check_crossings.py build/top/pnr_s8_seed2.json          run 10, seed 2
+  core_registers.request_handshake        ctrl -> core     56 handshake   1.68  20.03  PASS
+  ring_transmitter.line_fifo              core -> ring_tx  66 fifo        0.83  19.49  PASS
+  control_port.request_fifo             eth_rx -> ctrl      1 fifo EBR       - 119.86  PASS
+check_crossings: PASS, 56 synchronizers with 116 bits, 11 data crossings with 451 paths, 27 table rows
+python3 flow/io_budget.py build/top/pnr_s8_seed2.json
+  RGMII receive, eth2      setup margin 1.345 ns, hold margin 0.953 ns  PASS
+  RGMII transmit, eth0     setup margin 0.366 ns, hold margin 0.566 ns  PASS
+  LVDS link, fb_a          range left 0.733 ns                          PASS
+io_budget: PASS, 7 budgets
+```
+
+The tightest data bound is that of the ctrl to eth handshakes (1.38 ns against 15.71 ns on
+883edfb). Every data path is shorter than 1.8 ns, so the margins are
+set by the protocol and not by placement.
+
+| Check | Before | After |
+|---|---|---|
+| Handshake data words timed | none | 6 handshakes, 161 paths |
+| FIFO memory reads timed | none | 4 in distributed RAM (290 paths), 1 in block RAM |
+| Other paths between domains | not searched | searched, none found |
+| Interface figures from the routed design | none | receive clock insertion, transmit skew and PLL phase, LVDS insertion |
+
+The tests in `flow/tests/test_timing_checks.py` and `flow/tests/test_io_budget.py` see each
+new rule fail: a handshake with 32 ns of LUTs in its data path, a core register read on the
+transmit clock, a FIFO read slowed in the delay file, a capture flop without its request, a
+late receive clock, a forwarded clock beyond the DELAYF range, a PLL phase of 72 degrees and
+missing figures. Seeds 1, 3 and 4 of run 10 were not routed again, so the new checks have
+run on seed 2 only.
+
 ## Not run or not met
 
 - Hold inside a clock tree: nextpnr models no clock-tree delay on ECP5, so the hold check
   assumes zero skew between two flops of one global clock.
-- The crossing check does not time the data word of a handshake or FIFO memory reads, and
-  its clock skew figure (0.5 ns per clock tree) is assumed.
+- The clock skew of the crossing check (0.5 ns per clock tree) and the insertion of the
+  global and edge clock trees in the interface budgets are not modelled by nextpnr and stay
+  assumed. The dual-clock block RAMs that no FIFO pointer guards are listed, not timed.
 - No run used another placer or router option than `--placer static` with the default
   router.

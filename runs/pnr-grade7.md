@@ -126,7 +126,52 @@ check_pulse_width: PASS, 383 checks
 check_crossings: PASS, 56 synchronizers with 116 bits, 27 table rows
 ```
 
+## Data words and interface budgets
+
+The new data-word rules of the crossing check and `flow/io_budget.py` (`runs/pnr-grade8.md`)
+ran with the scripts at 326f2fe on the routed netlist of run 10, seed 2:
+
+```
+python3 flow/check_crossings.py build/top/pnr_s7_seed2.json          run 10, seed 2
+  core_registers.request_handshake        ctrl -> core     56 handshake   1.70  19.54  PASS
+  registers.address_handshake             ctrl -> eth      36 handshake   1.55  15.71  PASS
+  ring_transmitter.line_fifo              core -> ring_tx  66 fifo        0.94  19.71  PASS
+check_crossings: PASS, 56 synchronizers with 116 bits, 11 data crossings with 451 paths, 27 table rows
+python3 flow/io_budget.py build/top/pnr_s7_seed2.json
+  RGMII receive, eth2      setup margin 1.330 ns, hold margin 0.902 ns  PASS
+  RGMII transmit, eth0     setup margin 0.393 ns, hold margin 0.593 ns  PASS
+  LVDS link, fb_a          range left 0.733 ns                          PASS
+io_budget: PASS, 7 budgets
+```
+
+The grade-7 device data are slower (distributed RAM WCK to F 0.823 ns against 0.717 ns),
+but the data paths stay below 1.8 ns against bounds of 15.7 ns and more. The receive hold
+margin of 0.90 ns is the smaller of the two grades and is the figure that
+`doc/timing_budgets.rst` gives for the unmodelled `eth2_rxc` tree insertion.
+
+A new route of 883edfb on seed 2 (`make pnr TOP_SPEED=7`) missed the core at 93.69 MHz, so
+pnr.sh kept no netlist. Seed 3 (`make pnr timing-check TOP_SPEED=7 TOP_SEED=3`) met every
+clock (core 118.23 MHz, eth 149.37, ring_rx 160.23) and passed the hold, pulse-width,
+crossing and budget checks:
+
+```
+check_crossings: PASS, 56 synchronizers with 116 bits, 11 data crossings with 451 paths, 27 table rows
+  core_config.refresh                     ctrl -> core     29 handshake   1.75  19.55  PASS
+io_budget: PASS, 7 budgets
+```
+
+| Route | Commit | Seed | core (MHz) | Data crossings | Budgets |
+|---|---|---|---|---|---|
+| run 10 | 3e6e20a | 2 | 108.52 | 11 PASS | 7 PASS |
+| new | 883edfb | 2 | 93.69 FAIL | not run, no netlist | not run |
+| new | 883edfb | 3 | 118.23 | 11 PASS | 7 PASS |
+
 ## Not run or not met
+
+- At 883edfb the committed seed 2 misses the core (93.69 MHz) on grade 7. Seed 3 meets
+  every clock. Seeds 1 and 4 were not routed at 883edfb.
+- The clock skew of the crossing check and the insertion of the global and edge clock trees
+  in the interface budgets stay assumed, as on grade 8.
 
 - Seed 1 misses fb_b (143.47 MHz) and seed 4 the core (96.96 MHz) in run 10.
 - Hold inside a clock tree is not checked, because nextpnr gives the ECP5 global network no

@@ -150,7 +150,7 @@ margin of 0.90 ns is the smaller of the two grades and is the figure that
 `doc/timing_budgets.rst` gives for the unmodelled `eth2_rxc` tree insertion.
 
 A new route of 883edfb on seed 2 (`make pnr TOP_SPEED=7`) missed the core at 93.69 MHz, so
-pnr.sh kept no netlist. Seed 3 (`make pnr timing-check TOP_SPEED=7 TOP_SEED=3`) met every
+pnr.sh kept no netlist. Seed 3 (`make pnr` and `make timing-check`, `TOP_SPEED=7 TOP_SEED=3`) met every
 clock (core 118.23 MHz, eth 149.37, ring_rx 160.23) and passed the hold, pulse-width,
 crossing and budget checks:
 

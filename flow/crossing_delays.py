@@ -2,9 +2,6 @@ import json
 import os
 import re
 
-# Runs inside nextpnr-ecp5, either as --post-route or with --no-pack --run on
-# a routed JSON, and writes the routed delays that flow/check_crossings.py
-# reads to the file named by CROSSING_DELAYS.
 SYNC0 = re.compile(r"_sync0(\[\d+\])?$|_sync0_TRELLIS_FF_Q(_\d+)?$")
 DATA_PINS = ("DI", "M")
 LUT_INPUTS = ("A", "B", "C", "D")
@@ -85,5 +82,21 @@ for name, cell in ctx.cells:
             record["source"]["clock"] = clock_pin(driver.cell)
     records.append(record)
 
+# ROUTED DELAY OF EVERY PIN
+# Of a clock net only the I/O and clock cells are kept, for the interface
+# budgets, because the fabric flops add tens of thousands of zero delays.
+CLOCK_DRIVERS = ("DCCA", "TRELLIS_ECLKBUF", "ECLKSYNCB", "CLKDIVF")
+CLOCK_USERS = ("IOLOGIC", "SIOLOGIC", "DCCA", "TRELLIS_ECLKBUF", "ECLKSYNCB", "CLKDIVF", "EHXPLLL")
+pins = {}
+for name, net in ctx.nets:
+    driver = net.driver.cell
+    if driver is None or name.startswith("$PACKER_"):
+        continue
+    clock = driver.type in CLOCK_DRIVERS
+    for index in range(len(net.users)):
+        user = net.users[index]
+        if user.cell is not None and (not clock or user.cell.type in CLOCK_USERS):
+            pins.setdefault(user.cell.name, {})[user.port] = round(ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user)), 4)
+
 with open(os.environ.get("CROSSING_DELAYS", "crossing_delays.json"), "w") as output:
-    json.dump({"records": records}, output, indent=1)
+    json.dump({"records": records, "pins": pins}, output)

@@ -27,9 +27,16 @@ def ring_add(up_i, up_q, loc_i, loc_q):
     return sat(raw_i, RING_LIMIT), sat(raw_q, RING_LIMIT), int(over.sum())
 
 
-def requantize(s_i, s_q, shift):
-    rounded_i = round_half_away(np.asarray(s_i, np.int64), shift)
-    rounded_q = round_half_away(np.asarray(s_q, np.int64), shift)
+def requantize(s_i, s_q, shift, exponent=0):
+    s_i = np.asarray(s_i, np.int64)
+    s_q = np.asarray(s_q, np.int64)
+    dropped = shift + np.broadcast_to(np.asarray(exponent, np.int64), s_i.shape)
+    rounded_i = np.zeros_like(s_i)
+    rounded_q = np.zeros_like(s_q)
+    for bits in np.unique(dropped):
+        lane = dropped == bits
+        rounded_i[lane] = round_half_away(s_i[lane], int(bits))
+        rounded_q[lane] = round_half_away(s_q[lane], int(bits))
     clipped = (np.abs(rounded_i) > OUT_LIMIT) | (np.abs(rounded_q) > OUT_LIMIT)
     return sat(rounded_i, OUT_LIMIT), sat(rounded_q, OUT_LIMIT), int(clipped.sum())
 

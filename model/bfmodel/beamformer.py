@@ -21,3 +21,28 @@ def local_partial(x_i, x_q, w_i, w_q, link_valid):
     exact_i = product_i.reshape(6, 2, -1).sum(axis=0).T.ravel()
     exact_q = product_q.reshape(6, 2, -1).sum(axis=0).T.ravel()
     return round_half_away(exact_i, LOCAL_SHIFT), round_half_away(exact_q, LOCAL_SHIFT)
+
+
+# PARTIAL-SUM GRID
+
+GRID_LIMIT = 3
+WEIGHT_POWER_LIMIT = 1 << 30
+
+
+def grid_exponent(weight_i, weight_q):
+    """Largest exponent of each slot (last axis) at which every weight of the slot, scaled by 2^e, stays legal."""
+    power = np.asarray(weight_i, np.int64) ** 2 + np.asarray(weight_q, np.int64) ** 2
+    largest = power.reshape(-1, power.shape[-1]).max(axis=0)
+    exponent = np.zeros(largest.shape, np.int64)
+    for e in range(1, GRID_LIMIT + 1):
+        exponent[(largest << (2 * e)) <= WEIGHT_POWER_LIMIT] = e
+    return exponent
+
+
+def to_grid(weight_i, weight_q, exponent):
+    exponent = np.asarray(exponent, np.int64)
+    scaled_i = np.asarray(weight_i, np.int64) << exponent
+    scaled_q = np.asarray(weight_q, np.int64) << exponent
+    if max(np.abs(scaled_i).max(), np.abs(scaled_q).max()) > 32767:
+        raise ValueError("a weight scaled onto its grid leaves the 16-bit word")
+    return scaled_i, scaled_q

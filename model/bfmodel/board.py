@@ -29,7 +29,9 @@ CORR_COMPLETE = 0x0030
 CORR_FLAGS = 0x0031
 OUTPUT_ENABLE = 0x0049
 WEIGHT = 0x1000
+GRID_EXPONENT = 0x1C00
 WEIGHT_ACTIVE = 0x4000
+GRID_EXPONENT_ACTIVE = 0x4C00
 VALID_COUNT = 0x10000
 CORRELATION = 0x20000
 SUBBAND_POWER = 0x40000
@@ -142,6 +144,7 @@ class Board:
         self.weight_i = np.zeros((2, 12, 192), np.int64)
         self.weight_q = np.zeros((2, 12, 192), np.int64)
         self.weight_number = [0, 0]
+        self.exponent = np.zeros((2, 192), np.int64)
         self.select_slots = [[0, 1, 2, 3], [0, 1, 2, 3]]
         self.select_number = [0, 0]
         self.active = {"weights": 0, "select": 0}
@@ -203,6 +206,12 @@ class Board:
             for bit, kind in enumerate(KINDS):
                 if (data >> bit) & 1:
                     self.armed[kind] = None
+        elif GRID_EXPONENT <= address < GRID_EXPONENT + 192:
+            if self.armed["weights"] is not None:
+                return "ARMED"
+            if data > 3:
+                return "RANGE"
+            self.exponent[self.idle["weights"], address - GRID_EXPONENT] = data
         elif WEIGHT <= address < WEIGHT + 12 * 256:
             path, slot = (address - WEIGHT) >> 8, address & 0xFF
             if slot > 191:
@@ -268,6 +277,9 @@ class Board:
             return 0 if second is None else second & COUNTER_LIMIT
         if address == CORR_FLAGS:
             return self.correlator.flags()
+        for base, bank in ((GRID_EXPONENT, self.idle["weights"]), (GRID_EXPONENT_ACTIVE, self.active["weights"])):
+            if base <= address < base + 192:
+                return int(self.exponent[bank, address - base])
         for base, bank in ((WEIGHT, self.idle["weights"]), (WEIGHT_ACTIVE, self.active["weights"])):
             if base <= address < base + 12 * 256 and (address & 0xFF) < 192:
                 path, slot = (address - base) >> 8, address & 0xFF
@@ -291,11 +303,12 @@ class Board:
             return _split(int(self.beamlet.value[offset >> 11, (offset & 0x7FF) >> 1]), offset & 1)
         raise KeyError(f"no readable register at {address:#x}")
 
-    def load_active(self, weight_i, weight_q, number=0, slots=None, select_number=0):
+    def load_active(self, weight_i, weight_q, number=0, slots=None, select_number=0, exponent=0):
         """Put a bank straight into the active side, for tests that need no arm."""
         bank = self.active["weights"]
         self.weight_i[bank] = weight_i
         self.weight_q[bank] = weight_q
+        self.exponent[bank] = exponent
         self.weight_number[bank] = number
         if slots is not None:
             self.select_slots[self.active["select"]] = list(slots)
@@ -319,7 +332,7 @@ class Board:
         bank = self.active["weights"]
         local_i, local_q = local_partial(x_i, x_q, self.weight_i[bank], self.weight_q[bank], valid)
         self.partials[tick] = {"sums_i": local_i, "sums_q": local_q, "weight_set": self.weight_number[bank],
-                               "links": valid, "disturbed": bool(disturbed)}
+                               "exponent": self.exponent[bank].copy(), "links": valid, "disturbed": bool(disturbed)}
         select = self.active["select"]
         slots = self.select_slots[select]
         self.store[tick] = {"second": second, "block": block, "epoch": self.epoch, "links": valid,
@@ -420,11 +433,12 @@ class Board:
         self._issue(T, own, upstream if up_valid else None)
         self.beamlet.add_block(own["second"], own["epoch"], sums_i, sums_q)
         if k == size - 1:
-            out_i, out_q, clipped = requantize(sums_i, sums_q, self.requant_shift)
+            out_i, out_q, clipped = requantize(sums_i, sums_q, self.requant_shift, np.repeat(partial["exponent"], 2))
             self.clipped += clipped
             frame["out_i"], frame["out_q"] = out_i, out_q
             if self.output_enable:
-                entry = dict(header, out_i=out_i, out_q=out_q, saturated=saturated or saturations > 0)
+                entry = dict(header, out_i=out_i, out_q=out_q, saturated=saturated or saturations > 0,
+                             set_mismatch=partial["weight_set"] != weight_set)
                 frame["packets"] = [p for p in self.packetizer.add(own["second"], own["block"], entry)
                                     if (self.output_enable >> p["port"]) & 1]
         return frame

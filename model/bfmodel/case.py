@@ -2,8 +2,9 @@ import json
 
 import numpy as np
 
-from .board import (ARM_SELECT, ARM_WEIGHTS, OUTPUT_ENABLE, REQUANT_SHIFT, RING_CONFIG, SELECT_SET_NUMBER,
-                    SELECT_SLOTS, WEIGHT, WEIGHT_SET_NUMBER, EXCLUDED, USED, Timeline)
+from .beamformer import grid_exponent, to_grid
+from .board import (ARM_SELECT, ARM_WEIGHTS, GRID_EXPONENT, OUTPUT_ENABLE, REQUANT_SHIFT, RING_CONFIG,
+                    SELECT_SET_NUMBER, SELECT_SLOTS, WEIGHT, WEIGHT_SET_NUMBER, EXCLUDED, USED, Timeline)
 from .frames import flip_bit, pack_fb_frame
 from .ring import CORRUPT_BIT, CORRUPT_WORD, Ring
 from .stimulus import Stimulus, Tone, path_phases, random_weights, steering_weights, unit_weights, zero_weights
@@ -56,6 +57,31 @@ def _boards(selector, positions):
 
 
 def weight_banks(spec, board, case):
+    weight_i, weight_q = _station_weights(spec, board, case)
+    exponent = grid_exponents(spec, case)
+    return (weight_i, weight_q) if exponent is None else to_grid(weight_i, weight_q, exponent)
+
+
+# The grid of a weight set is "auto" (the largest exponent that the station's weights allow in each
+# slot), one exponent for every slot, or a list of 192.
+def grid_exponents(spec, case):
+    grid = spec.get("grid")
+    if grid is None:
+        return None
+    if grid == "auto":
+        banks = [_station_weights(spec, board, case) for board in range(case["ring_size"])]
+        return grid_exponent(np.stack([b[0] for b in banks]), np.stack([b[1] for b in banks]))
+    exponent = np.broadcast_to(np.asarray(grid, np.int64), (192,)).copy()
+    if exponent.min() < 0:
+        raise ValueError(f"bad grid {grid}")
+    return exponent
+
+
+def exponent_writes(exponent):
+    return [] if exponent is None else [(GRID_EXPONENT + slot, int(e)) for slot, e in enumerate(exponent)]
+
+
+def _station_weights(spec, board, case):
     weight_i, weight_q = _weight_kind(spec, board, case)
     # Slot ranges [first, end) keep their weights, and every other slot gets zero.
     if "slot_ranges" in spec:
@@ -143,6 +169,7 @@ class CaseRun:
             if k == size - 1:
                 writes.append((OUTPUT_ENABLE, 3))
             writes += weight_writes(*weight_banks(case["weights"], k, case))
+            writes += exponent_writes(grid_exponents(case["weights"], case))
             writes += [(WEIGHT_SET_NUMBER, case["weight_set"]),
                        (SELECT_SLOTS, slot_word(case["select_slots"])),
                        (SELECT_SET_NUMBER, case["select_set"])]
@@ -158,6 +185,7 @@ class CaseRun:
             if arm["kind"] == "weights":
                 if "weights" in arm:
                     writes += weight_writes(*weight_banks(arm["weights"], k, self.case))
+                    writes += exponent_writes(grid_exponents(arm["weights"], self.case))
                 if "number" in arm:
                     writes.append((WEIGHT_SET_NUMBER, arm["number"]))
                 writes.append((ARM_WEIGHTS, arm["second"]))

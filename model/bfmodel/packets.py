@@ -21,7 +21,8 @@ def port_beamlets(out_i, out_q, port):
 def packet_payload(port, second, first_block, blocks, mode200):
     flags = (int(any(b["disturbed"] for b in blocks))
              | (int(any(b["saturated"] for b in blocks)) << 1)
-             | (int(bool(mode200)) << 2))
+             | (int(bool(mode200)) << 2)
+             | (int(any(b.get("set_mismatch", False) for b in blocks)) << 3))
     contributors = bytes(b["contributor_mask"] for b in blocks).ljust(4, b"\0")
     partials = bytes(b["partial_mask"] for b in blocks).ljust(4, b"\0")
     head = (bytes([VERSION, port, len(blocks), flags]) + (second & 0xFFFFFFFF).to_bytes(4, "big")

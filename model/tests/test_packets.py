@@ -84,3 +84,9 @@ def test_ethernet_frame():
     broken = bytearray(frame)
     broken[100] ^= 1
     assert not parse_ethernet_frame(bytes(broken))["fcs_ok"]
+
+
+def test_set_mismatch_flag():
+    blocks = [entry(1), dict(entry(2), set_mismatch=True), entry(3)]
+    assert packet_payload(0, 9, 0, blocks, False)[3] == 0b1000
+    assert packet_payload(0, 9, 0, blocks[:1], True)[3] == 0b100

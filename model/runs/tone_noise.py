@@ -203,6 +203,11 @@ def record(args, tone, noise):
             args.seed, args.blocks, args.noise_blocks),
         "```",
         "",
+        "Without the grid every board rounds its partial to a quarter LSB whatever the size of its",
+        "weights, so at abs(w) = 0.1 the eight roundings matched the input quantization noise carried",
+        "by the small weights. The grid shrinks the step by 2^e where the weights allow it, and the",
+        "tone keeps the same headroom in grid units because the weight words are as large as before.",
+        "",
         "| Weight set | Largest abs(w) | Smallest abs(w) | Sum of abs(w)^2, 48 paths | Exponent e |",
         "|---|---|---|---|---|",
     ]
@@ -271,6 +276,13 @@ def record(args, tone, noise):
         lines.append("| {} | {:+.2f} dB | {:+.2f} dB | {} | {:.6f} | {:.6f} | {:+.2f} dB |".format(
             name, db(before["added"] / before["carried"]), db(after["added"] / after["carried"]),
             after["exponent"], after["added"], after["carried"], db(after["predicted"])))
+
+    lines += [
+        "",
+        "The specification column assumes a rounding error spread evenly over the step. Partials",
+        "much smaller than the step round with less error, so without the grid the Hamming taper",
+        "with largest weight 0.1 measures below the formula, which is an upper bound there.",
+    ]
 
     clean = all(sum(result["clips"].values()) == 0 for result in tone.values())
     passes = all(result["requantized"][result["shift"]]["tone_clipped"] == 0 for result in tone.values())

@@ -166,7 +166,7 @@ Status codes
      - write to a read-only register
    * - 5
      - ``ARMED``
-     - weight or select write while a swap is armed
+     - weight, grid exponent or select write while a swap is armed
    * - 6
      - ``LATE``
      - arm less than 64 blocks before the first block of its second
@@ -175,7 +175,8 @@ Status codes
      - second arm of one kind, reboot or flash command while the flash is busy
    * - 8
      - ``RANGE``
-     - weight with I^2 + Q^2 > 2^30, slot above 191, protected flash address
+     - weight with I^2 + Q^2 > 2^30, grid exponent above 3, slot above 191,
+       protected flash address
    * - 9
      - ``IN_RESET``
      - the domain behind the register is in reset
@@ -412,12 +413,23 @@ disabled.
      - ``WEIGHT``
      - RW
      - 0
-     - idle bank, [31:16] I, [15:0] Q, path 0 to 11, slot 0 to 191
+     - idle bank, [31:16] I, [15:0] Q, path 0 to 11, slot 0 to 191, the beam
+       weight times 2^e of the slot
+   * - ``1C00`` + slot
+     - ``GRID_EXPONENT``
+     - RW
+     - 0
+     - idle bank, [1:0] grid exponent of slot 0 to 191
    * - ``4000`` + 256 path + slot
      - ``WEIGHT_ACTIVE``
      - R
      -
      - active bank
+   * - ``4C00`` + slot
+     - ``GRID_EXPONENT_ACTIVE``
+     - R
+     -
+     - [1:0] grid exponent of the slot in the active bank
    * - ``10000`` + 32 bank + 4 s + 2 h + l
      - ``VALID_COUNT``
      - R
@@ -438,7 +450,7 @@ disabled.
      - ``BEAMLET_POWER``
      - R
      -
-     - sum i = 2 slot + pol, w 0 low, 1 high
+     - sum i = 2 slot + pol, w 0 low, 1 high, in grid units squared
 
 Arm rules
 ~~~~~~~~~
@@ -448,8 +460,14 @@ timestamp ``T`` of the latest tick. It is accepted when the first block of
 ``S`` is at least 64 blocks after ``T``, so 64 blocks before is accepted and
 63 refused with ``LATE``, as is any ``S`` whose first block is not after
 ``T``. A seated timebase is needed. Arms for later seconds are accepted. While
-a weight arm is pending, writes to ``WEIGHT`` and ``WEIGHT_SET_NUMBER`` are
-refused with ``ARMED``, and a second weight arm with ``BUSY``. The select set
+a weight arm is pending, writes to ``WEIGHT``, ``GRID_EXPONENT`` and
+``WEIGHT_SET_NUMBER`` are refused with ``ARMED``, and a second weight arm with
+``BUSY``. The grid exponents are part of the weight bank and swap with it. The
+loader checks an exponent only against its 2-bit range, never against the
+weights of its slot, so exponents and weights can be written in any order.
+The host writes the word ``w x 2^e`` for a beam weight ``w`` and gives every
+board the same exponents for one weight-set number (specification,
+"Partial-sum grid"). The select set
 follows the same rules with its own registers. At the tick of block
 ``(S, 0)``, or the first tick of a later second if that block was missed,
 the banks swap and the arm clears. The previously active bank
@@ -512,7 +530,7 @@ Requests that meet
 
    * - Requests
      - Outcome
-   * - Weight write and swap tick in the same core cycle
+   * - Weight or grid exponent write and swap tick in the same core cycle
      - The write is evaluated against the state before the tick and is
        refused with ``ARMED``. A write in any later cycle goes to the new idle
        bank.

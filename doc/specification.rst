@@ -76,18 +76,21 @@ Formats and word widths
    * - Filterbank sample
      - 12-bit I and Q, two's complement
      - -2,048 to 2,047 LSB
-   * - Weight
-     - 16-bit I and Q, Q1.15, I^2 + Q^2 <= 2^30
-     - abs(w) <= 1
+   * - Weight word
+     - 16-bit I and Q, Q1.15, I^2 + Q^2 <= 2^30, the beam weight times 2^e
+     - abs(w) 2^e <= 1
+   * - Grid exponent ``e``
+     - 2 bits a beamlet (slot), one per weight bank
+     - 0 to 3
    * - Lane product
-     - 28-bit I and Q, exact, units of 2^-15 LSB
-     - abs <= 2,896.3 LSB
+     - 28-bit I and Q, exact, units of 2^-(15 + e) LSB
+     - abs <= 2,896.3 x 2^-e LSB
    * - Local partial
-     - 18-bit I and Q, 16 integer and 2 fractional bits
-     - abs <= 17,378 LSB
+     - 18-bit I and Q, units of 2^-(2 + e) LSB (the grid)
+     - abs <= 69,512 grid units
    * - Ring partial sum
-     - 20-bit I and Q, 18 integer and 2 fractional bits
-     - -131,072 to 131,071.75 LSB, saturated to +/-524,287 quarter LSB
+     - 20-bit I and Q, units of 2^-(2 + e) LSB
+     - saturated to +/-524,287 grid units, +/-131,071.75 x 2^-e LSB
    * - Output beamlet
      - 8-bit I and Q
      - -127 to 127
@@ -101,39 +104,42 @@ Formats and word widths
      - 41-bit unsigned, LSB^2
      - < 2^41
    * - Beamlet power
-     - 57-bit unsigned, (quarter LSB)^2
+     - 57-bit unsigned, (grid unit)^2
      - < 2^57
 
-Derivations:
+Derivations (the arithmetic is done on the weight words, so every bound
+below holds for any grid exponent, see "Partial-sum grid"):
 
 - Lane product. The complex magnitude of a sample is at most 2,048 sqrt(2) =
   2,896.3 LSB, and abs(Re(x w)) and abs(Im(x w)) never exceed abs(x) abs(w),
-  so a component stays within 2,896.3 LSB for abs(w) <= 1. In units of 2^-15
-  LSB that is below 2^27, so 28 bits hold it exactly. The loader refuses a
-  weight with I^2 + Q^2 > 2^30 because a larger magnitude (up to 1.414 for
-  Q1.15) would break this bound and the partial-sum range below.
+  so a component stays within 2,896.3 LSB for a weight word of magnitude at
+  most 1. In units of 2^-15 of the word that is below 2^27, so 28 bits hold it
+  exactly. The loader refuses a weight word with I^2 + Q^2 > 2^30 because a
+  larger magnitude (up to 1.414 for Q1.15) would break this bound and the
+  partial-sum range below.
 - Local partial. Six lane products of one polarization are added exactly
-  (31 bits) and rounded once to 2 fractional bits. Six products never exceed
-  6 x 2,896.3 = 17,378 LSB, which 16 integer bits hold.
+  (31 bits) and rounded once with s = 13, onto the grid. Six products never
+  exceed 6 x 2,896.3 = 17,378 word LSB, 69,512 grid units, which 18 bits hold.
 - Ring partial sum. The range is set by the 40 dB tone (see "Tone and noise
   arithmetic"). A coherent tone of 1,959.6 LSB in each of the 48 paths of one
-  polarization, with abs(w) = 1, sums to 94,060 LSB (376,242 quarter LSB),
+  polarization, with weight words of magnitude 1, sums to 376,242 grid units,
   2.9 dB inside the 20-bit range. Inputs near the complex corner
   (abs(x) > 2,730 LSB in every path) can exceed it, so the ring adder
   saturates and counts.
-- Noise. Each board rounds its local partial once, with step q/4. Eight
-  roundings add 8 (q/4)^2 / 12 = q^2/24 per component. The input quantization
-  noise carried through the sum is 48 abs(w)^2 q^2 / 12 = 4 abs(w)^2 q^2. The
-  added noise is therefore 10 log10(1 / (96 abs(w)^2)) relative to the input
-  quantization noise: -19.8 dB at abs(w) = 1, and +0.18 dB at abs(w) = 0.1.
-  The requirement of section 2.2 of the station document is met for
-  abs(w) > 0.102. Smaller weights are kept legal, and this limit is listed as a
-  known issue, because a 21-bit sum would need 775 of the 768 ring word slots.
+- Noise. Each board rounds its local partial once, with a step of
+  2^-(2 + e) q. Eight roundings add 8 (2^-(2+e) q)^2 / 12 = q^2 / (24 x 4^e)
+  per component. The input quantization noise carried through the sum is
+  sum(abs(w)^2) q^2 / 12 over the 48 paths of the polarization, with ``w``
+  the beam weights. The added noise relative to the carried input noise is
+  therefore 1 / (2 x 4^e x sum(abs(w)^2)), which is 1 / (96 x 4^e x abs(w)^2)
+  for equal magnitudes. The requirement of section 2.2 of the station
+  document is met when sum(abs(w)^2) > 1 / (2 x 4^e). The figures and limits
+  are in "Partial-sum grid".
 - Correlator accumulator. One product component is at most
   abs(x) abs(r) <= 2^23. Over at most 195,313 blocks the sum stays below
   2^23 x 195,313 < 2^41, so 42-bit signed accumulators never wrap.
 - Subband power. abs(x)^2 <= 2^23 per block, below 2^41 over a second.
-- Beamlet power. A 20-bit sum has abs(s)^2 <= 2 x 2^38 = 2^39 quarter LSB
+- Beamlet power. A 20-bit sum has abs(s)^2 <= 2 x 2^38 = 2^39 grid units
   squared, below 2^57 over a second.
 
 Rounding and saturation
@@ -144,13 +150,15 @@ and ``s`` bits to drop, the result is ``(v + 2^(s-1) - (v < 0)) >> s`` with an
 arithmetic shift. Examples with s = 2: 6 -> 2, -6 -> -2, 5 -> 1, -5 -> -1,
 2 -> 1, -2 -> -1.
 
-- Local partial: the exact sum of six lane products (units of 2^-15 LSB) is
-  rounded with s = 13.
+- Local partial: the exact sum of six lane products (units of 2^-15 of the
+  weight word) is rounded with s = 13.
 - Ring adder: sum = upstream + local, saturated to +/-524,287. The value
   -524,288 is never sent. A saturated component increments the ``SAT_COUNT``
   register once per sum and sets the saturation flag of the frame.
-- Requantizer: out = round(sum, s = ``REQUANT_SHIFT``), saturated to +/-127.
-  A shift of 0 passes the sum unrounded and saturates.
+- Requantizer: out = round(sum, s = ``REQUANT_SHIFT`` + e), saturated to
+  +/-127, with ``e`` the grid exponent of the sum's beamlet. The output is in
+  units of 2^(``REQUANT_SHIFT`` - 2) LSB on every grid. A total shift of 0
+  passes the sum unrounded and saturates.
 
 Tone and noise arithmetic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -199,6 +207,149 @@ at 3.6 LSB rms and clips the tone at 47,000 / 127, that is 51 dB too high. The
 register (reset value 3), the model shows the tone unclipped at every stage up
 to the requantizer in both modes, and shows it unclipped through the
 requantizer at a shift of 12.
+
+The table holds for weight words of magnitude 1. On grid ``e`` (see
+"Partial-sum grid") the same figures are reached in grid units by beam
+weights of 2^-e, with the same headroom.
+
+Partial-sum grid
+----------------
+
+Every beamlet (slot ``b``, both polarizations) has a grid exponent ``e(b)``
+of 0 to 3 that moves the 20-bit window of its partial sums down by ``e``
+bits. The ring then carries the beamlet in units of 2^-(2 + e) LSB (grid
+units) instead of quarter LSB. The exponent is applied in the weight words:
+for a beam weight ``w`` the host loads the word ``w x 2^e``. Lanes, adder
+trees and ring adders work as before, and the single rounding of each board
+(s = 13) lands on the grid. The requantizer at position ``N - 1`` drops
+``e`` more bits, so the beamlet packets keep their scale. Rates, ring word
+counts, frame formats and hop latency are unchanged.
+
+The exponents are written with the weights into the idle bank and become
+active with them at the weight arm (``GRID_EXPONENT`` in the interface
+document). The host loads the same exponents on every board for one
+weight-set number.
+
+Grid rule
+~~~~~~~~~
+
+A weight set allows exponent ``e`` in slot ``b`` when every beam weight of
+that slot, on all 96 station paths, has abs(w) <= 2^-e, which is when every
+word ``w x 2^e`` is legal (I^2 + Q^2 <= 2^30). The host takes the largest
+such ``e``, at most 3. Because the range derivations in "Formats and word
+widths" depend only on legal weight words, they hold on every grid:
+
+- A lane product stays within 2,896.3 LSB of the word and a local partial
+  within 69,512 grid units. No new saturation point is added.
+- The 40 dB tone in all 48 paths of a polarization reaches at most 376,242
+  grid units at position ``N - 1``, 2.9 dB inside the ring's range in
+  160 MHz mode and 3.9 dB in 200 MHz mode, for every ``e``.
+
+Loader
+~~~~~~
+
+The loader refuses a weight word with I^2 + Q^2 > 2^30 and an exponent above
+3 with ``RANGE``, and both while a weight arm is pending with ``ARMED``. It
+cannot check that the host scaled the words by the exponent it wrote, nor
+that all boards hold the same exponents for one weight-set number. Neither
+mistake can overflow a stage, because the ranges above hold for any legal
+word. It gives a wrongly scaled beam, as any wrong weight does.
+
+Noise
+~~~~~
+
+Eight roundings of step 2^-(2 + e) q add q^2 / (24 x 4^e) per component.
+Against the input quantization noise carried through the sum,
+sum(abs(w)^2) q^2 / 12 over the 48 paths of a polarization, the ratio is
+1 / (2 x 4^e x sum(abs(w)^2)). The table gives it from this formula. The
+model run in ``runs/model-tone-noise.md`` measures the same weight sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Weight set (48 paths)
+     - sum(abs(w)^2)
+     - e
+     - Without grid
+     - With grid
+   * - abs(w) = 1
+     - 48
+     - 0
+     - -19.8 dB
+     - -19.8 dB
+   * - abs(w) = 0.1
+     - 0.48
+     - 3
+     - +0.2 dB
+     - -17.9 dB
+   * - Hamming taper, largest 1, smallest 0.080
+     - 18.72
+     - 0
+     - -15.7 dB
+     - -15.7 dB
+   * - Hamming taper, largest 0.1, smallest 0.008
+     - 0.187
+     - 3
+     - +4.3 dB
+     - -13.8 dB
+
+The requirement of section 2.2 of the station document is met whenever
+sum(abs(w)^2) > 1 / (2 x 4^e). With equal magnitudes that leaves at least
+13.8 dB of margin for every abs(w) from 1/16 to 1 (the worst case is just
+above a power of two, where ``e`` steps), and the requirement holds down to
+abs(w) = 0.0128, below which ``e`` would have to exceed 3. A Hamming taper
+keeps at least 9.7 dB for a largest weight from 1/16 to 1. The limits are:
+
+- A beamlet whose power is carried by a single path, with small but nonzero
+  weights on the other boards, can reach 1 / (2 x 4^e x m^2) for a largest
+  weight ``m`` just above 2^-(e+1), which is +3 dB.
+- Equal magnitudes below 0.0128 stay above the input quantization noise.
+
+Both are listed as known issues.
+
+Weight switch
+~~~~~~~~~~~~~
+
+The exponents of the active bank are latched with each block's local
+partial, as the weight-set number is. After a switch at block ``(S, 0)``,
+sums of earlier blocks are still on the ring for up to ``2 + 2k`` blocks.
+Every contributor formed them on the old grid, because a board adds its
+partial only when its weight-set number for the block equals the frame's,
+and the closing board requantizes them with the exponents that it latched
+for the same block. A frame therefore never mixes grids, and the last
+packets of the old set keep their scale.
+
+When the closing board's own weight-set number for a block differs from the
+frame's, it does not know the grid of the sums. It requantizes them with its
+own exponents for that block and sets bit 3 of the packet flags. Its
+contributor bit is clear in that case.
+
+Requantizer and statistics
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requantizer drops ``REQUANT_SHIFT + e`` bits (0 to 18), so an output
+LSB is 2^(``REQUANT_SHIFT`` - 2) LSB for every beamlet. A beamlet whose
+beam weights are smaller by 2^e passes the 40 dB tone at a shift of
+12 - e.
+
+Beamlet power sums the squares of the sums as the board sent them, in grid
+units squared, and the host divides it by 4^e. A weight switch takes effect
+only at the first block of a second, so each word of a bank belongs to one
+grid, that of the weight set active in the bank's second. Subband power and
+the correlator take samples, not sums, and are unaffected.
+
+Alternatives
+~~~~~~~~~~~~
+
+- A 21-bit sum needs 775 of the 768 ring word slots of a block.
+- The exponent applied in the lanes (rounding with s = 13 - e on unscaled
+  weights) gives the same partial sums when the beam weights are multiples of
+  2^-15. It puts the exponent into every lane and makes the loader compare
+  the 12 weights of a slot at each exponent write, and the weights keep a
+  step of 2^-15 instead of 2^-(15 + e).
+- Beamlet power in a fixed unit of (2^-5 LSB)^2, shifted by 2 (3 - e) before
+  it is added, would not need the exponent at readout, but it widens the
+  accumulator from 57 to 63 bits and changes every word at e = 0.
 
 Filterbank link
 ---------------
@@ -662,7 +813,7 @@ switches at block ``(S, 0)``. The arm rules are in the interface document.
 The swap happens at the first tick whose second is ``S`` or later, so a board
 that misses block ``(S, 0)`` still swaps. The weight-set number (8 bits) and
 select-set number (8 bits) are written by the host with the idle bank and
-become active with it. A board whose active
+become active with it, as are the grid exponents of the weight bank. A board whose active
 weight-set number differs from the frame's adds nothing and is missing from
 the contributor mask. A group whose select-set number differs from the
 receiving board's select-set number for the same block is not used.
@@ -672,10 +823,11 @@ Beamformer
 
 Six lanes, one an antenna, each hold two paths. In issue cycle ``c`` (0 to
 383) of a block, lane ``a`` multiplies sample ``x`` of path ``2a + pol`` at
-slot ``b`` by weight ``w(path, b)`` of the active bank, with ``b = c >> 1``
+slot ``b`` by weight word ``w(path, b)`` of the active bank, with ``b = c >> 1``
 and ``pol = c & 1``. An adder tree per polarization sums the six products
-exactly, rounds once (s = 13) and writes the 18-bit local partial. A path of a
-link that is not valid for the block enters as zero.
+exactly, rounds once (s = 13) and writes the 18-bit local partial, on the
+grid of the slot. A path of a link that is not valid for the block enters as
+zero. The lanes do not use the grid exponent.
 
 Correlator
 ----------
@@ -734,7 +886,8 @@ Power statistics
   ``I^2 + Q^2`` of the samples fed to the lanes, a zero sample for an invalid
   link. Two banks by second parity with the same tags as the correlator.
 - Beamlet power: for each of the 384 sums that the board sends, the sum over
-  the second of ``I^2 + Q^2``, in quarter LSB squared. Two banks, same tags.
+  the second of ``I^2 + Q^2``, in grid units squared ((2^-(2 + e) LSB)^2,
+  quarter LSB squared at e = 0). Two banks, same tags.
 
 Both banks complete at the same time as the correlator bank of their second
 and read out the same way.
@@ -743,7 +896,8 @@ Requantizer and beamlet packets
 -------------------------------
 
 Only position ``N - 1`` sends beamlets. It requantizes the 384 sums of its own
-outgoing frame (see "Rounding and saturation"). Port 0 carries beamlets 0 to
+outgoing frame with the grid exponents latched with its own partial of the
+same block (see "Rounding and saturation"). Port 0 carries beamlets 0 to
 95 and port 1 beamlets 96 to 191. A packet holds the blocks of one second
 whose block index ``b`` satisfies ``floor(b / 3)`` equal. It holds 3 blocks,
 except the last packet of a second, which holds the remaining blocks (one in
@@ -762,7 +916,9 @@ a 195,313-block or 156,250-block second).
      - block count, 1 to 3
    * - 3
      - flags: bit 0 disturbed, bit 1 saturated (ring adder, not requantizer
-       clipping), bit 2 200 MHz mode
+       clipping), bit 2 200 MHz mode, bit 3 weight-set mismatch (the closing
+       board's own weight-set number differs from the frame's in a block of
+       the packet, so its grid exponents may not be those of the sums)
    * - 4 to 7
      - second
    * - 8 to 11

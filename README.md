@@ -11,7 +11,7 @@ access, weight loads, readout and flash updates.
 
 | Document | Content |
 |---|---|
-| `doc/specification.rst` | timing, formats and widths, frames, timebase, ring, correlator, statistics, packets, flash, resources |
+| `doc/specification.rst` | timing, formats and widths, partial-sum grid, frames, timebase, ring, correlator, statistics, packets, flash, resources |
 | `doc/interface.rst` | ports, control protocol, register map, arm rules, requests that meet |
 | `doc/clocks.rst` | clock and reset plan, every crossing with its bound |
 | `doc/pins.rst` | pin and bank plan, generated from the Trellis database |
@@ -48,10 +48,9 @@ changed this file:
 | Item | State | Record |
 |---|---|---|
 | Specification, interface, clock, pin, budget, review and verification documents | written | `doc/` |
-| Bit-exact model of a board and of the eight-board ring, 132 unit tests | passing | `model/tests` |
-| 40 dB tone unclipped up to the requantizer in both modes, and at shift 12 through it | met | `runs/model-tone-noise.md` |
-| Ring rounding noise against input quantization: -19.83 dB at abs(w) = 1 | met | `runs/model-tone-noise.md` |
-| Same at abs(w) = 0.1: +0.17 dB | **not met** (known issue 1) | `runs/model-tone-noise.md` |
+| Bit-exact model of a board and of the eight-board ring, 158 unit tests | passing | `model/tests` |
+| 40 dB tone unclipped up to the requantizer in both modes and four weight sets on their partial-sum grid, and through it at shift 12 - e | met in the model | `runs/model-tone-noise.md` |
+| Ring rounding noise against input quantization, model with the partial-sum grid: -19.83 dB at abs(w) = 1, -17.88 dB at abs(w) = 0.1, -15.73 and -13.81 dB with Hamming tapers of largest weight 1 and 0.1 | met in the model, **not in the RTL** (known issue 1) | `runs/model-tone-noise.md` |
 | Murphi models of ring join and control replay, under a minute each; 22 broken variants fail | passing (`make model`) | `doc/protocol_models.rst` |
 | Full-width RTL of every unit and the top level, lint-clean | written | `rtl/` |
 | Unit testbenches against the model (correlator, beamformer, ring path, filterbank deframer, timebase) and of the flash controller against a flash model, 22 cases | passing in CI | `tb/unit` |
@@ -75,10 +74,14 @@ changed this file:
 
 ## Known issues
 
-1. The ring's rounding noise exceeds the input quantization noise carried through the sum
-   for abs(w) below 0.102 (+0.17 dB at 0.1). A 21-bit partial sum would need 775 of the 768
-   ring word slots. Weights are not restricted, and the limit is recorded in the
-   specification.
+1. The partial-sum grid (specification, "Partial-sum grid") is specified and modelled but
+   not yet in the RTL, which has no `GRID_EXPONENT` registers and rounds every beamlet to a
+   quarter LSB. Until it follows, the ring's rounding noise exceeds the input quantization
+   noise for equal weights below abs(w) = 0.102 (+0.17 dB at 0.1). No testbench case sets a
+   grid, and the model's outputs for the committed cases are unchanged by it. With the grid
+   two limits remain: equal weights below abs(w) = 0.0128, where the exponent would need
+   more than 2 bits, and a beamlet carried by one path with small nonzero weights on the
+   other boards, which can reach +3 dB.
 2. Timing: grade 7 meets the release criterion (committed seed and one other) but misses on
    two seeds of four in run 10, on a synchronized reset routed across the device, and its
    core margin on the passing seeds is about 8%. A registered copy of each domain's reset

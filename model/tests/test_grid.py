@@ -102,7 +102,7 @@ def test_output_scale_does_not_depend_on_the_exponent():
     for e in range(4):
         grid_sum = np.array([int(1000.5 * 2 ** (2 + e))])
         out_i, _, _ = requantize(grid_sum, grid_sum, 5, e)
-        assert out_i[0] == 125 if e == 0 else out_i[0] in (125, 126)
+        assert out_i[0] == 125
 
 
 # LOADER
@@ -200,7 +200,6 @@ def test_old_blocks_keep_their_exponent_after_a_switch():
     ring.run(switch + 12, inputs, {switch - 65: [arm]})
 
     # the last board forms frames up to 8 blocks old; those of second 10 still use exponent 3
-    closing = {f["tick"]: f for f in ring.frames[3]}
     sent_after = [f for f in ring.frames[3] if f["sent_at"] >= switch]
     assert any(f["tick"] < switch for f in sent_after) and any(f["tick"] >= switch for f in sent_after)
     for frame in sent_after:
@@ -208,7 +207,6 @@ def test_old_blocks_keep_their_exponent_after_a_switch():
         rounded = np.array([round_half_away(int(v), e) for v in frame["sums_i"]])
         assert (frame["out_i"] == np.clip(rounded, -127, 127)).all()
         assert frame["weight_set"] == (1 if frame["tick"] < switch else 2)
-    assert closing
 
 
 def test_closing_board_flags_a_foreign_weight_set():

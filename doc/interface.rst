@@ -249,7 +249,8 @@ disabled.
      - ``REQUANT_SHIFT``
      - RW
      - 3
-     - [3:0] bits dropped by the requantizer
+     - [3:0] ``REQUANT_SHIFT`` + e bits are dropped by the requantizer, with e
+       the grid exponent of the beamlet
    * - ``0008``
      - ``PPS_OFFSET``
      - RW

@@ -233,10 +233,17 @@ weight-set number.
 Grid rule
 ~~~~~~~~~
 
-A weight set allows exponent ``e`` in slot ``b`` when every beam weight of
-that slot, on all 96 station paths, has abs(w) <= 2^-e, which is when every
-word ``w x 2^e`` is legal (I^2 + Q^2 <= 2^30). The host takes the largest
-such ``e``, at most 3. Because the range derivations in "Formats and word
+A weight set allows exponent ``e`` in slot ``b`` when every weight word of
+that slot, on all 96 station paths, stays legal after scaling by 2^e. Both
+conditions must hold for the scaled word:
+
+- I^2 + Q^2 <= 2^30, the loader's check, which is abs(w) <= 2^-e.
+- Each component is within +/-32,767. The power check alone passes a
+  component of 32,768 (w = 0.125 at e = 3, 0.25 at e = 2, 0.5 at e = 1),
+  which the 16-bit word stores as -32,768, so the weight would change sign
+  without any refusal.
+
+The host takes the largest such ``e``, at most 3. Because the range derivations in "Formats and word
 widths" depend only on legal weight words, they hold on every grid:
 
 - A lane product stays within 2,896.3 LSB of the word and a local partial
@@ -319,10 +326,32 @@ and the closing board requantizes them with the exponents that it latched
 for the same block. A frame therefore never mixes grids, and the last
 packets of the old set keep their scale.
 
-When the closing board's own weight-set number for a block differs from the
-frame's, it does not know the grid of the sums. It requantizes them with its
-own exponents for that block and sets bit 3 of the packet flags. Its
-contributor bit is clear in that case.
+More precisely, the closing board latches, for each block, the exponents and
+weight-set numbers of both of its banks. It requantizes the sums of the
+block with the exponents of the bank whose number equals the frame's:
+
+- The own (active) bank of the block. This is normal operation.
+- Otherwise the idle bank of the block. This covers a closing board that
+  was refused an arm (its idle bank holds the new set that the frames
+  carry) and a position 0 that missed one (the closing board's idle bank
+  still holds the old set that the frames keep). The block is correctly
+  scaled, and only the closing board's paths are missing, as its clear
+  contributor bit shows.
+- When neither number matches, the grid of the sums is unknown. The
+  beamlets of the block are sent as zeros and bit 3 of the packet flags is
+  set.
+
+The idle exponents of a slot are latched as they stand when the slot is
+issued, so a host that writes the idle bank of the closing board while the
+frames carry that bank's number can change the scale of those blocks. The
+host writes ``WEIGHT_SET_NUMBER`` before the exponents of a new set to
+avoid this, because from that write on the number no longer matches.
+
+The latch is addressed by the closing board's own tick count modulo 32,
+never by the block index. Blocks are used at most 16 ticks after they are
+latched, and consecutive ticks always take consecutive rows, whereas an odd
+second of 195,312 blocks (16 modulo 32) would put the last 16 blocks of the
+old set on the rows that the first blocks of the next second write.
 
 Requantizer and statistics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -333,9 +362,15 @@ beam weights are smaller by 2^e passes the 40 dB tone at a shift of
 12 - e.
 
 Beamlet power sums the squares of the sums as the board sent them, in grid
-units squared, and the host divides it by 4^e. A weight switch takes effect
-only at the first block of a second, so each word of a bank belongs to one
-grid, that of the weight set active in the bank's second. Subband power and
+units squared, and the host divides it by 4^e. The exponent ``e`` is that of
+the weight set carried by the frames of the bank's second, which the host
+keeps itself. ``GRID_EXPONENT_ACTIVE`` is no guide, because it shows the
+next second's exponents from the first block of that second on, while the
+bank is read out during that second. A word can mix grids when the frames
+of one second carry two weight sets, for example on a board that forwards a
+foreign set and then loses its ring input, so that its own partials on its
+own grid follow the forwarded sums. Such a second has disturbed or partial
+contributor masks in its packets. Subband power and
 the correlator take samples, not sums, and are unaffected.
 
 Alternatives
@@ -896,8 +931,8 @@ Requantizer and beamlet packets
 -------------------------------
 
 Only position ``N - 1`` sends beamlets. It requantizes the 384 sums of its own
-outgoing frame with the grid exponents latched with its own partial of the
-same block (see "Rounding and saturation"). Port 0 carries beamlets 0 to
+outgoing frame with the grid exponents latched for the same block (see
+"Rounding and saturation" and "Weight switch"). Port 0 carries beamlets 0 to
 95 and port 1 beamlets 96 to 191. A packet holds the blocks of one second
 whose block index ``b`` satisfies ``floor(b / 3)`` equal. It holds 3 blocks,
 except the last packet of a second, which holds the remaining blocks (one in
@@ -916,9 +951,9 @@ a 195,313-block or 156,250-block second).
      - block count, 1 to 3
    * - 3
      - flags: bit 0 disturbed, bit 1 saturated (ring adder, not requantizer
-       clipping), bit 2 200 MHz mode, bit 3 weight-set mismatch (the closing
-       board's own weight-set number differs from the frame's in a block of
-       the packet, so its grid exponents may not be those of the sums)
+       clipping), bit 2 200 MHz mode, bit 3 grid unknown (neither bank of
+       the closing board holds the frame's weight-set number in a block of
+       the packet, whose beamlets are then zeros)
    * - 4 to 7
      - second
    * - 8 to 11

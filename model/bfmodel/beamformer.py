@@ -27,15 +27,19 @@ def local_partial(x_i, x_q, w_i, w_q, link_valid):
 
 GRID_LIMIT = 3
 WEIGHT_POWER_LIMIT = 1 << 30
+WORD_LIMIT = 32767
 
 
 def grid_exponent(weight_i, weight_q):
     """Largest exponent of each slot (last axis) at which every weight of the slot, scaled by 2^e, stays legal."""
-    power = np.asarray(weight_i, np.int64) ** 2 + np.asarray(weight_q, np.int64) ** 2
-    largest = power.reshape(-1, power.shape[-1]).max(axis=0)
-    exponent = np.zeros(largest.shape, np.int64)
+    weight_i = np.asarray(weight_i, np.int64)
+    weight_q = np.asarray(weight_q, np.int64)
+    power = (weight_i ** 2 + weight_q ** 2).reshape(-1, weight_i.shape[-1]).max(axis=0)
+    component = np.maximum(np.abs(weight_i), np.abs(weight_q)).reshape(-1, weight_i.shape[-1]).max(axis=0)
+    exponent = np.zeros(power.shape, np.int64)
+    # A scaled component of 32768 passes the power check but reads back as -1.0.
     for e in range(1, GRID_LIMIT + 1):
-        exponent[(largest << (2 * e)) <= WEIGHT_POWER_LIMIT] = e
+        exponent[((power << (2 * e)) <= WEIGHT_POWER_LIMIT) & ((component << e) <= WORD_LIMIT)] = e
     return exponent
 
 
@@ -43,6 +47,6 @@ def to_grid(weight_i, weight_q, exponent):
     exponent = np.asarray(exponent, np.int64)
     scaled_i = np.asarray(weight_i, np.int64) << exponent
     scaled_q = np.asarray(weight_q, np.int64) << exponent
-    if max(np.abs(scaled_i).max(), np.abs(scaled_q).max()) > 32767:
+    if max(np.abs(scaled_i).max(), np.abs(scaled_q).max()) > WORD_LIMIT:
         raise ValueError("a weight scaled onto its grid leaves the 16-bit word")
     return scaled_i, scaled_q

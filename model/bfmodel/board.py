@@ -39,8 +39,10 @@ BEAMLET_POWER = 0x48000
 
 STATUS = {"OK": 0, "BAD_SESSION": 1, "BAD_REQUEST": 2, "BAD_ADDRESS": 3, "READ_ONLY": 4, "ARMED": 5,
           "LATE": 6, "BUSY": 7, "RANGE": 8, "IN_RESET": 9, "UNSEATED": 10}
-READ_ONLY_ADDRESSES = {TIME_SECOND, TIME_BLOCK, EPOCH, INPUT_STATE, CRC_ERRORS, CRC_ERRORS + 1, CRC_ERRORS + 2,
-                       ARM_STATUS, ARMED_SECOND, ARMED_SECOND + 1, CORR_COMPLETE, CORR_FLAGS}
+READ_ONLY_ADDRESSES = ({TIME_SECOND, TIME_BLOCK, EPOCH, INPUT_STATE, CRC_ERRORS, CRC_ERRORS + 1, CRC_ERRORS + 2,
+                        ARM_STATUS, ARMED_SECOND, ARMED_SECOND + 1, CORR_COMPLETE, CORR_FLAGS}
+                       | {WEIGHT_ACTIVE + 256 * path + slot for path in range(12) for slot in range(192)}
+                       | {GRID_EXPONENT_ACTIVE + slot for slot in range(192)})
 ARM_LEAD = 64
 KINDS = ("weights", "select")
 COUNTER_LIMIT = 0xFFFFFFFF
@@ -332,7 +334,9 @@ class Board:
         bank = self.active["weights"]
         local_i, local_q = local_partial(x_i, x_q, self.weight_i[bank], self.weight_q[bank], valid)
         self.partials[tick] = {"sums_i": local_i, "sums_q": local_q, "weight_set": self.weight_number[bank],
-                               "exponent": self.exponent[bank].copy(), "links": valid, "disturbed": bool(disturbed)}
+                               "exponent": self.exponent[bank].copy(), "idle_weight_set": self.weight_number[bank ^ 1],
+                               "idle_exponent": self.exponent[bank ^ 1].copy(), "links": valid,
+                               "disturbed": bool(disturbed)}
         select = self.active["select"]
         slots = self.select_slots[select]
         self.store[tick] = {"second": second, "block": block, "epoch": self.epoch, "links": valid,
@@ -430,15 +434,27 @@ class Board:
         frame = dict(header, tick=T, sums_i=sums_i, sums_q=sums_q, groups=groups,
                      words=pack_ring_frame(header, sums_i, sums_q, groups), packets=[])
 
+        # grid of the sums: own set of the block, else the idle bank of the block, else unknown
+        if partial["weight_set"] == weight_set:
+            frame["exponent"], frame["grid_lost"] = partial["exponent"], False
+        elif partial["idle_weight_set"] == weight_set:
+            frame["exponent"], frame["grid_lost"] = partial["idle_exponent"], False
+        else:
+            frame["exponent"], frame["grid_lost"] = partial["exponent"], True
+
         self._issue(T, own, upstream if up_valid else None)
         self.beamlet.add_block(own["second"], own["epoch"], sums_i, sums_q)
         if k == size - 1:
-            out_i, out_q, clipped = requantize(sums_i, sums_q, self.requant_shift, np.repeat(partial["exponent"], 2))
-            self.clipped += clipped
+            if frame["grid_lost"]:
+                out_i, out_q = np.zeros(384, np.int64), np.zeros(384, np.int64)
+            else:
+                out_i, out_q, clipped = requantize(sums_i, sums_q, self.requant_shift,
+                                                   np.repeat(frame["exponent"], 2))
+                self.clipped += clipped
             frame["out_i"], frame["out_q"] = out_i, out_q
             if self.output_enable:
                 entry = dict(header, out_i=out_i, out_q=out_q, saturated=saturated or saturations > 0,
-                             set_mismatch=partial["weight_set"] != weight_set)
+                             set_mismatch=frame["grid_lost"])
                 frame["packets"] = [p for p in self.packetizer.add(own["second"], own["block"], entry)
                                     if (self.output_enable >> p["port"]) & 1]
         return frame

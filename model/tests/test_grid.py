@@ -19,7 +19,7 @@ def weight_word(w_i, w_q):
 # EXPONENT RULE
 
 @pytest.mark.parametrize("magnitude, exponent", [
-    (0, 3), (1, 3), (4096, 3), (4097, 2), (8192, 2), (8193, 1), (16384, 1), (16385, 0), (32767, 0)])
+    (0, 3), (1, 3), (4095, 3), (4096, 2), (8191, 2), (8192, 1), (16383, 1), (16384, 0), (32767, 0)])
 def test_exponent_thresholds(magnitude, exponent):
     w_i = np.zeros((12, 192), np.int64)
     w_i[7, 40] = magnitude
@@ -38,6 +38,27 @@ def test_exponent_takes_the_largest_weight_of_every_board():
     w_i[5, 11, 9] = 9000
     exponent = grid_exponent(w_i, np.zeros_like(w_i))
     assert exponent[9] == 1 and (np.delete(exponent, 9) == 3).all()
+
+
+def test_exponent_keeps_every_component_a_word():
+    # 0.125 scaled by 8 is 32768, which the power check passes and Q1.15 cannot hold
+    w_i, w_q = quantize_weights(np.full((12, 192), 0.125 + 0j))
+    assert w_i.max() == 4096
+    exponent = grid_exponent(w_i, w_q)
+    assert (exponent == 2).all()
+    s_i, _ = to_grid(w_i, w_q, exponent)
+    assert s_i.max() == 16384
+    w_i, w_q = quantize_weights(np.full((12, 192), -0.125j))
+    assert (grid_exponent(w_i, w_q) == 2).all()
+
+
+def test_case_grid_auto_at_an_eighth():
+    case = {"ring_size": 2, "start": [3, 0], "short": [40, 40], "blocks": 2,
+            "weights": {"kind": "unit", "amplitude": 0.125, "grid": "auto"}}
+    run = CaseRun(case)
+    exponents = [w for w in run.config[0] if GRID_EXPONENT <= w[1] < GRID_EXPONENT + 192]
+    assert {(w[2], w[3]) for w in exponents} == {(2, "OK")}
+    assert run.ring.boards[0].read(WEIGHT + 9) >> 16 == 16384
 
 
 def test_scaled_weights_stay_legal():
@@ -120,7 +141,10 @@ def test_exponent_registers():
     assert board.write(GRID_EXPONENT + 192, 1) == "BAD_ADDRESS"
     assert board.read(GRID_EXPONENT + 7) == 3 and board.read(GRID_EXPONENT + 8) == 0
     assert board.read(GRID_EXPONENT_ACTIVE + 7) == 0
-    assert board.write(GRID_EXPONENT_ACTIVE + 7, 1) == "BAD_ADDRESS"
+    assert board.write(GRID_EXPONENT_ACTIVE + 7, 1) == "READ_ONLY"
+    assert board.write(GRID_EXPONENT_ACTIVE + 192, 1) == "BAD_ADDRESS"
+    assert board.write(WEIGHT_ACTIVE + 256 * 11 + 191, 1) == "READ_ONLY"
+    assert board.write(WEIGHT_ACTIVE + 192, 1) == "BAD_ADDRESS"
 
 
 def test_weight_check_is_unchanged_by_the_exponent():
@@ -209,12 +233,47 @@ def test_old_blocks_keep_their_exponent_after_a_switch():
         assert frame["weight_set"] == (1 if frame["tick"] < switch else 2)
 
 
-def test_closing_board_flags_a_foreign_weight_set():
+def test_closing_board_zeroes_sums_of_an_unknown_grid():
     ring, timeline, stimulus, weights, inputs = grid_ring(lambda k: np.full(192, 2), numbers={3: 9})
     ring.run(16, inputs)
     flagged = [unpack_payload(p["payload"]) for p in ring.packets]
     assert flagged and all(p["flags"] & 8 for p in flagged)
     assert all(mask & 8 == 0 for p in flagged for mask in p["contributor_masks"])
+    assert all(not unpack_payload(p["payload"])["beamlets"].any() for p in ring.packets)
+    assert all(f["grid_lost"] and not f["out_i"].any() for f in ring.frames[3])
+
+
+def switch_ring(late):
+    """Switch from grid 3 to grid 0 at second 12, with board late left unarmed."""
+    old, new = np.full(192, 3), np.zeros(192, np.int64)
+    ring, timeline, stimulus, weights, inputs = grid_ring(lambda k: old)
+    for k, board in ring.boards.items():
+        board.write(0x0020, 2)
+        for slot in range(192):
+            board.write(GRID_EXPONENT + slot, int(new[slot]))
+    switch = timeline.first(12)
+
+    def arm(ring):
+        assert all(board.write(ARM_WEIGHTS, 12) == "OK" for k, board in ring.boards.items() if k != late)
+    ring.run(switch + 12, inputs, {switch - 65: [arm]})
+    return ring, switch
+
+
+@pytest.mark.parametrize("late", [3, 0])
+def test_closing_board_takes_the_grid_of_the_frame_from_its_idle_bank(late):
+    # Closing board unarmed: frames carry set 2 (grid 0), its idle bank. Position 0 unarmed:
+    # frames keep set 1 (grid 3), which the closing board holds in its idle bank after the switch.
+    ring, switch = switch_ring(late)
+    after = [f for f in ring.frames[3] if f["tick"] >= switch]
+    assert after
+    for frame in after:
+        assert frame["weight_set"] == (2 if late == 3 else 1) and not frame["grid_lost"]
+        e = 0 if late == 3 else 3
+        rounded = np.array([round_half_away(int(v), e) for v in frame["sums_i"]])
+        assert (frame["out_i"] == np.clip(rounded, -127, 127)).all()
+        assert not frame["contributor_mask"] & 8
+    late_packets = [p for p in map(unpack_payload, (q["payload"] for q in ring.packets)) if p["second"] >= 12]
+    assert late_packets and not any(p["flags"] & 8 for p in late_packets)
 
 
 # CASES

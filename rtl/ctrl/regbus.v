@@ -385,10 +385,11 @@ module regbus #(
             decode_class    = CLASS_FLASH;
             decode_flash    = F_PAGE;
             decode_writable = 1'b1;
-        end else if (high_zero && low[18:12] == 7'h01 && low[11:8] < 4'd12 && low[7:0] < 8'd192) begin
+        end else if (high_zero && low[18:12] == 7'h01 && low[11:8] <= 4'd12 && low[7:0] < 8'd192) begin
+            // path 12 is GRID_EXPONENT
             decode_class    = CLASS_WEIGHT;
             decode_writable = 1'b1;
-        end else if (high_zero && low[18:12] == 7'h04 && low[11:8] < 4'd12 && low[7:0] < 8'd192) begin
+        end else if (high_zero && low[18:12] == 7'h04 && low[11:8] <= 4'd12 && low[7:0] < 8'd192) begin
             decode_class = CLASS_WEIGHT;
         end else if (high_zero && low[18:6] == 13'h0400) begin
             decode_class  = CLASS_CORE;
@@ -625,7 +626,7 @@ module regbus #(
 
                 R_CHECK:
                     if (check_done) begin
-                        if (check_ok) begin
+                        if (check_ok && (low[11:8] != 4'd12 || wdata[31:2] == 30'd0)) begin
                             wport_en <= 1'b1;
                             wport_we <= 1'b1;
                         end else begin

@@ -21,10 +21,12 @@ module beamlet_packer #(
     input  wire [7:0]   out_partial,
     input  wire         out_saturated,
     input  wire         out_disturbed,
+    input  wire         out_grid_lost,          // no bank holds the frame's weight set
     input  wire         sum_valid,
     input  wire [8:0]   sum_index,
     input  wire [19:0]  sum_i,
     input  wire [19:0]  sum_q,
+    input  wire [1:0]   sum_exponent,
     input  wire         sum_saturated,
     output reg          packet_drop,
 
@@ -117,16 +119,22 @@ module beamlet_packer #(
 
     // SUMS AND REQUANTIZER
     // One register ahead of the requantizer gives the header path its four
-    // cycles, so the frame header may come with the first sum.
+    // cycles, so the frame header may come with the first sum. The sums of a
+    // frame on an unknown grid enter as zeros, which every shift keeps.
     reg        delay_valid;
     reg [8:0]  delay_index;
     reg [19:0] delay_i, delay_q;
+    reg [4:0]  delay_shift;                    // REQUANT_SHIFT + e, 0 to 18
+    reg        block_grid_lost;
+
+    wire       frame_grid_lost = out_header_valid ? out_grid_lost : block_grid_lost;
 
     always @(posedge clk) begin
         delay_valid <= !rst && sum_valid;
         delay_index <= sum_index;
-        delay_i     <= sum_i;
-        delay_q     <= sum_q;
+        delay_i     <= frame_grid_lost ? 20'd0 : sum_i;
+        delay_q     <= frame_grid_lost ? 20'd0 : sum_q;
+        delay_shift <= {1'b0, requant_shift} + {3'd0, sum_exponent};
     end
 
     wire       beamlet_valid;
@@ -136,7 +144,7 @@ module beamlet_packer #(
     requant requantizer (
         .clk       (clk),
         .rst       (rst),
-        .shift     (requant_shift),
+        .shift     (delay_shift),
         .in_valid  (delay_valid),
         .in_index  (delay_index),
         .in_i      (delay_i),
@@ -174,6 +182,7 @@ module beamlet_packer #(
             block_partial      <= out_partial;
             block_saturated    <= out_saturated;
             block_disturbed    <= out_disturbed;
+            block_grid_lost    <= out_grid_lost;
             block_enable       <= output_enable;
             block_active       <= position == ring_size_m1;
             block_mode         <= mode200;
@@ -241,6 +250,7 @@ module beamlet_packer #(
     reg [1:0]  packet_blocks;                   // block count minus one
     reg        packet_saturated;
     reg        packet_disturbed;
+    reg        packet_grid_lost;
     reg [23:0] packet_contributors;
     reg [23:0] packet_partial;
     reg [1:0]  packet_enable;
@@ -296,6 +306,7 @@ module beamlet_packer #(
                 packet_saturated <= (frame_residue != 2'd0 && packet_saturated) || block_saturated ||
                                     sums_saturated;
                 packet_disturbed <= (frame_residue != 2'd0 && packet_disturbed) || block_disturbed;
+                packet_grid_lost <= (frame_residue != 2'd0 && packet_grid_lost) || block_grid_lost;
                 case (frame_residue)
                     2'd0:    packet_contributors <= {block_contributors, 16'd0};
                     2'd1:    packet_contributors[15:8] <= block_contributors;
@@ -333,8 +344,8 @@ module beamlet_packer #(
     always @(*) begin
         case (header_count)
             4'd0:    header_word = 16'h0100;
-            4'd1:    header_word = {6'd0, packet_blocks + 2'd1, 5'd0, packet_mode, packet_saturated,
-                                    packet_disturbed};
+            4'd1:    header_word = {6'd0, packet_blocks + 2'd1, 4'd0, packet_grid_lost, packet_mode,
+                                    packet_saturated, packet_disturbed};
             4'd2:    header_word = packet_second[31:16];
             4'd3:    header_word = packet_second[15:0];
             4'd4:    header_word = {14'd0, packet_first[17:16]};

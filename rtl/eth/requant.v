@@ -4,7 +4,7 @@
 module requant (
     input  wire        clk,
     input  wire        rst,
-    input  wire [3:0]  shift,
+    input  wire [4:0]  shift,                   // with in_valid, 0 to 18
 
     input  wire        in_valid,
     input  wire [8:0]  in_index,
@@ -21,10 +21,10 @@ module requant (
     // 2^(s-1) less one for negative values, none for a shift of zero
     function [20:0] rounded;
         input [19:0] value;
-        input [3:0]  bits;
+        input [4:0]  bits;
         reg   [20:0] offset;
         begin
-            offset = bits == 4'd0 ? 21'd0 : (21'd1 << (bits - 4'd1)) - {20'd0, value[19]};
+            offset = bits == 5'd0 ? 21'd0 : (21'd1 << (bits - 5'd1)) - {20'd0, value[19]};
             rounded = {value[19], value} + offset;
         end
     endfunction
@@ -43,7 +43,7 @@ module requant (
 
     reg        valid_1, valid_2;
     reg [8:0]  index_1, index_2;
-    reg [3:0]  shift_1;
+    reg [4:0]  shift_1;
     reg [20:0] offset_i_1, offset_q_1;
     reg [20:0] shifted_i_2, shifted_q_2;
 

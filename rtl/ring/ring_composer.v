@@ -28,6 +28,7 @@ module ring_composer #(
 
     // ACTIVE SETS
     input  wire [7:0]   weight_set_number,
+    input  wire [7:0]   idle_weight_set_number,
     input  wire [7:0]   select_set_number,
     input  wire [31:0]  select_slots,
 
@@ -36,6 +37,12 @@ module ring_composer #(
     input  wire [8:0]   issue_index,
     input  wire [71:0]  issue_i,
     input  wire [71:0]  issue_q,
+
+    // GRID EXPONENTS OF THE ISSUED SLOTS
+    input  wire         exponent_valid,
+    input  wire [7:0]   exponent_slot,
+    input  wire [1:0]   exponent_own,       // bank of the block
+    input  wire [1:0]   exponent_idle,      // the other bank
 
     // LOCAL PARTIAL DELAY
     output wire         partial_rd_en,
@@ -69,6 +76,7 @@ module ring_composer #(
     output reg  [8:0]   sum_index,
     output reg  [19:0]  sum_i,
     output reg  [19:0]  sum_q,
+    output reg  [1:0]   sum_exponent,
     output reg          sat_event,
     output reg          out_header_valid,
     output reg  [31:0]  out_second,
@@ -77,6 +85,7 @@ module ring_composer #(
     output reg  [7:0]   out_partial,
     output reg          out_saturated,
     output reg          out_disturbed,
+    output reg          out_grid_lost,
 
     // CORRELATOR STREAM
     output reg          corr_valid,
@@ -252,7 +261,7 @@ module ring_composer #(
     wire [8:0]   own_write_addr = history_write ? {tick_count, META_ROW}
                                                 : {tick_count, 1'b0, first_hit, issue_index_2[0]};
     wire [143:0] own_write_data = history_write ?
-        {63'd0, alias_map(select_slots), select_set_number, weight_set_number,
+        {55'd0, idle_weight_set_number, alias_map(select_slots), select_set_number, weight_set_number,
          now_epoch, now_disturbed, now_valid_b, now_valid_a, now_block, now_second} : issue_row_2;
 
     reg [31:0] history_valid;
@@ -295,6 +304,7 @@ module ring_composer #(
     reg [7:0]  a_weight_set;
     reg [7:0]  a_select_set;
     reg [7:0]  a_alias;
+    reg [7:0]  a_idle_set;
 
     reg [3:0]  w_epoch;
 
@@ -336,6 +346,7 @@ module ring_composer #(
             a_weight_set <= own_read[64:57];
             a_select_set <= own_read[72:65];
             a_alias      <= own_read[80:73];
+            a_idle_set   <= own_read[88:81];
         end
         if (at_step[STEP_FETCH])
             w_epoch <= own_read[56:53];
@@ -459,6 +470,8 @@ module ring_composer #(
     reg [7:0]  frame_partial;
     reg        frame_saturated;
     reg        frame_disturbed;
+    reg        grid_idle;                       // sums on the grid of the idle bank
+    reg        grid_lost;                       // on neither bank's grid
     reg        saturated_now;                   // a sum of this frame saturated
     reg        saturated_last;                  // one of the frame formed at the previous tick
 
@@ -477,6 +490,8 @@ module ring_composer #(
             frame_partial      <= (decide_use ? up_word3[15:8] : 8'd0) | half_bit;
             frame_saturated    <= (decide_use && up_word3[16]) || saturated_last;
             frame_disturbed    <= (decide_use && up_word3[17]) || a_disturbed;
+            grid_idle          <= decide_set != a_weight_set && decide_set == a_idle_set;
+            grid_lost          <= decide_set != a_weight_set && decide_set != a_idle_set;
         end
     end
 
@@ -489,6 +504,7 @@ module ring_composer #(
             out_partial      <= frame_partial;
             out_saturated    <= frame_saturated;
             out_disturbed    <= frame_disturbed;
+            out_grid_lost    <= grid_lost;
         end
     end
 
@@ -528,6 +544,37 @@ module ring_composer #(
             sums_rd_addr = {up_slot, 8'd241 + {5'd0, header_group}};
         else
             sums_rd_addr = {up_slot, sums_entry};
+    end
+
+    // GRID EXPONENT LATCH
+    // Both banks' exponents of each slot, written as the slot is issued and
+    // read with the sums of the block. Rows follow the tick count, as in the
+    // own store. Rows by block index modulo 32 would break after an odd
+    // second of 195,312 blocks, where the first blocks of the next second
+    // overwrite old-set rows that are still to be read.
+    wire [3:0] latch_read;
+
+    ebr_ram #(
+        .WIDTH (4),
+        .DEPTH (8192)
+    ) exponent_latch (
+        .wr_clk     (clk),
+        .wr_en      (exponent_valid && !rst),
+        .wr_address ({tick_count, exponent_slot}),
+        .wr_data    ({exponent_idle, exponent_own}),
+        .rd_clk     (clk),
+        .rd_en      (sums_read),
+        .rd_address ({a_slot, sums_count[8:1]}),
+        .rd_data    (latch_read)
+    );
+
+    reg [3:0]  exponents_3, exponents_4;
+    reg [1:0]  exponent_5;
+
+    always @(posedge clk) begin
+        exponents_3 <= latch_read;
+        exponents_4 <= exponents_3;
+        exponent_5  <= grid_idle ? exponents_4[3:2] : exponents_4[1:0];
     end
 
     reg        sums_valid_1, sums_valid_2, sums_valid_3, sums_valid_4, sums_valid_5;
@@ -611,6 +658,7 @@ module ring_composer #(
         sum_index <= sums_index_5;
         sum_i     <= saturate(raw_i_5);
         sum_q     <= saturate(raw_q_5);
+        sum_exponent <= exponent_5;
         sat_event <= sums_valid_5 && !rst && (clipped(raw_i_5) || clipped(raw_q_5));
 
         if (rst) begin

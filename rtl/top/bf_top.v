@@ -706,6 +706,10 @@ module bf_top #(
     wire [8:0]  partial_index;
     wire [17:0] partial_i;
     wire [17:0] partial_q;
+    wire        exponent_valid;
+    wire [7:0]  exponent_slot;
+    wire [1:0]  exponent_own;
+    wire [1:0]  exponent_idle;
     wire        wport_en;
     wire        wport_we;
     wire        wport_bank;
@@ -727,6 +731,10 @@ module bf_top #(
         .partial_index (partial_index),
         .partial_i     (partial_i),
         .partial_q     (partial_q),
+        .exponent_valid (exponent_valid),
+        .exponent_slot (exponent_slot),
+        .exponent_own  (exponent_own),
+        .exponent_idle (exponent_idle),
         .ctrl_clk      (ctrl_clk),
         .ctrl_rst      (ctrl_rst),
         .wport_en      (wport_en),
@@ -774,6 +782,7 @@ module bf_top #(
     wire [8:0]  sum_index;
     wire [19:0] sum_i;
     wire [19:0] sum_q;
+    wire [1:0]  sum_exponent;
     wire        sat_event;
     wire        out_header_valid;
     wire [31:0] out_second;
@@ -782,6 +791,7 @@ module bf_top #(
     wire [7:0]  out_partial;
     wire        out_saturated;
     wire        out_disturbed;
+    wire        out_grid_lost;
 
     wire        corr_valid;
     wire [2:0]  corr_source;
@@ -815,12 +825,17 @@ module bf_top #(
         .tick_valid_ring    (tick_valid_ring),
         .tick_last_block    (tick_last_block),
         .weight_set_number  (weight_set_number),
+        .idle_weight_set_number (idle_weight_set_number),
         .select_set_number  (select_number),
         .select_slots       (select_slots),
         .issue_valid        (issue_valid),
         .issue_index        (issue_index),
         .issue_i            (issue_i),
         .issue_q            (issue_q),
+        .exponent_valid     (exponent_valid),
+        .exponent_slot      (exponent_slot),
+        .exponent_own       (exponent_own),
+        .exponent_idle      (exponent_idle),
         .partial_rd_en      (partial_rd_en),
         .partial_rd_delay   (partial_rd_delay),
         .partial_rd_index   (partial_rd_index),
@@ -846,6 +861,7 @@ module bf_top #(
         .sum_index          (sum_index),
         .sum_i              (sum_i),
         .sum_q              (sum_q),
+        .sum_exponent       (sum_exponent),
         .sat_event          (sat_event),
         .out_header_valid   (out_header_valid),
         .out_second         (out_second),
@@ -854,6 +870,7 @@ module bf_top #(
         .out_partial        (out_partial),
         .out_saturated      (out_saturated),
         .out_disturbed      (out_disturbed),
+        .out_grid_lost      (out_grid_lost),
         .corr_valid         (corr_valid),
         .corr_source        (corr_source),
         .corr_j             (corr_j),
@@ -1053,10 +1070,12 @@ module bf_top #(
         .out_partial      (out_partial),
         .out_saturated    (out_saturated),
         .out_disturbed    (out_disturbed),
+        .out_grid_lost    (out_grid_lost),
         .sum_valid        (sum_valid),
         .sum_index        (sum_index),
         .sum_i            (sum_i),
         .sum_q            (sum_q),
+        .sum_exponent     (sum_exponent),
         .sum_saturated    (sat_event),
         .packet_drop      (packet_drop),
         .eth_clk          (eth_clk),

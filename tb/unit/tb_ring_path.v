@@ -37,6 +37,11 @@ module tb_ring_path #(
     reg         tick_valid_ring = 1'b0;
     reg         tick_last_block = 1'b0;
     reg [7:0]   weight_set_number = 8'd0;
+    reg [7:0]   idle_weight_set_number = 8'd0;
+    reg         exponent_valid = 1'b0;
+    reg [7:0]   exponent_slot = 8'd0;
+    reg [1:0]   exponent_own = 2'd0;
+    reg [1:0]   exponent_idle = 2'd0;
     reg [7:0]   select_set_number = 8'd0;
     reg [31:0]  select_slots = 32'd0;
     reg         issue_valid = 1'b0;
@@ -94,7 +99,8 @@ module tb_ring_path #(
     wire [9:0]  tx_sums_addr, tx_group_addr;
     wire [39:0] tx_sums_data;
     wire [31:0] tx_group_data;
-    wire        sum_valid, sat_event, out_header_valid, out_saturated, out_disturbed;
+    wire        sum_valid, sat_event, out_header_valid, out_saturated, out_disturbed, out_grid_lost;
+    wire [1:0]  sum_exponent;
     wire [8:0]  sum_index;
     wire [19:0] sum_i, sum_q;
     wire [31:0] out_second;
@@ -117,9 +123,12 @@ module tb_ring_path #(
         .tick (tick), .tick_second (tick_second), .tick_block (tick_block), .tick_seated (tick_seated),
         .tick_disturbed (tick_disturbed), .tick_epoch (tick_epoch), .tick_valid_a (tick_valid_a),
         .tick_valid_b (tick_valid_b), .tick_valid_ring (tick_valid_ring), .tick_last_block (tick_last_block),
-        .weight_set_number (weight_set_number), .select_set_number (select_set_number),
+        .weight_set_number (weight_set_number), .idle_weight_set_number (idle_weight_set_number),
+        .select_set_number (select_set_number),
         .select_slots (select_slots),
         .issue_valid (issue_valid), .issue_index (issue_index), .issue_i (issue_i), .issue_q (issue_q),
+        .exponent_valid (exponent_valid), .exponent_slot (exponent_slot), .exponent_own (exponent_own),
+        .exponent_idle (exponent_idle),
         .partial_rd_en (partial_rd_en), .partial_rd_delay (partial_rd_delay), .partial_rd_index (partial_rd_index),
         .partial_rd_i (partial_rd_i), .partial_rd_q (partial_rd_q),
         .slot_ok (slot_ok), .slot_second (slot_second), .slot_block (slot_block),
@@ -128,10 +137,11 @@ module tb_ring_path #(
         .tx_ready (tx_ready), .tx_start (tx_start), .tx_slot (tx_slot),
         .tx_sums_we (tx_sums_we), .tx_sums_addr (tx_sums_addr), .tx_sums_data (tx_sums_data),
         .tx_group_we (tx_group_we), .tx_group_addr (tx_group_addr), .tx_group_data (tx_group_data),
-        .sum_valid (sum_valid), .sum_index (sum_index), .sum_i (sum_i), .sum_q (sum_q), .sat_event (sat_event),
+        .sum_valid (sum_valid), .sum_index (sum_index), .sum_i (sum_i), .sum_q (sum_q),
+        .sum_exponent (sum_exponent), .sat_event (sat_event),
         .out_header_valid (out_header_valid), .out_second (out_second), .out_block (out_block),
         .out_contributors (out_contributors), .out_partial (out_partial), .out_saturated (out_saturated),
-        .out_disturbed (out_disturbed),
+        .out_disturbed (out_disturbed), .out_grid_lost (out_grid_lost),
         .corr_valid (corr_valid), .corr_source (corr_source), .corr_j (corr_j), .corr_p (corr_p),
         .corr_r_i (corr_r_i), .corr_r_q (corr_r_q), .corr_store_block (corr_store_block), .corr_bank (corr_bank),
         .corr_tag (corr_tag), .corr_product_valid (corr_product_valid), .corr_select_number (corr_select_number)
@@ -192,6 +202,7 @@ module tb_ring_path #(
     reg finished = 1'b0;
     reg [31:0] f_tick, f_rst, f_txrst, f_second, f_block, f_seated, f_dist, f_epoch, f_va, f_vb, f_vring, f_last;
     reg [31:0] f_wsn, f_ssn, f_slots, f_iv, f_index, f_pv, f_pindex, f_pi, f_pq, f_pairv;
+    reg [31:0] f_iwsn, f_ev, f_eslot, f_eown, f_eidle;
     reg [71:0] f_i, f_q;
     reg [63:0] f_pair;
     reg [31:0] f_position, f_size;
@@ -209,10 +220,10 @@ module tb_ring_path #(
                     position     = f_position[2:0];
                     ring_size_m1 = f_size[2:0];
                 end else begin
-                    status = $fscanf(vectors, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+                    status = $fscanf(vectors, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
                                      f_tick, f_rst, f_txrst, f_second, f_block, f_seated, f_dist, f_epoch, f_va, f_vb,
-                                     f_vring, f_last, f_wsn, f_ssn, f_slots, f_iv, f_index, f_i, f_q,
-                                     f_pv, f_pindex, f_pi, f_pq, f_pairv, f_pair);
+                                     f_vring, f_last, f_wsn, f_ssn, f_slots, f_iwsn, f_ev, f_eslot, f_eown, f_eidle,
+                                     f_iv, f_index, f_i, f_q, f_pv, f_pindex, f_pi, f_pq, f_pairv, f_pair);
                     if (f_rst[0] && !rst)
                         core_reset_started;
                     tick              = f_tick[0];
@@ -228,6 +239,11 @@ module tb_ring_path #(
                     tick_valid_ring   = f_vring[0];
                     tick_last_block   = f_last[0];
                     weight_set_number = f_wsn[7:0];
+                    idle_weight_set_number = f_iwsn[7:0];
+                    exponent_valid    = f_ev[0];
+                    exponent_slot     = f_eslot[7:0];
+                    exponent_own      = f_eown[1:0];
+                    exponent_idle     = f_eidle[1:0];
                     select_set_number = f_ssn[7:0];
                     select_slots      = f_slots;
                     issue_valid       = f_iv[0];
@@ -246,6 +262,7 @@ module tb_ring_path #(
             if (finished) begin
                 tick          = 1'b0;
                 issue_valid   = 1'b0;
+                exponent_valid = 1'b0;
                 partial_valid = 1'b0;
                 pair_valid    = 1'b0;
             end
@@ -256,9 +273,9 @@ module tb_ring_path #(
     // Each composer stream keeps one record ahead, so that a core reset can
     // drop the rest of the frame it cuts.
     reg        header_have, header_cut;
-    reg [31:0] h_second, h_block, h_contributors, h_partial, h_saturated, h_disturbed;
+    reg [31:0] h_second, h_block, h_contributors, h_partial, h_saturated, h_disturbed, h_lost;
     reg        sum_have, sum_cut;
-    reg [31:0] s_index, s_i, s_q, s_sat;
+    reg [31:0] s_index, s_i, s_q, s_sat, s_exponent;
     reg        corr_have, corr_cut;
     reg [31:0] c_source, c_j, c_p, c_ri, c_rq, c_store, c_bank, c_tag, c_pv, c_select, c_found;
     reg [31:0] cut_flag;
@@ -268,8 +285,8 @@ module tb_ring_path #(
             status = $fscanf(headers, "%s", command);
             header_have = status == 1 && command == "H";
             if (header_have) begin
-                status = $fscanf(headers, "%h %h %h %h %h %h %h", cut_flag, h_second, h_block, h_contributors,
-                                 h_partial, h_saturated, h_disturbed);
+                status = $fscanf(headers, "%h %h %h %h %h %h %h %h", cut_flag, h_second, h_block, h_contributors,
+                                 h_partial, h_saturated, h_disturbed, h_lost);
                 header_cut = cut_flag[0];
             end
         end
@@ -280,7 +297,7 @@ module tb_ring_path #(
             status = $fscanf(sums, "%s", command);
             sum_have = status == 1 && command == "S";
             if (sum_have) begin
-                status = $fscanf(sums, "%h %h %h %h %h", cut_flag, s_index, s_i, s_q, s_sat);
+                status = $fscanf(sums, "%h %h %h %h %h %h", cut_flag, s_index, s_i, s_q, s_sat, s_exponent);
                 sum_cut = cut_flag[0];
             end
         end
@@ -341,24 +358,25 @@ module tb_ring_path #(
             if (out_header_valid) begin
                 ok = header_have && out_second == h_second && out_block == h_block[17:0] &&
                      out_contributors == h_contributors[7:0] && out_partial == h_partial[7:0] &&
-                     out_saturated == h_saturated[0] && out_disturbed == h_disturbed[0];
+                     out_saturated == h_saturated[0] && out_disturbed == h_disturbed[0] && out_grid_lost == h_lost[0];
                 count_check(header_group, ok);
                 if (!ok && show_failure(header_group))
-                    $display("FAIL header at cycle %0d: %0d.%0d masks %h %h sat %0d dist %0d, expected %0d.%0d masks %h %h sat %0d dist %0d",
+                    $display("FAIL header at cycle %0d: %0d.%0d masks %h %h sat %0d dist %0d lost %0d, expected %0d.%0d masks %h %h sat %0d dist %0d lost %0d",
                              cycle, out_second, out_block, out_contributors, out_partial, out_saturated, out_disturbed,
-                             h_second, h_block, h_contributors, h_partial, h_saturated, h_disturbed);
+                             out_grid_lost, h_second, h_block, h_contributors, h_partial, h_saturated, h_disturbed,
+                             h_lost);
                 if (header_have)
                     load_header;
             end
 
             if (sum_valid) begin
                 ok = sum_have && sum_index == s_index[8:0] && sum_i == s_i[19:0] && sum_q == s_q[19:0] &&
-                     sat_event == s_sat[0];
+                     sat_event == s_sat[0] && sum_exponent == s_exponent[1:0];
                 count_check(sums_group, ok);
                 if (!ok && show_failure(sums_group))
-                    $display("FAIL sum at cycle %0d: index %0d i %0d q %0d sat %0d, expected index %0d i %0d q %0d sat %0d",
-                             cycle, sum_index, $signed(sum_i), $signed(sum_q), sat_event, s_index,
-                             $signed(s_i[19:0]), $signed(s_q[19:0]), s_sat);
+                    $display("FAIL sum at cycle %0d: index %0d i %0d q %0d sat %0d e %0d, expected index %0d i %0d q %0d sat %0d e %0d",
+                             cycle, sum_index, $signed(sum_i), $signed(sum_q), sat_event, sum_exponent, s_index,
+                             $signed(s_i[19:0]), $signed(s_q[19:0]), s_sat, s_exponent);
                 if (sum_have)
                     load_sum;
             end else if (sat_event) begin

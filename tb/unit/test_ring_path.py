@@ -10,7 +10,7 @@ SOURCES += rtl("common/ebr_ram.v") + [SIM_MODELS / "oddrx2f.v", SIM_MODELS / "dp
 
 # Real seconds cross one second boundary of 195,313 blocks. Short seconds of
 # 41 and 40 blocks bring rejoins and wrapped groups across boundaries.
-@pytest.mark.parametrize("position, seconds", [(3, "real"), (0, "real"), (3, "short")])
+@pytest.mark.parametrize("position, seconds", [(3, "real"), (0, "real"), (3, "short"), (7, "short")])
 @pytest.mark.parametrize("unit", [pytest.param("ring_path", marks=absent_mark(UNIT_SOURCES))])
 def test_ring_path(unit, position, seconds):
     workdir = BUILD / unit / f"position_{position}_{seconds}"

@@ -15,8 +15,8 @@ REPO = TOP_DIR.parents[1]
 sys.path.insert(0, str(REPO / "model"))
 
 from bfmodel.board import (ARM_STATUS, BEAMLET_POWER, CORR_COMPLETE, CORRELATION, CRC_ERRORS,  # noqa: E402
-                           EPOCH, INPUT_STATE, RING_CONFIG, SAT_COUNT, STATUS, SUBBAND_POWER, TIME_SECOND,
-                           VALID_COUNT, WEIGHT_ACTIVE, Timeline)
+                           EPOCH, GRID_EXPONENT, GRID_EXPONENT_ACTIVE, INPUT_STATE, RING_CONFIG, SAT_COUNT,
+                           STATUS, SUBBAND_POWER, TIME_SECOND, VALID_COUNT, WEIGHT_ACTIVE, Timeline)
 from bfmodel.case import CaseRun, normalize  # noqa: E402
 from bfmodel.frames import flip_bit, retime_ring_frame  # noqa: E402
 from bfmodel.gen import write_outputs  # noqa: E402
@@ -216,11 +216,12 @@ class Bench:
         self.steps.append(("line", f"Y {address:x} {int(write)} {value:x} {round(gap_ps)}"))
 
     def configure(self):
-        self.steps.append(("config", None))
+        self.steps.append(("config", None, True))
 
-    def arm(self, second, block):
-        """The writes the model made at tick (second, block), the arm itself timed after that tick."""
-        self.steps.append(("config", (second, block)))
+    def arm(self, second, block, fresh_bank=False):
+        """The writes the model made at tick (second, block), the arm itself timed after that tick. With
+        fresh_bank the idle bank has held zeros since configuration, so zero weights need not be sent."""
+        self.steps.append(("config", (second, block), fresh_bank))
 
     def fault(self, link, kind, n_first, count=1, **fields):
         """A fault of the stimulus, seen by both model runs."""
@@ -300,7 +301,7 @@ class Bench:
             lines = self._host_lines(expected, values)
             loaded = self._busy_after(lines[:lines.index("CONFIGURED")])
             first = min(step[1] if step[0] == "at" else self.timeline.index(*step[1])
-                        for step in self.steps[self.steps.index(("config", None)):]
+                        for step in self.steps[self.steps.index(("config", None, True)):]
                         if step[0] == "at" or (step[0] == "config" and step[1] is not None))
             self.t0 = max(self.t0, int(round(loaded + 20_000_000 - first * self.block_ps, -6)))
         self.notes.append(f"t0 {self.t0} ps")
@@ -450,11 +451,13 @@ class Bench:
                 words = values[key] if patch is None else patch(list(values[key]))
                 lines.append(f"R {address:x} {status} {count} {mask:x} " + " ".join(f"{w:x}" for w in words))
             elif kind == "config":
-                stamp = step[1]
+                stamp, fresh_bank = step[1], step[2]
                 writes = [w for w in config if w[0] == stamp]
                 assert writes, f"the model made no writes at {stamp}"
+                if fresh_bank:
+                    writes = [w for w in writes if not _zero_weight(w)]
                 if stamp is None:
-                    lines.extend(self._config_lines([w for w in writes if not _zero_weight(w)]))
+                    lines.extend(self._config_lines(writes))
                     lines.append("CONFIGURED")
                 else:
                     arms = [w for w in writes if w[1] in (ARM_WEIGHTS, ARM_SELECT)]
@@ -1056,9 +1059,48 @@ def scenario_mid_second_release():
     return bench
 
 
+def scenario_grid():
+    """Position 7 of 8 with a switch from grid 0 to 3 at second 21 and from 3 to 0 at second 23, the
+    exponent registers of both banks and their refusals."""
+    bench = base_bench("grid", "board_grid.json", 7, station_ppb=80_000, ring_ppb=-20_000)
+    n = bench.n
+
+    bench.group("grid_registers")
+    bench.read(GRID_EXPONENT + 38, 4, tick=n(19, 2))
+    bench.read(GRID_EXPONENT_ACTIVE + 38, 4, tick=n(19, 2))
+    bench.write(GRID_EXPONENT_ACTIVE + 5, [1], status=STATUS["READ_ONLY"], done=0)
+    bench.write(GRID_EXPONENT + 5, [4], status=STATUS["RANGE"], done=0)
+    bench.write(GRID_EXPONENT + 192, [1], status=STATUS["BAD_ADDRESS"], done=0)
+
+    bench.group("arms")
+    bench.arm(19, 56)
+    bench.arm(19, 57)
+    bench.write(GRID_EXPONENT + 5, [1], status=STATUS["ARMED"], done=0)
+    bench.read(ARM_STATUS, 3, tick=n(19, 57))
+
+    bench.group("grid_3")
+    timed_read(bench, GRID_EXPONENT_ACTIVE + 38, 4, n(21, 2))
+    timed_read(bench, GRID_EXPONENT + 38, 4, n(21, 3))
+    timed_read(bench, SAT_COUNT, 1, n(21, 6), offset=2_500_000)
+
+    bench.group("second_arm")
+    bench.arm(21, 56, fresh_bank=True)
+    bench.read(ARM_STATUS, 3, tick=n(21, 56))
+
+    bench.group("grid_0")
+    timed_read(bench, GRID_EXPONENT_ACTIVE + 38, 4, n(23, 2))
+    timed_read(bench, GRID_EXPONENT + 38, 4, n(23, 3))
+
+    readout(bench, 22, [(BEAMLET_POWER + 0x800 * (22 % 2) + 2 * 80, 8),
+                        (BEAMLET_POWER + 0x800 * (22 % 2) + 2 * 14, 4)])
+    final_reads(bench, n(23, 40))
+    return bench
+
+
 SCENARIOS = {
     "base": scenario_base,
     "end": scenario_end,
+    "grid": scenario_grid,
     "b_on_time": scenario_b_on_time,
     "b_late": scenario_b_late,
     "link_resets": scenario_link_resets,

@@ -6,7 +6,8 @@ it. They worked concrete cases through it and reported only faults they could
 show. A second reading of the plan added cases 11 to 15. Row 16 records a
 change to the bank plan and rows 17 to 20 the findings of its own review. Row
 21 is a fault found by the top-level testbench, and rows 22 to 25 come from the
-review of its fix. Every architecture
+review of its fix. Rows 27 to 31 are the findings of the review of the
+partial-sum grid. Every architecture
 change since then gets the same review, and its serious findings are added
 here. The "Covered by" column names the test or run. Where it does not exist
 yet, the row says so and the known-issues list in the README carries it.
@@ -280,3 +281,68 @@ yet, the row says so and the known-issues list in the README carries it.
        until the flash is idle (``doc/interface.rst``, Flash access).
      - ``tb/unit`` flash cases ``reset`` and ``reset_busy``, passing, and
        failing on the controller before the fix.
+   * - 27
+     - An exponent latch addressed by block index modulo 32 loses old-set
+       exponents after a switch. An odd second of 195,312 blocks is 16
+       modulo 32, so at the closing board block (S, i) writes the row of
+       (S - 1, 195,296 + i) in the tick at which that block is read. Every
+       switch into an even second in 200 MHz mode would requantize 16
+       old-set blocks with the new exponents, unflagged. From e = 3 to 0 at
+       shift 9 the 40 dB tone clips at 127. Seconds of 40 blocks lose 8.
+     - medium
+     - The latch is addressed by the composer's own tick count modulo 32,
+       as the own store is. A block is read at most 16 ticks after it was
+       written, so no later block can reach its row first.
+     - ``test_ring_path.py`` case ``7-short`` (closing position, switch
+       from grid 3 to 0 into second 3 after a 41-block second): passing,
+       and 3,456 sum checks (9 blocks) fail with the latch addressed by
+       block index. ``tb/top`` case ``grid`` (3 to 0 at second 23).
+   * - 28
+     - The grid rule admitted a weight word of +32,768. At w = 0.125 and
+       e = 3 the word is I = 32,768, which passes the power check but not
+       Q1.15. The model's ``grid_exponent`` gave 3, so a ``grid: auto`` case
+       with unit weights of 0.125 raised an error, and a host following the
+       rule would flip the weight's sign unrefused. The same holds at 0.25
+       with e = 2 and 0.5 with e = 1.
+     - medium
+     - The rule also requires every scaled component within +/-32,767.
+       ``grid_exponent`` checks max(abs(I), abs(Q)) << e <= 32,767, and the
+       threshold test now expects 4,096 to give e = 2.
+     - ``model/tests/test_grid.py`` (thresholds, components, a
+       ``grid: auto`` case at 0.125), failing on the model before the fix.
+   * - 29
+     - A closing board on a foreign weight set spoiled the whole block.
+       When it was refused an arm, or position 0 missed one, it requantized
+       frames on grid 3 with its own e = 0, so at shift 9 every tone sample
+       clipped and the noise was 8 times too high. Bit 3 was set, but the
+       packet carries no weight-set number to rescale by.
+     - medium
+     - The closing board latches the exponents and numbers of both banks
+       for each block. It uses the own bank when its number matches the
+       frame's, otherwise the idle bank when that matches, and only when
+       neither does it send zeros and set bit 3.
+     - ``model/tests/test_grid.py`` (closing board and position 0 left
+       unarmed, unknown grid zeroed), failing on the model before the fix.
+       ``test_ring_path.py`` (upstream frames on the idle set and on an
+       unknown set at every position).
+   * - 30
+     - The specification did not say which e the host divides beamlet power
+       by. ``GRID_EXPONENT_ACTIVE`` already shows the next second's exponents
+       while a bank is read, and a board that forwards a foreign set and
+       then loses its ring input mixes grids in one word.
+     - low
+     - The e is that of the weight set carried by the second's frames,
+       which the host keeps, and the mixed case is described. The
+       weight-set number is not kept with each bank.
+     - Specification only.
+   * - 31
+     - The ``REQUANT_SHIFT`` row still said "bits dropped by the
+       requantizer", and the model answered a write to ``4C00`` or ``4000``
+       with ``BAD_ADDRESS`` where the interface and ``regbus.v`` give
+       ``READ_ONLY``.
+     - low
+     - The row says ``REQUANT_SHIFT`` + e, and both active ranges are
+       read-only in the model.
+     - ``model/tests/test_grid.py`` (register statuses). ``tb/top`` case
+       ``grid`` (refused writes to ``GRID_EXPONENT_ACTIVE`` and
+       ``GRID_EXPONENT``).

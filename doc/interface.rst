@@ -535,6 +535,12 @@ Requests that meet
      - The write is evaluated against the state before the tick and is
        refused with ``ARMED``. A write in any later cycle goes to the new idle
        bank.
+   * - ``GRID_EXPONENT`` write and the latch of the same slot of the idle
+       bank for a block
+     - The order is free. The block keeps the old or the new exponent as its
+       idle-bank exponent, which is used only if the frames of that block
+       carry the idle bank's weight-set number at the closing board. The
+       exponent of the active bank is never affected.
    * - Arm and tick in the same core cycle
      - The arm is evaluated against the new ``T``.
    * - Disarm and swap tick in the same core cycle

@@ -156,6 +156,13 @@ the ODDRX2F outputs. The EBR clock-to-output of 5.05 ns on speed 7 exceeds the
 reader forms up to one pair a cycle against the line's 0.75, so the line never
 runs dry, and the closest read follows its write by 16 cycles.
 
+Grid exponents (beamformer to the composer): with each pol 1 issue, three
+cycles late, ``exponent_valid``, ``exponent_slot`` (8 bits),
+``exponent_own`` and ``exponent_idle`` (2 bits each, the bank of the block
+and the other bank). The composer writes both into its exponent latch and
+hands the chosen one on with each sum as ``sum_exponent``, with
+``out_grid_lost`` in the header group (see below).
+
 Link capture output (link_phy to a deframer): ``pair_valid`` and
 ``pair_data`` (two words, the earlier in the upper half). Pairs arrive on 75%
 of core cycles. Idle words are passed on, and the deframer finds the sync
@@ -168,6 +175,35 @@ the slot, 48 entries with ``corr_valid``, ``corr_source`` (3), ``corr_j``
 ``corr_bank``, ``corr_tag`` (6), ``corr_product_valid`` (source link and group
 valid; each cell adds its own link validity). The fan-out registers the stream
 in a tree so that each cell sees it a fixed number of cycles later.
+
+Partial-sum grid
+----------------
+
+The grid exponents are path 12 of the weight port (``GRID_EXPONENT`` at
+``1C00``, ``GRID_EXPONENT_ACTIVE`` at ``4C00``). ``regbus`` decodes paths 0
+to 12 in both ranges and refuses an exponent word above 3 with ``RANGE``
+after the weight check. The beamformer keeps two copies of the 2 x 192 x 2
+bits:
+
+- A ctrl-domain copy serves read-back, one ctrl cycle after the address.
+- A 512 x 2 block RAM, written from ctrl and read in core, is addressed by
+  {bank, slot}. It is read twice a slot, the bank of the block with the pol
+  0 issue and the other bank with pol 1. A host write can therefore only
+  meet a read of the idle bank, whose outcome is allowed to be either value
+  (``doc/interface.rst``, Requests that meet). Both banks in one word would
+  let a write to the idle bank spoil a read of the active one.
+
+The composer latches the exponents of both banks for every slot of every
+block in an 8,192 x 4 block RAM addressed by {tick count, slot}, and the idle
+weight-set number in the own-store row of the block. The sums path reads
+the latch with the local partial, so ``sum_exponent`` leaves with the sum.
+At the frame decision the composer compares the frame's weight-set number
+with both numbers of the block. ``grid_idle`` selects the idle bank's
+exponent, and ``out_grid_lost`` marks a frame whose grid is unknown. The
+packer then feeds zeros to the requantizer for that frame, sets bit 3 of the
+packet flags, and otherwise adds ``sum_exponent`` to ``REQUANT_SHIFT`` in
+the register ahead of the requantizer, which takes shifts of 0 to 18. The
+change adds three DP16KD (one in the beamformer, two in the composer).
 
 Accumulator memory
 ------------------

@@ -70,6 +70,34 @@ case generator refuses any read whose register changes at the next tick
 around the seat, because the seating tick can trail its frame by up to
 ``MIN_SPACING``.
 
+Partial-sum grid
+----------------
+
+The grid is checked at three levels:
+
+- The beamformer bench loads exponents into both banks with read-back,
+  writes some in a ctrl reset, and checks the exponent stream of every
+  slot. The own exponent is checked in every block. The idle one is checked
+  only in blocks where the host is not writing the idle bank, because the
+  outcome of that race is free.
+- The ring path bench drives the exponent stream and checks
+  ``sum_exponent`` on every sum and ``out_grid_lost`` on every header. The
+  weight swap at (3, 0) takes most slots from grid 3 to grid 0, and
+  upstream frames on the board's idle set or on an unknown set cover the
+  fallback. The ``7-short`` case runs the closing position after a 41-block
+  second, the case in which an exponent latch addressed by block index
+  fails.
+- The board case ``grid`` runs position 7 with unit weights of 0.1 in
+  slots 0 to 95 on grid 3 from second 21 and steering weights on grid 0 in
+  slots 32 to 47 from second 23, so the packets follow both switches. It
+  also reads both exponent banks and sends refused exponent writes
+  (``READ_ONLY``, ``RANGE``, ``BAD_ADDRESS`` and ``ARMED``). Because the
+  idle bank written by the second arm has held zeros since configuration,
+  that arm sends only its nonzero weights.
+
+No case runs a closing board whose frames fall back to its idle bank through
+the control port, and no ring testbench case sets a grid.
+
 The ring base case loads weights only for slots 0 to 23 and 144 to 167 and
 leaves the rest zero, which shortens the weight load through the control port
 from 2.4 ms to 0.6 ms of simulated time. Every lane still sees every one of its
@@ -85,7 +113,7 @@ with its own log in ``build/suite``:
 - the model's unit tests, the pin, timing-check and planted-fault tests, and
   the lint of the whole RTL;
 - the unit testbenches;
-- every case of the board testbench (``base``, ``end``, ``b_on_time``,
+- every case of the board testbench (``base``, ``end``, ``grid``, ``b_on_time``,
   ``b_late``, ``port_resets``, ``readout``, ``link_resets``, ``stale_entry``,
   ``mid_second_release``) except ``ctrl_reset_in_flight``, a listed miss that
   cannot run yet (``doc/protocol_models.rst``);

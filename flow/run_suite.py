@@ -16,8 +16,8 @@ ROOT = Path(__file__).resolve().parent.parent
 # in order. The whole-design build is the longest chain, so it starts first,
 # and the netlist smoke test takes its synthesized netlist.
 def steps(python):
-    top_cases = ["base", "end", "b_on_time", "b_late", "port_resets", "readout", "link_resets", "stale_entry",
-                 "mid_second_release"]
+    top_cases = ["base", "end", "grid", "b_on_time", "b_late", "port_resets", "readout", "link_resets",
+                 "stale_entry", "mid_second_release"]
     ring_cases = ["base"]
     make = ["make", f"PYTHON={python}"]
     table = [

@@ -125,7 +125,25 @@ module beamlet_packer #(
     reg [8:0]  delay_index;
     reg [19:0] delay_i, delay_q;
     reg [4:0]  delay_shift;                    // REQUANT_SHIFT + e, 0 to 18
+    reg [20:0] delay_half;
+    reg [20:0] delay_half_less;
     reg        block_grid_lost;
+
+    // Shift and rounding offsets of each exponent, formed from the static
+    // REQUANT_SHIFT a cycle ahead
+    reg [4:0]  shift_of [0:3];
+    reg [20:0] half_of [0:3];
+    reg [20:0] half_less_of [0:3];
+    integer    exponent;
+
+    always @(posedge clk)
+        for (exponent = 0; exponent < 4; exponent = exponent + 1) begin
+            shift_of[exponent]     <= {1'b0, requant_shift} + exponent[4:0];
+            half_of[exponent]      <= requant_shift == 4'd0 && exponent == 0 ? 21'd0 :
+                                      21'd1 << ({1'b0, requant_shift} + exponent[4:0] - 5'd1);
+            half_less_of[exponent] <= requant_shift == 4'd0 && exponent == 0 ? 21'd0 :
+                                      (21'd1 << ({1'b0, requant_shift} + exponent[4:0] - 5'd1)) - 21'd1;
+        end
 
     wire       frame_grid_lost = out_header_valid ? out_grid_lost : block_grid_lost;
 
@@ -134,7 +152,9 @@ module beamlet_packer #(
         delay_index <= sum_index;
         delay_i     <= frame_grid_lost ? 20'd0 : sum_i;
         delay_q     <= frame_grid_lost ? 20'd0 : sum_q;
-        delay_shift <= {1'b0, requant_shift} + {3'd0, sum_exponent};
+        delay_shift     <= shift_of[sum_exponent];
+        delay_half      <= half_of[sum_exponent];
+        delay_half_less <= half_less_of[sum_exponent];
     end
 
     wire       beamlet_valid;
@@ -145,6 +165,8 @@ module beamlet_packer #(
         .clk       (clk),
         .rst       (rst),
         .shift     (delay_shift),
+        .half      (delay_half),
+        .half_less (delay_half_less),
         .in_valid  (delay_valid),
         .in_index  (delay_index),
         .in_i      (delay_i),
@@ -500,6 +522,7 @@ module beamlet_packer #(
             reg  [10:0] bytes_left;
             reg  [10:0] fetch_address;
             reg  [9:0]  fetch_left;
+            reg         fetch_more;             // fetch_left not zero
             reg         fetch_1, fetch_2;       // a word in the buffer output, in read_held
             reg  [15:0] queue_0, queue_1, queue_2;
             reg  [1:0]  queue_count;
@@ -522,7 +545,7 @@ module beamlet_packer #(
             wire        payload_valid = streaming && queue_filled;
             wire        payload_take  = payload_valid && payload_ready;
             wire        fetching      = read_state == READ_START || read_state == READ_STREAM;
-            wire        fetch         = fetching && fetch_left != 10'd0 &&
+            wire        fetch         = fetching && fetch_more &&
                                         {1'b0, queue_count} + {2'd0, fetch_1} + {2'd0, fetch_2} < 3'd3;
             wire        pop           = payload_take && queue_half;
             wire        packet_ready  = read_count != written_seen;
@@ -559,6 +582,7 @@ module beamlet_packer #(
                             payload_length <= {block_words(block_count), 1'b0} + 11'd20;
                             bytes_left     <= {block_words(block_count), 1'b0} + 11'd20;
                             fetch_left     <= block_words(block_count) + 10'd10;
+                            fetch_more     <= 1'b1;
                             fetch_address  <= read_base;
                         end
 
@@ -578,9 +602,12 @@ module beamlet_packer #(
                             read_state <= READ_IDLE;
                     endcase
 
+                    // The registered flag keeps the count's zero test out of
+                    // the fetch enable, which missed the eth clock on speed 7.
                     if (fetch) begin
                         fetch_address <= fetch_address + 11'd1;
                         fetch_left    <= fetch_left - 10'd1;
+                        fetch_more    <= fetch_left != 10'd1;
                     end
 
                     if (payload_take) begin
@@ -603,6 +630,14 @@ module beamlet_packer #(
                     queue_filled <= queue_free + {1'b0, fetch_2} != 2'd0;
                 end
             end
+
+`ifndef SYNTHESIS
+            always @(posedge eth_clk)
+                if (!eth_rst && fetching && fetch_more != (fetch_left != 10'd0)) begin
+                    $display("%m: fetch flag differs from its count at %0t", $time);
+                    $stop;
+                end
+`endif
 
             // A reader in reset steps its count up to the written count one
             // packet a cycle, which drops whatever was left in the buffer.

@@ -5,6 +5,8 @@ module requant (
     input  wire        clk,
     input  wire        rst,
     input  wire [4:0]  shift,                   // with in_valid, 0 to 18
+    input  wire [20:0] half,                    // 2^(shift - 1), zero for a shift of zero
+    input  wire [20:0] half_less,               // half less one, zero for a shift of zero
 
     input  wire        in_valid,
     input  wire [8:0]  in_index,
@@ -18,14 +20,13 @@ module requant (
 );
 
     // ROUNDING OFFSET
-    // 2^(s-1) less one for negative values, none for a shift of zero
+    // 2^(s-1) less one for negative values. The shift changes from sum to
+    // sum, so the caller forms both offsets ahead and only a select stands
+    // before the add.
     function [20:0] rounded;
         input [19:0] value;
-        input [4:0]  bits;
-        reg   [20:0] offset;
         begin
-            offset = bits == 5'd0 ? 21'd0 : (21'd1 << (bits - 5'd1)) - {20'd0, value[19]};
-            rounded = {value[19], value} + offset;
+            rounded = {value[19], value} + (value[19] ? half_less : half);
         end
     endfunction
 
@@ -57,8 +58,8 @@ module requant (
         out_index <= index_2;
 
         shift_1    <= shift;
-        offset_i_1 <= rounded(in_i, shift);
-        offset_q_1 <= rounded(in_q, shift);
+        offset_i_1 <= rounded(in_i);
+        offset_q_1 <= rounded(in_q);
 
         shifted_i_2 <= $signed(offset_i_1) >>> shift_1;
         shifted_q_2 <= $signed(offset_q_1) >>> shift_1;

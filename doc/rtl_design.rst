@@ -201,9 +201,13 @@ At the frame decision the composer compares the frame's weight-set number
 with both numbers of the block. ``grid_idle`` selects the idle bank's
 exponent, and ``out_grid_lost`` marks a frame whose grid is unknown. The
 packer then feeds zeros to the requantizer for that frame, sets bit 3 of the
-packet flags, and otherwise adds ``sum_exponent`` to ``REQUANT_SHIFT`` in
-the register ahead of the requantizer, which takes shifts of 0 to 18. The
-change adds three DP16KD (one in the beamformer, two in the composer).
+packet flags. Otherwise the register ahead of the requantizer takes the
+shift ``REQUANT_SHIFT`` + e and both rounding offsets (2^(s-1) and one less)
+from four-entry tables indexed by ``sum_exponent``. The tables follow
+``REQUANT_SHIFT`` one cycle late, so the requantizer has only a select in
+front of its add, as it had with a fixed shift. Its shift input is 5 bits
+(0 to 18). The change adds four DP16KD, two in the beamformer (the ctrl copy
+is mapped to block RAM as well) and two in the composer.
 
 Accumulator memory
 ------------------

@@ -128,3 +128,55 @@ The correlator cell's four tag compares and the packet buffer read on every cycl
 
 The copies are 48 flip-flops a cell, and the whole netlist has all 576. The compares of
 7a56775 in beamlet_packer and link_phy were timed only in the whole design (run 10).
+
+## Partial-sum grid
+
+The grid exponents changed beamformer, ring_composer, beamlet_packer (with requant) and
+regbus. Each was run alone with `flow/ooc.sh` on the RTL of b6801b7, and the first three
+also on the RTL of 390e3b6, the main commit merged into this branch, with the same tools, to
+give a before figure on speed 7. Figures are routed maximum frequencies in MHz.
+
+```
+C="rtl/common/ebr_ram.v rtl/common/sync_bits.v rtl/common/handshake.v rtl/common/crc32.v rtl/common/crc32_next.v rtl/common/async_fifo.v"
+flow/ooc.sh beamformer 7 build/ooc/beamformer_s7 clk=133,ctrl_clk=33 rtl/bf/beamformer.v rtl/bf/bf_lane.v rtl/bf/bf_tree.v $C
+flow/ooc.sh ring_composer 7 build/ooc/ring_composer_s7 clk=133 rtl/ring/ring_composer.v $C
+flow/ooc.sh beamlet_packer 7 build/ooc/beamlet_packer_s7 clk=133,eth_clk=167 rtl/eth/beamlet_packer.v rtl/eth/requant.v rtl/eth/eth_tx.v $C
+flow/ooc.sh regbus 7 build/ooc/regbus_s7 clk=33,eth_clk=167 rtl/ctrl/regbus.v rtl/ctrl/weight_check.v $C
+```
+
+The speed-8 runs are the same with 8. The before runs took the files from
+`git archive e005335 rtl` (main), whose files for these units equal those of 390e3b6.
+
+| Unit | Clock | Target | Speed 7 before | Speed 7 after | Speed 8 after | Limiting path on speed 7 after |
+|---|---|---|---|---|---|---|
+| beamformer | core | 133 | 136.4 | 137.6 | 150.5 | operand register, MULT18X18D, 7.27 ns |
+| beamformer | ctrl | 33 | 113.7 | 120.1 | 133.5 | |
+| ring_composer | core | 133 | 147.9 | 133.6 | 162.3 | issue index to own-store write address, 7.49 ns (5.76 ns routing) |
+| beamlet_packer | core | 133 | 175.9 | 166.9 | 212.1 | header count to packet flags, 5.99 ns |
+| beamlet_packer | eth | 167 | 168.9 | 179.2 | 215.9 | framer state to payload take |
+| regbus | ctrl | 33 | not run | 95.0 | 105.4 | |
+| regbus | eth | 167 | not run | 291.2 | 310.7 | |
+
+| Unit | LUT4 before | LUT4 after | TRELLIS_FF before | TRELLIS_FF after | DP16KD before | DP16KD after |
+|---|---|---|---|---|---|---|
+| beamformer | 253 | 190 | 3,040 | 3,050 | 12 | 14 |
+| ring_composer | 2,180 | 2,193 | 2,165 | 2,188 | 4 | 6 |
+| beamlet_packer | 1,590 | 1,782 | 1,766 | 2,004 | 4 | 4 |
+
+Two misses came first, both in beamlet_packer on speed 7:
+
+- The requantizer shift became REQUANT_SHIFT + e per sum, and the offset 2^(s-1) was
+  still formed from it in front of the rounding add. The core clock reached 113.4 MHz,
+  through `delay_shift` into three carry chains. The packer now forms the shift and both
+  offsets for each exponent from the static REQUANT_SHIFT a cycle ahead, and the
+  requantizer only selects between them, which gave 156.3 MHz.
+- The eth clock then missed at 159.3 MHz (the before run gave 168.9 MHz on the same
+  path), through the zero test of the fetch count into the fetch enable, 6.28 ns with
+  4.22 ns of routing. A registered flag for a nonzero count, checked against the count in
+  simulation, brought it to 179.2 MHz.
+
+The composer passes with 0.4% to spare. Its limiting path is the own-store write address,
+which the change did not touch, and it lost 14 MHz to the placement of the two latch
+tiles. The whole design has not been synthesized or routed with the grid, so the
+whole-design figures in `runs/pnr-grade7.md` and `runs/pnr-grade8.md` predate it. The
+speed-8 before figures and regbus before the change were not run.

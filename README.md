@@ -56,7 +56,7 @@ been made on it. What is met and what is open at the commit that last changed th
 | Ring rounding noise against input quantization, model with the partial-sum grid: -19.83 dB at abs(w) = 1, -17.88 dB at abs(w) = 0.1, -15.73 and -13.81 dB with Hamming tapers of largest weight 1 and 0.1 | met in the model; the RTL of b6801b7 carries the grid and matches the model bit for bit in the beamformer and ring path benches and the board case `grid` (known issue 1) | `runs/model-tone-noise.md` |
 | Murphi models of ring join and control replay, under a minute each; 22 broken variants fail | passing (`make model`) | `doc/protocol_models.rst` |
 | Full-width RTL of every unit and the top level, lint-clean | written | `rtl/` |
-| Unit testbenches against the model (correlator, beamformer, ring path, filterbank deframer, timebase) and of the flash controller against a flash model, 23 cases | UNIT_RESULT | `tb/unit` |
+| Unit testbenches against the model (correlator, beamformer, ring path, filterbank deframer, timebase) and of the flash controller against a flash model, 23 cases | 23 passed on the RTL of b6801b7 (`python3 -m pytest -q tb/unit`, 423 s) | `tb/unit` |
 | Single-board testbench, ten cases | `base`, `end` and `grid` passing on the RTL of b6801b7 (1,131, 1,266 and 1,496 checks, none failed); the other seven passed in CI at 4e9e7fe (10,855 checks with `base` and `end`) and were not rerun on the grid RTL | `tb/top`, `runs/ci.md` |
 | Replays of protocol counterexamples: stale buffer entry, mid-second release | passing in CI (cases `stale_entry`, `mid_second_release`) | `doc/protocol_models.rst` |
 | Replays of the jump cases and of a ctrl reset with requests in flight | **not replayed** (known issue 8) | `doc/protocol_models.rst` |

@@ -276,7 +276,7 @@ following group of domains, which the script expands as listed:
      - 80 ns
    * - ctrl
      - core
-     - weight memories
+     - weight and grid exponent memories
      - dual-clock EBR, ctrl side guarded by the arm state
      - none
      - none in fabric
@@ -340,4 +340,7 @@ The weight memories need no fabric bound because the ctrl side writes only
 the idle bank, and its view of the arm state moves through a Gray code:
 0 (bank 0 active), 1 (bank 0 active, armed), 3 (bank 1 active), 2 (bank 1
 active, armed). A stale view is always an earlier state, which either refuses
-the write or names the same idle bank.
+the write or names the same idle bank. The grid exponent memory is also read
+on its idle side, for the closing board's fallback, so a read can meet a write
+of the same word. That read may return any exponent, an outcome the interface
+leaves free (Requests that meet).

@@ -537,10 +537,11 @@ Requests that meet
        bank.
    * - ``GRID_EXPONENT`` write and the latch of the same slot of the idle
        bank for a block
-     - The order is free. The block keeps the old or the new exponent as its
-       idle-bank exponent, which is used only if the frames of that block
-       carry the idle bank's weight-set number at the closing board. The
-       exponent of the active bank is never affected.
+     - The order is free, and the idle-bank exponent latched for that slot
+       and block can be any value from 0 to 3, because the block RAM is read
+       while it is written. It is used only if the frames of that block carry
+       the idle bank's weight-set number at the closing board. The exponent
+       of the active bank is never affected.
    * - Arm and tick in the same core cycle
      - The arm is evaluated against the new ``T``.
    * - Disarm and swap tick in the same core cycle

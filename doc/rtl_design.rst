@@ -189,7 +189,7 @@ bits:
 - A 512 x 2 block RAM, written from ctrl and read in core, is addressed by
   {bank, slot}. It is read twice a slot, the bank of the block with the pol
   0 issue and the other bank with pol 1. A host write can therefore only
-  meet a read of the idle bank, whose outcome is allowed to be either value
+  meet a read of the idle bank, whose outcome is left free
   (``doc/interface.rst``, Requests that meet). Both banks in one word would
   let a write to the idle bank spoil a read of the active one.
 

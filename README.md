@@ -150,7 +150,7 @@ been made on it. What is met and what is open at the commit that last changed th
 
 `make test` runs `flow/run_suite.py`, which runs side by side, each with its own log in
 `build/suite`: the model's unit tests, the pin, timing-check and flash-image tests, the
-planted faults, the lint of the whole RTL, the unit testbenches, nine cases of the
+planted faults, the lint of the whole RTL, the unit testbenches, ten cases of the
 single-board testbench, the base case of the eight-board ring testbench, the four-state run,
 and the whole-design synthesis with the netlist smoke test, place and route and pack with
 the pulse-width and hold checks. It ends on one line of passed and failed steps. Shortened seconds of 41 and 40 blocks (even and odd) in the ring testbench

@@ -68,6 +68,10 @@ module beamformer (
     // a read of the idle bank.
     wire       exponent_request = wport_en && !ctrl_rst && wport_path == 4'd12;
     wire [8:0] exponent_address = {wport_bank, wport_slot};
+
+    // Kept in LUT RAM, because yosys maps this shape to a DP16KD with mixed
+    // port widths, which our DP16KD simulation model does not cover.
+    (* ram_style = "distributed" *)
     reg  [1:0] exponent_copy [0:511];
     integer    entry;
 

@@ -185,7 +185,9 @@ to 12 in both ranges and refuses an exponent word above 3 with ``RANGE``
 after the weight check. The beamformer keeps two copies of the 2 x 192 x 2
 bits:
 
-- A ctrl-domain copy serves read-back, one ctrl cycle after the address.
+- A ctrl-domain copy in LUT RAM serves read-back, one ctrl cycle after the
+  address. yosys would otherwise map it to a DP16KD with mixed port widths,
+  which the DP16KD simulation model does not cover.
 - A 512 x 2 block RAM, written from ctrl and read in core, is addressed by
   {bank, slot}. It is read twice a slot, the bank of the block with the pol
   0 issue and the other bank with pol 1. A host write can therefore only
@@ -206,8 +208,8 @@ shift ``REQUANT_SHIFT`` + e and both rounding offsets (2^(s-1) and one less)
 from four-entry tables indexed by ``sum_exponent``. The tables follow
 ``REQUANT_SHIFT`` one cycle late, so the requantizer has only a select in
 front of its add, as it had with a fixed shift. Its shift input is 5 bits
-(0 to 18). The change adds four DP16KD, two in the beamformer (the ctrl copy
-is mapped to block RAM as well) and two in the composer.
+(0 to 18). The change adds three DP16KD, one in the beamformer and two in
+the composer.
 
 Accumulator memory
 ------------------

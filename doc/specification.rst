@@ -1036,7 +1036,7 @@ recorded in ``runs/``.
    * - Beamformer lane and local partial delay buffer
      - 6
      - 8,400
-     - 12 + 16 + 2
+     - 12 + 16 + 1
      - 24
    * - Correlator cell
      - 12
@@ -1066,7 +1066,7 @@ recorded in ``runs/``.
    * - Total (device: 83,640 LUTs, 208 EBR, 156 multipliers)
      -
      - 50,000
-     - 152
+     - 151
      - 88
 
 The delay buffer takes 16 EBRs as 2,048 x 9 slices rather than 13 as
@@ -1074,10 +1074,10 @@ The delay buffer takes 16 EBRs as 2,048 x 9 slices rather than 13 as
 speed 7 reached only 112.6 MHz. Unselected slices clear their outputs through
 the output reset, so the select is one LUT.
 
-The grid exponents add four EBRs. The beamformer keeps both banks in a
-512 x 2 memory read by the core and in a copy for read-back, one EBR each,
-and the composer latches both banks for 32 ticks in 8,192 x 4 bits, two
-8,192 x 2 tiles.
+The grid exponents add three EBRs. The beamformer keeps both banks in a
+512 x 2 memory read by the core (its read-back copy is in LUT RAM), and the
+composer latches both banks for 32 ticks in 8,192 x 4 bits, two 8,192 x 2
+tiles.
 
 A correlator cell has 2 banks x 4 subbands x 96 columns of 90-bit words
 (42 + 42 + 6), 768 x 90 bits in five 1,024 x 18 EBRs. At 384 products a block

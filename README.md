@@ -115,8 +115,8 @@ been made on it. What is met and what is open at the commit that last changed th
    whole bank through every control port, about 37 ms of simulated time) has not been run;
    the same comparison is made by copying the banks from the cells.
 6. Resources: the control, timebase, register bus and flash units use about 3,900 LUTs
-   against 2,500, the ring transmitter 10 EBR against 2. The grid exponents add 4 EBR
-   (the budget in the specification includes them), measured out of context only.
+   against 2,500, the ring transmitter 10 EBR against 2. The grid exponents add 3 EBR,
+   which the budget in the specification includes.
 7. Accumulator tags alias after 16 jumps or core resets without a write to the bank
    (review row 14).
 8. Release items not done or not whole: coverage is measured by line only, outside CI

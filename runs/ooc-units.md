@@ -132,7 +132,8 @@ The copies are 48 flip-flops a cell, and the whole netlist has all 576. The comp
 ## Partial-sum grid
 
 The grid exponents changed beamformer, ring_composer, beamlet_packer (with requant) and
-regbus. Each was run alone with `flow/ooc.sh` on the RTL of b6801b7, and the first three
+regbus. Each was run alone with `flow/ooc.sh` on the RTL of b6801b7 (the beamformer on
+that of 49f1d17, which moved its read-back copy into LUT RAM), and the first three
 also on the RTL of 390e3b6, the main commit merged into this branch, with the same tools, to
 give a before figure on speed 7. Figures are routed maximum frequencies in MHz.
 
@@ -149,8 +150,8 @@ The speed-8 runs are the same with 8. The before runs took the files from
 
 | Unit | Clock | Target | Speed 7 before | Speed 7 after | Speed 8 after | Limiting path on speed 7 after |
 |---|---|---|---|---|---|---|
-| beamformer | core | 133 | 136.4 | 137.6 | 150.5 | operand register, MULT18X18D, 7.27 ns |
-| beamformer | ctrl | 33 | 113.7 | 120.1 | 133.5 | |
+| beamformer | core | 133 | 136.4 | 143.1 | 162.3 | weight operand register, MULT18X18D |
+| beamformer | ctrl | 33 | 113.7 | 119.0 | 135.1 | |
 | ring_composer | core | 133 | 147.9 | 133.6 | 162.3 | issue index to own-store write address, 7.49 ns (5.76 ns routing) |
 | beamlet_packer | core | 133 | 175.9 | 166.9 | 212.1 | header count to packet flags, 5.99 ns |
 | beamlet_packer | eth | 167 | 168.9 | 179.2 | 215.9 | framer state to payload take |
@@ -159,7 +160,7 @@ The speed-8 runs are the same with 8. The before runs took the files from
 
 | Unit | LUT4 before | LUT4 after | TRELLIS_FF before | TRELLIS_FF after | DP16KD before | DP16KD after |
 |---|---|---|---|---|---|---|
-| beamformer | 253 | 190 | 3,040 | 3,050 | 12 | 14 |
+| beamformer (and 32 TRELLIS_DPR16X4 after) | 253 | 394 | 3,040 | 3,052 | 12 | 13 |
 | ring_composer | 2,180 | 2,193 | 2,165 | 2,188 | 4 | 6 |
 | beamlet_packer | 1,590 | 1,782 | 1,766 | 2,004 | 4 | 4 |
 

@@ -138,6 +138,21 @@ FAIL netlist frames equal the RTL frames (2 and 10)
 20 passed, 4 failed
 ```
 
+## Partial-sum grid
+
+On the RTL of b6801b7 the netlist run stopped at time 0, 15 passed and 1 failed:
+
+```
+FAIL netlist simulation ran to its end (exit code 0)
+DP16KD tb_netlist.dut.lanes.exponent_copy.0.0.unmodelled: a mixed port width is not modelled
+```
+
+yosys had mapped the beamformer's 512 x 2 read-back copy of the grid exponents to a DP16KD
+with different port widths, which our DP16KD model refuses. The copy is now marked for LUT
+RAM (`ram_style`). On the RTL of 49f1d17 the netlist run passed 23 checks with none failed
+(`make synth`, then `python3 tb/top/run_netlist.py --json build/top/bf_top.json`), and the
+four-state run passed its 40 checks on both commits (`python3 tb/top/run_xprop.py`).
+
 ## Not covered
 
 - The four-state run has no filterbank or ring frames and leaves `OUTPUT_ENABLE` at zero. Outputs under

@@ -43,31 +43,32 @@ Whole-design figures come from commit 3e6e20a (release run 10 in `runs/pnr-grade
 recorded in `runs/ci.md` and from `runs/tb-ring.md`, the four-state and netlist figures from
 `runs/smoke.md` (commit 3e6e20a), and unit figures from the commits that landed each unit.
 The partial-sum grid changed the beamformer, ring composer, beamlet packer, requantizer,
-register bus and top level after those runs. Its figures come from the RTL of b6801b7: the
-unit testbenches, the board cases `base`, `end` and `grid`, lint, and out-of-context timing
-(`runs/ooc-units.md`). No whole-design synthesis, place and route or ring testbench run has
-been made on it. What is met and what is open at the commit that last changed this file:
+register bus and top level after those runs. Its figures come from the RTL of 49f1d17: the
+unit testbenches, the board cases `base`, `end` and `grid`, lint, the four-state run, the
+netlist smoke test (`runs/smoke.md`) and out-of-context timing (`runs/ooc-units.md`, where
+the units other than the beamformer were timed at b6801b7, with the same files). No whole-design
+place and route that proves timing and no ring testbench run has been made on it. What is met and what is open at the commit that last changed this file:
 
 | Item | State | Record |
 |---|---|---|
 | Specification, interface, clock, pin, budget, review and verification documents | written | `doc/` |
-| Bit-exact model of a board and of the eight-board ring, 162 unit tests (`cd model && python3 -m pytest -q` at b6801b7) | passing | `model/tests` |
+| Bit-exact model of a board and of the eight-board ring, 162 unit tests (`cd model && python3 -m pytest -q` at b6801b7, model unchanged since) | passing | `model/tests` |
 | 40 dB tone unclipped up to the requantizer in both modes and four weight sets on their partial-sum grid, and through it at shift 12 - e | met in the model (rerun on the model of ad52e7c, figures unchanged) | `runs/model-tone-noise.md` |
-| Ring rounding noise against input quantization, model with the partial-sum grid: -19.83 dB at abs(w) = 1, -17.88 dB at abs(w) = 0.1, -15.73 and -13.81 dB with Hamming tapers of largest weight 1 and 0.1 | met in the model; the RTL of b6801b7 carries the grid and matches the model bit for bit in the beamformer and ring path benches and the board case `grid` (known issue 1) | `runs/model-tone-noise.md` |
+| Ring rounding noise against input quantization, model with the partial-sum grid: -19.83 dB at abs(w) = 1, -17.88 dB at abs(w) = 0.1, -15.73 and -13.81 dB with Hamming tapers of largest weight 1 and 0.1 | met in the model; the RTL of 49f1d17 carries the grid and matches the model bit for bit in the beamformer and ring path benches and the board case `grid` (known issue 1) | `runs/model-tone-noise.md` |
 | Murphi models of ring join and control replay, under a minute each; 22 broken variants fail | passing (`make model`) | `doc/protocol_models.rst` |
 | Full-width RTL of every unit and the top level, lint-clean | written | `rtl/` |
-| Unit testbenches against the model (correlator, beamformer, ring path, filterbank deframer, timebase) and of the flash controller against a flash model, 23 cases | 23 passed on the RTL of b6801b7 (`python3 -m pytest -q tb/unit`, 423 s) | `tb/unit` |
-| Single-board testbench, ten cases | `base`, `end` and `grid` passing on the RTL of b6801b7 (1,131, 1,266 and 1,496 checks, none failed); the other seven passed in CI at 4e9e7fe (10,855 checks with `base` and `end`) and were not rerun on the grid RTL | `tb/top`, `runs/ci.md` |
+| Unit testbenches against the model (correlator, beamformer, ring path, filterbank deframer, timebase) and of the flash controller against a flash model, 23 cases | 23 passed on the RTL of 49f1d17 (`python3 -m pytest -q tb/unit`, 476 s) | `tb/unit` |
+| Single-board testbench, ten cases | `base`, `end` and `grid` passing on the RTL of 49f1d17 (`python3 tb/top/run_board.py CASE`: 1,131, 1,266 and 1,496 checks, none failed); the other seven passed in CI at 4e9e7fe (10,855 checks with `base` and `end`) and were not rerun on the grid RTL | `tb/top`, `runs/ci.md` |
 | Replays of protocol counterexamples: stale buffer entry, mid-second release | passing in CI (cases `stale_entry`, `mid_second_release`) | `doc/protocol_models.rst` |
 | Replays of the jump cases and of a ctrl reset with requests in flight | **not replayed** (known issue 8) | `doc/protocol_models.rst` |
 | Eight-board ring testbench, base case (station beamlets and the 96 x 96 matrix of four subbands against the model), 7,392 checks | passing in CI | `tb/ring`, `runs/tb-ring.md` |
 | Eight-board ring testbench, `links_lost` (free oscillators, every filterbank link lost and restored), 9,914 checks | passing outside CI on the RTL of 3e6e20a | `runs/tb-ring.md` |
 | Eight-board ring testbench, `matrix` case | not run (known issue 5) | |
-| Four-state Icarus run of the top after reset: no unknown on any output | passing in CI (40 checks) | `runs/smoke.md` |
-| Smoke test of the synthesized netlist against the RTL | passing in CI (23 checks) | `runs/smoke.md` |
+| Four-state Icarus run of the top after reset: no unknown on any output | passing in CI (40 checks), and on 49f1d17 | `runs/smoke.md` |
+| Smoke test of the synthesized netlist against the RTL | passing in CI (23 checks), and on 49f1d17 after a fix of the grid RTL | `runs/smoke.md` |
 | Flash image from `ecpmulti` with its layout check | passing (`make flash-image`, tested in CI) | `doc/interface.rst` |
 | Line coverage of the RTL by the testbenches (90% required) | 95.5% (3,685 of 3,858 lines) on the RTL of 3e6e20a, with three files below 90% (known issue 8) | `runs/coverage.md` |
-| Out-of-context timing of every unit at a third above its clock | met on grade 8 and grade 7 at the commits that timed each unit; the units changed since 8d5d405 were timed only in the whole design, except corr_cell and beamlet_packer on grade 7; the grid units (beamformer, ring_composer, beamlet_packer, regbus) met on both grades at b6801b7, ring_composer on grade 7 by 0.4% (133.6 MHz) | `runs/ooc-units.md` |
+| Out-of-context timing of every unit at a third above its clock | met on grade 8 and grade 7 at the commits that timed each unit; the units changed since 8d5d405 were timed only in the whole design, except corr_cell and beamlet_packer on grade 7; the grid units (beamformer, ring_composer, beamlet_packer, regbus) met on both grades, ring_composer on grade 7 by 0.4% (133.6 MHz) | `runs/ooc-units.md` |
 | Whole design placed, routed and packed on grade 8, no allow-fail option | every clock met on all four seeds (core 112.7, 120.6, 119.4, 107.8 MHz), all pack | `runs/pnr-grade8.md` |
 | Whole design on grade 7, no allow-fail option | every clock met on the committed seed 2 and on seed 3 (core 108.5, 109.0 MHz); seed 1 misses fb_b (143.5) and seed 4 the core (97.0) | `runs/pnr-grade7.md` |
 | Hold, from nextpnr's routed min-delay analysis with `flow/check_hold.py` | no violation on any seed of either grade; skew inside a clock tree not modelled (known issue 2) | `runs/pnr-grade8.md` |
@@ -77,7 +78,7 @@ been made on it. What is met and what is open at the commit that last changed th
 
 ## Known issues
 
-1. The partial-sum grid (specification, "Partial-sum grid") is in the RTL of b6801b7 and
+1. The partial-sum grid (specification, "Partial-sum grid") is in the RTL of 49f1d17 and
    matches the model in the beamformer and ring path benches and the board case `grid`.
    Two limits of the method remain: equal weights below abs(w) = 0.0128, where the exponent
    would need more than 2 bits, and a beamlet carried by one path with small nonzero weights

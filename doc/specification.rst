@@ -317,8 +317,8 @@ Both are listed as known issues.
 Weight switch
 ~~~~~~~~~~~~~
 
-The exponents of the active bank are latched with each block's local
-partial, as the weight-set number is. After a switch at block ``(S, 0)``,
+The exponents and weight-set numbers of both banks are latched for each
+block as its slots are issued. After a switch at block ``(S, 0)``,
 sums of earlier blocks are still on the ring for up to ``2 + 2k`` blocks.
 Every contributor formed them on the old grid, because a board adds its
 partial only when its weight-set number for the block equals the frame's,
@@ -326,9 +326,8 @@ and the closing board requantizes them with the exponents that it latched
 for the same block. A frame therefore never mixes grids, and the last
 packets of the old set keep their scale.
 
-More precisely, the closing board latches, for each block, the exponents and
-weight-set numbers of both of its banks. It requantizes the sums of the
-block with the exponents of the bank whose number equals the frame's:
+The closing board requantizes the sums of a block with the latched
+exponents of the bank whose number equals the frame's:
 
 - The own (active) bank of the block. This is normal operation.
 - Otherwise the idle bank of the block. This covers a closing board that

@@ -178,6 +178,19 @@ Two misses came first, both in beamlet_packer on speed 7:
 
 The composer passes with 0.4% to spare. Its limiting path is the own-store write address,
 which the change did not touch, and it lost 14 MHz to the placement of the two latch
-tiles. The whole design has not been synthesized or routed with the grid, so the
-whole-design figures in `runs/pnr-grade7.md` and `runs/pnr-grade8.md` predate it. The
-speed-8 before figures and regbus before the change were not run.
+tiles. The release figures in `runs/pnr-grade7.md` and `runs/pnr-grade8.md` predate the
+grid. The speed-8 before figures and regbus before the change were not run.
+
+A whole-design build of 49f1d17 was made as CI makes it (`make synth`, `make build-check`
+and `make timing-check`, grade 8, seed 2, with `--timing-allow-fail`). It does not prove
+timing, but every clock met, among them the core at 119.5 MHz, and the checks passed:
+
+```
+Max frequency for clock               '$glbnet$core_clk': 119.53 MHz (PASS at 100.00 MHz)
+check_hold: PASS, build/top/pnr_s8_seed2.log, no hold violation, 8 clocks in the routed report
+check_pulse_width: PASS, 389 checks
+check_crossings: PASS, 56 synchronizers with 116 bits, 27 table rows
+```
+
+Synthesis gave 153 DP16KD, 17,969 LUT4, 261 TRELLIS_DPR16X4 and 29,791 TRELLIS_FF. Grade 7
+and the other seeds were not run.

@@ -46,10 +46,11 @@ The partial-sum grid changed the beamformer, ring composer, beamlet packer, requ
 register bus and top level after those runs. Its figures come from the RTL of 49f1d17: the
 unit testbenches, the board cases `base`, `end` and `grid`, lint, the four-state run, the
 netlist smoke test (`runs/smoke.md`) and out-of-context timing (`runs/ooc-units.md`, where
-the units other than the beamformer were timed at b6801b7, with the same files). One CI-style
-whole-design build on grade 8, seed 2, with `--timing-allow-fail` met every clock and passed
-the hold, pulse-width and crossing checks (`runs/ooc-units.md`). No release run on either
-grade and no ring testbench run has been made on it. What is met and what is open at the commit that last changed this file:
+the units other than the beamformer were timed at b6801b7, with the same files). CI-style
+whole-design builds on seed 2 with `--timing-allow-fail` met every clock on grade 8 and every
+clock but ring_rx SCLK on grade 7 (148.85 against 150.01 MHz), and passed the hold,
+pulse-width and crossing checks on both (`runs/ooc-units.md`). No release run and no ring
+testbench run has been made on it. What is met and what is open at the commit that last changed this file:
 
 | Item | State | Record |
 |---|---|---|
@@ -85,7 +86,9 @@ grade and no ring testbench run has been made on it. What is met and what is ope
    Two limits of the method remain: equal weights below abs(w) = 0.0128, where the exponent
    would need more than 2 bits, and a beamlet carried by one path with small nonzero weights
    on the other boards, which can reach +3 dB. The whole design with the grid has had one
-   CI-style build on grade 8 only, and no ring testbench case sets a grid. A closing board whose frames fall back to its
+   CI-style build a grade, on seed 2. On grade 7 it missed ring_rx SCLK by 0.8% (148.85
+   MHz) in the ring receiver's training logic, which the grid does not change, and no fix
+   or other seed was tried. No ring testbench case sets a grid. A closing board whose frames fall back to its
    idle bank is tested in the ring path bench only, not through the control port. A host
    write to the idle exponents of the closing board while its frames use that bank can
    change the scale of those blocks (specification, "Weight switch"), and the weight-set

@@ -194,3 +194,18 @@ check_crossings: PASS, 56 synchronizers with 116 bits, 27 table rows
 
 Synthesis gave 153 DP16KD, 17,969 LUT4, 261 TRELLIS_DPR16X4 and 29,791 TRELLIS_FF. Grade 7
 and the other seeds were not run.
+
+The same build on grade 7, seed 2 (`make build-check TOP_SPEED=7`, `make timing-check
+TOP_SPEED=7`) missed one clock, ring_rx SCLK, by 0.8%:
+
+```
+Warning: Max frequency for clock           '$glbnet$ring_rx_sclk': 148.85 MHz (FAIL at 150.01 MHz)
+Max frequency for clock               '$glbnet$core_clk': 109.70 MHz (PASS at 100.00 MHz)
+check_hold: PASS, build/top/pnr_s7_seed2.log, no hold violation, 8 clocks in the routed report
+check_pulse_width: PASS, 389 checks
+check_crossings: PASS, 56 synchronizers with 116 bits, 27 table rows
+```
+
+The failing path lies inside the ring receiver's training logic, from `words_since_idle`
+through the tap-done compare, which the grid does not touch. It is a placement effect of the
+larger core-domain netlist, and it is listed in the README. No fix or other seed was tried.

@@ -11,7 +11,7 @@ access, weight loads, readout and flash updates.
 
 | Document | Content |
 |---|---|
-| `doc/specification.rst` | timing, formats and widths, frames, timebase, ring, correlator, statistics, packets, flash, resources |
+| `doc/specification.rst` | timing, formats and widths, partial-sum grid, frames, timebase, ring, correlator, statistics, packets, flash, resources |
 | `doc/interface.rst` | ports, control protocol, register map, arm rules, requests that meet |
 | `doc/clocks.rst` | clock and reset plan, every crossing with its bound |
 | `doc/pins.rst` | pin and bank plan, generated from the Trellis database |
@@ -51,10 +51,9 @@ met and what is open at the commit that last changed this file:
 | Item | State | Record |
 |---|---|---|
 | Specification, interface, clock, pin, budget, review and verification documents | written | `doc/` |
-| Bit-exact model of a board and of the eight-board ring, with the timebase flywheel, 139 unit tests | passing (cfaf4e5) | `model/tests` |
-| 40 dB tone unclipped up to the requantizer in both modes, and at shift 12 through it | met | `runs/model-tone-noise.md` |
-| Ring rounding noise against input quantization: -19.83 dB at abs(w) = 1 | met | `runs/model-tone-noise.md` |
-| Same at abs(w) = 0.1: +0.17 dB | **not met** (known issue 1) | `runs/model-tone-noise.md` |
+| Bit-exact model of a board and of the eight-board ring, 162 unit tests (`cd model && python3 -m pytest -q` at b6801b7, model unchanged since) | passing | `model/tests` |
+| 40 dB tone unclipped up to the requantizer in both modes and four weight sets on their partial-sum grid, and through it at shift 12 - e | met in the model (rerun on the model of ad52e7c, figures unchanged) | `runs/model-tone-noise.md` |
+| Ring rounding noise against input quantization, model with the partial-sum grid: -19.83 dB at abs(w) = 1, -17.88 dB at abs(w) = 0.1, -15.73 and -13.81 dB with Hamming tapers of largest weight 1 and 0.1 | met in the model; the RTL of 49f1d17 carries the grid and matches the model bit for bit in the beamformer and ring path benches and the board case `grid` (known issue 1) | `runs/model-tone-noise.md` |
 | Murphi models of ring join and control replay, 26 s and 117 s; 22 broken variants fail | passing (`make model`) | `doc/protocol_models.rst` |
 | Full-width RTL of every unit and the top level, lint-clean | written | `rtl/` |
 | Unit testbenches against the model (correlator, beamformer, ring path, filterbank deframer, timebase) and of the flash controller against a flash model, 22 cases | passing in CI | `tb/unit` |
@@ -85,10 +84,18 @@ met and what is open at the commit that last changed this file:
 
 ## Known issues
 
-1. The ring's rounding noise exceeds the input quantization noise carried through the sum
-   for abs(w) below 0.102 (+0.17 dB at 0.1). A 21-bit partial sum would need 775 of the 768
-   ring word slots. Weights are not restricted, and the limit is recorded in the
-   specification.
+1. The partial-sum grid (specification, "Partial-sum grid") is in the RTL of 49f1d17 and
+   matches the model in the beamformer and ring path benches and the board case `grid`.
+   Two limits of the method remain: equal weights below abs(w) = 0.0128, where the exponent
+   would need more than 2 bits, and a beamlet carried by one path with small nonzero weights
+   on the other boards, which can reach +3 dB. The whole design with the grid has had one
+   CI-style build a grade, on seed 2. On grade 7 it missed ring_rx SCLK by 0.8% (148.85
+   MHz) in the ring receiver's training logic, which the grid does not change, and no fix
+   or other seed was tried. No ring testbench case sets a grid. A closing board whose frames fall back to its
+   idle bank is tested in the ring path bench only, not through the control port. A host
+   write to the idle exponents of the closing board while its frames use that bank can
+   change the scale of those blocks (specification, "Weight switch"), and the weight-set
+   number is not kept with each beamlet power bank.
 2. Timing: grade 7 meets the release criterion (committed seed and one other) but misses on
    two seeds of four in run 10, on a synchronized reset routed across the device, and its
    core margin on the passing seeds is about 8%. The timebase alone reaches 131.5 MHz on
@@ -128,7 +135,8 @@ met and what is open at the commit that last changed this file:
 6. Resources: the control, timebase, register bus and flash units use about 3,900 LUTs
    against 2,500, the ring transmitter 10 EBR against 2. The ctrl reset and the session
    draw added 151 LUT4 and 237 flip-flops to the synthesized design (17,795 LUT4 at
-   7469fa9 against 17,644 in run 10 at 3e6e20a, `runs/pnr-grade8.md`).
+   7469fa9 against 17,644 in run 10 at 3e6e20a, `runs/pnr-grade8.md`). The grid exponents add 3 EBR,
+   which the budget in the specification includes.
 7. Accumulator tags alias after 16 jumps or core resets without a write to the bank
    (review row 14).
 8. Release items not done or not whole: coverage is measured by line only, outside CI
@@ -164,7 +172,7 @@ met and what is open at the commit that last changed this file:
 
 `make test` runs `flow/run_suite.py`, which runs side by side, each with its own log in
 `build/suite`: the model's unit tests, the pin, timing-check and flash-image tests, the
-planted faults, the lint of the whole RTL, the unit testbenches, the link training cases, sixteen cases of the
+planted faults, the lint of the whole RTL, the unit testbenches, the link training cases, seventeen cases of the
 single-board testbench, the base case of the eight-board ring testbench, the four-state run,
 and the whole-design synthesis with the netlist smoke test, place and route and pack with
 the pulse-width and hold checks. It ends on one line of passed and failed steps. Shortened seconds of 41 and 40 blocks (even and odd) in the ring testbench

@@ -238,3 +238,84 @@ two results differ by placement. Both paths are about three quarters routing. Th
 misses its out-of-context target by about 1% on both RTLs, and this stays a listed miss. Its
 two limiting paths are the 50-bit report compare and the phase-1 choice of `F`, and neither
 was changed here.
+
+## Partial-sum grid
+
+The grid exponents changed beamformer, ring_composer, beamlet_packer (with requant) and
+regbus. Each was run alone with `flow/ooc.sh` on the RTL of b6801b7 (the beamformer on
+that of 49f1d17, which moved its read-back copy into LUT RAM), and the first three
+also on the RTL of 390e3b6, the main commit merged into this branch, with the same tools, to
+give a before figure on speed 7. Figures are routed maximum frequencies in MHz.
+
+```
+C="rtl/common/ebr_ram.v rtl/common/sync_bits.v rtl/common/handshake.v rtl/common/crc32.v rtl/common/crc32_next.v rtl/common/async_fifo.v"
+flow/ooc.sh beamformer 7 build/ooc/beamformer_s7 clk=133,ctrl_clk=33 rtl/bf/beamformer.v rtl/bf/bf_lane.v rtl/bf/bf_tree.v $C
+flow/ooc.sh ring_composer 7 build/ooc/ring_composer_s7 clk=133 rtl/ring/ring_composer.v $C
+flow/ooc.sh beamlet_packer 7 build/ooc/beamlet_packer_s7 clk=133,eth_clk=167 rtl/eth/beamlet_packer.v rtl/eth/requant.v rtl/eth/eth_tx.v $C
+flow/ooc.sh regbus 7 build/ooc/regbus_s7 clk=33,eth_clk=167 rtl/ctrl/regbus.v rtl/ctrl/weight_check.v $C
+```
+
+The speed-8 runs are the same with 8. The before runs took the files from
+`git archive e005335 rtl` (main), whose files for these units equal those of 390e3b6.
+
+| Unit | Clock | Target | Speed 7 before | Speed 7 after | Speed 8 after | Limiting path on speed 7 after |
+|---|---|---|---|---|---|---|
+| beamformer | core | 133 | 136.4 | 143.1 | 162.3 | weight operand register, MULT18X18D |
+| beamformer | ctrl | 33 | 113.7 | 119.0 | 135.1 | |
+| ring_composer | core | 133 | 147.9 | 133.6 | 162.3 | issue index to own-store write address, 7.49 ns (5.76 ns routing) |
+| beamlet_packer | core | 133 | 175.9 | 166.9 | 212.1 | header count to packet flags, 5.99 ns |
+| beamlet_packer | eth | 167 | 168.9 | 179.2 | 215.9 | framer state to payload take |
+| regbus | ctrl | 33 | not run | 95.0 | 105.4 | |
+| regbus | eth | 167 | not run | 291.2 | 310.7 | |
+
+| Unit | LUT4 before | LUT4 after | TRELLIS_FF before | TRELLIS_FF after | DP16KD before | DP16KD after |
+|---|---|---|---|---|---|---|
+| beamformer (and 32 TRELLIS_DPR16X4 after) | 253 | 394 | 3,040 | 3,052 | 12 | 13 |
+| ring_composer | 2,180 | 2,193 | 2,165 | 2,188 | 4 | 6 |
+| beamlet_packer | 1,590 | 1,782 | 1,766 | 2,004 | 4 | 4 |
+
+Two misses came first, both in beamlet_packer on speed 7:
+
+- The requantizer shift became REQUANT_SHIFT + e per sum, and the offset 2^(s-1) was
+  still formed from it in front of the rounding add. The core clock reached 113.4 MHz,
+  through `delay_shift` into three carry chains. The packer now forms the shift and both
+  offsets for each exponent from the static REQUANT_SHIFT a cycle ahead, and the
+  requantizer only selects between them, which gave 156.3 MHz.
+- The eth clock then missed at 159.3 MHz (the before run gave 168.9 MHz on the same
+  path), through the zero test of the fetch count into the fetch enable, 6.28 ns with
+  4.22 ns of routing. A registered flag for a nonzero count, checked against the count in
+  simulation, brought it to 179.2 MHz.
+
+The composer passes with 0.4% to spare. Its limiting path is the own-store write address,
+which the change did not touch, and it lost 14 MHz to the placement of the two latch
+tiles. The release figures in `runs/pnr-grade7.md` and `runs/pnr-grade8.md` predate the
+grid. The speed-8 before figures and regbus before the change were not run.
+
+A whole-design build of 49f1d17 was made as CI makes it (`make synth`, `make build-check`
+and `make timing-check`, grade 8, seed 2, with `--timing-allow-fail`). It does not prove
+timing, but every clock met, among them the core at 119.5 MHz, and the checks passed:
+
+```
+Max frequency for clock               '$glbnet$core_clk': 119.53 MHz (PASS at 100.00 MHz)
+check_hold: PASS, build/top/pnr_s8_seed2.log, no hold violation, 8 clocks in the routed report
+check_pulse_width: PASS, 389 checks
+check_crossings: PASS, 56 synchronizers with 116 bits, 27 table rows
+```
+
+Synthesis gave 153 DP16KD, 17,969 LUT4, 261 TRELLIS_DPR16X4 and 29,791 TRELLIS_FF. Grade 7
+and the other seeds were not run.
+
+The same build on grade 7, seed 2 (`make build-check TOP_SPEED=7`, `make timing-check
+TOP_SPEED=7`) missed one clock, ring_rx SCLK, by 0.8%:
+
+```
+Warning: Max frequency for clock           '$glbnet$ring_rx_sclk': 148.85 MHz (FAIL at 150.01 MHz)
+Max frequency for clock               '$glbnet$core_clk': 109.70 MHz (PASS at 100.00 MHz)
+check_hold: PASS, build/top/pnr_s7_seed2.log, no hold violation, 8 clocks in the routed report
+check_pulse_width: PASS, 389 checks
+check_crossings: PASS, 56 synchronizers with 116 bits, 27 table rows
+```
+
+The failing path lies inside the ring receiver's training logic, from `words_since_idle`
+through the tap-done compare, which the grid does not touch. It is a placement effect of the
+larger core-domain netlist, and it is listed in the README. No fix or other seed was tried.

@@ -234,6 +234,21 @@ FAIL 1446288838 ring frame (20, 0) word 10: expected 740004a1 got 740004a0
 FAIL 1459626500 port 0 packet (20, 0) of 1172 bytes, byte 37: expected 00 got 01
 ```
 
+## Partial-sum grid
+
+On the RTL of b6801b7 the netlist run stopped at time 0, 15 passed and 1 failed:
+
+```
+FAIL netlist simulation ran to its end (exit code 0)
+DP16KD tb_netlist.dut.lanes.exponent_copy.0.0.unmodelled: a mixed port width is not modelled
+```
+
+yosys had mapped the beamformer's 512 x 2 read-back copy of the grid exponents to a DP16KD
+with different port widths, which our DP16KD model refuses. The copy is now marked for LUT
+RAM (`ram_style`). On the RTL of 49f1d17 the netlist run passed 23 checks with none failed
+(`make synth`, then `python3 tb/top/run_netlist.py --json build/top/bf_top.json`), and the
+four-state run passed its 40 checks on both commits (`python3 tb/top/run_xprop.py`).
+
 ## Not covered
 
 - The four-state run has no filterbank or ring frames and leaves `OUTPUT_ENABLE` at zero. Outputs under

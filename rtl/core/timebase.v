@@ -493,16 +493,20 @@ module timebase #(
     wire any_candidate = candidate_now != 2'b00;
     wire [2:0] kind = !seated ? (any_candidate ? KIND_SEAT : KIND_UNSEATED) :
                       any_counted ? KIND_FRAMES : any_candidate ? KIND_JUMP : KIND_FREE;
-    wire from_frames = kind == KIND_FRAMES || kind == KIND_FREE;
-    wire from_candidate = kind == KIND_SEAT || kind == KIND_JUMP;
+
+    // The choices below are written from the flags rather than from kind,
+    // because the decoded kind in front of good_b and a_first missed the
+    // core clock on grade 7.
+    wire by_frames      = seated && any_counted;
+    wire from_frames    = seated && (any_counted || !any_candidate);
+    wire from_candidate = any_candidate && !by_frames;
 
     // Link A wins between candidates. B counts with it only on one timestamp.
-    wire good_a = kind == KIND_FRAMES ? counted_now[0] : from_candidate && candidate_now[0];
-    wire good_b = kind == KIND_FRAMES ? counted_now[1] :
-                  from_candidate && candidate_now[1] && (!candidate_now[0] || same_flag);
+    wire good_a = by_frames ? counted_now[0] : candidate_now[0];
+    wire good_b = by_frames ? counted_now[1] : candidate_now[1] && (!candidate_now[0] || same_flag);
 
     wire [CW-1:0] cycle_order = cycle_a - cycle_b;
-    wire          a_first     = good_a && (!good_b || cycle_order[CW-1] || cycle_order == {CW{1'b0}});
+    wire          a_first     = good_a && (!good_b || cycle_order[CW-1] || cycle_a == cycle_b);
 
     // The expected register holds T from phase 1 to phase 2. A seat or a
     // jump loads it with the winning candidate.

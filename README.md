@@ -73,7 +73,7 @@ met and what is open at the commit that last changed this file:
 | Board cases of refused and malformed control requests, `ctrl_frames` 1,488 and `ctrl_arms` 1,134 checks | passing at 98d5468, run outside CI; listed in CI, where they have not run yet | `runs/coverage.md` |
 | Oversized frame and wrong UDP checksum on the control port (`ctrl_limits`, 239 checks) | passing on the RTL of the commit that adds the UDP checksum, outside CI | `doc/interface.rst` |
 | Line coverage of the RTL by the testbenches (90% required) | 97.8% (3,773 of 3,858 lines) on the RTL of 3e6e20a, with only the two CRC files below 90% | `runs/coverage.md` |
-| Out-of-context timing of every unit at a third above its clock | met on grade 8 and grade 7 at the commits that timed each unit; the units changed since 8d5d405 were timed only in the whole design, except corr_cell and beamlet_packer on grade 7; the timebase, first timed alone at 517f3a7, **misses** on grade 7 at 131.5 MHz (known issue 2) | `runs/ooc-units.md` |
+| Out-of-context timing of every unit at a third above its clock | met on grade 8 and grade 7 at the commits that timed each unit; the units changed since 8d5d405 were timed only in the whole design, except corr_cell and beamlet_packer on grade 7; the timebase, which missed on grade 7 at 131.5 MHz at 517f3a7, meets at a676116 (138.2 MHz on grade 7, 153.0 on grade 8) | `runs/ooc-units.md` |
 | Whole design placed, routed and packed on grade 8, no allow-fail option | every clock met on all four seeds (core 112.7, 120.6, 119.4, 107.8 MHz), all pack, at 3e6e20a; at 7469fa9 seed 2 meets every clock (core 128.5 MHz), other seeds and packing not run | `runs/pnr-grade8.md` |
 | Whole design on grade 7, no allow-fail option | every clock met on the committed seed 2 and on seed 3 (core 108.5, 109.0 MHz) at 3e6e20a; seed 1 misses fb_b (143.5) and seed 4 the core (97.0). At 7469fa9 seeds 1 to 3 miss a link SCLK (**not met**, known issue 2) | `runs/pnr-grade7.md` |
 | Hold, from nextpnr's routed min-delay analysis with `flow/check_hold.py` | no violation on any seed of either grade; skew inside a clock tree not modelled (known issue 2) | `runs/pnr-grade8.md` |
@@ -89,10 +89,9 @@ met and what is open at the commit that last changed this file:
    specification.
 2. Timing: grade 7 meets the release criterion (committed seed and one other) but misses on
    two seeds of four in run 10, on a synchronized reset routed across the device, and its
-   core margin on the passing seeds is about 8%. The timebase alone reaches 131.5 MHz on
-   grade 7 against its 133 MHz out-of-context target, through the 50-bit report compare and
-   the choice of the first frame's cycle (`runs/ooc-units.md`), and is not yet restructured.
-   On the RTL of 7469fa9 (ctrl reset and session draw, before the reset copies) seeds 1, 2
+   core margin on the passing seeds is about 8%. The timebase alone reaches 138.2 MHz on
+   grade 7 against its 133 MHz out-of-context target, 3.9% margin on the default seed only
+   (`runs/ooc-units.md`). On the RTL of 7469fa9 (ctrl reset and session draw, before the reset copies) seeds 1, 2
    and 3 of grade 7 each missed a link SCLK on link receiver paths. Hold is checked by nextpnr's own
    min-delay analysis, which gives the ECP5 global clock network no delay, so skew inside
    one clock tree is not in the check.

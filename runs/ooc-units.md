@@ -235,6 +235,67 @@ Info: 1.92 ns logic, 5.69 ns routing
 
 The fix adds no logic to either path. The jump term shares its inputs with `kind`, and the
 two results differ by placement. Both paths are about three quarters routing. The unit
-misses its out-of-context target by about 1% on both RTLs, and this stays a listed miss. Its
-two limiting paths are the 50-bit report compare and the phase-1 choice of `F`, and neither
-was changed here.
+missed its out-of-context target by about 1% on both RTLs, through the 50-bit report
+compare and the phase-1 choice of `F`. The second was restructured below.
+
+### Phase-1 choice written from the flags
+
+At 517f3a7 the limiting path on grade 7 ran from the candidate flag through three LUTs
+that decode `kind`, two more for `good_b`, then `a_first` and the select of `first_cycle`:
+
+```
+Info:   clk-to-q  0.46  0.46 Source g_link[0].candidate_TRELLIS_FF_Q.Q
+Info:      logic  0.21  4.35 Source good_b_LUT4_Z.F
+Info:    routing  1.59  5.94 Net good_b (76,48) -> (65,45)
+Info:      setup  0.00  7.61 Source first_cycle_TRELLIS_FF_Q_18.DI
+```
+
+`good_a`, `good_b` and `from_candidate` are now formed straight from `seated`, the counted
+and candidate flags and `same_flag`, and `kind` only feeds the registers that store it. The
+order test of `a_first` compares `cycle_a` with `cycle_b` beside the subtraction instead of
+testing its result for zero. No register was added or moved. The new file was proved equal
+to the file of 517f3a7 with a yosys equivalence check (`prep`, `memory_map`, `flatten`,
+`equiv_make`, `equiv_simple -undef`, `equiv_induct -undef`, `equiv_status -assert`). The
+same script reports an unproven `good_b` when `same_flag` is dropped from the new file, and
+fails as it should.
+
+Both grades were run with
+`flow/ooc.sh timebase SPEED OUTDIR clk=133 rtl/core/timebase.v rtl/core/input_state.v`
+(default seed, static placer) on the file of 517f3a7 (before) and of a676116 (after), in
+one session with the same tools.
+
+| RTL | Speed 8 | Speed 7 | LUT4 | TRELLIS_FF | CCU2C |
+|---|---|---|---|---|---|
+| 517f3a7 | 156.5 | **131.5, misses** | 1,215 | 1,008 | 276 |
+| a676116 | 153.0 | 138.2 | 1,213 | 1,008 | 276 |
+
+| RTL | Speed | Limiting path | Delay |
+|---|---|---|---|
+| 517f3a7 | 8 | `edge_cycle` through the `offset_distance` subtraction into `offset_load` | 6.39 ns (2.43 logic) |
+| 517f3a7 | 7 | `candidate_now` through `kind` and `good_b` into `first_cycle` | 7.61 ns (1.92 logic) |
+| a676116 | 8 | `prediction` through the `due_distance` compare into `predicted` | 6.53 ns (2.53 logic) |
+| a676116 | 7 | `pps_replayed_1` through `pps_accepted` and the seated tick decision into `phase` | 7.23 ns (2.06 logic) |
+
+```
+ERROR: Max frequency for clock 'clk': 131.48 MHz (FAIL at 133.01 MHz)   517f3a7, speed 7
+Info: Max frequency for clock 'clk': 138.24 MHz (PASS at 133.01 MHz)    a676116, speed 7
+Info: Max frequency for clock 'clk': 153.02 MHz (PASS at 133.01 MHz)    a676116, speed 8
+```
+
+The unit now meets its target on both grades, with 3.9% margin on grade 7. The report
+compare into `count_1` was left as it was. nextpnr names only the worst path, so its delay
+after the change is known only to be below the 7.23 ns above. Speed 8 dropped by 3.4 MHz
+on a path that the change does not touch, which is placement spread. Other seeds were not
+run.
+
+On a676116 the timebase unit bench passed (4 of 4, `python3 -m pytest -q
+tb/unit/test_timebase.py`), `make lint` gave no warning, and the board cases below passed
+after `run_board.py --build-only base`:
+
+| Case | Checks passed | Failed |
+|---|---|---|
+| base | 1,132 | 0 |
+| jump_back | 661 | 0 |
+| mid_second_release | 556 | 0 |
+
+The rest of the CI suite, the ring cases and any whole-design run were not run on a676116.

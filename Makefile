@@ -3,7 +3,8 @@ BUILD ?= build
 
 include flow/top.mk
 
-.PHONY: test model-test pins-test unit-test plant top-test ring-test build-check timing-check model release release-criterion coverage
+.PHONY: test model-test pins-test unit-test plant top-test ring-test build-check timing-check model release release-criterion coverage \
+  full-length
 
 # CI: every check below side by side (flow/run_suite.py), each with its own
 # log in build/suite, the whole-design build first because it takes longest
@@ -73,6 +74,21 @@ release: model
 	$(PYTHON) tb/ring/run_ring.py base links_lost
 	$(PYTHON) -m pytest -q tb/top
 	$(MAKE) coverage
+	$(MAKE) full-length
+
+# Three full-length seconds of one board, side by side after one build: an
+# even and an odd second in 200 MHz mode and one in 160 MHz mode, each about
+# an hour. The report fails unless every count equals its stated value and
+# every comparison with the model passes.
+FULL_RUNS = even odd slow
+
+full-length:
+	$(PYTHON) tb/full/run_full.py --build-only $(firstword $(FULL_RUNS))
+	-$(MAKE) -k -j3 $(FULL_RUNS:%=full-length-%)
+	$(PYTHON) tb/full/run_full.py --report $(FULL_RUNS)
+
+full-length-%:
+	$(PYTHON) tb/full/run_full.py $*
 
 # Every clock met on the committed seed and on at least one other of four
 release-criterion:

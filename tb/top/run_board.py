@@ -100,7 +100,7 @@ class Bench:
         self.k = position
         self.size = self.case["ring_size"]
         self.mode = self.case["mode"]
-        self.short = tuple(self.case["short"])
+        self.short = tuple(self.case["short"]) if self.case["short"] is not None else None
         self.timeline = Timeline(self.mode, tuple(self.case["start"]), self.short)
         # The station clock, which times the filterbank links, the blocks and
         # the PPS, runs station_ppb off the simulation time. The board's core

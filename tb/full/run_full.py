@@ -1,5 +1,4 @@
 import argparse
-import copy
 import json
 import os
 import re
@@ -20,10 +19,11 @@ import run_board  # noqa: E402
 from run_board import (BOARD_ID, DEST_IP, DEST_MAC, DEST_MAC_HI, DEST_PORTS, EXACT, IMAGE_ID, REQUEST_PS,  # noqa: E402
                        READ_WORD_PS, REQUIRED, RESET_STATUS, SCRATCH, TX_LEAD_PS, PPS_LEAD_PS, Bench)
 from bfmodel.arith import make_tag  # noqa: E402
-from bfmodel.board import (BEAMLET_POWER, CORR_COMPLETE, CORRELATION, SUBBAND_POWER, VALID_COUNT,  # noqa: E402
-                           Board, Timeline)
+from bfmodel.board import BEAMLET_POWER, CORR_COMPLETE, CORRELATION, SUBBAND_POWER, VALID_COUNT, Board  # noqa: E402
 from bfmodel.case import CaseRun, normalize, weight_banks  # noqa: E402
-from bfmodel.frames import bytes_from_words, pack_fb_frame, pack_ring_frame, unpack_ring_frame  # noqa: E402
+from bfmodel.crc import crc32_bytes  # noqa: E402
+from bfmodel.frames import (FB_WORD_BYTES, GROUP_BASE, GROUP_WORDS, RING_WORD_BYTES, bytes_from_words,  # noqa: E402
+                            pack_fb_frame, unpack_ring_frame)
 from bfmodel.packets import Packetizer, ethernet_frame  # noqa: E402
 from bfmodel.stimulus import Stimulus  # noqa: E402
 from bfmodel.timebase import second_length  # noqa: E402
@@ -41,7 +41,9 @@ COLUMNS = 96
 READ_WORDS = 256
 LEAD_BLOCKS = 200           # blocks of the second before the measured one, in which the board seats
 ARM_BLOCKS = 120            # arms this many blocks before the measured second
-CHECKED_BLOCKS = 64         # steady blocks after the first period on which the restamping is checked
+CHECKED_BLOCKS = 64         # steady blocks after the first period on which the ring restamping is checked
+FB_CHECKED = 2000           # filterbank frames past the model run checked against its packer, and the first
+                            # blocks of every second
 READOUT_AFTER = 40          # blocks after the first block of the next second
 WORD_HALF_PS = 1e12 / 150e6 / 2
 LINK_FIRST_PS = {"fb_a": 1_000, "fb_b": 1_700, "ring_rx": 1_300}
@@ -63,10 +65,14 @@ class PeriodicStimulus(Stimulus):
     def __init__(self, stimulus, period):
         super().__init__(stimulus.seed, stimulus.noise_rms, stimulus.tones)
         self.period = period
+        self.blocks = {}
 
     def board_samples(self, board, second, block, n=0):
         residue = block % self.period
-        return super().board_samples(board, 0, residue, residue)
+        key = (board, residue)
+        if key not in self.blocks:
+            self.blocks[key] = super().board_samples(board, 0, residue, residue)
+        return self.blocks[key]
 
 
 def periodic_run(case, period, active=False):
@@ -216,25 +222,36 @@ class FullBench:
         return end
 
     # EXPECTED FRAMES
-    def restamp(self, frame, second, block):
-        """A steady frame of the same block in the period, moved to (second, block)."""
+    # Only the timestamps of the frame and of its groups change between the
+    # blocks of a period, so a frame is restamped in its words and given a
+    # new CRC. The first restamped frames are checked against the model's.
+    def restamp(self, template, second, block):
+        frame, words = template
         delta = self.timeline.index(second, block) - self.timeline.index(frame["second"], frame["block"])
-        header = {key: frame[key] for key in ("sender", "size", "weight_set", "contributor_mask", "partial_mask",
-                                              "saturated", "disturbed")}
-        header.update(second=second, block=block)
-        groups = []
-        for group in frame["groups"]:
-            moved = dict(group)
-            moved["second"], moved["block"] = self.timeline.timestamp(
-                self.timeline.index(group["second"], group["block"]) + delta)
-            groups.append(moved)
-        return pack_ring_frame(header, frame["sums_i"], frame["sums_q"], groups)
+        words = list(words)
+        words[1] = second & 0xFFFFFFFF
+        words[2] = (words[2] & ~0x3FFFF) | block
+        for g, group in enumerate(frame["groups"]):
+            at = GROUP_BASE + GROUP_WORDS * g
+            moved = self.timeline.timestamp(self.timeline.index(group["second"], group["block"]) + delta)
+            words[at] = moved[0] & 0xFFFFFFFF
+            words[at + 1] = (words[at + 1] & ~0x3FFFF) | moved[1]
+        words[-1] = crc32_bytes(bytes_from_words(words[1:-1], RING_WORD_BYTES))
+        return words
+
+    def fb_restamp(self, words, second, block):
+        words = list(words)
+        words[1] = (words[1] & ~0xFFFFFFFF) | (second & 0xFFFFFFFF)
+        words[2] = (words[2] & ~0x3FFFF) | block
+        words[-1] = crc32_bytes(bytes_from_words(words[1:-1], FB_WORD_BYTES))
+        return words
 
     def _templates(self, k):
         """Frames of board k for each block of the period, taken from the start of the measured second, and
         checked against the model on the steady blocks that follow."""
         frames = {(f["second"], f["block"]): f for f in self.run.ring.frames[k]}
-        templates = [unpack_ring_frame(frames[(self.second, b)]["words"]) for b in range(self.period)]
+        templates = [(unpack_ring_frame(frames[(self.second, b)]["words"]), frames[(self.second, b)]["words"])
+                     for b in range(self.period)]
         checked = 0
         for n in range(self.first + self.period, self.exact_end):
             second, block = self.timeline.timestamp(n)
@@ -318,17 +335,24 @@ class FullBench:
         last = self.end_n + 4
         for link, index in (("a", 0), ("b", 1)):
             logged = {stamp: words for stamp, _, words in run.fb_log[(POSITION, index)]}
+            templates = [logged[(self.second, b)] for b in range(self.period)]
+            checked = 0
             with open(self.workdir / f"fb_{link}.bin", "wb") as out:
                 for n in range(0, last):
                     stamp = self.timeline.timestamp(n)
                     if stamp in logged:
                         words = logged[stamp]
                     else:
-                        samples = run.stimulus.link_samples(POSITION, index, *stamp, n)
-                        words = pack_fb_frame(*stamp, self.mode == 200, self.base["slot_map"], *samples)
+                        words = self.fb_restamp(templates[stamp[1] % self.period], *stamp)
+                        if checked < FB_CHECKED or stamp[1] < 2 * self.period:
+                            samples = run.stimulus.link_samples(POSITION, index, *stamp, n)
+                            if words != pack_fb_frame(*stamp, self.mode == 200, self.base["slot_map"], *samples):
+                                raise ValueError(f"restamped frame {stamp} of link {link} differs from the model's")
+                            checked += 1
                     if words is None:
                         continue
-                    out.write(link_record(round(bench.start(n)), words, 5))
+                    out.write(link_record(round(bench.start(n)), words, FB_WORD_BYTES))
+            self.notes.append(f"link {link}: {checked} restamped frames equal the model's")
 
         # The upstream board sends frame T from its tick T + 2 + 2 (k - 1).
         sender = POSITION - 1
@@ -336,7 +360,7 @@ class FullBench:
             for n, _, _, words in self.ring_frames(sender, last):
                 sent = n + 2 + 2 * sender
                 at = round(bench.start(sent) + bench.tick_lag + TX_LEAD_PS)
-                out.write(link_record(at, words, 4))
+                out.write(link_record(at, words, RING_WORD_BYTES))
 
     def _write_ring_expect(self):
         count = 0
@@ -492,10 +516,30 @@ def simulate(binary, workdir, timeout):
     return passed, failed, time.time() - start, text
 
 
-def run(name, blocks=None, timeout=6 * 3600, short=None, keep=False):
+def plant(bench):
+    """One fault in each kind of expectation: a word of the tenth ring frame, a byte of the tenth packet of
+    port 0 and one accumulator of the bank."""
+    with open(bench.workdir / "ring_expect.bin", "r+b") as handle:
+        handle.seek(10 * (16 + 4 * RING_FRAME_WORDS) + 16 + 4 * 100)
+        word = handle.read(4)
+        handle.seek(-4, 1)
+        handle.write(bytes([word[0] ^ 1]) + word[1:])
+    with open(bench.workdir / "packets_p0.bin", "r+b") as handle:
+        for _ in range(10):
+            handle.seek(struct.unpack("<4I", handle.read(16))[3], 1)
+        handle.seek(16 + 100, 1)
+        value = handle.read(1)
+        handle.seek(-1, 1)
+        handle.write(bytes([value[0] ^ 0x80]))
+    bench.expected_corr[0][3, 1, 20] += 1
+
+
+def run(name, blocks=None, timeout=6 * 3600, short=None, keep=False, planted=False):
     bench = FullBench(name, blocks, short)
     start = time.time()
     bench.prepare()
+    if planted:
+        plant(bench)
     prepared = time.time() - start
     binary, built = build(short)
     passed, failed, elapsed, text = simulate(binary, bench.workdir, timeout)
@@ -598,6 +642,7 @@ def main(argv=None):
     parser.add_argument("--short", type=int, nargs=2, metavar=("EVEN", "ODD"),
                         help="shortened seconds, for a quick run of the whole flow")
     parser.add_argument("--keep", action="store_true", help="keep the stimulus and expectation files")
+    parser.add_argument("--plant", action="store_true", help="plant one fault in each kind of expectation")
     parser.add_argument("--build-only", action="store_true")
     parser.add_argument("--report", action="store_true",
                         help="judge the finished runs against the stated rates instead of running them")
@@ -610,7 +655,7 @@ def main(argv=None):
         return 0
     failures = 0
     for name in args.run:
-        passed, failed, summary, text = run(name, args.blocks, args.timeout, args.short, args.keep)
+        passed, failed, summary, text = run(name, args.blocks, args.timeout, args.short, args.keep, args.plant)
         print("\n".join(line for line in text.splitlines() if line.startswith(("FAIL", "group", "source"))))
         print(summary)
         failures += failed > 0 or passed == 0

@@ -96,3 +96,110 @@ with its own log in ``build/suite``:
   packing, with the pulse-width and hold checks.
 
 The ring cases ``links_lost`` and ``matrix`` run with the release only.
+
+Full-length runs
+----------------
+
+``tb/full`` runs one ``bf_top`` with the real second lengths at the closing
+position 7 of 8, over one whole second, to show the stated rates. Three runs
+make up ``make full-length``, each on its own core after one shared build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Mode
+     - Measured second
+     - Blocks
+   * - ``even``
+     - 200 MHz
+     - 22
+     - 195,313
+   * - ``odd``
+     - 200 MHz
+     - 23
+     - 195,312
+   * - ``slow``
+     - 160 MHz
+     - 22
+     - 156,250
+
+With bit-level links one board simulated 14 us a second
+(``runs/full-length.md``), so a whole second would take 19 hours. The runs therefore replace the I/O primitives of the links with
+simulation-only word-level models (``tb/full/word_primitives.v``). A link
+divider makes its own 150 MHz word clock, each deserializer takes its nibble
+of the current word from the link source, and the ring serializers hand their
+nibbles to the line checker. Training, word alignment, the gearbox and the FIFO
+crossing of ``link_phy`` and everything behind them are the real RTL, as are
+the PLLs and the transmit edge clock. The beamlet ports are checked at their
+GMII bytes ahead of the DDR outputs. The station clock is the simulation time,
+so the core and the link words are locked at 512 cycles and 768 words a block
+(960 in 160 MHz mode). Skew, jitter and drift are left to the board testbench.
+
+Each run starts 200 blocks before the measured second, seats on the first
+frames, arms random weights and four selected subbands for the measured
+second, and ends after the readout of its bank in the next second. The noise
+of a block depends only on its block number modulo a period (104 blocks in
+200 MHz mode, 125 in 160 MHz mode), and no run may saturate the ring adder.
+The model runs exactly from the first frame to a period and 64 blocks into
+the measured second. Later frames are model frames of the same block in the period with
+the timestamps of the frame and of each group moved and the CRC renewed.
+Before writing any file the runner compares 64 restamped ring frames of each
+board and at least 2,000 restamped filterbank frames with the model's own, and
+stops if one differs.
+
+What is compared with the model:
+
+- every ring frame sent, all 751 words;
+- every beamlet packet on ports 0 and 1, every byte from the preamble to the
+  FCS, from the model's packetizer fed with the blocks of the period;
+- the whole correlator bank of the measured second, all 4,608 accumulator
+  words with their tags, copied from the cells 2 us after the completing tick;
+- through the control port, ``CORR_COMPLETE`` and ``CORR_FLAGS``, the 32
+  valid-block counts, all 4,608 subband power words and 768 beamlet power
+  words of the bank, and 128 correlator words.
+
+The expected banks come from one short model run whose even seconds hold one
+period and whose odd seconds hold a period and the remainder of the second.
+The bank of a second of m periods and the remainder is m - 1 times the first
+plus the second, which is exact because no accumulator can overflow in a
+second. The filterbank frames themselves are stimulus and are not compared.
+
+The testbench counts, for every second:
+
+- filterbank frames accepted by each deframer;
+- ring frames sent, and for each the number of ticks and the time from the
+  tick before its sync word back to the tick of its block;
+- beamlet packets and payload bytes on each port;
+- products issued into each bank at the inputs of the twelve cells;
+- ticks, each of which adds one block to the subband power, and beamlet
+  blocks formed.
+
+``run_full.py --report`` fails unless every run passed all its checks and each
+count of the measured second equals its stated value:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count for a second of L blocks
+     - Stated value
+   * - filterbank frames on each link
+     - L (27,648 bits of samples each, 5.4 Gb/s in 200 MHz mode, 4.32 Gb/s in
+       160 MHz mode)
+   * - ring frames
+     - L, of 751 words
+   * - packets on each port
+     - L / 3 rounded up
+   * - payload bytes on each port
+     - 384 L + 20 per packet (96 beamlets of each polarization)
+   * - products in the bank of the second
+     - 4,608 L, all valid, none in the other bank
+   * - subband and beamlet power blocks
+     - L
+   * - hop latency
+     - the last tick before the frame of block T is T + 16 (2 + 2k at k = 7)
+
+``tb/full/test_full.py`` shows the judge failing on each count off by one and
+a run with seconds of 401 and 2,600 blocks failing on a fault planted in one
+expected ring word, one packet byte and one accumulator. It takes about three
+minutes and is not part of CI. Results are in ``runs/full-length.md``.

@@ -152,6 +152,14 @@ struct Link {
 
 std::vector<Link> links;
 
+struct Clock {
+    std::string name;
+    double first_ps;
+    double half_ps;
+};
+
+std::vector<Clock> clocks;
+
 // RING LINE CHECK
 struct Expected {
     uint32_t second = 0;
@@ -446,6 +454,7 @@ PortCheck ports[2];
 // PLAN
 // full.txt names the files and clocks:
 //   link <name> <file> <pairs> <first edge ps> <half period ps>
+//   clock <divider instance> <first edge ps> <half period ps>
 //   ring <file> <position> <ring size>
 //   port <number> <file>
 bool planned = false;
@@ -483,6 +492,14 @@ void load_plan() {
                 link.read_frame();
             }
             links.push_back(link);
+        } else if (!std::strcmp(kind, "clock")) {
+            Clock clock;
+            if (std::fscanf(plan, " %63s %lf %lf", name, &clock.first_ps, &clock.half_ps) != 3) {
+                plan_ok = false;
+                break;
+            }
+            clock.name = name;
+            clocks.push_back(clock);
         } else if (!std::strcmp(kind, "ring")) {
             if (std::fscanf(plan, " %255s %d %d", file, &line.position, &line.ring_size) != 3) {
                 plan_ok = false;
@@ -573,6 +590,14 @@ void write_results(const char* path) {
 // DPI
 extern "C" int word_clock(const char* scope, double* first_ps, double* half_ps) {
     load_plan();
+    std::string name(scope);
+    for (const Clock& clock : clocks)
+        if (name.size() > clock.name.size() && name.compare(name.size() - clock.name.size() - 1, std::string::npos,
+                                                             "." + clock.name) == 0) {
+            *first_ps = clock.first_ps;
+            *half_ps = clock.half_ps;
+            return 1;
+        }
     int link = link_of(scope);
     if (link < 0)
         return 0;

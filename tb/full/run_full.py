@@ -46,7 +46,9 @@ FB_CHECKED = 2000           # filterbank frames past the model run checked again
                             # blocks of every second
 READOUT_AFTER = 40          # blocks after the first block of the next second
 WORD_HALF_PS = 1e12 / 150e6 / 2
-LINK_FIRST_PS = {"fb_a": 1_000, "fb_b": 1_700, "ring_rx": 1_300}
+# Every word clock, the transmit one included, has the same phase, which
+# halves the number of event times in the simulation.
+WORD_FIRST_PS = 1_000
 PREAMBLE = bytes([0x55] * 7 + [0xD5])
 
 # The noise of a block depends only on its block number modulo the period,
@@ -115,7 +117,7 @@ class FullBench:
         with open(path, "w") as handle:
             json.dump(self.base, handle, indent=1)
         bench = Bench(self.name, str(path), POSITION, osc_ppb=0, skew_ps=0, jitter_ps=0)
-        bench.link_phases = (LINK_FIRST_PS["fb_a"], LINK_FIRST_PS["fb_b"])
+        bench.link_phases = (WORD_FIRST_PS, WORD_FIRST_PS)
         self.bench = bench
         self.timeline = bench.timeline
         self.first = self.timeline.first(self.second)
@@ -414,7 +416,8 @@ class FullBench:
         (self.workdir / "bench.txt").write_text("\n".join(lines) + "\n")
         plan = [f"link fb_a fb_a.bin 10 {bench.link_phases[0]} {WORD_HALF_PS}",
                 f"link fb_b fb_b.bin 10 {bench.link_phases[1]} {WORD_HALF_PS}",
-                f"link ring_rx ring_in.bin 8 {LINK_FIRST_PS['ring_rx']} {WORD_HALF_PS}",
+                f"link ring_rx ring_in.bin 8 {WORD_FIRST_PS} {WORD_HALF_PS}",
+                f"clock tx_divider {WORD_FIRST_PS} {WORD_HALF_PS}",
                 f"ring ring_expect.bin {POSITION} {BOARDS}",
                 "port 0 packets_p0.bin", "port 1 packets_p1.bin"]
         (self.workdir / "full.txt").write_text("\n".join(plan) + "\n")
@@ -460,7 +463,7 @@ def signed(value, bits=42):
 
 
 # BUILD AND RUN
-REPLACED = {"iddrx2f.v", "delayf.v", "clkdivf.v", "oddrx2f.v"}
+REPLACED = {"iddrx2f.v", "delayf.v", "clkdivf.v", "oddrx2f.v", "ehxplll.v"}
 
 
 def sources():

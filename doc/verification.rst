@@ -125,16 +125,19 @@ make up ``make full-length``, each on its own core after one shared build:
      - 156,250
 
 With bit-level links one board simulated 14 us a second
-(``runs/full-length.md``), so a whole second would take 19 hours. The runs therefore replace the I/O primitives of the links with
-simulation-only word-level models (``tb/full/word_primitives.v``). A link
-divider makes its own 150 MHz word clock, each deserializer takes its nibble
-of the current word from the link source, and the ring serializers hand their
-nibbles to the line checker. Training, word alignment, the gearbox and the FIFO
-crossing of ``link_phy`` and everything behind them are the real RTL, as are
-the PLLs and the transmit edge clock. The beamlet ports are checked at their
-GMII bytes ahead of the DDR outputs. The station clock is the simulation time,
-so the core and the link words are locked at 512 cycles and 768 words a block
-(960 in 160 MHz mode). Skew, jitter and drift are left to the board testbench.
+(``runs/full-length.md``), so a whole second would take 19 hours. The runs
+therefore replace the I/O primitives of the links with simulation-only
+word-level models (``tb/full/word_primitives.v``). Each link divider and the
+transmit divider make their own 150 MHz word clock, all four in one phase.
+Each deserializer takes its nibble of the current word from the link source,
+and the ring serializers hand their nibbles to the line checker. The PLL model
+leaves its 300 MHz edge-clock output low, because nothing else uses it.
+Training, word alignment, the gearbox and the FIFO crossing of ``link_phy``
+and everything behind them are the real RTL. The beamlet ports are checked at
+their GMII bytes ahead of the DDR outputs. The station clock is the simulation
+time, so the core and the link words are locked at 512 cycles and 768 words a
+block (640 and 960 in 160 MHz mode). Skew, jitter and drift are left to the
+board testbench.
 
 Each run starts 200 blocks before the measured second, seats on the first
 frames, arms random weights and four selected subbands for the measured
@@ -142,11 +145,12 @@ second, and ends after the readout of its bank in the next second. The noise
 of a block depends only on its block number modulo a period (104 blocks in
 200 MHz mode, 125 in 160 MHz mode), and no run may saturate the ring adder.
 The model runs exactly from the first frame to a period and 64 blocks into
-the measured second. Later frames are model frames of the same block in the period with
-the timestamps of the frame and of each group moved and the CRC renewed.
-Before writing any file the runner compares 64 restamped ring frames of each
-board and at least 2,000 restamped filterbank frames with the model's own, and
-stops if one differs.
+the measured second. Later frames are model frames of the same block in the
+period, with the timestamps of the frame and of each group moved and the CRC
+renewed.
+While it writes the files, the runner compares 64 restamped ring frames of
+each board, the packets they carry and at least 2,000 restamped filterbank
+frames with the model's own, and stops if one differs.
 
 What is compared with the model:
 

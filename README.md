@@ -33,6 +33,7 @@ access, weight loads, readout and flash updates.
 | `python3 tb/top/run_xprop.py`, `python3 tb/top/run_netlist.py` | four-state run after reset, smoke test of the synthesized netlist |
 | `make release` | every full-size result from committed files, with the release criterion |
 | `make coverage` | line coverage of the unit, board and ring testbenches |
+| `make full-length` | three full-length seconds of one board side by side (about an hour), judged against the stated rates |
 
 CI runs `.ci/run`, which installs what it uses and calls `make test PYTHON=/usr/bin/python3`.
 
@@ -72,6 +73,7 @@ changed this file:
 | Crossing check on the routed design (every crossing listed, synchronized, within its bound) | passing on every seed that routes, both grades (56 synchronizers, 27 table rows) | `runs/pnr-grade8.md` |
 | Pulse-width check | passing on every seed that routes, both grades (383 checks) | `runs/pnr-grade8.md` |
 | Planted faults caught by the checks (3 rows) | passing in CI | `tests/cases/planted_bugs.tsv` |
+| Full-length seconds of one board in Verilator (195,313 and 195,312 blocks at 200 MHz, 156,250 at 160 MHz), every count at its stated rate and every ring frame, packet and bank equal to the model | met on the RTL of 3e6e20a, outside CI (`make full-length`, 61 minutes) | `runs/full-length.md` |
 
 ## Known issues
 
@@ -136,6 +138,11 @@ changed this file:
     disabled, and the netlist smoke test is two-state and exercises the control path only
     (`runs/smoke.md`). The board and ring testbenches compile every file in
     `tb/sim_models`, so a stray file there breaks their build.
+14. The full-length runs (`make full-length`) drive the links at word level with locked
+    clocks, at ring position 7 only, with the upstream board's frames taken from the model,
+    and with noise that repeats every 104 blocks of a second (125 in 160 MHz mode). A fault
+    that shows only with more distinct blocks, with drift, at another position or behind the
+    deserializers' bit capture is not covered by them (`doc/verification.rst`).
 
 ## Tests in CI
 

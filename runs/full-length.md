@@ -1,0 +1,97 @@
+# Full-length runs
+
+We ran `make full-length` with `TB_BUILD_JOBS=3` on commit 777064c, whose RTL is that of
+3e6e20a. After one 56 s build the three seconds ran side by side, one core each, on a machine
+whose load average stayed near 20 from other work. The whole target took 61 minutes. Every
+count of the three measured seconds equals its stated value, and every comparison with the
+model passed.
+
+```
+even: files 459 s, build 0 s, simulation 3201 s for 1014660 us, 533212 passed, 0 failed
+odd: files 438 s, build 0 s, simulation 3219 s for 1014655 us, 533210 passed, 0 failed
+slow: files 364 s, build 0 s, simulation 3219 s for 1014887 us, 427886 passed, 0 failed
+PASS bank 22: 4608 of 4608 accumulators equal the model
+0 problems
+```
+
+## Counts of the measured seconds
+
+| Run | Mode | Second | Blocks | Filterbank frames A / B | Samples a link | Ring frames | Packets a port | Payload bytes a port | Products in the bank | Power blocks (subband / beamlet) | Hop latency |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| `even` | 200 MHz | 22 | 195,313 | 195,313 / 195,313 | 5.4000 Gb/s | 195,313 | 65,105 | 76,302,292 | 900,002,304 | 195,313 / 195,313 | 16 ticks, 1,104 ns |
+| `odd` | 200 MHz | 23 | 195,312 | 195,312 / 195,312 | 5.4000 Gb/s | 195,312 | 65,104 | 76,301,888 | 899,997,696 | 195,312 / 195,312 | 16 ticks, 1,104 ns |
+| `slow` | 160 MHz | 22 | 156,250 | 156,250 / 156,250 | 4.3200 Gb/s | 156,250 | 52,084 | 61,041,680 | 720,000,000 | 156,250 / 156,250 | 16 ticks, 1,104 ns |
+| stated | | | L | L | 27,648 L b/s | L | L / 3 up | 384 L + 20 a packet | 4,608 L | L / L | 16 ticks |
+
+Both ports carried the same counts. Every product was valid, and none of a second reached the
+other bank. Every ring frame of the three seconds left exactly 16 ticks after the tick of its
+block (2 + 2k at position 7, 2 blocks after the upstream board's T + 14), and its sync word
+came 1,104 ns after the last of those ticks. With locked clocks the delay did not vary. A ring
+frame is 751 words, so the line carried 4.69 Gb/s of frames in 200 MHz mode. The frames of
+port 0 held 79,297,122 bytes from destination address to FCS in second 22, which with 20 bytes
+of preamble and gap a packet is 644.8 Mb/s, the specification's figure.
+
+## What was compared
+
+- Every ring frame that the board sent, 197,734, 197,733 and 158,236 frames over the whole
+  runs, all 751 words each against the model, with its CRC and sender checked apart.
+- Every beamlet packet of ports 0 and 1, 65,911, 65,911 and 52,746 a port, every byte from the
+  preamble to the FCS.
+- All 4,608 accumulators of the measured second's correlator bank, copied from the cells.
+- 5,918 control-port checks a run, among them `CORR_COMPLETE` and `CORR_FLAGS`, the 32
+  valid-block counts, all 4,608 subband power words and 768 beamlet power words of the bank
+  and 128 correlator words, all read in the next second.
+
+Frames after the first 168 blocks of the measured second (189 in 160 MHz mode) are the model's
+frames of the same block in the noise period with new timestamps, as `doc/verification.rst`
+describes. In each run 64 restamped frames of boards 6 and 7 and 2,208 (2,250) restamped
+filterbank frames a link were compared with the model's own before the simulation, and all
+were equal.
+
+Not compared or not covered: the filterbank frames, which are stimulus; the RGMII outputs of
+ports 0 and 1 behind their GMII bytes; bit capture and delay training, which saw only ideal
+words; drift between clocks; positions other than 7; a neighbour built from the RTL, because
+the ring input is the model's board 6 timed by the board testbench's schedule; stimulus beyond
+104 (125) distinct blocks; and saturation of the ring adder, which the runner refuses.
+
+## Planted faults
+
+`python3 -m pytest tb/full` passed 11 tests in 105 s on 777064c. Its slow test plants one fault
+in each kind of expectation of a run with seconds of 401 and 2,600 blocks, and the run fails
+on exactly these three:
+
+```
+FAIL 2308127667 ring frame (21, 2410) word 100: expected 00000001 got 00000000
+FAIL 2423792500 port 0 packet (21, 2430) of 1226 bytes, byte 100: expected 80 got 00
+FAIL bank 22: 4607 of 4608 accumulators equal the model; cell 3 subband 1 column 20 expected (6, 3213, -4012) got (6, 3212, -4012)
+```
+
+The other ten tests move each count of the judge off its stated value, or mark the run failed
+or partial, and the judge reports each one.
+
+## Speed
+
+| Bench | Commit | Simulated | Wall | Speed |
+|---|---|---|---|---|
+| `tb_board` built with `SECOND_BLOCKS_EVEN=0` and `SECOND_BLOCKS_ODD=0`, files of the board case `base`, bit-level links, alone (its checks fail, because the case has short seconds) | a2eaaa5 | 4.0 ms | 251 s | 14.4 us/s |
+| `tb/full`, word-level links, `even --short 401 2600`, alone | 2e56f79 | 16.7 ms | 59 s | 283 us/s |
+| same, the three full runs side by side, stopped | 472d11f | 40 ms | 443 to 500 s | 80 to 90 us/s |
+| `tb/full`, no edge-clock events, one phase for every word clock, `even --blocks 2000`, beside the three | 777064c | 13.4 ms | 33 s | 419 us/s |
+| same, the three full runs side by side | 777064c | 1.015 s | 3,201 to 3,219 s | 332 to 339 us/s |
+
+The first launch of the three runs (472d11f) reached only 80 to 90 us/s on the loaded
+machine, which would have taken more than three hours a second, so it was stopped at 40 ms
+with no failure. Most of the time went into events that no logic needs: both edges of the
+300 MHz transmit edge clock and four word clocks in four phases. In 777064c the PLL model
+leaves outputs above 200 MHz low, the transmit divider makes its own word clock, and all word
+clocks share one phase, which more than tripled the speed.
+
+## Failure during bring-up
+
+A run of the whole flow with seconds of 401 and 400 blocks (`even --short 401 400`, on the code
+of 2e56f79 before its readout check)
+passed every ring frame, packet and accumulator but failed 1,177 control-port words of the
+subband and beamlet power. The readout takes about 11 ms, longer than the 400-block second
+after the measured one, so second 24 had begun to write bank 0 during it. The runner now
+refuses a readout that ends after the first block of S + 2, and the test uses a 2,600-block
+second after the measured one, where all 5,918 control-port checks pass.

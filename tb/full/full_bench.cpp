@@ -97,6 +97,8 @@ struct Link {
     bool gap_done = true;
     long sent = 0;
     long late = 0;
+    bool clocked = false;
+    int pairs_found = 0;
 
     // A record holds the start time, the word count and the bytes a word,
     // then the words, most significant byte first.
@@ -174,6 +176,7 @@ struct LineCheck {
     FILE* in = nullptr;
     int position = 0;
     int ring_size = 8;
+    int lanes_found = 0;
     Expected next;
     bool have = false;
     int64_t word_at = -1;
@@ -603,6 +606,7 @@ extern "C" int word_clock(const char* scope, double* first_ps, double* half_ps) 
         return 0;
     *first_ps = links[link].first_ps;
     *half_ps = links[link].half_ps;
+    links[link].clocked = true;
     return 1;
 }
 
@@ -612,8 +616,10 @@ extern "C" int word_pair(const char* scope) {
     int pair = block_index(scope, "lane");
     if (link < 0 || pair < 0 || pair >= links[link].pairs) {
         fail("no link source for %s", scope);
+        plan_ok = false;
         return -1;
     }
+    ++links[link].pairs_found;
     return link * 256 + pair;
 }
 
@@ -629,7 +635,10 @@ extern "C" int line_lane(const char* scope) {
     std::string name(scope);
     if (name.find("ring_transmitter") == std::string::npos)
         return -1;
-    return block_index(name, "g_pair");
+    int lane = block_index(name, "g_pair");
+    if (lane >= 0 && lane < 8)
+        line.lanes_found |= 1 << lane;
+    return lane;
 }
 
 extern "C" void line_nibble(int lane, int nibble, long long at) { line.nibble(lane, nibble, at); }
@@ -685,6 +694,18 @@ extern "C" int finish_checks(long long at) {
     line.finish();
     ports[0].finish();
     ports[1].finish();
+    // Every primitive of the plan must have found its source or checker,
+    // because a renamed instance would otherwise only starve the board.
+    for (const Link& link : links)
+        if (!link.clocked || link.pairs_found != link.pairs) {
+            fail("link %s: word clock %s, %d of %d deserializers found", link.name.c_str(),
+                 link.clocked ? "found" : "missing", link.pairs_found, link.pairs);
+            plan_ok = false;
+        }
+    if (line.lanes_found != 0xFF) {
+        fail("ring serializers found for lanes %02x only", line.lanes_found);
+        plan_ok = false;
+    }
     long late = 0;
     for (const Link& link : links)
         late += link.late;

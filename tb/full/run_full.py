@@ -108,7 +108,10 @@ class FullBench:
         self.base = dict(base, short=short, start=[before, lead - LEAD_BLOCKS],
                          arms=[{"board": "all", "kind": kind, "second": self.second, "at": [before, lead - ARM_BLOCKS]}
                                for kind in ("weights", "select")])
-        self.workdir = BUILD / "runs" / (name if short is None else f"{name}_{short[0]}_{short[1]}")
+        # Shortened and partial runs keep their own folders, so that they never
+        # replace the results of a whole run.
+        folder = name if short is None else f"{name}_{short[0]}_{short[1]}"
+        self.workdir = BUILD / "runs" / (folder if self.whole else f"{folder}_to_{self.blocks}")
         self.notes = []
 
     # CASE AND BENCH

@@ -205,5 +205,5 @@ count of the measured second equals its stated value:
 
 ``tb/full/test_full.py`` shows the judge failing on each count off by one and
 a run with seconds of 401 and 2,600 blocks failing on a fault planted in one
-expected ring word, one packet byte and one accumulator. It takes about three
+expected ring word, one packet byte and one accumulator. It takes about two
 minutes and is not part of CI. Results are in ``runs/full-length.md``.

@@ -14,6 +14,22 @@ PASS bank 22: 4608 of 4608 accumulators equal the model
 0 problems
 ```
 
+We ran `make full-length` again on f462eb7, which adds only failures by name for a primitive
+that finds no source and separate folders for partial runs. It took 66 minutes and gave the
+same counts and checks as below, with 0 failures:
+
+```
+slow: files 155 s, build 0 s, simulation 3674 s for 1014887 us, 427886 passed, 0 failed
+even: files 173 s, build 0 s, simulation 3738 s for 1014660 us, 533212 passed, 0 failed
+odd: files 186 s, build 0 s, simulation 3778 s for 1014655 us, 533210 passed, 0 failed
+0 problems
+```
+
+On f462eb7, a run whose plan names a link that no divider claims (`fb_b` renamed `fb_x` in
+`full.txt`) failed with `no link source for tb_full.dut.fb_b_phy.lane[0].deserializer`
+(760 passed, 55 failed). Before that commit a partial run (`even --blocks 50`) had replaced
+the folder of the whole `even` run of 777064c, whose figures survive only in this record.
+
 ## Counts of the measured seconds
 
 | Run | Mode | Second | Blocks | Filterbank frames A / B | Samples a link | Ring frames | Packets a port | Payload bytes a port | Products in the bank | Power blocks (subband / beamlet) | Hop latency |

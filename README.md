@@ -35,6 +35,7 @@ access, weight loads, readout and flash updates.
 | `make release` | every full-size result from committed files, with the release criterion |
 | `make coverage` | line coverage of the unit, board and ring testbenches |
 | `make link-test` | the link training cases of the unit testbench |
+| `make full-length` | three full-length seconds of one board side by side (about an hour), judged against the stated rates |
 
 CI runs `.ci/run`, which installs what it uses and calls `make test PYTHON=/usr/bin/python3`.
 
@@ -81,6 +82,7 @@ met and what is open at the commit that last changed this file:
 | Interface budgets from the routed design (`flow/io_budget.py`) | every margin positive on run 10, seed 2, both grades (7 budgets), assumed figures marked | `doc/timing_budgets.rst` |
 | Pulse-width check | passing on every seed that routes, both grades (383 checks) | `runs/pnr-grade8.md` |
 | Planted faults caught by the checks (3 rows) | passing in CI | `tests/cases/planted_bugs.tsv` |
+| Full-length seconds of one board in Verilator (195,313 and 195,312 blocks at 200 MHz, 156,250 at 160 MHz), every count at its stated rate and every ring frame, packet and bank equal to the model | met on the RTL of 3e6e20a, outside CI (`make full-length`, 61 minutes) | `runs/full-length.md` |
 
 ## Known issues
 
@@ -166,6 +168,11 @@ met and what is open at the commit that last changed this file:
     `tb/sim_models`, so a stray file there breaks their build.
 14. No case fills the control port's receive FIFO, so the drop of a frame that finds it
     full is not simulated.
+15. The full-length runs (`make full-length`) drive the links at word level with locked
+    clocks, at ring position 7 only, with the upstream board's frames taken from the model,
+    and with noise that repeats every 104 blocks of a second (125 in 160 MHz mode). A fault
+    that shows only with more distinct blocks, with drift, at another position or behind the
+    deserializers' bit capture is not covered by them (`doc/verification.rst`).
 
 ## Tests in CI
 

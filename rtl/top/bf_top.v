@@ -4,6 +4,7 @@
 module bf_top #(
     parameter SECOND_BLOCKS_EVEN = 0,       // simulation second lengths, 0 for the real ones
     parameter SECOND_BLOCKS_ODD  = 0,
+    parameter TAP_DWELL          = 1024,    // link training words a delay step, shorter only in simulation
     parameter [7:0]  IMAGE_KIND  = 8'd1,    // 1 update, 2 golden
     parameter [31:0] BUILD_ID    = 32'd0
 ) (
@@ -223,7 +224,8 @@ module bf_top #(
     wire        a_trained;
 
     link_phy #(
-        .PAIRS (10)
+        .PAIRS     (10),
+        .TAP_DWELL (TAP_DWELL)
     ) fb_a_phy (
         .link_clk     (fb_a_clk),
         .link_data    (fb_a_data),
@@ -309,7 +311,8 @@ module bf_top #(
     wire        b_trained;
 
     link_phy #(
-        .PAIRS (10)
+        .PAIRS     (10),
+        .TAP_DWELL (TAP_DWELL)
     ) fb_b_phy (
         .link_clk     (fb_b_clk),
         .link_data    (fb_b_data),
@@ -394,7 +397,8 @@ module bf_top #(
     wire        ring_trained;
 
     link_phy #(
-        .PAIRS (8)
+        .PAIRS     (8),
+        .TAP_DWELL (TAP_DWELL)
     ) ring_rx_phy (
         .link_clk     (ring_rx_clk),
         .link_data    (ring_rx_data),

@@ -19,8 +19,8 @@ import run_board  # noqa: E402
 from run_board import (BOARD_ID, DEST_IP, DEST_MAC, DEST_MAC_HI, DEST_PORTS, IMAGE_ID, PPS_LEAD_PS,  # noqa: E402
                        RESET_STATUS, TX_LEAD_PS, WORD_PS, Bench, readout)
 from bfmodel.arith import make_tag  # noqa: E402
-from bfmodel.board import (ARM_STATUS, BEAMLET_POWER, CORRELATION, CRC_ERRORS, EPOCH, INPUT_STATE,  # noqa: E402
-                           SAT_COUNT, SUBBAND_POWER, TIME_SECOND, VALID_COUNT, Timeline)
+from bfmodel.board import (ARM_STATUS, BEAMLET_POWER, CORRELATION, CRC_ERRORS, EPOCH, EXCLUDED,  # noqa: E402
+                           INPUT_STATE, SAT_COUNT, SUBBAND_POWER, TIME_SECOND, VALID_COUNT, Timeline)
 from bfmodel.case import CaseRun, normalize  # noqa: E402
 from bfmodel.gen import write_outputs  # noqa: E402
 from bfmodel.stimulus import Stimulus, Tone  # noqa: E402
@@ -39,10 +39,16 @@ READ_WORDS = 256
 
 RING_FRAME_PS = 751 * WORD_PS
 TRAINED_PS = 1_100_000_000          # PLL lock, power-on count and 914 us of link training
+TAP_DWELL = 1024                    # training words a delay step in the design
+SHORT_DWELL = 128                   # a shortened training for the CI case, about 150 us
+SHORT_TRAINED_PS = 300_000_000      # PLL lock, power-on count and that training
+RING_TRAINING_PS = 913_600_000      # ring input clock back to trained, measured on the filterbank links
+CUT_OFFSET_PS = 1_500_000           # a cut or restore this long after the receiving board's tick
 FAULT_PS = 20_000                   # a cable fault flips a few words in the middle of a frame
 DUMP_DELAY_PS = 2_000_000           # bank copy after the completing tick
 STATE_OFFSET_PS = 2_500_000         # state reads after their tick, see read_state
 FREE_RUNNING = 1 << 30              # TIME_BLOCK bit
+INPUT_FIELDS = ("a", "b", "ring")     # INPUT_STATE, two bits each
 BUILD_JOBS = int(os.environ.get("TB_BUILD_JOBS", "4"))
 
 # Clock plans. Locked boards share one oscillator frequency and phase, which
@@ -54,6 +60,15 @@ FREE = {"osc_ppb": (-50_000, 20_000, 45_000, -10_000, 0, -35_000, 30_000, 60_000
         "host_ppb": (30_000, -20_000, 10_000, 0, -40_000, 25_000, -5_000, 15_000)}
 
 
+def _state_down(word, fields):
+    for field in fields:
+        shift = 2 * INPUT_FIELDS.index(field)
+        if (word >> shift) & 3 != EXCLUDED:
+            raise ValueError(f"the model does not show input {field} Excluded in {word:#x}")
+        word &= ~(3 << shift)
+    return word
+
+
 def signed(value, bits=42):
     value &= (1 << bits) - 1
     return value - ((value >> (bits - 1)) << bits)
@@ -63,8 +78,10 @@ class RingBench:
     """Eight boards in one ring, driven from one model case and checked at every board."""
 
     def __init__(self, name, case_file, clocks=LOCKED, skew_blocks=(0, 0.5) * 4, b_late_ps=(0,) * BOARDS,
-                 pair_skew_ps=0, jitter_ps=0):
+                 pair_skew_ps=0, jitter_ps=0, dwell=TAP_DWELL):
         self.name = name
+        self.dwell = dwell
+        self.trained_ps = {TAP_DWELL: TRAINED_PS, SHORT_DWELL: SHORT_TRAINED_PS}[dwell]
         self.case_file = case_file
         with open(CASES / case_file) as handle:
             self.case = normalize(json.load(handle))
@@ -87,6 +104,9 @@ class RingBench:
         self.end_n = None
         self.simulated_ps = None
         self.link_stop = None
+        self.board_stops = []
+        self.cut_plan = []
+        self.cuts = []
         self.emulation = []
         self.dump_seconds = []
         self.matrix_seconds = []
@@ -138,7 +158,10 @@ class RingBench:
     # ticks come 1.28 us late, which the offset also covers.
     # The model keeps no flywheel, so the free-running bit of TIME_BLOCK is
     # added here for a read made while every filterbank link is lost.
-    def read_state(self, name, n, registers=((TIME_SECOND, 2), (EPOCH, 1), (INPUT_STATE, 1)), free_running=False):
+    def read_state(self, name, n, registers=((TIME_SECOND, 2), (EPOCH, 1), (INPUT_STATE, 1)), free_running=False,
+                   down=()):
+        """Reads registers on every board after tick n. The model has no Down state, so each (board, field)
+        in down, a field of INPUT_STATE, is expected Down where the model shows Excluded."""
         assert n >= 32, "state read before the ticks have settled"
         self.group(name)
         for bench in self.boards:
@@ -149,6 +172,9 @@ class RingBench:
                 patch = None
                 if address == TIME_SECOND and count == 2 and free_running:
                     patch = lambda words: [words[0], words[1] | FREE_RUNNING]
+                fields = [field for k, field in down if k == bench.k]
+                if address == INPUT_STATE and fields:
+                    patch = lambda words, fields=fields: [_state_down(words[0], fields)]
                 bench.read(address, count, tick=n, hold=0 if address == TIME_SECOND else 1, patch=patch)
 
     def read_bank(self, second, reads):
@@ -179,6 +205,16 @@ class RingBench:
     def stop_links(self, from_n, to_n):
         """Stops the clock of every filterbank link from the first word of block from_n to that of to_n."""
         self.link_stop = (from_n, to_n)
+
+    def stop_board_link(self, k, link, from_n, to_n):
+        """Stops the clock of one filterbank link of board k from the first word of block from_n to that of
+        to_n."""
+        self.board_stops.append((k, link, from_n, to_n))
+
+    def cut_cable(self, hop, from_n, to_n):
+        """Holds the far end of cable hop low from shortly after tick from_n of the receiving board to shortly
+        after its tick to_n."""
+        self.cut_plan.append((hop, from_n, to_n))
 
     def emulate_loss(self, k, link, n_first, count):
         """Board k loses a link for these blocks, as the model sees it (expected outputs only)."""
@@ -233,7 +269,7 @@ class RingBench:
         # enough that each board's first timed step after its configuration
         # finds it settled on them. Weights go to the idle bank, so their load
         # may still run when the first frames arrive.
-        start_ps = TRAINED_PS
+        start_ps = self.trained_ps
         for bench in self.boards:
             bench.t0 = 0
             lines = bench._host_lines(expected, values[bench.k])
@@ -248,6 +284,13 @@ class RingBench:
             if self.link_stop is not None:
                 for link in "ab":
                     bench.stop_link(link, bench.start(self.link_stop[0]), bench.start(self.link_stop[1]))
+        for k, link, from_n, to_n in self.board_stops:
+            bench = self.boards[k]
+            bench.stop_link(link, bench.start(from_n), bench.start(to_n))
+        for hop, from_n, to_n in self.cut_plan:
+            self.cuts.append((hop, round(self.tick_ps((hop + 1) % BOARDS, from_n) + CUT_OFFSET_PS),
+                              round(self.tick_ps((hop + 1) % BOARDS, to_n) + CUT_OFFSET_PS)))
+            self.notes.append(f"cable {hop} cut from {self.cuts[-1][1]} to {self.cuts[-1][2]} ps")
         self.notes.append(f"t0 {self.t0} ps, skews {self.skew_ps} ps")
 
         # The board writer also makes a ring input for a board alone, which
@@ -270,6 +313,8 @@ class RingBench:
         """Ring input faults of the case become bit flips on the cable, in the middle of the frame."""
         faults = []
         for receiver, stamp, fault in run.ring_faults:
+            if any(fault is loss for loss in self.emulation):
+                continue
             if fault["kind"] != "corrupt":
                 raise ValueError(f"a cable can only corrupt a ring frame, not {fault['kind']}")
             sender = (receiver - 1) % BOARDS
@@ -306,9 +351,10 @@ class RingBench:
         timeout = end + 500_000_000
         faults = self._cable_faults(run)
         dumps = self._dumps()
-        lines = [f"B {end} {timeout} {len(edges)} {len(faults)} {len(dumps)}"]
+        lines = [f"B {end} {timeout} {len(edges)} {len(faults)} {len(self.cuts)} {len(dumps)}"]
         lines += [f"O {ppb} {phase}" for ppb, phase in zip(self.osc_ppb, self.osc_phase)]
         lines += [f"X {hop} {a} {b} {mask:x}" for hop, a, b, mask in faults]
+        lines += [f"K {hop} {a} {b}" for hop, a, b in self.cuts]
         lines += [f"D {k} {at} {second}" for k, at, second in dumps]
         lines += [str(e) for e in edges]
         (workdir / "bench.txt").write_text("\n".join(lines) + "\n")
@@ -410,10 +456,11 @@ def sources():
     return files + [str(RING_DIR / "tb_ring.v")]
 
 
-def build(seconds):
-    """Builds the ring testbench once per pair of second lengths and returns the command that runs it."""
+def build(seconds, dwell=TAP_DWELL):
+    """Builds the ring testbench once per pair of second lengths and training dwell, and returns the command
+    that runs it."""
     even, odd = seconds
-    out = BUILD / f"verilator_{even}_{odd}"
+    out = BUILD / (f"verilator_{even}_{odd}" if dwell == TAP_DWELL else f"verilator_{even}_{odd}_dwell{dwell}")
     stamp = out / "sources.txt"
     files = sources()
     binary = out / "sim"
@@ -421,7 +468,7 @@ def build(seconds):
                "--timescale", "1ps/1ps", "--top-module", "tb_ring", "-O3", "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1",
                "-Mdir", str(out), "-o", "sim",
                "-j", str(BUILD_JOBS),
-               f"-GSECOND_BLOCKS_EVEN={even}", f"-GSECOND_BLOCKS_ODD={odd}"]
+               f"-GSECOND_BLOCKS_EVEN={even}", f"-GSECOND_BLOCKS_ODD={odd}", f"-GTAP_DWELL={dwell}"]
     if COVERAGE:
         command.append("--coverage-line")
     command += files
@@ -501,7 +548,7 @@ def run(name, timeout=14400):
     start = time.time()
     bench.prepare(workdir)
     prepared = time.time() - start
-    run_command, built = build(bench.short)
+    run_command, built = build(bench.short, bench.dwell)
     passed, failed, elapsed, text = simulate(run_command + ["+progress=100000000"], workdir, timeout)
     checks = bench.checks + bench.check_dumps(workdir)
     for ok, what in checks:
@@ -592,10 +639,81 @@ def scenario_matrix():
     return ring
 
 
+def scenario_ring_loss():
+    """The cable into board 3 cut in the middle of second 22 and restored in second 25, and link A of board 5
+    stopped for a second from (23, 4). Both inputs retrain under traffic, board 5's link A rejoins at
+    second 29 and board 3's ring input at second 30."""
+    ring = RingBench("ring_loss", "ring8_ring_loss.json")
+    n = ring.n
+    ring.arms()
+    ring.read_state("used", n(21, 25))
+
+    # Board 3 goes Down at its first tick after the cut and Excluded at the
+    # first tick after training, and judges at tick t the frame of block
+    # t - 8. The model drops frames until two blocks after the expected end
+    # of training, which must fall well inside a second.
+    cut, restore = n(22, 32), n(25, 3)
+    ring.cut_cable(2, cut, restore)
+    ring_trained = restore + 1 + round(RING_TRAINING_PS / ring.block_ps)
+    assert 10 <= ring.timeline.timestamp(ring_trained)[1] <= 30
+    ring.emulate_loss(3, "ring", cut + 1 - 8, ring_trained + 2 - cut)
+
+    stop, restart = n(23, 4), n(24, 4)
+    ring.stop_board_link(5, "a", stop, restart)
+    link_trained = restart + round(913_600_000 / ring.block_ps)
+    assert 10 <= ring.timeline.timestamp(link_trained)[1] <= 30
+    ring.emulate_loss(5, "a", stop, link_trained + 2 - stop)
+
+    ring.read_state("lost", n(24, 20), down=((3, "ring"), (5, "a")))
+    ring.read_state("link_candidate", n(28, 36))
+    ring.read_state("ring_candidate", n(29, 34))
+    ring.read_state("rejoined", n(30, 3))
+    for second in (21, 23, 27, 30):
+        ring.dump_bank(second)
+    end = n(31, 34)
+    ring.read_state("end", end, ((CRC_ERRORS, 3), (SAT_COUNT, 1), (INPUT_STATE, 1), (EPOCH, 1)))
+    ring.end_at(end + 3)
+    return ring
+
+
+def scenario_mode160():
+    """The base case in 160 MHz mode, blocks of 640 core cycles."""
+    ring = RingBench("mode160", "ring8_mode160.json", b_late_ps=(0, 0, 0, 50_000, 500_000, 0, 0, 0))
+    n = ring.n
+    ring.arms()
+    ring.read_state("seated", n(20, 38))
+    ring.read_state("ring_used", n(21, 25))
+    ring.read_state("swapped", n(22, 1), ((ARM_STATUS, 3), (INPUT_STATE, 1)))
+    for second in (21, 22, 23):
+        ring.dump_bank(second)
+    end = n(24, 34)
+    ring.read_state("end", end, ((CRC_ERRORS, 3), (SAT_COUNT, 1), (INPUT_STATE, 1), (EPOCH, 1)))
+    ring.end_at(end + 3)
+    return ring
+
+
+def scenario_quick():
+    """Seated at (20, 5), one weight swap at second 22 and a lost B frame on board 5, with the bank of second
+    21 compared. The links train with a dwell of 128 words a step, because the full training alone would
+    take 1 ms of simulated time."""
+    ring = RingBench("quick", "ring8_quick.json", dwell=SHORT_DWELL)
+    n = ring.n
+    ring.arms()
+    ring.read_state("used", n(21, 30))
+    ring.dump_bank(21)
+    end = n(22, 34)
+    ring.read_state("end", end, ((CRC_ERRORS, 3), (SAT_COUNT, 1), (INPUT_STATE, 1), (EPOCH, 1)))
+    ring.end_at(end + 3)
+    return ring
+
+
 SCENARIOS = {
     "base": scenario_base,
     "links_lost": scenario_links_lost,
     "matrix": scenario_matrix,
+    "ring_loss": scenario_ring_loss,
+    "mode160": scenario_mode160,
+    "quick": scenario_quick,
 }
 
 
@@ -606,9 +724,10 @@ def main(argv=None):
     parser.add_argument("--build-only", action="store_true", help="build the simulations that the cases need")
     args = parser.parse_args(argv)
     if args.build_only:
-        for seconds in sorted({SCENARIOS[name]().short for name in args.scenario}):
-            _, built = build(seconds)
-            print(f"build for seconds of {seconds[0]} and {seconds[1]} blocks: {built:.0f} s")
+        for seconds, dwell in sorted({(bench.short, bench.dwell) for bench in map(lambda name: SCENARIOS[name](),
+                                                                                   args.scenario)}):
+            _, built = build(seconds, dwell)
+            print(f"build for seconds of {seconds[0]} and {seconds[1]} blocks, dwell {dwell}: {built:.0f} s")
         return 0
     failures = 0
     for name in args.scenario:

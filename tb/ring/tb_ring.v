@@ -3,20 +3,23 @@
 
 module tb_ring #(
     parameter SECOND_BLOCKS_EVEN = 41,
-    parameter SECOND_BLOCKS_ODD  = 40
+    parameter SECOND_BLOCKS_ODD  = 40,
+    parameter TAP_DWELL          = 1024
 );
 
     localparam BOARDS     = 8;
     localparam MAX_PPS    = 512;
     localparam MAX_FAULTS = 16;
+    localparam MAX_CUTS   = 8;
     localparam MAX_DUMPS  = 64;
 
     // BENCH SETTINGS
     // bench.txt holds B <end ps> <time-out ps> <PPS edges> <cable faults>
-    // <bank dumps>, then O <oscillator offset ppb> <first edge ps> for each
-    // board, X <hop> <from ps> <to ps> <pair mask> for each cable fault,
-    // D <board> <time ps> <second> for each bank dump, and the PPS edge
-    // times. Hop k is the cable from board k to board k + 1.
+    // <cable cuts> <bank dumps>, then O <oscillator offset ppb> <first edge
+    // ps> for each board, X <hop> <from ps> <to ps> <pair mask> for each
+    // cable fault, K <hop> <from ps> <to ps> for each cut, D <board> <time
+    // ps> <second> for each bank dump, and the PPS edge times. Hop k is the
+    // cable from board k to board k + 1.
     integer       handle;
     integer       scanned;
     reg [8*8-1:0] tag;
@@ -31,6 +34,10 @@ module tb_ring #(
     reg [63:0]    fault_from [0:MAX_FAULTS-1];
     reg [63:0]    fault_to   [0:MAX_FAULTS-1];
     reg [8:0]     fault_mask [0:MAX_FAULTS-1];
+    integer       cut_count;
+    integer       cut_hop    [0:MAX_CUTS-1];
+    reg [63:0]    cut_from   [0:MAX_CUTS-1];
+    reg [63:0]    cut_to     [0:MAX_CUTS-1];
     integer       dump_count;
     integer       dump_board  [0:MAX_DUMPS-1];
     reg [63:0]    dump_time   [0:MAX_DUMPS-1];
@@ -48,10 +55,10 @@ module tb_ring #(
         settings_read = 1'b0;
         settings_bad  = 1'b0;
         handle = $fopen("bench.txt", "r");
-        scanned = handle == 0 ? 0 : $fscanf(handle, " %s %d %d %d %d %d", tag, end_time, timeout, pps_count,
-                                            fault_count, dump_count);
-        if (scanned != 6 || tag != "B" || pps_count > MAX_PPS || fault_count > MAX_FAULTS ||
-            dump_count > MAX_DUMPS) begin
+        scanned = handle == 0 ? 0 : $fscanf(handle, " %s %d %d %d %d %d %d", tag, end_time, timeout, pps_count,
+                                            fault_count, cut_count, dump_count);
+        if (scanned != 7 || tag != "B" || pps_count > MAX_PPS || fault_count > MAX_FAULTS ||
+            cut_count > MAX_CUTS || dump_count > MAX_DUMPS) begin
             settings_bad = 1'b1;
         end else begin
             for (n = 0; n < BOARDS; n = n + 1) begin
@@ -67,6 +74,14 @@ module tb_ring #(
                 fault_from[n] = at;
                 fault_to[n]   = ending;
                 fault_mask[n] = mask;
+            end
+            for (n = 0; n < cut_count; n = n + 1) begin
+                scanned = $fscanf(handle, " %s %d %d %d", tag, value, at, ending);
+                if (scanned != 4 || tag != "K")
+                    settings_bad = 1'b1;
+                cut_hop[n]  = value;
+                cut_from[n] = at;
+                cut_to[n]   = ending;
             end
             for (n = 0; n < dump_count; n = n + 1) begin
                 scanned = $fscanf(handle, " %s %d %d %d", tag, dump_board[n], dump_time[n], dump_second[n]);
@@ -182,7 +197,8 @@ module tb_ring #(
             wire [7:0] ring_tx_data;
             reg  [8:0] cable_end;
             reg  [8:0] fault_xor;
-            wire [8:0] ring_rx_pins = board[UP].cable_end ^ board[UP].fault_xor;
+            reg        cable_cut;
+            wire [8:0] ring_rx_pins = board[UP].cable_cut ? 9'd0 : board[UP].cable_end ^ board[UP].fault_xor;
 
             // Every pin change is queued with its due time and played back
             // by one process. An intra-assignment delay would not do,
@@ -234,6 +250,21 @@ module tb_ring #(
                     end
             end
 
+            // A cut holds every pin of the far end low, clock included.
+            initial begin : cable_cuts
+                integer n;
+                cable_cut = 1'b0;
+                wait (settings_read);
+                for (n = 0; n < cut_count; n = n + 1)
+                    if (cut_hop[n] == k) begin
+                        if (cut_from[n] > $time)
+                            #(cut_from[n] - $time);
+                        cable_cut = 1'b1;
+                        #(cut_to[n] - $time);
+                        cable_cut = 1'b0;
+                    end
+            end
+
             // ETHERNET
             wire       eth2_rxc;
             wire       eth2_rx_ctl;
@@ -260,7 +291,8 @@ module tb_ring #(
 
             bf_top #(
                 .SECOND_BLOCKS_EVEN (SECOND_BLOCKS_EVEN),
-                .SECOND_BLOCKS_ODD  (SECOND_BLOCKS_ODD)
+                .SECOND_BLOCKS_ODD  (SECOND_BLOCKS_ODD),
+                .TAP_DWELL          (TAP_DWELL)
             ) dut (
                 .clk_osc      (clk_osc),
                 .fb_a_clk     (fb_a_clk),

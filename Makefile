@@ -70,7 +70,7 @@ release: model
 	$(MAKE) flash-image
 	$(PYTHON) tb/top/run_xprop.py
 	$(PYTHON) tb/top/run_netlist.py --json $(TOP_BUILD)/bf_top.json
-	$(PYTHON) tb/ring/run_ring.py base links_lost
+	$(PYTHON) tb/ring/run_ring.py base quick ring_loss mode160 links_lost
 	$(PYTHON) -m pytest -q tb/top
 	$(MAKE) coverage
 
@@ -95,26 +95,32 @@ release-seed-%:
 	$(MAKE) pnr TOP_SEED=$* || { $(PYTHON) flow/check_hold.py $(TOP_BUILD)/pnr_s$(TOP_SPEED)_seed$*.log; exit 1; }
 	$(MAKE) pack timing-check TOP_SEED=$*
 
-# Line coverage of the unit, board and ring testbenches, outside CI. The
-# simulations run three at a time, and the ring base case, the longest,
-# runs alone after them.
+# Line coverage of the unit, board and ring testbenches, outside CI, for
+# all of them together and for the board and ring benches alone, which
+# decide the result. The simulations run three at a time, the ring cases
+# after the others.
 COVERAGE_BUILD = $(abspath $(BUILD))/coverage
 COVERAGE_ENV = TB_COVERAGE=1 TB_UNIT_BUILD=$(COVERAGE_BUILD)/tb_unit TB_TOP_BUILD=$(COVERAGE_BUILD)/tb_top \
   TB_RING_BUILD=$(COVERAGE_BUILD)/tb_ring
 COVERAGE_TOP_CASES = readout port_resets link_resets end stale_entry mid_second_release base b_on_time b_late
+COVERAGE_RING_CASES = ring_loss base mode160 quick
 
 coverage:
 	rm -rf $(COVERAGE_BUILD)/tb_unit $(COVERAGE_BUILD)/report
 	$(COVERAGE_ENV) $(PYTHON) tb/top/run_board.py --build-only $(COVERAGE_TOP_CASES)
 	$(MAKE) -j3 coverage-unit $(COVERAGE_TOP_CASES:%=coverage-top-%)
-	$(COVERAGE_ENV) $(PYTHON) tb/ring/run_ring.py base
+	$(COVERAGE_ENV) TB_BUILD_JOBS=3 $(PYTHON) tb/ring/run_ring.py --build-only $(COVERAGE_RING_CASES)
+	$(MAKE) -j3 $(COVERAGE_RING_CASES:%=coverage-ring-%)
 	$(PYTHON) flow/coverage.py --out $(COVERAGE_BUILD)/report \
 	  $(COVERAGE_BUILD)/tb_unit/*/*/coverage.dat \
-	  $(COVERAGE_TOP_CASES:%=$(COVERAGE_BUILD)/tb_top/runs/%/coverage.dat) \
-	  $(COVERAGE_BUILD)/tb_ring/runs/base/coverage.dat
+	  --top $(COVERAGE_TOP_CASES:%=$(COVERAGE_BUILD)/tb_top/runs/%/coverage.dat) \
+	  $(COVERAGE_RING_CASES:%=$(COVERAGE_BUILD)/tb_ring/runs/%/coverage.dat)
 
 coverage-unit:
 	$(COVERAGE_ENV) $(PYTHON) -m pytest -q tb/unit
 
 coverage-top-%:
 	$(COVERAGE_ENV) $(PYTHON) tb/top/run_board.py $*
+
+coverage-ring-%:
+	$(COVERAGE_ENV) $(PYTHON) tb/ring/run_ring.py $*

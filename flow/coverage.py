@@ -83,9 +83,8 @@ def run(command):
     return result.stdout
 
 
-def report(files, out, rtl, threshold):
-    rtl = rtl.resolve()
-
+def merge(files, out, rtl, threshold, title=None):
+    """Merges one set of runs into out and returns its table lines and whether its total meets threshold."""
     # INPUTS
     sources = set()
     for path in files:
@@ -139,7 +138,8 @@ def report(files, out, rtl, threshold):
                     if str(path.resolve()) not in {str(Path(name).resolve()) for name in rtl_sources})
 
     width = max(len(row[0]) for row in rows)
-    text = [f"{'file':<{width}}  {'lines':>6}  {'covered':>7}  {'partial':>7}  {'percent':>7}"]
+    text = [title, ""] if title else []
+    text.append(f"{'file':<{width}}  {'lines':>6}  {'covered':>7}  {'partial':>7}  {'percent':>7}")
     for name, lines, covered, partial in rows:
         text.append(f"{name:<{width}}  {lines:>6}  {covered:>7}  {partial:>7}  {percent(covered, lines):>7}")
     lines = sum(row[1] for row in rows)
@@ -154,6 +154,22 @@ def report(files, out, rtl, threshold):
     text.append(f"verilator_coverage, all sources and points: {tool_total}")
     met = covered >= threshold / 100 * lines
     text.append(f"RTL lines covered {percent(covered, lines)}, {'meets' if met else 'below'} {threshold:g}%")
+    return text, met
+
+
+def report(files, out, rtl, threshold, top=()):
+    """Tabulates every run together and, when top-level runs are named, those alone. The top-level figure
+    then decides the result, because the 90% applies to the top-level testbenches."""
+    rtl = rtl.resolve()
+    top = list(top)
+    if out.exists():
+        shutil.rmtree(out)
+    out.mkdir(parents=True)
+    text, met = merge(list(files) + top, out / "all", rtl, threshold,
+                      "ALL TESTBENCHES" if top else None)
+    if top:
+        top_text, met = merge(top, out / "top", rtl, threshold, "TOP-LEVEL TESTBENCHES")
+        text += ["", ""] + top_text
     (out / "summary.txt").write_text("\n".join(text) + "\n")
     print("\n".join(text))
     return met
@@ -165,13 +181,17 @@ def percent(part, whole):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Line coverage of the RTL from Verilator coverage files")
-    parser.add_argument("files", nargs="+", type=Path, help="coverage.dat of each run")
+    parser.add_argument("files", nargs="*", type=Path, help="coverage.dat of each unit run")
+    parser.add_argument("--top", nargs="+", type=Path, default=[],
+                        help="coverage.dat of each board and ring run, also tabulated alone")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "coverage" / "report")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl")
     parser.add_argument("--threshold", type=float, default=90.0, help="percent of RTL lines the total must reach")
     args = parser.parse_args(argv)
     try:
-        met = report(args.files, args.out, args.rtl, args.threshold)
+        if not args.files and not args.top:
+            raise CoverageError("no coverage file given")
+        met = report(args.files, args.out, args.rtl, args.threshold, args.top)
     except CoverageError as error:
         print(f"coverage: {error}", file=sys.stderr)
         return 1

@@ -18,7 +18,7 @@ ROOT = Path(__file__).resolve().parent.parent
 def steps(python):
     top_cases = ["base", "end", "b_on_time", "b_late", "port_resets", "readout", "link_resets", "stale_entry",
                  "mid_second_release"]
-    ring_cases = ["base"]
+    ring_cases = ["quick"]
     make = ["make", f"PYTHON={python}"]
     table = [
         ("synth", [], [make + ["synth"]]),

@@ -142,3 +142,51 @@ def test_empty_file_fails(tmp_path):
     result = check(tmp_path, rtl, run)
     assert result.returncode == 1
     assert "no coverage point in an RTL file" in result.stderr
+
+
+# TOP-LEVEL FIGURE
+def test_top_level_alone(tmp_path):
+    # The unit run reaches line 6, which no top-level run does.
+    rtl, source = design(tmp_path)
+    unit = coverage_file(tmp_path / "unit.dat", [point(source, 2, 5), point(source, 4, 0), point(source, 6, 5)])
+    board = coverage_file(tmp_path / "board.dat", [point(source, 2, 20, hier="tb_board.dut"),
+                                                    point(source, 4, 10, hier="tb_board.dut"),
+                                                    point(source, 6, 0, hier="tb_board.dut")])
+    result = check(tmp_path, rtl, unit, "--top", board)
+    assert result.returncode == 1, result.stdout + result.stderr
+    combined, top = result.stdout.split("TOP-LEVEL TESTBENCHES")
+    assert "ALL TESTBENCHES" in combined
+    assert "rtl/unit/small.v       3        3        0   100.0%" in combined
+    assert "coverage files merged: 2" in combined
+    assert "rtl/unit/small.v       3        2        0    66.7%" in top
+    assert "total                  3        2        0    66.7%" in top
+    assert "coverage files merged: 1" in top
+    assert "RTL lines covered 66.7%, below 90%" in top
+    assert (tmp_path / "report" / "top" / "merged.dat").is_file()
+
+
+def test_top_level_decides(tmp_path):
+    # Full top-level coverage passes even where a unit run on its own would not.
+    rtl, source = design(tmp_path)
+    unit = coverage_file(tmp_path / "unit.dat", [point(source, 2, 5), point(source, 4, 0), point(source, 6, 0)])
+    ring = coverage_file(tmp_path / "ring.dat", [point(source, 2, 20, hier="tb_ring.board[*].dut"),
+                                                  point(source, 4, 3, hier="tb_ring.board[*].dut"),
+                                                  point(source, 6, 3, hier="tb_ring.board[*].dut")])
+    result = check(tmp_path, rtl, unit, "--top", ring)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert result.stdout.count("RTL lines covered 100.0%, meets 90%") == 2
+
+
+def test_top_level_bad_file_fails(tmp_path):
+    rtl, source = design(tmp_path)
+    unit = coverage_file(tmp_path / "unit.dat", [point(source, 2, 5), point(source, 4, 5), point(source, 6, 5)])
+    result = check(tmp_path, rtl, unit, "--top", tmp_path / "absent.dat")
+    assert result.returncode == 1
+    assert "no such coverage file" in result.stderr
+
+
+def test_no_file_fails(tmp_path):
+    rtl, _ = design(tmp_path)
+    result = check(tmp_path, rtl)
+    assert result.returncode == 1
+    assert "no coverage file given" in result.stderr

@@ -2,9 +2,9 @@ import pytest
 
 import run_ring
 
-# The base case runs in CI through flow/run_suite.py, the others with the
+# The quick case runs in CI through flow/run_suite.py, the others with the
 # release, because each takes well over the CI budget.
-FAST = ["base"]
+FAST = ["quick"]
 SLOW = [name for name in run_ring.SCENARIOS if name not in FAST]
 
 

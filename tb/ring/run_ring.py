@@ -1,5 +1,6 @@
 import argparse
 import copy
+import fcntl
 import json
 import os
 import re
@@ -472,7 +473,20 @@ def build(seconds, dwell=TAP_DWELL):
     if COVERAGE:
         command.append("--coverage-line")
     command += files
-    listing = " ".join(command) + "\n" + "\n".join(f"{f} {run_board.content_hash(f)}" for f in files)
+    # The job count is left out of the stamp, because it does not change the
+    # simulation and a run with another count would otherwise rebuild it.
+    jobs = command.index("-j")
+    listing = " ".join(command[:jobs] + command[jobs + 2:]) + "\n" + "\n".join(
+        f"{f} {run_board.content_hash(f)}" for f in files)
+    # Runs started side by side wait for one build rather than each clearing
+    # the folder of the other.
+    BUILD.mkdir(parents=True, exist_ok=True)
+    with open(BUILD / f"{out.name}.lock", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        return _build_locked(command, out, stamp, binary, listing)
+
+
+def _build_locked(command, out, stamp, binary, listing):
     if binary.exists() and stamp.exists() and stamp.read_text() == listing:
         return [str(binary)], 0.0
     if out.exists():

@@ -39,8 +39,11 @@ We use shortened seconds in every top-level case that runs in CI: 41 and 40
 blocks (even and odd) in the ring testbench and the short cases of the board
 testbench. The filterbank model marks them in its frames, and the RTL takes
 them from the simulation parameters ``SECOND_BLOCKS_EVEN`` and
-``SECOND_BLOCKS_ODD``. Nothing else in the design is reduced: every unit runs
-at full width and count.
+``SECOND_BLOCKS_ODD``. The ring case ``quick`` also sets ``TAP_DWELL`` to 128,
+so that every link receiver trains in about 150 us instead of 913 us. Its
+links train only on the idle pattern before the first frame, where the dwell
+makes no difference to the result. Nothing else in the design is reduced:
+every unit runs at full width and count.
 
 Link stimulus
 -------------
@@ -57,6 +60,18 @@ bit, which made the simulation three times faster per simulated microsecond
 (``runs/tb-ring.md``). Training under skew
 and jitter is covered by the board testbench. The ``links_lost`` case runs the
 boards on free oscillators with different offsets.
+
+A cable fault of the ring testbench either flips pins for a few nanoseconds
+in the middle of a frame, or cuts the cable, holding all nine pins of its far
+end low. A cut starts and ends 1.5 us after a tick of the receiving board,
+in the middle of an upstream frame. A filterbank link is stopped by holding
+its clock from the first word of a frame. The model has no receiver and no
+Down state, so the bench gives it each such loss as lost frames, from the
+first block judged after the loss to two blocks after the expected end of
+training (913.6 us after the clock returns). The case asserts that this end
+falls between blocks 10 and 30 of a second, so that the rejoin second does
+not depend on the estimate. Reads of ``INPUT_STATE`` while an input is Down
+expect Down where the model shows Excluded.
 
 Host requests
 -------------
@@ -76,6 +91,52 @@ from 2.4 ms to 0.6 ms of simulated time. Every lane still sees every one of its
 paths weighted, and the packets still carry all 192 beamlets of each
 polarization, the zero ones included.
 
+Ring cases
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Banks compared
+     - Runs in
+   * - ``quick``
+     - seated at (20, 5), weights swapped at second 22, one lost B frame on
+       board 5, training dwell of 128 words
+     - second 21
+     - CI, release, coverage
+   * - ``base``
+     - 0.5 block of skew between neighbors, B late on boards 3 and 4, two
+       lost B frames on board 5, a corrupt frame into board 2, weight and
+       select swaps at second 22
+     - seconds 21 to 23
+     - release, coverage
+   * - ``ring_loss``
+     - the cable into board 3 cut from (22, 32) to (25, 3), link A of board
+       5 stopped from (23, 4) to (24, 4), both retrained under traffic
+     - seconds 21, 23, 27 and 30
+     - release, coverage
+   * - ``mode160``
+     - the base case in 160 MHz mode (640 core cycles a block)
+     - seconds 21 to 23
+     - release, coverage
+   * - ``links_lost``
+     - free oscillators, every filterbank link stopped for 14 blocks
+     - seconds 26 and 28
+     - release
+   * - ``matrix``
+     - the whole bank of second 22 through every control port
+     - second 22
+     - by hand
+
+Every case checks every ring frame sent by every board word for word,
+contributor and partial masks and flags included, every beamlet packet of
+board 7, every control response and its register reads. The bank copies are
+compared with the model word for word, and where every product of a second
+was valid the model's 96 x 96 matrix is also compared with the sums of the
+samples.
+
 Cases in CI
 -----------
 
@@ -89,10 +150,21 @@ with its own log in ``build/suite``:
   ``b_late``, ``port_resets``, ``readout``, ``link_resets``, ``stale_entry``,
   ``mid_second_release``) except ``ctrl_reset_in_flight``, a listed miss that
   cannot run yet (``doc/protocol_models.rst``);
-- the ``base`` case of the ring testbench;
+- the ``quick`` case of the ring testbench;
 - the four-state run of the top after reset (``tb/top/run_xprop.py``) and the
   smoke test of the synthesized netlist (``tb/top/run_netlist.py``);
 - whole-design synthesis, place and route with ``--timing-allow-fail``, and
   packing, with the pulse-width and hold checks.
 
-The ring cases ``links_lost`` and ``matrix`` run with the release only.
+``make release`` runs the ring cases ``base``, ``quick``, ``ring_loss``,
+``mode160`` and ``links_lost`` as well. The ``matrix`` case is run by hand.
+
+Coverage
+--------
+
+``make coverage`` measures line coverage of the RTL in Verilator, outside CI.
+It runs the unit testbenches, the nine board cases and the ring cases
+``ring_loss``, ``base``, ``mode160`` and ``quick``, and ``flow/coverage.py``
+reports two tables: every testbench together, and the board and ring
+testbenches alone. The 90% target applies to the second, which decides the
+result.

@@ -710,7 +710,11 @@ def scenario_quick():
     """Seated at (20, 5), one weight swap at second 22 and a lost B frame on board 5, with the bank of second
     21 compared. The links train with a dwell of 128 words a step, because the full training alone would
     take 1 ms of simulated time."""
-    ring = RingBench("quick", "ring8_quick.json", dwell=SHORT_DWELL)
+    # Every board gets the same filterbank timing, because a seat can leave
+    # the ticks of one board up to MIN_SPACING late, and with 0.5 block of
+    # skew that made the frames of boards 1 and 3 too late for their
+    # neighbors until the middle of second 21.
+    ring = RingBench("quick", "ring8_quick.json", skew_blocks=(0,) * BOARDS, dwell=SHORT_DWELL)
     n = ring.n
     ring.arms()
     ring.read_state("used", n(21, 30))

@@ -98,7 +98,8 @@ release-seed-%:
 # Line coverage of the unit, board and ring testbenches, outside CI, for
 # all of them together and for the board and ring benches alone, which
 # decide the result. The simulations run three at a time, the ring cases
-# after the others.
+# after the others. A ring case that fails still gives its coverage, so the
+# report is made and the target then fails.
 COVERAGE_BUILD = $(abspath $(BUILD))/coverage
 COVERAGE_ENV = TB_COVERAGE=1 TB_UNIT_BUILD=$(COVERAGE_BUILD)/tb_unit TB_TOP_BUILD=$(COVERAGE_BUILD)/tb_top \
   TB_RING_BUILD=$(COVERAGE_BUILD)/tb_ring
@@ -110,11 +111,12 @@ coverage:
 	$(COVERAGE_ENV) $(PYTHON) tb/top/run_board.py --build-only $(COVERAGE_TOP_CASES)
 	$(MAKE) -j3 coverage-unit $(COVERAGE_TOP_CASES:%=coverage-top-%)
 	$(COVERAGE_ENV) TB_BUILD_JOBS=3 $(PYTHON) tb/ring/run_ring.py --build-only $(COVERAGE_RING_CASES)
-	$(MAKE) -j3 $(COVERAGE_RING_CASES:%=coverage-ring-%)
+	status=0; $(MAKE) -k -j3 $(COVERAGE_RING_CASES:%=coverage-ring-%) || status=1; \
 	$(PYTHON) flow/coverage.py --out $(COVERAGE_BUILD)/report \
 	  $(COVERAGE_BUILD)/tb_unit/*/*/coverage.dat \
 	  --top $(COVERAGE_TOP_CASES:%=$(COVERAGE_BUILD)/tb_top/runs/%/coverage.dat) \
-	  $(COVERAGE_RING_CASES:%=$(COVERAGE_BUILD)/tb_ring/runs/%/coverage.dat)
+	  $(COVERAGE_RING_CASES:%=$(COVERAGE_BUILD)/tb_ring/runs/%/coverage.dat) || status=1; \
+	exit $$status
 
 coverage-unit:
 	$(COVERAGE_ENV) $(PYTHON) -m pytest -q tb/unit

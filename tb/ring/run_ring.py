@@ -679,9 +679,9 @@ def scenario_ring_loss():
     ring.emulate_loss(5, "a", stop, link_trained + 2 - stop)
 
     ring.read_state("lost", n(24, 20), down=((3, "ring"), (5, "a")))
-    ring.read_state("link_candidate", n(28, 36))
+    ring.read_state("link_candidate", n(28, 36), down=((3, "ring"),))
     ring.read_state("ring_candidate", n(29, 34))
-    ring.read_state("rejoined", n(30, 3))
+    ring.read_state("rejoined", n(30, 12))
     for second in (21, 23, 27, 30):
         ring.dump_bank(second)
     end = n(31, 34)

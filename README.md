@@ -32,7 +32,7 @@ access, weight loads, readout and flash updates.
 | `make flash-image` | the 16 MiB configuration flash image from the bitstream, with its layout check |
 | `python3 tb/top/run_xprop.py`, `python3 tb/top/run_netlist.py` | four-state run after reset, smoke test of the synthesized netlist |
 | `make release` | every full-size result from committed files, with the release criterion |
-| `make coverage` | line coverage of the unit, board and ring testbenches |
+| `make coverage` | line coverage of the unit, board and ring testbenches together, and of the board and ring testbenches alone |
 
 CI runs `.ci/run`, which installs what it uses and calls `make test PYTHON=/usr/bin/python3`.
 
@@ -42,8 +42,9 @@ Whole-design figures come from commit 3e6e20a (release run 10 in `runs/pnr-grade
 `runs/pnr-grade7.md`), testbench figures from the clean-clone CI runs of commits 4803d33 and 4e9e7fe
 recorded in `runs/ci.md` and from `runs/tb-ring.md`, the four-state and netlist figures from
 `runs/smoke.md` (commit 3e6e20a), and unit figures from the commits that landed each unit.
-The RTL has not changed since 3e6e20a. What is met and what is open at the commit that last
-changed this file:
+The RTL has not changed since 3e6e20a apart from the simulation parameter `TAP_DWELL` of
+`bf_top`, whose default keeps the training of 1,024 words a delay step. What is met and what
+is open at the commit that last changed this file:
 
 | Item | State | Record |
 |---|---|---|
@@ -58,7 +59,10 @@ changed this file:
 | Single-board testbench, nine cases, 10,855 checks | passing in CI | `tb/top`, `runs/ci.md` |
 | Replays of protocol counterexamples: stale buffer entry, mid-second release | passing in CI (cases `stale_entry`, `mid_second_release`) | `doc/protocol_models.rst` |
 | Replays of the jump cases and of a ctrl reset with requests in flight | **not replayed** (known issue 8) | `doc/protocol_models.rst` |
-| Eight-board ring testbench, base case (station beamlets and the 96 x 96 matrix of four subbands against the model), 7,392 checks | passing in CI | `tb/ring`, `runs/tb-ring.md` |
+| Eight-board ring testbench, `quick` case (weight swap, bank of one second, training of 128 words a step), 4,386 checks | passing on 6c7a973 outside CI, a CI step from fd5ece2 on, about 16 minutes with its build (known issue 4) | `tb/ring`, `runs/tb-ring.md` |
+| Eight-board ring testbench, base case (station beamlets and the 96 x 96 matrix of four subbands against the model), 7,392 checks | passing in the CI runs of 4803d33 and 4e9e7fe, now run by `make release` | `tb/ring`, `runs/tb-ring.md` |
+| Eight-board ring testbench, `ring_loss` (cable into board 3 cut for 2.4 seconds, link A of board 5 lost for a second, both retrained and rejoined) | 11,683 of 11,684 checks passed outside CI on cb88087, the failing read a fault of the case, fixed in b23efff | `runs/tb-ring.md` |
+| Eight-board ring testbench, `mode160` (the base case in 160 MHz mode), 6,266 checks | passing outside CI on cb88087 | `runs/tb-ring.md` |
 | Eight-board ring testbench, `links_lost` (free oscillators, every filterbank link lost and restored), 9,914 checks | passing outside CI on the RTL of 3e6e20a | `runs/tb-ring.md` |
 | Eight-board ring testbench, `matrix` case | not run (known issue 5) | |
 | Four-state Icarus run of the top after reset: no unknown on any output | passing in CI (40 checks) | `runs/smoke.md` |
@@ -94,7 +98,10 @@ changed this file:
 4. CI takes longer than the twenty minutes aimed at. Clean-clone runs of `.ci/run` took
    29 and 31 minutes (`runs/ci.md`), set by the ring base case (a 7-minute build and 24 minutes of
    simulation) with synthesis and place and route (26 minutes) beside it. Verilator threads
-   and router2 were tried and did not help. CI packs the design with
+   and router2 were tried and did not help. CI now runs the ring case `quick` instead, about
+   9 minutes of simulation after a 7-minute build, so synthesis and place and route set the
+   time, and the ring case itself misses the 15 minutes aimed at by about one. No clean-clone
+   run of `.ci/run` has been made since. CI packs the design with
    `--timing-allow-fail`, which it prints, so its bitstream does not prove timing.
 5. The ring testbench runs the station with locked oscillators of one phase, equal cable
    delays and no pair skew or jitter, because Verilator's scheduler time grows with the
@@ -105,7 +112,10 @@ changed this file:
    all 9,914 checks on the RTL of 8d5d405 (commit 986d310) and again on the RTL of 3e6e20a,
    outside CI (`runs/tb-ring.md`). The `matrix` case (the
    whole bank through every control port, about 37 ms of simulated time) has not been run;
-   the same comparison is made by copying the banks from the cells.
+   the same comparison is made by copying the banks from the cells. The `quick` case gives
+   every board the same filterbank timing and trains its links with 128 words a delay step
+   instead of 1,024. The model keeps no tick phase, so a case must not need ring frames in
+   the blocks after a seat in which a board's ticks still return to their phase.
 6. Resources: the control, timebase, register bus and flash units use about 3,900 LUTs
    against 2,500, the ring transmitter 10 EBR against 2.
 7. Accumulator tags alias after 16 jumps or core resets without a write to the bank
@@ -113,7 +123,8 @@ changed this file:
 8. Release items not done or not whole: coverage is measured by line only, outside CI
    (`make coverage`), and `regbus.v`, `eth_tx.v` and `rgmii_rx.v` stay below 90%, because no
    case sends a refused or malformed request or writes the network identity registers.
-   Every board and ring case runs in 200 MHz mode. The jump counterexamples are not replayed,
+   Every board case and every ring case except `mode160` runs in 200 MHz mode. The jump
+   counterexamples are not replayed,
    because the board model keeps no flywheel and cannot follow a free-running board. The
    ctrl reset with a sync and a write in flight is a listed miss (`ctrl_reset_in_flight`,
    strict xfail), because the ctrl domain has no reset after power-on that the bench can
@@ -136,15 +147,23 @@ changed this file:
     disabled, and the netlist smoke test is two-state and exercises the control path only
     (`runs/smoke.md`). The board and ring testbenches compile every file in
     `tb/sim_models`, so a stray file there breaks their build.
+14. The ring margin for tick skew between neighbors is about 390 core cycles, not the
+    specification's 500. Of the 1,024 cycles from the sender's tick to the tick that uses
+    its frame, the transmit lead takes 130 and the frame 501. In `ring_loss`, with board 5
+    0.5 block later than board 6 and 128 cycles late on its B frame while link A was lost,
+    board 6's tick came 0.095 us after the last word of board 5's frame. Every frame still
+    counted, but a larger skew or a seat delay on top of it loses the upstream frames until
+    a later second (`runs/tb-ring.md`). The specification's figure has not been corrected.
 
 ## Tests in CI
 
 `make test` runs `flow/run_suite.py`, which runs side by side, each with its own log in
 `build/suite`: the model's unit tests, the pin, timing-check and flash-image tests, the
 planted faults, the lint of the whole RTL, the unit testbenches, nine cases of the
-single-board testbench, the base case of the eight-board ring testbench, the four-state run,
+single-board testbench, the `quick` case of the eight-board ring testbench, the four-state run,
 and the whole-design synthesis with the netlist smoke test, place and route and pack with
 the pulse-width and hold checks. It ends on one line of passed and failed steps. Shortened seconds of 41 and 40 blocks (even and odd) in the ring testbench
 and the short board cases, marked in the filterbank model's frames and set in the RTL by
 the simulation parameters `SECOND_BLOCKS_EVEN` and `SECOND_BLOCKS_ODD`, are used by the
-testbenches in CI. `doc/verification.rst` describes the benches.
+testbenches in CI, and the `quick` ring case also shortens link training through
+`TAP_DWELL`. `doc/verification.rst` describes the benches.

@@ -1,4 +1,6 @@
-# Eight-board ring testbench, base case
+# Eight-board ring testbench
+
+## base case
 
 The `base` case of `tb/ring` passed on the RTL of commit ae18029 with the testbench of
 commit 15398e7, and again in CI runs on 38e30c1 and cfbeb37 (`runs/ci.md`): 7,392 checks passed, 0 failed. Eight `bf_top` instances ran for 2,123 us of
@@ -20,7 +22,7 @@ seconds 21, 22 and 23 were copied from the cells of all eight boards and matched
 in all 4,608 words a board. For second 21, whose products were all valid, the model's
 96 x 96 matrix of four subbands also equalled the sums of the samples directly.
 
-## Speed
+### Speed
 
 | Run | Stimulus | Simulated | Simulation | Result |
 |---|---|---|---|---|
@@ -33,7 +35,7 @@ per simulated microsecond fell from 2.0 s to 0.65 s, mainly because the events o
 eight boards now fall on a few common times a bit. Building with `OPT_FAST=-O2` gained a
 further 35% in a separate run. The shorter weight load removed 1.4 ms of simulated time.
 
-## Failures before the fix
+### Failures before the fix
 
 The ten failures of the first run on the new stimulus (run `ring_a`, 7,174 passed) were all
 state reads that landed after the next tick, where the model had changed the register:
@@ -82,7 +84,110 @@ the flash controller's reset poll:
 links_lost: model and files 36 s, build 307 s, simulation 8400 s for 3204 us, 9914 passed, 0 failed
 ```
 
+## quick case
+
+`quick` is the ring case that CI runs. Its boards seat at (20, 5), swap weights at
+second 22 after an arm 66 blocks ahead, lose one B frame on board 5 at (22, 5), and copy the
+bank of second 21. Its links train with `TAP_DWELL` = 128, so the first frame can come
+at 300 us instead of 1.1 ms. The case has its own build (`verilator_41_40_dwell128`).
+
+The first run, on commit cb88087 with the base case's 0.5 block of skew between
+neighbors, failed 358 of 4,394 checks:
+
+```
+board 2 ring_tx_data: FAIL 520997154 ring frame (21, 0) word 3: expected 00000007 got 00000004
+FAIL 653487000 host line 47 (board2_used): read word expected 140000003f got 2f
+quick: model and files 6 s, build 0 s, simulation 524 s for 883 us, 4036 passed, 358 failed
+```
+
+The ring inputs of boards 2 and 4 turned Candidate only in second 21 and were used from
+second 22, where the model uses them from second 21. The cause is the seat. A board's
+first tick can trail its frame by up to `MIN_SPACING`, and the ticks then return by 8
+cycles a block. The first frames left boards 1 and 3 4.4 and 4.1 us after their nominal
+time and boards 0 and 2 2.0 and 1.7 us after it, because the odd boards' frames fall at
+another phase of the free-running ticks. Their frames therefore reached boards 2 and 4
+after the tick that uses them until about (21, 4). The RTL follows the specification here
+(a missing frame excludes the input until a later second), but the model keeps no tick
+phase and cannot follow it. Commit 6c7a973 gives every board the same filterbank timing
+in this case, so that the seat delays every board alike. The base case keeps its skew,
+and its seat happens to fall where no frame is late.
+
+The second run, on commit 6c7a973, passed:
+
+```
+group board7 port0: 65 passed, 0 failed, 32 frames, 0 cut by resets
+quick: model and files 6 s, build 0 s, simulation 537 s for 881 us, 4386 passed, 0 failed
+```
+
+Every ring frame of the eight boards, the 64 packets of board 7 and the bank of second 21
+on every board (4,608 words each) matched the model, and second 21's matrix equalled the
+sums of the samples. The build took 709 s with two jobs on a machine at a load of about 27.
+With the 426 s that the ring build took in the last clean-clone CI run (six jobs), the case
+needs about 16 minutes in CI, which misses the 15 minutes aimed at.
+
+## ring_loss case
+
+`ring_loss` cuts the cable into board 3 (hop 2) 1.5 us after board 3's tick (22, 32) and
+restores it 1.5 us after its tick (25, 3). Every pin of the far end is held low, clock
+included, so the cut falls in the middle of board 2's frame. Link A of board 5 is stopped
+from the first word of (23, 4) to that of (24, 4). Both receivers retrain under traffic,
+board 5's link A rejoins at (29, 0) and board 3's ring input at frame (30, 0). Banks of
+seconds 21 (before), 23 and 27 (during) and 30 (after) are copied from all eight boards.
+
+The run on commit cb88087 (`python3 tb/ring/run_ring.py ring_loss`) failed one check:
+
+```
+group board7 port0: 321 passed, 0 failed, 160 frames, 0 cut by resets
+FAIL 2961327000 host line 57 (board3_link_candidate): read word expected 140000001f got f
+ring_loss: model and files 39 s, build 0 s, simulation 2287 s for 3578 us, 11683 passed, 1 failed
+```
+
+Every ring frame of every board matched the model, 466 to 481 frames a board, with the
+contributor mask `f8` and the groups of positions 0 to 2 absent while the cable was cut
+and partial mask `20` while board 5 lacked link A. So did all 320 packets of board 7, the
+banks of all four seconds on all eight boards, and the matrices of seconds 21 and 30
+against the sums of the samples. `INPUT_STATE` showed Down for the lost inputs at (24, 20),
+Candidate for board 3's ring input at (29, 34) and every input Used at the end. The
+failing read was a fault of the case. At (28, 36) board 3's ring receiver was still
+training, so the input was Down, where the case expected the model's Excluded. Commit
+b23efff expects Down there and moves the rejoin read to (30, 12), after board 3 has
+judged frame (30, 0). The fixed case was not run again on its own. It runs in
+`make coverage` (see `runs/coverage.md`).
+
+The case also measured how little ring margin is left when a late filterbank link meets
+the skew. Board 5 is 0.5 block later than board 6, and without link A its ticks come 128
+cycles after its B frame. From the frame start times in the monitors' logs, board 6's
+tick came this long after the last word of board 5's frame:
+
+| Frame | Board 5 link A | Tick after frame end |
+|---|---|---|
+| (22, 10) | used | 1.375 us |
+| (23, 20) | lost | 0.095 us |
+| (26, 20) | lost | 0.095 us |
+| (29, 30) | used | 1.375 us |
+
+Every frame still arrived in time, but with about 10 core cycles to spare before the
+receive pipeline. The specification gives about 500 cycles of margin for tick skew. From
+the tick of the sender to the tick that uses its frame are 1,024 cycles, of which the
+transmit lead takes 130 and the frame 501, which leaves about 390.
+
+## mode160 case
+
+`mode160` is the base case in 160 MHz mode (`RING_CONFIG` bit 8 clear, 640 core cycles and
+960 link word slots a block). It passed on commit cb88087:
+
+```
+group board7 port0: 125 passed, 0 failed, 62 frames, 0 cut by resets
+mode160: model and files 12 s, build 0 s, simulation 1398 s for 2379 us, 6266 passed, 0 failed
+```
+
+Every ring frame, every packet of board 7 and the banks of seconds 21, 22 and 23 on all
+eight boards matched the model, and second 21's 96 x 96 matrix of four subbands equalled
+the sums of the samples. The build of the full-dwell simulation took 684 s with three jobs
+on the loaded machine.
+
 ## Not run
 
 The `matrix` case (the whole bank through every control port, about 37 ms of simulated
-time a board) has not been run.
+time a board) has not been run. The `base` and `links_lost` cases were not run again on
+this RTL, which differs from 3e6e20a only by the `TAP_DWELL` parameter of `bf_top`.

@@ -41,8 +41,9 @@ testbench. The filterbank model marks them in its frames, and the RTL takes
 them from the simulation parameters ``SECOND_BLOCKS_EVEN`` and
 ``SECOND_BLOCKS_ODD``. The ring case ``quick`` also sets ``TAP_DWELL`` to 128,
 so that every link receiver trains in about 150 us instead of 913 us. Its
-links train only on the idle pattern before the first frame, where the dwell
-makes no difference to the result. Nothing else in the design is reduced:
+links train only before the first frame, while every word is idle, so a
+shorter watch sees the same runs of equal nibbles. Training under traffic
+needs the full dwell and is left to the other cases. Nothing else in the design is reduced:
 every unit runs at full width and count.
 
 Link stimulus

@@ -43,8 +43,8 @@ them from the simulation parameters ``SECOND_BLOCKS_EVEN`` and
 so that every link receiver trains in about 150 us instead of 913 us. Its
 links train only before the first frame, while every word is idle, so a
 shorter watch sees the same runs of equal nibbles. Training under traffic
-needs the full dwell and is left to the other cases. Nothing else in the design is reduced:
-every unit runs at full width and count.
+needs the full dwell and is left to the other cases. Nothing else in the
+design is reduced: every unit runs at full width and count.
 
 Link stimulus
 -------------
@@ -103,8 +103,8 @@ Ring cases
      - Banks compared
      - Runs in
    * - ``quick``
-     - seated at (20, 5), weights swapped at second 22, one lost B frame on
-       board 5, training dwell of 128 words
+     - seated at (20, 5), no skew between boards, weights swapped at second
+       22, one lost B frame on board 5, training dwell of 128 words
      - second 21
      - CI, release, coverage
    * - ``base``

@@ -61,14 +61,14 @@ is open at the commit that last changed this file:
 | Replays of the jump cases and of a ctrl reset with requests in flight | **not replayed** (known issue 8) | `doc/protocol_models.rst` |
 | Eight-board ring testbench, `quick` case (weight swap, bank of one second, training of 128 words a step), 4,386 checks | passing on 6c7a973 outside CI, a CI step from fd5ece2 on, about 16 minutes with its build (known issue 4) | `tb/ring`, `runs/tb-ring.md` |
 | Eight-board ring testbench, base case (station beamlets and the 96 x 96 matrix of four subbands against the model), 7,392 checks | passing in the CI runs of 4803d33 and 4e9e7fe, now run by `make release` | `tb/ring`, `runs/tb-ring.md` |
-| Eight-board ring testbench, `ring_loss` (cable into board 3 cut for 2.4 seconds, link A of board 5 lost for a second, both retrained and rejoined) | 11,683 of 11,684 checks passed outside CI on cb88087, the failing read a fault of the case, fixed in b23efff | `runs/tb-ring.md` |
+| Eight-board ring testbench, `ring_loss` (cable into board 3 cut for 2.4 seconds, link A of board 5 lost for a second, both retrained and rejoined), 11,684 checks | passing outside CI on b23efff in the coverage build; the plain run on cb88087 failed one read, a fault of the case | `runs/tb-ring.md` |
 | Eight-board ring testbench, `mode160` (the base case in 160 MHz mode), 6,266 checks | passing outside CI on cb88087 | `runs/tb-ring.md` |
 | Eight-board ring testbench, `links_lost` (free oscillators, every filterbank link lost and restored), 9,914 checks | passing outside CI on the RTL of 3e6e20a | `runs/tb-ring.md` |
 | Eight-board ring testbench, `matrix` case | not run (known issue 5) | |
 | Four-state Icarus run of the top after reset: no unknown on any output | passing in CI (40 checks) | `runs/smoke.md` |
 | Smoke test of the synthesized netlist against the RTL | passing in CI (23 checks) | `runs/smoke.md` |
 | Flash image from `ecpmulti` with its layout check | passing (`make flash-image`, tested in CI) | `doc/interface.rst` |
-| Line coverage of the RTL by the testbenches (90% required) | 95.5% (3,685 of 3,858 lines) on the RTL of 3e6e20a, with three files below 90% (known issue 8) | `runs/coverage.md` |
+| Line coverage of the RTL by the board and ring testbenches (90% required) | 92.6% (3,572 of 3,858 lines), 95.6% with the unit testbenches, on the RTL of 122c062, with six files below 90% (known issue 8) | `runs/coverage.md` |
 | Out-of-context timing of every unit at a third above its clock | met on grade 8 and grade 7 at the commits that timed each unit; the units changed since 8d5d405 were timed only in the whole design, except corr_cell and beamlet_packer on grade 7 | `runs/ooc-units.md` |
 | Whole design placed, routed and packed on grade 8, no allow-fail option | every clock met on all four seeds (core 112.7, 120.6, 119.4, 107.8 MHz), all pack | `runs/pnr-grade8.md` |
 | Whole design on grade 7, no allow-fail option | every clock met on the committed seed 2 and on seed 3 (core 108.5, 109.0 MHz); seed 1 misses fb_b (143.5) and seed 4 the core (97.0) | `runs/pnr-grade7.md` |
@@ -123,8 +123,10 @@ is open at the commit that last changed this file:
 8. Release items not done or not whole: coverage is measured by line only, outside CI
    (`make coverage`), and `regbus.v`, `eth_tx.v` and `rgmii_rx.v` stay below 90%, because no
    case sends a refused or malformed request or writes the network identity registers.
-   Every board case and every ring case except `mode160` runs in 200 MHz mode. The jump
-   counterexamples are not replayed,
+   From the board and ring testbenches alone `flash_ctrl.v` is at 49.5%, because only its
+   unit testbench drives the flash, and the two CRC files build their tables in constant
+   functions that never run in simulation. Every board case and every ring case except
+   `mode160` runs in 200 MHz mode. The jump counterexamples are not replayed,
    because the board model keeps no flywheel and cannot follow a free-running board. The
    ctrl reset with a sync and a write in flight is a listed miss (`ctrl_reset_in_flight`,
    strict xfail), because the ctrl domain has no reset after power-on that the bench can

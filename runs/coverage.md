@@ -1,5 +1,42 @@
 # Line coverage of the testbenches
 
+## Top-level figure
+
+The requirement's 90% applies to the top-level testbenches, so `flow/coverage.py` now also
+tabulates the board and ring runs alone (`--top`), and that figure decides the result of
+`make coverage`. We ran `make coverage` in the worktree of commit 122c062 with nothing
+uncommitted in `rtl/` or `tb/`. Its ring cases started after commit b23efff, whose only
+change to the testbench is the fixed `ring_loss` case, and which the ring runs used. Every
+case passed: the 22 unit cases, the nine board cases, and the ring cases `ring_loss`
+(11,684 checks), `base` (7,392), `mode160` (6,266) and `quick` (4,386).
+
+```
+RTL lines covered 95.6%, meets 90%
+TOP-LEVEL TESTBENCHES
+total                         3858     3572      249    92.6%
+files below 90%: rtl/common/crc32.v 39.3%, rtl/common/crc32_next.v 0.0%, rtl/ctrl/flash_ctrl.v 49.5%, rtl/ctrl/regbus.v 84.6%, rtl/ctrl/rgmii_rx.v 87.5%, rtl/eth/eth_tx.v 84.7%
+coverage files merged: 13
+RTL lines covered 92.6%, meets 90%
+```
+
+| Runs merged | Lines | Covered | Percent |
+|---|---|---|---|
+| unit cases | 2057 | 2003 | 97.4% |
+| board cases | 3858 | 3565 | 92.4% |
+| ring base case | 3858 | 3498 | 90.7% |
+| four ring cases | 3858 | 3502 | 90.8% |
+| board and ring cases (top level) | 3858 | 3572 | 92.6% |
+| all | 3858 | 3687 | 95.6% |
+
+The figures of single sets come from `flow/coverage.py` on the same coverage files. Against
+the board cases and the ring base case together (3,570 lines), the three new ring cases add
+two lines of `link_phy.v`, and `flash_ctrl.v` is the largest gap of the top level, because
+only its unit testbench reaches it (106 of 214 lines from the board and ring cases). The
+ring builds with coverage took 535 s (dwell 128) and 605 s with three jobs, and the ring
+cases ran three at a time, `ring_loss` in 2,278 s of simulation.
+
+## Earlier run
+
 We measured line coverage of the RTL with Verilator's `--coverage-line`, through the
 `TB_COVERAGE` option of the three runners, `flow/coverage.py` and `make coverage`. The run
 used a clean export of commit 1cdbacc (`git archive`) with the coverage option added, so no
@@ -16,7 +53,7 @@ verilator_coverage, all sources and points: Total coverage (5823/7189) 80.00%
 RTL lines covered 95.5%, meets 90%
 ```
 
-## Cases
+### Cases
 
 | Testbench | Case | Checks passed | Failed | Simulation (s) |
 |---|---|---|---|---|

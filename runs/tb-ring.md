@@ -151,8 +151,14 @@ Candidate for board 3's ring input at (29, 34) and every input Used at the end. 
 failing read was a fault of the case. At (28, 36) board 3's ring receiver was still
 training, so the input was Down, where the case expected the model's Excluded. Commit
 b23efff expects Down there and moves the rejoin read to (30, 12), after board 3 has
-judged frame (30, 0). The fixed case was not run again on its own. It runs in
-`make coverage` (see `runs/coverage.md`).
+judged frame (30, 0). The fixed case was not run again in the plain build. It passed in
+the coverage build of `make coverage` (`runs/coverage.md`), whose simulation differs only
+by Verilator's line counters:
+
+```
+group board7 port0: 321 passed, 0 failed, 160 frames, 0 cut by resets
+ring_loss: model and files 40 s, build 0 s, simulation 2278 s for 3578 us, 11684 passed, 0 failed
+```
 
 The case also measured how little ring margin is left when a late filterbank link meets
 the skew. Board 5 is 0.5 block later than board 6, and without link A its ticks come 128
@@ -189,5 +195,6 @@ on the loaded machine.
 ## Not run
 
 The `matrix` case (the whole bank through every control port, about 37 ms of simulated
-time a board) has not been run. The `base` and `links_lost` cases were not run again on
-this RTL, which differs from 3e6e20a only by the `TAP_DWELL` parameter of `bf_top`.
+time a board) has not been run. The RTL differs from 3e6e20a only by the `TAP_DWELL`
+parameter of `bf_top`. On it the `base` case ran only in the coverage build, where it
+passed all 7,392 checks, and `links_lost` was not run again.

@@ -43,13 +43,13 @@ TRAINED_PS = 1_100_000_000          # PLL lock, power-on count and 914 us of lin
 TAP_DWELL = 1024                    # training words a delay step in the design
 SHORT_DWELL = 128                   # a shortened training for the CI case, about 150 us
 SHORT_TRAINED_PS = 300_000_000      # PLL lock, power-on count and that training
-RING_TRAINING_PS = 913_600_000      # ring input clock back to trained, measured on the filterbank links
+LINK_TRAINING_PS = 913_600_000      # link clock back to trained, as measured on the filterbank links
 CUT_OFFSET_PS = 1_500_000           # a cut or restore this long after the receiving board's tick
 FAULT_PS = 20_000                   # a cable fault flips a few words in the middle of a frame
 DUMP_DELAY_PS = 2_000_000           # bank copy after the completing tick
 STATE_OFFSET_PS = 2_500_000         # state reads after their tick, see read_state
 FREE_RUNNING = 1 << 30              # TIME_BLOCK bit
-INPUT_FIELDS = ("a", "b", "ring")     # INPUT_STATE, two bits each
+INPUT_FIELDS = ("a", "b", "ring")   # INPUT_STATE, two bits each
 BUILD_JOBS = int(os.environ.get("TB_BUILD_JOBS", "4"))
 
 # Clock plans. Locked boards share one oscillator frequency and phase, which
@@ -668,13 +668,13 @@ def scenario_ring_loss():
     # of training, which must fall well inside a second.
     cut, restore = n(22, 32), n(25, 3)
     ring.cut_cable(2, cut, restore)
-    ring_trained = restore + 1 + round(RING_TRAINING_PS / ring.block_ps)
+    ring_trained = restore + 1 + round(LINK_TRAINING_PS / ring.block_ps)
     assert 10 <= ring.timeline.timestamp(ring_trained)[1] <= 30
     ring.emulate_loss(3, "ring", cut + 1 - 8, ring_trained + 2 - cut)
 
     stop, restart = n(23, 4), n(24, 4)
     ring.stop_board_link(5, "a", stop, restart)
-    link_trained = restart + round(913_600_000 / ring.block_ps)
+    link_trained = restart + round(LINK_TRAINING_PS / ring.block_ps)
     assert 10 <= ring.timeline.timestamp(link_trained)[1] <= 30
     ring.emulate_loss(5, "a", stop, link_trained + 2 - stop)
 

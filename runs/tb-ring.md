@@ -123,7 +123,14 @@ Every ring frame of the eight boards, the 64 packets of board 7 and the bank of 
 on every board (4,608 words each) matched the model, and second 21's matrix equalled the
 sums of the samples. The build took 709 s with two jobs on a machine at a load of about 27.
 With the 426 s that the ring build took in the last clean-clone CI run (six jobs), the case
-needs about 16 minutes in CI, which misses the 15 minutes aimed at.
+needs about 16 minutes in CI, which misses the 15 minutes aimed at. The CI step itself ran
+on commit 409b92c (`python3 flow/run_suite.py --only ring-quick`), with the build already
+in place:
+
+```
+[   597 s] ring-quick: passed in 596 s, log build/suite_quick/ring-quick.log
+quick: model and files 6 s, build 0 s, simulation 589 s for 881 us, 4386 passed, 0 failed
+```
 
 ## ring_loss case
 
@@ -196,5 +203,7 @@ on the loaded machine.
 
 The `matrix` case (the whole bank through every control port, about 37 ms of simulated
 time a board) has not been run. The RTL differs from 3e6e20a only by the `TAP_DWELL`
-parameter of `bf_top`. On it the `base` case ran only in the coverage build, where it
+parameter of `bf_top`, and `make synth` on commit 859f43a gave the cell counts of
+`runs/pnr-grade8.md` (17,644 LUT4, 29,438 TRELLIS_FF, 150 DP16KD, 86 MULT18X18D). It was
+not placed and routed. On it the `base` case ran only in the coverage build, where it
 passed all 7,392 checks, and `links_lost` was not run again.

@@ -85,7 +85,8 @@ yet, the row says so and the known-issues list in the README carries it.
      - ``test_ring.py`` wrapped groups across second boundaries, ``tb/unit``
        ring path with short seconds, ``tb/ring`` case ``base`` (groups wrapped
        from position 7 to 0 across the boundaries of seconds 21 to 24, banks
-       of all eight boards equal to the model), passing in CI.
+       of all eight boards equal to the model), passing, run by
+       ``make release``.
    * - 7
      - Groups used as soon as their frame arrived had 16 cycles of margin, so
        0.5 block of skew between boards made every upstream group invalid.
@@ -94,7 +95,7 @@ yet, the row says so and the known-issues list in the README carries it.
        checked frame. Own samples are kept 32 blocks for the deepest use of
        30.
      - ``test_ring.py``, ``tb/ring`` case ``base`` (0.5 block of skew
-       between neighbouring boards), passing in CI.
+       between neighbouring boards), passing, run by ``make release``.
    * - 8
      - Ring TX needs nine true LVDS outputs and bank 2 has eight A/B pairs in
        CABGA554.

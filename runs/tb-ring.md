@@ -158,14 +158,16 @@ Candidate for board 3's ring input at (29, 34) and every input Used at the end. 
 failing read was a fault of the case. At (28, 36) board 3's ring receiver was still
 training, so the input was Down, where the case expected the model's Excluded. Commit
 b23efff expects Down there and moves the rejoin read to (30, 12), after board 3 has
-judged frame (30, 0). The fixed case was not run again in the plain build. It passed in
-the coverage build of `make coverage` (`runs/coverage.md`), whose simulation differs only
-by Verilator's line counters:
+judged frame (30, 0). The fixed case passed in the coverage build of `make coverage`
+(`runs/coverage.md`) and again in the plain build on commit 409b92c:
 
 ```
 group board7 port0: 321 passed, 0 failed, 160 frames, 0 cut by resets
 ring_loss: model and files 40 s, build 0 s, simulation 2278 s for 3578 us, 11684 passed, 0 failed
+ring_loss: model and files 42 s, build 0 s, simulation 2787 s for 3578 us, 11684 passed, 0 failed
 ```
+
+The first line is the coverage run, the second the plain one, slower on a busier machine.
 
 The case also measured how little ring margin is left when a late filterbank link meets
 the skew. Board 5 is 0.5 block later than board 6, and without link A its ticks come 128

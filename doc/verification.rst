@@ -45,8 +45,12 @@ We use shortened seconds in every top-level case that runs in CI: 41 and 40
 blocks (even and odd) in the ring testbench and the short cases of the board
 testbench. The filterbank model marks them in its frames, and the RTL takes
 them from the simulation parameters ``SECOND_BLOCKS_EVEN`` and
-``SECOND_BLOCKS_ODD``. Nothing else in the design is reduced: every unit runs
-at full width and count.
+``SECOND_BLOCKS_ODD``. The ring case ``quick`` also sets ``TAP_DWELL`` to 128,
+so that every link receiver trains in about 150 us instead of 913 us. Its
+links train only before the first frame, while every word is idle, so a
+shorter watch sees the same runs of equal nibbles. Training under traffic
+needs the full dwell and is left to the other cases. Nothing else in the
+design is reduced: every unit runs at full width and count.
 
 Clock modes
 -----------
@@ -198,6 +202,18 @@ the first pass, ``return_middle`` spans the change to the second pass, and
 ``return_late`` covers the end of the second pass and the final watch. On a
 single sweep of 128 steps the first four of these split the eye.
 
+A cable fault of the ring testbench either flips pins for a few nanoseconds
+in the middle of a frame, or cuts the cable, holding all nine pins of its far
+end low. A cut starts and ends 1.5 us after a tick of the receiving board,
+in the middle of an upstream frame. A filterbank link is stopped by holding
+its clock from the first word of a frame. The model has no receiver and no
+Down state, so the bench gives it each such loss as lost frames, from the
+first block judged after the loss to two blocks after the expected end of
+training (913.6 us after the clock returns). The case asserts that this end
+falls between blocks 10 and 30 of a second, so that the rejoin second does
+not depend on the estimate. Reads of ``INPUT_STATE`` while an input is Down
+expect Down where the model shows Excluded.
+
 Host requests
 -------------
 
@@ -329,6 +345,52 @@ flash that never reports idle, and every flash register access through the
 control port meets a busy flash. The flash commands themselves are covered by
 the flash controller testbench in ``tb/unit``.
 
+Ring cases
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Banks compared
+     - Runs in
+   * - ``quick``
+     - seated at (20, 5), no skew between boards, weights swapped at second
+       22, one lost B frame on board 5, training dwell of 128 words
+     - second 21
+     - CI, release, coverage
+   * - ``base``
+     - 0.5 block of skew between neighbors, B late on boards 3 and 4, two
+       lost B frames on board 5, a corrupt frame into board 2, weight and
+       select swaps at second 22
+     - seconds 21 to 23
+     - release, coverage
+   * - ``ring_loss``
+     - the cable into board 3 cut from (22, 32) to (25, 3), link A of board
+       5 stopped from (23, 4) to (24, 4), both retrained under traffic
+     - seconds 21, 23, 27 and 30
+     - release, coverage
+   * - ``mode160``
+     - the base case in 160 MHz mode (640 core cycles a block)
+     - seconds 21 to 23
+     - release, coverage
+   * - ``links_lost``
+     - free oscillators, every filterbank link stopped for 14 blocks
+     - seconds 26 and 28
+     - release
+   * - ``matrix``
+     - the whole bank of second 22 through every control port
+     - second 22
+     - by hand
+
+Every case checks every ring frame sent by every board word for word,
+contributor and partial masks and flags included, every beamlet packet of
+board 7, every control response and its register reads. The bank copies are
+compared with the model word for word, and where every product of a second
+was valid the model's 96 x 96 matrix is also compared with the sums of the
+samples.
+
 Cases in CI
 -----------
 
@@ -346,7 +408,7 @@ with its own log in ``build/suite``:
   160 MHz mode, ``end_160``, the shortest case that carries ring frames and
   beamlet packets. The other 160 MHz cases, ``jump_back`` and
   ``ctrl_limits`` run with ``make top-test``;
-- the ``base`` case of the ring testbench;
+- the ``quick`` case of the ring testbench;
 - the four-state run of the top after reset (``tb/top/run_xprop.py``) and the
   smoke test of the synthesized netlist (``tb/top/run_netlist.py``), which
   carries filterbank and ring traffic at position 7 and checks its ring frames
@@ -354,7 +416,8 @@ with its own log in ``build/suite``:
 - whole-design synthesis, place and route with ``--timing-allow-fail``, and
   packing, with the pulse-width and hold checks.
 
-The ring cases ``links_lost`` and ``matrix`` run with the release only.
+``make release`` runs the ring cases ``base``, ``quick``, ``ring_loss``,
+``mode160`` and ``links_lost`` as well. The ``matrix`` case is run by hand.
 
 Full-length runs
 ----------------
@@ -466,3 +529,13 @@ count of the measured second equals its stated value:
 a run with seconds of 401 and 2,600 blocks failing on a fault planted in one
 expected ring word, one packet byte and one accumulator. It takes about two
 minutes and is not part of CI. Results are in ``runs/full-length.md``.
+
+Coverage
+--------
+
+``make coverage`` measures line coverage of the RTL in Verilator, outside CI.
+It runs the unit testbenches, the board cases of ``COVERAGE_TOP_CASES`` in the ``Makefile`` and the ring cases
+``ring_loss``, ``base``, ``mode160`` and ``quick``, and ``flow/coverage.py``
+reports two tables: every testbench together, and the board and ring
+testbenches alone. The 90% target applies to the second, which decides the
+result.

@@ -33,7 +33,7 @@ access, weight loads, readout and flash updates.
 | `make flash-image` | the 16 MiB configuration flash image from the bitstream, with its layout check |
 | `python3 tb/top/run_xprop.py`, `python3 tb/top/run_netlist.py` | four-state run after reset, smoke test of the synthesized netlist |
 | `make release` | every full-size result from committed files, with the release criterion |
-| `make coverage` | line coverage of the unit, board and ring testbenches |
+| `make coverage` | line coverage of the unit, board and ring testbenches together, and of the board and ring testbenches alone |
 | `make link-test` | the link training cases of the unit testbench |
 | `make full-length` | three full-length seconds of one board side by side (about an hour), judged against the stated rates |
 
@@ -66,6 +66,9 @@ met and what is open at the commit that last changed this file:
 | Replays of a ctrl reset with a sync and a write in flight, and of `control_session_reused` across a reboot | passing (cases `ctrl_reset_in_flight`, `session_reboot`) | `doc/protocol_models.rst` |
 | Eight-board ring testbench, base case (station beamlets and the 96 x 96 matrix of four subbands against the model), 7,392 checks | passing in CI | `tb/ring`, `runs/tb-ring.md` |
 | Eight-board ring testbench, `links_lost` (free oscillators, every filterbank link lost and restored), 9,914 checks | passing outside CI on the RTL of 3e6e20a; with the free-running reads from the model, run to 2,100 us only (known issue 5) | `runs/tb-ring.md`, `runs/tb-top-jumps.md` |
+| Eight-board ring testbench, `quick` case (weight swap, bank of one second, training of 128 words a step), 4,386 checks | passing on 6c7a973 outside CI, a CI step from fd5ece2 on, about 16 minutes with its build (known issue 4) | `tb/ring`, `runs/tb-ring.md` |
+| Eight-board ring testbench, `ring_loss` (cable into board 3 cut for 2.4 seconds, link A of board 5 lost for a second, both retrained and rejoined), 11,684 checks | passing outside CI on 409b92c; the first run on cb88087 failed one read, a fault of the case fixed in b23efff | `runs/tb-ring.md` |
+| Eight-board ring testbench, `mode160` (the base case in 160 MHz mode), 6,266 checks | passing outside CI on cb88087 | `runs/tb-ring.md` |
 | Eight-board ring testbench, `matrix` case | not run (known issue 5) | |
 | Four-state Icarus run of the top after reset: no unknown on any output | passing in CI (40 checks) | `runs/smoke.md` |
 | Smoke test of the synthesized netlist with traffic at position 7, against the model and the RTL | passing outside CI (29 checks), control path alone passing in CI (23 checks) | `runs/smoke.md` |
@@ -76,6 +79,7 @@ met and what is open at the commit that last changed this file:
 | Out-of-context timing of every unit at a third above its clock | met on grade 8 and grade 7 at the commits that timed each unit; the units changed since 8d5d405 were timed only in the whole design, except corr_cell and beamlet_packer on grade 7; the timebase, which missed on grade 7 at 131.5 MHz at 517f3a7, meets at a676116 (138.2 MHz on grade 7, 153.0 on grade 8) | `runs/ooc-units.md` |
 | Whole design placed, routed and packed on grade 8, no allow-fail option | every clock met on all four seeds (core 112.7, 120.6, 119.4, 107.8 MHz), all pack, at 3e6e20a; at 7469fa9 seed 2 meets every clock (core 128.5 MHz), other seeds and packing not run | `runs/pnr-grade8.md` |
 | Whole design on grade 7, no allow-fail option | every clock met on the committed seed 2 and on seed 3 (core 108.5, 109.0 MHz) at 3e6e20a; seed 1 misses fb_b (143.5) and seed 4 the core (97.0). At 7469fa9 seeds 1 to 3 miss a link SCLK (**not met**, known issue 2) | `runs/pnr-grade7.md` |
+| Line coverage of the RTL by the board and ring testbenches (90% required) | 92.6% (3,572 of 3,858 lines), 95.6% with the unit testbenches, on the RTL of 122c062, with six files below 90% (known issue 8) | `runs/coverage.md` |
 | Hold, from nextpnr's routed min-delay analysis with `flow/check_hold.py` | no violation on any seed of either grade; skew inside a clock tree not modelled (known issue 2) | `runs/pnr-grade8.md` |
 | Crossing check on the routed design (every crossing listed, synchronized, within its bound) | passing on every seed that routes, both grades (56 synchronizers, 27 table rows) | `runs/pnr-grade8.md` |
 | Data words of every handshake and FIFO memory reads within their protocol bounds, no other path between domains | passing on run 10, seed 2, both grades (11 data crossings, 451 paths) | `runs/pnr-grade8.md` |
@@ -119,7 +123,10 @@ met and what is open at the commit that last changed this file:
 4. CI takes longer than the twenty minutes aimed at. Clean-clone runs of `.ci/run` took
    29 and 31 minutes (`runs/ci.md`), set by the ring base case (a 7-minute build and 24 minutes of
    simulation) with synthesis and place and route (26 minutes) beside it. Verilator threads
-   and router2 were tried and did not help. CI packs the design with
+   and router2 were tried and did not help. CI now runs the ring case `quick` instead, about
+   9 minutes of simulation after a 7-minute build, so synthesis and place and route set the
+   time, and the ring case itself misses the 15 minutes aimed at by about one. No clean-clone
+   run of `.ci/run` has been made since. CI packs the design with
    `--timing-allow-fail`, which it prints, so its bitstream does not prove timing.
 5. The ring testbench runs the station with locked oscillators of one phase, equal cable
    delays and no pair skew or jitter, because Verilator's scheduler time grows with the
@@ -132,7 +139,9 @@ met and what is open at the commit that last changed this file:
    whole bank through every control port, about 37 ms of simulated time) has not been run;
    the same comparison is made by copying the banks from the cells. Since the model gives
    the free-running reads, `links_lost` has been run for its first 2,100 of 3,204 us only
-   (`runs/tb-top-jumps.md`).
+   (`runs/tb-top-jumps.md`). The `quick` case gives
+   every board the same filterbank timing and trains its links with 128 words a delay step
+   instead of 1,024.
 6. Resources: the control, timebase, register bus and flash units use about 3,900 LUTs
    against 2,500, the ring transmitter 10 EBR against 2. The ctrl reset and the session
    draw added 151 LUT4 and 237 flip-flops to the synthesized design (17,795 LUT4 at
@@ -173,15 +182,23 @@ met and what is open at the commit that last changed this file:
     and with noise that repeats every 104 blocks of a second (125 in 160 MHz mode). A fault
     that shows only with more distinct blocks, with drift, at another position or behind the
     deserializers' bit capture is not covered by them (`doc/verification.rst`).
+16. The ring margin for tick skew between neighbors is about 390 core cycles, not the
+    specification's 500. Of the 1,024 cycles from the sender's tick to the tick that uses
+    its frame, the transmit lead takes 130 and the frame 501. In `ring_loss`, with board 5
+    0.5 block later than board 6 and 128 cycles late on its B frame while link A was lost,
+    board 6's tick came 0.095 us after the last word of board 5's frame. Every frame still
+    counted, but a larger skew or a seat delay on top of it loses the upstream frames until
+    a later second (`runs/tb-ring.md`). The specification's figure has not been corrected.
 
 ## Tests in CI
 
 `make test` runs `flow/run_suite.py`, which runs side by side, each with its own log in
 `build/suite`: the model's unit tests, the pin, timing-check and flash-image tests, the
 planted faults, the lint of the whole RTL, the unit testbenches, the link training cases, seventeen cases of the
-single-board testbench, the base case of the eight-board ring testbench, the four-state run,
+single-board testbench, the `quick` case of the eight-board ring testbench, the four-state run,
 and the whole-design synthesis with the netlist smoke test, place and route and pack with
 the pulse-width and hold checks. It ends on one line of passed and failed steps. Shortened seconds of 41 and 40 blocks (even and odd) in the ring testbench
 and the short board cases, marked in the filterbank model's frames and set in the RTL by
 the simulation parameters `SECOND_BLOCKS_EVEN` and `SECOND_BLOCKS_ODD`, are used by the
-testbenches in CI. `doc/verification.rst` describes the benches.
+testbenches in CI, and the `quick` ring case also shortens link training through
+`TAP_DWELL`. `doc/verification.rst` describes the benches.

@@ -64,23 +64,69 @@ model:
 
 # Full-size results from committed files: four grade-8 seeds and four grade-7
 # seeds without any allow-fail option, their checks, the release criterion,
-# the flash image, the four-state run, the netlist smoke test, the testbenches,
-# line coverage and the protocol models. A seed that misses does not stop the
-# release, which fails only when the committed seed or every other seed of a
-# grade misses. The ring case matrix reads every bank through the control
-# ports, about 37 ms of simulated time, and is left to be run by hand.
-release: model
+# the flash image, the four-state run, the netlist smoke test, every board
+# case, the ring cases, line coverage, the full-length runs and the protocol
+# models. After the synthesis and the simulation builds, everything runs side
+# by side, RELEASE_JOBS at a time and the eight seeds beside them, longest first, each with its own log in
+# build/release. A seed that misses does not stop the release, which fails when
+# the committed seed or every other seed of a grade misses, or when any other
+# step fails. The ring case matrix reads every bank through the control ports,
+# about 37 ms of simulated time, and is left to be run by hand.
+RELEASE_JOBS ?= 10
+RELEASE_LOG = $(BUILD)/release
+RELEASE_RING_CASES = links_lost ring_loss base mode160 quick
+RELEASE_BOARD_CASES = $(shell $(PYTHON) tb/top/run_board.py --list)
+
+release:
+	rm -rf $(RELEASE_LOG) && mkdir -p $(RELEASE_LOG)
 	$(MAKE) synth
-	-$(MAKE) -k -j4 release-seeds TOP_SPEED=8
-	-$(MAKE) -k -j4 release-seeds TOP_SPEED=7
-	$(MAKE) release-criterion
-	$(MAKE) flash-image
-	$(PYTHON) tb/top/run_xprop.py
-	$(PYTHON) tb/top/run_netlist.py --json $(TOP_BUILD)/bf_top.json
-	$(PYTHON) tb/ring/run_ring.py base quick ring_loss mode160 links_lost
-	$(PYTHON) -m pytest -q tb/top
-	$(MAKE) coverage
-	$(MAKE) full-length
+	$(PYTHON) tb/top/run_board.py --build-only $(RELEASE_BOARD_CASES)
+	TB_BUILD_JOBS=8 $(PYTHON) tb/ring/run_ring.py --build-only $(RELEASE_RING_CASES)
+	$(PYTHON) tb/full/run_full.py --build-only $(firstword $(FULL_RUNS))
+	-$(MAKE) -k -j$(RELEASE_JOBS) release-steps
+	-$(call release_step,$(PYTHON) tb/full/run_full.py --report $(FULL_RUNS),full-length-report)
+	-$(call release_step,$(MAKE) release-criterion,criterion)
+	$(PYTHON) flow/release_summary.py $(RELEASE_LOG) $(RELEASE_NAMES) --top $(TOP_BUILD)
+
+RELEASE_NAMES = $(RELEASE_RING_CASES:%=ring-%) $(FULL_RUNS:%=full-%) coverage $(RELEASE_BOARD_CASES:%=board-%) \
+  model flash-image xprop netlist full-length-report criterion
+
+release-steps: release-grade-8 release-grade-7 $(RELEASE_RING_CASES:%=release-ring-%) \
+  $(FULL_RUNS:%=release-full-%) release-coverage $(RELEASE_BOARD_CASES:%=release-board-%) release-model \
+  release-flash release-xprop release-netlist
+
+# One step of the release: its command's output in build/release/NAME.log and
+# its exit code in NAME.rc, which flow/release_summary.py reads.
+release_step = $(1) > $(RELEASE_LOG)/$(2).log 2>&1; echo $$? > $(RELEASE_LOG)/$(2).rc; exit $$(cat $(RELEASE_LOG)/$(2).rc)
+
+release-ring-%:
+	$(call release_step,$(PYTHON) tb/ring/run_ring.py $*,ring-$*)
+
+release-full-%:
+	$(call release_step,$(PYTHON) tb/full/run_full.py $*,full-$*)
+
+release-board-%:
+	$(call release_step,$(PYTHON) tb/top/run_board.py $*,board-$*)
+
+release-coverage:
+	$(call release_step,$(MAKE) coverage,coverage)
+
+release-model:
+	$(call release_step,$(MAKE) model,model)
+
+release-flash: release-grade-8
+	$(call release_step,$(MAKE) flash-image,flash-image)
+
+release-xprop:
+	$(call release_step,$(PYTHON) tb/top/run_xprop.py,xprop)
+
+release-netlist:
+	$(call release_step,$(PYTHON) tb/top/run_netlist.py --json $(TOP_BUILD)/bf_top.json,netlist)
+
+# Both grades side by side, four seeds each on a core of their own beside the
+# RELEASE_JOBS simulations; the release criterion judges them.
+release-grade-%:
+	-$(MAKE) -k -j4 release-seeds TOP_SPEED=$* > $(RELEASE_LOG)/grade-$*.log 2>&1
 
 # Three full-length seconds of one board, side by side after one build: an
 # even and an odd second in 200 MHz mode and one in 160 MHz mode, each about
@@ -99,11 +145,11 @@ full-length-%:
 # Every clock met on the committed seed and on at least one other of four
 release-criterion:
 	@for speed in 8 7; do \
-	    test -f $(TOP_BUILD)/pnr_s$${speed}_seed$(TOP_SEED).bit || \
+	    test -f $(TOP_BUILD)/pnr_s$${speed}_seed$(TOP_SEED).checked || \
 	        { echo "release: committed seed $(TOP_SEED) misses on grade $$speed"; exit 1; }; \
 	    others=0; \
 	    for seed in 1 2 3 4; do \
-	        if [ $$seed != $(TOP_SEED) ] && [ -f $(TOP_BUILD)/pnr_s$${speed}_seed$$seed.bit ]; then others=$$((others + 1)); fi; \
+	        if [ $$seed != $(TOP_SEED) ] && [ -f $(TOP_BUILD)/pnr_s$${speed}_seed$$seed.checked ]; then others=$$((others + 1)); fi; \
 	    done; \
 	    [ $$others -ge 1 ] || { echo "release: no other seed meets every clock on grade $$speed"; exit 1; }; \
 	    echo "release: grade $$speed met on the committed seed $(TOP_SEED) and on $$others other seeds"; \
@@ -115,7 +161,9 @@ release-seeds: release-seed-1 release-seed-2 release-seed-3 release-seed-4
 # checked, and the seed is still counted as failed.
 release-seed-%:
 	$(MAKE) pnr TOP_SEED=$* || { $(PYTHON) flow/check_hold.py $(TOP_BUILD)/pnr_s$(TOP_SPEED)_seed$*.log; exit 1; }
+	rm -f $(TOP_BUILD)/pnr_s$(TOP_SPEED)_seed$*.checked
 	$(MAKE) pack timing-check TOP_SEED=$*
+	touch $(TOP_BUILD)/pnr_s$(TOP_SPEED)_seed$*.checked
 
 # Line coverage of the unit, board and ring testbenches, outside CI, for
 # all of them together and for the board and ring benches alone, which

@@ -166,7 +166,11 @@ class RingBench:
             # Only the time changes at every tick. The others are read a few
             # microseconds after their tick and must hold through the next.
             for address, count in registers:
-INPUT_FIELDS = ("a", "b", "ring")   # INPUT_STATE, two bits each
+                patch = None
+                fields = [field for k, field in down if k == bench.k]
+                if address == INPUT_STATE and fields:
+                    patch = lambda words, fields=fields: [_state_down(words[0], fields)]
+                bench.read(address, count, tick=n, hold=0 if address == TIME_SECOND else 1, patch=patch)
 
     def read_bank(self, second, reads):
         """Control-port reads of the bank of second on every board, reads(k) giving (address, count) pairs."""

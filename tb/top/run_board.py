@@ -1860,11 +1860,20 @@ SCENARIOS = {
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Board testbench against the model")
-    parser.add_argument("scenario", nargs="+", choices=sorted(SCENARIOS))
+    parser.add_argument("scenario", nargs="*", help="cases: " + ", ".join(sorted(SCENARIOS)))
+    parser.add_argument("--list", action="store_true", help="print the names of every case and stop")
     parser.add_argument("--simulator", default="verilator", choices=["verilator", "icarus"])
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--build-only", action="store_true", help="build the simulations that the cases need")
     args = parser.parse_args(argv)
+    if args.list:
+        print(" ".join(SCENARIOS))
+        return 0
+    if not args.scenario:
+        parser.error("name at least one case")
+    unknown = [name for name in args.scenario if name not in SCENARIOS]
+    if unknown:
+        parser.error(f"unknown cases: {', '.join(unknown)}")
     if args.build_only:
         for seconds in sorted({SCENARIOS[name]().short for name in args.scenario}):
             _, built = build(seconds, args.simulator)

@@ -76,6 +76,7 @@ RELEASE_JOBS ?= 10
 RELEASE_LOG = $(BUILD)/release
 RELEASE_RING_CASES = links_lost ring_loss base mode160 quick
 RELEASE_BOARD_CASES = $(shell $(PYTHON) tb/top/run_board.py --list)
+FULL_RUNS = even odd slow
 
 release:
 	rm -rf $(RELEASE_LOG) && mkdir -p $(RELEASE_LOG)
@@ -91,9 +92,9 @@ release:
 RELEASE_NAMES = $(RELEASE_RING_CASES:%=ring-%) $(FULL_RUNS:%=full-%) coverage $(RELEASE_BOARD_CASES:%=board-%) \
   model flash-image xprop netlist full-length-report criterion
 
-release-steps: release-grade-8 release-grade-7 $(RELEASE_RING_CASES:%=release-ring-%) \
-  $(FULL_RUNS:%=release-full-%) release-coverage $(RELEASE_BOARD_CASES:%=release-board-%) release-model \
-  release-flash release-xprop release-netlist
+release-steps: release-grade-8 release-grade-7 release-ring-links_lost release-coverage $(FULL_RUNS:%=release-full-%) \
+  $(filter-out release-ring-links_lost,$(RELEASE_RING_CASES:%=release-ring-%)) \
+  $(RELEASE_BOARD_CASES:%=release-board-%) release-model release-flash release-xprop release-netlist
 
 # One step of the release: its command's output in build/release/NAME.log and
 # its exit code in NAME.rc, which flow/release_summary.py reads.
@@ -132,7 +133,6 @@ release-grade-%:
 # even and an odd second in 200 MHz mode and one in 160 MHz mode, each about
 # an hour. The report fails unless every count equals its stated value and
 # every comparison with the model passes.
-FULL_RUNS = even odd slow
 
 full-length:
 	$(PYTHON) tb/full/run_full.py --build-only $(firstword $(FULL_RUNS))

@@ -269,7 +269,7 @@ class RingBench:
             bench.t0 = 0
             lines = bench._host_lines(expected, values[bench.k])
             loaded = bench._busy_after(lines[:lines.index("CONFIGURED")])
-            steps = bench.steps[bench.steps.index(("config", None)):]
+            steps = bench.steps[bench.steps.index(("config", None, True)):]
             first = min(step[1] if step[0] == "at" else self.n(*step[1]) for step in steps
                         if step[0] == "at" or (step[0] == "config" and step[1] is not None))
             start_ps = max(start_ps, loaded + 20_000_000 - first * self.block_ps - self.skew_ps[bench.k])

@@ -230,3 +230,24 @@ check_crossings: PASS, 59 synchronizers with 119 bits, 30 table rows
 ```
 
 Seed 4 was not run. The grade-8 run of the same synthesis is in `runs/pnr-grade8.md`.
+
+## Run 12 (commit 6a8a894)
+
+Run 12 placed and routed the RTL of 6a8a894 (reset copies, two-pass link training with the
+pipelined eye search, ctrl reset and session draw, control-port frame checks) on all four
+seeds of grade 7 with `make -k -j4 release-seeds TOP_SPEED=7`, without any allow-fail
+option. Every clock is met on every seed. The logs were not kept, and the hold, pulse-width
+and crossing checks were not run on them.
+
+| Run | Commit | Seed | core | eth_rx | eth | fb_a | fb_b | ring_rx | ring_tx |
+|---|---|---|---|---|---|---|---|---|---|
+| 12 | 6a8a894 | 1 | **115.35** | 175.22 | 138.43 | 174.83 | 171.35 | 166.17 | 191.24 |
+| 12 | 6a8a894 | 2 (committed) | **117.84** | 199.04 | 157.88 | 167.70 | 163.32 | 153.87 | 219.44 |
+| 12 | 6a8a894 | 3 | **111.79** | 158.18 | 158.40 | 176.27 | 169.46 | 174.61 | 185.12 |
+| 12 | 6a8a894 | 4 | **109.03** | 171.17 | 153.26 | 171.70 | 187.93 | 165.04 | 236.24 |
+
+The limiting SCLK paths of run 12 run in `link_phy` from `words_since_idle` to the training
+timer. The margins are 9 to 18% on the core, 2.6% on the thinnest link SCLK (ring_rx,
+seed 2) and 10% on eth. The grid RTL (8a090af) and the timebase change (a676116) came after
+run 12, and the first grade-7 build of the grid RTL missed ring_rx on seed 2 (148.85 MHz,
+above), so run 12 does not close the final RTL.

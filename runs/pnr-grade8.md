@@ -223,3 +223,13 @@ check_crossings: PASS, 59 synchronizers with 119 bits, 30 table rows
 
 fb_b keeps 3% and ring_tx fell by 37 MHz with the new placement. Seeds 1, 3 and 4 were not
 run, and the design was not packed.
+
+## Run 12 (commit 6a8a894)
+
+The synthesis of grade-7 run 12 was placed and routed on grade 8, seed 2, with
+`flow/pnr.sh 8 2 build/top` and no allow-fail option. Every clock is met. The log was not
+kept, and the checks were not run on it.
+
+| Run | Commit | Seed | core | eth_rx | eth | fb_a | fb_b | ring_rx | ring_tx |
+|---|---|---|---|---|---|---|---|---|---|
+| 12 | 6a8a894 | 2 (committed) | 131.91 | 174.76 | 179.50 | 199.68 | 216.45 | 192.68 | 242.31 |

@@ -110,7 +110,7 @@ release-board-%:
 	$(call release_step,$(PYTHON) tb/top/run_board.py $*,board-$*)
 
 release-coverage:
-	$(call release_step,$(MAKE) coverage,coverage)
+	$(call release_step,$(MAKE) coverage COVERAGE_JOBS=6,coverage)
 
 release-model:
 	$(call release_step,$(MAKE) model,model)
@@ -170,6 +170,7 @@ release-seed-%:
 # decide the result. The simulations run three at a time, the ring cases
 # after the others. A ring case that fails still gives its coverage, so the
 # report is made and the target then fails.
+COVERAGE_JOBS ?= 3
 COVERAGE_BUILD = $(abspath $(BUILD))/coverage
 COVERAGE_ENV = TB_COVERAGE=1 TB_UNIT_BUILD=$(COVERAGE_BUILD)/tb_unit TB_TOP_BUILD=$(COVERAGE_BUILD)/tb_top \
   TB_RING_BUILD=$(COVERAGE_BUILD)/tb_ring
@@ -181,9 +182,9 @@ COVERAGE_RING_CASES = ring_loss base mode160 quick
 coverage:
 	rm -rf $(COVERAGE_BUILD)/tb_unit $(COVERAGE_BUILD)/report
 	$(COVERAGE_ENV) $(PYTHON) tb/top/run_board.py --build-only $(COVERAGE_TOP_CASES)
-	$(MAKE) -j3 coverage-unit $(COVERAGE_TOP_CASES:%=coverage-top-%)
+	$(MAKE) -j$(COVERAGE_JOBS) coverage-unit $(COVERAGE_TOP_CASES:%=coverage-top-%)
 	$(COVERAGE_ENV) TB_BUILD_JOBS=3 $(PYTHON) tb/ring/run_ring.py --build-only $(COVERAGE_RING_CASES)
-	status=0; $(MAKE) -k -j3 $(COVERAGE_RING_CASES:%=coverage-ring-%) || status=1; \
+	status=0; $(MAKE) -k -j$(COVERAGE_JOBS) $(COVERAGE_RING_CASES:%=coverage-ring-%) || status=1; \
 	$(PYTHON) flow/coverage.py --out $(COVERAGE_BUILD)/report \
 	  $(COVERAGE_BUILD)/tb_unit/*/*/coverage.dat \
 	  --top $(COVERAGE_TOP_CASES:%=$(COVERAGE_BUILD)/tb_top/runs/%/coverage.dat) \

@@ -41,13 +41,13 @@ CI runs `.ci/run`, which installs what it uses and calls `make test PYTHON=/usr/
 
 ## Status
 
-Whole-design figures come from commit 3e6e20a (release run 10 in `runs/pnr-grade8.md` and
-`runs/pnr-grade7.md`), testbench figures from the clean-clone CI runs of commits 4803d33 and 4e9e7fe
-recorded in `runs/ci.md` and from `runs/tb-ring.md`, the four-state and netlist figures from
-`runs/smoke.md` (commit 3e6e20a), and unit figures from the commits that landed each unit.
-The RTL has changed since 3e6e20a in the link receiver, the reset copies, the jump rule of
-the timebase, the ctrl reset and session draw and the control port's frame checks. What is
-met and what is open at the commit that last changed this file:
+Whole-design figures come from release run A of commit 7aff899 (`runs/release.md`), whose
+RTL is the RTL of this commit. Testbench figures come from the same run, from the
+clean-clone CI run of 7aff899 (`runs/ci.md`), and from the records named in each row. Release
+run A failed its ring cases, full-length runs and coverage on testbench and flow faults that
+3692b66 fixes, so those figures still come from earlier commits, named in their rows.
+Release 1.0 is not declared. What is met and what is open at the commit that last changed
+this file:
 
 | Item | State | Record |
 |---|---|---|
@@ -61,6 +61,7 @@ met and what is open at the commit that last changed this file:
 | Link training testbench (`link_phy` at bit level against an eye of known centre, 11 cases, 116 checks) | passing on the RTL of be23116 (`make link-test`), not yet run in CI | `runs/link-training.md` |
 | Single-board testbench, nine cases, 10,855 checks in the CI runs of `runs/ci.md`; `ctrl_reset_in_flight` (891 checks) and `session_reboot` (257) run outside CI at 7469fa9 | passing | `tb/top`, `runs/ci.md`, `doc/protocol_models.rst` |
 | Single-board testbench in 160 MHz mode, five cases, 8,623 checks, and `train_in_return`, 1,225 checks | passing outside CI on the RTL of 3e6e20a; `end_160` and `train_in_return` are in the CI list but have not run there | `runs/tb-board.md` |
+| All 23 board cases in release run A (7aff899), 200 and 160 MHz modes | 22 passed; `ctrl_frames` failed 1 check on the grid register map, fixed in 3692b66 and passing there (1,504 checks) | `runs/release.md` |
 | Replays of protocol counterexamples: stale buffer entry, mid-second release | passing in CI (cases `stale_entry`, `mid_second_release`) | `doc/protocol_models.rst` |
 | Replays of the jump counterexamples in the board testbench, cases `jump_forward` (657 checks, in CI) and `jump_back` (660 checks, outside CI) | passing on the RTL of 517f3a7 | `doc/protocol_models.rst`, `runs/tb-top-jumps.md` |
 | Replays of a ctrl reset with a sync and a write in flight, and of `control_session_reused` across a reboot | passing (cases `ctrl_reset_in_flight`, `session_reboot`) | `doc/protocol_models.rst` |
@@ -75,10 +76,9 @@ met and what is open at the commit that last changed this file:
 | Flash image from `ecpmulti` with its layout check | passing (`make flash-image`, tested in CI) | `doc/interface.rst` |
 | Board cases of refused and malformed control requests, `ctrl_frames` 1,488 and `ctrl_arms` 1,134 checks | passing at 98d5468, run outside CI; listed in CI, where they have not run yet | `runs/coverage.md` |
 | Oversized frame and wrong UDP checksum on the control port (`ctrl_limits`, 239 checks) | passing on the RTL of the commit that adds the UDP checksum, outside CI | `doc/interface.rst` |
-| Line coverage of the RTL by the testbenches (90% required) | 97.8% (3,773 of 3,858 lines) on the RTL of 3e6e20a, with only the two CRC files below 90% | `runs/coverage.md` |
 | Out-of-context timing of every unit at a third above its clock | met on grade 8 and grade 7 at the commits that timed each unit; the units changed since 8d5d405 were timed only in the whole design, except corr_cell and beamlet_packer on grade 7; the timebase, which missed on grade 7 at 131.5 MHz at 517f3a7, meets at a676116 (138.2 MHz on grade 7, 153.0 on grade 8) | `runs/ooc-units.md` |
-| Whole design placed, routed and packed on grade 8, no allow-fail option | every clock met on all four seeds (core 112.7, 120.6, 119.4, 107.8 MHz), all pack, at 3e6e20a; at 7469fa9 seed 2 meets every clock (core 128.5 MHz), other seeds and packing not run | `runs/pnr-grade8.md` |
-| Whole design on grade 7, no allow-fail option | every clock met on the committed seed 2 and on seed 3 (core 108.5, 109.0 MHz) at 3e6e20a; seed 1 misses fb_b (143.5) and seed 4 the core (97.0). At 7469fa9 seeds 1 to 3 miss a link SCLK (**not met**, known issue 2) | `runs/pnr-grade7.md` |
+| Whole design placed, routed and packed on grade 8, no allow-fail option | every clock met on all four seeds (core 114.7, 125.7, 117.0, 117.9 MHz), all pack, hold, pulse-width, crossing and interface-budget checks pass, at 7aff899 | `runs/release.md` |
+| Whole design on grade 7, no allow-fail option | every clock met and every check passing on seeds 1, 2 (committed) and 4 (core 108.6, 117.6, 113.7 MHz) at 7aff899; seed 3 misses the core (98.7 MHz, known issue 2) | `runs/release.md` |
 | Line coverage of the RTL by the board and ring testbenches (90% required) | 92.6% (3,572 of 3,858 lines), 95.6% with the unit testbenches, on the RTL of 122c062, with six files below 90% (known issue 8) | `runs/coverage.md` |
 | Hold, from nextpnr's routed min-delay analysis with `flow/check_hold.py` | no violation on any seed of either grade; skew inside a clock tree not modelled (known issue 2) | `runs/pnr-grade8.md` |
 | Crossing check on the routed design (every crossing listed, synchronized, within its bound) | passing on every seed that routes, both grades (56 synchronizers, 27 table rows) | `runs/pnr-grade8.md` |
@@ -102,7 +102,9 @@ met and what is open at the commit that last changed this file:
    write to the idle exponents of the closing board while its frames use that bank can
    change the scale of those blocks (specification, "Weight switch"), and the weight-set
    number is not kept with each beamlet power bank.
-2. Timing: grade 7 meets the release criterion (committed seed and one other) but misses on
+2. Timing: at 7aff899 grade-7 seed 3 misses the core (98.70 MHz) on the ring composer's
+   own-store write address, the path that missed on seed 2 of 883edfb; registering the write
+   one cycle earlier is not applied (`runs/release.md`). Earlier: grade 7 met the release criterion (committed seed and one other) but misses on
    two seeds of four in run 10, on a synchronized reset routed across the device, and its
    core margin on the passing seeds is about 8%. The timebase alone reaches 138.2 MHz on
    grade 7 against its 133 MHz out-of-context target, 3.9% margin on the default seed only
@@ -120,7 +122,9 @@ met and what is open at the commit that last changed this file:
    a seat return and a late-frame return. On the one-pass receiver it passed, and a traced
    run placed the taps after the seat return 4 to 8 taps from the nearest bad tap, against
    31 to 33 (`runs/tb-board.md`).
-4. CI takes longer than the twenty minutes aimed at. Clean-clone runs of `.ci/run` took
+4. CI takes longer than the twenty minutes aimed at. The clean-clone run of 7aff899 took
+   1,476 s, set by synthesis and place and route, and failed two steps fixed in 3692b66
+   (`runs/ci.md`). Clean-clone runs of `.ci/run` took
    29 and 31 minutes (`runs/ci.md`), set by the ring base case (a 7-minute build and 24 minutes of
    simulation) with synthesis and place and route (26 minutes) beside it. Verilator threads
    and router2 were tried and did not help. CI now runs the ring case `quick` instead, about

@@ -79,3 +79,13 @@ and 14 minutes of routing, where router1 routes in about 18 minutes, so it was s
 |---|---|---|---|---|
 | 38e30c1 | 16 | passed | 2,059 | whole-design build, 34 minutes on a busier machine |
 | cfbeb37 | 16 | passed | 1,908 | ring base, 1,548 s after a 355 s build |
+
+## Clean-clone run of 7aff899
+
+`.ci/run` in a clean clone with an empty environment (`env -i PATH=... CI=true`), beside
+the first steps of release run A on the same machine: 30 steps in 1,476 s, 28 passed and 2
+failed. `ring-quick` failed in 4 s on the ring runner's pre-grid configuration step, and
+`top-ctrl_frames` failed 1 of 1,490 checks on a read of `0x1C00`, which is now a grid
+exponent register (`runs/release.md`). Both are fixed in 3692b66 and passed there outside
+CI. The longest chain was synthesis (218 s) and the build check (1,139 s). No clean-clone
+run of 3692b66 or later has been made.

@@ -253,7 +253,8 @@ Status codes
        protected flash address
    * - 9
      - ``IN_RESET``
-     - the domain behind the register is in reset
+     - the domain behind the register is in reset, or a core register gave
+       no answer within 4,096 ctrl cycles
    * - 10
      - ``UNSEATED``
      - arm while the timebase is unseated
@@ -678,10 +679,21 @@ Requests that meet
 
    * - Requests
      - Outcome
-   * - Weight or grid exponent write and swap tick in the same core cycle
-     - The write is evaluated against the state before the tick and is
-       refused with ``ARMED``. A write in any later cycle goes to the new idle
-       bank.
+   * - Weight or grid exponent write and swap tick
+     - The write is checked against ctrl's view of the arm state, which
+       reaches ctrl through two synchronizer flops a few ctrl cycles after
+       the tick. Until then the write is refused with ``ARMED``, and after
+       it the write goes to the new idle bank.
+   * - ``WEIGHT_SET_NUMBER``, ``SELECT_SET_NUMBER`` or ``SELECT_SLOTS`` write
+       and swap tick in the same core cycle
+     - The write is checked in the core against the state before the tick
+       and is refused with ``ARMED``. A write in any later core cycle goes to
+       the new idle bank.
+   * - Read of ``WEIGHT``, ``GRID_EXPONENT``, ``WEIGHT_ACTIVE`` or
+       ``GRID_EXPONENT_ACTIVE`` and swap tick
+     - The bank is chosen by ctrl's view of the arm state, so a read in the
+       few ctrl cycles before that view changes returns the bank that was
+       idle, or active, before the swap.
    * - ``GRID_EXPONENT`` write and the latch of the same slot of the idle
        bank for a block
      - The order is free, and the idle-bank exponent latched for that slot
@@ -689,6 +701,14 @@ Requests that meet
        while it is written. It is used only if the frames of that block carry
        the idle bank's weight-set number at the closing board. The exponent
        of the active bank is never affected.
+   * - ``WEIGHT_SET_NUMBER`` write and the latch of the idle number for a
+       block
+     - The order is free. The block latches the old or the new number, and
+       every block issued after the write latches the new one
+       (specification, "Weight switch").
+   * - ``SAT_COUNT`` write and a ring adder saturation in the same core cycle
+     - The count is cleared and the saturation is counted after the clear,
+       so the register reads 1.
    * - Arm and tick in the same core cycle
      - The arm is evaluated against the new ``T``.
    * - Disarm and swap tick in the same core cycle

@@ -48,6 +48,10 @@ seven clocks are the two filterbank link clocks, ring receive and transmit,
 core, 125 MHz Ethernet and control. The receive clock of the control port PHY
 is a separate 125 MHz source, so it is an eighth domain here.
 
+The flash clock is not a domain. The flash controller drives it from a ctrl
+register at a quarter of ``clk_osc`` (6.25 MHz) through USRMCLK, and its
+budget is in ``timing_budgets.rst``.
+
 Both filterbank links sit in bank 6 and both ring links in bank 3. Each side
 of the device has two clock dividers, one per edge clock index, so the two
 links of a side must use different edge clocks. nextpnr gives the second link
@@ -105,7 +109,8 @@ because a decode of several registers can glitch.
      - clock-present detector, ``DOMAIN_RESET``, power-on
      - Control requests are not received.
    * - ctrl
-     - ``DOMAIN_RESET`` bit 7 (1,024 cycles after the response), power-on
+     - ``DOMAIN_RESET`` bit 7 (1,024 cycles, starting once the response
+       has left), power-on (1,024 cycles from configuration)
      - Protocol engine, register bus and flash controller cleared, session
        lost, frames received meanwhile dropped. Configuration registers,
        the session sources, the clock detectors and an accepted reboot keep

@@ -26,7 +26,9 @@ Each box holds the middle 90% of a unit's placed cells in each direction,
 from ``flow/placement_png.py --regions`` on the routed netlist of the
 committed seed 2. The figures are from release run 10 (RTL of commit 3e6e20a,
 reproduced cell for cell from commit a2eaaa5), grade 8 first and grade 7 in
-parentheses where it differs by more than four tiles.
+parentheses where it differs by more than four tiles. The RTL has changed
+since 3e6e20a (reset copies, link training, ctrl reset, partial-sum grid,
+timebase), and no placement of a later RTL has been tabulated or drawn.
 
 .. list-table::
    :header-rows: 1
@@ -112,8 +114,8 @@ Placement pictures
 ------------------
 
 ``runs/placement-grade8.png`` and ``runs/placement-grade7.png`` show the
-committed seed on each grade, drawn by ``flow/placement_png.py`` with one
-pixel a tile and the colour of the unit that holds most cells of the tile:
+committed seed on each grade, drawn by ``flow/placement_png.py`` with four
+pixels a tile (its default scale) and the colour of the unit that holds most cells of the tile:
 link capture red, deframers and buffers orange, timebase yellow, beamformer
 green, ring composer and transmitter cyan, correlator blue, power statistics
 purple, beamlet ports magenta and the control port brown. They are from the

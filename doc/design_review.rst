@@ -73,8 +73,8 @@ merged. A row without a covering test, or whose test has no record, says so.
        ``reset_start`` and ``reset_mid_stream``, and board case ``port_resets``
        (core reset across (S, 0), bank of the next second read back bit for
        bit), both passing in the coverage run of 122c062
-       (``runs/coverage.md``). The correlator files are unchanged since, the
-       rest of the RTL is that of 3e6e20a.
+       (``runs/coverage.md``). The correlator files are unchanged since, and
+       the board case ran on the RTL of 3e6e20a.
    * - 4
      - A late or racing arm either never fired, blocking later loads, or
        fired late and mixed weight sets under a full contributor mask.

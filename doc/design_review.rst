@@ -13,8 +13,10 @@ review of the partial-sum grid. Every architecture change since then gets
 the same review, and its serious findings are added here.
 
 The "Covered by" column names the test or run and the latest record of it in
-``runs/``, with the commit whose RTL that run used. No record there shows a
-board or ring case, or a whole-design build, on the RTL as it stands. Since
+``runs/``, with the commit whose RTL that run used. Release run A on 7aff899,
+whose RTL is the current one, ran all 23 board cases and the whole-design build
+on both grades (``runs/release.md``), and its ring cases failed on a testbench
+fault before simulating, so no ring case has run on the current RTL. Since
 3e6e20a, the RTL of most recorded board, ring and unit runs, the RTL has
 gained per-unit reset copies, the two-pass link training, the ctrl reset and
 session draw, the jump rule, the control port's frame checks, the partial-sum

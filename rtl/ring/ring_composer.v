@@ -273,16 +273,28 @@ module ring_composer #(
             history_valid[tick_count] <= now_seated;
     end
 
-    // A row is read only for blocks at least two ticks old, and the writes go
-    // to the block of this tick.
+    // The write is registered once more before the memory, so the slot
+    // compare and the row select reach it from flops and not through the
+    // memory's routing. A row is read only for blocks at least two ticks
+    // old, and the writes go to the block of this tick, one cycle later than
+    // they were formed. The one read that can meet a write at its address is
+    // the W history row at position 7 of an eight-board ring (2N + 16 ticks
+    // back is the present slot), and W is used only for groups above the
+    // position, of which position 7 has none.
     (* no_rw_check *)
     reg [143:0] own_memory [0:511];
     reg [8:0]   own_read_addr;
     reg [143:0] own_read;
+    reg         own_write_q;
+    reg [8:0]   own_write_addr_q;
+    reg [143:0] own_write_data_q;
 
     always @(posedge clk) begin
-        if (own_write)
-            own_memory[own_write_addr] <= own_write_data;
+        own_write_q      <= own_write;
+        own_write_addr_q <= own_write_addr;
+        own_write_data_q <= own_write_data;
+        if (own_write_q)
+            own_memory[own_write_addr_q] <= own_write_data_q;
         own_read <= own_memory[own_read_addr];
     end
 

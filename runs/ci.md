@@ -89,3 +89,33 @@ failed. `ring-quick` failed in 4 s on the ring runner's pre-grid configuration s
 exponent register (`runs/release.md`). Both are fixed in 3692b66 and passed there outside
 CI. The longest chain was synthesis (218 s) and the build check (1,139 s). No clean-clone
 run of 3692b66 or later has been made.
+
+## Clean-clone run of 89f57a6
+
+`.ci/run` in a clean clone of 89f57a6 with an empty environment (`env -i PATH=... CI=true`),
+started beside release run C on the same machine (`runs/release.md`). Every step passed.
+The whole script took 1,199 s, of which the suite took 1,196 s:
+
+```
+[   315 s] synth: passed in 315 s
+[   915 s] ring-quick: passed in 455 s
+[  1020 s] netlist: passed in 512 s
+[  1196 s] build-check: passed in 682 s
+
+suite: 30 steps in 1196 s
+30 passed, 0 failed
+```
+
+| Step | Result |
+|---|---|
+| lint, plant (4 of 4 active rows caught) | passed |
+| model-test, pins-test | 170 and 146 tests passed |
+| unit-test, link-test | 23 and 11 cases passed |
+| xprop, netlist | 40 and 29 checks passed |
+| 17 board cases | passed, 0 failed: b_late 518, b_on_time 527, base 1,132, ctrl_arms 1,135, ctrl_frames 1,504, ctrl_reset_in_flight 891, end 1,267, end_160 1,317, grid 1,497, jump_forward 658, link_resets 1,249, mid_second_release 556, port_resets 1,606, readout 3,512, session_reboot 257, stale_entry 497, train_in_return 1,226 checks |
+| ring-quick | 4,394 checks passed, 0 failed |
+| build-check (grade 8, seed 2, `--timing-allow-fail`) | passed, every clock met with the figures of run C's seed 2 (core 130.62 MHz), pulse width 389 checks, no hold violation |
+
+The longest chain is synthesis and the build check, 997 s together. The time sits at the
+twenty minutes aimed at, on a machine that was also running the release. The CI of 94685a5,
+the commit before, passed in 1,411 s by its own report, of which no log is kept.

@@ -1,6 +1,38 @@
 # Line coverage of the testbenches
 
-## Top-level figure
+## Release run C (commit 89f57a6)
+
+Release run C (`runs/release.md`) ran `make coverage COVERAGE_JOBS=6` in its clean clone.
+Every case passed: the 23 unit cases, the 20 board cases of `COVERAGE_TOP_CASES` (among
+them five in 160 MHz mode and the control-port, ctrl reset and training cases), and the ring
+cases `ring_loss` (11,692 checks), `base` (7,400), `mode160` (6,274) and `quick` (4,394).
+The top-level figure, which decides the result, is 95.3%.
+
+```
+total                         3986     3895      309    97.7%
+files below 90%: rtl/common/crc32.v 39.3%, rtl/common/crc32_next.v 0.0%
+coverage files merged: 47
+RTL lines covered 97.7%, meets 90%
+
+TOP-LEVEL TESTBENCHES
+total                         3986     3797      242    95.3%
+files below 90%: rtl/common/crc32.v 39.3%, rtl/common/crc32_next.v 0.0%, rtl/ctrl/flash_ctrl.v 57.5%
+coverage files merged: 24
+RTL lines covered 95.3%, meets 90%
+```
+
+| Runs merged | Lines | Covered | Percent |
+|---|---|---|---|
+| board and ring cases (top level) | 3,986 | 3,797 | 95.3% |
+| all, with the unit cases | 3,986 | 3,895 | 97.7% |
+
+Against the run of 122c062 below, `regbus.v` (98.0%), `rgmii_rx.v` (100%) and `eth_tx.v`
+(95.2%) are above 90% at the top level, through the control-port cases. `flash_ctrl.v` is
+the one file of real logic below 90% at the top level (123 of 214 lines), and its unit
+testbench covers every line. The CRC files cannot be reached in simulation, as the notes
+below explain. The RTL grew from 3,858 to 3,986 lines with coverage points since 122c062.
+
+## Run on commit 122c062
 
 The requirement's 90% applies to the top-level testbenches, so `flow/coverage.py` now also
 tabulates the board and ring runs alone (`--top`), and that figure decides the result of

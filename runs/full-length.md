@@ -1,5 +1,32 @@
 # Full-length runs
 
+## Release run C (commit 89f57a6)
+
+Release run C (`runs/release.md`) ran the three full-length seconds on the release RTL, side
+by side with the other release steps in a clean clone. Every count equals its stated value
+and every comparison with the model passed. `tb/full/run_full.py --report even odd slow`
+gave:
+
+```
+even: files 151 s, build 0 s, simulation 2108 s for 1014660 us, 533213 passed, 0 failed
+odd: files 148 s, build 0 s, simulation 2169 s for 1014655 us, 533211 passed, 0 failed
+slow: files 127 s, build 0 s, simulation 2137 s for 1014887 us, 427887 passed, 0 failed
+0 problems
+```
+
+| Mode | Second | Blocks | Filterbank frames A / B | Gb/s a link | Ring frames | Packets port 0 / 1 | Payload bytes port 0 | Products in the bank | Power blocks (subband / beamlet) | Hop latency |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 200 MHz | 22 | 195,313 | 195,313 / 195,313 | 5.4000 | 195,313 | 65,105 / 65,105 | 76,302,292 | 900,002,304 | 195,313 / 195,313 | 16 ticks, 1,107 ns |
+| 200 MHz | 23 | 195,312 | 195,312 / 195,312 | 5.4000 | 195,312 | 65,104 / 65,104 | 76,301,888 | 899,997,696 | 195,312 / 195,312 | 16 ticks, 1,107 ns |
+| 160 MHz | 22 | 156,250 | 156,250 / 156,250 | 4.3200 | 156,250 | 52,084 / 52,084 | 61,041,680 | 720,000,000 | 156,250 / 156,250 | 16 ticks, 1,107 ns |
+
+The counts are those of the runs on 3e6e20a below. The sync word of each ring frame now
+leaves 1,107 ns after the last of its 16 ticks, against 1,104 ns there, and each run makes one
+check more. The cause of the 3 ns was not traced. What these runs leave uncovered is listed
+below and in the README (known issue 15).
+
+## Runs on the RTL of 3e6e20a
+
 We ran `make full-length` with `TB_BUILD_JOBS=3` on commit 777064c, whose RTL is that of
 3e6e20a. After one 56 s build the three seconds ran side by side, one core each, on a machine
 whose load average stayed near 20 from other work. The whole target took 61 minutes. Every

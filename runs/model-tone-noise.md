@@ -1,7 +1,7 @@
 # Model run: 40 dB tone and ring rounding noise
 
 This record is written by `model/runs/tone_noise.py`, and every figure in it comes from
-that script, run on the model and script of commit ad52e7c.
+that script, run on the model and script of commit 89f57a6.
 
 We drive eight boards of the bit-exact model with filterbank noise of 1 LSB rms per
 component and a tone in slot 77 on the 48 X paths, with a random phase per path and steering

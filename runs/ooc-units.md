@@ -383,3 +383,17 @@ after `run_board.py --build-only base`:
 | mid_second_release | 556 | 0 |
 
 The rest of the CI suite, the ring cases and any whole-design run were not run on a676116.
+
+## Ring composer own-store write (commit 89f57a6)
+
+The own-store write address missed the core on grade-7 seed 3 of release run A
+(`runs/release.md`). Commit 89f57a6 registers the write address, data and enable once more
+before the block RAM. The composer was run alone with the commands of the grid section above
+on the RTL of 89f57a6:
+
+| Unit | Clock | Target | Speed 7 before | Speed 7 after | Speed 8 after | Limiting path on speed 7 after |
+|---|---|---|---|---|---|---|
+| ring_composer | core | 133 | 133.6 | 142.7 | 164.4 | own-store read, 5.05 ns block RAM clock to output and 1.96 ns routing |
+
+The unit grew to 2,342 flip-flops (2,188 before) and took 2,118 LUT4 and 6 DP16KD. The
+speed-8 figure before the change was 162.3 MHz.

@@ -251,3 +251,8 @@ timer. The margins are 9 to 18% on the core, 2.6% on the thinnest link SCLK (rin
 seed 2) and 10% on eth. The grid RTL (8a090af) and the timebase change (a676116) came after
 run 12, and the first grade-7 build of the grid RTL missed ring_rx on seed 2 (148.85 MHz,
 above), so run 12 does not close the final RTL.
+
+## Release run C (commit 89f57a6)
+
+All four seeds of this grade were placed and routed again in release run C of the release
+commit, and their figures and checks are in `runs/release.md`.

@@ -233,3 +233,8 @@ kept, and the checks were not run on it.
 | Run | Commit | Seed | core | eth_rx | eth | fb_a | fb_b | ring_rx | ring_tx |
 |---|---|---|---|---|---|---|---|---|---|
 | 12 | 6a8a894 | 2 (committed) | 131.91 | 174.76 | 179.50 | 199.68 | 216.45 | 192.68 | 242.31 |
+
+## Release run C (commit 89f57a6)
+
+All four seeds of this grade were placed and routed again in release run C of the release
+commit, and their figures and checks are in `runs/release.md`.

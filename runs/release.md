@@ -56,6 +56,74 @@ but the synthesized image differs in `BUILD_ID`.
 
 ## Release run B (commit e3353ad, clean clone)
 
-Run B was started on e3353ad and had not finished at the time of this record. Its ring
-cases, full-length runs and coverage (each one to two and a half hours) are not in this
-record.
+Run B was started on e3353ad and stopped before it finished. None of its results were
+kept.
+
+## Release run C (commit 89f57a6, clean clone)
+
+Commit 89f57a6 registers the ring composer's own-store write one cycle before the block
+RAM, the fix named above. Out of context the composer reached 142.7 MHz on grade 7 (133.6
+before) and 164.4 MHz on grade 8, now limited by the block RAM read (5.05 ns clock to output
+and 1.96 ns of routing). Run C is `make release PYTHON=python3` in a clean clone of
+89f57a6, started at the same time as the clean-clone CI run of the same commit
+(`runs/ci.md`).
+
+| Grade | Seed | core | eth_rx | eth | fb_a | fb_b | ring_rx | ring_tx | ctrl | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 8 | 1 | 126.23 | 183.22 | 176.77 | 190.95 | 191.09 | 196.04 | 268.46 | 69.22 | met, packed, checks pass |
+| 8 | 2 (committed) | 130.62 | 215.98 | 181.46 | 194.59 | 189.54 | 192.31 | 242.60 | 73.74 | met, packed, checks pass |
+| 8 | 3 | 128.45 | 205.55 | 174.86 | 196.97 | 211.06 | 206.61 | 241.49 | 75.33 | met, packed, checks pass |
+| 8 | 4 | 129.08 | 219.15 | 172.18 | 183.92 | 189.04 | 210.00 | 243.66 | 76.19 | met, packed, checks pass |
+| 7 | 1 | 111.09 | 211.10 | 157.41 | 176.09 | 158.55 | 164.80 | 210.57 | 64.24 | met, packed, checks pass |
+| 7 | 2 (committed) | 109.40 | 147.28 | 156.13 | 165.37 | 164.18 | 172.38 | 192.94 | 60.88 | met, packed, checks pass |
+| 7 | 3 | 118.13 | 187.58 | 159.59 | 157.63 | 177.59 | 164.77 | 186.71 | 58.59 | met, packed, checks pass |
+| 7 | 4 | 118.39 | 158.68 | 148.72 | 165.32 | 180.34 | 142.98 FAIL | 216.36 | 62.02 | ring_rx missed |
+
+The core gained 5 to 12 MHz on every grade-8 seed against run A, and its thinnest margin on
+grade 7 is 9.4% (seed 2). Grade-7 seed 4 misses the ring_rx SCLK (150 MHz) at 142.98 MHz on the training logic
+of the ring receiver, from `words_since_idle` through the loss compare and five more LUTs
+into the training timer (1.92 ns logic, 5.08 ns routing):
+
+```
+Info:   clk-to-q  0.46  0.46 Source ring_rx_phy.words_since_idle_TRELLIS_FF_Q_8.Q
+Info:    routing  0.99  1.45 Net ring_rx_phy.words_since_idle[8] (111,69) -> (110,68)
+...
+Info:      setup  0.00  6.99 Source ring_rx_phy.timer_TRELLIS_FF_Q_7.DI
+Info: 1.92 ns logic, 5.08 ns routing
+```
+
+It is the path that limits the link SCLKs in run 12 (`runs/pnr-grade7.md`). The fix in
+view is a flag registered a cycle ahead for the count reaching its end, so that the all-ones
+compare leaves the timer's input. It is not applied, because it would change the RTL that
+the rest of this run verifies. On every seed that met, the checks passed:
+
+```
+check_hold: PASS, build/top/pnr_s7_seed2.log, no hold violation, 8 clocks in the routed report
+check_pulse_width: PASS, 389 checks
+check_crossings: PASS, 59 synchronizers with 119 bits, 12 data crossings with 502 paths, 30 table rows
+io_budget: PASS, 7 budgets
+```
+
+The hold check also passed on grade-7 seed 4. Synthesis: 18,278 LUT4, 30,488 flip-flops,
+153 DP16KD, 86 MULT18X18D (run A 18,404 and 30,334).
+
+Other steps of run C, each in its own log under `build/release`:
+
+| Step | Result |
+|---|---|
+| 23 board cases, both clock modes | every case passed, 27,560 checks, 0 failed (b_late 518, b_on_time 527, base 1,132, base_160 1,158, ctrl_arms 1,135, ctrl_frames 1,504, ctrl_limits 239, ctrl_reset_in_flight 891, end 1,267, end_160 1,317, grid 1,497, jump_back 661, jump_forward 658, link_resets 1,249, link_resets_160 1,017, mid_second_release 556, port_resets 1,606, port_resets_160 1,618, readout 3,512, readout_160 3,518, session_reboot 257, stale_entry 497, train_in_return 1,226) |
+| Ring case `base` | 7,400 checks passed, 2,123 us in 1,163 s of simulation |
+| Ring case `mode160` | 6,274 checks passed, 2,379 us in 1,327 s |
+| Ring case `ring_loss` | 11,692 checks passed, 3,578 us in 2,085 s |
+| Ring case `quick` | 4,394 checks passed, 881 us |
+| Ring case `links_lost` | 9,922 checks passed, 3,204 us in 6,463 s, with the free-running reads from the model (`runs/tb-ring.md`) |
+| Full-length seconds `even`, `odd`, `slow` | every count at its stated value, 533,213, 533,211 and 427,887 checks passed, 0 failed, about 36 minutes each (`runs/full-length.md`) |
+| Coverage | 95.3% of 3,986 lines by the board and ring cases, 97.7% with the unit cases, every case passing (`runs/coverage.md`) |
+| Protocol models (`make model`) | ring 315,178 states in 28 s, control 2,856,728 states in 104 s, every one of the 22 broken variants fails as expected |
+| Flash image | `check_flash_image: PASS`, update image 000000 to 22D486, golden image 400000 to 62D486, jump at FFFF00 |
+| Four-state run, netlist smoke test with traffic | 40 and 29 checks passed |
+| Release criterion | passed: grade 8 met on the committed seed 2 and on 3 other seeds, grade 7 on the committed seed 2 and on 2 other seeds |
+
+`flow/release_summary.py` ended the run with `release: 38 steps passed, 0 failed`, and
+`make release` exited 0 after 1 hour 59 minutes. Every step of the release passed, with one
+grade-7 seed of four missing timing, which the criterion allows. Release 1.0 is 89f57a6.

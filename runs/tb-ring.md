@@ -1,5 +1,35 @@
 # Eight-board ring testbench
 
+## Release run C (commit 89f57a6)
+
+Release run C (`runs/release.md`) ran the five release cases on the release RTL in a clean
+clone, each in one Verilator process beside the other release steps, after one build for
+all of them. Every check of every case passed:
+
+```
+base: model and files 8 s, build 0 s, simulation 1163 s for 2123 us, 7400 passed, 0 failed
+mode160: model and files 7 s, build 0 s, simulation 1327 s for 2379 us, 6274 passed, 0 failed
+ring_loss: model and files 29 s, build 0 s, simulation 2085 s for 3578 us, 11692 passed, 0 failed
+links_lost: model and files 22 s, build 0 s, simulation 6463 s for 3204 us, 9922 passed, 0 failed
+quick: model and files 3 s, build 0 s, simulation 413 s for 881 us, 4394 passed, 0 failed
+```
+
+| Case | Checks | Beamlet packets of board 7, each port | Last earlier record |
+|---|---|---|---|
+| `base` | 7,400 | 62 | 7,392 checks |
+| `mode160` | 6,274 | 62 | 6,266 checks |
+| `ring_loss` | 11,692 | 160 | 11,684 checks |
+| `links_lost` | 9,922 | 134 | 9,914 checks, with the free-running bit added by hand |
+| `quick` | 4,394 | 32 | 4,394 checks on 3692b66 (`runs/release.md`) |
+
+Each case makes 8 checks more than in its records on the RTL of 3e6e20a (`quick` 4,386 on
+6c7a973). Where the added checks come from was not traced case by case.
+
+`links_lost` is the first whole run of the case since the model gained the free-running
+timebase. Its read of `TIME_BLOCK` at (23, 20), which the case once patched by hand with the
+free-running bit, now takes its expected word from the model, and all eight boards matched
+it. The older records below describe each case and its history.
+
 ## base case
 
 The `base` case of `tb/ring` passed on the RTL of commit ae18029 with the testbench of

@@ -24,11 +24,9 @@ Units
 
 Each box holds the middle 90% of a unit's placed cells in each direction,
 from ``flow/placement_png.py --regions`` on the routed netlist of the
-committed seed 2. The figures are from release run 10 (RTL of commit 3e6e20a,
-reproduced cell for cell from commit a2eaaa5), grade 8 first and grade 7 in
-parentheses where it differs by more than four tiles. The RTL has changed
-since 3e6e20a (reset copies, link training, ctrl reset, partial-sum grid,
-timebase), and no placement of a later RTL has been tabulated or drawn.
+committed seed 2 in release run C (commit 89f57a6, ``runs/release.md``),
+grade 8 first and grade 7 in parentheses where it differs by more than four
+tiles or in its block RAM or multiplier count.
 
 .. list-table::
    :header-rows: 1
@@ -40,70 +38,71 @@ timebase), and no placement of a later RTL has been tabulated or drawn.
      - Block RAM rows (count)
      - Multiplier rows (count)
    * - Link capture (``fb_a_phy``, ``fb_b_phy``, ``ring_rx_phy``)
-     - 5,615
-     - 6 to 123
-     - 54 to 83
+     - 6,276
+     - 3 to 122
+     - 49 to 85
      - none
      - none
    * - Deframers and buffers
-     - 6,799
-     - 22 to 102
-     - 43 to 77
-     - 46 (6), 70 (12)
+     - 6,726
+     - 27 to 100
+     - 53 to 87
+     - 70 (6), 82 (12)
      - none
    * - Timebase, arms and aligner
-     - 3,858
-     - 38 to 79
-     - 47 to 69
+     - 3,889
+     - 44 to 92
+     - 50 to 80
      - none
      - none
    * - Beamformer lanes and partial delay
-     - 4,090
-     - 52 to 100
-     - 56 to 81
-     - 70 (9), 82 (19)
+     - 4,441
+     - 33 to 83
+     - 47 to 67 (47 to 72)
+     - 46 (13), 70 (16)
      - 58 (24)
    * - Ring composer and transmitter
-     - 6,150
-     - 64 to 122
-     - 54 to 87
-     - 70 (10)
+     - 6,247
+     - 59 to 121 (72 to 122)
+     - 60 to 83
+     - 70 (12)
      - none
    * - Correlator
-     - 14,070
-     - 26 to 109
-     - 16 to 50
-     - 22 (45), 46 (19)
-     - 10 (9), 34 (39)
+     - 14,069
+     - 24 to 102 (27 to 96)
+     - 13 to 48
+     - 22 (47), 46 (17), grade 7 22 (45), 46 (19)
+     - 10 (17), 34 (31), grade 7 10 (23), 34 (25)
    * - Power statistics
-     - 2,992
-     - 33 to 95 (30 to 84)
-     - 36 to 54
-     - 46 (21), 70 (1)
-     - 10 (1), 34 (6), 58 (7)
+     - 3,005
+     - 35 to 99
+     - 44 to 71 (37 to 72)
+     - 46 (4), 70 (18)
+     - 34 (1), 58 (13), grade 7 34 (2), 58 (12)
    * - Beamlet ports
-     - 3,824
-     - 78 to 96
-     - 3 to 51
-     - 22 (4)
+     - 4,310
+     - 90 to 110 (81 to 107)
+     - 3 to 59 (3 to 53)
+     - 22 (2), 46 (2), grade 7 22 (4)
      - none
    * - Control port, registers and flash
-     - 7,361
-     - 47 to 85 (28 to 79)
-     - 4 to 48
+     - 8,019
+     - 51 to 87 (38 to 80)
+     - 4 to 47
      - 22 (3), 46 (1)
      - none
 
 The layout follows the data flow:
 
 - Each link's capture logic sits at its pins, the filterbank links at the
-  left edge and the ring receiver at the right. Its receive FIFO and the
-  deframers behind it use the block RAM rows 46 and 70 between the two
+  left edge and the ring receiver at the right. The receive FIFOs and the
+  deframers behind them use the block RAM rows 70 and 82 between the two
   sides, because the aligned samples of both links meet in the core.
-- The ring path runs along the lower right. The ring deframer, the
-  beamformer and the composer hold the ring's sums in rows 70 and 82 and use
-  the multiplier row 58, and the transmitter sits next to bank 3.
-- The correlator is the largest unit, with 64 of the 150 block RAMs and 48
+- The beamformer sits in the middle of the device above them, with its
+  block RAMs in rows 46 and 70 and its multipliers in row 58. The ring
+  composer and transmitter run along the lower right, with their block RAMs
+  in row 70, and the transmitter sits next to bank 3.
+- The correlator is the largest unit, with 64 of the 153 block RAMs and 48
   of the 86 multipliers. It has no pins and takes the upper half of the
   device, across rows 22 and 46 and the multiplier rows 10 and 34. Its
   fan-out tree spreads the ring samples over the whole width.
@@ -119,4 +118,4 @@ pixels a tile (its default scale) and the colour of the unit that holds most cel
 link capture red, deframers and buffers orange, timebase yellow, beamformer
 green, ring composer and transmitter cyan, correlator blue, power statistics
 purple, beamlet ports magenta and the control port brown. They are from the
-same runs as the table.
+same run as the table.

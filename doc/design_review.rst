@@ -12,18 +12,21 @@ row 34 by the control port cases. Rows 35 to 39 are the findings of the
 review of the partial-sum grid. Every architecture change since then gets
 the same review, and its serious findings are added here.
 
-The "Covered by" column names the test or run and the latest record of it in
-``runs/``, with the commit whose RTL that run used. Release run A on 7aff899,
-whose RTL is the current one, ran all 23 board cases and the whole-design build
-on both grades (``runs/release.md``), and its ring cases failed on a testbench
-fault before simulating, so no ring case has run on the current RTL. Since
-3e6e20a, the RTL of most recorded board, ring and unit runs, the RTL has
-gained per-unit reset copies, the two-pass link training, the ctrl reset and
-session draw, the jump rule, the control port's frame checks, the partial-sum
-grid and the phase-1 rewrite of the timebase (a676116). Where a unit's files
-are unchanged since its recorded run, the row says so. The model's tests last
-appear in ``runs/`` at 517f3a7 (140 passed), before the grid model was
-merged. A row without a covering test, or whose test has no record, says so.
+The "Covered by" column names the test or run that covers each row today
+and its record in ``runs/``. The release RTL is that of commit 89f57a6.
+Release run C ran ``make release`` in a clean clone of it
+(``runs/release.md``). It ran all 23 board cases, the ring cases ``base``,
+``mode160``, ``ring_loss``, ``links_lost`` and ``quick``, the full-length
+seconds, the coverage runs with the unit testbench cases
+(``runs/coverage.md``), the
+protocol models, the flash image, the four-state and netlist runs, and place
+and route of four seeds on each grade with their checks. The clean-clone CI
+run of the same commit (``runs/ci.md``) ran the model's tests, the pin and
+flow tests, the planted faults, every unit testbench case with the link
+training bench, 17 board cases and the ring case ``quick``. Below, "run C"
+and "the CI run" mean these two runs. A record of an earlier commit is cited
+only where neither run repeats it, and the row then names the commit whose RTL
+it ran on. A row without a covering test says so.
 
 .. list-table::
    :header-rows: 1
@@ -43,11 +46,10 @@ merged. A row without a covering test, or whose test has no record, says so.
      - Tick T waits for both frames T to pass their CRC, or 128 cycles after
        the first. A frame not complete by the tick is flagged for block T.
      - Model ``test_timebase.py`` (B late by 0, 50 ns, a third of a block,
-       corrupt B). Board cases ``base`` (B 50 ns late, corrupt B frame),
-       ``b_on_time`` and ``b_late`` (0.3 block, B never used). ``b_on_time``
-       and ``b_late`` last passed in the coverage run of 122c062 (RTL of
-       3e6e20a, ``runs/coverage.md``), ``base`` at a676116
-       (``runs/ooc-units.md``).
+       corrupt B), in the model tests of the CI run (``runs/ci.md``). Board
+       cases ``base`` (B 50 ns late, corrupt B frame), ``b_on_time`` and
+       ``b_late`` (0.3 block, B never used), 1,132, 527 and 518 checks in run C
+       (``runs/release.md``) and in the CI run.
    * - 2
      - With every filterbank link down, boards ticking on ring frames timed
        themselves in a loop, drifting 1,500 blocks a second with nothing to
@@ -56,14 +58,14 @@ merged. A row without a covering test, or whose test has no record, says so.
      - Core-clock timebase per board, seated by filterbank timestamps,
        flywheel with a PPS-measured block length, never ticked by ring
        frames. Jumps only at a second boundary, that second disturbed.
-     - Model ``test_timebase.py`` and ``test_flywheel.py`` free-run cases.
-       ``tb/unit`` timebase case ``free_run``, passing at a676116 on timebase
-       files unchanged since (``runs/ooc-units.md``). Ring case ``links_lost``,
-       release only: the ring kept running and every board rejoined at second
-       28 with banks equal to the model, 9,914 checks on the RTL of 3e6e20a
-       (``runs/tb-ring.md``). With its free-running reads from the model it was
-       run on the same RTL to 2,100 of its 3,204 us only, with no failure up to
-       the stop (``runs/tb-top-jumps.md``).
+     - Model ``test_timebase.py`` and ``test_flywheel.py`` free-run cases, in
+       the model tests of the CI run (``runs/ci.md``). ``tb/unit`` timebase
+       case ``free_run``, in the CI run and the coverage runs of run C
+       (``runs/coverage.md``). Ring case ``links_lost`` in run C, release
+       only: the ring kept running on free oscillators and every board
+       rejoined at second 28 with banks equal to the model, with the
+       free-running reads taken from the model, 9,922 checks
+       (``runs/tb-ring.md``).
    * - 3
      - A 10 us core reset across block (S, 0) left second S - 2 in the bank
        and doubled the correlations and powers of S with normal counts.
@@ -71,12 +73,13 @@ merged. A row without a covering test, or whose test has no record, says so.
      - Every accumulator word carries a tag. A product for another tag
        writes instead of adding, and a second touched by a reset is flagged.
        The tag was widened by row 14.
-     - Model ``test_correlator.py`` tag cases. ``tb/unit`` correlator groups
-       ``reset_start`` and ``reset_mid_stream``, and board case ``port_resets``
-       (core reset across (S, 0), bank of the next second read back bit for
-       bit), both passing in the coverage run of 122c062
-       (``runs/coverage.md``). The correlator files are unchanged since, and
-       the board case ran on the RTL of 3e6e20a.
+     - Model ``test_correlator.py`` tag cases, in the model tests of the CI run
+       (``runs/ci.md``). ``tb/unit`` correlator groups ``reset_start`` and
+       ``reset_mid_stream``, in the CI run and the coverage runs of run C
+       (``runs/coverage.md``). Board case ``port_resets`` (core reset across
+       (S, 0), bank of the next second read back bit for bit), 1,606 checks in
+       run C (``runs/release.md``) and in the CI run, and ``port_resets_160``
+       with 1,618 in run C.
    * - 4
      - A late or racing arm either never fired, blocking later loads, or
        fired late and mixed weight sets under a full contributor mask.
@@ -85,10 +88,12 @@ merged. A row without a covering test, or whose test has no record, says so.
        Banks are latched at each tick. Set numbers travel in ring and group
        headers and a mismatch is left out of the mask.
      - Arm at 65, 64 and 63 blocks before and in the tick cycle: model
-       ``test_ring.py`` (``test_weight_arm_and_swap``), ``tb/unit`` timebase
-       case ``arms`` and board case ``base``, passing at a676116
-       (``runs/ooc-units.md``), and board case ``ctrl_arms`` (late and racing
-       arms), 1,134 checks at 98d5468, RTL of 3e6e20a (``runs/coverage.md``).
+       ``test_ring.py`` (``test_weight_arm_and_swap``) in the model tests of
+       the CI run (``runs/ci.md``), ``tb/unit`` timebase case ``arms`` in the
+       CI run and the coverage runs of run C (``runs/coverage.md``), and board
+       case ``base``, 1,132 checks in run C (``runs/release.md``) and in the CI
+       run. Late and racing arms: board case ``ctrl_arms``, 1,135 checks in run
+       C and in the CI run.
    * - 5
      - With the golden image at 0, every power cycle booted the golden image
        and a bad update had no fallback.
@@ -96,25 +101,25 @@ merged. A row without a covering test, or whose test has no record, says so.
      - Update image at 0, golden image at ``400000``, jump in the last
        sector. Writes to the golden range and the last sector are refused.
      - ``tb/unit`` flash cases ``ranges`` (every boundary of the refused
-       ranges, flash memory unchanged) and ``access``, last passing in the
-       coverage run of 122c062 on the controller of 3e6e20a
-       (``runs/coverage.md``). ``flash_ctrl.v`` changed in a93adcb, and no run
-       of the flash bench since is recorded. ``flow/check_flash_image.py`` with
-       ``flow/tests/test_flash_image.py``, in the pin tests of the CI run of
-       4803d33 (``runs/ci.md``). No record shows ``make flash-image`` itself
-       run. Boot and fallback have not been tried on a board.
+       ranges, flash memory unchanged) and ``access``, in the CI run
+       (``runs/ci.md``) and the coverage runs of run C (``runs/coverage.md``).
+       ``flow/check_flash_image.py`` with ``flow/tests/test_flash_image.py``,
+       in the pin and flow tests of the CI run. The flash image of run C passed
+       its check, with the update image at 000000, the golden image at 400000
+       and the jump at FFFF00 (``runs/release.md``). Boot and fallback have not
+       been tried on a board.
    * - 6
      - A one-word group header could not hold the group's timestamp, so
        groups wrapped from position 7 to 0 landed in the wrong bank near a
        second boundary.
      - medium
      - Two header words a group. The frame is 751 of 768 words.
-     - Model ``test_ring.py`` (wrapped group timestamps). ``tb/unit`` ring path
-       with short seconds, and ring case ``base``, release only (groups wrapped
-       from position 7 to 0 across the boundaries of seconds 21 to 24, banks of
-       all eight boards equal to the model). Both last passed in the coverage
-       run of 122c062 on the RTL of 3e6e20a (``runs/coverage.md``), before the
-       grid changed ``ring_composer.v``.
+     - Model ``test_ring.py`` (wrapped group timestamps), in the model tests of
+       the CI run (``runs/ci.md``). ``tb/unit`` ring path with short seconds,
+       in the CI run and the coverage runs of run C (``runs/coverage.md``).
+       Ring case ``base``, release only (groups wrapped from position 7 to 0
+       across the boundaries of seconds 21 to 24, banks of all eight boards
+       equal to the model), 7,400 checks in run C (``runs/release.md``).
    * - 7
      - Groups used as soon as their frame arrived had 16 cycles of margin, so
        0.5 block of skew between boards made every upstream group invalid.
@@ -122,11 +127,11 @@ merged. A row without a covering test, or whose test has no record, says so.
      - Groups are used in the slot of the frame's sums, from the complete,
        checked frame. Own samples are kept 32 blocks for the deepest use of
        30.
-     - Model ``test_ring.py``. Ring cases ``base`` (0.5 block of skew between
-       neighbouring boards), last passing at 122c062 (``runs/coverage.md``),
-       and ``ring_loss`` (board 5 0.5 block behind board 6), 11,684 checks at
-       409b92c (``runs/tb-ring.md``), both on the RTL of 3e6e20a and release
-       only.
+     - Model ``test_ring.py``, in the model tests of the CI run
+       (``runs/ci.md``). Ring cases ``base`` (0.5 block of skew between
+       neighbouring boards) and ``ring_loss`` (board 5 0.5 block behind board
+       6), release only, 7,400 and 11,692 checks in run C
+       (``runs/release.md``).
    * - 8
      - Ring TX needs nine true LVDS outputs and bank 2 has eight A/B pairs in
        CABGA554.
@@ -134,21 +139,19 @@ merged. A row without a covering test, or whose test has no record, says so.
      - Ring TX on nine A/B pairs of bank 3. Row 16 later moved ring RX into
        bank 3 as well.
      - ``flow/check_pins.py`` on ``constraints/board.lpf``
-       (``flow/tests/test_pins.py``, in the pin tests of the CI run of 4803d33,
+       (``flow/tests/test_pins.py``, in the pin and flow tests of the CI run,
        ``runs/ci.md``), and the whole design placed, routed and packed with the
-       full LPF on both grades in run 10, RTL of 3e6e20a
-       (``runs/pnr-grade8.md``, ``runs/pnr-grade7.md``).
+       full LPF on both grades in run C (``runs/release.md``).
    * - 9
      - The partial-sum range was derived only in 200 MHz mode and for
        abs(w) <= 1, while Q1.15 allows 1.414. In 160 MHz mode the tone leaves
        2.9 dB, and weights above 1.39 saturate it.
      - medium
      - The loader refuses I^2 + Q^2 > 2^30. Range derived in both modes.
-     - ``runs/model-tone-noise.md`` (model of ad52e7c). Board case
+     - ``runs/model-tone-noise.md`` (model of 89f57a6). Board case
        ``ctrl_frames``, group ``weights`` (I^2 + Q^2 = 2^30 accepted, the words
-       just above it refused with ``RANGE`` and not written), 1,488 checks at
-       98d5468 on the RTL of 3e6e20a (``runs/coverage.md``). ``regbus.v`` has
-       changed since.
+       just above it refused with ``RANGE`` and not written), 1,504 checks in
+       run C (``runs/release.md``) and in the CI run (``runs/ci.md``).
    * - 10
      - A third above the clock cannot apply to 600 Mb/s capture. On grade 7
        the edge-clock pulse widths (1,524 ps IDDRX2F, 1,425 ps ODDRX2F) leave
@@ -157,11 +160,11 @@ merged. A row without a covering test, or whose test has no record, says so.
      - The margin applies to fabric paths. A script checks every edge clock
        and block RAM clock against its grade's pulse-width limit.
      - ``flow/check_pulse_width.py``, seen to fail on a 400 MHz edge clock
-       (``flow/tests/test_timing_checks.py``). It passed 383 checks on all four
-       grade-8 seeds and on grade-7 seeds 2 and 3 of run 10 (3e6e20a), on seed
-       2 of both grades at 7469fa9 (``runs/pnr-grade8.md``,
-       ``runs/pnr-grade7.md``), and 389 checks on the CI-style builds of
-       49f1d17 (``runs/ooc-units.md``).
+       (``flow/tests/test_timing_checks.py``, in the pin and flow tests of the
+       CI run, ``runs/ci.md``). It passed 389 checks on all four grade-8 seeds
+       and on grade-7 seeds 1, 2 and 3 of run C (``runs/release.md``), and on
+       the grade-8 seed-2 build of the CI run. Grade-7 seed 4 of run C missed
+       ring_rx SCLK and was not checked.
    * - 11
      - A board that lost both filterbank links ticked on the PPS alone,
        at least 977 core cycles before boards ticking on CRC, leaving 523
@@ -173,9 +176,10 @@ merged. A row without a covering test, or whose test has no record, says so.
        between PPS edges and a PPS offset measured per second parity, and
        ticks 128 cycles after the prediction.
      - Model ``test_timebase.py`` (both links lost for 1 s at 50 ppm, compared
-       with the PPS-only rule). ``tb/unit`` timebase case ``free_run``, tick
-       for tick against the model, passing at a676116 on timebase files
-       unchanged since (``runs/ooc-units.md``).
+       with the PPS-only rule), in the model tests of the CI run
+       (``runs/ci.md``). ``tb/unit`` timebase case ``free_run``, tick for tick
+       against the model, in the CI run and the coverage runs of run C
+       (``runs/coverage.md``).
    * - 12
      - One bad frame on link B put tick T 128 cycles late, so tick T + 1 came
        384 cycles later. The lanes, the cells and the 501-cycle ring frame all
@@ -183,9 +187,9 @@ merged. A row without a covering test, or whose test has no record, says so.
      - high
      - Ticks are at least ``MIN_SPACING`` (504, 632) cycles apart. A delayed
        tick returns by 8 cycles a block.
-     - Model ``test_timebase.py`` corrupt-B case. ``tb/unit`` timebase case
-       ``links``, passing at a676116 on timebase files unchanged since
-       (``runs/ooc-units.md``).
+     - Model ``test_timebase.py`` corrupt-B case, in the model tests of the CI
+       run (``runs/ci.md``). ``tb/unit`` timebase case ``links``, in the CI run
+       and the coverage runs of run C (``runs/coverage.md``).
    * - 13
      - A filterbank board restarted five seconds ahead presented valid frames
        that the plan would have used to jump the timebase, losing link A and
@@ -194,9 +198,9 @@ merged. A row without a covering test, or whose test has no record, says so.
      - A jump needs a block-0 frame and no link agreeing with the timebase.
        A single disagreeing link is treated as lost. Link A wins when both
        disagree with each other.
-     - Model ``test_timebase.py`` restart cases. ``tb/unit`` timebase case
-       ``jump_reset``, passing at a676116 on timebase files unchanged since
-       (``runs/ooc-units.md``).
+     - Model ``test_timebase.py`` restart cases, in the model tests of the CI
+       run (``runs/ci.md``). ``tb/unit`` timebase case ``jump_reset``, in the
+       CI run and the coverage runs of run C (``runs/coverage.md``).
    * - 14
      - The 2-bit second tag aliased after a two-second jump (100, 103, 104
        added to 100) or a core reset from second 101 into 103, and second 104
@@ -207,11 +211,13 @@ merged. A row without a covering test, or whose test has no record, says so.
        Aliasing now needs 16 such events without a write to the bank, which
        stays listed.
      - Model ``test_timebase.py`` epoch cases and ``test_correlator.py`` tag
-       cases. ``tb/unit`` correlator group ``epoch_change`` (a tag of a new
-       epoch writes instead of adding) and board case ``port_resets`` (core
-       reset, epoch read back, bank of the next second bit for bit), both
-       passing in the coverage run of 122c062 on the RTL of 3e6e20a
-       (``runs/coverage.md``). The 16-event alias is not tested.
+       cases, in the model tests of the CI run (``runs/ci.md``). ``tb/unit``
+       correlator group ``epoch_change`` (a tag of a new epoch writes instead
+       of adding), in the CI run and the coverage runs of run C
+       (``runs/coverage.md``). Board case ``port_resets`` (core reset, epoch
+       read back, bank of the next second bit for bit), 1,606 checks in run C
+       (``runs/release.md``) and in the CI run. The 16-event alias is not
+       tested.
    * - 15
      - A crossing check against the destination period alone passes a Gray
        pointer whose bits arrive out of order. From eth_rx to ctrl a 20 ns
@@ -222,11 +228,11 @@ merged. A row without a covering test, or whose test has no record, says so.
        clock skew, must stay below one source clock period, in addition to
        the total delay below the destination period.
      - Rule in ``clocks.rst``. ``flow/check_crossings.py``, seen to fail on a
-       planted spread (``flow/tests/test_timing_checks.py``). It passed on all
-       four grade-8 seeds and on grade-7 seeds 2 and 3 of release run 10
-       (3e6e20a), on seed 2 of both grades at 7469fa9 and at 49f1d17, and on
-       grade-8 seed 2 and grade-7 seed 3 of 883edfb (``runs/pnr-grade8.md``,
-       ``runs/pnr-grade7.md``, ``runs/ooc-units.md``).
+       planted spread (``flow/tests/test_timing_checks.py``, in the pin and
+       flow tests of the CI run, ``runs/ci.md``). It passed on all four grade-8
+       seeds and on grade-7 seeds 1, 2 and 3 of run C, with 59 synchronizers
+       and 12 data crossings of 502 paths (``runs/release.md``). Grade-7 seed 4
+       missed ring_rx SCLK and was not checked.
    * - 16
      - Each side has two CLKDIVF. CLKDIV0 takes only edge clock 0 of either
        bank on the side and CLKDIV1 only edge clock 1, and nextpnr gives the
@@ -238,9 +244,10 @@ merged. A row without a covering test, or whose test has no record, says so.
        RX and TX both in bank 3 (RX clock on PCLKT3_0). The second link of a
        bank gets edge clock 1 and CLKDIV1. The left and right sides of the
        requirements are kept.
-     - Whole design placed, routed and packed on both grades in run 10, RTL of
-       3e6e20a (``runs/pnr-grade8.md``, ``runs/pnr-grade7.md``). The ports-only
-       test top described in ``pins.rst`` has no record in ``runs/``.
+     - Whole design placed and routed on all four seeds of both grades in run
+       C, and packed on the seven seeds that met (``runs/release.md``). The
+       ports-only test top described in ``pins.rst`` has no record in
+       ``runs/``.
    * - 17
      - Which link of a bank gets edge clock 0 follows netlist order, so a
        script keyed to names such as ``ring_rx_eclk$eclk3_0`` breaks when
@@ -248,24 +255,26 @@ merged. A row without a covering test, or whose test has no record, says so.
      - low
      - No document names an edge clock index. Scripts find edge clocks from
        the driving cell or nextpnr's "Promoted" lines.
-     - ``flow/check_pulse_width.py`` traces clocks by their driving cells. No
-       test changes the netlist order to show it.
+     - Not covered. No test changes the netlist order to show it.
+       ``flow/check_pulse_width.py`` traces clocks by their driving cells, and
+       it passed on every seed of run C that met (``runs/release.md``).
    * - 18
      - Bank 3's edge clocks accept PLL outputs only from the right-side PLLs.
        With PLL0 on the upper-left site nextpnr stops: "Unable to route edge
        clock source to pin ECLKI using dedicated routing".
      - low
      - PLL0 carries ``BEL="X124/Y94/EHXPLL_LR"`` in the RTL.
-     - Whole design routed on both grades, run 10 and every later route
-       (``runs/pnr-grade8.md``, ``runs/pnr-grade7.md``).
+     - Whole design routed on all four seeds of both grades in run C
+       (``runs/release.md``) and in the grade-8 seed-2 build of the CI run
+       (``runs/ci.md``).
    * - 19
      - The pin check, the pin plan and several statements of the pin note
        became false with row 16 (22 check failures on the new LPF).
      - low
      - Updated together with the LPF.
      - ``flow/tests/test_pins.py``, and planted fault P003 (the pin check's
-       reading of the pin table), caught in the CI run of 4803d33 with the two
-       other rows then drawn (``runs/ci.md``).
+       reading of the pin table), caught with the three other active rows in
+       the CI run (``runs/ci.md``).
    * - 20
      - Ring RX beside ring TX. With RX on the nearest C/D pairs, 12 of 18 RX
        balls touched a TX ball, and the crosstalk figure of the LVDS budget
@@ -273,10 +282,12 @@ merged. A row without a covering test, or whose test has no record, says so.
      - low
      - RX data moved to rows 47 to 53 first, 7 of 18 balls adjacent. The
        crosstalk figure stays assumed.
-     - ``flow/tests/test_pins.py`` checks the pin table. Planted fault P004
-       (``ring_rx_data[4]`` moved from K26 to W25) was drawn after that CI run,
-       and no record shows a ``make plant`` run with it. The crosstalk figure
-       stays assumed.
+     - ``flow/tests/test_pins.py`` counts the RX balls next to a TX ball in the
+       pin table (at most 7, and 12 on the nearest C/D pairs), in the pin and
+       flow tests of the CI run (``runs/ci.md``). Planted fault P004
+       (``ring_rx_data[4]`` moved from K26 to W25) was caught by
+       ``flow/check_pins.py`` in the same run. The crosstalk figure stays
+       assumed.
    * - 21
      - A ring_rx reset in mid-traffic leaves the ring input Down for good.
        A delay tap counts as good after 32 equal idle nibbles in a row, and a
@@ -288,11 +299,10 @@ merged. A row without a covering test, or whose test has no record, says so.
        13 idle words always gives. Ring gaps are 15 to 18 words at tick
        spacings of 511 to 513 cycles.
      - Board case ``link_resets`` (ring_rx reset in mid-traffic, retrained and
-       rejoined), 1,248 checks at 517f3a7 (``runs/tb-top-jumps.md``), and
-       ``link_resets_160`` on the RTL of 3e6e20a (``runs/tb-board.md``).
+       rejoined), 1,249 checks in run C (``runs/release.md``) and in the CI run
+       (``runs/ci.md``), and ``link_resets_160``, 1,017 checks in run C.
        ``tb/unit`` link cases ``ring_gap_15`` and ``ring_gap_17``, in ``make
-       link-test``, which passed 11 of 11 on the ``link_phy.v`` of b112f20,
-       unchanged since (``runs/ooc-units.md``).
+       link-test``, which passed 11 of 11 in the CI run.
    * - 22
      - While ticks return to their phase at ``MIN_SPACING`` (504 cycles) in
        200 MHz mode, ring frames are 5 idle words apart, which marks no
@@ -310,10 +320,12 @@ merged. A row without a covering test, or whose test has no record, says so.
      - ``tb/unit`` cases ``return_at_start``, ``return_early``,
        ``return_middle``, ``return_late`` and ``late_frame``
        (``tb/unit/test_link_phy.py``), which fail on the single sweep of
-       a2eaaa5 (``runs/link-training.md``) and pass in ``make link-test`` on
-       the ``link_phy.v`` of b112f20, unchanged since (``runs/ooc-units.md``).
-       Board case ``train_in_return`` ran on the one-pass receiver of 3e6e20a
-       only (``runs/tb-board.md``). Two returns one pass apart are not tested.
+       a2eaaa5 (``runs/link-training.md``) and passed in ``make link-test`` in
+       the CI run (``runs/ci.md``). Board case ``train_in_return``, 1,226
+       checks in run C (``runs/release.md``) and in the CI run. The traced copy
+       that showed the split eye and the placed taps ran on the one-pass
+       receiver of 3e6e20a only (``runs/tb-board.md``). Two returns one pass
+       apart are not tested.
    * - 23
      - The training text said 32 idle nibbles where the logic needed 34,
        because the run counts repeats and the step is marked one repeat
@@ -321,16 +333,17 @@ merged. A row without a covering test, or whose test has no record, says so.
      - low
      - ``IDLE_RUN`` now gives the number of equal nibbles, and the count stops
        two short of it.
-     - Board cases ``base`` and ``link_resets`` (training under traffic),
-       passing at 517f3a7 (``runs/tb-top-jumps.md``), ``base`` again at a676116
-       (``runs/ooc-units.md``).
+     - Board cases ``base`` and ``link_resets`` (training under traffic), 1,132
+       and 1,249 checks in run C (``runs/release.md``) and in the CI run
+       (``runs/ci.md``).
    * - 24
      - The specification set the step in the middle of the widest good
        window, but the logic took the first bounded run of at least 8 steps.
      - low
      - The eye search keeps the widest bounded run.
-     - Board cases (every link trains), ``base`` last at a676116
-       (``runs/ooc-units.md``). No case with a split eye.
+     - Not covered. No case gives the two-pass receiver a split eye. Every link
+       still trains in every board case (``base`` in run C and in the CI run,
+       ``runs/release.md``, ``runs/ci.md``).
    * - 25
      - The filterbank frame spacing was not pinned down, so a sender with
        uneven gaps could leave a 1,024-word step without a 13-word gap. The
@@ -341,8 +354,9 @@ merged. A row without a covering test, or whose test has no record, says so.
        training times are corrected.
      - Specification. The training times are checked by the ``tb/unit`` link
        cases ``idle``, ``fb_gap_71``, ``fb_gap_263``, ``ring_gap_17``,
-       ``ring_gap_15`` and ``ring_gap_209``, which gave 137,512 and 137,254
-       words after the two-pass sweep of row 22 on be23116
+       ``ring_gap_15`` and ``ring_gap_209``, which passed in ``make link-test``
+       in the CI run (``runs/ci.md``). They gave 137,512 and 137,254 words
+       after the two-pass sweep of row 22 on be23116
        (``runs/link-training.md``).
    * - 26
      - A ctrl reset during a flash erase or program left the flash busy,
@@ -352,10 +366,9 @@ merged. A row without a covering test, or whose test has no record, says so.
      - medium
      - The controller leaves reset polling the flash status and shows busy
        until the flash is idle (``doc/interface.rst``, Flash access).
-     - ``tb/unit`` flash cases ``reset`` and ``reset_busy``, last passing in
-       the coverage run of 122c062 on the controller of 3e6e20a, which has the
-       fix (``runs/coverage.md``). No run of the flash bench since a93adcb and
-       no run before the fix is recorded.
+     - ``tb/unit`` flash cases ``reset`` and ``reset_busy``, in the CI run
+       (``runs/ci.md``) and the coverage runs of run C (``runs/coverage.md``).
+       No run of the bench before the fix is recorded.
    * - 27
      - The ctrl domain had no reset after power-on that the design or a
        testbench could drive, so no case could reset it alone in
@@ -366,9 +379,8 @@ merged. A row without a covering test, or whose test has no record, says so.
        response to the write has left. The control port parses nothing
        between the write and the reset, and the pulse outlasts the emptying
        of a full request FIFO.
-     - Board case ``ctrl_reset_in_flight``. The results table of
-       ``protocol_models.rst`` gives 891 checks passing at 7469fa9. No record
-       in ``runs/`` shows it run.
+     - Board case ``ctrl_reset_in_flight``, 891 checks in run C
+       (``runs/release.md``) and in the CI run (``runs/ci.md``).
    * - 28
      - The clock detectors of fb_a, fb_b, ring_rx and eth_rx were cleared by
        the ctrl reset. Once ctrl has a reset of its own, every detector then
@@ -377,17 +389,19 @@ merged. A row without a covering test, or whose test has no record, says so.
      - medium
      - The detectors are cleared by the power-on reset only.
      - ``ctrl_reset_in_flight`` (every ring frame and ``INPUT_STATE`` read
-       unchanged by nine ctrl resets). ``protocol_models.rst`` gives 231
-       failures with the detectors cleared by the ctrl reset, at 7469fa9. No
-       record in ``runs/`` shows either run.
+       unchanged by nine ctrl resets), 891 checks in run C
+       (``runs/release.md``) and in the CI run (``runs/ci.md``). The run with
+       the detectors cleared by the ctrl reset (231 failures at 7469fa9) is
+       given only in the results table of ``protocol_models.rst``, and no
+       record in ``runs/`` shows it.
    * - 29
      - An accepted ``REBOOT`` was cleared by a ctrl reset within its 1 ms
        delay. The board had answered ``OK`` and never reloaded.
      - low
      - The reboot state is cleared only at configuration.
      - ``tb/unit`` flash case ``reboot`` (an accepted reboot followed by a ctrl
-       reset), added with the fix in a93adcb. No record in ``runs/`` shows it
-       run, before or after the fix.
+       reset), in the CI run (``runs/ci.md``) and the coverage runs of run C
+       (``runs/coverage.md``). No run before the fix is recorded.
    * - 30
      - The session LFSR restarted at configuration, so across a reboot a
        stale sync executed at the same ctrl cycle after configuration as the
@@ -398,10 +412,10 @@ merged. A row without a covering test, or whose test has no record, says so.
        never take one tick. Before seating the draw is still the LFSR and
        the guarantee across a reboot is by timing only
        (``doc/interface.rst``, Replay).
-     - Board case ``session_reboot``, 257 checks at 7469fa9 in the results
-       table of ``protocol_models.rst``, and the control model with its
-       variants ``control_session_reused`` and ``control_session_same_tick``
-       (``make model``). No record in ``runs/`` shows either run.
+     - Board case ``session_reboot``, 257 checks in run C (``runs/release.md``)
+       and in the CI run (``runs/ci.md``). The control model and its variants
+       ``control_session_reused`` and ``control_session_same_tick``, which fail
+       as expected, in ``make model`` of run C.
    * - 31
      - During a ctrl reset, long frames arriving back to back fill the
        request FIFO at up to 31 million words a second, faster than its read
@@ -434,12 +448,12 @@ merged. A row without a covering test, or whose test has no record, says so.
        candidate still sets ``F`` and the new timestamp, so the rules of
        rows 13 and 14 are unchanged.
      - Board case ``jump_back`` (``INPUT_STATE`` read at the jump tick), 659
-       passed and 1 failed at 003e9ac before the fix, 660 passed at 517f3a7
-       (``runs/tb-top-jumps.md``) and 661 at a676116 (``runs/ooc-units.md``).
-       ``tb/unit`` timebase case ``jump_reset`` (links in use across a jump),
-       40 checks failed before the fix and none at 517f3a7
-       (``runs/tb-top-jumps.md``), passing at a676116 on timebase files
-       unchanged since.
+       passed and 1 failed at 003e9ac before the fix
+       (``runs/tb-top-jumps.md``), and 661 checks in run C
+       (``runs/release.md``). ``tb/unit`` timebase case ``jump_reset`` (links
+       in use across a jump), 40 checks failed before the fix
+       (``runs/tb-top-jumps.md``), and passing in the CI run (``runs/ci.md``)
+       and the coverage runs of run C.
    * - 34
      - The control port executed a request in a frame of 1,519 bytes with
        its FCS, which ``interface.rst`` drops, because the receiver dropped
@@ -450,7 +464,8 @@ merged. A row without a covering test, or whose test has no record, says so.
        UDP checksum over the pseudo-header, header and payload is checked
        unless it is zero.
      - Board case ``ctrl_limits`` (a 1,519-byte frame, a wrong nonzero UDP
-       checksum). No record in ``runs/`` shows it run, before or after the fix.
+       checksum), 239 checks in run C (``runs/release.md``). No run before the
+       fix is recorded.
    * - 35
      - An exponent latch addressed by block index modulo 32 loses old-set
        exponents after a switch. An odd second of 195,312 blocks is 16
@@ -463,11 +478,12 @@ merged. A row without a covering test, or whose test has no record, says so.
      - The latch is addressed by the composer's own tick count modulo 32,
        as the own store is. A block is read at most 16 ticks after it was
        written, so no later block can reach its row first.
-     - ``test_ring_path.py`` case (7, short) (closing position, switch from
-       grid 3 to 0 into second 3 after a 41-block second), and board case
-       ``grid`` (3 to 0 at second 23), which is in the CI list. No record in
-       ``runs/`` shows either run, or the failure with the latch addressed by
-       block index.
+     - ``tb/unit/test_ring_path.py`` case (7, short) (closing position, switch
+       from grid 3 to 0 into second 3 after a 41-block second), in the CI run
+       (``runs/ci.md``) and the coverage runs of run C (``runs/coverage.md``).
+       Board case ``grid`` (3 to 0 at second 23), 1,497 checks in run C
+       (``runs/release.md``) and in the CI run. No record shows the failure
+       with the latch addressed by block index.
    * - 36
      - The grid rule admitted a weight word of +32,768. At w = 0.125 and
        e = 3 the word is I = 32,768, which passes the power check but not
@@ -480,9 +496,8 @@ merged. A row without a covering test, or whose test has no record, says so.
        ``grid_exponent`` checks max(abs(I), abs(Q)) << e <= 32,767, and the
        threshold test now expects 4,096 to give e = 2.
      - ``model/tests/test_grid.py`` (thresholds, components, a ``grid: auto``
-       case at 0.125). No record in ``runs/`` shows ``test_grid.py`` run. The
-       last recorded model test run (140 tests at 517f3a7,
-       ``runs/tb-top-jumps.md``) predates it.
+       case at 0.125), in the model tests of the CI run, 170 passed
+       (``runs/ci.md``).
    * - 37
      - A closing board on a foreign weight set spoiled the whole block.
        When it was refused an arm, or position 0 missed one, it requantized
@@ -495,9 +510,10 @@ merged. A row without a covering test, or whose test has no record, says so.
        frame's, otherwise the idle bank when that matches, and only when
        neither does it send zeros and set bit 3.
      - ``model/tests/test_grid.py`` (closing board and position 0 left unarmed,
-       unknown grid zeroed) and ``test_ring_path.py`` (upstream frames on the
-       idle set and on an unknown set at every position). No record in
-       ``runs/`` shows either run.
+       unknown grid zeroed), in the model tests of the CI run (``runs/ci.md``),
+       and ``tb/unit/test_ring_path.py`` (upstream frames on the idle set and
+       on an unknown set at positions 0, 3 and 7), in the CI run and the
+       coverage runs of run C (``runs/coverage.md``).
    * - 38
      - The specification did not say which e the host divides beamlet power
        by. ``GRID_EXPONENT_ACTIVE`` already shows the next second's exponents
@@ -507,7 +523,8 @@ merged. A row without a covering test, or whose test has no record, says so.
      - The e is that of the weight set carried by the second's frames,
        which the host keeps, and the mixed case is described. The
        weight-set number is not kept with each bank.
-     - Specification only.
+     - Not covered. The fix is a rule of the specification, and no case
+       reads beamlet power across a change of grid.
    * - 39
      - The ``REQUANT_SHIFT`` row still said "bits dropped by the
        requantizer", and the model answered a write to ``4C00`` or ``4000``
@@ -516,6 +533,7 @@ merged. A row without a covering test, or whose test has no record, says so.
      - low
      - The row says ``REQUANT_SHIFT`` + e, and both active ranges are
        read-only in the model.
-     - ``model/tests/test_grid.py`` (register statuses) and board case ``grid``
-       (refused writes to ``GRID_EXPONENT_ACTIVE`` and ``GRID_EXPONENT``). No
-       record in ``runs/`` shows either run.
+     - ``model/tests/test_grid.py`` (register statuses), in the model tests of
+       the CI run (``runs/ci.md``), and board case ``grid`` (refused writes to
+       ``GRID_EXPONENT_ACTIVE`` and ``GRID_EXPONENT``), 1,497 checks in run C
+       (``runs/release.md``) and in the CI run.

@@ -9,7 +9,8 @@ change to the bank plan and rows 17 to 20 the findings of its own review. Row
 review of its fix. Row 26 and rows 27 to 32 come from the flash controller
 testbench and from adding a ctrl reset, row 33 was found by the jump replays and
 row 34 by the control port cases. Rows 35 to 39 are the findings of the
-review of the partial-sum grid. Every architecture change since then gets
+review of the partial-sum grid, and row 40 was found by the loss cases of the
+link training bench. Every architecture change since then gets
 the same review, and its serious findings are added here.
 
 The "Covered by" column names the test or run that covers each row today
@@ -537,3 +538,19 @@ it ran on. A row without a covering test says so.
        the CI run (``runs/ci.md``), and board case ``grid`` (refused writes to
        ``GRID_EXPONENT_ACTIVE`` and ``GRID_EXPONENT``), 1,497 checks in run C
        (``runs/release.md``) and in the CI run.
+   * - 40
+     - A locked receiver drops ``link_trained`` after 1,023 words in a row
+       without an idle word, where the specification said 1,024, because
+       the 10-bit count is tested at its end before the word that would
+       make 1,024 is counted. A run of exactly 1,023 such words retrains a
+       link that the specification kept.
+     - low
+     - The specification now gives 1,023, the released behaviour. Frames
+       are 751 and 697 words, so a link under traffic never comes near
+       either figure. The parameter comment in ``link_phy.v`` still reads
+       as 1,024 words.
+     - ``tb/unit`` link cases ``loss_ring`` and ``loss_fb``: 1,022 words
+       without an idle word keep the link, a longer run drops it within 16
+       words of the 1,023rd, and the link retrains in exactly the specified
+       time. A run of 1,023 words was seen to drop the link. In the CI run of
+       the commit that adds the cases (``runs/ci.md``).

@@ -500,8 +500,9 @@ ring input and 67,965 on a filterbank link.
 
 After placement every pair must see an idle run at its own tap. A pair that
 sees none is watched again, 1,045 words a time and up to 63 times, before the
-receiver starts over from the first pass. A receiver retrains after 1,024
-words without an idle word. ``link_trained`` also requires a word pair within
+receiver starts over from the first pass. A receiver retrains after 1,023
+words in a row without an idle word, the count of a 10-bit counter at its
+end. ``link_trained`` also requires a word pair within
 the last 64 core cycles, and the core side discards the receive FIFO while the
 link is in reset or untrained.
 

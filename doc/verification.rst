@@ -191,6 +191,9 @@ words derived from both, so the bench can check every word after
    * - ``late_frame``
      - 8
      - 16 frames 5 idle words apart after 45 blocks, then 17-word gaps
+   * - ``loss_ring``, ``loss_fb``
+     - 8 or 10
+     - as ``ring_gap_17`` or ``fb_gap_71``, then runs without an idle word
 
 Each case passes when every pair lands within the specification's placement
 limit of an eye centre, training takes exactly the specified time (in the
@@ -201,6 +204,13 @@ starts. ``return_at_start``, ``return_early`` and ``late_frame`` then fall in
 the first pass, ``return_middle`` spans the change to the second pass, and
 ``return_late`` covers the end of the second pass and the final watch. On a
 single sweep of 128 steps the first four of these split the eye.
+
+After these checks the loss cases send 1,022 fill words between two idle words
+of a gap, one word short of a loss, and ``link_trained`` must stay asserted.
+They then send fill words until ``link_trained`` falls, which must happen after
+more than 1,023 of them and at most 16 later. The 16 words cover the path from the pins to ``trained``
+and the synchronizer. The link must then train again in exactly the specified
+time and pass the same checks.
 
 A cable fault of the ring testbench either flips pins for a few nanoseconds
 in the middle of a frame, or cuts the cable, holding all nine pins of its far

@@ -8,6 +8,7 @@ module tb_link_phy #(
     localparam WORD_BITS = 4 * PAIRS;
     localparam [WORD_BITS-1:0] IDLE = {PAIRS{4'hC}};
     localparam [WORD_BITS-1:0] SYNC = {PAIRS{4'hA}};
+    localparam [WORD_BITS-1:0] FILL = {PAIRS{4'h5}};
     localparam MAX_SEGMENTS = 8;
     localparam MAX_EYES = 4;
     localparam SETTLE_WORDS = 6 * 768;      // words checked after link_trained
@@ -19,7 +20,8 @@ module tb_link_phy #(
     // settings.txt holds U <unit interval ps> <zone ps> <margin in hundredths of a step>
     // <shortest and longest training in words>, then P <pair> <phase ps> <eyes> <centre>... with centres in
     // hundredths of a step, then the traffic as I <idle words> and F <frames> <length> <gap>.
-    // The last segment repeats for ever.
+    // The last segment repeats for ever. A line L <loss words> <allowance> <short run> adds the
+    // runs without an idle word after the first checks.
     reg [8*512-1:0] directory;
     integer handle, scanned;
     reg [8*8-1:0] tag;
@@ -35,6 +37,9 @@ module tb_link_phy #(
     integer frame_length;
     integer pair, eye, value;
     integer pair_phase, pair_eyes, count, length, gap;
+    integer loss_words = 0;
+    integer loss_allowance = 0;
+    integer short_run = 0;
 
     initial begin
         if (!$value$plusargs("dir=%s", directory))
@@ -59,19 +64,23 @@ module tb_link_phy #(
         segments = 0;
         frame_length = 0;
         while ($fscanf(handle, " %s", tag) == 1) begin
-            segment_kind[segments] = tag == "F";
-            if (tag == "F") begin
-                scanned = $fscanf(handle, " %d %d %d", count, length, gap);
-                frame_length = length;
+            if (tag == "L") begin
+                scanned = $fscanf(handle, " %d %d %d", loss_words, loss_allowance, short_run);
             end else begin
-                scanned = $fscanf(handle, " %d", count);
-                length = 0;
-                gap    = 0;
+                segment_kind[segments] = tag == "F";
+                if (tag == "F") begin
+                    scanned = $fscanf(handle, " %d %d %d", count, length, gap);
+                    frame_length = length;
+                end else begin
+                    scanned = $fscanf(handle, " %d", count);
+                    length = 0;
+                    gap    = 0;
+                end
+                segment_count[segments]  = count;
+                segment_length[segments] = length;
+                segment_gap[segments]    = gap;
+                segments = segments + 1;
             end
-            segment_count[segments]  = count;
-            segment_length[segments] = length;
-            segment_gap[segments]    = gap;
-            segments = segments + 1;
         end
         $fclose(handle);
     end
@@ -133,6 +142,15 @@ module tb_link_phy #(
         end
     endtask
 
+    // FILL RUNS
+    // Fill words stand in for the traffic, which waits meanwhile. A run starts
+    // only between two idle words of a gap, so it is exactly the run of words
+    // without an idle word.
+    integer fill_left = 0;                  // fill words still to send
+    integer fill_sent = 0;                  // fill words of the current run
+    reg     sent_idle = 1'b0;
+    reg     idle_next;
+
     // LINE
     // The forwarded clock changes at each bit boundary. A data pair changes
     // its phase later, and each transition also lands a zone later at random,
@@ -148,8 +166,17 @@ module tb_link_phy #(
         #1;
         wait (segments > 0);
         forever begin
-            if (bit_index == 0)
-                next_word(word);
+            if (bit_index == 0) begin
+                idle_next = segment_kind[segment] == 0 || word_index >= segment_length[segment];
+                if (fill_left > 0 && (fill_sent > 0 || (sent_idle && idle_next))) begin
+                    word      = FILL;
+                    fill_left = fill_left - 1;
+                    fill_sent = fill_sent + 1;
+                end else begin
+                    next_word(word);
+                end
+                sent_idle = word == IDLE;
+            end
             link_clk = !link_clk;
             -> bit_start;
             #(unit_interval);
@@ -227,9 +254,28 @@ module tb_link_phy #(
             trained_cycle <= sclk_cycles;
         end
 
+    // A receiver that drops trained is loaded as after the link reset, so
+    // retraining counts from the cycle after the drop.
+    reg [63:0] lost_cycle = 0;
+    reg [63:0] retrained_cycle = 0;
+    reg        trained_before = 1'b0;
+    reg        retrained_seen = 1'b0;
+
+    always @(posedge sclk) begin
+        trained_before <= dut.trained;
+        if (!link_rst && trained_before && !dut.trained) begin
+            lost_cycle     <= sclk_cycles;
+            retrained_seen <= 1'b0;
+        end else if (lost_cycle != 0 && dut.trained && !retrained_seen) begin
+            retrained_seen  <= 1'b1;
+            retrained_cycle <= sclk_cycles;
+        end
+    end
+
     // RECEIVED WORDS
-    // Every word after link_trained must be idle or belong to a whole frame
-    // that follows an idle word. The check starts at the first idle word.
+    // Every word after link_trained must be idle, a fill word, or belong to a
+    // whole frame that follows an idle word. The check starts at the first
+    // idle word.
     localparam [2:0] WAIT_IDLE = 3'd0, BETWEEN = 3'd1, NUMBER = 3'd2, BODY = 3'd3;
 
     reg [2:0]  receive_state = WAIT_IDLE;
@@ -239,6 +285,7 @@ module tb_link_phy #(
     integer    idle_received = 0;
     integer    stream_errors = 0;
     integer    words_checked = 0;
+    integer    fill_received = 0;
 
     task take(input [WORD_BITS-1:0] received);
         begin
@@ -250,6 +297,8 @@ module tb_link_phy #(
                 BETWEEN:
                     if (received == IDLE) begin
                         idle_received = idle_received + 1;
+                    end else if (received == FILL && loss_words > 0) begin
+                        fill_received = fill_received + 1;
                     end else if (received == SYNC) begin
                         receive_state = NUMBER;
                     end else begin
@@ -291,9 +340,57 @@ module tb_link_phy #(
         end
 
     // CHECKS
-    integer placement_group, training_group, stream_group;
+    integer placement_group, training_group, stream_group, loss_group;
     event   finish_checks;
     reg     training_ok;
+    reg     loss_ok;
+    integer frames_before = 0;
+    integer idle_before = 0;
+    integer checked_before = 0;
+    integer trained_falls = 0;
+    integer falls_before;
+    integer loss_count;
+
+    always @(negedge link_trained)
+        trained_falls = trained_falls + 1;
+
+    task wait_settled;
+        begin
+            fork
+                begin
+                    wait (link_trained);
+                    while (words_checked < checked_before + SETTLE_WORDS)
+                        @(posedge clk);
+                end
+                #(TIMEOUT_PS);
+            join_any
+            disable fork;
+        end
+    endtask
+
+    task check_trained(input [63:0] start, input [63:0] finish);
+        begin
+            if (!link_trained) begin
+                $display("FAIL %0t link_trained never asserted", $time);
+                count_check(training_group, 1'b0);
+            end else begin
+                training_ok = finish - start >= training_least && finish - start <= training_most;
+                count_check(training_group, training_ok);
+                if (!training_ok)
+                    $display("FAIL training took %0d words, expected %0d to %0d", finish - start,
+                             training_least, training_most);
+            end
+            $display("trained after %0d words, %0d frames sent", finish - start, frames_sent);
+
+            -> finish_checks;
+            #1;
+            count_check(stream_group, stream_errors == 0 &&
+                                      (frame_length == 0 ? idle_received - idle_before > 1000
+                                                         : frames_received - frames_before >= 3));
+            $display("received %0d frames and %0d idle words, %0d errors", frames_received - frames_before,
+                     idle_received - idle_before, stream_errors);
+        end
+    endtask
 
     initial begin
         open_group("placement");
@@ -302,36 +399,54 @@ module tb_link_phy #(
         training_group = group_now;
         open_group("stream");
         stream_group = group_now;
+        open_group("loss");
+        loss_group = group_now;
 
-        fork
-            begin
-                wait (link_trained);
-                while (words_checked < SETTLE_WORDS)
-                    @(posedge clk);
-            end
-            #(TIMEOUT_PS);
-        join_any
-        disable fork;
+        wait_settled;
+        check_trained(release_cycle, trained_cycle);
 
-        if (!link_trained) begin
-            $display("FAIL %0t link_trained never asserted", $time);
-            count_check(training_group, 1'b0);
-        end else begin
-            training_ok = trained_cycle - release_cycle >= training_least &&
-                          trained_cycle - release_cycle <= training_most;
-            count_check(training_group, training_ok);
-            if (!training_ok)
-                $display("FAIL training took %0d words, expected %0d to %0d", trained_cycle - release_cycle,
-                         training_least, training_most);
+        if (loss_words > 0) begin
+            // SHORT RUN
+            // Wait a loss count after the run, far beyond the latency to
+            // link_trained, before looking for a drop.
+            falls_before = trained_falls;
+            fill_sent    = 0;
+            fill_left    = short_run;
+            wait (fill_sent == short_run);
+            repeat (loss_words) @(posedge sclk);
+
+            loss_ok = link_trained && trained_falls == falls_before && fill_received == short_run;
+            count_check(loss_group, loss_ok);
+            $display("%0s link_trained held over %0d words without an idle word, %0d fill words received",
+                     loss_ok ? "pass" : "FAIL", short_run, fill_received);
+
+            // LOST IDLE WORDS
+            // The fill goes on until link_trained falls, or up to twice the
+            // loss count. The count at the fall includes the word being sent,
+            // so a whole loss count of words needs one more.
+            fill_sent = 0;
+            fill_left = 2 * loss_words;
+            fork
+                @(negedge link_trained);
+                wait (fill_left == 0);
+            join_any
+            disable fork;
+            loss_count = fill_sent;
+            fill_left  = 0;
+
+            loss_ok = !link_trained && loss_count > loss_words && loss_count <= loss_words + loss_allowance;
+            count_check(loss_group, loss_ok);
+            $display("%0s link_trained fell after %0d words without an idle word, expected %0d to %0d",
+                     loss_ok ? "pass" : "FAIL", loss_count, loss_words + 1, loss_words + loss_allowance);
+
+            // RETRAINING
+            frames_before  = frames_received;
+            idle_before    = idle_received;
+            checked_before = words_checked;
+            wait_settled;
+            check_trained(lost_cycle, retrained_cycle);
         end
-        $display("trained after %0d words, %0d frames sent", trained_cycle - release_cycle, frames_sent);
 
-        -> finish_checks;
-        #1;
-        count_check(stream_group, stream_errors == 0 && (frame_length == 0 ? idle_received > 1000
-                                                                            : frames_received >= 3));
-        $display("received %0d frames and %0d idle words, %0d errors", frames_received, idle_received,
-                 stream_errors);
         report_and_finish;
     end
 

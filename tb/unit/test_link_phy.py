@@ -14,6 +14,8 @@ MARGIN_STEPS = 2                    # placement limit of the specification, Trai
 TRAINING_WORDS = {10: 137_512, 8: 137_254}
 RETRY_WORDS = 1_045                 # one more watch of the placed taps
 SURE_GAP = 13                       # shortest idle gap that always marks a good step
+LOSS_WORDS = 1_023                  # words without an idle word before a receiver retrains
+SHORT_RUN = 1_022                   # one word short of the loss
 SIM_TIMEOUT = 900
 
 RING_FRAME = 751
@@ -62,7 +64,20 @@ def eye_centres(phase):
     return centres
 
 
-def write_settings(path, pairs, phase, traffic):
+# The specification gives no latency from the line to link_trained. The last fill word of
+# the loss is at the IDDRX2F input within 2 words of its start (4 bits, then phase, zone and tap
+# under 4.9 ns), in its outputs 1.5 words later, and then passes seven registers to trained. The
+# synchronizer and link_trained add up to three core cycles (4.5 words), 15 words in all.
+LOSS_ALLOWANCE = 16
+
+# traffic of ring_gap_17 and fb_gap_71
+LOSS_CASES = {
+    "loss_ring": (8, 1163, [("F", 1, RING_FRAME, 17)]),
+    "loss_fb": (10, 613, [("F", 1, FB_FRAME, 71)]),
+}
+
+
+def write_settings(path, pairs, phase, traffic, loss=False):
     # Short gaps over the last watch hold training back by their length and two retries at most.
     least = TRAINING_WORDS[pairs]
     short_gaps = sum(segment[1] * (segment[2] + segment[3]) for segment in traffic
@@ -75,6 +90,8 @@ def write_settings(path, pairs, phase, traffic):
         lines.append(f"P {pair} {pair_phase} {len(centres)} " + " ".join(str(c) for c in centres))
     for segment in traffic:
         lines.append(" ".join(str(field) for field in segment))
+    if loss:
+        lines.append(f"L {LOSS_WORDS} {LOSS_ALLOWANCE} {SHORT_RUN}")
     (path / "settings.txt").write_text("\n".join(lines) + "\n")
 
 
@@ -85,5 +102,16 @@ def test_link_training(unit, case):
     workdir = BUILD / unit / case
     workdir.mkdir(parents=True, exist_ok=True)
     write_settings(workdir, pairs, phase, traffic)
+    command = build(unit, "tb_link_phy", SOURCES, parameters=[f"PAIRS={pairs}"])
+    simulate(command, workdir, [f"dir={workdir}"], timeout=SIM_TIMEOUT)
+
+
+@pytest.mark.parametrize("case", list(LOSS_CASES))
+@pytest.mark.parametrize("unit", [pytest.param("link_phy", marks=absent_mark(UNIT_SOURCES))])
+def test_idle_loss(unit, case):
+    pairs, phase, traffic = LOSS_CASES[case]
+    workdir = BUILD / unit / case
+    workdir.mkdir(parents=True, exist_ok=True)
+    write_settings(workdir, pairs, phase, traffic, loss=True)
     command = build(unit, "tb_link_phy", SOURCES, parameters=[f"PAIRS={pairs}"])
     simulate(command, workdir, [f"dir={workdir}"], timeout=SIM_TIMEOUT)

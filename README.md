@@ -32,10 +32,10 @@ access, weight loads, readout and flash updates.
 | `make synth`, `make pnr`, `make pack` | whole-design synthesis, place and route (grade 8 and seed 2 by default, `TOP_SPEED=7`, `TOP_SEED=N`), bitstream |
 | `make flash-image` | the 16 MiB configuration flash image from the bitstream, with its layout check |
 | `python3 tb/top/run_xprop.py`, `python3 tb/top/run_netlist.py` | four-state run after reset, smoke test of the synthesized netlist |
-| `make release` | every full-size result from committed files, with the release criterion |
+| `make release` | every full-size result from committed files, with the release criterion (1 hour 59 minutes for release run C on 15 cores) |
 | `make coverage` | line coverage of the unit, board and ring testbenches together, and of the board and ring testbenches alone |
 | `make link-test` | the link training cases of the unit testbench |
-| `make full-length` | three full-length seconds of one board side by side (about an hour), judged against the stated rates |
+| `make full-length` | three full-length seconds of one board side by side (about 36 minutes each in release run C), judged against the stated rates |
 
 CI runs `.ci/run`, which installs what it uses and calls `make test PYTHON=/usr/bin/python3`.
 
@@ -43,7 +43,8 @@ CI runs `.ci/run`, which installs what it uses and calls `make test PYTHON=/usr/
 
 Release 1.0 is commit 89f57a6. `make release` in a clean clone of it (release run C,
 `runs/release.md`) and `.ci/run` in another (`runs/ci.md`) made the figures below, unless a
-row names another record. Commits after 89f57a6 change only documents and run records.
+row names another record. Commits after 89f57a6 change only documents, run records and the
+link training bench, which gained two cases on the unchanged RTL.
 
 | Item | State | Record |
 |---|---|---|
@@ -54,7 +55,7 @@ row names another record. Commits after 89f57a6 change only documents and run re
 | Murphi models of ring join and control replay, 28 s and 104 s; 22 broken variants fail | passing in run C (`make model`) | `doc/protocol_models.rst` |
 | Full-width RTL of every unit and the top level, lint-clean | passing in CI | `rtl/` |
 | Unit testbenches against the model (correlator, beamformer, ring path, filterbank deframer, timebase) and of the flash controller against a flash model, 23 cases | passing in CI and in the coverage step of run C | `tb/unit` |
-| Link training testbench (`link_phy` at bit level against an eye of known centre), 11 cases | passing in CI | `runs/link-training.md` |
+| Link training testbench (`link_phy` at bit level against an eye of known centre), 13 cases, two of them a locked link that loses its idle words and retrains | passing in CI; the loss cases were added after 89f57a6 and found that a link drops after 1,023 words without an idle word, not 1,024 (review row 40) | `runs/link-training.md` |
 | Single-board testbench, all 23 cases in both clock modes, among them the replays of the protocol counterexamples (`stale_entry`, `mid_second_release`, `jump_forward`, `jump_back`, `ctrl_reset_in_flight`, `session_reboot`), the control-port cases (`ctrl_frames` 1,504, `ctrl_arms` 1,135, `ctrl_limits` 239 checks) and five 160 MHz cases | every case passing in run C, 27,560 checks; 17 of them in CI | `runs/release.md`, `runs/ci.md` |
 | Eight-board ring testbench, `base` (station beamlets and the 96 x 96 matrix of four subbands against the model) 7,400 checks, `mode160` (the same in 160 MHz mode) 6,274 | passing in run C, outside CI | `runs/tb-ring.md` |
 | Eight-board ring testbench, `ring_loss` (cable into board 3 cut for 2.4 seconds, link A of board 5 lost for a second, both retrained and rejoined), 11,692 checks | passing in run C, outside CI | `runs/tb-ring.md` |

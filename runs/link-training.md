@@ -72,3 +72,33 @@ Not run or not covered: two returns one pass apart, which still split the eye (R
 issue 3); any board or ring testbench case that trains a ring input during a return; the
 coverage run, which leaves this bench out; training in 160 MHz mode, where no ring gap is
 shorter than 13 words; a real DELAYF, whose step is assumed to be 25 ps.
+
+## Loss of idle words on a locked link
+
+The cases `loss_ring` and `loss_fb` train a link with the traffic of `ring_gap_17` and
+`fb_gap_71`, then send runs of a fill word without an idle word, on the RTL of 89f57a6. No
+earlier bench reached the branch of `link_phy.v` that drops a locked link, and no recorded
+coverage run counts it. Both cases pass with `python3 -m pytest tb/unit/test_link_phy.py -k
+loss`:
+
+```
+pass link_trained held over 1022 words without an idle word, 1022 fill words received
+pass link_trained fell after 1035 words without an idle word, expected 1024 to 1039
+group loss: 2 passed, 0 failed
+```
+
+The fall counts are 1,035 and 1,036 fill words sent, about 12 words of latency from the pins
+through the synchronizer, within the 16 allowed. After the loss each link retrained in exactly
+the specified time (137,254 words on 8 pairs, 137,512 on 10).
+
+A first version of the cases, written against the specification's 1,024 words, showed in a
+probe run that a run of 1,023 words already drops the link: the 10-bit count is tested at its
+end. The specification now gives 1,023 (review row 40), and the cases hold 1,022 words and
+expect the drop after 1,023. With the held run set to 1,023 the case fails:
+
+```
+FAIL link_trained held over 1023 words without an idle word, 1022 fill words received
+FAIL link_trained fell after 2046 words without an idle word, expected 1024 to 1039
+```
+
+With the expected loss set to 1,324 and to 724 words, the fall check failed as well.

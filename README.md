@@ -73,7 +73,7 @@ link training bench, which gained two cases on the unchanged RTL.
 | Line coverage of the RTL by the board and ring testbenches (90% required) | 95.3% (3,797 of 3,986 lines), 97.7% with the unit testbenches, in run C; below 90% at the top level: `crc32.v`, `crc32_next.v` and `flash_ctrl.v` (known issue 8) | `runs/coverage.md` |
 | Interface budgets from the routed design (`flow/io_budget.py`) | every margin positive on every seed that met, assumed figures marked | `doc/timing_budgets.rst` |
 | Planted faults caught by the checks (4 rows, one of them in the LPF) | passing in CI | `tests/cases/planted_bugs.tsv` |
-| CI time, aimed at twenty minutes | 1,199 s for the clean-clone run of 89f57a6 (known issue 4) | `runs/ci.md` |
+| CI time, aimed at twenty minutes | 943 s for the clean-clone run of 6f6aab5 on an idle machine, 1,199 s for 89f57a6 beside the release run (known issue 4) | `runs/ci.md` |
 
 ## Known issues
 
@@ -107,10 +107,10 @@ link training bench, which gained two cases on the unchanged RTL.
    a seat return and a late-frame return, and passes on the release RTL (1,226 checks, run
    C). On the one-pass receiver it also passed, and a traced run placed the taps after the
    seat return 4 to 8 taps from the nearest bad tap, against 31 to 33 (`runs/tb-board.md`).
-4. CI time: the clean-clone run of 89f57a6 took 1,199 s, at the twenty minutes aimed at,
-   beside release run C on the same machine (`runs/ci.md`). The CI of the commit before,
-   94685a5, took 1,411 s. Synthesis and the build check set the time (997 s together in the
-   run of 89f57a6), and on a slower or busier machine the time goes above twenty minutes.
+4. CI time: the clean-clone run of 6f6aab5 took 943 s on an idle machine, and that of
+   89f57a6 1,199 s beside release run C (`runs/ci.md`). The CI of 94685a5 took 1,411 s.
+   Synthesis and the build check set the time (829 s together in the run of 6f6aab5), so on
+   a slower or busier machine the time goes above twenty minutes.
    Verilator threads and router2 were tried earlier and did not help. CI packs the design
    with `--timing-allow-fail`, which it prints, so its bitstream does not prove timing.
 5. The ring testbench runs the station with locked oscillators of one phase, equal cable

@@ -250,7 +250,7 @@ Status codes
    * - 8
      - ``RANGE``
      - weight with I^2 + Q^2 > 2^30, grid exponent above 3, slot above 191,
-       protected flash address
+       ``DC_SLOT`` from 192 to 254 or above 255, protected flash address
    * - 9
      - ``IN_RESET``
      - the domain behind the register is in reset, or a core register gave
@@ -442,6 +442,13 @@ disabled.
      -
      - [0] the bank of ``CORR_COMPLETE`` is complete and not yet reused,
        [1] disturbed, [2] bank, [7:4] epoch
+   * - ``0032``
+     - ``DC_SLOT``
+     - RW
+     - 255
+     - [7:0] slot whose samples the DC-offset sums take from the next second
+       on, 0 to 191, or 255 for none. Set to 255 only at configuration, kept
+       across a core reset.
    * - ``0040``, ``0041``
      - ``MAC_HI``, ``MAC_LO``
      - RW
@@ -539,6 +546,29 @@ disabled.
      - R
      -
      - sum i = 2 slot + pol, w 0 low, 1 high, in grid units squared
+   * - ``4A000`` + 40 bank + 4 path + w
+     - ``PATH_STATS``
+     - R
+     -
+     - path 0 to 11. w 0: [25:0] overflow count. w 1 and 2: DC-offset sum of
+       I and of Q, 30 bits, sign-extended. w 3 has no register.
+   * - ``4A030`` + 40 bank
+     - ``STATS_DC_SLOT``
+     - R
+     -
+     - [7:0] slot that the bank's DC-offset sums took, 255 for none
+   * - ``4A031`` + 40 bank, ``4A032`` + 40 bank
+     - ``BLOCKS_SUMMED_A``, ``_B``
+     - R
+     -
+     - [17:0] blocks of the bank's second with link A (B) valid
+   * - ``4A033`` + 40 bank
+     - ``BEAMLET_POWER_SETS``
+     - R
+     -
+     - weight-set numbers of the frames summed into ``BEAMLET_POWER`` bank
+       ``bank``: [7:0] first frame, [15:8] last frame, [16] a frame of the
+       second carried another number than the first, [17] no frame summed
 
 Arm rules
 ~~~~~~~~~
@@ -720,6 +750,28 @@ Requests that meet
        bit 0 clears. The host reads ``CORR_COMPLETE`` and ``CORR_FLAGS``
        before and after a readout and keeps the data only if both are
        unchanged and bit 0 is set.
+   * - ``DC_SLOT`` write and the tick of block 0 of a second
+     - The tick latches the value that the register holds before the core
+       cycle of the write. A write that reaches the core before the tick of
+       block ``(S, 0)`` is summed in second ``S``. A write in the same core
+       cycle or later, including one in the last block of ``S - 1`` that
+       reaches the core after the tick, is summed from ``S + 1``, and the bank
+       of ``S`` reports the old slot. The host reads ``STATS_DC_SLOT`` with
+       the bank rather than assuming a second.
+   * - ``PATH_STATS`` read and the restart of its bank
+     - The bank of second ``S`` restarts with the first block of ``S + 2``,
+       each path word at its first sample of that block. A read returns the
+       word as it is in that cycle, old or new. ``CORR_FLAGS`` bit 0 clears
+       at the first tick of ``S + 2``, before the first issue, so the host's
+       check of ``CORR_COMPLETE`` and ``CORR_FLAGS`` after the readout
+       rejects it.
+   * - Core reset in mid-second
+     - The counts, the blocks summed, the weight-set numbers and the issue
+       pipeline of both banks are cleared, and ``DC_SLOT`` and its latched
+       copy are kept. The second of the reset is disturbed (specification,
+       "Epoch and disturbed seconds"), the epoch moves on, and the first
+       whole second after the board seats again is summed with the kept
+       ``DC_SLOT``.
    * - Two control requests to one register
      - Requests are executed one at a time in arrival order, each whole.
    * - Flash command and reboot

@@ -976,6 +976,70 @@ Power statistics
 Both banks complete at the same time as the correlator bank of their second
 and read out the same way.
 
+Overflow and DC-offset counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The station monitors receiver overflow and DC offset (station architectural
+design document, section 4.5). The board sees subbands, not ADC samples, so
+both are defined on the 12-bit samples that the aligner issues to the lanes
+and to the subband power, with a zero sample for an invalid link.
+
+- Overflow count, per local path and second: the number of samples of the
+  path, over all 192 slots, with ``abs(I) >= 2047`` or ``abs(Q) >= 2047``
+  (codes -2048, -2047 and +2047). A sample with both parts at full scale
+  counts once, and codes +/-2,046 are not counted. Both symmetric and
+  asymmetric clipping of the filterbank output therefore count.
+- DC-offset sums, per local path and second: the signed sums of I and of Q
+  of the path's samples in the DC slot. The slot map is the filterbank's, so
+  the host names the slot that carries subband 0 in ``DC_SLOT``. The sums
+  measure the offset only while that slot carries subband 0. ``DC_SLOT`` = 255
+  means none, for a beam that leaves subband 0 out: nothing is summed and the
+  bank reports slot 255, so an unmeasured offset is never read as zero.
+- Blocks summed, per link and second: the number of seated blocks of the
+  second for which the link was valid, so that the host can form a mean
+  after a loss. An invalid link feeds zero samples, which add nothing to
+  either count.
+- Weight-set numbers, per beamlet power bank: the number carried by the
+  first frame summed into the bank in its second, the number of the last
+  such frame, and a bit set when any frame of the second carried a number
+  other than the first. The host takes the exponent ``e`` that divides the
+  bank from the set it names (see "Requantizer and statistics").
+
+The core latches ``DC_SLOT`` at the tick of block 0 of each second, and the
+bank of that second stores the slot that it summed. A write that reaches the
+core after that tick, or in the same core cycle, is used from the next second.
+
+Widths follow from the longest second, 195,313 blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Largest magnitude in a second
+     - Width
+   * - Overflow count
+     - 195,313 x 192 = 37,500,096
+     - 26 bits, unsigned
+   * - DC-offset sum of I or Q
+     - 195,313 x 2,048 = 400,001,024 (code -2048 in every block)
+     - 30 bits, signed
+   * - Blocks summed
+     - 195,313
+     - 18 bits, unsigned
+
+None of them saturates or wraps. The counts use the block context of the
+subband power: two banks by second parity, the same epoch and second tag,
+only seated blocks, and a bank is restarted by the first block of second
+``S + 2``. The restart of a bank is decided at the tick that opens the block,
+at least three core cycles before its first issue. A core reset clears the
+counts and their pipeline, like the other statistics, and keeps ``DC_SLOT``
+and its latched copy, which are set to 255 only at configuration, like the
+weights and select slots. The counts complete with the correlator bank of
+their second and are read out the same way. A word of a bank is read as it
+stands in that cycle, so a read while the bank restarts returns either the
+old second's value or the new second's first sums, and the host's check of
+``CORR_COMPLETE`` and ``CORR_FLAGS`` around the readout rejects both.
+
 Requantizer and beamlet packets
 -------------------------------
 
@@ -1102,6 +1166,11 @@ recorded in ``runs/``.
      - 3,000
      - 22
      - 16
+   * - Overflow and DC-offset counts
+     - 1
+     - 1,200
+     - 0
+     - 0
    * - Gigabit port with UDP framing
      - 3
      - 7,500
@@ -1114,7 +1183,7 @@ recorded in ``runs/``.
      - 0
    * - Total (device: 83,640 LUTs, 208 EBR, 156 multipliers)
      -
-     - 50,000
+     - 51,200
      - 151
      - 88
 
@@ -1127,6 +1196,11 @@ The grid exponents add three EBRs. The beamformer keeps both banks in a
 512 x 2 memory read by the core (its read-back copy is in LUT RAM), and the
 composer latches both banks for 32 ticks in 8,192 x 4 bits, two 8,192 x 2
 tiles.
+
+The overflow and DC-offset counts hold 12 x (26 + 2 x 30) + 2 x 18 bits a
+bank with the DC slot and the weight-set numbers, about 2,200 flip-flops for
+both banks. Each count is one carry chain that adds every other core cycle,
+so they take no EBR or multiplier.
 
 A correlator cell has 2 banks x 4 subbands x 96 columns of 90-bit words
 (42 + 42 + 6), 768 x 90 bits in five 1,024 x 18 EBRs. At 384 products a block

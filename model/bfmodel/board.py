@@ -5,7 +5,7 @@ from .beamformer import local_partial
 from .correlator import Correlator
 from .frames import GROUPS, SUBBANDS, fb_frame_accepted, pack_ring_frame, unpack_fb_frame
 from .packets import Packetizer
-from .stats import BeamletPower, SubbandPower
+from .stats import NO_SLOT, BeamletPower, PathCounts, SubbandPower
 from .timebase import second_length
 
 # REGISTERS
@@ -27,6 +27,7 @@ ARMED_SECOND = 0x0026
 DISARM = 0x0028
 CORR_COMPLETE = 0x0030
 CORR_FLAGS = 0x0031
+DC_SLOT = 0x0032
 OUTPUT_ENABLE = 0x0049
 WEIGHT = 0x1000
 GRID_EXPONENT = 0x1C00
@@ -36,13 +37,23 @@ VALID_COUNT = 0x10000
 CORRELATION = 0x20000
 SUBBAND_POWER = 0x40000
 BEAMLET_POWER = 0x48000
+PATH_STATS = 0x4A000
+STATS_DC_SLOT = 0x4A030
+BLOCKS_SUMMED_A = 0x4A031
+BLOCKS_SUMMED_B = 0x4A032
+BEAMLET_POWER_SETS = 0x4A033
+STATS_BANK = 0x40
 
 STATUS = {"OK": 0, "BAD_SESSION": 1, "BAD_REQUEST": 2, "BAD_ADDRESS": 3, "READ_ONLY": 4, "ARMED": 5,
           "LATE": 6, "BUSY": 7, "RANGE": 8, "IN_RESET": 9, "UNSEATED": 10}
 READ_ONLY_ADDRESSES = ({TIME_SECOND, TIME_BLOCK, EPOCH, INPUT_STATE, CRC_ERRORS, CRC_ERRORS + 1, CRC_ERRORS + 2,
                         ARM_STATUS, ARMED_SECOND, ARMED_SECOND + 1, CORR_COMPLETE, CORR_FLAGS}
                        | {WEIGHT_ACTIVE + 256 * path + slot for path in range(12) for slot in range(192)}
-                       | {GRID_EXPONENT_ACTIVE + slot for slot in range(192)})
+                       | {GRID_EXPONENT_ACTIVE + slot for slot in range(192)}
+                       | {PATH_STATS + STATS_BANK * bank + 4 * path + w
+                          for bank in range(2) for path in range(12) for w in range(3)}
+                       | {base + STATS_BANK * bank for bank in range(2)
+                          for base in (STATS_DC_SLOT, BLOCKS_SUMMED_A, BLOCKS_SUMMED_B, BEAMLET_POWER_SETS)})
 ARM_LEAD = 64
 KINDS = ("weights", "select")
 COUNTER_LIMIT = 0xFFFFFFFF
@@ -160,6 +171,9 @@ class Board:
         self.correlator = Correlator()
         self.subband = SubbandPower()
         self.beamlet = BeamletPower()
+        self.counts = PathCounts()
+        self.dc_slot = NO_SLOT
+        self.dc_slot_latched = NO_SLOT
         self.packetizer = Packetizer(self.mode200, timeline.length)
 
         self.seated = None
@@ -198,6 +212,10 @@ class Board:
             self.sat_count = 0
         elif address == OUTPUT_ENABLE:
             self.output_enable = data & 3
+        elif address == DC_SLOT:
+            if 192 <= data < NO_SLOT or data > NO_SLOT:
+                return "RANGE"
+            self.dc_slot = data
         elif address in (WEIGHT_SET_NUMBER, SELECT_SET_NUMBER):
             kind = "weights" if address == WEIGHT_SET_NUMBER else "select"
             if self.armed[kind] is not None:
@@ -288,6 +306,8 @@ class Board:
             return 0 if second is None else second & COUNTER_LIMIT
         if address == CORR_FLAGS:
             return self.correlator.flags()
+        if address == DC_SLOT:
+            return self.dc_slot
         for base, bank in ((GRID_EXPONENT, self.idle["weights"]), (GRID_EXPONENT_ACTIVE, self.active["weights"])):
             if base <= address < base + 192:
                 return int(self.exponent[bank, address - base])
@@ -312,7 +332,23 @@ class Board:
         if BEAMLET_POWER <= address < BEAMLET_POWER + 0x1000 and (address - BEAMLET_POWER) & 0x7FF < 768:
             offset = address - BEAMLET_POWER
             return _split(int(self.beamlet.value[offset >> 11, (offset & 0x7FF) >> 1]), offset & 1)
+        if PATH_STATS <= address < PATH_STATS + 2 * STATS_BANK:
+            bank, word = divmod(address - PATH_STATS, STATS_BANK)
+            if word < 48 and word & 3 != 3:
+                return int(self.counts.value[bank, word >> 2, word & 3]) & 0xFFFFFFFF
+            if word == STATS_DC_SLOT - PATH_STATS:
+                return self.counts.slot[bank]
+            if word in (BLOCKS_SUMMED_A - PATH_STATS, BLOCKS_SUMMED_B - PATH_STATS):
+                return int(self.counts.blocks[bank, word - (BLOCKS_SUMMED_A - PATH_STATS)])
+            if word == BEAMLET_POWER_SETS - PATH_STATS:
+                return self.beamlet.sets[bank]
         raise KeyError(f"no readable register at {address:#x}")
+
+    # The model has no core reset of its own, so a testbench that resets the
+    # core calls this at the last tick before the reset and emulates the rest.
+    def reset_statistics(self):
+        self.counts.clear()
+        self.beamlet.clear_sets()
 
     def load_active(self, weight_i, weight_q, number=0, slots=None, select_number=0, exponent=0):
         """Put a bank straight into the active side, for tests that need no arm."""
@@ -341,6 +377,8 @@ class Board:
         previous = self.label
         self.label = self.last_tick = label
         second, block = self.timeline.timestamp(label)
+        if block == 0:
+            self.dc_slot_latched = self.dc_slot
         for kind_name in KINDS:
             if self.armed[kind_name] is not None and second >= self.armed[kind_name]:
                 self.active[kind_name] ^= 1
@@ -383,6 +421,7 @@ class Board:
                             "select_set": self.select_number[select], "label": label,
                             "samples_i": x_i[:, slots].T.copy(), "samples_q": x_q[:, slots].T.copy()}
         self.subband.add_block(second, self.epoch, x_i, x_q)
+        self.counts.add_block(second, self.epoch, x_i, x_q, self.dc_slot_latched, valid)
 
         frame = self._send(tick - 2 - 2 * self.position, upstream)
 
@@ -529,7 +568,7 @@ class Board:
             frame["exponent"], frame["grid_lost"] = partial["exponent"], True
 
         self._issue(T, block_index, own, upstream if up_valid else None)
-        self.beamlet.add_block(own["second"], own["epoch"], sums_i, sums_q)
+        self.beamlet.add_block(own["second"], own["epoch"], sums_i, sums_q, weight_set)
         if k == size - 1:
             if frame["grid_lost"]:
                 out_i, out_q = np.zeros(384, np.int64), np.zeros(384, np.int64)
@@ -599,7 +638,8 @@ class Board:
         self.completed[done] = {
             "correlator": self.correlator.complete(done, flagged),
             "subband": dict(self.subband.snapshot(done), disturbed=flagged),
-            "beamlet": dict(self.beamlet.snapshot(done), disturbed=flagged)}
+            "beamlet": dict(self.beamlet.snapshot(done), disturbed=flagged),
+            "counts": dict(self.counts.snapshot(done), disturbed=flagged)}
 
 
 def _split(value, high):

@@ -56,6 +56,13 @@ def write_outputs(run, outdir):
                         f"{int(bank['intact'])}")
                 _write(os.path.join(outdir, f"{name}_b{k}_s{second}.txt"),
                        [head] + [str(int(v)) for v in bank["value"].ravel()])
+            counts = banks["counts"]
+            head = (f"P {second} {counts['bank']} {counts['epoch']} {int(counts['disturbed'])} "
+                    f"{int(counts['intact'])} {counts['dc_slot']} {counts['blocks'][0]} {counts['blocks'][1]} "
+                    f"{banks['beamlet']['sets']:05X}")
+            body = [f"{int(o)} {int(i)} {int(q)}"
+                    for o, i, q in zip(counts["overflow"], counts["dc_i"], counts["dc_q"])]
+            _write(os.path.join(outdir, f"counts_b{k}_s{second}.txt"), [head] + body)
 
     for k, writes in run.config.items():
         lines = []

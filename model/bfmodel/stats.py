@@ -2,6 +2,11 @@ import numpy as np
 
 from .arith import make_tag
 
+NO_SLOT = 255
+OVERFLOW_CODE = 2047
+MIXED_SETS = 1 << 16
+NO_FRAME = 1 << 17
+
 
 class BankHistory:
     def __init__(self):
@@ -59,8 +64,77 @@ class SubbandPower(TaggedAccumulator):
 class BeamletPower(TaggedAccumulator):
     def __init__(self):
         super().__init__((384,))
+        self.sets = [NO_FRAME, NO_FRAME]
+        self.sets_tag = [-1, -1]
 
-    def add_block(self, second, epoch, s_i, s_q):
+    def add_block(self, second, epoch, s_i, s_q, weight_set=None):
         s_i = np.asarray(s_i, np.int64)
         s_q = np.asarray(s_q, np.int64)
         self.add(second, epoch, s_i * s_i + s_q * s_q)
+        if weight_set is not None:
+            self._add_set(second, epoch, weight_set)
+
+    # Weight-set numbers of the frames summed: [7:0] first, [15:8] last,
+    # [16] another number than the first, [17] no frame summed.
+    def _add_set(self, second, epoch, weight_set):
+        bank = second & 1
+        tag = make_tag(epoch, second)
+        number = weight_set & 0xFF
+        word = self.sets[bank]
+        if self.sets_tag[bank] != tag or word & NO_FRAME:
+            self.sets[bank] = number | (number << 8)
+        else:
+            mixed = bool(word & MIXED_SETS) or number != word & 0xFF
+            self.sets[bank] = (word & 0xFF) | (number << 8) | (MIXED_SETS if mixed else 0)
+        self.sets_tag[bank] = tag
+
+    def clear_sets(self):
+        self.sets = [NO_FRAME, NO_FRAME]
+        self.sets_tag = [-1, -1]
+
+    def snapshot(self, second):
+        return dict(super().snapshot(second), sets=self.sets[second & 1])
+
+
+# Per path of each bank: overflow count, DC-offset sums of I and of Q. Per
+# bank: the DC slot summed and the blocks summed of links A and B.
+class PathCounts(TaggedAccumulator):
+    def __init__(self):
+        super().__init__((12, 3))
+        self.blocks = np.zeros((2, 2), np.int64)
+        self.blocks_tag = np.full(2, -1, np.int64)
+        self.slot = [NO_SLOT, NO_SLOT]
+
+    def add_block(self, second, epoch, x_i, x_q, slot, links):
+        x_i = np.asarray(x_i, np.int64)
+        x_q = np.asarray(x_q, np.int64)
+        counts = np.zeros((12, 3), np.int64)
+        counts[:, 0] = ((np.abs(x_i) >= OVERFLOW_CODE) | (np.abs(x_q) >= OVERFLOW_CODE)).sum(axis=1)
+        if slot != NO_SLOT:
+            counts[:, 1] = x_i[:, slot]
+            counts[:, 2] = x_q[:, slot]
+        self.add(second, epoch, counts)
+
+        bank = second & 1
+        tag = make_tag(epoch, second)
+        valid = np.asarray(links, bool).astype(np.int64)
+        self.blocks[bank] = valid if self.blocks_tag[bank] != tag else self.blocks[bank] + valid
+        self.blocks_tag[bank] = tag
+        self.slot[bank] = slot
+
+    # A core reset clears the counts of both banks. The stored slots read
+    # as none, so that cleared sums are never taken for a measured offset.
+    def clear(self):
+        self.value[:] = 0
+        self.tag[:] = -1
+        self.blocks[:] = 0
+        self.blocks_tag[:] = -1
+        self.slot = [NO_SLOT, NO_SLOT]
+
+    def snapshot(self, second):
+        out = self.history.header(second)
+        bank = second & 1
+        out.update(overflow=self.value[bank, :, 0].copy(), dc_i=self.value[bank, :, 1].copy(),
+                   dc_q=self.value[bank, :, 2].copy(), dc_slot=self.slot[bank],
+                   blocks=self.blocks[bank].copy())
+        return out

@@ -3,18 +3,22 @@ import json
 import numpy as np
 
 from .beamformer import grid_exponent, to_grid
-from .board import (ARM_SELECT, ARM_WEIGHTS, GRID_EXPONENT, OUTPUT_ENABLE, REQUANT_SHIFT, RING_CONFIG,
-                    SELECT_SET_NUMBER, SELECT_SLOTS, WEIGHT, WEIGHT_SET_NUMBER, EXCLUDED, USED, Timeline)
+from .board import (ARM_SELECT, ARM_WEIGHTS, DC_SLOT, GRID_EXPONENT, OUTPUT_ENABLE, REQUANT_SHIFT,
+                    RING_CONFIG, SELECT_SET_NUMBER, SELECT_SLOTS, WEIGHT, WEIGHT_SET_NUMBER, EXCLUDED, USED,
+                    Timeline)
 from .frames import flip_bit, pack_fb_frame
 from .ring import CORRUPT_BIT, CORRUPT_WORD, Ring
-from .stimulus import Stimulus, Tone, path_phases, random_weights, steering_weights, unit_weights, zero_weights
+from .stimulus import SAMPLE_MAX, SAMPLE_MIN, Stimulus, Tone, path_phases, random_weights, steering_weights, unit_weights, zero_weights
 
 DEFAULTS = {
     "ring_size": 8, "positions": None, "mode": 200, "start": [1, 0], "blocks": 64, "short": None,
     "seed": 1, "noise_rms": 1.0, "tones": [], "slot_map": 0, "epoch": 1, "input_state": "used",
     "requant_shift": 3, "weights": {"kind": "zero"}, "weight_set": 1,
     "select_slots": [0, 1, 2, 3], "select_set": 1, "arms": [], "faults": [], "disturbed": [], "slips": [],
+    "dc_slot": 255, "patches": [],
 }
+PATCH_DEFAULTS = {"boards": "all", "paths": "all", "slots": "all", "seconds": None, "blocks": None,
+                  "i": None, "q": None, "add_i": 0, "add_q": 0}
 LINKS = {"a": 0, "b": 1}
 FAULT_KINDS = ("drop", "corrupt", "time")
 
@@ -50,6 +54,45 @@ def normalize(case):
     for slip in out["slips"]:
         if slip["board"] not in out["positions"] or slip["blocks"] not in (-1, 1):
             raise ValueError(f"bad slip {slip}")
+    if not _integer(out["dc_slot"]) or not (0 <= out["dc_slot"] <= 191 or out["dc_slot"] == 255):
+        raise ValueError("dc_slot must be 0 to 191 or 255")
+    out["patches"] = [_patch(patch, size) for patch in out["patches"]]
+    return out
+
+
+def _integer(value):
+    return isinstance(value, int) and not isinstance(value, bool)
+
+
+def _integers(values, low, high):
+    return (isinstance(values, list) and len(values) > 0
+            and all(_integer(v) and low <= v <= high for v in values))
+
+
+def _patch(patch, size):
+    if not isinstance(patch, dict) or set(patch) - set(PATCH_DEFAULTS):
+        raise ValueError(f"bad patch {patch}")
+    out = dict(PATCH_DEFAULTS, **patch)
+    boards = out["boards"]
+    if not (boards == "all" or (_integer(boards) and 0 <= boards < size) or _integers(boards, 0, size - 1)):
+        raise ValueError(f"patch boards must be all, a position or a list of positions: {patch}")
+    if not (out["paths"] == "all" or _integers(out["paths"], 0, 11)):
+        raise ValueError(f"patch paths must be all or a list of local paths 0 to 11: {patch}")
+    if not (out["slots"] == "all" or _integers(out["slots"], 0, 191)):
+        raise ValueError(f"patch slots must be all or a list of slots 0 to 191: {patch}")
+    if not (out["seconds"] is None or _integers(out["seconds"], 0, 0xFFFFFFFF)):
+        raise ValueError(f"patch seconds must be null or a list of seconds: {patch}")
+    blocks = out["blocks"]
+    if not (blocks is None or (_integers(blocks, 0, 0x3FFFF) and len(blocks) == 2 and blocks[0] <= blocks[1])):
+        raise ValueError(f"patch blocks must be null or [first, last]: {patch}")
+    for name in ("i", "q"):
+        if not (out[name] is None or (_integer(out[name]) and SAMPLE_MIN <= out[name] <= SAMPLE_MAX)):
+            raise ValueError(f"patch {name} must be null or a code from -2048 to 2047: {patch}")
+    for name in ("add_i", "add_q"):
+        if not _integer(out[name]):
+            raise ValueError(f"patch {name} must be an integer: {patch}")
+    if out["i"] is None and out["q"] is None and out["add_i"] == 0 and out["add_q"] == 0:
+        raise ValueError(f"patch changes no sample: {patch}")
     return out
 
 
@@ -123,6 +166,12 @@ def slot_word(slots):
     return sum(slot << (8 * j) for j, slot in enumerate(slots))
 
 
+def case_stimulus(case):
+    tones = [Tone(t["amplitude"], t["slots"], t.get("paths"), t.get("phases"), t.get("phase_seed", 0),
+                  t.get("rate", 0.0)) for t in case["tones"]]
+    return Stimulus(case["seed"], case["noise_rms"], tones, case["patches"])
+
+
 class CaseRun:
     def __init__(self, case):
         self.case = normalize(case)
@@ -135,9 +184,7 @@ class CaseRun:
             slips.setdefault(slip["board"], []).append((self.timeline.index(*slip["at"]), slip["blocks"]))
         self.ring = Ring(case["ring_size"], self.timeline, case["positions"], epoch=case["epoch"],
                          input_state=state, slips=slips)
-        self.stimulus = Stimulus(case["seed"], case["noise_rms"], [
-            Tone(t["amplitude"], t["slots"], t.get("paths"), t.get("phases"), t.get("phase_seed", 0),
-                 t.get("rate", 0.0)) for t in case["tones"]])
+        self.stimulus = case_stimulus(case)
         self.fb_log = {(k, link): [] for k in case["positions"] for link in LINKS.values()}
         self.config = {k: [] for k in case["positions"]}
         self.fb_faults = {}
@@ -172,6 +219,9 @@ class CaseRun:
         for k in case["positions"]:
             writes = [(RING_CONFIG, k | ((size - 1) << 4) | (int(self.mode200) << 8)),
                       (REQUANT_SHIFT, case["requant_shift"])]
+            # 255 is the power-on value, so the register is written only for a chosen slot.
+            if case["dc_slot"] != 255:
+                writes.append((DC_SLOT, case["dc_slot"]))
             if k == size - 1:
                 writes.append((OUTPUT_ENABLE, 3))
             writes += weight_writes(*weight_banks(case["weights"], k, case))

@@ -31,13 +31,40 @@ class Tone:
         return out
 
 
+# Chosen samples set or offset after quantization, fields as in a case patch
+class Patch:
+    def __init__(self, boards="all", paths="all", slots="all", seconds=None, blocks=None, i=None, q=None,
+                 add_i=0, add_q=0):
+        self.boards = None if boards == "all" else set([boards] if isinstance(boards, int) else boards)
+        rows = np.arange(12) if paths == "all" else np.asarray(paths, np.int64)
+        columns = np.arange(192) if slots == "all" else np.asarray(slots, np.int64)
+        self.index = np.ix_(rows, columns)
+        self.seconds = None if seconds is None else set(seconds)
+        self.blocks = None if blocks is None else tuple(blocks)
+        self.i, self.q = i, q
+        self.add_i, self.add_q = add_i, add_q
+
+    def covers(self, board, second, block):
+        return ((self.boards is None or board in self.boards)
+                and (self.seconds is None or second in self.seconds)
+                and (self.blocks is None or self.blocks[0] <= block <= self.blocks[1]))
+
+    def apply(self, x_i, x_q):
+        for samples, code, offset in ((x_i, self.i, self.add_i), (x_q, self.q, self.add_q)):
+            if code is not None:
+                samples[self.index] = code
+            if offset:
+                samples[self.index] = np.clip(samples[self.index] + offset, SAMPLE_MIN, SAMPLE_MAX)
+
+
 class Stimulus:
     """Filterbank samples keyed by seed, board and timestamp, so any run length gives the same blocks."""
 
-    def __init__(self, seed, noise_rms=1.0, tones=()):
+    def __init__(self, seed, noise_rms=1.0, tones=(), patches=()):
         self.seed = seed
         self.noise_rms = float(noise_rms)
         self.tones = list(tones)
+        self.patches = [p if isinstance(p, Patch) else Patch(**p) for p in patches]
         self._last = (None, None)
 
     def board_samples(self, board, second, block, n=0):
@@ -50,6 +77,9 @@ class Stimulus:
         for tone in self.tones:
             field = field + tone.field(board, n)
         samples = quantize(field.real), quantize(field.imag)
+        for patch in self.patches:
+            if patch.covers(board, second, block):
+                patch.apply(*samples)
         self._last = (key, samples)
         return samples
 

@@ -22,9 +22,8 @@ from run_board import (BOARD_ID, DEST_IP, DEST_MAC, DEST_MAC_HI, DEST_PORTS, IMA
 from bfmodel.arith import make_tag  # noqa: E402
 from bfmodel.board import (ARM_STATUS, BEAMLET_POWER, CORRELATION, CRC_ERRORS, EPOCH, EXCLUDED,  # noqa: E402
                            INPUT_STATE, SAT_COUNT, SUBBAND_POWER, TIME_SECOND, VALID_COUNT, Timeline)
-from bfmodel.case import CaseRun, normalize  # noqa: E402
+from bfmodel.case import CaseRun, case_stimulus, normalize  # noqa: E402
 from bfmodel.gen import write_outputs  # noqa: E402
-from bfmodel.stimulus import Stimulus, Tone  # noqa: E402
 
 COVERAGE = run_board.COVERAGE
 BUILD = Path(os.environ.get("TB_RING_BUILD", REPO / "build" / ("coverage/tb_ring" if COVERAGE else "tb_ring")))
@@ -361,9 +360,7 @@ class RingBench:
     # product of the second was valid.
     def _check_model_matrix(self, run):
         checks = []
-        stimulus = Stimulus(self.case["seed"], self.case["noise_rms"], [
-            Tone(t["amplitude"], t["slots"], t.get("paths"), t.get("phases"), t.get("phase_seed", 0),
-                 t.get("rate", 0.0)) for t in self.case["tones"]])
+        stimulus = case_stimulus(self.case)
         for second in sorted(set(self.matrix_seconds)):
             length = self.timeline.length(second)
             matrix = np.zeros((SUBBANDS, COLUMNS, COLUMNS), complex)

@@ -276,6 +276,59 @@ the ring cases the frames that position 0 would judge in those ticks belong to
 blocks before the first seat, which no board sent. The unit testbench vectors
 keep their old form.
 
+Patched samples
+---------------
+
+Noise and tones seldom reach full scale, and never carry a DC offset of a
+chosen size, so a case can set chosen samples with its ``patches`` field.
+Each patch is a JSON object. The patches are applied in list order to the
+quantized noise and tones, before the filterbank frames are packed, so the
+RTL receives exactly the samples that the model counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+     - Default
+   * - ``boards``
+     - ``"all"``, a ring position or a list of positions
+     - ``"all"``
+   * - ``paths``
+     - ``"all"`` or a list of local paths, 0 to 11
+     - ``"all"``
+   * - ``slots``
+     - ``"all"`` or a list of slots, 0 to 191
+     - ``"all"``
+   * - ``seconds``
+     - a list of seconds, or null for every second
+     - null
+   * - ``blocks``
+     - ``[first, last]``, block indices within the second, both included,
+       or null for every block
+     - null
+   * - ``i``, ``q``
+     - a code from -2048 to 2047 that replaces the component, or null
+     - null
+   * - ``add_i``, ``add_q``
+     - an integer added after any replacement, saturated to -2048 and 2047
+     - 0
+
+A patch that names a path, slot or position out of range, or that changes no
+sample, is refused when the case is loaded. The ``dc_slot`` field is the value
+written to ``DC_SLOT`` with the configuration, 0 to 191 or 255. The default
+255 is the power-on value and is not written, so a case without the field
+sends the same requests as before.
+
+The board model has no core reset. A testbench that resets the core calls
+``Board.reset_statistics()`` from an action at the last tick before the
+reset. It clears the overflow and DC-offset counts, the blocks summed and the
+weight-set numbers of both banks, sets the slot stored with each bank to 255
+and keeps ``DC_SLOT`` and its latched copy. The rest of the reset is emulated
+as before, with link losses and disturbed seconds, so we compare only the
+banks of seconds that start after the board seats again, and reads of a
+cleared bank before its restart.
+
 Partial-sum grid
 ----------------
 

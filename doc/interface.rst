@@ -766,9 +766,10 @@ Requests that meet
        check of ``CORR_COMPLETE`` and ``CORR_FLAGS`` after the readout
        rejects it.
    * - Core reset in mid-second
-     - The counts, the blocks summed, the weight-set numbers and the issue
-       pipeline of both banks are cleared, and ``DC_SLOT`` and its latched
-       copy are kept. The second of the reset is disturbed (specification,
+     - The counts, the blocks summed and the issue pipeline of both banks
+       are cleared, each bank's ``STATS_DC_SLOT`` reads 255 and its
+       ``BEAMLET_POWER_SETS`` reads bit 17 set (no frame summed), as after
+       configuration. ``DC_SLOT`` and its latched copy are kept. The second of the reset is disturbed (specification,
        "Epoch and disturbed seconds"), the epoch moves on, and the first
        whole second after the board seats again is summed with the kept
        ``DC_SLOT``.

@@ -90,8 +90,16 @@ module core_regs (
     input  wire        prd_ack,
     input  wire [56:0] prd_data,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [5:0]  prd_tag
+    input  wire [5:0]  prd_tag,
     /* verilator lint_on UNUSEDSIGNAL */
+
+    // OVERFLOW AND DC-OFFSET COUNTS
+    output reg         dc_slot_we,
+    output reg  [7:0]  dc_slot_wdata,
+    input  wire [7:0]  dc_slot,
+    output reg         stats_req,           // with prd_bank and prd_index
+    input  wire        stats_ack,
+    input  wire [31:0] stats_data
 );
 
     localparam [3:0] STATUS_OK          = 4'd0;
@@ -124,6 +132,8 @@ module core_regs (
     localparam [4:0] T_CORRELATION    = 5'd22;
     localparam [4:0] T_SUBBAND_POWER  = 5'd23;
     localparam [4:0] T_BEAMLET_POWER  = 5'd24;
+    localparam [4:0] T_DC_SLOT        = 5'd25;
+    localparam [4:0] T_PATH_STATS     = 5'd26;
 
     // POWER-UP VALUES
     // Outputs that are only qualified by a valid or strobe still start
@@ -143,6 +153,7 @@ module core_regs (
         prd_unit          = 1'b0;
         prd_bank          = 1'b0;
         prd_index         = 12'd0;
+        dc_slot_wdata     = 8'd0;
     end
 
     // CROSSINGS
@@ -251,12 +262,17 @@ module core_regs (
                                                       accumulator[31:0];
             T_SUBBAND_POWER,
             T_BEAMLET_POWER:  status_word = part[0] ? {7'd0, prd_data[56:32]} : prd_data[31:0];
+            T_DC_SLOT:        status_word = {24'd0, dc_slot};
+            T_PATH_STATS:     status_word = stats_data;
             default:          status_word = 32'd0;
         endcase
     end
 
     wire slots_in_range = wdata[31:24] < 8'd192 && wdata[23:16] < 8'd192 &&
                           wdata[15:8] < 8'd192 && wdata[7:0] < 8'd192;
+
+    // Slot 255 stands for none.
+    wire dc_slot_in_range = wdata[31:8] == 24'd0 && (wdata[7:0] < 8'd192 || wdata[7:0] == 8'd255);
 
     // EXECUTION
     // A write strobe leaves this unit in the cycle before its answer is
@@ -281,7 +297,10 @@ module core_regs (
     reg       do_count;
     reg       do_correlation;
     reg       do_power;
+    reg       do_dc_slot;
+    reg       do_stats;
     reg       slots_ok;
+    reg       dc_slot_ok;
 
     always @(posedge clk) begin
         arm_req              <= 1'b0;
@@ -293,6 +312,8 @@ module core_regs (
         rd_req               <= 1'b0;
         cnt_req              <= 1'b0;
         prd_req              <= 1'b0;
+        dc_slot_we           <= 1'b0;
+        stats_req            <= 1'b0;
 
         if (rst) begin
             state <= C_IDLE;
@@ -316,7 +337,10 @@ module core_regs (
                     do_count         <= !write && target == T_VALID_COUNT;
                     do_correlation   <= !write && target == T_CORRELATION;
                     do_power         <= !write && (target == T_SUBBAND_POWER || target == T_BEAMLET_POWER);
+                    do_dc_slot       <= write && target == T_DC_SLOT;
+                    do_stats         <= !write && target == T_PATH_STATS;
                     slots_ok         <= slots_in_range;
+                    dc_slot_ok       <= dc_slot_in_range;
 
                     arm_kind          <= target == T_ARM_SELECT;
                     arm_second        <= wdata;
@@ -324,6 +348,7 @@ module core_regs (
                     set_weight_number <= wdata[7:0];
                     set_select_number <= wdata[7:0];
                     set_select_slots  <= wdata;
+                    dc_slot_wdata     <= wdata[7:0];
                     rd_cell           <= index[12:9];
                     rd_j              <= index[8:7];
                     rd_m              <= index[6:0];
@@ -337,7 +362,7 @@ module core_regs (
 
                 C_EXECUTE:
                     if (respond_ready) begin
-                        state <= do_arm || do_count || do_correlation || do_power ? C_WAIT : C_ANSWER;
+                        state <= do_arm || do_count || do_correlation || do_power || do_stats ? C_WAIT : C_ANSWER;
 
                         sat_clear  <= do_sat_clear;
                         disarm_req <= do_disarm;
@@ -345,6 +370,7 @@ module core_regs (
                         cnt_req    <= do_count;
                         rd_req     <= do_correlation;
                         prd_req    <= do_power;
+                        stats_req  <= do_stats;
 
                         if (do_weight_number) begin
                             if (armed[0])
@@ -368,14 +394,21 @@ module core_regs (
                             else
                                 set_select_slots_en <= 1'b1;
                         end
+
+                        if (do_dc_slot) begin
+                            if (!dc_slot_ok)
+                                answer[35:32] <= STATUS_RANGE;
+                            else
+                                dc_slot_we <= 1'b1;
+                        end
                     end
 
                 C_WAIT: begin
                     if (arm_done)
                         answer[35:32] <= arm_status;
-                    if (cnt_ack || rd_ack || prd_ack)
+                    if (cnt_ack || rd_ack || prd_ack || stats_ack)
                         answer[31:0] <= status_word;
-                    if (arm_done || cnt_ack || rd_ack || prd_ack)
+                    if (arm_done || cnt_ack || rd_ack || prd_ack || stats_ack)
                         state <= C_ANSWER;
                 end
 

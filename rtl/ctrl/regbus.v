@@ -126,6 +126,8 @@ module regbus #(
     localparam [4:0] T_CORRELATION    = 5'd22;
     localparam [4:0] T_SUBBAND_POWER  = 5'd23;
     localparam [4:0] T_BEAMLET_POWER  = 5'd24;
+    localparam [4:0] T_DC_SLOT        = 5'd25;
+    localparam [4:0] T_PATH_STATS     = 5'd26;
 
     // Flash registers, shared with flash_ctrl
     localparam [2:0] F_ADDRESS = 3'd0;
@@ -366,12 +368,13 @@ module regbus #(
                 8'h27: begin decode_class = CLASS_CORE; decode_target = T_ARMED_SECOND_S; end
                 8'h30: begin decode_class = CLASS_CORE; decode_target = T_CORR_COMPLETE;  end
                 8'h31: begin decode_class = CLASS_CORE; decode_target = T_CORR_FLAGS;     end
-                8'h18, 8'h20, 8'h21, 8'h22: begin
+                8'h18, 8'h20, 8'h21, 8'h22, 8'h32: begin
                     decode_class    = CLASS_CORE;
                     decode_writable = 1'b1;
                     decode_target   = low[7:0] == 8'h18 ? T_SAT_COUNT :
                                       low[7:0] == 8'h20 ? T_WEIGHT_NUMBER :
-                                      low[7:0] == 8'h21 ? T_SELECT_NUMBER : T_SELECT_SLOTS;
+                                      low[7:0] == 8'h21 ? T_SELECT_NUMBER :
+                                      low[7:0] == 8'h22 ? T_SELECT_SLOTS : T_DC_SLOT;
                 end
                 8'h23, 8'h24, 8'h28: begin
                     decode_class    = CLASS_CORE;
@@ -404,6 +407,11 @@ module regbus #(
         end else if (high_zero && low[18:12] == 7'h48 && low[10:0] < 11'h300) begin
             decode_class  = CLASS_CORE;
             decode_target = T_BEAMLET_POWER;
+        end else if (high_zero && low[18:7] == 12'h940 &&
+                     (low[5:4] == 2'b11 ? low[3:2] == 2'b00 : low[1:0] != 2'b11)) begin
+            // path words 4 path + w with w below 3, then the bank words 30 to 33
+            decode_class  = CLASS_CORE;
+            decode_target = T_PATH_STATS;
         end
     end
 
@@ -431,6 +439,8 @@ module regbus #(
                 decode_word  = {1'b0, low[0]};
                 decode_index = {3'd0, low[10:1]};
             end
+            T_PATH_STATS:
+                decode_bank = low[6];
             default: ;
         endcase
     end

@@ -86,6 +86,7 @@ module ring_composer #(
     output reg          out_saturated,
     output reg          out_disturbed,
     output reg          out_grid_lost,
+    output reg  [7:0]   out_weight_set,
 
     // CORRELATOR STREAM
     output reg          corr_valid,
@@ -517,6 +518,7 @@ module ring_composer #(
             out_saturated    <= frame_saturated;
             out_disturbed    <= frame_disturbed;
             out_grid_lost    <= grid_lost;
+            out_weight_set   <= frame_weight_set;
         end
     end
 

@@ -15,6 +15,7 @@ module beamlet_power (
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0]  out_second,         // only the low two bits form the tag
     /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [7:0]   out_weight_set,
     input  wire         sum_valid,
     input  wire [8:0]   sum_index,          // 2 slot + pol
     input  wire [19:0]  sum_i,
@@ -29,7 +30,10 @@ module beamlet_power (
     /* verilator lint_on UNUSEDSIGNAL */
     output reg          rd_ack,
     output reg  [56:0]  rd_data,
-    output reg  [5:0]   rd_tag
+    output reg  [5:0]   rd_tag,
+
+    // WEIGHT SETS OF THE BANKS
+    output wire [35:0]  sets                // BEAMLET_POWER_SETS, bank 1 in bits 35:18
 );
 
     // EPOCH HISTORY
@@ -72,6 +76,50 @@ module beamlet_power (
             frame_bank <= out_second[0];
             frame_tag  <= {frame_epoch, out_second[1:0]};
         end
+
+    // WEIGHT SETS
+    // Each bank keeps the weight-set numbers of the first and the latest
+    // frame of its second, and restarts with the first frame whose tag
+    // differs, as its power words do.
+    reg        header_seen;
+    reg [7:0]  header_set;
+    reg [1:0]  sets_empty;                  // no frame summed since reset
+    reg [11:0] sets_tags;                   // bank 1 in bits 11:6
+    reg [15:0] first_sets;
+    reg [15:0] last_sets;
+    reg [1:0]  sets_mixed;
+
+    always @(posedge clk) begin
+        header_seen <= !rst && out_header_valid;
+        header_set  <= out_weight_set;
+    end
+
+    wire [5:0] bank_tag   = frame_bank ? sets_tags[11:6] : sets_tags[5:0];
+    wire [7:0] bank_first = frame_bank ? first_sets[15:8] : first_sets[7:0];
+    wire       sets_fresh = sets_empty[frame_bank] || bank_tag != frame_tag;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            sets_empty <= 2'b11;
+            sets_tags  <= 12'd0;
+            first_sets <= 16'd0;
+            last_sets  <= 16'd0;
+            sets_mixed <= 2'b00;
+        end else if (header_seen) begin
+            sets_empty[frame_bank]         <= 1'b0;
+            sets_tags[6*frame_bank +: 6]   <= frame_tag;
+            last_sets[8*frame_bank +: 8]   <= header_set;
+            if (sets_fresh) begin
+                first_sets[8*frame_bank +: 8] <= header_set;
+                sets_mixed[frame_bank]        <= 1'b0;
+            end else if (header_set != bank_first) begin
+                sets_mixed[frame_bank]        <= 1'b1;
+            end
+        end
+    end
+
+    assign sets = {sets_empty[1], sets_mixed[1], last_sets[15:8], first_sets[15:8],
+                   sets_empty[0], sets_mixed[0], last_sets[7:0], first_sets[7:0]};
 
     // PIPELINE CONTROL
     reg       s0_valid, s1_valid, s2_valid, s3_valid, s4_valid, s5_valid;

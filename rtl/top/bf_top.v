@@ -201,6 +201,7 @@ module bf_top #(
     wire cells_core_rst;
     wire subband_statistics_core_rst;
     wire beamlet_statistics_core_rst;
+    wire path_statistics_core_rst;
     wire packer_core_rst;
     wire core_registers_core_rst;
 
@@ -225,6 +226,7 @@ module bf_top #(
     reset_copy cells_core_copy              (.clk(core_clk), .reset_in(core_rst), .reset(cells_core_rst));
     reset_copy subband_statistics_core_copy (.clk(core_clk), .reset_in(core_rst), .reset(subband_statistics_core_rst));
     reset_copy beamlet_statistics_core_copy (.clk(core_clk), .reset_in(core_rst), .reset(beamlet_statistics_core_rst));
+    reset_copy path_statistics_core_copy    (.clk(core_clk), .reset_in(core_rst), .reset(path_statistics_core_rst));
     reset_copy packer_core_copy             (.clk(core_clk), .reset_in(core_rst), .reset(packer_core_rst));
     reset_copy core_registers_core_copy     (.clk(core_clk), .reset_in(core_rst), .reset(core_registers_core_rst));
 
@@ -822,6 +824,7 @@ module bf_top #(
     wire        out_saturated;
     wire        out_disturbed;
     wire        out_grid_lost;
+    wire [7:0]  out_weight_set;
 
     wire        corr_valid;
     wire [2:0]  corr_source;
@@ -901,6 +904,7 @@ module bf_top #(
         .out_saturated      (out_saturated),
         .out_disturbed      (out_disturbed),
         .out_grid_lost      (out_grid_lost),
+        .out_weight_set     (out_weight_set),
         .corr_valid         (corr_valid),
         .corr_source        (corr_source),
         .corr_j             (corr_j),
@@ -1020,6 +1024,7 @@ module bf_top #(
     wire        beamlet_ack;
     wire [56:0] beamlet_data;
     wire [5:0]  beamlet_tag;
+    wire [35:0] beamlet_sets;
 
     subband_power subband_statistics (
         .clk         (core_clk),
@@ -1049,6 +1054,7 @@ module bf_top #(
         .tick_epoch       (tick_epoch),
         .out_header_valid (out_header_valid),
         .out_second       (out_second),
+        .out_weight_set   (out_weight_set),
         .sum_valid        (sum_valid),
         .sum_index        (sum_index),
         .sum_i            (sum_i),
@@ -1059,13 +1065,48 @@ module bf_top #(
         .rd_index         (prd_index),
         .rd_ack           (beamlet_ack),
         .rd_data          (beamlet_data),
-        .rd_tag           (beamlet_tag)
+        .rd_tag           (beamlet_tag),
+        .sets             (beamlet_sets)
     );
 
     // Only the unit named by prd_unit answers a read.
     wire        prd_ack  = subband_ack || beamlet_ack;
     wire [56:0] prd_data = beamlet_ack ? beamlet_data : subband_data;
     wire [5:0]  prd_tag  = beamlet_ack ? beamlet_tag : subband_tag;
+
+    // OVERFLOW AND DC-OFFSET COUNTS
+    wire        dc_slot_we;
+    wire [7:0]  dc_slot_wdata;
+    wire [7:0]  dc_slot;
+    wire        stats_req;
+    wire        stats_ack;
+    wire [31:0] stats_data;
+
+    path_stats path_statistics (
+        .clk           (core_clk),
+        .rst           (path_statistics_core_rst),
+        .por           (core_por),
+        .tick          (tick),
+        .tick_second   (tick_second),
+        .tick_block    (tick_block),
+        .tick_epoch    (tick_epoch),
+        .tick_seated   (tick_seated),
+        .tick_valid_a  (tick_valid_a),
+        .tick_valid_b  (tick_valid_b),
+        .issue_valid   (issue_valid),
+        .issue_index   (issue_index),
+        .issue_i       (issue_i),
+        .issue_q       (issue_q),
+        .dc_slot_we    (dc_slot_we),
+        .dc_slot_wdata (dc_slot_wdata),
+        .dc_slot       (dc_slot),
+        .beamlet_sets  (beamlet_sets),
+        .rd_req        (stats_req),
+        .rd_bank       (prd_bank),
+        .rd_index      (prd_index),
+        .rd_ack        (stats_ack),
+        .rd_data       (stats_data)
+    );
 
     // BEAMLET PORTS
     wire        packet_drop;
@@ -1460,7 +1501,13 @@ module bf_top #(
         .prd_index            (prd_index),
         .prd_ack              (prd_ack),
         .prd_data             (prd_data),
-        .prd_tag              (prd_tag)
+        .prd_tag              (prd_tag),
+        .dc_slot_we           (dc_slot_we),
+        .dc_slot_wdata        (dc_slot_wdata),
+        .dc_slot              (dc_slot),
+        .stats_req            (stats_req),
+        .stats_ack            (stats_ack),
+        .stats_data           (stats_data)
     );
 
     // FLASH AND REBOOT

@@ -7,7 +7,7 @@ module link_phy #(
     parameter IDLE_RUN = 12,            // equal idle nibbles in a row that make a tap good
     parameter [6:0] HALF_UI_TAPS = 33,  // half a bit at the assumed 25 ps a tap
     parameter [6:0] MIN_EYE_TAPS = 8,
-    parameter LOSS_WORDS = 1024         // power of two, words without an idle word before retraining
+    parameter LOSS_WORDS = 1024         // power of two, retrains after LOSS_WORDS - 1 (1,023) words without an idle word
 ) (
     input  wire               link_clk,
     input  wire [PAIRS-1:0]   link_data,
@@ -26,6 +26,7 @@ module link_phy #(
     localparam RUN_BITS = $clog2(IDLE_RUN + 1);
     localparam TIMER_BITS = $clog2(TAP_DWELL + 1);
     localparam LOSS_BITS = $clog2(LOSS_WORDS);
+    localparam [LOSS_BITS-1:0] LOSS_BEFORE_END = LOSS_WORDS - 2;
 
     // A wait of n cycles loads the timer with n - 2, and the wait ends when
     // the timer has counted below zero.
@@ -129,6 +130,7 @@ module link_phy #(
     reg                  trained;
     reg [LOSS_BITS-1:0]  words_since_idle;
     reg                  word_is_idle;
+    reg                  idle_lost;         // words_since_idle at its end
     reg                  place_failed;
     reg [5:0]            align_retries;
 
@@ -169,6 +171,7 @@ module link_phy #(
             trained          <= 1'b0;
             delay_loadn      <= 1'b0;
             words_since_idle <= {LOSS_BITS{1'b0}};
+            idle_lost        <= 1'b0;
         end else begin
             case (state)
                 LOAD: begin
@@ -288,13 +291,18 @@ module link_phy #(
                     if (timer_done) begin
                         trained          <= 1'b1;
                         words_since_idle <= {LOSS_BITS{1'b0}};
+                        idle_lost        <= 1'b0;
                         state            <= LOCKED;
                     end
                 end
 
+                // The end of the count is flagged a cycle ahead, because
+                // the all-ones compare into the timer missed the SCLK on
+                // grade 7. The link still drops when the count is at its end.
                 LOCKED: begin
                     words_since_idle <= word_is_idle ? {LOSS_BITS{1'b0}} : words_since_idle + 1'b1;
-                    if (&words_since_idle) begin
+                    idle_lost        <= !word_is_idle && words_since_idle == LOSS_BEFORE_END;
+                    if (idle_lost) begin
                         trained <= 1'b0;
                         timer   <= LOAD_WAIT;
                         state   <= LOAD;
@@ -316,6 +324,12 @@ module link_phy #(
         if (!link_rst && ((state == EVALUATE && pass == EVALUATE_PASS) ||
                           (state == PLACE_MOVE && &move_phase)) && tap_end != (tap == LAST_STEP)) begin
             $display("%m: late tap compare differs from the tap at %0t", $time);
+            $stop;
+        end
+
+    always @(posedge sclk)
+        if (!link_rst && state == LOCKED && idle_lost != &words_since_idle) begin
+            $display("%m: idle loss flag differs from the word count at %0t", $time);
             $stop;
         end
 `endif

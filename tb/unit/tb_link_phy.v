@@ -184,6 +184,11 @@ module tb_link_phy #(
         end
     end
 
+    // A transition can still be on its way when the next one starts, so each
+    // pair keeps its transitions in a queue with their due times. Verilator
+    // would drop the pending one of two overlapping delayed assignments.
+    localparam QUEUE_DEPTH = 4;
+
     genvar i;
     generate
         for (i = 0; i < PAIRS; i = i + 1) begin : line
@@ -191,6 +196,10 @@ module tb_link_phy #(
             reg     next_level;
             integer lane_seed;
             integer late;
+            reg     [63:0] due [0:QUEUE_DEPTH-1];
+            reg     queued_level [0:QUEUE_DEPTH-1];
+            integer head = 0;
+            integer tail = 0;
 
             initial lane_seed = 1000 + i;
 
@@ -199,8 +208,20 @@ module tb_link_phy #(
                 if (next_level != level) begin
                     level = next_level;
                     late = ($random(lane_seed) & 1) ? zone : 0;
-                    link_data[i] <= #(phase[i] + late) next_level;
+                    due[tail] = $time + phase[i] + late;
+                    queued_level[tail] = next_level;
+                    tail = (tail + 1) % QUEUE_DEPTH;
                 end
+            end
+
+            // Due times rise, because transitions are a bit apart and the
+            // random part is shorter than a bit.
+            initial forever begin
+                wait (head != tail);
+                if (due[head] > $time)
+                    #(due[head] - $time);
+                link_data[i] <= queued_level[head];
+                head = (head + 1) % QUEUE_DEPTH;
             end
         end
     endgenerate
@@ -235,6 +256,7 @@ module tb_link_phy #(
     reg [63:0] release_cycle = 0;
     reg [63:0] sclk_cycles = 0;
     reg [63:0] trained_cycle = 0;
+    reg        released = 1'b0;
     reg        trained_seen = 1'b0;
 
     always @(posedge sclk)
@@ -245,8 +267,16 @@ module tb_link_phy #(
         @(posedge clk) rst <= 1'b0;
         repeat (40) @(posedge sclk);
         link_rst <= 1'b0;
-        release_cycle = sclk_cycles + 1;
     end
+
+    // The release is taken at the first edge that sees link_rst low, like
+    // the other cycle marks, because Verilator can resume the initial block
+    // above after the count has moved on.
+    always @(posedge sclk)
+        if (!link_rst && !released) begin
+            released      <= 1'b1;
+            release_cycle <= sclk_cycles;
+        end
 
     always @(posedge sclk)
         if (!link_rst && dut.trained && !trained_seen) begin

@@ -3,7 +3,7 @@ BUILD ?= build
 
 include flow/top.mk
 
-.PHONY: test model-test pins-test unit-test link-test plant top-test ring-test build-check timing-check model release release-criterion coverage \
+.PHONY: test model-test pins-test unit-test link-test plant top-test ring-test build-check timing-check model release release-criterion coverage coverage-link \
   full-length
 
 # CI: every check below side by side (flow/run_suite.py), each with its own
@@ -182,7 +182,7 @@ COVERAGE_RING_CASES = ring_loss base mode160 quick
 coverage:
 	rm -rf $(COVERAGE_BUILD)/tb_unit $(COVERAGE_BUILD)/report
 	$(COVERAGE_ENV) $(PYTHON) tb/top/run_board.py --build-only $(COVERAGE_TOP_CASES)
-	$(MAKE) -j$(COVERAGE_JOBS) coverage-unit $(COVERAGE_TOP_CASES:%=coverage-top-%)
+	$(MAKE) -j$(COVERAGE_JOBS) coverage-unit coverage-link $(COVERAGE_TOP_CASES:%=coverage-top-%)
 	$(COVERAGE_ENV) TB_BUILD_JOBS=3 $(PYTHON) tb/ring/run_ring.py --build-only $(COVERAGE_RING_CASES)
 	status=0; $(MAKE) -k -j$(COVERAGE_JOBS) $(COVERAGE_RING_CASES:%=coverage-ring-%) || status=1; \
 	$(PYTHON) flow/coverage.py --out $(COVERAGE_BUILD)/report \
@@ -191,10 +191,13 @@ coverage:
 	  $(COVERAGE_RING_CASES:%=$(COVERAGE_BUILD)/tb_ring/runs/%/coverage.dat) || status=1; \
 	exit $$status
 
-# The link training bench relies on Icarus for overlapping delayed updates
-# of one line, so it is left out of the Verilator coverage build.
+# The link training cases take a few minutes in Verilator, so they run as a
+# job of their own beside the other unit cases.
 coverage-unit:
 	$(COVERAGE_ENV) $(PYTHON) -m pytest -q tb/unit --ignore=tb/unit/test_link_phy.py
+
+coverage-link:
+	$(COVERAGE_ENV) $(PYTHON) -m pytest -q tb/unit/test_link_phy.py
 
 coverage-top-%:
 	$(COVERAGE_ENV) $(PYTHON) tb/top/run_board.py $*

@@ -26,7 +26,8 @@ module link_phy #(
     localparam RUN_BITS = $clog2(IDLE_RUN + 1);
     localparam TIMER_BITS = $clog2(TAP_DWELL + 1);
     localparam LOSS_BITS = $clog2(LOSS_WORDS);
-    localparam [LOSS_BITS-1:0] LOSS_BEFORE_END = LOSS_WORDS - 2;
+    localparam integer         LOSS_BEFORE_COUNT = LOSS_WORDS - 2;
+    localparam [LOSS_BITS-1:0] LOSS_BEFORE_END = LOSS_BEFORE_COUNT[LOSS_BITS-1:0];
 
     // A wait of n cycles loads the timer with n - 2, and the wait ends when
     // the timer has counted below zero.

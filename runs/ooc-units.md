@@ -397,3 +397,74 @@ on the RTL of 89f57a6:
 
 The unit grew to 2,342 flip-flops (2,188 before) and took 2,118 LUT4 and 6 DP16KD. The
 speed-8 figure before the change was 162.3 MHz.
+
+## Link receiver idle loss flag (commit c57b52e)
+
+Release run C missed the ring_rx SCLK on grade-7 seed 4 at 142.98 MHz against 150, from
+`words_since_idle` through its all-ones compare into the training timer (1.92 ns logic,
+5.08 ns routing). The ten counter bits and the compare sat in front of the timer's load
+select. Commit 160e292 registers a flag `idle_lost` one cycle ahead instead. It is set when
+the count is one below its end and the word being counted is not idle, and it is cleared by
+an idle word, the link reset and the entry to LOCKED. The loss decision reads only that
+flop, and the link still drops when the count is at its end, after 1,023 words. A
+simulation check in `link_phy.v` stops the run if the flag and the all-ones compare ever
+differ in LOCKED. Commit c57b52e only sizes the compare value for lint. No other compare
+of a wide counter feeds the timer. The other timer inputs are `timer_done`, `tap_end`,
+`aligned` and `retry_allowed` (all flops), `second_move` and the two bits of `move_phase`.
+
+In the synthesized test tops, `words_since_idle` no longer has a path to `timer`. Before,
+its deepest path to `timer` was four cells. The count now meets the compare in three cells
+on the way into `idle_lost`, which reaches `timer` through four cells, as `state` does.
+
+Both RTLs were run with `flow/link_timing/run.sh SPEED PAIRS OUTDIR` (default seed, static
+placer), "before" on an export of 1cd961d and "after" on c57b52e, in one session with the
+same tools. The before figures equal those recorded for b112f20 above.
+
+| Unit | Clock | Target | Before, speed 8 | Before, speed 7 | After, speed 8 | After, speed 7 |
+|---|---|---|---|---|---|---|
+| link_phy, 10 pairs | SCLK | 200 | 241.8 | 227.1 | 253.9 | 211.0 |
+| link_phy, 10 pairs | core | 133 | 305.6 | 284.3 | 306.8 | 262.1 |
+| link_phy, 8 pairs | SCLK | 200 | 233.5 | 207.8 | 248.3 | 206.3 |
+| link_phy, 8 pairs | core | 133 | 314.9 | 287.1 | 333.0 | 245.9 |
+
+| Test top | LUT4 before | LUT4 after | TRELLIS_FF before | TRELLIS_FF after |
+|---|---|---|---|---|
+| 10 pairs | 803 | 801 | 1,108 | 1,109 |
+| 8 pairs | 695 | 697 | 959 | 960 |
+
+The worst SCLK paths after the change, default seed:
+
+| Pairs | Speed | Limiting path | Delay |
+|---|---|---|---|
+| 10 | 7 | `pair_write` through the write pointer into the FIFO `full` flag | 4.74 ns (1.29 logic) |
+| 8 | 7 | `span_less_one` through the width compare into `judged_closes` | 4.85 ns (2.00 logic) |
+| 10 | 8 | `pass` through `place_failed` into `state` | 3.94 ns (1.12 logic) |
+| 8 | 8 | `span_less_one` through the width compare into `judged_closes` | 4.03 ns (1.62 logic) |
+
+The default seed did not show the loss path on either RTL, so the speed-7 placements were
+repeated with seeds 1 to 3 on the same netlists and constraints (`nextpnr-ecp5 --85k
+--package CABGA554 --speed 7 --lpf OUTDIR/link_phy_top.lpf --json OUTDIR/link_phy_top.json
+--placer static --seed N`). Seed 1 of the ten-pair receiver before the change is limited by
+the reported path:
+
+```
+Info: Max frequency for clock '$glbnet$sclk': 209.64 MHz (PASS at 200.00 MHz)   before, 10 pairs, seed 1
+        phy.words_since_idle_TRELLIS_FF_Q_5.Q -> phy.timer_TRELLIS_FF_Q_7.DI, 1.29 ns logic, 3.48 ns routing
+```
+
+| Pairs | RTL | Default | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|
+| 10 | 1cd961d | 227.1 | 209.6 | 210.4 | 217.7 |
+| 10 | c57b52e | 211.0 | 203.9 | 224.2 | 216.7 |
+| 8 | 1cd961d | 207.8 | 215.5 | 205.3 | 201.4 |
+| 8 | c57b52e | 206.3 | 209.4 | 220.0 | 216.7 |
+
+After the change no seed is limited by `words_since_idle`. The limiting paths are the FIFO
+full flag, the timer's own decrement, the eye search and the first-pass memory write enable,
+none of which the change touches. Every run meets 200 MHz, but the thinnest margin is 1.9%
+(ten pairs, seed 1, on the FIFO full flag), and the spread between seeds is about 20 MHz,
+larger than the move of any single figure in the table above.
+
+Not run: a whole-design build on c57b52e, so the grade-7 figure of the ring_rx SCLK in the
+whole design is not known yet, and grade-8 seeds other than the default. Edge-clock timing
+and the ODDRX2F pulse width are not covered by these runs.

@@ -102,3 +102,34 @@ FAIL link_trained fell after 2046 words without an idle word, expected 1024 to 1
 ```
 
 With the expected loss set to 1,324 and to 724 words, the fall check failed as well.
+
+## Loss flag registered a cycle ahead (commit c57b52e)
+
+Commit 160e292 decides the loss from the flag `idle_lost`, registered one word ahead,
+instead of the all-ones compare of the count (`runs/ooc-units.md`), and c57b52e sizes its
+compare value for lint. `python3 -m pytest -q -s tb/unit/test_link_phy.py`, one case after
+another, passed 13 of 13 on 160e292 with the bench of 1cd961d (438 s) and again on c57b52e
+with the bench of 76bfc58 (628 s, beside other runs). Every log of both runs is the same as
+the other, and the loss cases give the figures recorded above:
+
+```
+pass link_trained held over 1022 words without an idle word, 1022 fill words received
+pass link_trained fell after 1035 words without an idle word, expected 1024 to 1039    (loss_ring)
+pass link_trained fell after 1036 words without an idle word, expected 1024 to 1039    (loss_fb)
+```
+
+Retraining took 137,254 and 137,512 words, as before. `make lint` is clean on c57b52e.
+
+We planted three faults in copies of the RTL of 160e292 and ran `loss_ring` on each:
+
+| Planted fault | Result |
+|---|---|
+| flag set one count late (drop after 1,024 words) | fails, the simulation check in `link_phy.v` stops the run: `idle loss flag differs from the word count` |
+| the same, with the simulation check removed | passes, the fall comes after 1,036 words, inside the allowance |
+| flag set one count early, simulation check removed | fails, the link falls during the run of 1,022 words |
+
+The bench's fall window of 16 words is wider than one word, so it cannot tell 1,023 from
+1,024 on its own. A late count is caught by the check inside `link_phy.v`, which compares
+the flag with the count on every cycle in LOCKED. A fall check that knew the exact latency
+(12 words on the ring input here) would catch it at the pins too. It was not added, because
+the loss cases were kept as they are.

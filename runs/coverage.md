@@ -1,5 +1,57 @@
 # Line coverage of the testbenches
 
+## Link training bench (commit c57b52e)
+
+`make coverage` now runs the link training bench (`tb/unit/test_link_phy.py`) in Verilator
+with the other unit cases, as a job of its own (`coverage-link`). Icarus 13.0 keeps no line
+coverage, so Verilator was the only way to count the bench. Its line model drove each
+transition with `link_data[i] <= #(phase + late) level`, and a transition can still be
+pending when the next one starts, because phase and zone together exceed one bit. In a small
+probe Verilator 5.046 placed one of two such overlapping updates at the wrong time and lost
+the other. Commit 76bfc58 keeps the transitions of each pair in a queue with their due times,
+as the DELAYF model does, and takes the release of `link_rst` at the first SCLK edge that
+sees it low, because Verilator resumed the initial block after the cycle count had moved on
+and the first training time came out one word short. Icarus gives the same log as before on
+all 13 cases. The Verilator logs equal the Icarus logs except one idle-word count of the
+final stream check in `ring_gap_209` (895 against 896).
+
+On c57b52e, `make coverage-link` passed all 13 cases in 176 s, and `python3
+flow/coverage.py --out build/coverage/report_link build/coverage/tb_unit/link_phy/*/coverage.dat`
+gave:
+
+```
+rtl/common/async_fifo.v      53       53        1   100.0%
+rtl/common/sync_bits.v        6        6        0   100.0%
+rtl/link/link_phy.v         235      225        9    95.7%
+total                       294      284       10    96.6%
+```
+
+To see what the bench adds to the release figures, we ran the same bench on an export of
+1cd961d, whose `rtl/` equals that of 89f57a6, and merged its 13 coverage files with the 47
+that run C left in its clone, their source paths rewritten to the export. The 47 alone give
+run C's figures again.
+
+| Runs merged | `link_phy.v` | Total |
+|---|---|---|
+| run C, board and ring cases (top level) | 214 of 230 | 3,797 of 3,986, 95.3% |
+| run C, all | 214 of 230 | 3,895 of 3,986, 97.7% |
+| run C, all, with the link bench | 221 of 230 | 3,902 of 3,986, 97.9% |
+| link bench alone | 220 of 230 | |
+
+The seven lines gained are the drop of a locked link (3) and the repeated watch of a pair
+that saw no idle run at its placed tap (4). The link bench leaves nine lines of `link_phy.v`
+unrun: the restart after 63 such watches (3), the default state (4), the placement below a
+single unstable zone and `place_failed` (1 each). The top-level figure does not change,
+because the link bench is a unit testbench and the 90% applies to the board and ring cases
+alone.
+
+On c57b52e `link_phy.v` has 235 lines. The five new ones are in the reset branch, FILL,
+LOCKED and the simulation check, which every board case runs, so we expect 3,802 of 3,991
+(95.3%) at the top level and 3,907 of 3,991 (97.9%) for all runs. These two figures are
+not measured. The whole `make coverage` was not run on c57b52e, because its ring case
+`ring_loss` alone took 2,278 s of simulation in the run of 122c062, which puts the flow
+well over 30 minutes with three jobs.
+
 ## Release run C (commit 89f57a6)
 
 Release run C (`runs/release.md`) ran `make coverage COVERAGE_JOBS=6` in its clean clone.

@@ -547,10 +547,13 @@ it ran on. A row without a covering test says so.
      - low
      - The specification now gives 1,023, the released behaviour. Frames
        are 751 and 697 words, so a link under traffic never comes near
-       either figure. The parameter comment in ``link_phy.v`` still reads
-       as 1,024 words.
+       either figure. The parameter comment in ``link_phy.v`` gives 1,023
+       words since c57b52e, which also decides the loss from a flag
+       registered a cycle ahead and keeps the same count.
      - ``tb/unit`` link cases ``loss_ring`` and ``loss_fb``: 1,022 words
        without an idle word keep the link, a longer run drops it within 16
        words of the 1,023rd, and the link retrains in exactly the specified
        time. A run of 1,023 words was seen to drop the link. In the CI run of
-       the commit that adds the cases (``runs/ci.md``).
+       the commit that adds the cases (``runs/ci.md``), and on c57b52e with
+       the same counts (``runs/link-training.md``), where a simulation check
+       in ``link_phy.v`` compares the flag with the count on every cycle.

@@ -89,10 +89,14 @@ link training bench, which gained two cases on the unchanged RTL.
 2. Timing: in run C, grade-7 seed 4 misses the ring_rx SCLK at 142.98 MHz against 150, on
    the ring receiver's training logic, from `words_since_idle` through the loss compare into
    the training timer (1.92 ns logic, 5.08 ns routing). The same path limits the link SCLKs
-   on grade 7 in run 12 (`runs/pnr-grade7.md`). The fix in view, a flag registered a cycle
-   ahead for the count reaching its end, is not applied, because it would change the RTL
-   that run C verifies. The thinnest margins of the seeds that met are 9.4% on the core
-   (grade 7, seed 2, 109.40 MHz) and 5.1% on a link SCLK (grade 7, seed 3, fb_a 157.63 MHz).
+   on grade 7 in run 12 (`runs/pnr-grade7.md`). Since c57b52e the loss decision reads a flag
+   registered a cycle ahead, so the count and its compare no longer feed the timer, and the
+   link still drops after 1,023 words. Placed alone on its pins, the link receiver meets
+   200 MHz on both grades, and none of four grade-7 seeds is limited by this path any more
+   (`runs/ooc-units.md`). No whole-design build has been made on c57b52e, so the grade-7
+   figure of the whole design waits for the next release run. In run C the thinnest margins
+   of the seeds that met are 9.4% on the core (grade 7, seed 2, 109.40 MHz) and 5.1% on a
+   link SCLK (grade 7, seed 3, fb_a 157.63 MHz).
    The ring composer's own-store write, which missed the core on grade-7 seed 3 of run A
    (98.70 MHz), is registered in 89f57a6. Hold is checked by nextpnr's own min-delay
    analysis, which gives the ECP5 global clock network no delay, so skew inside one clock

@@ -768,10 +768,11 @@ Requests that meet
    * - Core reset in mid-second
      - The counts, the blocks summed, the weight-set numbers and the issue
        pipeline of both banks are cleared, and ``DC_SLOT`` and its latched
-       copy are kept. The second of the reset is disturbed (specification,
-       "Epoch and disturbed seconds"), the epoch moves on, and the first
-       whole second after the board seats again is summed with the kept
-       ``DC_SLOT``.
+       copy are kept. Until a bank restarts, its ``STATS_DC_SLOT`` reads 255
+       and its ``BEAMLET_POWER_SETS`` reads bit 17 alone. The second of the
+       reset is disturbed (specification, "Epoch and disturbed seconds"), the
+       epoch moves on, and the first whole second after the board seats
+       again is summed with the kept ``DC_SLOT``.
    * - Two control requests to one register
      - Requests are executed one at a time in arrival order, each whole.
    * - Flash command and reboot

@@ -46,6 +46,9 @@ Units and files
    * - Power statistics
      - ``rtl/stats/subband_power.v``, ``rtl/stats/beamlet_power.v``
      - core
+   * - Overflow and DC-offset counts
+     - ``rtl/stats/path_stats.v``
+     - core
    * - Requantizer and beamlet ports
      - ``rtl/eth/requant.v``, ``rtl/eth/beamlet_packer.v``,
        ``rtl/eth/eth_tx.v``, ``rtl/eth/rgmii_tx.v``
@@ -220,3 +223,35 @@ a word, forms ``tag_match ? acc + product : product``, and writes it back a
 fixed number of cycles later. Because every word is touched once a block, the
 pipeline needs no bypass. Readout reads the same port in cycles without an
 issue.
+
+Overflow and DC-offset counts
+-----------------------------
+
+``path_stats`` sits beside the subband power on the issue stream and keeps
+both banks in flip-flops, 86 bits a path and bank (overflow count, DC sums
+of I and Q) and the bank words (blocks summed, DC slot, tag). It uses no
+EBR or multiplier, and a read does not wait for an idle issue cycle as the
+power statistics do.
+
+- Each path has one adder per count, shared by its two banks and used in the
+  cycles of its polarization. The operand is the word of the block's bank,
+  or zero at the path's first sample in a restarted bank.
+- The restart is decided at the tick from the bank's tag and taken over at
+  the first issue. It reaches the counters through a flop of its own for
+  each path, one load per bit of the path's 86-bit word. A correlator cell's
+  tag compare that drove a clear of 84 bits in the same cycle missed the core
+  clock on grade 7 (``runs/pnr-grade7.md``, run 8).
+- A core reset writes zero into both banks through the same adders, so the
+  words need no reset net. ``DC_SLOT`` and its latched copy take only the
+  power-on reset ``core_por``.
+- Between its own cycles a path's operand is zero unless the readout asks
+  for the path, and then shows the requested bank. The readout takes the OR
+  of the six paths of one polarization in a cycle in which they do not add,
+  so it needs no 24-way multiplexer. It answers 4 or 5 core cycles after
+  ``rd_req``.
+
+``beamlet_power`` keeps the ``BEAMLET_POWER_SETS`` word of each bank from
+``out_weight_set``, the composer's weight-set number of the outgoing frame,
+valid with ``out_header_valid``. The word restarts with the first frame
+whose tag differs from the bank's, as the power words do. ``path_stats``
+only multiplexes it into its readout.

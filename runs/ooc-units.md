@@ -397,3 +397,45 @@ on the RTL of 89f57a6:
 
 The unit grew to 2,342 flip-flops (2,188 before) and took 2,118 LUT4 and 6 DP16KD. The
 speed-8 figure before the change was 162.3 MHz.
+
+## Overflow and DC-offset counts (commit 51f0d5d)
+
+`path_stats` was placed and routed alone on both grades with
+
+```
+flow/ooc.sh path_stats SPEED build/ooc/path_stats_final_sSPEED clk=133 rtl/stats/path_stats.v
+```
+
+on the file of 51f0d5d (default seed, static placer). The target is the usual 133 MHz, a
+third above the core clock. The two paths we watched were the restart, which reaches each
+path word from a flop of its own with 86 loads, and the readout multiplexer.
+
+| Unit | Clock | Target | Speed 8 | Speed 7 | Limiting path on speed 7 |
+|---|---|---|---|---|---|
+| path_stats | core | 133 | 185.7 | 156.6 | `zero` flop of path 6 through the operand LUT and the 30-bit DC-sum carry chain into `word_0`, 6.39 ns (4.11 ns routing) |
+
+```
+Info: Max frequency for clock 'clk': 185.74 MHz (PASS at 133.01 MHz)    speed 8
+Info: Max frequency for clock 'clk': 156.59 MHz (PASS at 133.01 MHz)    speed 7
+```
+
+On speed 8 the limiting path is the readout, from the bank select of path 6 through the
+operand LUT and the polarization OR into the capture register (5.38 ns). The unit takes
+1,890 LUT4, 552 CCU2C and 2,713 TRELLIS_FF, with no DP16KD and no MULT18X18D. We counted
+the loads in the synthesized netlist (`path_stats.json`): the 48 control flops of the path
+words (two write enables, the zero and the bank select of each path) stay apart, each with
+exactly 86 loads. Only the default seed was run on each grade.
+
+The whole design was synthesized with `flow/synth.sh` (the command behind `make synth`) on
+the RTL of 1cd961d, which equals that of release 1.0, and of f27c23b, which wires the unit in:
+
+| RTL | LUT4 | TRELLIS_FF | CCU2C | DP16KD | MULT18X18D | TRELLIS_DPR16X4 |
+|---|---|---|---|---|---|---|
+| 1cd961d | 18,278 | 30,488 | 3,141 | 153 | 86 | 293 |
+| f27c23b | 20,351 | 33,127 | 3,693 | 153 | 86 | 293 |
+
+The LUT4 count is above the 1,200 of the resource estimate in the specification, because
+each path's two banks share one adder behind a LUT that selects the bank and forces the
+restart. Counted in LUT sites (a CCU2C takes two), the unit uses about 3,000. No seed of
+the whole design was placed and routed, so the grade-7 core clock with the unit in place is
+not known yet.

@@ -1168,7 +1168,7 @@ recorded in ``runs/``.
      - 16
    * - Overflow and DC-offset counts
      - 1
-     - 1,200
+     - 2,500
      - 0
      - 0
    * - Gigabit port with UDP framing
@@ -1183,7 +1183,7 @@ recorded in ``runs/``.
      - 0
    * - Total (device: 83,640 LUTs, 208 EBR, 156 multipliers)
      -
-     - 51,200
+     - 52,500
      - 151
      - 88
 
@@ -1199,8 +1199,10 @@ tiles.
 
 The overflow and DC-offset counts hold 12 x (26 + 2 x 30) + 2 x 18 bits a
 bank with the DC slot and the weight-set numbers, about 2,200 flip-flops for
-both banks. Each count is one carry chain that adds every other core cycle,
-so they take no EBR or multiplier.
+both banks. Each count is one carry chain shared by the two banks, with a
+bank select in front of it, so the counts take no EBR or multiplier but about
+1,900 LUT4 and 550 carry cells, more than the first estimate of 1,200 LUTs
+(``runs/ooc-units.md``).
 
 A correlator cell has 2 banks x 4 subbands x 96 columns of 90-bit words
 (42 + 42 + 6), 768 x 90 bits in five 1,024 x 18 EBRs. At 384 products a block

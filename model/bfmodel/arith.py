@@ -2,6 +2,7 @@ import numpy as np
 
 RING_LIMIT = 524287
 OUT_LIMIT = 127
+MANTISSA_BITS = 7
 
 
 def round_half_away(v, s):
@@ -39,6 +40,15 @@ def requantize(s_i, s_q, shift, exponent=0):
         rounded_q[lane] = round_half_away(s_q[lane], int(bits))
     clipped = (np.abs(rounded_i) > OUT_LIMIT) | (np.abs(rounded_q) > OUT_LIMIT)
     return sat(rounded_i, OUT_LIMIT), sat(rounded_q, OUT_LIMIT), int(clipped.sum())
+
+
+def requantize_fine(s_i, s_q, shift, exponent, mantissa):
+    """Sums on a fine scale of 2^(e + 7) / U, undone by one multiply and one rounding."""
+    s_i = np.asarray(s_i, np.int64)
+    mantissa = np.broadcast_to(np.asarray(mantissa, np.int64), s_i.shape)
+    product_i = s_i * mantissa
+    product_q = np.asarray(s_q, np.int64) * mantissa
+    return requantize(product_i, product_q, shift + MANTISSA_BITS, exponent)
 
 
 def to_signed(v, bits):

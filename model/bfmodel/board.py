@@ -1,7 +1,7 @@
 import numpy as np
 
-from .arith import ring_add, requantize, to_signed
-from .beamformer import local_partial
+from .arith import ring_add, requantize, requantize_fine, to_signed
+from .beamformer import GRID_LIMIT, MANTISSA_HIGH, MANTISSA_LOW, SCALE_LIMIT, local_partial
 from .correlator import Correlator
 from .frames import GROUPS, SUBBANDS, fb_frame_accepted, pack_ring_frame, unpack_fb_frame
 from .packets import Packetizer
@@ -30,8 +30,10 @@ CORR_FLAGS = 0x0031
 OUTPUT_ENABLE = 0x0049
 WEIGHT = 0x1000
 GRID_EXPONENT = 0x1C00
+GRID_MANTISSA = 0x1D00
 WEIGHT_ACTIVE = 0x4000
 GRID_EXPONENT_ACTIVE = 0x4C00
+GRID_MANTISSA_ACTIVE = 0x4D00
 VALID_COUNT = 0x10000
 CORRELATION = 0x20000
 SUBBAND_POWER = 0x40000
@@ -135,7 +137,7 @@ class InputState:
 # BOARD
 
 class Board:
-    def __init__(self, position, size, timeline, requant_shift=3, epoch=1, input_state=USED):
+    def __init__(self, position, size, timeline, requant_shift=3, epoch=1, input_state=USED, fine_scale=False):
         self.position = position
         self.size = size
         self.timeline = timeline
@@ -148,6 +150,8 @@ class Board:
         self.weight_q = np.zeros((2, 12, 192), np.int64)
         self.weight_number = [0, 0]
         self.exponent = np.zeros((2, 192), np.int64)
+        self.fine_scale = fine_scale
+        self.mantissa = np.full((2, 192), MANTISSA_LOW, np.int64)
         self.select_slots = [[0, 1, 2, 3], [0, 1, 2, 3]]
         self.select_number = [0, 0]
         self.active = {"weights": 0, "select": 0}
@@ -220,9 +224,17 @@ class Board:
         elif GRID_EXPONENT <= address < GRID_EXPONENT + 192:
             if self.armed["weights"] is not None:
                 return "ARMED"
-            if data > 3:
+            if data > (SCALE_LIMIT if self.fine_scale else GRID_LIMIT):
                 return "RANGE"
             self.exponent[self.idle["weights"], address - GRID_EXPONENT] = data
+        elif self.fine_scale and GRID_MANTISSA <= address < GRID_MANTISSA + 192:
+            if self.armed["weights"] is not None:
+                return "ARMED"
+            if not MANTISSA_LOW <= data <= MANTISSA_HIGH:
+                return "RANGE"
+            self.mantissa[self.idle["weights"], address - GRID_MANTISSA] = data
+        elif self.fine_scale and GRID_MANTISSA_ACTIVE <= address < GRID_MANTISSA_ACTIVE + 192:
+            return "READ_ONLY"
         elif WEIGHT <= address < WEIGHT + 12 * 256:
             path, slot = (address - WEIGHT) >> 8, address & 0xFF
             if slot > 191:
@@ -291,6 +303,9 @@ class Board:
         for base, bank in ((GRID_EXPONENT, self.idle["weights"]), (GRID_EXPONENT_ACTIVE, self.active["weights"])):
             if base <= address < base + 192:
                 return int(self.exponent[bank, address - base])
+        for base, bank in ((GRID_MANTISSA, self.idle["weights"]), (GRID_MANTISSA_ACTIVE, self.active["weights"])):
+            if self.fine_scale and base <= address < base + 192:
+                return int(self.mantissa[bank, address - base])
         for base, bank in ((WEIGHT, self.idle["weights"]), (WEIGHT_ACTIVE, self.active["weights"])):
             if base <= address < base + 12 * 256 and (address & 0xFF) < 192:
                 path, slot = (address - base) >> 8, address & 0xFF
@@ -314,12 +329,14 @@ class Board:
             return _split(int(self.beamlet.value[offset >> 11, (offset & 0x7FF) >> 1]), offset & 1)
         raise KeyError(f"no readable register at {address:#x}")
 
-    def load_active(self, weight_i, weight_q, number=0, slots=None, select_number=0, exponent=0):
+    def load_active(self, weight_i, weight_q, number=0, slots=None, select_number=0, exponent=0,
+                    mantissa=MANTISSA_LOW):
         """Put a bank straight into the active side, for tests that need no arm."""
         bank = self.active["weights"]
         self.weight_i[bank] = weight_i
         self.weight_q[bank] = weight_q
         self.exponent[bank] = exponent
+        self.mantissa[bank] = mantissa
         self.weight_number[bank] = number
         if slots is not None:
             self.select_slots[self.active["select"]] = list(slots)
@@ -376,6 +393,7 @@ class Board:
         self.partials[tick] = {"sums_i": local_i, "sums_q": local_q, "weight_set": self.weight_number[bank],
                                "exponent": self.exponent[bank].copy(), "idle_weight_set": self.weight_number[bank ^ 1],
                                "idle_exponent": self.exponent[bank ^ 1].copy(), "links": valid,
+                               "mantissa": self.mantissa[bank].copy(), "idle_mantissa": self.mantissa[bank ^ 1].copy(),
                                "disturbed": bool(disturbed), "label": label}
         select = self.active["select"]
         slots = self.select_slots[select]
@@ -523,16 +541,23 @@ class Board:
         # grid of the sums: own set of the block, else the idle bank of the block, else unknown
         if partial["weight_set"] == weight_set:
             frame["exponent"], frame["grid_lost"] = partial["exponent"], False
+            frame["mantissa"] = partial["mantissa"]
         elif partial["idle_weight_set"] == weight_set:
             frame["exponent"], frame["grid_lost"] = partial["idle_exponent"], False
+            frame["mantissa"] = partial["idle_mantissa"]
         else:
             frame["exponent"], frame["grid_lost"] = partial["exponent"], True
+            frame["mantissa"] = partial["mantissa"]
 
         self._issue(T, block_index, own, upstream if up_valid else None)
         self.beamlet.add_block(own["second"], own["epoch"], sums_i, sums_q)
         if k == size - 1:
             if frame["grid_lost"]:
                 out_i, out_q = np.zeros(384, np.int64), np.zeros(384, np.int64)
+            elif self.fine_scale:
+                out_i, out_q, clipped = requantize_fine(sums_i, sums_q, self.requant_shift,
+                                                        np.repeat(frame["exponent"], 2),
+                                                        np.repeat(frame["mantissa"], 2))
             else:
                 out_i, out_q, clipped = requantize(sums_i, sums_q, self.requant_shift,
                                                    np.repeat(frame["exponent"], 2))

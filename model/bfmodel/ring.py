@@ -1,4 +1,4 @@
-from .arith import ring_add, requantize  # noqa: F401
+from .arith import ring_add, requantize, requantize_fine  # noqa: F401
 from .board import Board, Timeline, USED, second_length  # noqa: F401
 from .frames import flip_bit, retime_ring_frame, unpack_ring_frame
 
@@ -7,11 +7,13 @@ CORRUPT_BIT = 0
 
 
 class Ring:
-    def __init__(self, size, timeline, positions=None, requant_shift=3, epoch=1, input_state=USED, slips=None):
+    def __init__(self, size, timeline, positions=None, requant_shift=3, epoch=1, input_state=USED, slips=None,
+                 fine_scale=False):
         self.size = size
         self.timeline = timeline
         positions = range(size) if positions is None else positions
-        self.boards = {k: Board(k, size, timeline, requant_shift, epoch, input_state) for k in positions}
+        self.boards = {k: Board(k, size, timeline, requant_shift, epoch, input_state, fine_scale)
+                       for k in positions}
         self.slips = {k: sorted(entries) for k, entries in (slips or {}).items()}
         self.faults = {}
         self.sent = {k: {} for k in self.boards}

@@ -1,6 +1,8 @@
+from fractions import Fraction
+
 import numpy as np
 
-from .arith import make_tag
+from .arith import MANTISSA_BITS, make_tag
 
 
 class BankHistory:
@@ -64,3 +66,8 @@ class BeamletPower(TaggedAccumulator):
         s_i = np.asarray(s_i, np.int64)
         s_q = np.asarray(s_q, np.int64)
         self.add(second, epoch, s_i * s_i + s_q * s_q)
+
+
+# A sum on the fine scale (e, U) counts U / 2^(e + 9) LSB, so a power word counts its square.
+def beamlet_power_lsb(value, exponent=0, mantissa=1 << MANTISSA_BITS):
+    return Fraction(int(value) * int(mantissa) ** 2, 1 << (2 * (int(exponent) + MANTISSA_BITS + 2)))

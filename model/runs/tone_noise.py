@@ -8,9 +8,10 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
-from bfmodel.arith import RING_LIMIT, round_half_away  # noqa: E402
-from bfmodel.beamformer import WEIGHT_POWER_LIMIT, grid_exponent, local_partial  # noqa: E402
-from bfmodel.ring import ring_add, requantize  # noqa: E402
+from bfmodel.arith import MANTISSA_BITS, RING_LIMIT, round_half_away  # noqa: E402
+from bfmodel.beamformer import (WEIGHT_POWER_LIMIT, grid_exponent, legal_words, local_partial,  # noqa: E402
+                                scale_code, scale_factor)
+from bfmodel.ring import ring_add, requantize, requantize_fine  # noqa: E402
 from bfmodel.stimulus import Stimulus, Tone, path_phases, steering_weights  # noqa: E402
 
 BOARDS = 8
@@ -30,6 +31,18 @@ WEIGHT_SETS = [
     ("Hamming, largest 1", HAMMING),
     ("Hamming, largest 0.1", 0.1 * HAMMING),
 ]
+
+# One path carries the beamlet at just above 2^-(e+1) of grid 3, and one path of each other
+# board has 1/16 of it, enough to spread the rounding error of its board over the step.
+SINGLE_PATH = np.zeros(48)
+SINGLE_PATH[0] = 0.063
+SINGLE_PATH[6::6] = 0.063 / 16
+CORNER_SETS = [
+    ("One path 0.063, others 0.0039", SINGLE_PATH),
+    ("abs(w) = 0.01", np.full(48, 0.01)),
+    ("abs(w) = 0.001", np.full(48, 0.001)),
+]
+NOISE_ROWS = [(name, 1.0) for name, _ in WEIGHT_SETS + CORNER_SETS] + [("One path 0.063, others 0.0039", 4.0)]
 
 
 def lane_products(x_i, x_q, w_i, w_q):
@@ -70,13 +83,31 @@ def predicted_ratio(taper, exponent):
     return added / carried
 
 
+def fine_beam_weights(phases, taper):
+    """Steering weights with a taper, scaled by the largest fine scale that keeps abs(w g) <= 1, then quantized."""
+    exponent, mantissa = (int(v[0]) for v in scale_code(np.array([taper.max()])))
+    gain = float(scale_factor(exponent, mantissa))
+    scaled = [steering_weights(phases, board, board_taper(taper, board) * gain) for board in range(BOARDS)]
+    for w_i, w_q in scaled:
+        assert legal_words(w_i, w_q).all()
+    return scaled, exponent, mantissa
+
+
+def predicted_fine(taper, gain):
+    # eight roundings of step 2^-2 / g
+    return BOARDS / 16 / gain**2 / (taper**2).sum()
+
+
 # TONE THROUGH THE RING
 
-def tone_run(mode, taper, blocks, seed):
+def tone_run(mode, taper, blocks, seed, fine=False):
     phases = path_phases(seed)
     tone = Tone(TONE[mode], [TONE_SLOT], paths=X_PATHS, phases=phases, rate=TONE_RATE)
     stimulus = Stimulus(seed, 1.0, [tone])
-    weights, exponent = beam_weights(phases, taper, True)
+    if fine:
+        weights, exponent, mantissa = fine_beam_weights(phases, taper)
+    else:
+        weights, exponent = beam_weights(phases, taper, True)
     valid = (True, True)
 
     peak = {"input": 0, "product": 0, "partial": 0, "ring": 0}
@@ -116,6 +147,9 @@ def tone_run(mode, taper, blocks, seed):
     noise_columns = np.ones(384, bool)
     noise_columns[tone_index] = False
     tone_peak = max(np.abs(closing_i[:, tone_index]).max(), np.abs(closing_q[:, tone_index]).max())
+    if fine:
+        return fine_requantized(closing_i, closing_q, tone_index, noise_columns, exponent, mantissa,
+                                {"exponent": exponent, "mantissa": mantissa, "peak": peak, "clips": clips})
     shift = next(s for s in range(16) if abs(round_half_away(int(tone_peak), s + exponent)) <= 127)
     requantized = {}
     for s in (shift, shift - 1, 3):
@@ -127,12 +161,31 @@ def tone_run(mode, taper, blocks, seed):
     return {"exponent": exponent, "peak": peak, "clips": clips, "shift": shift, "requantized": requantized}
 
 
+def fine_requantized(closing_i, closing_q, tone_index, noise_columns, exponent, mantissa, result):
+    tone_peak = max(np.abs(closing_i[:, tone_index]).max(), np.abs(closing_q[:, tone_index]).max())
+    shift = next(s for s in range(16)
+                 if abs(round_half_away(int(tone_peak) * mantissa, s + exponent + MANTISSA_BITS)) <= 127)
+    requantized = {}
+    for s in sorted({shift, max(shift - 1, 0), 3}):
+        _, _, clipped_tone = requantize_fine(closing_i[:, tone_index], closing_q[:, tone_index], s, exponent,
+                                             mantissa)
+        _, _, clipped_noise = requantize_fine(closing_i[:, noise_columns], closing_q[:, noise_columns], s,
+                                              exponent, mantissa)
+        noise = np.concatenate([closing_i[:, noise_columns], closing_q[:, noise_columns]])
+        requantized[s] = {"tone_clipped": clipped_tone, "noise_clipped": clipped_noise,
+                          "noise_rms": np.sqrt(np.mean(noise ** 2.0)) * mantissa / 2**(s + exponent + MANTISSA_BITS)}
+    return dict(result, shift=shift, requantized=requantized)
+
+
 # ROUNDING NOISE
 
-def rounding_noise(blocks, seed, taper, grid):
+def rounding_noise(blocks, seed, taper, grid, fine=False, rms=1.0):
     phases = path_phases(seed)
-    stimulus = Stimulus(seed, 1.0)
-    weights, exponent = beam_weights(phases, taper, grid)
+    stimulus = Stimulus(seed, rms)
+    if fine:
+        weights, exponent, mantissa = fine_beam_weights(phases, taper)
+    else:
+        weights, exponent = beam_weights(phases, taper, grid)
     valid = (True, True)
     added = 0.0
     count = 0
@@ -156,11 +209,16 @@ def rounding_noise(blocks, seed, taper, grid):
         added += float((error_i.astype(float) ** 2).sum() + (error_q.astype(float) ** 2).sum())
         count += error_i.size + error_q.size
     scale = 2.0 ** (30 + 2 * exponent)
+    if fine:
+        scale = 2.0 ** 30 * float(scale_factor(exponent, mantissa)) ** 2
     added /= count * scale
 
     # input quantization noise q^2/12 per component, carried by the quantized weights
     squares = sum((w_i.astype(float) ** 2 + w_q.astype(float) ** 2).sum() for w_i, w_q in weights)
     carried = squares / scale / 12 / (2 * 192)
+    if fine:
+        return {"exponent": exponent, "mantissa": mantissa, "added": added, "carried": carried,
+                "predicted": predicted_fine(taper, float(scale_factor(exponent, mantissa)))}
     return {"exponent": exponent, "added": added, "carried": carried,
             "predicted": predicted_ratio(taper, exponent)}
 
@@ -180,7 +238,115 @@ def commit():
     return head.stdout.strip() + (" with uncommitted model changes" if dirty.stdout.strip() else "")
 
 
-def record(args, tone, noise):
+def fine_record(args, fine):
+    """Sections of the fine scale, their result lines and whether they meet."""
+    tone, fine_noise, grid_noise = fine["tone"], fine["noise"], fine["grid_noise"]
+    lines = [
+        "",
+        "## Fine scale",
+        "",
+        "With the fine scale every slot has its own scale g = 2^(e + 7) / U, with e from 0 to 15 and U",
+        "from 128 to 255. The host takes the largest g with g max abs(w) <= 1",
+        "(`bfmodel.beamformer.scale_code`) and loads every weight times g, quantized after scaling. The",
+        "requantizer drops `REQUANT_SHIFT` + e + 7 bits of the sum times U",
+        "(`bfmodel.arith.requantize_fine`), so its output keeps the unit of 2^(`REQUANT_SHIFT` - 2) LSB.",
+        "Lanes, local rounding and ring adder are those of the grid. Three weight sets are added for",
+        "the two limits of the grid. In the first, one path (entry 0) carries the beamlet at 0.063,",
+        "just above 2^-4, where the grid takes e = 3, and entries 6, 12, ..., 42 (one path of each",
+        "other board) have 0.063 / 16. The other two have equal magnitudes of 0.01 and 0.001, below",
+        "the 0.0128 at which the grid runs out of exponents.",
+        "",
+        "| Weight set | Largest abs(w) | Sum of abs(w)^2, 48 paths | Grid e | Fine e | U | g |",
+        "|---|---|---|---|---|---|---|",
+    ]
+    for name, taper in WEIGHT_SETS + CORNER_SETS:
+        entry = fine_noise[(name, 1.0)]
+        lines.append("| {} | {:.4f} | {:.5f} | {} | {} | {} | {:.3f} |".format(
+            name, taper.max(), (taper**2).sum(), grid_noise[(name, 1.0)]["exponent"], entry["exponent"],
+            entry["mantissa"], float(scale_factor(entry["exponent"], entry["mantissa"]))))
+
+    lines += [
+        "",
+        "### Tone on the fine scale",
+        "",
+        "Headroom and clips as in \"Tone\", with the lane product bound taken for the scaled weight.",
+        "",
+        "| Weight set | Mode | e | U | Input (dB) | Lane product (dB) | Local partial (dB) | Ring sum (dB) | Clips |",
+        "|---|---|---|---|---|---|---|---|---|",
+    ]
+    limits = {"input": SAMPLE_RAIL, "product": PRODUCT_BOUND, "partial": PARTIAL_LIMIT, "ring": RING_LIMIT}
+    for name, _ in WEIGHT_SETS + CORNER_SETS:
+        for mode in (200, 160):
+            result = tone[(name, mode)]
+            room = [20 * math.log10(limits[key] / result["peak"][key]) for key in ("input", "product", "partial", "ring")]
+            lines.append("| {} | {} MHz | {} | {} | {:.1f} | {:.1f} | {:.1f} | {:.1f} | {} |".format(
+                name, mode, result["exponent"], result["mantissa"], *room, sum(result["clips"].values())))
+
+    lines += [
+        "",
+        "### Requantizer on the fine scale",
+        "",
+        "As in \"Requantizer\", with `REQUANT_SHIFT` + e + 7 bits dropped from the sum times U.",
+        "",
+        "| Weight set | Mode | Shift | Tone samples clipped | Noise samples clipped | Noise rms (output LSB) |",
+        "|---|---|---|---|---|---|",
+    ]
+    for name, _ in WEIGHT_SETS + CORNER_SETS:
+        for mode in (200, 160):
+            result = tone[(name, mode)]
+            for shift, entry in sorted(result["requantized"].items(), reverse=True):
+                lines.append("| {} | {} MHz | {} | {:,} of {:,} | {:,} of {:,} | {:.4f} |".format(
+                    name, mode, shift, entry["tone_clipped"], args.blocks, entry["noise_clipped"],
+                    383 * args.blocks, entry["noise_rms"]))
+
+    lines += [
+        "",
+        "### Ring rounding noise on the fine scale",
+        "",
+        "Measured as in \"Ring rounding noise\", {} blocks and seed {}, on the grid (its own".format(
+            args.noise_blocks, args.seed + 1),
+        "quantized weights and e) and on the fine scale. The formulas are 1 / (2 4^e sum abs(w)^2) for",
+        "the grid and 1 / (2 g^2 sum abs(w)^2) for the fine scale. The one-path set is also run with",
+        "4 LSB rms of input noise per component. At 1 LSB the partials of the boards that hold 0.063 / 16",
+        "stay well inside one step and round with less than a step's error, and at 4 LSB they spread",
+        "over the step as the formula assumes.",
+        "",
+        "| Weight set | Input noise (LSB rms) | Grid e | Grid | Grid formula | Fine e, U | Fine scale"
+        " | Fine formula |",
+        "|---|---|---|---|---|---|---|---|",
+    ]
+    worst = None
+    for name, rms in NOISE_ROWS:
+        grid, entry = grid_noise[(name, rms)], fine_noise[(name, rms)]
+        measured = db(entry["added"] / entry["carried"])
+        worst = max(worst or (measured, name, rms), (measured, name, rms))
+        lines.append("| {} | {:g} | {} | {:+.2f} dB | {:+.2f} dB | {}, {} | {:+.2f} dB | {:+.2f} dB |".format(
+            name, rms, grid["exponent"], db(grid["added"] / grid["carried"]), db(grid["predicted"]),
+            entry["exponent"], entry["mantissa"], measured, db(entry["predicted"])))
+
+    clean = all(sum(result["clips"].values()) == 0 for result in tone.values())
+    passes = all(result["requantized"][result["shift"]]["tone_clipped"] == 0 for result in tone.values())
+    clipped = all(result["shift"] == 0 or result["requantized"][result["shift"] - 1]["tone_clipped"] > 0
+                  for result in tone.values())
+    below = worst[0] < 0
+    grid_over = [(name, rms) for name, rms in NOISE_ROWS
+                 if db(grid_noise[(name, rms)]["added"] / grid_noise[(name, rms)]["carried"]) >= 0]
+    bullets = [
+        "- With the fine scale {} before the requantizer, and the tone passes the requantizer {} at the"
+        " shift given and {} one shift lower.".format(
+            "no stage clips the tone in any weight set or mode" if clean else "a stage CLIPS the tone",
+            "unclipped" if passes else "CLIPPED", "clips" if clipped else "does NOT clip"),
+        "- With the fine scale the added noise is {} the carried input noise in every weight set and".format(
+            "below" if below else "NOT below"),
+        "  input level, both limits of the grid included. The highest is {:+.2f} dB ({}, {:g} LSB rms).".format(
+            *worst),
+        "- On the grid {} of these rows measure at or above the carried input noise: {}.".format(
+            len(grid_over), ", ".join("{} at {:g} LSB rms".format(*row) for row in grid_over) or "none"),
+    ]
+    return lines, bullets, clean and passes and clipped and below
+
+
+def record(args, tone, noise, fine=None):
     lines = [
         "# Model run: 40 dB tone and ring rounding noise",
         "",
@@ -200,7 +366,7 @@ def record(args, tone, noise):
         "",
         "```",
         "python3 model/runs/tone_noise.py --seed {} --blocks {} --noise-blocks {}".format(
-            args.seed, args.blocks, args.noise_blocks),
+            args.seed, args.blocks, args.noise_blocks) + (" --fine-scale" if fine else ""),
         "```",
         "",
         "Without the grid every board rounds its partial to a quarter LSB whatever the size of its",
@@ -288,6 +454,8 @@ def record(args, tone, noise):
     passes = all(result["requantized"][result["shift"]]["tone_clipped"] == 0 for result in tone.values())
     clipped = all(result["requantized"][result["shift"] - 1]["tone_clipped"] > 0 for result in tone.values())
     below = all(db(noise[name][True]["added"] / noise[name][True]["carried"]) < 0 for name, _ in WEIGHT_SETS)
+    fine_lines, fine_bullets, fine_met = fine_record(args, fine) if fine else ([], [], True)
+    lines += fine_lines
     lines += [
         "",
         "## Result",
@@ -299,6 +467,7 @@ def record(args, tone, noise):
                                                  "clips" if clipped else "does NOT clip"),
         "- With the grid the added noise is {} the carried input noise in every weight set."
         .format("below" if below else "NOT below"),
+    ] + fine_bullets + [
         "",
         "Not checked by this run: the sums pass from board to board as arrays rather than through",
         "packed ring frames, the weight-load writes and the switch between weight sets are not",
@@ -306,7 +475,14 @@ def record(args, tone, noise):
         "(abs(x) above 2,730 LSB in every path), which can saturate the ring adder, are not driven.",
         "",
     ]
-    return "\n".join(lines), clean and passes and clipped and below
+    if fine:
+        lines[-1:] = [
+            "The fine scale's registers, the switch between two scales and the closing board's idle-bank",
+            "scale are tested in `model/tests/test_fine_scale.py`, not here. The input noise is Gaussian,",
+            "and the carried input noise is taken as q^2 / 12, as for the grid.",
+            "",
+        ]
+    return "\n".join(lines), clean and passes and clipped and below and fine_met
 
 
 def main():
@@ -314,6 +490,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--blocks", type=int, default=2000)
     parser.add_argument("--noise-blocks", type=int, default=2000)
+    parser.add_argument("--fine-scale", action="store_true")
     parser.add_argument("--output", default=str(Path(__file__).resolve().parents[2] / "runs" / "model-tone-noise.md"))
     args = parser.parse_args()
 
@@ -321,7 +498,17 @@ def main():
             for name, taper in WEIGHT_SETS for mode in (200, 160)}
     noise = {name: {grid: rounding_noise(args.noise_blocks, args.seed + 1, taper, grid) for grid in (False, True)}
              for name, taper in WEIGHT_SETS}
-    text, met = record(args, tone, noise)
+    fine = None
+    if args.fine_scale:
+        sets = dict(WEIGHT_SETS + CORNER_SETS)
+        fine = {"tone": {(name, mode): tone_run(mode, sets[name], args.blocks, args.seed, True)
+                         for name in sets for mode in (200, 160)},
+                "noise": {(name, rms): rounding_noise(args.noise_blocks, args.seed + 1, sets[name], True, True, rms)
+                          for name, rms in NOISE_ROWS},
+                "grid_noise": {(name, rms): noise[name][True] if rms == 1.0 and name in noise else
+                               rounding_noise(args.noise_blocks, args.seed + 1, sets[name], True, False, rms)
+                               for name, rms in NOISE_ROWS}}
+    text, met = record(args, tone, noise, fine)
     Path(args.output).write_text(text)
     print(text)
     return 0 if met else 1

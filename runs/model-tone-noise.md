@@ -1,7 +1,7 @@
 # Model run: 40 dB tone and ring rounding noise
 
 This record is written by `model/runs/tone_noise.py`, and every figure in it comes from
-that script, run on the model and script of commit 89f57a6.
+that script, run on the model and script of commit 07ddad1.
 
 We drive eight boards of the bit-exact model with filterbank noise of 1 LSB rms per
 component and a tone in slot 77 on the 48 X paths, with a random phase per path and steering
@@ -15,7 +15,7 @@ abs(w) <= 1. The arithmetic is that of `bfmodel.beamformer.local_partial`,
 `bfmodel.ring.ring_add` and `bfmodel.ring.requantize`.
 
 ```
-python3 model/runs/tone_noise.py --seed 1 --blocks 2000 --noise-blocks 2000
+python3 model/runs/tone_noise.py --seed 1 --blocks 2000 --noise-blocks 2000 --fine-scale
 ```
 
 Without the grid every board rounds its partial to a quarter LSB whatever the size of its
@@ -105,13 +105,131 @@ The specification column assumes a rounding error spread evenly over the step. P
 much smaller than the step round with less error, so without the grid the Hamming taper
 with largest weight 0.1 measures below the formula, which is an upper bound there.
 
+## Fine scale
+
+With the fine scale every slot has its own scale g = 2^(e + 7) / U, with e from 0 to 15 and U
+from 128 to 255. The host takes the largest g with g max abs(w) <= 1
+(`bfmodel.beamformer.scale_code`) and loads every weight times g, quantized after scaling. The
+requantizer drops `REQUANT_SHIFT` + e + 7 bits of the sum times U
+(`bfmodel.arith.requantize_fine`), so its output keeps the unit of 2^(`REQUANT_SHIFT` - 2) LSB.
+Lanes, local rounding and ring adder are those of the grid. Three weight sets are added for
+the two limits of the grid. In the first, one path (entry 0) carries the beamlet at 0.063,
+just above 2^-4, where the grid takes e = 3, and entries 6, 12, ..., 42 (one path of each
+other board) have 0.063 / 16. The other two have equal magnitudes of 0.01 and 0.001, below
+the 0.0128 at which the grid runs out of exponents.
+
+| Weight set | Largest abs(w) | Sum of abs(w)^2, 48 paths | Grid e | Fine e | U | g |
+|---|---|---|---|---|---|---|
+| abs(w) = 1 | 1.0000 | 48.00000 | 0 | 0 | 128 | 1.000 |
+| abs(w) = 0.1 | 0.1000 | 0.48000 | 3 | 4 | 205 | 9.990 |
+| Hamming, largest 1 | 1.0000 | 18.72265 | 0 | 0 | 128 | 1.000 |
+| Hamming, largest 0.1 | 0.1000 | 0.18723 | 3 | 4 | 205 | 9.990 |
+| One path 0.063, others 0.0039 | 0.0630 | 0.00408 | 3 | 4 | 130 | 15.754 |
+| abs(w) = 0.01 | 0.0100 | 0.00480 | 3 | 7 | 164 | 99.902 |
+| abs(w) = 0.001 | 0.0010 | 0.00005 | 3 | 10 | 132 | 992.970 |
+
+### Tone on the fine scale
+
+Headroom and clips as in "Tone", with the lane product bound taken for the scaled weight.
+
+| Weight set | Mode | e | U | Input (dB) | Lane product (dB) | Local partial (dB) | Ring sum (dB) | Clips |
+|---|---|---|---|---|---|---|---|---|
+| abs(w) = 1 | 200 MHz | 0 | 128 | 1.3 | 4.3 | 9.9 | 3.8 | 0 |
+| abs(w) = 1 | 160 MHz | 0 | 128 | 0.4 | 3.4 | 8.9 | 2.9 | 0 |
+| abs(w) = 0.1 | 200 MHz | 4 | 205 | 1.3 | 4.4 | 9.9 | 3.9 | 0 |
+| abs(w) = 0.1 | 160 MHz | 4 | 205 | 0.4 | 3.4 | 8.9 | 2.9 | 0 |
+| Hamming, largest 1 | 200 MHz | 0 | 128 | 1.3 | 4.3 | 10.3 | 9.3 | 0 |
+| Hamming, largest 1 | 160 MHz | 0 | 128 | 0.4 | 3.4 | 9.3 | 8.4 | 0 |
+| Hamming, largest 0.1 | 200 MHz | 4 | 205 | 1.3 | 4.4 | 10.3 | 9.4 | 0 |
+| Hamming, largest 0.1 | 160 MHz | 4 | 205 | 0.4 | 3.4 | 9.3 | 8.4 | 0 |
+| One path 0.063, others 0.0039 | 200 MHz | 4 | 130 | 1.3 | 4.4 | 25.5 | 34.4 | 0 |
+| One path 0.063, others 0.0039 | 160 MHz | 4 | 130 | 0.4 | 3.4 | 24.5 | 33.4 | 0 |
+| abs(w) = 0.01 | 200 MHz | 7 | 164 | 1.3 | 4.4 | 9.9 | 3.9 | 0 |
+| abs(w) = 0.01 | 160 MHz | 7 | 164 | 0.4 | 3.4 | 8.9 | 2.9 | 0 |
+| abs(w) = 0.001 | 200 MHz | 10 | 132 | 1.3 | 4.4 | 9.9 | 3.9 | 0 |
+| abs(w) = 0.001 | 160 MHz | 10 | 132 | 0.4 | 3.4 | 9.0 | 2.9 | 0 |
+
+### Requantizer on the fine scale
+
+As in "Requantizer", with `REQUANT_SHIFT` + e + 7 bits dropped from the sum times U.
+
+| Weight set | Mode | Shift | Tone samples clipped | Noise samples clipped | Noise rms (output LSB) |
+|---|---|---|---|---|---|
+| abs(w) = 1 | 200 MHz | 12 | 0 of 2,000 | 0 of 766,000 | 0.0070 |
+| abs(w) = 1 | 200 MHz | 11 | 1,739 of 2,000 | 0 of 766,000 | 0.0141 |
+| abs(w) = 1 | 200 MHz | 3 | 2,000 of 2,000 | 0 of 766,000 | 3.6094 |
+| abs(w) = 1 | 160 MHz | 12 | 0 of 2,000 | 0 of 766,000 | 0.0070 |
+| abs(w) = 1 | 160 MHz | 11 | 2,000 of 2,000 | 0 of 766,000 | 0.0141 |
+| abs(w) = 1 | 160 MHz | 3 | 2,000 of 2,000 | 0 of 766,000 | 3.6094 |
+| abs(w) = 0.1 | 200 MHz | 9 | 0 of 2,000 | 0 of 766,000 | 0.0056 |
+| abs(w) = 0.1 | 200 MHz | 8 | 627 of 2,000 | 0 of 766,000 | 0.0113 |
+| abs(w) = 0.1 | 200 MHz | 3 | 2,000 of 2,000 | 0 of 766,000 | 0.3609 |
+| abs(w) = 0.1 | 160 MHz | 9 | 0 of 2,000 | 0 of 766,000 | 0.0056 |
+| abs(w) = 0.1 | 160 MHz | 8 | 1,328 of 2,000 | 0 of 766,000 | 0.0113 |
+| abs(w) = 0.1 | 160 MHz | 3 | 2,000 of 2,000 | 0 of 766,000 | 0.3609 |
+| Hamming, largest 1 | 200 MHz | 11 | 0 of 2,000 | 0 of 766,000 | 0.0088 |
+| Hamming, largest 1 | 200 MHz | 10 | 1,914 of 2,000 | 0 of 766,000 | 0.0176 |
+| Hamming, largest 1 | 200 MHz | 3 | 2,000 of 2,000 | 0 of 766,000 | 2.2553 |
+| Hamming, largest 1 | 160 MHz | 11 | 0 of 2,000 | 0 of 766,000 | 0.0088 |
+| Hamming, largest 1 | 160 MHz | 10 | 2,000 of 2,000 | 0 of 766,000 | 0.0176 |
+| Hamming, largest 1 | 160 MHz | 3 | 2,000 of 2,000 | 0 of 766,000 | 2.2553 |
+| Hamming, largest 0.1 | 200 MHz | 8 | 0 of 2,000 | 0 of 766,000 | 0.0070 |
+| Hamming, largest 0.1 | 200 MHz | 7 | 1,070 of 2,000 | 0 of 766,000 | 0.0141 |
+| Hamming, largest 0.1 | 200 MHz | 3 | 2,000 of 2,000 | 0 of 766,000 | 0.2255 |
+| Hamming, largest 0.1 | 160 MHz | 8 | 0 of 2,000 | 0 of 766,000 | 0.0070 |
+| Hamming, largest 0.1 | 160 MHz | 7 | 1,567 of 2,000 | 0 of 766,000 | 0.0141 |
+| Hamming, largest 0.1 | 160 MHz | 3 | 2,000 of 2,000 | 0 of 766,000 | 0.2255 |
+| One path 0.063, others 0.0039 | 200 MHz | 3 | 0 of 2,000 | 0 of 766,000 | 0.0335 |
+| One path 0.063, others 0.0039 | 200 MHz | 2 | 1,623 of 2,000 | 0 of 766,000 | 0.0670 |
+| One path 0.063, others 0.0039 | 160 MHz | 3 | 0 of 2,000 | 0 of 766,000 | 0.0335 |
+| One path 0.063, others 0.0039 | 160 MHz | 2 | 1,960 of 2,000 | 0 of 766,000 | 0.0670 |
+| abs(w) = 0.01 | 200 MHz | 5 | 0 of 2,000 | 0 of 766,000 | 0.0090 |
+| abs(w) = 0.01 | 200 MHz | 4 | 2,000 of 2,000 | 0 of 766,000 | 0.0180 |
+| abs(w) = 0.01 | 200 MHz | 3 | 2,000 of 2,000 | 0 of 766,000 | 0.0361 |
+| abs(w) = 0.01 | 160 MHz | 5 | 0 of 2,000 | 0 of 766,000 | 0.0090 |
+| abs(w) = 0.01 | 160 MHz | 4 | 2,000 of 2,000 | 0 of 766,000 | 0.0180 |
+| abs(w) = 0.01 | 160 MHz | 3 | 2,000 of 2,000 | 0 of 766,000 | 0.0361 |
+| abs(w) = 0.001 | 200 MHz | 3 | 0 of 2,000 | 0 of 766,000 | 0.0036 |
+| abs(w) = 0.001 | 200 MHz | 2 | 0 of 2,000 | 0 of 766,000 | 0.0072 |
+| abs(w) = 0.001 | 200 MHz | 1 | 1,810 of 2,000 | 0 of 766,000 | 0.0144 |
+| abs(w) = 0.001 | 160 MHz | 3 | 0 of 2,000 | 0 of 766,000 | 0.0036 |
+| abs(w) = 0.001 | 160 MHz | 2 | 0 of 2,000 | 0 of 766,000 | 0.0072 |
+| abs(w) = 0.001 | 160 MHz | 1 | 2,000 of 2,000 | 0 of 766,000 | 0.0144 |
+
+### Ring rounding noise on the fine scale
+
+Measured as in "Ring rounding noise", 2000 blocks and seed 2, on the grid (its own
+quantized weights and e) and on the fine scale. The formulas are 1 / (2 4^e sum abs(w)^2) for
+the grid and 1 / (2 g^2 sum abs(w)^2) for the fine scale. The one-path set is also run with
+4 LSB rms of input noise per component. At 1 LSB the partials of the boards that hold 0.063 / 16
+stay well inside one step and round with less than a step's error, and at 4 LSB they spread
+over the step as the formula assumes.
+
+| Weight set | Input noise (LSB rms) | Grid e | Grid | Grid formula | Fine e, U | Fine scale | Fine formula |
+|---|---|---|---|---|---|---|---|
+| abs(w) = 1 | 1 | 0 | -19.83 dB | -19.82 dB | 0, 128 | -19.83 dB | -19.82 dB |
+| abs(w) = 0.1 | 1 | 3 | -17.88 dB | -17.88 dB | 4, 205 | -19.82 dB | -19.81 dB |
+| Hamming, largest 1 | 1 | 0 | -15.73 dB | -15.73 dB | 0, 128 | -15.73 dB | -15.73 dB |
+| Hamming, largest 0.1 | 1 | 3 | -13.81 dB | -13.80 dB | 4, 205 | -15.72 dB | -15.73 dB |
+| One path 0.063, others 0.0039 | 1 | 3 | -2.44 dB | +2.82 dB | 4, 130 | -4.55 dB | -3.06 dB |
+| abs(w) = 0.01 | 1 | 3 | +2.11 dB | +2.12 dB | 7, 164 | -19.82 dB | -19.81 dB |
+| abs(w) = 0.001 | 1 | 3 | +11.14 dB | +22.12 dB | 10, 132 | -19.75 dB | -19.76 dB |
+| One path 0.063, others 0.0039 | 4 | 3 | +2.77 dB | +2.82 dB | 4, 130 | -3.06 dB | -3.06 dB |
+
 ## Result
 
 - No stage clips the tone in any weight set or mode before the requantizer.
 - With the exponent taken into account the tone passes the requantizer unclipped at the shift given, and clips one shift lower.
 - With the grid the added noise is below the carried input noise in every weight set.
+- With the fine scale no stage clips the tone in any weight set or mode before the requantizer, and the tone passes the requantizer unclipped at the shift given and clips one shift lower.
+- With the fine scale the added noise is below the carried input noise in every weight set and
+  input level, both limits of the grid included. The highest is -3.06 dB (One path 0.063, others 0.0039, 4 LSB rms).
+- On the grid 3 of these rows measure at or above the carried input noise: abs(w) = 0.01 at 1 LSB rms, abs(w) = 0.001 at 1 LSB rms, One path 0.063, others 0.0039 at 4 LSB rms.
 
 Not checked by this run: the sums pass from board to board as arrays rather than through
 packed ring frames, the weight-load writes and the switch between weight sets are not
 exercised here (they are tested in `model/tests/test_grid.py`), and inputs near the complex corner
 (abs(x) above 2,730 LSB in every path), which can saturate the ring adder, are not driven.
+The fine scale's registers, the switch between two scales and the closing board's idle-bank
+scale are tested in `model/tests/test_fine_scale.py`, not here. The input noise is Gaussian,
+and the carried input noise is taken as q^2 / 12, as for the grid.

@@ -1,6 +1,8 @@
+from fractions import Fraction
+
 import numpy as np
 
-from .arith import make_tag
+from .arith import MANTISSA_BITS, make_tag
 
 NO_SLOT = 255
 OVERFLOW_CODE = 2047
@@ -138,3 +140,8 @@ class PathCounts(TaggedAccumulator):
                    dc_q=self.value[bank, :, 2].copy(), dc_slot=self.slot[bank],
                    blocks=self.blocks[bank].copy())
         return out
+
+
+# A sum on the fine scale (e, U) counts U / 2^(e + 9) LSB, so a power word counts its square.
+def beamlet_power_lsb(value, exponent=0, mantissa=1 << MANTISSA_BITS):
+    return Fraction(int(value) * int(mantissa) ** 2, 1 << (2 * (int(exponent) + MANTISSA_BITS + 2)))

@@ -312,7 +312,8 @@ keeps at least 9.7 dB for a largest weight from 1/16 to 1. The limits are:
   weight ``m`` just above 2^-(e+1), which is +3 dB.
 - Equal magnitudes below 0.0128 stay above the input quantization noise.
 
-Both are listed as known issues.
+Both are listed as known issues. A per-beamlet scale finer than a power of
+two removes both in the model (``fine_scale.rst``), but it is not built.
 
 Weight switch
 ~~~~~~~~~~~~~

@@ -1,4 +1,5 @@
 import argparse
+import bisect
 import copy
 import hashlib
 import json
@@ -162,6 +163,8 @@ class Bench:
         self.slips = [(self.timeline.index(*slip["at"]), slip["blocks"]) for slip in self.case["slips"]
                       if slip["board"] == position]
         self.pps_lost = None
+        self.after_run = []             # checks of the logs, each taking the run folder
+        self.upstream_frames = []       # block of every frame in ring_in.txt, in order
 
     # TIMES
     def n(self, second, block=0):
@@ -423,6 +426,7 @@ class Bench:
         faults = {(board, tuple(stamp)): fault for board, stamp, fault in run.ring_faults}
         stop = self.link_stops.get("ring", self._quiet())
         lines = [f"C {self.ring_ppb} 1300 {self.skew_ps} {self.jitter_ps} {stop[0]} {stop[1]}"]
+        self.upstream_frames = []
         for frame in run.ring.frames[sender]:
             n = self.timeline.index(frame["second"], frame["block"])
             sent = n + 2 + 2 * sender
@@ -436,6 +440,7 @@ class Bench:
                 else:
                     words = retime_ring_frame(words, *self.timeline.timestamp(n + 1))
             late = self.upstream_late.get(sent, 0)
+            self.upstream_frames.append(n)
             lines.append(f"F {round(self.start(sent) + self.tick_lag + TX_LEAD_PS + self.ring_late_ps + late)} "
                          f"{len(words)}")
             lines.extend(f"{w:08X}" for w in words)
@@ -705,6 +710,11 @@ def run(name, simulator="verilator", timeout=3600, t0=None, workdir=None):
     prepared = time.time() - start
     run_command, built = build(bench.short, simulator)
     passed, failed, elapsed, text = simulate(run_command, workdir, timeout)
+    for check_after in bench.after_run:
+        more_passed, more_failed, lines = check_after(workdir)
+        passed += more_passed
+        failed += more_failed
+        text += "".join(line + "\n" for line in lines)
     summary = (f"{name}: model and files {prepared:.0f} s, build {built:.0f} s, simulation {elapsed:.0f} s, "
                f"{passed} passed, {failed} failed")
     (workdir / "summary.txt").write_text(summary + "\n")
@@ -1831,6 +1841,197 @@ def scenario_grid():
     return bench
 
 
+# RING MARGIN
+# An upstream ring frame is used when its report reaches the timebase no later than the cycle in which
+# the tick that judges it is decided. ring_timing.txt stamps both, so the margin is counted in core
+# cycles. The monitor stamps a frame where its sync word has been read, half a bit after the word's last
+# edge, so its first edge at the pins is 3.5 bits earlier.
+SYNC_READ_PS = round(3.5 * WORD_PS / 4)
+
+
+def _link_word_starts(path):
+    """Start of every frame that a link source sends, at its first edge, as lvds_link_source.v times it."""
+    lines = Path(path).read_text().split("\n")
+    ppb, phase, _, _, stop_from, stop_to = (int(v) for v in lines[0].split()[1:])
+    if stop_from > phase:
+        raise ValueError(f"{path}: a stop after the first edge is not followed here")
+    interval = 1e12 / 600e6 / (1 + ppb * 1e-9)
+    slot = round((stop_to - phase) / interval + 4.0) & ~3 if stop_to > phase else 0
+    starts = []
+    for line in lines[1:]:
+        if line.startswith("F "):
+            due, words = (int(v) for v in line.split()[1:3])
+            if due < stop_to:
+                starts.append(None)
+                continue
+            while round(phase + slot * interval) < due:
+                slot += 4
+            starts.append(round(phase + slot * interval))
+            slot += 4 * words + 4
+    return starts, 4 * interval
+
+
+def ring_timing(bench, workdir):
+    """Per upstream block that arrived whole: the core cycles from its report to the decision of the tick
+    that judges it (negative when it came too late), the ring input's valid bit at that tick, the receive
+    time from the end of its last word at the pins to its report, and the margin, which is the slack plus
+    how much later it started at the pins than the board's own frame of the tick at which it was sent."""
+    workdir = Path(workdir)
+    decisions, ticks, reports, own_starts = [], {}, {}, {}
+    for line in (workdir / "ring_timing.txt").read_text().splitlines():
+        fields = line.split()
+        if fields[0] == "D" and len(fields) == 2:
+            decisions.append(int(fields[1]))
+        elif fields[0] == "K" and len(fields) == 5:
+            time, second, block, valid = (int(v) for v in fields[1:])
+            ticks[bench.n(second, block)] = (time, valid)
+        elif fields[0] == "R" and len(fields) == 5:
+            time, ok, second, block = (int(v) for v in fields[1:])
+            if ok:
+                reports.setdefault(bench.n(second, block), time)
+        else:
+            raise ValueError(f"ring_timing.txt: unparsed line {line!r}")
+    for line in (workdir / "ring_seen.txt").read_text().splitlines():
+        fields = line.split()
+        if len(fields) >= 4 and fields[3] == "crc=1":
+            own_starts[bench.n(int(fields[1]), int(fields[2]))] = int(fields[0]) - SYNC_READ_PS
+
+    if not ticks or not reports:
+        raise ValueError("ring_timing.txt holds no seated tick or no upstream frame")
+
+    # Each tick reaches the tick bus three cycles after its decision.
+    decided = {}
+    for n, (time, _) in ticks.items():
+        before = bisect.bisect_left(decisions, time)
+        if before == 0:
+            raise ValueError(f"ring_timing.txt: no decision before the tick at {time} ps")
+        decided[n] = decisions[before - 1]
+    lags = {ticks[n][0] - decided[n] for n in ticks}
+    if len(lags) != 1:
+        raise ValueError(f"ring_timing.txt: ticks follow their decisions by {sorted(lags)} ps")
+    period = lags.pop() / 3
+
+    # Upstream frame t leaves at upstream tick t + 2k and is judged at tick t + 2 + 2k.
+    starts, word_ps = _link_word_starts(workdir / "ring_in.txt")
+    start_of = {t: start for t, start in zip(bench.upstream_frames, starts) if start is not None}
+    k = bench.k
+    delay = 2 + 2 * k if k else 2 + 2 * bench.size
+    result = {}
+    for t, report in reports.items():
+        use, sent = t + delay, t + delay - 2
+        own = own_starts.get(sent - 2 - 2 * k)
+        if use not in decided or t not in start_of or own is None:
+            continue
+        slack = (decided[use] - report) / period
+        received = report - (start_of[t] + 751 * word_ps)
+        result[t] = {"slack": round(slack), "valid": ticks[use][1], "receive_ps": round(received),
+                     "lead_ps": own - decided[sent],
+                     "margin": round(slack) + (start_of[t] - own) / period}
+    return result, period
+
+
+def ring_margin_check(bench, workdir, kept, lost, unused=()):
+    """Every frame of kept must reach its tick in time and, unless it is in unused, where the input waits
+    to rejoin, be used. Every frame of lost must miss its tick."""
+    passed, failed, lines = 0, 0, []
+    try:
+        timing, period = ring_timing(bench, workdir)
+    except (OSError, ValueError) as error:
+        return 0, 1, [f"FAIL ring margin: {error}"]
+    table = []
+    for name, blocks, want in (("kept", kept, True), ("lost", lost, False)):
+        missing = [t for t in blocks if t not in timing]
+        if missing:
+            failed += 1
+            lines.append(f"FAIL ring margin: no report or tick for {len(missing)} {name} frames, first "
+                         f"{bench.timeline.timestamp(missing[0])}")
+        seen = [timing[t] for t in blocks if t in timing]
+        for t in blocks:
+            if t not in timing:
+                continue
+            entry = timing[t]
+            good = entry["slack"] >= 0 and (entry["valid"] == 1 or not want or t in unused)
+            if good == want:
+                passed += 1
+            else:
+                failed += 1
+                lines.append(f"FAIL ring margin: {name} frame {bench.timeline.timestamp(t)} slack "
+                             f"{entry['slack']} cycles, ring input valid {entry['valid']}")
+        if seen:
+            table.append(f"ring margin {name}: {len(seen)} frames, slack {min(e['slack'] for e in seen)} to "
+                         f"{max(e['slack'] for e in seen)} cycles, margin {min(e['margin'] for e in seen):.2f} to "
+                         f"{max(e['margin'] for e in seen):.2f} cycles, receive "
+                         f"{min(e['receive_ps'] for e in seen)} to {max(e['receive_ps'] for e in seen)} ps, lead "
+                         f"{min(e['lead_ps'] for e in seen)} to {max(e['lead_ps'] for e in seen)} ps")
+    with open(Path(workdir) / "ring_margin.txt", "w") as handle:
+        handle.write(f"core period {period:.1f} ps\n")
+        for t in sorted(timing):
+            entry = timing[t]
+            handle.write(f"{bench.timeline.timestamp(t)} slack {entry['slack']} valid {entry['valid']} "
+                         f"margin {entry['margin']:.2f} receive {entry['receive_ps']} lead {entry['lead_ps']}\n")
+    lines = ["group " + line for line in table] + lines
+    return passed, failed, lines
+
+
+# Upstream lateness beyond the bench's transmit lead (ring_late_ps) up to which every frame of ring_skew
+# reaches its tick decision, and from which none does, whatever the phases of the link words and the
+# crossings. Both were measured with the lateness ramped by 4 ns a block (runs/tb-top-skew.md), and the
+# two settings of the case lie RING_STEP_PS outside them.
+RING_EDGE_PS = {200: (3_768_000, 3_806_000), 160: (6_330_000, 6_366_000)}
+RING_STEP_PS = 20_000
+
+
+def scenario_ring_skew(mode=200, kept_ps=None, lost_ps=None):
+    """Position 3 with the upstream ring frames a step inside the ring margin, so that every frame is used,
+    and for ten blocks a step beyond it, so that those frames are lost, the masks and groups show it and the
+    ring input rejoins at the next second. The slack of every frame at its tick decision is counted."""
+    keep_edge, lose_edge = RING_EDGE_PS[mode]
+    kept_ps = keep_edge - RING_STEP_PS if kept_ps is None else kept_ps
+    lost_ps = lose_edge + RING_STEP_PS if lost_ps is None else lost_ps
+    bench = base_bench("ring_skew", "board_k3_skew.json", mode=mode, station_ppb=80_000, ring_ppb=-20_000,
+                       ring_late_ps=kept_ps)
+    n = bench.n
+    k = bench.k
+
+    bench.group("arms")
+    armed = blocks_before(bench, 21, 64)
+    bench.arm(*blocks_before(bench, 21, 65))
+    bench.arm(*armed)
+    bench.read(ARM_STATUS, 3, tick=n(*armed))
+
+    bench.group("kept")
+    timed_read(bench, INPUT_STATE, 1, n(20, 3))
+    timed_read(bench, INPUT_STATE, 1, n(21, 30))
+
+    # Ten upstream frames from the upstream tick (22, 10) come late, so the
+    # board misses blocks (22, 4) to (22, 13) at its ticks (22, 12) to
+    # (22, 21). The input is good again from tick (22, 22) and in use from
+    # tick (23, 8), which judges upstream block (23, 0).
+    first_late = n(22, 10)
+    for sent in range(first_late, first_late + 10):
+        bench.upstream_late[sent] = lost_ps - kept_ps
+    lost = range(first_late - 2 * k, first_late - 2 * k + 10)
+    bench.emulate_loss("ring", lost[0], len(lost))
+    bench.group("lost")
+    timed_read(bench, INPUT_STATE, 1, n(22, 16))
+    readout(bench, 21, [(VALID_COUNT + 32 * (21 % 2), 32),
+                        (CORRELATION + 0x8000 * (21 % 2) + 4 * (384 * 0 + 96 * 1 + 12 * (k - 1)), 8),
+                        (CORRELATION + 0x8000 * (21 % 2) + 4 * (384 * 4 + 96 * 2 + 12 * 6 + 2), 8)])
+    bench.group("rejoined")
+    timed_read(bench, INPUT_STATE, 1, n(22, 52))
+    timed_read(bench, INPUT_STATE, 1, n(23, 12))
+    readout(bench, 22, [(VALID_COUNT + 32 * (22 % 2), 32),
+                        (CORRELATION + 0x8000 * (22 % 2) + 4 * (384 * 0 + 96 * 1 + 12 * (k - 1)), 8),
+                        (CORRELATION + 0x8000 * (22 % 2) + 4 * (384 * 4 + 96 * 2 + 12 * 6 + 2), 8)])
+    final_reads(bench, n(23, 50))
+
+    kept = [t for t in range(n(20) - 2 - 2 * k, bench.end_n - 8 - 2 * k) if t not in lost]
+    unused = range(lost[0], n(23))
+    bench.after_run.append(lambda workdir: ring_margin_check(bench, workdir, kept, list(lost), unused))
+    bench.notes.append(f"upstream frames {kept_ps} ps late, {lost_ps} ps from tick {first_late} for 10 blocks")
+    return bench
+
+
 SCENARIOS = {
     "base": scenario_base,
     "end": scenario_end,
@@ -1855,6 +2056,8 @@ SCENARIOS = {
     "link_resets_160": lambda: scenario_link_resets(160),
     "jump_back": scenario_jump_back,
     "jump_forward": scenario_jump_forward,
+    "ring_skew": scenario_ring_skew,
+    "ring_skew_160": lambda: scenario_ring_skew(160),
 }
 
 

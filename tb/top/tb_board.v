@@ -194,6 +194,25 @@ module tb_board #(
         .passed (port1_passed), .failed (port1_failed), .frames_seen (port1_frames),
         .frames_truncated (port1_truncated));
 
+    // RING TIMING
+    // Tick decisions, tick bus and ring frame reports, each stamped with the
+    // core edge that ends its cycle. The ring margin checks of run_board.py
+    // read them, because the margin is decided inside the timebase.
+    integer timing_log;
+
+    initial timing_log = $fopen("ring_timing.txt", "w");
+
+    always @(posedge dut.core_clk) begin
+        if (dut.block_timebase.tick_go)
+            $fdisplay(timing_log, "D %0t", $time);
+        if (dut.tick)
+            $fdisplay(timing_log, "K %0t %0d %0d %0d", $time, dut.tick_second, dut.tick_block,
+                      dut.tick_valid_ring);
+        if (dut.ring_receiver.frame_done)
+            $fdisplay(timing_log, "R %0t %0d %0d %0d", $time, dut.ring_receiver.frame_ok,
+                      dut.ring_receiver.frame_second, dut.ring_receiver.frame_block);
+    end
+
     // PIN RULES
     // The board must never pull reboot_n, and the PHYs leave reset once.
     integer pins_passed, pins_failed;
@@ -283,6 +302,7 @@ module tb_board #(
         failed = host_failed + ring_failed + port0_failed + port1_failed + pins_failed + timed_out +
                  (fb_a_late + fb_b_late + ring_in_late > 0);
         $display("%0d passed, %0d failed", passed, failed);
+        $fclose(timing_log);
         $finish;
     end
 

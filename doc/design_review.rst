@@ -9,9 +9,10 @@ change to the bank plan and rows 17 to 20 the findings of its own review. Row
 review of its fix. Row 26 and rows 27 to 32 come from the flash controller
 testbench and from adding a ctrl reset, row 33 was found by the jump replays and
 row 34 by the control port cases. Rows 35 to 39 are the findings of the
-review of the partial-sum grid, and row 40 was found by the loss cases of the
-link training bench. Every architecture change since then gets
-the same review, and its serious findings are added here.
+review of the partial-sum grid, row 40 was found by the loss cases of the
+link training bench, and row 41 by recomputing the ring margin from the RTL.
+Every architecture change since then gets the same review, and its serious
+findings are added here.
 
 The "Covered by" column names the test or run that covers each row today
 and its record in ``runs/``. The release RTL is that of commit 89f57a6.
@@ -554,3 +555,23 @@ it ran on. A row without a covering test says so.
        words of the 1,023rd, and the link retrains in exactly the specified
        time. A run of 1,023 words was seen to drop the link. In the CI run of
        the commit that adds the cases (``runs/ci.md``).
+   * - 41
+     - The specification gave about 500 core cycles of ring margin for tick
+       skew, and no budget said what skew the station presents. The RTL
+       leaves 394 in 200 MHz mode: of the 1,024 cycles from the sender's tick
+       decision to the decision of the tick that judges its frame, the
+       transmit lead takes 114, the frame 501 and the receive path 12 to 14.
+       In ``ring_loss`` a board 0.5 block behind its neighbor with a lost
+       link came within about 10 cycles of losing the upstream frames.
+     - medium
+     - The specification derives the margin (394 and 649 cycles) and a skew
+       budget of 276 cycles from the station timing and the tick rule, with
+       the spread of filterbank frames (1.28 us), the ring cable and the
+       oscillator assumed. 118 and 373 cycles are left, so the RTL is
+       unchanged. The assumed figures stay listed (README, known issue 16).
+     - Board cases ``ring_skew`` and ``ring_skew_160``: upstream frames two
+       cycles inside the measured edge all used, ten frames two cycles beyond
+       it lost and the ring input back at the next second, with the slack of
+       every frame counted at its tick decision. 1,322 and 1,349 checks on
+       a12c185, and 466 failures with the two settings exchanged
+       (``runs/tb-top-skew.md``). Not yet in a release or CI run.

@@ -841,13 +841,150 @@ Schedule
   and ``T + 1`` and stores it in the local partial delay buffer.
 - Position ``k`` sends the frame for block ``T`` from its tick
   ``T + 2 + 2k``. The frame uses the upstream frame that position
-  ``k - 1`` sent from its tick ``T + 2k``, complete about one block before
-  use, so its CRC is known before its sums and groups are used. The margin of
-  about 500 core cycles absorbs the tick skew between boards.
+  ``k - 1`` sent from its tick ``T + 2k``, which is complete and checked
+  before the tick that uses it, so its CRC is known before its sums and
+  groups are used. How late the upstream tick may come is derived in "Ring
+  margin" below.
 - Position 0 uses the upstream frame for block ``T - 2N`` (sent by position
   ``N - 1`` from its tick ``T``) only for its correlator groups.
 - The local partial delay buffer holds blocks ``T - 2 - 2k`` to ``T``, at
   most 17 blocks.
+
+Ring margin
+~~~~~~~~~~~
+
+The tick that uses an upstream frame also judges it (see "Input states,
+loss and rejoin"). The frame counts when its report reaches the timebase no
+later than the cycle in which that tick is decided. From the decision of the
+sender's tick ``T + 2k`` to the decision of the receiver's tick
+``T + 2 + 2k`` there are two blocks, 1,024 core cycles in 200 MHz mode and
+1,280 in 160 MHz mode. When both boards decide their ticks in the same cycle,
+the frame takes the following part of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - Decision to the tick bus
+     - 3
+   * - Tick bus to the first word pair in the line FIFO (``TX_LEAD`` and five
+       cycles of the reader)
+     - 105
+   * - FIFO synchronizer, ``PREFILL`` wait and ODDRX2F to the first bit at
+       the pins, 9 or 10 cycles of the 150 MHz SCLK
+     - 6.0 to 6.7
+   * - 751 words at 150 MHz
+     - 500.7
+   * - End of the last word at the receiver's pins to the frame report: one
+       or two more words to complete the word pair, capture, the FIFO into the
+       core and four deframer cycles
+     - 12.3 to 14.0
+   * - Margin, 200 MHz mode
+     - 394
+   * - Margin, 160 MHz mode
+     - 649
+
+The margin is how far the upstream tick may lag the receiver's own tick of
+the same block, the smallest figure over the phases of the link words and of
+the crossings. The first two steps follow from the RTL, and the other figures
+were measured by the board cases ``ring_skew`` and ``ring_skew_160`` on commit
+a12c185 (``python3 tb/top/run_board.py ring_skew ring_skew_160``,
+``runs/tb-top-skew.md``), which count the slack of every upstream frame at
+its tick decision. An upstream tick that comes early is limited by the next
+upstream frame instead, whose report must not replace the expected one before
+the receiver looks that one up, 6 cycles after the decision of its previous
+tick. That leaves about 620 cycles in either mode. This figure is derived
+and was not simulated.
+
+The skew between the ticks of neighbors is budgeted on the late side, which
+has the smaller margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - 200 MHz
+     - 160 MHz
+     - Source
+   * - Spread of the filterbank frames of one block across the station
+     - 128
+     - 128
+     - assumed, see below
+   * - Upstream tick after its first frame, for a late or missing link or
+       in free run (conditions 2 and 3 of the tick rule)
+     - 128
+     - 128
+     - Tick rule
+   * - Frame report into the core and tick decision, one cycle on each
+       board
+     - 2
+     - 2
+     - Prediction and free run
+   * - Transmit lead of the sender, SCLK phase
+     - 1
+     - 1
+     - table above
+   * - Ring cable of 5 m at 5 ns/m
+     - 2.5
+     - 2.5
+     - assumed
+   * - Free run over one second: rounding of ``L``
+     - 1.5
+     - 1.2
+     - Prediction and free run
+   * - Free run: PPS interval, PPS offset and re-phase, each sampled within
+       one cycle
+     - 3
+     - 3
+     - Prediction and free run
+   * - Free run: change of the board oscillator over one second, 0.1 ppm
+     - 10
+     - 10
+     - assumed
+   * - Static PPS skew between boards
+     - 0
+     - 0
+     - cancels in the offset ``O`` that each board measures
+   * - ``MIN_SPACING`` return in seated operation
+     - 0
+     - 0
+     - Tick rule
+   * - Sum
+     - 276
+     - 276
+     -
+   * - Left of the margin
+     - 118
+     - 373
+     -
+
+The station architectural design document gives every filterbank board the
+same sampling clock, distributed over traces of matched length, and the same
+PPS (section 4.6), so every board counts its blocks from the same sample. It
+gives no figure for when a filterbank board sends the frame of a block, nor
+for the length of the filterbank cables or of the ring cables, which are
+Infiniband cables (section 5.4), nor for the board oscillator. We assume
+that the filterbank frames of one block reach their boards within 128 cycles
+(1.28 us) of each other across the station, the allowance that the tick rule
+gives the two links of one board, ring cables of at most 5 m, and a crystal
+oscillator that changes by at most 0.1 ppm in a second in the
+temperature-controlled housing (section 5.1). With the other terms as above
+the margin holds for a spread of filterbank frames of up to 246 cycles
+(2.46 us) in 200 MHz mode and 501 cycles (5.01 us) in 160 MHz mode.
+
+- A tick held back by ``MIN_SPACING`` never comes later than the late tick
+  that caused it, so in seated operation the return adds nothing. After a
+  seat or a jump a board's ticks can trail its frames by up to about one
+  block and return by 8 cycles a block. The downstream neighbor loses the
+  upstream frames that come beyond the margin and rejoins at a later second,
+  as for any missing frame.
+- Without the PPS, free run is not re-phased, and its drift grows with the
+  rounding and measurement of ``L`` (2.5 cycles a second) and with the
+  oscillator's change (5 t^2 cycles after t seconds at 0.1 ppm a second).
+  The 118 cycles left in 200 MHz mode then last about 4.6 s, after which the
+  downstream neighbor loses the frames until the board has frames or a PPS
+  again.
 
 Outgoing frame
 ~~~~~~~~~~~~~~

@@ -192,7 +192,9 @@ PPS
 
 The PPS input passes two flops in the core domain and an edge detector. It
 is sampled with 10 ns uncertainty (one core cycle), and the timebase uses it
-only to measure the block length and to re-phase free run. The ring keeps
-about 500 core cycles of margin, so an edge of 100 ns rise time (assumed) with
-a single sample of uncertainty is far inside it. PPS pulses shorter than two
-core cycles (assumed minimum width 1 us from the station) would be missed.
+only to measure the block length and to re-phase free run. The ring budget
+(specification, "Ring margin") counts one sample of uncertainty for each of
+the PPS interval, the offset measurement and the re-phase. A fixed delay of
+the edge, such as 100 ns of rise time (assumed), cancels, because each board
+measures its offset on its own input. PPS pulses shorter than two core cycles
+(assumed minimum width 1 us from the station) would be missed.

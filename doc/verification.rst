@@ -138,6 +138,32 @@ A traced copy of the bench showed that both returns split the eye of every
 pair, on taps 67 to 110 and 85 to 95, and where the taps were then placed
 (``runs/tb-board.md``). The case itself cannot see the margin that is lost.
 
+Ring margin
+-----------
+
+The board bench logs every tick decision, tick and ring frame report of the
+board (``ring_timing.txt``), so ``run_board.py`` can count for every upstream
+frame the core cycles from its report to the decision of the tick that
+judges it. A frame is used when that slack is zero or more. The cases
+``ring_skew`` and ``ring_skew_160`` (position 3) send the upstream frames a
+fixed time after the bench's estimate of the upstream tick, with the station
+clock 80 ppm and the ring link 20 ppm off, so the frames meet every phase of
+the crossings:
+
+- from the seat on, 20 ns (two core cycles) inside the lateness up to which
+  every frame reached its tick decision when the lateness was ramped by 4 ns
+  a block;
+- for ten upstream ticks from (22, 10), 20 ns beyond the lateness from which
+  no frame reached it.
+
+Every frame of the first setting must have a slack of zero or more and, except
+while the input waits for its second boundary, be used. Every frame of the
+second must miss its tick. The model is given those ten frames as lost, so the
+ring frames, the ``INPUT_STATE`` reads and the banks of seconds 21 and 22 show
+the ring input Excluded, Candidate from tick (22, 22) and Used again from
+tick (23, 8). The edges are in ``RING_EDGE_PS`` and their measurement in
+``runs/tb-top-skew.md``.
+
 Netlist smoke test
 ------------------
 
@@ -416,8 +442,9 @@ with its own log in ``build/suite``:
   ``mid_second_release``, ``ctrl_frames``, ``ctrl_arms``, ``train_in_return``,
   ``jump_forward``, ``ctrl_reset_in_flight``, ``session_reboot`` and, in
   160 MHz mode, ``end_160``, the shortest case that carries ring frames and
-  beamlet packets. The other 160 MHz cases, ``jump_back`` and
-  ``ctrl_limits`` run with ``make top-test``;
+  beamlet packets. The other 160 MHz cases, ``jump_back``,
+  ``ctrl_limits``, ``ring_skew`` and ``ring_skew_160`` run with
+  ``make top-test``;
 - the ``quick`` case of the ring testbench;
 - the four-state run of the top after reset (``tb/top/run_xprop.py``) and the
   smoke test of the synthesized netlist (``tb/top/run_netlist.py``), which

@@ -44,7 +44,7 @@ CI runs `.ci/run`, which installs what it uses and calls `make test PYTHON=/usr/
 Release 1.0 is commit 89f57a6. `make release` in a clean clone of it (release run C,
 `runs/release.md`) and `.ci/run` in another (`runs/ci.md`) made the figures below, unless a
 row names another record. Commits after 89f57a6 change only documents, run records and the
-link training bench, which gained two cases on the unchanged RTL.
+link training and board testbenches, which gained cases on the unchanged RTL.
 
 | Item | State | Record |
 |---|---|---|
@@ -57,6 +57,7 @@ link training bench, which gained two cases on the unchanged RTL.
 | Unit testbenches against the model (correlator, beamformer, ring path, filterbank deframer, timebase) and of the flash controller against a flash model, 23 cases | passing in CI and in the coverage step of run C | `tb/unit` |
 | Link training testbench (`link_phy` at bit level against an eye of known centre), 13 cases, two of them a locked link that loses its idle words and retrains | passing in CI; the loss cases were added after 89f57a6 and found that a link drops after 1,023 words without an idle word, not 1,024 (review row 40) | `runs/link-training.md` |
 | Single-board testbench, all 23 cases in both clock modes, among them the replays of the protocol counterexamples (`stale_entry`, `mid_second_release`, `jump_forward`, `jump_back`, `ctrl_reset_in_flight`, `session_reboot`), the control-port cases (`ctrl_frames` 1,504, `ctrl_arms` 1,135, `ctrl_limits` 239 checks) and five 160 MHz cases | every case passing in run C, 27,560 checks; 17 of them in CI | `runs/release.md`, `runs/ci.md` |
+| Board cases `ring_skew` and `ring_skew_160`, upstream ring frames two cycles inside the measured ring margin all used and ten frames two cycles beyond it lost and rejoined, slack of every frame counted at its tick decision, 1,322 and 1,349 checks | passing on a12c185, outside CI and not yet in a release run (known issue 16) | `runs/tb-top-skew.md` |
 | Eight-board ring testbench, `base` (station beamlets and the 96 x 96 matrix of four subbands against the model) 7,400 checks, `mode160` (the same in 160 MHz mode) 6,274 | passing in run C, outside CI | `runs/tb-ring.md` |
 | Eight-board ring testbench, `ring_loss` (cable into board 3 cut for 2.4 seconds, link A of board 5 lost for a second, both retrained and rejoined), 11,692 checks | passing in run C, outside CI | `runs/tb-ring.md` |
 | Eight-board ring testbench, `links_lost` (free oscillators, every filterbank link lost and restored, free-running reads from the model) | passing in run C, 9,922 checks, 3,204 us in 6,463 s of simulation, outside CI | `runs/tb-ring.md` |
@@ -166,13 +167,21 @@ link training bench, which gained two cases on the unchanged RTL.
     and with noise that repeats every 104 blocks of a second (125 in 160 MHz mode). A fault
     that shows only with more distinct blocks, with drift, at another position or behind the
     deserializers' bit capture is not covered by them (`doc/verification.rst`).
-16. The ring margin for tick skew between neighbors is about 390 core cycles, not the
-    specification's 500. Of the 1,024 cycles from the sender's tick to the tick that uses
-    its frame, the transmit lead takes 130 and the frame 501. In `ring_loss`, with board 5
-    0.5 block later than board 6 and 128 cycles late on its B frame while link A was lost,
-    board 6's tick came 0.095 us after the last word of board 5's frame. Every frame still
-    counted, but a larger skew or a seat delay on top of it loses the upstream frames until
-    a later second (`runs/tb-ring.md`). The specification's figure has not been corrected.
+16. The ring margin for tick skew between neighbors is 394 core cycles in 200 MHz mode
+    and 649 in 160 MHz mode, measured by the board cases `ring_skew` and `ring_skew_160`
+    on a12c185 (`runs/tb-top-skew.md`). The specification gave about 500 before its section
+    "Ring margin" derived the figure, and the earlier estimate of about 390 took the bench's
+    1.3 us as the transmit lead and left out the receive time. The RTL's lead is 1.140 to
+    1.147 us and the receive time 12.3 to 14.0 cycles. The skew budget of 276 cycles
+    leaves 118 and 373, but it rests on figures that the station architectural design
+    document does not give: a spread of at most 128 cycles (1.28 us) between the
+    filterbank frames of one block across the station, ring cables of at most 5 m and a
+    board oscillator that changes by at most 0.1 ppm in a second. Filterbank frames spread
+    by more than 246 cycles (2.46 us) in 200 MHz mode can lose upstream frames. The ring cases
+    `base` and `ring_loss` use 0.5 block (256 cycles) between neighbors, beyond that
+    assumption, and with board 5's link A lost in `ring_loss` the skew of 384 cycles came
+    within about 10 cycles of the margin (`runs/tb-ring.md`). No ring case runs free run
+    without a PPS, whose drift uses up the 118 cycles in about 4.6 s.
 17. Four review findings have a fix but no case that shows it (`doc/design_review.rst`).
     Row 17: no test changes the netlist order of the edge clocks, which the pulse-width
     check traces by their driving cells. Row 24: no case trains a link on a split eye, so

@@ -5,7 +5,7 @@ from bfmodel.board import Board, Timeline
 from bfmodel.case import CaseRun, case_stimulus, normalize
 from bfmodel.frames import pack_fb_frame
 
-# REGISTER MAP
+# ADDRESSES AND FIELDS
 DC_SLOT = 0x0032
 EPOCH = 0x0012
 WEIGHT_SET_NUMBER = 0x0020
@@ -34,8 +34,8 @@ def zeros():
     return np.zeros((12, 192), np.int64), np.zeros((12, 192), np.int64)
 
 
-def make_board(start=(4, 0), short=(40, 41), position=0):
-    return Board(position, 2, Timeline(200, start, short))
+def make_board(start=(4, 0), short=(40, 41)):
+    return Board(0, 2, Timeline(200, start, short))
 
 
 def signed(word):
@@ -135,13 +135,16 @@ def test_dc_slot_none_sums_nothing():
     assert bank["slot"] == NONE and bank["dc_i"] == [0] * 12 and bank["dc_q"] == [0] * 12
     assert bank["overflow"] == [40 * 192] * 12
 
-    # a slot, then none again from the next second
+    # a slot for seconds 5 and 6, then none again from second 7
     assert board.write(DC_SLOT, 0) == "OK"
     tick = run(board, tick, [(x_i, x_q)] * 41)
     assert read_bank(board, 1)["slot"] == 0 and read_bank(board, 1)["dc_i"] == [-2048 * 41] * 12
+    tick = run(board, tick, [(x_i, x_q)] * 3)
     assert board.write(DC_SLOT, NONE) == "OK"
+    tick = run(board, tick, [(x_i, x_q)] * 37)
+    assert read_bank(board, 0)["slot"] == 0 and read_bank(board, 0)["dc_q"] == [2047 * 40] * 12
     run(board, tick, [(x_i, x_q)] * 5)
-    bank = read_bank(board, 0)
+    bank = read_bank(board, 1)
     assert bank["slot"] == NONE and bank["dc_i"] == [0] * 12 and bank["dc_q"] == [0] * 12
     assert bank["overflow"] == [5 * 192] * 12
 
@@ -299,8 +302,8 @@ def test_nothing_summed_before_the_seat():
 # WIDTHS
 
 def test_widths_at_the_longest_second():
-    # The statistics object of the board is fed directly, because a whole
-    # board second of 195,313 steps takes over a minute.
+    # The board's statistics object is fed directly, because stepping the
+    # board through 195,313 blocks is too slow for the unit tests.
     board = make_board(start=(4, 0), short=None)
     x_i, x_q = zeros()
     x_i[7], x_q[7] = -2048, -2048
@@ -529,6 +532,17 @@ def test_patch_accepted_at_the_limits():
         {"boards": [0, 1, 2], "paths": [0], "slots": [0], "blocks": [4, 4], "add_i": -5000}]})
     assert len(case["patches"]) == 2
     assert normalize({"dc_slot": 255})["dc_slot"] == 255
+
+
+@pytest.mark.parametrize("dc_slot, writes", [(None, []), (255, []), (0, [0]), (191, [191])])
+def test_case_dc_slot_written_with_the_configuration(dc_slot, writes):
+    case = {"ring_size": 2, "start": [4, 0], "short": [40, 41], "blocks": 1}
+    if dc_slot is not None:
+        case["dc_slot"] = dc_slot
+    config = CaseRun(case).config
+    for k in (0, 1):
+        assert [(stamp, data, status) for stamp, address, data, status in config[k] if address == DC_SLOT] == \
+            [(None, data, "OK") for data in writes]
 
 
 @pytest.mark.parametrize("dc_slot", [192, 254, 256, -1])

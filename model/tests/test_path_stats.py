@@ -349,7 +349,7 @@ def test_bank_parity_and_restart():
 
 
 def test_jump_back_restarts_the_bank():
-    # Both links present (4, 0) at the tick of (4, 15): the board jumps back,
+    # Both links present (4, 0) at the tick of (4, 15). The board jumps back,
     # the epoch moves on and every input is out until second 5.
     board = make_board()
     timeline = board.timeline
@@ -362,14 +362,17 @@ def test_jump_back_restarts_the_bank():
     assert bank["overflow"][1] == 15 and bank["dc_i"][1] == -2047 * 15 and bank["blocks"] == (15, 15)
     assert board.read(EPOCH) == 1
 
+    # the jump lands on block 0, so it latches the slot written meanwhile
+    assert board.write(DC_SLOT, 6) == "OK"
     for n in range(15, 15 + 40):
         board.step(n, fb_frames(timeline, n - 15, x_i, x_q))
         bank = read_bank(board, 0)
         assert bank["overflow"] == bank["dc_i"] == bank["dc_q"] == [0] * 12 and bank["blocks"] == (0, 0)
-    assert board.read(EPOCH) == 2 and bank["slot"] == 5
+    assert board.read(EPOCH) == 2 and bank["slot"] == 6
+    x_q[1, 6] = -9
     board.step(55, fb_frames(timeline, 40, x_i, x_q))
     bank = read_bank(board, 1)
-    assert bank["overflow"][1] == 1 and bank["dc_q"][1] == 300 and bank["blocks"] == (1, 1)
+    assert bank["overflow"][1] == 1 and bank["dc_i"][1] == 0 and bank["dc_q"][1] == -9 and bank["blocks"] == (1, 1)
 
 
 def test_epoch_change_restarts_a_bank():

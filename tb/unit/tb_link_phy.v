@@ -21,7 +21,8 @@ module tb_link_phy #(
     // <shortest and longest training in words>, then P <pair> <phase ps> <eyes> <centre>... with centres in
     // hundredths of a step, then the traffic as I <idle words> and F <frames> <length> <gap>.
     // The last segment repeats for ever. A line L <loss words> <allowance> <short run> adds the
-    // runs without an idle word after the first checks.
+    // runs without an idle word after the first checks. A line S <half eye in hundredths of a step>
+    // marks a case whose traffic splits the eye, which is judged against the steps the sweep saw.
     reg [8*512-1:0] directory;
     integer handle, scanned;
     reg [8*8-1:0] tag;
@@ -40,6 +41,7 @@ module tb_link_phy #(
     integer loss_words = 0;
     integer loss_allowance = 0;
     integer short_run = 0;
+    integer half_eye = 0;
 
     initial begin
         if (!$value$plusargs("dir=%s", directory))
@@ -66,6 +68,8 @@ module tb_link_phy #(
         while ($fscanf(handle, " %s", tag) == 1) begin
             if (tag == "L") begin
                 scanned = $fscanf(handle, " %d %d %d", loss_words, loss_allowance, short_run);
+            end else if (tag == "S") begin
+                scanned = $fscanf(handle, " %d", half_eye);
             end else begin
                 segment_kind[segments] = tag == "F";
                 if (tag == "F") begin
@@ -339,8 +343,38 @@ module tb_link_phy #(
             take(pair_data[4*PAIRS-1:0]);
         end
 
+    // SWEEP RECORD
+    // The steps each pass of the sweep saw good, taken in the cycle in which
+    // the receiver stores its first pass. A retrained link overwrites them.
+    localparam STEPS = 64;
+    localparam EVALUATE_STATE = 3;
+
+    reg [PAIRS-1:0] first_pass [0:STEPS-1];
+    reg [PAIRS-1:0] second_pass [0:STEPS-1];
+    reg             trace = 1'b0;
+    integer         step;
+
+    initial begin
+        for (step = 0; step < STEPS; step = step + 1) begin
+            first_pass[step]  = {PAIRS{1'b0}};
+            second_pass[step] = {PAIRS{1'b0}};
+        end
+        trace = $test$plusargs("trace");
+    end
+
+    always @(posedge sclk)
+        if (!link_rst && dut.state == EVALUATE_STATE && dut.pass == PAIRS + 2) begin
+            if (dut.recheck)
+                second_pass[dut.tap[6:1]] <= dut.seen;
+            else
+                first_pass[dut.tap[6:1]] <= dut.seen;
+            if (trace)
+                $display("tap %0d pass %0d judged %0d words after release, seen %b", dut.tap, dut.recheck + 1,
+                         sclk_cycles - release_cycle, dut.seen);
+        end
+
     // CHECKS
-    integer placement_group, training_group, stream_group, loss_group;
+    integer placement_group, training_group, stream_group, loss_group, split_group;
     event   finish_checks;
     reg     training_ok;
     reg     loss_ok;
@@ -401,6 +435,8 @@ module tb_link_phy #(
         stream_group = group_now;
         open_group("loss");
         loss_group = group_now;
+        open_group("split_eye");
+        split_group = group_now;
 
         wait_settled;
         check_trained(release_cycle, trained_cycle);
@@ -450,29 +486,97 @@ module tb_link_phy #(
         report_and_finish;
     end
 
+    // Every pair is judged in one process, because the check tasks are
+    // shared and Icarus may switch processes inside a task call.
+    integer landed_tap [0:PAIRS-1];
+
     generate
         for (i = 0; i < PAIRS; i = i + 1) begin : landing
-            integer landed;
-            integer k;
-            integer distance;
-            integer best;
-
-            always @(finish_checks) begin
-                landed = dut.lane[i].delay.tap;
-                best = 1 << 30;
-                for (k = 0; k < eyes[i]; k = k + 1) begin
-                    distance = 100 * landed - centre[MAX_EYES*i + k];
-                    if (distance < 0)
-                        distance = -distance;
-                    if (distance < best)
-                        best = distance;
-                end
-                count_check(placement_group, best <= margin);
-                $display("%s pair %0d at step %0d, %0d.%02d steps from the nearest eye centre",
-                         best <= margin ? "pass" : "FAIL", i, landed, best / 100, best % 100);
-            end
+            always @(finish_checks)
+                landed_tap[i] = dut.lane[i].delay.tap;
         end
     endgenerate
+
+    integer landed;
+    integer judged_pair;
+    integer k;
+    integer distance;
+    integer best;
+    reg     good;
+    reg     last_good;
+    reg     bounded;
+    integer run_start;
+    integer span;
+    integer runs;
+    integer first_start;
+    integer widest_start;
+    integer widest_span;
+    integer middle;
+    reg     split_ok;
+
+    always @(finish_checks) begin
+        #0;
+        for (judged_pair = 0; judged_pair < PAIRS; judged_pair = judged_pair + 1) begin
+            landed = landed_tap[judged_pair];
+            best = 1 << 30;
+            for (k = 0; k < eyes[judged_pair]; k = k + 1) begin
+                distance = 100 * landed - centre[MAX_EYES*judged_pair + k];
+                if (distance < 0)
+                    distance = -distance;
+                if (distance < best)
+                    best = distance;
+            end
+
+            if (half_eye == 0) begin
+                count_check(placement_group, best <= margin);
+                $display("%s pair %0d at step %0d, %0d.%02d steps from the nearest eye centre",
+                         best <= margin ? "pass" : "FAIL", judged_pair, landed, best / 100, best % 100);
+            end else begin
+                // Runs of good steps bounded on both sides by a bad step, of
+                // at least 8 taps, as the eye search counts them. A run that
+                // starts at tap 0 has no bad step before it.
+                last_good    = 1'b1;
+                bounded      = 1'b0;
+                run_start    = 0;
+                runs         = 0;
+                first_start  = -1;
+                widest_start = -1;
+                widest_span  = -1;
+                for (k = 0; k < STEPS; k = k + 1) begin
+                    good = first_pass[k][judged_pair] || second_pass[k][judged_pair];
+                    if (good && !last_good) begin
+                        run_start = 2 * k;
+                        bounded   = 1'b1;
+                    end else if (!good && last_good && bounded) begin
+                        span = 2 * k - run_start - 1;
+                        if (span >= 7) begin
+                            runs = runs + 1;
+                            if (runs == 1)
+                                first_start = run_start;
+                            if (span > widest_span) begin
+                                widest_span  = span;
+                                widest_start = run_start;
+                            end
+                        end
+                    end
+                    last_good = good;
+                end
+                middle = widest_start + widest_span / 2;
+
+                split_ok = runs >= 2 && widest_start != first_start;
+                count_check(split_group, split_ok);
+                $display("%s pair %0d saw %0d bounded runs, the widest taps %0d to %0d, the first from tap %0d",
+                         split_ok ? "pass" : "FAIL", judged_pair, runs, widest_start, widest_start + widest_span,
+                         first_start);
+                count_check(placement_group, landed == middle);
+                $display("%s pair %0d at step %0d, middle of the widest run %0d",
+                         landed == middle ? "pass" : "FAIL", judged_pair, landed, middle);
+                count_check(placement_group, best <= half_eye);
+                $display("%s pair %0d at step %0d, %0d.%02d steps from the eye centre, inside the eye",
+                         best <= half_eye ? "pass" : "FAIL", judged_pair, landed, best / 100, best % 100);
+            end
+        end
+    end
 
 endmodule
 

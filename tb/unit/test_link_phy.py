@@ -77,7 +77,18 @@ LOSS_CASES = {
 }
 
 
-def write_settings(path, pairs, phase, traffic, loss=False):
+# A stretch of 5-word gaps in each pass of the sweep splits the eye of a ring pair (steps 21 to 66) into
+# taps 20 or 22 to 30 and 42 to 64 or 66. Tap 2n is watched from about 1,060 n + 90 to 1,060 n + 1,114 words
+# after the source starts, and in the second pass 67,837 words later. 22 frames put the last 17-word
+# gap before the stretch into the watch of tap 30, and 7 frames put the first one after it into the watch of
+# tap 42, so taps 32 to 40 see no idle run. 81 frames later the second pass meets its stretch 337 words
+# earlier, with the same taps bad. The wider run is the later one.
+SPLIT_TRAFFIC = [("F", 22, RING_FRAME, 17), ("F", 7, RING_FRAME, 5), ("F", 81, RING_FRAME, 17),
+                 ("F", 7, RING_FRAME, 5), ("F", 1, RING_FRAME, 17)]
+HALF_EYE = round(100 * (UNIT_INTERVAL_PS - ZONE_PS) / 2 / STEP_PS)
+
+
+def write_settings(path, pairs, phase, traffic, loss=False, split=False):
     # Short gaps over the last watch hold training back by their length and two retries at most.
     least = TRAINING_WORDS[pairs]
     short_gaps = sum(segment[1] * (segment[2] + segment[3]) for segment in traffic
@@ -92,6 +103,8 @@ def write_settings(path, pairs, phase, traffic, loss=False):
         lines.append(" ".join(str(field) for field in segment))
     if loss:
         lines.append(f"L {LOSS_WORDS} {LOSS_ALLOWANCE} {SHORT_RUN}")
+    if split:
+        lines.append(f"S {HALF_EYE}")
     (path / "settings.txt").write_text("\n".join(lines) + "\n")
 
 
@@ -114,4 +127,13 @@ def test_idle_loss(unit, case):
     workdir.mkdir(parents=True, exist_ok=True)
     write_settings(workdir, pairs, phase, traffic, loss=True)
     command = build(unit, "tb_link_phy", SOURCES, parameters=[f"PAIRS={pairs}"])
+    simulate(command, workdir, [f"dir={workdir}"], timeout=SIM_TIMEOUT)
+
+
+@pytest.mark.parametrize("unit", [pytest.param("link_phy", marks=absent_mark(UNIT_SOURCES))])
+def test_split_eye(unit):
+    workdir = BUILD / unit / "split_eye"
+    workdir.mkdir(parents=True, exist_ok=True)
+    write_settings(workdir, 8, 1163, SPLIT_TRAFFIC, split=True)
+    command = build(unit, "tb_link_phy", SOURCES, parameters=["PAIRS=8"])
     simulate(command, workdir, [f"dir={workdir}"], timeout=SIM_TIMEOUT)

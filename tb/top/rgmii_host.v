@@ -750,6 +750,231 @@ module rgmii_host #(
         end
     endtask
 
+    // X <expect> <done> <session mode> <session value> <sequence at> <session at> <IPv4 at>
+    //   <UDP at> <body at> <flags> <length> <bytes>
+    task read_raw;
+        integer b;
+        reg [31:0] byte_value;
+        begin
+            scanned = $fscanf(handle, " %d %d %d %h %d %d %d %d %d %d %d", raw_expect, raw_done,
+                              raw_session_mode, raw_session_value, raw_sequence_at, raw_session_at,
+                              raw_ip_at, raw_udp_at, raw_body_at, raw_flags, raw_length);
+            for (b = 0; b < raw_length; b = b + 1) begin
+                scanned = $fscanf(handle, " %h", byte_value);
+                raw[b] = byte_value[7:0];
+            end
+        end
+    endtask
+
+    // BURSTS
+    // Frames sent back to back at line rate, each with its expected outcome,
+    // while every response is collected. A reset burst first sends a write
+    // of DOMAIN_RESET bit 7 right ahead of the frames and starts its last
+    // frame limit_ps after the response to that write has ended. The
+    // testbench enters the times of the ctrl reset and of the control
+    // port's request FIFO filling up, which cannot be seen from the line.
+    localparam MAX_BURST = 8;
+    localparam MAX_ANSWERS = 16;
+    localparam MARGIN_PS = 1000000;
+
+    reg [63:0] ctrl_reset_time;
+    reg [63:0] ctrl_release_time;
+    reg [63:0] fifo_full_time;
+
+    initial begin
+        ctrl_reset_time   = 0;
+        ctrl_release_time = 0;
+        fifo_full_time    = 0;
+    end
+
+    reg [7:0]  burst_bytes [0:MAX_BURST*4096-1];
+    integer    burst_length [0:MAX_BURST-1];
+    integer    burst_expect [0:MAX_BURST-1];
+    integer    burst_done [0:MAX_BURST-1];
+    reg        burst_numbered [0:MAX_BURST-1];
+    reg [31:0] burst_sequence [0:MAX_BURST-1];
+    integer    burst_flags [0:MAX_BURST-1];
+    integer    burst_body_at [0:MAX_BURST-1];
+    reg [63:0] burst_start [0:MAX_BURST-1];
+    reg [63:0] burst_end [0:MAX_BURST-1];
+    integer    burst_count;
+    integer    burst_reset;
+    integer    burst_full;
+    reg [63:0] burst_limit;
+    reg [63:0] burst_wait;
+    reg        burst_watch;
+    integer    answers;
+    reg [31:0] answer_sequence [0:MAX_ANSWERS-1];
+    integer    answer_status [0:MAX_ANSWERS-1];
+    integer    answer_count [0:MAX_ANSWERS-1];
+
+    // Fills in the raw frame and keeps it as frame k of the burst.
+    task keep_burst_frame;
+        input integer k;
+        integer b;
+        begin
+            raw_fill;
+            for (b = 0; b < raw_length; b = b + 1)
+                burst_bytes[4096 * k + b] = raw[b];
+            burst_length[k]   = raw_length;
+            burst_expect[k]   = raw_expect;
+            burst_done[k]     = raw_done;
+            burst_numbered[k] = raw_sequence_at >= 0;
+            burst_sequence[k] = sequence_number;
+            burst_flags[k]    = raw_flags;
+            burst_body_at[k]  = raw_body_at;
+        end
+    endtask
+
+    task burst_frame;
+        input integer k;
+        integer b;
+        begin
+            for (b = 0; b < burst_length[k]; b = b + 1)
+                wire_bytes[b] = burst_bytes[4096 * k + b];
+            wire_length = burst_length[k];
+            wire_position = 0;
+            wire_error_at = (burst_flags[k] & RAW_RX_ERROR) != 0 ? burst_body_at[k] + 30 : -1;
+            burst_start[k] = $time;
+            sending = 1'b1;
+            wait (!sending);
+            burst_end[k] = $time;
+            wire_error_at = -1;
+            #(12 * 8000);
+        end
+    endtask
+
+    task burst_send;
+        integer k, a, answered_count, arp_before, arp_expected, frames_before, status_of_write;
+        reg [31:0] write_sequence;
+        reg [63:0] write_end;
+        reg [63:0] deadline;
+        reg        known;
+        begin
+            while ($time < stop_until)
+                #(100000);
+            if (burst_reset) begin
+                sequence_number = sequence_number + 1;
+                write_sequence = sequence_number;
+                request_data[0] = 32'h00000080;
+                build_request(OP_WRITE, session, write_sequence, 32'h0005, 1);
+                keep_request(write_sequence);
+            end
+            arp_before = arp_replies;
+            frames_before = frames_seen;
+            answers = 0;
+            ctrl_reset_time = 0;
+            ctrl_release_time = 0;
+            fifo_full_time = 0;
+            write_end = 0;
+            burst_watch = 1'b1;
+            fork
+                begin : collect
+                    integer seen;
+                    seen = responses;
+                    while (burst_watch) begin
+                        #(80000);
+                        if (responses != seen) begin
+                            seen = responses;
+                            if (answers < MAX_ANSWERS) begin
+                                answer_sequence[answers] = response_sequence;
+                                answer_status[answers]   = response_status;
+                                answer_count[answers]    = response_count;
+                            end
+                            answers = answers + 1;
+                            if (burst_reset && response_sequence == write_sequence)
+                                write_end = response_end;
+                        end
+                    end
+                end
+                begin : send
+                    if (burst_reset) begin
+                        for (k = 0; k < request_length; k = k + 1)
+                            wire_bytes[k] = request[k];
+                        wire_length = request_length;
+                        wire_position = 0;
+                        sending = 1'b1;
+                        wait (!sending);
+                        #(12 * 8000);
+                    end
+                    for (k = 0; k < burst_count; k = k + 1) begin
+                        if (burst_reset && k == burst_count - 1) begin
+                            deadline = $time + time_out(1);
+                            while (write_end == 0 && $time < deadline)
+                                #(80000);
+                            check(write_end != 0 && $time <= write_end + burst_limit,
+                                  "last frame of the reset burst on time", write_end + burst_limit, $time);
+                            if (write_end + burst_limit > $time)
+                                #(write_end + burst_limit - $time);
+                        end
+                        burst_frame(k);
+                    end
+                    #(burst_wait);
+                    burst_watch = 1'b0;
+                end
+            join
+
+            // OUTCOMES
+            if (burst_reset) begin
+                status_of_write = -1;
+                for (a = 0; a < answers && a < MAX_ANSWERS; a = a + 1)
+                    if (answer_sequence[a] == write_sequence)
+                        status_of_write = answer_status[a];
+                check(status_of_write == OK, "ctrl reset write answered OK", OK, status_of_write);
+            end
+            arp_expected = 0;
+            for (k = 0; k < burst_count; k = k + 1) begin
+                answered_count = 0;
+                for (a = 0; a < answers && a < MAX_ANSWERS; a = a + 1)
+                    if (burst_numbered[k] && answer_sequence[a] == burst_sequence[k]) begin
+                        answered_count = answered_count + 1;
+                        if (burst_expect[k] >= 0 && burst_expect[k] != EXPECT_ARP)
+                            check(answer_status[a] == burst_expect[k] && answer_count[a] == burst_done[k],
+                                  "burst frame status and count", {burst_expect[k][31:0], burst_done[k][31:0]},
+                                  {answer_status[a][31:0], answer_count[a][31:0]});
+                    end
+                if (burst_expect[k] == EXPECT_ARP)
+                    arp_expected = arp_expected + 1;
+                else if (burst_numbered[k])
+                    check(answered_count == (burst_expect[k] >= 0 ? 1 : 0),
+                          burst_expect[k] >= 0 ? "one response to a burst frame" : "no response to a dropped burst frame",
+                          k, answered_count);
+                $fdisplay(log_handle, "%0d burst frame %0d of %0d bytes from %0d to %0d, %0d responses", $time, k,
+                          burst_length[k], burst_start[k], burst_end[k], answered_count);
+            end
+            check(arp_replies - arp_before == arp_expected, "ARP replies to the burst", arp_expected,
+                  arp_replies - arp_before);
+            for (a = 0; a < answers && a < MAX_ANSWERS; a = a + 1) begin
+                known = burst_reset && answer_sequence[a] == write_sequence;
+                for (k = 0; k < burst_count; k = k + 1)
+                    if (burst_numbered[k] && answer_sequence[a] == burst_sequence[k])
+                        known = 1'b1;
+                check(known, "response only to frames of the burst", 0, answer_sequence[a]);
+            end
+
+            // The burst must reach what it is meant to: in a reset burst the
+            // first frame is under way when the reset starts and the last
+            // starts in the reset and ends after it, and in a burst against
+            // a stalled port the FIFO fills during the frame named.
+            if (burst_reset) begin
+                $fdisplay(log_handle, "%0d ctrl reset from %0d to %0d, write response ended %0d", $time,
+                          ctrl_reset_time, ctrl_release_time, write_end);
+                check(ctrl_reset_time > burst_start[0] && ctrl_reset_time < burst_end[0],
+                      "first burst frame under way when the ctrl reset starts", burst_start[0], ctrl_reset_time);
+                check(ctrl_release_time > ctrl_reset_time &&
+                      burst_start[burst_count - 1] + MARGIN_PS < ctrl_release_time &&
+                      burst_end[burst_count - 1] > ctrl_release_time + MARGIN_PS,
+                      "last burst frame across the end of the ctrl reset", ctrl_release_time,
+                      burst_start[burst_count - 1]);
+            end
+            if (burst_full >= 0) begin
+                $fdisplay(log_handle, "%0d request FIFO full at %0d", $time, fifo_full_time);
+                check(fifo_full_time > burst_start[burst_full] && fifo_full_time < burst_end[burst_full],
+                      "request FIFO full during the frame named", burst_start[burst_full], fifo_full_time);
+            end
+        end
+    endtask
+
     // SCRIPT
     reg [31:0] address;
     reg [31:0] mask;
@@ -994,14 +1219,25 @@ module rgmii_host #(
                 // X <expect> <done> <session mode> <session value> <sequence at> <session at> <IPv4 at>
                 //   <UDP at> <body at> <flags> <length> <bytes>
                 "X": begin
-                    scanned = $fscanf(handle, " %d %d %d %h %d %d %d %d %d %d %d", raw_expect, raw_done,
-                                      raw_session_mode, raw_session_value, raw_sequence_at, raw_session_at,
-                                      raw_ip_at, raw_udp_at, raw_body_at, raw_flags, raw_length);
-                    for (n = 0; n < raw_length; n = n + 1) begin
-                        scanned = $fscanf(handle, " %h", value);
-                        raw[n] = value[7:0];
-                    end
+                    read_raw;
                     raw_send;
+                end
+
+                // BURST <reset> <limit ps> <wait ps> <frame that fills the FIFO> <frames>, then each
+                // frame as X gives it.
+                "BURST": begin
+                    scanned = $fscanf(handle, " %d %d %d %d %d", burst_reset, burst_limit, burst_wait, burst_full,
+                                      burst_count);
+                    for (k = 0; k < burst_count; k = k + 1) begin
+                        read_raw;
+                        if (k < MAX_BURST)
+                            keep_burst_frame(k);
+                    end
+                    if (burst_count > MAX_BURST) begin
+                        check(0, "burst of at most 8 frames", MAX_BURST, burst_count);
+                        burst_count = MAX_BURST;
+                    end
+                    burst_send;
                 end
 
                 // I sets the board identity that requests go to and responses

@@ -286,6 +286,20 @@ class Bench:
         self.steps.append(("line", "X " + " ".join(str(f) for f in fields) + " "
                            + " ".join(f"{b:02x}" for b in data)))
 
+    def burst(self, frames, reset=False, limit_ps=0, wait_ps=60_000_000, full=-1):
+        """Frames sent back to back at line rate, each given as (frame, expect, done, session), while every
+        response is collected and then matched to its frame. A reset burst sends a write of DOMAIN_RESET bit 7
+        right ahead of the frames and starts the last frame limit_ps after the response to that write has ended.
+        full names the frame during which the request FIFO must fill up."""
+        fields = [f"BURST {int(reset)} {round(limit_ps)} {round(wait_ps)} {full} {len(frames)}"]
+        for frame, expect, done, session in frames:
+            data = frame["data"]
+            flags = RAW_IP_SUM if frame["ip_at"] >= 0 else 0
+            fields += [str(f) for f in (expect, done, session, 0, frame["sequence_at"], frame["session_at"],
+                                        frame["ip_at"], frame["udp_at"], frame["body_at"], flags, len(data))]
+            fields += [f"{b:02x}" for b in data]
+        self.steps.append(("line", " ".join(fields)))
+
     def identity(self, mac, ip, port, responses_only=False):
         """The board identity that the host addresses, or only the one its responses must come from."""
         self.steps.append(("line", f"{'J' if responses_only else 'I'} {mac:012x} {ip:08x} {port}"))
@@ -591,6 +605,8 @@ class Bench:
                 busy += REQUEST_PS + int(fields[7])
             elif op == "Z":
                 busy += 2 * REQUEST_PS + int(fields[1]) + LOST_RETRY_PS
+            elif op == "BURST":
+                busy += REQUEST_PS + int(fields[2]) + int(fields[3]) + 8_000 * len(fields)
         return busy
 
     def _write_bench(self, workdir):
@@ -1686,6 +1702,75 @@ def scenario_ctrl_limits():
     return bench
 
 
+# A frame of the largest size that the control port takes, 1,514 bytes without the FCS, and one byte more.
+LONGEST_FRAME = 1514
+# The last frame of a reset burst starts this long after the response to the reset write, 3 us before the
+# reset ends, and ends 9 us after it.
+BURST_LAST_PS = 38_000_000
+
+
+def scenario_ctrl_reset_flood():
+    """Long and oversized frames back to back at line rate behind a write of DOMAIN_RESET bit 7: the first is
+    under way when the ctrl reset starts and the last ends after it. None may be answered or executed, and the
+    port answers normally afterwards."""
+    bench = control_bench("ctrl_reset_flood", "board_k3_links.json", 3, station_ppb=40_000)
+    n = bench.n
+    strap = (STRAP_MAC + 3, STRAP_IP + 3, CONTROL_PORT)
+    bench.group("configuration")
+    bench.configure()
+
+    bench.group("flood")
+    bench.at(n(19, 58))
+    bench.write(SCRATCH, [0x600D0000])
+    bench.burst([
+        (control_frame(strap, words=[0xF100D001], pad_to=LONGEST_FRAME), DROPPED, 0, SESSION_CURRENT),
+        (control_frame(strap, opcode=3, pad_to=LONGEST_FRAME + 1), DROPPED, 0, SESSION_NONE),
+        (control_frame(strap, opcode=3, pad_to=LONGEST_FRAME), DROPPED, 0, SESSION_NONE),
+        (arp_frame(STRAP_IP + 3, pad_to=LONGEST_FRAME), DROPPED, 0, SESSION_NONE),
+    ], reset=True, limit_ps=BURST_LAST_PS, wait_ps=60_000_000)
+
+    bench.group("after_reset")
+    bench.read(SCRATCH, words=[0], status=BAD_SESSION)
+    bench.sync()
+    bench.read(SCRATCH, words=[0x600D0000])
+    bench.read(RESET_STATUS, words=[0x80], mask=0xFF)
+    bench.raw(arp_frame(STRAP_IP + 3), ARP_REPLY)
+    bench.raw(control_frame(strap, words=[0x600D0001], pad_to=LONGEST_FRAME), OK, done=1)
+    bench.read(SCRATCH, words=[0x600D0001])
+    final_reads(bench, n(21, 10))
+    return bench
+
+
+def scenario_ctrl_fifo_full():
+    """A read of 64 correlator words holds the parser for about 90 us while long writes follow it back to
+    back. The second of them finds the request FIFO full and is dropped whole, the next starts while its closing
+    word waits and is dropped too, and the read and the first write are answered. The port then answers
+    normally."""
+    bench = control_bench("ctrl_fifo_full", "board_k3_links.json", 3, station_ppb=40_000)
+    n = bench.n
+    strap = (STRAP_MAC + 3, STRAP_IP + 3, CONTROL_PORT)
+    bench.group("configuration")
+    bench.configure()
+
+    bench.group("fill")
+    bench.at(n(19, 58))
+    bench.write(SCRATCH, [0x600D0000])
+    bench.burst([
+        (control_frame(strap, opcode=1, address=CORRELATION, count=64), OK, 64, SESSION_CURRENT),
+        (control_frame(strap, words=[0xF1F00001], pad_to=LONGEST_FRAME), OK, 1, SESSION_CURRENT),
+        (control_frame(strap, words=[0xF1F00002], pad_to=LONGEST_FRAME), DROPPED, 0, SESSION_CURRENT),
+        (control_frame(strap, words=[0xF1F00003], pad_to=LONGEST_FRAME), DROPPED, 0, SESSION_CURRENT),
+    ], wait_ps=200_000_000, full=2)
+
+    bench.group("recovered")
+    bench.read(SCRATCH, words=[0xF1F00001])
+    bench.write(SCRATCH, [0xF1F00004])
+    bench.read(SCRATCH, words=[0xF1F00004])
+    bench.raw(arp_frame(STRAP_IP + 3), ARP_REPLY)
+    final_reads(bench, n(21, 10))
+    return bench
+
+
 def upstream_return(bench, sent, late_ps):
     """The upstream board ticks late_ps late at its tick sent and closes the lag at MIN_SPACING, so its
     ring frames come closer than a block apart until they are back in phase. Returns the blocks it takes."""
@@ -1847,6 +1932,8 @@ SCENARIOS = {
     "ctrl_frames": scenario_ctrl_frames,
     "ctrl_arms": scenario_ctrl_arms,
     "ctrl_limits": scenario_ctrl_limits,
+    "ctrl_reset_flood": scenario_ctrl_reset_flood,
+    "ctrl_fifo_full": scenario_ctrl_fifo_full,
     "train_in_return": scenario_train_in_return,
     "base_160": lambda: scenario_base(160),
     "end_160": lambda: scenario_end(160),

@@ -194,6 +194,19 @@ module tb_board #(
         .passed (port1_passed), .failed (port1_failed), .frames_seen (port1_frames),
         .frames_truncated (port1_truncated));
 
+    // CONTROL PORT EVENTS
+    // The host judges its bursts against the ctrl reset and the filling of
+    // the request FIFO, which it cannot see from the line.
+    always @(posedge dut.ctrl_rst)
+        host.ctrl_reset_time = $time;
+
+    always @(negedge dut.ctrl_rst)
+        host.ctrl_release_time = $time;
+
+    always @(posedge dut.control_port.request_fifo.full)
+        if (host.fifo_full_time == 0)
+            host.fifo_full_time = $time;
+
     // PIN RULES
     // The board must never pull reboot_n, and the PHYs leave reset once.
     integer pins_passed, pins_failed;

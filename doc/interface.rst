@@ -793,7 +793,9 @@ Requests that meet
    * - Two syncs with the same latest tick, seated
      - The second waits for the next tick and draws that tick's timestamp.
    * - Register access and reset of the domain behind it
-     - Refused with ``IN_RESET``. Nothing is written.
+     - An access that the domain executes before its reset is answered with
+       its own status, so a write answered ``OK`` has been written. One that
+       meets the reset is refused with ``IN_RESET``, and nothing is written.
    * - Write of ``DOMAIN_RESET`` bit 6 and its own response
      - The response is sent, unless the same write sets bit 5. It leaves
        through the eth domain, and eth_rx is out of reset again before the

@@ -29,6 +29,12 @@ Testbenches
      - not the model: the tap of every pair against the centre of an eye of
        known position, the training time, and every word after
        ``link_trained``
+   * - ``tb/unit`` (``test_regbus.py``)
+     - ``regbus`` with ``core_regs`` and ``arm_control``, behind the reset
+       synchronizers and reset copies of the top level
+     - not the model: the eth copies of the address registers against the
+       registers after each ctrl reset, and each core write's status against
+       the value read back
    * - ``tb/top``
      - one ``bf_top`` at one ring position, with both filterbank links and the
        ring input driven at bit level
@@ -194,6 +200,10 @@ words derived from both, so the bench can check every word after
    * - ``loss_ring``, ``loss_fb``
      - 8 or 10
      - as ``ring_gap_17`` or ``fb_gap_71``, then runs without an idle word
+   * - ``split_eye``
+     - 8
+     - 7 frames 5 idle words apart after 22 frames, and again 81 frames
+       later, otherwise 17-word gaps
 
 Each case passes when every pair lands within the specification's placement
 limit of an eye centre, training takes exactly the specified time (in the
@@ -205,12 +215,54 @@ the first pass, ``return_middle`` spans the change to the second pass, and
 ``return_late`` covers the end of the second pass and the final watch. On a
 single sweep of 128 steps the first four of these split the eye.
 
+In ``split_eye`` the two stretches of short gaps lie one sweep pass apart,
+so both passes see taps 32 to 40 bad, and the eye of every pair splits into
+taps 20 or 22 to 30 and 42 to 64 or 66. The bench records the steps that each
+pass saw good and judges the placement against them: every pair must show two
+bounded runs of at least 8 taps with the wider one later, its tap must be the
+middle of the wider run (53 or 54) and lie inside the eye, and the link must
+train in the specified time and pass the stream check. A receiver that keeps
+the first bounded run places every pair at tap 25 or 26 and fails.
+
 After these checks the loss cases send 1,022 fill words between two idle words
 of a gap, one word short of a loss, and ``link_trained`` must stay asserted.
 They then send fill words until ``link_trained`` falls, which must happen after
 more than 1,023 of them and at most 16 later. The 16 words cover the path from the pins to ``trained``
 and the synchronizer. The link must then train again in exactly the specified
 time and pass the same checks.
+
+Register bus bench
+------------------
+
+``tb/unit/tb_regbus.v`` runs ``regbus`` with ``core_regs`` and ``arm_control``
+at 25, 100 and 125 MHz, with the eth and core domains reset through
+``DOMAIN_RESET`` as at the top level, and drives the ctrl reset itself. The
+core reset request can also be raised by the bench at any time, as a loss of
+PLL lock would. Each case sweeps a reset across the cycles it is meant to hit
+and checks that the sweep reached them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Sweep
+     - Passes when
+   * - ``eth_copies``
+     - New values are written to the nine address registers while eth is in
+       reset, and a write that clears bit 5 and sets bit 7 releases it. The
+       ctrl reset starts 0 to 63 cycles after that write.
+     - After every reset each eth copy equals its register, and each of the
+       nine words met a reset in the cycle it was fetched for the handshake.
+   * - ``core_entry``
+     - A ``WEIGHT_SET_NUMBER`` write, with the core reset request raised
+       -100 to +299 ns from it in 1 ns steps
+     - Every write answers ``OK`` and reads back new, or ``IN_RESET`` and reads
+       back old. Both outcomes occur, and a write strobe met the reset on its
+       core edge.
+   * - ``core_release``
+     - The same write, with the request dropped -200 to +199 ns from it
+     - As ``core_entry``, and a write was judged in the first ctrl cycle in
+       which the core was seen out of reset.
 
 A cable fault of the ring testbench either flips pins for a few nanoseconds
 in the middle of a frame, or cuts the cable, holding all nine pins of its far
@@ -313,7 +365,7 @@ polarization, the zero ones included.
 Control port cases
 ------------------
 
-Three board cases send what a network can deliver to the control port. The
+Five board cases send what a network can deliver to the control port. The
 host model sends frames built byte by byte in ``run_board.py``, from the
 preamble on, and fills in its own sequence number, a session (its own, a
 wrong one, its previous one or none), the IPv4 and UDP checksums and the FCS,
@@ -321,6 +373,11 @@ each of which can be made wrong. It can also assert RX_ER on one byte. A frame
 that must be dropped writes ``SCRATCH``, and the host checks that no frame at
 all comes back within 10 us and reads ``SCRATCH`` afterwards. The expected
 outcome of every request is the one in ``interface.rst``.
+
+The host can also send a burst, frames back to back at line rate, and match
+every response and ARP reply to its frame afterwards. The testbench enters
+the times of the ctrl reset and of the request FIFO filling up into the host,
+so a burst can check that its frames met them.
 
 .. list-table::
    :header-rows: 1
@@ -349,6 +406,20 @@ outcome of every request is the one in ``interface.rst``.
      - 3
      - a frame of 1,519 bytes with the FCS and a wrong nonzero UDP checksum,
        both dropped
+   * - ``ctrl_reset_flood``
+     - 3
+     - a burst behind a write of ``DOMAIN_RESET`` bit 7: a write of 1,518
+       bytes with the FCS under way when the ctrl reset starts, a sync of
+       1,519 and one of 1,518 bytes in the reset, and an ARP request of 1,518
+       bytes that starts 3 us before the reset ends and ends after it. None is
+       answered, and the port answers normally afterwards.
+   * - ``ctrl_fifo_full``
+     - 3
+     - a burst of a 64-word correlator read, which holds the parser for
+       about 90 us, and three writes of 1,518 bytes. The second fills the
+       request FIFO and is dropped whole, the third starts while its closing
+       word waits and is dropped too, and the read and the first write are
+       answered.
 
 The bench leaves the flash pins undriven, so the flash controller polls a
 flash that never reports idle, and every flash register access through the
@@ -416,8 +487,8 @@ with its own log in ``build/suite``:
   ``mid_second_release``, ``ctrl_frames``, ``ctrl_arms``, ``train_in_return``,
   ``jump_forward``, ``ctrl_reset_in_flight``, ``session_reboot`` and, in
   160 MHz mode, ``end_160``, the shortest case that carries ring frames and
-  beamlet packets. The other 160 MHz cases, ``jump_back`` and
-  ``ctrl_limits`` run with ``make top-test``;
+  beamlet packets. The other 160 MHz cases, ``jump_back``, ``ctrl_limits``,
+  ``ctrl_reset_flood`` and ``ctrl_fifo_full`` run with ``make top-test``;
 - the ``quick`` case of the ring testbench;
 - the four-state run of the top after reset (``tb/top/run_xprop.py``) and the
   smoke test of the synthesized netlist (``tb/top/run_netlist.py``), which

@@ -27,7 +27,9 @@ flow tests, the planted faults, every unit testbench case with the link
 training bench, 17 board cases and the ring case ``quick``. Below, "run C"
 and "the CI run" mean these two runs. A record of an earlier commit is cited
 only where neither run repeats it, and the row then names the commit whose RTL
-it ran on. A row without a covering test says so.
+it ran on. Rows 17, 24, 31 and 32 name cases added after 89f57a6 on its RTL,
+with the commit and command of their run, and no record in ``runs/`` yet. A
+row without a covering test says so.
 
 .. list-table::
    :header-rows: 1
@@ -256,9 +258,15 @@ it ran on. A row without a covering test says so.
      - low
      - No document names an edge clock index. Scripts find edge clocks from
        the driving cell or nextpnr's "Promoted" lines.
-     - Not covered. No test changes the netlist order to show it.
-       ``flow/check_pulse_width.py`` traces clocks by their driving cells, and
-       it passed on every seed of run C that met (``runs/release.md``).
+     - ``flow/tests/test_edge_clock_order.py`` routes both filterbank links of
+       bank 6 at 300 and 250 MHz in two instance orders, which swap ECLK0 and
+       ECLK1 (``$eclk6_0`` carries link A in one and link B in the other), and
+       reverses the cells, nets and ports of a routed netlist. The check
+       finds each link's IDDRX2F with its own rate and the grade-7 limit in
+       every order, and fails when link B runs at 400 MHz. A copy of the
+       check that takes the rate from the ``$eclk6_N`` name failed it. Passed
+       at fff72c2 (``make pins-test``), not yet in CI or a release. The check
+       passed on every seed of run C that met (``runs/release.md``).
    * - 18
      - Bank 3's edge clocks accept PLL outputs only from the right-side PLLs.
        With PLL0 on the upper-left site nextpnr stops: "Unable to route edge
@@ -342,9 +350,14 @@ it ran on. A row without a covering test says so.
        window, but the logic took the first bounded run of at least 8 steps.
      - low
      - The eye search keeps the widest bounded run.
-     - Not covered. No case gives the two-pass receiver a split eye. Every link
-       still trains in every board case (``base`` in run C and in the CI run,
-       ``runs/release.md``, ``runs/ci.md``).
+     - ``tb/unit`` link case ``split_eye``: short gaps one pass apart leave
+       taps 32 to 40 bad in both passes, so every pair sees a run from tap 20
+       or 22 to 30 and a wider one from 42 to 64 or 66. Every pair was placed
+       at the middle of the wider run (53 or 54), inside the eye, and the link
+       trained in the specified time and passed its stream check, 26 checks at
+       fff72c2 (``make link-test``), not yet in CI or a release. The logic
+       that keeps the first bounded run placed every pair at 25 or 26 and
+       failed 8 checks.
    * - 25
      - The filterbank frame spacing was not pinned down, so a sender with
        uneven gaps could leave a 1,024-word step without a 13-word gap. The
@@ -425,7 +438,14 @@ it ran on. A row without a covering test says so.
      - low
      - The receiver sees the ctrl reset through its own synchronizer, drops
        a frame that starts while it is set and closes one under way as bad.
-     - Not covered. No case sends long frames at line rate during a ctrl reset.
+     - Board case ``ctrl_reset_flood``: frames of 1,518 and 1,519 bytes with
+       the FCS back to back at line rate behind the write, the first under way
+       when the reset starts and the last from 3.1 us before its end to 9.1 us
+       after. No frame was answered or executed, and the port answered
+       normally afterwards, 367 checks at fff72c2
+       (``python3 tb/top/run_board.py ctrl_reset_flood``), not yet in a release.
+       The receiver without its ctrl reset synchronizer answered the last
+       frame, an ARP request, and failed.
    * - 32
      - A write that clears ``DOMAIN_RESET`` bit 5 and sets bit 7 releases eth
        and starts the ctrl reset while the register bus is still sending its
@@ -435,8 +455,14 @@ it ran on. A row without a covering test says so.
        register was written again.
      - low
      - A word is marked as sent only when the handshake takes it.
-     - Not covered. No case starts a ctrl reset while the eth copies are being
-       refreshed, and the cycle cannot be aimed at from the port.
+     - ``tb/unit`` register bus case ``eth_copies`` (``tb_regbus.v``): the
+       write that clears bit 5 and sets bit 7, and a ctrl reset started 0 to
+       63 cycles after it. Every one of the nine words met a reset in its
+       fetch cycle, and after every reset each eth copy equalled its register,
+       at fff72c2 (``make unit-test``), not yet in CI or a release. With a
+       word marked as sent when fetched, 8 of the 64 resets left one word
+       stale. The cycle still cannot be aimed at from the port, so no board
+       case covers it.
    * - 33
      - A jump counts as a missing frame on every input, but the timebase
        took the links that carry the jump's first block as good for that

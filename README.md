@@ -43,8 +43,9 @@ CI runs `.ci/run`, which installs what it uses and calls `make test PYTHON=/usr/
 
 Release 1.0 is commit 89f57a6. `make release` in a clean clone of it (release run C,
 `runs/release.md`) and `.ci/run` in another (`runs/ci.md`) made the figures below, unless a
-row names another record. Commits after 89f57a6 change only documents, run records and the
-link training bench, which gained two cases on the unchanged RTL.
+row names another record. Commits after 89f57a6 change only documents, run records and
+testbenches, on the unchanged RTL: the link training bench gained three cases, a register bus bench
+and two board cases were added, and a flow test of the pulse-width check (known issue 17).
 
 | Item | State | Record |
 |---|---|---|
@@ -55,8 +56,10 @@ link training bench, which gained two cases on the unchanged RTL.
 | Murphi models of ring join and control replay, 28 s and 104 s; 22 broken variants fail | passing in run C (`make model`) | `doc/protocol_models.rst` |
 | Full-width RTL of every unit and the top level, lint-clean | passing in CI | `rtl/` |
 | Unit testbenches against the model (correlator, beamformer, ring path, filterbank deframer, timebase) and of the flash controller against a flash model, 23 cases | passing in CI and in the coverage step of run C | `tb/unit` |
-| Link training testbench (`link_phy` at bit level against an eye of known centre), 13 cases, two of them a locked link that loses its idle words and retrains | passing in CI; the loss cases were added after 89f57a6 and found that a link drops after 1,023 words without an idle word, not 1,024 (review row 40) | `runs/link-training.md` |
+| Register bus testbench (`regbus` with the core registers and arm control), 3 cases: a ctrl reset across the refresh of the eth address copies, and a core write across the entry and the release of a core reset | passing at fff72c2 (`make unit-test`), added after 89f57a6 (known issue 17) | `tb/unit/test_regbus.py` |
+| Link training testbench (`link_phy` at bit level against an eye of known centre), 14 cases, two of them a locked link that loses its idle words and retrains, one a split eye | passing in CI; the loss cases were added after 89f57a6 and found that a link drops after 1,023 words without an idle word, not 1,024 (review row 40); `split_eye` passing at fff72c2 (`make link-test`) | `runs/link-training.md` |
 | Single-board testbench, all 23 cases in both clock modes, among them the replays of the protocol counterexamples (`stale_entry`, `mid_second_release`, `jump_forward`, `jump_back`, `ctrl_reset_in_flight`, `session_reboot`), the control-port cases (`ctrl_frames` 1,504, `ctrl_arms` 1,135, `ctrl_limits` 239 checks) and five 160 MHz cases | every case passing in run C, 27,560 checks; 17 of them in CI | `runs/release.md`, `runs/ci.md` |
+| Single-board testbench, `ctrl_reset_flood` (line-rate frames of up to 1,519 bytes across a ctrl reset) 367 checks, `ctrl_fifo_full` (request FIFO filled behind a stalled read) 350 checks | passing at fff72c2 (`python3 tb/top/run_board.py NAME`), added after 89f57a6, outside CI | `doc/verification.rst` |
 | Eight-board ring testbench, `base` (station beamlets and the 96 x 96 matrix of four subbands against the model) 7,400 checks, `mode160` (the same in 160 MHz mode) 6,274 | passing in run C, outside CI | `runs/tb-ring.md` |
 | Eight-board ring testbench, `ring_loss` (cable into board 3 cut for 2.4 seconds, link A of board 5 lost for a second, both retrained and rejoined), 11,692 checks | passing in run C, outside CI | `runs/tb-ring.md` |
 | Eight-board ring testbench, `links_lost` (free oscillators, every filterbank link lost and restored, free-running reads from the model) | passing in run C, 9,922 checks, 3,204 us in 6,463 s of simulation, outside CI | `runs/tb-ring.md` |
@@ -102,8 +105,8 @@ link training bench, which gained two cases on the unchanged RTL.
    ORs them, which covers one return or a seat's return followed by a late frame's (review
    row 22, `runs/link-training.md`). Two returns that start one pass (88 blocks) apart can
    still hide a step from both passes, and the tap is then set in the widest part of the
-   split eye, inside the true eye but nearer its edge. The placement error of the sweep on
-   even steps is one step. The board case `train_in_return` retrains the ring input during
+   split eye, inside the true eye but nearer its edge (link case `split_eye`). The placement
+   error of the sweep on even steps is one step. The board case `train_in_return` retrains the ring input during
    a seat return and a late-frame return, and passes on the release RTL (1,226 checks, run
    C). On the one-pass receiver it also passed, and a traced run placed the taps after the
    seat return 4 to 8 taps from the nearest bad tap, against 31 to 33 (`runs/tb-board.md`).
@@ -150,7 +153,6 @@ link training bench, which gained two cases on the unchanged RTL.
     cycle after configuration as the original draws the old session again, so there the
     replay case `control_session_reused` is closed only by timing. Seated sessions are the
     station time and are safe by design within 2^13 seconds (`doc/interface.rst`, Replay).
-    No case floods the control port with long frames during a ctrl reset (review row 31).
 12. `ecpmulti` sets the update image's boot address to the golden image, so a `REBOOT` from
     the update image is expected to load the golden image, and a second `REBOOT` the update
     (`doc/interface.rst`, Flash access).
@@ -159,8 +161,12 @@ link training bench, which gained two cases on the unchanged RTL.
     jitter, and checks 76 blocks of traffic at one ring position, with weighted sums in the
     last six (`runs/smoke.md`). The board and ring testbenches compile every file in
     `tb/sim_models`, so a stray file there breaks their build.
-14. No case fills the control port's receive FIFO, so the drop of a frame that finds it
-    full is not simulated.
+14. The board case `ctrl_fifo_full` fills the control port's request FIFO with writes of
+    1,518 bytes behind a 64-word correlator read. The write that finds it full is dropped
+    whole, the next, which starts while its closing word waits, is dropped too, and the read
+    and the first write are answered (350 checks at fff72c2). It covers one timing only, and
+    it has not yet run in a release. A receiver that closed such a frame as good executed its
+    write and failed the case.
 15. The full-length runs (`make full-length`) drive the links at word level with locked
     clocks, at ring position 7 only, with the upstream board's frames taken from the model,
     and with noise that repeats every 104 blocks of a second (125 in 160 MHz mode). A fault
@@ -173,13 +179,13 @@ link training bench, which gained two cases on the unchanged RTL.
     board 6's tick came 0.095 us after the last word of board 5's frame. Every frame still
     counted, but a larger skew or a seat delay on top of it loses the upstream frames until
     a later second (`runs/tb-ring.md`). The specification's figure has not been corrected.
-17. Four review findings have a fix but no case that shows it (`doc/design_review.rst`).
-    Row 17: no test changes the netlist order of the edge clocks, which the pulse-width
-    check traces by their driving cells. Row 24: no case trains a link on a split eye, so
-    the choice of the widest good run of delay steps is not exercised. Row 31: no case
-    sends long frames at line rate into the control port during a ctrl reset. Row 32: no
-    case starts a ctrl reset while the register bus refreshes the eth copies of the
-    network identity, a cycle that cannot be aimed at from the port.
+17. Review rows 17, 24, 31 and 32 gained their cases after 89f57a6, on its RTL. Each has
+    passed at fff72c2, but none has run in CI or a release yet (`doc/design_review.rst`).
+    Row 17 is shown on a two-link test design (`flow/tests/test_edge_clock_order.py`), not
+    on the whole netlist. Row 24 is shown in the link training bench (`split_eye`), not at
+    board level. Row 31 is the board case `ctrl_reset_flood`, outside CI. Row 32 is shown in
+    the register bus bench (`eth_copies`), because the cycle cannot be aimed at from the
+    port, and the same bench shows both outcomes of a core write that meets a core reset.
 
 ## Tests in CI
 

@@ -213,6 +213,19 @@ module tb_board #(
                       dut.ring_receiver.frame_second, dut.ring_receiver.frame_block);
     end
 
+    // CONTROL PORT EVENTS
+    // The host judges its bursts against the ctrl reset and the filling of
+    // the request FIFO, which it cannot see from the line.
+    always @(posedge dut.ctrl_rst)
+        host.ctrl_reset_time = $time;
+
+    always @(negedge dut.ctrl_rst)
+        host.ctrl_release_time = $time;
+
+    always @(posedge dut.control_port.request_fifo.full)
+        if (host.fifo_full_time == 0)
+            host.fifo_full_time = $time;
+
     // PIN RULES
     // The board must never pull reboot_n, and the PHYs leave reset once.
     integer pins_passed, pins_failed;

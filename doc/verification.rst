@@ -566,11 +566,9 @@ with its own log in ``build/suite``:
   ``mid_second_release``, ``ctrl_frames``, ``ctrl_arms``, ``train_in_return``,
   ``jump_forward``, ``ctrl_reset_in_flight``, ``session_reboot`` and, in
   160 MHz mode, ``end_160``, the shortest case that carries ring frames and
-  beamlet packets. The other 160 MHz cases, ``jump_back``,
-  ``ctrl_limits``, ``ring_skew`` and ``ring_skew_160`` run with
-  ``make top-test``;
-  beamlet packets. The other 160 MHz cases, ``jump_back``, ``ctrl_limits``,
-  ``ctrl_reset_flood`` and ``ctrl_fifo_full`` run with ``make top-test``;
+  beamlet packets. The other cases, ``jump_back``, ``ctrl_limits``,
+  ``ring_skew``, ``ring_skew_160``, ``ctrl_reset_flood`` and
+  ``ctrl_fifo_full``, run with ``make top-test`` and in the release;
 - the ``quick`` case of the ring testbench;
 - the four-state run of the top after reset (``tb/top/run_xprop.py``) and the
   smoke test of the synthesized netlist (``tb/top/run_netlist.py``), which

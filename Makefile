@@ -74,7 +74,7 @@ model:
 # about 37 ms of simulated time, and is left to be run by hand.
 RELEASE_JOBS ?= 10
 RELEASE_LOG = $(BUILD)/release
-RELEASE_RING_CASES = links_lost ring_loss base mode160 quick
+RELEASE_RING_CASES = links_lost ring_loss base grid mode160 quick
 RELEASE_BOARD_CASES = $(shell $(PYTHON) tb/top/run_board.py --list)
 FULL_RUNS = even odd slow
 

@@ -279,7 +279,7 @@ keep their old form.
 Partial-sum grid
 ----------------
 
-The grid is checked at three levels:
+The grid is checked at four levels:
 
 - The beamformer bench loads exponents into both banks with read-back,
   writes some in a ctrl reset, and checks the exponent stream of every
@@ -300,9 +300,17 @@ The grid is checked at three levels:
   (``READ_ONLY``, ``RANGE``, ``BAD_ADDRESS`` and ``ARMED``). Because the
   idle bank written by the second arm has held zeros since configuration,
   that arm sends only its nonzero weights.
+- The ring case ``grid`` runs the base case with steering weights of 0.1 on
+  grids 0 to 3, mostly 2 and 3, in slots 0 to 23 and 144 to 167 from second
+  22. A second set from second 24 takes slot 2 from grid 0 to 3 and the tone
+  slot 3 from grid 3 to 0, so the packets of board 7 cross both swaps, and
+  every board reads both exponent banks after each swap. The second set can
+  only be written after the first swap and must be armed 64 blocks before
+  its second, which leaves 16 blocks for the load. It therefore has weights
+  in slots 2 and 3 only, and its arm sends only nonzero words.
 
 No case runs a closing board whose frames fall back to its idle bank through
-the control port, and no ring testbench case sets a grid.
+the control port.
 
 The ring base case loads weights only for slots 0 to 23 and 144 to 167 and
 leaves the rest zero, which shortens the weight load through the control port
@@ -385,6 +393,12 @@ Ring cases
      - the base case in 160 MHz mode (640 core cycles a block)
      - seconds 21 to 23
      - release, coverage
+   * - ``grid``
+     - the base case with weights on grids 0 to 3 from second 22 and a
+       second weight set from second 24 that moves slot 2 from grid 0 to 3
+       and slot 3 from grid 3 to 0
+     - seconds 21 to 23
+     - release
    * - ``links_lost``
      - free oscillators, every filterbank link stopped for 14 blocks
      - seconds 26 and 28
@@ -426,8 +440,8 @@ with its own log in ``build/suite``:
 - whole-design synthesis, place and route with ``--timing-allow-fail``, and
   packing, with the pulse-width and hold checks.
 
-``make release`` runs the ring cases ``base``, ``quick``, ``ring_loss``,
-``mode160`` and ``links_lost`` as well. The ``matrix`` case is run by hand.
+``make release`` runs the ring cases ``base``, ``grid``, ``quick``,
+``ring_loss``, ``mode160`` and ``links_lost`` as well. The ``matrix`` case is run by hand.
 
 Full-length runs
 ----------------

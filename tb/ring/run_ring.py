@@ -21,7 +21,8 @@ from run_board import (BOARD_ID, DEST_IP, DEST_MAC, DEST_MAC_HI, DEST_PORTS, IMA
                        RESET_STATUS, TX_LEAD_PS, WORD_PS, Bench, readout)
 from bfmodel.arith import make_tag  # noqa: E402
 from bfmodel.board import (ARM_STATUS, BEAMLET_POWER, CORRELATION, CRC_ERRORS, EPOCH, EXCLUDED,  # noqa: E402
-                           INPUT_STATE, SAT_COUNT, SUBBAND_POWER, TIME_SECOND, VALID_COUNT, Timeline)
+                           GRID_EXPONENT, GRID_EXPONENT_ACTIVE, INPUT_STATE, SAT_COUNT, SUBBAND_POWER, TIME_SECOND,
+                           VALID_COUNT, Timeline)
 from bfmodel.case import CaseRun, normalize  # noqa: E402
 from bfmodel.gen import write_outputs  # noqa: E402
 from bfmodel.stimulus import Stimulus, Tone  # noqa: E402
@@ -145,12 +146,15 @@ class RingBench:
         for bench in self.boards:
             bench.group(f"board{bench.k}_{name}")
 
-    def arms(self):
-        stamps = sorted({tuple(arm["at"]) for arm in self.case["arms"]}, key=lambda s: self.n(*s))
-        self.group("arms")
-        for stamp in stamps:
+    def arms(self, stamps=None, fresh_bank=False, name="arms"):
+        """The arms of the case at stamps, all of them by default. With fresh_bank the idle bank has held zeros
+        since configuration, so only nonzero weights and exponents are sent."""
+        if stamps is None:
+            stamps = {tuple(arm["at"]) for arm in self.case["arms"]}
+        self.group(name)
+        for stamp in sorted(stamps, key=lambda s: self.n(*s)):
             for bench in self.boards:
-                bench.arm(*stamp)
+                bench.arm(*stamp, fresh_bank=fresh_bank)
 
     # The seating tick can trail its frame by up to MIN_SPACING (504
     # cycles), and the ticks then return by 8 cycles a block, so a read 2.5 us
@@ -700,6 +704,48 @@ def scenario_mode160():
     return ring
 
 
+def scenario_grid():
+    """The base case with weights on grids 0 to 3 from second 22 and a second weight swap at second 24, which
+    moves slot 2 from grid 0 to 3 and slot 3 from grid 3 to 0."""
+    ring = RingBench("grid", "ring8_grid.json", b_late_ps=(0, 0, 0, 50_000, 500_000, 0, 0, 0))
+    n = ring.n
+    ring.arms([(20, 10)])
+    ring.read_state("seated", n(20, 38))
+    ring.read_state("links_used", n(21, 1))
+    ring.read_state("ring_used", n(21, 25))
+    ring.read_state("swapped", n(22, 1), ((ARM_STATUS, 3), (INPUT_STATE, 1)))
+
+    # Set 2 can only be written once the first swap has freed the idle bank,
+    # and its arm must come 64 blocks ahead of second 24, which leaves 16
+    # blocks for the writes of every board.
+    ring.arms([(22, 17)], fresh_bank=True, name="second_arm")
+
+    def reads_21(k):
+        own = 4 * (384 * ((k + 4) % CELLS) + 96 * (k % 4) + 12 * k + 5)
+        wrapped = 4 * (384 * (11 - k) + 96 * ((k + 1) % 4) + 12 * ((k + 3) % BOARDS) + 7)
+        return [(VALID_COUNT + 32 + 16 * (k % 2), 16), (CORRELATION + 0x8000 + own, 4),
+                (CORRELATION + 0x8000 + wrapped, 4)]
+    ring.read_bank(21, reads_21)
+    ring.read_state("grid_1", n(23, 5), ((GRID_EXPONENT_ACTIVE, 4), (GRID_EXPONENT, 4),
+                                         (GRID_EXPONENT_ACTIVE + 148, 4)))
+
+    # Beamlet power is kept in grid units squared, so the closing board's
+    # slot 2 (grid 0) and slot 3 (grid 3) show the grids of set 1.
+    def reads_22(k):
+        if k == BOARDS - 1:
+            return [(VALID_COUNT + 16 * (1 - k % 2), 16), (BEAMLET_POWER + 2 * (2 * 2), 6)]
+        return [(VALID_COUNT + 16 * (1 - k % 2), 16), (SUBBAND_POWER + 2 * (192 * k + 150), 2)]
+    ring.read_bank(22, reads_22)
+
+    for second in (21, 22, 23):
+        ring.dump_bank(second)
+    ring.read_state("swapped_grid", n(24, 1), ((ARM_STATUS, 3), (GRID_EXPONENT_ACTIVE, 4), (GRID_EXPONENT, 4)))
+    end = n(24, 34)
+    ring.read_state("end", end, ((CRC_ERRORS, 3), (SAT_COUNT, 1), (INPUT_STATE, 1), (EPOCH, 1)))
+    ring.end_at(end + 3)
+    return ring
+
+
 def scenario_quick():
     """Seated at (20, 5), one weight swap at second 22 and a lost B frame on board 5, with the bank of second
     21 compared. The links train with a dwell of 128 words a step, because the full training alone would
@@ -721,6 +767,7 @@ def scenario_quick():
 
 SCENARIOS = {
     "base": scenario_base,
+    "grid": scenario_grid,
     "links_lost": scenario_links_lost,
     "matrix": scenario_matrix,
     "ring_loss": scenario_ring_loss,

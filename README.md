@@ -58,6 +58,7 @@ link training bench, which gained two cases on the unchanged RTL.
 | Link training testbench (`link_phy` at bit level against an eye of known centre), 13 cases, two of them a locked link that loses its idle words and retrains | passing in CI; the loss cases were added after 89f57a6 and found that a link drops after 1,023 words without an idle word, not 1,024 (review row 40) | `runs/link-training.md` |
 | Single-board testbench, all 23 cases in both clock modes, among them the replays of the protocol counterexamples (`stale_entry`, `mid_second_release`, `jump_forward`, `jump_back`, `ctrl_reset_in_flight`, `session_reboot`), the control-port cases (`ctrl_frames` 1,504, `ctrl_arms` 1,135, `ctrl_limits` 239 checks) and five 160 MHz cases | every case passing in run C, 27,560 checks; 17 of them in CI | `runs/release.md`, `runs/ci.md` |
 | Eight-board ring testbench, `base` (station beamlets and the 96 x 96 matrix of four subbands against the model) 7,400 checks, `mode160` (the same in 160 MHz mode) 6,274 | passing in run C, outside CI | `runs/tb-ring.md` |
+| Eight-board ring testbench, `grid` (weights on grids 0 to 3 at every board, a second swap that moves slot 2 from grid 0 to 3 and slot 3 from grid 3 to 0), 9,068 checks | passing on ac48b14, outside CI, not yet in a release run | `runs/tb-ring.md` |
 | Eight-board ring testbench, `ring_loss` (cable into board 3 cut for 2.4 seconds, link A of board 5 lost for a second, both retrained and rejoined), 11,692 checks | passing in run C, outside CI | `runs/tb-ring.md` |
 | Eight-board ring testbench, `links_lost` (free oscillators, every filterbank link lost and restored, free-running reads from the model) | passing in run C, 9,922 checks, 3,204 us in 6,463 s of simulation, outside CI | `runs/tb-ring.md` |
 | Eight-board ring testbench, `quick` (weight swap, bank of one second, training of 128 words a step), 4,394 checks | passing in CI and in run C | `runs/ci.md` |
@@ -81,7 +82,8 @@ link training bench, which gained two cases on the unchanged RTL.
    matches the model in the beamformer and ring path benches and the board case `grid`.
    Two limits of the method remain: equal weights below abs(w) = 0.0128, where the exponent
    would need more than 2 bits, and a beamlet carried by one path with small nonzero weights
-   on the other boards, which can reach +3 dB. No ring testbench case sets a grid. A closing board whose frames fall back to its
+   on the other boards, which can reach +3 dB. The ring case `grid` runs every board on grids 0
+   to 3 and across a swap between grids, with its second set in two slots only. A closing board whose frames fall back to its
    idle bank is tested in the ring path bench only, not through the control port. A host
    write to the idle exponents of the closing board while its frames use that bank can
    change the scale of those blocks (specification, "Weight switch"), and the weight-set

@@ -22,8 +22,52 @@ slow: files 127 s, build 0 s, simulation 2137 s for 1014887 us, 427887 passed, 0
 
 The counts are those of the runs on 3e6e20a below. The sync word of each ring frame now
 leaves 1,107 ns after the last of its 16 ticks, against 1,104 ns there, and each run makes one
-check more. The cause of the 3 ns was not traced. What these runs leave uncovered is listed
-below and in the README (known issue 15).
+check more. Both come from changes outside the ring path, traced in the next section. What
+these runs leave uncovered is listed below and in the README (known issue 15).
+
+## Hop delay and check count since 3e6e20a
+
+We ran the first 60 blocks of the measured second (`python3 tb/full/run_full.py even --blocks
+60`, about a minute with its build) on 777064c, whose RTL is that of 3e6e20a, and on 89f57a6.
+The tick to sync word delay was 1,103.833 ns and 1,107.167 ns, with 841 and 842 checks passed.
+We then ran the same command in a checkout of 89f57a6 with `rtl/` taken from each of the 17
+commits between them that change the RTL. Every RTL that contains 73ee278 gave 1,107.167 ns
+and every other one 1,103.833 ns, 73ee278^ included. `slow --blocks 60` gave the same pair
+for 73ee278^ and 73ee278. Probes added to the bench for that run only gave these times:
+
+| RTL | Link A trained | Frame (22, 0) done | Tick (22, 16) | `tx_start` | Sync word of frame (22, 0) | Tick to sync word |
+|---|---|---|---|---|---|---|
+| 73ee278^ | 954,387.667 ns | 3,197,790.5 ns | 3,279,750.5 ns | 3,280,750.5 ns | 3,280,854.333 ns | 1,103.833 ns |
+| 73ee278 | 957,754.333 ns | 3,197,800.5 ns | 3,279,760.5 ns | 3,280,760.5 ns | 3,280,867.667 ns | 1,107.167 ns |
+| change | 505 word clocks | 1 core cycle | 1 core cycle | 1 core cycle | 2 word clocks | +3.333 ns |
+
+73ee278 gives the link receiver two sweep passes, which makes training 505 word clocks
+longer. The gearbox of `link_phy` writes two words at a time into its FIFO to the core, and
+its pair phase starts when `trained` rises. An odd number of extra words swaps the pairing,
+so the pair that holds the last word of each filterbank frame is written one word clock
+later, and the deframer finishes the frame one core cycle (10 ns) later. The tick follows the
+frame, and `tx_start` follows the tick by `TX_LEAD`.
+
+`ring_tx` hands each frame to the line through `line_fifo`, read on the 150 MHz transmit word
+clock. The 100 MHz core clock and that word clock line up every 20 ns, so a core-side move of
+one cycle moves the first word on the line by one or two word clocks (6.667 or 13.333 ns), and
+the measured delay by -3.333 or +3.333 ns. Here it is two word clocks. All word clocks of the
+bench have one phase (`WORD_FIRST_PS`), so the delay takes only these two values. Second 21
+of the same runs, in which the ticks settle after the seat, shows both on either RTL
+(1,103.833 to 1,107.167 ns). The ring path itself did not change.
+
+The specification gives the hop latency as 2 blocks, which at position 7 is the frame of block
+T sent from tick T + 16. Every frame of every run above and of release run C left 16 ticks
+after its own, so the hop latency still meets the specification. The 3.3 ns is a third of a
+core cycle. A ring frame arrives about 390 core cycles before the tick that uses it, and about
+10 in the thinnest case that `ring_loss` measured on the RTL of 3e6e20a (`runs/tb-ring.md`),
+and `ring_loss` passed again on 89f57a6 in release run C.
+
+The extra check comes from 17c440a, which makes the control host model
+(`tb/top/rgmii_host.v`) check at every sync that the session was never drawn before. A
+full-length run syncs once. With the rest of 89f57a6 unchanged, `rgmii_host.v` of 17c440a^
+gave 195 host checks (841 in all) and that of 17c440a 196 (842), with one session line in the
+host log.
 
 ## Runs on the RTL of 3e6e20a
 

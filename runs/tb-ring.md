@@ -23,7 +23,15 @@ quick: model and files 3 s, build 0 s, simulation 413 s for 881 us, 4394 passed,
 | `quick` | 4,394 | 32 | 4,394 checks on 3692b66 (`runs/release.md`) |
 
 Each case makes 8 checks more than in its records on the RTL of 3e6e20a (`quick` 4,386 on
-6c7a973). Where the added checks come from was not traced case by case.
+6c7a973). They come from 17c440a, which makes the control host model
+(`tb/top/rgmii_host.v`) check at every sync that the session was never drawn before. Every
+board's host syncs once, at power-on, so a ring case gains one check on each of its eight
+boards. The `grid` run below has exactly one sync and one session line in each board's host
+script and log. The same check adds one to each full-length run, where swapping only
+`rgmii_host.v` between 17c440a^ and 17c440a moved the count from 841 to 842
+(`runs/full-length.md`). The move of the full-length hop delay from 1,104 to 1,107 ns comes
+from the longer link training of 73ee278, which delays the ticks of that bench by one core
+cycle, and leaves the ring path and its 2 blocks a hop unchanged (`runs/full-length.md`).
 
 `links_lost` is the first whole run of the case since the model gained the free-running
 timebase. Its read of `TIME_BLOCK` at (23, 20), which the case once patched by hand with the
@@ -73,6 +81,59 @@ state reads that landed after the next tick, where the model had changed the reg
 ring input turns Used at (21, 4), and at (22, 2) on board 5 where a B frame is lost at
 (22, 3). The case generator now refuses such a read, and the reads moved to (20, 38),
 (21, 1), (21, 25) and (22, 1).
+
+## grid case
+
+`grid` is the base case with the partial-sum grid in use on every board. Set 1 has steering
+weights of 0.1 in slots 0 to 23 and 144 to 167 on grids 0 to 3 (mostly 2 and 3), from second
+22. Set 2 has the same weights in slots 2 and 3 only, from second 24, and takes slot 2 from
+grid 0 to 3 and the tone slot 3 from grid 3 to 0. Set 2 can be written only after the first
+swap, and its arm must come 64 blocks ahead of second 24, which leaves 16 blocks for the
+load. It goes into a bank that has held zeros since configuration, so only its nonzero
+words are sent, 14 requests a board. With the two state reads before them they take 74.8 us
+by the host model's estimate, of the 80 us until the arm. The noise is 48 LSB rms, which
+leaves about one in five noise beamlets of the packets zero.
+
+It passed on commit ac48b14 (`python3 tb/ring/run_ring.py grid`, four build jobs, beside
+other simulations at a load of about 10):
+
+```
+group board7 host: 732 passed, 0 failed, 0 retries
+group board7 port0: 125 passed, 0 failed, 62 frames, 0 cut by resets
+group board7 port1: 125 passed, 0 failed, 62 frames, 0 cut by resets
+grid: model and files 5 s, build 209 s, simulation 971 s for 2123 us, 9068 passed, 0 failed
+```
+
+Every ring frame of the eight boards, every control response and register read, and every
+packet of board 7 matched the model. The packets cover blocks (20, 0) to (24, 17), so the
+last packets of set 1, sent after the second swap, and 18 blocks of set 2 were compared. The
+reads of `GRID_EXPONENT_ACTIVE` and `GRID_EXPONENT` at (23, 5) and (24, 1) showed both banks
+on every board, and board 7 read the beamlet power of slot 2 (grid 0) and slot 3 (grid 3) of
+second 22, which is kept in grid units squared. The banks of seconds 21 to 23 matched in all
+4,608 words a board, and second 21's matrix equalled the sums of the samples.
+
+| Case | Checks | Packets of board 7, each port | Simulated | Simulation |
+|---|---|---|---|---|
+| `base`, run C on 89f57a6 | 7,400 | 62 | 2,123 us | 1,163 s |
+| `grid` on ac48b14 | 9,068 | 62 | 2,123 us | 971 s |
+
+To see the case fail, we ran the same simulation on copies of its files in which every
+host writes exponent 0 instead of 3 to slot 2 of set 2, with the model's expectations left
+as they were. It failed 22 checks and passed 9,020 (the bank and matrix checks of the runner
+were not made). Every board's reads of slot 2 in the idle bank at (23, 5) and in the active
+bank at (24, 1) failed, and so did the six port 0 packets of set 2, each first at byte 28,
+the I part of slot 2:
+
+```
+FAIL 2033222500 port 0 packet (24, 0) of 1172 bytes, byte 28: expected fe got ed
+group board7 port0: 119 passed, 6 failed, 62 frames, 0 cut by resets
+```
+
+The ring frames all matched, as they must, because only the closing board's requantizer
+uses the exponent.
+
+The case does not cover a closing board that falls back to its idle bank, exponents written
+while frames use the idle bank, or 160 MHz mode.
 
 ## links_lost case
 

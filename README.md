@@ -62,6 +62,7 @@ and two board cases were added, and a flow test of the pulse-width check (known 
 | Board cases `ring_skew` and `ring_skew_160`, upstream ring frames two cycles inside the measured ring margin all used and ten frames two cycles beyond it lost and rejoined, slack of every frame counted at its tick decision, 1,322 and 1,349 checks | passing on a12c185, outside CI and not yet in a release run (known issue 16) | `runs/tb-top-skew.md` |
 | Single-board testbench, `ctrl_reset_flood` (line-rate frames of up to 1,519 bytes across a ctrl reset) 367 checks, `ctrl_fifo_full` (request FIFO filled behind a stalled read) 350 checks | passing at fff72c2 (`python3 tb/top/run_board.py NAME`), added after 89f57a6, outside CI | `doc/verification.rst` |
 | Eight-board ring testbench, `base` (station beamlets and the 96 x 96 matrix of four subbands against the model) 7,400 checks, `mode160` (the same in 160 MHz mode) 6,274 | passing in run C, outside CI | `runs/tb-ring.md` |
+| Eight-board ring testbench, `grid` (weights on grids 0 to 3 at every board, a second swap that moves slot 2 from grid 0 to 3 and slot 3 from grid 3 to 0), 9,068 checks | passing on ac48b14, outside CI, not yet in a release run | `runs/tb-ring.md` |
 | Eight-board ring testbench, `ring_loss` (cable into board 3 cut for 2.4 seconds, link A of board 5 lost for a second, both retrained and rejoined), 11,692 checks | passing in run C, outside CI | `runs/tb-ring.md` |
 | Eight-board ring testbench, `links_lost` (free oscillators, every filterbank link lost and restored, free-running reads from the model) | passing in run C, 9,922 checks, 3,204 us in 6,463 s of simulation, outside CI | `runs/tb-ring.md` |
 | Eight-board ring testbench, `quick` (weight swap, bank of one second, training of 128 words a step), 4,394 checks | passing in CI and in run C | `runs/ci.md` |
@@ -85,7 +86,8 @@ and two board cases were added, and a flow test of the pulse-width check (known 
    matches the model in the beamformer and ring path benches and the board case `grid`.
    Two limits of the method remain: equal weights below abs(w) = 0.0128, where the exponent
    would need more than 2 bits, and a beamlet carried by one path with small nonzero weights
-   on the other boards, which can reach +3 dB. No ring testbench case sets a grid. A closing board whose frames fall back to its
+   on the other boards, which can reach +3 dB. The ring case `grid` runs every board on grids 0
+   to 3 and across a swap between grids, with its second set in two slots only. A closing board whose frames fall back to its
    idle bank is tested in the ring path bench only, not through the control port. A host
    write to the idle exponents of the closing board while its frames use that bank can
    change the scale of those blocks (specification, "Weight switch"), and the weight-set

@@ -19,13 +19,14 @@ import run_board  # noqa: E402
 from run_board import (BOARD_ID, DEST_IP, DEST_MAC, DEST_MAC_HI, DEST_PORTS, EXACT, IMAGE_ID, REQUEST_PS,  # noqa: E402
                        READ_WORD_PS, REQUIRED, RESET_STATUS, SCRATCH, TX_LEAD_PS, PPS_LEAD_PS, Bench)
 from bfmodel.arith import make_tag  # noqa: E402
-from bfmodel.board import BEAMLET_POWER, CORR_COMPLETE, CORRELATION, SUBBAND_POWER, VALID_COUNT, Board  # noqa: E402
+from bfmodel.board import (BEAMLET_POWER, CORR_COMPLETE, CORRELATION, PATH_STATS, STATS_BANK, STATS_DC_SLOT,  # noqa: E402
+                           SUBBAND_POWER, VALID_COUNT, Board)
 from bfmodel.case import CaseRun, normalize, weight_banks  # noqa: E402
 from bfmodel.crc import crc32_bytes  # noqa: E402
 from bfmodel.frames import (FB_WORD_BYTES, GROUP_BASE, GROUP_WORDS, RING_WORD_BYTES, bytes_from_words,  # noqa: E402
                             pack_fb_frame, unpack_ring_frame)
 from bfmodel.packets import Packetizer, ethernet_frame  # noqa: E402
-from bfmodel.stimulus import Stimulus  # noqa: E402
+from bfmodel.stimulus import SAMPLE_MIN, Stimulus  # noqa: E402
 from bfmodel.timebase import second_length  # noqa: E402
 
 BUILD = Path(os.environ.get("TB_FULL_BUILD", REPO / "build" / "tb_full"))
@@ -55,17 +56,23 @@ PREAMBLE = bytes([0x55] * 7 + [0xD5])
 # so the banks of a whole second follow from one short model run.
 PERIOD = {200: 104, 160: 125}
 
-# name: case file, measured second
+# name: case file, measured second, local paths that the case holds at -2048
+# in I and Q in every slot and block
 RUNS = {
-    "even": ("full_200.json", 22),
-    "odd": ("full_200.json", 23),
-    "slow": ("full_160.json", 22),
+    "even": ("full_200.json", 22, ()),
+    "odd": ("full_200.json", 23, ()),
+    "slow": ("full_160.json", 22, ()),
+    "limit": ("full_200_limit.json", 22, (9,)),
 }
+PATH_WORDS = 3
 
 
 class PeriodicStimulus(Stimulus):
     def __init__(self, stimulus, period):
-        super().__init__(stimulus.seed, stimulus.noise_rms, stimulus.tones)
+        super().__init__(stimulus.seed, stimulus.noise_rms, stimulus.tones, stimulus.patches)
+        # A patch limited in time would not follow the block numbers of the period.
+        if any(p.seconds is not None or p.blocks is not None for p in self.patches):
+            raise ValueError("a full-length case may patch only whole seconds")
         self.period = period
         self.blocks = {}
 
@@ -94,7 +101,7 @@ class FullBench:
 
     def __init__(self, name, blocks=None, short=None):
         self.name = name
-        case_file, self.second = RUNS[name]
+        case_file, self.second, self.held_paths = RUNS[name]
         with open(CASES / case_file) as handle:
             base = normalize(json.load(handle))
         self.mode = base["mode"]
@@ -193,6 +200,20 @@ class FullBench:
         self.expected_beamlet = combine(lambda b: b["beamlet"]["value"])
         self.epoch = self.run.ring.boards[POSITION].epoch
 
+        # Overflow counts, DC-offset sums and blocks summed add up like the
+        # power banks. The DC slot and the weight-set numbers do not, so they
+        # must agree between both seconds and with the exact run.
+        self.expected_path_counts = combine(lambda b: np.stack([b["counts"]["overflow"], b["counts"]["dc_i"],
+                                                                b["counts"]["dc_q"]], axis=1))
+        self.expected_blocks = combine(lambda b: b["counts"]["blocks"])
+        slots = {period["counts"]["dc_slot"], longer["counts"]["dc_slot"]}
+        sets = {period["beamlet"]["sets"], longer["beamlet"]["sets"],
+                self.run.ring.boards[POSITION].beamlet.sets[self.second & 1]}
+        if slots != {self.base["dc_slot"]} or len(sets) != 1:
+            raise ValueError(f"DC slots {slots} or weight-set words {sets} differ between the model runs")
+        self.expected_slot = self.base["dc_slot"]
+        self.expected_sets = sets.pop()
+
         # A model board holding these banks gives the register words.
         board = Board(POSITION, BOARDS, self.timeline, epoch=self.epoch)
         bank = self.second & 1
@@ -201,6 +222,10 @@ class FullBench:
         board.correlator.count[bank] = self.expected_counts.reshape(board.correlator.count[bank].shape)
         board.subband.value[bank] = self.expected_subband
         board.beamlet.value[bank] = self.expected_beamlet
+        board.beamlet.sets[bank] = self.expected_sets
+        board.counts.value[bank] = self.expected_path_counts
+        board.counts.blocks[bank] = self.expected_blocks
+        board.counts.slot[bank] = self.expected_slot
         board.correlator.complete_second = self.second
         board.correlator.complete_valid = True
         board.correlator.history.epoch[bank] = self.epoch
@@ -214,6 +239,9 @@ class FullBench:
         reads += [(SUBBAND_POWER + 0x2000 * bank + offset, READ_WORDS) for offset in range(0, 4608, READ_WORDS)]
         reads += [(BEAMLET_POWER + 0x800 * bank + offset, READ_WORDS) for offset in range(0, 768, READ_WORDS)]
         reads += [(CORRELATION + 0x8000 * bank + 4 * (384 * cell + 96 * 2), 64) for cell in (0, 11)]
+        # Word 3 of a path has no register, so each path is a read of its own.
+        reads += [(PATH_STATS + STATS_BANK * bank + 4 * path, PATH_WORDS) for path in range(CELLS)]
+        reads += [(STATS_DC_SLOT + STATS_BANK * bank, 4)]
         reads += [(CORR_COMPLETE, 2)]
         bench.group(f"readout_{self.second}")
         bench.at(self.next_first + READOUT_AFTER)
@@ -225,6 +253,14 @@ class FullBench:
         if end >= self.timeline.first(self.second + 2):
             raise ValueError(f"the readout of second {self.second} ends after its bank is reused")
         return end
+
+    def path_stats(self):
+        """The PATH_STATS words of the bank that the host compares with the board's."""
+        counts = self.expected_path_counts
+        return {"dc_slot": int(self.expected_slot), "blocks": [int(v) for v in self.expected_blocks],
+                "sets": int(self.expected_sets), "overflow": [int(v) for v in counts[:, 0]],
+                "dc_i": [int(v) for v in counts[:, 1]], "dc_q": [int(v) for v in counts[:, 2]],
+                "dc_slot_written": int(self.base["dc_slot"]), "weight_set": int(self.base["weight_set"])}
 
     # EXPECTED FRAMES
     # Only the timestamps of the frame and of its groups change between the
@@ -524,7 +560,8 @@ def simulate(binary, workdir, timeout):
 
 def plant(bench):
     """One fault in each kind of expectation: a word of the tenth ring frame, a byte of the tenth packet of
-    port 0 and one accumulator of the bank."""
+    port 0, one accumulator of the bank and, where the run reads the bank, the overflow count of the first
+    held path (path 0 without one)."""
     with open(bench.workdir / "ring_expect.bin", "r+b") as handle:
         handle.seek(10 * (16 + 4 * RING_FRAME_WORDS) + 16 + 4 * 100)
         word = handle.read(4)
@@ -538,6 +575,18 @@ def plant(bench):
         handle.seek(-1, 1)
         handle.write(bytes([value[0] ^ 0x80]))
     bench.expected_corr[0][3, 1, 20] += 1
+    if bench.whole:
+        path = (*bench.held_paths, 0)[0]
+        address = PATH_STATS + STATS_BANK * (bench.second & 1) + 4 * path
+        host = bench.workdir / "host.txt"
+        lines = host.read_text().splitlines()
+        found = [n for n, line in enumerate(lines) if line.startswith(f"R {address:x} ")]
+        if len(found) != 1:
+            raise ValueError(f"host script holds {len(found)} reads of {address:#x}")
+        fields = lines[found[0]].split()
+        fields[5] = f"{int(fields[5], 16) + 1:x}"
+        lines[found[0]] = " ".join(fields)
+        host.write_text("\n".join(lines) + "\n")
 
 
 def run(name, blocks=None, timeout=6 * 3600, short=None, keep=False, planted=False):
@@ -557,7 +606,7 @@ def run(name, blocks=None, timeout=6 * 3600, short=None, keep=False, planted=Fal
     results = bench.workdir / "results.json"
     record = json.loads(results.read_text()) if results.exists() else {"seconds": {}}
     record.update(name=name, mode=bench.mode, second=bench.second, length=bench.length, blocks=bench.blocks,
-                  whole=bench.whole, passed=passed, failed=failed, simulation_s=round(elapsed),
+                  whole=bench.whole, path_stats=bench.path_stats(), passed=passed, failed=failed, simulation_s=round(elapsed),
                   simulated_ps=bench.simulated_ps, prepare_s=round(prepared), build_s=round(built),
                   checks=[[ok, what] for ok, what in checks], notes=bench.notes,
                   failures=[line for line in text.splitlines() if line.startswith("FAIL")][:20])
@@ -606,6 +655,37 @@ def judge(record):
                 problems.append(f"second {record['second']}: {key} {counts[key]} reach the other bank")
         if got != value:
             problems.append(f"second {record['second']}: {key} {got}, stated {value}")
+    return problems + judge_path_stats(record)
+
+
+def stated_path_stats(length, held, dc_slot, weight_set):
+    """Stated words of a bank whose second carries one weight set, with the held paths at -2048 and the DC
+    sums of every path zero when no slot is summed."""
+    want = {"dc_slot": dc_slot, "blocks": [length, length], "sets": weight_set | (weight_set << 8)}
+    for path in held:
+        want[("overflow", path)] = 192 * length
+        want[("dc_i", path)] = want[("dc_q", path)] = SAMPLE_MIN * length
+    if dc_slot == 255:
+        for path in range(CELLS):
+            want[("dc_i", path)] = want[("dc_q", path)] = 0
+    return want
+
+
+# These are the words that the host compared with the board's, so with every
+# check passed they are the board's own.
+def judge_path_stats(record):
+    stats = record.get("path_stats")
+    second = record.get("second")
+    if not stats:
+        return [f"run {record.get('name')}: no path statistics for second {second}"]
+    held = RUNS.get(record.get("name"), (None, None, ()))[2]
+    want = stated_path_stats(record["length"], held, stats.get("dc_slot_written"), stats.get("weight_set", 0))
+    problems = []
+    for key, value in want.items():
+        got = stats.get(key[0], [None] * CELLS)[key[1]] if isinstance(key, tuple) else stats.get(key)
+        if got != value:
+            name = f"{key[0]} of path {key[1]}" if isinstance(key, tuple) else key
+            problems.append(f"second {second}: {name} {got}, stated {value}")
     return problems
 
 

@@ -5,11 +5,16 @@ import pytest
 import run_full
 
 
-def record(length=195_313, second=22):
+def record(length=195_313, second=22, name="even", dc_slot=255):
     counts = run_full.stated(200, length)
     counts = dict(counts, products=[counts["products"], 0], valid_products=[counts["valid_products"], 0])
-    return {"name": "even", "mode": 200, "second": second, "length": length, "whole": True, "passed": 10,
-            "failed": 0, "seconds": {str(second): counts}}
+    stats = {"dc_slot": dc_slot, "blocks": [length, length], "sets": 0x0303, "overflow": [0] * 12,
+             "dc_i": [0] * 12, "dc_q": [0] * 12, "dc_slot_written": dc_slot, "weight_set": 3}
+    for path in run_full.RUNS[name][2]:
+        stats["overflow"][path] = 192 * length
+        stats["dc_i"][path] = stats["dc_q"][path] = -2048 * length
+    return {"name": name, "mode": 200, "second": second, "length": length, "whole": True, "passed": 10,
+            "failed": 0, "seconds": {str(second): counts}, "path_stats": stats}
 
 
 def test_stated_counts_pass():
@@ -33,19 +38,53 @@ def test_a_count_off_its_stated_value_fails(key, change):
     assert run_full.judge(bad)
 
 
+def test_limit_stated_values():
+    good = record(name="limit", dc_slot=140)
+    assert run_full.judge(good) == []
+    assert good["path_stats"]["overflow"][9] == 37_500_096
+    assert good["path_stats"]["dc_i"][9] == -400_001_024
+
+
+@pytest.mark.parametrize("key, index, change", [
+    ("overflow", 9, -1),
+    ("dc_i", 9, 1),
+    ("dc_q", 9, -1),
+    ("blocks", 1, -1),
+    ("dc_slot", None, 1),
+    ("sets", None, 1 << 16),
+])
+def test_a_path_statistic_off_its_stated_value_fails(key, index, change):
+    bad = copy.deepcopy(record(name="limit", dc_slot=140))
+    stats = bad["path_stats"]
+    if index is None:
+        stats[key] += change
+    else:
+        stats[key][index] += change
+    assert run_full.judge(bad)
+
+
+def test_dc_sums_without_a_slot_must_be_zero():
+    bad = copy.deepcopy(record())
+    bad["path_stats"]["dc_q"][4] = 1
+    assert run_full.judge(bad)
+    assert run_full.judge(dict(record(), path_stats={}))
+
+
 def test_failed_or_partial_runs_fail():
     assert run_full.judge(dict(record(), failed=1))
     assert run_full.judge(dict(record(), whole=False))
     assert run_full.judge(dict(record(), seconds={}))
 
 
-# About three minutes: a build with seconds of 401 and 2,600 blocks and the
-# whole flow of the even run with a fault planted in each expectation.
-def test_planted_faults_are_caught():
-    passed, failed, summary, text = run_full.run("even", short=(401, 2600), planted=True)
+# About three minutes each: a build with seconds of 401 and 2,600 blocks and
+# the whole flow of the run with a fault planted in each expectation.
+@pytest.mark.parametrize("name", ["even", "limit"])
+def test_planted_faults_are_caught(name):
+    passed, failed, summary, text = run_full.run(name, short=(401, 2600), planted=True)
     lines = [line for line in text.splitlines() if line.startswith("FAIL")]
-    assert failed == 3, summary
+    assert failed == 4, summary
     assert any("ring frame" in line and "word 100" in line for line in lines)
     assert any("port 0 packet" in line and "byte" in line for line in lines)
-    checks = (run_full.BUILD / "runs" / "even_401_2600" / "checks.txt").read_text()
+    assert any("host line" in line and "readout_22" in line for line in lines)
+    checks = (run_full.BUILD / "runs" / f"{name}_401_2600" / "checks.txt").read_text()
     assert "FAIL bank 22: 4607 of 4608" in checks

@@ -76,7 +76,7 @@ RELEASE_JOBS ?= 10
 RELEASE_LOG = $(BUILD)/release
 RELEASE_RING_CASES = links_lost ring_loss base mode160 quick
 RELEASE_BOARD_CASES = $(shell $(PYTHON) tb/top/run_board.py --list)
-FULL_RUNS = even odd slow
+FULL_RUNS = even odd slow limit
 
 release:
 	rm -rf $(RELEASE_LOG) && mkdir -p $(RELEASE_LOG)
@@ -129,14 +129,15 @@ release-netlist:
 release-grade-%:
 	-$(MAKE) -k -j4 release-seeds TOP_SPEED=$* > $(RELEASE_LOG)/grade-$*.log 2>&1
 
-# Three full-length seconds of one board, side by side after one build: an
-# even and an odd second in 200 MHz mode and one in 160 MHz mode, each about
-# an hour. The report fails unless every count equals its stated value and
-# every comparison with the model passes.
+# Four full-length seconds of one board, side by side after one build: an
+# even and an odd second in 200 MHz mode, one in 160 MHz mode and the even
+# second with one path held at -2048, each about an hour. The report fails
+# unless every count equals its stated value and every comparison with the
+# model passes.
 
 full-length:
 	$(PYTHON) tb/full/run_full.py --build-only $(firstword $(FULL_RUNS))
-	-$(MAKE) -k -j3 $(FULL_RUNS:%=full-length-%)
+	-$(MAKE) -k -j$(words $(FULL_RUNS)) $(FULL_RUNS:%=full-length-%)
 	$(PYTHON) tb/full/run_full.py --report $(FULL_RUNS)
 
 full-length-%:

@@ -486,7 +486,7 @@ Full-length runs
 ----------------
 
 ``tb/full`` runs one ``bf_top`` with the real second lengths at the closing
-position 7 of 8, over one whole second, to show the stated rates. Three runs
+position 7 of 8, over one whole second, to show the stated rates. Four runs
 make up ``make full-length``, each on its own core after one shared build:
 
 .. list-table::
@@ -508,6 +508,19 @@ make up ``make full-length``, each on its own core after one shared build:
      - 160 MHz
      - 22
      - 156,250
+   * - ``limit``
+     - 200 MHz
+     - 22
+     - 195,313
+
+The ``limit`` run is the ``even`` run with local path 9 of the board held at
+-2048 in I and Q in every slot and block (a patch of
+``tests/cases/full_200_limit.json``) and ``DC_SLOT`` set to 140 with the
+configuration, so that the overflow count and the DC-offset sums of that path
+reach the largest values of the widths table in the specification ("Overflow
+and DC-offset counts"). The other eleven paths keep their noise. A patch
+limited to some seconds or blocks is refused, because it would not follow the
+noise period below.
 
 With bit-level links one board simulated 14 us a second
 (``runs/full-length.md``), so a whole second would take 19 hours. The runs
@@ -546,13 +559,18 @@ What is compared with the model:
   words with their tags, copied from the cells 2 us after the completing tick;
 - through the control port, ``CORR_COMPLETE`` and ``CORR_FLAGS``, the 32
   valid-block counts, all 4,608 subband power words and 768 beamlet power
-  words of the bank, and 128 correlator words.
+  words of the bank, 128 correlator words, the 36 ``PATH_STATS`` words of the
+  bank, its ``STATS_DC_SLOT``, ``BLOCKS_SUMMED_A`` and ``_B`` and
+  ``BEAMLET_POWER_SETS``.
 
 The expected banks come from one short model run whose even seconds hold one
 period and whose odd seconds hold a period and the remainder of the second.
 The bank of a second of m periods and the remainder is m - 1 times the first
 plus the second, which is exact because no accumulator can overflow in a
-second. The filterbank frames themselves are stimulus and are not compared.
+second. The overflow counts, DC-offset sums and blocks summed are combined
+the same way. The DC slot and the weight-set word are not sums, so the runner
+stops unless both seconds of the short run and the exact run give the same
+ones. The filterbank frames themselves are stimulus and are not compared.
 
 The testbench counts, for every second:
 
@@ -587,10 +605,28 @@ count of the measured second equals its stated value:
      - L
    * - hop latency
      - the last tick before the frame of block T is T + 16 (2 + 2k at k = 7)
+   * - ``BLOCKS_SUMMED_A`` and ``_B``
+     - L
+   * - ``STATS_DC_SLOT``
+     - the case's ``dc_slot`` (255 in ``even``, ``odd`` and ``slow``, whose
+       DC-offset sums must then all be zero)
+   * - ``BEAMLET_POWER_SETS``
+     - the case's weight set as first and last number (``0303``), bit 16 and
+       bit 17 clear
+   * - overflow count of a held path
+     - 192 L (37,500,096 in ``limit``)
+   * - DC-offset sums of I and Q of a held path
+     - -2,048 L (-400,001,024 in ``limit``)
 
-``tb/full/test_full.py`` shows the judge failing on each count off by one and
-a run with seconds of 401 and 2,600 blocks failing on a fault planted in one
-expected ring word, one packet byte and one accumulator. It takes about two
+The path statistics that the judge checks are the words that the host
+compared with the board's, so they are the board's own only in a run with
+every check passed, which the judge requires first.
+
+``tb/full/test_full.py`` shows the judge failing on each count and path
+statistic off its stated value, and the ``even`` and ``limit`` runs with
+seconds of 401 and 2,600 blocks failing on a fault planted in one expected
+ring word, one packet byte, one accumulator and the overflow count of the held
+path (path 0 in ``even``). It takes about two
 minutes and is not part of CI. Results are in ``runs/full-length.md``.
 
 Coverage

@@ -689,8 +689,19 @@ def judge_path_stats(record):
     return problems
 
 
+def stats_row(record):
+    stats = record["path_stats"]
+    held = RUNS.get(record["name"], (None, None, ()))[2]
+    others = [p for p in range(CELLS) if p not in held]
+    held_text = " | ".join(f"{p} | {stats['overflow'][p]:,} | {stats['dc_i'][p]:,} / {stats['dc_q'][p]:,}"
+                           for p in held) or "none | | "
+    largest = max(abs(stats[key][p]) for key in ("dc_i", "dc_q") for p in others)
+    return (f"| {record['name']} | {stats['dc_slot']} | {stats['blocks'][0]:,} / {stats['blocks'][1]:,} | "
+            f"{stats['sets']:05X} | {held_text} | {sum(stats['overflow'][p] for p in others):,} | {largest:,} |")
+
+
 def report(names, out=None):
-    rows, problems = [], []
+    rows, stats_rows, problems = [], [], []
     for name in names:
         path = BUILD / "runs" / name / "results.json"
         if not path.exists():
@@ -703,16 +714,21 @@ def report(names, out=None):
             continue
         length, bank = record["length"], record["second"] & 1
         rate = counts["fb_frames"][0] * LINK_BITS / 1e9
-        rows.append(f"| {record['mode']} MHz | {record['second']} | {length:,} | {counts['fb_frames'][0]:,} / "
+        rows.append(f"| {record['name']} | {record['mode']} MHz | {record['second']} | {length:,} | {counts['fb_frames'][0]:,} / "
                     f"{counts['fb_frames'][1]:,} | {rate:.4f} | {counts['ring_frames']:,} | "
                     f"{counts['packets'][0]:,} / {counts['packets'][1]:,} | {counts['payload_bytes'][0]:,} | "
                     f"{counts['products'][bank]:,} | {counts['subband_blocks']:,} / {counts['beamlet_blocks']:,} | "
                     f"{counts['latency_blocks'][0]}, {counts['latency_ps'][0] / 1e3:.0f} to "
                     f"{counts['latency_ps'][1] / 1e3:.0f} ns | {record['passed']:,} / {record['failed']} | "
                     f"{record['simulation_s']:,} s |")
-    table = ["| Mode | Second | Blocks | FB frames A / B | Gb/s a link | Ring frames | Packets p0 / p1 | "
+        if record.get("path_stats"):
+            stats_rows.append(stats_row(record))
+    table = ["| Run | Mode | Second | Blocks | FB frames A / B | Gb/s a link | Ring frames | Packets p0 / p1 | "
              "Payload bytes p0 | Products in bank | Power blocks (subband / beamlet) | Hop latency | "
-             "Checks passed / failed | Simulation |", "|" + "---|" * 13] + rows
+             "Checks passed / failed | Simulation |", "|" + "---|" * 14] + rows
+    table += ["", "| Run | STATS_DC_SLOT | BLOCKS_SUMMED_A / _B | BEAMLET_POWER_SETS | Held path | Overflow count | "
+              "DC-offset sums I / Q | Overflow counts of the other paths | Largest other DC-offset sum |",
+              "|" + "---|" * 9] + stats_rows
     text = "\n".join(table + [""] + [f"- {p}" for p in problems] + [f"{len(problems)} problems"]) + "\n"
     if out:
         Path(out).write_text(text)

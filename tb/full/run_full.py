@@ -19,8 +19,8 @@ import run_board  # noqa: E402
 from run_board import (BOARD_ID, DEST_IP, DEST_MAC, DEST_MAC_HI, DEST_PORTS, EXACT, IMAGE_ID, REQUEST_PS,  # noqa: E402
                        READ_WORD_PS, REQUIRED, RESET_STATUS, SCRATCH, TX_LEAD_PS, PPS_LEAD_PS, Bench)
 from bfmodel.arith import make_tag  # noqa: E402
-from bfmodel.board import (BEAMLET_POWER, CORR_COMPLETE, CORRELATION, PATH_STATS, STATS_BANK, STATS_DC_SLOT,  # noqa: E402
-                           SUBBAND_POWER, VALID_COUNT, Board)
+from bfmodel.board import (BEAMLET_POWER, CORR_COMPLETE, CORRELATION, PATH_STATS,  # noqa: E402
+                           STATS_BANK, STATS_DC_SLOT, SUBBAND_POWER, VALID_COUNT, Board)
 from bfmodel.case import CaseRun, normalize, weight_banks  # noqa: E402
 from bfmodel.crc import crc32_bytes  # noqa: E402
 from bfmodel.frames import (FB_WORD_BYTES, GROUP_BASE, GROUP_WORDS, RING_WORD_BYTES, bytes_from_words,  # noqa: E402
@@ -606,7 +606,8 @@ def run(name, blocks=None, timeout=6 * 3600, short=None, keep=False, planted=Fal
     results = bench.workdir / "results.json"
     record = json.loads(results.read_text()) if results.exists() else {"seconds": {}}
     record.update(name=name, mode=bench.mode, second=bench.second, length=bench.length, blocks=bench.blocks,
-                  whole=bench.whole, path_stats=bench.path_stats(), passed=passed, failed=failed, simulation_s=round(elapsed),
+                  whole=bench.whole, path_stats=bench.path_stats(), passed=passed, failed=failed,
+                  simulation_s=round(elapsed),
                   simulated_ps=bench.simulated_ps, prepare_s=round(prepared), build_s=round(built),
                   checks=[[ok, what] for ok, what in checks], notes=bench.notes,
                   failures=[line for line in text.splitlines() if line.startswith("FAIL")][:20])
@@ -714,7 +715,8 @@ def report(names, out=None):
             continue
         length, bank = record["length"], record["second"] & 1
         rate = counts["fb_frames"][0] * LINK_BITS / 1e9
-        rows.append(f"| {record['name']} | {record['mode']} MHz | {record['second']} | {length:,} | {counts['fb_frames'][0]:,} / "
+        rows.append(f"| {record['name']} | {record['mode']} MHz | {record['second']} | {length:,} | "
+                    f"{counts['fb_frames'][0]:,} / "
                     f"{counts['fb_frames'][1]:,} | {rate:.4f} | {counts['ring_frames']:,} | "
                     f"{counts['packets'][0]:,} / {counts['packets'][1]:,} | {counts['payload_bytes'][0]:,} | "
                     f"{counts['products'][bank]:,} | {counts['subband_blocks']:,} / {counts['beamlet_blocks']:,} | "

@@ -35,7 +35,7 @@ access, weight loads, readout and flash updates.
 | `make release` | every full-size result from committed files, with the release criterion (1 hour 59 minutes for release run C on 15 cores) |
 | `make coverage` | line coverage of the unit, board and ring testbenches together, and of the board and ring testbenches alone |
 | `make link-test` | the link training cases of the unit testbench |
-| `make full-length` | three full-length seconds of one board side by side (about 36 minutes each in release run C), judged against the stated rates |
+| `make full-length` | four full-length seconds of one board side by side (about 36 minutes each in release run C), judged against the stated rates and the stated path statistics |
 
 CI runs `.ci/run`, which installs what it uses and calls `make test PYTHON=/usr/bin/python3`.
 
@@ -66,6 +66,7 @@ link training bench, which gained two cases on the unchanged RTL.
 | Smoke test of the synthesized netlist with traffic at position 7, against the model and the RTL, 29 checks | passing in CI and in run C | `runs/smoke.md` |
 | Flash image from `ecpmulti` with its layout check | passing in run C (`make flash-image`) | `doc/interface.rst` |
 | Full-length seconds of one board in Verilator (195,313 and 195,312 blocks at 200 MHz, 156,250 at 160 MHz), every count at its stated rate and every ring frame, packet and bank equal to the model | met in run C, outside CI (known issue 15) | `runs/full-length.md` |
+| Full-length second with one path held at -2048 (`limit`): overflow count 37,500,096 and DC-offset sums -400,001,024 read through `PATH_STATS`, every other count and comparison as in `even` | met on 7384dec, outside CI (known issue 15) | `runs/full-length.md` |
 | Whole design on grade 8, no allow-fail option | every clock met on all four seeds (core 126.2, 130.6, 128.5, 129.1 MHz), every seed packs and passes the hold, pulse-width (389), crossing (59 synchronizers, 12 data crossings) and interface-budget (7) checks | `runs/release.md` |
 | Whole design on grade 7, no allow-fail option | every clock met and every check passing on seeds 1, 2 (committed) and 3 (core 111.1, 109.4, 118.1 MHz); seed 4 misses the ring_rx SCLK at 142.98 MHz against 150 (known issue 2) | `runs/release.md` |
 | Release criterion (committed seed 2 and at least one other of four on each grade) | met on both grades | `runs/release.md` |
@@ -169,7 +170,9 @@ link training bench, which gained two cases on the unchanged RTL.
     clocks, at ring position 7 only, with the upstream board's frames taken from the model,
     and with noise that repeats every 104 blocks of a second (125 in 160 MHz mode). A fault
     that shows only with more distinct blocks, with drift, at another position or behind the
-    deserializers' bit capture is not covered by them (`doc/verification.rst`).
+    deserializers' bit capture is not covered by them (`doc/verification.rst`). The `even`,
+    `odd` and `slow` runs have read the path statistics only with shortened seconds, and no
+    full-length run sees an overflow code other than -2048.
 16. The ring margin for tick skew between neighbors is about 390 core cycles, not the
     specification's 500. Of the 1,024 cycles from the sender's tick to the tick that uses
     its frame, the transmit lead takes 130 and the frame 501. In `ring_loss`, with board 5

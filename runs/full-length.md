@@ -1,5 +1,82 @@
 # Full-length runs
 
+## Path statistics at their limit (commit 7384dec)
+
+The `limit` run is the `even` second (22, 195,313 blocks, 200 MHz mode) with
+local path 9 of position 7 held at -2048 in I and Q in every slot and block,
+and `DC_SLOT` written as 140 with the configuration. From 7384dec on, every
+full-length run reads the 36 `PATH_STATS` words of its bank with
+`STATS_DC_SLOT`, `BLOCKS_SUMMED_A`, `_B` and `BEAMLET_POWER_SETS`, and the
+judge checks their stated values. We ran `python3 tb/full/run_full.py limit`
+on 7384dec, alone beside other work (load average 10 to 12), and
+`python3 tb/full/run_full.py --report limit` on 8a5eae7, whose changes after
+7384dec touch only the report's layout. The run took about 35 minutes.
+
+```
+limit: files 95 s, build 0 s, simulation 1916 s for 1014780 us, 533411 passed, 0 failed
+PASS bank 22: 4608 of 4608 accumulators equal the model
+0 problems
+```
+
+| Run | STATS_DC_SLOT | BLOCKS_SUMMED_A / _B | BEAMLET_POWER_SETS | Held path | Overflow count | DC-offset sums I / Q | Overflow counts of the other paths | Largest other DC-offset sum |
+|---|---|---|---|---|---|---|---|---|
+| `limit` | 140 | 195,313 / 195,313 | 00303 | 9 | 37,500,096 | -400,001,024 / -400,001,024 | 0 | 349,319 |
+| stated | `dc_slot` of the case | L / L | 00303 | | 192 L = 37,500,096 | -2,048 L = -400,001,024 | | |
+
+Every other count of the second equals its stated value, as in the `even`
+run of release run C:
+
+| Run | Commit | Filterbank frames A / B | Ring frames | Packets port 0 / 1 | Payload bytes port 0 | Products in the bank | Power blocks (subband / beamlet) | Hop latency |
+|---|---|---|---|---|---|---|---|---|
+| `even` | 89f57a6 | 195,313 / 195,313 | 195,313 | 65,105 / 65,105 | 76,302,292 | 900,002,304 | 195,313 / 195,313 | 16 ticks, 1,107 ns |
+| `limit` | 7384dec | 195,313 / 195,313 | 195,313 | 65,105 / 65,105 | 76,302,292 | 900,002,304 | 195,313 / 195,313 | 16 ticks, 1,107 ns |
+
+The host made 6,057 control-port checks, 197,757 ring frames and 65,918
+packets a port were compared, all passing.
+
+The held path also takes the subband power of its 192 slots and the
+correlator accumulator of its own column to 8,388,608 L = 1,638,404,194,304,
+0.745 of 2^41. The bank copy holds that value in all four subbands of cell 9,
+column 93, and the control port read the same subband power words as the
+model.
+
+The counts of the other eleven paths come from the short model run of one
+period and of a period plus the remainder, combined like the power banks.
+A second of 195,313 blocks is 1,878 periods of 104 and one block, so their
+DC-offset sums are 1,878 times the sum of one period plus that of one block,
+much larger than a random walk over a second would give.
+The DC slot and the weight-set word are not sums, and the runner stops unless
+both seconds of that model run and the exact run agree on them.
+
+A planted fault is caught. `python3 -m pytest tb/full -k planted` (7384dec,
+78 s) ran `even` and `limit` with seconds of 401 and 2,600 blocks, one
+expected overflow count raised by one in the host script beside the three
+earlier faults. Both runs failed on exactly the four, for `limit`:
+
+```
+FAIL 2313254333 ring frame (21, 2410) word 100: expected 00000001 got 00000000
+FAIL 2427232500 port 0 packet (21, 2430) of 1226 bytes, byte 100: expected 80 got 00
+FAIL 15140152892 host line 71 (readout_22): read word expected 4a02400012cc1 got 12cc0
+FAIL bank 22: 4607 of 4608 accumulators equal the model; cell 3 subband 1 column 20 expected (6, 3213, -4012) got (6, 3212, -4012)
+```
+
+The 18 quick tests of `tb/full` passed on 7384dec and 8a5eae7, among them a judge that fails on each
+path statistic off its stated value. Without a planted fault, `even`, `slow`
+and `limit` with seconds of 401 and 2,600 blocks passed (13,640, 12,470 and
+13,647 checks, 0 failed) on 7384dec, and so did `odd --short 2600 401` on
+8a5eae7, which reads bank 1 (13,640 checks, 0 failed, judged with no problem).
+
+Not run or not covered:
+
+- `even`, `odd` and `slow` were not run at full length with the new reads,
+  only with shortened seconds.
+- Those three cases write no `DC_SLOT`, so their banks must read slot 255
+  and zero DC-offset sums. Noise of 8 LSB RMS never reaches 2,047, so no path
+  but the held one counts an overflow, and the codes -2047, +2047 and
+  +/-2,046 never occur in these runs.
+- A positive limit (+2047 in every block) and a `DC_SLOT` write during the
+  run are not part of the full-length runs.
+
 ## Release run C (commit 89f57a6)
 
 Release run C (`runs/release.md`) ran the three full-length seconds on the release RTL, side

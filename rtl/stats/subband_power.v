@@ -193,6 +193,10 @@ module subband_power (
                 for (word = 0; word < 1024; word = word + 1)
                     memory[word] = 47'd0;
 
+            // Own input flops, because synthesis otherwise merges them with
+            // the beamformer lane's, which sit across the device from the
+            // squaring multipliers.
+            (* keep *)
             always @(posedge clk) begin
                 s0_i <= issue_i[12*lane +: 12];
                 s0_q <= issue_q[12*lane +: 12];

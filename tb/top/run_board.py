@@ -162,6 +162,7 @@ class Bench:
         self.slips = [(self.timeline.index(*slip["at"]), slip["blocks"]) for slip in self.case["slips"]
                       if slip["board"] == position]
         self.pps_lost = None
+        self.model_actions = {}
 
     # TIMES
     def n(self, second, block=0):
@@ -333,6 +334,11 @@ class Bench:
         """No PPS edge from that of second onward."""
         self.pps_lost = second
 
+    def model_action(self, n, action):
+        """A change that the model makes to the board after tick n, in both model runs, for host writes that
+        the case file cannot name and for the statistics cleared by a core reset."""
+        self.model_actions.setdefault(n, []).append(action)
+
     # MODEL RUNS
     def _model_case(self, expected):
         case = copy.deepcopy(self.case)
@@ -349,6 +355,9 @@ class Bench:
     def _run_model(self, case, snapshots):
         run = CaseRun(case)
         values = {}
+        for tick, actions in self.model_actions.items():
+            for action in actions:
+                run.actions.setdefault(tick, []).append(lambda ring, action=action: action(ring.boards[self.k]))
         for tick, keys in snapshots.items():
             def snap(ring, keys=keys):
                 board = ring.boards[self.k]
@@ -747,18 +756,17 @@ def base_bench(name, case_file="board_k3.json", position=3, mode=200, **settings
 
 def readout(bench, second, reads, epoch=None):
     """Reads of the bank of second, between its completion and the first tick of second + 2. A board
-    whose epoch the model cannot follow gets its own epoch in CORR_FLAGS."""
+    whose epoch the model cannot follow gets its own epoch in CORR_FLAGS. A read may carry a patch."""
     complete = bench.n(second + 1) + 4 * bench.size - 1
     closes = bench.n(second + 2)
-    needed = 2 * REQUEST_PS + sum(REQUEST_PS + count * (COUNT_WORD_PS if address < CORRELATION else READ_WORD_PS)
-                                  for address, count in reads)
+    needed = 2 * REQUEST_PS + sum(REQUEST_PS + read[1] * _word_cost(read[0]) for read in reads)
     assert needed < (closes - complete - 1) * bench.block_ps, f"readout of {second} does not fit its window"
     patch = None if epoch is None else patch_field(4, 4, epoch, word=1)
     bench.group(f"readout_{second}")
     bench.at(complete)
     bench.read(CORR_COMPLETE, 2, tick=complete, patch=patch)
-    for address, count in reads:
-        bench.read(address, count, tick=complete)
+    for address, count, *read_patch in reads:
+        bench.read(address, count, tick=complete, patch=read_patch[0] if read_patch else None)
     bench.read(CORR_COMPLETE, 2, tick=complete, patch=patch)
 
 
@@ -1010,10 +1018,11 @@ def ring_tx_reset(bench, n_reset, release_offset_ps):
     bench.ring_frames_optional(sent - 2, sent + 3)
 
 
-def core_reset(bench, m, hold, gap_ps, epoch):
+def core_reset(bench, m, hold, gap_ps, epoch, in_reset=None):
     """Core reset from the frame of block m to the frame of block m + hold, so the last tick before it is
     m - 1 and the board seats again on block m + hold + 1. The release is followed by a write of the idle
-    weight-set number gap_ps after it, which must be applied whole or refused whole."""
+    weight-set number gap_ps after it, which must be applied whole or refused whole. in_reset adds requests
+    sent while the core is held. The model clears the board's path statistics after tick m - 1."""
     r = m + hold
     seat = r + 1
     k = bench.k
@@ -1025,6 +1034,8 @@ def core_reset(bench, m, hold, gap_ps, epoch):
     bench.read(RESET_STATUS, words=[1 << DOMAINS["core"]], mask=0x7F)
     bench.read(TIME_SECOND, words=[0], status=IN_RESET)
     bench.write(WEIGHT_SET_NUMBER, [0x5A], status=IN_RESET, done=0)
+    if in_reset is not None:
+        in_reset()
     bench.at(r - 1)
     bench.release_then_access(WEIGHT_SET_NUMBER, True, 0x40 + epoch, gap_ps)
     bench.read(EPOCH, words=[epoch])
@@ -1034,6 +1045,7 @@ def core_reset(bench, m, hold, gap_ps, epoch):
     bench.emulate_loss("ring", m - 8, hold + 9)
     bench.disturb(m)
     bench.disturb(seat)
+    bench.model_action(m - 1, lambda board: board.reset_statistics())
     bench.seats.append(seat)
     bench.ring_frames_optional(m - 2 - 2 * k - 2, seat - 1, HEADER)
     return seat

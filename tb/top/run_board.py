@@ -20,6 +20,8 @@ from bfmodel.board import (ARM_STATUS, BEAMLET_POWER, CORR_COMPLETE, CORRELATION
                            STATUS, SUBBAND_POWER, TIME_SECOND, VALID_COUNT, WEIGHT_ACTIVE, Timeline)
 from bfmodel.board import (ARMED_SECOND, CORR_FLAGS, DISARM, REQUANT_SHIFT, SELECT_SET_NUMBER,  # noqa: E402
                            SELECT_SLOTS, TIME_BLOCK, WEIGHT)
+from bfmodel.board import (BEAMLET_POWER_SETS, BLOCKS_SUMMED_A, BLOCKS_SUMMED_B, DC_SLOT,  # noqa: E402
+                           PATH_STATS, STATS_BANK, STATS_DC_SLOT)
 from bfmodel.case import CaseRun, normalize  # noqa: E402
 from bfmodel.frames import flip_bit, retime_ring_frame  # noqa: E402
 from bfmodel.gen import write_outputs  # noqa: E402
@@ -1843,6 +1845,170 @@ def scenario_grid():
     return bench
 
 
+# PATH STATISTICS
+# Figures that follow from the patches of board_k3_stats.json alone. The model's words must equal them
+# before the case runs, so the RTL is held to the specification and not only to the model.
+OVERFLOW_PER_BLOCK = (1, 1, 1, 3, 2, 0, 2, 2, 1, 2, 0, 0)
+WIDE_PATH = 10                          # every slot at -2048 in block 3
+DC_CODES = {64: {0: (37, -23), 6: (-2048, 2047), 11: (-5, 9)},
+            130: {0: (41, -19), 6: (2047, -2048), 11: (7, -3)}}
+NO_SLOT = 255
+NO_FRAME = 1 << 17
+MIXED_SETS = 1 << 16
+WRITE_ROUND_TRIP_PS = 2_520_000      # one-word write to its response, measured
+
+
+def stats_reads(bank, expected):
+    """Every PATH_STATS word of a bank and its four bank words, each checked against the expected
+    figures where they are given. A multi-word read stops at w = 3, so each path is read alone."""
+    base = PATH_STATS + STATS_BANK * bank
+    paths, bank_words = expected
+    reads = [(base + 4 * path, 3, spec_check(f"path {path} of bank {bank}", paths[path])) for path in range(12)]
+    reads.append((STATS_DC_SLOT + STATS_BANK * bank, 4, spec_check(f"bank {bank}", bank_words)))
+    return reads
+
+
+def spec_check(name, expected):
+    def patch(words):
+        for index, value in enumerate(expected):
+            if value is not None and words[index] != value & 0xFFFFFFFF:
+                raise ValueError(f"{name}, word {index}: the model gives {words[index]:#x} where the patches give "
+                                 f"{value & 0xFFFFFFFF:#x}")
+        return words
+    return patch
+
+
+def stats_expected(slot, blocks_a, blocks_b, sets=None):
+    """Path words and bank words of a second whose links were valid for these blocks. DC sums of paths
+    with noise in the DC slot are left to the model."""
+    paths = []
+    for path in range(12):
+        blocks = blocks_a if path < 6 else blocks_b
+        overflow = OVERFLOW_PER_BLOCK[path] * blocks + (192 if path == WIDE_PATH and blocks_b > 3 else 0)
+        if slot == NO_SLOT:
+            sums = (0, 0)
+        elif path in DC_CODES[slot]:
+            sums = tuple(code * blocks for code in DC_CODES[slot][path])
+        else:
+            sums = (None, None)
+        paths.append((overflow, *sums))
+    return paths, (slot, blocks_a, blocks_b, sets)
+
+
+def dc_slot_write(bench, n, value, offset=600_000, status="OK", timed=True):
+    """A DC_SLOT write sent offset after tick n, or as the host's next request, which the model takes after
+    tick n."""
+    def action(board):
+        outcome = board.write(DC_SLOT, value)
+        if outcome != status:
+            raise ValueError(f"{bench.name}: the model answers {outcome} to DC_SLOT {value}, expected {status}")
+    if timed:
+        bench.at(n, offset)
+    bench.write(DC_SLOT, [value], status=STATUS[status], done=1 if status == "OK" else 0)
+    bench.model_action(n, action)
+
+
+def scenario_path_stats(mode=200):
+    """Overflow counts, DC-offset sums and blocks summed through the control port: full-scale codes on both
+    links, DC_SLOT written in block 0 and just before the tick of block 0, DC_SLOT 255, refused slots, link A
+    reset in mid-second, two weight sets in one second, and a core reset in mid-second that keeps DC_SLOT."""
+    bench = base_bench("path_stats", "board_k3_stats.json", mode=mode, station_ppb=-60_000, ring_ppb=40_000)
+    n = bench.n
+    length = bench.timeline.length
+    slot_first, slot_second = 64, 130
+    bench.group("dc_slot_configured")
+    bench.read(DC_SLOT, words=[slot_first])
+
+    # This board takes set 6 at second 21 and the upstream board set 5, so
+    # the frames carry set 5 until the ring frame of (22, 20) is lost, and
+    # set 6 after, and the beamlet power bank of 22 holds both.
+    bench.group("arms")
+    armed = blocks_before(bench, 21, 65)
+    bench.arm(*armed)
+    bench.read(ARM_STATUS, 3, tick=n(*armed))
+
+    # 255 written after the tick of (20, 0) is summed from second 21 on, so
+    # second 20 still sums slot 64.
+    bench.group("dc_slot_in_block_0")
+    dc_slot_write(bench, n(20), NO_SLOT)
+    bench.read(DC_SLOT, words=[NO_SLOT])
+
+    # Link A lost in mid-second 20, retrained and used again from rejoin.
+    loss = n(20, 20) if mode == 200 else n(20, 14)
+    rejoin = link_reset(bench, "a", "fb_a", loss)
+    assert rejoin <= 24, f"{bench.name}: link A rejoins at {rejoin}, after the core reset"
+
+    # Second 19 sums slot 64 with both links valid throughout.
+    readout(bench, 19, stats_reads(19 % 2, stats_expected(slot_first, length(19), length(19), 0)))
+    timed_read(bench, INPUT_STATE, 1, n(21, 8), patch=patch_field(0, 2, 0))
+    readout(bench, 20, stats_reads(20 % 2, stats_expected(slot_first, loss - n(20), length(20), 0)))
+
+    # 130 written just before the tick of (22, 0) is summed in second 22.
+    # Link A is still retraining, so that tick comes 128 cycles after the
+    # frame of link B, and the write is sent for its response to arrive
+    # about 0.4 us before it. Refused slots leave the register as it is.
+    bench.group("dc_slot_before_tick")
+    early = round(bench.block_ps + 1_280_000 - WRITE_ROUND_TRIP_PS - 400_000)
+    dc_slot_write(bench, n(22) - 1, slot_second, offset=early)
+    bench.read(DC_SLOT, words=[slot_second])
+    bench.group("dc_slot_refused")
+    for value in (192, 254, 256):
+        dc_slot_write(bench, n(22, 4), value, status="RANGE", timed=value == 192)
+    bench.read(DC_SLOT, words=[slot_second])
+
+    # Addresses of the region without a register, and writes to its words.
+    bench.group("stats_addresses")
+    bench.at(n(22, 12))
+    for address in (PATH_STATS + 3, PATH_STATS + STATS_BANK + 4 * 11 + 3, PATH_STATS + 0x34, PATH_STATS + 0x3F,
+                    PATH_STATS + STATS_BANK + 0x34, PATH_STATS + 2 * STATS_BANK):
+        bench.read(address, words=[0], status=BAD_ADDRESS)
+    bench.read_partial(PATH_STATS + STATS_BANK + 4 * 5, 4, BAD_ADDRESS, [0, 0, 0], mask=0)
+    for address in (PATH_STATS + 4 * 2 + 1, STATS_DC_SLOT, BLOCKS_SUMMED_A + STATS_BANK, BLOCKS_SUMMED_B,
+                    BEAMLET_POWER_SETS + STATS_BANK):
+        bench.write(address, [1], status=READ_ONLY, done=0)
+    for address in (PATH_STATS + 4 * 7 + 3, PATH_STATS + STATS_BANK + 0x34):
+        bench.write(address, [1], status=BAD_ADDRESS, done=0)
+
+    # Second 21 sums nothing and reports slot 255, second 22 sums slot 130.
+    readout(bench, 21, stats_reads(21 % 2, stats_expected(NO_SLOT, 0, length(21), 0x0505)))
+    readout(bench, 22, stats_reads(22 % 2, stats_expected(slot_second, 0, length(22), MIXED_SETS | 0x0605)))
+    timed_read(bench, INPUT_STATE, 1, n(24, 4))
+
+    # Core reset in mid-second 24. The bank of 23 is cleared before it
+    # completes, and the bank of 24 sums the kept slot 130 after the seat.
+    def in_reset():
+        bench.read(DC_SLOT, words=[0], status=IN_RESET)
+        bench.write(DC_SLOT, [7], status=IN_RESET, done=0)
+        bench.read(PATH_STATS, words=[0], status=IN_RESET)
+    core_reset(bench, n(24, 12), 5, 0, 2, in_reset)
+    bench.group("after_core_reset")
+    bench.read(DC_SLOT, words=[slot_second])
+    bench.read(STATS_DC_SLOT + STATS_BANK * (23 % 2), 4, words=[NO_SLOT, 0, 0, NO_FRAME])
+    for path in (0, 6, WIDE_PATH):
+        bench.read(PATH_STATS + STATS_BANK * (23 % 2) + 4 * path, 3, words=[0, 0, 0])
+    timed_read(bench, INPUT_STATE, 1, n(24, 50))
+
+    # The bank of the reset second as it stands, before its restart at 26.
+    bench.group("reset_second")
+    bench.at(n(25, 3))
+    for address, count, patch in stats_reads(24 % 2, stats_expected(slot_second, 0, 0, 0x0606)):
+        bench.read(address, count, tick=n(25, 3), patch=patch)
+
+    # The first whole second after the core reset.
+    readout(bench, 25, stats_reads(25 % 2, stats_expected(slot_second, length(25), length(25), 0x0505)), epoch=2)
+
+    bench.group("end")
+    for register in range(3):
+        bench.read_range(CRC_ERRORS + register, 0, 1)
+    last = n(27) - 3
+    timed_read(bench, SAT_COUNT, 1, last, offset=2_500_000)
+    timed_read(bench, INPUT_STATE, 1, last + 2)
+    bench.read(EPOCH, words=[2])
+    pps_read(bench)
+    bench.end_at(last + 6)
+    return bench
+
+
 SCENARIOS = {
     "base": scenario_base,
     "end": scenario_end,
@@ -1867,6 +2033,8 @@ SCENARIOS = {
     "link_resets_160": lambda: scenario_link_resets(160),
     "jump_back": scenario_jump_back,
     "jump_forward": scenario_jump_forward,
+    "path_stats": scenario_path_stats,
+    "path_stats_160": lambda: scenario_path_stats(160),
 }
 
 

@@ -56,8 +56,8 @@ Clock modes
 -----------
 
 Every board and ring case runs in 200 MHz mode, and the board cases ``base``,
-``end``, ``readout``, ``port_resets`` and ``link_resets`` also run in 160 MHz
-mode as ``base_160`` and so on. Their case files (``*_160.json``) set
+``end``, ``readout``, ``port_resets``, ``link_resets`` and ``path_stats`` also
+run in 160 MHz mode as ``base_160`` and so on. Their case files (``*_160.json``) set
 ``"mode": 160``, so the model writes ``RING_CONFIG`` bit 8 as 0 and clears the
 clock-mode bit of every filterbank frame and packet header. The ring frame has
 no such bit, and its timing and second lengths follow the mode. A 160
@@ -329,6 +329,70 @@ as before, with link losses and disturbed seconds, so we compare only the
 banks of seconds that start after the board seats again, and reads of a
 cleared bank before its restart.
 
+Path statistics cases
+---------------------
+
+The board cases ``path_stats`` and ``path_stats_160`` run position 3 from
+``board_k3_stats.json`` and ``board_k3_stats_160.json``. Their patches set
+full-scale codes (-2048, -2047 and +2047 in I or in Q, and both parts at full
+scale) and codes of +/-2,046 in chosen paths and slots of both links in every
+block, chosen codes and offsets in slots 64 and 130, and every slot of path 10
+to -2048 in block 3. The noise and tones stay far below 2,046, so the overflow
+counts, the blocks summed and the DC sums of the paths with chosen codes
+follow from the patches alone. The case generator compares the model's words
+with these figures before the simulation, and the board is then compared with
+the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Second
+     - Slot summed
+     - Events
+   * - 19
+     - 64, from the configuration
+     - both links valid throughout
+   * - 20
+     - 64
+     - 255 written 0.6 us after the tick of (20, 0). Link A reset through
+       ``DOMAIN_RESET`` in block 20 (14 in 160 MHz mode)
+   * - 21
+     - none
+     - link A retraining
+   * - 22
+     - 130
+     - 130 written so that its response arrives about 0.4 us before the tick
+       of (22, 0), then 192, 254 and 256 refused with ``RANGE``. The ring
+       frame of (22, 20) is lost, so the frames carry the upstream weight set
+       5 before it and the board's own set 6 after it
+   * - 23
+     - 130
+     - link A used again from 24 (23 in 160 MHz mode)
+   * - 24
+     - 130
+     - core reset from block 12 for 5 blocks, with ``DC_SLOT`` and
+       ``PATH_STATS`` requests in it
+   * - 25
+     - 130
+     - the first whole second after the reset
+
+Every ``PATH_STATS`` word and the words ``STATS_DC_SLOT``, ``BLOCKS_SUMMED_A``,
+``BLOCKS_SUMMED_B`` and ``BEAMLET_POWER_SETS`` of seconds 19, 20, 21, 22 and
+25 are read between completion and reuse, with ``CORR_COMPLETE`` and
+``CORR_FLAGS`` before and after. A path takes a request of its own, because a
+read of four words stops at word 3. The core reset clears the bank of 23
+before it completes, so that bank is read after the release, where it must
+show slot 255, no blocks and no frame summed. The bank of 24 is read during
+25 as it stands, where it must show the kept slot 130. ``DC_SLOT`` is read
+back after every write and after the reset. Reads of word 3 of a path, of
+words 34 and 3F hex of a bank and of ``4A080`` give ``BAD_ADDRESS``, writes to
+the read-only words give ``READ_ONLY``, and writes to the unused words
+``BAD_ADDRESS``.
+
+The cases do not reach a ``DC_SLOT`` write in the core cycle of the tick,
+which the unit testbench of ``path_stats`` covers, nor the 30-bit sums near
+their limit, which need the longest second. They run at position 3 only.
+
 Partial-sum grid
 ----------------
 
@@ -467,10 +531,10 @@ with its own log in ``build/suite``:
 - the board testbench cases ``base``, ``end``, ``grid``, ``b_on_time``, ``b_late``,
   ``port_resets``, ``readout``, ``link_resets``, ``stale_entry``,
   ``mid_second_release``, ``ctrl_frames``, ``ctrl_arms``, ``train_in_return``,
-  ``jump_forward``, ``ctrl_reset_in_flight``, ``session_reboot`` and, in
-  160 MHz mode, ``end_160``, the shortest case that carries ring frames and
-  beamlet packets. The other 160 MHz cases, ``jump_back`` and
-  ``ctrl_limits`` run with ``make top-test``;
+  ``jump_forward``, ``ctrl_reset_in_flight``, ``session_reboot``,
+  ``path_stats`` and, in 160 MHz mode, ``end_160``, the shortest case that
+  carries ring frames and beamlet packets. The other 160 MHz cases,
+  ``jump_back`` and ``ctrl_limits`` run with ``make top-test``;
 - the ``quick`` case of the ring testbench;
 - the four-state run of the top after reset (``tb/top/run_xprop.py``) and the
   smoke test of the synthesized netlist (``tb/top/run_netlist.py``), which

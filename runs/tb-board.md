@@ -93,3 +93,85 @@ trained in one sweep and was used again from the first block of the next second 
 and every ring frame matched the model, so the 200 ps of jitter in the bench did not make the
 receiver reject a frame at these taps. The case does not measure the remaining margin, which
 the bench model of DELAYF, with its assumed 25 ps a tap, cannot give for the device.
+
+# Path statistics cases
+
+We ran `python3 tb/top/run_board.py path_stats path_stats_160` at commit 06672f7, whose RTL
+is that of 87ddfb4. Both cases passed, with no RTL or model fault found. The machine ran at
+a load average of 3 to 10 on 15 cores.
+
+| Case | Checks passed | Failed | Simulation (s) |
+|---|---|---|---|
+| `path_stats` | 2,474 | 0 | 243 |
+| `path_stats_160` | 2,504 | 0 | 302 |
+
+```
+group host: 1526 passed, 0 failed, 0 retries
+group ring: 976 passed, 0 failed, 488 frames, 1 cut by resets
+path_stats: model and files 5 s, build 0 s, simulation 243 s, 2474 passed, 0 failed
+path_stats_160: model and files 5 s, build 0 s, simulation 302 s, 2504 passed, 0 failed
+```
+
+The command took 9 min 16 s. Earlier runs of each case alone, on a working tree whose generated
+files equal those of the commit, gave the same counts in 247 s and 300 s. `path_stats` takes
+about 4 minutes with its model, so it joined the CI cases, where it shares the build of the 61-
+and 60-block seconds. We did not run it through `flow/run_suite.py`.
+
+Every expected word came from the model. Before the simulation the case generator also checked
+the model's overflow counts, blocks summed, slots, weight-set words and the DC sums of paths 0,
+6 and 11 against the figures that the patches give by themselves. The DC sums of the paths with
+noise in the DC slot are checked against the model only. Some of the words at 200 MHz:
+
+| Bank | `STATS_DC_SLOT` | Blocks A, B | `BEAMLET_POWER_SETS` | Path 6 DC sums, I and Q |
+|---|---|---|---|---|
+| 19 | 64 | 60, 60 | 0 | -122,880, 122,820 |
+| 20, slot 255 written in block 0 | 64 | 20, 61 | 0 | -124,928, 124,867 |
+| 21 | 255 | 0, 60 | 505 hex | 0, 0 |
+| 22, slot 130 written before the tick | 130 | 0, 61 | 10605 hex | 124,867, -124,928 |
+| 23, read after the core reset | 255 | 0, 0 | 20000 hex | 0, 0 |
+| 24, the reset second during 25 | 130 | 0, 0 | 606 hex | 0, 0 |
+| 25 | 130 | 60, 60 | 505 hex | 122,820, -122,880 |
+
+## Timing of the DC_SLOT writes
+
+We took each tick as the start of the board's ring frame sent at it, less the 1.128 us measured
+above. The write in block 0 of second 20 left the host 0.59 us after the tick of (20, 0), so it
+reached the core after it. The write before second 22 was answered 0.40 us (0.37 us at 160 MHz)
+before the tick of (22, 0), so it reached the core at least that much earlier. That tick came
+1.28 us after its nominal time because link A was still retraining, and the case sends the
+write with that wait included. A read of three `PATH_STATS` words took 3.76 us (median of 69),
+against the 9 us that the schedule check assumes.
+
+## Checks seen to fail
+
+We ran mutated copies of the cases through a script outside the repository. It turned off the
+check against the patches' figures, so that every mutation reached the comparison with the
+board, and put the mutations of each mode into one run. The check against the patches' figures
+was made to fail in the case generator, without a simulation.
+
+| Bad input | Mode | Check that failed |
+|---|---|---|
+| Q = 2047 seen by the RTL only in path 5, (19, 0) | 200 | `readout_19`: overflow of path 5 expected 0, got 1 |
+| +2047 seen by the RTL where the case has +2046 (path 5, (25, 0)) | 160 | `readout_25`: expected 0, got 1 |
+| block-0 write sent 2 us before the tick | 200 | `readout_20`: `STATS_DC_SLOT` expected 40 hex, got ff, DC sums 0 |
+| before-tick write sent 0.6 us after the tick | 200 | `readout_22`: expected 82 hex, got ff, DC sums 0 |
+| model loses `DC_SLOT` and its latched copy at the core reset | 200 | `reset_second` and `readout_25`: expected ff, got 82 |
+| model not told that link A was lost | 200 | `readout_20`: `BLOCKS_SUMMED_A` expected 3d hex, got 14 |
+| model not told of the lost ring frame | 160 | `readout_22`: `BEAMLET_POWER_SETS` expected 505, got 10605 |
+| DC sum of path 6 in bank 25 expected one higher | 160 | `readout_25`: expected 1e7c4, got 1e7c3 |
+| a read of word 3, a read-only write and a read in reset expected `OK` | 200 | status expected 0, got 3, 4 and 9 |
+| 4 overflows a block in path 3 instead of 3 | 200 | generator: `the model gives 0xb4 where the patches give 0xf0` |
+| the patch of path 8, slot 23 removed | 160 | generator: `the model gives 0x0 where the patches give 0x3d` |
+| `DC_SLOT` 192 expected `OK` | 200 | generator: `the model answers RANGE to DC_SLOT 192` |
+
+The 200 MHz mutant ended with 2,148 passed and 319 failed (ring frames included), the 160 MHz
+one with 2,460 passed and 44 failed. The 200 MHz mutant ran on the case as it was before the
+board took its own weight set 6 and lost the ring frame of (22, 20), which the 160 MHz mutant
+includes.
+
+## Not checked
+
+A `DC_SLOT` write in the core cycle of the tick and the 30-bit sums near their limit are left
+to the unit testbench of `path_stats`. The cases run at position 3 only, so the closing board's
+`BEAMLET_POWER_SETS` and packets are not checked with these patches. The tick times above are
+estimates from the ring frames, not taken from the RTL.

@@ -39,7 +39,8 @@ Testbenches
        the next, sixteen filterbank link sources and eight control hosts
      - the same as ``tb/top`` at every board, the beamlet packets of board 7,
        and a copy of every correlator bank of the chosen seconds, which
-       together form the 96 x 96 matrix of four subbands
+       together form the 96 x 96 matrix of four subbands, with the overflow
+       and DC-offset counts of the same seconds
 
 We use shortened seconds in every top-level case that runs in CI: 41 and 40
 blocks (even and odd) in the ring testbench and the short cases of the board
@@ -426,7 +427,9 @@ Ring cases
    * - ``base``
      - 0.5 block of skew between neighbors, B late on boards 3 and 4, two
        lost B frames on board 5, a corrupt frame into board 2, weight and
-       select swaps at second 22
+       select swaps at second 22, ``DC_SLOT`` 40 (64 on board 3, 255 on
+       board 6, 191 on board 1 from second 22), DC offsets and full-scale
+       codes patched in
      - seconds 21 to 23
      - release, coverage
    * - ``ring_loss``
@@ -453,6 +456,26 @@ board 7, every control response and its register reads. The bank copies are
 compared with the model word for word, and where every product of a second
 was valid the model's 96 x 96 matrix is also compared with the sums of the
 samples.
+
+With each correlator bank the bench copies the bank of the same second from
+``path_stats`` on every board: the twelve path words, the slot summed, the
+blocks summed of both links, the weight-set numbers of the beamlet power bank,
+the tag and the empty flag. The runner turns the copy into the 40 register
+words of ``PATH_STATS``, ``STATS_DC_SLOT``, ``BLOCKS_SUMMED_A``, ``_B`` and
+``BEAMLET_POWER_SETS`` and compares them and the tag with the model, one check
+a board and second. The copy bypasses the readout of ``path_stats`` and the
+register bus. A whole bank through the control port takes 13 requests,
+because word 3 of each path has no register, and does not fit the nine blocks
+between completion and reuse of a short second, so ``base`` reads only the
+four bank words of second 22 through the port of every board. The path words
+are not read through the control port by any ring case.
+
+The patches of ``base`` put the DC offset (+37 in I, -21 in Q) on paths 1
+and 6 of slot 40 and the full-scale codes in slots 100, 101, 120 and 180,
+with codes +2,046 and -2,046 in slot 130. No weight and no select set uses
+these slots, so the ring frames, packets and correlator banks that the model
+expects are the same as without the patches, and only the subband power and
+the counts change.
 
 Cases in CI
 -----------

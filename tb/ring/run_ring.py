@@ -20,8 +20,9 @@ import run_board  # noqa: E402
 from run_board import (BOARD_ID, DEST_IP, DEST_MAC, DEST_MAC_HI, DEST_PORTS, IMAGE_ID, PPS_LEAD_PS,  # noqa: E402
                        RESET_STATUS, TX_LEAD_PS, WORD_PS, Bench, readout)
 from bfmodel.arith import make_tag  # noqa: E402
-from bfmodel.board import (ARM_STATUS, BEAMLET_POWER, CORRELATION, CRC_ERRORS, EPOCH, EXCLUDED,  # noqa: E402
-                           INPUT_STATE, SAT_COUNT, SUBBAND_POWER, TIME_SECOND, VALID_COUNT, Timeline)
+from bfmodel.board import (ARM_STATUS, BEAMLET_POWER, CORRELATION, CRC_ERRORS, DC_SLOT, EPOCH,  # noqa: E402
+                           EXCLUDED, INPUT_STATE, SAT_COUNT, STATS_DC_SLOT, SUBBAND_POWER, TIME_SECOND,
+                           VALID_COUNT, Timeline)
 from bfmodel.case import CaseRun, case_stimulus, normalize  # noqa: E402
 from bfmodel.gen import write_outputs  # noqa: E402
 
@@ -35,6 +36,9 @@ CELLS = 12
 SUBBANDS = 4
 COLUMNS = 96
 BANK_WORDS = CELLS * SUBBANDS * COLUMNS * 4
+PATHS = 12
+PATH_WORDS = ("overflow", "DC-offset I", "DC-offset Q")
+BANK_REGISTERS = ("STATS_DC_SLOT", "BLOCKS_SUMMED_A", "BLOCKS_SUMMED_B", "BEAMLET_POWER_SETS")
 READ_WORDS = 256
 
 RING_FRAME_PS = 751 * WORD_PS
@@ -107,6 +111,7 @@ class RingBench:
         self.cut_plan = []
         self.cuts = []
         self.emulation = []
+        self.dc_slots = []
         self.dump_seconds = []
         self.matrix_seconds = []
         self.checks = []
@@ -191,6 +196,14 @@ class RingBench:
         self.dump_seconds.append(second)
         self.matrix_seconds.append(second)
 
+    def set_dc_slot(self, k, slot, at=None):
+        """DC_SLOT of board k, written with the configuration, or written by the host after its previous
+        step and by the model at tick at."""
+        self.dc_slots.append((k, slot, None if at is None else tuple(at)))
+        if at is not None:
+            assert all(tuple(arm["at"]) != tuple(at) for arm in self.case["arms"]), "DC_SLOT written at an arm"
+            self.boards[k].steps.append(("config", tuple(at), False))
+
     def end_at(self, n):
         self.end_n = n
         for bench in self.boards:
@@ -229,6 +242,14 @@ class RingBench:
 
     def _run_model(self, case, snapshots=True):
         run = CaseRun(case)
+        for k, slot, stamp in self.dc_slots:
+            if stamp is None:
+                run.config[k].append((None, DC_SLOT, slot, run.ring.boards[k].write(DC_SLOT, slot)))
+                continue
+
+            def write(ring, k=k, slot=slot, stamp=stamp):
+                run.config[k].append((stamp, DC_SLOT, slot, ring.boards[k].write(DC_SLOT, slot)))
+            run.actions.setdefault(self.n(*stamp), []).append(write)
         values = {k: {} for k in range(BOARDS)}
         for bench in self.boards if snapshots else []:
             for tick, keys in bench.snapshots.items():
@@ -437,9 +458,49 @@ class RingBench:
                              f"{want} got {got}")
                 checks.append((ok, text))
                 rows.append(ok)
+                checks.append(self._check_stats(workdir, k, second, bank))
             if len(rows) == BOARDS and all(rows):
                 self.notes.append(f"second {second}: the 96 x 96 matrix of four subbands equals the model")
         return checks
+
+    # The copy of path_stats is turned into the register words of the
+    # interface, so that a mismatch names the word that a host would read.
+    def _check_stats(self, workdir, k, second, banks):
+        name = f"board {k} statistics bank {second}"
+        path = Path(workdir) / f"b{k}" / f"stats_{second}.txt"
+        if not path.exists():
+            return False, f"{name}: no copy was written"
+        lines = path.read_text().splitlines()
+        if len(lines) != PATHS + 1 or len(lines[PATHS].split()) != 6:
+            return False, f"{name}: copy of {len(lines)} lines"
+        if any(c in "xXzZ" for line in lines for c in line):
+            return False, f"{name}: undefined bits in the copy"
+
+        counts = banks["counts"]
+        want, got = {}, {}
+        for p in range(PATHS):
+            word = int(lines[p], 16)
+            fields = (word >> 60, signed(word >> 30, 30), signed(word, 30))
+            expected = (counts["overflow"][p], counts["dc_i"][p], counts["dc_q"][p])
+            for w in range(3):
+                label = f"PATH_STATS path {p} {PATH_WORDS[w]}"
+                want[label] = int(expected[w]) & 0xFFFFFFFF
+                got[label] = int(fields[w]) & 0xFFFFFFFF
+        slot, blocks_a, blocks_b, sets, tag, empty = (int(v, 16) for v in lines[PATHS].split())
+        expected = (counts["dc_slot"], counts["blocks"][0], counts["blocks"][1], banks["beamlet"]["sets"])
+        for label, value, model in zip(BANK_REGISTERS, (slot, blocks_a, blocks_b, sets), expected):
+            want[label] = int(model)
+            got[label] = value
+        want["tag"] = (make_tag(counts["epoch"], second), 0)
+        got["tag"] = (tag, empty)
+
+        wrong = [label for label in want if want[label] != got[label]]
+        words = len(want) - 1
+        text = f"{name}: {words - len(set(wrong) - {'tag'})} of {words} register words and " \
+               f"{'not ' if 'tag' in wrong else ''}the bank tag equal the model"
+        for label in wrong[:4]:
+            text += f"; {label} expected {want[label]} got {got[label]}"
+        return not wrong, text
 
 
 # BUILD AND RUN
@@ -571,12 +632,16 @@ def run(name, timeout=14400):
 # SCENARIOS
 def scenario_base():
     """Seconds of 41 and 40 blocks, 0.5 block of skew between neighbors, B links late on boards 3 and 4, a lost
-    pair of B frames on board 5 and a corrupt frame on the cable into board 2."""
+    pair of B frames on board 5 and a corrupt frame on the cable into board 2. DC_SLOT is slot 40 of the case
+    file, 64 on board 3, none on board 6, and 191 on board 1 from second 22."""
     ring = RingBench("base", "ring8_base.json", b_late_ps=(0, 0, 0, 50_000, 500_000, 0, 0, 0))
     n = ring.n
+    ring.set_dc_slot(3, 64)
+    ring.set_dc_slot(6, 255)
     ring.arms()
     ring.read_state("seated", n(20, 38))
     ring.read_state("links_used", n(21, 1))
+    ring.set_dc_slot(1, 191, at=(21, 10))
     ring.read_state("ring_used", n(21, 25))
     ring.read_state("swapped", n(22, 1), ((ARM_STATUS, 3), (INPUT_STATE, 1)))
 
@@ -591,7 +656,7 @@ def scenario_base():
 
     def reads_22(k):
         power = BEAMLET_POWER + 2 * (2 * 150) if k == BOARDS - 1 else SUBBAND_POWER + 2 * (192 * k + 150)
-        return [(VALID_COUNT + 16 * (1 - k % 2), 16), (power, 2)]
+        return [(VALID_COUNT + 16 * (1 - k % 2), 16), (power, 2), (STATS_DC_SLOT, 4)]
     ring.read_bank(22, reads_22)
 
     for second in (21, 22, 23):

@@ -142,7 +142,7 @@ module tb_ring #(
     wire [31:0] port_truncated [0:1];
     reg         finish;
 
-    genvar k;
+    genvar k, path;
     generate
         for (k = 0; k < BOARDS; k = k + 1) begin : board
             localparam [7:0] DIGIT = 8'd48 + k;
@@ -357,21 +357,52 @@ module tb_ring #(
                 end
             endfunction
 
+            // The overflow and DC-offset counts of the same bank are copied
+            // with it from path_stats, one line a path word and one line with
+            // the slot, blocks summed, weight-set numbers, tag and empty flag.
+            wire [85:0] path_word_0 [0:11];
+            wire [85:0] path_word_1 [0:11];
+
+            for (path = 0; path < 12; path = path + 1) begin : stats_path
+                assign path_word_0[path] = board[k].dut.path_statistics.paths[path].word_0;
+                assign path_word_1[path] = board[k].dut.path_statistics.paths[path].word_1;
+            end
+
+            wire [15:0] stats_slots    = board[k].dut.path_statistics.bank_slots;
+            wire [35:0] stats_blocks_a = board[k].dut.path_statistics.blocks_a;
+            wire [35:0] stats_blocks_b = board[k].dut.path_statistics.blocks_b;
+            wire [35:0] stats_sets     = board[k].dut.path_statistics.beamlet_sets;
+            wire [11:0] stats_tags     = board[k].dut.path_statistics.bank_tags;
+            wire [1:0]  stats_empty    = board[k].dut.path_statistics.bank_empty;
+
             initial begin : bank_dumps
                 integer n, row, subband, column, file;
+                reg bank;
                 reg [8*32-1:0] name;
                 wait (settings_read);
                 for (n = 0; n < dump_count; n = n + 1)
                     if (dump_board[n] == k) begin
                         if (dump_time[n] > $time)
                             #(dump_time[n] - $time);
+                        bank = dump_second[n][0];
                         $sformat(name, "b%0d/bank_%0d.txt", k, dump_second[n]);
                         file = $fopen(name, "w");
                         for (row = 0; row < 12; row = row + 1)
                             for (subband = 0; subband < 4; subband = subband + 1)
                                 for (column = 0; column < 96; column = column + 1)
-                                    $fdisplay(file, "%h", accumulator(row, {dump_second[n][0], subband[1:0],
-                                                                            column[6:0]}));
+                                    $fdisplay(file, "%h", accumulator(row, {bank, subband[1:0], column[6:0]}));
+                        $fclose(file);
+
+                        $sformat(name, "b%0d/stats_%0d.txt", k, dump_second[n]);
+                        file = $fopen(name, "w");
+                        for (row = 0; row < 12; row = row + 1)
+                            $fdisplay(file, "%h", bank ? path_word_1[row] : path_word_0[row]);
+                        $fdisplay(file, "%h %h %h %h %h %h", bank ? stats_slots[15:8] : stats_slots[7:0],
+                                  bank ? stats_blocks_a[35:18] : stats_blocks_a[17:0],
+                                  bank ? stats_blocks_b[35:18] : stats_blocks_b[17:0],
+                                  bank ? stats_sets[35:18] : stats_sets[17:0],
+                                  bank ? stats_tags[11:6] : stats_tags[5:0],
+                                  stats_empty[bank]);
                         $fclose(file);
                     end
             end

@@ -30,6 +30,64 @@ timebase. Its read of `TIME_BLOCK` at (23, 20), which the case once patched by h
 free-running bit, now takes its expected word from the model, and all eight boards matched
 it. The older records below describe each case and its history.
 
+## Overflow and DC-offset counts (commit 12b38fb)
+
+The ring bench now copies the bank of `path_stats` with every correlator bank it copies, on
+all eight boards, and `run_ring.py` compares the 40 register words of `PATH_STATS`,
+`STATS_DC_SLOT`, `BLOCKS_SUMMED_A`, `_B` and `BEAMLET_POWER_SETS` and the bank's tag with the
+model, one check a board and second. We copy rather than read, because a whole bank takes 13
+requests through the control port and does not fit the window of nine blocks that a short
+second leaves. The `base` case reads the four bank words of second 22 through the control
+port of every board instead, next to its samples of the power banks.
+
+The `base` case file now sets `DC_SLOT` to 40, and the scenario writes 64 on board 3 and 255
+on board 6 with the configuration and 191 on board 1 after tick (21, 10). Its patches add
++37 and -21 to I and Q of paths 1 and 6 in slot 40 on every board. They put code 2047 in I
+into slots 100 and 101 (boards 0 and 5, second 21), -2048 in Q into slot 180 (every board,
+blocks 5 to 9 of second 22), -2047 in I with 2047 in Q into slot 120 (board 7, block 0 of
+second 23), and 2046 and -2046 into slot 130 of board 2. No weight or select set uses these
+slots. We
+checked that the ring frames, packets and correlator banks that the model expects are
+byte-identical with and without the patches, so only the subband power and the counts change.
+
+```
+base: model and files 5 s, build 0 s, simulation 954 s for 2123 us, 7590 passed, 0 failed
+quick: model and files 3 s, build 0 s, simulation 379 s for 881 us, 4402 passed, 0 failed
+PASS board 1 statistics bank 22: 40 of 40 register words and the bank tag equal the model
+```
+
+These are the runs of `python3 tb/ring/run_ring.py base` and `python3 tb/ring/run_ring.py
+quick` on 12b38fb. The same files, before they were committed, gave the same counts in 906 s
+and 389 s, after fresh builds of 188 s and 208 s (four and three jobs).
+
+| Case | Checks in run C (89f57a6) | Checks on 12b38fb | Added |
+|---|---|---|---|
+| `base` | 7,400 | 7,590 | 24 bank copies, 166 host checks of the new writes and reads |
+| `quick` | 4,394 | 4,402 | 8 bank copies |
+
+The banks that matched show what the stimulus asked for: an overflow count of 80 on paths 2
+and 7 of boards 0 and 5 in second 21, 5 on path 0 of every board in second 22, 1 on path 11
+of board 7 in second 23 where I and Q were both at full scale, and 0 for the codes of 2,046.
+Board 1 reports slot 40 for second 21 and 191 from second 22, board 6 reports 255 with zero
+sums, and board 5 reports 3 blocks summed for link B in second 22, because the link lost at
+(22, 3) rejoins only in a later second. `BEAMLET_POWER_SETS` reads 0 in second 21 and `101`
+(set 1 first and last) from the swap at second 22.
+
+To see the check fail, we ran the `quick` case once with a full-scale sample at (21, 10),
+board 4, path 3, slot 100 that the expected model had and the stimulus lacked. Only the new
+check failed:
+
+```
+FAIL board 4 statistics bank 21: 39 of 40 register words and the bank tag equal the model; PATH_STATS path 3 overflow expected 1 got 0
+simulation 377 s, 4401 passed, 1 failed
+```
+
+Not run: `mode160`, `ring_loss`, `links_lost`, `matrix` and the coverage build. They copy
+and check the counts too, with 8 checks more for every bank they copy. The path words go
+through the readout of `path_stats` and the register bus in no ring case, and the bank words
+are read through the control port only for bank 0. The power banks are still compared in
+one word a board.
+
 ## base case
 
 The `base` case of `tb/ring` passed on the RTL of commit ae18029 with the testbench of

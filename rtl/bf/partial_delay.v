@@ -41,10 +41,11 @@ module partial_delay (
     // WRITE SLOT
     // The slot counts ticks down modulo 17, so the block written d ticks ago
     // sits in slot (write_slot + d) mod 17. It need not equal T mod 17.
-    // slot_minus_1 and slot_minus_18 are write_slot - 1 and write_slot - 18
-    // in two's complement, ready for the read adders.
+    // slot_minus_1, slot_minus_17 and slot_minus_18 are write_slot less 1,
+    // 17 and 18 in two's complement, ready for the read adders.
     reg [4:0] write_slot;
     reg [4:0] slot_minus_1;
+    reg [5:0] slot_minus_17;
     reg [5:0] slot_minus_18;
 
     wire [4:0] next_slot = write_slot == 5'd0 ? 5'd16 : write_slot - 5'd1;
@@ -53,10 +54,12 @@ module partial_delay (
         if (rst) begin
             write_slot    <= 5'd0;
             slot_minus_1  <= 5'h1F;
+            slot_minus_17 <= 6'h2F;
             slot_minus_18 <= 6'h2E;
         end else if (tick) begin
             write_slot    <= next_slot;
             slot_minus_1  <= next_slot - 5'd1;
+            slot_minus_17 <= {1'b0, next_slot} - 6'd17;
             slot_minus_18 <= {1'b0, next_slot} - 6'd18;
         end
     end
@@ -84,11 +87,19 @@ module partial_delay (
 
     // READ SLOT
     // slot = (write_slot + rd_delay - tick) mod 17, so a read in the tick
-    // cycle already counts from the new block. Both candidates are formed at
-    // once with the tick on the carry input.
-    wire [4:0] slot_sum      = slot_minus_1 + rd_delay + {4'd0, !tick};
-    wire [5:0] slot_wrapped  = slot_minus_18 + {1'b0, rd_delay} + {5'd0, !tick};
-    wire [4:0] read_slot     = slot_wrapped[5] ? slot_sum : slot_wrapped[4:0];
+    // cycle already counts from the new block. The slots with and without
+    // the tick are both formed from registers, and the tick only selects
+    // between them ahead of the address. The tick comes from across the
+    // device, and on its carry input it missed the core clock on grade 7.
+    wire [4:0] held_sum      = write_slot + rd_delay;
+    wire [5:0] held_wrapped  = slot_minus_17 + {1'b0, rd_delay};
+    wire [4:0] held_slot     = held_wrapped[5] ? held_sum : held_wrapped[4:0];
+
+    wire [4:0] moved_sum     = slot_minus_1 + rd_delay;
+    wire [5:0] moved_wrapped = slot_minus_18 + {1'b0, rd_delay};
+    wire [4:0] moved_slot    = moved_wrapped[5] ? moved_sum : moved_wrapped[4:0];
+
+    wire [4:0] read_slot     = tick ? moved_slot : held_slot;
 
     wire [3:0]  read_select    = memory_select(read_slot[4:3], rd_index[8]);
     wire [10:0] read_row_low   = {read_slot[2:0], rd_index[7:0]};

@@ -296,6 +296,7 @@ module beamlet_packer #(
 
     reg        header_write;
     reg [3:0]  header_count;
+    reg [9:0]  header_phase;                    // header_count one-hot
     reg        publish_0, publish_1;
 
     always @(posedge clk) begin
@@ -343,41 +344,78 @@ module beamlet_packer #(
                     packet_live  <= 1'b0;
                     header_write <= 1'b1;
                     header_count <= 4'd0;
+                    header_phase <= 10'd1;
                 end
             end else if (header_write) begin
                 header_count <= header_count + 4'd1;
+                header_phase <= {header_phase[8:0], 1'b0};
                 if (header_count == 4'd9)
                     header_write <= 1'b0;
             end
         end
     end
 
+    // HEADER WORDS
+    // The word of the next header cycle is registered a cycle ahead and
+    // chosen by the one-hot phase, because the count's decode reached the
+    // port buffers through six LUTs and missed the core clock on grade 7.
+    // The packet fields change only at a frame header and at the end of a
+    // frame's sums, and frames come at least MIN_SPACING cycles apart, so
+    // the fields hold still while the ten words are written. The port bit
+    // of word 0 is added per port.
+    reg [15:0] header_ahead;
+    reg        header_ahead_first;              // header_ahead is word 0
+
+    always @(posedge clk) begin
+        header_ahead <= !header_write ? 16'h0100 :
+                        ({16{header_phase[0]}} & {6'd0, packet_blocks + 2'd1, 4'd0, packet_grid_lost,
+                                                  packet_mode, packet_saturated, packet_disturbed}) |
+                        ({16{header_phase[1]}} & packet_second[31:16]) |
+                        ({16{header_phase[2]}} & packet_second[15:0]) |
+                        ({16{header_phase[3]}} & {14'd0, packet_first[17:16]}) |
+                        ({16{header_phase[4]}} & packet_first[15:0]) |
+                        ({16{header_phase[5]}} & packet_contributors[23:8]) |
+                        ({16{header_phase[6]}} & {packet_contributors[7:0], 8'd0}) |
+                        ({16{header_phase[7]}} & packet_partial[23:8]) |
+                        ({16{header_phase[8]}} & {packet_partial[7:0], 8'd0});
+        header_ahead_first <= !header_write;
+    end
+
 `ifndef SYNTHESIS
     // SIMULATION CHECKS
-    always @(posedge clk)
+    // Header words as counted, for the check of header_ahead
+    function [15:0] header_word;
+        input [3:0] count;
+        begin
+            case (count)
+                4'd0:    header_word = 16'h0100;
+                4'd1:    header_word = {6'd0, packet_blocks + 2'd1, 4'd0, packet_grid_lost, packet_mode,
+                                        packet_saturated, packet_disturbed};
+                4'd2:    header_word = packet_second[31:16];
+                4'd3:    header_word = packet_second[15:0];
+                4'd4:    header_word = {14'd0, packet_first[17:16]};
+                4'd5:    header_word = packet_first[15:0];
+                4'd6:    header_word = packet_contributors[23:8];
+                4'd7:    header_word = {packet_contributors[7:0], 8'd0};
+                4'd8:    header_word = packet_partial[23:8];
+                default: header_word = {packet_partial[7:0], 8'd0};
+            endcase
+        end
+    endfunction
+
+    always @(posedge clk) begin
         if (!rst && header_3 && packet_follows != (packet_second == block_second && packet_next == block_block)) begin
             $display("%m: registered packet compare differs from its inputs at %0t", $time);
             $stop;
         end
-`endif
-
-    // Header words, port bit in word 0 added per port
-    reg [15:0] header_word;
-    always @(*) begin
-        case (header_count)
-            4'd0:    header_word = 16'h0100;
-            4'd1:    header_word = {6'd0, packet_blocks + 2'd1, 4'd0, packet_grid_lost, packet_mode,
-                                    packet_saturated, packet_disturbed};
-            4'd2:    header_word = packet_second[31:16];
-            4'd3:    header_word = packet_second[15:0];
-            4'd4:    header_word = {14'd0, packet_first[17:16]};
-            4'd5:    header_word = packet_first[15:0];
-            4'd6:    header_word = packet_contributors[23:8];
-            4'd7:    header_word = {packet_contributors[7:0], 8'd0};
-            4'd8:    header_word = packet_partial[23:8];
-            default: header_word = {packet_partial[7:0], 8'd0};
-        endcase
+        if (!rst && header_write && (header_phase != 10'd1 << header_count ||
+                                     header_ahead != header_word(header_count) ||
+                                     header_ahead_first != (header_count == 4'd0))) begin
+            $display("%m: registered header word differs from its count at %0t", $time);
+            $stop;
+        end
     end
+`endif
 
     // READER RESET STATUS
     wire reader_reset;
@@ -477,7 +515,7 @@ module beamlet_packer #(
                     if (header_write) begin
                         buffer_write <= 1'b1;
                         buffer_address <= header_base + {7'd0, header_count};
-                        buffer_data    <= header_count == 4'd0 ? header_word | {15'd0, port == 1} : header_word;
+                        buffer_data    <= header_ahead | {15'd0, port == 1 && header_ahead_first};
                     end else if (beamlet_valid && frame_live && (beamlet_index >= 9'd192) == port) begin
                         buffer_write <= 1'b1;
                         buffer_address <= write_base + {2'd0, beamlet_index};

@@ -33,6 +33,10 @@ module arm_control #(
     input  wire        set_select_slots_en,
     input  wire [31:0] set_select_slots,
 
+    // CLOSING BOARD FRAMES
+    input  wire        frame_idle_grid,     // the frame uses the idle bank's exponents
+    input  wire [7:0]  frame_weight_set,
+
     // ACTIVE SETS
     output reg         active_bank,
     output reg  [7:0]  weight_set_number,
@@ -47,7 +51,8 @@ module arm_control #(
     output wire [31:0] armed_second_select,
     output reg  [7:0]  idle_weight_set_number,
     output reg  [7:0]  idle_select_number,
-    output reg  [31:0] idle_select_slots
+    output reg  [31:0] idle_select_slots,
+    output reg         grid_hold            // GRID_EXPONENT writes refused
 );
 
     localparam [3:0] STATUS_OK       = 4'd0;
@@ -215,6 +220,44 @@ module arm_control #(
 
         if (accept && !judged_kind)
             weights_second <= judged_second;
+    end
+
+    // GRID HOLD
+    // The hold rises with the bank swap, one cycle before the armed flag
+    // clears, and travels to ctrl beside the arm state, so ctrl never sees
+    // the arm gone without the hold. A new idle number ends it only at the
+    // next tick, because the block in issue at the write latched the old
+    // number and still latches exponents. A frame decision sets it only
+    // while the frame's number is the idle one, since older blocks no
+    // longer take a written exponent.
+    reg started;                            // out of the first reset since configuration
+    reg clear_pending;
+
+    wire number_write = set_weight_number_en && !weights_armed && !swap_weights;
+    wire [7:0] idle_next = number_write ? set_weight_number : idle_weight_set_number;
+    wire hold_set = swap_weights || (judged && !judged_kind && verdict == STATUS_LATE) ||
+                    (frame_idle_grid && frame_weight_set == idle_next);
+
+    always @(posedge clk) begin
+        if (por) begin
+            started       <= 1'b0;
+            grid_hold     <= 1'b0;
+            clear_pending <= 1'b0;
+        end else if (rst) begin
+            grid_hold     <= grid_hold || started;
+            clear_pending <= 1'b0;
+        end else begin
+            started <= 1'b1;
+            if (hold_set) begin
+                grid_hold     <= 1'b1;
+                clear_pending <= 1'b0;
+            end else if (number_write && set_weight_number != idle_weight_set_number) begin
+                clear_pending <= 1'b1;
+            end else if (tick && clear_pending) begin
+                grid_hold     <= 1'b0;
+                clear_pending <= 1'b0;
+            end
+        end
     end
 
     // SELECT SET

@@ -52,6 +52,7 @@ module core_regs (
     output reg         set_select_slots_en,
     output reg  [31:0] set_select_slots,
     input  wire [1:0]  armed,               // [0] weights, [1] select
+    input  wire        grid_hold,
     input  wire [31:0] armed_second_w,
     input  wire [31:0] armed_second_s,
     input  wire [7:0]  active_weight_number,
@@ -251,7 +252,8 @@ module core_regs (
             T_WEIGHT_NUMBER:  status_word = {24'd0, idle_weight_number};
             T_SELECT_NUMBER:  status_word = {24'd0, idle_select_number};
             T_SELECT_SLOTS:   status_word = idle_select_slots;
-            T_ARM_STATUS:     status_word = {8'd0, active_select_number, active_weight_number, 6'd0, armed};
+            T_ARM_STATUS:     status_word = {8'd0, active_select_number, active_weight_number, 5'd0, grid_hold,
+                                             armed};
             T_ARMED_SECOND_W: status_word = armed_second_w;
             T_ARMED_SECOND_S: status_word = armed_second_s;
             T_CORR_COMPLETE:  status_word = complete_second;

@@ -56,6 +56,7 @@ module regbus #(
 
     // WEIGHT PORT
     input  wire [1:0]  arm_gray,                // core domain
+    input  wire        grid_hold,               // core domain
     output reg         wport_en,
     output reg         wport_we,
     output reg         wport_bank,
@@ -92,6 +93,7 @@ module regbus #(
     localparam [3:0] STATUS_ARMED       = 4'd5;
     localparam [3:0] STATUS_RANGE       = 4'd8;
     localparam [3:0] STATUS_IN_RESET    = 4'd9;
+    localparam [3:0] STATUS_HELD        = 4'd11;
 
     // Register classes
     localparam [2:0] CLASS_NONE   = 3'd0;
@@ -256,6 +258,7 @@ module regbus #(
     // DOMAIN STATE
     wire [6:0] in_reset;
     wire [1:0] arm_state;
+    wire       grid_held;
 
     sync_bits #(
         .WIDTH (7),
@@ -266,12 +269,14 @@ module regbus #(
         .bits_out (in_reset)
     );
 
+    // The grid hold rises a core cycle before the arm clears at a swap, and
+    // the spread bound of this synchronizer keeps that order in ctrl.
     sync_bits #(
-        .WIDTH (2)
+        .WIDTH (3)
     ) arm_sync (
         .clk      (clk),
-        .bits_in  (arm_gray),
-        .bits_out (arm_state)
+        .bits_in  ({grid_hold, arm_gray}),
+        .bits_out ({grid_held, arm_state})
     );
 
     // RESET_STATUS shows the eth_rx pulse from its first cycle, before the
@@ -580,6 +585,10 @@ module regbus #(
                                         state    <= R_READ;
                                     end else if (weights_armed) begin
                                         bus_status <= STATUS_ARMED;
+                                        bus_done   <= 1'b1;
+                                        state      <= R_IDLE;
+                                    end else if (grid_held && low[11:8] == 4'd12) begin
+                                        bus_status <= STATUS_HELD;
                                         bus_done   <= 1'b1;
                                         state      <= R_IDLE;
                                     end else begin

@@ -87,6 +87,7 @@ module ring_composer #(
     output reg          out_disturbed,
     output reg          out_grid_lost,
     output reg  [7:0]   out_weight_set,
+    output reg          out_idle_grid,      // closing board, frame on the idle bank's grid
 
     // CORRELATOR STREAM
     output reg          corr_valid,
@@ -128,6 +129,7 @@ module ring_composer #(
     reg [2:0] own_size_m1;
     reg       own_mode_200;
     reg       position_zero;
+    reg       position_last;
     reg [7:0] position_bit;                     // 1 << position
     reg [2:0] ring_size;                        // N modulo 8
     reg [4:0] twice_size;
@@ -143,6 +145,7 @@ module ring_composer #(
         own_size_m1   <= ring_size_m1;
         own_mode_200  <= mode_200;
         position_zero <= position == 3'd0;
+        position_last <= position == ring_size_m1;
         position_bit  <= 8'd1 << position;
         ring_size     <= size_sum[2:0];
         twice_size    <= {size_sum, 1'b0};
@@ -510,6 +513,7 @@ module ring_composer #(
 
     always @(posedge clk) begin
         out_header_valid <= !rst && compose && at_step[STEP_DECIDE + 10'd1];
+        out_idle_grid    <= !rst && compose && at_step[STEP_DECIDE + 10'd1] && position_last && grid_idle;
         if (at_step[STEP_DECIDE + 10'd1]) begin
             out_second       <= a_second;
             out_block        <= a_block;

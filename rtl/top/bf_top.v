@@ -662,6 +662,9 @@ module bf_top #(
     wire [7:0]  idle_weight_set_number;
     wire [7:0]  idle_select_number;
     wire [31:0] idle_select_slots;
+    wire        grid_hold;
+    wire        out_idle_grid;
+    wire [7:0]  out_weight_set;
 
     arm_control #(
         .SECOND_BLOCKS_EVEN (SECOND_BLOCKS_EVEN),
@@ -691,6 +694,8 @@ module bf_top #(
         .set_select_number      (set_select_number),
         .set_select_slots_en    (set_select_slots_en),
         .set_select_slots       (set_select_slots),
+        .frame_idle_grid        (out_idle_grid),
+        .frame_weight_set       (out_weight_set),
         .active_bank            (active_bank),
         .weight_set_number      (weight_set_number),
         .select_number          (select_number),
@@ -702,7 +707,8 @@ module bf_top #(
         .armed_second_select    (armed_second_select),
         .idle_weight_set_number (idle_weight_set_number),
         .idle_select_number     (idle_select_number),
-        .idle_select_slots      (idle_select_slots)
+        .idle_select_slots      (idle_select_slots),
+        .grid_hold              (grid_hold)
     );
 
     // ALIGNER
@@ -824,7 +830,6 @@ module bf_top #(
     wire        out_saturated;
     wire        out_disturbed;
     wire        out_grid_lost;
-    wire [7:0]  out_weight_set;
 
     wire        corr_valid;
     wire [2:0]  corr_source;
@@ -905,6 +910,7 @@ module bf_top #(
         .out_disturbed      (out_disturbed),
         .out_grid_lost      (out_grid_lost),
         .out_weight_set     (out_weight_set),
+        .out_idle_grid      (out_idle_grid),
         .corr_valid         (corr_valid),
         .corr_source        (corr_source),
         .corr_j             (corr_j),
@@ -1398,6 +1404,7 @@ module bf_top #(
         .core_resp_status (core_resp_status),
         .core_resp_rdata  (core_resp_rdata),
         .arm_gray         (weight_arm_state),
+        .grid_hold        (grid_hold),
         .wport_en         (wport_en),
         .wport_we         (wport_we),
         .wport_bank       (wport_bank),
@@ -1470,6 +1477,7 @@ module bf_top #(
         .set_select_slots_en  (set_select_slots_en),
         .set_select_slots     (set_select_slots),
         .armed                ({select_armed, weights_armed}),
+        .grid_hold            (grid_hold),
         .armed_second_w       (armed_second_weights),
         .armed_second_s       (armed_second_select),
         .active_weight_number (weight_set_number),

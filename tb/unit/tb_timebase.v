@@ -72,11 +72,13 @@ module tb_timebase;
         .arm_status (arm_status), .disarm_req (disarm_req), .disarm_kind (disarm_kind),
         .set_weight_number_en (1'b0), .set_weight_number (8'd0), .set_select_number_en (1'b0),
         .set_select_number (8'd0), .set_select_slots_en (1'b0), .set_select_slots (32'd0),
+        .frame_idle_grid (1'b0), .frame_weight_set (8'd0),
         .active_bank (active_bank), .weight_set_number (weight_set_number), .select_number (select_number),
         .select_slots (select_slots), .weight_arm_state (weight_arm_state), .weights_armed (weights_armed),
         .select_armed (select_armed), .armed_second_weights (armed_second_weights),
         .armed_second_select (armed_second_select), .idle_weight_set_number (idle_weight_set_number),
-        .idle_select_number (idle_select_number), .idle_select_slots (idle_select_slots)
+        .idle_select_number (idle_select_number), .idle_select_slots (idle_select_slots),
+        .grid_hold ()
     );
 
     // ALIGNER AND BUFFER MODELS

@@ -45,7 +45,7 @@ BEAMLET_POWER_SETS = 0x4A033
 STATS_BANK = 0x40
 
 STATUS = {"OK": 0, "BAD_SESSION": 1, "BAD_REQUEST": 2, "BAD_ADDRESS": 3, "READ_ONLY": 4, "ARMED": 5,
-          "LATE": 6, "BUSY": 7, "RANGE": 8, "IN_RESET": 9, "UNSEATED": 10}
+          "LATE": 6, "BUSY": 7, "RANGE": 8, "IN_RESET": 9, "UNSEATED": 10, "HELD": 11}
 READ_ONLY_ADDRESSES = ({TIME_SECOND, TIME_BLOCK, EPOCH, INPUT_STATE, CRC_ERRORS, CRC_ERRORS + 1, CRC_ERRORS + 2,
                         ARM_STATUS, ARMED_SECOND, ARMED_SECOND + 1, CORR_COMPLETE, CORR_FLAGS}
                        | {WEIGHT_ACTIVE + 256 * path + slot for path in range(12) for slot in range(192)}
@@ -163,6 +163,8 @@ class Board:
         self.select_number = [0, 0]
         self.active = {"weights": 0, "select": 0}
         self.armed = {"weights": None, "select": None}
+        self.grid_hold = False
+        self.hold_clear_pending = False
 
         self.links = [InputState(input_state), InputState(input_state)]
         self.ring_input = InputState(input_state)
@@ -221,6 +223,9 @@ class Board:
             if self.armed[kind] is not None:
                 return "ARMED"
             numbers = self.weight_number if kind == "weights" else self.select_number
+            # The block in issue keeps the old number, so the hold ends at the next tick.
+            if kind == "weights" and numbers[self.idle[kind]] != data & 0xFF:
+                self.hold_clear_pending = True
             numbers[self.idle[kind]] = data & 0xFF
         elif address == SELECT_SLOTS:
             if self.armed["select"] is not None:
@@ -238,6 +243,8 @@ class Board:
         elif GRID_EXPONENT <= address < GRID_EXPONENT + 192:
             if self.armed["weights"] is not None:
                 return "ARMED"
+            if self.grid_hold:
+                return "HELD"
             if data > 3:
                 return "RANGE"
             self.exponent[self.idle["weights"], address - GRID_EXPONENT] = data
@@ -264,6 +271,8 @@ class Board:
         if self.armed[kind] is not None:
             return "BUSY"
         if self.timeline.first(second) - self.last_tick < ARM_LEAD:
+            if kind == "weights":
+                self._hold()
             return "LATE"
         self.armed[kind] = second
         return "OK"
@@ -296,7 +305,7 @@ class Board:
             return sum(slot << (8 * j) for j, slot in enumerate(self.select_slots[self.idle["select"]]))
         if address == ARM_STATUS:
             return (int(self.armed["weights"] is not None) | (int(self.armed["select"] is not None) << 1)
-                    | (self.weight_number[self.active["weights"]] << 8)
+                    | (int(self.grid_hold) << 2) | (self.weight_number[self.active["weights"]] << 8)
                     | (self.select_number[self.active["select"]] << 16))
         if address in (ARMED_SECOND, ARMED_SECOND + 1):
             second = self.armed[KINDS[address - ARMED_SECOND]]
@@ -350,6 +359,15 @@ class Board:
         self.counts.clear()
         self.beamlet.clear_sets()
 
+    # A core reset drops the pending arms and sets the grid hold.
+    def reset_arms(self):
+        self.armed = {kind: None for kind in KINDS}
+        self._hold()
+
+    def _hold(self):
+        self.grid_hold = True
+        self.hold_clear_pending = False
+
     def load_active(self, weight_i, weight_q, number=0, slots=None, select_number=0, exponent=0):
         """Put a bank straight into the active side, for tests that need no arm."""
         bank = self.active["weights"]
@@ -379,10 +397,14 @@ class Board:
         second, block = self.timeline.timestamp(label)
         if block == 0:
             self.dc_slot_latched = self.dc_slot
+        if self.hold_clear_pending:
+            self.grid_hold = self.hold_clear_pending = False
         for kind_name in KINDS:
             if self.armed[kind_name] is not None and second >= self.armed[kind_name]:
                 self.active[kind_name] ^= 1
                 self.armed[kind_name] = None
+                if kind_name == "weights":
+                    self._hold()
 
         # A jump starts a new epoch and disturbs the second it leaves and
         # the one it lands in, from the jump onward.
@@ -564,6 +586,9 @@ class Board:
             frame["exponent"], frame["grid_lost"] = partial["exponent"], False
         elif partial["idle_weight_set"] == weight_set:
             frame["exponent"], frame["grid_lost"] = partial["idle_exponent"], False
+            # Only frames on the present idle number can take a written exponent.
+            if k == size - 1 and weight_set == self.weight_number[self.idle["weights"]]:
+                self._hold()
         else:
             frame["exponent"], frame["grid_lost"] = partial["exponent"], True
 

@@ -239,11 +239,12 @@ class CaseRun:
         def action(ring):
             writes = []
             if arm["kind"] == "weights":
+                # The number goes first, because the grid hold refuses exponents until it changes.
+                if "number" in arm:
+                    writes.append((WEIGHT_SET_NUMBER, arm["number"]))
                 if "weights" in arm:
                     writes += weight_writes(*weight_banks(arm["weights"], k, self.case))
                     writes += exponent_writes(grid_exponents(arm["weights"], self.case))
-                if "number" in arm:
-                    writes.append((WEIGHT_SET_NUMBER, arm["number"]))
                 writes.append((ARM_WEIGHTS, arm["second"]))
             else:
                 if "slots" in arm:

@@ -3,7 +3,8 @@ import pytest
 
 from bfmodel.arith import RING_LIMIT, round_half_away
 from bfmodel.beamformer import LOCAL_SHIFT, grid_exponent, lane_products, local_partial, to_grid
-from bfmodel.board import GRID_EXPONENT, GRID_EXPONENT_ACTIVE, WEIGHT, WEIGHT_ACTIVE, ARM_WEIGHTS, Board, Timeline
+from bfmodel.board import (ARM_SELECT, ARM_STATUS, ARM_WEIGHTS, GRID_EXPONENT, GRID_EXPONENT_ACTIVE, WEIGHT,
+                           WEIGHT_ACTIVE, WEIGHT_SET_NUMBER, Board, Timeline)
 from bfmodel.case import CaseRun, normalize, weight_banks
 from bfmodel.packets import unpack_payload
 from bfmodel.ring import Ring, requantize
@@ -167,6 +168,9 @@ def test_exponents_swap_with_the_weights():
         board.step(tick, zeros, (True, True))
     assert board.read(GRID_EXPONENT_ACTIVE + 10) == 2 and board.read(WEIGHT_ACTIVE + 10) == 8000 << 16
     assert board.read(GRID_EXPONENT + 10) == 0 and board.read(GRID_EXPONENT + 11) == 0
+    assert board.write(GRID_EXPONENT + 11, 1) == "HELD"
+    assert board.write(WEIGHT_SET_NUMBER, 2) == "OK"
+    board.step(timeline.first(5) + 1, zeros, (True, True))
     assert board.write(GRID_EXPONENT + 11, 1) == "OK"
 
 
@@ -256,14 +260,14 @@ def switch_ring(late):
     def arm(ring):
         assert all(board.write(ARM_WEIGHTS, 12) == "OK" for k, board in ring.boards.items() if k != late)
     ring.run(switch + 12, inputs, {switch - 65: [arm]})
-    return ring, switch
+    return ring, switch, inputs
 
 
 @pytest.mark.parametrize("late", [3, 0])
 def test_closing_board_takes_the_grid_of_the_frame_from_its_idle_bank(late):
     # Closing board unarmed: frames carry set 2 (grid 0), its idle bank. Position 0 unarmed:
     # frames keep set 1 (grid 3), which the closing board holds in its idle bank after the switch.
-    ring, switch = switch_ring(late)
+    ring, switch, _ = switch_ring(late)
     after = [f for f in ring.frames[3] if f["tick"] >= switch]
     assert after
     for frame in after:
@@ -274,6 +278,137 @@ def test_closing_board_takes_the_grid_of_the_frame_from_its_idle_bank(late):
         assert not frame["contributor_mask"] & 8
     late_packets = [p for p in map(unpack_payload, (q["payload"] for q in ring.packets)) if p["second"] >= 12]
     assert late_packets and not any(p["flags"] & 8 for p in late_packets)
+
+
+# GRID HOLD
+
+ZEROS = (np.zeros((12, 192), np.int64), np.zeros((12, 192), np.int64))
+
+
+def held(board):
+    return bool(board.read(ARM_STATUS) & 4)
+
+
+def test_grid_hold_is_clear_after_configuration():
+    board, _ = make_board()
+    assert not held(board)
+    assert board.write(GRID_EXPONENT + 3, 2) == "OK"
+    assert board.write(ARM_WEIGHTS, 5) == "UNSEATED" and not held(board)
+
+
+def test_grid_hold_set_by_a_swap_and_cleared_by_a_new_number():
+    board, timeline = make_board()
+    board.write(WEIGHT_SET_NUMBER, 1)
+    board.step(0, ZEROS, (True, True))
+    assert board.write(ARM_WEIGHTS, 5) == "OK"
+    for tick in range(1, timeline.first(5)):
+        board.step(tick, ZEROS, (True, True))
+    assert not held(board)
+    board.step(timeline.first(5), ZEROS, (True, True))
+    assert board.read(ARM_STATUS) & 0xFF07 == 0x0104
+
+    # reads, weights and numbers are not held, and ARMED comes first
+    assert board.write(GRID_EXPONENT + 7, 1) == "HELD"
+    assert board.write(GRID_EXPONENT + 7, 4) == "HELD"
+    assert board.read(GRID_EXPONENT + 7) == 0
+    assert board.write(WEIGHT + 7, weight_word(100, 0)) == "OK"
+    assert board.write(ARM_WEIGHTS, 7) == "OK"
+    assert board.write(GRID_EXPONENT + 7, 1) == "ARMED"
+    board.write(0x0028, 1)
+
+    # only a changed number clears the hold, at the next tick
+    assert board.read(WEIGHT_SET_NUMBER) == 0
+    assert board.write(WEIGHT_SET_NUMBER, 0) == "OK"
+    board.step(timeline.first(5) + 1, ZEROS, (True, True))
+    assert held(board) and board.write(GRID_EXPONENT + 7, 1) == "HELD"
+    assert board.write(WEIGHT_SET_NUMBER, 2) == "OK" and held(board)
+    assert board.write(GRID_EXPONENT + 7, 1) == "HELD"
+    board.step(timeline.first(5) + 2, ZEROS, (True, True))
+    assert not held(board)
+    assert board.write(GRID_EXPONENT + 7, 1) == "OK" and board.read(GRID_EXPONENT + 7) == 1
+
+
+def test_grid_hold_set_by_a_late_weight_arm():
+    board, _ = make_board()
+    board.step(0, ZEROS, (True, True))
+    assert board.write(ARM_SELECT, 3) == "LATE" and not held(board)
+    assert board.write(ARM_WEIGHTS, 3) == "LATE" and held(board)
+    assert board.write(GRID_EXPONENT, 1) == "HELD"
+
+    # a set between a new number and the next tick keeps the hold
+    assert board.write(WEIGHT_SET_NUMBER, 7) == "OK"
+    assert board.write(ARM_WEIGHTS, 3) == "LATE"
+    board.step(1, ZEROS, (True, True))
+    assert held(board)
+
+
+def test_grid_hold_set_by_a_core_reset():
+    board, _ = make_board()
+    board.step(0, ZEROS, (True, True))
+    assert board.write(ARM_WEIGHTS, 5) == "OK"
+    board.reset_arms()
+    assert board.read(ARM_STATUS) & 7 == 4
+    assert board.write(GRID_EXPONENT, 1) == "HELD"
+
+
+def test_grid_hold_set_by_the_idle_decision_of_the_closing_board():
+    # The closing board is left unarmed, so the frames carry its idle set 2
+    # from the switch on, and only its first idle decision sets the hold.
+    old, new = np.full(192, 3), np.zeros(192, np.int64)
+    ring, timeline, stimulus, weights, inputs = grid_ring(lambda k: old)
+    for board in ring.boards.values():
+        board.write(WEIGHT_SET_NUMBER, 2)
+        for slot in range(192):
+            board.write(GRID_EXPONENT + slot, int(new[slot]))
+    switch = timeline.first(12)
+    closing = ring.boards[3]
+    decided = switch + 2 + 2 * 3
+    for tick in range(decided + 4):
+        ring.tick(tick, inputs)
+        if tick == switch - 65:
+            assert all(board.write(ARM_WEIGHTS, 12) == "OK" for k, board in ring.boards.items() if k != 3)
+        assert held(closing) == (tick >= decided)
+    assert all(held(board) for board in ring.boards.values())
+
+    # a new number clears it, and the frames still on set 2 do not set it again
+    assert closing.write(WEIGHT_SET_NUMBER, 2) == "OK"
+    ring.tick(decided + 4, inputs)
+    assert held(closing)
+    assert closing.write(WEIGHT_SET_NUMBER, 5) == "OK" and held(closing)
+    for tick in range(decided + 5, decided + 24):
+        ring.tick(tick, inputs)
+        assert not held(closing)
+    assert closing.write(GRID_EXPONENT + 9, 2) == "OK"
+    frames = [f for f in ring.frames[3] if f["tick"] >= switch]
+    assert all(f["weight_set"] == 2 for f in frames)
+    assert [f["grid_lost"] for f in frames] == [f["tick"] >= decided + 5 for f in frames]
+    assert any(not f["grid_lost"] for f in frames) and any(f["grid_lost"] for f in frames)
+
+
+def test_grid_hold_after_position_0_missed_the_arm():
+    # The closing board swaps and takes the old set from its idle bank. A new
+    # number ends that, and later blocks go out as zeros with flag bit 3.
+    ring, switch, inputs = switch_ring(0)
+    closing = ring.boards[3]
+    assert held(closing) and closing.write(GRID_EXPONENT + 9, 0) == "HELD"
+    assert closing.write(WEIGHT_SET_NUMBER, 1) == "OK" and held(closing)
+    assert closing.write(WEIGHT_SET_NUMBER, 6) == "OK" and held(closing)
+    first_lost = switch + 12
+    for tick in range(switch + 12, switch + 28):
+        ring.tick(tick, inputs)
+        assert not held(closing)
+    assert closing.write(GRID_EXPONENT + 9, 0) == "OK"
+    for frame in [f for f in ring.frames[3] if f["tick"] >= switch]:
+        assert frame["weight_set"] == 1
+        assert frame["grid_lost"] == (frame["tick"] >= first_lost)
+        if not frame["grid_lost"]:
+            rounded = np.array([round_half_away(int(v), 3) for v in frame["sums_i"]])
+            assert (frame["out_i"] == np.clip(rounded, -127, 127)).all()
+        else:
+            assert not frame["out_i"].any()
+    flagged = [p for p in map(unpack_payload, (q["payload"] for q in ring.packets))
+               if p["second"] == 12 and p["block"] + p["count"] - 1 >= first_lost - switch]
+    assert flagged and all(p["flags"] & 8 for p in flagged)
 
 
 # CASES

@@ -338,7 +338,7 @@ def test_weight_arm_and_swap():
         ring.tick(tick, inputs)
     assert board.read(0x0025) & 1 and board.read(0x4000 + 256 * 3 + 9) == 0
     ring.tick(120, inputs)
-    assert board.read(0x0025) == 6 << 8
+    assert board.read(0x0025) == (6 << 8) | 4
     assert board.read(0x4000 + 256 * 3 + 9) == (16384 << 16) | 0xC000
     assert board.write(0x1000 + 256 * 3 + 9, 0) == "OK"
     assert board.partials[120]["weight_set"] == 6 and board.partials[119]["weight_set"] == 0

@@ -307,23 +307,28 @@ def test_grid_hold_set_by_a_swap_and_cleared_by_a_new_number():
     board.step(timeline.first(5), ZEROS, (True, True))
     assert board.read(ARM_STATUS) & 0xFF07 == 0x0104
 
+    # no frame uses the idle bank, and the hold stays
+    for tick in range(timeline.first(5) + 1, timeline.first(5) + 41):
+        board.step(tick, ZEROS, (True, True))
+    assert held(board)
+
     # reads, weights and numbers are not held, and ARMED comes first
     assert board.write(GRID_EXPONENT + 7, 1) == "HELD"
     assert board.write(GRID_EXPONENT + 7, 4) == "HELD"
     assert board.read(GRID_EXPONENT + 7) == 0
     assert board.write(WEIGHT + 7, weight_word(100, 0)) == "OK"
-    assert board.write(ARM_WEIGHTS, 7) == "OK"
+    assert board.write(ARM_WEIGHTS, 8) == "OK"
     assert board.write(GRID_EXPONENT + 7, 1) == "ARMED"
     board.write(0x0028, 1)
 
     # only a changed number clears the hold, at the next tick
     assert board.read(WEIGHT_SET_NUMBER) == 0
     assert board.write(WEIGHT_SET_NUMBER, 0) == "OK"
-    board.step(timeline.first(5) + 1, ZEROS, (True, True))
+    board.step(timeline.first(5) + 41, ZEROS, (True, True))
     assert held(board) and board.write(GRID_EXPONENT + 7, 1) == "HELD"
     assert board.write(WEIGHT_SET_NUMBER, 2) == "OK" and held(board)
     assert board.write(GRID_EXPONENT + 7, 1) == "HELD"
-    board.step(timeline.first(5) + 2, ZEROS, (True, True))
+    board.step(timeline.first(5) + 42, ZEROS, (True, True))
     assert not held(board)
     assert board.write(GRID_EXPONENT + 7, 1) == "OK" and board.read(GRID_EXPONENT + 7) == 1
 

@@ -58,7 +58,7 @@ FLASH_PAGE = 0x0100
 OK = 0
 IN_RESET = 9
 BAD_SESSION, BAD_REQUEST, BAD_ADDRESS, READ_ONLY = 1, 2, 3, 4
-ARMED, LATE, BUSY, RANGE, UNSEATED = 5, 6, 7, 8, 10
+ARMED, LATE, BUSY, RANGE, UNSEATED, HELD = 5, 6, 7, 8, 10, 11
 REQUIRED, EXACT, HEADER = 1, 2, 3       # ring and packet frame modes
 DOMAINS = {"fb_a": 0, "fb_b": 1, "ring_rx": 2, "ring_tx": 3, "core": 4, "eth": 5, "eth_rx": 6}
 
@@ -162,6 +162,8 @@ class Bench:
         self.slips = [(self.timeline.index(*slip["at"]), slip["blocks"]) for slip in self.case["slips"]
                       if slip["board"] == position]
         self.pps_lost = None
+        self.model_writes = []
+        self.model_status = {}
 
     # TIMES
     def n(self, second, block=0):
@@ -293,6 +295,12 @@ class Bench:
     def configure(self):
         self.steps.append(("config", None, True))
 
+    def model_write(self, tick, address, data):
+        """A single-word write that both model runs make after tick, expecting the model's status."""
+        key = len(self.model_writes)
+        self.model_writes.append((tick, address, data, key))
+        self.steps.append(("model_write", key, address, data))
+
     def arm(self, second, block, fresh_bank=False):
         """The writes the model made at tick (second, block), the arm itself timed after that tick. With
         fresh_bank the idle bank has held zeros since configuration, so zero weights need not be sent."""
@@ -349,6 +357,10 @@ class Bench:
     def _run_model(self, case, snapshots):
         run = CaseRun(case)
         values = {}
+        for tick, address, data, key in self.model_writes:
+            def write(ring, address=address, data=data, key=key):
+                self.model_status[key] = ring.boards[self.k].write(address, data)
+            run.actions.setdefault(tick, []).append(write)
         for tick, keys in snapshots.items():
             def snap(ring, keys=keys):
                 board = ring.boards[self.k]
@@ -533,6 +545,10 @@ class Bench:
                                      "or a change of the register")
                 words = values[key] if patch is None else patch(list(values[key]))
                 lines.append(f"R {address:x} {status} {count} {mask:x} " + " ".join(f"{w:x}" for w in words))
+            elif kind == "model_write":
+                _, key, address, data = step
+                status = self.model_status[key]
+                lines.append(f"W {address:x} {STATUS[status]} {int(status == 'OK')} 1 {data & 0xFFFFFFFF:x}")
             elif kind == "config":
                 stamp, fresh_bank = step[1], step[2]
                 writes = [w for w in config if w[0] == stamp]
@@ -1831,10 +1847,62 @@ def scenario_grid():
     return bench
 
 
+def scenario_grid_hold():
+    """Position 7 of 8 with position 0 left out of the weight arm for second 23, so the frames keep set 1
+    and the closing board takes their grid from its idle bank. Exponent writes are held from the swap until
+    a new idle number, after which the frames on set 1 go out as zeros with flag bit 3."""
+    bench = base_bench("grid_hold", "board_grid_hold.json", 7, station_ppb=80_000, ring_ppb=-20_000)
+    n = bench.n
+
+    bench.group("arms")
+    bench.arm(19, 56)
+    bench.arm(19, 57)
+    timed_read(bench, ARM_STATUS, 3, n(21, 2))
+    bench.arm(21, 56, fresh_bank=True)
+    bench.read(ARM_STATUS, 3, tick=n(21, 56))
+
+    # The swap sets the hold, and a number of the same value keeps it.
+    bench.group("held_after_swap")
+    timed_read(bench, ARM_STATUS, 3, n(23, 2))
+    bench.write(GRID_EXPONENT + 40, [1], status=HELD, done=0)
+    bench.model_write(n(23, 2), WEIGHT_SET_NUMBER, 1)
+    timed_read(bench, ARM_STATUS, 3, n(23, 6))
+    bench.write(GRID_EXPONENT + 40, [1], status=HELD, done=0)
+    bench.write(GRID_EXPONENT + 40, [4], status=HELD, done=0)
+    bench.read(GRID_EXPONENT + 38, 4, tick=n(23, 6))
+    bench.model_write(n(23, 6), WEIGHT + 3 * 256 + 100, 0x01000100)
+    bench.read(WEIGHT + 3 * 256 + 100, words=[0x01000100])
+
+    # The frames on set 1 reach the closing board's fallback from (23, 16).
+    bench.group("held_on_idle_frames")
+    timed_read(bench, ARM_STATUS, 3, n(23, 20))
+    bench.write(GRID_EXPONENT + 40, [1], status=HELD, done=0)
+
+    # A new number ends the hold at the next tick, so an exponent write in
+    # the same block is still refused.
+    bench.group("new_number")
+    bench.at(n(23, 24))
+    bench.model_write(n(23, 24), WEIGHT_SET_NUMBER, 3)
+    bench.model_write(n(23, 24), GRID_EXPONENT + 40, 1)
+    timed_read(bench, ARM_STATUS, 3, n(23, 26))
+    bench.model_write(n(23, 26), GRID_EXPONENT + 40, 1)
+    bench.read(GRID_EXPONENT + 38, 4, tick=n(23, 26))
+    bench.read(WEIGHT_SET_NUMBER, words=[3])
+
+    # Frames of blocks latched before the number still use the idle bank,
+    # and they must not set the hold again.
+    bench.group("released")
+    timed_read(bench, ARM_STATUS, 3, n(23, 44))
+    bench.model_write(n(23, 44), GRID_EXPONENT + 41, 2)
+    final_reads(bench, n(23, 50))
+    return bench
+
+
 SCENARIOS = {
     "base": scenario_base,
     "end": scenario_end,
     "grid": scenario_grid,
+    "grid_hold": scenario_grid_hold,
     "b_on_time": scenario_b_on_time,
     "b_late": scenario_b_late,
     "link_resets": scenario_link_resets,

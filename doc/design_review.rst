@@ -10,7 +10,9 @@ review of its fix. Row 26 and rows 27 to 32 come from the flash controller
 testbench and from adding a ctrl reset, row 33 was found by the jump replays and
 row 34 by the control port cases. Rows 35 to 39 are the findings of the
 review of the partial-sum grid, and row 40 was found by the loss cases of the
-link training bench. Every architecture change since then gets
+link training bench. Row 41 was found in a reading of release 1.0, rows 42
+and 43 come from the review of its fix, and rows 44 and 45 were found while
+that fix was built. Every architecture change since then gets
 the same review, and its serious findings are added here.
 
 The "Covered by" column names the test or run that covers each row today
@@ -554,3 +556,78 @@ it ran on. A row without a covering test says so.
        words of the 1,023rd, and the link retrains in exactly the specified
        time. A run of 1,023 words was seen to drop the link. In the CI run of
        the commit that adds the cases (``runs/ci.md``).
+   * - 41
+     - The closing board takes the grid of frames on its idle set from the
+       exponents latched for its idle bank, which is also the bank the host
+       writes. A ``GRID_EXPONENT`` write while the frames carry the idle
+       number reached every block issued after it, unflagged. In the case
+       ``grid_hold`` (position 0 out of the arm for second 23) beamlet 40
+       leaves on e = 3 at shift 6 with values up to 77, and a write of e = 0
+       would have sent it 8 times larger, clipped at 127. The specification
+       only advised the host to write ``WEIGHT_SET_NUMBER`` first.
+     - medium
+     - Every board keeps a sticky grid hold in the core, set by the swap, a
+       ``LATE`` weight arm, a core reset and the closing board's idle
+       decisions, and cleared only by a ``WEIGHT_SET_NUMBER`` write that
+       changes the idle number. ctrl refuses ``GRID_EXPONENT`` writes with
+       ``HELD`` (11) while it is set and no arm is pending, and
+       ``ARM_STATUS`` bit 2 shows it. From the new number on, frames on the
+       old one find no bank and are zeroed and flagged. A board never armed
+       for the set, disarmed or refused ``UNSEATED`` has no hold until its
+       first idle decision, 16 ticks after the first such block, and this
+       window is listed (specification, "Weight switch").
+     - Board case ``grid_hold``, 1,542 checks at 4ca38f1, and the hold
+       tests of ``model/tests/test_grid.py`` (``runs/grid-hold.md``).
+   * - 42
+     - The proposed hold was a timer of 32 ticks, reloaded by the swap, a
+       late arm and each idle decision. It lapsed after a ring loss at the
+       closing board (frames on its own number for a while), a loss
+       upstream, position 0 switched off, or a core reset, and an exponent
+       write after the lapse changed the scale of slot 10 four times (sum
+       696 sent as 11 instead of 3) with no flag.
+     - medium
+     - The hold is sticky and only a changed ``WEIGHT_SET_NUMBER`` clears
+       it. A core reset sets it and never clears it.
+     - ``model/tests/test_grid.py`` (hold kept over 40 ticks without an
+       idle decision, set by a core reset), and board case ``grid_hold``
+       (hold kept from the swap to the new number, 25 ticks),
+       ``runs/grid-hold.md``. No run of the timer is recorded.
+   * - 43
+     - The proposed hold was logic of the armed state and the timer in
+       front of its synchronizer, and could glitch low at the swap edge.
+       Two synchronizers for the arm state and the hold would also let ctrl
+       see the arm cleared a ctrl cycle before the hold and accept an
+       exponent write.
+     - low
+     - The hold is a flop. It rises with the bank swap, one core cycle
+       before the armed flag clears, and crosses as a third bit of the arm
+       state synchronizer (``registers.arm_sync``), whose spread bound of
+       10 ns keeps the two edges in order.
+     - Board case ``grid_hold`` (``HELD`` two blocks after the swap), and
+       the crossing check of the whole design (``runs/grid-hold.md``).
+   * - 44
+     - A new number cleared the hold at once, but the block in issue had
+       latched the old idle number at its tick and latches its exponents
+       slot by slot for about 4 us after it. An exponent write in the same
+       block, which the control port allows about 2.5 us after the number,
+       reached the slots issued after it on blocks that still use the idle
+       bank.
+     - low
+     - The hold clears at the first tick after the number write, and any
+       set before that tick keeps it. An exponent write in the block of the
+       number gets ``HELD``.
+     - Board case ``grid_hold`` (exponent write in the block of the number
+       refused, accepted two blocks later) and ``model/tests/test_grid.py``
+       (``runs/grid-hold.md``).
+   * - 45
+     - Frames of blocks latched before a new number still reach the idle
+       fallback of the closing board for up to 16 ticks. Set by every idle
+       decision, the hold came back from them at once, so while position 0
+       kept the old set it could never be cleared.
+     - low
+     - An idle decision sets the hold only while the frame's number is the
+       present idle number.
+     - Board case ``grid_hold`` (``ARM_STATUS`` read at (23, 26) and
+       (23, 44) with the hold clear, and exponent writes accepted, while
+       the idle fallback runs until (23, 40)). Without the number compare
+       the case fails, and so do two model tests (``runs/grid-hold.md``).

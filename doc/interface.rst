@@ -258,6 +258,9 @@ Status codes
    * - 10
      - ``UNSEATED``
      - arm while the timebase is unseated
+   * - 11
+     - ``HELD``
+     - grid exponent write while the grid hold is set (Arm rules)
 
 Register map
 ------------
@@ -419,8 +422,8 @@ disabled.
      - ``ARM_STATUS``
      - R
      -
-     - [0] weights armed, [1] select armed, [15:8] active weight-set
-       number, [23:16] active select-set number
+     - [0] weights armed, [1] select armed, [2] grid hold, [15:8] active
+       weight-set number, [23:16] active select-set number
    * - ``0026``, ``0027``
      - ``ARMED_SECOND_W``, ``_S``
      - R
@@ -593,6 +596,20 @@ with ``SELECT_SLOTS``, ``SELECT_SET_NUMBER`` and ``ARM_SELECT``. At the tick of 
 the banks swap and the arm clears. The previously active bank
 becomes the idle bank and is written next.
 
+The swap also sets the grid hold (``ARM_STATUS`` bit 2), because the closing
+board may still requantize frames of the old set with the exponents of what
+is now its idle bank (specification, "Weight switch"). While the hold is set
+and no weight arm is pending, a ``GRID_EXPONENT`` write is refused with
+``HELD``. ``ARMED`` comes first, and ``HELD`` comes before the range check.
+``WEIGHT`` and ``WEIGHT_SET_NUMBER`` writes and all reads are not held. The
+hold is also set by a weight arm refused with ``LATE``, by a core reset and,
+at the closing board, by a frame on the idle bank's grid whose number is the
+present idle number. Configuration clears it, and afterwards only a
+``WEIGHT_SET_NUMBER`` write that changes the idle number does, at the next
+tick. A write of the same number leaves the hold set. The host therefore
+writes the new number first and the exponents at least one block later, or
+reads ``ARM_STATUS`` until bit 2 clears.
+
 Flash access
 ~~~~~~~~~~~~
 
@@ -712,8 +729,23 @@ Requests that meet
    * - Weight or grid exponent write and swap tick
      - The write is checked against ctrl's view of the arm state, which
        reaches ctrl through two synchronizer flops a few ctrl cycles after
-       the tick. Until then the write is refused with ``ARMED``, and after
-       it the write goes to the new idle bank.
+       the tick. Until then the write is refused with ``ARMED``. After it a
+       weight write goes to the new idle bank and a ``GRID_EXPONENT`` write
+       is refused with ``HELD``, because the hold rises a core cycle before
+       the arm clears and crosses in the same synchronizer.
+   * - ``GRID_EXPONENT`` write and a late weight arm, a core reset or an
+       idle decision of the closing board
+     - The order is free. A write that ctrl judges before its view of the
+       hold changes is accepted, later ones get ``HELD``. At a core reset the
+       write can also see the dropped arm first and be accepted, or get
+       ``IN_RESET``.
+   * - ``GRID_EXPONENT`` write and a ``WEIGHT_SET_NUMBER`` write that changes
+       the idle number
+     - The hold clears at the first tick after the number write, and ctrl
+       sees it clear a few ctrl cycles later. An exponent write judged
+       before then is refused with ``HELD``. A ``LATE`` weight arm, a core
+       reset or an idle decision on the new number before that tick keeps
+       the hold.
    * - ``WEIGHT_SET_NUMBER``, ``SELECT_SET_NUMBER`` or ``SELECT_SLOTS`` write
        and swap tick in the same core cycle
      - The write is checked in the core against the state before the tick
@@ -729,8 +761,9 @@ Requests that meet
      - The order is free, and the idle-bank exponent latched for that slot
        and block can be any value from 0 to 3, because the block RAM is read
        while it is written. It is used only if the frames of that block carry
-       the idle bank's weight-set number at the closing board. The exponent
-       of the active bank is never affected.
+       the idle bank's weight-set number at the closing board, which the
+       grid hold allows only in the window of the specification ("Weight
+       switch"). The exponent of the active bank is never affected.
    * - ``WEIGHT_SET_NUMBER`` write and the latch of the idle number for a
        block
      - The order is free. The block latches the old or the new number, and

@@ -256,7 +256,8 @@ Loader
 ~~~~~~
 
 The loader refuses a weight word with I^2 + Q^2 > 2^30 and an exponent above
-3 with ``RANGE``, and both while a weight arm is pending with ``ARMED``. It
+3 with ``RANGE``, both while a weight arm is pending with ``ARMED``, and an
+exponent while the grid hold is set with ``HELD`` ("Weight switch"). It
 cannot check that the host scaled the words by the exponent it wrote, nor
 that all boards hold the same exponents for one weight-set number. Neither
 mistake can overflow a stage, because the ranges above hold for any legal
@@ -341,10 +342,38 @@ exponents of the bank whose number equals the frame's:
   set.
 
 The idle exponents of a slot are latched as they stand when the slot is
-issued, so a host that writes the idle bank of the closing board while the
-frames carry that bank's number can change the scale of those blocks. The
-host writes ``WEIGHT_SET_NUMBER`` before the exponents of a new set to
-avoid this, because from that write on the number no longer matches.
+issued, so a write to the idle exponents of the closing board while its
+frames carry the idle number would change the scale of the blocks issued
+after it. Every board therefore keeps a grid hold in the core, which is read
+as ``ARM_STATUS`` bit 2 and refuses ``GRID_EXPONENT`` writes with ``HELD``.
+Configuration clears it, and it is set by:
+
+- the weight swap, in the core cycle that swaps the banks, one cycle before
+  the arm clears;
+- a weight arm refused with ``LATE``;
+- a frame that the closing board requantizes with its idle exponents while
+  the frame's number is still the idle number;
+- a core reset, which also drops a pending arm.
+
+Only a ``WEIGHT_SET_NUMBER`` write that changes the idle number clears the
+hold, and it does so at the next tick, because the block in issue at the
+write has latched the old number and still latches exponents. A set between
+the write and that tick, or in the same core cycle, keeps the hold. The
+blocks latched from that tick on find no bank at the closing board while
+their frames carry the old number, and are sent as zeros with bit 3 of the
+packet flags set, so a stale number is flagged and never gives a wrong
+scale. The host writes
+``WEIGHT_SET_NUMBER`` before the exponents of a new set, and an exponent
+write in the same block as the number is refused.
+
+One window remains. The hold is not set when frames start to carry the idle
+number of a board whose hold is clear and which has neither swapped, been
+refused late nor been reset since: a board never armed since configuration
+or since its last new number, one whose arm was withdrawn with ``DISARM``,
+and one refused with ``UNSEATED``. At the closing board the hold then rises
+with its first idle decision, ``2 + 2k`` = 16 ticks after the first such
+block is latched, and an exponent write in that time can change the scale
+of the blocks latched after it.
 
 The latch is addressed by the closing board's own tick count modulo 32,
 never by the block index. Blocks are used at most 16 ticks after they are

@@ -82,10 +82,11 @@ link training bench, which gained two cases on the unchanged RTL.
    Two limits of the method remain: equal weights below abs(w) = 0.0128, where the exponent
    would need more than 2 bits, and a beamlet carried by one path with small nonzero weights
    on the other boards, which can reach +3 dB. No ring testbench case sets a grid. A closing board whose frames fall back to its
-   idle bank is tested in the ring path bench only, not through the control port. A host
-   write to the idle exponents of the closing board while its frames use that bank can
-   change the scale of those blocks (specification, "Weight switch"), and the weight-set
-   number is not kept with each beamlet power bank.
+   idle bank is tested in the ring path bench and, through the control port, in the board
+   case `grid_hold`. The grid hold refuses writes to the idle exponents while frames may use
+   them, except in one window (specification, "Weight switch"), where a host write can still
+   change the scale of those blocks. The weight-set number is not kept with each beamlet
+   power bank.
 2. Timing: in run C, grade-7 seed 4 misses the ring_rx SCLK at 142.98 MHz against 150, on
    the ring receiver's training logic, from `words_since_idle` through the loss compare into
    the training timer (1.92 ns logic, 5.08 ns routing). The same path limits the link SCLKs

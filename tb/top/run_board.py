@@ -1873,6 +1873,15 @@ def scenario_grid_hold():
     bench.model_write(n(23, 6), WEIGHT + 3 * 256 + 100, 0x01000100)
     bench.read(WEIGHT + 3 * 256 + 100, words=[0x01000100])
 
+    # ARMED comes before HELD.
+    bench.group("armed_and_held")
+    bench.at(n(23, 12))
+    bench.model_write(n(23, 12), ARM_WEIGHTS, 25)
+    bench.write(GRID_EXPONENT + 40, [1], status=ARMED, done=0)
+    bench.read(ARM_STATUS, words=[5], mask=0x7)
+    bench.model_write(n(23, 12), DISARM, 1)
+    bench.read(ARM_STATUS, words=[4], mask=0x7)
+
     # The frames on set 1 reach the closing board's fallback from (23, 16).
     bench.group("held_on_idle_frames")
     timed_read(bench, ARM_STATUS, 3, n(23, 20))

@@ -576,8 +576,9 @@ it ran on. A row without a covering test says so.
        for the set, disarmed or refused ``UNSEATED`` has no hold until its
        first idle decision, 16 ticks after the first such block, and this
        window is listed (specification, "Weight switch").
-     - Board case ``grid_hold``, 1,542 checks at 4ca38f1, and the hold
-       tests of ``model/tests/test_grid.py`` (``runs/grid-hold.md``).
+     - Board case ``grid_hold``, 1,580 checks on the RTL of 4ca38f1, and
+       the hold tests of ``model/tests/test_grid.py``
+       (``runs/grid-hold.md``).
    * - 42
      - The proposed hold was a timer of 32 ticks, reloaded by the swap, a
        late arm and each idle decision. It lapsed after a ring loss at the
@@ -603,8 +604,9 @@ it ran on. A row without a covering test says so.
        before the armed flag clears, and crosses as a third bit of the arm
        state synchronizer (``registers.arm_sync``), whose spread bound of
        10 ns keeps the two edges in order.
-     - Board case ``grid_hold`` (``HELD`` two blocks after the swap), and
-       the crossing check of the whole design (``runs/grid-hold.md``).
+     - Board case ``grid_hold`` (``HELD`` two blocks after the swap, and
+       ``ARMED`` before ``HELD``), and the crossing check of the whole
+       design (``runs/grid-hold.md``).
    * - 44
      - A new number cleared the hold at once, but the block in issue had
        latched the old idle number at its tick and latches its exponents

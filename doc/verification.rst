@@ -353,20 +353,21 @@ The grid is checked at three levels:
   (``READ_ONLY``, ``RANGE``, ``BAD_ADDRESS`` and ``ARMED``). Because the
   idle bank written by the second arm has held zeros since configuration,
   that arm sends only its nonzero weights.
-- The board case ``grid_hold`` runs the same sets with position 0 left out
-  of the arm for second 23, so the closing board requantizes the frames of
-  set 1 with its idle exponents. It checks the grid hold through the control
-  port: ``HELD`` and ``ARM_STATUS`` bit 2 after the swap, after a
+- The board case ``grid_hold`` runs the same sets with position 0 left out of
+  the arm for second 23, so the closing board requantizes the frames of set 1
+  with its idle exponents. It checks the grid hold through the control port:
+  ``HELD`` and ``ARM_STATUS`` bit 2 after the swap, after a
   ``WEIGHT_SET_NUMBER`` write of the same value and while the fallback runs,
-  ``HELD`` for an exponent write in the block of a new number, and the hold
-  clear two blocks later while frames latched before the number still use
-  the idle bank. The packets are compared with the model, so the blocks
-  before the new number keep their scale and those after it go out as zeros
-  with flag bit 3. The host's writes after the swap are made by the model
-  too (``model_write``), which gives the expected status. The refusal in the
-  block of the number depends on the host's timing. Its response reaches the
-  host about 0.3 us after the next tick, so the write was judged less than
-  one response latency before that tick, and the margin was not measured.
+  ``ARMED`` before ``HELD`` while a weight arm is pending, ``HELD`` for an
+  exponent write in the block of a new number, and the hold clear two blocks
+  later while frames latched before the number still use the idle bank. The
+  packets are compared with the model, so the blocks before the new number
+  keep their scale and those after it go out as zeros with flag bit 3. The
+  host's writes after the swap are made by the model too (``model_write``),
+  which gives the expected status. The refusal in the block of the number
+  depends on the host's timing. Its response reaches the host about 0.3 us
+  after the next tick, so the write was judged less than one response latency
+  before that tick, and the margin was not measured.
 
 No ring testbench case sets a grid.
 

@@ -1,8 +1,8 @@
 # Grid hold of the idle exponents
 
 The grid hold (specification, "Weight switch") is in the RTL of 4ca38f1, the model of
-b58851e and the board case `grid_hold` of 5749194. Unless noted, the runs below were made on
-the tree of 5749194, whose RTL is that of 4ca38f1. The machine carried other work on its 15
+b58851e and the board case `grid_hold` of 7521524. Unless noted, the runs below were made on
+the tree of 5749194, whose RTL is that of 4ca38f1, and `grid_hold` on that of 7521524. The machine carried other work on its 15
 cores, so the times are those of a loaded machine.
 
 ## Cause and fix
@@ -38,15 +38,18 @@ the change.
 | `end` | 1,267 | 0 | 175 |
 | `ctrl_arms` | 1,135 | 0 | 162 |
 | `ctrl_frames` | 1,504 | 0 | 148 |
-| `grid_hold` | 1,542 | 0 | 178 |
+| `grid_hold` | 1,580 | 0 | 196 |
 
 ```
-group host: 563 passed, 0 failed, 0 retries
+group host: 601 passed, 0 failed, 0 retries
 group ring: 583 passed, 0 failed, 291 frames, 0 cut by resets
 group port0: 197 passed, 0 failed, 98 frames, 0 cut by resets
 group port1: 197 passed, 0 failed, 98 frames, 0 cut by resets
-grid_hold: model and files 12 s, build 0 s, simulation 178 s, 1542 passed, 0 failed
+grid_hold: model and files 13 s, build 0 s, simulation 196 s, 1580 passed, 0 failed
 ```
+
+The first version of the case (5749194, without the armed check at (23, 12)) passed 1,542
+checks in 178 s.
 
 In `grid_hold` the second-23 packets of port 0 carry contributor mask 1 and flags 4 (bit 2,
 200 MHz mode) up to block 23, with beamlet 40 up to 77 on e = 3 at shift 6. The packet of
@@ -70,13 +73,15 @@ A copy of the tree with the number compare removed from the hold's set term in
 `arm_control.v` (`frame_idle_grid` alone), built in its own folder:
 
 ```
-FAIL 2740372878 host line 81 (new_number): read word expected 2500010200 got 10204
-FAIL 2742700770 host line 82 (new_number): write status and words done expected 1 got b00000000
-FAIL 2746356701 host line 83 (new_number): read word expected 1c2800000001 got 3
-FAIL 2832530113 host line 87 (released): read word expected 2500010200 got 10204
-FAIL 2834858005 host line 88 (released): write status and words done expected 1 got b00000000
-grid_hold: model and files 13 s, build 43 s, simulation 188 s, 1537 passed, 5 failed
+FAIL 2740372878 host line 88 (new_number): read word expected 2500010200 got 10204
+FAIL 2742700770 host line 89 (new_number): write status and words done expected 1 got b00000000
+FAIL 2746356701 host line 90 (new_number): read word expected 1c2800000001 got 3
+FAIL 2832530113 host line 94 (released): read word expected 2500010200 got 10204
+FAIL 2834858005 host line 95 (released): write status and words done expected 1 got b00000000
+grid_hold: model and files 13 s, build 0 s, simulation 187 s, 1575 passed, 5 failed
 ```
+
+The case of 5749194 failed the same five checks on the same copy (1,537 passed).
 
 ## Model and unit benches
 

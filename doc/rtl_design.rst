@@ -211,6 +211,15 @@ front of its add, as it had with a fixed shift. Its shift input is 5 bits
 (0 to 18). The change adds three DP16KD, one in the beamformer and two in
 the composer.
 
+The grid hold is a flop in ``arm_control``. At the closing board the composer
+sends ``out_idle_grid`` with ``out_weight_set`` for a frame that takes the
+idle exponents, and this sets the hold only when the number equals the idle
+number that the cycle leaves. A changed ``WEIGHT_SET_NUMBER`` marks a clear,
+which the next tick carries out unless a set comes first. The hold crosses to
+ctrl as bit 2 of ``registers.arm_sync``, beside the 2-bit Gray arm state, and
+``regbus`` refuses a path-12 write with ``HELD`` after its ``ARMED`` test and
+before the weight check.
+
 Accumulator memory
 ------------------
 

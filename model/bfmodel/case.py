@@ -230,18 +230,24 @@ class CaseRun:
                        (SELECT_SLOTS, slot_word(case["select_slots"])),
                        (SELECT_SET_NUMBER, case["select_set"])]
             self._apply(k, None, writes)
+        # A new weight-set number ends the grid hold only at the next tick, so it is
+        # written a block ahead of the exponents, under the stamp of its arm.
         for arm in case["arms"]:
             tick = self.timeline.index(*arm["at"])
             for k in _boards(arm["board"], case["positions"]):
+                if arm["kind"] == "weights" and "number" in arm:
+                    self.actions.setdefault(tick - 1, []).append(self._number_action(k, arm))
                 self.actions.setdefault(tick, []).append(self._arm_action(k, arm))
+
+    def _number_action(self, k, arm):
+        def action(ring):
+            self._apply(k, tuple(arm["at"]), [(WEIGHT_SET_NUMBER, arm["number"])])
+        return action
 
     def _arm_action(self, k, arm):
         def action(ring):
             writes = []
             if arm["kind"] == "weights":
-                # The number goes first, because the grid hold refuses exponents until it changes.
-                if "number" in arm:
-                    writes.append((WEIGHT_SET_NUMBER, arm["number"]))
                 if "weights" in arm:
                     writes += weight_writes(*weight_banks(arm["weights"], k, self.case))
                     writes += exponent_writes(grid_exponents(arm["weights"], self.case))

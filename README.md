@@ -88,11 +88,11 @@ and two board cases were added, and a flow test of the pulse-width check (known 
    Two limits of the method remain: equal weights below abs(w) = 0.0128, where the exponent
    would need more than 2 bits, and a beamlet carried by one path with small nonzero weights
    on the other boards, which can reach +3 dB. The ring case `grid` runs every board on grids 0
-   to 3 and across a swap between grids, with its second set in two slots only. A closing board whose frames fall back to its
-   idle bank is tested in the ring path bench only, not through the control port. A host
-   write to the idle exponents of the closing board while its frames use that bank can
-   change the scale of those blocks (specification, "Weight switch"), and the weight-set
-   number is not kept with each beamlet power bank.
+   to 3 and across a swap between grids, with its second set in two slots only. A closing
+   board whose frames fall back to its idle bank is tested in the ring path bench and,
+   through the control port, in the board case `grid_hold`. The grid hold refuses writes to
+   the idle exponents while frames may use them, except in one window (specification,
+   "Weight switch"), where a host write can still change the scale of those blocks.
 2. Timing: in run C, grade-7 seed 4 misses the ring_rx SCLK at 142.98 MHz against 150, on
    the ring receiver's training logic, from `words_since_idle` through the loss compare into
    the training timer (1.92 ns logic, 5.08 ns routing). The same path limits the link SCLKs

@@ -178,7 +178,7 @@ COVERAGE_ENV = TB_COVERAGE=1 TB_UNIT_BUILD=$(COVERAGE_BUILD)/tb_unit TB_TOP_BUIL
 COVERAGE_TOP_CASES = readout port_resets link_resets end stale_entry mid_second_release base b_on_time b_late \
   ctrl_frames ctrl_arms ctrl_limits ctrl_reset_in_flight session_reboot \
   readout_160 port_resets_160 link_resets_160 end_160 base_160 train_in_return \
-  path_stats path_stats_160 ring_skew ctrl_reset_flood ctrl_fifo_full
+  path_stats path_stats_160 ring_skew ctrl_reset_flood ctrl_fifo_full grid_hold
 COVERAGE_RING_CASES = ring_loss base mode160 quick grid
 
 coverage:

@@ -134,7 +134,27 @@ flow/ooc.sh ring_composer 7 build/ooc/ring_composer_s7 clk=133 rtl/ring/ring_com
 Every unit keeps its target on grade 7, arm_control with 21% to spare. Grade 8 was not run.
 The composer figure before the change is the 142.7 MHz of `runs/ooc-units.md` (89f57a6).
 
+## Whole design on grade 8
+
+`make build-check` (synthesis, place and route on grade 8, seed 2, with
+`--timing-allow-fail`, pack, pulse width and hold) and then
+`python3 flow/check_crossings.py build/top/pnr_s8_seed2.json`, on the RTL of 4ca38f1. The
+run does not prove timing, but every clock met, and the hold bit passes the spread bound of
+the arm synchronizer:
+
+```
+Max frequency for clock               '$glbnet$core_clk': 119.79 MHz (PASS at 100.00 MHz)
+check_pulse_width: PASS, 389 checks
+check_hold: PASS, build/top/pnr_s8_seed2.log, no hold violation, 8 clocks in the routed report
+  registers.arm_sync.bits_sync0      core -> ctrl   3 code   1.17  40.00   1.26  10.00  PASS
+check_crossings: PASS, 59 synchronizers with 120 bits, 12 data crossings with 502 paths, 30 table rows
+```
+
+Synthesis gave 20,479 LUT4, 33,134 TRELLIS_FF, 293 TRELLIS_DPR16X4 and 153 DP16KD. The
+four-state run (`python3 tb/top/run_xprop.py`) passed 40 of 40 checks on the same RTL.
+
 ## Not run
 
-The ring cases, the other board cases, the coverage runs and the release runs were not run
-on this tree. No grade-7 whole-design build was made.
+The ring cases, the other board cases, the coverage runs, the netlist smoke test and the
+release runs were not run on this tree. No grade-7 whole-design build and no other seed was
+made.

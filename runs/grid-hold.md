@@ -1,8 +1,9 @@
 # Grid hold of the idle exponents
 
 The grid hold (specification, "Weight switch") is in the RTL of 4ca38f1, the model of
-b58851e and the board case `grid_hold` of 7521524. Unless noted, the runs below were made on
-the tree of 5749194, whose RTL is that of 4ca38f1, and `grid_hold` on that of 7521524. The machine carried other work on its 15
+b58851e, the case generator of 2e46c84 and the board case `grid_hold` of 7521524. The runs
+below were made on working trees whose RTL, model and case generator equal those of
+2e46c84. The first `grid_hold` run had the testbench of 5749194, the second that of 7521524. The machine carried other work on its 15
 cores, so the times are those of a loaded machine.
 
 ## Cause and fix

@@ -510,3 +510,119 @@ each path's two banks share one adder behind a LUT that selects the bank and for
 restart. Counted in LUT sites (a CCU2C takes two), the unit uses about 3,000. No seed of
 the whole design was placed and routed, so the grade-7 core clock with the unit in place is
 not known yet.
+
+## Read slot and header word (commits 253c57b and 55b2e5f)
+
+With the overflow and DC-offset counts in place, a whole-design build of 87ddfb4 on grade 7
+(`flow/pnr.sh 7 N build/top --timing-allow-fail`) met the 100 MHz core with only 2 to 3%
+to spare. Both limiting paths lay outside the new unit:
+
+```
+clock '$glbnet$core_clk': 9.71 ns (2.00 logic, 7.71 routing)     seed 1, 102.98 MHz
+  from block_timebase.tick_TRELLIS_FF_Q.Q     (2.09 ns route to the read-slot carry-in)
+  to   partials.g_memory[1].words.g_tile[0].block.ADB13
+clock '$glbnet$core_clk': 9.77 ns (1.92 logic, 7.86 routing)     seed 2, 102.31 MHz
+  from packer.header_count_TRELLIS_FF_Q_3.Q   (seven LUTs, two routes of 2.2 and 2.1 ns)
+  to   packer.ports[0].buffer_data_TRELLIS_FF_Q_12.M
+```
+
+The tick comes from the timebase on the far side of the device, and `partial_delay` put it
+on the carry input of both read-slot adders, with the 16 block RAM addresses behind them.
+Commit 253c57b forms the read slot with and without the tick side by side, from
+`write_slot` and a new register `slot_minus_17` for the first and from `slot_minus_1` and
+`slot_minus_18` for the second. The tick now only selects between them, one or two LUTs
+before the address. The price is one LUT level more from `rd_delay` to the address.
+
+In `beamlet_packer` the header count decoded the ten header words in front of both port
+buffers. Commit 55b2e5f registers the word of the next header cycle a cycle ahead
+(`header_ahead`, with `header_ahead_first` for the port bit of word 0), chosen by a one-hot
+copy of the count (`header_phase`). In the synthesized unit the header path is now four
+cells into `header_ahead` and one cell into `buffer_data`, against five before. The
+register is exact only while the packet fields hold still during the ten header cycles.
+They change only at a frame header and at the end of a frame's sums, and frames are at
+least `MIN_SPACING` cycles apart. A simulation check stops the run if `header_ahead`, its
+first flag or the phase ever differ from the word, flag and count that the old logic would
+have used.
+
+Both units were run alone on speed 7 (default seed, static placer), before on the files of
+578e17f and after on those of 253c57b and 55b2e5f, in one session with the same tools.
+`flow/ooc_tops/partial_delay_ports.v` is the wrapper with a register on every port that the
+earlier partial_delay figures used, now committed. `$C` is the list of common files from the
+grid section above.
+
+```
+flow/ooc.sh partial_delay_ports 7 OUTDIR clk=133 rtl/bf/partial_delay.v rtl/common/ebr_ram.v \
+    flow/ooc_tops/partial_delay_ports.v
+flow/ooc.sh beamlet_packer 7 OUTDIR clk=133,eth_clk=167 rtl/eth/beamlet_packer.v rtl/eth/requant.v \
+    rtl/eth/eth_tx.v $C
+```
+
+| Unit | Clock | Target | Speed 7 before | Speed 7 after | Limiting path on speed 7 after |
+|---|---|---|---|---|---|
+| partial_delay, ports registered | core | 133 | 180.8 | 166.5 | `rd_delay` through the read-slot carry chain, the wrap select and the tick select into ADB13, 6.01 ns (4.07 ns routing) |
+| beamlet_packer | core | 133 | 166.9 | 180.5 | `beamlet_index` through the block-end test and `frame_live` into the reset of `packet_partial`, 5.54 ns (3.89 ns routing) |
+| beamlet_packer | eth | 167 | 179.2 | 193.5 | framer state, not changed here |
+
+| Unit | LUT4 before | LUT4 after | TRELLIS_FF before | TRELLIS_FF after | CCU2C before | CCU2C after |
+|---|---|---|---|---|---|---|
+| partial_delay, ports registered | 131 | 141 | 169 | 175 | 15 | 24 |
+| beamlet_packer | 1,782 | 1,770 | 2,004 | 2,030 | 248 | 248 |
+
+Before the change, the limiting paths out of context were the two paths of the whole design,
+the tick through the carry chain into ADB12 (5.53 ns) and the header count through five LUTs
+into `buffer_data` (5.99 ns). Note that the partial_delay figure after the change is lower. The
+wrapper registers the tick next to the unit, so the cross-device route that limited the whole
+design does not appear here, and the extra LUT on the `rd_delay` side does. The unit keeps
+25% above its target.
+
+The whole design was synthesized (`make synth`) and routed with
+`flow/pnr.sh SPEED SEED build/top --timing-allow-fail` on 55b2e5f, and on 578e17f from
+`git archive` with the synthesis command of `flow/synth.sh` and `BUILD_ID` set by hand. These
+runs do not prove timing, and the before figures on 578e17f differ from those of 87ddfb4
+above, whose RTL differs only in `link_phy`:
+
+| Speed | Seed | core, 87ddfb4 | core, 578e17f | core, 55b2e5f | Limiting core path on 55b2e5f |
+|---|---|---|---|---|---|
+| 7 | 1 | 102.98 | 101.94 | 112.07 | ring receiver CRC into the `crc_errors` enable, 8.92 ns |
+| 7 | 2 | 102.31 | 113.82 | 115.10 | correlator cell accumulator RAM output (5.05 ns clock-to-output) into `word2`, 8.69 ns |
+| 8 | 2 | 122.4 | 120.99 | 132.26 | control handshake data into `core_registers.answer`, 7.56 ns |
+
+On 55b2e5f every clock met on the three runs, and the hold check passed on all three logs.
+Neither the tick nor the header count limits any of them. On 578e17f neither limits either:
+seed 1 stops at a lane sample into the subband power square (9.81 ns) and seed 2 at the
+control handshake into `answer` (8.79 ns). The core of one seed moves by about 10 MHz with
+placement alone, so two seeds per grade do not measure the gain of this change.
+
+### Checks
+
+- The new `partial_delay` was proved equal to the file of 578e17f at its ports and at every
+  block RAM port. yosys built a miter of the two modules with `expose -evert` on the
+  `ebr_ram` instances (their inputs become compared outputs and their read data shared
+  inputs), and sby (`abc pdr`) proved it unbounded from the first reset. The same proof
+  fails with the tick select swapped, with the reset value of `slot_minus_17` one lower, and
+  with `slot_minus_17` loaded with `next_slot - 18`. The miter was made with
+
+  ```
+  read_verilog -DSYNTHESIS ebr_ram_blackbox.v partial_delay_gold.v partial_delay_gate.v
+  hierarchy -check; proc; opt_clean
+  flatten partial_delay_gold partial_delay_gate
+  expose -evert partial_delay_gold/t:ebr_ram partial_delay_gate/t:ebr_ram
+  miter -equiv -flatten -make_outputs -ignore_gold_x partial_delay_gold partial_delay_gate miter
+  ```
+
+  and the property asserts that the miter's trigger stays low once a reset has been seen.
+  These scripts are not in the repository.
+- The beamformer and ring path unit benches passed (5 of 5,
+  `python3 -m pytest -q tb/unit/test_beamformer.py tb/unit/test_ring_path.py`) on 253c57b.
+- On 55b2e5f the board cases passed (`python3 tb/top/run_board.py base end`): base 1,132
+  checks, end 1,267 checks with 79 packets on each port, none failed. The header check was
+  seen to stop case end when a copy of the packer inverted `packet_partial` in the cycle before
+  word 8 was written.
+- On 55b2e5f `make lint` gave no warning, and the netlist smoke test
+  (`python3 tb/top/run_netlist.py --json build/top/bf_top.json`) passed 29 of 29.
+
+Not run: speed 8 out of context, other seeds out of context, seeds 3 and 4 of the whole
+design, the pulse-width, crossing and budget checks on these routes (the pulse-width check
+passed on grade 7 seed 2 of 55b2e5f only), the ring cases, and every board case other than
+base and end, and the rest of `make test`. The header register rests on frame spacing, which
+the simulation check watches but no proof covers.

@@ -358,7 +358,7 @@ module beamlet_packer #(
     // HEADER WORDS
     // The word of the next header cycle is registered a cycle ahead and
     // chosen by the one-hot phase, because the count's decode reached the
-    // port buffers through seven LUTs and missed the core clock on grade 7.
+    // port buffers through six LUTs and missed the core clock on grade 7.
     // The packet fields change only at a frame header and at the end of a
     // frame's sums, and frames come at least MIN_SPACING cycles apart, so
     // the fields hold still while the ten words are written. The port bit

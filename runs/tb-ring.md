@@ -46,9 +46,9 @@ on board 6 with the configuration and 191 on board 1 after tick (21, 10). Its pa
 into slots 100 and 101 (boards 0 and 5, second 21), -2048 in Q into slot 180 (every board,
 blocks 5 to 9 of second 22), -2047 in I with 2047 in Q into slot 120 (board 7, block 0 of
 second 23), and 2046 and -2046 into slot 130 of board 2. No weight or select set uses these
-slots. We
-checked that the ring frames, packets and correlator banks that the model expects are
-byte-identical with and without the patches, so only the subband power and the counts change.
+slots. We checked that the ring frames, packets and correlator banks that the model expects
+are byte-identical with and without the patches, so only the subband power and the counts
+change.
 
 ```
 base: model and files 5 s, build 0 s, simulation 954 s for 2123 us, 7590 passed, 0 failed
@@ -65,6 +65,10 @@ and 389 s, after fresh builds of 188 s and 208 s (four and three jobs).
 | `base` | 7,400 | 7,590 | 24 bank copies, 166 host checks of the new writes and reads |
 | `quick` | 4,394 | 4,402 | 8 bank copies |
 
+The cases were not run on b5f43eb before the change, so the 166 host checks are the
+difference to run C less the 24 copies. The host scripts of that commit differ from the
+new ones only by the added lines.
+
 The banks that matched show what the stimulus asked for: an overflow count of 80 on paths 2
 and 7 of boards 0 and 5 in second 21, 5 on path 0 of every board in second 22, 1 on path 11
 of board 7 in second 23 where I and Q were both at full scale, and 0 for the codes of 2,046.
@@ -74,8 +78,8 @@ sums, and board 5 reports 3 blocks summed for link B in second 22, because the l
 (set 1 first and last) from the swap at second 22.
 
 To see the check fail, we ran the `quick` case once with a full-scale sample at (21, 10),
-board 4, path 3, slot 100 that the expected model had and the stimulus lacked. Only the new
-check failed:
+board 4, path 3, slot 100 that the expected model had and the stimulus lacked, from a driver
+script that was not kept. Only the new check failed:
 
 ```
 FAIL board 4 statistics bank 21: 39 of 40 register words and the bank tag equal the model; PATH_STATS path 3 overflow expected 1 got 0

@@ -137,3 +137,35 @@ suite: 30 steps in 941 s
 
 The link training step ran 13 cases (`13 passed in 466.26s`), the two loss cases among them.
 The other steps ran the same cases as the run of 89f57a6 above and passed.
+
+## Clean-clone run of f9b006c
+
+`.ci/run` in a clean clone of f9b006c, the RTL of release 1.1 (`runs/release.md`, run D),
+with an empty environment (`env -i PATH=... CI=true`), started a few seconds after release
+run D on the same machine. Every step passed. The whole script took 1,721 s (28 min 41 s):
+
+```
+[   323 s] synth: passed in 323 s
+[   833 s] link-test: passed in 833 s
+[   899 s] ring-quick: passed in 464 s
+[  1143 s] netlist: passed in 692 s
+[  1718 s] build-check: passed in 1396 s
+
+31 passed, 0 failed
+```
+
+| Step | Result |
+|---|---|
+| lint, plant (4 of 4 active rows caught) | passed |
+| model-test, pins-test | 270 and 152 tests passed |
+| unit-test, link-test | 34 and 14 cases passed, among them `test_path_stats.py` (8), `test_regbus.py` (3) and `split_eye` |
+| xprop, netlist | 40 and 29 checks passed |
+| 18 board cases | passed, 0 failed: b_late 518, b_on_time 527, base 1,132, ctrl_arms 1,135, ctrl_frames 1,504, ctrl_reset_in_flight 891, end 1,267, end_160 1,317, grid 1,497, jump_forward 658, link_resets 1,249, mid_second_release 556, path_stats 2,474, port_resets 1,606, readout 3,512, session_reboot 257, stale_entry 497, train_in_return 1,226 checks |
+| ring-quick | 4,402 checks passed, 0 failed |
+| build-check (grade 8, seed 2, `--timing-allow-fail`) | passed, every clock met (core 117.91 MHz), pulse width 389 checks, no hold violation |
+
+The run is over the twenty minutes aimed at. Synthesis and the build check took 1,719 s
+together, against 829 s in the idle run of 6f6aab5 above, because release run D used every
+core of the machine at the same time. The added steps (the path statistics board case, the
+path statistics and register bus unit benches and the split-eye link case) finished inside
+that chain. No idle run of this commit was made.

@@ -24,7 +24,7 @@ Units
 
 Each box holds the middle 90% of a unit's placed cells in each direction,
 from ``flow/placement_png.py --regions`` on the routed netlist of the
-committed seed 2 in release run C (commit 89f57a6, ``runs/release.md``),
+committed seed 2 in release run D (commit f9b006c, ``runs/release.md``),
 grade 8 first and grade 7 in parentheses where it differs by more than four
 tiles or in its block RAM or multiplier count.
 
@@ -38,57 +38,63 @@ tiles or in its block RAM or multiplier count.
      - Block RAM rows (count)
      - Multiplier rows (count)
    * - Link capture (``fb_a_phy``, ``fb_b_phy``, ``ring_rx_phy``)
-     - 6,276
-     - 3 to 122
+     - 6,269
+     - 3 to 123
      - 49 to 85
      - none
      - none
    * - Deframers and buffers
-     - 6,726
-     - 27 to 100
-     - 53 to 87
-     - 70 (6), 82 (12)
+     - 6,781
+     - 24 to 97 (19 to 98)
+     - 55 to 88
+     - 46 (2), 70 (7), 82 (9), grade 7 46 (1), 70 (7), 82 (10)
      - none
    * - Timebase, arms and aligner
-     - 3,889
-     - 44 to 92
-     - 50 to 80
+     - 3,868
+     - 40 to 112 (35 to 113)
+     - 48 to 79
      - none
      - none
    * - Beamformer lanes and partial delay
-     - 4,441
-     - 33 to 83
-     - 47 to 67 (47 to 72)
-     - 46 (13), 70 (16)
+     - 4,334
+     - 24 to 86 (29 to 90)
+     - 51 to 77
+     - 46 (1), 70 (12), 82 (16), grade 7 46 (1), 70 (9), 82 (19)
      - 58 (24)
    * - Ring composer and transmitter
-     - 6,247
-     - 59 to 121 (72 to 122)
-     - 60 to 83
-     - 70 (12)
+     - 6,269
+     - 68 to 121
+     - 59 to 81
+     - 46 (1), 70 (11), grade 7 70 (12)
      - none
    * - Correlator
-     - 14,069
-     - 24 to 102 (27 to 96)
-     - 13 to 48
-     - 22 (47), 46 (17), grade 7 22 (45), 46 (19)
-     - 10 (17), 34 (31), grade 7 10 (23), 34 (25)
+     - 14,110
+     - 23 to 105 (20 to 97)
+     - 14 to 48
+     - 22 (46), 46 (18), grade 7 22 (45), 46 (19)
+     - 10 (10), 34 (38), grade 7 10 (18), 34 (30)
    * - Power statistics
-     - 3,005
-     - 35 to 99
-     - 44 to 71 (37 to 72)
-     - 46 (4), 70 (18)
+     - 3,288
+     - 37 to 72 (23 to 69)
+     - 43 to 71
+     - 46 (8), 70 (14), grade 7 46 (5), 70 (17)
      - 34 (1), 58 (13), grade 7 34 (2), 58 (12)
+   * - Overflow and DC-offset counts
+     - 5,656
+     - 64 to 98 (58 to 101)
+     - 41 to 59
+     - none
+     - none
    * - Beamlet ports
-     - 4,310
-     - 90 to 110 (81 to 107)
-     - 3 to 59 (3 to 53)
-     - 22 (2), 46 (2), grade 7 22 (4)
+     - 4,324
+     - 82 to 111
+     - 4 to 59
+     - 22 (3), 46 (1), grade 7 22 (4)
      - none
    * - Control port, registers and flash
-     - 8,019
-     - 51 to 87 (38 to 80)
-     - 4 to 47
+     - 8,055
+     - 36 to 85 (44 to 96)
+     - 4 to 48
      - 22 (3), 46 (1)
      - none
 
@@ -106,6 +112,9 @@ The layout follows the data flow:
   of the 86 multipliers. It has no pins and takes the upper half of the
   device, across rows 22 and 46 and the multiplier rows 10 and 34. Its
   fan-out tree spreads the ring samples over the whole width.
+- The overflow and DC-offset counts (``path_statistics``) are registers and
+  carry chains only. They sit in the middle of the device between the
+  beamformer and the ring composer, next to the aligner that feeds them.
 - The beamlet packer and its packet buffers sit under bank 1, where ports 0
   and 1 leave, and the control port under bank 0.
 
@@ -117,5 +126,6 @@ committed seed on each grade, drawn by ``flow/placement_png.py`` with four
 pixels a tile (its default scale) and the colour of the unit that holds most cells of the tile:
 link capture red, deframers and buffers orange, timebase yellow, beamformer
 green, ring composer and transmitter cyan, correlator blue, power statistics
-purple, beamlet ports magenta and the control port brown. They are from the
+purple, overflow and DC-offset counts olive, beamlet ports magenta and the
+control port brown. They are from the
 same run as the table.

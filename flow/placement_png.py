@@ -21,6 +21,7 @@ UNITS = [
     ("ring composer and transmitter", (70, 240, 240), ["composer", "ring_transmitter"]),
     ("correlator", (0, 130, 200), ["cells"]),
     ("power statistics", (145, 30, 180), ["subband_statistics", "beamlet_statistics"]),
+    ("overflow and DC counts", (128, 128, 0), ["path_statistics"]),
     ("beamlet ports", (240, 50, 230), ["packer", "port0_rgmii", "port1_rgmii"]),
     ("control port and registers", (170, 110, 40),
      ["control_rgmii_rx", "control_port", "control_framer", "port2_rgmii", "registers",

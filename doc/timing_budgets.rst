@@ -52,7 +52,8 @@ ECLKSYNCB, edge clock buffer and IOLOGIC pins, less the pad to IOLOGIC data
 pin). The figures below are from run 10, seed 2, on both grades, read by
 ``python3 flow/io_budget.py build/top/pnr_s8_seed2.json`` (and ``s7``) at the
 commit that added the script. The same script on seed 2 of release run C
-(commit 89f57a6, ``runs/release.md``) gave the same figures on both grades.
+(commit 89f57a6) and of release run D (commit f9b006c, ``runs/release.md``)
+gave the same figures on both grades.
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +86,7 @@ clock on CLKOS. The control port PHY adds its own receive clock delay
 (assumed RGMII-ID mode), so data are centred on ``eth2_rxc``. The script
 reads the PLL phase from the routed netlist and the I/O paths from the routed
 delays and the Trellis timing data of the grade. Figures are from run 10,
-seed 2, read as above, and release run C gave the same. Where the grades
+seed 2, read as above, and release runs C and D gave the same. Where the grades
 differ, grade 8 is given first.
 
 .. list-table:: Receive, ``eth2``

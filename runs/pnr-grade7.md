@@ -256,3 +256,9 @@ above), so run 12 does not close the final RTL.
 
 All four seeds of this grade were placed and routed again in release run C of the release
 commit, and their figures and checks are in `runs/release.md`.
+
+## Release run D (commit f9b006c)
+
+The four seeds of release 1.1 are in `runs/release.md`. Seeds 1, 2 and 4 met every clock
+with every check passing (core 118.32, 109.93 and 115.93 MHz), and seed 3 missed the core at
+97.40 MHz on the subband power's squares, which the section of run D there traces.

@@ -238,3 +238,8 @@ kept, and the checks were not run on it.
 
 All four seeds of this grade were placed and routed again in release run C of the release
 commit, and their figures and checks are in `runs/release.md`.
+
+## Release run D (commit f9b006c)
+
+The four seeds of release 1.1 are in `runs/release.md`. All four met every clock with every
+check passing (core 130.31, 117.91, 117.19 and 130.57 MHz).

@@ -175,3 +175,10 @@ A `DC_SLOT` write in the core cycle of the tick and the 30-bit sums near their l
 to the unit testbench of `path_stats`. The cases run at position 3 only, so the closing board's
 `BEAMLET_POWER_SETS` and packets are not checked with these patches. The tick times above are
 estimates from the ring frames, not taken from the RTL.
+
+## Release run D (commit f9b006c)
+
+All 30 board cases passed in release run D, 37,506 checks with 0 failed, among them the
+cases added since release 1.0: `path_stats` 2,474, `path_stats_160` 2,504, `grid_hold` 1,580,
+`ring_skew` 1,322, `ring_skew_160` 1,349, `ctrl_reset_flood` 367 and `ctrl_fifo_full` 350
+(`runs/release.md`).

@@ -683,3 +683,59 @@ row without a covering test says so.
        (23, 44) with the hold clear, and exponent writes accepted, while
        the idle fallback runs until (23, 40)). Without the number compare
        the case fails, and so do two model tests (``runs/grid-hold.md``).
+   * - S1
+     - A beam from 30 to 67.5 MHz in 200 MHz mode carries subbands 154 to
+       345, so no slot holds subband 0, and a DC sum taken from a noise
+       subband would read as a measured offset of about 0.002 LSB.
+     - medium
+     - The sums measure the offset only while slot ``DC_SLOT`` carries
+       subband 0. ``DC_SLOT`` = 255 means none, the bank reports 255 and sums
+       nothing.
+     - Board cases ``path_stats`` and ``path_stats_160`` (255 written in
+       block 0 of second 20, so second 21 reads slot 255 with zero sums, and
+       offsets injected in the DC slot read back exactly), unit bench
+       ``test_path_stats.py`` case ``dc_sums``, and the ring case ``base``
+       (board 6 on 255). RELEASE_S1
+   * - S2
+     - A bank of 1,068 count bits restarted by the tag compare of its first
+       issue cycle drives every flop in one core cycle, where the same shape
+       with 84 loads had missed the core on grade 7.
+     - medium
+     - The restart is decided at the tick and reaches each path word of 86
+       bits through a flop of its own, 48 control flops in all, none merged
+       in the netlist.
+     - ``path_stats`` alone on grade 7 at 156.6 MHz against 133
+       (``runs/ooc-units.md``), unit bench case ``bank_restart``, and the
+       whole design on both grades. RELEASE_S2
+   * - S3
+     - A core reset returned ``DC_SLOT`` to its reset value, so every later
+       bank summed the wrong slot while the weights and select slots
+       survived.
+     - medium
+     - ``DC_SLOT`` and its latched copy are set only at configuration. The
+       core reset clears the counts and their pipeline, and a cleared bank
+       reads slot 255 and no frame summed.
+     - Board cases ``path_stats`` and ``path_stats_160`` (core reset in
+       second 24, ``DC_SLOT`` read back after it, the reset second summed on
+       the kept slot and second 25 equal to the model) and unit bench case
+       ``core_reset``. RELEASE_S3
+   * - S4
+     - The plan asked every release seed to meet, while release 1.0 already
+       missed grade-7 seed 4 on the ring receiver's training logic, which the
+       extension does not touch.
+     - medium
+     - Closure follows the release criterion of the requirements: the
+       committed seed and at least one of three others on each grade, all
+       four reported.
+     - RELEASE_S4
+   * - 47
+     - The fine scale (``fine_scale.rst``) holds e and U in one memory word
+       written by two registers, so each write clears the other field, and a
+       ``GRID_MANTISSA`` write is not held by the grid hold. Its other review
+       faults, a polarization with a smaller largest weight and two board
+       checks that change meaning, are listed there.
+     - medium
+     - Required of the RTL when the change is built: two memories, the hold
+       over ``GRID_MANTISSA``, and the limit stated.
+     - Not covered. The fine scale is modelled and reviewed but not built.
+

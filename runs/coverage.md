@@ -1,5 +1,39 @@
 # Line coverage of the testbenches
 
+## Release run D (commit f9b006c)
+
+Release run D (`runs/release.md`) ran `make coverage COVERAGE_JOBS=6` in its clean clone.
+Every case passed: the unit cases with the path statistics and register bus benches, the link
+training bench in Verilator (its own job since c57b52e), the 27 board cases of
+`COVERAGE_TOP_CASES` (now with `path_stats`, `path_stats_160`, `ring_skew`,
+`ctrl_reset_flood`, `ctrl_fifo_full` and `grid_hold`), and the ring cases `ring_loss`,
+`base`, `mode160`, `quick` and `grid`.
+
+```
+ALL TESTBENCHES
+total                         4218     4143      347    98.2%
+files below 90%: rtl/common/crc32.v 39.3%, rtl/common/crc32_next.v 0.0%
+RTL lines covered 98.2%, meets 90%
+
+TOP-LEVEL TESTBENCHES
+rtl/stats/path_stats.v         138      136        0    98.6%
+total                         4218     4034      260    95.6%
+files below 90%: rtl/common/crc32.v 39.3%, rtl/common/crc32_next.v 0.0%, rtl/ctrl/flash_ctrl.v 57.5%
+RTL lines covered 95.6%, meets 90%
+```
+
+| | Run C (89f57a6) | Run D (f9b006c) |
+|---|---|---|
+| Lines counted | 3,986 | 4,218 |
+| Board and ring testbenches | 95.3% (3,797) | 95.6% (4,034) |
+| All testbenches | 97.7% | 98.2% (4,143) |
+| `path_stats.v`, board and ring | | 98.6% (136 of 138) |
+| `link_phy.v`, all / board and ring | | 96.2% / 93.2% |
+
+The link bench's loss and retry lines now count in the figure for all testbenches, which
+explains most of its gain. The files below 90% at the top level are those of run C, for the
+reasons given there.
+
 ## Link training bench (commit c57b52e)
 
 `make coverage` now runs the link training bench (`tb/unit/test_link_phy.py`) in Verilator

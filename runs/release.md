@@ -127,3 +127,83 @@ Other steps of run C, each in its own log under `build/release`:
 `flow/release_summary.py` ended the run with `release: 38 steps passed, 0 failed`, and
 `make release` exited 0 after 1 hour 59 minutes. Every step of the release passed, with one
 grade-7 seed of four missing timing, which the criterion allows. Release 1.0 is 89f57a6.
+
+## Release run D (commit f9b006c, clean clone)
+
+Commit f9b006c adds the overflow and DC-offset counts (`rtl/stats/path_stats.v`,
+`runs/ooc-units.md`), the grid hold (`runs/grid-hold.md`), the link receiver's
+registered loss flag, own input flops for the subband power, and the read-slot and
+header-word changes of the partial delay buffer and the beamlet packer
+(`runs/ooc-units.md`). Run D is `make release PYTHON=python3` in a clean clone of
+f9b006c, started at the same time as the clean-clone CI run of the same commit
+(`runs/ci.md`).
+
+| Grade | Seed | core | eth_rx | eth | fb_a | fb_b | ring_rx | ring_tx | ctrl | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 8 | 1 | 130.31 | 204.21 | 148.61 | 224.72 | 225.02 | 206.87 | 249.94 | 73.23 | met, packed, checks pass |
+| 8 | 2 (committed) | 117.91 | 220.36 | 186.19 | 221.93 | 194.02 | 206.95 | 221.93 | 74.82 | met, packed, checks pass |
+| 8 | 3 | 117.19 | 185.67 | 201.33 | 211.64 | 202.76 | 210.70 | 220.85 | 75.56 | met, packed, checks pass |
+| 8 | 4 | 130.57 | 196.35 | 178.28 | 227.48 | 219.73 | 191.75 | 244.50 | 72.69 | met, packed, checks pass |
+| 7 | 1 | 118.32 | 170.36 | 158.25 | 189.50 | 190.51 | 204.62 | 195.69 | 59.73 | met, packed, checks pass |
+| 7 | 2 (committed) | 109.93 | 186.25 | 153.92 | 192.01 | 164.80 | 175.53 | 186.78 | 61.26 | met, packed, checks pass |
+| 7 | 3 | 97.40 FAIL | 185.60 | 158.93 | 182.75 | 192.27 | 189.83 | 211.06 | 65.46 | missed |
+| 7 | 4 | 115.93 | 174.79 | 161.68 | 178.48 | 197.20 | 178.38 | 211.95 | 63.48 | met, packed, checks pass |
+
+Grade-7 seed 3 misses the core at 97.40 MHz. Its path runs from the input flop of lane 3 of
+the subband power, which synthesis shares with the ring composer's copy of the issued
+sample (the flop carries the composer's net name `composer.issue_row_1[89]`), 3.88 ns across
+the device to a multiplier in the top multiplier row, and from the multiplier's
+unregistered output 2.43 ns back to the squares register:
+
+```
+Info:   clk-to-q  0.46  0.46 Source subband_statistics.lanes[3].s0_i_TRELLIS_FF_Q_6.Q
+Info:    routing  3.88  4.34 Net composer.issue_row_1[89] (78,68) -> (79,10)
+Info:      logic  3.50  7.83 Source subband_statistics.lanes[3].product_i_MULT18X18D_P9.P6
+Info:    routing  2.43 10.27 Net subband_statistics.lanes[3].product_i[6] (79,10) -> (79,37)
+Info: 3.96 ns logic, 6.31 ns routing
+```
+
+The keep attribute on the subband power's input flops stops them from being merged away, but
+not other units' equal flops from being merged into them. The fix in view is to register
+the product inside the multiplier (its output register), which takes the 2.43 ns route out
+of the multiply cycle, and to keep the composer's copy apart as well. It is not applied,
+because it would change the RTL that this run verifies. The release criterion is met on both
+grades. The thinnest margins of the seeds that met are 9.9% on the core (grade 7, seed 2,
+109.93 MHz) and 9.9% on a link SCLK (grade 7, seed 2, fb_b 164.80 MHz), against 9.4% and
+5.1% in run C.
+
+On every seed the checks passed, the missed grade-7 seed 3 included for hold:
+
+```
+check_hold: PASS, build/top/pnr_s7_seed2.log, no hold violation, 8 clocks in the routed report
+check_pulse_width: PASS, 389 checks
+check_crossings: PASS, 59 synchronizers with 120 bits, 12 data crossings with 502 paths, 30 table rows
+io_budget: PASS, 7 budgets
+```
+
+The crossing check counts one bit more than in run C, the grid hold in the arm state
+synchronizer. Synthesis: 20,424 LUT4, 33,169 flip-flops, 3,696 CCU2C, 153 DP16KD and 86
+MULT18X18D, against 18,278 LUT4 and 30,488 flip-flops in run C. The extension adds no block
+RAM or multiplier.
+
+Other steps of run D, each in its own log under `build/release`:
+
+| Step | Result |
+|---|---|
+| 30 board cases, both clock modes | every case passed, 37,506 checks, 0 failed (b_late 518, b_on_time 527, base 1,132, base_160 1,158, ctrl_arms 1,135, ctrl_fifo_full 350, ctrl_frames 1,504, ctrl_limits 239, ctrl_reset_flood 367, ctrl_reset_in_flight 891, end 1,267, end_160 1,317, grid 1,497, grid_hold 1,580, jump_back 661, jump_forward 658, link_resets 1,249, link_resets_160 1,017, mid_second_release 556, path_stats 2,474, path_stats_160 2,504, port_resets 1,606, port_resets_160 1,618, readout 3,512, readout_160 3,518, ring_skew 1,322, ring_skew_160 1,349, session_reboot 257, stale_entry 497, train_in_return 1,226) |
+| Ring case `base` | 7,590 checks passed, the counts of all eight boards against the model |
+| Ring case `grid` | 9,092 checks passed |
+| Ring case `mode160` | 6,298 checks passed |
+| Ring case `ring_loss` | 11,724 checks passed |
+| Ring case `quick` | 4,402 checks passed |
+| Ring case `links_lost` | 9,938 checks passed, 3,204 us in 6,296 s of simulation |
+| Full-length seconds `even`, `odd`, `slow`, `limit` | every count at its stated value, 533,404, 533,402, 428,068 and 533,411 checks passed, 0 failed, 37 to 38 minutes each (`runs/full-length.md`) |
+| Coverage | 95.6% of 4,218 lines by the board and ring cases, 98.2% with the unit cases, every case passing (`runs/coverage.md`) |
+| Protocol models (`make model`) | ring 315,178 states in 20 s, control 2,856,728 states in 98 s, every one of the 22 broken variants fails as expected |
+| Flash image | `check_flash_image: PASS`, update image 000000 to 22D486, golden image 400000 to 62D486, jump at FFFF00 |
+| Four-state run, netlist smoke test with traffic | 40 and 29 checks passed |
+| Release criterion | passed: grade 8 met on the committed seed 2 and on 3 other seeds, grade 7 on the committed seed 2 and on 2 other seeds |
+
+`flow/release_summary.py` ended the run with `release: 47 steps passed, 0 failed`, and
+`make release` exited 0 after 2 hours 1 minute. Every step of the release passed, with one
+grade-7 seed of four missing timing, which the criterion allows. Release 1.1 is f9b006c.

@@ -1,5 +1,25 @@
 # Eight-board ring testbench
 
+## Release run D (commit f9b006c)
+
+Release run D (`runs/release.md`) ran the six release cases on the RTL of release 1.1 in a
+clean clone, each in one Verilator process beside the other release steps, after one build
+for all of them. Every check of every case passed:
+
+```
+base: model and files 11 s, build 0 s, simulation 1257 s for 2123 us, 7590 passed, 0 failed
+grid: model and files 5 s, build 0 s, simulation 946 s for 2123 us, 9092 passed, 0 failed
+mode160: model and files 6 s, build 0 s, simulation 1129 s for 2379 us, 6298 passed, 0 failed
+ring_loss: model and files 41 s, build 0 s, simulation 2050 s for 3578 us, 11724 passed, 0 failed
+quick: model and files 3 s, build 0 s, simulation 422 s for 881 us, 4402 passed, 0 failed
+links_lost: model and files 27 s, build 0 s, simulation 6296 s for 3204 us, 9938 passed, 0 failed
+```
+
+Against run C, every case that copies correlator banks makes one check more a board for each
+bank it copies, the comparison of the overflow and DC-offset counts with the model (`base`
+190 more with its new reads and writes, `mode160` 24, `ring_loss` 32, `quick` 8). `grid`
+makes 24 more than on ac48b14, where it was first run, for the same reason.
+
 ## Release run C (commit 89f57a6)
 
 Release run C (`runs/release.md`) ran the five release cases on the release RTL in a clean

@@ -17,22 +17,21 @@ Every architecture change since then gets the same review, and its serious
 findings are added here.
 
 The "Covered by" column names the test or run that covers each row today
-and its record in ``runs/``. The release RTL is that of commit 89f57a6.
-Release run C ran ``make release`` in a clean clone of it
-(``runs/release.md``). It ran all 23 board cases, the ring cases ``base``,
-``mode160``, ``ring_loss``, ``links_lost`` and ``quick``, the full-length
-seconds, the coverage runs with the unit testbench cases
-(``runs/coverage.md``), the
-protocol models, the flash image, the four-state and netlist runs, and place
-and route of four seeds on each grade with their checks. The clean-clone CI
-run of the same commit (``runs/ci.md``) ran the model's tests, the pin and
-flow tests, the planted faults, every unit testbench case with the link
-training bench, 17 board cases and the ring case ``quick``. Below, "run C"
-and "the CI run" mean these two runs. A record of an earlier commit is cited
-only where neither run repeats it, and the row then names the commit whose RTL
-it ran on. Rows 17, 24, 31 and 32 name cases added after 89f57a6 on its RTL,
-with the commit and command of their run, and no record in ``runs/`` yet. A
-row without a covering test says so.
+and its record in ``runs/``. The release RTL is that of commit f9b006c
+(release 1.1). Release run D ran ``make release`` in a clean clone of it
+(``runs/release.md``). It ran all 30 board cases in both clock modes, the
+ring cases ``base``, ``grid``, ``mode160``, ``ring_loss``, ``links_lost`` and
+``quick``, the full-length seconds ``even``, ``odd``, ``slow`` and ``limit``,
+the coverage runs with the unit testbench cases and the link training bench,
+the protocol models, the flash image, the four-state and netlist runs, and
+place and route of four seeds on each grade with their checks. The
+clean-clone CI run of the same commit (``runs/ci.md``) ran the model's tests,
+the pin and flow tests, the planted faults, every unit testbench case with
+the link training bench, 18 board cases and the ring case ``quick``. Below,
+"run D" and "the CI run" mean these two runs, and every check count given for
+them is taken from that run's log. A record of an earlier commit is cited
+only where neither run repeats it, and the row then names the commit whose
+RTL it ran on. A row without a covering test says so.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +53,7 @@ row without a covering test says so.
      - Model ``test_timebase.py`` (B late by 0, 50 ns, a third of a block,
        corrupt B), in the model tests of the CI run (``runs/ci.md``). Board
        cases ``base`` (B 50 ns late, corrupt B frame), ``b_on_time`` and
-       ``b_late`` (0.3 block, B never used), 1,132, 527 and 518 checks in run C
+       ``b_late`` (0.3 block, B never used), 1,132, 527 and 518 checks in run D
        (``runs/release.md``) and in the CI run.
    * - 2
      - With every filterbank link down, boards ticking on ring frames timed
@@ -66,8 +65,8 @@ row without a covering test says so.
        frames. Jumps only at a second boundary, that second disturbed.
      - Model ``test_timebase.py`` and ``test_flywheel.py`` free-run cases, in
        the model tests of the CI run (``runs/ci.md``). ``tb/unit`` timebase
-       case ``free_run``, in the CI run and the coverage runs of run C
-       (``runs/coverage.md``). Ring case ``links_lost`` in run C, release
+       case ``free_run``, in the CI run and the coverage runs of run D
+       (``runs/release.md``). Ring case ``links_lost`` in run C, release
        only: the ring kept running on free oscillators and every board
        rejoined at second 28 with banks equal to the model, with the
        free-running reads taken from the model, 9,922 checks
@@ -81,11 +80,11 @@ row without a covering test says so.
        The tag was widened by row 14.
      - Model ``test_correlator.py`` tag cases, in the model tests of the CI run
        (``runs/ci.md``). ``tb/unit`` correlator groups ``reset_start`` and
-       ``reset_mid_stream``, in the CI run and the coverage runs of run C
-       (``runs/coverage.md``). Board case ``port_resets`` (core reset across
+       ``reset_mid_stream``, in the CI run and the coverage runs of run D
+       (``runs/release.md``). Board case ``port_resets`` (core reset across
        (S, 0), bank of the next second read back bit for bit), 1,606 checks in
-       run C (``runs/release.md``) and in the CI run, and ``port_resets_160``
-       with 1,618 in run C.
+       run D (``runs/release.md``) and in the CI run, and ``port_resets_160``
+       with 1,618 in run D.
    * - 4
      - A late or racing arm either never fired, blocking later loads, or
        fired late and mixed weight sets under a full contributor mask.
@@ -96,10 +95,10 @@ row without a covering test says so.
      - Arm at 65, 64 and 63 blocks before and in the tick cycle: model
        ``test_ring.py`` (``test_weight_arm_and_swap``) in the model tests of
        the CI run (``runs/ci.md``), ``tb/unit`` timebase case ``arms`` in the
-       CI run and the coverage runs of run C (``runs/coverage.md``), and board
-       case ``base``, 1,132 checks in run C (``runs/release.md``) and in the CI
+       CI run and the coverage runs of run D (``runs/release.md``), and board
+       case ``base``, 1,132 checks in run D (``runs/release.md``) and in the CI
        run. Late and racing arms: board case ``ctrl_arms``, 1,135 checks in run
-       C and in the CI run.
+       D and in the CI run.
    * - 5
      - With the golden image at 0, every power cycle booted the golden image
        and a bad update had no fallback.
@@ -108,9 +107,9 @@ row without a covering test says so.
        sector. Writes to the golden range and the last sector are refused.
      - ``tb/unit`` flash cases ``ranges`` (every boundary of the refused
        ranges, flash memory unchanged) and ``access``, in the CI run
-       (``runs/ci.md``) and the coverage runs of run C (``runs/coverage.md``).
+       (``runs/ci.md``) and the coverage runs of run D (``runs/release.md``).
        ``flow/check_flash_image.py`` with ``flow/tests/test_flash_image.py``,
-       in the pin and flow tests of the CI run. The flash image of run C passed
+       in the pin and flow tests of the CI run. The flash image of run D passed
        its check, with the update image at 000000, the golden image at 400000
        and the jump at FFFF00 (``runs/release.md``). Boot and fallback have not
        been tried on a board.
@@ -122,10 +121,10 @@ row without a covering test says so.
      - Two header words a group. The frame is 751 of 768 words.
      - Model ``test_ring.py`` (wrapped group timestamps), in the model tests of
        the CI run (``runs/ci.md``). ``tb/unit`` ring path with short seconds,
-       in the CI run and the coverage runs of run C (``runs/coverage.md``).
+       in the CI run and the coverage runs of run D (``runs/release.md``).
        Ring case ``base``, release only (groups wrapped from position 7 to 0
        across the boundaries of seconds 21 to 24, banks of all eight boards
-       equal to the model), 7,400 checks in run C (``runs/release.md``).
+       equal to the model), 7,590 checks in run D (``runs/release.md``).
    * - 7
      - Groups used as soon as their frame arrived had 16 cycles of margin, so
        0.5 block of skew between boards made every upstream group invalid.
@@ -136,7 +135,7 @@ row without a covering test says so.
      - Model ``test_ring.py``, in the model tests of the CI run
        (``runs/ci.md``). Ring cases ``base`` (0.5 block of skew between
        neighbouring boards) and ``ring_loss`` (board 5 0.5 block behind board
-       6), release only, 7,400 and 11,692 checks in run C
+       6), release only, 7,590 and 11,724 checks in run D
        (``runs/release.md``).
    * - 8
      - Ring TX needs nine true LVDS outputs and bank 2 has eight A/B pairs in
@@ -147,17 +146,18 @@ row without a covering test says so.
      - ``flow/check_pins.py`` on ``constraints/board.lpf``
        (``flow/tests/test_pins.py``, in the pin and flow tests of the CI run,
        ``runs/ci.md``), and the whole design placed, routed and packed with the
-       full LPF on both grades in run C (``runs/release.md``).
+       full LPF on both grades in run D (``runs/release.md``).
    * - 9
      - The partial-sum range was derived only in 200 MHz mode and for
        abs(w) <= 1, while Q1.15 allows 1.414. In 160 MHz mode the tone leaves
        2.9 dB, and weights above 1.39 saturate it.
      - medium
      - The loader refuses I^2 + Q^2 > 2^30. Range derived in both modes.
-     - ``runs/model-tone-noise.md`` (model of 89f57a6). Board case
-       ``ctrl_frames``, group ``weights`` (I^2 + Q^2 = 2^30 accepted, the words
-       just above it refused with ``RANGE`` and not written), 1,504 checks in
-       run C (``runs/release.md``) and in the CI run (``runs/ci.md``).
+     - ``runs/model-tone-noise.md`` (model of 07ddad1), which release 1.1 did
+       not rerun. Board case ``ctrl_frames``, group ``weights`` (I^2 + Q^2 =
+       2^30 accepted, the words just above it refused with ``RANGE`` and not
+       written), 1,504 checks in run D (``runs/release.md``) and in the CI run
+       (``runs/ci.md``).
    * - 10
      - A third above the clock cannot apply to 600 Mb/s capture. On grade 7
        the edge-clock pulse widths (1,524 ps IDDRX2F, 1,425 ps ODDRX2F) leave
@@ -168,9 +168,9 @@ row without a covering test says so.
      - ``flow/check_pulse_width.py``, seen to fail on a 400 MHz edge clock
        (``flow/tests/test_timing_checks.py``, in the pin and flow tests of the
        CI run, ``runs/ci.md``). It passed 389 checks on all four grade-8 seeds
-       and on grade-7 seeds 1, 2 and 3 of run C (``runs/release.md``), and on
-       the grade-8 seed-2 build of the CI run. Grade-7 seed 4 of run C missed
-       ring_rx SCLK and was not checked.
+       and on grade-7 seeds 1, 2 and 4 of run D (``runs/release.md``), and on
+       the grade-8 seed-2 build of the CI run. Grade-7 seed 3 of run D missed
+       the core, so only its hold report was checked.
    * - 11
      - A board that lost both filterbank links ticked on the PPS alone,
        at least 977 core cycles before boards ticking on CRC, leaving 523
@@ -184,8 +184,8 @@ row without a covering test says so.
      - Model ``test_timebase.py`` (both links lost for 1 s at 50 ppm, compared
        with the PPS-only rule), in the model tests of the CI run
        (``runs/ci.md``). ``tb/unit`` timebase case ``free_run``, tick for tick
-       against the model, in the CI run and the coverage runs of run C
-       (``runs/coverage.md``).
+       against the model, in the CI run and the coverage runs of run D
+       (``runs/release.md``).
    * - 12
      - One bad frame on link B put tick T 128 cycles late, so tick T + 1 came
        384 cycles later. The lanes, the cells and the 501-cycle ring frame all
@@ -195,7 +195,7 @@ row without a covering test says so.
        tick returns by 8 cycles a block.
      - Model ``test_timebase.py`` corrupt-B case, in the model tests of the CI
        run (``runs/ci.md``). ``tb/unit`` timebase case ``links``, in the CI run
-       and the coverage runs of run C (``runs/coverage.md``).
+       and the coverage runs of run D (``runs/release.md``).
    * - 13
      - A filterbank board restarted five seconds ahead presented valid frames
        that the plan would have used to jump the timebase, losing link A and
@@ -206,7 +206,7 @@ row without a covering test says so.
        disagree with each other.
      - Model ``test_timebase.py`` restart cases, in the model tests of the CI
        run (``runs/ci.md``). ``tb/unit`` timebase case ``jump_reset``, in the
-       CI run and the coverage runs of run C (``runs/coverage.md``).
+       CI run and the coverage runs of run D (``runs/release.md``).
    * - 14
      - The 2-bit second tag aliased after a two-second jump (100, 103, 104
        added to 100) or a core reset from second 101 into 103, and second 104
@@ -219,9 +219,9 @@ row without a covering test says so.
      - Model ``test_timebase.py`` epoch cases and ``test_correlator.py`` tag
        cases, in the model tests of the CI run (``runs/ci.md``). ``tb/unit``
        correlator group ``epoch_change`` (a tag of a new epoch writes instead
-       of adding), in the CI run and the coverage runs of run C
-       (``runs/coverage.md``). Board case ``port_resets`` (core reset, epoch
-       read back, bank of the next second bit for bit), 1,606 checks in run C
+       of adding), in the CI run and the coverage runs of run D
+       (``runs/release.md``). Board case ``port_resets`` (core reset, epoch
+       read back, bank of the next second bit for bit), 1,606 checks in run D
        (``runs/release.md``) and in the CI run. The 16-event alias is not
        tested.
    * - 15
@@ -236,9 +236,9 @@ row without a covering test says so.
      - Rule in ``clocks.rst``. ``flow/check_crossings.py``, seen to fail on a
        planted spread (``flow/tests/test_timing_checks.py``, in the pin and
        flow tests of the CI run, ``runs/ci.md``). It passed on all four grade-8
-       seeds and on grade-7 seeds 1, 2 and 3 of run C, with 59 synchronizers
-       and 12 data crossings of 502 paths (``runs/release.md``). Grade-7 seed 4
-       missed ring_rx SCLK and was not checked.
+       seeds and on grade-7 seeds 1, 2 and 4 of run D, with 59 synchronizers of
+       120 bits and 12 data crossings of 502 paths (``runs/release.md``).
+       Grade-7 seed 3 missed the core and was not checked.
    * - 16
      - Each side has two CLKDIVF. CLKDIV0 takes only edge clock 0 of either
        bank on the side and CLKDIV1 only edge clock 1, and nextpnr gives the
@@ -251,7 +251,7 @@ row without a covering test says so.
        bank gets edge clock 1 and CLKDIV1. The left and right sides of the
        requirements are kept.
      - Whole design placed and routed on all four seeds of both grades in run
-       C, and packed on the seven seeds that met (``runs/release.md``). The
+       D, and packed on the seven seeds that met (``runs/release.md``). The
        ports-only test top described in ``pins.rst`` has no record in
        ``runs/``.
    * - 17
@@ -268,15 +268,16 @@ row without a covering test says so.
        finds each link's IDDRX2F with its own rate and the grade-7 limit in
        every order, and fails when link B runs at 400 MHz. A copy of the
        check that takes the rate from the ``$eclk6_N`` name failed it. Passed
-       at fff72c2 (``make pins-test``), not yet in CI or a release. The check
-       passed on every seed of run C that met (``runs/release.md``).
+       at fff72c2 (``make pins-test``) and among the 152 pin and flow tests of
+       the CI run (``runs/ci.md``). The check passed on the seven seeds of run
+       D that met (``runs/release.md``).
    * - 18
      - Bank 3's edge clocks accept PLL outputs only from the right-side PLLs.
        With PLL0 on the upper-left site nextpnr stops: "Unable to route edge
        clock source to pin ECLKI using dedicated routing".
      - low
      - PLL0 carries ``BEL="X124/Y94/EHXPLL_LR"`` in the RTL.
-     - Whole design routed on all four seeds of both grades in run C
+     - Whole design routed on all four seeds of both grades in run D
        (``runs/release.md``) and in the grade-8 seed-2 build of the CI run
        (``runs/ci.md``).
    * - 19
@@ -311,10 +312,10 @@ row without a covering test says so.
        13 idle words always gives. Ring gaps are 15 to 18 words at tick
        spacings of 511 to 513 cycles.
      - Board case ``link_resets`` (ring_rx reset in mid-traffic, retrained and
-       rejoined), 1,249 checks in run C (``runs/release.md``) and in the CI run
-       (``runs/ci.md``), and ``link_resets_160``, 1,017 checks in run C.
+       rejoined), 1,249 checks in run D (``runs/release.md``) and in the CI run
+       (``runs/ci.md``), and ``link_resets_160``, 1,017 checks in run D.
        ``tb/unit`` link cases ``ring_gap_15`` and ``ring_gap_17``, in ``make
-       link-test``, which passed 11 of 11 in the CI run.
+       link-test``, which passed 14 of 14 in the CI run.
    * - 22
      - While ticks return to their phase at ``MIN_SPACING`` (504 cycles) in
        200 MHz mode, ring frames are 5 idle words apart, which marks no
@@ -334,7 +335,7 @@ row without a covering test says so.
        (``tb/unit/test_link_phy.py``), which fail on the single sweep of
        a2eaaa5 (``runs/link-training.md``) and passed in ``make link-test`` in
        the CI run (``runs/ci.md``). Board case ``train_in_return``, 1,226
-       checks in run C (``runs/release.md``) and in the CI run. The traced copy
+       checks in run D (``runs/release.md``) and in the CI run. The traced copy
        that showed the split eye and the placed taps ran on the one-pass
        receiver of 3e6e20a only (``runs/tb-board.md``). Two returns one pass
        apart are not tested.
@@ -346,7 +347,7 @@ row without a covering test says so.
      - ``IDLE_RUN`` now gives the number of equal nibbles, and the count stops
        two short of it.
      - Board cases ``base`` and ``link_resets`` (training under traffic), 1,132
-       and 1,249 checks in run C (``runs/release.md``) and in the CI run
+       and 1,249 checks in run D (``runs/release.md``) and in the CI run
        (``runs/ci.md``).
    * - 24
      - The specification set the step in the middle of the widest good
@@ -354,13 +355,14 @@ row without a covering test says so.
      - low
      - The eye search keeps the widest bounded run.
      - ``tb/unit`` link case ``split_eye``: short gaps one pass apart leave
-       taps 32 to 40 bad in both passes, so every pair sees a run from tap 20
-       or 22 to 30 and a wider one from 42 to 64 or 66. Every pair was placed
-       at the middle of the wider run (53 or 54), inside the eye, and the link
-       trained in the specified time and passed its stream check, 26 checks at
-       fff72c2 (``make link-test``), not yet in CI or a release. The logic
-       that keeps the first bounded run placed every pair at 25 or 26 and
-       failed 8 checks.
+       taps 32 to 40 bad in both passes, so every pair sees two bounded runs,
+       the first from tap 20 or 22 and a wider one from 42 to 65 or 67. Every
+       pair was placed at the middle of the wider run (53 or 54), inside the
+       eye, and the link trained in the specified time and passed its stream
+       check, 26 checks in ``make link-test`` of the CI run (``runs/ci.md``).
+       The case also ran in the coverage runs of run D. The logic that keeps
+       the first bounded run placed every pair at 25 or 26 and failed 8
+       checks.
    * - 25
      - The filterbank frame spacing was not pinned down, so a sender with
        uneven gaps could leave a 1,024-word step without a 13-word gap. The
@@ -374,7 +376,7 @@ row without a covering test says so.
        ``ring_gap_15`` and ``ring_gap_209``, which passed in ``make link-test``
        in the CI run (``runs/ci.md``). They gave 137,512 and 137,254 words
        after the two-pass sweep of row 22 on be23116
-       (``runs/link-training.md``).
+       (``runs/link-training.md``), and the same in the CI run.
    * - 26
      - A ctrl reset during a flash erase or program left the flash busy,
        and the controller took the next command at once. A page read then
@@ -384,7 +386,7 @@ row without a covering test says so.
      - The controller leaves reset polling the flash status and shows busy
        until the flash is idle (``doc/interface.rst``, Flash access).
      - ``tb/unit`` flash cases ``reset`` and ``reset_busy``, in the CI run
-       (``runs/ci.md``) and the coverage runs of run C (``runs/coverage.md``).
+       (``runs/ci.md``) and the coverage runs of run D (``runs/release.md``).
        No run of the bench before the fix is recorded.
    * - 27
      - The ctrl domain had no reset after power-on that the design or a
@@ -396,7 +398,7 @@ row without a covering test says so.
        response to the write has left. The control port parses nothing
        between the write and the reset, and the pulse outlasts the emptying
        of a full request FIFO.
-     - Board case ``ctrl_reset_in_flight``, 891 checks in run C
+     - Board case ``ctrl_reset_in_flight``, 891 checks in run D
        (``runs/release.md``) and in the CI run (``runs/ci.md``).
    * - 28
      - The clock detectors of fb_a, fb_b, ring_rx and eth_rx were cleared by
@@ -406,7 +408,7 @@ row without a covering test says so.
      - medium
      - The detectors are cleared by the power-on reset only.
      - ``ctrl_reset_in_flight`` (every ring frame and ``INPUT_STATE`` read
-       unchanged by nine ctrl resets), 891 checks in run C
+       unchanged by nine ctrl resets), 891 checks in run D
        (``runs/release.md``) and in the CI run (``runs/ci.md``). The run with
        the detectors cleared by the ctrl reset (231 failures at 7469fa9) is
        given only in the results table of ``protocol_models.rst``, and no
@@ -417,8 +419,8 @@ row without a covering test says so.
      - low
      - The reboot state is cleared only at configuration.
      - ``tb/unit`` flash case ``reboot`` (an accepted reboot followed by a ctrl
-       reset), in the CI run (``runs/ci.md``) and the coverage runs of run C
-       (``runs/coverage.md``). No run before the fix is recorded.
+       reset), in the CI run (``runs/ci.md``) and the coverage runs of run D
+       (``runs/release.md``). No run before the fix is recorded.
    * - 30
      - The session LFSR restarted at configuration, so across a reboot a
        stale sync executed at the same ctrl cycle after configuration as the
@@ -429,10 +431,10 @@ row without a covering test says so.
        never take one tick. Before seating the draw is still the LFSR and
        the guarantee across a reboot is by timing only
        (``doc/interface.rst``, Replay).
-     - Board case ``session_reboot``, 257 checks in run C (``runs/release.md``)
+     - Board case ``session_reboot``, 257 checks in run D (``runs/release.md``)
        and in the CI run (``runs/ci.md``). The control model and its variants
        ``control_session_reused`` and ``control_session_same_tick``, which fail
-       as expected, in ``make model`` of run C.
+       as expected, in ``make model`` of run D.
    * - 31
      - During a ctrl reset, long frames arriving back to back fill the
        request FIFO at up to 31 million words a second, faster than its read
@@ -445,10 +447,9 @@ row without a covering test says so.
        the FCS back to back at line rate behind the write, the first under way
        when the reset starts and the last from 3.1 us before its end to 9.1 us
        after. No frame was answered or executed, and the port answered
-       normally afterwards, 367 checks at fff72c2
-       (``python3 tb/top/run_board.py ctrl_reset_flood``), not yet in a release.
-       The receiver without its ctrl reset synchronizer answered the last
-       frame, an ARP request, and failed.
+       normally afterwards. Release only, 367 checks in run D
+       (``runs/release.md``). The receiver without its ctrl reset
+       synchronizer answered the last frame, an ARP request, and failed.
    * - 32
      - A write that clears ``DOMAIN_RESET`` bit 5 and sets bit 7 releases eth
        and starts the ctrl reset while the register bus is still sending its
@@ -462,10 +463,10 @@ row without a covering test says so.
        write that clears bit 5 and sets bit 7, and a ctrl reset started 0 to
        63 cycles after it. Every one of the nine words met a reset in its
        fetch cycle, and after every reset each eth copy equalled its register,
-       at fff72c2 (``make unit-test``), not yet in CI or a release. With a
-       word marked as sent when fetched, 8 of the 64 resets left one word
-       stale. The cycle still cannot be aimed at from the port, so no board
-       case covers it.
+       1,609 checks in the unit tests of the CI run (``runs/ci.md``). The case
+       also ran in the coverage runs of run D. With a word marked as sent when
+       fetched, 8 of the 64 resets left one word stale. The cycle still cannot
+       be aimed at from the port, so no board case covers it.
    * - 33
      - A jump counts as a missing frame on every input, but the timebase
        took the links that carry the jump's first block as good for that
@@ -479,11 +480,11 @@ row without a covering test says so.
        rows 13 and 14 are unchanged.
      - Board case ``jump_back`` (``INPUT_STATE`` read at the jump tick), 659
        passed and 1 failed at 003e9ac before the fix
-       (``runs/tb-top-jumps.md``), and 661 checks in run C
+       (``runs/tb-top-jumps.md``), and 661 checks in run D
        (``runs/release.md``). ``tb/unit`` timebase case ``jump_reset`` (links
        in use across a jump), 40 checks failed before the fix
        (``runs/tb-top-jumps.md``), and passing in the CI run (``runs/ci.md``)
-       and the coverage runs of run C.
+       and the coverage runs of run D.
    * - 34
      - The control port executed a request in a frame of 1,519 bytes with
        its FCS, which ``interface.rst`` drops, because the receiver dropped
@@ -494,7 +495,7 @@ row without a covering test says so.
        UDP checksum over the pseudo-header, header and payload is checked
        unless it is zero.
      - Board case ``ctrl_limits`` (a 1,519-byte frame, a wrong nonzero UDP
-       checksum), 239 checks in run C (``runs/release.md``). No run before the
+       checksum), 239 checks in run D (``runs/release.md``). No run before the
        fix is recorded.
    * - 35
      - An exponent latch addressed by block index modulo 32 loses old-set
@@ -510,8 +511,8 @@ row without a covering test says so.
        written, so no later block can reach its row first.
      - ``tb/unit/test_ring_path.py`` case (7, short) (closing position, switch
        from grid 3 to 0 into second 3 after a 41-block second), in the CI run
-       (``runs/ci.md``) and the coverage runs of run C (``runs/coverage.md``).
-       Board case ``grid`` (3 to 0 at second 23), 1,497 checks in run C
+       (``runs/ci.md``) and the coverage runs of run D (``runs/release.md``).
+       Board case ``grid`` (3 to 0 at second 23), 1,497 checks in run D
        (``runs/release.md``) and in the CI run. No record shows the failure
        with the latch addressed by block index.
    * - 36
@@ -526,7 +527,7 @@ row without a covering test says so.
        ``grid_exponent`` checks max(abs(I), abs(Q)) << e <= 32,767, and the
        threshold test now expects 4,096 to give e = 2.
      - ``model/tests/test_grid.py`` (thresholds, components, a ``grid: auto``
-       case at 0.125), in the model tests of the CI run, 170 passed
+       case at 0.125), in the model tests of the CI run, 270 passed
        (``runs/ci.md``).
    * - 37
      - A closing board on a foreign weight set spoiled the whole block.
@@ -543,7 +544,7 @@ row without a covering test says so.
        unknown grid zeroed), in the model tests of the CI run (``runs/ci.md``),
        and ``tb/unit/test_ring_path.py`` (upstream frames on the idle set and
        on an unknown set at positions 0, 3 and 7), in the CI run and the
-       coverage runs of run C (``runs/coverage.md``).
+       coverage runs of run D (``runs/release.md``).
    * - 38
      - The specification did not say which e the host divides beamlet power
        by. ``GRID_EXPONENT_ACTIVE`` already shows the next second's exponents
@@ -565,7 +566,7 @@ row without a covering test says so.
        read-only in the model.
      - ``model/tests/test_grid.py`` (register statuses), in the model tests of
        the CI run (``runs/ci.md``), and board case ``grid`` (refused writes to
-       ``GRID_EXPONENT_ACTIVE`` and ``GRID_EXPONENT``), 1,497 checks in run C
+       ``GRID_EXPONENT_ACTIVE`` and ``GRID_EXPONENT``), 1,497 checks in run D
        (``runs/release.md``) and in the CI run.
    * - 40
      - A locked receiver drops ``link_trained`` after 1,023 words in a row
@@ -582,10 +583,12 @@ row without a covering test says so.
      - ``tb/unit`` link cases ``loss_ring`` and ``loss_fb``: 1,022 words
        without an idle word keep the link, a longer run drops it within 16
        words of the 1,023rd, and the link retrains in exactly the specified
-       time. A run of 1,023 words was seen to drop the link. In the CI run of
-       the commit that adds the cases (``runs/ci.md``), and on c57b52e with
-       the same counts (``runs/link-training.md``), where a simulation check
-       in ``link_phy.v`` compares the flag with the count on every cycle.
+       time. A run of 1,023 words was seen to drop the link. In ``make
+       link-test`` of the CI run, 22 and 26 checks (``runs/ci.md``), the link
+       fell after 1,035 and 1,036 fill words, as on c57b52e
+       (``runs/link-training.md``), where a simulation check in
+       ``link_phy.v`` compares the flag with the count on every cycle. The
+       cases also ran in the coverage runs of run D.
    * - 41
      - The specification gave about 500 core cycles of ring margin for tick
        skew, and no budget said what skew the station presents. The RTL
@@ -603,9 +606,9 @@ row without a covering test says so.
      - Board cases ``ring_skew`` and ``ring_skew_160``: upstream frames two
        cycles inside the measured edge all used, ten frames two cycles beyond
        it lost and the ring input back at the next second, with the slack of
-       every frame counted at its tick decision. 1,322 and 1,349 checks on
-       a12c185, and 466 failures with the two settings exchanged
-       (``runs/tb-top-skew.md``). Not yet in a release or CI run.
+       every frame counted at its tick decision, release only, 1,322 and
+       1,349 checks in run D (``runs/release.md``). With the two settings
+       exchanged they gave 466 failures on a12c185 (``runs/tb-top-skew.md``).
    * - 42
      - The closing board takes the grid of frames on its idle set from the
        exponents latched for its idle bank, which is also the bank the host
@@ -626,9 +629,10 @@ row without a covering test says so.
        for the set, disarmed or refused ``UNSEATED`` has no hold until its
        first idle decision, 16 ticks after the first such block, and this
        window is listed (specification, "Weight switch").
-     - Board case ``grid_hold``, 1,580 checks on the RTL of 4ca38f1, and
-       the hold tests of ``model/tests/test_grid.py``
-       (``runs/grid-hold.md``).
+     - Board case ``grid_hold``, release only, 1,580 checks in run D
+       (``runs/release.md``), and the hold tests of
+       ``model/tests/test_grid.py``, in the model tests of the CI run
+       (``runs/ci.md``). Both are described in ``runs/grid-hold.md``.
    * - 43
      - The proposed hold was a timer of 32 ticks, reloaded by the swap, a
        late arm and each idle decision. It lapsed after a ring loss at the
@@ -640,9 +644,10 @@ row without a covering test says so.
      - The hold is sticky and only a changed ``WEIGHT_SET_NUMBER`` clears
        it. A core reset sets it and never clears it.
      - ``model/tests/test_grid.py`` (hold kept over 40 ticks without an
-       idle decision, set by a core reset), and board case ``grid_hold``
-       (hold kept from the swap to the new number, 25 ticks),
-       ``runs/grid-hold.md``. No run of the timer is recorded.
+       idle decision, set by a core reset), in the model tests of the CI run
+       (``runs/ci.md``), and board case ``grid_hold`` (hold kept from the
+       swap to the new number, 25 ticks), 1,580 checks in run D
+       (``runs/release.md``). No run of the timer is recorded.
    * - 44
      - The proposed hold was logic of the armed state and the timer in
        front of its synchronizer, and could glitch low at the swap edge.
@@ -655,8 +660,10 @@ row without a covering test says so.
        state synchronizer (``registers.arm_sync``), whose spread bound of
        10 ns keeps the two edges in order.
      - Board case ``grid_hold`` (``HELD`` two blocks after the swap, and
-       ``ARMED`` before ``HELD``), and the crossing check of the whole
-       design (``runs/grid-hold.md``).
+       ``ARMED`` before ``HELD``), 1,580 checks in run D, and the crossing
+       check of the whole design, which passed with the hold as the 120th
+       synchronizer bit on the seven seeds of run D that met
+       (``runs/release.md``).
    * - 45
      - A new number cleared the hold at once, but the block in issue had
        latched the old idle number at its tick and latches its exponents
@@ -669,8 +676,9 @@ row without a covering test says so.
        set before that tick keeps it. An exponent write in the block of the
        number gets ``HELD``.
      - Board case ``grid_hold`` (exponent write in the block of the number
-       refused, accepted two blocks later) and ``model/tests/test_grid.py``
-       (``runs/grid-hold.md``).
+       refused, accepted two blocks later), 1,580 checks in run D
+       (``runs/release.md``), and ``model/tests/test_grid.py``, in the model
+       tests of the CI run (``runs/ci.md``).
    * - 46
      - Frames of blocks latched before a new number still reach the idle
        fallback of the closing board for up to 16 ticks. Set by every idle
@@ -681,8 +689,10 @@ row without a covering test says so.
        present idle number.
      - Board case ``grid_hold`` (``ARM_STATUS`` read at (23, 26) and
        (23, 44) with the hold clear, and exponent writes accepted, while
-       the idle fallback runs until (23, 40)). Without the number compare
-       the case fails, and so do two model tests (``runs/grid-hold.md``).
+       the idle fallback runs until (23, 40)), 1,580 checks in run D
+       (``runs/release.md``). Without the number compare the case fails, and
+       so do two model tests (``runs/grid-hold.md``), which passed in the
+       model tests of the CI run.
    * - S1
      - A beam from 30 to 67.5 MHz in 200 MHz mode carries subbands 154 to
        345, so no slot holds subband 0, and a DC sum taken from a noise
@@ -693,9 +703,12 @@ row without a covering test says so.
        nothing.
      - Board cases ``path_stats`` and ``path_stats_160`` (255 written in
        block 0 of second 20, so second 21 reads slot 255 with zero sums, and
-       offsets injected in the DC slot read back exactly), unit bench
-       ``test_path_stats.py`` case ``dc_sums``, and the ring case ``base``
-       (board 6 on 255). RELEASE_S1
+       offsets injected in the DC slot read back exactly), 2,474 and 2,504
+       checks in run D (``runs/release.md``), and ``path_stats`` with 2,474
+       in the CI run (``runs/ci.md``). Unit bench ``test_path_stats.py`` case
+       ``dc_sums``, 562 checks in the CI run, also in the coverage runs of run
+       D. Ring case ``base`` (board 6 on 255), release only, 7,590 checks in
+       run D with the counts of all eight boards against the model.
    * - S2
      - A bank of 1,068 count bits restarted by the tag compare of its first
        issue cycle drives every flop in one core cycle, where the same shape
@@ -705,8 +718,13 @@ row without a covering test says so.
        bits through a flop of its own, 48 control flops in all, none merged
        in the netlist.
      - ``path_stats`` alone on grade 7 at 156.6 MHz against 133
-       (``runs/ooc-units.md``), unit bench case ``bank_restart``, and the
-       whole design on both grades. RELEASE_S2
+       (``runs/ooc-units.md``). Unit bench case ``bank_restart``, 794 checks
+       in the CI run (``runs/ci.md``), also in the coverage runs of run D.
+       The whole design on both grades in run D (``runs/release.md``): the
+       core met on every grade-8 seed (130.31, 117.91, 117.19 and 130.57 MHz
+       on seeds 1 to 4, seed 2 committed) and on grade-7 seeds 1, 2 and 4
+       (118.32, 109.93 and 115.93 MHz). Grade-7 seed 3 missed it at 97.40
+       MHz on a path of the subband power's squares, outside ``path_stats``.
    * - S3
      - A core reset returned ``DC_SLOT`` to its reset value, so every later
        bank summed the wrong slot while the weights and select slots
@@ -717,8 +735,10 @@ row without a covering test says so.
        reads slot 255 and no frame summed.
      - Board cases ``path_stats`` and ``path_stats_160`` (core reset in
        second 24, ``DC_SLOT`` read back after it, the reset second summed on
-       the kept slot and second 25 equal to the model) and unit bench case
-       ``core_reset``. RELEASE_S3
+       the kept slot and second 25 equal to the model), 2,474 and 2,504
+       checks in run D (``runs/release.md``), and ``path_stats`` with 2,474
+       in the CI run (``runs/ci.md``). Unit bench case ``core_reset``, 801
+       checks in the CI run, also in the coverage runs of run D.
    * - S4
      - The plan asked every release seed to meet, while release 1.0 already
        missed grade-7 seed 4 on the ring receiver's training logic, which the

@@ -66,11 +66,11 @@ RTL it ran on. A row without a covering test says so.
      - Model ``test_timebase.py`` and ``test_flywheel.py`` free-run cases, in
        the model tests of the CI run (``runs/ci.md``). ``tb/unit`` timebase
        case ``free_run``, in the CI run and the coverage runs of run D
-       (``runs/release.md``). Ring case ``links_lost`` in run C, release
+       (``runs/release.md``). Ring case ``links_lost`` in run D, release
        only: the ring kept running on free oscillators and every board
        rejoined at second 28 with banks equal to the model, with the
-       free-running reads taken from the model, 9,922 checks
-       (``runs/tb-ring.md``).
+       free-running reads taken from the model, 9,938 checks
+       (``runs/release.md``, the case in ``runs/tb-ring.md``).
    * - 3
      - A 10 us core reset across block (S, 0) left second S - 2 in the bank
        and doubled the correlations and powers of S with normal counts.
@@ -661,9 +661,9 @@ RTL it ran on. A row without a covering test says so.
        10 ns keeps the two edges in order.
      - Board case ``grid_hold`` (``HELD`` two blocks after the swap, and
        ``ARMED`` before ``HELD``), 1,580 checks in run D, and the crossing
-       check of the whole design, which passed with the hold as the 120th
-       synchronizer bit on the seven seeds of run D that met
-       (``runs/release.md``).
+       check of the whole design, which passed on the seven seeds of run D
+       that met with the three bits of ``registers.arm_sync`` inside its
+       10 ns spread bound (``runs/release.md``).
    * - 45
      - A new number cleared the hold at once, but the block in issue had
        latched the old idle number at its tick and latches its exponents
@@ -747,7 +747,13 @@ RTL it ran on. A row without a covering test says so.
      - Closure follows the release criterion of the requirements: the
        committed seed and at least one of three others on each grade, all
        four reported.
-     - RELEASE_S4
+     - All eight seeds of run D are reported (``runs/release.md``). Grade 8
+       met every clock on the committed seed 2 and on seeds 1, 3 and 4, and
+       grade 7 on the committed seed 2 and on seeds 1 and 4. Grade-7 seed 3
+       missed the core at 97.40 MHz on a path of the subband power's
+       squares. The release criterion step of run D passed (grade 8 on the
+       committed seed and 3 other seeds, grade 7 on the committed seed and 2
+       other seeds), and the run ended with 47 steps passed and 0 failed.
    * - 47
      - The fine scale (``fine_scale.rst``) holds e and U in one memory word
        written by two registers, so each write clears the other field, and a

@@ -77,6 +77,32 @@ Not run or not covered:
 - A positive limit (+2047 in every block) and a `DC_SLOT` write during the
   run are not part of the full-length runs.
 
+## Release run D (commit f9b006c)
+
+Release run D (`runs/release.md`) ran the four full-length seconds on the RTL of release 1.1,
+side by side with the other release steps in a clean clone. Every count equals its stated
+value and every comparison with the model passed. `tb/full/run_full.py --report even odd
+slow limit` gave:
+
+| Run | Mode | Second | Blocks | Ring frames | Packets p0 / p1 | Products in bank | Hop latency | Checks passed / failed | Simulation |
+|---|---|---|---|---|---|---|---|---|---|
+| even | 200 MHz | 22 | 195,313 | 195,313 | 65,105 / 65,105 | 900,002,304 | 16 ticks, 1,107 ns | 533,404 / 0 | 2,226 s |
+| odd | 200 MHz | 23 | 195,312 | 195,312 | 65,104 / 65,104 | 899,997,696 | 16 ticks, 1,107 ns | 533,402 / 0 | 2,242 s |
+| slow | 160 MHz | 22 | 156,250 | 156,250 | 52,084 / 52,084 | 720,000,000 | 16 ticks, 1,107 ns | 428,068 / 0 | 2,270 s |
+| limit | 200 MHz | 22 | 195,313 | 195,313 | 65,105 / 65,105 | 900,002,304 | 16 ticks, 1,107 ns | 533,411 / 0 | 2,267 s |
+
+| Run | `STATS_DC_SLOT` | Blocks summed A / B | `BEAMLET_POWER_SETS` | Held path | Overflow count | DC-offset sums I / Q | Largest other DC-offset sum |
+|---|---|---|---|---|---|---|---|
+| even | 255 | 195,313 / 195,313 | 00303 | none | | | 0 |
+| odd | 255 | 195,312 / 195,312 | 00303 | none | | | 0 |
+| slow | 255 | 156,250 / 156,250 | 00303 | none | | | 0 |
+| limit | 140 | 195,313 / 195,313 | 00303 | 9 | 37,500,096 | -400,001,024 / -400,001,024 | 349,319 |
+
+Rates, link formats and the hop latency are those of release 1.0 (run C below). The runs
+make more checks than in run C because each now reads its bank of the overflow and DC-offset
+counts. The `limit` run holds its counts at the widths' limit, and its other counts equal
+those of `even`.
+
 ## Release run C (commit 89f57a6)
 
 Release run C (`runs/release.md`) ran the three full-length seconds on the release RTL, side

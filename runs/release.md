@@ -172,6 +172,13 @@ grades. The thinnest margins of the seeds that met are 9.9% on the core (grade 7
 109.93 MHz) and 9.9% on a link SCLK (grade 7, seed 2, fb_b 164.80 MHz), against 9.4% and
 5.1% in run C.
 
+The new unit sets the core's worst path on grade-8 seeds 1, 2 and 4 and on grade-7 seed 1:
+the aligner's `issue_index` into the DC-slot compare of `path_statistics` (`s1_hit`), 8.45 to
+8.48 ns of which about 6.5 ns is routing, because the aligner's index flops also feed every
+other unit on the issue stream. A registered copy of the index in the unit is the fix in view
+should the margin be needed. On grade-7 seed 2 the worst core path is in the core register
+answer of the register bus (9.10 ns).
+
 On every seed the checks passed, the missed grade-7 seed 3 included for hold:
 
 ```

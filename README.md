@@ -36,7 +36,7 @@ access, weight loads, readout and flash updates.
 | `make release` | every full-size result from committed files, with the release criterion (2 hours 1 minute for release run D on 15 cores) |
 | `make coverage` | line coverage of the unit, board and ring testbenches together, and of the board and ring testbenches alone |
 | `make link-test` | the link training cases of the unit testbench |
-| `make full-length` | four full-length seconds of one board side by side (about 36 minutes each in release run C), judged against the stated rates and the stated path statistics |
+| `make full-length` | four full-length seconds of one board side by side (37 to 38 minutes each in release run D), judged against the stated rates and the stated path statistics |
 
 CI runs `.ci/run`, which installs what it uses and calls `make test PYTHON=/usr/bin/python3`.
 
@@ -121,7 +121,7 @@ row names another record. Commits after f9b006c change only documents and run re
    split eye, inside the true eye but nearer its edge (link case `split_eye`). The placement
    error of the sweep on even steps is one step. The board case `train_in_return` retrains the ring input during
    a seat return and a late-frame return, and passes on the release RTL (1,226 checks, run
-   C). On the one-pass receiver it also passed, and a traced run placed the taps after the
+   D). On the one-pass receiver it also passed, and a traced run placed the taps after the
    seat return 4 to 8 taps from the nearest bad tap, against 31 to 33 (`runs/tb-board.md`).
 4. CI time: the clean-clone run of f9b006c took 1,721 s beside release run D, with
    synthesis and the build check taking 1,719 s of it on a machine whose every core was in

@@ -47,7 +47,8 @@ DC-offset counts with `DC_SLOT`, the weight-set numbers kept with each beamlet p
 grid hold of the closing board's idle exponents, the link receiver's registered loss flag and
 three grade-7 timing fixes. `make release` in a clean clone of it (release run D,
 `runs/release.md`) and `.ci/run` in another (`runs/ci.md`) made the figures below, unless a
-row names another record. Commits after f9b006c change only documents and run records.
+row names another record. Commits after f9b006c change only documents, run records and the
+unit list of the placement picture script.
 
 | Item | State | Record |
 |---|---|---|

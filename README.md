@@ -78,7 +78,7 @@ unit list of the placement picture script.
 | Line coverage of the RTL by the board and ring testbenches (90% required) | 95.6% (4,034 of 4,218 lines), 98.2% with the unit and link testbenches, in run D; below 90% at the top level: `crc32.v`, `crc32_next.v` and `flash_ctrl.v` (known issue 8) | `runs/coverage.md` |
 | Interface budgets from the routed design (`flow/io_budget.py`) | every margin positive on every seed, assumed figures marked | `doc/timing_budgets.rst` |
 | Planted faults caught by the checks (4 rows, one of them in the LPF) | passing in CI | `tests/cases/planted_bugs.tsv` |
-| CI time, aimed at twenty minutes | 1,721 s for the clean-clone run of f9b006c beside release run D; 943 s for 6f6aab5 on an idle machine (known issue 4) | `runs/ci.md` |
+| CI time, aimed at twenty minutes | 1,268 s (21 min 8 s) for the clean-clone run of 66ce12b (RTL of f9b006c) on an idle machine; 1,721 s for f9b006c beside release run D (known issue 4) | `runs/ci.md` |
 
 ## Known issues
 
@@ -124,11 +124,11 @@ unit list of the placement picture script.
    a seat return and a late-frame return, and passes on the release RTL (1,226 checks, run
    D). On the one-pass receiver it also passed, and a traced run placed the taps after the
    seat return 4 to 8 taps from the nearest bad tap, against 31 to 33 (`runs/tb-board.md`).
-4. CI time: the clean-clone run of f9b006c took 1,721 s beside release run D, with
-   synthesis and the build check taking 1,719 s of it on a machine whose every core was in
-   use (`runs/ci.md`). The last idle run, of 6f6aab5, took 943 s, and no idle run of
-   f9b006c was made, so on an idle machine the time is expected near twenty minutes but is
-   not measured. CI packs the design with `--timing-allow-fail`, which it prints, so its
+4. CI time: the clean-clone run of 66ce12b, whose RTL and scripts are those of f9b006c,
+   took 1,268 s on an idle machine, about a minute over the twenty minutes aimed at
+   (`runs/ci.md`). Its longest chain is synthesis (197 s) and the build check (939 s), which
+   waits for a free job slot after synthesis. The run of f9b006c beside release run D took
+   1,721 s. CI packs the design with `--timing-allow-fail`, which it prints, so its
    bitstream does not prove timing.
 5. The ring testbench runs the station with locked oscillators of one phase, equal cable
    delays and no pair skew or jitter, because Verilator's scheduler time grows with the
@@ -218,6 +218,7 @@ unit list of the placement picture script.
     `CORRELATION` and `VALID_COUNT` with `BAD_ADDRESS`, where the interface and the RTL give
     `READ_ONLY`. The board case `ctrl_frames` checks the RTL's `READ_ONLY` for each of them
     with its status written in the case, not taken from the model.
+
 ## Tests in CI
 
 `make test` runs `flow/run_suite.py`, which runs side by side, each with its own log in

@@ -168,4 +168,37 @@ The run is over the twenty minutes aimed at. Synthesis and the build check took 
 together, against 829 s in the idle run of 6f6aab5 above, because release run D used every
 core of the machine at the same time. The added steps (the path statistics board case, the
 path statistics and register bus unit benches and the split-eye link case) finished inside
-that chain. No idle run of this commit was made.
+that chain. The idle run of 66ce12b below has the same RTL and scripts.
+
+## Idle clean-clone run of 66ce12b
+
+`.ci/run` in a clean clone of 66ce12b, whose RTL and scripts are those of f9b006c apart from
+the unit list of the placement picture script, with an empty environment
+(`env -i PATH=... CI=true`), on a newly booted machine of 15 cores that ran nothing else.
+Every step passed. The whole script took 1,268 s (21 min 8 s), of which the suite took
+1,265 s:
+
+```
+[   197 s] synth: passed in 197 s
+[   616 s] link-test: passed in 616 s
+[   822 s] netlist: passed in 485 s
+[  1265 s] build-check: passed in 939 s
+
+suite: 31 steps in 1265 s
+31 passed, 0 failed
+```
+
+| Step | Result |
+|---|---|
+| lint, plant (4 of 4 active rows caught) | passed |
+| model-test, pins-test | 270 and 152 tests passed |
+| unit-test, link-test | 34 and 14 cases passed |
+| xprop, netlist | 40 and 29 checks passed |
+| 18 board cases | passed, 0 failed, with the check counts of the run of f9b006c above (path_stats 2,474) |
+| ring-quick | 4,402 checks passed, 0 failed |
+| build-check (grade 8, seed 2, `--timing-allow-fail`) | passed, every clock met (core 117.91 MHz, as seed 2 of run D), pulse width 389 checks, no hold violation |
+
+The run is about a minute over the twenty minutes aimed at. The longest chain is synthesis
+and the build check: the build check started at 326 s, when a job slot of the suite's 14
+came free, not at 197 s when synthesis ended, and took 939 s. Starting it first when
+synthesis ends would bring the run near 1,140 s; the suite was not changed.

@@ -309,13 +309,13 @@ following group of domains, which the script expands as listed:
      - 8 ns
    * - ctrl
      - core
-     - weight and grid exponent memories
+     - weight memories
      - dual-clock EBR, ctrl side guarded by the arm state
      - none
      - none in fabric
    * - core
      - ctrl
-     - arm state (bank, armed) as a 2-bit Gray code, and the grid hold
+     - arm state (bank, armed) as a 2-bit Gray code
      - ``sync_bits``
      - ``registers.arm_sync``
      - 40 ns, spread 10 ns
@@ -373,15 +373,12 @@ The weight memories need no fabric bound because the ctrl side writes only the
 idle bank, and its view of the arm state moves through a Gray code: 0 (bank 0
 active), 1 (bank 0 active, armed), 3 (bank 1 active), 2 (bank 1 active,
 armed). A stale view is always an earlier state, which either refuses the
-write or names the same idle bank. The grid hold is the third bit of the same
-synchronizer. At a swap it rises one core cycle before the armed bit clears,
-and the spread bound, below one core period, keeps that order in ctrl, so ctrl
-never sees the arm cleared without the hold. Its other changes come alone,
-except at a core reset, where a write that meets the reset has a free outcome
-(``interface.rst``, Requests that meet). The grid exponent memory is also read
-on its idle side, for the closing board's fallback, so a read can meet a write
-of the same word. That read may return any exponent, an outcome the interface
-leaves free (Requests that meet).
+write or names the same idle bank.
+
+The scale codes do not cross. Their memories are in the core, and a code
+write travels as a core register request through the request handshake of
+``core_regs``. It is judged against the arm state and the grid hold, and
+written, in one core cycle, so the grid hold no longer crosses to ctrl.
 
 Data words
 ~~~~~~~~~~

@@ -240,7 +240,7 @@ Status codes
      - write to a read-only register
    * - 5
      - ``ARMED``
-     - weight, grid exponent or select write while a swap is armed
+     - weight, scale code or select write while a swap is armed
    * - 6
      - ``LATE``
      - arm less than 64 blocks before the first block of its second
@@ -249,8 +249,9 @@ Status codes
      - second arm of one kind, reboot or flash command while the flash is busy
    * - 8
      - ``RANGE``
-     - weight with I^2 + Q^2 > 2^30, grid exponent above 3, slot above 191,
-       ``DC_SLOT`` from 192 to 254 or above 255, protected flash address
+     - weight with I^2 + Q^2 > 2^30, exponent above 15, mantissa outside 128
+       to 255, slot above 191, ``DC_SLOT`` from 192 to 254 or above 255,
+       protected flash address
    * - 9
      - ``IN_RESET``
      - the domain behind the register is in reset, or a core register gave
@@ -260,15 +261,16 @@ Status codes
      - arm while the timebase is unseated
    * - 11
      - ``HELD``
-     - grid exponent write while the grid hold is set (Arm rules)
+     - scale code write while the grid hold is set (Arm rules)
 
 Register map
 ------------
 
 Addresses count 32-bit words. Unused bits read as zero. Registers marked R
 are read-only, W write-only (reads return zero). An address with no register
-gives ``BAD_ADDRESS``, and a write to an R register ``READ_ONLY``. Weight
-slots above 191 and paths above 11 have no register.
+gives ``BAD_ADDRESS``, and a write to an R register or R region
+``READ_ONLY``. Weight and code slots above 191 and weight paths above 11 have
+no register.
 
 A write of ``MAC_HI``, ``MAC_LO``, ``IP_ADDRESS`` or ``CTRL_UDP_PORT``
 applies to every frame received after it. Its own response is sent from the
@@ -339,8 +341,9 @@ disabled.
      - ``REQUANT_SHIFT``
      - RW
      - 3
-     - [3:0] ``REQUANT_SHIFT`` + e bits are dropped by the requantizer, with e
-       the grid exponent of the beamlet
+     - [3:0] ``REQUANT_SHIFT`` + e + 7 bits of sum x U are dropped by the
+       requantizer, with (e, U) the scale code of the beamlet's slot and
+       polarization
    * - ``0008``
      - ``PPS_OFFSET``
      - RW
@@ -512,22 +515,44 @@ disabled.
      - RW
      - 0
      - idle bank, [31:16] I, [15:0] Q, path 0 to 11, slot 0 to 191, the beam
-       weight times 2^e of the slot
+       weight times the scale g of the slot and the path's polarization
    * - ``1C00`` + slot
      - ``GRID_EXPONENT``
      - RW
      - 0
-     - idle bank, [1:0] grid exponent of slot 0 to 191
+     - idle bank, [3:0] exponent ``e`` of slot 0 to 191. A write sets both
+       polarizations, a read returns polarization X.
+   * - ``1D00`` + slot
+     - ``GRID_MANTISSA``
+     - RW
+     - 128
+     - idle bank, [7:0] mantissa ``U``. A write sets both polarizations, a
+       read returns polarization X.
+   * - ``2000`` + 256 pol + slot
+     - ``GRID_EXPONENT_POL``
+     - RW
+     - 0
+     - idle bank, [3:0] exponent of polarization pol (0 X, 1 Y)
+   * - ``2200`` + 256 pol + slot
+     - ``GRID_MANTISSA_POL``
+     - RW
+     - 128
+     - idle bank, [7:0] mantissa of polarization pol
    * - ``4000`` + 256 path + slot
      - ``WEIGHT_ACTIVE``
      - R
      -
      - active bank
-   * - ``4C00`` + slot
-     - ``GRID_EXPONENT_ACTIVE``
+   * - ``4C00`` + slot, ``4D00`` + slot
+     - ``GRID_EXPONENT_ACTIVE``, ``GRID_MANTISSA_ACTIVE``
      - R
      -
-     - [1:0] grid exponent of the slot in the active bank
+     - active bank, polarization X
+   * - ``6000`` + 256 pol + slot, ``6200`` + 256 pol + slot
+     - ``GRID_EXPONENT_POL_ACTIVE``, ``GRID_MANTISSA_POL_ACTIVE``
+     - R
+     -
+     - active bank, polarization pol
    * - ``10000`` + 32 bank + 4 s + 2 h + l
      - ``VALID_COUNT``
      - R
@@ -582,33 +607,40 @@ timestamp ``T`` of the latest tick. It is accepted when the first block of
 63 refused with ``LATE``, as is any ``S`` whose first block is not after
 ``T``. An arm before the timebase has seated is refused with ``UNSEATED``.
 Arms for later seconds are accepted. While a weight arm is pending, writes to
-``WEIGHT``, ``GRID_EXPONENT`` and ``WEIGHT_SET_NUMBER`` are refused with
+``WEIGHT``, the four code ranges and ``WEIGHT_SET_NUMBER`` are refused with
 ``ARMED``, and a second weight arm with ``BUSY``, whatever second it names.
 Reads of the idle bank are allowed. ``DISARM`` clears the pending arm, and the
-idle bank then takes writes again. The grid exponents are part of the weight
-bank and swap with it. The loader checks an exponent only against its 2-bit
-range, never against the weights of its slot, so exponents and weights can be
-written in any order. The host writes the word ``w x 2^e`` for a beam weight
-``w`` and gives every board the same exponents for one weight-set number
-(specification, "Partial-sum grid"). The select set follows the same rules
+idle bank then takes writes again. The scale codes are part of the weight
+bank and swap with it. The loader checks a code only against its range,
+never against the weights of its slot, so codes and weights can be written in
+any order. The host writes the word w x g for a beam weight ``w`` and gives
+every board the same codes for one weight-set number (specification,
+"Partial-sum scale"). The select set follows the same rules
 with ``SELECT_SLOTS``, ``SELECT_SET_NUMBER`` and ``ARM_SELECT``. At the tick of block
 ``(S, 0)``, or the first tick of a later second if that block was missed,
 the banks swap and the arm clears. The previously active bank
 becomes the idle bank and is written next.
 
 The swap also sets the grid hold (``ARM_STATUS`` bit 2), because the closing
-board may still requantize frames of the old set with the exponents of what
-is now its idle bank (specification, "Weight switch"). While the hold is set
-and no weight arm is pending, a ``GRID_EXPONENT`` write is refused with
-``HELD``. ``ARMED`` comes first, and ``HELD`` comes before the range check.
-``WEIGHT`` and ``WEIGHT_SET_NUMBER`` writes and all reads are not held. The
-hold is also set by a weight arm refused with ``LATE``, by a core reset and,
-at the closing board, by a frame on the idle bank's grid whose number is the
-present idle number. Configuration clears it, and afterwards only a
-``WEIGHT_SET_NUMBER`` write that changes the idle number does, at the next
-tick. A write of the same number leaves the hold set. The host therefore
-writes the new number first and the exponents at least one block later, or
-reads ``ARM_STATUS`` until bit 2 clears.
+board may still requantize frames of the old set with the codes of what is
+now its idle bank (specification, "Weight switch"). While the hold is set and
+no weight arm is pending, a write to any of the four code ranges is refused
+with ``HELD``. Code writes are judged in the core, ``ARMED`` first, then
+``HELD``, then the range check (``RANGE``). ``WEIGHT`` and
+``WEIGHT_SET_NUMBER`` writes and all reads are not held. The hold is also set
+by a weight arm refused with ``LATE``, by a core reset and, at the closing
+board, by a frame that takes the block's other bank while the frame's number
+is the present idle number. Configuration clears it, and afterwards only a
+``WEIGHT_SET_NUMBER`` write that changes the idle number does, at the 17th
+tick after the write. A write of the same number leaves the hold set, and
+any event that sets the hold before the 17th tick cancels the release. The
+host therefore writes the new number first and the codes at least 17 blocks
+later, or reads ``ARM_STATUS`` until bit 2 clears.
+
+A host of release 1.1 that writes ``GRID_EXPONENT`` values of 0 to 3 and no
+mantissa keeps its outputs, because a ``GRID_EXPONENT`` write sets both
+polarizations and every mantissa reads 128 until written. It must wait
+17 blocks after a new number instead of one.
 
 Flash access
 ~~~~~~~~~~~~
@@ -726,44 +758,46 @@ Requests that meet
 
    * - Requests
      - Outcome
-   * - Weight or grid exponent write and swap tick
+   * - Weight write and swap tick
      - The write is checked against ctrl's view of the arm state, which
        reaches ctrl through two synchronizer flops a few ctrl cycles after
-       the tick. Until then the write is refused with ``ARMED``. After it a
-       weight write goes to the new idle bank and a ``GRID_EXPONENT`` write
-       is refused with ``HELD``, because the hold rises a core cycle before
-       the arm clears and crosses in the same synchronizer.
-   * - ``GRID_EXPONENT`` write and a late weight arm, a core reset or an
-       idle decision of the closing board
-     - The order is free. A write that ctrl judges before its view of the
-       hold changes is accepted, later ones get ``HELD``. At a core reset the
-       write can also see the dropped arm first and be accepted, or get
-       ``IN_RESET``.
-   * - ``GRID_EXPONENT`` write and a ``WEIGHT_SET_NUMBER`` write that changes
-       the idle number
-     - The hold clears at the first tick after the number write, and ctrl
-       sees it clear a few ctrl cycles later. An exponent write judged
-       before then is refused with ``HELD``. A ``LATE`` weight arm, a core
-       reset or an idle decision on the new number before that tick keeps
-       the hold.
+       the tick. Until then the write is refused with ``ARMED``. After it the
+       write goes to the new idle bank.
+   * - Code write and swap tick
+     - The write is judged in the core. In the swap cycle and before it the
+       arm is pending and the write is refused with ``ARMED``. In a later
+       cycle the hold is set and the write is refused with ``HELD``.
+   * - Code write and a late weight arm, a core reset or an idle decision of
+       the closing board in the same core cycle
+     - The write is refused with ``HELD``, because it is judged against the
+       hold and the events that set it in that cycle. A write judged one
+       cycle earlier is written, and the frame of the idle decision and every
+       later frame of the set use the new code. A write that meets a core
+       reset is refused with ``IN_RESET`` and nothing is written.
+   * - Code write and a ``WEIGHT_SET_NUMBER`` write that changes the idle
+       number
+     - The hold clears at the 17th tick after the core cycle of the number
+       write. A code write judged before or in the cycle of that tick is
+       refused with ``HELD``, and one judged in a later cycle is written. A
+       ``LATE`` weight arm, a core reset or an idle decision on the new number
+       before that tick keeps the hold.
+   * - Code write and the requantization of a frame that reads the same
+       bank and slot
+     - Does not occur. A bank that a frame can still read is held, from the
+       swap or the first idle decision until 17 ticks after a new number, so
+       the idle bank is written only while no frame reads it.
    * - ``WEIGHT_SET_NUMBER``, ``SELECT_SET_NUMBER`` or ``SELECT_SLOTS`` write
        and swap tick in the same core cycle
      - The write is checked in the core against the state before the tick
        and is refused with ``ARMED``. A write in any later core cycle goes to
        the new idle bank.
-   * - Read of ``WEIGHT``, ``GRID_EXPONENT``, ``WEIGHT_ACTIVE`` or
-       ``GRID_EXPONENT_ACTIVE`` and swap tick
+   * - Read of ``WEIGHT`` or ``WEIGHT_ACTIVE`` and swap tick
      - The bank is chosen by ctrl's view of the arm state, so a read in the
        few ctrl cycles before that view changes returns the bank that was
        idle, or active, before the swap.
-   * - ``GRID_EXPONENT`` write and the latch of the same slot of the idle
-       bank for a block
-     - The order is free, and the idle-bank exponent latched for that slot
-       and block can be any value from 0 to 3, because the block RAM is read
-       while it is written. It is used only if the frames of that block carry
-       the idle bank's weight-set number at the closing board, which the
-       grid hold allows only in the window of the specification ("Weight
-       switch"). The exponent of the active bank is never affected.
+   * - Read of a code register and swap tick
+     - The bank is chosen in the core in the cycle of the read, so a read
+       after the swap cycle returns the new idle, or active, bank.
    * - ``WEIGHT_SET_NUMBER`` write and the latch of the idle number for a
        block
      - The order is free. The block latches the old or the new number, and

@@ -77,20 +77,21 @@ Formats and word widths
      - 12-bit I and Q, two's complement
      - -2,048 to 2,047 LSB
    * - Weight word
-     - 16-bit I and Q, Q1.15, I^2 + Q^2 <= 2^30, the beam weight times 2^e
-     - abs(w) 2^e <= 1
-   * - Grid exponent ``e``
-     - 2 bits a beamlet (slot), one per weight bank
-     - 0 to 3
+     - 16-bit I and Q, Q1.15, I^2 + Q^2 <= 2^30, the beam weight times ``g``
+     - abs(w) g <= 1
+   * - Scale code
+     - exponent ``e`` (4 bits) and mantissa ``U`` (8 bits) per slot,
+       polarization and weight bank, g = 2^(e + 7) / U
+     - e 0 to 15, U 128 to 255
    * - Lane product
-     - 28-bit I and Q, exact, units of 2^-(15 + e) LSB
-     - abs <= 2,896.3 x 2^-e LSB
+     - 28-bit I and Q, exact, units of 2^-15 / g LSB
+     - abs <= 2,896.3 / g LSB
    * - Local partial
-     - 18-bit I and Q, units of 2^-(2 + e) LSB (the grid)
+     - 18-bit I and Q, units of 2^-2 / g LSB (grid units)
      - abs <= 69,512 grid units
    * - Ring partial sum
-     - 20-bit I and Q, units of 2^-(2 + e) LSB
-     - saturated to +/-524,287 grid units, +/-131,071.75 x 2^-e LSB
+     - 20-bit I and Q, grid units
+     - saturated to +/-524,287 grid units, +/-131,071.75 / g LSB
    * - Output beamlet
      - 8-bit I and Q
      - -127 to 127
@@ -98,7 +99,8 @@ Formats and word widths
      - 42-bit I and Q, two's complement
      - abs < 2^41
    * - Accumulator tag
-     - 6 bits: epoch (4) and second modulo 4 (2)
+     - 6 bits: epoch (4) and second modulo 4 (2), and the restart bit of the
+       product's block, which is not stored
      -
    * - Subband power
      - 41-bit unsigned, LSB^2
@@ -108,7 +110,7 @@ Formats and word widths
      - < 2^57
 
 Derivations (the arithmetic is done on the weight words, so every bound
-below holds for any grid exponent, see "Partial-sum grid"):
+below holds for any scale code, see "Partial-sum scale"):
 
 - Lane product. The complex magnitude of a sample is at most 2,048 sqrt(2) =
   2,896.3 LSB, and abs(Re(x w)) and abs(Im(x w)) never exceed abs(x) abs(w),
@@ -127,20 +129,19 @@ below holds for any grid exponent, see "Partial-sum grid"):
   (abs(x) > 2,730 LSB in every path) can exceed it, so the ring adder
   saturates and counts.
 - Noise. Each board rounds its local partial once, with a step of
-  2^-(2 + e) q. Eight roundings add 8 (2^-(2+e) q)^2 / 12 = q^2 / (24 x 4^e)
+  2^-2 q / g. Eight roundings add 8 (2^-2 q / g)^2 / 12 = q^2 / (24 g^2)
   per component. The input quantization noise carried through the sum is
   sum(abs(w)^2) q^2 / 12 over the 48 paths of the polarization, with ``w``
   the beam weights. The added noise relative to the carried input noise is
-  therefore 1 / (2 x 4^e x sum(abs(w)^2)), which is 1 / (96 x 4^e x abs(w)^2)
-  for equal magnitudes. The requirement of section 2.2 of the station
-  document is met when sum(abs(w)^2) > 1 / (2 x 4^e). The figures and limits
-  are in "Partial-sum grid".
+  therefore 1 / (2 g^2 sum(abs(w)^2)). The requirement of section 2.2 of the
+  station document is met when sum(abs(w)^2) > 1 / (2 g^2). The bound for
+  every legal weight set is in "Partial-sum scale".
 - Correlator accumulator. One product component is at most
   abs(x) abs(r) <= 2^23. Over at most 195,313 blocks the sum stays below
   2^23 x 195,313 < 2^41, so 42-bit signed accumulators never wrap.
 - Subband power. abs(x)^2 <= 2^23 per block, below 2^41 over a second.
 - Beamlet power. A 20-bit sum has abs(s)^2 <= 2 x 2^38 = 2^39 grid units
-  squared, below 2^57 over a second.
+  squared, below 2^57 over a second, for every code.
 
 Rounding and saturation
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -155,10 +156,10 @@ arithmetic shift. Examples with s = 2: 6 -> 2, -6 -> -2, 5 -> 1, -5 -> -1,
 - Ring adder: sum = upstream + local, saturated to +/-524,287. The value
   -524,288 is never sent. A saturated component increments the ``SAT_COUNT``
   register once per sum and sets the saturation flag of the frame.
-- Requantizer: out = round(sum, s = ``REQUANT_SHIFT`` + e), saturated to
-  +/-127, with ``e`` the grid exponent of the sum's beamlet. The output is in
-  units of 2^(``REQUANT_SHIFT`` - 2) LSB on every grid. A total shift of 0
-  passes the sum unrounded and saturates.
+- Requantizer: out = round(sum x U, s = ``REQUANT_SHIFT`` + e + 7),
+  saturated to +/-127, with the code (``e``, ``U``) of the sum's slot and
+  polarization. The output is in units of 2^(``REQUANT_SHIFT`` - 2) LSB for
+  every code. The product is formed exactly and rounded once.
 
 Tone and noise arithmetic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -208,212 +209,359 @@ register (reset value 3), the model shows the tone unclipped at every stage up
 to the requantizer in both modes, and shows it unclipped through the
 requantizer at a shift of 12.
 
-The table holds for weight words of magnitude 1. On grid ``e`` (see
-"Partial-sum grid") the same figures are reached in grid units by beam
-weights of 2^-e, with the same headroom.
+The table holds for weight words of magnitude 1. With scale ``g`` (see
+"Partial-sum scale") the same figures are reached in grid units by beam
+weights of 1 / g, with the same headroom.
 
-Partial-sum grid
-----------------
+Partial-sum scale
+-----------------
 
-Every beamlet (slot ``b``, both polarizations) has a grid exponent ``e(b)``
-of 0 to 3 that moves the 20-bit window of its partial sums down by ``e``
-bits. The ring then carries the beamlet in units of 2^-(2 + e) LSB (grid
-units) instead of quarter LSB. The exponent is applied in the weight words:
-for a beam weight ``w`` the host loads the word ``w x 2^e``. Lanes, adder
-trees and ring adders work as before, and the single rounding of each board
-(s = 13) lands on the grid. The requantizer at position ``N - 1`` drops
-``e`` more bits, so the beamlet packets keep their scale. Rates, ring word
-counts, frame formats and hop latency are unchanged.
+Every beamlet slot ``b`` and polarization ``p`` has a scale code, an exponent
+``e`` of 0 to 15 and a mantissa ``U`` of 128 to 255, which sets the scale
+g = 2^(e + 7) / U. The host loads the weight word w x g for a beam weight
+``w``. The ring then carries the polarization in grid units of
+U / 2^(e + 9) LSB instead of quarter LSB. Lanes, adder trees and ring adders
+work as before, and the single rounding of each board (s = 13) lands on the
+grid unit. The closing board multiplies each sum by ``U`` and drops
+``REQUANT_SHIFT`` + e + 7 bits, so an output LSB stays
+2^(``REQUANT_SHIFT`` - 2) LSB for every code. Rates, ring word counts, frame
+formats and hop latency do not change.
 
-The exponents are written with the weights into the idle bank and become
-active with them at the weight arm (``GRID_EXPONENT`` in the interface
-document). The host loads the same exponents on every board for one
+With U = 128 and e <= 3 every weight word, sum and beamlet equals that of the
+2-bit power-of-two grid of release 1.1, whose exponent gave g = 2^e. A host
+that writes only exponents of 0 to 3 therefore keeps its outputs.
+
+The codes are written with the weights into the idle bank and become active
+with them at the weight arm (``GRID_EXPONENT`` and ``GRID_MANTISSA`` in the
+interface document). The host loads the same codes on every board for one
 weight-set number.
 
-Grid rule
+Host rule
 ~~~~~~~~~
 
-A weight set allows exponent ``e`` in slot ``b`` when every weight word of
-that slot, on all 96 station paths, stays legal after scaling by 2^e. Both
-conditions must hold for the scaled word:
+For each slot and polarization the host takes the largest ``g`` at which
+every weight word of that polarization of the slot, on all 48 station paths,
+stays legal after scaling, and never a ``g`` below 1. Both conditions must
+hold for the scaled word:
 
-- I^2 + Q^2 <= 2^30, the loader's check, which is abs(w) <= 2^-e.
+- I^2 + Q^2 <= 2^30, the loader's check.
 - Each component is within +/-32,767. The power check alone passes a
-  component of 32,768 (w = 0.125 at e = 3, 0.25 at e = 2, 0.5 at e = 1),
-  which the 16-bit word stores as -32,768, so the weight would change sign
-  without any refusal.
+  component of 32,768, which the 16-bit word stores as -32,768, so the weight
+  would change sign without any refusal.
 
-The host takes the largest such ``e``, at most 3. Because the range derivations in "Formats and word
-widths" depend only on legal weight words, they hold on every grid:
+A word W scales to W x 2^(e + 7) / U, rounded half away from zero. The code
+index 128 e + 255 - U orders the codes by ``g``, and legality only falls as
+``g`` grows, so a bisection over the index finds the code
+(``bfmodel.beamformer.fine_scale``). A host that keeps its weights in
+floating point can instead take the largest ``g`` with g max(abs(w)) <= 1
+and quantize w x g at 32,767 a unit (``bfmodel.beamformer.scale_code``).
+Rounding then adds at most 46,341 to I^2 + Q^2 <= 32,767^2, which stays below
+2^30, so its words are always legal.
 
-- A lane product stays within 2,896.3 LSB of the word and a local partial
-  within 69,512 grid units. No new saturation point is added.
-- The 40 dB tone in all 48 paths of a polarization reaches at most 376,242
-  grid units at position ``N - 1``, 2.9 dB inside the ring's range in
-  160 MHz mode and 3.9 dB in 200 MHz mode, for every ``e``.
+.. list-table::
+   :header-rows: 1
+
+   * - Largest word of the polarization
+     - e
+     - U
+     - Largest scaled word
+   * - 32,767
+     - 0
+     - 128
+     - 32,767
+   * - 16,384
+     - 1
+     - 129
+     - 32,514
+   * - 4,096 (the grid's e = 3 would give +32,768)
+     - 3
+     - 129
+     - 32,514
+   * - 2,064
+     - 4
+     - 130
+     - 32,516
+   * - 1
+     - 15
+     - 129
+     - 32,514
+   * - 0 (all zero)
+     - 15
+     - 128
+     - 0
+
+Range
+~~~~~
+
+Every bound in "Formats and word widths" depends only on legal weight words,
+so it holds for every code. A lane product stays within 2,896.3 LSB of the
+word and a local partial within 69,512 grid units, so no new saturation
+point is added. A set is loaded with its largest word near full scale
+whatever its beam weights, so in grid units the 40 dB tone never exceeds
+what unit weights give, at most 376,242 grid units at position ``N - 1``
+in all 48 paths of a polarization. That is 2.9 dB inside the ring's range in
+160 MHz mode and 3.9 dB in 200 MHz mode, for every code.
 
 Loader
 ~~~~~~
 
-The loader refuses a weight word with I^2 + Q^2 > 2^30 and an exponent above
-3 with ``RANGE``, both while a weight arm is pending with ``ARMED``, and an
-exponent while the grid hold is set with ``HELD`` ("Weight switch"). It
-cannot check that the host scaled the words by the exponent it wrote, nor
-that all boards hold the same exponents for one weight-set number. Neither
+The loader refuses a weight word with I^2 + Q^2 > 2^30, an exponent above 15
+and a mantissa outside 128 to 255 with ``RANGE``, any of them while a weight
+arm is pending with ``ARMED``, and a code while the grid hold is set with
+``HELD`` ("Weight switch"). Code writes are range-checked in ctrl but judged
+and written in the core, in one core cycle, with ``ARMED`` first, then
+``HELD``, then ``RANGE``. A write to ``GRID_EXPONENT`` or ``GRID_MANTISSA``
+sets both polarizations of the slot, and the per-polarization registers set
+one. Exponents and mantissas are separate memories, so writing one never
+changes the other.
+
+The loader cannot check that the host scaled the words by the code it wrote,
+nor that all boards hold the same codes for one weight-set number. Neither
 mistake can overflow a stage, because the ranges above hold for any legal
 word. It gives a wrongly scaled beam, as any wrong weight does.
+
+Requantizer
+~~~~~~~~~~~
+
+The beamlet is out = round(sum x U, s = ``REQUANT_SHIFT`` + e + 7) with the
+single rounding of "Rounding and saturation", saturated to +/-127, with the
+code of the sum's own slot and polarization. The product is exact in 28 bits
+(abs < 2^27) and ``s`` runs from 7 to 37. Any ``s`` of 28 or more gives 0.
+With U = 128 the output equals round(sum, ``REQUANT_SHIFT`` + e) for every
+sum and e <= 3. The tone passes the requantizer unclipped at the shift that
+unit weights need, 12 for abs(w) = 1 (code 0, 128) and 9 at abs(w) = 0.1
+(code 4, 205).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sum
+     - U
+     - e
+     - ``REQUANT_SHIFT``
+     - Beamlet
+   * - 1,000
+     - 200
+     - 4
+     - 3
+     - 12
+   * - 2 and -2
+     - 191
+     - 0
+     - 1
+     - 1 and -1 (dropping the 7 mantissa bits first would give 2 and -2)
+   * - -1
+     - 191
+     - 0
+     - 0
+     - -1
+   * - 86
+     - 192
+     - 0
+     - 0
+     - 127, clipped
+   * - 524,287
+     - 255
+     - 15
+     - 15
+     - 0 (s = 37)
 
 Noise
 ~~~~~
 
-Eight roundings of step 2^-(2 + e) q add q^2 / (24 x 4^e) per component.
-Against the input quantization noise carried through the sum,
-sum(abs(w)^2) q^2 / 12 over the 48 paths of a polarization, the ratio is
-1 / (2 x 4^e x sum(abs(w)^2)). The table gives it from this formula. The
-model run in ``runs/model-tone-noise.md`` measures the same weight sets.
+Eight roundings of step 2^-2 / g q add q^2 / (24 g^2) per component, which
+against the carried input noise sum(abs(w)^2) q^2 / 12 of the polarization
+is 1 / (2 g^2 sum(abs(w)^2)). The host rule gives g m >= 128 / 129 for a
+largest weight ``m`` of at least 2^-15, which covers every weight that a
+Q1.15 word can hold. The ratio is then at most
+(129 / 128)^2 m^2 / (2 sum(abs(w)^2)). That is -2.94 dB when a single path
+carries the beamlet and less for any other set (-19.75 dB for equal
+magnitudes and -15.67 dB for the Hamming taper, at any level). Because each
+polarization has its own code, the bound holds for each polarization
+whatever the weights of the other. The requirement of section 2.2 of the
+station document is therefore met, with at least 2.9 dB of margin, by every
+weight set.
+
+The table gives the added noise against the carried input noise as measured
+in the bit-exact model on eight boards, 2,000 blocks of Gaussian input noise
+with the 40 dB tone in another slot, and the formula above. Where both
+polarizations have the same code the higher of the two is given. The run,
+its command and the commit it ran on are in ``runs/model-tone-noise.md``.
 
 .. list-table::
    :header-rows: 1
 
    * - Weight set (48 paths)
-     - sum(abs(w)^2)
-     - e
-     - Without grid
-     - With grid
+     - Input noise, LSB rms
+     - Code e, U
+     - 200 MHz mode
+     - 160 MHz mode
+     - Formula
    * - abs(w) = 1
-     - 48
-     - 0
-     - -19.8 dB
-     - -19.8 dB
+     - 1
+     - 0, 128
+     - -19.83 dB
+     - -19.83 dB
+     - -19.82 dB
    * - abs(w) = 0.1
-     - 0.48
-     - 3
-     - +0.2 dB
-     - -17.9 dB
-   * - Hamming taper, largest 1, smallest 0.080
-     - 18.72
-     - 0
-     - -15.7 dB
-     - -15.7 dB
-   * - Hamming taper, largest 0.1, smallest 0.008
-     - 0.187
-     - 3
-     - +4.3 dB
-     - -13.8 dB
+     - 1
+     - 4, 205
+     - -19.82 dB
+     - -19.82 dB
+     - -19.81 dB
+   * - Hamming taper, largest 1
+     - 1
+     - 0, 128
+     - -15.73 dB
+     - -15.73 dB
+     - -15.73 dB
+   * - Hamming taper, largest 0.1
+     - 1
+     - 4, 205
+     - -15.72 dB
+     - -15.73 dB
+     - -15.73 dB
+   * - One path at 0.063, 0.063 / 16 on one path of each other board
+     - 1
+     - 4, 130
+     - -4.49 dB
+     - -4.49 dB
+     - -3.06 dB
+   * - The same
+     - 4
+     - 4, 130
+     - -3.01 dB
+     - -3.01 dB
+     - -3.06 dB
+   * - abs(w) = 0.01
+     - 1
+     - 7, 164
+     - -19.82 dB
+     - -19.82 dB
+     - -19.81 dB
+   * - abs(w) = 0.001
+     - 1
+     - 10, 132
+     - -19.76 dB
+     - -19.76 dB
+     - -19.76 dB
+   * - X at abs(w) = 1, Y at 0.1, polarization Y
+     - 1
+     - 4, 205
+     - -19.83 dB
+     - -19.83 dB
+     - -19.81 dB
+   * - One path, Y 1.45 times smaller than X, polarization Y
+     - 1
+     - 5, 178
+     - -4.55 dB
+     - -4.54 dB
+     - -3.13 dB
+   * - The same
+     - 4
+     - 5, 178
+     - -3.13 dB
+     - -3.13 dB
+     - -3.13 dB
 
-The requirement of section 2.2 of the station document is met whenever
-sum(abs(w)^2) > 1 / (2 x 4^e). With equal magnitudes that leaves at least
-13.8 dB of margin for every abs(w) from 1/16 to 1 (the worst case is just
-above a power of two, where ``e`` steps), and the requirement holds down to
-abs(w) = 0.0128, below which ``e`` would have to exceed 3. A Hamming taper
-keeps at least 9.7 dB for a largest weight from 1/16 to 1. The limits are:
-
-- A beamlet whose power is carried by a single path, with small but nonzero
-  weights on the other boards, can reach 1 / (2 x 4^e x m^2) for a largest
-  weight ``m`` just above 2^-(e+1), which is +3 dB.
-- Equal magnitudes below 0.0128 stay above the input quantization noise.
-
-Both are listed as known issues. A per-beamlet scale finer than a power of
-two removes both in the model (``fine_scale.rst``), but it is not built.
+At 1 LSB rms the boards that hold the small weights of the one-path set form
+partials well inside one grid step, which round with less than a step's
+error, so that set reaches its formula only at a higher input level.
 
 Weight switch
 ~~~~~~~~~~~~~
 
-The exponents and weight-set numbers of both banks are latched for each
-block as its slots are issued. After a switch at block ``(S, 0)``,
-sums of earlier blocks are still on the ring for up to ``2 + 2k`` blocks.
-Every contributor formed them on the old grid, because a board adds its
-partial only when its weight-set number for the block equals the frame's,
-and the closing board requantizes them with the exponents that it latched
-for the same block. A frame therefore never mixes grids, and the last
-packets of the old set keep their scale.
-
-The closing board requantizes the sums of a block with the latched
-exponents of the bank whose number equals the frame's:
+The physical weight bank of every block is stored with the block when its
+slots are issued, beside the weight-set numbers of both banks. After a switch
+at block ``(S, 0)``, sums of earlier blocks are still on the ring for up to
+``2 + 2k`` blocks. Every contributor formed them with the old set, because a
+board adds its partial only when its weight-set number for the block equals
+the frame's. The closing board requantizes them with the codes of the
+physical bank whose number equals the frame's, read as each sum is
+requantized:
 
 - The own (active) bank of the block. This is normal operation.
-- Otherwise the idle bank of the block. This covers a closing board that
-  was refused an arm (its idle bank holds the new set that the frames
-  carry) and a position 0 that missed one (the closing board's idle bank
-  still holds the old set that the frames keep). The block is correctly
-  scaled, and only the closing board's paths are missing, as its clear
-  contributor bit shows.
-- When neither number matches, the grid of the sums is unknown. The
+- Otherwise the other bank of the block, the idle bank at its issue. This
+  covers a closing board that was refused an arm (its idle bank holds the new
+  set that the frames carry) and a position 0 that missed one (the closing
+  board's idle bank still holds the old set that the frames keep). The block
+  is correctly scaled, and only the closing board's paths are missing, as its
+  clear contributor bit shows.
+- When neither number matches, the scale of the sums is unknown. The
   beamlets of the block are sent as zeros and bit 3 of the packet flags is
   set.
 
-The idle exponents of a slot are latched as they stand when the slot is
-issued, so a write to the idle exponents of the closing board while its
-frames carry the idle number would change the scale of the blocks issued
-after it. Every board therefore keeps a grid hold in the core, which is read
-as ``ARM_STATUS`` bit 2 and refuses ``GRID_EXPONENT`` writes with ``HELD``.
-Configuration clears it, and it is set by:
+Codes are read up to ``2 + 2k`` ticks after the block was issued, so a bank
+must never be written while a frame that uses it can still be requantized.
+Every board therefore keeps a grid hold in the core, which is read as
+``ARM_STATUS`` bit 2 and refuses code writes with ``HELD``. Configuration
+clears it, and it is set by:
 
 - the weight swap, in the core cycle that swaps the banks, one cycle before
   the arm clears;
 - a weight arm refused with ``LATE``;
-- a frame that the closing board requantizes with its idle exponents while
-  the frame's number is still the idle number;
-- a core reset, which also drops a pending arm.
+- a core reset, which also drops a pending arm;
+- at the closing board, a frame decision that takes the other bank while the
+  frame's number is the present idle number.
 
 Only a ``WEIGHT_SET_NUMBER`` write that changes the idle number clears the
-hold, and it does so at the next tick, because the block in issue at the
-write has latched the old number and still latches exponents. A set between
-the write and that tick, or in the same core cycle, keeps the hold. The
-blocks latched from that tick on find no bank at the closing board while
-their frames carry the old number, and are sent as zeros with bit 3 of the
-packet flags set, so a stale number is flagged and never gives a wrong
-scale. The host writes
-``WEIGHT_SET_NUMBER`` before the exponents of a new set, and an exponent
-write in the same block as the number is refused.
+hold, at the 17th tick after the core cycle of the write. A set between the
+write and that tick, or in the same core cycle, keeps the hold. The 17 ticks
+are 2 + 2k + 1 with k = 7, the last position of the largest ring. A block
+issued in the tick interval of the write still carries the old number and is
+requantized in the 16th tick interval after it, so the release comes after
+its last sum. The blocks issued after the write find no bank at the closing
+board while their frames carry the old number, and are sent as zeros with
+bit 3 of the packet flags set, so a stale number is flagged and never gives a
+wrong scale. The host writes ``WEIGHT_SET_NUMBER`` before the codes of a new
+set and waits 17 blocks, or reads ``ARM_STATUS`` until bit 2 clears.
 
-One window remains. The hold is not set when frames start to carry the idle
-number of a board whose hold is clear and which has neither swapped, been
-refused late nor been reset since: a board never armed since configuration
-or since its last new number, one whose arm was withdrawn with ``DISARM``,
-and one refused with ``UNSEATED``. At the closing board the hold then rises
-with its first idle decision, ``2 + 2k`` = 16 ticks after the first such
-block is latched, and an exponent write in that time can change the scale
-of the blocks latched after it.
-
-The latch is addressed by the closing board's own tick count modulo 32,
-never by the block index. Blocks are used at most 16 ticks after they are
-latched, and consecutive ticks always take consecutive rows, whereas an odd
-second of 195,312 blocks (16 modulo 32) would put the last 16 blocks of the
-old set on the rows that the first blocks of the next second write.
+A code write is judged in the same core cycle as the events that set the
+hold, and one that meets an event in that cycle is refused with ``HELD``.
+A write judged earlier is in the memory before the decided frame reads its
+first code, which comes at least four core cycles after the decision. Every
+frame of one weight set therefore sees one code, on every board: a write to
+the idle bank of a closing board that was never armed since configuration
+or its last new number, or whose arm was withdrawn with ``DISARM`` or
+refused with ``UNSEATED``, either reaches the bank before its first idle
+decision, and every frame of that set uses it, or is refused. Release 1.1
+latched the exponents at issue and left a window of 16 ticks here, in which
+a write changed the scale of the blocks latched after it. No code is latched
+now, so that window is closed.
 
 Requantizer and statistics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The requantizer drops ``REQUANT_SHIFT + e`` bits (0 to 18), so an output
-LSB is 2^(``REQUANT_SHIFT`` - 2) LSB for every beamlet. A beamlet whose
-beam weights are smaller by 2^e passes the 40 dB tone at a shift of
-12 - e.
-
 Beamlet power sums the squares of the sums as the board sent them, in grid
-units squared, and the host divides it by 4^e. The exponent ``e`` is that of
-the weight set carried by the frames of the bank's second, which the host
-keeps itself. ``GRID_EXPONENT_ACTIVE`` is no guide, because it shows the
-next second's exponents from the first block of that second on, while the
-bank is read out during that second. A word can mix grids when the frames
-of one second carry two weight sets, for example on a board that forwards a
-foreign set and then loses its ring input, so that its own partials on its
-own grid follow the forwarded sums. Such a second has disturbed or partial
-contributor masks in its packets. Subband power and
-the correlator take samples, not sums, and are unaffected.
+units squared. The host converts a word to LSB^2 by multiplying it with
+U^2 / 2^(2e + 18), with the code of the word's polarization in the weight set
+carried by the frames of the bank's second, which ``BEAMLET_POWER_SETS``
+names (``bfmodel.stats.beamlet_power_lsb``). The ``_ACTIVE`` code registers
+are no guide, because they show the next second's codes from the first block
+of that second on, while the bank is read out during that second. A word can
+mix codes when the frames of one second carry two weight sets, for example
+on a board that forwards a foreign set and then loses its ring input, so
+that its own partials with its own codes follow the forwarded sums. Such a
+second has disturbed or partial contributor masks in its packets. Subband
+power and the correlator take samples, not sums, and are unaffected.
 
 Alternatives
 ~~~~~~~~~~~~
 
 - A 21-bit sum needs 775 of the 768 ring word slots of a block.
-- The exponent applied in the lanes (rounding with s = 13 - e on unscaled
-  weights) gives the same partial sums when the beam weights are multiples of
-  2^-15. It puts the exponent into every lane and makes the loader compare
-  the 12 weights of a slot at each exponent write, and the weights keep a
-  step of 2^-15 instead of 2^-(15 + e).
-- Beamlet power in a fixed unit of (2^-5 LSB)^2, shifted by 2 (3 - e) before
-  it is added, would not need the exponent at readout, but it widens the
-  accumulator from 57 to 63 bits and changes every word at e = 0.
+- A power-of-two exponent alone, the grid of release 1.1, leaves the largest
+  weight word anywhere between half and full scale. A beamlet carried by one
+  path then reaches +2.77 dB at 4 LSB rms, and equal weights below
+  abs(w) = 0.0128 miss (+2.11 dB at 0.01), because the exponent stopped at 3.
+- The scale applied in the lanes would put a multiplier into all six lanes of
+  every board, where the requantizer needs one a component on the closing
+  board.
+- One code for both polarizations of a slot misses whenever the largest
+  weights of X and Y differ by more than a factor of 1.40, because the smaller
+  polarization then rounds on the other's grid.
+- Latching the codes of both banks per block, as release 1.1 latched its
+  exponents, would take 22 bits a slot for 32 ticks (11 more DP16KD in the
+  composer). The stored physical bank and the 17-tick release need none.
 
 Filterbank link
 ---------------
@@ -806,10 +954,24 @@ the correlator and the power statistics tag every word with the epoch and the
 second modulo 4. A product whose tag differs from the word's tag writes
 instead of adding.
 
-Stale data can only be added if the epoch advanced by a multiple of 16 while
-the word's bank went unwritten, which needs 16 jumps or core resets with no
-second of that bank's parity processed between them. This limit is listed in
-the review table.
+The epoch wraps after 16 changes, so a tag alone could match a word left from
+16 epochs earlier. Each bank (second parity) is therefore marked at
+configuration and whenever the epoch changes. The first seated tick of a
+block whose second has a marked bank's parity makes that block a restart
+block and clears the mark. Every product, power term and count of a restart
+block writes instead of adding, whatever the stored tag. Every word of a
+bank takes one product of every block of its parity, so after the restart
+block no word holds data from before the epoch change. A tag compare
+therefore never decides across a wrapped epoch, even after any number of
+core resets or jumps without a write. Products of older blocks that are
+still in the pipeline after a jump carry no restart and add as before, so the
+second before a jump keeps every block it had.
+
+A restart block whose products are not issued, because its frame is not
+composed (the board is not seated when the frame is due, 2 + 2k ticks after
+the tick), leaves the words it would have written with their old tags. Those
+differ from the next products' tags unless the epoch has moved by a multiple
+of 16 since the words were written.
 
 Input states, loss and rejoin
 -----------------------------
@@ -1062,7 +1224,7 @@ switches at block ``(S, 0)``. The arm rules are in the interface document.
 The swap happens at the first tick whose second is ``S`` or later, so a board
 that misses block ``(S, 0)`` still swaps. The weight-set number (8 bits) and
 select-set number (8 bits) are written by the host with the idle bank and
-become active with it, as are the grid exponents of the weight bank. A board whose active
+become active with it, as are the scale codes of the weight bank. A board whose active
 weight-set number differs from the frame's adds nothing and is missing from
 the contributor mask. A group whose select-set number differs from the
 receiving board's select-set number for the same block is not used.
@@ -1074,9 +1236,9 @@ Six lanes, one an antenna, each hold two paths. In issue cycle ``c`` (0 to
 383) of a block, lane ``a`` multiplies sample ``x`` of path ``2a + pol`` at
 slot ``b`` by weight word ``w(path, b)`` of the active bank, with ``b = c >> 1``
 and ``pol = c & 1``. An adder tree per polarization sums the six products
-exactly, rounds once (s = 13) and writes the 18-bit local partial, on the
-grid of the slot. A path of a link that is not valid for the block enters as
-zero. The lanes do not use the grid exponent.
+exactly, rounds once (s = 13) and writes the 18-bit local partial, in the
+grid units of the slot and polarization. A path of a link that is not valid
+for the block enters as zero. The lanes do not use the scale code.
 
 Correlator
 ----------
@@ -1211,8 +1373,8 @@ Requantizer and beamlet packets
 -------------------------------
 
 Only position ``N - 1`` sends beamlets. It requantizes the 384 sums of its own
-outgoing frame with the grid exponents latched for the same block (see
-"Rounding and saturation" and "Weight switch"). Port 0 carries beamlets 0 to
+outgoing frame with the codes of the physical bank stored with the same block
+(see "Partial-sum scale", "Requantizer" and "Weight switch"). Port 0 carries beamlets 0 to
 95 and port 1 beamlets 96 to 191. A packet holds the blocks of one second
 whose block index ``b`` satisfies ``floor(b / 3)`` equal. It holds 3 blocks,
 except the last packet of a second, which holds the remaining blocks (one in
@@ -1311,12 +1473,12 @@ recorded in ``runs/``.
    * - Ring adder and transmitter
      - 1
      - 1,500
-     - 2 + 2
+     - 2
      - 0
    * - Beamformer lane and local partial delay buffer
      - 6
      - 8,400
-     - 12 + 16 + 1
+     - 12 + 16
      - 24
    * - Correlator cell
      - 12
@@ -1338,31 +1500,31 @@ recorded in ``runs/``.
      - 2,500
      - 0
      - 0
-   * - Gigabit port with UDP framing
+   * - Gigabit port with UDP framing, requantizer
      - 3
-     - 7,500
+     - 7,800
      - 12
-     - 0
-   * - Control, timebase, register bus, flash
+     - 2
+   * - Control, timebase, register bus, flash, scale codes
      - 1
      - 2,500
-     - 4
+     - 4 + 4
      - 0
    * - Total (device: 83,640 LUTs, 208 EBR, 156 multipliers)
      -
-     - 52,500
-     - 151
-     - 88
+     - 52,800
+     - 152
+     - 90
 
 The delay buffer takes 16 EBRs as 2,048 x 9 slices rather than 13 as
 512 x 36, because a 13-way select behind the 5.05 ns EBR clock-to-output of
 speed 7 reached only 112.6 MHz. Unselected slices clear their outputs through
 the output reset, so the select is one LUT.
 
-The grid exponents add three EBRs. The beamformer keeps both banks in a
-512 x 2 memory read by the core (its read-back copy is in LUT RAM), and the
-composer latches both banks for 32 ticks in 8,192 x 4 bits, two 8,192 x 2
-tiles.
+The scale codes take four EBRs in the core, exponents and mantissas of each
+polarization in memories of their own (512 x 4 and 512 x 7, both banks), read
+by the closing board's requantizer and by the host. The requantizer adds two
+MULT18X18D, one a component.
 
 The overflow and DC-offset counts hold 12 x (26 + 2 x 30) + 2 x 18 bits a
 bank with the DC slot and the weight-set numbers, about 2,200 flip-flops for

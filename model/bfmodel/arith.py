@@ -42,8 +42,9 @@ def requantize(s_i, s_q, shift, exponent=0):
     return sat(rounded_i, OUT_LIMIT), sat(rounded_q, OUT_LIMIT), int(clipped.sum())
 
 
+# The product of a sum and its mantissa is exact in 28 bits, so a total shift of 28 or more gives 0.
 def requantize_fine(s_i, s_q, shift, exponent, mantissa):
-    """Sums on a fine scale of 2^(e + 7) / U, undone by one multiply and one rounding."""
+    """Sums on a scale of 2^(e + 7) / U, undone by one multiply and one rounding."""
     s_i = np.asarray(s_i, np.int64)
     mantissa = np.broadcast_to(np.asarray(mantissa, np.int64), s_i.shape)
     product_i = s_i * mantissa

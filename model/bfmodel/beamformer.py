@@ -126,3 +126,34 @@ def to_fine_scale(weight_i, weight_q, exponent, mantissa):
     if not legal_words(scaled_i, scaled_q).all():
         raise ValueError("a weight word scaled by its slot's fine scale is not legal")
     return scaled_i, scaled_q
+
+
+# CODES PER POLARIZATION
+# Codes of a bank are kept as 192 x 2 arrays (slot, polarization), which ravel into sum order 2 b + p.
+
+def bank_codes(value):
+    """Codes of a bank from one value, one value per slot or one per slot and polarization."""
+    value = np.asarray(value, np.int64)
+    if value.shape == (192,):
+        value = value[:, None]
+    return np.broadcast_to(value, (192, 2)).copy()
+
+
+def path_codes(code):
+    """A code per slot and polarization spread onto the 12 paths of a board (path 2a + pol)."""
+    return np.tile(np.asarray(code, np.int64).T, (6, 1))
+
+
+def polarization_scale(weight_i, weight_q):
+    """Largest legal scale of each slot and polarization over the station's words (..., 12 paths, 192 slots)."""
+    weight_i = np.asarray(weight_i, np.int64)
+    weight_q = np.asarray(weight_q, np.int64)
+    codes = [fine_scale(weight_i[..., pol::2, :], weight_q[..., pol::2, :]) for pol in (0, 1)]
+    exponent = np.stack([codes[0][0], codes[1][0]], axis=1)
+    mantissa = np.stack([codes[0][1], codes[1][1]], axis=1)
+    return exponent, mantissa
+
+
+def to_polarization_scale(weight_i, weight_q, exponent, mantissa):
+    """Words of one board (12 x 192) scaled by the code of each path's slot and polarization."""
+    return to_fine_scale(weight_i, weight_q, path_codes(exponent), path_codes(mantissa))

@@ -1,7 +1,7 @@
 import numpy as np
 
-from .arith import ring_add, requantize, requantize_fine, to_signed
-from .beamformer import GRID_LIMIT, MANTISSA_HIGH, MANTISSA_LOW, SCALE_LIMIT, local_partial
+from .arith import ring_add, requantize_fine, to_signed
+from .beamformer import MANTISSA_LOW, bank_codes, local_partial
 from .correlator import Correlator
 from .frames import GROUPS, SUBBANDS, fb_frame_accepted, pack_ring_frame, unpack_fb_frame
 from .packets import Packetizer
@@ -32,9 +32,13 @@ OUTPUT_ENABLE = 0x0049
 WEIGHT = 0x1000
 GRID_EXPONENT = 0x1C00
 GRID_MANTISSA = 0x1D00
+GRID_EXPONENT_POL = 0x2000
+GRID_MANTISSA_POL = 0x2200
 WEIGHT_ACTIVE = 0x4000
 GRID_EXPONENT_ACTIVE = 0x4C00
 GRID_MANTISSA_ACTIVE = 0x4D00
+GRID_EXPONENT_POL_ACTIVE = 0x6000
+GRID_MANTISSA_POL_ACTIVE = 0x6200
 VALID_COUNT = 0x10000
 CORRELATION = 0x20000
 SUBBAND_POWER = 0x40000
@@ -48,20 +52,33 @@ STATS_BANK = 0x40
 
 STATUS = {"OK": 0, "BAD_SESSION": 1, "BAD_REQUEST": 2, "BAD_ADDRESS": 3, "READ_ONLY": 4, "ARMED": 5,
           "LATE": 6, "BUSY": 7, "RANGE": 8, "IN_RESET": 9, "UNSEATED": 10, "HELD": 11}
-READ_ONLY_ADDRESSES = ({TIME_SECOND, TIME_BLOCK, EPOCH, INPUT_STATE, CRC_ERRORS, CRC_ERRORS + 1, CRC_ERRORS + 2,
-                        ARM_STATUS, ARMED_SECOND, ARMED_SECOND + 1, CORR_COMPLETE, CORR_FLAGS}
-                       | {WEIGHT_ACTIVE + 256 * path + slot for path in range(12) for slot in range(192)}
-                       | {GRID_EXPONENT_ACTIVE + slot for slot in range(192)}
-                       | {PATH_STATS + STATS_BANK * bank + 4 * path + w
-                          for bank in range(2) for path in range(12) for w in range(3)}
-                       | {base + STATS_BANK * bank for bank in range(2)
-                          for base in (STATS_DC_SLOT, BLOCKS_SUMMED_A, BLOCKS_SUMMED_B, BEAMLET_POWER_SETS)})
+# IMAGE_ID, BUILD_ID, BOARD_ID, PPS_CYCLES, RESET_STATUS, PACKET_DROPS and FLASH_STATUS are not modelled,
+# but a write to them is still refused as to every other read-only register.
+UNMODELLED_READ_ONLY = {0x0000, 0x0001, 0x0003, 0x0013, 0x0019, 0x001A, 0x0062}
+
+# Code pages: field, polarization (None for a write of both, a read of X) and the active copy.
+CODE_PAGES = {GRID_EXPONENT: ("exponent", None, False), GRID_MANTISSA: ("mantissa", None, False),
+              GRID_EXPONENT_ACTIVE: ("exponent", None, True), GRID_MANTISSA_ACTIVE: ("mantissa", None, True)}
+CODE_PAGES.update({base + 256 * pol: (field, pol, active)
+                   for base, field, active in ((GRID_EXPONENT_POL, "exponent", False),
+                                               (GRID_MANTISSA_POL, "mantissa", False),
+                                               (GRID_EXPONENT_POL_ACTIVE, "exponent", True),
+                                               (GRID_MANTISSA_POL_ACTIVE, "mantissa", True))
+                   for pol in (0, 1)})
 ARM_LEAD = 64
+HOLD_RELEASE_TICKS = 17                  # 2 + 2k + 1 with k = 7, after a new idle weight-set number
 KINDS = ("weights", "select")
 COUNTER_LIMIT = 0xFFFFFFFF
 RUN_LIMIT = 63
 
 DOWN, EXCLUDED, CANDIDATE, USED = 0, 1, 2, 3
+
+
+def code_register(address):
+    """Field, polarization, active flag and slot of a code register, or None."""
+    entry = CODE_PAGES.get(address & ~0xFF)
+    slot = address & 0xFF
+    return None if entry is None or slot > 191 else entry + (slot,)
 
 
 # TIMESTAMPS
@@ -148,7 +165,10 @@ class InputState:
 # BOARD
 
 class Board:
-    def __init__(self, position, size, timeline, requant_shift=3, epoch=1, input_state=USED, fine_scale=False):
+    # The 2-bit grid is a choice of codes now (U = 128, e <= 3), so fine_scale stays only for older callers.
+    def __init__(self, position, size, timeline, requant_shift=3, epoch=1, input_state=USED, fine_scale=True):
+        if not fine_scale:
+            raise ValueError("every board has the fine scale, and the grid is the codes U = 128, e <= 3")
         self.position = position
         self.size = size
         self.timeline = timeline
@@ -160,15 +180,15 @@ class Board:
         self.weight_i = np.zeros((2, 12, 192), np.int64)
         self.weight_q = np.zeros((2, 12, 192), np.int64)
         self.weight_number = [0, 0]
-        self.exponent = np.zeros((2, 192), np.int64)
-        self.fine_scale = fine_scale
-        self.mantissa = np.full((2, 192), MANTISSA_LOW, np.int64)
+        self.exponent = np.zeros((2, 192, 2), np.int64)          # bank, slot, polarization
+        self.mantissa = np.full((2, 192, 2), MANTISSA_LOW, np.int64)
         self.select_slots = [[0, 1, 2, 3], [0, 1, 2, 3]]
         self.select_number = [0, 0]
         self.active = {"weights": 0, "select": 0}
         self.armed = {"weights": None, "select": None}
         self.grid_hold = False
-        self.hold_clear_pending = False
+        self.hold_release = 0                                       # ticks to go
+        self.marked = [True, True]                                  # banks to restart, by second parity
 
         self.links = [InputState(input_state), InputState(input_state)]
         self.ring_input = InputState(input_state)
@@ -227,9 +247,10 @@ class Board:
             if self.armed[kind] is not None:
                 return "ARMED"
             numbers = self.weight_number if kind == "weights" else self.select_number
-            # The block in issue keeps the old number, so the hold ends at the next tick.
+            # The closing board reads the codes of a block up to 2 + 2k ticks after its issue, and the
+            # block in issue at the write still carries the old number.
             if kind == "weights" and numbers[self.idle[kind]] != data & 0xFF:
-                self.hold_clear_pending = True
+                self.hold_release = HOLD_RELEASE_TICKS
             numbers[self.idle[kind]] = data & 0xFF
         elif address == SELECT_SLOTS:
             if self.armed["select"] is not None:
@@ -244,22 +265,8 @@ class Board:
             for bit, kind in enumerate(KINDS):
                 if (data >> bit) & 1:
                     self.armed[kind] = None
-        elif GRID_EXPONENT <= address < GRID_EXPONENT + 192:
-            if self.armed["weights"] is not None:
-                return "ARMED"
-            if self.grid_hold:
-                return "HELD"
-            if data > (SCALE_LIMIT if self.fine_scale else GRID_LIMIT):
-                return "RANGE"
-            self.exponent[self.idle["weights"], address - GRID_EXPONENT] = data
-        elif self.fine_scale and GRID_MANTISSA <= address < GRID_MANTISSA + 192:
-            if self.armed["weights"] is not None:
-                return "ARMED"
-            if not MANTISSA_LOW <= data <= MANTISSA_HIGH:
-                return "RANGE"
-            self.mantissa[self.idle["weights"], address - GRID_MANTISSA] = data
-        elif self.fine_scale and GRID_MANTISSA_ACTIVE <= address < GRID_MANTISSA_ACTIVE + 192:
-            return "READ_ONLY"
+        elif code_register(address) is not None:
+            return self._write_code(data, *code_register(address))
         elif WEIGHT <= address < WEIGHT + 12 * 256:
             path, slot = (address - WEIGHT) >> 8, address & 0xFF
             if slot > 191:
@@ -271,10 +278,24 @@ class Board:
                 return "RANGE"
             self.weight_i[self.idle["weights"], path, slot] = weight_i
             self.weight_q[self.idle["weights"], path, slot] = weight_q
-        elif address in READ_ONLY_ADDRESSES:
+        elif address in UNMODELLED_READ_ONLY or self._read(address) is not None:
             return "READ_ONLY"
         else:
             return "BAD_ADDRESS"
+        return "OK"
+
+    def _write_code(self, data, field, pol, active, slot):
+        if active:
+            return "READ_ONLY"
+        if self.armed["weights"] is not None:
+            return "ARMED"
+        if self.grid_hold:
+            return "HELD"
+        legal = data < 16 if field == "exponent" else MANTISSA_LOW <= data < 2 * MANTISSA_LOW
+        if not legal:
+            return "RANGE"
+        memory = self.exponent if field == "exponent" else self.mantissa
+        memory[self.idle["weights"], slot, [0, 1] if pol is None else [pol]] = data
         return "OK"
 
     def arm(self, kind, second):
@@ -290,6 +311,12 @@ class Board:
         return "OK"
 
     def read(self, address):
+        value = self._read(address)
+        if value is None:
+            raise KeyError(f"no readable register at {address:#x}")
+        return value
+
+    def _read(self, address):
         if address == RING_CONFIG:
             return self.position | ((self.size - 1) << 4) | (int(self.mode200) << 8)
         if address == REQUANT_SHIFT:
@@ -329,12 +356,11 @@ class Board:
             return self.correlator.flags()
         if address == DC_SLOT:
             return self.dc_slot
-        for base, bank in ((GRID_EXPONENT, self.idle["weights"]), (GRID_EXPONENT_ACTIVE, self.active["weights"])):
-            if base <= address < base + 192:
-                return int(self.exponent[bank, address - base])
-        for base, bank in ((GRID_MANTISSA, self.idle["weights"]), (GRID_MANTISSA_ACTIVE, self.active["weights"])):
-            if self.fine_scale and base <= address < base + 192:
-                return int(self.mantissa[bank, address - base])
+        code = code_register(address)
+        if code is not None:
+            field, pol, active, slot = code
+            memory = self.exponent if field == "exponent" else self.mantissa
+            return int(memory[self.active["weights"] if active else self.idle["weights"], slot, pol or 0])
         for base, bank in ((WEIGHT, self.idle["weights"]), (WEIGHT_ACTIVE, self.active["weights"])):
             if base <= address < base + 12 * 256 and (address & 0xFF) < 192:
                 path, slot = (address - base) >> 8, address & 0xFF
@@ -366,7 +392,7 @@ class Board:
                 return int(self.counts.blocks[bank, word - (BLOCKS_SUMMED_A - PATH_STATS)])
             if word == BEAMLET_POWER_SETS - PATH_STATS:
                 return self.beamlet.sets[bank]
-        raise KeyError(f"no readable register at {address:#x}")
+        return None
 
     # The model has no core reset of its own, so a testbench that resets the
     # core calls this at the last tick before the reset and emulates the rest.
@@ -381,16 +407,23 @@ class Board:
 
     def _hold(self):
         self.grid_hold = True
-        self.hold_clear_pending = False
+        self.hold_release = 0
+
+    # Every epoch change marks both banks, and the next seated tick of each parity restarts its bank.
+    # A testbench that emulates a core reset calls this at the release.
+    def new_epoch(self):
+        self.epoch += 1
+        self.marked = [True, True]
 
     def load_active(self, weight_i, weight_q, number=0, slots=None, select_number=0, exponent=0,
                     mantissa=MANTISSA_LOW):
-        """Put a bank straight into the active side, for tests that need no arm."""
+        """Put a bank straight into the active side, for tests that need no arm. Codes are given as one
+        value, one per slot or 192 x 2 (slot, polarization)."""
         bank = self.active["weights"]
         self.weight_i[bank] = weight_i
         self.weight_q[bank] = weight_q
-        self.exponent[bank] = exponent
-        self.mantissa[bank] = mantissa
+        self.exponent[bank] = bank_codes(exponent)
+        self.mantissa[bank] = bank_codes(mantissa)
         self.weight_number[bank] = number
         if slots is not None:
             self.select_slots[self.active["select"]] = list(slots)
@@ -414,8 +447,10 @@ class Board:
         second, block = self.timeline.timestamp(label)
         if block == 0:
             self.dc_slot_latched = self.dc_slot
-        if self.hold_clear_pending:
-            self.grid_hold = self.hold_clear_pending = False
+        if self.hold_release:
+            self.hold_release -= 1
+            if not self.hold_release:
+                self.grid_hold = False
         for kind_name in KINDS:
             if self.armed[kind_name] is not None and second >= self.armed[kind_name]:
                 self.active[kind_name] ^= 1
@@ -426,7 +461,7 @@ class Board:
         # A jump starts a new epoch and disturbs the second it leaves and
         # the one it lands in, from the jump onward.
         if kind == "jump":
-            self.epoch += 1
+            self.new_epoch()
             old_second = self.timeline.timestamp(previous)[0]
             self.disturbed.update((old_second, second))
             self.jump_second = second
@@ -447,21 +482,23 @@ class Board:
         self.ring_history = kind in ("frames", "free") and run_before >= self._ring_back()
         self.free_running = kind == "free"
 
+        restart = self.marked[second & 1]
+        self.marked[second & 1] = False
+
+        # The block keeps its physical bank, whose codes the closing board reads when it requantizes.
         x_i, x_q, valid = self._inputs(second, block, fb, link_valid, frames, kind)
         bank = self.active["weights"]
         local_i, local_q = local_partial(x_i, x_q, self.weight_i[bank], self.weight_q[bank], valid)
-        self.partials[tick] = {"sums_i": local_i, "sums_q": local_q, "weight_set": self.weight_number[bank],
-                               "exponent": self.exponent[bank].copy(), "idle_weight_set": self.weight_number[bank ^ 1],
-                               "idle_exponent": self.exponent[bank ^ 1].copy(), "links": valid,
-                               "mantissa": self.mantissa[bank].copy(), "idle_mantissa": self.mantissa[bank ^ 1].copy(),
-                               "disturbed": bool(disturbed), "label": label}
+        self.partials[tick] = {"sums_i": local_i, "sums_q": local_q, "bank": bank,
+                               "weight_set": self.weight_number[bank], "idle_weight_set": self.weight_number[bank ^ 1],
+                               "links": valid, "disturbed": bool(disturbed), "label": label}
         select = self.active["select"]
         slots = self.select_slots[select]
-        self.store[tick] = {"second": second, "block": block, "epoch": self.epoch, "links": valid,
-                            "select_set": self.select_number[select], "label": label,
+        self.store[tick] = {"second": second, "block": block, "epoch": self.epoch, "restart": restart,
+                            "links": valid, "select_set": self.select_number[select], "label": label,
                             "samples_i": x_i[:, slots].T.copy(), "samples_q": x_q[:, slots].T.copy()}
-        self.subband.add_block(second, self.epoch, x_i, x_q)
-        self.counts.add_block(second, self.epoch, x_i, x_q, self.dc_slot_latched, valid)
+        self.subband.add_block(second, self.epoch, x_i, x_q, restart)
+        self.counts.add_block(second, self.epoch, x_i, x_q, self.dc_slot_latched, valid, restart)
 
         frame = self._send(tick - 2 - 2 * self.position, upstream)
 
@@ -599,32 +636,29 @@ class Board:
         frame = dict(header, tick=T, sums_i=sums_i, sums_q=sums_q, groups=groups,
                      words=pack_ring_frame(header, sums_i, sums_q, groups), packets=[])
 
-        # grid of the sums: own set of the block, else the idle bank of the block, else unknown
+        # code bank of the sums: the block's own bank, else its other bank, else unknown
         if partial["weight_set"] == weight_set:
-            frame["exponent"], frame["grid_lost"] = partial["exponent"], False
-            frame["mantissa"] = partial["mantissa"]
+            code_bank = partial["bank"]
         elif partial["idle_weight_set"] == weight_set:
-            frame["exponent"], frame["grid_lost"] = partial["idle_exponent"], False
-            frame["mantissa"] = partial["idle_mantissa"]
-            # Only frames on the present idle number can take a written exponent.
+            code_bank = partial["bank"] ^ 1
+            # Only frames on the present idle number read codes that a host may still write.
             if k == size - 1 and weight_set == self.weight_number[self.idle["weights"]]:
                 self._hold()
         else:
-            frame["exponent"], frame["grid_lost"] = partial["exponent"], True
-            frame["mantissa"] = partial["mantissa"]
+            code_bank = None
+        frame["code_bank"], frame["grid_lost"] = code_bank, code_bank is None
 
         self._issue(T, block_index, own, upstream if up_valid else None)
-        self.beamlet.add_block(own["second"], own["epoch"], sums_i, sums_q, weight_set)
+        self.beamlet.add_block(own["second"], own["epoch"], sums_i, sums_q, weight_set, own["restart"])
         if k == size - 1:
-            if frame["grid_lost"]:
+            # The codes are read as the sums are requantized, never latched at issue.
+            if code_bank is None:
                 out_i, out_q = np.zeros(384, np.int64), np.zeros(384, np.int64)
-            elif self.fine_scale:
-                out_i, out_q, clipped = requantize_fine(sums_i, sums_q, self.requant_shift,
-                                                        np.repeat(frame["exponent"], 2),
-                                                        np.repeat(frame["mantissa"], 2))
             else:
-                out_i, out_q, clipped = requantize(sums_i, sums_q, self.requant_shift,
-                                                   np.repeat(frame["exponent"], 2))
+                frame["code_exponent"] = self.exponent[code_bank].ravel().copy()
+                frame["code_mantissa"] = self.mantissa[code_bank].ravel().copy()
+                out_i, out_q, clipped = requantize_fine(sums_i, sums_q, self.requant_shift,
+                                                        frame["code_exponent"], frame["code_mantissa"])
                 self.clipped += clipped
             frame["out_i"], frame["out_q"] = out_i, out_q
             if self.output_enable:
@@ -637,7 +671,8 @@ class Board:
     def _issue(self, T, block_index, own, upstream):
         k, size = self.position, self.size
         self.correlator.issue_group(k, own["second"], own["epoch"], own["samples_i"], own["samples_q"],
-                                    own["links"], own["samples_i"], own["samples_q"], own["links"], True)
+                                    own["links"], own["samples_i"], own["samples_q"], own["links"], True,
+                                    own["restart"])
         zeros = np.zeros((SUBBANDS, 12), np.int64)
         for g in range(GROUPS):
             if g > size - 2:
@@ -651,11 +686,13 @@ class Board:
                     and group["source"] == source and mine is not None
                     and group["select_set"] == mine["select_set"])
             if mine is None:
-                mine = {"epoch": self.epoch, "samples_i": zeros, "samples_q": zeros, "links": (False, False)}
+                mine = {"epoch": self.epoch, "restart": False, "samples_i": zeros, "samples_q": zeros,
+                        "links": (False, False)}
             source_links = (group["link_a"], group["link_b"]) if used else (False, False)
             self.correlator.issue_group(
                 source, stamp[0], mine["epoch"], mine["samples_i"], mine["samples_q"], mine["links"],
-                group["samples_i"] if used else zeros, group["samples_q"] if used else zeros, source_links, used)
+                group["samples_i"] if used else zeros, group["samples_q"] if used else zeros, source_links, used,
+                mine["restart"])
 
     # A second completes 4N ticks after the first tick of the next one. It
     # is reported only when it was entered at block 0, and is disturbed

@@ -22,7 +22,8 @@ class Correlator:
         self.complete_disturbed = False
         self.complete_valid = False
 
-    def issue_group(self, source, second, epoch, own_i, own_q, own_valid, src_i, src_q, src_valid, used):
+    def issue_group(self, source, second, epoch, own_i, own_q, own_valid, src_i, src_q, src_valid, used,
+                    restart=False):
         bank = second & 1
         tag = make_tag(epoch, second)
         columns = slice(CELLS * source, CELLS * source + CELLS)
@@ -38,14 +39,14 @@ class Correlator:
         real = (own_i * src_i + own_q * src_q) * valid
         imag = (own_q * src_i - own_i * src_q) * valid
 
-        fresh = (self.tag[bank, :, columns] != tag)[:, :, None]
+        fresh = ((self.tag[bank, :, columns] != tag) | restart)[:, :, None]
         self.real[bank, :, columns, :] = np.where(fresh, real, self.real[bank, :, columns, :] + real)
         self.imag[bank, :, columns, :] = np.where(fresh, imag, self.imag[bank, :, columns, :] + imag)
         self.tag[bank, :, columns] = tag
 
         # valid-block counts by source half h and own half l
         counted = (used & src_valid[:, None] & own_valid[None, :]).astype(np.int64)
-        fresh = self.count_tag[bank, source] != tag
+        fresh = (self.count_tag[bank, source] != tag) | restart
         self.count[bank, source] = np.where(fresh, counted, (self.count[bank, source] + counted) & COUNT_MASK)
         self.count_tag[bank, source] = tag
         self.history.written(second, epoch)

@@ -74,6 +74,18 @@ def write_outputs(run, outdir):
             lines.append(f"W {address:08X} {data & 0xFFFFFFFF:08X}" + ("" if status == "OK" else f" {status}"))
         _write(os.path.join(outdir, f"config_b{k}.txt"), lines)
 
+    for k, reads in run.reads.items():
+        if not reads:
+            continue
+        lines = []
+        current = None
+        for stamp, address, value in reads:
+            if stamp != current:
+                current = stamp
+                lines.append(f"@ {stamp[0]} {stamp[1]}")
+            lines.append(f"R {address:08X} {value:08X}")
+        _write(os.path.join(outdir, f"reads_b{k}.txt"), lines)
+
     lines = [f"R {k} {second} {block} {fault['kind']}" for k, (second, block), fault in run.ring_faults]
     _write(os.path.join(outdir, "faults.txt"), lines)
 

@@ -8,7 +8,7 @@ CORRUPT_BIT = 0
 
 class Ring:
     def __init__(self, size, timeline, positions=None, requant_shift=3, epoch=1, input_state=USED, slips=None,
-                 fine_scale=False):
+                 fine_scale=True):
         self.size = size
         self.timeline = timeline
         positions = range(size) if positions is None else positions

@@ -38,11 +38,12 @@ class TaggedAccumulator:
         self.tag = np.zeros((2,) + shape, np.int64)
         self.history = BankHistory()
 
-    def add(self, second, epoch, value, index=Ellipsis):
+    # A block that restarts its bank writes every word it reaches, whatever the stored tag.
+    def add(self, second, epoch, value, index=Ellipsis, restart=False):
         bank = second & 1
         tag = make_tag(epoch, second)
         current = self.value[bank][index]
-        fresh = self.tag[bank][index] != tag
+        fresh = (self.tag[bank][index] != tag) | restart
         self.value[bank][index] = np.where(fresh, value, current + value)
         self.tag[bank][index] = tag
         self.history.written(second, epoch)
@@ -57,10 +58,10 @@ class SubbandPower(TaggedAccumulator):
     def __init__(self):
         super().__init__((12, 192))
 
-    def add_block(self, second, epoch, x_i, x_q):
+    def add_block(self, second, epoch, x_i, x_q, restart=False):
         x_i = np.asarray(x_i, np.int64)
         x_q = np.asarray(x_q, np.int64)
-        self.add(second, epoch, x_i * x_i + x_q * x_q)
+        self.add(second, epoch, x_i * x_i + x_q * x_q, restart=restart)
 
 
 class BeamletPower(TaggedAccumulator):
@@ -69,21 +70,21 @@ class BeamletPower(TaggedAccumulator):
         self.sets = [NO_FRAME, NO_FRAME]
         self.sets_tag = [-1, -1]
 
-    def add_block(self, second, epoch, s_i, s_q, weight_set=None):
+    def add_block(self, second, epoch, s_i, s_q, weight_set=None, restart=False):
         s_i = np.asarray(s_i, np.int64)
         s_q = np.asarray(s_q, np.int64)
-        self.add(second, epoch, s_i * s_i + s_q * s_q)
+        self.add(second, epoch, s_i * s_i + s_q * s_q, restart=restart)
         if weight_set is not None:
-            self._add_set(second, epoch, weight_set)
+            self._add_set(second, epoch, weight_set, restart)
 
     # Weight-set numbers of the frames summed: [7:0] first, [15:8] last,
     # [16] another number than the first, [17] no frame summed.
-    def _add_set(self, second, epoch, weight_set):
+    def _add_set(self, second, epoch, weight_set, restart=False):
         bank = second & 1
         tag = make_tag(epoch, second)
         number = weight_set & 0xFF
         word = self.sets[bank]
-        if self.sets_tag[bank] != tag or word & NO_FRAME:
+        if restart or self.sets_tag[bank] != tag or word & NO_FRAME:
             self.sets[bank] = number | (number << 8)
         else:
             mixed = bool(word & MIXED_SETS) or number != word & 0xFF
@@ -107,7 +108,7 @@ class PathCounts(TaggedAccumulator):
         self.blocks_tag = np.full(2, -1, np.int64)
         self.slot = [NO_SLOT, NO_SLOT]
 
-    def add_block(self, second, epoch, x_i, x_q, slot, links):
+    def add_block(self, second, epoch, x_i, x_q, slot, links, restart=False):
         x_i = np.asarray(x_i, np.int64)
         x_q = np.asarray(x_q, np.int64)
         counts = np.zeros((12, 3), np.int64)
@@ -115,12 +116,12 @@ class PathCounts(TaggedAccumulator):
         if slot != NO_SLOT:
             counts[:, 1] = x_i[:, slot]
             counts[:, 2] = x_q[:, slot]
-        self.add(second, epoch, counts)
+        self.add(second, epoch, counts, restart=restart)
 
         bank = second & 1
         tag = make_tag(epoch, second)
         valid = np.asarray(links, bool).astype(np.int64)
-        self.blocks[bank] = valid if self.blocks_tag[bank] != tag else self.blocks[bank] + valid
+        self.blocks[bank] = valid if restart or self.blocks_tag[bank] != tag else self.blocks[bank] + valid
         self.blocks_tag[bank] = tag
         self.slot[bank] = slot
 
@@ -142,6 +143,7 @@ class PathCounts(TaggedAccumulator):
         return out
 
 
-# A sum on the fine scale (e, U) counts U / 2^(e + 9) LSB, so a power word counts its square.
+# A sum on the scale (e, U) of its slot and polarization counts U / 2^(e + 9) LSB, so a power word
+# counts its square. Word i = 2 slot + pol takes the code of that polarization.
 def beamlet_power_lsb(value, exponent=0, mantissa=1 << MANTISSA_BITS):
     return Fraction(int(value) * int(mantissa) ** 2, 1 << (2 * (int(exponent) + MANTISSA_BITS + 2)))

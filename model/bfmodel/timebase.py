@@ -67,6 +67,7 @@ class Tick:
     prediction: int            # P of the block in 2^-f cycles, None if not used
     epoch: int
     released: bool             # first tick after a core reset ends
+    restart: bool = False      # first seated tick of its bank since an epoch change
 
 
 class Window:
@@ -106,6 +107,7 @@ class Timebase:
         self.pps_tolerance = pps_tolerance
         self.half_block = self.block_cycles // 2 if self.pair_blocks % 2 else 0
         self.epoch = epoch % EPOCH_MODULUS
+        self.marked = [True, True]             # by second parity, kept across a core reset
 
     # RESET
 
@@ -134,6 +136,7 @@ class Timebase:
 
     def _reset_end(self, cycle):
         self.epoch = (self.epoch + 1) % EPOCH_MODULUS
+        self.marked = [True, True]
         self.resets[-1] = (self.resets[-1][0], cycle)
         self._release(cycle)
 
@@ -255,6 +258,7 @@ class Timebase:
             link, timestamp, counted = self._winner()
             kind = "jump"
             self.epoch = (self.epoch + 1) % EPOCH_MODULUS
+            self.marked = [True, True]
             self.disturbed.update((previous[0], timestamp[0]))
             self.jumps.append((cycle, previous, timestamp, link))
             self.edges.clear()
@@ -270,8 +274,11 @@ class Timebase:
                 self.offset[timestamp[0] & 1] = offset
                 self.offset_log.append((cycle, timestamp[0], offset))
 
+        restart = timestamp is not None and self.marked[timestamp[0] & 1]
+        if timestamp is not None:
+            self.marked[timestamp[0] & 1] = False
         self.ticks.append(Tick(cycle, timestamp, kind, condition, status, first,
-                               prediction, self.epoch, self.released))
+                               prediction, self.epoch, self.released, restart))
         self.released = False
         self.last_tick = cycle
         self.now = cycle

@@ -628,11 +628,11 @@ no weight arm is pending, a write to any of the four code ranges is refused
 with ``HELD``. Code writes are judged in the core, ``ARMED`` first, then
 ``HELD``, then the range check (``RANGE``). ``WEIGHT`` and
 ``WEIGHT_SET_NUMBER`` writes and all reads are not held. The hold is also set
-by a weight arm refused with ``LATE``, by a core reset and, at the closing
-board, by a frame that takes the block's other bank while the frame's number
-is the present idle number. Configuration clears it, and afterwards only a
-``WEIGHT_SET_NUMBER`` write that changes the idle number does, at the 17th
-tick after the write. A write of the same number leaves the hold set, and
+by a weight arm refused with ``LATE``, by a core reset, at the closing
+board by a frame that takes the block's other bank while the frame's number
+is the present idle number, and by a ``WEIGHT_SET_NUMBER`` write that changes
+the idle number. Configuration clears it, and afterwards only such a number
+write does, at the 17th tick after the write. A write of the same number leaves the hold set, and
 any event that sets the hold before the 17th tick cancels the release. The
 host therefore writes the new number first and the codes at least 17 blocks
 later, or reads ``ARM_STATUS`` until bit 2 clears.

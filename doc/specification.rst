@@ -502,15 +502,19 @@ clears it, and it is set by:
 - a weight arm refused with ``LATE``;
 - a core reset, which also drops a pending arm;
 - at the closing board, a frame decision that takes the other bank while the
-  frame's number is the present idle number.
+  frame's number is the present idle number;
+- a ``WEIGHT_SET_NUMBER`` write that changes the idle number.
 
-Only a ``WEIGHT_SET_NUMBER`` write that changes the idle number clears the
-hold, at the 17th tick after the core cycle of the write. A set between the
-write and that tick, or in the same core cycle, keeps the hold. The 17 ticks
-are 2 + 2k + 1 with k = 7, the last position of the largest ring. A block
-issued in the tick interval of the write still carries the old number and is
-requantized in the 16th tick interval after it, so the release comes after
-its last sum. The blocks issued after the write find no bank at the closing
+Only such a number write clears the hold, at the 17th tick after its core
+cycle. Any other set between the write and that tick, or in the same core
+cycle, keeps the hold. The 17 ticks are 2 + 2k + 1 with k = 7, the last
+position of the largest ring. A block issued in the tick interval of the
+write still carries the old number and is requantized in the 16th tick
+interval after it, so the release comes after its last sum. The number write
+sets the hold itself because the blocks issued before it keep the old idle
+number. At a closing board that never swapped, whose hold was clear, frames
+of those blocks still take the idle bank up to 16 ticks after the write, and
+a code written for the new set in that time would scale them unflagged. The blocks issued after the write find no bank at the closing
 board while their frames carry the old number, and are sent as zeros with
 bit 3 of the packet flags set, so a stale number is flagged and never gives a
 wrong scale. The host writes ``WEIGHT_SET_NUMBER`` before the codes of a new
@@ -1299,8 +1303,8 @@ Power statistics
   ``I^2 + Q^2`` of the samples fed to the lanes, a zero sample for an invalid
   link. Two banks by second parity with the same tags as the correlator.
 - Beamlet power: for each of the 384 sums that the board sends, the sum over
-  the second of ``I^2 + Q^2``, in grid units squared ((2^-(2 + e) LSB)^2,
-  quarter LSB squared at e = 0). Two banks, same tags.
+  the second of ``I^2 + Q^2``, in grid units squared ((U / 2^(e + 9) LSB)^2,
+  quarter LSB squared at e = 0 and U = 128). Two banks, same tags.
 
 Both banks complete at the same time as the correlator bank of their second
 and read out the same way.

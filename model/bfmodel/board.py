@@ -248,8 +248,10 @@ class Board:
                 return "ARMED"
             numbers = self.weight_number if kind == "weights" else self.select_number
             # The closing board reads the codes of a block up to 2 + 2k ticks after its issue, and the
-            # block in issue at the write still carries the old number.
+            # blocks issued before the write still carry the old number, so a new number holds the
+            # codes for 17 ticks even on a board that never swapped.
             if kind == "weights" and numbers[self.idle[kind]] != data & 0xFF:
+                self.grid_hold = True
                 self.hold_release = HOLD_RELEASE_TICKS
             numbers[self.idle[kind]] = data & 0xFF
         elif address == SELECT_SLOTS:

@@ -170,9 +170,9 @@ def test_output_scale_does_not_depend_on_the_scale(shift):
 
 # LOADER
 
-def make_board(fine=True):
+def make_board():
     timeline = Timeline(200, (3, 0), (40, 40))
-    return Board(0, 2, timeline, fine_scale=fine), timeline
+    return Board(0, 2, timeline), timeline
 
 
 def test_scale_registers():
@@ -189,16 +189,6 @@ def test_scale_registers():
     assert board.read(GRID_MANTISSA_ACTIVE + 9) == 128
 
 
-def test_scale_registers_without_the_method():
-    board, _ = make_board(False)
-    assert board.write(GRID_EXPONENT + 7, 4) == "RANGE"
-    assert board.write(GRID_EXPONENT + 7, 3) == "OK"
-    assert board.write(GRID_MANTISSA + 7, 200) == "BAD_ADDRESS"
-    assert board.write(GRID_MANTISSA_ACTIVE + 7, 200) == "BAD_ADDRESS"
-    with pytest.raises(KeyError):
-        board.read(GRID_MANTISSA + 7)
-
-
 def test_mantissas_swap_with_the_weights():
     board, timeline = make_board()
     board.write(GRID_EXPONENT + 10, 9)
@@ -211,7 +201,15 @@ def test_mantissas_swap_with_the_weights():
         board.step(tick, zeros, (True, True))
     assert board.read(GRID_MANTISSA_ACTIVE + 10) == 201 and board.read(GRID_EXPONENT_ACTIVE + 10) == 9
     assert board.read(GRID_MANTISSA + 10) == 128
-    assert board.write(GRID_MANTISSA + 11, 130) == "OK"
+
+    # the swap holds mantissas as well, until the 17th tick after a new number
+    assert board.write(GRID_MANTISSA + 11, 130) == "HELD"
+    assert board.write(WEIGHT_SET_NUMBER, 4) == "OK"
+    for tick in range(timeline.first(5) + 1, timeline.first(5) + 17):
+        board.step(tick, zeros, (True, True))
+    assert board.write(GRID_MANTISSA + 11, 130) == "HELD"
+    board.step(timeline.first(5) + 17, zeros, (True, True))
+    assert board.write(GRID_MANTISSA + 11, 130) == "OK" and board.read(GRID_MANTISSA_ACTIVE + 11) == 128
 
 
 # RING
@@ -277,11 +275,10 @@ def switch_ring(late):
     old = (np.full(192, 5), np.full(192, 171))
     new = (np.full(192, 3), np.full(192, 200))
     ring, timeline, stimulus, weights, inputs = fine_ring(old)
-    for k, board in ring.boards.items():
-        board.write(WEIGHT_SET_NUMBER, 2)
-        for slot in range(192):
-            board.write(GRID_EXPONENT + slot, int(new[0][slot]))
-            board.write(GRID_MANTISSA + slot, int(new[1][slot]))
+    for board in ring.boards.values():
+        statuses = {board.write(GRID_EXPONENT + slot, int(new[0][slot])) for slot in range(192)}
+        statuses |= {board.write(GRID_MANTISSA + slot, int(new[1][slot])) for slot in range(192)}
+        assert statuses == {"OK"} and board.write(WEIGHT_SET_NUMBER, 2) == "OK"
     switch = timeline.first(12)
 
     def arm(ring):

@@ -138,9 +138,11 @@ def test_exponent_registers():
     board, _ = make_board()
     assert board.write(GRID_EXPONENT + 7, 3) == "OK"
     assert board.write(GRID_EXPONENT + 191, 2) == "OK"
-    assert board.write(GRID_EXPONENT + 8, 4) == "RANGE"
+    assert board.write(GRID_EXPONENT + 8, 4) == "OK"
+    assert board.write(GRID_EXPONENT + 9, 16) == "RANGE"
     assert board.write(GRID_EXPONENT + 192, 1) == "BAD_ADDRESS"
-    assert board.read(GRID_EXPONENT + 7) == 3 and board.read(GRID_EXPONENT + 8) == 0
+    assert board.read(GRID_EXPONENT + 7) == 3 and board.read(GRID_EXPONENT + 8) == 4
+    assert board.read(GRID_EXPONENT + 9) == 0
     assert board.read(GRID_EXPONENT_ACTIVE + 7) == 0
     assert board.write(GRID_EXPONENT_ACTIVE + 7, 1) == "READ_ONLY"
     assert board.write(GRID_EXPONENT_ACTIVE + 192, 1) == "BAD_ADDRESS"
@@ -170,7 +172,10 @@ def test_exponents_swap_with_the_weights():
     assert board.read(GRID_EXPONENT + 10) == 0 and board.read(GRID_EXPONENT + 11) == 0
     assert board.write(GRID_EXPONENT + 11, 1) == "HELD"
     assert board.write(WEIGHT_SET_NUMBER, 2) == "OK"
-    board.step(timeline.first(5) + 1, zeros, (True, True))
+    for tick in range(timeline.first(5) + 1, timeline.first(5) + 17):
+        board.step(tick, zeros, (True, True))
+    assert board.write(GRID_EXPONENT + 11, 1) == "HELD"
+    board.step(timeline.first(5) + 17, zeros, (True, True))
     assert board.write(GRID_EXPONENT + 11, 1) == "OK"
 
 
@@ -217,10 +222,9 @@ def test_ring_sum_and_beamlets_on_the_grid():
 def test_old_blocks_keep_their_exponent_after_a_switch():
     old, new = np.full(192, 3), np.zeros(192, np.int64)
     ring, timeline, stimulus, weights, inputs = grid_ring(lambda k: old)
-    for k, board in ring.boards.items():
-        board.write(0x0020, 2)
-        for slot in range(192):
-            board.write(GRID_EXPONENT + slot, int(new[slot]))
+    for board in ring.boards.values():
+        assert {board.write(GRID_EXPONENT + slot, int(new[slot])) for slot in range(192)} == {"OK"}
+        assert board.write(WEIGHT_SET_NUMBER, 2) == "OK"
     switch = timeline.first(12)
 
     def arm(ring):
@@ -251,10 +255,9 @@ def switch_ring(late):
     """Switch from grid 3 to grid 0 at second 12, with board late left unarmed."""
     old, new = np.full(192, 3), np.zeros(192, np.int64)
     ring, timeline, stimulus, weights, inputs = grid_ring(lambda k: old)
-    for k, board in ring.boards.items():
-        board.write(0x0020, 2)
-        for slot in range(192):
-            board.write(GRID_EXPONENT + slot, int(new[slot]))
+    for board in ring.boards.values():
+        assert {board.write(GRID_EXPONENT + slot, int(new[slot])) for slot in range(192)} == {"OK"}
+        assert board.write(WEIGHT_SET_NUMBER, 2) == "OK"
     switch = timeline.first(12)
 
     def arm(ring):
@@ -312,23 +315,26 @@ def test_grid_hold_set_by_a_swap_and_cleared_by_a_new_number():
         board.step(tick, ZEROS, (True, True))
     assert held(board)
 
-    # reads, weights and numbers are not held, and ARMED comes first
+    # reads, weights and numbers are not held, ARMED comes first and HELD before RANGE
     assert board.write(GRID_EXPONENT + 7, 1) == "HELD"
-    assert board.write(GRID_EXPONENT + 7, 4) == "HELD"
+    assert board.write(GRID_EXPONENT + 7, 16) == "HELD"
     assert board.read(GRID_EXPONENT + 7) == 0
     assert board.write(WEIGHT + 7, weight_word(100, 0)) == "OK"
     assert board.write(ARM_WEIGHTS, 8) == "OK"
     assert board.write(GRID_EXPONENT + 7, 1) == "ARMED"
     board.write(0x0028, 1)
 
-    # only a changed number clears the hold, at the next tick
+    # only a changed number clears the hold, at the 17th tick after it
     assert board.read(WEIGHT_SET_NUMBER) == 0
     assert board.write(WEIGHT_SET_NUMBER, 0) == "OK"
     board.step(timeline.first(5) + 41, ZEROS, (True, True))
     assert held(board) and board.write(GRID_EXPONENT + 7, 1) == "HELD"
     assert board.write(WEIGHT_SET_NUMBER, 2) == "OK" and held(board)
     assert board.write(GRID_EXPONENT + 7, 1) == "HELD"
-    board.step(timeline.first(5) + 42, ZEROS, (True, True))
+    for tick in range(timeline.first(5) + 42, timeline.first(5) + 58):
+        board.step(tick, ZEROS, (True, True))
+        assert held(board)
+    board.step(timeline.first(5) + 58, ZEROS, (True, True))
     assert not held(board)
     assert board.write(GRID_EXPONENT + 7, 1) == "OK" and board.read(GRID_EXPONENT + 7) == 1
 
@@ -358,13 +364,13 @@ def test_grid_hold_set_by_a_core_reset():
 
 def test_grid_hold_set_by_the_idle_decision_of_the_closing_board():
     # The closing board is left unarmed, so the frames carry its idle set 2
-    # from the switch on, and only its first idle decision sets the hold.
+    # from the switch on. The number written before tick 0 holds it to tick 16,
+    # and after that only its first idle decision sets the hold.
     old, new = np.full(192, 3), np.zeros(192, np.int64)
     ring, timeline, stimulus, weights, inputs = grid_ring(lambda k: old)
     for board in ring.boards.values():
-        board.write(WEIGHT_SET_NUMBER, 2)
-        for slot in range(192):
-            board.write(GRID_EXPONENT + slot, int(new[slot]))
+        assert {board.write(GRID_EXPONENT + slot, int(new[slot])) for slot in range(192)} == {"OK"}
+        assert board.write(WEIGHT_SET_NUMBER, 2) == "OK" and held(board)
     switch = timeline.first(12)
     closing = ring.boards[3]
     decided = switch + 2 + 2 * 3
@@ -372,17 +378,17 @@ def test_grid_hold_set_by_the_idle_decision_of_the_closing_board():
         ring.tick(tick, inputs)
         if tick == switch - 65:
             assert all(board.write(ARM_WEIGHTS, 12) == "OK" for k, board in ring.boards.items() if k != 3)
-        assert held(closing) == (tick >= decided)
+        assert held(closing) == (tick < 16 or tick >= decided), tick
     assert all(held(board) for board in ring.boards.values())
 
-    # a new number clears it, and the frames still on set 2 do not set it again
+    # a new number clears it at the 17th tick, and the frames still on set 2 do not set it again
     assert closing.write(WEIGHT_SET_NUMBER, 2) == "OK"
     ring.tick(decided + 4, inputs)
     assert held(closing)
     assert closing.write(WEIGHT_SET_NUMBER, 5) == "OK" and held(closing)
     for tick in range(decided + 5, decided + 24):
         ring.tick(tick, inputs)
-        assert not held(closing)
+        assert held(closing) == (tick < decided + 21)
     assert closing.write(GRID_EXPONENT + 9, 2) == "OK"
     frames = [f for f in ring.frames[3] if f["tick"] >= switch]
     assert all(f["weight_set"] == 2 for f in frames)
@@ -392,16 +398,17 @@ def test_grid_hold_set_by_the_idle_decision_of_the_closing_board():
 
 def test_grid_hold_after_position_0_missed_the_arm():
     # The closing board swaps and takes the old set from its idle bank. A new
-    # number ends that, and later blocks go out as zeros with flag bit 3.
+    # number ends that, and later blocks go out as zeros with flag bit 3. The
+    # frames decided on the old number meanwhile do not hold it again.
     ring, switch, inputs = switch_ring(0)
     closing = ring.boards[3]
     assert held(closing) and closing.write(GRID_EXPONENT + 9, 0) == "HELD"
     assert closing.write(WEIGHT_SET_NUMBER, 1) == "OK" and held(closing)
     assert closing.write(WEIGHT_SET_NUMBER, 6) == "OK" and held(closing)
     first_lost = switch + 12
-    for tick in range(switch + 12, switch + 28):
+    for tick in range(switch + 12, switch + 32):
         ring.tick(tick, inputs)
-        assert not held(closing)
+        assert held(closing) == (tick < switch + 28)
     assert closing.write(GRID_EXPONENT + 9, 0) == "OK"
     for frame in [f for f in ring.frames[3] if f["tick"] >= switch]:
         assert frame["weight_set"] == 1

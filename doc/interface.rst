@@ -447,7 +447,8 @@ disabled.
      - R
      -
      - [0] the bank of ``CORR_COMPLETE`` is complete and not yet reused,
-       [1] disturbed, [2] bank, [7:4] epoch
+       [1] disturbed, [2] bank, [7:4] epoch of the second's last tick, which
+       a jump after that second does not change
    * - ``0032``
      - ``DC_SLOT``
      - RW

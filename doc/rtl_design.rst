@@ -159,12 +159,12 @@ the ODDRX2F outputs. The EBR clock-to-output of 5.05 ns on speed 7 exceeds the
 reader forms up to one pair a cycle against the line's 0.75, so the line never
 runs dry, and the closest read follows its write by 16 cycles.
 
-Grid exponents (beamformer to the composer): with each pol 1 issue, three
-cycles late, ``exponent_valid``, ``exponent_slot`` (8 bits),
-``exponent_own`` and ``exponent_idle`` (2 bits each, the bank of the block
-and the other bank). The composer writes both into its exponent latch and
-hands the chosen one on with each sum as ``sum_exponent``, with
-``out_grid_lost`` in the header group (see below).
+Frame code bank (composer to the packer): ``out_code_bank``, valid with
+``out_header_valid``, is the physical weight bank whose codes the frame's sums
+take. The composer stores the block's ``active_bank`` in the own-store row of
+the block at its history write, beside both weight-set numbers, and the frame
+decision takes that bank or the other one. With ``out_grid_lost`` the packer
+sends zeros.
 
 Link capture output (link_phy to a deframer): ``pair_valid`` and
 ``pair_data`` (two words, the earlier in the upper half). Pairs arrive on 75%
@@ -179,49 +179,56 @@ the slot, 48 entries with ``corr_valid``, ``corr_source`` (3), ``corr_j``
 valid; each cell adds its own link validity). The fan-out registers the stream
 in a tree so that each cell sees it a fixed number of cycles later.
 
-Partial-sum grid
-----------------
+Partial-sum scale
+-----------------
 
-The grid exponents are path 12 of the weight port (``GRID_EXPONENT`` at
-``1C00``, ``GRID_EXPONENT_ACTIVE`` at ``4C00``). ``regbus`` decodes paths 0
-to 12 in both ranges and refuses an exponent word above 3 with ``RANGE``
-after the weight check. The beamformer keeps two copies of the 2 x 192 x 2
-bits:
+The scale codes live in the core, in ``grid_codes``: four 512-word
+``ebr_ram`` memories for the exponents (4 bits) and mantissas (7 bits,
+U - 128, so that an empty memory reads U = 128) of polarizations X and Y,
+addressed by {bank, slot}. Separate memories let an exponent and a mantissa
+write never touch each other, and a write of both polarizations writes two
+memories in the same cycle. The memories have one read port, shared by the
+requantizer and the host. A host read takes a cycle in which the packer does
+not read, at most one block later.
 
-- A ctrl-domain copy in LUT RAM serves read-back, one ctrl cycle after the
-  address. yosys would otherwise map it to a DP16KD with mixed port widths,
-  which the DP16KD simulation model does not cover.
-- A 512 x 2 block RAM, written from ctrl and read in core, is addressed by
-  {bank, slot}. It is read twice a slot, the bank of the block with the pol
-  0 issue and the other bank with pol 1. A host write can therefore only
-  meet a read of the idle bank, whose outcome is left free
-  (``doc/interface.rst``, Requests that meet). Both banks in one word would
-  let a write to the idle bank spoil a read of the active one.
+Code registers are not weight-port paths. ``regbus`` decodes the eight code
+ranges into core target 27 with {active, both, field, polarization, slot} in
+the request index and the range check of the write data in the request word,
+and ``core_regs`` passes the request to ``grid_codes`` as a one-cycle
+``code_req``. In that cycle ``grid_codes`` judges the write against
+``weights_armed``, ``grid_hold`` and ``grid_hold_rise`` (the hold-set term of
+``arm_control`` in the same cycle), in the order ``ARMED``, ``HELD``,
+``RANGE``, and registers the write into the idle bank, which lands on the
+next edge. ``core_regs`` launches the answer from ``C_WAIT`` in the cycle of
+``code_done``, so the answer and the memory write take the same edge, and a
+core reset on that edge stops both.
 
-The composer latches the exponents of both banks for every slot of every
-block in an 8,192 x 4 block RAM addressed by {tick count, slot}, and the idle
-weight-set number in the own-store row of the block. The sums path reads
-the latch with the local partial, so ``sum_exponent`` leaves with the sum.
-At the frame decision the composer compares the frame's weight-set number
-with both numbers of the block. ``grid_idle`` selects the idle bank's
-exponent, and ``out_grid_lost`` marks a frame whose grid is unknown. The
-packer then feeds zeros to the requantizer for that frame, sets bit 3 of the
-packet flags. Otherwise the register ahead of the requantizer takes the
-shift ``REQUANT_SHIFT`` + e and both rounding offsets (2^(s-1) and one less)
-from four-entry tables indexed by ``sum_exponent``. The tables follow
-``REQUANT_SHIFT`` one cycle late, so the requantizer has only a select in
-front of its add, as it had with a fixed shift. Its shift input is 5 bits
-(0 to 18). The change adds three DP16KD, one in the beamformer and two in
-the composer.
+The hold is a flop in ``arm_control``. A ``WEIGHT_SET_NUMBER`` write that
+changes the idle number loads a release count of 17, each later tick counts
+it down, and the hold clears at the 17th. A hold set, a core reset or
+configuration cancel the count. At the closing board the composer sends
+``out_idle_grid`` with ``out_weight_set`` for a frame that takes the other
+bank, and this sets the hold only when the number equals the idle number
+that the cycle leaves.
 
-The grid hold is a flop in ``arm_control``. At the closing board the composer
-sends ``out_idle_grid`` with ``out_weight_set`` for a frame that takes the
-idle exponents, and this sets the hold only when the number equals the idle
-number that the cycle leaves. A changed ``WEIGHT_SET_NUMBER`` marks a clear,
-which the next tick carries out unless a set comes first. The hold crosses to
-ctrl as bit 2 of ``registers.arm_sync``, beside the 2-bit Gray arm state, and
-``regbus`` refuses a path-12 write with ``HELD`` after its ``ARMED`` test and
-before the weight check.
+The packer reads the code of every sum from the frame's code bank with the
+sum's slot and polarization, and waits four cycles for it. The requantizer
+``requant`` then takes seven stages:
+
+- operand registers, and the drop ``REQUANT_SHIFT`` + e clamped at 21, which
+  is s - 7 clamped at s = 28;
+- sum[19:2] x U on one 18 x 9 signed MULT18X18D a component, with registers
+  on both sides only, and sum[1:0] x U formed in fabric beside it, because a
+  20 x 9 product maps to two multipliers;
+- the 28-bit product add, with both rounding offsets decoded from the drop a
+  cycle ahead of the rounding add;
+- the offset select and the 29-bit rounding add;
+- a shifter in two stages (by 8, then by 1);
+- saturation to +/-127.
+
+The header strobe is delayed by the seven cycles the code read and the new
+stages add, so packets and beamlet positions are those of release 1.1 at
+U = 128 and e <= 3.
 
 Accumulator memory
 ------------------

@@ -17,11 +17,6 @@ module beamformer (
     output wire [17:0] partial_i,
     output wire [17:0] partial_q,
 
-    output reg         exponent_valid,
-    output reg  [7:0]  exponent_slot,
-    output reg  [1:0]  exponent_own,    // bank of the block
-    output reg  [1:0]  exponent_idle,
-
     input  wire        ctrl_clk,
     input  wire        ctrl_rst,
     input  wire        wport_en,
@@ -57,83 +52,19 @@ module beamformer (
 
     reg        readback_pending;
     reg  [2:0] readback_lane;
-    reg        readback_exponent;
-    reg  [1:0] readback_grid;
     wire [31:0] lane_rdata [0:5];
-
-    // GRID EXPONENT BANKS
-    // Path 12 of the port. The ctrl copy serves read-back. The core copy is
-    // read twice a slot, the bank of the block with the pol 0 issue and the
-    // other bank with pol 1, so a write to the idle bank can only ever meet
-    // a read of the idle bank.
-    wire       exponent_request = wport_en && !ctrl_rst && wport_path == 4'd12;
-    wire [8:0] exponent_address = {wport_bank, wport_slot};
-
-    // Kept in LUT RAM, because yosys maps this shape to a DP16KD with mixed
-    // port widths, which our DP16KD simulation model does not cover.
-    (* ram_style = "distributed" *)
-    reg  [1:0] exponent_copy [0:511];
-    integer    entry;
-
-    initial
-        for (entry = 0; entry < 512; entry = entry + 1)
-            exponent_copy[entry] = 2'd0;
-
-    always @(posedge ctrl_clk)
-        if (exponent_request && wport_we)
-            exponent_copy[exponent_address] <= wport_wdata[1:0];
 
     always @(posedge ctrl_clk) begin
         if (ctrl_rst) begin
-            readback_pending  <= 1'b0;
-            readback_lane     <= 3'd0;
-            readback_exponent <= 1'b0;
-            wport_rdata       <= 32'd0;
+            readback_pending <= 1'b0;
+            readback_lane    <= 3'd0;
+            wport_rdata      <= 32'd0;
         end else begin
-            readback_pending  <= wport_en && !wport_we;
-            readback_lane     <= port_lane;
-            readback_exponent <= wport_path == 4'd12;
-            readback_grid     <= exponent_copy[exponent_address];
+            readback_pending <= wport_en && !wport_we;
+            readback_lane    <= port_lane;
             if (readback_pending)
-                wport_rdata <= readback_exponent ? {30'd0, readback_grid} :
-                               readback_lane < 3'd6 ? lane_rdata[readback_lane] : 32'd0;
+                wport_rdata <= readback_lane < 3'd6 ? lane_rdata[readback_lane] : 32'd0;
         end
-    end
-
-    wire [1:0] core_grid;
-
-    ebr_ram #(
-        .WIDTH (2),
-        .DEPTH (512)
-    ) exponent_memory (
-        .wr_clk     (ctrl_clk),
-        .wr_en      (exponent_request && wport_we),
-        .wr_address (exponent_address),
-        .wr_data    (wport_wdata[1:0]),
-        .rd_clk     (clk),
-        .rd_en      (1'b1),
-        .rd_address ({issue_bank ^ issue_index[0], issue_index[8:1]}),
-        .rd_data    (core_grid)
-    );
-
-    reg       exponent_read_1, exponent_read_2;
-    reg       exponent_pol_1, exponent_pol_2;
-    reg [7:0] exponent_slot_1, exponent_slot_2;
-    reg [1:0] exponent_held;                    // own bank, from the pol 0 read
-
-    always @(posedge clk) begin
-        exponent_read_1 <= !rst && issue_valid;
-        exponent_read_2 <= !rst && exponent_read_1;
-        exponent_valid  <= !rst && exponent_read_2 && exponent_pol_2;
-        exponent_pol_1  <= issue_index[0];
-        exponent_pol_2  <= exponent_pol_1;
-        exponent_slot_1 <= issue_index[8:1];
-        exponent_slot_2 <= exponent_slot_1;
-        exponent_slot   <= exponent_slot_2;
-        if (exponent_read_2 && !exponent_pol_2)
-            exponent_held <= core_grid;
-        exponent_own    <= exponent_held;
-        exponent_idle   <= core_grid;
     end
 
     // LANES

@@ -34,7 +34,7 @@ module arm_control #(
     input  wire [31:0] set_select_slots,
 
     // CLOSING BOARD FRAMES
-    input  wire        frame_idle_grid,     // the frame uses the idle bank's exponents
+    input  wire        frame_idle_grid,     // the frame uses the idle bank's codes
     input  wire [7:0]  frame_weight_set,
 
     // ACTIVE SETS
@@ -52,7 +52,8 @@ module arm_control #(
     output reg  [7:0]  idle_weight_set_number,
     output reg  [7:0]  idle_select_number,
     output reg  [31:0] idle_select_slots,
-    output reg         grid_hold            // GRID_EXPONENT writes refused
+    output reg         grid_hold,           // code writes refused
+    output wire        grid_hold_rise       // the hold is set in this cycle
 );
 
     localparam [3:0] STATUS_OK       = 4'd0;
@@ -224,38 +225,45 @@ module arm_control #(
 
     // GRID HOLD
     // The hold rises with the bank swap, one cycle before the armed flag
-    // clears, and travels to ctrl beside the arm state, so ctrl never sees
-    // the arm gone without the hold. A new idle number ends it only at the
-    // next tick, because the block in issue at the write latched the old
-    // number and still latches exponents. A frame decision sets it only
-    // while the frame's number is the idle one, since older blocks no
-    // longer take a written exponent.
-    reg started;                            // out of the first reset since configuration
-    reg clear_pending;
+    // clears. A frame decision sets it only while the frame's number is the
+    // idle one, since older blocks no longer read the idle bank's codes.
+    // A new idle number sets it too and ends it at the 17th tick after the
+    // write cycle. The blocks issued before the write still carry the old
+    // number, and the closing board (k = 7) reads their codes up to
+    // 2 + 2k = 16 ticks after their own tick, also on a board whose hold was
+    // clear because it never swapped.
+    localparam [4:0] RELEASE_TICKS = 5'd17;
+
+    reg       started;                      // out of the first reset since configuration
+    reg [4:0] release_count;                // ticks to go, 0 with no release running
 
     wire number_write = set_weight_number_en && !weights_armed && !swap_weights;
     wire [7:0] idle_next = number_write ? set_weight_number : idle_weight_set_number;
     wire hold_set = swap_weights || (judged && !judged_kind && verdict == STATUS_LATE) ||
                     (frame_idle_grid && frame_weight_set == idle_next);
 
+    assign grid_hold_rise = hold_set;
+
     always @(posedge clk) begin
         if (por) begin
             started       <= 1'b0;
             grid_hold     <= 1'b0;
-            clear_pending <= 1'b0;
+            release_count <= 5'd0;
         end else if (rst) begin
             grid_hold     <= grid_hold || started;
-            clear_pending <= 1'b0;
+            release_count <= 5'd0;
         end else begin
             started <= 1'b1;
             if (hold_set) begin
                 grid_hold     <= 1'b1;
-                clear_pending <= 1'b0;
+                release_count <= 5'd0;
             end else if (number_write && set_weight_number != idle_weight_set_number) begin
-                clear_pending <= 1'b1;
-            end else if (tick && clear_pending) begin
-                grid_hold     <= 1'b0;
-                clear_pending <= 1'b0;
+                grid_hold     <= 1'b1;
+                release_count <= RELEASE_TICKS;
+            end else if (tick && release_count != 5'd0) begin
+                release_count <= release_count - 5'd1;
+                if (release_count == 5'd1)
+                    grid_hold <= 1'b0;
             end
         end
     end

@@ -47,6 +47,7 @@ module timebase #(
     output reg         tick_last_block,
     output reg  [1:0]  tick_slot_a,
     output reg  [1:0]  tick_slot_b,
+    output reg         tick_restart,    // first seated block of its bank since an epoch change
 
     // AHEAD OF THE TICK
     output reg         tick_ahead,      // one cycle before tick, for sets that switch at it
@@ -543,18 +544,33 @@ module timebase #(
     end
 
     // The epoch counts core reset releases and jumps.
+    wire epoch_step = !por && !rst && (release_pending || (phase == 2'd1 && kind == KIND_JUMP));
+
     always @(posedge clk) begin
         if (por) begin
             epoch           <= 4'd0;
             release_pending <= 1'b1;
         end else if (rst) begin
             release_pending <= 1'b1;
-        end else if (release_pending) begin
-            epoch           <= epoch + 1'b1;
+        end else begin
             release_pending <= 1'b0;
-        end else if (phase == 2'd1 && kind == KIND_JUMP) begin
-            epoch <= epoch + 1'b1;
+            if (epoch_step)
+                epoch <= epoch + 1'b1;
         end
+    end
+
+    // RESTART MARKS
+    // Each epoch change marks both banks, and the next seated tick of a
+    // bank's parity takes its mark. A tag compare alone would add stale
+    // words once the epoch has wrapped past a bank that went unwritten.
+    // The marks survive a core reset, whose release changes the epoch.
+    reg [1:0] marked;                   // by second parity
+
+    always @(posedge clk) begin
+        if (por || epoch_step)
+            marked <= 2'b11;
+        else if (update && !rst && next_seated)
+            marked[expected_second[0]] <= 1'b0;
     end
 
     // RING INPUT
@@ -685,6 +701,7 @@ module timebase #(
             tick_last_block <= 1'b0;
             tick_slot_a     <= 2'd0;
             tick_slot_b     <= 2'd0;
+            tick_restart    <= 1'b0;
         end else if (update) begin
             tick_second     <= next_seated ? expected_second : 32'd0;
             tick_block      <= next_seated ? expected_block : 18'd0;
@@ -695,6 +712,7 @@ module timebase #(
             tick_last_block <= next_last;
             tick_slot_a     <= link_slot_pair[1:0];
             tick_slot_b     <= link_slot_pair[3:2];
+            tick_restart    <= next_seated && marked[expected_second[0]];
 
             seated       <= next_seated;
             free         <= next_kind == KIND_FREE;

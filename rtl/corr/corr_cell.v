@@ -12,6 +12,7 @@ module corr_cell (
     input  wire [11:0]  in_x_i,
     input  wire [11:0]  in_x_q,
     input  wire [5:0]   in_tag,
+    input  wire         in_restart,        // block of the entry restarts its bank
     input  wire         in_product_valid,
 
     input  wire         rd_req,
@@ -26,6 +27,7 @@ module corr_cell (
     reg               valid0;
     reg [9:0]         address0;
     reg [5:0]         tag0;
+    reg               restart0;
     reg               product_valid0;
     reg signed [11:0] x_ii;
     reg signed [11:0] r_ii;
@@ -44,6 +46,7 @@ module corr_cell (
         valid0         <= in_valid & ~rst;
         address0       <= in_address;
         tag0           <= in_tag;
+        restart0       <= in_restart;
         product_valid0 <= in_product_valid;
         x_ii           <= in_x_i;
         r_ii           <= in_r_i;
@@ -105,6 +108,7 @@ module corr_cell (
     reg               rd1;
     reg [9:0]         address1;
     reg [5:0]         tag1;
+    reg               restart1;
     reg               product_valid1;
     reg signed [23:0] product_ii;
     reg signed [23:0] product_qq;
@@ -117,6 +121,7 @@ module corr_cell (
         rd1            <= rd_go & ~rst;
         address1       <= address0;
         tag1           <= tag0;
+        restart1       <= restart0;
         product_valid1 <= product_valid0;
         product_ii     <= x_ii * r_ii;
         product_qq     <= x_qq * r_qq;
@@ -134,6 +139,7 @@ module corr_cell (
     reg [89:0]        word2;
     reg [23:0]        word_tags2;       // four copies of the stored tag
     reg [23:0]        tags2;            // four copies of tag1
+    reg [3:0]         restarts2;        // four copies of restart1
 
     (* keep *)
     always @(posedge clk) begin
@@ -144,6 +150,7 @@ module corr_cell (
         word2      <= read_word;
         word_tags2 <= {4{read_word[89:84]}};
         tags2      <= {4{tag1}};
+        restarts2  <= {4{restart1}};
         product_re <= product_valid1 ? {product_ii[23], product_ii} + {product_qq[23], product_qq} : 25'sd0;
         product_im <= product_valid1 ? {product_qi[23], product_qi} - {product_iq[23], product_iq} : 25'sd0;
     end
@@ -153,7 +160,8 @@ module corr_cell (
 
     // STAGE 3: TAG CHECK
     // A word whose tag differs from the product's holds another second or
-    // epoch, so it is overwritten instead of added to.
+    // epoch, so it is overwritten instead of added to. So is every word
+    // that a restart block reaches, whatever its tag.
     reg               valid3;
     reg [9:0]         address3;
     reg [5:0]         tag3;
@@ -170,7 +178,7 @@ module corr_cell (
     genvar quarter;
     generate
         for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : g_match
-            assign tag_match[quarter] = word_tags2[6*quarter +: 6] == tags2[6*quarter +: 6];
+            assign tag_match[quarter] = word_tags2[6*quarter +: 6] == tags2[6*quarter +: 6] && !restarts2[quarter];
         end
     endgenerate
 

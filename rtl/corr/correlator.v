@@ -36,6 +36,7 @@ module correlator (
     input  wire [4:0]   corr_store_block,
     input  wire         corr_bank,
     input  wire [5:0]   corr_tag,
+    input  wire         corr_restart,
     input  wire         corr_product_valid,
     input  wire [7:0]   corr_select_number,
 
@@ -104,6 +105,7 @@ module correlator (
     wire [143:0] cell_r_i;
     wire [143:0] cell_r_q;
     wire [71:0]  cell_tag;
+    wire [11:0]  cell_restart;
     wire [11:0]  cell_product_valid;
     wire [143:0] cell_x_i;
     wire [143:0] cell_x_q;
@@ -122,6 +124,7 @@ module correlator (
         .corr_store_block   (corr_store_block),
         .corr_bank          (corr_bank),
         .corr_tag           (corr_tag),
+        .corr_restart       (corr_restart),
         .corr_product_valid (corr_product_valid),
         .corr_select_number (corr_select_number),
         .info_block         (info_block),
@@ -142,6 +145,7 @@ module correlator (
         .cell_r_i           (cell_r_i),
         .cell_r_q           (cell_r_q),
         .cell_tag           (cell_tag),
+        .cell_restart       (cell_restart),
         .cell_product_valid (cell_product_valid),
         .cell_x_i           (cell_x_i),
         .cell_x_q           (cell_x_q)
@@ -190,6 +194,7 @@ module correlator (
                 .in_x_i           (cell_x_i[12 * c +: 12]),
                 .in_x_q           (cell_x_q[12 * c +: 12]),
                 .in_tag           (cell_tag[6 * c +: 6]),
+                .in_restart       (cell_restart[c]),
                 .in_product_valid (cell_product_valid[c]),
                 .rd_req           (cell_rd_req[c]),
                 .rd_address       (cell_rd_address),
@@ -241,13 +246,17 @@ module correlator (
     // until the first tick of S + 2. A second is disturbed when the tick bus
     // says so, or when it did not run on into the next second (a jump). A
     // second entered anywhere but at block 0 (a reset or seating inside it) is
-    // never reported, because part of it was not integrated.
+    // never reported, because part of it was not integrated. The epoch
+    // reported is that of the second's own latest tick, which its words carry,
+    // because a jump can change the epoch before the bank completes.
     wire [4:0] complete_delay = {ring_size_m1_copy, 2'b11};
 
     reg        second_known;
     reg [31:0] second_current;
     reg [31:0] second_following;
     reg        current_disturbed;
+    reg [3:0]  current_epoch;
+    reg [3:0]  pending_epoch;
     reg        current_whole;
     reg        pending_whole;
     reg        last_seen;
@@ -290,7 +299,8 @@ module correlator (
             complete_bank      <= 1'b0;
             complete_epoch     <= 4'd0;
         end else if (tick_d) begin
-            last_seen <= last_block_d;
+            last_seen     <= last_block_d;
+            current_epoch <= epoch_d;
             if (new_second) begin
                 second_known      <= 1'b1;
                 second_current    <= second_d;
@@ -301,6 +311,7 @@ module correlator (
                 pending_whole     <= current_whole;
                 pending_second    <= second_current;
                 pending_disturbed <= current_disturbed | ~continuous;
+                pending_epoch     <= current_epoch;
                 pending_count     <= complete_delay;
                 complete_valid    <= 1'b0;
             end else begin
@@ -315,7 +326,7 @@ module correlator (
                         complete_second    <= pending_second;
                         complete_disturbed <= pending_disturbed;
                         complete_bank      <= pending_second[0];
-                        complete_epoch     <= epoch_d;
+                        complete_epoch     <= pending_epoch;
                     end
                 end
             end

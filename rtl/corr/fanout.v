@@ -17,6 +17,7 @@ module fanout (
     input  wire [4:0]    corr_store_block,
     input  wire          corr_bank,
     input  wire [5:0]    corr_tag,
+    input  wire          corr_restart,
     input  wire          corr_product_valid,
     input  wire [7:0]    corr_select_number,
 
@@ -40,6 +41,7 @@ module fanout (
     output wire [143:0]  cell_r_i,
     output wire [143:0]  cell_r_q,
     output wire [71:0]   cell_tag,
+    output wire [11:0]   cell_restart,
     output reg  [11:0]   cell_product_valid,
     output reg  [143:0]  cell_x_i,
     output reg  [143:0]  cell_x_q
@@ -56,6 +58,7 @@ module fanout (
     reg [4:0]   a_block;
     reg         a_bank;
     reg [5:0]   a_tag;
+    reg         a_restart;
     reg         a_product_valid;
     reg [7:0]   a_number;
     reg         a_filled;
@@ -77,6 +80,7 @@ module fanout (
         a_block         <= corr_store_block;
         a_bank          <= corr_bank;
         a_tag           <= corr_tag;
+        a_restart       <= corr_restart;
         a_product_valid <= corr_product_valid;
         a_number        <= corr_select_number;
         a_filled        <= info_filled;
@@ -132,6 +136,7 @@ module fanout (
     reg [11:0]  b_r_q;
     reg         b_bank;
     reg [5:0]   b_tag;
+    reg         b_restart;
     reg         b_valid_a;
     reg         b_valid_b;
     reg         b_count_event;
@@ -147,6 +152,7 @@ module fanout (
         b_r_q         <= a_r_q;
         b_bank        <= a_bank;
         b_tag         <= a_tag;
+        b_restart     <= a_restart;
         b_valid_a     <= a_product_valid & own_ok & a_own_a;
         b_valid_b     <= a_product_valid & own_ok & a_own_b;
         b_count_event <= a_valid & ~rst & (a_j == 2'd0) & ((a_p == 4'd0) | (a_p == 4'd6));
@@ -168,6 +174,7 @@ module fanout (
     reg        count_half1;
     reg [4:0]  count_address1;
     reg [5:0]  count_tag1;
+    reg        count_clear1;
     reg        count_inc_a1;
     reg        count_inc_b1;
 
@@ -177,6 +184,7 @@ module fanout (
         count_half1    <= cnt_addr_r[0];
         count_address1 <= b_count_event ? {b_bank, b_source, b_half} : cnt_addr_r[5:1];
         count_tag1     <= b_tag;
+        count_clear1   <= b_count_event & b_restart;
         count_inc_a1   <= b_valid_a;
         count_inc_b1   <= b_valid_b;
     end
@@ -198,9 +206,12 @@ module fanout (
         count_tag2     <= count_tag1;
         count_inc_a2   <= count_inc_a1;
         count_inc_b2   <= count_inc_b1;
-        count_word2    <= counts[count_address1];
+        count_word2    <= count_clear1 ? 42'd0 : counts[count_address1];
     end
 
+    // A restart block's update starts from a cleared word, whatever its
+    // tag, which keeps the restart out of the tag compare in front of the
+    // adders.
     wire        count_tag_same = (count_word2[41:36] == count_tag2);
     wire [17:0] count_new_a = (count_tag_same ? count_word2[17:0]  : 18'd0) + {17'd0, count_inc_a2};
     wire [17:0] count_new_b = (count_tag_same ? count_word2[35:18] : 18'd0) + {17'd0, count_inc_b2};
@@ -252,6 +263,7 @@ module fanout (
     reg [11:0]  c_r_i;
     reg [11:0]  c_r_q;
     reg [5:0]   c_tag;
+    reg         c_restart;
     reg         c_valid_a;
     reg         c_valid_b;
     reg [143:0] word;
@@ -262,6 +274,7 @@ module fanout (
         c_r_i        <= b_r_i;
         c_r_q        <= b_r_q;
         c_tag        <= b_tag;
+        c_restart    <= b_restart;
         c_valid_a    <= b_valid_a;
         c_valid_b    <= b_valid_b;
         word         <= read_data;
@@ -273,6 +286,7 @@ module fanout (
     reg [11:0]  d_r_i;
     reg [11:0]  d_r_q;
     reg [5:0]   d_tag;
+    reg         d_restart;
     reg         d_valid_a;
     reg         d_valid_b;
 
@@ -282,6 +296,7 @@ module fanout (
         d_r_i        <= c_r_i;
         d_r_q        <= c_r_q;
         d_tag        <= c_tag;
+        d_restart    <= c_restart;
         d_valid_a    <= c_valid_a;
         d_valid_b    <= c_valid_b;
     end
@@ -302,6 +317,7 @@ module fanout (
             reg [11:0] r_i;
             reg [11:0] r_q;
             reg [5:0]  tag;
+            reg        restart;
 
             (* keep *)
             always @(posedge clk) begin
@@ -312,6 +328,7 @@ module fanout (
                 r_i          <= d_r_i;
                 r_q          <= d_r_q;
                 tag          <= d_tag;
+                restart      <= d_restart;
             end
 
             assign cell_valid[3 * g +: 3]     = {3{valid}};
@@ -319,6 +336,7 @@ module fanout (
             assign cell_r_i[36 * g +: 36]     = {3{r_i}};
             assign cell_r_q[36 * g +: 36]     = {3{r_q}};
             assign cell_tag[18 * g +: 18]     = {3{tag}};
+            assign cell_restart[3 * g +: 3]   = {3{restart}};
 
             for (c = 3 * g; c < 3 * g + 3; c = c + 1) begin : lane
                 reg [11:0] hold_i;

@@ -100,7 +100,21 @@ module core_regs (
     input  wire [7:0]  dc_slot,
     output reg         stats_req,           // with prd_bank and prd_index
     input  wire        stats_ack,
-    input  wire [31:0] stats_data
+    input  wire [31:0] stats_data,
+
+    // FINE-SCALE CODES
+    output reg         code_req,
+    output reg         code_write,
+    output reg         code_field,          // 0 exponent, 1 mantissa
+    output reg         code_both,
+    output reg         code_pol,
+    output reg         code_active,
+    output reg  [7:0]  code_slot,
+    output reg  [7:0]  code_wdata,
+    output reg         code_range_ok,
+    input  wire        code_done,
+    input  wire [3:0]  code_status,
+    input  wire [7:0]  code_rdata
 );
 
     localparam [3:0] STATUS_OK          = 4'd0;
@@ -135,6 +149,7 @@ module core_regs (
     localparam [4:0] T_BEAMLET_POWER  = 5'd24;
     localparam [4:0] T_DC_SLOT        = 5'd25;
     localparam [4:0] T_PATH_STATS     = 5'd26;
+    localparam [4:0] T_GRID_CODE      = 5'd27;
 
     // POWER-UP VALUES
     // Outputs that are only qualified by a valid or strobe still start
@@ -155,6 +170,14 @@ module core_regs (
         prd_bank          = 1'b0;
         prd_index         = 12'd0;
         dc_slot_wdata     = 8'd0;
+        code_write        = 1'b0;
+        code_field        = 1'b0;
+        code_both         = 1'b0;
+        code_pol          = 1'b0;
+        code_active       = 1'b0;
+        code_slot         = 8'd0;
+        code_wdata        = 8'd0;
+        code_range_ok     = 1'b0;
     end
 
     // CROSSINGS
@@ -163,6 +186,7 @@ module core_regs (
     wire        respond_ready;
     reg  [37:0] answer;
     wire        respond;
+    wire [37:0] response;
 
     handshake #(
         .WIDTH (56)
@@ -185,7 +209,7 @@ module core_regs (
         .src_rst   (rst),
         .src_valid (respond),
         .src_ready (respond_ready),
-        .src_data  (answer),
+        .src_data  (response),
         .dst_clk   (ctrl_clk),
         .dst_rst   (ctrl_rst),
         .dst_valid (resp_valid),
@@ -231,44 +255,61 @@ module core_regs (
     end
 
     // READ MULTIPLEXER
-    // Readout words are taken here too, in the cycle of their acknowledge,
-    // so every answer comes through one multiplexer.
-    reg [31:0] status_word;
+    // Status words are selected in two registered steps, eight targets by
+    // target[2:0] in C_DECODE and the group by target[4:3] in C_EXECUTE,
+    // because a single select of every status word behind the request flops
+    // missed 133 MHz out of context. Readout words come with their
+    // acknowledge in C_WAIT and have a select of their own.
+    reg [31:0] group_word_0, group_word_1, group_word_2, group_word_3;
+    reg [31:0] group_0, group_1, group_2, group_3;
+    reg [31:0] readout_word;
 
     wire [41:0] accumulator = part[1] ? rd_im : rd_re;
 
     always @(*) begin
+        case (target[2:0])
+            T_TIME_SECOND[2:0]:    group_word_0 = time_second;
+            T_TIME_BLOCK[2:0]:     group_word_0 = {seated, free_running, 12'd0, time_block};
+            T_EPOCH[2:0]:          group_word_0 = {28'd0, epoch};
+            T_PPS_CYCLES[2:0]:     group_word_0 = pps_cycles;
+            T_INPUT_STATE[2:0]:    group_word_0 = {26'd0, input_states};
+            T_CRC_ERRORS_A[2:0]:   group_word_0 = crc_errors_a;
+            T_CRC_ERRORS_B[2:0]:   group_word_0 = crc_errors_b;
+            T_CRC_ERRORS_R[2:0]:   group_word_0 = crc_errors_ring;
+            default:               group_word_0 = 32'd0;
+        endcase
+
+        case (target[2:0])
+            T_SAT_COUNT[2:0]:      group_word_1 = sat_count;
+            T_PACKET_DROPS[2:0]:   group_word_1 = packet_drops;
+            T_WEIGHT_NUMBER[2:0]:  group_word_1 = {24'd0, idle_weight_number};
+            T_SELECT_NUMBER[2:0]:  group_word_1 = {24'd0, idle_select_number};
+            T_SELECT_SLOTS[2:0]:   group_word_1 = idle_select_slots;
+            T_ARM_STATUS[2:0]:     group_word_1 = {8'd0, active_select_number, active_weight_number, 5'd0, grid_hold, armed};
+            default:               group_word_1 = 32'd0;
+        endcase
+
+        case (target[2:0])
+            T_ARMED_SECOND_W[2:0]: group_word_2 = armed_second_w;
+            T_ARMED_SECOND_S[2:0]: group_word_2 = armed_second_s;
+            T_CORR_COMPLETE[2:0]:  group_word_2 = complete_second;
+            T_CORR_FLAGS[2:0]:     group_word_2 = {24'd0, complete_epoch, 1'b0, complete_bank, complete_disturbed, complete_valid};
+            default:               group_word_2 = 32'd0;
+        endcase
+
+        group_word_3 = target[2:0] == T_DC_SLOT[2:0] ? {24'd0, dc_slot} : 32'd0;
+
         case (target)
-            T_TIME_SECOND:    status_word = time_second;
-            T_TIME_BLOCK:     status_word = {seated, free_running, 12'd0, time_block};
-            T_EPOCH:          status_word = {28'd0, epoch};
-            T_PPS_CYCLES:     status_word = pps_cycles;
-            T_INPUT_STATE:    status_word = {26'd0, input_states};
-            T_CRC_ERRORS_A:   status_word = crc_errors_a;
-            T_CRC_ERRORS_B:   status_word = crc_errors_b;
-            T_CRC_ERRORS_R:   status_word = crc_errors_ring;
-            T_SAT_COUNT:      status_word = sat_count;
-            T_PACKET_DROPS:   status_word = packet_drops;
-            T_WEIGHT_NUMBER:  status_word = {24'd0, idle_weight_number};
-            T_SELECT_NUMBER:  status_word = {24'd0, idle_select_number};
-            T_SELECT_SLOTS:   status_word = idle_select_slots;
-            T_ARM_STATUS:     status_word = {8'd0, active_select_number, active_weight_number, 5'd0, grid_hold,
-                                             armed};
-            T_ARMED_SECOND_W: status_word = armed_second_w;
-            T_ARMED_SECOND_S: status_word = armed_second_s;
-            T_CORR_COMPLETE:  status_word = complete_second;
-            T_CORR_FLAGS:     status_word = {24'd0, complete_epoch, 1'b0, complete_bank, complete_disturbed,
-                                             complete_valid};
-            T_VALID_COUNT:    status_word = {14'd0, cnt_data};
-            T_CORRELATION:    status_word = part[0] ? {{22{accumulator[41]}}, accumulator[41:32]} :
+            T_VALID_COUNT:   readout_word = {14'd0, cnt_data};
+            T_CORRELATION:   readout_word = part[0] ? {{22{accumulator[41]}}, accumulator[41:32]} :
                                                       accumulator[31:0];
-            T_SUBBAND_POWER,
-            T_BEAMLET_POWER:  status_word = part[0] ? {7'd0, prd_data[56:32]} : prd_data[31:0];
-            T_DC_SLOT:        status_word = {24'd0, dc_slot};
-            T_PATH_STATS:     status_word = stats_data;
-            default:          status_word = 32'd0;
+            T_PATH_STATS:    readout_word = stats_data;
+            default:         readout_word = part[0] ? {7'd0, prd_data[56:32]} : prd_data[31:0];
         endcase
     end
+
+    wire [31:0] status_word = target[4:3] == 2'd0 ? group_0 : target[4:3] == 2'd1 ? group_1 :
+                              target[4:3] == 2'd2 ? group_2 : group_3;
 
     wire slots_in_range = wdata[31:24] < 8'd192 && wdata[23:16] < 8'd192 &&
                           wdata[15:8] < 8'd192 && wdata[7:0] < 8'd192;
@@ -283,6 +324,9 @@ module core_regs (
     // for a write that was not done.
     // The request is decoded into one-hot actions in C_DECODE, so that the
     // cycle that judges the arm state and sends the strobes stays short.
+    // grid_codes judges a code write in the cycle of code_req and writes it
+    // on the edge at which code_done rises, so the answer is launched from
+    // C_WAIT in the cycle of code_done and meets the write on that edge.
     localparam [2:0] C_IDLE    = 3'd0;
     localparam [2:0] C_DECODE  = 3'd1;
     localparam [2:0] C_EXECUTE = 3'd2;
@@ -301,6 +345,7 @@ module core_regs (
     reg       do_power;
     reg       do_dc_slot;
     reg       do_stats;
+    reg       do_code;
     reg       slots_ok;
     reg       dc_slot_ok;
 
@@ -316,6 +361,7 @@ module core_regs (
         prd_req              <= 1'b0;
         dc_slot_we           <= 1'b0;
         stats_req            <= 1'b0;
+        code_req             <= 1'b0;
 
         if (rst) begin
             state <= C_IDLE;
@@ -328,7 +374,11 @@ module core_regs (
                 // regbus sends only registers that exist and writes only to
                 // writable ones, so no address check is repeated here.
                 C_DECODE: begin
-                    answer <= {tag, STATUS_OK, status_word};
+                    answer[37:32] <= {tag, STATUS_OK};
+                    group_0       <= group_word_0;
+                    group_1       <= group_word_1;
+                    group_2       <= group_word_2;
+                    group_3       <= group_word_3;
 
                     do_sat_clear     <= write && target == T_SAT_COUNT;
                     do_weight_number <= write && target == T_WEIGHT_NUMBER;
@@ -341,6 +391,7 @@ module core_regs (
                     do_power         <= !write && (target == T_SUBBAND_POWER || target == T_BEAMLET_POWER);
                     do_dc_slot       <= write && target == T_DC_SLOT;
                     do_stats         <= !write && target == T_PATH_STATS;
+                    do_code          <= target == T_GRID_CODE;
                     slots_ok         <= slots_in_range;
                     dc_slot_ok       <= dc_slot_in_range;
 
@@ -359,12 +410,22 @@ module core_regs (
                     prd_unit          <= target == T_BEAMLET_POWER;
                     prd_bank          <= bank;
                     prd_index         <= index[11:0];
+                    code_write        <= write;
+                    code_active       <= index[11];
+                    code_both         <= index[10];
+                    code_field        <= index[9];
+                    code_pol          <= index[8];
+                    code_slot         <= index[7:0];
+                    code_wdata        <= wdata[7:0];
+                    code_range_ok     <= part[0];
                     state             <= C_EXECUTE;
                 end
 
-                C_EXECUTE:
+                C_EXECUTE: begin
+                    answer[31:0] <= status_word;
                     if (respond_ready) begin
-                        state <= do_arm || do_count || do_correlation || do_power || do_stats ? C_WAIT : C_ANSWER;
+                        state <= do_arm || do_count || do_correlation || do_power || do_stats || do_code ? C_WAIT :
+                                 C_ANSWER;
 
                         sat_clear  <= do_sat_clear;
                         disarm_req <= do_disarm;
@@ -373,6 +434,7 @@ module core_regs (
                         rd_req     <= do_correlation;
                         prd_req    <= do_power;
                         stats_req  <= do_stats;
+                        code_req   <= do_code;
 
                         if (do_weight_number) begin
                             if (armed[0])
@@ -404,12 +466,18 @@ module core_regs (
                                 dc_slot_we <= 1'b1;
                         end
                     end
+                end
 
+                // The response handshake was found ready in C_EXECUTE and
+                // nothing has been sent since, so a code answer always leaves
+                // in the cycle of code_done.
                 C_WAIT: begin
+                    if (code_done)
+                        state <= C_IDLE;
                     if (arm_done)
                         answer[35:32] <= arm_status;
                     if (cnt_ack || rd_ack || prd_ack || stats_ack)
-                        answer[31:0] <= status_word;
+                        answer[31:0] <= readout_word;
                     if (arm_done || cnt_ack || rd_ack || prd_ack || stats_ack)
                         state <= C_ANSWER;
                 end
@@ -421,7 +489,10 @@ module core_regs (
         end
     end
 
-    assign respond = state == C_ANSWER;
+    wire code_answer = state == C_WAIT && code_done;
+
+    assign respond  = state == C_ANSWER || code_answer;
+    assign response = code_answer ? {answer[37:36], code_status, 24'd0, code_rdata} : answer;
 
 endmodule
 

@@ -56,7 +56,6 @@ module regbus #(
 
     // WEIGHT PORT
     input  wire [1:0]  arm_gray,                // core domain
-    input  wire        grid_hold,               // core domain
     output reg         wport_en,
     output reg         wport_we,
     output reg         wport_bank,
@@ -93,7 +92,6 @@ module regbus #(
     localparam [3:0] STATUS_ARMED       = 4'd5;
     localparam [3:0] STATUS_RANGE       = 4'd8;
     localparam [3:0] STATUS_IN_RESET    = 4'd9;
-    localparam [3:0] STATUS_HELD        = 4'd11;
 
     // Register classes
     localparam [2:0] CLASS_NONE   = 3'd0;
@@ -130,6 +128,7 @@ module regbus #(
     localparam [4:0] T_BEAMLET_POWER  = 5'd24;
     localparam [4:0] T_DC_SLOT        = 5'd25;
     localparam [4:0] T_PATH_STATS     = 5'd26;
+    localparam [4:0] T_GRID_CODE      = 5'd27;
 
     // Flash registers, shared with flash_ctrl
     localparam [2:0] F_ADDRESS = 3'd0;
@@ -258,7 +257,6 @@ module regbus #(
     // DOMAIN STATE
     wire [6:0] in_reset;
     wire [1:0] arm_state;
-    wire       grid_held;
 
     sync_bits #(
         .WIDTH (7),
@@ -269,14 +267,12 @@ module regbus #(
         .bits_out (in_reset)
     );
 
-    // The grid hold rises a core cycle before the arm clears at a swap, and
-    // the spread bound of this synchronizer keeps that order in ctrl.
     sync_bits #(
-        .WIDTH (3)
+        .WIDTH (2)
     ) arm_sync (
         .clk      (clk),
-        .bits_in  ({grid_hold, arm_gray}),
-        .bits_out ({grid_held, arm_state})
+        .bits_in  (arm_gray),
+        .bits_out (arm_state)
     );
 
     // RESET_STATUS shows the eth_rx pulse from its first cycle, before the
@@ -394,12 +390,17 @@ module regbus #(
             decode_class    = CLASS_FLASH;
             decode_flash    = F_PAGE;
             decode_writable = 1'b1;
-        end else if (high_zero && low[18:12] == 7'h01 && low[11:8] <= 4'd12 && low[7:0] < 8'd192) begin
-            // path 12 is GRID_EXPONENT
+        end else if (high_zero && low[18:12] == 7'h01 && low[11:8] < 4'd12 && low[7:0] < 8'd192) begin
             decode_class    = CLASS_WEIGHT;
             decode_writable = 1'b1;
-        end else if (high_zero && low[18:12] == 7'h04 && low[11:8] <= 4'd12 && low[7:0] < 8'd192) begin
+        end else if (high_zero && low[18:12] == 7'h04 && low[11:8] < 4'd12 && low[7:0] < 8'd192) begin
             decode_class = CLASS_WEIGHT;
+        end else if (high_zero && low[7:0] < 8'd192 && (low[18:9] == 10'h00E || low[18:10] == 9'h008 ||
+                                                        low[18:9] == 10'h026 || low[18:10] == 9'h018)) begin
+            // codes at 1C00, 1D00, 2000 to 23FF and their active copies 4000 above
+            decode_class    = CLASS_CORE;
+            decode_writable = !low[14];
+            decode_target   = T_GRID_CODE;
         end else if (high_zero && low[18:6] == 13'h0400) begin
             decode_class  = CLASS_CORE;
             decode_target = T_VALID_COUNT;
@@ -424,6 +425,14 @@ module regbus #(
     reg        decode_bank;
     reg [1:0]  decode_word;
 
+    // Code addresses: bit 14 the active bank, bit 13 clear for a slot
+    // address that covers both polarizations, then field and pol. The
+    // range check of the write data travels in the word bits.
+    wire code_both  = !low[13];
+    wire code_field = code_both ? low[8] : low[9];
+    wire code_pol   = !code_both && low[8];
+    wire code_range = code_field ? wdata[31:8] == 24'd0 && wdata[7] : wdata[31:4] == 28'd0;
+
     always @(*) begin
         decode_bank  = 1'b0;
         decode_word  = 2'd0;
@@ -446,6 +455,10 @@ module regbus #(
             end
             T_PATH_STATS:
                 decode_bank = low[6];
+            T_GRID_CODE: begin
+                decode_word  = {1'b0, code_range};
+                decode_index = {1'b0, low[14], code_both, code_field, code_pol, low[7:0]};
+            end
             default: ;
         endcase
     end
@@ -587,10 +600,6 @@ module regbus #(
                                         bus_status <= STATUS_ARMED;
                                         bus_done   <= 1'b1;
                                         state      <= R_IDLE;
-                                    end else if (grid_held && low[11:8] == 4'd12) begin
-                                        bus_status <= STATUS_HELD;
-                                        bus_done   <= 1'b1;
-                                        state      <= R_IDLE;
                                     end else begin
                                         check_start <= 1'b1;
                                         state       <= R_CHECK;
@@ -646,7 +655,7 @@ module regbus #(
 
                 R_CHECK:
                     if (check_done) begin
-                        if (check_ok && (low[11:8] != 4'd12 || wdata[31:2] == 30'd0)) begin
+                        if (check_ok) begin
                             wport_en <= 1'b1;
                             wport_we <= 1'b1;
                         end else begin

@@ -22,13 +22,21 @@ module beamlet_packer #(
     input  wire         out_saturated,
     input  wire         out_disturbed,
     input  wire         out_grid_lost,          // no bank holds the frame's weight set
+    input  wire         out_code_bank,          // bank of the frame's codes
     input  wire         sum_valid,
     input  wire [8:0]   sum_index,
     input  wire [19:0]  sum_i,
     input  wire [19:0]  sum_q,
-    input  wire [1:0]   sum_exponent,
     input  wire         sum_saturated,
     output reg          packet_drop,
+
+    // FINE-SCALE CODES
+    output reg          code_rd_en,
+    output reg          code_rd_bank,
+    output reg  [7:0]   code_rd_slot,
+    output reg          code_rd_pol,
+    input  wire [3:0]   code_exponent,          // third cycle after the address
+    input  wire [7:0]   code_mantissa,
 
     // ETHERNET DOMAIN
     input  wire         eth_clk,
@@ -117,69 +125,69 @@ module beamlet_packer #(
         end
     endfunction
 
-    // SUMS AND REQUANTIZER
-    // One register ahead of the requantizer gives the header path its four
-    // cycles, so the frame header may come with the first sum. The sums of a
-    // frame on an unknown grid enter as zeros, which every shift keeps.
-    reg        delay_valid;
-    reg [8:0]  delay_index;
-    reg [19:0] delay_i, delay_q;
-    reg [4:0]  delay_shift;                    // REQUANT_SHIFT + e, 0 to 18
-    reg [20:0] delay_half;
-    reg [20:0] delay_half_less;
+    // SUMS AND CODES
+    // Each sum reads the code of its slot and polarization from the frame's
+    // bank and waits three cycles beside the read. The sums of a frame on an
+    // unknown grid enter as zeros, which every code keeps.
     reg        block_grid_lost;
-
-    // Shift and rounding offsets of each exponent, formed from the static
-    // REQUANT_SHIFT a cycle ahead
-    reg [4:0]  shift_of [0:3];
-    reg [20:0] half_of [0:3];
-    reg [20:0] half_less_of [0:3];
-    integer    exponent;
-
-    always @(posedge clk)
-        for (exponent = 0; exponent < 4; exponent = exponent + 1) begin
-            shift_of[exponent]     <= {1'b0, requant_shift} + exponent[4:0];
-            half_of[exponent]      <= requant_shift == 4'd0 && exponent == 0 ? 21'd0 :
-                                      21'd1 << ({1'b0, requant_shift} + exponent[4:0] - 5'd1);
-            half_less_of[exponent] <= requant_shift == 4'd0 && exponent == 0 ? 21'd0 :
-                                      (21'd1 << ({1'b0, requant_shift} + exponent[4:0] - 5'd1)) - 21'd1;
-        end
+    reg        block_code_bank;
 
     wire       frame_grid_lost = out_header_valid ? out_grid_lost : block_grid_lost;
+    wire       frame_code_bank = out_header_valid ? out_code_bank : block_code_bank;
+
+    reg        wait_valid_1, wait_valid_2, wait_valid_3, wait_valid_4;
+    reg [8:0]  wait_index_1, wait_index_2, wait_index_3, wait_index_4;
+    reg [39:0] wait_sums_1, wait_sums_2, wait_sums_3, wait_sums_4;
 
     always @(posedge clk) begin
-        delay_valid <= !rst && sum_valid;
-        delay_index <= sum_index;
-        delay_i     <= frame_grid_lost ? 20'd0 : sum_i;
-        delay_q     <= frame_grid_lost ? 20'd0 : sum_q;
-        delay_shift     <= shift_of[sum_exponent];
-        delay_half      <= half_of[sum_exponent];
-        delay_half_less <= half_less_of[sum_exponent];
+        code_rd_en   <= !rst && sum_valid;
+        code_rd_bank <= frame_code_bank;
+        code_rd_slot <= sum_index[8:1];
+        code_rd_pol  <= sum_index[0];
+
+        wait_valid_1 <= !rst && sum_valid;
+        wait_valid_2 <= !rst && wait_valid_1;
+        wait_valid_3 <= !rst && wait_valid_2;
+        wait_valid_4 <= !rst && wait_valid_3;
+        wait_index_1 <= sum_index;
+        wait_index_2 <= wait_index_1;
+        wait_index_3 <= wait_index_2;
+        wait_index_4 <= wait_index_3;
+        wait_sums_1  <= frame_grid_lost ? 40'd0 : {sum_i, sum_q};
+        wait_sums_2  <= wait_sums_1;
+        wait_sums_3  <= wait_sums_2;
+        wait_sums_4  <= wait_sums_3;
     end
 
+    // REQUANTIZER
     wire       beamlet_valid;
     wire [8:0] beamlet_index;
     wire [7:0] beamlet_i, beamlet_q;
 
     requant requantizer (
-        .clk       (clk),
-        .rst       (rst),
-        .shift     (delay_shift),
-        .half      (delay_half),
-        .half_less (delay_half_less),
-        .in_valid  (delay_valid),
-        .in_index  (delay_index),
-        .in_i      (delay_i),
-        .in_q      (delay_q),
-        .out_valid (beamlet_valid),
-        .out_index (beamlet_index),
-        .out_i     (beamlet_i),
-        .out_q     (beamlet_q)
+        .clk         (clk),
+        .rst         (rst),
+        .shift       (requant_shift),
+        .in_valid    (wait_valid_4),
+        .in_index    (wait_index_4),
+        .in_i        (wait_sums_4[39:20]),
+        .in_q        (wait_sums_4[19:0]),
+        .in_exponent (code_exponent),
+        .in_mantissa (code_mantissa),
+        .out_valid   (beamlet_valid),
+        .out_index   (beamlet_index),
+        .out_i       (beamlet_i),
+        .out_q       (beamlet_q)
     );
 
     wire block_end = beamlet_valid && beamlet_index == 9'd383;
 
     // BLOCK HEADER
+    // The header strobe waits out the code read and the requantizer, so
+    // header_3 still comes in the cycle before the first beamlet of a frame
+    // whose header arrives with its first sum. The fields are taken at once
+    // and hold until the next header, a block later.
+    reg [6:0]  header_wait;
     reg        header_1, header_2, header_3;
     reg [31:0] block_second;
     reg [17:0] block_block;
@@ -193,7 +201,8 @@ module beamlet_packer #(
     reg        sums_saturated;                 // a sum of this frame saturated
 
     always @(posedge clk) begin
-        header_1 <= !rst && out_header_valid;
+        header_wait <= {header_wait[5:0], out_header_valid} & {7{!rst}};
+        header_1 <= !rst && header_wait[6];
         header_2 <= !rst && header_1;
         header_3 <= !rst && header_2;
 
@@ -205,6 +214,7 @@ module beamlet_packer #(
             block_saturated    <= out_saturated;
             block_disturbed    <= out_disturbed;
             block_grid_lost    <= out_grid_lost;
+            block_code_bank    <= out_code_bank;
             block_enable       <= output_enable;
             block_active       <= position == ring_size_m1;
             block_mode         <= mode200;

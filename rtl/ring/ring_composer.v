@@ -19,6 +19,7 @@ module ring_composer #(
     input  wire         tick_seated,
     input  wire         tick_disturbed,
     input  wire [3:0]   tick_epoch,
+    input  wire         tick_restart,       // first seated tick of a marked bank
     input  wire         tick_valid_a,
     input  wire         tick_valid_b,
     input  wire         tick_valid_ring,
@@ -31,18 +32,13 @@ module ring_composer #(
     input  wire [7:0]   idle_weight_set_number,
     input  wire [7:0]   select_set_number,
     input  wire [31:0]  select_slots,
+    input  wire         active_bank,        // weight bank of the lanes
 
     // SAMPLE ISSUE
     input  wire         issue_valid,
     input  wire [8:0]   issue_index,
     input  wire [71:0]  issue_i,
     input  wire [71:0]  issue_q,
-
-    // GRID EXPONENTS OF THE ISSUED SLOTS
-    input  wire         exponent_valid,
-    input  wire [7:0]   exponent_slot,
-    input  wire [1:0]   exponent_own,       // bank of the block
-    input  wire [1:0]   exponent_idle,      // the other bank
 
     // LOCAL PARTIAL DELAY
     output wire         partial_rd_en,
@@ -76,7 +72,6 @@ module ring_composer #(
     output reg  [8:0]   sum_index,
     output reg  [19:0]  sum_i,
     output reg  [19:0]  sum_q,
-    output reg  [1:0]   sum_exponent,
     output reg          sat_event,
     output reg          out_header_valid,
     output reg  [31:0]  out_second,
@@ -86,6 +81,7 @@ module ring_composer #(
     output reg          out_saturated,
     output reg          out_disturbed,
     output reg          out_grid_lost,
+    output reg          out_code_bank,      // physical bank of the frame's fine-scale codes
     output reg  [7:0]   out_weight_set,
     output reg          out_idle_grid,      // closing board, frame on the idle bank's grid
 
@@ -99,6 +95,7 @@ module ring_composer #(
     output reg  [4:0]   corr_store_block,
     output reg          corr_bank,
     output reg  [5:0]   corr_tag,
+    output reg          corr_restart,       // block of the product restarts its bank
     output reg          corr_product_valid,
     output reg  [7:0]   corr_select_number
 );
@@ -192,6 +189,7 @@ module ring_composer #(
     reg        now_seated;
     reg        now_disturbed;
     reg [3:0]  now_epoch;
+    reg        now_restart;
     reg        now_valid_a;
     reg        now_valid_b;
     reg        now_valid_ring;
@@ -211,6 +209,7 @@ module ring_composer #(
             now_block      <= tick_block;
             now_disturbed  <= tick_disturbed;
             now_epoch      <= tick_epoch;
+            now_restart    <= tick_restart;
             now_valid_a    <= tick_valid_a;
             now_valid_b    <= tick_valid_b;
             now_valid_ring <= tick_valid_ring;
@@ -265,8 +264,8 @@ module ring_composer #(
     wire [8:0]   own_write_addr = history_write ? {tick_count, META_ROW}
                                                 : {tick_count, 1'b0, first_hit, issue_index_2[0]};
     wire [143:0] own_write_data = history_write ?
-        {55'd0, idle_weight_set_number, alias_map(select_slots), select_set_number, weight_set_number,
-         now_epoch, now_disturbed, now_valid_b, now_valid_a, now_block, now_second} : issue_row_2;
+        {53'd0, now_restart, active_bank, idle_weight_set_number, alias_map(select_slots), select_set_number,
+         weight_set_number, now_epoch, now_disturbed, now_valid_b, now_valid_a, now_block, now_second} : issue_row_2;
 
     reg [31:0] history_valid;
 
@@ -321,8 +320,11 @@ module ring_composer #(
     reg [7:0]  a_select_set;
     reg [7:0]  a_alias;
     reg [7:0]  a_idle_set;
+    reg        a_bank;
+    reg        a_restart;
 
     reg [3:0]  w_epoch;
+    reg        w_restart;
 
     reg        a_present;                       // block T was ticked seated
 
@@ -363,16 +365,22 @@ module ring_composer #(
             a_select_set <= own_read[72:65];
             a_alias      <= own_read[80:73];
             a_idle_set   <= own_read[88:81];
+            a_bank       <= own_read[89];
+            a_restart    <= own_read[90];
         end
-        if (at_step[STEP_FETCH])
-            w_epoch <= own_read[56:53];
+        if (at_step[STEP_FETCH]) begin
+            w_epoch   <= own_read[56:53];
+            w_restart <= own_read[90];
+        end
     end
 
     // Timestamp of the wrapped block, T - 2N. Its epoch is the one stored
-    // with it, or the present one when the board was not seated then.
+    // with it, or the present one when the board was not seated then, and
+    // an unseated tick never restarts a bank.
     reg [31:0] wrap_second;
     reg [17:0] wrap_block;
     reg [3:0]  wrap_epoch;
+    reg        wrap_restart;
 
     localparam SIM = SECOND_BLOCKS_EVEN != 0 && SECOND_BLOCKS_ODD != 0;
     localparam [17:0] EVEN_LENGTH = SIM ? SECOND_BLOCKS_EVEN : 18'd195313;
@@ -392,7 +400,8 @@ module ring_composer #(
                 wrap_second <= a_second - 32'd1;
                 wrap_block  <= a_block + previous_length - {13'd0, twice_size};
             end
-            wrap_epoch <= w_valid ? w_epoch : now_epoch;
+            wrap_epoch   <= w_valid ? w_epoch : now_epoch;
+            wrap_restart <= w_valid && w_restart;
         end
     end
 
@@ -522,6 +531,7 @@ module ring_composer #(
             out_saturated    <= frame_saturated;
             out_disturbed    <= frame_disturbed;
             out_grid_lost    <= grid_lost;
+            out_code_bank    <= a_bank ^ grid_idle;
             out_weight_set   <= frame_weight_set;
         end
     end
@@ -562,37 +572,6 @@ module ring_composer #(
             sums_rd_addr = {up_slot, 8'd241 + {5'd0, header_group}};
         else
             sums_rd_addr = {up_slot, sums_entry};
-    end
-
-    // GRID EXPONENT LATCH
-    // Both banks' exponents of each slot, written as the slot is issued and
-    // read with the sums of the block. Rows follow the tick count, as in the
-    // own store. Rows by block index modulo 32 would break after an odd
-    // second of 195,312 blocks, where the first blocks of the next second
-    // overwrite old-set rows that are still to be read.
-    wire [3:0] latch_read;
-
-    ebr_ram #(
-        .WIDTH (4),
-        .DEPTH (8192)
-    ) exponent_latch (
-        .wr_clk     (clk),
-        .wr_en      (exponent_valid && !rst),
-        .wr_address ({tick_count, exponent_slot}),
-        .wr_data    ({exponent_idle, exponent_own}),
-        .rd_clk     (clk),
-        .rd_en      (sums_read),
-        .rd_address ({a_slot, sums_count[8:1]}),
-        .rd_data    (latch_read)
-    );
-
-    reg [3:0]  exponents_3, exponents_4;
-    reg [1:0]  exponent_5;
-
-    always @(posedge clk) begin
-        exponents_3 <= latch_read;
-        exponents_4 <= exponents_3;
-        exponent_5  <= grid_idle ? exponents_4[3:2] : exponents_4[1:0];
     end
 
     reg        sums_valid_1, sums_valid_2, sums_valid_3, sums_valid_4, sums_valid_5;
@@ -676,7 +655,6 @@ module ring_composer #(
         sum_index <= sums_index_5;
         sum_i     <= saturate(raw_i_5);
         sum_q     <= saturate(raw_q_5);
-        sum_exponent <= exponent_5;
         sat_event <= sums_valid_5 && !rst && (clipped(raw_i_5) || clipped(raw_q_5));
 
         if (rst) begin
@@ -862,6 +840,7 @@ module ring_composer #(
     reg        group_tx;                        // written to the frame
     reg        group_bank;
     reg [5:0]  group_tag;
+    reg        group_restart;
     reg [4:0]  group_store;
     reg [7:0]  group_select;
 
@@ -890,6 +869,7 @@ module ring_composer #(
                 group_tx      <= 1'b1;
                 group_bank    <= a_second[0];
                 group_tag     <= {a_epoch, a_second[1:0]};
+                group_restart <= a_restart;
                 group_store   <= a_slot;
                 group_select  <= a_select_set;
             end else begin
@@ -912,6 +892,7 @@ module ring_composer #(
                 group_tx      <= next_group != 3'd7;
                 group_bank    <= head_second[0];
                 group_tag     <= {head_wrap ? wrap_epoch : a_epoch, head_second[1:0]};
+                group_restart <= head_wrap ? wrap_restart : a_restart;
                 group_store   <= head_wrap ? w_slot : a_slot;
                 group_select  <= head[30:23];
             end
@@ -966,6 +947,7 @@ module ring_composer #(
     reg [4:0]  sample_store;
     reg        sample_bank;
     reg [5:0]  sample_tag;
+    reg        sample_restart;
     reg [7:0]  sample_select;
     reg [31:0] sample_header0;
     reg [31:0] sample_header1;
@@ -987,6 +969,7 @@ module ring_composer #(
         sample_store   <= group_store;
         sample_bank    <= group_bank;
         sample_tag     <= group_tag;
+        sample_restart <= group_restart;
         sample_select  <= group_select;
         sample_header0 <= group_header0;
         sample_header1 <= group_header1;
@@ -1028,6 +1011,7 @@ module ring_composer #(
         corr_store_block   <= sample_store;
         corr_bank          <= sample_bank;
         corr_tag           <= sample_tag;
+        corr_restart       <= sample_restart;
         corr_product_valid <= sample_product;
         corr_select_number <= sample_select;
     end

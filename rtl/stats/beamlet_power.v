@@ -9,6 +9,7 @@ module beamlet_power (
     // TICK BUS
     input  wire         tick,
     input  wire [3:0]   tick_epoch,
+    input  wire         tick_restart,
 
     // OUTGOING FRAME
     input  wire         out_header_valid,
@@ -36,16 +37,20 @@ module beamlet_power (
     output wire [35:0]  sets                // BEAMLET_POWER_SETS, bank 1 in bits 35:18
 );
 
-    // EPOCH HISTORY
+    // EPOCH AND RESTART HISTORY
     // The frame formed at a tick belongs to the block ticked 2 + 2k ticks
     // earlier, and its power carries the epoch of that tick as the
-    // correlator tags do.
+    // correlator tags do. A frame of a restart block overwrites its bank.
     reg [67:0] epoch_history;               // newest tick in bits 3:0
+    reg [16:0] restart_history;             // newest tick in bit 0
     reg [3:0]  frame_epoch;
+    reg        frame_restart_now;
 
     always @(posedge clk)
-        if (tick)
-            epoch_history <= {epoch_history[63:0], tick_epoch};
+        if (tick) begin
+            epoch_history   <= {epoch_history[63:0], tick_epoch};
+            restart_history <= {restart_history[15:0], tick_restart};
+        end
 
     // Own copy of the position, kept apart from the other units' copies so
     // that no single flop fans out across the device.
@@ -57,30 +62,32 @@ module beamlet_power (
 
     always @(*) begin
         case (position_copy)
-            3'd0:    frame_epoch = epoch_history[11:8];
-            3'd1:    frame_epoch = epoch_history[19:16];
-            3'd2:    frame_epoch = epoch_history[27:24];
-            3'd3:    frame_epoch = epoch_history[35:32];
-            3'd4:    frame_epoch = epoch_history[43:40];
-            3'd5:    frame_epoch = epoch_history[51:48];
-            3'd6:    frame_epoch = epoch_history[59:56];
-            default: frame_epoch = epoch_history[67:64];
+            3'd0:    begin frame_epoch = epoch_history[11:8];  frame_restart_now = restart_history[2];  end
+            3'd1:    begin frame_epoch = epoch_history[19:16]; frame_restart_now = restart_history[4];  end
+            3'd2:    begin frame_epoch = epoch_history[27:24]; frame_restart_now = restart_history[6];  end
+            3'd3:    begin frame_epoch = epoch_history[35:32]; frame_restart_now = restart_history[8];  end
+            3'd4:    begin frame_epoch = epoch_history[43:40]; frame_restart_now = restart_history[10]; end
+            3'd5:    begin frame_epoch = epoch_history[51:48]; frame_restart_now = restart_history[12]; end
+            3'd6:    begin frame_epoch = epoch_history[59:56]; frame_restart_now = restart_history[14]; end
+            default: begin frame_epoch = epoch_history[67:64]; frame_restart_now = restart_history[16]; end
         endcase
     end
 
     reg       frame_bank;
     reg [5:0] frame_tag;
+    reg       frame_restart;
 
     always @(posedge clk)
         if (out_header_valid) begin
-            frame_bank <= out_second[0];
-            frame_tag  <= {frame_epoch, out_second[1:0]};
+            frame_bank    <= out_second[0];
+            frame_tag     <= {frame_epoch, out_second[1:0]};
+            frame_restart <= frame_restart_now;
         end
 
     // WEIGHT SETS
     // Each bank keeps the weight-set numbers of the first and the latest
     // frame of its second, and restarts with the first frame whose tag
-    // differs, as its power words do.
+    // differs or whose block restarts, as its power words do.
     reg        header_seen;
     reg [7:0]  header_set;
     reg [1:0]  sets_empty;                  // no frame summed since reset
@@ -96,7 +103,7 @@ module beamlet_power (
 
     wire [5:0] bank_tag   = frame_bank ? sets_tags[11:6] : sets_tags[5:0];
     wire [7:0] bank_first = frame_bank ? first_sets[15:8] : first_sets[7:0];
-    wire       sets_fresh = sets_empty[frame_bank] || bank_tag != frame_tag;
+    wire       sets_fresh = sets_empty[frame_bank] || frame_restart || bank_tag != frame_tag;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -125,6 +132,7 @@ module beamlet_power (
     reg       s0_valid, s1_valid, s2_valid, s3_valid, s4_valid, s5_valid;
     reg [9:0] s0_address, s1_address, s2_address, s3_address, s4_address, s5_address;
     reg [5:0] s3_tag, s4_tag, s5_tag;
+    reg       s3_restart;
 
     always @(posedge clk) begin
         s0_valid <= !rst && sum_valid;
@@ -144,6 +152,8 @@ module beamlet_power (
         s3_tag <= frame_tag;
         s4_tag <= s3_tag;
         s5_tag <= s4_tag;
+
+        s3_restart <= frame_restart;
     end
 
     // MAGNITUDES
@@ -231,7 +241,7 @@ module beamlet_power (
     end
 
     always @(posedge clk) begin
-        s4_match <= s3_word[62:57] == s3_tag;
+        s4_match <= s3_word[62:57] == s3_tag && !s3_restart;
         s4_sum   <= s3_word[56:0];
         s5_sum   <= s4_match ? s4_sum + {18'd0, s4_power} : {18'd0, s4_power};
     end

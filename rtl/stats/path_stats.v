@@ -14,6 +14,7 @@ module path_stats (
     input  wire [17:0]  tick_block,
     input  wire [3:0]   tick_epoch,
     input  wire         tick_seated,
+    input  wire         tick_restart,
     input  wire         tick_valid_a,
     input  wire         tick_valid_b,
 
@@ -80,7 +81,8 @@ module path_stats (
 
     // RESTART DECISION
     // The tag compare is made at the tick, so that the restart reaches the
-    // counters from flops at the block's first sample.
+    // counters from flops at the block's first sample. A restart block of
+    // the tick bus restarts its bank whatever the stored tag.
     wire       tick_bank  = tick_second[0];
     wire [5:0] tick_tag   = {tick_epoch, tick_second[1:0]};
     wire [5:0] stored_tag = tick_bank ? bank_tags[11:6] : bank_tags[5:0];
@@ -102,7 +104,7 @@ module path_stats (
             next_tag     <= tick_tag;
             next_valid_a <= tick_valid_a;
             next_valid_b <= tick_valid_b;
-            next_restart <= bank_empty[tick_bank] || stored_tag != tick_tag;
+            next_restart <= tick_restart || bank_empty[tick_bank] || stored_tag != tick_tag;
         end
     end
 
@@ -127,14 +129,17 @@ module path_stats (
             block_seated  <= next_seated;
             block_bank    <= next_bank;
             block_tag     <= next_tag;
-            block_slot    <= slot_latched;
             block_valid_a <= next_valid_a;
             block_valid_b <= next_valid_b;
             block_restart <= next_restart;
         end
     end
 
-    wire [7:0] use_slot = issue_first ? slot_latched : block_slot;
+    // The slot is taken in reset as well, so in stage 1 it is always the
+    // slot of the block whose sample is there.
+    always @(posedge clk)
+        if (issue_first)
+            block_slot <= slot_latched;
 
     // READOUT REQUEST
     reg       read_pending;
@@ -199,13 +204,21 @@ module path_stats (
         for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
             wire [11:0] sample_i = s1_i[12*lane +: 12];
             wire [11:0] sample_q = s1_q[12*lane +: 12];
-            reg         s1_hit;
 
-            // One DC-slot compare for each lane, so the mask below has a
-            // flop of its own.
+            // One DC-slot compare for each lane, on its own registered copy
+            // of the issue index, because the aligner's index flops drive
+            // every unit on the issue stream and sit far from here. The copy
+            // loads only on issue cycles, so that synthesis cannot merge the
+            // other units' plain copies into it, and the hit is used only
+            // then.
+            reg  [7:0] s1_slot_index;
+
             (* keep *)
             always @(posedge clk)
-                s1_hit <= issue_index[8:1] == use_slot;
+                if (issue_valid)
+                    s1_slot_index <= issue_index[8:1];
+
+            wire s1_hit = s1_slot_index == block_slot;
 
             always @(posedge clk) begin
                 x_overflow[lane]      <= !rst && (full_scale(sample_i) || full_scale(sample_q));

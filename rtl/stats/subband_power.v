@@ -12,6 +12,7 @@ module subband_power (
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [3:0]   tick_epoch,
     input  wire         tick_seated,
+    input  wire         tick_restart,
 
     // SAMPLE ISSUE
     input  wire         issue_valid,
@@ -38,29 +39,36 @@ module subband_power (
     reg       next_seated;
     reg       next_bank;
     reg [5:0] next_tag;
+    reg       next_restart;
     reg       block_seated;
     reg       block_bank;
     reg [5:0] block_tag;
+    reg       block_restart;
 
     wire       issue_first = issue_valid && issue_index == 9'd0;
     wire       use_seated  = issue_first ? next_seated : block_seated;
     wire       use_bank    = issue_first ? next_bank : block_bank;
     wire [5:0] use_tag     = issue_first ? next_tag : block_tag;
+    wire       use_restart = issue_first ? next_restart : block_restart;
 
     always @(posedge clk) begin
         if (rst) begin
-            next_seated  <= 1'b0;
-            block_seated <= 1'b0;
+            next_seated   <= 1'b0;
+            next_restart  <= 1'b0;
+            block_seated  <= 1'b0;
+            block_restart <= 1'b0;
         end else begin
             if (tick) begin
-                next_seated <= tick_seated;
-                next_bank   <= tick_second[0];
-                next_tag    <= {tick_epoch, tick_second[1:0]};
+                next_seated  <= tick_seated;
+                next_bank    <= tick_second[0];
+                next_tag     <= {tick_epoch, tick_second[1:0]};
+                next_restart <= tick_restart;
             end
             if (issue_first) begin
-                block_seated <= next_seated;
-                block_bank   <= next_bank;
-                block_tag    <= next_tag;
+                block_seated  <= next_seated;
+                block_bank    <= next_bank;
+                block_tag     <= next_tag;
+                block_restart <= next_restart;
             end
         end
     end
@@ -69,6 +77,7 @@ module subband_power (
     reg       s0_valid, s1_valid, s2_valid, s3_valid;
     reg [9:0] s0_address, s1_address, s2_address, s3_address;
     reg [5:0] s0_tag, s1_tag, s2_tag, s3_tag;
+    reg       s0_restart, s1_restart, s2_restart;
 
     always @(posedge clk) begin
         s0_valid <= !rst && issue_valid && use_seated;
@@ -85,6 +94,10 @@ module subband_power (
         s1_tag <= s0_tag;
         s2_tag <= s1_tag;
         s3_tag <= s2_tag;
+
+        s0_restart <= use_restart;
+        s1_restart <= s0_restart;
+        s2_restart <= s1_restart;
     end
 
     // READOUT REQUEST
@@ -176,8 +189,8 @@ module subband_power (
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
-            reg signed [11:0] s0_i, s0_q;
-            reg        [23:0] s1_square_i, s1_square_q;
+            reg        [11:0] s0_i, s0_q;
+            wire       [23:0] s1_square_i, s1_square_q;
             reg        [46:0] s1_word;
             reg        [46:0] s2_word;
             reg        [23:0] s2_power;
@@ -193,24 +206,24 @@ module subband_power (
                 for (word = 0; word < 1024; word = word + 1)
                     memory[word] = 47'd0;
 
-            // Own input flops, because synthesis otherwise merges them with
-            // the beamformer lane's, which sit across the device from the
-            // squaring multipliers.
+            // Own input flops beside the multipliers. They load only on
+            // issue cycles, because keep alone still lets synthesis merge
+            // the plain copies of the other units on the issue stream into
+            // them, and the merged flop then sits far from here.
             (* keep *)
-            always @(posedge clk) begin
-                s0_i <= issue_i[12*lane +: 12];
-                s0_q <= issue_q[12*lane +: 12];
-            end
+            always @(posedge clk)
+                if (issue_valid) begin
+                    s0_i <= issue_i[12*lane +: 12];
+                    s0_q <= issue_q[12*lane +: 12];
+                end
 
             // SQUARE AND READ
-            wire signed [23:0] product_i = s0_i * s0_i;
-            wire signed [23:0] product_q = s0_q * s0_q;
+            // The squares come from the multipliers' output registers.
+            mult_square #(.WIDTH (12)) square_i (.clk (clk), .value (s0_i), .square (s1_square_i));
+            mult_square #(.WIDTH (12)) square_q (.clk (clk), .value (s0_q), .square (s1_square_q));
 
-            always @(posedge clk) begin
-                s1_square_i <= product_i;
-                s1_square_q <= product_q;
-                s1_word     <= memory[memory_read_address];
-            end
+            always @(posedge clk)
+                s1_word <= memory[memory_read_address];
 
             // The memory output is registered once more before the adder,
             // because its clock-to-out leaves too little of the cycle.
@@ -220,7 +233,7 @@ module subband_power (
             end
 
             // ADD OR RESTART, WRITE
-            wire tag_match = s2_word[46:41] == s2_tag;
+            wire tag_match = s2_word[46:41] == s2_tag && !s2_restart;
 
             always @(posedge clk)
                 s3_sum <= tag_match ? s2_word[40:0] + {17'd0, s2_power} : {17'd0, s2_power};

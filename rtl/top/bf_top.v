@@ -204,6 +204,7 @@ module bf_top #(
     wire path_statistics_core_rst;
     wire packer_core_rst;
     wire core_registers_core_rst;
+    wire codes_core_rst;
 
     reset_copy core_status_copy             (.clk(core_clk), .reset_in(core_rst), .reset(core_status_rst));
     reset_copy pps_core_copy                (.clk(core_clk), .reset_in(core_rst), .reset(pps_core_rst));
@@ -218,6 +219,7 @@ module bf_top #(
     reset_copy ring_receiver_core_copy      (.clk(core_clk), .reset_in(core_rst), .reset(ring_receiver_core_rst));
     reset_copy block_timebase_core_copy     (.clk(core_clk), .reset_in(core_rst), .reset(block_timebase_core_rst));
     reset_copy arms_core_copy               (.clk(core_clk), .reset_in(core_rst), .reset(arms_core_rst));
+    reset_copy codes_core_copy              (.clk(core_clk), .reset_in(core_rst), .reset(codes_core_rst));
     reset_copy sample_aligner_core_copy     (.clk(core_clk), .reset_in(core_rst), .reset(sample_aligner_core_rst));
     reset_copy lanes_core_copy              (.clk(core_clk), .reset_in(core_rst), .reset(lanes_core_rst));
     reset_copy partials_core_copy           (.clk(core_clk), .reset_in(core_rst), .reset(partials_core_rst));
@@ -571,6 +573,7 @@ module bf_top #(
     wire        tick_seated;
     wire        tick_disturbed;
     wire [3:0]  tick_epoch;
+    wire        tick_restart;
     wire        tick_valid_a;
     wire        tick_valid_b;
     wire        tick_valid_ring;
@@ -620,6 +623,7 @@ module bf_top #(
         .tick_seated       (tick_seated),
         .tick_disturbed    (tick_disturbed),
         .tick_epoch        (tick_epoch),
+        .tick_restart       (tick_restart),
         .tick_valid_a      (tick_valid_a),
         .tick_valid_b      (tick_valid_b),
         .tick_valid_ring   (tick_valid_ring),
@@ -663,6 +667,7 @@ module bf_top #(
     wire [7:0]  idle_select_number;
     wire [31:0] idle_select_slots;
     wire        grid_hold;
+    wire        grid_hold_rise;
     wire        out_idle_grid;
     wire [7:0]  out_weight_set;
 
@@ -708,7 +713,8 @@ module bf_top #(
         .idle_weight_set_number (idle_weight_set_number),
         .idle_select_number     (idle_select_number),
         .idle_select_slots      (idle_select_slots),
-        .grid_hold              (grid_hold)
+        .grid_hold              (grid_hold),
+        .grid_hold_rise         (grid_hold_rise)
     );
 
     // ALIGNER
@@ -744,10 +750,6 @@ module bf_top #(
     wire [8:0]  partial_index;
     wire [17:0] partial_i;
     wire [17:0] partial_q;
-    wire        exponent_valid;
-    wire [7:0]  exponent_slot;
-    wire [1:0]  exponent_own;
-    wire [1:0]  exponent_idle;
     wire        wport_en;
     wire        wport_we;
     wire        wport_bank;
@@ -769,10 +771,6 @@ module bf_top #(
         .partial_index (partial_index),
         .partial_i     (partial_i),
         .partial_q     (partial_q),
-        .exponent_valid (exponent_valid),
-        .exponent_slot (exponent_slot),
-        .exponent_own  (exponent_own),
-        .exponent_idle (exponent_idle),
         .ctrl_clk      (ctrl_clk),
         .ctrl_rst      (ctrl_rst),
         .wport_en      (wport_en),
@@ -820,7 +818,6 @@ module bf_top #(
     wire [8:0]  sum_index;
     wire [19:0] sum_i;
     wire [19:0] sum_q;
-    wire [1:0]  sum_exponent;
     wire        sat_event;
     wire        out_header_valid;
     wire [31:0] out_second;
@@ -830,6 +827,13 @@ module bf_top #(
     wire        out_saturated;
     wire        out_disturbed;
     wire        out_grid_lost;
+    wire        out_code_bank;
+    wire        code_rd_en;
+    wire        code_rd_bank;
+    wire [7:0]  code_rd_slot;
+    wire        code_rd_pol;
+    wire [3:0]  code_exponent;
+    wire [7:0]  code_mantissa;
 
     wire        corr_valid;
     wire [2:0]  corr_source;
@@ -840,6 +844,7 @@ module bf_top #(
     wire [4:0]  corr_store_block;
     wire        corr_bank;
     wire [5:0]  corr_tag;
+    wire        corr_restart;
     wire        corr_product_valid;
     wire [7:0]  corr_select_number;
 
@@ -858,6 +863,7 @@ module bf_top #(
         .tick_seated        (tick_seated),
         .tick_disturbed     (tick_disturbed),
         .tick_epoch         (tick_epoch),
+        .tick_restart       (tick_restart),
         .tick_valid_a       (tick_valid_a),
         .tick_valid_b       (tick_valid_b),
         .tick_valid_ring    (tick_valid_ring),
@@ -866,14 +872,11 @@ module bf_top #(
         .idle_weight_set_number (idle_weight_set_number),
         .select_set_number  (select_number),
         .select_slots       (select_slots),
+        .active_bank        (active_bank),
         .issue_valid        (issue_valid),
         .issue_index        (issue_index),
         .issue_i            (issue_i),
         .issue_q            (issue_q),
-        .exponent_valid     (exponent_valid),
-        .exponent_slot      (exponent_slot),
-        .exponent_own       (exponent_own),
-        .exponent_idle      (exponent_idle),
         .partial_rd_en      (partial_rd_en),
         .partial_rd_delay   (partial_rd_delay),
         .partial_rd_index   (partial_rd_index),
@@ -899,7 +902,6 @@ module bf_top #(
         .sum_index          (sum_index),
         .sum_i              (sum_i),
         .sum_q              (sum_q),
-        .sum_exponent       (sum_exponent),
         .sat_event          (sat_event),
         .out_header_valid   (out_header_valid),
         .out_second         (out_second),
@@ -909,6 +911,7 @@ module bf_top #(
         .out_saturated      (out_saturated),
         .out_disturbed      (out_disturbed),
         .out_grid_lost      (out_grid_lost),
+        .out_code_bank      (out_code_bank),
         .out_weight_set     (out_weight_set),
         .out_idle_grid      (out_idle_grid),
         .corr_valid         (corr_valid),
@@ -920,6 +923,7 @@ module bf_top #(
         .corr_store_block   (corr_store_block),
         .corr_bank          (corr_bank),
         .corr_tag           (corr_tag),
+        .corr_restart       (corr_restart),
         .corr_product_valid (corr_product_valid),
         .corr_select_number (corr_select_number)
     );
@@ -997,6 +1001,7 @@ module bf_top #(
         .corr_store_block   (corr_store_block),
         .corr_bank          (corr_bank),
         .corr_tag           (corr_tag),
+        .corr_restart       (corr_restart),
         .corr_product_valid (corr_product_valid),
         .corr_select_number (corr_select_number),
         .complete_second    (complete_second),
@@ -1038,6 +1043,7 @@ module bf_top #(
         .tick        (tick),
         .tick_second (tick_second),
         .tick_epoch  (tick_epoch),
+        .tick_restart  (tick_restart),
         .tick_seated (tick_seated),
         .issue_valid (issue_valid),
         .issue_index (issue_index),
@@ -1058,6 +1064,7 @@ module bf_top #(
         .position         (position),
         .tick             (tick),
         .tick_epoch       (tick_epoch),
+        .tick_restart       (tick_restart),
         .out_header_valid (out_header_valid),
         .out_second       (out_second),
         .out_weight_set   (out_weight_set),
@@ -1096,6 +1103,7 @@ module bf_top #(
         .tick_second   (tick_second),
         .tick_block    (tick_block),
         .tick_epoch    (tick_epoch),
+        .tick_restart    (tick_restart),
         .tick_seated   (tick_seated),
         .tick_valid_a  (tick_valid_a),
         .tick_valid_b  (tick_valid_b),
@@ -1148,13 +1156,19 @@ module bf_top #(
         .out_saturated    (out_saturated),
         .out_disturbed    (out_disturbed),
         .out_grid_lost    (out_grid_lost),
+        .out_code_bank    (out_code_bank),
         .sum_valid        (sum_valid),
         .sum_index        (sum_index),
         .sum_i            (sum_i),
         .sum_q            (sum_q),
-        .sum_exponent     (sum_exponent),
         .sum_saturated    (sat_event),
         .packet_drop      (packet_drop),
+        .code_rd_en       (code_rd_en),
+        .code_rd_bank     (code_rd_bank),
+        .code_rd_slot     (code_rd_slot),
+        .code_rd_pol      (code_rd_pol),
+        .code_exponent    (code_exponent),
+        .code_mantissa    (code_mantissa),
         .eth_clk          (eth_clk),
         .eth_rst          (packer_eth_rst),
         .src_mac          (eth_src_mac),
@@ -1404,7 +1418,6 @@ module bf_top #(
         .core_resp_status (core_resp_status),
         .core_resp_rdata  (core_resp_rdata),
         .arm_gray         (weight_arm_state),
-        .grid_hold        (grid_hold),
         .wport_en         (wport_en),
         .wport_we         (wport_we),
         .wport_bank       (wport_bank),
@@ -1432,6 +1445,19 @@ module bf_top #(
     );
 
     // CORE REGISTERS
+    wire        code_req;
+    wire        code_write;
+    wire        code_field;
+    wire        code_both;
+    wire        code_pol;
+    wire        code_active;
+    wire [7:0]  code_slot;
+    wire [7:0]  code_wdata;
+    wire        code_range_ok;
+    wire        code_done;
+    wire [3:0]  code_status;
+    wire [7:0]  code_rdata;
+
     core_regs core_registers (
         .clk                  (core_clk),
         .rst                  (core_registers_core_rst),
@@ -1515,7 +1541,47 @@ module bf_top #(
         .dc_slot              (dc_slot),
         .stats_req            (stats_req),
         .stats_ack            (stats_ack),
-        .stats_data           (stats_data)
+        .stats_data           (stats_data),
+        .code_req             (code_req),
+        .code_write           (code_write),
+        .code_field           (code_field),
+        .code_both            (code_both),
+        .code_pol             (code_pol),
+        .code_active          (code_active),
+        .code_slot            (code_slot),
+        .code_wdata           (code_wdata),
+        .code_range_ok        (code_range_ok),
+        .code_done            (code_done),
+        .code_status          (code_status),
+        .code_rdata           (code_rdata)
+    );
+
+    // SCALE CODES
+    grid_codes codes (
+        .clk              (core_clk),
+        .rst              (codes_core_rst),
+        .active_bank      (active_bank),
+        .weights_armed    (weights_armed),
+        .grid_hold        (grid_hold),
+        .grid_hold_rise   (grid_hold_rise),
+        .code_req         (code_req),
+        .code_write       (code_write),
+        .code_field       (code_field),
+        .code_both        (code_both),
+        .code_pol         (code_pol),
+        .code_active      (code_active),
+        .code_slot        (code_slot),
+        .code_wdata       (code_wdata),
+        .code_range_ok    (code_range_ok),
+        .code_done        (code_done),
+        .code_status      (code_status),
+        .code_rdata       (code_rdata),
+        .requant_rd_en    (code_rd_en),
+        .requant_rd_bank  (code_rd_bank),
+        .requant_rd_slot  (code_rd_slot),
+        .requant_rd_pol   (code_rd_pol),
+        .requant_exponent (code_exponent),
+        .requant_mantissa (code_mantissa)
     );
 
     // FLASH AND REBOOT

@@ -1,10 +1,11 @@
-// Behavioural model of the ECP5 MULT18X18D multiplier without its pipeline registers.
+// Behavioural model of the ECP5 MULT18X18D multiplier, combinational or with its output register.
 `timescale 1ps / 1ps
 `default_nettype none
 
 // The module keeps the vendor's primitive name and parameter list. Only the
-// combinational mode that yosys maps a product to is modelled, so any
-// register, bypass or shift-input setting stops the simulation.
+// combinational mode that yosys maps a product to and the output register
+// with a synchronous reset are modelled, so an input or pipeline register,
+// the bypass, the high-speed clock or a shift input stops the simulation.
 /* verilator lint_off DECLFILENAME */
 module MULT18X18D #(
     /* verilator lint_off UNUSEDPARAM */
@@ -40,7 +41,7 @@ module MULT18X18D #(
     input  wire C17, C16, C15, C14, C13, C12, C11, C10, C9, C8, C7, C6, C5, C4, C3, C2, C1, C0,
     input  wire SIGNEDA, SIGNEDB, SOURCEA, SOURCEB,
     /* verilator lint_off UNUSEDSIGNAL */
-    // Clocks, enables, resets and shift inputs only serve the registers
+    // Only the output register uses the clocks, enables and resets, and no modelled mode the shift inputs
     input  wire CLK3, CLK2, CLK1, CLK0, CE3, CE2, CE1, CE0, RST3, RST2, RST1, RST0,
     input  wire SRIA17, SRIA16, SRIA15, SRIA14, SRIA13, SRIA12, SRIA11, SRIA10, SRIA9, SRIA8, SRIA7, SRIA6, SRIA5, SRIA4, SRIA3, SRIA2, SRIA1, SRIA0,
     input  wire SRIB17, SRIB16, SRIB15, SRIB14, SRIB13, SRIB12, SRIB11, SRIB10, SRIB9, SRIB8, SRIB7, SRIB6, SRIB5, SRIB4, SRIB3, SRIB2, SRIB1, SRIB0,
@@ -57,13 +58,22 @@ module MULT18X18D #(
     // MODE
     /* verilator lint_off WIDTHEXPAND */
     // Parameter strings are compared against literals of other lengths
+    localparam integer OUTPUT_CLOCK = REG_OUTPUT_CLK == "CLK0" ? 0 : REG_OUTPUT_CLK == "CLK1" ? 1 :
+                                      REG_OUTPUT_CLK == "CLK2" ? 2 : REG_OUTPUT_CLK == "CLK3" ? 3 : -1;
+    localparam integer OUTPUT_CE    = REG_OUTPUT_CE == "CE0" ? 0 : REG_OUTPUT_CE == "CE1" ? 1 :
+                                      REG_OUTPUT_CE == "CE2" ? 2 : REG_OUTPUT_CE == "CE3" ? 3 : -1;
+    localparam integer OUTPUT_RST   = REG_OUTPUT_RST == "RST0" ? 0 : REG_OUTPUT_RST == "RST1" ? 1 :
+                                      REG_OUTPUT_RST == "RST2" ? 2 : REG_OUTPUT_RST == "RST3" ? 3 : -1;
+    localparam REGISTERED = REG_OUTPUT_CLK != "NONE";
     localparam KNOWN = REG_INPUTA_CLK == "NONE" && REG_INPUTB_CLK == "NONE" && REG_INPUTC_CLK == "NONE" &&
-                       REG_PIPELINE_CLK == "NONE" && REG_OUTPUT_CLK == "NONE" && MULT_BYPASS == "DISABLED";
+                       REG_PIPELINE_CLK == "NONE" && MULT_BYPASS == "DISABLED" && HIGHSPEED_CLK == "NONE" &&
+                       (!REGISTERED || (OUTPUT_CLOCK >= 0 && OUTPUT_CE >= 0 && OUTPUT_RST >= 0 &&
+                                        RESETMODE == "SYNC"));
     /* verilator lint_on WIDTHEXPAND */
 
     initial
         if (!KNOWN) begin
-            $display("MULT18X18D %m: a register or bypass setting is not modelled");
+            $display("MULT18X18D %m: a register, bypass or clock setting is not modelled");
             $finish;
         end
 
@@ -85,8 +95,45 @@ module MULT18X18D #(
     wire [35:0] b_wide  = {{18{SIGNEDB & b[17]}}, b};
     wire [35:0] product = a_wide * b_wide;
 
-    assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = product;
-    assign SIGNEDP = SIGNEDA | SIGNEDB;
+    wire        product_signed = SIGNEDA | SIGNEDB;
+
+    // OUTPUT REGISTER
+    // Loads at the rising edge of its clock while its enable is high. A
+    // high reset clears it at that edge whatever the enable, an order that
+    // the project never relies on, because its instances tie the reset low.
+    // Configuration leaves it cleared, and an unknown control makes it
+    // unknown.
+    wire [3:0] clocks  = {CLK3, CLK2, CLK1, CLK0};
+    wire [3:0] enables = {CE3, CE2, CE1, CE0};
+    wire [3:0] resets  = {RST3, RST2, RST1, RST0};
+
+    wire       output_clock  = REGISTERED ? clocks[OUTPUT_CLOCK[1:0]] : 1'b0;
+    wire       output_enable = enables[OUTPUT_CE[1:0]];
+    wire       output_reset  = resets[OUTPUT_RST[1:0]];
+
+    reg [35:0] product_register;
+    reg        signed_register;
+
+    initial begin
+        product_register = 36'd0;
+        signed_register  = 1'b0;
+    end
+
+    always @(posedge output_clock)
+        if (output_reset === 1'b1) begin
+            product_register <= 36'd0;
+            signed_register  <= 1'b0;
+        end else if (output_reset !== 1'b0 || (output_enable !== 1'b0 && output_enable !== 1'b1)) begin
+            product_register <= {36{1'bx}};
+            signed_register  <= 1'bx;
+        end else if (output_enable) begin
+            product_register <= product;
+            signed_register  <= product_signed;
+        end
+
+    assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} =
+        REGISTERED ? product_register : product;
+    assign SIGNEDP = REGISTERED ? signed_register : product_signed;
 
     // CASCADE OUTPUTS
     assign {ROA17, ROA16, ROA15, ROA14, ROA13, ROA12, ROA11, ROA10, ROA9, ROA8, ROA7, ROA6, ROA5, ROA4, ROA3, ROA2, ROA1, ROA0} = a;

@@ -1,0 +1,93 @@
+// Square of a signed value on one MULT18X18D, taken from the multiplier's output register.
+`default_nettype none
+
+module mult_square #(
+    parameter WIDTH = 12                // up to 18
+) (
+    input  wire                 clk,
+    input  wire [WIDTH-1:0]     value,          // signed
+    output wire [2*WIDTH-1:0]   square          // one clk edge after value
+);
+
+    // OPERANDS
+    wire [17:0] operand = {{(18 - WIDTH){value[WIDTH-1]}}, value};
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    // The square of a WIDTH-bit value fits 2 WIDTH bits, so the upper product bits only repeat the sign.
+    wire [35:0] product;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign square = product[2*WIDTH-1:0];
+
+    // MULTIPLIER
+    // Only the output register is used, so the product leaves the block
+    // from a flop and its route to the adder has the next cycle to itself.
+    // The input registers stay off, because the operands come from the
+    // unit's own fabric flops.
+    MULT18X18D #(
+        .REG_INPUTA_CLK   ("NONE"),
+        .REG_INPUTB_CLK   ("NONE"),
+        .REG_INPUTC_CLK   ("NONE"),
+        .REG_PIPELINE_CLK ("NONE"),
+        .REG_OUTPUT_CLK   ("CLK0"),
+        .REG_OUTPUT_CE    ("CE0"),
+        .REG_OUTPUT_RST   ("RST0"),
+        .CLK0_DIV         ("ENABLED"),
+        .HIGHSPEED_CLK    ("NONE"),
+        .GSR              ("DISABLED"),
+        .CAS_MATCH_REG    ("FALSE"),
+        .SOURCEB_MODE     ("B_SHIFT"),
+        .MULT_BYPASS      ("DISABLED"),
+        .RESETMODE        ("SYNC")
+    ) multiplier (
+        .A17 (operand[17]), .A16 (operand[16]), .A15 (operand[15]), .A14 (operand[14]), .A13 (operand[13]),
+        .A12 (operand[12]), .A11 (operand[11]), .A10 (operand[10]), .A9  (operand[9]),  .A8  (operand[8]),
+        .A7  (operand[7]),  .A6  (operand[6]),  .A5  (operand[5]),  .A4  (operand[4]),  .A3  (operand[3]),
+        .A2  (operand[2]),  .A1  (operand[1]),  .A0  (operand[0]),
+        .B17 (operand[17]), .B16 (operand[16]), .B15 (operand[15]), .B14 (operand[14]), .B13 (operand[13]),
+        .B12 (operand[12]), .B11 (operand[11]), .B10 (operand[10]), .B9  (operand[9]),  .B8  (operand[8]),
+        .B7  (operand[7]),  .B6  (operand[6]),  .B5  (operand[5]),  .B4  (operand[4]),  .B3  (operand[3]),
+        .B2  (operand[2]),  .B1  (operand[1]),  .B0  (operand[0]),
+        .C17 (1'b0), .C16 (1'b0), .C15 (1'b0), .C14 (1'b0), .C13 (1'b0), .C12 (1'b0), .C11 (1'b0), .C10 (1'b0),
+        .C9  (1'b0), .C8  (1'b0), .C7  (1'b0), .C6  (1'b0), .C5  (1'b0), .C4  (1'b0), .C3  (1'b0), .C2  (1'b0),
+        .C1  (1'b0), .C0  (1'b0),
+        .SIGNEDA (1'b1), .SIGNEDB (1'b1), .SOURCEA (1'b0), .SOURCEB (1'b0),
+        .CLK0 (clk), .CE0 (1'b1), .RST0 (1'b0),
+        /* verilator lint_off PINCONNECTEMPTY */
+        // The other clocks, enables and resets and the shift inputs are left
+        // open as synthesis leaves them, because the router finds no way to
+        // tie the shift inputs to a constant.
+        .CLK3 (), .CLK2 (), .CLK1 (), .CE3 (), .CE2 (), .CE1 (), .RST3 (), .RST2 (), .RST1 (),
+        .SRIA17 (), .SRIA16 (), .SRIA15 (), .SRIA14 (), .SRIA13 (), .SRIA12 (), .SRIA11 (), .SRIA10 (),
+        .SRIA9  (), .SRIA8  (), .SRIA7  (), .SRIA6  (), .SRIA5  (), .SRIA4  (), .SRIA3  (), .SRIA2  (),
+        .SRIA1  (), .SRIA0  (),
+        .SRIB17 (), .SRIB16 (), .SRIB15 (), .SRIB14 (), .SRIB13 (), .SRIB12 (), .SRIB11 (), .SRIB10 (),
+        .SRIB9  (), .SRIB8  (), .SRIB7  (), .SRIB6  (), .SRIB5  (), .SRIB4  (), .SRIB3  (), .SRIB2  (),
+        .SRIB1  (), .SRIB0  (),
+        .SROA17 (), .SROA16 (), .SROA15 (), .SROA14 (), .SROA13 (), .SROA12 (), .SROA11 (), .SROA10 (),
+        .SROA9  (), .SROA8  (), .SROA7  (), .SROA6  (), .SROA5  (), .SROA4  (), .SROA3  (), .SROA2  (),
+        .SROA1  (), .SROA0  (),
+        .SROB17 (), .SROB16 (), .SROB15 (), .SROB14 (), .SROB13 (), .SROB12 (), .SROB11 (), .SROB10 (),
+        .SROB9  (), .SROB8  (), .SROB7  (), .SROB6  (), .SROB5  (), .SROB4  (), .SROB3  (), .SROB2  (),
+        .SROB1  (), .SROB0  (),
+        .ROA17 (), .ROA16 (), .ROA15 (), .ROA14 (), .ROA13 (), .ROA12 (), .ROA11 (), .ROA10 (), .ROA9 (),
+        .ROA8  (), .ROA7  (), .ROA6  (), .ROA5  (), .ROA4  (), .ROA3  (), .ROA2  (), .ROA1  (), .ROA0 (),
+        .ROB17 (), .ROB16 (), .ROB15 (), .ROB14 (), .ROB13 (), .ROB12 (), .ROB11 (), .ROB10 (), .ROB9 (),
+        .ROB8  (), .ROB7  (), .ROB6  (), .ROB5  (), .ROB4  (), .ROB3  (), .ROB2  (), .ROB1  (), .ROB0 (),
+        .ROC17 (), .ROC16 (), .ROC15 (), .ROC14 (), .ROC13 (), .ROC12 (), .ROC11 (), .ROC10 (), .ROC9 (),
+        .ROC8  (), .ROC7  (), .ROC6  (), .ROC5  (), .ROC4  (), .ROC3  (), .ROC2  (), .ROC1  (), .ROC0 (),
+        .SIGNEDP (),
+        /* verilator lint_on PINCONNECTEMPTY */
+        .P35 (product[35]), .P34 (product[34]), .P33 (product[33]), .P32 (product[32]), .P31 (product[31]),
+        .P30 (product[30]), .P29 (product[29]), .P28 (product[28]), .P27 (product[27]), .P26 (product[26]),
+        .P25 (product[25]), .P24 (product[24]), .P23 (product[23]), .P22 (product[22]), .P21 (product[21]),
+        .P20 (product[20]), .P19 (product[19]), .P18 (product[18]), .P17 (product[17]), .P16 (product[16]),
+        .P15 (product[15]), .P14 (product[14]), .P13 (product[13]), .P12 (product[12]), .P11 (product[11]),
+        .P10 (product[10]), .P9  (product[9]),  .P8  (product[8]),  .P7  (product[7]),  .P6  (product[6]),
+        .P5  (product[5]),  .P4  (product[4]),  .P3  (product[3]),  .P2  (product[2]),  .P1  (product[1]),
+        .P0  (product[0])
+    );
+
+endmodule
+
+`default_nettype wire

@@ -43,7 +43,6 @@ class BeamformerCase:
         self.ctrl = VectorFile(os.path.join(path, "beamformer_ctrl.vec"))
         self.memory_i = np.zeros((2, 12, 192), np.int64)       # what the weight memories hold
         self.memory_q = np.zeros((2, 12, 192), np.int64)
-        self.memory_e = np.zeros((2, 192), np.int64)           # grid exponents, path 12 of the port
         self.active = 0
         self.partials = {}
         self.reset_epoch_start = 0
@@ -77,23 +76,6 @@ class BeamformerCase:
         self.port_line(0, 0, 0, 0, 0, 0)
         self.port_line(0, 0, 0, 0, 0, 0, expect=word)
 
-    def write_exponent(self, bank, slot, exponent, rst=0):
-        self.port_line(1, 1, bank, 12, slot, exponent, rst)
-        if not rst:
-            self.memory_e[bank, slot] = exponent
-
-    def read_exponent(self, bank, slot):
-        self.port_line(1, 0, bank, 12, slot, 0)
-        self.port_line(0, 0, 0, 0, 0, 0)
-        self.port_line(0, 0, 0, 0, 0, 0, expect=int(self.memory_e[bank, slot]))
-
-    def load_exponents(self, bank, slots, readback_bank):
-        for number, slot in enumerate(slots):
-            self.write_exponent(bank, int(slot), int(self.rng.integers(4)))
-            if number % 16 == 0:
-                self.read_exponent(bank, int(slot))
-                self.read_exponent(readback_bank, int(self.rng.integers(192)))
-
     def load(self, bank, w_i, w_q, readback_bank, reads=48, gaps=True):
         order = [(path, slot) for path in range(12) for slot in range(192)]
         self.rng.shuffle(order)
@@ -107,9 +89,8 @@ class BeamformerCase:
 
     # CORE SIDE
 
-    def core_line(self, tick=0, rst=0, issue=None, expected=None, read=None, exponent=None):
+    def core_line(self, tick=0, rst=0, issue=None, expected=None, read=None):
         fields = ["Y", tick, rst, self.active]
-        fields += [1, *exponent] if exponent else [0, 0, 0, 0]
         if issue is None:
             fields += [0, 0, 0, 0, 0, 0]
         else:
@@ -128,7 +109,7 @@ class BeamformerCase:
         x_q[:, :TIE_SLOTS] = self.rng.integers(-3, 4, (12, TIE_SLOTS))
         return x_i, x_q
 
-    def block(self, number, length, weights, grids, issue_start=3, read_start=None, delay=None, reset_at=None,
+    def block(self, number, length, weights, issue_start=3, read_start=None, delay=None, reset_at=None,
               garbage_in_reset=False):
         x_i, x_q = self.block_samples()
         part_i, part_q = local_partial(x_i, x_q, weights[0], weights[1], (True, True))
@@ -139,10 +120,6 @@ class BeamformerCase:
             rows[issue_start + c] = (c, pack_lanes(x_i[2 * a + pol, b] for a in range(6)),
                                      pack_lanes(x_q[2 * a + pol, b] for a in range(6)),
                                      (int(part_i[c]), int(part_q[c])))
-        # The idle exponent is checked only where the idle bank is not being written.
-        own, idle = grids
-        exponents = {issue_start + c: (int(own[c >> 1]), int(idle[c >> 1]) if idle is not None else 0,
-                                       int(idle is not None)) for c in range(1, 384, 2)}
         reads = {}
         if delay is not None:
             old_i, old_q = self.partials[number - delay]
@@ -163,7 +140,7 @@ class BeamformerCase:
                 self.core.idle(idle)
                 idle = 0
                 self.core_line(tick=int(c == 0), issue=row[:3] if row else None,
-                               expected=row[3] if row else None, read=read, exponent=exponents.get(c))
+                               expected=row[3] if row else None, read=read)
             else:
                 idle += 1
         self.core.idle(idle)
@@ -178,9 +155,7 @@ class BeamformerCase:
         ctrl.group("load_bank_0")
         set_a = self.weight_set()
         self.load(0, *set_a, readback_bank=1, gaps=False)
-        self.load_exponents(0, self.rng.permutation(192), readback_bank=1)
         phase = [(self.memory_i[0].copy(), self.memory_q[0].copy())]
-        grid = [self.memory_e[0].copy()]
         ctrl.add("M", 1)
 
         core.group("core_reset")
@@ -195,9 +170,7 @@ class BeamformerCase:
         ctrl.group("write_idle_bank_1")
         set_b = self.weight_set()
         self.load(1, *set_b, readback_bank=0)
-        self.load_exponents(1, self.rng.permutation(192), readback_bank=0)
         phase.append((self.memory_i[1].copy(), self.memory_q[1].copy()))
-        grid.append(self.memory_e[1].copy())
         ctrl.add("M", 2)
 
         # bank 0 rewritten in part while bank 1 is in use, with a ctrl reset in the middle
@@ -211,13 +184,9 @@ class BeamformerCase:
             if number % 50 == 0:
                 self.read_weight(0, path, slot)
                 self.read_weight(1, int(self.rng.integers(12)), int(self.rng.integers(192)))
-        self.load_exponents(0, self.rng.choice(192, 60, replace=False), readback_bank=1)
         ctrl.group("ctrl_reset_mid_writes")
         for path, slot in cells[half:half + 6]:
             self.write_weight(0, path, slot, set_c[0][path, slot], set_c[1][path, slot], rst=1)
-        for slot in (7, 100):
-            self.write_exponent(0, slot, (int(self.memory_e[0, slot]) + 1) % 4, rst=1)
-            self.read_exponent(0, slot)
         path, slot = cells[half + 6]
         self.write_weight(0, path, slot, set_c[0][path, slot], set_c[1][path, slot])
         for path, slot in cells[half:half + 7]:
@@ -227,9 +196,7 @@ class BeamformerCase:
             self.write_weight(0, path, slot, set_c[0][path, slot], set_c[1][path, slot])
         for _ in range(40):
             self.read_weight(int(self.rng.integers(2)), int(self.rng.integers(12)), int(self.rng.integers(192)))
-        self.load_exponents(0, self.rng.choice(192, 60, replace=False), readback_bank=1)
         phase.append((self.memory_i[0].copy(), self.memory_q[0].copy()))
-        grid.append(self.memory_e[0].copy())
         ctrl.add("M", 3)
 
         first_block = 0
@@ -252,17 +219,15 @@ class BeamformerCase:
             read_start = 0 if number % 5 == 0 else int(self.rng.integers(1, 100))
             length = int(self.rng.integers(504, 540))
             weights = phase[0 if number < SWAP_TO_1 else 1 if number < SWAP_TO_0 else 2]
-            grids = (grid[0], None) if number < SWAP_TO_1 else (grid[1], None) if number < SWAP_TO_0 else \
-                (grid[2], grid[1])
             if number == RESET_BLOCK:
                 core.group("core_reset_mid_stream")
-                self.block(number, length, weights, grids, delay=delay, read_start=read_start,
+                self.block(number, length, weights, delay=delay, read_start=read_start,
                            reset_at=RESET_CYCLE, garbage_in_reset=True)
                 first_block = number + 1
             elif number == RESET_BLOCK + 1:
-                self.block(number, length, weights, grids, issue_start=0)
+                self.block(number, length, weights, issue_start=0)
             else:
-                self.block(number, length, weights, grids, delay=delay, read_start=read_start)
+                self.block(number, length, weights, delay=delay, read_start=read_start)
         core.add("M", 4)
         ctrl.add("A", 4)
         core.write()

@@ -6,6 +6,7 @@ import numpy as np
 
 from bfmodel.arith import make_tag
 from bfmodel.board import EXCLUDED, Board, InputState, same_time
+from bfmodel.correlator import Correlator
 from bfmodel.frames import pack_ring_frame, unpack_ring_frame
 from vectors_common import RING_SIZE, VectorFile, hex_field, pack_lanes, random_samples, short_timeline
 
@@ -38,7 +39,7 @@ def group_stream(calls, board, k, n, frame, up_valid, timeline, slot_of):
     assert len(calls) == 8, len(calls)
     entries = []
     for index, call in enumerate(calls):
-        source, second, epoch, own_i, own_q, own_valid, src_i, src_q, src_valid, used = call
+        source, second, epoch, own_i, own_q, own_valid, src_i, src_q, src_valid, used, restart = call
         if index == 0:
             expected = T
             r_i, r_q = own_i, own_q
@@ -70,7 +71,8 @@ def group_stream(calls, board, k, n, frame, up_valid, timeline, slot_of):
                 entries.append({
                     "source": source, "j": j, "p": p, "ri": int(r_i[j, p]), "rq": int(r_q[j, p]),
                     "store": slot_of(expected), "bank": second & 1, "tag": make_tag(epoch, second),
-                    "pv": int(group_ok and links[p >= 6]), "select": select, "found": found})
+                    "pv": int(group_ok and links[p >= 6]), "select": select, "found": found,
+                    "restart": int(restart)})
     return entries
 
 
@@ -80,6 +82,7 @@ class CorrelatorCase:
         self.rng = np.random.default_rng([seed, position])
         self.timeline = short_timeline()
         self.board = Board(position, N, self.timeline, epoch=1)
+        self.correlator = self.board.correlator
         self.vec = VectorFile(path)
         self.calls = []
         self.up_valid = None
@@ -95,7 +98,18 @@ class CorrelatorCase:
         record_issue = board.correlator.issue_group
         record_valid = board._upstream_valid
 
+        # Y lines carry no restart, which the words follow only while every
+        # restart meets a word of another tag or a word that is still zero.
         def issue_group(*args):
+            source, second, epoch, restart = args[0], args[1], args[2], args[10]
+            if restart:
+                correlator, bank, tag = board.correlator, second & 1, make_tag(epoch, second)
+                columns = slice(12 * source, 12 * source + 12)
+                same = correlator.tag[bank, :, columns] == tag
+                assert not (correlator.real[bank, :, columns][same].any() or
+                            correlator.imag[bank, :, columns][same].any()), "restart on a word of its own tag"
+                counts_same = correlator.count_tag[bank, source] == tag
+                assert not correlator.count[bank, source][counts_same].any(), "restart on a count of its own tag"
             self.calls.append(args)
             record_issue(*args)
 
@@ -153,6 +167,9 @@ class CorrelatorCase:
     # VECTOR OUTPUT
 
     def y_line(self, tick, issue, entry):
+        self.vec.add(*self.y_fields(tick, issue, entry))
+
+    def y_fields(self, tick, issue, entry):
         lv = self.levels
         fields = ["Y", int(tick), lv["rst"], hex_field(lv["second"], 32), hex_field(lv["block"], 18), lv["seated"],
                   lv["disturbed"], hex_field(lv["epoch"], 4), lv["va"], lv["vb"], lv["last"]]
@@ -167,7 +184,7 @@ class CorrelatorCase:
             fields += [1, entry["source"], entry["j"], hex_field(entry["p"], 4), hex_field(entry["ri"], 12),
                        hex_field(entry["rq"], 12), hex_field(entry["store"], 5), entry["bank"],
                        hex_field(entry["tag"], 6), entry["pv"], hex_field(entry["select"], 8)]
-        self.vec.add(*fields)
+        return fields
 
     def block(self, length, issue, entries, inserts=None, reset_at=None, after_reset=None):
         """One block from its tick, with issue rows, correlator entries and lines inserted before given cycles."""
@@ -222,7 +239,7 @@ class CorrelatorCase:
 
     def full_read(self, name, banks, inserts_at):
         lines = [("G", name)]
-        correlator = self.board.correlator
+        correlator = self.correlator
         for bank in banks:
             for cell in range(12):
                 for j in range(4):
@@ -302,7 +319,7 @@ class CorrelatorCase:
                 n = self.reset_and_reseat(n)
                 continue
             if n == EPOCH_CHANGE:
-                self.board.epoch = 2
+                self.board.new_epoch()
             second, block = self.timeline.timestamp(n)
             group_name = {SEAT: "seat_and_first_second", 41: "second_3", EPOCH_CHANGE: "epoch_change",
                           SELECT_SWAP: "select_swap", RESEAT: "after_reset", 162: "second_6",
@@ -387,7 +404,7 @@ class CorrelatorCase:
 
         # model of the reset: store and partials lost, epoch advanced, ring input out until a later second
         board = self.board
-        board.epoch += 1
+        board.new_epoch()
         board.store.clear()
         board.partials.clear()
         board.seated = None
@@ -401,6 +418,170 @@ class CorrelatorCase:
             self.unseated_block({2: [("S", hex_field(self.slot_of(index), 5))],
                                  5: [("P", 0, 1, hex_field(self.latest_complete, 32), 0, 0, 0)]})
         return RESEAT
+
+
+# RESTART CASE
+# Blocks a second in the restart case. The unit keeps no second length, so
+# short seconds serve, and the second after the jump is long enough that
+# the old second's last products come before its bank is written again.
+RESTART_SECONDS = [(2, 12), (3, 12), (6, 30), (7, 12), (8, 12), (9, 12)]
+RESEAT_SECONDS = [(12, 12), (13, 12), (14, 20)]
+RESETS = 16
+
+
+class RestartCase(CorrelatorCase):
+    """Entries with the restart flag of their block, on W lines: a jump at the last block of a second, whose
+    later products still add, and sixteen core resets without a write, after which the tags of both banks come
+    back and only the restart keeps the old words out."""
+
+    def __init__(self, position, path, seed=11):
+        self.k = position
+        self.rng = np.random.default_rng([seed, position])
+        self.vec = VectorFile(path)
+        self.correlator = Correlator()
+        self.levels = {"rst": 1, "second": 0, "block": 0, "seated": 0, "disturbed": 0, "epoch": 1,
+                       "va": 0, "vb": 0, "last": 0, "slots": sum(s << (8 * j) for j, s in enumerate(SLOTS_FIRST)),
+                       "number": 1}
+        self.epoch = 1
+        self.marked = [True, True]
+        self.store = {}                 # seated ticks of the present run by tick index
+        self.ticks_since_reset = 0
+        self.n = 0
+        self.aliased = [0, 0]           # restart entries that met a nonzero word of their own tag, by bank
+
+    def y_fields(self, tick, issue, entry):
+        fields = super().y_fields(tick, issue, entry)
+        fields[0] = "W"
+        return fields + [entry["restart"] if entry is not None else 0]
+
+    def new_epoch(self):
+        self.epoch += 1
+        self.marked = [True, True]
+
+    def groups(self, n):
+        """Own group and upstream groups of the frame sent at tick n, as the ring composer orders them."""
+        k = self.k
+        T = n - 2 - 2 * k
+        order = [(k, T)]
+        for g in range(7):
+            source = (k - 1 - g) % N
+            order.append((source, T if (k > 0 and source < k) else T - 2 * N))
+        return order
+
+    def entries(self, n):
+        entries = []
+        for index, (source, block) in enumerate(self.groups(n)):
+            mine = self.store.get(block)
+            if mine is None:
+                continue
+            if index == 0:
+                r_i, r_q, links, used = mine["samples_i"], mine["samples_q"], mine["links"], True
+            else:
+                used = bool(self.rng.random() < 0.95)
+                links = (bool(self.rng.random() < 0.85), bool(self.rng.random() < 0.85)) if used else (False, False)
+                shape = (4, 12)
+                r_i = random_samples(self.rng, shape) if used else np.zeros(shape, np.int64)
+                r_q = random_samples(self.rng, shape) if used else np.zeros(shape, np.int64)
+            second, epoch, restart = mine["second"], mine["epoch"], mine["restart"]
+            bank, tag = second & 1, make_tag(epoch, second)
+            if restart:
+                columns = slice(12 * source, 12 * source + 12)
+                same = self.correlator.tag[bank, :, columns] == tag
+                words = self.correlator.real[bank, :, columns] | self.correlator.imag[bank, :, columns]
+                self.aliased[bank] += int((words[same] != 0).sum())
+            self.correlator.issue_group(source, second, epoch, mine["samples_i"], mine["samples_q"], mine["links"],
+                                        r_i, r_q, links, used, restart)
+            for j in range(4):
+                for p in range(12):
+                    entries.append({"source": source, "j": j, "p": p, "ri": int(r_i[j, p]), "rq": int(r_q[j, p]),
+                                    "store": mine["slot"], "bank": bank, "tag": tag,
+                                    "pv": int(used and links[p >= 6]), "select": 1, "restart": int(restart)})
+        return entries
+
+    def tick(self, second=None, block=None, length=None, reads=()):
+        """One tick, seated with its timestamp or unseated, and the entries of the frame it sends."""
+        n = self.n
+        self.n += 1
+        self.ticks_since_reset += 1
+        slot = self.ticks_since_reset % STORE_SLOTS
+        inserts = {2: [("S", hex_field(slot, 5))]}
+        if second is None:
+            self.levels.update(rst=0, second=0, block=0, seated=0, va=0, vb=0, last=0, epoch=self.epoch)
+            zeros = np.zeros((12, 192), np.int64)
+            self.block(512, self.issue_rows(zeros, zeros), [], inserts)
+            return
+        va, vb = bool(self.rng.random() < 0.85), bool(self.rng.random() < 0.85)
+        self.levels.update(rst=0, second=second, block=block, seated=1, va=int(va), vb=int(vb),
+                           last=int(block == length - 1), epoch=self.epoch)
+        restart = self.marked[second & 1]
+        self.marked[second & 1] = False
+        x_i = random_samples(self.rng, (12, 192)) * np.repeat([va, vb], 6)[:, None]
+        x_q = random_samples(self.rng, (12, 192)) * np.repeat([va, vb], 6)[:, None]
+        self.store[n] = {"second": second, "epoch": self.epoch, "restart": restart, "links": (va, vb),
+                         "slot": slot, "samples_i": x_i[:, SLOTS_FIRST].T.copy(),
+                         "samples_q": x_q[:, SLOTS_FIRST].T.copy()}
+        self.store.pop(n - STORE_SLOTS, None)
+        entries = self.entries(n)
+        length_cycles = int(self.rng.integers(504, 530))
+        end = inserts.setdefault(length_cycles - 1, [])
+        for name, banks in reads:
+            self.full_read(name, banks, end)
+        self.block(length_cycles, self.issue_rows(x_i, x_q), entries, inserts)
+
+    def core_reset(self):
+        self.levels.update(rst=1, seated=0, va=0, vb=0)
+        self.y_line(0, None, None)
+        self.vec.idle(RESET_CYCLES - 1)
+        self.levels["rst"] = 0
+        self.y_line(0, None, None)
+        self.store.clear()
+        self.ticks_since_reset = 0
+        self.new_epoch()
+
+    def seconds(self, seconds, reads=None):
+        reads = reads or {}
+        first = self.n
+        for second, length in seconds:
+            for block in range(length):
+                self.tick(second, block, length, reads.get(self.n - first, ()))
+        return first
+
+    def run(self):
+        vec = self.vec
+        vec.add("C", self.k, N - 1)
+        vec.add("G", "reset_start")
+        self.y_line(0, None, None)
+        vec.idle(9)
+        self.levels["rst"] = 0
+        for _ in range(3):
+            self.tick()
+
+        # The jump leaves (3, 11) for (6, 0). The old second's wrapped
+        # products come up to 24 ticks later and add to bank 1, which stays
+        # marked, while (6, 0) restarts bank 0.
+        vec.add("G", "seconds_before_jump")
+        late = 2 + 2 * self.k + 2 * N           # ticks from a block to its wrapped products
+        self.seconds(RESTART_SECONDS[:2])
+        self.new_epoch()
+        before_resets = sum(length for _, length in RESTART_SECONDS[2:]) - 1
+        self.seconds(RESTART_SECONDS[2:], {late - 1: [("jump_keeps_old_second", [1]),
+                                                      ("jump_restarts_new_bank", [0])],
+                                           before_resets: [("before_core_resets", [0, 1])]})
+        assert self.aliased == [0, 0]
+
+        # Sixteen core resets without a seated tick bring the epoch of
+        # seconds 8 and 9 back for 12 and 13, and their first blocks restart.
+        vec.add("G", "core_resets")
+        for _ in range(RESETS):
+            self.core_reset()
+            self.tick()
+        assert self.epoch % 16 == 2
+        vec.add("G", "after_core_resets")
+        self.seconds(RESEAT_SECONDS, {2 + 2 * self.k: [("first_restart_products", [0])],
+                                      12 + late: [("every_column_restarted", [0, 1])],
+                                      43: [("restart_blocks_then_add", [0, 1])]})
+        assert self.aliased[0] > 0 and self.aliased[1] > 0, self.aliased
+        vec.write()
 
 
 def main(argv=None):

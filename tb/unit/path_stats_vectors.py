@@ -25,7 +25,7 @@ PATH_WORDS = [4 * path + w for path in range(PATHS) for w in range(3)]
 ALL_WORDS = PATH_WORDS + [WORD_SLOT, *WORD_BLOCKS, WORD_SETS]
 
 SCENARIOS = ("full_scale", "dc_sums", "blocks_summed", "bank_restart", "core_reset", "beamlet_sets", "readout",
-             "limits")
+             "epoch_wrap", "jump_last_block", "limits")
 
 # I and Q codes placed in turn on every path and slot, full scale and just below it
 CODES = [(-2048, 0), (-2047, 0), (2047, 0), (0, -2048), (0, -2047), (0, 2047),
@@ -61,10 +61,13 @@ class PathStatsReference:
         self.opened = None
         self.current = None
         self.beamlet_sets = 0
+        self.marked = [True, True]
+        self.marked_epoch = None
 
     def configure(self):
         self.register = NONE
         self.latched = NONE
+        self.marked = [True, True]
 
     def reset(self):
         for bank in self.banks:
@@ -75,11 +78,20 @@ class PathStatsReference:
         self.current = None
 
     # The latch takes the register as it was before a write in the same cycle.
+    # An epoch change marks both banks, and the next seated tick of a bank's
+    # parity is a restart block. The scenarios show every epoch on a tick,
+    # so the change is seen at the first tick that carries it.
     def tick(self, second, block, epoch, seated, valid_a, valid_b):
         if block == 0:
             self.latched = self.register
+        if epoch & 15 != self.marked_epoch:
+            self.marked = [True, True]
+            self.marked_epoch = epoch & 15
+        restart = bool(seated) and self.marked[second & 1]
+        if seated:
+            self.marked[second & 1] = False
         self.opened = {"seated": bool(seated), "bank": second & 1, "tag": ((epoch & 15) << 2) | (second & 3),
-                       "valid": (bool(valid_a), bool(valid_b)), "slot": self.latched}
+                       "valid": (bool(valid_a), bool(valid_b)), "slot": self.latched, "restart": restart}
 
     def write(self, slot):
         assert 0 <= slot < SLOTS or slot == NONE
@@ -89,7 +101,7 @@ class PathStatsReference:
         if not context["seated"]:
             return
         bank = self.banks[context["bank"]]
-        if bank.tag != context["tag"]:
+        if context["restart"] or bank.tag != context["tag"]:
             bank.clear()
             bank.tag = context["tag"]
             bank.slot = context["slot"]
@@ -573,6 +585,81 @@ class PathStatsCase:
         self.settle()
         self.vec.group("restart_after_longest_second")
         self.read_both()
+
+    def epoch_wrap(self):
+        """Sixteen jumps that leave one bank unwritten bring back its tag, and its next block must restart it."""
+        self.start()
+        self.write_now(20)
+        self.second(80, 4)
+        self.second(81, 3)
+        self.settle()
+        self.vec.group("before_the_jumps")
+        self.read_both()
+
+        # jumps to odd seconds write only bank 1, and a core reset would clear both
+        for jump in range(16):
+            self.epoch += 1
+            self.block(83 + 4 * jump, 0, overlap=0)
+            self.block(83 + 4 * jump, 1)
+        self.settle()
+        self.vec.group("jumps_leave_bank_0")
+        self.read_bank(0)
+
+        # 144 follows 143 at the same epoch and carries the tag of 80 again
+        assert self.model.banks[0].tag == ((self.epoch & 15) << 2) | (144 & 3)
+        self.block(144, 0, overlap=0)
+        self.settle()
+        self.vec.group("wrapped_tag_restarts_bank_0")
+        self.read_bank(0)
+        self.second(144, 3, first=1)
+        self.settle()
+        self.vec.group("restart_block_then_adds")
+        self.read_bank(0)
+
+        # the same for bank 1, last written by 143 at this epoch, and 207 after 206
+        for jump in range(16):
+            self.epoch += 1
+            self.block(146 + 4 * jump, 0, overlap=0)
+        self.settle()
+        self.vec.group("jumps_leave_bank_1")
+        self.read_bank(1)
+        assert self.model.banks[1].tag == ((self.epoch & 15) << 2) | (207 & 3)
+        self.block(207, 0, overlap=0)
+        self.block(207, 1)
+        self.settle()
+        self.vec.group("wrapped_tag_restarts_bank_1")
+        self.read_both()
+
+    def jump_last_block(self):
+        """A jump ticked while the last block of a second still issues keeps that block's samples in its bank."""
+        self.start()
+        self.write_now(33)
+        self.second(90, 4)
+        self.second(91, 4, read_previous="before_jump")
+
+        # a jump to an even second, the other bank, ticked 20 issues before the end of (91, 3)
+        self.epoch += 1
+        self.block(94, 0, overlap=20, gap=12)
+        self.flush()
+        self.settle()
+        self.vec.group("jump_keeps_last_block")
+        self.read_bank(1)
+        self.vec.group("jump_restarts_new_bank")
+        self.read_bank(0)
+        self.second(94, 3, first=1)
+
+        # a jump to an even second again, the same bank, ticked 20 issues before
+        # the end of (94, 2): the tail adds before the new block restarts the bank
+        self.epoch += 1
+        self.block(96, 0, overlap=20, gap=12)
+        self.read_previous("jump_same_bank_tail", 94)
+        self.second(96, 3, first=1)
+
+        # the odd bank, still marked, restarts at its first block
+        self.second(97, 3, read_previous="same_bank_after_jump")
+        self.settle()
+        self.vec.group("marked_bank_restarts_later")
+        self.read_bank(1)
 
     def run(self):
         getattr(self, self.scenario)()

@@ -23,7 +23,6 @@ WRONG_SENDER = (50,)
 WRONG_TIME = (55,)
 WRONG_WEIGHT_SET = (18, 42, 90)
 IDLE_WEIGHT_SET = (25, 60, 88)      # upstream on the board's other bank
-EXPONENT_START = ISSUE_START + 3    # exponent stream of the beamformer, one entry with each pol 1 issue
 NEAR_LIMIT = (12, 13, 14, 15, 41, 42, 92)
 
 
@@ -45,13 +44,13 @@ class RingCase:
         self.swap = self.timeline.first(3)          # weight and select sets swap at (3, 0)
         self.board = Board(position, N, self.timeline, epoch=1)
         w_i, w_q = weights(self.rng)
-        # Grid 3 goes to grid 0 at the swap in most slots, so old-set blocks
-        # still on the ring after it must keep exponent 3.
+        # The sets swap banks at (3, 0), so old-set blocks still on the ring
+        # after it must keep the bank they were issued on.
         slots = np.arange(192)
         old_grid = np.where(slots % 5 == 1, 1, 3)
         new_grid = np.where(slots % 7 == 2, 2, 0)
         self.board.load_active(w_i, w_q, number=5, slots=SLOTS_FIRST, select_number=1, exponent=old_grid)
-        self.board.exponent[1] = new_grid
+        self.board.exponent[1] = new_grid[:, None]
         w_i, w_q = weights(self.rng)
         self.board.weight_i[1], self.board.weight_q[1] = w_i, w_q
         self.board.weight_number[1] = 6
@@ -71,7 +70,7 @@ class RingCase:
         self.crc_errors = 0
         self.levels = {"rst": 1, "tx_rst": 0, "second": 0, "block": 0, "seated": 0, "disturbed": 0, "epoch": 1,
                        "va": 0, "vb": 0, "vring": 0, "last": 0, "wsn": 0, "ssn": 0, "slots": 0, "iwsn": 0,
-                       "bank": 0}
+                       "bank": 0, "restart": 0}
 
     def _hook(self, board):
         record_issue = board.correlator.issue_group
@@ -183,13 +182,12 @@ class RingCase:
 
     # VECTOR LINES
 
-    def y_line(self, tick=0, issue=None, partial=None, pair=None, exponent=None):
+    def y_line(self, tick=0, issue=None, partial=None, pair=None):
         lv = self.levels
         fields = ["Y", tick, lv["rst"], lv["tx_rst"], hex_field(lv["second"], 32), hex_field(lv["block"], 18),
                   lv["seated"], lv["disturbed"], hex_field(lv["epoch"], 4), lv["va"], lv["vb"], lv["vring"],
                   lv["last"], hex_field(lv["wsn"], 8), hex_field(lv["ssn"], 8), hex_field(lv["slots"], 32),
-                  hex_field(lv["iwsn"], 8)]
-        fields += [1, hex_field(exponent[0], 8), exponent[1], exponent[2]] if exponent else [0, 0, 0, 0]
+                  hex_field(lv["iwsn"], 8), lv["bank"], lv["restart"]]
         fields += [1, hex_field(issue[0], 9), format(issue[1], "x"), format(issue[2], "x")] if issue else [0, 0, 0, 0]
         fields += ([1, hex_field(partial[0], 9), hex_field(partial[1], 18), hex_field(partial[2], 18)]
                    if partial else [0, 0, 0, 0])
@@ -219,13 +217,8 @@ class RingCase:
             if PARTIAL_START <= c < PARTIAL_START + 384:
                 i = c - PARTIAL_START
                 partial = (i, int(partial_i[i]), int(partial_q[i]))
-            exponent = None
-            if EXPONENT_START <= c < EXPONENT_START + 384 and (c - EXPONENT_START) & 1:
-                b = (c - EXPONENT_START) >> 1
-                bank = self.levels["bank"]
-                exponent = (b, int(self.board.exponent[bank, b]), int(self.board.exponent[bank ^ 1, b]))
             pair = self.next_pair()
-            self.y_line(int(c == 0), issue, partial, pair, exponent)
+            self.y_line(int(c == 0), issue, partial, pair)
             self.reports_done(self.word_count)
         return length
 
@@ -252,19 +245,19 @@ class RingCase:
 
     # EXPECTED OUTPUTS
 
-    def expect_frame(self, frame, entries, saturations, optional, cut):
+    def expect_frame(self, frame, entries, saturations, optional, cut, code_bank):
         cut = int(cut)
         self.expect["headers"].append(["H", cut, hex_field(frame["second"], 32), hex_field(frame["block"], 18),
                                        hex_field(frame["contributor_mask"], 8), hex_field(frame["partial_mask"], 8),
-                                       int(frame["saturated"]), int(frame["disturbed"]), int(frame["grid_lost"])])
+                                       int(frame["saturated"]), int(frame["disturbed"]), int(frame["grid_lost"]),
+                                       code_bank])
         for i in range(384):
             self.expect["sums"].append(["S", cut, hex_field(i, 9), hex_field(frame["sums_i"][i], 20),
-                                        hex_field(frame["sums_q"][i], 20), saturations[i],
-                                        int(frame["exponent"][i >> 1])])
+                                        hex_field(frame["sums_q"][i], 20), saturations[i]])
         for e in entries:
             self.expect["corr"].append(["C", cut, e["source"], e["j"], hex_field(e["p"], 4), hex_field(e["ri"], 12),
                                         hex_field(e["rq"], 12), hex_field(e["store"], 5), e["bank"],
-                                        hex_field(e["tag"], 6), e["pv"], hex_field(e["select"], 8),
+                                        hex_field(e["tag"], 6), e["restart"], e["pv"], hex_field(e["select"], 8),
                                         int(e["found"])])
         self.expect["tx"].append(["T", int(optional)] + [format(w, "08x") for w in frame["words"]])
 
@@ -272,9 +265,12 @@ class RingCase:
 
     def tick_levels(self, n, seated=True):
         if not seated:
-            self.levels.update(rst=0, second=0, block=0, seated=0, disturbed=0, va=0, vb=0, vring=0, last=0)
+            self.levels.update(rst=0, second=0, block=0, seated=0, disturbed=0, va=0, vb=0, vring=0, last=0,
+                               restart=0)
             return False, False
         second, block = self.timeline.timestamp(n)
+        # the model takes the mark of the bank in its step for this tick
+        restart = self.board.marked[second & 1]
         va, vb = bool(self.rng.random() < 0.85), bool(self.rng.random() < 0.85)
         if n in (5, 33):
             va = vb = False
@@ -285,7 +281,7 @@ class RingCase:
         self.levels.update(rst=0, second=second, block=block, seated=1, disturbed=int(disturbed),
                            epoch=self.board.epoch, va=int(va), vb=int(vb), last=int(self.timeline.is_last(n)),
                            wsn=self.board.weight_number[active_w], ssn=self.board.select_number[active_s],
-                           iwsn=self.board.weight_number[active_w ^ 1], bank=active_w,
+                           iwsn=self.board.weight_number[active_w ^ 1], bank=active_w, restart=int(restart),
                            slots=sum(s << (8 * j) for j, s in enumerate(self.board.select_slots[active_s])))
         return va, vb
 
@@ -342,7 +338,8 @@ class RingCase:
                 flags = self.saturation_flags(upstream, local, frame)
                 assert sum(flags) == board.sat_count - sat_before
                 optional = cut or TX_RESET[0] <= n <= TX_RESET[0] + 2
-                self.expect_frame(frame, entries, flags, optional, cut)
+                code_bank = local["bank"] if frame["code_bank"] is None else frame["code_bank"]
+                self.expect_frame(frame, entries, flags, optional, cut, code_bank)
             if cut:
                 self._hook(self.board)
                 self.block(length, x_i, x_q, partial["sums_i"], partial["sums_q"],
@@ -366,7 +363,7 @@ class RingCase:
 
     def after_core_reset(self, n):
         board = self.board
-        board.epoch += 1
+        board.new_epoch()
         board.store.clear()
         board.partials.clear()
         board.seated = None

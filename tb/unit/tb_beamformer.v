@@ -30,10 +30,6 @@ module tb_beamformer;
     wire [8:0]  partial_index;
     wire [17:0] partial_i;
     wire [17:0] partial_q;
-    wire        exponent_valid;
-    wire [7:0]  exponent_slot;
-    wire [1:0]  exponent_own;
-    wire [1:0]  exponent_idle;
 
     reg         ctrl_rst = 1'b1;
     reg         wport_en = 1'b0;
@@ -54,8 +50,6 @@ module tb_beamformer;
         .clk (clk), .rst (rst), .tick (tick), .active_bank (active_bank),
         .issue_valid (issue_valid), .issue_index (issue_index), .issue_i (issue_i), .issue_q (issue_q),
         .partial_valid (partial_valid), .partial_index (partial_index), .partial_i (partial_i), .partial_q (partial_q),
-        .exponent_valid (exponent_valid), .exponent_slot (exponent_slot), .exponent_own (exponent_own),
-        .exponent_idle (exponent_idle),
         .ctrl_clk (ctrl_clk), .ctrl_rst (ctrl_rst), .wport_en (wport_en), .wport_we (wport_we),
         .wport_bank (wport_bank), .wport_path (wport_path), .wport_slot (wport_slot),
         .wport_wdata (wport_wdata), .wport_rdata (wport_rdata)
@@ -106,14 +100,6 @@ module tb_beamformer;
     integer    expect_head = 0;
     integer    expect_tail = 0;
 
-    reg [7:0]  grid_slot [0:DEPTH-1];
-    reg [1:0]  grid_own [0:DEPTH-1];
-    reg [1:0]  grid_idle [0:DEPTH-1];
-    reg        grid_check_idle [0:DEPTH-1];
-    integer    grid_group [0:DEPTH-1];
-    integer    grid_head = 0;
-    integer    grid_tail = 0;
-
     reg        read_check_1 = 1'b0, read_check_2 = 1'b0;
     reg [17:0] read_i_1, read_q_1, read_i_2, read_q_2;
     reg [4:0]  read_delay_1, read_delay_2;
@@ -128,7 +114,6 @@ module tb_beamformer;
     reg [8*8-1:0]  command;
     reg [8*48-1:0] name;
     reg [31:0] f_tick, f_rst, f_active, f_iv, f_index, f_ei, f_eq, f_rd, f_delay, f_rindex, f_ri, f_rq;
-    reg [31:0] f_ev, f_eown, f_eidle, f_echeck;
     reg [71:0] f_i, f_q;
     reg        was_reset = 1'b1;
 
@@ -152,9 +137,9 @@ module tb_beamformer;
                     count_check(core_group, 1'b0);
                     core_done = 1'b1;
                 end else if (command == "Y") begin
-                    status = $fscanf(core_file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
-                                     f_tick, f_rst, f_active, f_ev, f_eown, f_eidle, f_echeck, f_iv, f_index,
-                                     f_i, f_q, f_ei, f_eq, f_rd, f_delay, f_rindex, f_ri, f_rq);
+                    status = $fscanf(core_file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+                                     f_tick, f_rst, f_active, f_iv, f_index, f_i, f_q, f_ei, f_eq, f_rd, f_delay,
+                                     f_rindex, f_ri, f_rq);
                     rst         = f_rst[0];
                     tick        = f_tick[0];
                     active_bank = f_active[0];
@@ -168,7 +153,6 @@ module tb_beamformer;
                     // Partials and reads in flight when the reset starts are lost.
                     if (rst && !was_reset) begin
                         expect_head  = expect_tail;
-                        grid_head    = grid_tail;
                         read_check_2 = 1'b0;
                     end
                     was_reset = rst;
@@ -178,14 +162,6 @@ module tb_beamformer;
                         expect_q[expect_tail % DEPTH]     = f_eq[17:0];
                         expect_group[expect_tail % DEPTH] = core_group;
                         expect_tail = expect_tail + 1;
-                    end
-                    if (issue_valid && !rst && f_ev[0]) begin
-                        grid_slot[grid_tail % DEPTH]       = issue_index[8:1];
-                        grid_own[grid_tail % DEPTH]        = f_eown[1:0];
-                        grid_idle[grid_tail % DEPTH]       = f_eidle[1:0];
-                        grid_check_idle[grid_tail % DEPTH] = f_echeck[0];
-                        grid_group[grid_tail % DEPTH]      = core_group;
-                        grid_tail = grid_tail + 1;
                     end
                     read_check_1 = rd_en;
                     read_i_1     = f_ri[17:0];
@@ -241,23 +217,6 @@ module tb_beamformer;
                     expect_head = expect_head + 1;
                 end
             end
-            if (exponent_valid) begin
-                if (grid_head == grid_tail) begin
-                    count_check(core_group, 1'b0);
-                    if (show_failure(core_group))
-                        $display("FAIL unexpected exponent of slot %0d at cycle %0d", exponent_slot, cycle);
-                end else begin
-                    slot = grid_head % DEPTH;
-                    ok = exponent_slot == grid_slot[slot] && exponent_own == grid_own[slot] &&
-                         (!grid_check_idle[slot] || exponent_idle == grid_idle[slot]);
-                    count_check(grid_group[slot], ok);
-                    if (!ok && show_failure(grid_group[slot]))
-                        $display("FAIL exponent at cycle %0d: slot %0d own %0d idle %0d, expected slot %0d own %0d idle %0d%0s",
-                                 cycle, exponent_slot, exponent_own, exponent_idle, grid_slot[slot], grid_own[slot],
-                                 grid_idle[slot], grid_check_idle[slot] ? "" : " (not checked)");
-                    grid_head = grid_head + 1;
-                end
-            end
             if (read_check_2) begin
                 ok = rd_i == read_i_2 && rd_q == read_q_2;
                 count_check(read_group_2, ok);
@@ -285,11 +244,9 @@ module tb_beamformer;
         if (core_done && ctrl_done) begin
             drain = drain + 1;
             if (drain > 40) begin
-                count_check(core_group, expect_head == expect_tail && grid_head == grid_tail);
+                count_check(core_group, expect_head == expect_tail);
                 if (expect_head != expect_tail)
                     $display("FAIL %0d partials never came out", expect_tail - expect_head);
-                if (grid_head != grid_tail)
-                    $display("FAIL %0d exponents never came out", grid_tail - grid_head);
                 report_and_finish;
             end
         end

@@ -36,6 +36,7 @@ module tb_correlator;
     reg [4:0]   corr_store_block = 5'd0;
     reg         corr_bank = 1'b0;
     reg [5:0]   corr_tag = 6'd0;
+    reg         corr_restart = 1'b0;
     reg         corr_product_valid = 1'b0;
     reg [7:0]   corr_select_number = 8'd0;
 
@@ -71,7 +72,8 @@ module tb_correlator;
         .select_slots (select_slots), .select_number (select_number), .store_slot (store_slot),
         .corr_valid (corr_valid), .corr_source (corr_source), .corr_j (corr_j), .corr_p (corr_p),
         .corr_r_i (corr_r_i), .corr_r_q (corr_r_q), .corr_store_block (corr_store_block),
-        .corr_bank (corr_bank), .corr_tag (corr_tag), .corr_product_valid (corr_product_valid),
+        .corr_bank (corr_bank), .corr_tag (corr_tag), .corr_restart (corr_restart),
+        .corr_product_valid (corr_product_valid),
         .corr_select_number (corr_select_number),
         .complete_second (complete_second), .complete_valid (complete_valid),
         .complete_disturbed (complete_disturbed), .complete_bank (complete_bank),
@@ -118,7 +120,7 @@ module tb_correlator;
     reg [31:0]  f_tick, f_rst, f_second, f_block, f_seated, f_disturbed, f_epoch, f_va, f_vb, f_last;
     reg [31:0]  f_iv, f_index, f_slots, f_number;
     reg [71:0]  f_i, f_q;
-    reg [31:0]  f_cv, f_source, f_j, f_p, f_ri, f_rq, f_store, f_bank, f_tag, f_pv, f_select;
+    reg [31:0]  f_cv, f_source, f_j, f_p, f_ri, f_rq, f_store, f_bank, f_tag, f_pv, f_select, f_restart;
     reg [31:0]  e_valid, e_second, e_disturbed, e_bank, e_epoch, e_exact;
     reg [41:0]  e_re, e_im;
     reg [31:0]  e_cell, e_rbank, e_j, e_m, e_tag, e_addr, e_count, e_slot;
@@ -200,11 +202,15 @@ module tb_correlator;
                     $display("vector file ended without E");
                     count_check(group_now, 1'b0);
                     finished = 1'b1;
-                end else if (command == "Y") begin
+                end else if (command == "Y" || command == "W") begin
+                    // A W line is a Y line with the restart flag of the entry's block at its end.
                     status = $fscanf(vectors, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
                                      f_tick, f_rst, f_second, f_block, f_seated, f_disturbed, f_epoch, f_va, f_vb, f_last,
                                      f_iv, f_index, f_i, f_q, f_slots, f_number,
                                      f_cv, f_source, f_j, f_p, f_ri, f_rq, f_store, f_bank, f_tag, f_pv, f_select);
+                    f_restart = 32'd0;
+                    if (command == "W")
+                        status = $fscanf(vectors, "%h", f_restart);
                     rst             = f_rst[0];
                     tick            = f_tick[0];
                     tick_second     = f_second;
@@ -232,6 +238,7 @@ module tb_correlator;
                     corr_tag           = f_tag[5:0];
                     corr_product_valid = f_pv[0];
                     corr_select_number = f_select[7:0];
+                    corr_restart       = f_restart[0];
                     done = 1'b1;
                 end else if (command == "I") begin
                     status = $fscanf(vectors, "%d", idle_left);

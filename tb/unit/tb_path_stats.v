@@ -14,6 +14,7 @@ module tb_path_stats;
     reg [17:0]  tick_block = 18'd0;
     reg [3:0]   tick_epoch = 4'd0;
     reg         tick_seated = 1'b0;
+    reg         tick_restart = 1'b0;
     reg         tick_valid_a = 1'b0;
     reg         tick_valid_b = 1'b0;
     reg         issue_valid = 1'b0;
@@ -35,7 +36,8 @@ module tb_path_stats;
     path_stats dut (
         .clk (clk), .rst (rst), .por (por),
         .tick (tick), .tick_second (tick_second), .tick_block (tick_block), .tick_epoch (tick_epoch),
-        .tick_seated (tick_seated), .tick_valid_a (tick_valid_a), .tick_valid_b (tick_valid_b),
+        .tick_seated (tick_seated), .tick_restart (tick_restart), .tick_valid_a (tick_valid_a),
+        .tick_valid_b (tick_valid_b),
         .issue_valid (issue_valid), .issue_index (issue_index), .issue_i (issue_i), .issue_q (issue_q),
         .dc_slot_we (dc_slot_we), .dc_slot_wdata (dc_slot_wdata), .dc_slot (dc_slot),
         .beamlet_sets (beamlet_sets),
@@ -297,6 +299,31 @@ module tb_path_stats;
         end
     endtask
 
+    // RESTART MARKS
+    // The timebase's rule, followed on the epochs of the ticks: both banks
+    // are marked at configuration and at every change of the epoch, and
+    // the next seated tick of a bank's parity takes its mark. The vectors
+    // show every epoch on a tick, as the reference that wrote them assumes.
+    reg [1:0] restart_marked = 2'b11;
+    reg [3:0] restart_epoch = 4'd0;
+
+    task mark_restart;
+        begin
+            tick_restart = 1'b0;
+            if (por)
+                restart_marked = 2'b11;
+            if (tick) begin
+                if (tick_epoch != restart_epoch)
+                    restart_marked = 2'b11;
+                restart_epoch = tick_epoch;
+                if (tick_seated) begin
+                    tick_restart = restart_marked[tick_second[0]];
+                    restart_marked[tick_second[0]] = 1'b0;
+                end
+            end
+        end
+    endtask
+
     // MAIN LOOP
     always @(negedge clk) begin
         if (barrier && !reader_busy && queue_head == queue_tail)
@@ -308,6 +335,7 @@ module tb_path_stats;
         end else begin
             next_cycle;
         end
+        mark_restart;
         reader_step;
         cycle = cycle + 1;
     end

@@ -154,7 +154,9 @@ module tb_regbus;
         .rd_req (), .rd_cell (), .rd_bank (), .rd_j (), .rd_m (), .rd_ack (1'b0), .rd_re (42'd0), .rd_im (42'd0),
         .rd_tag (6'd0), .cnt_req (), .cnt_addr (), .cnt_ack (1'b0), .cnt_data (18'd0), .complete_second (32'd0),
         .complete_valid (1'b0), .complete_disturbed (1'b0), .complete_bank (1'b0), .complete_epoch (4'd0),
-        .prd_req (), .prd_unit (), .prd_bank (), .prd_index (), .prd_ack (1'b0), .prd_data (57'd0), .prd_tag (6'd0)
+        .prd_req (), .prd_unit (), .prd_bank (), .prd_index (), .prd_ack (1'b0), .prd_data (57'd0), .prd_tag (6'd0),
+        .code_req (), .code_write (), .code_field (), .code_both (), .code_pol (), .code_active (), .code_slot (),
+        .code_wdata (), .code_range_ok (), .code_done (1'b0), .code_status (4'd0), .code_rdata (8'd0)
     );
 
     arm_control arms (
@@ -170,7 +172,7 @@ module tb_regbus;
         .weight_arm_state (weight_arm_state), .weights_armed (weights_armed), .select_armed (select_armed),
         .armed_second_weights (armed_second_weights), .armed_second_select (armed_second_select),
         .idle_weight_set_number (idle_weight_set_number), .idle_select_number (idle_select_number),
-        .idle_select_slots (idle_select_slots)
+        .idle_select_slots (idle_select_slots), .grid_hold (), .grid_hold_rise ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 

@@ -32,16 +32,14 @@ module tb_ring_path #(
     reg         tick_seated = 1'b0;
     reg         tick_disturbed = 1'b0;
     reg [3:0]   tick_epoch = 4'd0;
+    reg         tick_restart = 1'b0;
     reg         tick_valid_a = 1'b0;
     reg         tick_valid_b = 1'b0;
     reg         tick_valid_ring = 1'b0;
     reg         tick_last_block = 1'b0;
     reg [7:0]   weight_set_number = 8'd0;
     reg [7:0]   idle_weight_set_number = 8'd0;
-    reg         exponent_valid = 1'b0;
-    reg [7:0]   exponent_slot = 8'd0;
-    reg [1:0]   exponent_own = 2'd0;
-    reg [1:0]   exponent_idle = 2'd0;
+    reg         active_bank = 1'b0;
     reg [7:0]   select_set_number = 8'd0;
     reg [31:0]  select_slots = 32'd0;
     reg         issue_valid = 1'b0;
@@ -99,14 +97,13 @@ module tb_ring_path #(
     wire [9:0]  tx_sums_addr, tx_group_addr;
     wire [39:0] tx_sums_data;
     wire [31:0] tx_group_data;
-    wire        sum_valid, sat_event, out_header_valid, out_saturated, out_disturbed, out_grid_lost;
-    wire [1:0]  sum_exponent;
+    wire        sum_valid, sat_event, out_header_valid, out_saturated, out_disturbed, out_grid_lost, out_code_bank;
     wire [8:0]  sum_index;
     wire [19:0] sum_i, sum_q;
     wire [31:0] out_second;
     wire [17:0] out_block;
     wire [7:0]  out_contributors, out_partial;
-    wire        corr_valid, corr_bank, corr_product_valid;
+    wire        corr_valid, corr_bank, corr_restart, corr_product_valid;
     wire [2:0]  corr_source;
     wire [1:0]  corr_j;
     wire [3:0]  corr_p;
@@ -121,14 +118,13 @@ module tb_ring_path #(
     ) composer (
         .clk (clk), .rst (rst), .position (position), .ring_size_m1 (ring_size_m1), .mode_200 (1'b1),
         .tick (tick), .tick_second (tick_second), .tick_block (tick_block), .tick_seated (tick_seated),
-        .tick_disturbed (tick_disturbed), .tick_epoch (tick_epoch), .tick_valid_a (tick_valid_a),
+        .tick_disturbed (tick_disturbed), .tick_epoch (tick_epoch), .tick_restart (tick_restart),
+        .tick_valid_a (tick_valid_a),
         .tick_valid_b (tick_valid_b), .tick_valid_ring (tick_valid_ring), .tick_last_block (tick_last_block),
         .weight_set_number (weight_set_number), .idle_weight_set_number (idle_weight_set_number),
         .select_set_number (select_set_number),
-        .select_slots (select_slots),
+        .select_slots (select_slots), .active_bank (active_bank),
         .issue_valid (issue_valid), .issue_index (issue_index), .issue_i (issue_i), .issue_q (issue_q),
-        .exponent_valid (exponent_valid), .exponent_slot (exponent_slot), .exponent_own (exponent_own),
-        .exponent_idle (exponent_idle),
         .partial_rd_en (partial_rd_en), .partial_rd_delay (partial_rd_delay), .partial_rd_index (partial_rd_index),
         .partial_rd_i (partial_rd_i), .partial_rd_q (partial_rd_q),
         .slot_ok (slot_ok), .slot_second (slot_second), .slot_block (slot_block),
@@ -138,13 +134,13 @@ module tb_ring_path #(
         .tx_sums_we (tx_sums_we), .tx_sums_addr (tx_sums_addr), .tx_sums_data (tx_sums_data),
         .tx_group_we (tx_group_we), .tx_group_addr (tx_group_addr), .tx_group_data (tx_group_data),
         .sum_valid (sum_valid), .sum_index (sum_index), .sum_i (sum_i), .sum_q (sum_q),
-        .sum_exponent (sum_exponent), .sat_event (sat_event),
+        .sat_event (sat_event),
         .out_header_valid (out_header_valid), .out_second (out_second), .out_block (out_block),
         .out_contributors (out_contributors), .out_partial (out_partial), .out_saturated (out_saturated),
-        .out_disturbed (out_disturbed), .out_grid_lost (out_grid_lost),
+        .out_disturbed (out_disturbed), .out_grid_lost (out_grid_lost), .out_code_bank (out_code_bank),
         .corr_valid (corr_valid), .corr_source (corr_source), .corr_j (corr_j), .corr_p (corr_p),
         .corr_r_i (corr_r_i), .corr_r_q (corr_r_q), .corr_store_block (corr_store_block), .corr_bank (corr_bank),
-        .corr_tag (corr_tag), .corr_product_valid (corr_product_valid), .corr_select_number (corr_select_number)
+        .corr_tag (corr_tag), .corr_restart (corr_restart), .corr_product_valid (corr_product_valid), .corr_select_number (corr_select_number)
     );
 
     // TRANSMITTER
@@ -202,7 +198,7 @@ module tb_ring_path #(
     reg finished = 1'b0;
     reg [31:0] f_tick, f_rst, f_txrst, f_second, f_block, f_seated, f_dist, f_epoch, f_va, f_vb, f_vring, f_last;
     reg [31:0] f_wsn, f_ssn, f_slots, f_iv, f_index, f_pv, f_pindex, f_pi, f_pq, f_pairv;
-    reg [31:0] f_iwsn, f_ev, f_eslot, f_eown, f_eidle;
+    reg [31:0] f_iwsn, f_bank, f_restart;
     reg [71:0] f_i, f_q;
     reg [63:0] f_pair;
     reg [31:0] f_position, f_size;
@@ -220,9 +216,9 @@ module tb_ring_path #(
                     position     = f_position[2:0];
                     ring_size_m1 = f_size[2:0];
                 end else begin
-                    status = $fscanf(vectors, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+                    status = $fscanf(vectors, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
                                      f_tick, f_rst, f_txrst, f_second, f_block, f_seated, f_dist, f_epoch, f_va, f_vb,
-                                     f_vring, f_last, f_wsn, f_ssn, f_slots, f_iwsn, f_ev, f_eslot, f_eown, f_eidle,
+                                     f_vring, f_last, f_wsn, f_ssn, f_slots, f_iwsn, f_bank, f_restart,
                                      f_iv, f_index, f_i, f_q, f_pv, f_pindex, f_pi, f_pq, f_pairv, f_pair);
                     if (f_rst[0] && !rst)
                         core_reset_started;
@@ -234,16 +230,14 @@ module tb_ring_path #(
                     tick_seated       = f_seated[0];
                     tick_disturbed    = f_dist[0];
                     tick_epoch        = f_epoch[3:0];
+                    tick_restart      = f_restart[0];
                     tick_valid_a      = f_va[0];
                     tick_valid_b      = f_vb[0];
                     tick_valid_ring   = f_vring[0];
                     tick_last_block   = f_last[0];
                     weight_set_number = f_wsn[7:0];
                     idle_weight_set_number = f_iwsn[7:0];
-                    exponent_valid    = f_ev[0];
-                    exponent_slot     = f_eslot[7:0];
-                    exponent_own      = f_eown[1:0];
-                    exponent_idle     = f_eidle[1:0];
+                    active_bank       = f_bank[0];
                     select_set_number = f_ssn[7:0];
                     select_slots      = f_slots;
                     issue_valid       = f_iv[0];
@@ -262,7 +256,6 @@ module tb_ring_path #(
             if (finished) begin
                 tick          = 1'b0;
                 issue_valid   = 1'b0;
-                exponent_valid = 1'b0;
                 partial_valid = 1'b0;
                 pair_valid    = 1'b0;
             end
@@ -273,11 +266,11 @@ module tb_ring_path #(
     // Each composer stream keeps one record ahead, so that a core reset can
     // drop the rest of the frame it cuts.
     reg        header_have, header_cut;
-    reg [31:0] h_second, h_block, h_contributors, h_partial, h_saturated, h_disturbed, h_lost;
+    reg [31:0] h_second, h_block, h_contributors, h_partial, h_saturated, h_disturbed, h_lost, h_code_bank;
     reg        sum_have, sum_cut;
-    reg [31:0] s_index, s_i, s_q, s_sat, s_exponent;
+    reg [31:0] s_index, s_i, s_q, s_sat;
     reg        corr_have, corr_cut;
-    reg [31:0] c_source, c_j, c_p, c_ri, c_rq, c_store, c_bank, c_tag, c_pv, c_select, c_found;
+    reg [31:0] c_source, c_j, c_p, c_ri, c_rq, c_store, c_bank, c_tag, c_restart, c_pv, c_select, c_found;
     reg [31:0] cut_flag;
 
     task load_header;
@@ -285,8 +278,8 @@ module tb_ring_path #(
             status = $fscanf(headers, "%s", command);
             header_have = status == 1 && command == "H";
             if (header_have) begin
-                status = $fscanf(headers, "%h %h %h %h %h %h %h %h", cut_flag, h_second, h_block, h_contributors,
-                                 h_partial, h_saturated, h_disturbed, h_lost);
+                status = $fscanf(headers, "%h %h %h %h %h %h %h %h %h", cut_flag, h_second, h_block, h_contributors,
+                                 h_partial, h_saturated, h_disturbed, h_lost, h_code_bank);
                 header_cut = cut_flag[0];
             end
         end
@@ -297,7 +290,7 @@ module tb_ring_path #(
             status = $fscanf(sums, "%s", command);
             sum_have = status == 1 && command == "S";
             if (sum_have) begin
-                status = $fscanf(sums, "%h %h %h %h %h %h", cut_flag, s_index, s_i, s_q, s_sat, s_exponent);
+                status = $fscanf(sums, "%h %h %h %h %h", cut_flag, s_index, s_i, s_q, s_sat);
                 sum_cut = cut_flag[0];
             end
         end
@@ -308,8 +301,8 @@ module tb_ring_path #(
             status = $fscanf(corrs, "%s", command);
             corr_have = status == 1 && command == "C";
             if (corr_have) begin
-                status = $fscanf(corrs, "%h %h %h %h %h %h %h %h %h %h %h %h", cut_flag, c_source, c_j, c_p,
-                                 c_ri, c_rq, c_store, c_bank, c_tag, c_pv, c_select, c_found);
+                status = $fscanf(corrs, "%h %h %h %h %h %h %h %h %h %h %h %h %h", cut_flag, c_source, c_j, c_p,
+                                 c_ri, c_rq, c_store, c_bank, c_tag, c_restart, c_pv, c_select, c_found);
                 corr_cut = cut_flag[0];
             end
         end
@@ -358,25 +351,26 @@ module tb_ring_path #(
             if (out_header_valid) begin
                 ok = header_have && out_second == h_second && out_block == h_block[17:0] &&
                      out_contributors == h_contributors[7:0] && out_partial == h_partial[7:0] &&
-                     out_saturated == h_saturated[0] && out_disturbed == h_disturbed[0] && out_grid_lost == h_lost[0];
+                     out_saturated == h_saturated[0] && out_disturbed == h_disturbed[0] && out_grid_lost == h_lost[0] &&
+                     out_code_bank == h_code_bank[0];
                 count_check(header_group, ok);
                 if (!ok && show_failure(header_group))
-                    $display("FAIL header at cycle %0d: %0d.%0d masks %h %h sat %0d dist %0d lost %0d, expected %0d.%0d masks %h %h sat %0d dist %0d lost %0d",
+                    $display("FAIL header at cycle %0d: %0d.%0d masks %h %h sat %0d dist %0d lost %0d bank %0d, expected %0d.%0d masks %h %h sat %0d dist %0d lost %0d bank %0d",
                              cycle, out_second, out_block, out_contributors, out_partial, out_saturated, out_disturbed,
-                             out_grid_lost, h_second, h_block, h_contributors, h_partial, h_saturated, h_disturbed,
-                             h_lost);
+                             out_grid_lost, out_code_bank, h_second, h_block, h_contributors, h_partial, h_saturated,
+                             h_disturbed, h_lost, h_code_bank);
                 if (header_have)
                     load_header;
             end
 
             if (sum_valid) begin
                 ok = sum_have && sum_index == s_index[8:0] && sum_i == s_i[19:0] && sum_q == s_q[19:0] &&
-                     sat_event == s_sat[0] && sum_exponent == s_exponent[1:0];
+                     sat_event == s_sat[0];
                 count_check(sums_group, ok);
                 if (!ok && show_failure(sums_group))
-                    $display("FAIL sum at cycle %0d: index %0d i %0d q %0d sat %0d e %0d, expected index %0d i %0d q %0d sat %0d e %0d",
-                             cycle, sum_index, $signed(sum_i), $signed(sum_q), sat_event, sum_exponent, s_index,
-                             $signed(s_i[19:0]), $signed(s_q[19:0]), s_sat, s_exponent);
+                    $display("FAIL sum at cycle %0d: index %0d i %0d q %0d sat %0d, expected index %0d i %0d q %0d sat %0d",
+                             cycle, sum_index, $signed(sum_i), $signed(sum_q), sat_event, s_index,
+                             $signed(s_i[19:0]), $signed(s_q[19:0]), s_sat);
                 if (sum_have)
                     load_sum;
             end else if (sat_event) begin
@@ -390,15 +384,15 @@ module tb_ring_path #(
             if (corr_valid) begin
                 ok = corr_have && corr_source == c_source[2:0] && corr_j == c_j[1:0] && corr_p == c_p[3:0] &&
                      corr_store_block == c_store[4:0] && corr_bank == c_bank[0] && corr_tag == c_tag[5:0] &&
-                     corr_product_valid == c_pv[0] &&
+                     corr_restart == c_restart[0] && corr_product_valid == c_pv[0] &&
                      (!c_found[0] || (corr_r_i == c_ri[11:0] && corr_r_q == c_rq[11:0])) &&
                      (!c_pv[0] || corr_select_number == c_select[7:0]);
                 count_check(corr_group, ok);
                 if (!ok && show_failure(corr_group))
-                    $display("FAIL correlator entry at cycle %0d: source %0d j %0d p %0d r %h %h store %0d bank %0d tag %h valid %0d select %0d, expected source %0d j %0d p %0d r %h %h store %0d bank %0d tag %h valid %0d select %0d",
+                    $display("FAIL correlator entry at cycle %0d: source %0d j %0d p %0d r %h %h store %0d bank %0d tag %h restart %0d valid %0d select %0d, expected source %0d j %0d p %0d r %h %h store %0d bank %0d tag %h restart %0d valid %0d select %0d",
                              cycle, corr_source, corr_j, corr_p, corr_r_i, corr_r_q, corr_store_block, corr_bank,
-                             corr_tag, corr_product_valid, corr_select_number, c_source, c_j, c_p, c_ri[11:0],
-                             c_rq[11:0], c_store, c_bank, c_tag, c_pv, c_select);
+                             corr_tag, corr_restart, corr_product_valid, corr_select_number, c_source, c_j, c_p,
+                             c_ri[11:0], c_rq[11:0], c_store, c_bank, c_tag, c_restart, c_pv, c_select);
                 if (corr_have)
                     load_corr;
             end

@@ -27,6 +27,7 @@ module tb_timebase;
     wire [17:0] tick_block;
     wire [3:0]  tick_epoch;
     wire [1:0]  tick_slot_a, tick_slot_b;
+    wire        tick_restart;
     wire        tick_ahead, tick_ahead_seated;
     wire [31:0] tick_ahead_second;
     wire        seated, free_running;
@@ -48,7 +49,7 @@ module tb_timebase;
         .tick (tick), .tick_second (tick_second), .tick_block (tick_block), .tick_seated (tick_seated),
         .tick_disturbed (tick_disturbed), .tick_epoch (tick_epoch), .tick_valid_a (tick_valid_a),
         .tick_valid_b (tick_valid_b), .tick_valid_ring (tick_valid_ring), .tick_last_block (tick_last_block),
-        .tick_slot_a (tick_slot_a), .tick_slot_b (tick_slot_b),
+        .tick_slot_a (tick_slot_a), .tick_slot_b (tick_slot_b), .tick_restart (tick_restart),
         .tick_ahead (tick_ahead), .tick_ahead_second (tick_ahead_second), .tick_ahead_seated (tick_ahead_seated),
         .seated (seated), .free_running (free_running), .epoch (epoch), .pps_cycles (pps_cycles),
         .input_states (input_states)
@@ -125,7 +126,7 @@ module tb_timebase;
     // FILES
     reg [8*512-1:0] directory;
     integer vectors, ticks, arm_results, status;
-    integer tick_group, align_group, arm_group, bank_group, cycle_group, late_group;
+    integer tick_group, align_group, arm_group, bank_group, cycle_group, late_group, restart_group;
 
     initial begin
         if (!$value$plusargs("dir=%s", directory))
@@ -147,6 +148,8 @@ module tb_timebase;
         bank_group = group_now;
         open_group("tick_cycles");
         cycle_group = group_now;
+        open_group("tick_restart");
+        restart_group = group_now;
         open_group("setup");
         tick_group = group_now;
     end
@@ -433,6 +436,31 @@ module tb_timebase;
         end
     endtask
 
+    // RESTART MARKS
+    // Followed from the epoch output: configuration and every change of the
+    // epoch mark both banks, and the next seated tick of a bank's parity
+    // must carry the mark and take it. Other ticks carry none.
+    reg [1:0] restart_marked = 2'b11;
+    reg [3:0] restart_epoch;
+    reg       restart_expected;
+
+    task check_restart;
+        begin
+            if (por || epoch !== restart_epoch)
+                restart_marked = 2'b11;
+            restart_epoch = epoch;
+            if (tick) begin
+                restart_expected = tick_seated && restart_marked[tick_second[0]];
+                if (tick_seated)
+                    restart_marked[tick_second[0]] = 1'b0;
+                count_check(restart_group, tick_restart === restart_expected);
+                if (tick_restart !== restart_expected && show_failure(restart_group))
+                    $display("FAIL tick %0d.%0d at cycle %0d: restart %0d, expected %0d", tick_second, tick_block,
+                             cycle, tick_restart, restart_expected);
+            end
+        end
+    endtask
+
     // MAIN LOOP
     always @(negedge clk) begin
         a_frame_done = 1'b0;
@@ -447,6 +475,7 @@ module tb_timebase;
 
         check_issue;
         check_arms;
+        check_restart;
         if (tick)
             check_tick;
 

@@ -1,7 +1,7 @@
 // Out-of-context top of regbus and core_regs joined as in the top level.
 `default_nettype none
 
-module regs_ooc (
+module regs_ports (
     input  wire        ctrl_clk,
     input  wire        ctrl_rst,
     input  wire        core_clk,

@@ -1,0 +1,36 @@
+#!/bin/sh
+# Out-of-context timing of the core units that release 1.2 changed: flow/ooc_units.sh SPEED OUTDIR
+set -eu
+
+speed=$1
+out=$2
+mkdir -p "$out"
+rtl=$(ls rtl/*/*.v | grep -v rtl/top/)
+cells=$(yosys-config --datdir)/ecp5/cells_bb.v
+
+run() {
+    name=$1
+    top=$2
+    clocks=$3
+    shift 3
+    if flow/ooc.sh "$top" "$speed" "$out/$name" "$clocks" "$@" > "$out/$name.out" 2>&1; then
+        status=met
+    else
+        status=missed
+    fi
+    grep "Max frequency" "$out/$name/fmax.txt" | tail -n 4 | sed "s/^/$name ($status): /"
+}
+
+run requant_packer beamlet_packer "clk=133,eth_clk=167" $rtl &
+run packer_codes packer_codes "clk=133,eth_clk=167" flow/ooc_tops/packer_codes.v $rtl &
+run ring_composer ring_composer "clk=133" $rtl &
+run register_bus regs_ports "ctrl_clk=33,core_clk=133,eth_clk=167" flow/ooc_tops/regs_ports.v $rtl $cells &
+run codes codes_ports "clk=133" flow/ooc_tops/codes_ports.v $rtl &
+run subband_power subband_power "clk=133" $rtl $cells &
+run path_stats path_stats "clk=133" $rtl &
+run statistics stats_ports "clk=133" flow/ooc_tops/stats_ports.v $rtl $cells &
+run corr_cell corr_cell "clk=133" $rtl &
+run fanout fanout "clk=133" $rtl &
+run beamlet_power beamlet_power "clk=133" $rtl &
+run timebase timebase "clk=133" $rtl &
+wait

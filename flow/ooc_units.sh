@@ -18,7 +18,9 @@ run() {
     else
         status=missed
     fi
-    grep "Max frequency" "$out/$name/fmax.txt" | tail -n 4 | sed "s/^/$name ($status): /"
+    # The log gives the placer's estimate first and the routed figure last.
+    count=$(echo "$clocks" | tr ',' '\n' | wc -l)
+    tail -n "$count" "$out/$name/fmax.txt" | sed "s/^/$name ($status): /"
 }
 
 run requant_packer beamlet_packer "clk=133,eth_clk=167" $rtl &

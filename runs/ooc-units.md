@@ -626,3 +626,54 @@ design, the pulse-width, crossing and budget checks on these routes (the pulse-w
 passed on grade 7 seed 2 of 55b2e5f only), the ring cases, and every board case other than
 base and end, and the rest of `make test`. The header register rests on frame spacing, which
 the simulation check watches but no proof covers.
+
+## Release 1.2
+
+`make ooc` (`flow/ooc_units.sh 7`) ran in a clean clone of 7cc947f, whose RTL is that of
+19b949f, every unit that release 1.2 changed at once on grade 7, default seed, against a
+third above its clock. Every unit met. The "before" column ran the same units on copies
+of the release 1.1 files (commit 8b434dd) with the same tools on the same day; `packer`
+is beamlet_packer with its requantizer, `statistics` is subband_power and path_stats on
+one issue stream (`flow/ooc_tops/stats_ports.v`), and `codes` is arm_control with
+grid_codes (`flow/ooc_tops/codes_ports.v`), which has no release 1.1 counterpart.
+
+| Unit | Clock | Target | Before | After | Limiting path after |
+|---|---|---|---|---|---|
+| packer with requantizer | core | 133 | 181.52 | 157.46 | sum register into the MULT18X18D (`high_q_2`) |
+| packer with requantizer | eth | 167 | 179.95 | 209.51 | |
+| packer with grid_codes (`packer_codes.v`) | core | 133 | | 162.36 | mantissa register into the MULT18X18D |
+| packer with grid_codes | eth | 167 | | 172.03 | |
+| ring_composer | core | 133 | 145.52 | 151.75 | frame counter carry chain, 2.04 ns logic, 4.55 ns routing |
+| register bus (`regs_ports.v`) | core | 133 | 131.32, missed | 153.05 | epoch status bit into the status select |
+| register bus | ctrl | 33 | 90.52 | 89.88 | |
+| register bus | eth | 167 | 278.55 | 285.47 | |
+| codes | core | 133 | | 159.95 | swap compare through the hold-set term, 2.82 ns logic |
+| statistics | core | 133 | 148.92 | 159.54 | block RAM clock-to-output (5.05 ns) into `s2_word` |
+| subband_power | core | 133 | 155.38 | 155.35 | the same |
+| path_stats | core | 133 | 156.59 | 163.67 | slot index copy through four LUTs, 4.46 ns routing |
+| corr_cell | core | 133 | 157.65 | 158.48 | operand register, MULT18X18D |
+| fanout | core | 133 | 195.50 | 185.53 | valid-count path |
+| beamlet_power | core | 133 | 159.41 | 155.47 | MULT18X18D |
+| timebase | core | 133 | 138.24 | 143.80 | link count, 2.48 ns logic, 4.47 ns routing |
+
+The register bus missed the core target before this release, on the request flops through
+the select of every status word into the answer (7.77 ns, 5.86 ns of it routing). The
+status words are now selected in two registered steps, eight targets in `C_DECODE` and
+the group in `C_EXECUTE`, and the readout words have a select of their own in `C_WAIT`.
+A register answer takes one core cycle more.
+
+The subband power took its squares from the multiplier's combinational output, and its
+input flops had 996 loads, 564 of them in the correlator and path_stats, because yosys
+merged their copies of the issue stream into it; `(* keep *)` alone does not stop other
+copies from being merged into the kept flop. The squares now come from the MULT18X18D's
+output register (`rtl/common/mult_square.v`), and the input flops load only on issue
+cycles, so no other unit's copy matches them. They now drive 432 loads, all multipliers.
+The path statistics compare the DC slot with a registered copy of the issue index.
+
+The requantizer's product has a stage of its own, and the packer still meets the core with
+22 MHz to spare, where the fine-scale study had found 113.4 MHz for a rounding offset formed
+in front of the add. Synthesis of the packer gives 1,748 LUT4, 2,293 flip-flops and 290
+CCU2C (1,767, 2,030 and 248 before), and 2 MULT18X18D.
+
+Not run: speed 8, other seeds, and these units inside the whole design, which the release
+runs place and route.

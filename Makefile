@@ -58,6 +58,13 @@ timing-check: $(TOP_RUN).config
 	$(PYTHON) flow/check_crossings.py $(TOP_RUN).json
 	$(PYTHON) flow/io_budget.py $(TOP_RUN).json
 
+# Out-of-context timing of the units changed in release 1.2, grade 7,
+# side by side, each against a third above its clock
+.PHONY: ooc
+
+ooc:
+	flow/ooc_units.sh 7 $(BUILD)/ooc
+
 model:
 	protocol/run_models.sh
 	protocol/run_models.sh --expect-fail
@@ -74,9 +81,9 @@ model:
 # about 37 ms of simulated time, and is left to be run by hand.
 RELEASE_JOBS ?= 10
 RELEASE_LOG = $(BUILD)/release
-RELEASE_RING_CASES = links_lost ring_loss base grid mode160 quick
+RELEASE_RING_CASES = links_lost ring_loss base grid fine mode160 quick
 RELEASE_BOARD_CASES = $(shell $(PYTHON) tb/top/run_board.py --list)
-FULL_RUNS = even odd slow limit
+FULL_RUNS = even odd slow limit fine
 
 release:
 	rm -rf $(RELEASE_LOG) && mkdir -p $(RELEASE_LOG)
@@ -129,9 +136,10 @@ release-netlist:
 release-grade-%:
 	-$(MAKE) -k -j4 release-seeds TOP_SPEED=$* > $(RELEASE_LOG)/grade-$*.log 2>&1
 
-# Four full-length seconds of one board, side by side after one build: an
-# even and an odd second in 200 MHz mode, one in 160 MHz mode and the even
-# second with one path held at -2048, each about an hour. The report fails
+# Five full-length seconds of one board, side by side after one build: an
+# even and an odd second in 200 MHz mode, one in 160 MHz mode, the even
+# second with one path held at -2048 and the even second on fine scale
+# codes with mantissas above 128, each about an hour. The report fails
 # unless every count equals its stated value and every comparison with the
 # model passes.
 
@@ -178,8 +186,9 @@ COVERAGE_ENV = TB_COVERAGE=1 TB_UNIT_BUILD=$(COVERAGE_BUILD)/tb_unit TB_TOP_BUIL
 COVERAGE_TOP_CASES = readout port_resets link_resets end stale_entry mid_second_release base b_on_time b_late \
   ctrl_frames ctrl_arms ctrl_limits ctrl_reset_in_flight session_reboot \
   readout_160 port_resets_160 link_resets_160 end_160 base_160 train_in_return \
-  path_stats path_stats_160 ring_skew ctrl_reset_flood ctrl_fifo_full grid_hold
-COVERAGE_RING_CASES = ring_loss base mode160 quick grid
+  path_stats path_stats_160 ring_skew ctrl_reset_flood ctrl_fifo_full grid_hold \
+  fine fine_160 fine_power fine_hold fine_decision jump_last_block core_resets
+COVERAGE_RING_CASES = ring_loss base mode160 quick grid fine
 
 coverage:
 	rm -rf $(COVERAGE_BUILD)/tb_unit $(COVERAGE_BUILD)/report

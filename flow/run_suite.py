@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Runs the CI checks side by side, each with its own log, and ends on one result line."""
 import argparse
+import contextlib
 import os
 import subprocess
 import sys
@@ -14,11 +15,13 @@ ROOT = Path(__file__).resolve().parent.parent
 # STEPS
 # Each step is a name, the steps it waits for, and its commands, which run
 # in order. The whole-design build is the longest chain, so it starts first,
-# and the netlist smoke test takes its synthesized netlist.
+# and the netlist smoke test takes its synthesized netlist. The build check
+# places and routes on one core outside the job slots, so it starts the moment
+# synthesis ends instead of queueing behind the simulations.
 def steps(python):
     top_cases = ["base", "end", "grid", "b_on_time", "b_late", "port_resets", "readout", "link_resets",
                  "stale_entry", "mid_second_release", "ctrl_frames", "ctrl_arms", "end_160", "train_in_return",
-                 "jump_forward", "ctrl_reset_in_flight", "session_reboot", "path_stats"]
+                 "jump_forward", "ctrl_reset_in_flight", "session_reboot", "path_stats", "fine"]
     ring_cases = ["quick"]
     make = ["make", f"PYTHON={python}"]
     table = [
@@ -38,6 +41,9 @@ def steps(python):
     table += [(f"ring-{name}", ["ring-build"], [[python, "tb/ring/run_ring.py", name]]) for name in ring_cases]
     table += [(f"top-{name}", ["top-build"], [[python, "tb/top/run_board.py", name]]) for name in top_cases]
     return table
+
+
+UNSLOTTED = {"build-check"}
 
 
 # RUNNER
@@ -65,7 +71,7 @@ class Suite:
             self.say(f"{name}: not run, because {', '.join(blocked)} failed")
             self.done[name].set()
             return
-        with self.slots:
+        with self.slots if name not in UNSLOTTED else contextlib.nullcontext():
             log = self.logs / f"{name}.log"
             began = time.time()
             status = "passed"
@@ -109,7 +115,7 @@ class Suite:
 def main(argv=None):
     parser = argparse.ArgumentParser(description="CI checks side by side")
     parser.add_argument("--python", default=sys.executable)
-    parser.add_argument("--jobs", type=int, default=max(1, min(14, (os.cpu_count() or 2) - 1)))
+    parser.add_argument("--jobs", type=int, default=max(1, min(13, (os.cpu_count() or 2) - 2)))
     parser.add_argument("--timeout", type=int, default=9000, help="seconds for the whole suite")
     parser.add_argument("--logs", default=str(ROOT / "build" / "suite"))
     parser.add_argument("--only", nargs="*", help="run these steps and the steps they wait for")

@@ -21,7 +21,7 @@ from run_board import (BOARD_ID, DEST_IP, DEST_MAC, DEST_MAC_HI, DEST_PORTS, EXA
 from bfmodel.arith import make_tag  # noqa: E402
 from bfmodel.board import (BEAMLET_POWER, CORR_COMPLETE, CORRELATION, PATH_STATS,  # noqa: E402
                            STATS_BANK, STATS_DC_SLOT, SUBBAND_POWER, VALID_COUNT, Board)
-from bfmodel.case import CaseRun, normalize, weight_banks  # noqa: E402
+from bfmodel.case import CaseRun, board_codes, grid_exponents, normalize, weight_banks  # noqa: E402
 from bfmodel.crc import crc32_bytes  # noqa: E402
 from bfmodel.frames import (FB_WORD_BYTES, GROUP_BASE, GROUP_WORDS, RING_WORD_BYTES, bytes_from_words,  # noqa: E402
                             pack_fb_frame, unpack_ring_frame)
@@ -63,6 +63,7 @@ RUNS = {
     "odd": ("full_200.json", 23, ()),
     "slow": ("full_160.json", 22, ()),
     "limit": ("full_200_limit.json", 22, (9,)),
+    "fine": ("full_200_fine.json", 22, ()),
 }
 PATH_WORDS = 3
 
@@ -84,15 +85,25 @@ class PeriodicStimulus(Stimulus):
         return self.blocks[key]
 
 
+def set_codes(spec, board, case):
+    """The exponents and mantissas that the host writes with a weight set, per slot and polarization."""
+    if "scale" in spec:
+        return board_codes(spec, board, case)
+    exponent = grid_exponents(spec, case)
+    return (0 if exponent is None else exponent), 128
+
+
 def periodic_run(case, period, active=False):
     """A model run of the case whose noise repeats with the period. With active, every board starts with
-    the case weights and select set in its active banks."""
+    the case weights, their codes and the select set in its active banks."""
     run = CaseRun(case)
     run.stimulus = PeriodicStimulus(run.stimulus, period)
     if active:
         for k, board in run.ring.boards.items():
             weight_i, weight_q = weight_banks(case["weights"], k, run.case)
-            board.load_active(weight_i, weight_q, case["weight_set"], case["select_slots"], case["select_set"])
+            exponent, mantissa = set_codes(case["weights"], k, run.case)
+            board.load_active(weight_i, weight_q, case["weight_set"], case["select_slots"], case["select_set"],
+                              exponent, mantissa)
     return run
 
 

@@ -1,5 +1,7 @@
 import copy
+import json
 
+import numpy as np
 import pytest
 
 import run_full
@@ -88,3 +90,13 @@ def test_planted_faults_are_caught(name):
     assert any("host line" in line and "readout_22" in line for line in lines)
     checks = (run_full.BUILD / "runs" / f"{name}_401_2600" / "checks.txt").read_text()
     assert "FAIL bank 22: 4607 of 4608" in checks
+
+
+# The fine run puts codes with U above 128 on both polarizations, which the
+# even run, without codes, does not.
+@pytest.mark.parametrize("name, fine", [("fine", True), ("even", False)])
+def test_fine_run_codes(name, fine):
+    case = run_full.normalize(json.loads((run_full.CASES / run_full.RUNS[name][0]).read_text()))
+    _, mantissa = run_full.set_codes(case["weights"], run_full.POSITION, case)
+    mantissa = np.broadcast_to(np.asarray(mantissa), (192, 2))
+    assert bool((mantissa[:, 0] > 128).any() and (mantissa[:, 1] > 128).any()) == fine

@@ -24,6 +24,8 @@ from bfmodel.board import (ARM_STATUS, BEAMLET_POWER, CORRELATION, CRC_ERRORS, D
                            EXCLUDED, GRID_EXPONENT, GRID_EXPONENT_ACTIVE, INPUT_STATE, SAT_COUNT, STATS_DC_SLOT,
                            SUBBAND_POWER, TIME_SECOND,
                            VALID_COUNT, Timeline)
+from bfmodel.board import (BEAMLET_POWER_SETS, GRID_EXPONENT_POL_ACTIVE, GRID_MANTISSA_POL_ACTIVE,  # noqa: E402
+                           STATS_BANK)
 from bfmodel.case import CaseRun, case_stimulus, normalize  # noqa: E402
 from bfmodel.gen import write_outputs  # noqa: E402
 
@@ -150,15 +152,16 @@ class RingBench:
         for bench in self.boards:
             bench.group(f"board{bench.k}_{name}")
 
-    def arms(self, stamps=None, fresh_bank=False, name="arms"):
+    def arms(self, stamps=None, fresh_bank=False, name="arms", timing="arms", offset=600_000):
         """The arms of the case at stamps, all of them by default. With fresh_bank the idle bank has held zeros
-        since configuration, so only nonzero weights and exponents are sent."""
+        since configuration, so only nonzero weights and codes are sent. timing and offset are those of
+        Bench.arm."""
         if stamps is None:
             stamps = {tuple(arm["at"]) for arm in self.case["arms"]}
         self.group(name)
         for stamp in sorted(stamps, key=lambda s: self.n(*s)):
             for bench in self.boards:
-                bench.arm(*stamp, fresh_bank=fresh_bank)
+                bench.arm(*stamp, fresh_bank=fresh_bank, timing=timing, offset=offset)
 
     # The seating tick can trail its frame by up to MIN_SPACING (504
     # cycles), and the ticks then return by 8 cycles a block, so a read 2.5 us
@@ -775,12 +778,14 @@ def scenario_grid():
     ring.read_state("seated", n(20, 38))
     ring.read_state("links_used", n(21, 1))
     ring.read_state("ring_used", n(21, 25))
-    ring.read_state("swapped", n(22, 1), ((ARM_STATUS, 3), (INPUT_STATE, 1)))
 
     # Set 2 can only be written once the first swap has freed the idle bank,
-    # and its arm must come 64 blocks ahead of second 24, which leaves 16
-    # blocks for the writes of every board.
-    ring.arms([(22, 17)], fresh_bank=True, name="second_arm")
+    # and its arm must come 64 blocks ahead of second 24. The case writes
+    # its number right after the swap, so the hold ends at tick (22, 17),
+    # and the exponents and the arm go out in the interval of that tick.
+    ring.arms([(22, 0)], name="number", timing="all")
+    ring.read_state("swapped", n(22, 1), ((ARM_STATUS, 3), (INPUT_STATE, 1)))
+    ring.arms([(22, 17)], fresh_bank=True, name="second_arm", timing="codes", offset=300_000)
 
     def reads_21(k):
         own = 4 * (384 * ((k + 4) % CELLS) + 96 * (k % 4) + 12 * k + 5)
@@ -808,6 +813,38 @@ def scenario_grid():
     return ring
 
 
+def scenario_fine():
+    """The base case on fine scale codes per slot and polarization, each board with random weights of its
+    own: set 1 from second 22, and set 2 in slots 2, 3, 148 and 149 from second 25, whose number goes right
+    after the first swap and whose codes follow more than 17 blocks later. The beamlet power of slots 2 and 3
+    is read on every board for second 24 on set 1 and second 25 on set 2, and the active codes of both sets."""
+    ring = RingBench("fine", "ring8_fine.json", b_late_ps=(0, 0, 0, 50_000, 500_000, 0, 0, 0))
+    n = ring.n
+    codes = ((ARM_STATUS, 3), (GRID_EXPONENT_POL_ACTIVE, 4), (GRID_EXPONENT_POL_ACTIVE + 256, 4),
+             (GRID_MANTISSA_POL_ACTIVE, 4), (GRID_MANTISSA_POL_ACTIVE + 256, 4), (GRID_MANTISSA_POL_ACTIVE + 148, 2))
+    ring.arms([(20, 10)])
+    ring.read_state("seated", n(20, 38))
+    ring.read_state("links_used", n(21, 1))
+    ring.read_state("ring_used", n(21, 25))
+    ring.read_state("swapped", n(22, 1), ((ARM_STATUS, 3), (INPUT_STATE, 1)))
+    ring.arms([(22, 4)], name="number", timing="all")
+    ring.read_state("codes_1", n(22, 8), codes)
+    ring.arms([(23, 16)], fresh_bank=True, name="second_arm")
+
+    def power(second):
+        bank = second & 1
+        return lambda k: [(BEAMLET_POWER + 0x800 * bank + 2 * (2 * 2), 8), (BEAMLET_POWER_SETS + STATS_BANK * bank, 1)]
+    ring.read_state("codes_2", n(25, 5), codes)
+    ring.read_bank(24, power(24))
+    ring.read_bank(25, power(25))
+    for second in (24, 25):
+        ring.dump_bank(second)
+    end = n(27, 2)
+    ring.read_state("end", end, ((CRC_ERRORS, 3), (SAT_COUNT, 1), (INPUT_STATE, 1), (EPOCH, 1)))
+    ring.end_at(end + 3)
+    return ring
+
+
 def scenario_quick():
     """Seated at (20, 5), one weight swap at second 22 and a lost B frame on board 5, with the bank of second
     21 compared. The links train with a dwell of 128 words a step, because the full training alone would
@@ -830,6 +867,7 @@ def scenario_quick():
 SCENARIOS = {
     "base": scenario_base,
     "grid": scenario_grid,
+    "fine": scenario_fine,
     "links_lost": scenario_links_lost,
     "matrix": scenario_matrix,
     "ring_loss": scenario_ring_loss,

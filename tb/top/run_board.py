@@ -1,6 +1,7 @@
 import argparse
 import bisect
 import copy
+import fcntl
 import hashlib
 import json
 import math
@@ -10,6 +11,7 @@ import shutil
 import subprocess
 import sys
 import time
+from fractions import Fraction
 from pathlib import Path
 
 TOP_DIR = Path(__file__).resolve().parent
@@ -23,14 +25,17 @@ from bfmodel.board import (ARMED_SECOND, CORR_FLAGS, DISARM, REQUANT_SHIFT, SELE
                            SELECT_SLOTS, TIME_BLOCK, WEIGHT)
 from bfmodel.board import (BEAMLET_POWER_SETS, BLOCKS_SUMMED_A, BLOCKS_SUMMED_B, DC_SLOT,  # noqa: E402
                            PATH_STATS, STATS_BANK, STATS_DC_SLOT)
+from bfmodel.board import (GRID_EXPONENT_POL, GRID_EXPONENT_POL_ACTIVE, GRID_MANTISSA,  # noqa: E402
+                           GRID_MANTISSA_ACTIVE, GRID_MANTISSA_POL, GRID_MANTISSA_POL_ACTIVE, HOLD_RELEASE_TICKS)
 from bfmodel.case import CaseRun, normalize  # noqa: E402
 from bfmodel.frames import flip_bit, retime_ring_frame  # noqa: E402
 from bfmodel.gen import write_outputs  # noqa: E402
+from bfmodel.stats import beamlet_power_lsb  # noqa: E402
 from bfmodel.timebase import MIN_SPACING  # noqa: E402
 
 COVERAGE = os.environ.get("TB_COVERAGE") == "1"
 BUILD = Path(os.environ.get("TB_TOP_BUILD", REPO / "build" / ("coverage/tb_top" if COVERAGE else "tb_top")))
-RTL = REPO / "rtl"
+RTL = Path(os.environ.get("TB_TOP_RTL", REPO / "rtl"))
 SIM_MODELS = REPO / "tb" / "sim_models"
 CASES = REPO / "tests" / "cases"
 RESULT = re.compile(r"^(\d+) passed, (\d+) failed$", re.M)
@@ -85,6 +90,8 @@ CONFIG_START_PS = 80_000_000        # power-on, sync and the first reads
 CONFIG_WORD_PS = 1_050_000          # weight word, range check included
 CONFIG_REQUEST_PS = 12_000_000
 READ_WORD_PS = 2_000_000            # a bank word read through the control port, idle issue cycle included
+CODE_READ_WORD_PS = 1_500_000       # a code word read, which waits for a cycle the requantizer leaves free
+CODE_READ_PS = 700_000              # and once a request
 COUNT_WORD_PS = 700_000             # a valid-block count word
 REQUEST_PS = 3_000_000              # one short request and its response
 LOST_RETRY_PS = 45_000_000          # time-out and repeat of a request whose response may be lost
@@ -94,6 +101,20 @@ RAW_WAIT_PS = 10_000_000            # the host waits this long to see that nothi
 SESSION_NONE, SESSION_CURRENT, SESSION_FLIPPED, SESSION_PREVIOUS = 0, 1, 2, 3
 RAW_IP_SUM, RAW_UDP_SUM, RAW_BAD_IP_SUM, RAW_BAD_UDP_SUM, RAW_NO_FCS, RAW_BAD_FCS, RAW_RX_ERROR = 1, 2, 4, 8, 16, 32, 64
 DROPPED, ARP_REPLY = -1, 100
+STATUS_NAMES = {code: name for name, code in STATUS.items()}
+
+
+def _code_register(address):
+    return GRID_EXPONENT <= address < GRID_MANTISSA + 256 or GRID_EXPONENT_POL <= address < GRID_MANTISSA_POL + 512 \
+        or GRID_EXPONENT_ACTIVE <= address < GRID_MANTISSA_ACTIVE + 256 \
+        or GRID_EXPONENT_POL_ACTIVE <= address < GRID_MANTISSA_POL_ACTIVE + 512
+
+
+def _read_cost(address, count):
+    """Time a read of count words takes, as measured on the closing board."""
+    if _code_register(address):
+        return REQUEST_PS + CODE_READ_PS + count * CODE_READ_WORD_PS
+    return REQUEST_PS + count * _word_cost(address)
 
 
 def _word_cost(address):
@@ -108,9 +129,11 @@ def _word_cost(address):
 
 
 def _zero_weight(write):
-    """The first load skips zero weights, which the idle bank already holds after configuration."""
+    """The first load skips zero weights and exponents and mantissas of 128, which the idle bank already holds
+    after configuration."""
     _, address, data, status = write
-    return 0x1000 <= address < 0x4000 and data == 0 and status == "OK"
+    mantissa = GRID_MANTISSA <= address < GRID_MANTISSA + 192 or GRID_MANTISSA_POL <= address < GRID_MANTISSA_POL + 512
+    return 0x1000 <= address < 0x4000 and data == (128 if mantissa else 0) and status == "OK"
 
 
 class Bench:
@@ -170,6 +193,9 @@ class Bench:
         self.model_actions = {}
         self.model_writes = []
         self.model_status = {}
+        self.model_expect = {}          # model write to the status that the specification gives it
+        self.model_answer = {}          # model write to the status the board gave, where the model cannot time it
+        self.model_checks = []          # checks of the expected model run, each taking it and the read values
 
     # TIMES
     def n(self, second, block=0):
@@ -315,16 +341,23 @@ class Bench:
     def configure(self):
         self.steps.append(("config", None, True))
 
-    def model_write(self, tick, address, data):
-        """A single-word write that both model runs make after tick, expecting the model's status."""
+    def model_write(self, tick, address, data, status=None):
+        """A single-word write that both model runs make after tick, expecting the model's status. A status
+        given here is the one that the specification fixes, and the model must give it too."""
         key = len(self.model_writes)
         self.model_writes.append((tick, address, data, key))
+        if status is not None:
+            self.model_expect[key] = status
         self.steps.append(("model_write", key, address, data))
+        return key
 
-    def arm(self, second, block, fresh_bank=False):
-        """The writes the model made at tick (second, block), the arm itself timed after that tick. With
-        fresh_bank the idle bank has held zeros since configuration, so zero weights need not be sent."""
-        self.steps.append(("config", (second, block), fresh_bank))
+    def arm(self, second, block, fresh_bank=False, timing="arms", offset=600_000):
+        """The writes the model made at tick (second, block), the arm itself timed offset after that tick.
+        With fresh_bank the idle bank has held zeros since configuration, so zero weights need not be sent.
+        With timing "codes" the scale codes wait for the tick as well, with "all" every write does, and with
+        "none" none does, which suits a weight-set number that the case places ahead of its codes while the
+        host sends it with the rest of the set."""
+        self.steps.append(("config", (second, block), fresh_bank, timing, offset))
 
     def fault(self, link, kind, n_first, count=1, **fields):
         """A fault of the stimulus, seen by both model runs."""
@@ -411,6 +444,14 @@ class Bench:
         expected_case = self._model_case(True)
         stimulus, _ = self._run_model(stimulus_case, {})
         expected, values = self._run_model(expected_case, self.snapshots)
+        for key, status in self.model_expect.items():
+            if self.model_status[key] != status:
+                tick, address, data, _ = self.model_writes[key]
+                raise ValueError(f"{self.name}: the model answers {self.model_status[key]} to the write of "
+                                 f"{data:#x} to {address:#x} after tick {self.timeline.timestamp(tick)}, where "
+                                 f"the specification gives {status}")
+        for check in self.model_checks:
+            self.notes.extend(check(expected, values))
 
         # Frames start once the configuration is loaded, because the first
         # arm comes a few blocks after the board seats.
@@ -577,10 +618,11 @@ class Bench:
                 lines.append(f"R {address:x} {status} {count} {mask:x} " + " ".join(f"{w:x}" for w in words))
             elif kind == "model_write":
                 _, key, address, data = step
-                status = self.model_status[key]
+                status = self.model_answer.get(key, self.model_status[key])
                 lines.append(f"W {address:x} {STATUS[status]} {int(status == 'OK')} 1 {data & 0xFFFFFFFF:x}")
             elif kind == "config":
                 stamp, fresh_bank = step[1], step[2]
+                timing, offset = step[3:5] if len(step) > 3 else ("arms", 600_000)
                 writes = [w for w in config if w[0] == stamp]
                 assert writes, f"the model made no writes at {stamp}"
                 if fresh_bank:
@@ -588,10 +630,14 @@ class Bench:
                 if stamp is None:
                     lines.extend(self._config_lines(writes))
                     lines.append("CONFIGURED")
+                elif timing == "none":
+                    assert not any(w[1] in (ARM_WEIGHTS, ARM_SELECT) for w in writes), "an arm must be timed"
+                    lines.extend(self._config_lines(writes))
                 else:
-                    arms = [w for w in writes if w[1] in (ARM_WEIGHTS, ARM_SELECT)]
+                    arms = [w for w in writes if w[1] in (ARM_WEIGHTS, ARM_SELECT) or timing == "all"
+                            or (timing == "codes" and GRID_EXPONENT <= w[1] < WEIGHT_ACTIVE)]
                     lines.extend(self._config_lines([w for w in writes if w not in arms]))
-                    lines.append(f"T {self.after_tick(self.timeline.index(*stamp))}")
+                    lines.append(f"T {self.after_tick(self.timeline.index(*stamp), offset)}")
                     lines.extend(self._config_lines(arms))
         lines.append("E")
         return lines
@@ -615,12 +661,13 @@ class Bench:
                 busy += int(fields[1])
             elif op == "K":
                 busy += int(fields[1])
-            elif op in ("W", "L", "R"):
+            elif op in ("W", "L"):
                 address = int(fields[1], 16)
-                count = int(fields[4] if op != "R" else fields[3])
-                busy += REQUEST_PS + count * _word_cost(address) + (LOST_RETRY_PS if op == "L" else 0)
+                busy += REQUEST_PS + int(fields[4]) * _word_cost(address) + (LOST_RETRY_PS if op == "L" else 0)
+            elif op == "R":
+                busy += _read_cost(int(fields[1], 16), int(fields[3]))
             elif op == "P":
-                busy += REQUEST_PS + int(fields[4]) * _word_cost(int(fields[1], 16))
+                busy += _read_cost(int(fields[1], 16), int(fields[4]))
             elif op == "X":
                 busy += REQUEST_PS + 8_000 * int(fields[11])
                 if int(fields[1]) in (DROPPED, ARP_REPLY):
@@ -675,7 +722,15 @@ def content_hash(path):
 
 
 def build(seconds, simulator="verilator"):
-    """Build the board testbench once per second length and return the command that runs it."""
+    """Build the board testbench once per second length and return the command that runs it. Runs started
+    side by side wait for one build rather than each clearing the folder of the other."""
+    BUILD.mkdir(parents=True, exist_ok=True)
+    with open(BUILD / f"{simulator}_{seconds[0]}_{seconds[1]}.lock", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        return _build_locked(seconds, simulator)
+
+
+def _build_locked(seconds, simulator):
     even, odd = seconds
     out = BUILD / f"{simulator}_{even}_{odd}"
     stamp = out / "sources.txt"
@@ -767,7 +822,7 @@ def run(name, simulator="verilator", timeout=3600, t0=None, workdir=None):
 # SCENARIOS
 
 
-def base_bench(name, case_file="board_k3.json", position=3, mode=200, **settings):
+def base_bench(name, case_file="board_k3.json", position=3, mode=200, before_configuration=None, **settings):
     if mode != 200:
         name = f"{name}_{mode}"
         case_file = case_file.replace(".json", f"_{mode}.json")
@@ -793,6 +848,8 @@ def base_bench(name, case_file="board_k3.json", position=3, mode=200, **settings
     bench.read(SCRATCH, words=[0x5EED0001])
     if position == bench.size - 1:
         bench.write(DEST_MAC_HI, [DEST_MAC >> 32, DEST_MAC & 0xFFFFFFFF, DEST_IP, *DEST_PORTS])
+    if before_configuration is not None:
+        before_configuration(bench)
     bench.group("configuration")
     bench.configure()
     return bench
@@ -803,7 +860,7 @@ def readout(bench, second, reads, epoch=None):
     whose epoch the model cannot follow gets its own epoch in CORR_FLAGS. A read may carry a patch."""
     complete = bench.n(second + 1) + 4 * bench.size - 1
     closes = bench.n(second + 2)
-    needed = 2 * REQUEST_PS + sum(REQUEST_PS + read[1] * _word_cost(read[0]) for read in reads)
+    needed = 2 * REQUEST_PS + sum(_read_cost(read[0], read[1]) for read in reads)
     assert needed < (closes - complete - 1) * bench.block_ps, f"readout of {second} does not fit its window"
     patch = None if epoch is None else patch_field(4, 4, epoch, word=1)
     bench.group(f"readout_{second}")
@@ -817,6 +874,12 @@ def readout(bench, second, reads, epoch=None):
 def blocks_before(bench, second, count):
     """The timestamp count blocks ahead of the first block of second, where the case files place arms."""
     return bench.timeline.timestamp(bench.n(second) - count)
+
+
+def number_ahead(bench, second, block):
+    """The new weight-set number that the case writes HOLD_RELEASE_TICKS blocks ahead of an arm with codes.
+    The host sends it with the rest of the set, so that the hold has ended before the codes arrive."""
+    bench.arm(*bench.timeline.timestamp(bench.n(second, block) - HOLD_RELEASE_TICKS), timing="none")
 
 
 def timed_read(bench, address, count, tick, offset=600_000, patch=None):
@@ -1068,8 +1131,6 @@ def core_reset(bench, m, hold, gap_ps, epoch, in_reset=None):
     weight-set number gap_ps after it, which must be applied whole or refused whole. in_reset adds requests
     sent while the core is held. The model clears the board's path statistics after tick m - 1."""
     r = m + hold
-    seat = r + 1
-    k = bench.k
     bench.group(f"core_reset_{m}")
     bench.remember(WEIGHT_SET_NUMBER)
     bench.at(m - 1)
@@ -1083,13 +1144,22 @@ def core_reset(bench, m, hold, gap_ps, epoch, in_reset=None):
     bench.at(r - 1)
     bench.release_then_access(WEIGHT_SET_NUMBER, True, 0x40 + epoch, gap_ps)
     bench.read(EPOCH, words=[epoch])
+    return core_reset_seen(bench, m, hold)
 
+
+def core_reset_seen(bench, m, hold, new_epoch=False):
+    """What the model sees of a core reset from the frame of block m to that of m + hold, and the seat that
+    follows. With new_epoch the model also moves its epoch on and marks both banks at the seat."""
+    seat = m + hold + 1
+    k = bench.k
     bench.emulate_loss("a", m, hold + 1)
     bench.emulate_loss("b", m, hold + 1)
     bench.emulate_loss("ring", m - 8, hold + 9)
     bench.disturb(m)
     bench.disturb(seat)
     bench.model_action(m - 1, lambda board: board.reset_statistics())
+    if new_epoch:
+        bench.model_action(seat - 1, lambda board: board.new_epoch())
     bench.seats.append(seat)
     bench.ring_frames_optional(m - 2 - 2 * k - 2, seat - 1, HEADER)
     return seat
@@ -1559,9 +1629,11 @@ def scenario_ctrl_frames():
     bench.read(SCRATCH, words=[0x600D0007])
 
     bench.group("no_register")
-    for address in (0x0009, 0x000F, 0x00FF, 0x0140, 0x1000 + 192, 0x1C00 + 192, 0x1D00, 0x2000, 0x4000 + 11 * 256 + 200, 0x4C00 + 192,
+    for address in (0x0009, 0x000F, 0x00FF, 0x0140, 0x1000 + 192, 0x1C00 + 192, 0x4000 + 11 * 256 + 200, 0x4C00 + 192,
                     0x10040, 0x20000 + 0x4800, 0x28000 + 0x4800, 0x41200, 0x48300, 0x80000, 0xFFFFFFFF):
         bench.read_partial(address, 1, BAD_ADDRESS, [])
+    bench.read(GRID_MANTISSA, tick=n(19, 58))
+    bench.read(GRID_EXPONENT_POL, tick=n(19, 58))
     for address in (0x0009, 0x00FF, 0x1000 + 192, 0x10040, 0xFFFFFFFF):
         bench.write(address, [1], status=BAD_ADDRESS, done=0)
     bench.write(PPS_OFFSET, [0xFFFF0000 | 1000])
@@ -1867,14 +1939,17 @@ def scenario_train_in_return():
     return bench
 
 
-def jump_bench(name, case_file, jump_tick_read=False):
+def jump_bench(name, case_file, jump_tick_read=False, arms=(), readout_21=None):
     """Position 3 loses both filterbank links from (21, 20) to (21, 56) and its PPS from second 22, and its
     free-running timebase slips a block against the station at (21, 30). The links return in time with the
     station, and the board jumps onto (22, 0). Upstream frames arrive 1 us later than usual, because free
-    ticks come 1.28 us after the frames and would otherwise meet the frames that complete at the same time."""
+    ticks come 1.28 us after the frames and would otherwise meet the frames that complete at the same time.
+    The arms of the case are sent at the stamps in arms, and readout_21 reads the bank of second 21."""
     bench = base_bench(name, case_file, station_ppb=60_000, ring_ppb=40_000, ring_late_ps=1_000_000)
     n = bench.n
     bench.lose_pps(22)
+    for stamp in arms:
+        bench.arm(*stamp)
 
     bench.group("in_use")
     timed_read(bench, INPUT_STATE, 1, n(21, 12))
@@ -1894,6 +1969,8 @@ def jump_bench(name, case_file, jump_tick_read=False):
     bench.read(EPOCH, tick=n(22, 0))
     timed_read(bench, TIME_SECOND, 2, n(22, 2))
     timed_read(bench, INPUT_STATE, 1, n(22, 8))
+    if readout_21 is not None:
+        readout(bench, 21, readout_21)
 
     # Every input is back in use within two seconds of the links' return.
     bench.group("rejoined")
@@ -1924,12 +2001,19 @@ def scenario_grid():
     bench = base_bench("grid", "board_grid.json", 7, station_ppb=80_000, ring_ppb=-20_000)
     n = bench.n
 
+    # Code reads wait for cycles that the requantizer leaves free, so these
+    # requests are timed rather than squeezed in ahead of the first arm.
     bench.group("grid_registers")
+    bench.at(n(19, 2))
     bench.read(GRID_EXPONENT + 38, 4, tick=n(19, 2))
     bench.read(GRID_EXPONENT_ACTIVE + 38, 4, tick=n(19, 2))
     bench.write(GRID_EXPONENT_ACTIVE + 5, [1], status=STATUS["READ_ONLY"], done=0)
-    bench.write(GRID_EXPONENT + 5, [4], status=STATUS["RANGE"], done=0)
     bench.write(GRID_EXPONENT + 192, [1], status=STATUS["BAD_ADDRESS"], done=0)
+
+    # An exponent of 4 is taken now, once the number of the configuration has
+    # released the hold. Slot 100 carries no weight, so its beamlets stay zero.
+    bench.at(n(19, 20))
+    bench.model_write(n(19, 20), GRID_EXPONENT + 100, 4, "OK")
 
     bench.group("arms")
     bench.arm(19, 56)
@@ -1937,18 +2021,21 @@ def scenario_grid():
     bench.write(GRID_EXPONENT + 5, [1], status=STATUS["ARMED"], done=0)
     bench.read(ARM_STATUS, 3, tick=n(19, 57))
 
+    # A code read waits for a cycle that the requantizer leaves free, so the
+    # idle exponents are read as soon as the host is free.
     bench.group("grid_3")
     timed_read(bench, GRID_EXPONENT_ACTIVE + 38, 4, n(21, 2))
-    timed_read(bench, GRID_EXPONENT + 38, 4, n(21, 3))
+    bench.read(GRID_EXPONENT + 38, 4, tick=n(21, 3))
     timed_read(bench, SAT_COUNT, 1, n(21, 6), offset=2_500_000)
 
     bench.group("second_arm")
+    number_ahead(bench, 21, 56)
     bench.arm(21, 56, fresh_bank=True)
     bench.read(ARM_STATUS, 3, tick=n(21, 56))
 
     bench.group("grid_0")
     timed_read(bench, GRID_EXPONENT_ACTIVE + 38, 4, n(23, 2))
-    timed_read(bench, GRID_EXPONENT + 38, 4, n(23, 3))
+    bench.read(GRID_EXPONENT + 38, 4, tick=n(23, 3))
 
     readout(bench, 22, [(BEAMLET_POWER + 0x800 * (22 % 2) + 2 * 80, 8),
                         (BEAMLET_POWER + 0x800 * (22 % 2) + 2 * 14, 4)])
@@ -2314,7 +2401,8 @@ def scenario_path_stats(mode=200):
 def scenario_grid_hold():
     """Position 7 of 8 with position 0 left out of the weight arm for second 23, so the frames keep set 1
     and the closing board takes their grid from its idle bank. Exponent writes are held from the swap until
-    a new idle number, after which the frames on set 1 go out as zeros with flag bit 3."""
+    the 17th tick after a new idle number, and the frames on set 1 go out as zeros with flag bit 3 from the
+    first block issued after it."""
     bench = base_bench("grid_hold", "board_grid_hold.json", 7, station_ppb=80_000, ring_ppb=-20_000)
     n = bench.n
 
@@ -2322,6 +2410,7 @@ def scenario_grid_hold():
     bench.arm(19, 56)
     bench.arm(19, 57)
     timed_read(bench, ARM_STATUS, 3, n(21, 2))
+    number_ahead(bench, 21, 56)
     bench.arm(21, 56, fresh_bank=True)
     bench.read(ARM_STATUS, 3, tick=n(21, 56))
 
@@ -2351,8 +2440,8 @@ def scenario_grid_hold():
     timed_read(bench, ARM_STATUS, 3, n(23, 20))
     bench.write(GRID_EXPONENT + 40, [1], status=HELD, done=0)
 
-    # A new number ends the hold at the next tick, so an exponent write in
-    # the same block is still refused.
+    # A new number ends the hold at its 17th tick, (23, 41), so exponent
+    # writes in the same block and two blocks later are still refused.
     bench.group("new_number")
     bench.at(n(23, 24))
     bench.model_write(n(23, 24), WEIGHT_SET_NUMBER, 3)
@@ -2362,12 +2451,479 @@ def scenario_grid_hold():
     bench.read(GRID_EXPONENT + 38, 4, tick=n(23, 26))
     bench.read(WEIGHT_SET_NUMBER, words=[3])
 
-    # Frames of blocks latched before the number still use the idle bank,
-    # and they must not set the hold again.
+    # Frames of blocks issued before the number take the idle bank up to
+    # (23, 40), and they must not set the hold again.
     bench.group("released")
     timed_read(bench, ARM_STATUS, 3, n(23, 44))
     bench.model_write(n(23, 44), GRID_EXPONENT + 41, 2)
     final_reads(bench, n(23, 50))
+    return bench
+
+
+# SCALE CODES
+X, Y = 0, 1
+CODE_FIELDS = ("exponent", "mantissa")
+POWER_ON_CODE = {"exponent": 0, "mantissa": 128}
+
+
+def code_address(field, slot, pol=None, active=False):
+    """A scale code register, at the slot address when pol is None."""
+    if pol is None:
+        base = GRID_EXPONENT if field == "exponent" else GRID_MANTISSA
+        return base + slot + (GRID_EXPONENT_ACTIVE - GRID_EXPONENT if active else 0)
+    base = GRID_EXPONENT_POL if field == "exponent" else GRID_MANTISSA_POL
+    return base + 256 * pol + slot + (GRID_EXPONENT_POL_ACTIVE - GRID_EXPONENT_POL if active else 0)
+
+
+def code_write(bench, n, field, slot, value, status="OK", pol=None, active=False):
+    """A code write that the model takes after tick n, with the status that the specification gives it."""
+    return bench.model_write(n, code_address(field, slot, pol, active), value, status)
+
+
+def code_reads(bench, n, slots, active=False):
+    """Both fields at the slot address and at both polarizations, for each run of slots (first, count)."""
+    for field in CODE_FIELDS:
+        for pol in (None, X, Y):
+            for first, count in slots:
+                bench.read(code_address(field, first, pol, active), count, tick=n)
+
+
+def power_on_codes(bench):
+    """Every code range reads e = 0 and U = 128 before any write, at its first and last slots."""
+    bench.group("codes_at_power_on")
+    for active in (False, True):
+        for field in CODE_FIELDS:
+            for pol in (None, X, Y):
+                for first in (0, 188):
+                    bench.read(code_address(field, first, pol, active), 4, words=[POWER_ON_CODE[field]] * 4)
+
+
+def beamlets_seen(bench, second, sums, blocks=10):
+    """A model check that the closing board sends beamlets of these sums (2 slot + pol) that are neither
+    zero nor clipped in at least one of the first blocks of second, so that a wrong code cannot pass."""
+    def check(run, values):
+        frames = [f for f in run.ring.frames[bench.k] if f["second"] == second and f["block"] < blocks]
+        if len(frames) < blocks:
+            raise ValueError(f"{bench.name}: the model sends {len(frames)} frames of the first {blocks} blocks "
+                             f"of second {second}")
+        missing = []
+        for index in sums:
+            values_seen = [abs(int(f[part][index])) for f in frames for part in ("out_i", "out_q")]
+            if not any(0 < value < 127 for value in values_seen):
+                missing.append(f"slot {index // 2} {'XY'[index % 2]}")
+        if missing:
+            raise ValueError(f"{bench.name}: no beamlet of {', '.join(missing)} in second {second} is between "
+                             "zero and the clip level")
+        return [f"beamlets of {len(sums)} sums in second {second} are neither zero nor clipped"]
+    bench.model_checks.append(check)
+
+
+ONE_PATH = 2                        # path 2 of the closing board, antenna 1 polarization X
+ONE_PATH_SLOT = 120
+# The largest word 2,064 (abs(w) = 0.063) takes code (4, 130) and scales to 32,516, and an
+# all-zero polarization takes (15, 128).
+ONE_PATH_CODE = (4, 130)
+ONE_PATH_WORD = 32516
+ZERO_CODE = (15, 128)
+
+
+def scenario_fine(mode=200):
+    """Position 7 of 8 on the fine scale. Set 1 holds equal weights of abs(w) = 0.01 on the codes of the host
+    rule, and the host writes different X and Y codes in slot 1, a mantissa before an exponent in slot 20 and
+    the reverse in slot 21, GRID_EXPONENT = 4 in slot 30 and a single path carrying slot 120. Every code range
+    is read at power-on, and every refusal of a code write is tried: RANGE, READ_ONLY, BAD_ADDRESS, ARMED while
+    armed and HELD after the swap."""
+    bench = base_bench("fine", "board_fine.json", 7, mode=mode, before_configuration=power_on_codes,
+                       station_ppb=80_000, ring_ppb=-20_000)
+    n = bench.n
+
+    # The number that the configuration writes holds the codes for 17 ticks.
+    loaded = n(19, 20)
+    bench.group("codes")
+    bench.at(loaded)
+    for pol, exponent, mantissa in ((X, 6, 255), (Y, 8, 129)):
+        code_write(bench, loaded, "exponent", 1, exponent, pol=pol)
+        code_write(bench, loaded, "mantissa", 1, mantissa, pol=pol)
+    code_write(bench, loaded, "mantissa", 20, 200)
+    code_write(bench, loaded, "exponent", 20, 6)
+    code_write(bench, loaded, "exponent", 21, 8)
+    code_write(bench, loaded, "mantissa", 21, 150)
+    code_write(bench, loaded, "exponent", 30, 4)
+    bench.model_write(loaded, WEIGHT + 256 * ONE_PATH + ONE_PATH_SLOT, ONE_PATH_WORD << 16, "OK")
+    for pol, (exponent, mantissa) in ((X, ONE_PATH_CODE), (Y, ZERO_CODE)):
+        code_write(bench, loaded, "exponent", ONE_PATH_SLOT, exponent, pol=pol)
+        code_write(bench, loaded, "mantissa", ONE_PATH_SLOT, mantissa, pol=pol)
+
+    # Exponents above 15 and mantissas outside 128 to 255, unused bits included.
+    bench.group("range")
+    for field, pol, value in (("exponent", None, 16), ("exponent", None, 0x10000003), ("exponent", X, 16),
+                              ("exponent", Y, 0xFFFFFFFF), ("mantissa", None, 127), ("mantissa", None, 256),
+                              ("mantissa", None, 0), ("mantissa", X, 0x1C8), ("mantissa", Y, 0x7F),
+                              ("mantissa", Y, 0x80000080)):
+        code_write(bench, loaded, field, 5, value, "RANGE", pol=pol)
+
+    # ARMED comes before the range check, and the idle bank is read while armed.
+    bench.group("arms")
+    bench.arm(19, 56)
+    bench.arm(19, 57)
+    armed = n(19, 57)
+    bench.group("armed_codes")
+    for field, pol, value in (("exponent", None, 1), ("mantissa", None, 129), ("exponent", X, 1), ("exponent", Y, 2),
+                              ("mantissa", X, 130), ("mantissa", Y, 131), ("exponent", None, 16),
+                              ("mantissa", Y, 127)):
+        code_write(bench, armed, field, 5, value, "ARMED", pol=pol)
+    bench.read(ARM_STATUS, 3, tick=armed)
+    written = [(1, 1), (20, 2), (30, 1), (ONE_PATH_SLOT, 1)]
+    code_reads(bench, armed, written)
+    bench.read(code_address("mantissa", 0, Y), 8, tick=armed)
+    bench.read(WEIGHT + 256 * ONE_PATH + ONE_PATH_SLOT, tick=armed)
+
+    # After the swap the active copies show set 1, the new idle bank reads its
+    # power-on codes, and HELD comes before the range check.
+    bench.group("swapped_codes")
+    swapped = n(21, 2)
+    timed_read(bench, ARM_STATUS, 3, swapped)
+    code_reads(bench, swapped, written, active=True)
+    code_reads(bench, swapped, [(0, 2)])
+    for field, pol, value in (("exponent", None, 1), ("mantissa", None, 129), ("exponent", X, 1), ("exponent", Y, 2),
+                              ("mantissa", X, 130), ("mantissa", Y, 131), ("exponent", None, 16),
+                              ("mantissa", X, 256)):
+        code_write(bench, swapped, field, 5, value, "HELD", pol=pol)
+    bench.model_write(swapped, WEIGHT + 5, 0x00010001, "OK")
+    bench.read(code_address("exponent", 0), 8, tick=swapped)
+
+    # The active copies are read-only, and slots above 191 have no register.
+    bench.group("read_only")
+    for field in CODE_FIELDS:
+        for pol in (None, X, Y):
+            code_write(bench, swapped, field, 5, POWER_ON_CODE[field], "READ_ONLY", pol=pol, active=True)
+    bench.group("no_register")
+    for address in (GRID_MANTISSA + 192, GRID_EXPONENT_POL + 192, GRID_EXPONENT_POL + 256 + 255,
+                    GRID_MANTISSA_POL + 192, GRID_MANTISSA_POL + 256 + 192, 0x1E00, 0x2400, GRID_MANTISSA_ACTIVE + 192,
+                    GRID_EXPONENT_POL_ACTIVE + 256 + 192, 0x4E00, 0x6400):
+        bench.model_write(swapped, address, 1, "BAD_ADDRESS")
+        bench.read_partial(address, 1, BAD_ADDRESS, [])
+    bench.read_partial(GRID_MANTISSA_POL + 256 + 190, 4, BAD_ADDRESS, [0, 0], mask=0)
+    bench.read_partial(GRID_EXPONENT_POL_ACTIVE + 188, 8, BAD_ADDRESS, [0] * 4, mask=0)
+
+    beamlets_seen(bench, 21, [2 * 1 + X, 2 * 1 + Y, 2 * 20, 2 * 20 + 1, 2 * 21, 2 * 21 + 1, 2 * 30, 2 * 30 + 1,
+                              2 * ONE_PATH_SLOT + X])
+    final_reads(bench, n(22, 25))
+    return bench
+
+
+def scenario_fine_power():
+    """Position 7 of 8 with slot 40 on code (7, 165) in set 1 and on (7, 214) in set 2 from second 23, the
+    beamlet power banks of seconds 22 and 23 read through the control port and converted to LSB^2 with the
+    codes of the set that BEAMLET_POWER_SETS names for each bank."""
+    bench = base_bench("fine_power", "board_fine_power.json", 7, station_ppb=80_000, ring_ppb=-20_000)
+    n = bench.n
+
+    bench.group("arms")
+    bench.arm(19, 56)
+    bench.arm(19, 57)
+    timed_read(bench, ARM_STATUS, 3, n(21, 2))
+
+    # The number goes 17 blocks ahead of the codes of set 2.
+    bench.group("second_arm")
+    bench.arm(21, 4, timing="all")
+    timed_read(bench, ARM_STATUS, 3, n(21, 22))
+    bench.arm(21, 56, fresh_bank=True)
+    bench.read(ARM_STATUS, 3, tick=n(21, 56))
+
+    # The host keeps the codes of each set as it runs, because the active
+    # copies show the next set while a bank is read out.
+    slot = 40
+    kept = {}
+    for second in (22, 23):
+        bench.group(f"codes_{second}")
+        tick = n(second, 8)
+        bench.at(tick)
+        bench.read(ARM_STATUS, tick=tick)
+        for field in CODE_FIELDS:
+            bench.read(code_address(field, slot, X, active=True), tick=tick)
+            bench.read(code_address(field, slot, Y, active=True), tick=tick)
+        kept[second] = tick
+
+    banks = {}
+    for second in (22, 23):
+        bank = second & 1
+        power = BEAMLET_POWER + 0x800 * bank + 2 * (2 * slot)
+        sets = BEAMLET_POWER_SETS + STATS_BANK * bank
+        readout(bench, second, [(power, 4), (BEAMLET_POWER + 0x800 * bank + 2 * (2 * 7), 4),
+                                (BEAMLET_POWER + 0x800 * bank + 2 * (2 * 41), 4), (sets, 1)])
+        banks[second] = (bench.n(second + 1) + 4 * bench.size - 1, power, sets)
+
+    def conversion(run, values):
+        codes = {}
+        for second, tick in kept.items():
+            number = (values[(tick, ARM_STATUS, 1)][0] >> 8) & 0xFF
+            codes[number] = [(values[(tick, code_address("exponent", slot, pol, True), 1)][0],
+                              values[(tick, code_address("mantissa", slot, pol, True), 1)][0]) for pol in (X, Y)]
+        if len(codes) != 2:
+            raise ValueError(f"{bench.name}: seconds 22 and 23 do not run on two sets: {codes}")
+        converted, words, named = {}, {}, {}
+        for second, (tick, power, sets) in banks.items():
+            number = values[(tick, sets, 1)][0] & 0xFF
+            if values[(tick, sets, 1)][0] != number * 0x101:
+                raise ValueError(f"{bench.name}: BEAMLET_POWER_SETS of {second} is "
+                                 f"{values[(tick, sets, 1)][0]:#x}, not one set")
+            raw = values[(tick, power, 4)]
+            words[second] = [raw[0] | raw[1] << 32, raw[2] | raw[3] << 32]
+            named[second] = number
+            converted[second] = [beamlet_power_lsb(word, *codes[number][pol]) for pol, word in enumerate(words[second])]
+        lines = []
+        # The weight words of slot 40 are 328 and 426, so the beam power of a block grows by (426 / 328)^2.
+        wanted = Fraction(426, 328) ** 2
+        blocks = Fraction(bench.timeline.length(22), bench.timeline.length(23))
+        for pol in (X, Y):
+            ratio = converted[23][pol] / converted[22][pol] * blocks
+            same_code = beamlet_power_lsb(words[23][pol], *codes[named[22]][pol]) / converted[22][pol] * blocks
+            if abs(ratio / wanted - 1) > 0.01 or abs(same_code / wanted - 1) < 0.2:
+                raise ValueError(f"{bench.name}: slot {slot} {'XY'[pol]} power ratio {float(ratio):.4f} with the "
+                                 f"codes of the named sets, {float(same_code):.4f} with those of set "
+                                 f"{named[22]} alone, where the weights give {float(wanted):.4f}")
+            lines.append(f"slot {slot} {'XY'[pol]}: {float(converted[22][pol]):.6g} and "
+                         f"{float(converted[23][pol]):.6g} LSB^2 in seconds 22 and 23, {float(ratio):.4f} times "
+                         f"the power a block ({float(same_code):.4f} with one set's codes)")
+        return lines
+    bench.model_checks.append(conversion)
+    final_reads(bench, n(24, 50))
+    return bench
+
+
+# Code writes of the weight switch test. One request fits in a tick interval, so each is sent 0.6 us after
+# the tick that the model takes it at.
+def timed_code_write(bench, n, field, slot, value, status, pol=None):
+    bench.at(n)
+    code_write(bench, n, field, slot, value, status, pol)
+
+
+def scenario_fine_hold():
+    """Position 7 of 8 with slot 10 X on code (4, 205) in set 1. Set 2 swaps in at second 23, the host writes
+    number 7 after tick (23, 1) and an exponent of 0 into slot 10 X 1, 16 and 17 blocks later, where only the
+    last is taken, while the frames of second 22 are still requantized with the codes of that bank up to
+    (23, 15). Positions 0 to 6 then take set 1 again as number 3 for second 25, so the closing board reads it
+    from its idle bank, and the host writes number 9 after tick (25, 20) and the exponent 1, 16 and 17 blocks
+    later, while the frames of blocks issued up to (25, 20) still take that bank. In between, number 3 holds
+    the codes for 17 ticks although the hold was clear."""
+    bench = base_bench("fine_hold", "board_fine_hold.json", 7, station_ppb=80_000, ring_ppb=-20_000)
+    n = bench.n
+    slot = 10
+
+    bench.group("arms")
+    bench.arm(19, 56)
+    timed_read(bench, ARM_STATUS, 3, n(21, 2))
+    bench.arm(21, 4, timing="all")
+    bench.arm(21, 56, fresh_bank=True)
+    bench.read(ARM_STATUS, 3, tick=n(21, 56))
+    bench.read(code_address("exponent", slot, X), 4, tick=n(21, 56))
+
+    # The swap sets the hold and a new number releases it at its 17th tick.
+    for second, number, restore in ((23, 7, True), (25, 9, False)):
+        write = n(second, 1) if second == 23 else n(second, 20)
+        bench.group(f"hold_{second}")
+        timed_read(bench, ARM_STATUS, 3, write - 1)
+        bench.at(write)
+        bench.model_write(write, WEIGHT_SET_NUMBER, number, "OK")
+        timed_code_write(bench, write + 1, "exponent", slot, 0, "HELD", pol=X)
+        timed_read(bench, ARM_STATUS, 3, write + 15)
+        timed_code_write(bench, write + 16, "exponent", slot, 0, "HELD", pol=X)
+        timed_code_write(bench, write + 17, "exponent", slot, 0, "OK", pol=X)
+        timed_read(bench, ARM_STATUS, 3, write + 18)
+        bench.read(code_address("exponent", slot, X), 4, tick=write + 18)
+        bench.read(code_address("mantissa", slot, X), 4, tick=write + 18)
+
+        # The idle bank becomes set 3 of the closing board, with the code of set 1 back in slot 10.
+        if restore:
+            bench.group("idle_set")
+            bench.at(n(23, 24))
+            bench.model_write(n(23, 24), WEIGHT_SET_NUMBER, 3, "OK")
+            timed_read(bench, ARM_STATUS, 3, n(23, 26))
+            timed_code_write(bench, n(23, 40), "exponent", slot, 4, "HELD", pol=X)
+            timed_code_write(bench, n(23, 41), "exponent", slot, 4, "OK", pol=X)
+            bench.read(code_address("exponent", slot, X), 4, tick=n(23, 41))
+            timed_read(bench, ARM_STATUS, 3, n(25, 2))
+            timed_read(bench, ARM_STATUS, 3, n(25, 17))
+
+    beamlets_seen(bench, 22, [2 * slot + X, 2 * slot + Y, 2 * 40])
+    beamlets_seen(bench, 25, [2 * slot + X, 2 * slot + Y, 2 * 40])
+    final_reads(bench, n(25, 44))
+    return bench
+
+
+# CODE WRITES AT THE FIRST IDLE DECISION
+# The closing board of fine_decision is never armed while the frames carry set 1, its idle number. Each
+# round writes another number, then number 1 again 17 ticks later, when the hold of the first has ended.
+# The hold of number 1 ends at its 17th tick, and the frame of the first block issued after it decides for
+# the idle bank some 25 core cycles after that tick, so the hold is clear only between the two. A code write
+# is sent at an offset from the decision tick that steps by one core cycle across each edge of that gap.
+# The edges are the offsets at which a write sent then met the release and the decision on the board.
+DECISION_EDGES_PS = (-1_400_000, -1_280_000)
+DECISION_STEP_PS = 5_000
+DECISION_STEPS = 10
+DECISION_WRITES = (("mantissa", None, 180), ("mantissa", X, 230), ("mantissa", Y, 180), ("exponent", None, 5),
+                   ("exponent", X, 6), ("exponent", Y, 5))
+RESPONSE_LINE = re.compile(r"^(\d+) response op 2 sequence_number ([0-9a-f]+) address ([0-9a-f]+) count \d+ "
+                           r"status (\d+)$")
+
+
+def code_landed(board, field, slot, pol, value):
+    """A code write that the board took, put straight into the model's idle bank."""
+    memory = board.exponent if field == "exponent" else board.mantissa
+    memory[board.idle["weights"], slot, [X, Y] if pol is None else [pol]] = value
+
+
+def written_answers(log, addresses):
+    """The status of the last response to a write of each address in the host log. The configuration's
+    writes of many words start at some of these addresses, and the code write comes after them."""
+    answers = {}
+    for line in Path(log).read_text().splitlines():
+        found = RESPONSE_LINE.match(line)
+        if found and int(found.group(3), 16) in addresses:
+            answers[int(found.group(3), 16)] = int(found.group(4))
+    return answers
+
+
+def scenario_fine_decision(edges=DECISION_EDGES_PS, step_ps=DECISION_STEP_PS, steps=DECISION_STEPS):
+    """Position 7 of 8, never armed, with the frames on its idle number from second 21. Code writes are
+    stepped cycle by cycle across the release of the hold and the first idle decision of a number, each to a
+    slot of its own in slots 0 to 19. A write answered OK must reach every frame of the set and one answered
+    HELD none, and both answers must occur. The answers are taken from a first run of the same script. The
+    model cannot place a write between a tick and the decision that follows it, so a write answered OK is put
+    into its idle bank before that tick, and the second run checks every packet and status against it."""
+    bench = base_bench("fine_decision", "board_fine_decision.json", 7, station_ppb=0, ring_ppb=-20_000)
+    n = bench.n
+    timed_read(bench, ARM_STATUS, 3, n(21, 2))
+    timed_read(bench, ARM_STATUS, 3, n(21, 17))
+    critical = []
+    start = n(21, 18)
+    offsets = [edge + (step - steps // 2) * step_ps for edge in edges for step in range(steps)]
+    for round_number, offset in enumerate(offsets):
+        release = start + HOLD_RELEASE_TICKS
+        decision = release + HOLD_RELEASE_TICKS
+        field, pol, value = DECISION_WRITES[round_number % len(DECISION_WRITES)]
+        slot = round_number
+        bench.group(f"decision_{round_number}")
+        bench.at(start)
+        bench.model_write(start, WEIGHT_SET_NUMBER, 0x40 + round_number, "OK")
+        timed_read(bench, ARM_STATUS, 3, start + HOLD_RELEASE_TICKS - 1)
+        bench.at(release)
+        bench.model_write(release, WEIGHT_SET_NUMBER, 1, "OK")
+        timed_read(bench, ARM_STATUS, 3, release + 2)
+
+        # The model refuses the write after the decision's tick. One that the
+        # board takes is put into the model's bank before that tick instead.
+        bench.at(decision, offset)
+        key = code_write(bench, decision, field, slot, value, None, pol)
+        critical.append((key, decision, slot, offset))
+        timed_read(bench, ARM_STATUS, 3, decision + 1)
+        start = decision + 2
+    for base in (GRID_EXPONENT_POL, GRID_EXPONENT_POL + 256, GRID_MANTISSA_POL, GRID_MANTISSA_POL + 256):
+        bench.read(base, len(offsets), tick=start)
+    final_reads(bench, start + 36)
+    addresses = {bench.model_writes[key][1]: key for key, *_ in critical}
+
+    def prepare(workdir):
+        workdir = Path(workdir)
+        probe = workdir.with_name(workdir.name + "_probe")
+        Bench.prepare(bench, probe)
+        bench.fixed_t0 = True
+        run_command, _ = build(bench.short)
+        _, _, elapsed, _ = simulate(run_command, probe, 3600)
+        answers = written_answers(probe / "host_seen.txt", addresses)
+        if set(answers) != set(addresses) or not set(answers.values()) <= {STATUS["OK"], STATUS["HELD"]}:
+            raise RuntimeError(f"first run of {bench.name}: code writes answered {answers}, see {probe}")
+        for key, decision, slot, _ in critical:
+            _, address, data, _ = bench.model_writes[key]
+            if answers[address] == STATUS["OK"]:
+                field, pol, _ = DECISION_WRITES[slot % len(DECISION_WRITES)]
+                bench.model_answer[key] = "OK"
+                bench.model_action(decision - 1, lambda board, field=field, slot=slot, pol=pol, data=data:
+                                   code_landed(board, field, slot, pol, data))
+        bench.notes.append(f"first run in {elapsed:.0f} s, answers "
+                           + " ".join(f"{name}" for name in (STATUS_NAMES[answers[a]] for a in addresses)))
+        return Bench.prepare(bench, workdir)
+
+    def both_answers(workdir):
+        answers = written_answers(Path(workdir) / "host_seen.txt", addresses)
+        lines = []
+        for key, decision, slot, offset in critical:
+            address = bench.model_writes[key][1]
+            second, block = bench.timeline.timestamp(decision)
+            lines.append(f"group decision: write of {address:#06x} (slot {slot}) {offset / 1000:+.0f} ns from tick "
+                         f"({second}, {block}): {STATUS_NAMES.get(answers.get(address), 'no answer')}")
+        seen = set(answers.values())
+        if {STATUS["OK"], STATUS["HELD"]} <= seen and len(answers) == len(critical):
+            return 1, 0, lines
+        return 0, 1, lines + [f"FAIL decision: the code writes at the decision got {sorted(seen)}, not both "
+                              "OK and HELD"]
+
+    bench.prepare = prepare
+    bench.after_run.append(both_answers)
+    return bench
+
+
+# EPOCH CHANGES AND BANK RESTARTS
+def scenario_jump_last_block():
+    """jump_forward with weights in use from second 21. The board jumps over the last block of second 21,
+    and the products of its blocks still in the pipeline carry the old epoch and add to the bank of 21,
+    whose correlator and beamlet-power words must keep every block of the second."""
+    bank = 21 % 2
+    reads = [(CORRELATION + 0x8000 * bank + 4 * (384 * 2 + 96 * 1 + 12 * 3 + 5), 4),
+             (BEAMLET_POWER + 0x800 * bank + 2 * (2 * 10), 4)]
+    return jump_bench("jump_last_block", "board_k3_jump_last.json", arms=[(19, 56)], readout_21=reads)
+
+
+# Ticks come up to MIN_SPACING late after a seat, so a reset soon after one may cut a frame that started
+# before the tick at which its request is timed.
+SEAT_CUT_PS = 5_000_000
+
+
+def quick_core_reset(bench, m):
+    """A core reset from the frame of block m to that of m + 1, set and released by two writes alone, after
+    which the model moves its epoch on. Returns the seat."""
+    bench.at(m - 1)
+    bench.ring_cut_window(m - 1, before_ps=SEAT_CUT_PS)
+    bench.write(DOMAIN_RESET, [1 << DOMAINS["core"]])
+    bench.at(m)
+    bench.write(DOMAIN_RESET, [0])
+    return core_reset_seen(bench, m, 1, new_epoch=True)
+
+
+def scenario_core_resets():
+    """Position 3 with the bank of second 20 written and 16 core resets before the bank is written again:
+    15 short ones in second 21 and one that holds the core from (21, 58) to (23, 3), so that no block of
+    second 22 is issued. The epoch is then back at 1 and second 24 has the tag of second 20, so only the
+    restart of the marked bank keeps second 20 out of the bank of 24."""
+    bench = base_bench("core_resets", "board_k3_links.json", station_ppb=-60_000, ring_ppb=40_000)
+    n = bench.n
+    k = bench.k
+    timed_read(bench, INPUT_STATE, 1, n(20, 40))
+
+    bench.group("short_resets")
+    for step in range(15):
+        quick_core_reset(bench, n(21, 2 + 3 * step))
+    bench.read(EPOCH, words=[16 & 0xF])
+
+    bench.group("long_reset")
+    m = n(21, 58)
+    bench.at(m - 1)
+    bench.ring_cut_window(m - 1, before_ps=SEAT_CUT_PS)
+    bench.write(DOMAIN_RESET, [1 << DOMAINS["core"]])
+    bench.at(n(22, 20))
+    bench.read(TIME_SECOND, words=[0], status=IN_RESET)
+    bench.at(n(23, 2))
+    bench.write(DOMAIN_RESET, [0])
+    seat = core_reset_seen(bench, m, n(23, 3) - m, new_epoch=True)
+    bench.read(EPOCH, words=[17 & 0xF])
+    timed_read(bench, INPUT_STATE, 1, seat + 30)
+
+    readout(bench, 24, [(VALID_COUNT + 32 * (24 % 2), 32),
+                        (CORRELATION + 0x8000 * (24 % 2) + 4 * (384 * 1 + 96 * 2 + 12 * k), 8),
+                        (CORRELATION + 0x8000 * (24 % 2) + 4 * (384 * 6 + 96 * 0 + 12 * 2), 8),
+                        (SUBBAND_POWER + 0x2000 * (24 % 2) + 2 * (192 * 4 + 2), 4)])
+    final_reads(bench, n(25, 52), epoch=17 & 0xF)
     return bench
 
 
@@ -2402,6 +2958,13 @@ SCENARIOS = {
     "ring_skew_160": lambda: scenario_ring_skew(160),
     "path_stats": scenario_path_stats,
     "path_stats_160": lambda: scenario_path_stats(160),
+    "fine": scenario_fine,
+    "fine_160": lambda: scenario_fine(160),
+    "fine_power": scenario_fine_power,
+    "fine_hold": scenario_fine_hold,
+    "fine_decision": scenario_fine_decision,
+    "jump_last_block": scenario_jump_last_block,
+    "core_resets": scenario_core_resets,
 }
 
 

@@ -638,6 +638,12 @@ any event that sets the hold before the 17th tick cancels the release. The
 host therefore writes the new number first and the codes at least 17 blocks
 later, or reads ``ARM_STATUS`` until bit 2 clears.
 
+A code read shares the memories' read port with the requantizer, which reads
+384 codes in every block on every board, and waits for a core cycle that the
+requantizer leaves free. It is therefore answered up to one block (5.12 us,
+6.4 us in 160 MHz mode) later than another core register. The board cases
+measured 4.6 to 5.1 us for one word through the control port.
+
 A host of release 1.1 that writes ``GRID_EXPONENT`` values of 0 to 3 and no
 mantissa keeps its outputs, because a ``GRID_EXPONENT`` write sets both
 polarizations and every mantissa reads 128 until written. It must wait

@@ -165,10 +165,7 @@ class InputState:
 # BOARD
 
 class Board:
-    # The 2-bit grid is a choice of codes now (U = 128, e <= 3), so fine_scale stays only for older callers.
-    def __init__(self, position, size, timeline, requant_shift=3, epoch=1, input_state=USED, fine_scale=True):
-        if not fine_scale:
-            raise ValueError("every board has the fine scale, and the grid is the codes U = 128, e <= 3")
+    def __init__(self, position, size, timeline, requant_shift=3, epoch=1, input_state=USED):
         self.position = position
         self.size = size
         self.timeline = timeline

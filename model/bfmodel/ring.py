@@ -7,12 +7,11 @@ CORRUPT_BIT = 0
 
 
 class Ring:
-    def __init__(self, size, timeline, positions=None, requant_shift=3, epoch=1, input_state=USED, slips=None,
-                 fine_scale=True):
+    def __init__(self, size, timeline, positions=None, requant_shift=3, epoch=1, input_state=USED, slips=None):
         self.size = size
         self.timeline = timeline
         positions = range(size) if positions is None else positions
-        self.boards = {k: Board(k, size, timeline, requant_shift, epoch, input_state, fine_scale)
+        self.boards = {k: Board(k, size, timeline, requant_shift, epoch, input_state)
                        for k in positions}
         self.slips = {k: sorted(entries) for k, entries in (slips or {}).items()}
         self.faults = {}

@@ -220,7 +220,7 @@ def station_weights(boards=4):
 
 def fine_ring(codes, numbers=None, shift=0, rms=40.0, boards=4):
     timeline = Timeline(200, (10, 0), (34, 33))
-    ring = Ring(boards, timeline, requant_shift=shift, fine_scale=True)
+    ring = Ring(boards, timeline, requant_shift=shift)
     stimulus = Stimulus(5, rms)
     weights = station_weights(boards)
     for k, board in ring.boards.items():

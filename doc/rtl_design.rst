@@ -175,7 +175,8 @@ Correlator stream (composer to the fan-out): for each of the eight groups of
 the slot, 48 entries with ``corr_valid``, ``corr_source`` (3), ``corr_j``
 (2), ``corr_p`` (4), ``corr_r_i``, ``corr_r_q`` (12 each),
 ``corr_store_block`` (5 bits, own store slot of the group's block),
-``corr_bank``, ``corr_tag`` (6), ``corr_product_valid`` (source link and group
+``corr_bank``, ``corr_tag`` (6), ``corr_restart`` (the restart bit of the
+group's block, from the own-store row of block A or W), ``corr_product_valid`` (source link and group
 valid; each cell adds its own link validity). The fan-out registers the stream
 in a tree so that each cell sees it a fixed number of cycles later.
 
@@ -240,6 +241,30 @@ fixed number of cycles later. Because every word is touched once a block, the
 pipeline needs no bypass. Readout reads the same port in cycles without an
 issue.
 
+The timebase keeps one mark per bank, set at configuration, at the release
+of a core reset and at a jump, and not cleared by a core reset. A seated tick
+of a block whose second has a marked bank's parity carries ``tick_restart``
+and clears the mark. The composer stores the bit in the block's own-store
+row, so the group of a block carries it on ``corr_restart`` whether it is
+issued in the block's own slot or 2N blocks later, and the fan-out gives
+each group of three cells a copy. In a cell four copies of it block the tag
+match of each quarter of the word, so the product is written and not added.
+The fan-out starts the valid-block count of a restart entry from a cleared
+word. The subband power and ``path_stats`` take ``tick_restart`` with the
+block context at the tick, and ``beamlet_power`` keeps a 17-entry history of
+it beside its epoch history and takes the bit of the frame's block,
+2 + 2k ticks back, for its power words and its ``BEAMLET_POWER_SETS`` word.
+
+Power statistics
+----------------
+
+The subband power squares each sample on a MULT18X18D with only its output
+register in use (``rtl/common/mult_square.v``), so the product leaves the
+block from a flop. Its input flops load only on issue cycles. Without the
+enable yosys merged the other units' copies of the issue stream into them,
+and the flops drove 996 loads across the device, where they now drive 432
+multipliers of their own (``runs/ooc-units.md``).
+
 Overflow and DC-offset counts
 -----------------------------
 
@@ -260,6 +285,8 @@ power statistics do.
 - A core reset writes zero into both banks through the same adders, so the
   words need no reset net. ``DC_SLOT`` and its latched copy take only the
   power-on reset ``core_por``.
+- The DC-slot compare takes a registered copy of the issue index for each
+  lane, so the index flops of the aligner do not reach the comparators.
 - Between its own cycles a path's operand is zero unless the readout asks
   for the path, and then shows the requested bank. The readout takes the OR
   of the six paths of one polarization in a cycle in which they do not add,
@@ -269,5 +296,6 @@ power statistics do.
 ``beamlet_power`` keeps the ``BEAMLET_POWER_SETS`` word of each bank from
 ``out_weight_set``, the composer's weight-set number of the outgoing frame,
 valid with ``out_header_valid``. The word restarts with the first frame
-whose tag differs from the bank's, as the power words do. ``path_stats``
+whose tag differs from the bank's or whose block restarts the bank, as the
+power words do. ``path_stats``
 only multiplexes it into its readout.

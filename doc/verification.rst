@@ -472,53 +472,62 @@ The cases do not reach a ``DC_SLOT`` write in the core cycle of the tick,
 which the unit testbench of ``path_stats`` covers, nor the 30-bit sums near
 their limit, which need the longest second. They run at position 3 only.
 
-Partial-sum grid
-----------------
+Partial-sum scale
+-----------------
 
-The grid is checked at four levels:
+The scale codes are checked at five levels:
 
-- The beamformer bench loads exponents into both banks with read-back,
-  writes some in a ctrl reset, and checks the exponent stream of every
-  slot. The own exponent is checked in every block. The idle one is checked
-  only in blocks where the host is not writing the idle bank, because the
-  outcome of that race is free.
-- The ring path bench drives the exponent stream and checks
-  ``sum_exponent`` on every sum and ``out_grid_lost`` on every header. The
-  weight swap at (3, 0) takes most slots from grid 3 to grid 0, and
-  upstream frames on the board's idle set or on an unknown set cover the
-  fallback. The ``7-short`` case runs the closing position after a 41-block
-  second, the case in which an exponent latch addressed by block index
-  fails.
-- The board case ``grid`` runs position 7 with unit weights of 0.1 in
-  slots 0 to 95 on grid 3 from second 21 and steering weights on grid 0 in
-  slots 32 to 47 from second 23, so the packets follow both switches. It
-  also reads both exponent banks and sends refused exponent writes
-  (``READ_ONLY``, ``RANGE``, ``BAD_ADDRESS`` and ``ARMED``). Because the
-  idle bank written by the second arm has held zeros since configuration,
-  that arm sends only its nonzero weights.
-- The ring case ``grid`` runs the base case with steering weights of 0.1 on
-  grids 0 to 3, mostly 2 and 3, in slots 0 to 23 and 144 to 167 from second
-  22. A second set from second 24 takes slot 2 from grid 0 to 3 and the tone
-  slot 3 from grid 3 to 0, so the packets of board 7 cross both swaps, and
-  every board reads both exponent banks after each swap. The second set can
-  only be written after the first swap and must be armed 64 blocks before
-  its second, which leaves 16 blocks for the load. It therefore has weights
-  in slots 2 and 3 only, and its arm sends only nonzero words.
-- The board case ``grid_hold`` runs the same sets with position 0 left out of
-  the arm for second 23, so the closing board requantizes the frames of set 1
-  with its idle exponents. It checks the grid hold through the control port:
-  ``HELD`` and ``ARM_STATUS`` bit 2 after the swap, after a
-  ``WEIGHT_SET_NUMBER`` write of the same value and while the fallback runs,
-  ``ARMED`` before ``HELD`` while a weight arm is pending, ``HELD`` for an
-  exponent write in the block of a new number, and the hold clear two blocks
-  later while frames latched before the number still use the idle bank. The
-  packets are compared with the model, so the blocks before the new number
-  keep their scale and those after it go out as zeros with flag bit 3. The
-  host's writes after the swap are made by the model too (``model_write``),
-  which gives the expected status. The refusal in the block of the number
-  depends on the host's timing. Its response reaches the host about 0.3 us
-  after the next tick, so the write was judged less than one response latency
-  before that tick, and the margin was not measured.
+- The requantizer bench (``tb/unit/test_requant.py``) drives 59,065 pairs of
+  sums through ``requant`` against a reference written from the formula of
+  the specification: its example table, every shift of 0 to 15 with every
+  exponent and eight mantissas, corner sums, 20,000 random sums and U = 128
+  with e <= 3 against the release 1.1 grid output. The code bench
+  (``test_grid_codes.py``) checks the verdict order, a write in the cycle of
+  the hold's rise, both banks and both polarizations, the requantizer's read
+  port 3 edges after its address and a host read that waits while the port
+  is busy. The hold bench (``test_arm_control.py``) checks the release at the
+  17th tick and its cancellation cycle by cycle.
+- The ring path bench checks ``out_code_bank`` on every header, with
+  upstream frames on the board's idle set or on an unknown set.
+- The board cases ``fine`` and ``fine_160`` load abs(w) = 0.01 on code
+  (7, 165), a one-path slot on (4, 130), a slot with different X and Y codes,
+  and slots written mantissa first and exponent first. They read every code
+  range before and after the swap and send every refusal (``RANGE`` for
+  e = 16 and U = 127, 256 and 0, ``READ_ONLY``, ``BAD_ADDRESS``, ``ARMED``,
+  ``HELD``), and ``GRID_EXPONENT`` = 4 is accepted. ``fine_power`` reads both
+  beamlet power banks across a change of code and converts them with the
+  codes of the set that ``BEAMLET_POWER_SETS`` names.
+- ``fine_hold`` writes a new number after a swap and codes 1, 16 and 17
+  blocks after it (``HELD``, ``HELD``, ``OK``), once with the closing board
+  armed and once unarmed, and shows that a new number on a clear hold holds
+  the codes too. ``fine_decision`` sends 20 rounds of code writes a core
+  cycle apart across the hold release and the first idle decision of an
+  unarmed closing board. A first run takes the board's answers, and a second
+  checks every answer and every packet against the model with each accepted
+  write placed before the tick that follows it, so an ``OK`` must show on
+  every block of the set and a ``HELD`` on none. The case needs at least one
+  answer of each kind. It depends on two measured send offsets (-1,400 and
+  -1,280 ns from the decision tick), which a change of latency would move.
+- The ring case ``fine`` runs random weights on every board with codes per
+  polarization from the host rule and a second set from second 25, and reads
+  the beamlet power of all eight boards for seconds 24 and 25. The
+  full-length run ``fine`` takes mantissas of 232 to 255 on both
+  polarizations over a whole second.
+
+The release 1.1 cases ``grid`` and ``grid_hold`` and the ring case ``grid``
+keep their weights and grids, with U = 128 throughout, and their packets are
+unchanged. Their number writes now go 17 blocks ahead of the codes, or after
+the codes where the hold is clear, and the exponent of 4 that ``grid`` sent
+as a refusal is now accepted.
+
+The accumulator restart is checked by the unit cases ``epoch_wrap`` and
+``jump_last_block`` of the path statistics bench and
+``test_correlator_restart`` (16 core resets that bring the tags back, and a
+jump at a second's last block), by the timebase bench's ``tick_restart``
+group, and by the board cases ``core_resets`` (15 short core resets and one
+across a whole second, so second 24 has the tag of second 20) and
+``jump_last_block`` (a jump over (21, 59) with the correlator and beamlet
+power words of second 21 compared with the model).
 
 The ring base case loads weights only for slots 0 to 23 and 144 to 167 and
 leaves the rest zero, which shortens the weight load through the control port
@@ -628,6 +637,11 @@ Ring cases
        and slot 3 from grid 3 to 0
      - seconds 21 to 23
      - release
+   * - ``fine``
+     - random weights on every board with codes per polarization, a second
+       set from second 25
+     - seconds 24 and 25, beamlet power of every board
+     - release, coverage
    * - ``links_lost``
      - free oscillators, every filterbank link stopped for 14 blocks
      - seconds 26 and 28
@@ -678,27 +692,29 @@ with its own log in ``build/suite``:
   ``port_resets``, ``readout``, ``link_resets``, ``stale_entry``,
   ``mid_second_release``, ``ctrl_frames``, ``ctrl_arms``, ``train_in_return``,
   ``jump_forward``, ``ctrl_reset_in_flight``, ``session_reboot``,
-  ``path_stats`` and, in 160 MHz mode, ``end_160``, the shortest case that
-  carries ring frames and beamlet packets. The other cases, ``jump_back``,
-  ``ctrl_limits``, ``ring_skew``, ``ring_skew_160``, ``ctrl_reset_flood``,
-  ``ctrl_fifo_full`` and ``path_stats_160``, run with ``make top-test`` and
-  in the release;
+  ``path_stats``, ``fine`` and, in 160 MHz mode, ``end_160``, the shortest
+  case that carries ring frames and beamlet packets. The other cases,
+  ``jump_back``, ``ctrl_limits``, ``ring_skew``, ``ring_skew_160``,
+  ``ctrl_reset_flood``, ``ctrl_fifo_full``, ``path_stats_160``, ``fine_160``,
+  ``fine_power``, ``fine_hold``, ``fine_decision``, ``jump_last_block`` and
+  ``core_resets``, run with ``make top-test`` and in the release;
 - the ``quick`` case of the ring testbench;
 - the four-state run of the top after reset (``tb/top/run_xprop.py``) and the
   smoke test of the synthesized netlist (``tb/top/run_netlist.py``), which
   carries filterbank and ring traffic at position 7 and checks its ring frames
   and beamlet packets against the model (``runs/smoke.md``);
 - whole-design synthesis, place and route with ``--timing-allow-fail``, and
-  packing, with the pulse-width and hold checks.
+  packing, with the pulse-width and hold checks. The build check runs outside
+  the suite's job slots, so it starts as soon as synthesis ends.
 
-``make release`` runs the ring cases ``base``, ``grid``, ``quick``,
+``make release`` runs the ring cases ``base``, ``grid``, ``fine``, ``quick``,
 ``ring_loss``, ``mode160`` and ``links_lost`` as well. The ``matrix`` case is run by hand.
 
 Full-length runs
 ----------------
 
 ``tb/full`` runs one ``bf_top`` with the real second lengths at the closing
-position 7 of 8, over one whole second, to show the stated rates. Four runs
+position 7 of 8, over one whole second, to show the stated rates. Five runs
 make up ``make full-length``, each on its own core after one shared build:
 
 .. list-table::
@@ -724,6 +740,10 @@ make up ``make full-length``, each on its own core after one shared build:
      - 200 MHz
      - 22
      - 195,313
+   * - ``fine``
+     - 200 MHz
+     - 22
+     - 195,313
 
 The ``limit`` run is the ``even`` run with local path 9 of the board held at
 -2048 in I and Q in every slot and block (a patch of
@@ -732,7 +752,10 @@ configuration, so that the overflow count and the DC-offset sums of that path
 reach the largest values of the widths table in the specification ("Overflow
 and DC-offset counts"). The other eleven paths keep their noise. A patch
 limited to some seconds or blocks is refused, because it would not follow the
-noise period below.
+noise period below. The ``fine`` run is the ``even`` run with random
+weights loaded on codes of the fine scale, mantissas of 232 to 255 on both
+polarizations (``tests/cases/full_200_fine.json``), so every beamlet passes
+the requantizer's multiplier with U above 128.
 
 With bit-level links one board simulated 14 us a second
 (``runs/full-length.md``), so a whole second would take 19 hours. The runs

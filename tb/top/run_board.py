@@ -1640,11 +1640,13 @@ def scenario_ctrl_frames():
     bench.write(SAT_COUNT, [0])
     bench.read_partial(REQUANT_SHIFT, 3, BAD_ADDRESS, [6, 1000])
 
+    # The statuses come from the model, which must give the READ_ONLY that
+    # the interface fixes.
     bench.group("read_only")
     for address in (IMAGE_ID, BUILD_ID, BOARD_ID, TIME_SECOND, TIME_BLOCK, EPOCH, PPS_CYCLES, INPUT_STATE,
                     CRC_ERRORS, RESET_STATUS, PACKET_DROPS, ARM_STATUS, ARMED_SECOND, CORR_COMPLETE, CORR_FLAGS,
                     FLASH_STATUS, WEIGHT_ACTIVE, VALID_COUNT, CORRELATION, SUBBAND_POWER, BEAMLET_POWER):
-        bench.write(address, [0], status=READ_ONLY, done=0)
+        bench.model_write(n(19, 58), address, 0, status="READ_ONLY")
     for address in (REBOOT, ARM_WEIGHTS, ARM_SELECT, DISARM, FLASH_COMMAND):
         bench.read(address, words=[0])
     bench.write(SCRATCH, [0x600D0008, 0x600D0009, 0x0170], status=READ_ONLY, done=1)

@@ -522,6 +522,8 @@ set and waits 17 blocks, or reads ``ARM_STATUS`` until bit 2 clears.
 
 A code write is judged in the same core cycle as the events that set the
 hold, and one that meets an event in that cycle is refused with ``HELD``.
+A number write never meets a code write, because the core executes one
+register request at a time.
 A write judged earlier is in the memory before the decided frame reads its
 first code, which comes at least four core cycles after the decision. Every
 frame of one weight set therefore sees one code, on every board: a write to

@@ -73,6 +73,7 @@ module tb_arm_control;
     reg watch = 1'b0;
     reg expect_hold = 1'b0;
     reg expect_rise = 1'b0;
+    reg number_sets_hold = 1'b0;    // a new idle number is written in this cycle
 
     always @(negedge clk) begin
         #2;
@@ -89,6 +90,9 @@ module tb_arm_control;
     task next;
         begin
             @(negedge clk);
+            if (number_sets_hold)
+                expect_hold = 1'b1;
+            number_sets_hold = 1'b0;
             tick                 = 1'b0;
             tick_ahead           = 1'b0;
             arm_req              = 1'b0;
@@ -138,10 +142,22 @@ module tb_arm_control;
     endtask
 
     // REQUESTS
+    // A write that changes the idle number while no arm is pending sets the
+    // hold on the edge after its cycle, whatever the hold was. It raises no
+    // grid_hold_rise, which carries only the events of the cycle itself.
     task write_number(input [7:0] number);
         begin
             set_weight_number_en = 1'b1;
             set_weight_number    = number;
+            number_sets_hold     = !weights_armed && number !== idle_weight_set_number;
+        end
+    endtask
+
+    task check_idle_number(input [7:0] number);
+        begin
+            count_check(group_now, idle_weight_set_number === number);
+            if (idle_weight_set_number !== number && show_failure(group_now))
+                $display("FAIL idle number %0d at cycle %0d, expected %0d", idle_weight_set_number, cycle, number);
         end
     endtask
 
@@ -443,6 +459,35 @@ module tb_arm_control;
         expect_hold = 1'b0;
         watch = 1'b1;
         ticks(3);
+
+        // the present number from a clear hold sets nothing
+        open_group("same_number_after_configuration");
+        check_idle_number(8'd0);
+        next;
+        write_number(8'd0);
+        ticks(2 * RELEASE_TICKS + 3);
+        idle(3);
+
+        // a new number from a clear hold sets it up to its 17th tick
+        open_group("new_number_after_configuration");
+        check_idle_number(8'd0);
+        release_after(8'd3, 1'b0);
+        check_idle_number(8'd3);
+
+        open_group("new_number_after_release");
+        ticks(2);
+        release_after(8'd4, 1'b1);
+        check_idle_number(8'd4);
+        ticks(1);
+        release_after(8'd5, 1'b0);
+        check_idle_number(8'd5);
+
+        open_group("same_number_after_release");
+        next;
+        write_number(8'd5);
+        ticks(2 * RELEASE_TICKS + 3);
+        idle(3);
+        check_idle_number(8'd5);
 
         report_and_finish;
     end

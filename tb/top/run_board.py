@@ -2313,10 +2313,14 @@ def scenario_path_stats(mode=200):
     # This board takes set 6 at second 21 and the upstream board set 5, so
     # the frames carry set 5 until the ring frame of (22, 20) is lost, and
     # set 6 after, and the beamlet power bank of 22 holds both.
+    # The arm's number goes out with the configuration, ahead of the tick at
+    # which the model writes it, so the hold it sets ends on the board before
+    # it ends in the model, and bit 2 is left out of the compare.
     bench.group("arms")
     armed = blocks_before(bench, 21, 65)
     bench.arm(*armed)
-    bench.read(ARM_STATUS, 3, tick=n(*armed))
+    bench.read(ARM_STATUS, tick=n(*armed), mask=0xFFFFFFFB)
+    bench.read(ARMED_SECOND, 2, tick=n(*armed))
 
     # 255 written after the tick of (20, 0) is summed from second 21 on, so
     # second 20 still sums slot 64.

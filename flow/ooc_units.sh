@@ -1,5 +1,6 @@
 #!/bin/sh
 # Out-of-context timing of the core units that release 1.2 changed: flow/ooc_units.sh SPEED OUTDIR
+# Exits 1 when any unit misses a clock or gives no frequency report.
 set -eu
 
 speed=$1
@@ -18,10 +19,17 @@ run() {
     else
         status=missed
     fi
+    echo "$status" > "$out/$name.status"
     # The log gives the placer's estimate first and the routed figure last.
     count=$(echo "$clocks" | tr ',' '\n' | wc -l)
-    tail -n "$count" "$out/$name/fmax.txt" | sed "s/^/$name ($status): /"
+    tail -n "$count" "$out/$name/fmax.txt" 2>/dev/null | sed "s/^/$name ($status): /"
 }
+
+units="requant_packer packer_codes ring_composer register_bus codes subband_power path_stats statistics
+corr_cell fanout beamlet_power timebase"
+for name in $units; do
+    rm -f "$out/$name.status"
+done
 
 run requant_packer beamlet_packer "clk=133,eth_clk=167" $rtl &
 run packer_codes packer_codes "clk=133,eth_clk=167" flow/ooc_tops/packer_codes.v $rtl &
@@ -36,3 +44,12 @@ run fanout fanout "clk=133" $rtl &
 run beamlet_power beamlet_power "clk=133" $rtl &
 run timebase timebase "clk=133" $rtl &
 wait
+
+failed=0
+for name in $units; do
+    if [ "$(cat "$out/$name.status" 2>/dev/null)" != met ]; then
+        echo "ooc: $name missed a clock or gave no frequency report, see $out/$name.out" >&2
+        failed=1
+    fi
+done
+exit $failed

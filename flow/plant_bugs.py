@@ -1482,8 +1482,33 @@ def dry_run_flash_image(run, root, problems):
                   label, problems)
 
 
+def dry_run_ooc_units(run, root, problems):
+    units = ("requant_packer", "packer_codes", "ring_composer", "register_bus", "codes", "subband_power",
+             "path_stats", "statistics", "corr_cell", "fanout", "beamlet_power", "timebase")
+    report = "Info: Max frequency for clock 'clk': 150.00 MHz (PASS at 133.00 MHz)\n"
+    label = "ooc_units.sh 7"
+    result = run("flow/ooc_units.sh", ["7", "units"], log=report)
+    expect_status(result, 0, label, problems)
+    calls = [call[1:] for call in result.calls if call[0] == "nextpnr-ecp5"]
+    if len(calls) != len(units):
+        problems.append(f"{label}: nextpnr-ecp5 called {len(calls)} times, expected {len(units)}")
+    for call in calls:
+        expect_flags(call, DEVICE_FLAGS + [("--speed", "7"), ("--out-of-context", None)], label, problems)
+        forbid_flags(call, FORBIDDEN, label, problems)
+    for unit in units:
+        if f"{unit} (met): Info: Max frequency" not in result.output:
+            problems.append(f"{label}: no frequency line for {unit}")
+
+    # One unit that misses its clock, or no frequency report at all, fails the run
+    label = "ooc_units.sh with a missed clock"
+    expect_status(run("flow/ooc_units.sh", ["7", "unitsf"], log=report, fail="nextpnr-ecp5"), 1, label, problems)
+    label = "ooc_units.sh without a frequency report"
+    expect_status(run("flow/ooc_units.sh", ["7", "unitsn"], log="Info: stand-in\n"), 1, label, problems)
+
+
 DRY_RUNS = {"flow/pnr.sh": dry_run_pnr, "flow/ooc.sh": dry_run_ooc, "flow/synth.sh": dry_run_synth,
-            "flow/pack.sh": dry_run_pack, "flow/flash_image.sh": dry_run_flash_image}
+            "flow/pack.sh": dry_run_pack, "flow/flash_image.sh": dry_run_flash_image,
+            "flow/ooc_units.sh": dry_run_ooc_units}
 
 
 def check_flow(root, work, scripts):

@@ -384,6 +384,8 @@ def flow_copy(tmp_path):
     ("flash_image.sh", "--goldenaddr 0x400000", "--goldenaddr 0x500000", "--goldenaddr 0x500000, expected 0x400000"),
     ("flash_image.sh", "--address 0x400000", "--address 0x500000", "--address 0x500000, expected 0x400000"),
     ("synth.sh", "-top bf_top", "-top bf_core", "lacks '-top bf_top'"),
+    ("ooc_units.sh", "exit $failed", "exit 0", "ooc_units.sh with a missed clock: exit status"),
+    ("ooc_units.sh", 'flow/ooc.sh "$top" "$speed"', 'flow/ooc.sh "$top" 8', "ooc_units.sh 7: --speed 8, expected 7"),
 ])
 def test_flow_dry_runs_catch_changed_settings(flow_copy, tmp_path, script, old, new, message):
     path = flow_copy / "flow" / script

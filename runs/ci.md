@@ -202,3 +202,61 @@ The run is about a minute over the twenty minutes aimed at. The longest chain is
 and the build check: the build check started at 326 s, when a job slot of the suite's 14
 came free, not at 197 s when synthesis ended, and took 939 s. Starting it first when
 synthesis ends would bring the run near 1,140 s; the suite was not changed.
+
+## Idle clean-clone run of e41456f (failed)
+
+`.ci/run` in a clean clone of e41456f, the commit of release run F (`runs/release.md`), with
+an empty environment (`env -i PATH=... CI=true`), on a newly booted machine of 15 cores that
+ran nothing else. It failed one step of 32 after 790 s:
+
+```
+[    64 s] pins-test: failed in 64 s
+[   787 s] build-check: passed in 614 s
+
+suite: 32 steps in 787 s
+31 passed, 1 failed
+```
+
+The failed test is `test_flow_script_without_dry_run_cannot_be_checked`: the flow check
+stopped on `no dry run for flow/ooc_units.sh`, the out-of-context script of this release,
+before it reached the planted script that the test expects it to name. The check was right,
+since no dry run covered the new script, and `flow/ooc_units.sh` also exited 0 when a unit
+missed its clock. Commit 2916c0c makes the script exit 1 when any unit misses or gives no
+frequency report, and adds its dry run, which expects exit 0 with twelve out-of-context
+calls on grade 7 and exit 1 with a missed clock or no report. Two planted edits of the
+script, an `exit 0` and a fixed speed of 8, each fail the check
+(`flow/tests/test_plant_bugs.py`). Every other step passed with the figures of the run below.
+
+## Idle clean-clone run of 2916c0c
+
+`.ci/run` in a clean clone of 2916c0c, the commit of release 1.2, in the same way, started
+after the run above had ended on the same idle machine. Every step passed. The whole script
+took 898 s (14 min 58 s), of which the suite took 896 s:
+
+```
+[   195 s] synth: passed in 195 s
+[   255 s] unit-test: passed in 255 s
+[   602 s] link-test: passed in 602 s
+[   611 s] ring-quick: passed in 289 s
+[   795 s] netlist: passed in 449 s
+[   896 s] build-check: passed in 701 s
+
+suite: 32 steps in 896 s
+32 passed, 0 failed
+```
+
+| Step | Result |
+|---|---|
+| lint, plant (4 of 4 active rows caught) | passed |
+| model-test, pins-test | 386 and 154 tests passed |
+| unit-test, link-test | 41 and 14 cases passed; among the link cases `split_eye` 26 checks, `loss_ring` and `loss_fb` 22 and 26 (the link fell after 1,035 and 1,036 words without an idle word), training after 137,512 words (10 pairs) and 137,254 (8 pairs); among the unit cases `eth_copies` 1,609, `dc_sums` 562, `bank_restart` 794, `core_reset` 801 checks |
+| xprop, netlist | 40 and 29 checks passed |
+| 19 board cases | passed, 0 failed: b_late 518, b_on_time 527, base 1,132, ctrl_arms 1,135, ctrl_frames 1,506, ctrl_reset_in_flight 891, end 1,267, end_160 1,317, fine 2,254, grid 1,497, jump_forward 658, link_resets 1,249, mid_second_release 556, path_stats 2,481, port_resets 1,606, readout 3,512, session_reboot 257, stale_entry 497, train_in_return 1,226 checks |
+| ring-quick | 4,402 checks passed, 0 failed |
+| build-check (grade 8, seed 2, `--timing-allow-fail`) | passed, every clock met (core 126.42 MHz, as seed 2 of runs F and G), pulse width 391 checks, no hold violation |
+
+The run is inside the twenty minutes aimed at, against 1,268 s for the idle run of 66ce12b
+(release 1.1). The build check now starts as soon as synthesis ends instead of waiting for
+a job slot behind the simulations (`flow/run_suite.py`), and its chain of synthesis, place
+and route, pack and checks (896 s) is the longest. The link training cases (602 s) come
+next.

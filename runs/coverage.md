@@ -1,5 +1,47 @@
 # Line coverage of the testbenches
 
+
+## Release run G (commit 2916c0c)
+
+Release run G (`runs/release.md`) ran `make coverage COVERAGE_JOBS=6` in its clean clone.
+Every case passed: the unit cases, now with the requantizer, code memory, hold and restart
+benches, the link training bench, the 33 board cases of `COVERAGE_TOP_CASES` (now with
+`fine`, `fine_160`, `fine_power`, `fine_hold`, `fine_decision`, `jump_last_block` and
+`core_resets`), and the ring cases `ring_loss`, `base`, `mode160`, `quick`, `grid` and
+`fine`.
+
+```
+ALL TESTBENCHES
+total                         4355     4279      343    98.3%
+files below 90%: rtl/common/crc32.v 39.3%, rtl/common/crc32_next.v 0.0%
+RTL lines covered 98.3%, meets 90%
+
+TOP-LEVEL TESTBENCHES
+total                         4355     4174      261    95.8%
+files below 90%: rtl/common/crc32.v 39.3%, rtl/common/crc32_next.v 0.0%, rtl/ctrl/flash_ctrl.v 57.5%
+RTL lines covered 95.8%, meets 90%
+```
+
+| File | All testbenches | Board and ring |
+|---|---|---|
+| `rtl/core/grid_codes.v` (new) | 100.0% of 53 | 100.0% |
+| `rtl/eth/requant.v` (new) | 100.0% of 51 | 100.0% |
+| `rtl/core/arm_control.v` | 100.0% of 119 | 99.2% |
+| `rtl/eth/beamlet_packer.v` | 98.9% of 265 | 98.9% |
+| `rtl/ring/ring_composer.v` | 99.4% of 472 | 99.4% |
+| `rtl/stats/path_stats.v` | 98.6% of 140 | 98.6% |
+| `rtl/corr/correlator.v` | 100.0% of 75 | 100.0% |
+| `rtl/link/link_phy.v` | 96.2% of 235 | 93.2% |
+
+| | Run D (f9b006c) | Run G (2916c0c) |
+|---|---|---|
+| Lines counted | 4,218 | 4,355 |
+| Board and ring testbenches | 95.6% (4,034) | 95.8% (4,174) |
+| All testbenches | 98.2% (4,143) | 98.3% (4,279) |
+
+The files below 90% at the top level are those of runs C and D, for the reasons given under
+run C. Run F of e41456f gave 95.8% by the board and ring cases; its file table was not kept.
+
 ## Release run D (commit f9b006c)
 
 Release run D (`runs/release.md`) ran `make coverage COVERAGE_JOBS=6` in its clean clone.

@@ -1,5 +1,30 @@
 # Full-length runs
 
+
+## Release run G (commit 2916c0c)
+
+Release run G (`runs/release.md`) ran the five full-length seconds on the RTL of release 1.2,
+side by side with the other release steps in a clean clone. The new run `fine` is the
+`even` run with random weights on codes of the fine scale, mantissas of 232 to 255 on both
+polarizations (`tests/cases/full_200_fine.json`), so no beamlet of the second is on
+U = 128. Every count equals its stated value and every comparison with the
+model passed. `tb/full/run_full.py --report even odd slow limit fine` gave:
+
+| Run | Mode | Second | Blocks | FB frames A / B | Gb/s a link | Ring frames | Packets p0 / p1 | Payload bytes p0 | Products in bank | Hop latency | Checks passed / failed | Simulation |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| even | 200 MHz | 22 | 195,313 | 195,313 / 195,313 | 5.4000 | 195,313 | 65,105 / 65,105 | 76,302,292 | 900,002,304 | 16 ticks, 1,107 ns | 533,404 / 0 | 1,900 s |
+| odd | 200 MHz | 23 | 195,312 | 195,312 / 195,312 | 5.4000 | 195,312 | 65,104 / 65,104 | 76,301,888 | 899,997,696 | 16 ticks, 1,107 ns | 533,402 / 0 | 1,937 s |
+| slow | 160 MHz | 22 | 156,250 | 156,250 / 156,250 | 4.3200 | 156,250 | 52,084 / 52,084 | 61,041,680 | 720,000,000 | 16 ticks, 1,107 ns | 428,068 / 0 | 1,913 s |
+| limit | 200 MHz | 22 | 195,313 | 195,313 / 195,313 | 5.4000 | 195,313 | 65,105 / 65,105 | 76,302,292 | 900,002,304 | 16 ticks, 1,107 ns | 533,411 / 0 | 1,902 s |
+| fine | 200 MHz | 22 | 195,313 | 195,313 / 195,313 | 5.4000 | 195,313 | 65,105 / 65,105 | 76,302,292 | 900,002,304 | 16 ticks, 1,107 ns | 534,468 / 0 | 1,929 s |
+
+The path statistics of the five runs are those of run D below: `STATS_DC_SLOT` 255 and no
+held path in `even`, `odd`, `slow` and `fine`, and in `limit` path 9 held at -2048 with an
+overflow count of 37,500,096 and DC-offset sums of -400,001,024 on I and Q. Rates, link
+formats, packet counts and the hop latency are unchanged from release 1.1, as release 1.2
+requires. Run F of e41456f gave the same check counts; its table was not kept
+(`runs/release.md`).
+
 ## Path statistics at their limit (commit 7384dec)
 
 The `limit` run is the `even` second (22, 195,313 blocks, 200 MHz mode) with

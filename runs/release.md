@@ -243,3 +243,138 @@ the five full-length seconds (533,404, 533,402, 428,068, 533,411 and 534,468 che
 `even`, `odd`, `slow`, `limit` and `fine`). The ring case `links_lost`, seven board cases,
 the protocol models, the flash image, the four-state run and the netlist smoke test were cut
 by the stop.
+
+## Release run F (commit e41456f, clean clone)
+
+Run F is `make release PYTHON=/usr/bin/python3` in a clean clone of e41456f, the fix of run
+E. It passed: `release: 56 steps passed, 0 failed` after 6,461 s (1 hour 48 minutes). The
+machine that ran it was replaced before its logs were copied, so this record keeps the
+figures taken from those logs while the run was read: the seed table, the checks, the
+synthesis counts and the step results below. Run G repeats the release on 2916c0c, whose
+RTL, cases and release scripts are those of e41456f, and has the full record.
+
+| Grade | Seed | core | eth_rx | eth | fb_a | fb_b | ring_rx | ring_tx | ctrl | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 8 | 1 | 128.06 | 187.76 | 129.52 | 236.02 | 227.84 | 208.94 | 266.95 | 70.84 | met, packed, checks pass |
+| 8 | 2 (committed) | 126.42 | 186.57 | 177.68 | 218.67 | 221.83 | 202.02 | 226.09 | 72.71 | met, packed, checks pass |
+| 8 | 3 | 121.64 | 202.35 | 183.25 | 208.81 | 220.60 | 217.06 | 231.11 | 67.10 | met, packed, checks pass |
+| 8 | 4 | 135.87 | 219.97 | 150.47 | 223.56 | 225.68 | 193.95 | 233.37 | 68.77 | met, packed, checks pass |
+| 7 | 1 | 112.44 | 172.21 | 150.29 | 182.52 | 186.67 | 180.80 | 225.99 | 61.83 | met, packed, checks pass |
+| 7 | 2 (committed) | 111.32 | 171.85 | 145.56 | 193.65 | 200.68 | 178.57 | 200.56 | 61.61 | met, packed, checks pass |
+| 7 | 3 | 113.06 | 160.88 | 123.26 FAIL | 189.21 | 197.16 | 168.15 | 204.88 | 65.86 | missed |
+| 7 | 4 | 120.57 | 164.15 | 158.13 | 186.64 | 172.98 | 194.89 | 201.82 | 61.52 | met, packed, checks pass |
+
+Targets are 100 MHz for the core, 125 MHz for eth_rx and eth, 150 MHz for the link SCLKs
+and 25 MHz for ctrl. Grade-7 seed 3 misses the eth clock at 123.26 MHz, on the beamlet
+packer's port 1 from its read state through the fetch into the LSR of the fetch address:
+1.86 ns of logic and 6.26 ns of routing, 2.77 ns of it one route to column 32. The logic of
+that path is that of release 1.1; on this seed its routing takes 77% of the path. The core of
+the same seed, which missed at 97.40 MHz in run D, meets at 113.06 MHz after the subband
+power's squares moved onto the multiplier's output register.
+
+The criterion is met on both grades: grade 8 on all four seeds, grade 7 on the committed
+seed 2 and on seeds 1 and 4. The thinnest margins of the seeds that met are:
+
+| Grade | Clock | Thinnest | Seed | Margin |
+|---|---|---|---|---|
+| 8 | core | 121.64 | 3 | 21.6% |
+| 8 | eth | 129.52 | 1 | 3.6% |
+| 8 | eth_rx | 186.57 | 2 | 49.3% |
+| 8 | link SCLK | 193.95 (ring_rx) | 4 | 29.3% |
+| 8 | ctrl | 67.10 | 3 | 168% |
+| 7 | core | 111.32 | 2 | 11.3% |
+| 7 | eth | 145.56 | 2 | 16.4% |
+| 7 | eth_rx | 164.15 | 4 | 31.3% |
+| 7 | link SCLK | 172.98 (fb_b) | 4 | 15.3% |
+| 7 | ctrl | 61.52 | 4 | 146% |
+
+On every seed that met, and for hold on seed 3 as well, the checks passed:
+
+```
+check_hold: PASS, no hold violation, 8 clocks in the routed report
+check_pulse_width: PASS, 391 checks
+check_crossings: PASS, 59 synchronizers with 119 bits, 12 data crossings with 502 paths, 30 table rows
+io_budget: PASS, 7 budgets
+```
+
+Synthesis: 20,637 LUT4, 3,742 CCU2C, 33,531 flip-flops, 154 DP16KD and 88 MULT18X18D,
+against 20,424, 3,696, 33,169, 153 and 86 in run D (release 1.1). The two multipliers are
+the requantizer's second lane pair, and the block RAM is the code memory split into an
+exponent and a mantissa memory.
+
+The other steps passed: all 37 board cases, the ring cases `base` (7,590 checks), `grid`
+(9,100), `fine` (14,022), `mode160` (6,298), `ring_loss` (11,724), `quick` (4,402) and
+`links_lost` (9,938, 5,829 s of simulation), the full-length seconds `even`, `odd`, `slow`,
+`limit` and `fine` (533,404, 533,402, 428,068, 533,411 and 534,468 checks, 0 failed, about
+32 minutes each), coverage (95.8% of the RTL lines by the board and ring cases), the
+protocol models, the flash image (`check_flash_image: PASS`, update image 000000 to 22DD94,
+golden image 400000 to 62DD94, jump at FFFF00), the four-state run (40 checks), the netlist
+smoke test (29 checks) and the release criterion.
+
+The clean-clone CI run of e41456f, started after run F on the idle replacement machine,
+failed one of 32 steps: the pin and flow tests, because `flow/ooc_units.sh`, added for the
+out-of-context runs of this release, had no dry run in the flow check (`runs/ci.md`).
+Commit 2916c0c adds it.
+
+## Release run G (commit 2916c0c, clean clone)
+
+Commit 2916c0c is e41456f with the dry run of `flow/ooc_units.sh` (`runs/ci.md`); its RTL,
+cases and release scripts are those of run F. Run G is `make release PYTHON=/usr/bin/python3`
+in a clean clone of 2916c0c, started after the clean-clone CI run of the same commit had
+ended, on the idle replacement machine of 15 cores. It passed:
+
+```
+release: grade 8 met on the committed seed 2 and on 3 other seeds
+release: grade 7 met on the committed seed 2 and on 2 other seeds
+release: 56 steps passed, 0 failed
+```
+
+`make release` exited 0 after 5,112 s (1 hour 25 minutes), against 6,461 s for run F on the
+earlier machine. Every seed routed to the same figures as in run F, to the hundredth of a
+MHz, so the seed table, the thinnest margins and the grade-7 seed-3 path of run F above stand
+for run G as well. Grade-7 seed 3 misses the eth clock at 123.26 MHz:
+
+```
+Info:      logic  0.21  4.99 Source packer.ports[1].fetch_LUT4_D_1.F
+Info:    routing  2.77  7.76 Net packer.ports[1].fetch_LUT4_D_1_Z (84,18) -> (32,19)
+Info:                          Sink packer.ports[1].fetch_address_TRELLIS_FF_Q_5.LSR
+Info:      setup  0.36  8.11 Source packer.ports[1].fetch_address_TRELLIS_FF_Q_5.LSR
+Info: 1.86 ns logic, 6.26 ns routing
+```
+
+The checks passed on all four grade-8 seeds and on grade-7 seeds 1, 2 and 4, and the hold
+check on grade-7 seed 3 as well:
+
+```
+check_hold: PASS, build/top/pnr_s7_seed2.log, no hold violation, 8 clocks in the routed report
+check_pulse_width: PASS, 391 checks
+check_crossings: PASS, 59 synchronizers with 119 bits, 12 data crossings with 502 paths, 30 table rows
+io_budget: PASS, 7 budgets
+```
+
+Synthesis: 20,637 LUT4, 3,742 CCU2C, 33,531 flip-flops, 154 DP16KD and 88 MULT18X18D, as in
+run F, against the specification's budget of 52,800 LUTs, 152 EBR and 90 multipliers and
+against 20,424 LUT4, 3,696 CCU2C, 33,169 flip-flops, 153 DP16KD and 86 MULT18X18D in release
+1.1 (run D). The block RAM count is two over the budget (README, known issue 5).
+
+Other steps of run G, each in its own log under `build/release`:
+
+| Step | Result |
+|---|---|
+| 37 board cases, both clock modes | every case passed, 52,394 checks, 0 failed (b_late 518, b_on_time 527, base 1,132, base_160 1,158, core_resets 1,009, ctrl_arms 1,135, ctrl_fifo_full 350, ctrl_frames 1,506, ctrl_limits 239, ctrl_reset_flood 367, ctrl_reset_in_flight 891, end 1,267, end_160 1,317, fine 2,254, fine_160 2,300, fine_decision 4,542, fine_hold 2,031, fine_power 1,813, grid 1,497, grid_hold 1,580, jump_back 661, jump_forward 658, jump_last_block 923, link_resets 1,249, link_resets_160 1,017, mid_second_release 556, path_stats 2,481, path_stats_160 2,511, port_resets 1,606, port_resets_160 1,618, readout 3,512, readout_160 3,518, ring_skew 1,322, ring_skew_160 1,349, session_reboot 257, stale_entry 497, train_in_return 1,226) |
+| Ring case `fine` | 14,022 checks passed, 2,584 us in 860 s of simulation |
+| Ring case `base` | 7,590 checks passed |
+| Ring case `grid` | 9,100 checks passed |
+| Ring case `mode160` | 6,298 checks passed |
+| Ring case `ring_loss` | 11,724 checks passed |
+| Ring case `quick` | 4,402 checks passed |
+| Ring case `links_lost` | 9,938 checks passed, 3,204 us in 4,315 s of simulation |
+| Full-length seconds `even`, `odd`, `slow`, `limit`, `fine` | every count at its stated value, the hop latency 16 ticks and 1,107 ns, 533,404, 533,402, 428,068, 533,411 and 534,468 checks passed, 0 failed, 1,900 to 1,937 s each (`runs/full-length.md`) |
+| Coverage | 95.8% of 4,355 lines by the board and ring cases, 98.3% with the unit cases, every case passing (`runs/coverage.md`) |
+| Protocol models (`make model`) | ring 315,178 states in 13 s, control 2,856,728 states in 77 s, every one of the 22 broken variants fails as expected |
+| Flash image | `check_flash_image: PASS`, update image 000000 to 22DD94, golden image 400000 to 62DD94, jump at FFFF00 |
+| Four-state run, netlist smoke test with traffic | 40 and 29 checks passed |
+| Release criterion | passed: grade 8 met on the committed seed 2 and on 3 other seeds, grade 7 on the committed seed 2 and on 2 other seeds |
+
+Every step of the release passed, with one grade-7 seed of four missing timing, which the
+criterion allows. Release 1.2 is 2916c0c.

@@ -37,6 +37,7 @@ The `top-build` step now also builds the 61-block seconds of `end_160`. No RTL f
 The 200 MHz cases `base`, `end`, `readout`, `port_resets` and `link_resets` write the same
 files at cd8bba4 as at a2eaaa5, so their CI results stand. We did not run them again.
 
+
 ## Timing constants in 160 MHz mode
 
 The first `base_160` was refused by the case generator before any simulation:
@@ -182,3 +183,14 @@ All 30 board cases passed in release run D, 37,506 checks with 0 failed, among t
 cases added since release 1.0: `path_stats` 2,474, `path_stats_160` 2,504, `grid_hold` 1,580,
 `ring_skew` 1,322, `ring_skew_160` 1,349, `ctrl_reset_flood` 367 and `ctrl_fifo_full` 350
 (`runs/release.md`).
+
+## Release run G (commit 2916c0c)
+
+All 37 board cases passed in release run G, 52,394 checks with 0 failed (`runs/release.md`),
+among them the cases added for release 1.2: `fine` 2,254, `fine_160` 2,300, `fine_power`
+1,813, `fine_hold` 2,031, `fine_decision` 4,542, `jump_last_block` 923 and `core_resets`
+1,009. `ctrl_frames` makes 1,506 checks (1,504 in run D), with the status of every
+read-only region taken from the model, and `path_stats` and `path_stats_160` 2,481 and
+2,511 (2,474 and 2,504), with the armed seconds read apart and the hold bit left out of the
+`ARM_STATUS` compare at the arm (README, known issue 1). Run F of e41456f gave the same
+counts.

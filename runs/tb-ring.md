@@ -1,5 +1,29 @@
 # Eight-board ring testbench
 
+
+## Release run G (commit 2916c0c)
+
+Release run G (`runs/release.md`) ran the seven release cases on the RTL of release 1.2 in a
+clean clone, each in one Verilator process beside the other release steps, after one build
+for all of them. Every check of every case passed:
+
+```
+base: model and files 6 s, build 0 s, simulation 739 s for 2123 us, 7590 passed, 0 failed
+fine: model and files 10 s, build 0 s, simulation 860 s for 2584 us, 14022 passed, 0 failed
+grid: model and files 6 s, build 0 s, simulation 721 s for 2123 us, 9100 passed, 0 failed
+links_lost: model and files 23 s, build 0 s, simulation 4315 s for 3204 us, 9938 passed, 0 failed
+mode160: model and files 6 s, build 0 s, simulation 767 s for 2379 us, 6298 passed, 0 failed
+quick: model and files 3 s, build 0 s, simulation 279 s for 881 us, 4402 passed, 0 failed
+ring_loss: model and files 30 s, build 0 s, simulation 1539 s for 3578 us, 11724 passed, 0 failed
+```
+
+The new case `fine` runs random weights on every board with a code per slot and polarization
+from the host rule, a second weight set from second 25, and compares the station beamlets
+and the beamlet power of all eight boards for seconds 24 and 25 with the model bit for bit.
+`base`, `mode160`, `ring_loss`, `quick` and `links_lost` make the checks of run D. `grid`
+makes 9,100 against 9,092 in run D; since release 1.2 its number writes go 17 blocks ahead
+of the codes (`doc/verification.rst`). Run F of e41456f gave the same counts.
+
 ## Release run D (commit f9b006c)
 
 Release run D (`runs/release.md`) ran the six release cases on the RTL of release 1.1 in a

@@ -24,7 +24,8 @@ Units
 
 Each box holds the middle 90% of a unit's placed cells in each direction,
 from ``flow/placement_png.py --regions`` on the routed netlist of the
-committed seed 2 in release run D (commit f9b006c, ``runs/release.md``),
+committed seed 2 in release run G (commit 2916c0c, ``runs/release.md``,
+which gives the same table and pictures as run F of e41456f),
 grade 8 first and grade 7 in parentheses where it differs by more than four
 tiles or in its block RAM or multiplier count.
 
@@ -38,85 +39,87 @@ tiles or in its block RAM or multiplier count.
      - Block RAM rows (count)
      - Multiplier rows (count)
    * - Link capture (``fb_a_phy``, ``fb_b_phy``, ``ring_rx_phy``)
-     - 6,269
-     - 3 to 123
-     - 49 to 85
+     - 6,278
+     - 3 to 122
+     - 55 to 86
      - none
      - none
    * - Deframers and buffers
-     - 6,781
-     - 24 to 97 (19 to 98)
-     - 55 to 88
-     - 46 (2), 70 (7), 82 (9), grade 7 46 (1), 70 (7), 82 (10)
+     - 6,796
+     - 20 to 100
+     - 45 to 84
+     - 46 (5), 70 (12), 82 (1), grade 7 46 (4), 70 (13), 82 (1)
      - none
-   * - Timebase, arms and aligner
-     - 3,868
-     - 40 to 112 (35 to 113)
-     - 48 to 79
-     - none
+   * - Timebase, arms, aligner and scale codes
+     - 3,990
+     - 37 to 81
+     - 45 to 86
+     - 46 (4)
      - none
    * - Beamformer lanes and partial delay
-     - 4,334
-     - 24 to 86 (29 to 90)
-     - 51 to 77
-     - 46 (1), 70 (12), 82 (16), grade 7 46 (1), 70 (9), 82 (19)
+     - 4,115
+     - 45 to 87 (40 to 83)
+     - 51 to 78
+     - 70 (10), 82 (18), grade 7 70 (9), 82 (19)
      - 58 (24)
    * - Ring composer and transmitter
-     - 6,269
-     - 68 to 121
-     - 59 to 81
-     - 46 (1), 70 (11), grade 7 70 (12)
+     - 6,313
+     - 72 to 121 (66 to 121)
+     - 57 to 87
+     - 70 (9), 82 (1)
      - none
    * - Correlator
-     - 14,110
-     - 23 to 105 (20 to 97)
-     - 14 to 48
-     - 22 (46), 46 (18), grade 7 22 (45), 46 (19)
-     - 10 (10), 34 (38), grade 7 10 (18), 34 (30)
+     - 14,125
+     - 17 to 83
+     - 11 to 50
+     - 22 (43), 46 (19), 70 (2)
+     - 10 (30), 34 (18)
    * - Power statistics
-     - 3,288
-     - 37 to 72 (23 to 69)
-     - 43 to 71
-     - 46 (8), 70 (14), grade 7 46 (5), 70 (17)
-     - 34 (1), 58 (13), grade 7 34 (2), 58 (12)
+     - 3,027
+     - 26 to 81
+     - 35 to 57
+     - 22 (1), 46 (17), 70 (4), grade 7 22 (2), 46 (16), 70 (4)
+     - 34 (8), 58 (6)
    * - Overflow and DC-offset counts
-     - 5,656
-     - 64 to 98 (58 to 101)
-     - 41 to 59
+     - 5,711
+     - 73 to 105
+     - 36 to 54
      - none
      - none
    * - Beamlet ports
-     - 4,324
-     - 82 to 111
-     - 4 to 59
-     - 22 (3), 46 (1), grade 7 22 (4)
-     - none
+     - 4,642
+     - 81 to 111
+     - 2 to 55
+     - 22 (4)
+     - 34 (2)
    * - Control port, registers and flash
-     - 8,055
-     - 36 to 85 (44 to 96)
-     - 4 to 48
-     - 22 (3), 46 (1)
+     - 8,401
+     - 53 to 102 (42 to 97)
+     - 5 to 56
+     - 22 (4), grade 7 22 (3), 70 (1)
      - none
 
 The layout follows the data flow:
 
 - Each link's capture logic sits at its pins, the filterbank links at the
   left edge and the ring receiver at the right. The receive FIFOs and the
-  deframers behind them use the block RAM rows 70 and 82 between the two
+  deframers behind them use the block RAM rows 46 and 70 between the two
   sides, because the aligned samples of both links meet in the core.
 - The beamformer sits in the middle of the device above them, with its
-  block RAMs in rows 46 and 70 and its multipliers in row 58. The ring
-  composer and transmitter run along the lower right, with their block RAMs
-  in row 70, and the transmitter sits next to bank 3.
-- The correlator is the largest unit, with 64 of the 153 block RAMs and 48
-  of the 86 multipliers. It has no pins and takes the upper half of the
+  block RAMs in rows 70 and 82 and its multipliers in row 58. The scale
+  codes sit with the timebase and the arms in row 46. The ring composer and
+  transmitter run along the lower right, with their block RAMs in row 70,
+  and the transmitter sits next to bank 3.
+- The correlator is the largest unit, with 64 of the 154 block RAMs and 48
+  of the 88 multipliers. It has no pins and takes the upper half of the
   device, across rows 22 and 46 and the multiplier rows 10 and 34. Its
   fan-out tree spreads the ring samples over the whole width.
 - The overflow and DC-offset counts (``path_statistics``) are registers and
   carry chains only. They sit in the middle of the device between the
   beamformer and the ring composer, next to the aligner that feeds them.
 - The beamlet packer and its packet buffers sit under bank 1, where ports 0
-  and 1 leave, and the control port under bank 0.
+  and 1 leave, with the requantizer's two multipliers in row 34, and the
+  control port under bank 0.
 
 Placement pictures
 ------------------
@@ -124,7 +127,8 @@ Placement pictures
 ``runs/placement-grade8.png`` and ``runs/placement-grade7.png`` show the
 committed seed on each grade, drawn by ``flow/placement_png.py`` with four
 pixels a tile (its default scale) and the colour of the unit that holds most cells of the tile:
-link capture red, deframers and buffers orange, timebase yellow, beamformer
+link capture red, deframers and buffers orange, timebase, arms, aligner and scale
+codes yellow, beamformer
 green, ring composer and transmitter cyan, correlator blue, power statistics
 purple, overflow and DC-offset counts olive, beamlet ports magenta and the
 control port brown. They are from the

@@ -16,7 +16,7 @@ UNITS = [
     ("link capture", (230, 25, 75), ["fb_a_phy", "fb_b_phy", "ring_rx_phy"]),
     ("deframers and buffers", (245, 130, 48),
      ["fb_a_deframer", "fb_a_buffer", "fb_b_deframer", "fb_b_buffer", "ring_receiver"]),
-    ("timebase, arms, aligner", (255, 225, 25), ["block_timebase", "arms", "sample_aligner"]),
+    ("timebase, arms, aligner, codes", (255, 225, 25), ["block_timebase", "arms", "sample_aligner", "codes"]),
     ("beamformer", (60, 180, 75), ["lanes", "partials"]),
     ("ring composer and transmitter", (70, 240, 240), ["composer", "ring_transmitter"]),
     ("correlator", (0, 130, 200), ["cells"]),

@@ -14,24 +14,29 @@ link training bench, and row 41 by recomputing the ring margin from the RTL.
 Row 42 was found in a reading of release 1.0, rows 43 and 44 come from the
 review of its fix, and rows 45 and 46 were found while that fix was built.
 Every architecture change since then gets the same review, and its serious
-findings are added here.
+findings are added here. Rows 47 to 52 and F1 to F4 come from the review of
+release 1.2 and from building it. Rows 47 to 50 are the faults found in the
+review of the fine-scale note, row 51 was found by a model test written from
+the specification, and row 52 by the board case ``jump_last_block``.
 
 The "Covered by" column names the test or run that covers each row today
-and its record in ``runs/``. The release RTL is that of commit f9b006c
-(release 1.1). Release run D ran ``make release`` in a clean clone of it
-(``runs/release.md``). It ran all 30 board cases in both clock modes, the
-ring cases ``base``, ``grid``, ``mode160``, ``ring_loss``, ``links_lost`` and
-``quick``, the full-length seconds ``even``, ``odd``, ``slow`` and ``limit``,
-the coverage runs with the unit testbench cases and the link training bench,
-the protocol models, the flash image, the four-state and netlist runs, and
-place and route of four seeds on each grade with their checks. The
-clean-clone CI run of the same commit (``runs/ci.md``) ran the model's tests,
-the pin and flow tests, the planted faults, every unit testbench case with
-the link training bench, 18 board cases and the ring case ``quick``. Below,
-"run D" and "the CI run" mean these two runs, and every check count given for
-them is taken from that run's log. A record of an earlier commit is cited
-only where neither run repeats it, and the row then names the commit whose
-RTL it ran on. A row without a covering test says so.
+and its record in ``runs/``. Release 1.2 is commit 2916c0c. Release run G
+ran ``make release`` in a clean clone of it (``runs/release.md``). It ran all
+37 board cases in both clock modes, the ring cases ``base``, ``grid``,
+``fine``, ``mode160``, ``ring_loss``, ``links_lost`` and ``quick``, the
+full-length seconds ``even``, ``odd``, ``slow``, ``limit`` and ``fine``, the
+coverage runs with the unit testbench cases and the link training bench, the
+protocol models, the flash image, the four-state and netlist runs, and place
+and route of four seeds on each grade with their checks. The clean-clone CI
+run of the same commit (``runs/ci.md``) runs the model's tests, the pin and
+flow tests, the planted faults, every unit testbench case with the link
+training bench, 19 board cases, the ring case ``quick`` and the whole design
+on grade 8, seed 2. Below, "run G" and "the CI run" mean these two runs, and
+every check count given for them is taken from that run's log. Release run F
+ran the same RTL, cases and release scripts at e41456f with the same figures
+where both were read. A record of an earlier commit is cited only where
+neither run repeats it, and the row then names the commit whose RTL it ran
+on. A row without a covering test says so.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +58,7 @@ RTL it ran on. A row without a covering test says so.
      - Model ``test_timebase.py`` (B late by 0, 50 ns, a third of a block,
        corrupt B), in the model tests of the CI run (``runs/ci.md``). Board
        cases ``base`` (B 50 ns late, corrupt B frame), ``b_on_time`` and
-       ``b_late`` (0.3 block, B never used), 1,132, 527 and 518 checks in run D
+       ``b_late`` (0.3 block, B never used), 1,132, 527 and 518 checks in run G
        (``runs/release.md``) and in the CI run.
    * - 2
      - With every filterbank link down, boards ticking on ring frames timed
@@ -65,8 +70,8 @@ RTL it ran on. A row without a covering test says so.
        frames. Jumps only at a second boundary, that second disturbed.
      - Model ``test_timebase.py`` and ``test_flywheel.py`` free-run cases, in
        the model tests of the CI run (``runs/ci.md``). ``tb/unit`` timebase
-       case ``free_run``, in the CI run and the coverage runs of run D
-       (``runs/release.md``). Ring case ``links_lost`` in run D, release
+       case ``free_run``, in the CI run and the coverage runs of run G
+       (``runs/release.md``). Ring case ``links_lost`` in run G, release
        only: the ring kept running on free oscillators and every board
        rejoined at second 28 with banks equal to the model, with the
        free-running reads taken from the model, 9,938 checks
@@ -80,11 +85,11 @@ RTL it ran on. A row without a covering test says so.
        The tag was widened by row 14.
      - Model ``test_correlator.py`` tag cases, in the model tests of the CI run
        (``runs/ci.md``). ``tb/unit`` correlator groups ``reset_start`` and
-       ``reset_mid_stream``, in the CI run and the coverage runs of run D
+       ``reset_mid_stream``, in the CI run and the coverage runs of run G
        (``runs/release.md``). Board case ``port_resets`` (core reset across
        (S, 0), bank of the next second read back bit for bit), 1,606 checks in
-       run D (``runs/release.md``) and in the CI run, and ``port_resets_160``
-       with 1,618 in run D.
+       run G (``runs/release.md``) and in the CI run, and ``port_resets_160``
+       with 1,618 in run G.
    * - 4
      - A late or racing arm either never fired, blocking later loads, or
        fired late and mixed weight sets under a full contributor mask.
@@ -95,10 +100,10 @@ RTL it ran on. A row without a covering test says so.
      - Arm at 65, 64 and 63 blocks before and in the tick cycle: model
        ``test_ring.py`` (``test_weight_arm_and_swap``) in the model tests of
        the CI run (``runs/ci.md``), ``tb/unit`` timebase case ``arms`` in the
-       CI run and the coverage runs of run D (``runs/release.md``), and board
-       case ``base``, 1,132 checks in run D (``runs/release.md``) and in the CI
-       run. Late and racing arms: board case ``ctrl_arms``, 1,135 checks in run
-       D and in the CI run.
+       CI run and the coverage runs of run G (``runs/release.md``), and
+       board case ``base``, 1,132 checks in run G (``runs/release.md``) and in
+       the CI run. Late and racing arms: board case ``ctrl_arms``, 1,135 checks
+       in run G and in the CI run.
    * - 5
      - With the golden image at 0, every power cycle booted the golden image
        and a bad update had no fallback.
@@ -107,9 +112,9 @@ RTL it ran on. A row without a covering test says so.
        sector. Writes to the golden range and the last sector are refused.
      - ``tb/unit`` flash cases ``ranges`` (every boundary of the refused
        ranges, flash memory unchanged) and ``access``, in the CI run
-       (``runs/ci.md``) and the coverage runs of run D (``runs/release.md``).
+       (``runs/ci.md``) and the coverage runs of run G (``runs/release.md``).
        ``flow/check_flash_image.py`` with ``flow/tests/test_flash_image.py``,
-       in the pin and flow tests of the CI run. The flash image of run D passed
+       in the pin and flow tests of the CI run. The flash image of run G passed
        its check, with the update image at 000000, the golden image at 400000
        and the jump at FFFF00 (``runs/release.md``). Boot and fallback have not
        been tried on a board.
@@ -121,10 +126,10 @@ RTL it ran on. A row without a covering test says so.
      - Two header words a group. The frame is 751 of 768 words.
      - Model ``test_ring.py`` (wrapped group timestamps), in the model tests of
        the CI run (``runs/ci.md``). ``tb/unit`` ring path with short seconds,
-       in the CI run and the coverage runs of run D (``runs/release.md``).
+       in the CI run and the coverage runs of run G (``runs/release.md``).
        Ring case ``base``, release only (groups wrapped from position 7 to 0
        across the boundaries of seconds 21 to 24, banks of all eight boards
-       equal to the model), 7,590 checks in run D (``runs/release.md``).
+       equal to the model), 7,590 checks in run G (``runs/release.md``).
    * - 7
      - Groups used as soon as their frame arrived had 16 cycles of margin, so
        0.5 block of skew between boards made every upstream group invalid.
@@ -135,7 +140,7 @@ RTL it ran on. A row without a covering test says so.
      - Model ``test_ring.py``, in the model tests of the CI run
        (``runs/ci.md``). Ring cases ``base`` (0.5 block of skew between
        neighbouring boards) and ``ring_loss`` (board 5 0.5 block behind board
-       6), release only, 7,590 and 11,724 checks in run D
+       6), release only, 7,590 and 11,724 checks in run G
        (``runs/release.md``).
    * - 8
      - Ring TX needs nine true LVDS outputs and bank 2 has eight A/B pairs in
@@ -146,17 +151,17 @@ RTL it ran on. A row without a covering test says so.
      - ``flow/check_pins.py`` on ``constraints/board.lpf``
        (``flow/tests/test_pins.py``, in the pin and flow tests of the CI run,
        ``runs/ci.md``), and the whole design placed, routed and packed with the
-       full LPF on both grades in run D (``runs/release.md``).
+       full LPF on both grades in run G (``runs/release.md``).
    * - 9
      - The partial-sum range was derived only in 200 MHz mode and for
        abs(w) <= 1, while Q1.15 allows 1.414. In 160 MHz mode the tone leaves
        2.9 dB, and weights above 1.39 saturate it.
      - medium
      - The loader refuses I^2 + Q^2 > 2^30. Range derived in both modes.
-     - ``runs/model-tone-noise.md`` (model of 07ddad1), which release 1.1 did
-       not rerun. Board case ``ctrl_frames``, group ``weights`` (I^2 + Q^2 =
+     - ``runs/model-tone-noise.md`` (model of cc7a21f), which neither run
+       repeats. Board case ``ctrl_frames``, group ``weights`` (I^2 + Q^2 =
        2^30 accepted, the words just above it refused with ``RANGE`` and not
-       written), 1,504 checks in run D (``runs/release.md``) and in the CI run
+       written), 1,506 checks in run G (``runs/release.md``) and in the CI run
        (``runs/ci.md``).
    * - 10
      - A third above the clock cannot apply to 600 Mb/s capture. On grade 7
@@ -167,10 +172,10 @@ RTL it ran on. A row without a covering test says so.
        and block RAM clock against its grade's pulse-width limit.
      - ``flow/check_pulse_width.py``, seen to fail on a 400 MHz edge clock
        (``flow/tests/test_timing_checks.py``, in the pin and flow tests of the
-       CI run, ``runs/ci.md``). It passed 389 checks on all four grade-8 seeds
-       and on grade-7 seeds 1, 2 and 4 of run D (``runs/release.md``), and on
-       the grade-8 seed-2 build of the CI run. Grade-7 seed 3 of run D missed
-       the core, so only its hold report was checked.
+       CI run, ``runs/ci.md``). It passed 391 checks on all four grade-8 seeds
+       and on grade-7 seeds 1, 2 and 4 of run G (``runs/release.md``), and on
+       the grade-8 seed-2 build of the CI run. Grade-7 seed 3 of run G missed
+       the eth clock, so only its hold report was checked.
    * - 11
      - A board that lost both filterbank links ticked on the PPS alone,
        at least 977 core cycles before boards ticking on CRC, leaving 523
@@ -184,7 +189,7 @@ RTL it ran on. A row without a covering test says so.
      - Model ``test_timebase.py`` (both links lost for 1 s at 50 ppm, compared
        with the PPS-only rule), in the model tests of the CI run
        (``runs/ci.md``). ``tb/unit`` timebase case ``free_run``, tick for tick
-       against the model, in the CI run and the coverage runs of run D
+       against the model, in the CI run and the coverage runs of run G
        (``runs/release.md``).
    * - 12
      - One bad frame on link B put tick T 128 cycles late, so tick T + 1 came
@@ -195,7 +200,7 @@ RTL it ran on. A row without a covering test says so.
        tick returns by 8 cycles a block.
      - Model ``test_timebase.py`` corrupt-B case, in the model tests of the CI
        run (``runs/ci.md``). ``tb/unit`` timebase case ``links``, in the CI run
-       and the coverage runs of run D (``runs/release.md``).
+       and the coverage runs of run G (``runs/release.md``).
    * - 13
      - A filterbank board restarted five seconds ahead presented valid frames
        that the plan would have used to jump the timebase, losing link A and
@@ -206,7 +211,7 @@ RTL it ran on. A row without a covering test says so.
        disagree with each other.
      - Model ``test_timebase.py`` restart cases, in the model tests of the CI
        run (``runs/ci.md``). ``tb/unit`` timebase case ``jump_reset``, in the
-       CI run and the coverage runs of run D (``runs/release.md``).
+       CI run and the coverage runs of run G (``runs/release.md``).
    * - 14
      - The 2-bit second tag aliased after a two-second jump (100, 103, 104
        added to 100) or a core reset from second 101 into 103, and second 104
@@ -219,9 +224,9 @@ RTL it ran on. A row without a covering test says so.
      - Model ``test_timebase.py`` epoch cases and ``test_correlator.py`` tag
        cases, in the model tests of the CI run (``runs/ci.md``). ``tb/unit``
        correlator group ``epoch_change`` (a tag of a new epoch writes instead
-       of adding), in the CI run and the coverage runs of run D
+       of adding), in the CI run and the coverage runs of run G
        (``runs/release.md``). Board case ``port_resets`` (core reset, epoch
-       read back, bank of the next second bit for bit), 1,606 checks in run D
+       read back, bank of the next second bit for bit), 1,606 checks in run G
        (``runs/release.md``) and in the CI run. The 16-event alias is not
        tested.
    * - 15
@@ -236,9 +241,9 @@ RTL it ran on. A row without a covering test says so.
      - Rule in ``clocks.rst``. ``flow/check_crossings.py``, seen to fail on a
        planted spread (``flow/tests/test_timing_checks.py``, in the pin and
        flow tests of the CI run, ``runs/ci.md``). It passed on all four grade-8
-       seeds and on grade-7 seeds 1, 2 and 4 of run D, with 59 synchronizers of
-       120 bits and 12 data crossings of 502 paths (``runs/release.md``).
-       Grade-7 seed 3 missed the core and was not checked.
+       seeds and on grade-7 seeds 1, 2 and 4 of run G, with 59 synchronizers of
+       119 bits and 12 data crossings of 502 paths (``runs/release.md``).
+       Grade-7 seed 3 missed the eth clock and was not checked.
    * - 16
      - Each side has two CLKDIVF. CLKDIV0 takes only edge clock 0 of either
        bank on the side and CLKDIV1 only edge clock 1, and nextpnr gives the
@@ -251,7 +256,7 @@ RTL it ran on. A row without a covering test says so.
        bank gets edge clock 1 and CLKDIV1. The left and right sides of the
        requirements are kept.
      - Whole design placed and routed on all four seeds of both grades in run
-       D, and packed on the seven seeds that met (``runs/release.md``). The
+       G, and packed on the seven seeds that met (``runs/release.md``). The
        ports-only test top described in ``pins.rst`` has no record in
        ``runs/``.
    * - 17
@@ -268,16 +273,16 @@ RTL it ran on. A row without a covering test says so.
        finds each link's IDDRX2F with its own rate and the grade-7 limit in
        every order, and fails when link B runs at 400 MHz. A copy of the
        check that takes the rate from the ``$eclk6_N`` name failed it. Passed
-       at fff72c2 (``make pins-test``) and among the 152 pin and flow tests of
-       the CI run (``runs/ci.md``). The check passed on the seven seeds of run
-       D that met (``runs/release.md``).
+       at fff72c2 (``make pins-test``) and among the 154 pin and flow
+       tests of the CI run (``runs/ci.md``). The check passed on the seven seeds
+       of run G that met (``runs/release.md``).
    * - 18
      - Bank 3's edge clocks accept PLL outputs only from the right-side PLLs.
        With PLL0 on the upper-left site nextpnr stops: "Unable to route edge
        clock source to pin ECLKI using dedicated routing".
      - low
      - PLL0 carries ``BEL="X124/Y94/EHXPLL_LR"`` in the RTL.
-     - Whole design routed on all four seeds of both grades in run D
+     - Whole design routed on all four seeds of both grades in run G
        (``runs/release.md``) and in the grade-8 seed-2 build of the CI run
        (``runs/ci.md``).
    * - 19
@@ -312,10 +317,11 @@ RTL it ran on. A row without a covering test says so.
        13 idle words always gives. Ring gaps are 15 to 18 words at tick
        spacings of 511 to 513 cycles.
      - Board case ``link_resets`` (ring_rx reset in mid-traffic, retrained and
-       rejoined), 1,249 checks in run D (``runs/release.md``) and in the CI run
-       (``runs/ci.md``), and ``link_resets_160``, 1,017 checks in run D.
+       rejoined), 1,249 checks in run G (``runs/release.md``) and in the CI run
+       (``runs/ci.md``), and ``link_resets_160``, 1,017 checks in run G.
        ``tb/unit`` link cases ``ring_gap_15`` and ``ring_gap_17``, in ``make
-       link-test``, which passed 14 of 14 in the CI run.
+       link-test`` of the CI run (10 checks each), and in the coverage runs
+       of run G, where the link training bench passed 14 of 14.
    * - 22
      - While ticks return to their phase at ``MIN_SPACING`` (504 cycles) in
        200 MHz mode, ring frames are 5 idle words apart, which marks no
@@ -335,7 +341,7 @@ RTL it ran on. A row without a covering test says so.
        (``tb/unit/test_link_phy.py``), which fail on the single sweep of
        a2eaaa5 (``runs/link-training.md``) and passed in ``make link-test`` in
        the CI run (``runs/ci.md``). Board case ``train_in_return``, 1,226
-       checks in run D (``runs/release.md``) and in the CI run. The traced copy
+       checks in run G (``runs/release.md``) and in the CI run. The traced copy
        that showed the split eye and the placed taps ran on the one-pass
        receiver of 3e6e20a only (``runs/tb-board.md``). Two returns one pass
        apart are not tested.
@@ -347,7 +353,7 @@ RTL it ran on. A row without a covering test says so.
      - ``IDLE_RUN`` now gives the number of equal nibbles, and the count stops
        two short of it.
      - Board cases ``base`` and ``link_resets`` (training under traffic), 1,132
-       and 1,249 checks in run D (``runs/release.md``) and in the CI run
+       and 1,249 checks in run G (``runs/release.md``) and in the CI run
        (``runs/ci.md``).
    * - 24
      - The specification set the step in the middle of the widest good
@@ -359,8 +365,8 @@ RTL it ran on. A row without a covering test says so.
        the first from tap 20 or 22 and a wider one from 42 to 65 or 67. Every
        pair was placed at the middle of the wider run (53 or 54), inside the
        eye, and the link trained in the specified time and passed its stream
-       check, 26 checks in ``make link-test`` of the CI run (``runs/ci.md``).
-       The case also ran in the coverage runs of run D. The logic that keeps
+       check, 26 checks in ``make link-test`` of the CI run
+       (``runs/ci.md``). The case also ran in the coverage runs of run G. The logic that keeps
        the first bounded run placed every pair at 25 or 26 and failed 8
        checks.
    * - 25
@@ -386,7 +392,7 @@ RTL it ran on. A row without a covering test says so.
      - The controller leaves reset polling the flash status and shows busy
        until the flash is idle (``doc/interface.rst``, Flash access).
      - ``tb/unit`` flash cases ``reset`` and ``reset_busy``, in the CI run
-       (``runs/ci.md``) and the coverage runs of run D (``runs/release.md``).
+       (``runs/ci.md``) and the coverage runs of run G (``runs/release.md``).
        No run of the bench before the fix is recorded.
    * - 27
      - The ctrl domain had no reset after power-on that the design or a
@@ -398,7 +404,7 @@ RTL it ran on. A row without a covering test says so.
        response to the write has left. The control port parses nothing
        between the write and the reset, and the pulse outlasts the emptying
        of a full request FIFO.
-     - Board case ``ctrl_reset_in_flight``, 891 checks in run D
+     - Board case ``ctrl_reset_in_flight``, 891 checks in run G
        (``runs/release.md``) and in the CI run (``runs/ci.md``).
    * - 28
      - The clock detectors of fb_a, fb_b, ring_rx and eth_rx were cleared by
@@ -408,7 +414,7 @@ RTL it ran on. A row without a covering test says so.
      - medium
      - The detectors are cleared by the power-on reset only.
      - ``ctrl_reset_in_flight`` (every ring frame and ``INPUT_STATE`` read
-       unchanged by nine ctrl resets), 891 checks in run D
+       unchanged by nine ctrl resets), 891 checks in run G
        (``runs/release.md``) and in the CI run (``runs/ci.md``). The run with
        the detectors cleared by the ctrl reset (231 failures at 7469fa9) is
        given only in the results table of ``protocol_models.rst``, and no
@@ -419,7 +425,7 @@ RTL it ran on. A row without a covering test says so.
      - low
      - The reboot state is cleared only at configuration.
      - ``tb/unit`` flash case ``reboot`` (an accepted reboot followed by a ctrl
-       reset), in the CI run (``runs/ci.md``) and the coverage runs of run D
+       reset), in the CI run (``runs/ci.md``) and the coverage runs of run G
        (``runs/release.md``). No run before the fix is recorded.
    * - 30
      - The session LFSR restarted at configuration, so across a reboot a
@@ -431,10 +437,10 @@ RTL it ran on. A row without a covering test says so.
        never take one tick. Before seating the draw is still the LFSR and
        the guarantee across a reboot is by timing only
        (``doc/interface.rst``, Replay).
-     - Board case ``session_reboot``, 257 checks in run D (``runs/release.md``)
+     - Board case ``session_reboot``, 257 checks in run G (``runs/release.md``)
        and in the CI run (``runs/ci.md``). The control model and its variants
        ``control_session_reused`` and ``control_session_same_tick``, which fail
-       as expected, in ``make model`` of run D.
+       as expected, in ``make model`` of run G.
    * - 31
      - During a ctrl reset, long frames arriving back to back fill the
        request FIFO at up to 31 million words a second, faster than its read
@@ -447,7 +453,7 @@ RTL it ran on. A row without a covering test says so.
        the FCS back to back at line rate behind the write, the first under way
        when the reset starts and the last from 3.1 us before its end to 9.1 us
        after. No frame was answered or executed, and the port answered
-       normally afterwards. Release only, 367 checks in run D
+       normally afterwards. Release only, 367 checks in run G
        (``runs/release.md``). The receiver without its ctrl reset
        synchronizer answered the last frame, an ARP request, and failed.
    * - 32
@@ -463,8 +469,8 @@ RTL it ran on. A row without a covering test says so.
        write that clears bit 5 and sets bit 7, and a ctrl reset started 0 to
        63 cycles after it. Every one of the nine words met a reset in its
        fetch cycle, and after every reset each eth copy equalled its register,
-       1,609 checks in the unit tests of the CI run (``runs/ci.md``). The case
-       also ran in the coverage runs of run D. With a word marked as sent when
+       1,609 checks in the unit tests of the CI run (``runs/ci.md``).
+       The case also ran in the coverage runs of run G. With a word marked as sent when
        fetched, 8 of the 64 resets left one word stale. The cycle still cannot
        be aimed at from the port, so no board case covers it.
    * - 33
@@ -480,11 +486,11 @@ RTL it ran on. A row without a covering test says so.
        rows 13 and 14 are unchanged.
      - Board case ``jump_back`` (``INPUT_STATE`` read at the jump tick), 659
        passed and 1 failed at 003e9ac before the fix
-       (``runs/tb-top-jumps.md``), and 661 checks in run D
+       (``runs/tb-top-jumps.md``), and 661 checks in run G
        (``runs/release.md``). ``tb/unit`` timebase case ``jump_reset`` (links
        in use across a jump), 40 checks failed before the fix
        (``runs/tb-top-jumps.md``), and passing in the CI run (``runs/ci.md``)
-       and the coverage runs of run D.
+       and the coverage runs of run G.
    * - 34
      - The control port executed a request in a frame of 1,519 bytes with
        its FCS, which ``interface.rst`` drops, because the receiver dropped
@@ -495,7 +501,7 @@ RTL it ran on. A row without a covering test says so.
        UDP checksum over the pseudo-header, header and payload is checked
        unless it is zero.
      - Board case ``ctrl_limits`` (a 1,519-byte frame, a wrong nonzero UDP
-       checksum), 239 checks in run D (``runs/release.md``). No run before the
+       checksum), 239 checks in run G (``runs/release.md``). No run before the
        fix is recorded.
    * - 35
      - An exponent latch addressed by block index modulo 32 loses old-set
@@ -511,8 +517,8 @@ RTL it ran on. A row without a covering test says so.
        written, so no later block can reach its row first.
      - ``tb/unit/test_ring_path.py`` case (7, short) (closing position, switch
        from grid 3 to 0 into second 3 after a 41-block second), in the CI run
-       (``runs/ci.md``) and the coverage runs of run D (``runs/release.md``).
-       Board case ``grid`` (3 to 0 at second 23), 1,497 checks in run D
+       (``runs/ci.md``) and the coverage runs of run G (``runs/release.md``).
+       Board case ``grid`` (3 to 0 at second 23), 1,497 checks in run G
        (``runs/release.md``) and in the CI run. No record shows the failure
        with the latch addressed by block index.
    * - 36
@@ -527,7 +533,7 @@ RTL it ran on. A row without a covering test says so.
        ``grid_exponent`` checks max(abs(I), abs(Q)) << e <= 32,767, and the
        threshold test now expects 4,096 to give e = 2.
      - ``model/tests/test_grid.py`` (thresholds, components, a ``grid: auto``
-       case at 0.125), in the model tests of the CI run, 270 passed
+       case at 0.125), in the model tests of the CI run, 386 tests passed
        (``runs/ci.md``).
    * - 37
      - A closing board on a foreign weight set spoiled the whole block.
@@ -544,7 +550,7 @@ RTL it ran on. A row without a covering test says so.
        unknown grid zeroed), in the model tests of the CI run (``runs/ci.md``),
        and ``tb/unit/test_ring_path.py`` (upstream frames on the idle set and
        on an unknown set at positions 0, 3 and 7), in the CI run and the
-       coverage runs of run D (``runs/release.md``).
+       coverage runs of run G (``runs/release.md``).
    * - 38
      - The specification did not say which e the host divides beamlet power
        by. ``GRID_EXPONENT_ACTIVE`` already shows the next second's exponents
@@ -554,8 +560,12 @@ RTL it ran on. A row without a covering test says so.
      - The e is that of the weight set carried by the second's frames,
        which the host keeps, and the mixed case is described. The
        weight-set number is not kept with each bank.
-     - Not covered. The fix is a rule of the specification, and no case
-       reads beamlet power across a change of grid.
+     - Board case ``fine_power`` (slot 40 moved from code (7, 165) to
+       (7, 214), both beamlet power banks read and converted with the codes
+       of the set that ``BEAMLET_POWER_SETS`` names: 1.6869 times the power a
+       block, and 1.0028 if converted with one set's codes, within 1% of the
+       ratio the case expects from its weights), 1,813 checks in run G (``runs/release.md``). Since release 1.2 the host
+       converts with the code of the word's polarization.
    * - 39
      - The ``REQUANT_SHIFT`` row still said "bits dropped by the
        requantizer", and the model answered a write to ``4C00`` or ``4000``
@@ -566,7 +576,7 @@ RTL it ran on. A row without a covering test says so.
        read-only in the model.
      - ``model/tests/test_grid.py`` (register statuses), in the model tests of
        the CI run (``runs/ci.md``), and board case ``grid`` (refused writes to
-       ``GRID_EXPONENT_ACTIVE`` and ``GRID_EXPONENT``), 1,497 checks in run D
+       ``GRID_EXPONENT_ACTIVE`` and ``GRID_EXPONENT``), 1,497 checks in run G
        (``runs/release.md``) and in the CI run.
    * - 40
      - A locked receiver drops ``link_trained`` after 1,023 words in a row
@@ -584,11 +594,11 @@ RTL it ran on. A row without a covering test says so.
        without an idle word keep the link, a longer run drops it within 16
        words of the 1,023rd, and the link retrains in exactly the specified
        time. A run of 1,023 words was seen to drop the link. In ``make
-       link-test`` of the CI run, 22 and 26 checks (``runs/ci.md``), the link
-       fell after 1,035 and 1,036 fill words, as on c57b52e
-       (``runs/link-training.md``), where a simulation check in
+       link-test`` of the CI run, 22 and 26 checks (``runs/ci.md``), the
+       link fell after 1,035 (ring) and 1,036 (filterbank) words, as on
+       c57b52e (``runs/link-training.md``), where a simulation check in
        ``link_phy.v`` compares the flag with the count on every cycle. The
-       cases also ran in the coverage runs of run D.
+       cases also ran in the coverage runs of run G.
    * - 41
      - The specification gave about 500 core cycles of ring margin for tick
        skew, and no budget said what skew the station presents. The RTL
@@ -607,7 +617,7 @@ RTL it ran on. A row without a covering test says so.
        cycles inside the measured edge all used, ten frames two cycles beyond
        it lost and the ring input back at the next second, with the slack of
        every frame counted at its tick decision, release only, 1,322 and
-       1,349 checks in run D (``runs/release.md``). With the two settings
+       1,349 checks in run G (``runs/release.md``). With the two settings
        exchanged they gave 466 failures on a12c185 (``runs/tb-top-skew.md``).
    * - 42
      - The closing board takes the grid of frames on its idle set from the
@@ -627,9 +637,11 @@ RTL it ran on. A row without a covering test says so.
        ``ARM_STATUS`` bit 2 shows it. From the new number on, frames on the
        old one find no bank and are zeroed and flagged. A board never armed
        for the set, disarmed or refused ``UNSEATED`` has no hold until its
-       first idle decision, 16 ticks after the first such block, and this
-       window is listed (specification, "Weight switch").
-     - Board case ``grid_hold``, release only, 1,580 checks in run D
+       first idle decision, 16 ticks after the first such block. Release 1.2
+       reads the codes at requantization instead of latching them, so a
+       write in that window reaches every frame of the set and the window is
+       closed (rows F2 and 51).
+     - Board case ``grid_hold``, release only, 1,580 checks in run G
        (``runs/release.md``), and the hold tests of
        ``model/tests/test_grid.py``, in the model tests of the CI run
        (``runs/ci.md``). Both are described in ``runs/grid-hold.md``.
@@ -646,7 +658,7 @@ RTL it ran on. A row without a covering test says so.
      - ``model/tests/test_grid.py`` (hold kept over 40 ticks without an
        idle decision, set by a core reset), in the model tests of the CI run
        (``runs/ci.md``), and board case ``grid_hold`` (hold kept from the
-       swap to the new number, 25 ticks), 1,580 checks in run D
+       swap to the new number, 25 ticks), 1,580 checks in run G
        (``runs/release.md``). No run of the timer is recorded.
    * - 44
      - The proposed hold was logic of the armed state and the timer in
@@ -656,14 +668,17 @@ RTL it ran on. A row without a covering test says so.
        exponent write.
      - low
      - The hold is a flop. It rises with the bank swap, one core cycle
-       before the armed flag clears, and crosses as a third bit of the arm
+       before the armed flag clears, and crossed as a third bit of the arm
        state synchronizer (``registers.arm_sync``), whose spread bound of
-       10 ns keeps the two edges in order.
+       10 ns kept the two edges in order. Since release 1.2 code writes are
+       judged in the core and the hold no longer crosses (row F2).
      - Board case ``grid_hold`` (``HELD`` two blocks after the swap, and
-       ``ARMED`` before ``HELD``), 1,580 checks in run D, and the crossing
-       check of the whole design, which passed on the seven seeds of run D
-       that met with the three bits of ``registers.arm_sync`` inside its
-       10 ns spread bound (``runs/release.md``).
+       ``ARMED`` before ``HELD``), 1,580 checks in run G (``runs/release.md``).
+       Since release 1.2 ``registers.arm_sync`` has two bits, because the grid
+       hold no longer crosses. The crossing check of the whole design passed
+       on the seven seeds of run G that met, with 59 synchronizers of 119 bits
+       and the two bits of ``registers.arm_sync`` 1.09 to 1.40 ns apart
+       against its 10 ns spread bound (``runs/release.md``).
    * - 45
      - A new number cleared the hold at once, but the block in issue had
        latched the old idle number at its tick and latches its exponents
@@ -674,9 +689,11 @@ RTL it ran on. A row without a covering test says so.
      - low
      - The hold clears at the first tick after the number write, and any
        set before that tick keeps it. An exponent write in the block of the
-       number gets ``HELD``.
-     - Board case ``grid_hold`` (exponent write in the block of the number
-       refused, accepted two blocks later), 1,580 checks in run D
+       number gets ``HELD``. Release 1.2 moves the release to the 17th tick
+       (row F1).
+     - Board case ``grid_hold`` (exponent writes in the block of the number
+       and two blocks later refused, one at (23, 44), after the release at
+       (23, 41), accepted), 1,580 checks in run G
        (``runs/release.md``), and ``model/tests/test_grid.py``, in the model
        tests of the CI run (``runs/ci.md``).
    * - 46
@@ -687,9 +704,9 @@ RTL it ran on. A row without a covering test says so.
      - low
      - An idle decision sets the hold only while the frame's number is the
        present idle number.
-     - Board case ``grid_hold`` (``ARM_STATUS`` read at (23, 26) and
-       (23, 44) with the hold clear, and exponent writes accepted, while
-       the idle fallback runs until (23, 40)), 1,580 checks in run D
+     - Board case ``grid_hold`` (``ARM_STATUS`` read at (23, 44) with the
+       hold clear and an exponent write accepted, after the idle fallback
+       ran until (23, 40)), 1,580 checks in run G
        (``runs/release.md``). Without the number compare the case fails, and
        so do two model tests (``runs/grid-hold.md``), which passed in the
        model tests of the CI run.
@@ -703,12 +720,13 @@ RTL it ran on. A row without a covering test says so.
        nothing.
      - Board cases ``path_stats`` and ``path_stats_160`` (255 written in
        block 0 of second 20, so second 21 reads slot 255 with zero sums, and
-       offsets injected in the DC slot read back exactly), 2,474 and 2,504
-       checks in run D (``runs/release.md``), and ``path_stats`` with 2,474
-       in the CI run (``runs/ci.md``). Unit bench ``test_path_stats.py`` case
-       ``dc_sums``, 562 checks in the CI run, also in the coverage runs of run
-       D. Ring case ``base`` (board 6 on 255), release only, 7,590 checks in
-       run D with the counts of all eight boards against the model.
+       offsets injected in the DC slot read back exactly), 2,481 and 2,511
+       checks in run G (``runs/release.md``), and ``path_stats`` with 2,481
+       in run G and in the CI run (``runs/ci.md``). Unit bench
+       ``test_path_stats.py`` case ``dc_sums``, 562 checks in the CI
+       run, also in the coverage runs of run G. Ring case ``base`` (board 6
+       on 255), release only, 7,590 checks in run G with the counts of all
+       eight boards against the model.
    * - S2
      - A bank of 1,068 count bits restarted by the tag compare of its first
        issue cycle drives every flop in one core cycle, where the same shape
@@ -717,14 +735,16 @@ RTL it ran on. A row without a covering test says so.
      - The restart is decided at the tick and reaches each path word of 86
        bits through a flop of its own, 48 control flops in all, none merged
        in the netlist.
-     - ``path_stats`` alone on grade 7 at 156.6 MHz against 133
-       (``runs/ooc-units.md``). Unit bench case ``bank_restart``, 794 checks
-       in the CI run (``runs/ci.md``), also in the coverage runs of run D.
-       The whole design on both grades in run D (``runs/release.md``): the
-       core met on every grade-8 seed (130.31, 117.91, 117.19 and 130.57 MHz
-       on seeds 1 to 4, seed 2 committed) and on grade-7 seeds 1, 2 and 4
-       (118.32, 109.93 and 115.93 MHz). Grade-7 seed 3 missed it at 97.40
-       MHz on a path of the subband power's squares, outside ``path_stats``.
+     - ``path_stats`` alone on grade 7 at 163.67 MHz against 133, on the RTL
+       of release 1.2 in a clean clone of 7cc947f (``runs/ooc-units.md``).
+       Unit bench case ``bank_restart``, 794 checks in the CI run
+       (``runs/ci.md``), also in the coverage runs of run G. The whole
+       design on both grades in run G (``runs/release.md``): the core met on
+       every grade-8 seed (128.06, 126.42, 121.64 and 135.87 MHz on seeds 1 to
+       4, seed 2 committed) and on every grade-7 seed (112.44, 111.32, 113.06
+       and 120.57 MHz). Grade-7 seed 3 missed only the eth clock, at 123.26
+       MHz on a path of the packer's port 1 reader, which release 1.2 did not
+       change.
    * - S3
      - A core reset returned ``DC_SLOT`` to its reset value, so every later
        bank summed the wrong slot while the weights and select slots
@@ -735,10 +755,11 @@ RTL it ran on. A row without a covering test says so.
        reads slot 255 and no frame summed.
      - Board cases ``path_stats`` and ``path_stats_160`` (core reset in
        second 24, ``DC_SLOT`` read back after it, the reset second summed on
-       the kept slot and second 25 equal to the model), 2,474 and 2,504
-       checks in run D (``runs/release.md``), and ``path_stats`` with 2,474
-       in the CI run (``runs/ci.md``). Unit bench case ``core_reset``, 801
-       checks in the CI run, also in the coverage runs of run D.
+       the kept slot and second 25 equal to the model), 2,481 and 2,511
+       checks in run G (``runs/release.md``), and ``path_stats`` with 2,481
+       in run G and in the CI run (``runs/ci.md``). Unit bench case
+       ``core_reset``, 801 checks in the CI run, also in the
+       coverage runs of run G.
    * - S4
      - The plan asked every release seed to meet, while release 1.0 already
        missed grade-7 seed 4 on the ring receiver's training logic, which the
@@ -747,21 +768,152 @@ RTL it ran on. A row without a covering test says so.
      - Closure follows the release criterion of the requirements: the
        committed seed and at least one of three others on each grade, all
        four reported.
-     - All eight seeds of run D are reported (``runs/release.md``). Grade 8
+     - All eight seeds of run G are reported (``runs/release.md``). Grade 8
        met every clock on the committed seed 2 and on seeds 1, 3 and 4, and
        grade 7 on the committed seed 2 and on seeds 1 and 4. Grade-7 seed 3
-       missed the core at 97.40 MHz on a path of the subband power's
-       squares. The release criterion step of run D passed (grade 8 on the
+       met the core at 113.06 MHz and missed the eth clock at 123.26 MHz on a
+       path of the packer's port 1 reader, which release 1.2 did not change.
+       The release criterion step of run G passed (grade 8 on the
        committed seed and 3 other seeds, grade 7 on the committed seed and 2
-       other seeds), and the run ended with 47 steps passed and 0 failed.
+       other seeds), and every one of its 56 steps ended with exit code 0.
    * - 47
-     - The fine scale (``fine_scale.rst``) holds e and U in one memory word
-       written by two registers, so each write clears the other field, and a
-       ``GRID_MANTISSA`` write is not held by the grid hold. Its other review
-       faults, a polarization with a smaller largest weight and two board
-       checks that change meaning, are listed there.
+     - The fine scale's mantissa was not held: with the hold of the idle
+       exponents, a ``GRID_MANTISSA`` write to the closing board's idle bank
+       while frames use it was still accepted. Slot 10 at 255 instead of 128
+       sends 5 instead of 3 for a sum of 696 (+5.99 dB), with no flag.
      - medium
-     - Required of the RTL when the change is built: two memories, the hold
-       over ``GRID_MANTISSA``, and the limit stated.
-     - Not covered. The fine scale is modelled and reviewed but not built.
-
+     - The hold refuses every code write, exponent and mantissa, for both
+       polarizations, and the interface lists the outcomes.
+     - Board case ``fine`` (``HELD`` for exponent and mantissa writes while
+       the hold is set), 2,254 checks in run G (``runs/release.md``); unit
+       bench ``test_grid_codes.py``
+       (every field and polarization against the hold), in the CI run;
+       ``model/tests/test_code_registers.py``, in the model tests of the CI
+       run.
+   * - 48
+     - The fine scale kept e and U in one memory word written by two
+       registers. The block RAM has no byte enables, so each write cleared the
+       other field: ``GRID_MANTISSA`` 5 = 205 followed by ``GRID_EXPONENT``
+       5 = 4 stored U = 128, 4.09 dB low, while a read-back copy still showed
+       205.
+     - low
+     - Exponents and mantissas are four memories of their own (X and Y), in
+       the core, read back from the same memories that the requantizer uses.
+     - Board cases ``fine`` and ``fine_160`` (slot 20 written mantissa first,
+       slot 21 exponent first, both fields read back in both banks), 2,254 and
+       2,300 checks in run G (``runs/release.md``); ``test_grid_codes.py``
+       (exponent and mantissa writes
+       never disturb each other), in the CI run.
+   * - 49
+     - With one code for both polarizations of a slot, a polarization whose
+       largest weight is smaller than the other's by more than 1.40 misses the
+       noise requirement: the one-path set with Y 1.45 times smaller measured
+       +0.18 dB on Y at 4 LSB rms with a shared code, +5.62 dB on the grid.
+     - low
+     - A code per slot and polarization (specification, "Partial-sum
+       scale"). The bound of -2.94 dB holds for each polarization alone.
+     - ``model/runs/tone_noise.py`` on cc7a21f in both modes: that set at
+       -3.13 dB, X at 1 with Y at 0.1 at -19.83 dB, the worst row -3.01 dB
+       (``runs/model-tone-noise.md``). Board case ``fine`` (slot 1 with
+       different X and Y codes) and ring case ``fine`` (codes per
+       polarization on every board), 2,254 and 14,022 checks in run G
+       (``runs/release.md``).
+   * - 50
+     - Two board checks changed meaning with the fine scale: ``0x1D00``
+       became ``GRID_MANTISSA`` where ``ctrl_frames`` expected
+       ``BAD_ADDRESS``, and ``GRID_EXPONENT`` = 4 became legal where ``grid``
+       expected ``RANGE``.
+     - low
+     - Both cases follow the new map: ``ctrl_frames`` reads ``1D00`` and
+       ``2000`` against the model, and ``grid`` writes e = 4 to a slot without
+       weights and expects ``OK``.
+     - Board cases ``ctrl_frames`` and ``grid``, 1,506 and 1,497 checks in run
+       G (``runs/release.md``), both also in the CI run.
+   * - F1
+     - Without the latch the codes are read 16 ticks after issue, but the hold
+       released one tick after a number write. Set 5 in bank 0 (slot 10 X at
+       e = 4, U = 205), swap at (S, 0), number 7 at (S, 1), set 7's codes
+       (e = 0, U = 128) into bank 0 from (S, 3): frames of blocks of S - 1
+       requantized at (S, 4) to (S, 15) read set 7's code, and a sum of 1,000
+       at shift 3 gives 125 instead of 13 (+20 dB), unflagged.
+     - high
+     - The physical bank is stored with each block at issue and addresses the
+       code memories. A new number releases the hold at the 17th tick
+       (2 + 2k + 1 with k = 7) after its write.
+     - Board case ``fine_hold`` (code writes 1, 16 and 17 blocks after a new
+       number, ``HELD``, ``HELD``, ``OK``, every old-set block equal to the
+       model, once with the closing board armed and once unarmed), 2,031
+       checks in run G (``runs/release.md``); unit bench ``test_arm_control.py`` (release at the
+       17th tick, cancelled by a hold event), in the CI run;
+       ``model/tests/test_weight_switch.py``, in the model tests of the CI run.
+   * - F2
+     - The hold was judged in ctrl against a synchronized copy, and the write
+       landed about 75 core cycles after the verdict. With the first idle
+       decision at step 11 of tick t, a write accepted at step 5 lands at step
+       80, after the requantizer read slot 3 X at step 25: block t goes out
+       with e = 0 and later blocks with e = 7, unflagged.
+     - low
+     - Code writes are judged against the hold and its rise in the same cycle
+       and written in the core, in ``grid_codes``, on the next edge. A write in
+       the cycle of the first idle decision is refused with ``HELD``.
+     - Board case ``fine_decision`` (20 rounds of writes a core cycle apart
+       across the hold release and the first idle decision, each answer
+       consistent with every packet of the set, both answers seen),
+       4,542 checks in run G (``runs/release.md``); ``test_grid_codes.py`` (a write in the cycle of
+       ``grid_hold_rise`` refused, one a cycle earlier written), in the CI
+       run. No run of a copy with the late write of the plan is recorded
+       in ``runs/``.
+   * - F3
+     - With a code per polarization, a release 1.1 host's ``GRID_EXPONENT``
+       write set one polarization only. At abs(w) = 0.1 (e = 3) every Y
+       beamlet came out 8 times too large and clipped, unflagged.
+     - low
+     - The slot addresses write both polarizations, the per-polarization
+       registers have ranges of their own, and a mantissa reads 128 until
+       written.
+     - Board cases ``grid`` and ``grid_hold`` and ring case ``grid`` on
+       U = 128 with their packets unchanged, 1,497, 1,580 and 9,100 checks in
+       run G (``runs/release.md``); board case ``fine`` (different X and Y
+       codes in slot 1), 2,254 checks in run G.
+   * - F4
+     - Marking every bank at an epoch change made the first late product of
+       second S restart bank(S) after a jump at its last block, so its
+       correlator and beamlet-power words kept 16 of 195,313 blocks, where
+       release 1.1 kept the whole (flagged) second.
+     - low
+     - A bank restarts only at the first seated tick of a block of its
+       parity after the mark, and that block's products overwrite. Older
+       products carry no restart and add as before.
+     - Board cases ``jump_last_block`` (a jump over (21, 59), the words of
+       second 21 equal to the model) and ``core_resets`` (16 core resets that
+       bring second 24 onto the tag of second 20, no alias), 923 and 1,009
+       checks in run G (``runs/release.md``); unit cases ``test_correlator_restart``,
+       ``epoch_wrap`` and ``jump_last_block`` of the path statistics bench, in
+       the CI run; ``model/tests/test_accumulator_restart.py``, in the model
+       tests of the CI run.
+   * - 51
+     - A new number set no hold on a board whose hold was clear. At a
+       closing board that never swapped, with the number written at (S, 1),
+       before its first idle decision, frames of blocks (S, 0) and (S, 1)
+       still carried the old idle number and took the idle bank at (S, 16)
+       and (S, 17), so codes written for the new set from (S, 2) on scaled
+       them unflagged. Found by a model test written from the specification.
+     - medium
+     - A number write that changes the idle number sets the hold itself and
+       releases it at the 17th tick.
+     - ``model/tests/test_weight_switch.py`` (closing board unarmed, number
+       before the first idle decision, ``HELD``, ``HELD``, ``OK``) and
+       ``test_grid_hold.py`` (a clear hold set by a new number), in the model
+       tests of the CI run; board case ``fine_hold`` (a new number on a clear
+       hold holds the codes, ``HELD`` at 16 blocks, ``OK`` at 17), 2,031
+       checks in run G (``runs/release.md``).
+   * - 52
+     - ``CORR_FLAGS`` bits 7:4 took the epoch at the completion tick, which
+       after a jump is the new epoch, while the bank's words and the model
+       carry the epoch of the bank's own second. The board case
+       ``jump_last_block`` read 0x27 where the model gave 0x17.
+     - low
+     - The correlator reports the epoch of the second's last tick, and the
+       interface says so.
+     - Board case ``jump_last_block``, 923 checks in run G
+       (``runs/release.md``).

@@ -237,10 +237,14 @@ module arm_control #(
     reg       started;                      // out of the first reset since configuration
     reg [4:0] release_count;                // ticks to go, 0 with no release running
 
+    // Both number compares run beside the arm state, which chooses between
+    // them last, because the compare behind the choice missed the core
+    // clock on speed 7 on its way to the code write verdict.
     wire number_write = set_weight_number_en && !weights_armed && !swap_weights;
-    wire [7:0] idle_next = number_write ? set_weight_number : idle_weight_set_number;
+    wire frame_new    = frame_weight_set == set_weight_number;
+    wire frame_idle   = frame_weight_set == idle_weight_set_number;
     wire hold_set = swap_weights || (judged && !judged_kind && verdict == STATUS_LATE) ||
-                    (frame_idle_grid && frame_weight_set == idle_next);
+                    (frame_idle_grid && (number_write ? frame_new : frame_idle));
 
     assign grid_hold_rise = hold_set;
 

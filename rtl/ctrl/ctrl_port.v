@@ -886,6 +886,8 @@ module ctrl_port #(
     reg [2:0]  tx_index;                        // payload word at tx_read_address, up to 5
     reg [1:0]  tx_byte;
     reg [10:0] tx_left;
+    reg [5:0]  tx_lead;                         // cycles until the framer takes the first byte
+    reg        tx_flowing;                      // the framer takes a byte this cycle
 
     // A UDP payload jumps from the last header word to data word 0.
     wire [8:0] tx_address_next = !tx_start_raw && tx_index == 3'd4 ? 9'd0 : tx_read_address + 9'd1;
@@ -894,12 +896,18 @@ module ctrl_port #(
     assign tx_payload_valid = tx_state == T_PAYLOAD;
     assign tx_payload_data  = tx_word[31 - 8 * tx_byte -: 8];
 
-    wire tx_take = tx_payload_valid && tx_payload_ready;
+    // The framer's first payload byte comes a fixed 50 cycles after the
+    // start (8 preamble and 42 header bytes), or 8 for a raw frame. The port
+    // counts them itself instead of taking the framer's ready, which came
+    // from across the device into the read address and missed the eth clock
+    // on speed 7.
+    wire tx_take = tx_payload_valid && tx_flowing;
 
     always @(posedge eth_clk) begin
         if (eth_rst) begin
             tx_state       <= T_IDLE;
             tx_start_valid <= 1'b0;
+            tx_flowing     <= 1'b0;
             done_send      <= 1'b0;
         end else begin
             if (done_ready)
@@ -949,13 +957,18 @@ module ctrl_port #(
 
                 T_START:
                     if (tx_start_ready) begin
+                        tx_lead        <= tx_start_raw ? 6'd8 : 6'd50;
                         tx_start_valid <= 1'b0;
                         tx_byte        <= 2'd0;
                         tx_left        <= tx_payload_length;
                         tx_state       <= T_PAYLOAD;
                     end
 
-                default:
+                default: begin
+                    if (tx_lead != 6'd0)
+                        tx_lead <= tx_lead - 6'd1;
+                    if (tx_lead == 6'd1)
+                        tx_flowing <= 1'b1;
                     if (tx_take) begin
                         tx_byte <= tx_byte + 2'd1;
                         tx_left <= tx_left - 11'd1;
@@ -964,13 +977,24 @@ module ctrl_port #(
                             tx_read_address <= tx_address_next;
                         end
                         if (tx_left == 11'd1) begin
-                            done_send <= 1'b1;
-                            tx_state  <= T_IDLE;
+                            done_send  <= 1'b1;
+                            tx_flowing <= 1'b0;
+                            tx_state   <= T_IDLE;
                         end
                     end
+                end
             endcase
         end
     end
+
+`ifndef SYNTHESIS
+    // SIMULATION CHECKS
+    always @(posedge eth_clk)
+        if (!eth_rst && tx_payload_valid && tx_flowing != tx_payload_ready) begin
+            $display("%m: counted payload start differs from the framer's ready at %0t", $time);
+            $stop;
+        end
+`endif
 
 endmodule
 

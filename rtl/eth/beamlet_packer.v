@@ -539,7 +539,7 @@ module beamlet_packer #(
             // the unregistered clock-to-out leaves no room for routing at
             // the Ethernet clock on grade 7. The buffer reads on every
             // cycle, since a word is used only in READ_COUNT or with
-            // fetch_2, two cycles after its address. A read enable from the
+            // fetch_3, three cycles after its address. A read enable from the
             // fetch counter missed the same clock.
             reg  [10:0] read_address;
             wire [15:0] read_held;
@@ -564,6 +564,7 @@ module beamlet_packer #(
             localparam [2:0] READ_COUNT  = 3'd2;
             localparam [2:0] READ_START  = 3'd3;
             localparam [2:0] READ_STREAM = 3'd4;
+            localparam [2:0] READ_LAND   = 3'd5;
 
             reg  [2:0]  read_state;
             reg  [10:0] payload_length;
@@ -571,7 +572,12 @@ module beamlet_packer #(
             reg  [10:0] fetch_address;
             reg  [9:0]  fetch_left;
             reg         fetch_more;             // fetch_left not zero
+            reg         fetch;                  // a word is fetched this cycle
+            reg         loading;                // read_state is READ_COUNT
             reg         fetch_1, fetch_2;       // a word in the buffer output, in read_held
+            reg         fetch_3;                // a word in read_word
+            reg  [15:0] read_word;
+            reg         reset_ended;            // first cycle after eth_rst
             reg  [15:0] queue_0, queue_1, queue_2;
             reg  [1:0]  queue_count;
             reg         queue_filled;           // queue_count not zero
@@ -592,23 +598,47 @@ module beamlet_packer #(
             wire        payload_ready;
             wire        payload_valid = streaming && queue_filled;
             wire        payload_take  = payload_valid && payload_ready;
-            wire        fetching      = read_state == READ_START || read_state == READ_STREAM;
-            wire        fetch         = fetching && fetch_more &&
-                                        {1'b0, queue_count} + {2'd0, fetch_1} + {2'd0, fetch_2} < 3'd3;
             wire        pop           = payload_take && queue_half;
             wire        packet_ready  = read_count != written_seen;
             wire [10:0] read_base     = slot_base(read_count);
-            wire [1:0]  block_count   = read_held[9:8];
+            wire [1:0]  block_count   = read_word[9:8];
             wire [1:0]  queue_free    = queue_count - {1'b0, pop};
 
-            always @(*)
-                read_address = read_state == READ_IDLE ? read_base + 11'd1 : fetch_address;
+            // FETCH DECISION
+            // The placer puts the two block RAMs of a buffer wherever a row
+            // has room, up to the far side of the device, so every signal to
+            // or from them is a flip-flop with no logic after its long route.
+            // The fetch and the address of the next cycle are decided from
+            // the next state and registered, and each word lands in read_word
+            // before it reaches the queue. A reader that leaves READ_STREAM
+            // has fetched every word, so the state's next value is not needed.
+            wire        fetching   = read_state == READ_START || read_state == READ_STREAM;
+            wire        more_next  = loading || (fetch ? fetch_left != 10'd1 : fetch_more);
+            wire [1:0]  queue_next = queue_free + {1'b0, fetch_3};
+            wire        last_byte  = read_state == READ_STREAM && payload_take && bytes_left == 11'd1;
+
+            // Between fetches the address is word 1 of the slot that the
+            // stream leaves behind, so neither the last byte nor the reset is
+            // in its logic. A count that a reset steps is followed a cycle
+            // late, so the reader waits a cycle after each reset.
+            wire [10:0] fetch_next = loading ? read_base : fetch ? fetch_address + 11'd1 : fetch_address;
+
+            always @(posedge eth_clk) begin
+                fetch        <= !eth_rst && (loading || fetching) && more_next &&
+                                {1'b0, queue_next} + {2'd0, fetch} + {2'd0, fetch_1} + {2'd0, fetch_2} < 3'd3;
+                loading      <= !eth_rst && read_state == READ_LAND;
+                read_address <= eth_rst || !((loading || fetching) && more_next) ?
+                                slot_base(streaming ? count_step(read_count) : read_count) + 11'd1 : fetch_next;
+                reset_ended  <= eth_rst;
+                read_word    <= read_held;
+            end
 
             always @(posedge eth_clk) begin
                 if (eth_rst) begin
                     read_state  <= READ_IDLE;
                     fetch_1     <= 1'b0;
                     fetch_2     <= 1'b0;
+                    fetch_3     <= 1'b0;
                     queue_count  <= 2'd0;
                     queue_filled <= 1'b0;
                     queue_half   <= 1'b0;
@@ -616,22 +646,23 @@ module beamlet_packer #(
                 end else begin
                     fetch_1 <= fetch;
                     fetch_2 <= fetch_1;
+                    fetch_3 <= fetch_2;
 
                     case (read_state)
                         READ_IDLE:
-                            if (packet_ready)
+                            if (packet_ready && !reset_ended)
                                 read_state <= READ_WAIT;
 
                         READ_WAIT:
+                            read_state <= READ_LAND;
+
+                        READ_LAND:
                             read_state <= READ_COUNT;
 
                         READ_COUNT: begin
                             read_state     <= READ_START;
                             payload_length <= {block_words(block_count), 1'b0} + 11'd20;
                             bytes_left     <= {block_words(block_count), 1'b0} + 11'd20;
-                            fetch_left     <= block_words(block_count) + 10'd10;
-                            fetch_more     <= 1'b1;
-                            fetch_address  <= read_base;
                         end
 
                         READ_START:
@@ -641,7 +672,7 @@ module beamlet_packer #(
                             end
 
                         READ_STREAM:
-                            if (payload_take && bytes_left == 11'd1) begin
+                            if (last_byte) begin
                                 read_state <= READ_IDLE;
                                 streaming  <= 1'b0;
                             end
@@ -652,8 +683,11 @@ module beamlet_packer #(
 
                     // The registered flag keeps the count's zero test out of
                     // the fetch enable, which missed the eth clock on speed 7.
-                    if (fetch) begin
-                        fetch_address <= fetch_address + 11'd1;
+                    fetch_address <= fetch_next;
+                    if (loading) begin
+                        fetch_left    <= block_words(block_count) + 10'd10;
+                        fetch_more    <= 1'b1;
+                    end else if (fetch) begin
                         fetch_left    <= fetch_left - 10'd1;
                         fetch_more    <= fetch_left != 10'd1;
                     end
@@ -668,30 +702,42 @@ module beamlet_packer #(
                     // the first free place after the pop. Each place chooses
                     // between its pop and hold values last, because pop comes
                     // late through the framer's ready.
-                    queue_0 <= pop ? (fetch_2 && queue_count == 2'd1 ? read_held : queue_1) :
-                                     (fetch_2 && queue_count == 2'd0 ? read_held : queue_0);
-                    queue_1 <= pop ? (fetch_2 && queue_count == 2'd2 ? read_held : queue_2) :
-                                     (fetch_2 && queue_count == 2'd1 ? read_held : queue_1);
-                    queue_2 <= fetch_2 && (pop ? queue_count == 2'd3 || queue_count == 2'd0 : queue_count[1]) ?
-                               read_held : queue_2;
-                    queue_count  <= queue_free + {1'b0, fetch_2};
-                    queue_filled <= queue_free + {1'b0, fetch_2} != 2'd0;
+                    queue_0 <= pop ? (fetch_3 && queue_count == 2'd1 ? read_word : queue_1) :
+                                     (fetch_3 && queue_count == 2'd0 ? read_word : queue_0);
+                    queue_1 <= pop ? (fetch_3 && queue_count == 2'd2 ? read_word : queue_2) :
+                                     (fetch_3 && queue_count == 2'd1 ? read_word : queue_1);
+                    queue_2 <= fetch_3 && (pop ? queue_count == 2'd3 || queue_count == 2'd0 : queue_count[1]) ?
+                               read_word : queue_2;
+                    queue_count  <= queue_next;
+                    queue_filled <= queue_next != 2'd0;
                 end
             end
 
 `ifndef SYNTHESIS
-            always @(posedge eth_clk)
+            // SIMULATION CHECKS
+            // The registered fetch and load against their definitions
+            wire fetch_defined = fetching && fetch_more &&
+                                 {1'b0, queue_count} + {2'd0, fetch_1} + {2'd0, fetch_2} + {2'd0, fetch_3} < 3'd3;
+            wire [10:0] address_defined = read_state == READ_IDLE ? read_base + 11'd1 : fetch_address;
+
+            always @(posedge eth_clk) begin
                 if (!eth_rst && fetching && fetch_more != (fetch_left != 10'd0)) begin
                     $display("%m: fetch flag differs from its count at %0t", $time);
                     $stop;
                 end
+                if (!eth_rst && (fetch != fetch_defined || loading != (read_state == READ_COUNT) ||
+                                 ((read_state == READ_IDLE && !reset_ended || fetch) && read_address != address_defined))) begin
+                    $display("%m: registered fetch, load or address differs from the reader state at %0t", $time);
+                    $stop;
+                end
+            end
 `endif
 
             // A reader in reset steps its count up to the written count one
             // packet a cycle, which drops whatever was left in the buffer.
             always @(posedge eth_clk)
                 if (eth_rst ? read_count != written_seen
-                            : read_state == READ_STREAM && payload_take && bytes_left == 11'd1)
+                            : last_byte)
                     read_count <= count_step(read_count);
 
             eth_tx framer (

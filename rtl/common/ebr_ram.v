@@ -2,11 +2,12 @@
 `default_nettype none
 
 module ebr_ram #(
-    parameter WIDTH = 16,
-    parameter DEPTH = 2048              // up to 16,384 words
+    parameter WIDTH   = 16,
+    parameter DEPTH   = 2048,           // up to 16,384 words
+    parameter ENABLES = 1               // 4 gives each 9-bit lane of one 36-bit tile its own write enable
 ) (
     input  wire                     wr_clk,
-    input  wire                     wr_en,
+    input  wire [ENABLES-1:0]       wr_en,
     input  wire [$clog2(DEPTH)-1:0] wr_address,
     input  wire [WIDTH-1:0]         wr_data,
 
@@ -35,15 +36,19 @@ module ebr_ram #(
     localparam PADDED       = TILES * TILE_WIDTH;
 
     // In the 18 and 36-bit modes the low write address bits are byte
-    // enables, all set.
+    // enables, all set unless each lane has its own write enable.
     localparam [13:0] BYTE_ENABLES = TILE_WIDTH == 36 ? 14'h000F :
                                      TILE_WIDTH == 18 ? 14'h0003 : 14'h0000;
 
-    // A deeper memory would need cascaded tiles, which are not built, so
-    // elaboration stops on a missing module instead.
+    // A deeper memory would need cascaded tiles, and lane enables are built
+    // for a single 36-bit tile only, so elaboration stops on a missing
+    // module instead.
     generate
         if (DEPTH > 16384) begin : g_depth_check
             ebr_ram_depth_above_16384 unsupported ();
+        end
+        if (ENABLES != 1 && !(ENABLES == 4 && TILE_WIDTH == 36 && TILES == 1)) begin : g_enable_check
+            ebr_ram_lane_enables_need_one_36_bit_tile unsupported ();
         end
     endgenerate
 
@@ -61,7 +66,20 @@ module ebr_ram #(
         end
     endgenerate
 
-    wire [13:0] wr_pins = (wr_word << (14 - TILE_BITS)) | BYTE_ENABLES;
+    wire [13:0] lane_enables;
+    wire        wr_any;
+
+    generate
+        if (ENABLES == 4) begin : g_lane_enables
+            assign lane_enables = {10'd0, wr_en};
+        end else begin : g_word_enable
+            assign lane_enables = BYTE_ENABLES;
+        end
+    endgenerate
+
+    assign wr_any = |wr_en;
+
+    wire [13:0] wr_pins = (wr_word << (14 - TILE_BITS)) | lane_enables;
     wire [13:0] rd_pins = rd_word << (14 - TILE_BITS);
 
     // DATA
@@ -125,7 +143,7 @@ module ebr_ram #(
                 .GSR                 ("DISABLED")
             ) block (
                 .CLKA  (wr_clk),
-                .CEA   (wr_en),
+                .CEA   (wr_any),
                 .WEA   (1'b1),
                 .OCEA  (1'b1),
                 .RSTA  (1'b0),

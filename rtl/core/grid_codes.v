@@ -3,7 +3,7 @@
 
 module grid_codes (
     input  wire       clk,
-    input  wire       rst,                  // the memories keep their contents
+    input  wire       rst,                  // the memory keeps its contents
 
     input  wire       active_bank,
     input  wire       weights_armed,
@@ -59,7 +59,7 @@ module grid_codes (
     // WRITE PORT
     // An accepted write is registered and lands on the edge after its
     // verdict cycle, the edge on which core_regs launches the answer, and a
-    // core reset in that cycle stops both. The memories hold U - 128, so the
+    // core reset in that cycle stops both. The memory holds U - 128, so the
     // configuration zeros read as e = 0 and U = 128.
     reg       write_exponent;
     reg       write_mantissa;
@@ -115,65 +115,37 @@ module grid_codes (
     wire [8:0] read_address = requant_rd_en ? {requant_rd_bank, requant_rd_slot} : {host_bank, read_slot};
     wire       port_pol     = requant_rd_en ? requant_rd_pol : read_pol;
 
-    // MEMORIES
-    wire [3:0] exponent_x, exponent_y;
-    wire [6:0] mantissa_x, mantissa_y;
+    // MEMORY
+    // One 36-bit tile holds both fields of both polarizations, each in a
+    // 9-bit lane with its own write enable, so a write of one field leaves
+    // the other three as they were.
+    wire [3:0]  lanes = {write_mantissa && write_y, write_exponent && write_y,
+                         write_mantissa && write_x, write_exponent && write_x};
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    // The pad bits of each lane are read back and dropped.
+    wire [35:0] code_word;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     ebr_ram #(
-        .WIDTH (4),
-        .DEPTH (512)
-    ) exponent_x_memory (
+        .WIDTH   (36),
+        .DEPTH   (512),
+        .ENABLES (4)
+    ) code_memory (
         .wr_clk     (clk),
-        .wr_en      (write_enable && write_exponent && write_x),
+        .wr_en      (lanes & {4{write_enable}}),
         .wr_address (write_address),
-        .wr_data    (write_data[3:0]),
+        .wr_data    ({2'd0, write_data, 5'd0, write_data[3:0], 2'd0, write_data, 5'd0, write_data[3:0]}),
         .rd_clk     (clk),
         .rd_en      (1'b1),
         .rd_address (read_address),
-        .rd_data    (exponent_x)
+        .rd_data    (code_word)
     );
 
-    ebr_ram #(
-        .WIDTH (4),
-        .DEPTH (512)
-    ) exponent_y_memory (
-        .wr_clk     (clk),
-        .wr_en      (write_enable && write_exponent && write_y),
-        .wr_address (write_address),
-        .wr_data    (write_data[3:0]),
-        .rd_clk     (clk),
-        .rd_en      (1'b1),
-        .rd_address (read_address),
-        .rd_data    (exponent_y)
-    );
-
-    ebr_ram #(
-        .WIDTH (7),
-        .DEPTH (512)
-    ) mantissa_x_memory (
-        .wr_clk     (clk),
-        .wr_en      (write_enable && write_mantissa && write_x),
-        .wr_address (write_address),
-        .wr_data    (write_data),
-        .rd_clk     (clk),
-        .rd_en      (1'b1),
-        .rd_address (read_address),
-        .rd_data    (mantissa_x)
-    );
-
-    ebr_ram #(
-        .WIDTH (7),
-        .DEPTH (512)
-    ) mantissa_y_memory (
-        .wr_clk     (clk),
-        .wr_en      (write_enable && write_mantissa && write_y),
-        .wr_address (write_address),
-        .wr_data    (write_data),
-        .rd_clk     (clk),
-        .rd_en      (1'b1),
-        .rd_address (read_address),
-        .rd_data    (mantissa_y)
-    );
+    wire [3:0] exponent_x = code_word[3:0];
+    wire [6:0] mantissa_x = code_word[15:9];
+    wire [3:0] exponent_y = code_word[21:18];
+    wire [6:0] mantissa_y = code_word[33:27];
 
     // READ PIPELINE
     reg pol_1, pol_2;

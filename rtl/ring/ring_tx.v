@@ -52,13 +52,13 @@ module ring_tx (
     assign tx_ready = running_core;
 
     // TRANSMIT BUFFERS
-    // Even and odd sums and group words sit in separate memories, so each
-    // read gives two of them and the reader keeps ahead of the line, which
-    // takes 1.5 words a core cycle.
+    // Each read gives two sums or two group words, so the reader keeps
+    // ahead of the line, which takes 1.5 words a core cycle. An even and an
+    // odd sum share one word and are written apart through its byte
+    // enables, which yosys pads to whole 9-bit lanes. The 80 bits then take
+    // three block RAMs, where separate 40-bit memories would take four.
     (* no_rw_check *)
-    reg [39:0] sums_even [0:511];
-    (* no_rw_check *)
-    reg [39:0] sums_odd [0:511];
+    reg [79:0] sums [0:511];                    // {odd, even}
     (* no_rw_check *)
     reg [31:0] group_even [0:511];
     (* no_rw_check *)
@@ -69,9 +69,9 @@ module ring_tx (
 
     always @(posedge clk) begin
         if (tx_sums_we && !tx_sums_addr[0])
-            sums_even[sums_write_index] <= tx_sums_data;
+            sums[sums_write_index][39:0] <= tx_sums_data;
         if (tx_sums_we && tx_sums_addr[0])
-            sums_odd[sums_write_index] <= tx_sums_data;
+            sums[sums_write_index][79:40] <= tx_sums_data;
         if (tx_group_we && !tx_group_addr[0])
             group_even[group_write_index] <= tx_group_data;
         if (tx_group_we && tx_group_addr[0])
@@ -138,8 +138,7 @@ module ring_tx (
 
     always @(posedge clk) begin
         if (advance) begin
-            even_1       <= sums_even[{slot, sums_index}];
-            odd_1        <= sums_odd[{slot, sums_index}];
+            {odd_1, even_1} <= sums[{slot, sums_index}];
             group_even_1 <= group_even[{slot, group_read}];
             group_odd_1  <= group_odd[{slot, group_read}];
             even_2       <= even_1;

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Out-of-context timing of the core units that release 1.2 changed: flow/ooc_units.sh SPEED OUTDIR
+# Out-of-context timing of the units that releases 1.2 and 1.3 changed: flow/ooc_units.sh SPEED OUTDIR
 # Exits 1 when any unit misses a clock or gives no frequency report.
 set -eu
 
@@ -25,7 +25,7 @@ run() {
     tail -n "$count" "$out/$name/fmax.txt" 2>/dev/null | sed "s/^/$name ($status): /"
 }
 
-units="requant_packer packer_codes ring_composer register_bus codes subband_power path_stats statistics
+units="requant_packer packer_codes ring_composer register_bus control_port codes subband_power path_stats statistics
 corr_cell fanout beamlet_power timebase"
 for name in $units; do
     rm -f "$out/$name.status"
@@ -35,6 +35,7 @@ run requant_packer beamlet_packer "clk=133,eth_clk=167" $rtl &
 run packer_codes packer_codes "clk=133,eth_clk=167" flow/ooc_tops/packer_codes.v $rtl &
 run ring_composer ring_composer "clk=133" $rtl &
 run register_bus regs_ports "ctrl_clk=33,core_clk=133,eth_clk=167" flow/ooc_tops/regs_ports.v $rtl $cells &
+run control_port ctrl_port "clk=33,rx_clk=167,eth_clk=167" $rtl $cells &
 run codes codes_ports "clk=133" flow/ooc_tops/codes_ports.v $rtl &
 run subband_power subband_power "clk=133" $rtl $cells &
 run path_stats path_stats "clk=133" $rtl &

@@ -1483,8 +1483,8 @@ def dry_run_flash_image(run, root, problems):
 
 
 def dry_run_ooc_units(run, root, problems):
-    units = ("requant_packer", "packer_codes", "ring_composer", "register_bus", "codes", "subband_power",
-             "path_stats", "statistics", "corr_cell", "fanout", "beamlet_power", "timebase")
+    units = ("requant_packer", "packer_codes", "ring_composer", "register_bus", "control_port", "codes",
+             "subband_power", "path_stats", "statistics", "corr_cell", "fanout", "beamlet_power", "timebase")
     report = "Info: Max frequency for clock 'clk': 150.00 MHz (PASS at 133.00 MHz)\n"
     label = "ooc_units.sh 7"
     result = run("flow/ooc_units.sh", ["7", "units"], log=report)

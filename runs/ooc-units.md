@@ -677,3 +677,27 @@ CCU2C (1,767, 2,030 and 248 before), and 2 MULT18X18D.
 
 Not run: speed 8, other seeds, and these units inside the whole design, which the release
 runs place and route.
+
+## Release 1.3
+
+`flow/ooc_units.sh 7` on the RTL of cb47111 (the eth and core path fixes and the block RAM
+changes, `runs/eth-timing.md`), in a worktree of 4e3d684, passed with every unit at a third
+above its clock. The packer before is the RTL of 4e3d684, which release 1.2 shipped:
+
+| Unit | Clock | Target | Speed 7, 4e3d684 | Speed 7, cb47111 |
+|---|---|---|---|---|
+| beamlet_packer | eth | 167 | 209.51 | 202.39 |
+| beamlet_packer | core | 133 | 157.46 | 158.45 |
+| packer_codes | eth / core | 167 / 133 | | 195.47 / 163.56 |
+| ctrl_port | eth / eth_rx / ctrl | 167 / 167 / 33 | | 217.44 / 189.75 / 64.92 |
+| codes_ports (arm_control, grid_codes) | core | 133 | 159.95 | 162.34 |
+| register_bus | eth / ctrl / core | 167 / 33 / 133 | | 285.47 / 89.88 / 153.05 |
+| ring_composer, subband_power, path_stats, statistics, corr_cell, fanout, beamlet_power, timebase | core | 133 | | 151.75, 155.35, 163.67, 159.54, 158.48, 185.53, 155.47, 143.80 |
+
+The packer alone met its eth target before and after, by far more than the whole device
+left it, so the fix was judged on the eight whole-design seeds. With the shared code memory
+alone, before the hold compares were split, codes_ports gave 144.78 MHz, limited in
+arm_control. ring_tx out of context needs its
+ODDRX2F outputs replaced by fabric flops; with that copy it gave 151.15 MHz core and 251.70
+MHz SCLK on 4e3d684 and 162.34 and 247.46 with its new sum memory. That copy is not in
+`flow/ooc_units.sh`.

@@ -187,7 +187,7 @@ COVERAGE_TOP_CASES = readout port_resets link_resets end stale_entry mid_second_
   ctrl_frames ctrl_arms ctrl_limits ctrl_reset_in_flight session_reboot \
   readout_160 port_resets_160 link_resets_160 end_160 base_160 train_in_return \
   path_stats path_stats_160 ring_skew ctrl_reset_flood ctrl_fifo_full grid_hold \
-  fine fine_160 fine_power fine_hold fine_decision jump_last_block core_resets
+  fine fine_160 fine_power fine_hold fine_decision jump_last_block core_resets flash_update flash_interrupted
 COVERAGE_RING_CASES = ring_loss base mode160 quick grid fine
 
 coverage:

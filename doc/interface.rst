@@ -684,11 +684,26 @@ the write-enable latch, and polls the flash status until the write is done.
      - ``reboot_n`` falls 1 ms later and stays low for 1 ms
 
 Bits 1 and 2 are cleared by the next accepted command. A ctrl reset releases
-chip select at once and clears ``FLASH_ADDRESS``. The flash finishes a cut
-erase on its own, and a program cut at a byte boundary leaves the page partly
-programmed, so the host erases and writes it again. After the reset the
-controller reads the flash status until the flash is idle and shows bit 0
-set meanwhile, so a command is never sent to a flash that is still busy.
+chip select at once and clears ``FLASH_ADDRESS``, and the page buffer keeps
+its contents. After the reset the controller reads the flash status until the
+flash is idle and shows bit 0 set meanwhile, so a command is never sent to a
+flash that is still busy. What the flash does with the cut command depends on
+where chip select rises:
+
+- An erase that the flash has begun runs on while the controller's status
+  poll is cut. The flash finishes it, and the sector reads back erased once
+  bit 0 clears. An erase command cut before its fourth byte has ended is
+  ignored.
+- A program cut between two data bytes programs the bytes received, so the
+  page reads back with its first bytes written and the rest as they were.
+- A program cut inside a byte, or before its first data byte, is ignored by
+  the flash, and the page reads back as it was.
+
+An update cut in a program therefore reads back with the pages programmed
+before the cut as written, the cut page erased or holding a first part of
+its bytes, and the later pages erased. The host cannot tell the two cases of
+the cut page apart from the status, so it erases the sector and writes every
+page again.
 
 The flash image is made by ``make flash-image`` from the packed bitstream with
 ``ecpmulti``, and ``flow/check_flash_image.py`` checks its layout. ``ecpmulti``

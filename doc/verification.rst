@@ -594,10 +594,222 @@ so a burst can check that its frames met them.
        word waits and is dropped too, and the read and the first write are
        answered.
 
-The bench leaves the flash pins undriven, so the flash controller polls a
-flash that never reports idle, and every flash register access through the
-control port meets a busy flash. The flash commands themselves are covered by
-the flash controller testbench in ``tb/unit``.
+Configuration flash
+-------------------
+
+The board bench connects the SPI flash model (``tb/sim_models/spi_flash.v``)
+to the flash pins of ``bf_top``, with its clock taken from the pin net of the
+USRMCLK model, as the flash controller bench does. The specification names no
+part, so we assume the program and erase times of a 128 Mbit SPI NOR flash
+and divide them by ``FLASH_TIME_SCALE``, a parameter of ``tb_board.v`` that
+``run_board.py`` sets to 1,000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Part (assumed)
+     - Model
+   * - Page program
+     - 0.7 ms
+     - 0.7 us
+   * - 64 KiB sector erase
+     - 150 ms
+     - 150 us
+
+The controller's status polling is left as it is, so an erase takes about 50
+polls. Every case gives the bench the bytes that the model holds before the
+run, the number of reboot pulses it allows and the number of commands that
+the model must refuse. A case fails when the model's error count differs, and
+when ``reboot_n`` falls in a case that allows no pulse. In a case that allows
+one, ``reboot_n`` must fall 25,000 ctrl cycles after the cycle in which the
+controller takes the ``REBOOT`` write and stay low for 25,000 cycles, each
+within one cycle (1 ms at 25 MHz). The bench logs every chip-select edge with
+the command as the model took it, every program and erase that reached the
+array, the controller's register accesses, the ctrl reset and ``reboot_n``,
+and ``run_board.py`` checks from that log which sectors and pages were
+changed and that no program or erase was sent into ``400000`` to ``7FFFFF``
+or ``FF0000`` to ``FFFFFF``.
+
+The host model has no polling loop. It reads ``FLASH_STATUS`` once, 5% and
+5 us after the time that the command takes, and expects it idle. The SPI runs
+at a quarter of the ctrl clock, 35 ctrl cycles a byte, so a page read takes
+364 us.
+
+``ctrl_frames`` keeps its accesses to a busy flash. A sector erase at
+``800000``, in the unused range, is started ahead of them, so the accesses
+(about 20 us) lie inside the erase. ``FLASH_STATUS`` then reads 2, the refused
+bit alone, and the log must show that one erase, at ``800000``. We chose the
+erase over a bench control of the model's write-in-progress bit, so that the
+busy state is the one a host meets.
+
+``tests/cases/flash_update.json`` holds the first two pages of an earlier
+update image at ``000000`` and of the golden image at ``400000``, each 256
+erased bytes and a bitstream header as ``ecpmulti`` places them, and a new
+update image of 928 bytes. The earlier image is taken to end at ``01A3BF``,
+so its sectors 0 and 1 are erased. The rest of the array holds the model's
+pattern, in which few bytes are FF. Both cases run at position 3 from
+``board_k3_links.json``, with both filterbank links and the ring input
+carrying traffic throughout. Every ring frame is compared, the banks of
+second 20 and of the first second after the flash steps are read out, and
+the final reads follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Requests
+   * - ``flash_update``
+     - identification, the header page of both images (the golden one from
+       ``4000F8``, across the page end), sectors 0 and 1 erased, with a read
+       command, a ``REBOOT`` and a page buffer read refused with ``BUSY``
+       during the first erase, pages 1 to 3 programmed (page 3 holds 160
+       bytes, page 0 is the erased pad), pages 0 to 3 read back, erase and
+       program at ``400000``, ``7FFF00`` and ``FFFF00`` refused with
+       ``RANGE`` and status 2, the golden header read again, ``REBOOT`` with
+       a wrong value refused with ``RANGE``, the right value accepted, and a
+       read command after it refused with ``BUSY``. The bench checks the
+       reboot pulse, that the response left before ``reboot_n`` fell, and
+       that no chip select fell after the reboot was taken.
+   * - ``flash_interrupted``
+     - both sectors erased and page 1 programmed, then a ctrl reset inside a
+       data byte of the program of page 2, near its middle. After the reset
+       ``FLASH_ADDRESS`` reads 0, ``FLASH_STATUS`` 0 and the page buffer
+       still holds page 2, and pages 1 and 2 read back as written and as
+       erased. The second attempt erases sector 0 and a ctrl reset cuts a
+       status poll 25 us into the erase. A read command is then refused with
+       ``BUSY``, ``FLASH_STATUS`` reads 3 and later 2, and page 1 reads back
+       erased. Pages 1 to 3 are programmed again and pages 0 to 3 read back
+       equal. The log must show the cut program with its bytes and bits, the
+       model's one refusal at it, and the erase ending after the reset.
+
+In both resets of ``flash_interrupted`` the host's sync goes 41.02 us after
+the response to the reset write, the earliest gap that ``ctrl_reset_in_flight``
+saw taken at the first try, and the case fails unless both syncs are taken at
+the first try. The flash accesses follow the sync, which is as early as a
+request can reach the controller after a ctrl reset, because every read and
+write gets ``BAD_SESSION`` until a sync. The cut is placed by a host wait of
+165.7 us from the response to the program command, which was measured, and
+the case fails if the reset moves onto a byte boundary. With a wait 0.7 us
+shorter the reset fell between two bytes, after the 113th data byte, and the
+page read back with those bytes written, as the interface gives it. The flash
+controller bench also cuts a program, and accepts either outcome.
+
+Eth resets at the closing board
+-------------------------------
+
+The board case ``eth_resets`` (``tb/top/eth_cases.py``) runs position 7 from
+``board_k7.json`` with both beamlet ports sending, and resets the eth domain
+ten times through ``DOMAIN_RESET`` bit 5 while packets flow. Each reset is set
+by a write whose response is lost, because the control port transmits in the
+eth domain, and cleared by a write that must be answered without a repeat. A
+``SCRATCH`` write follows the clearing write on the line without a gap and is
+read back. The clearing response is the first transfer into the eth domain
+after the reset. The port holds it until the nine eth copies of the address
+registers are current, so it comes about 1.4 us later than an ordinary
+response, and the host does not time it further.
+
+The runner places every reset against a timing model of the packets, taken
+from the tick that sends a packet's last block:
+
+- a packet claims its buffer slot 0.23 us after the tick of its first block,
+  and is published 4.2 us after the tick of its last block;
+- on an idle line its frame starts 4.29 us after that tick (measured in the
+  case ``end``) and lasts 9.81 us for three blocks, so a one-block packet
+  waits behind the packet before it;
+- the reset starts 1.42 us after the start of the setting request and lasts
+  the setting frame and the hold, at least 1.24 us, because the clearing
+  write waits for the port to finish the setting write (both measured in this
+  case).
+
+A schedule with a claim, publish or release within 0.4 us of the reset, or a
+line edge within 0.15 us of its start, is refused. Every packet that a reset
+reaches is optional and is compared with the model if it arrives whole, and a
+frame with bad framing is accepted only if it starts in the window from
+10.2 us before the reset to 0.4 us after its end. Every other packet is
+required.
+After the run the runner reads the packet logs and checks that each cut packet
+shows as one frame with bad framing in its window, that each dropped packet
+never shows, and that the first packet after each reset arrives whole and
+equal to the model on both ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Start after the tick of the last block
+     - Length
+     - What it reaches on each port
+   * - ``idle_line``
+     - -0.6 us
+     - 2.02 us
+     - line idle, the packet dropped between its second and third block
+   * - ``last_block``
+     - 2.0 us
+     - 2.02 us
+     - the packet dropped while its last block is written
+   * - ``at_publish``
+     - 3.4 us
+     - 1.24 us
+     - the same, released about 0.4 us after the packet would have been
+       published
+   * - ``header``
+     - 4.5 us
+     - 1.62 us
+     - the packet cut after 22 bytes, in its headers, and the next one
+       refused its slot
+   * - ``one_block``
+     - 10.5 us
+     - 2.02 us
+     - the one-block packet of (20, 60) cut, the next one dropped
+   * - ``early_payload``
+     - 5.8 us
+     - 1.24 us
+     - the packet cut at payload byte 45, the next one dropped after its
+       claim
+   * - ``middle``
+     - 9.2 us
+     - 2.02 us
+     - cut at payload byte 561, the next one dropped
+   * - ``line_end``
+     - 13.65 us
+     - 2.02 us
+     - cut 59 bytes before its end, the next one dropped
+   * - ``long``
+     - 9.0 us
+     - 32.72 us
+     - cut, and the next three dropped
+   * - ``queued``
+     - 10.0 us
+     - 1.62 us
+     - (22, 57) cut while the one-block packet of (22, 60) waits for the
+       line, then (23, 0) refused its slot
+
+``PACKET_DROPS`` is read after each reset and must hold every packet never
+sent on either port since power-on. A packet cut on the line has been sent in
+part and is not counted. The expected figure is exact for each reset, because
+the schedule keeps every edge outside the margins. A looser bound follows from
+the timing alone. A reset through ``DOMAIN_RESET`` lasts at least 1.24 us,
+longer than the 1.15 us between a publish and the next claim, so while
+packets flow it drops at least one packet a port. It drops at most the
+packets with a block formed during the reset and one packet a port that waits
+for the line.
+
+The case is a listed miss. In a run before the release it passed 1,878 checks
+and failed one. Every cut, drop and resume was as predicted, with no retry and
+no simulation check stopping the run. The failing check is the
+``PACKET_DROPS`` read after ``queued``, which gives 24 where the interface
+gives 26. The packer counts a drop only when a
+packet would have been published, so the one-block packet that was already
+published and was stepped over by the reader in reset is dropped without a
+count. The case stays in as a listed miss.
+
+The case does not reach the reader states between a publish and the frame
+start (``READ_WAIT``, ``READ_LAND``, ``READ_COUNT`` and ``READ_START``, about
+four eth cycles), the FCS bytes of a frame, an eth reset from a loss of PLL1
+lock, or 160 MHz mode. It depends on the measured offsets above, so a change
+of latency in the control port or the packer makes the runner refuse the
+schedule or the case fail.
 
 Ring cases
 ----------
@@ -692,12 +904,13 @@ with its own log in ``build/suite``:
   ``port_resets``, ``readout``, ``link_resets``, ``stale_entry``,
   ``mid_second_release``, ``ctrl_frames``, ``ctrl_arms``, ``train_in_return``,
   ``jump_forward``, ``ctrl_reset_in_flight``, ``session_reboot``,
-  ``path_stats``, ``fine`` and, in 160 MHz mode, ``end_160``, the shortest
-  case that carries ring frames and beamlet packets. The other cases,
-  ``jump_back``, ``ctrl_limits``, ``ring_skew``, ``ring_skew_160``,
-  ``ctrl_reset_flood``, ``ctrl_fifo_full``, ``path_stats_160``, ``fine_160``,
-  ``fine_power``, ``fine_hold``, ``fine_decision``, ``jump_last_block`` and
-  ``core_resets``, run with ``make top-test`` and in the release;
+  ``path_stats``, ``fine``, ``flash_interrupted`` and, in 160 MHz mode,
+  ``end_160``, the shortest case that carries ring frames and beamlet packets.
+  The other cases, ``jump_back``, ``ctrl_limits``, ``ring_skew``,
+  ``ring_skew_160``, ``ctrl_reset_flood``, ``ctrl_fifo_full``,
+  ``path_stats_160``, ``fine_160``, ``fine_power``, ``fine_hold``,
+  ``fine_decision``, ``jump_last_block``, ``core_resets``, ``flash_update`` and
+  ``eth_resets`` (a listed miss), run with ``make top-test`` and in the release;
 - the ``quick`` case of the ring testbench;
 - the four-state run of the top after reset (``tb/top/run_xprop.py``) and the
   smoke test of the synthesized netlist (``tb/top/run_netlist.py``), which

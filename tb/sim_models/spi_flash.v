@@ -7,7 +7,8 @@ module spi_flash #(
     parameter ERASE_TIME     = 100000,          // ns busy after a sector erase
     parameter OUTPUT_DELAY   = 8,               // ns from falling SCK to valid MISO
     parameter SLOTS          = 24,              // sectors that can be changed in one run
-    parameter [23:0] IDENTIFICATION = 24'h5A6018
+    parameter [23:0] IDENTIFICATION = 24'h5A6018,
+    parameter CONTENT        = ""               // file of preset bytes, none if empty
 ) (
     input  wire sck,
     input  wire cs_n,
@@ -44,19 +45,6 @@ module spi_flash #(
     reg         wip;
     integer     byte_count;                     // whole bytes of the current transaction
 
-    initial begin
-        errors        = 0;
-        transactions  = 0;
-        page_programs = 0;
-        sector_erases = 0;
-        last_program  = 24'd0;
-        last_erase    = 24'd0;
-        locked        = 1'b0;
-        wel           = 1'b0;
-        wip           = 1'b0;
-        byte_count    = 0;
-    end
-
     task refuse(input [8*48-1:0] reason);
         begin
             errors = errors + 1;
@@ -70,12 +58,49 @@ module spi_flash #(
     // are FF, so an erase or a program of a sector always shows.
     reg [7:0]   store [0:SLOTS*65536-1];
     integer     slot_of [0:255];
-    integer     slots_used = 0;
+    integer     slots_used;
     integer     sector;
 
-    initial
+    initial begin : preset
+        integer    handle, found, count, offset;
+        reg [23:0] start;
+        reg [7:0]  value;
+        errors        = 0;
+        transactions  = 0;
+        page_programs = 0;
+        sector_erases = 0;
+        last_program  = 24'd0;
+        last_erase    = 24'd0;
+        locked        = 1'b0;
+        wel           = 1'b0;
+        wip           = 1'b0;
+        byte_count    = 0;
+        slots_used    = 0;
         for (sector = 0; sector < 256; sector = sector + 1)
             slot_of[sector] = -1;
+
+        // PRESET CONTENT
+        // Each record of CONTENT is a start address and a byte count in hex,
+        // then the bytes. A file that cannot be opened counts as an error.
+        if (CONTENT != "") begin
+            handle = $fopen(CONTENT, "r");
+            if (handle == 0) begin
+                refuse("content file missing");
+            end else begin
+                found = $fscanf(handle, " %h %h", start, count);
+                while (found == 2) begin
+                    for (offset = 0; offset < count; offset = offset + 1) begin
+                        found = $fscanf(handle, " %h", value);
+                        if (found != 1)
+                            refuse("content file ends inside a record");
+                        write_byte(start + offset[23:0], value);
+                    end
+                    found = $fscanf(handle, " %h %h", start, count);
+                end
+                $fclose(handle);
+            end
+        end
+    end
 
     function [7:0] initial_byte(input [23:0] address);
         initial_byte = address[7:0] ^ address[15:8] ^ {address[19:16], address[23:20]} ^ 8'h3C;

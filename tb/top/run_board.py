@@ -97,6 +97,13 @@ REQUEST_PS = 3_000_000              # one short request and its response
 LOST_RETRY_PS = 45_000_000          # time-out and repeat of a request whose response may be lost
 RAW_WAIT_PS = 10_000_000            # the host waits this long to see that nothing comes back
 
+# CONFIGURATION FLASH
+# The flash model of the bench takes the part's page program and sector erase
+# times over FLASH_TIME_SCALE. The part's times are assumed figures.
+FLASH_PROGRAM_NS = 700_000
+FLASH_ERASE_NS = 150_000_000
+FLASH_TIME_SCALE = 1000
+
 # RAW FRAMES
 SESSION_NONE, SESSION_CURRENT, SESSION_FLIPPED, SESSION_PREVIOUS = 0, 1, 2, 3
 RAW_IP_SUM, RAW_UDP_SUM, RAW_BAD_IP_SUM, RAW_BAD_UDP_SUM, RAW_NO_FCS, RAW_BAD_FCS, RAW_RX_ERROR = 1, 2, 4, 8, 16, 32, 64
@@ -196,6 +203,9 @@ class Bench:
         self.model_expect = {}          # model write to the status that the specification gives it
         self.model_answer = {}          # model write to the status the board gave, where the model cannot time it
         self.model_checks = []          # checks of the expected model run, each taking it and the read values
+        self.flash_content = []         # (address, bytes) preset in the flash model
+        self.flash_reboots = 0          # reboot_n pulses the bench allows
+        self.flash_errors = 0           # commands that the flash model must refuse
 
     # TIMES
     def n(self, second, block=0):
@@ -475,6 +485,7 @@ class Bench:
         self._write_packets(workdir, expected)
         self._write_host(workdir, expected, values)
         self._write_bench(workdir)
+        self._write_flash(workdir)
         with open(workdir / "notes.txt", "w") as handle:
             handle.write("\n".join(self.notes) + "\n")
         return workdir
@@ -688,6 +699,14 @@ class Bench:
                 busy += REQUEST_PS + int(fields[2]) + int(fields[3]) + 8_000 * len(fields)
         return busy
 
+    def _write_flash(self, workdir):
+        (workdir / "flash.txt").write_text(f"F {self.flash_reboots} {self.flash_errors}\n")
+        lines = []
+        for address, data in self.flash_content:
+            lines.append(f"{address:06x} {len(data):x}")
+            lines.extend(" ".join(f"{b:02x}" for b in data[start:start + 32]) for start in range(0, len(data), 32))
+        (workdir / "flash_content.txt").write_text("".join(line + "\n" for line in lines))
+
     def _write_bench(self, workdir):
         pair = sum(self.short)
         edges = []
@@ -742,7 +761,8 @@ def _build_locked(seconds, simulator):
     else:
         binary = out / "sim.vvp"
         run_command = ["vvp", "-n", str(binary)]
-    parameters = {"SECOND_BLOCKS_EVEN": even, "SECOND_BLOCKS_ODD": odd}
+    parameters = {"SECOND_BLOCKS_EVEN": even, "SECOND_BLOCKS_ODD": odd, "FLASH_PROGRAM_NS": FLASH_PROGRAM_NS,
+                  "FLASH_ERASE_NS": FLASH_ERASE_NS, "FLASH_TIME_SCALE": FLASH_TIME_SCALE}
     if COVERAGE and simulator != "verilator":
         raise RuntimeError("TB_COVERAGE needs the verilator build, because Icarus keeps no line coverage")
     if simulator == "verilator":
@@ -1666,16 +1686,19 @@ def scenario_ctrl_frames():
     bench.write(SELECT_SLOTS, [0xC0000000], status=RANGE, done=0)
     bench.read(SELECT_SLOTS, words=[0x03020100])
 
-    # The flash pins are not driven in this bench, so the controller polls a
-    # flash that never reports idle and every command meets a busy flash.
+    # An erase in the unused range keeps the flash busy through the group,
+    # and the erase keeps its address when FLASH_ADDRESS is written.
     bench.group("flash_busy")
+    flash_command(bench, ERASE_SECTOR, BUSY_SECTOR)
     bench.write(FLASH_ADDRESS, [0xFF123456])
     bench.read(FLASH_ADDRESS, words=[0x123456])
     bench.write(FLASH_COMMAND, [1], status=BUSY, done=0)
     bench.read(FLASH_STATUS, words=[3], mask=0x3)
     bench.read(FLASH_PAGE, words=[0], status=BUSY)
     bench.write(FLASH_PAGE + 5, [0x12345678], status=BUSY, done=0)
+    flash_idle(bench, FLASH_ERASE_PS, 2)
     bench.read(SCRATCH, words=[0x600D0008])
+    bench.after_run.append(lambda workdir: flash_array_check(workdir, [BUSY_SECTOR], []))
 
     # The response to a write of the identity comes from the new identity,
     # and the host addresses the board by it from then on.
@@ -1711,7 +1734,7 @@ def scenario_ctrl_frames():
     bench.read(DEST_MAC_HI, 6, words=[0x0002, 0x0000BE03, 0x0A000003, 0x1389, 5002, 0])
     bench.write(DEST_MAC_HI, [0xFFFF, 0xFFFFFFFF, 0xFFFFFFFF, 4661, 4662])
 
-    final_reads(bench, n(23, 10))
+    final_reads(bench, n(23, 50))
     return bench
 
 
@@ -2933,6 +2956,406 @@ def scenario_core_resets():
     return bench
 
 
+# CONFIGURATION FLASH CASES
+READ_PAGE, PROGRAM_PAGE, ERASE_SECTOR, READ_IDENTIFICATION = 1, 2, 3, 4
+REBOOT_MAGIC = 0x52454254
+FLASH_IDENTIFICATION = 0x5A6018         # the flash model's
+CTRL_CYCLE_PS = 40_000
+PAGE = 256
+SECTOR = 0x10000
+BUSY_SECTOR = 0x800000                  # unused range
+PROTECTED = ((0x400000, 0x7FFFFF), (0xFF0000, 0xFFFFFF))
+REBOOT_PULSE_PS = 2_000_000_000         # 1 ms delay and 1 ms low
+
+
+def spi_ps(count):
+    """One transaction of count bytes: 35 ctrl cycles a byte and 6 around them."""
+    return (35 * count + 6) * CTRL_CYCLE_PS
+
+
+POLL_PS = spi_ps(2)
+FLASH_ID_PS = spi_ps(4)
+FLASH_READ_PS = spi_ps(260)
+FLASH_PROGRAM_PS = spi_ps(1) + spi_ps(2) + spi_ps(260) + FLASH_PROGRAM_NS * 1000 // FLASH_TIME_SCALE + 2 * POLL_PS
+FLASH_ERASE_PS = spi_ps(1) + spi_ps(2) + spi_ps(4) + FLASH_ERASE_NS * 1000 // FLASH_TIME_SCALE + 2 * POLL_PS
+
+
+def flash_file():
+    """The held contents, the new update image and the last byte of the earlier update image."""
+    with open(CASES / "flash_update.json") as handle:
+        case = json.load(handle)
+
+    def record(entry):
+        return int(entry["address"], 16), bytes.fromhex("".join(entry["data"]))
+
+    return [record(entry) for entry in case["held"]], record(case["update"]), int(case["old_update_end"], 16)
+
+
+def held_bytes(held, address, count=PAGE):
+    for start, data in held:
+        if start <= address and address + count <= start + len(data):
+            return data[address - start:address - start + count]
+    raise ValueError(f"flash_update.json holds no {count} bytes from {address:06X}")
+
+
+def image_pages(image):
+    """The pages of an image, the last filled up with erased bytes."""
+    address, data = image
+    data = data + b"\xff" * (-len(data) % PAGE)
+    return [(address + start, data[start:start + PAGE]) for start in range(0, len(data), PAGE)]
+
+
+def page_words(data):
+    return [int.from_bytes(data[start:start + 4], "big") for start in range(0, PAGE, 4)]
+
+
+def flash_command(bench, code, address, status=OK):
+    bench.write(FLASH_ADDRESS, [address])
+    bench.write(FLASH_COMMAND, [code], status=status, done=int(status == OK))
+
+
+def flash_idle(bench, command_ps, status_word=0):
+    """The host reads FLASH_STATUS once the command must have ended, which stands for its polls."""
+    bench.wait(round(command_ps * 1.05) + 5_000_000)
+    bench.read(FLASH_STATUS, words=[status_word])
+
+
+def flash_read(bench, address, data):
+    flash_command(bench, READ_PAGE, address)
+    flash_idle(bench, FLASH_READ_PS)
+    bench.read(FLASH_PAGE, PAGE // 4, words=page_words(data))
+
+
+def flash_program(bench, address, data):
+    bench.write(FLASH_PAGE, page_words(data))
+    flash_command(bench, PROGRAM_PAGE, address)
+    flash_idle(bench, FLASH_PROGRAM_PS)
+
+
+def flash_erase(bench, address, status_word=0):
+    flash_command(bench, ERASE_SECTOR, address)
+    flash_idle(bench, FLASH_ERASE_PS, status_word)
+
+
+def programmed(pages):
+    return [(address, data) for address, data in pages if data != b"\xff" * PAGE]
+
+
+def flash_log(workdir):
+    """flash_seen.txt by kind of record, each as its fields after the kind."""
+    fields = {"S": 2, "C": 6, "P": 3, "E": 3, "X": 5, "A": 5, "D": 4, "R": 3, "B": 2, "L": 2, "H": 2}
+    log = {kind: [] for kind in fields}
+    for line in (Path(workdir) / "flash_seen.txt").read_text().splitlines():
+        parts = line.split()
+        if not parts or parts[0] not in fields or len(parts) != fields[parts[0]]:
+            raise ValueError(f"flash_seen.txt: unparsed line {line!r}")
+        log[parts[0]].append([int(parts[1])] + parts[2:])
+    return log
+
+
+def protected(address):
+    return any(low <= address <= high for low, high in PROTECTED)
+
+
+class Checks:
+    def __init__(self, name):
+        self.name = name
+        self.passed = self.failed = 0
+        self.lines = []
+
+    def __call__(self, ok, what):
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+            self.lines.append(f"FAIL {self.name}: {what}")
+
+    def result(self):
+        return self.passed, self.failed, self.lines
+
+
+def flash_array_check(workdir, erases, programs, checks=None):
+    """What reached the flash array, in order, and no command aimed at a protected range."""
+    checks = checks or Checks("flash array")
+    try:
+        log = flash_log(workdir)
+    except (OSError, ValueError) as error:
+        checks(False, str(error))
+        return checks.result()
+    seen_erases = [int(fields[1], 16) for fields in log["E"]]
+    seen_programs = [int(fields[1], 16) for fields in log["P"]]
+    checks(seen_erases == erases, f"sector erases {[f'{a:06X}' for a in seen_erases]}, expected "
+                                  f"{[f'{a:06X}' for a in erases]}")
+    checks(seen_programs == programs, f"page programs {[f'{a:06X}' for a in seen_programs]}, expected "
+                                      f"{[f'{a:06X}' for a in programs]}")
+    aimed = [fields for fields in log["C"] if fields[1] in ("02", "d8") and protected(int(fields[2], 16))]
+    checks(not aimed, f"program or erase sent into a protected range: {aimed[:3]}")
+    return checks.result()
+
+
+def host_responses(workdir, address):
+    """Time and status of every response to a request at address."""
+    found = []
+    for line in (Path(workdir) / "host_seen.txt").read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 12 and fields[1] == "response" and int(fields[7], 16) == address:
+            found.append((int(fields[0]), int(fields[11])))
+    return found
+
+
+def release_tries(workdir):
+    """Gap and tries of every sync after a ctrl reset of the host's Z step."""
+    found = []
+    for line in (Path(workdir) / "host_seen.txt").read_text().splitlines():
+        fields = line.split()
+        if fields[1:4] == ["ctrl", "release", "gap"]:
+            found.append((int(fields[4]), int(fields[6])))
+    return found
+
+
+def flash_end(bench, first, margin_ps=150_000_000):
+    """The first tick at least margin_ps after the host's estimated end of the steps from index first on, which
+    must begin with a timed step and hold no other."""
+    kind, start_n, offset = bench.steps[first]
+    assert kind == "at" and all(step[0] == "line" for step in bench.steps[first + 1:])
+    busy = bench._busy_after([step[1] for step in bench.steps[first + 1:]])
+    end = bench.after_tick(start_n, offset) + busy * 1.1 + margin_ps
+    last = start_n
+    while bench.after_tick(last) < end:
+        last += 1
+    bench.notes.append(f"flash steps from tick {bench.timeline.timestamp(start_n)}, host busy about "
+                       f"{busy / 1e6:.0f} us, next step at tick {bench.timeline.timestamp(last)}")
+    return last
+
+
+def bank_reads(bench, second):
+    k = bench.k
+    return [(VALID_COUNT + 32 * (second % 2), 32),
+            (CORRELATION + 0x8000 * (second % 2) + 4 * (384 * 2 + 96 * 1 + 12 * k), 8),
+            (CORRELATION + 0x8000 * (second % 2) + 4 * (384 * 9 + 96 * 3 + 12 * (k - 1) + 5), 8)]
+
+
+def closing_readout(bench, last):
+    """A readout of the first bank completed after tick last, and the final reads after it."""
+    second = bench.timeline.timestamp(last)[0]
+    if bench.n(second + 1) + 4 * bench.size - 1 <= last:
+        second += 1
+    readout(bench, second, bank_reads(bench, second))
+    final_reads(bench, bench.n(second + 1, 45))
+
+
+def scenario_flash_update():
+    """A remote update at position 3 under traffic. Identification and both image headers are read, the
+    sectors of the earlier update image erased and the new image programmed and read back. Commands aimed at
+    the golden image and the jump sector are refused, as are a command and a reboot while the flash is busy.
+    A wrong REBOOT is refused, the right one pulls reboot_n, and a command after it never starts."""
+    bench = base_bench("flash_update", "board_k3_links.json", station_ppb=-60_000, ring_ppb=40_000)
+    n = bench.n
+    held, image, old_end = flash_file()
+    bench.flash_content = held
+    bench.flash_reboots = 1
+    pages = image_pages(image)
+    sectors = list(range(0, old_end + 1, SECTOR))
+
+    timed_read(bench, INPUT_STATE, 1, n(20, 5))
+    readout(bench, 20, bank_reads(bench, 20))
+    first = len(bench.steps)
+    bench.at(n(21, 50))
+
+    bench.group("identification")
+    flash_command(bench, READ_IDENTIFICATION, 0)
+    flash_idle(bench, FLASH_ID_PS)
+    bench.read(FLASH_PAGE, words=[FLASH_IDENTIFICATION])
+
+    # The golden header is read from 8 bytes before its page, across the page end.
+    bench.group("headers")
+    flash_read(bench, 0x000100, held_bytes(held, 0x000100))
+    flash_read(bench, 0x4000F8, held_bytes(held, 0x4000F8))
+
+    bench.group("erase")
+    flash_command(bench, ERASE_SECTOR, sectors[0])
+    bench.write(FLASH_COMMAND, [READ_PAGE], status=BUSY, done=0)
+    bench.write(REBOOT, [REBOOT_MAGIC], status=BUSY, done=0)
+    bench.read(FLASH_PAGE + 5, status=BUSY, words=[0])
+    bench.read(FLASH_STATUS, words=[3])
+    flash_idle(bench, FLASH_ERASE_PS, 2)
+    for sector in sectors[1:]:
+        flash_erase(bench, sector)
+
+    bench.group("program")
+    for address, data in programmed(pages):
+        flash_program(bench, address, data)
+
+    bench.group("read_back")
+    for address, data in pages:
+        flash_read(bench, address, data)
+
+    bench.group("golden")
+    for address in (0x400000, 0x7FFF00, 0xFFFF00):
+        flash_command(bench, ERASE_SECTOR, address, status=RANGE)
+        bench.read(FLASH_STATUS, words=[2])
+        bench.write(FLASH_COMMAND, [PROGRAM_PAGE], status=RANGE, done=0)
+        bench.read(FLASH_STATUS, words=[2])
+    flash_read(bench, 0x4000F8, held_bytes(held, 0x4000F8))
+
+    bench.group("reboot")
+    bench.write(REBOOT, [REBOOT_MAGIC ^ 1], status=RANGE, done=0)
+    bench.write(REBOOT, [REBOOT_MAGIC])
+    flash_command(bench, READ_PAGE, 0x000100, status=BUSY)
+    bench.read(FLASH_STATUS, words=[2])
+    bench.wait(REBOOT_PULSE_PS + 50_000_000)
+    bench.read(FLASH_STATUS, words=[2])
+
+    closing_readout(bench, flash_end(bench, first))
+    bench.after_run.append(lambda workdir: reboot_check(workdir, flash_array_check(
+        workdir, sectors, [address for address, _ in programmed(pages)], Checks("flash_update"))))
+    return bench
+
+
+def reboot_check(workdir, counts):
+    """The REBOOT response leaves before reboot_n falls, and no chip select falls after the reboot is taken."""
+    passed, failed, lines = counts
+    checks = Checks("reboot")
+    try:
+        log = flash_log(workdir)
+        accepted = [time for time, status in host_responses(workdir, REBOOT) if status == OK]
+    except (OSError, ValueError) as error:
+        return passed, failed + 1, lines + [f"FAIL reboot: {error}"]
+    checks(len(log["B"]) == 1 and len(log["L"]) == 1 and len(log["H"]) == 1 and len(accepted) == 1,
+           f"{len(log['B'])} reboots taken, {len(log['L'])} falls, {len(log['H'])} rises, {len(accepted)} "
+           "accepting responses")
+    if checks.failed == 0:
+        taken, fall, rise = log["B"][0][0], log["L"][0][0], log["H"][0][0]
+        checks(accepted[0] < fall, f"response at {accepted[0]} ps, reboot_n low at {fall} ps")
+        late = [fields for fields in log["S"] if fields[0] > taken]
+        checks(not late, f"{len(late)} chip-select falls after the reboot was taken, first at {late[:1]}")
+        lines.append(f"group reboot: reboot_n low {(fall - taken) / 1e6:.3f} us after the REBOOT write was "
+                     f"taken, for {(rise - fall) / 1e6:.3f} us, response {(fall - accepted[0]) / 1e6:.3f} us "
+                     "before the fall")
+    return passed + checks.passed, failed + checks.failed, lines + checks.lines
+
+
+# Host waits from the response of a page program, and of a sector erase, to the write of DOMAIN_RESET bit 7
+# that cuts it. The first puts the reset inside a data byte near the middle of the page, measured. The sync
+# after each reset goes at the earliest gap that ctrl_reset_in_flight saw taken at the first try.
+CUT_PROGRAM_PS = 165_700_000
+CUT_ERASE_PS = 25_000_000
+FLASH_RELEASE_GAP_PS = 41_020_000
+
+
+def scenario_flash_interrupted():
+    """A ctrl reset in a page program of an update and another in the sector erase that starts the second
+    attempt, each followed at once by a sync and flash accesses. The host reads back what the cut program
+    left, and the second attempt completes the image, which reads back equal."""
+    bench = base_bench("flash_interrupted", "board_k3_links.json", station_ppb=-60_000, ring_ppb=40_000)
+    n = bench.n
+    held, image, old_end = flash_file()
+    bench.flash_content = held
+    bench.flash_errors = 1              # the program cut inside a byte, which the part ignores
+    pages = image_pages(image)
+    written = programmed(pages)
+    sectors = list(range(0, old_end + 1, SECTOR))
+    erased = b"\xff" * PAGE
+
+    timed_read(bench, INPUT_STATE, 1, n(20, 5))
+    readout(bench, 20, bank_reads(bench, 20))
+    first = len(bench.steps)
+    bench.at(n(21, 50))
+
+    bench.group("first_attempt")
+    for sector in sectors:
+        flash_erase(bench, sector)
+    flash_program(bench, *written[0])
+    cut_address, cut_data = written[1]
+    bench.write(FLASH_PAGE, page_words(cut_data))
+    flash_command(bench, PROGRAM_PAGE, cut_address)
+    bench.wait(CUT_PROGRAM_PS)
+
+    bench.group("reset_in_program")
+    bench.ctrl_reset_then_sync(FLASH_RELEASE_GAP_PS)
+    bench.read(FLASH_ADDRESS, words=[0])
+    bench.wait(10_000_000)
+    bench.read(FLASH_STATUS, words=[0])
+    bench.read(FLASH_PAGE, PAGE // 4, words=page_words(cut_data))
+    bench.read(RESET_STATUS, words=[0x80], mask=0xFF)
+
+    bench.group("incomplete_image")
+    flash_read(bench, *written[0])
+    flash_read(bench, cut_address, erased)
+
+    bench.group("second_attempt")
+    flash_command(bench, ERASE_SECTOR, sectors[0])
+    bench.wait(CUT_ERASE_PS)
+
+    bench.group("reset_in_erase")
+    bench.ctrl_reset_then_sync(FLASH_RELEASE_GAP_PS)
+    bench.write(FLASH_COMMAND, [READ_PAGE], status=BUSY, done=0)
+    bench.read(FLASH_STATUS, words=[3])
+    bench.read(FLASH_ADDRESS, words=[0])
+    flash_idle(bench, FLASH_ERASE_PS, 2)
+    bench.read(RESET_STATUS, words=[0x80], mask=0xFF)
+    flash_read(bench, written[0][0], erased)
+
+    bench.group("completed")
+    for address, data in written:
+        flash_program(bench, address, data)
+    for address, data in pages:
+        flash_read(bench, address, data)
+
+    closing_readout(bench, flash_end(bench, first))
+    programs = [written[0][0]] + [address for address, _ in written]
+    bench.after_run.append(lambda workdir: cut_check(workdir, cut_address, flash_array_check(
+        workdir, sectors + sectors[:1], programs, Checks("flash_interrupted"))))
+    return bench
+
+
+def cut_check(workdir, cut_address, counts):
+    """The first ctrl reset cuts the program of cut_address inside a data byte, which the flash model refuses,
+    and the second a status poll of the erase, which the flash ends after the reset. Each sync after a reset
+    is taken at its first try."""
+    passed, failed, lines = counts
+    checks = Checks("cut")
+    try:
+        log = flash_log(workdir)
+        tries = release_tries(workdir)
+    except (OSError, ValueError) as error:
+        return passed, failed + 1, lines + [f"FAIL cut: {error}"]
+    starts = [fields[0] for fields in log["R"] if fields[1] == "1" and fields[0] > 0]
+    ends = [fields[0] for fields in log["R"] if fields[1] == "0" and starts and fields[0] > starts[0]]
+    checks(len(starts) == 2 and len(ends) == 2, f"{len(starts)} ctrl resets after power-on, {len(ends)} releases")
+    checks(len(tries) == 2 and all(count == 1 for _, count in tries), f"syncs after the resets took {tries} tries")
+    if checks.failed:
+        return passed + checks.passed, failed + checks.failed, lines + checks.lines
+
+    def cut_at(start):
+        found = [fields for fields in log["C"] if start <= fields[0] <= start + 2 * CTRL_CYCLE_PS]
+        return found[0] if len(found) == 1 else None
+
+    program = cut_at(starts[0])
+    checks(program is not None and program[1] == "02" and int(program[2], 16) == cut_address
+           and program[4] != "0" and 40 <= int(program[3]) <= 220,
+           f"first reset cuts the program of {cut_address:06X} inside a data byte near the middle, cut {program}")
+    errors = [fields for fields in log["X"] if fields[0] > 0]
+    checks(len(errors) == 1 and program is not None and errors[0][0] == program[0],
+           f"one flash model error, at the cut of the program, seen {errors}")
+    poll = cut_at(starts[1])
+    checks(poll is not None and poll[1] == "05", f"second reset cuts a status poll, cut {poll}")
+    finished = [fields[0] for fields in log["E"] if fields[0] > ends[1]]
+    checks(len(finished) == 1, f"the cut erase ends after the reset, erases after it at {finished}")
+    for number, (start, end) in enumerate(zip(starts, ends), 1):
+        accesses = [fields[0] for fields in log["A"] if fields[0] > end]
+        first = (accesses[0] - end) / CTRL_CYCLE_PS if accesses else None
+        lines.append(f"group cut: reset {number} from {start} to {end} ps, cut "
+                     f"{cut_at(start)}, first flash register access {first} ctrl cycles after the release")
+    return passed + checks.passed, failed + checks.failed, lines + checks.lines
+
+
+def scenario_eth_resets():
+    """Defined in eth_cases.py, which builds on this module."""
+    import eth_cases
+    return eth_cases.scenario_eth_resets()
+
+
 SCENARIOS = {
     "base": scenario_base,
     "end": scenario_end,
@@ -2971,6 +3394,9 @@ SCENARIOS = {
     "fine_decision": scenario_fine_decision,
     "jump_last_block": scenario_jump_last_block,
     "core_resets": scenario_core_resets,
+    "flash_update": scenario_flash_update,
+    "flash_interrupted": scenario_flash_interrupted,
+    "eth_resets": scenario_eth_resets,
 }
 
 

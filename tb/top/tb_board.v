@@ -3,7 +3,10 @@
 
 module tb_board #(
     parameter SECOND_BLOCKS_EVEN = 41,
-    parameter SECOND_BLOCKS_ODD  = 40
+    parameter SECOND_BLOCKS_ODD  = 40,
+    parameter FLASH_PROGRAM_NS   = 700000,      // page program of the part, assumed
+    parameter FLASH_ERASE_NS     = 150000000,   // sector erase of the part, assumed
+    parameter FLASH_TIME_SCALE   = 1000         // the model's program and erase times are these over the scale
 );
 
     // BENCH SETTINGS
@@ -21,6 +24,8 @@ module tb_board #(
     reg [63:0] pps_time [0:MAX_PPS-1];
     reg        settings_read;
     reg [2:0]  board_id;
+    integer    flash_reboots;
+    integer    flash_errors;
 
     initial begin : settings
         integer n;
@@ -42,6 +47,17 @@ module tb_board #(
             pps_time[n] = edge_at;
         end
         $fclose(handle);
+
+        // flash.txt holds F <reboot pulses allowed> <flash model errors expected>.
+        handle = $fopen("flash.txt", "r");
+        scanned = handle == 0 ? 0 : $fscanf(handle, " %s %d %d", tag, flash_reboots, flash_errors);
+        if (handle != 0)
+            $fclose(handle);
+        if (scanned != 3 || tag != "F" || flash_reboots > 1) begin
+            $display("FAIL 0 flash.txt missing or malformed");
+            $display("0 passed, 1 failed");
+            $finish;
+        end
         settings_read = 1'b1;
     end
 
@@ -125,6 +141,7 @@ module tb_board #(
     wire [3:0] led;
     wire       flash_cs_n;
     wire       flash_mosi;
+    wire       flash_miso;
     wire       flash_wp_n;
     wire       flash_hold_n;
 
@@ -162,10 +179,108 @@ module tb_board #(
         .board_id     (board_id),
         .flash_cs_n   (flash_cs_n),
         .flash_mosi   (flash_mosi),
-        .flash_miso   (1'b1),
+        .flash_miso   (flash_miso),
         .flash_wp_n   (flash_wp_n),
         .flash_hold_n (flash_hold_n)
     );
+
+    // CONFIGURATION FLASH
+    // The clock pin is a net inside the USRMCLK model.
+    wire flash_sck = dut.flash.clock_pin.mclk;
+
+    pullup (flash_miso);
+
+    spi_flash #(
+        .PROGRAM_TIME (FLASH_PROGRAM_NS / FLASH_TIME_SCALE),
+        .ERASE_TIME   (FLASH_ERASE_NS / FLASH_TIME_SCALE),
+        .CONTENT      ("flash_content.txt")
+    ) flash (
+        .sck (flash_sck), .cs_n (flash_cs_n), .mosi (flash_mosi), .miso (flash_miso),
+        .wp_n (flash_wp_n), .hold_n (flash_hold_n)
+    );
+
+    // FLASH LOG
+    // Chip-select edges with the command as the model took it, what reached
+    // the array, the model's error count, the controller's register
+    // accesses other than the page buffer, the ctrl reset and reboot_n, for
+    // the checks of run_board.py.
+    integer flash_log;
+    integer ctrl_cycles;
+    reg     flash_page_access;
+
+    initial begin
+        flash_log = $fopen("flash_seen.txt", "w");
+        ctrl_cycles = 0;
+        flash_page_access = 1'b0;
+    end
+
+    always @(negedge flash_cs_n)
+        $fdisplay(flash_log, "S %0t", $time);
+
+    always @(posedge flash_cs_n)
+        $fdisplay(flash_log, "C %0t %h %h %0d %0d", $time, flash.opcode, flash.address, flash.byte_count,
+                  flash.bit_count);
+
+    // The counters are set at time 0, which is not logged.
+    always @(flash.page_programs)
+        if ($time > 0)
+            $fdisplay(flash_log, "P %0t %h", $time, flash.last_program);
+
+    always @(flash.sector_erases)
+        if ($time > 0)
+            $fdisplay(flash_log, "E %0t %h", $time, flash.last_erase);
+
+    always @(flash.errors)
+        if ($time > 0)
+            $fdisplay(flash_log, "X %0t %0d %b %b", $time, flash.errors, flash_cs_n, flash_sck);
+
+    always @(posedge dut.ctrl_clk) begin
+        ctrl_cycles = ctrl_cycles + 1;
+        if (dut.flash.reg_valid) begin
+            flash_page_access = dut.flash.reg_select == 3'd4;
+            if (!flash_page_access)
+                $fdisplay(flash_log, "A %0t %0d %0d %h", $time, dut.flash.reg_select, dut.flash.reg_write,
+                          dut.flash.reg_wdata);
+        end
+        if (dut.flash.reg_done && !flash_page_access)
+            $fdisplay(flash_log, "D %0t %0d %h", $time, dut.flash.reg_status, dut.flash.reg_rdata);
+    end
+
+    always @(dut.ctrl_rst)
+        $fdisplay(flash_log, "R %0t %0d", $time, dut.ctrl_rst);
+
+    // REBOOT PULSE
+    // Counted in ctrl cycles from the cycle in which the controller takes
+    // the REBOOT write.
+    integer reboot_accepts, reboot_falls;
+    integer reboot_accept_cycle, reboot_fall_cycle, reboot_rise_cycle;
+
+    initial begin
+        reboot_accepts = 0;
+        reboot_falls = 0;
+        reboot_accept_cycle = 0;
+        reboot_fall_cycle = 0;
+        reboot_rise_cycle = 0;
+    end
+
+    always @(posedge dut.flash.reboot_accepted) begin
+        reboot_accepts = reboot_accepts + 1;
+        reboot_accept_cycle = ctrl_cycles;
+        $fdisplay(flash_log, "B %0t", $time);
+    end
+
+    always @(negedge reboot_n)
+        if ($time > 0) begin
+            reboot_falls = reboot_falls + 1;
+            reboot_fall_cycle = ctrl_cycles;
+            $fdisplay(flash_log, "L %0t", $time);
+        end
+
+    always @(posedge reboot_n)
+        if ($time > 0) begin
+            reboot_rise_cycle = ctrl_cycles;
+            $fdisplay(flash_log, "H %0t", $time);
+        end
 
     // CHECKERS
     reg     finish;
@@ -227,7 +342,8 @@ module tb_board #(
             host.fifo_full_time = $time;
 
     // PIN RULES
-    // The board must never pull reboot_n, and the PHYs leave reset once.
+    // The board must never pull reboot_n unless the case allows one pulse,
+    // and the PHYs leave reset once.
     integer pins_passed, pins_failed;
     reg     reboot_seen;
 
@@ -266,7 +382,22 @@ module tb_board #(
 
     // END OF RUN
     integer passed, failed;
+    integer flash_passed, flash_failed;
     reg     timed_out;
+
+    initial begin
+        flash_passed = 0;
+        flash_failed = 0;
+    end
+
+    task check_flash(input ok, input [8*48-1:0] what, input integer expected, input integer got);
+        if (ok) begin
+            flash_passed = flash_passed + 1;
+        end else begin
+            flash_failed = flash_failed + 1;
+            $display("FAIL %0t flash: %0s expected %0d got %0d", $time, what, expected, got);
+        end
+    endtask
 
     initial begin
         finish = 1'b0;
@@ -286,7 +417,7 @@ module tb_board #(
         finish = 1'b1;
         #(1000);
 
-        if (reboot_seen || reboot_n !== 1'b1)
+        if (reboot_seen && flash_reboots == 0 || reboot_n !== 1'b1)
             pins_failed = pins_failed + 1;
         else
             pins_passed = pins_passed + 1;
@@ -297,6 +428,22 @@ module tb_board #(
         if (pins_failed > 0)
             $display("FAIL %0t pins: reboot_n %b (pulled %0d), phy_reset_n %b, led %b", $time, reboot_n,
                      reboot_seen, phy_reset_n, led);
+
+        // FLASH RULES
+        // A reboot must fall 25,000 ctrl cycles (1 ms) after it is taken and
+        // stay low as long, each within one cycle.
+        check_flash(flash.errors == flash_errors, "flash model errors", flash_errors, flash.errors);
+        check_flash(reboot_falls == flash_reboots && reboot_accepts == flash_reboots, "reboot pulses",
+                    flash_reboots, reboot_falls);
+        if (flash_reboots > 0 && reboot_falls == 1) begin
+            check_flash(reboot_fall_cycle - reboot_accept_cycle >= 24999 &&
+                        reboot_fall_cycle - reboot_accept_cycle <= 25001, "ctrl cycles from REBOOT to reboot_n low",
+                        25000, reboot_fall_cycle - reboot_accept_cycle);
+            check_flash(reboot_rise_cycle - reboot_fall_cycle >= 24999 &&
+                        reboot_rise_cycle - reboot_fall_cycle <= 25001, "ctrl cycles of reboot_n low", 25000,
+                        reboot_rise_cycle - reboot_fall_cycle);
+        end
+
         if (timed_out)
             $display("FAIL %0t time-out before the host script ended", $time);
         if (fb_a_late + fb_b_late + ring_in_late > 0)
@@ -310,12 +457,15 @@ module tb_board #(
         $display("group port1: %0d passed, %0d failed, %0d frames, %0d cut by resets", port1_passed, port1_failed,
                  port1_frames, port1_truncated);
         $display("group pins: %0d passed, %0d failed", pins_passed, pins_failed);
+        $display("group flash: %0d passed, %0d failed, %0d transactions, %0d programs, %0d erases", flash_passed,
+                 flash_failed, flash.transactions, flash.page_programs, flash.sector_erases);
         $display("sources: fb_a %0d, fb_b %0d, ring %0d frames", fb_a_frames, fb_b_frames, ring_in_frames);
-        passed = host_passed + ring_passed + port0_passed + port1_passed + pins_passed;
-        failed = host_failed + ring_failed + port0_failed + port1_failed + pins_failed + timed_out +
+        passed = host_passed + ring_passed + port0_passed + port1_passed + pins_passed + flash_passed;
+        failed = host_failed + ring_failed + port0_failed + port1_failed + pins_failed + flash_failed + timed_out +
                  (fb_a_late + fb_b_late + ring_in_late > 0);
         $display("%0d passed, %0d failed", passed, failed);
         $fclose(timing_log);
+        $fclose(flash_log);
         $finish;
     end
 

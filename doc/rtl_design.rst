@@ -77,9 +77,10 @@ output register always on (ports ``wr_clk``, ``wr_en``, ``wr_address``,
 ``wr_data``, ``rd_clk``, ``rd_en``, ``rd_address``, ``rd_data``). Data leave two
 read-clock edges after their address, the RAM reset pins are unused and the
 contents start at zero. It takes the narrowest tile that holds the depth, the
-36-bit mode up to 512 words. The eth packet buffer, the control port's
-response memory, the local partial delay buffer and the filterbank frame
-buffers use it. The delay buffer and the frame buffers select between tiles
+36-bit mode up to 512 words. With ``ENABLES`` set to 4, a 512 x 36 tile
+takes one write enable for each 9-bit lane. The eth packet buffer, the control
+port's response memory, the local partial delay buffer, the filterbank frame
+buffers and the scale codes use it. The delay buffer and the frame buffers select between tiles
 after the output registers, so their read data are combinational from those
 registers.
 
@@ -183,12 +184,12 @@ in a tree so that each cell sees it a fixed number of cycles later.
 Partial-sum scale
 -----------------
 
-The scale codes live in the core, in ``grid_codes``: four 512-word
-``ebr_ram`` memories for the exponents (4 bits) and mantissas (7 bits,
-U - 128, so that an empty memory reads U = 128) of polarizations X and Y,
-addressed by {bank, slot}. Separate memories let an exponent and a mantissa
-write never touch each other, and a write of both polarizations writes two
-memories in the same cycle. The memories have one read port, shared by the
+The scale codes live in the core, in ``grid_codes``: one 512 x 36
+``ebr_ram`` tile addressed by {bank, slot}, with a 9-bit lane each for the
+exponents (4 bits) and mantissas (7 bits, U - 128, so that an empty memory
+reads U = 128) of polarizations X and Y. Each lane has its own write enable,
+so an exponent and a mantissa write never touch each other, and a write of
+both polarizations enables two lanes in the same cycle. The memories have one read port, shared by the
 requantizer and the host. A host read takes a cycle in which the packer does
 not read, at most one block later.
 

@@ -1461,7 +1461,14 @@ Resources
 ---------
 
 The estimates below are the budget against which synthesis results are
-recorded in ``runs/``.
+recorded in ``runs/``. Beside each budget figure stands the count that
+``flow/resources.py`` gives for the synthesized netlist (``runs/resources.md``).
+The counts are those of the RTL of release 1.2 (commit 2916c0c, unchanged at
+4e3d684) with the scale codes and the ring transmit sums in shared block RAM
+words, as described below. The generator places every cell of the flattened
+netlist in a row by its instance path. The top level holds the clocks, resets,
+PPS input and LEDs, for which the budget has no row. A CCU2C takes two LUTs,
+so the LUT budget is compared with LUT4 plus twice CCU2C.
 
 .. list-table::
    :header-rows: 1
@@ -1469,68 +1476,272 @@ recorded in ``runs/``.
    * - Unit
      - Count
      - LUTs
+     - LUT4
+     - CCU2C
+     - TRELLIS_FF
      - EBR
+     - DP16KD
+     - Multipliers
      - MULT18X18D
    * - Link receiver, deframer, buffer (filterbank A, B, ring)
      - 3
      - 6,600
+     - 6,010
+     - 303
+     - 5,526
      - 16
+     - 18
+     - 0
      - 0
    * - Ring adder and transmitter
      - 1
      - 1,500
+     - 3,230
+     - 128
+     - 2,668
      - 2
+     - 9
+     - 0
      - 0
    * - Beamformer lane and local partial delay buffer
      - 6
      - 8,400
+     - 321
+     - 370
+     - 3,094
      - 12 + 16
+     - 28
+     - 24
      - 24
    * - Correlator cell
      - 12
      - 18,000
+     - 1,372
+     - 835
+     - 9,040
      - 60
+     - 60
+     - 48
      - 48
    * - Own sample store and fan-out
      - 1
      - 2,500
+     - 405
+     - 28
+     - 1,190
      - 4
+     - 4
+     - 0
      - 0
    * - Power statistics
      - 1
      - 3,000
+     - 628
+     - 302
+     - 1,744
+     - 22
      - 22
      - 16
+     - 14
    * - Overflow and DC-offset counts
      - 1
      - 2,500
+     - 1,920
+     - 552
+     - 2,611
+     - 0
+     - 0
      - 0
      - 0
    * - Gigabit port with UDP framing, requantizer
      - 3
      - 7,800
+     - 2,232
+     - 386
+     - 2,845
      - 12
+     - 4
+     - 2
      - 2
    * - Control, timebase, register bus, flash, scale codes
      - 1
      - 2,500
+     - 4,486
+     - 785
+     - 4,632
      - 4 + 4
+     - 5
+     - 0
+     - 0
+   * - Top level (clocks, resets, PPS, LEDs)
+     -
+     -
+     - 124
+     - 50
+     - 181
+     -
+     - 0
+     -
      - 0
    * - Total (device: 83,640 LUTs, 208 EBR, 156 multipliers)
      -
      - 52,800
+     - 20,728
+     - 3,739
+     - 33,531
      - 152
+     - 150
      - 90
+     - 88
+
+The rows hold these ``bf_top`` instances, each with its reset copies:
+
+- Link receivers: the three ``link_phy``, both ``fb_deframer`` and
+  ``fb_buffer``, ``ring_deframer`` and the aligner, which reads the
+  filterbank buffers.
+- Gigabit ports: the beamlet packer with its requantizer, the three RGMII
+  transmitters, the control port's RGMII receiver and its frame transmitter
+  (``eth_tx``).
+- Control: the control port engine (``ctrl_port``), ``regbus``,
+  ``core_regs``, ``flash_ctrl``, the timebase, ``arm_control``,
+  ``grid_codes`` and both configuration crossings.
+
+Four rows are over their LUT budget: the ring adder and transmitter (3,486
+against 1,500), control (6,056 against 2,500), the overflow and DC-offset
+counts (3,024 against 2,500, of which 1,920 are LUT4) and the link receivers
+(6,616 against 6,600). The total of 28,206 is well inside the 52,800 of the
+budget. Distributed RAM (261 TRELLIS_DPR16X4) is not in the LUT counts.
+
+Block RAM
+~~~~~~~~~
+
+Every memory of the design is listed below with the words and bits that are
+addressed. The release 1.2 RTL took 154 DP16KD. Two of its memories took more
+tiles than their contents need, and we merged them into shared words:
+
+- The four code memories (512 x 4 and 512 x 7 for each polarization) each
+  took a 1,024 x 18 tile for 384 words. They are now one 512 x 36 tile with
+  the exponent and mantissa of each polarization in a 9-bit lane of their
+  own. ``ebr_ram`` drives the four byte enables of the tile from separate
+  write enables, so a field write leaves the other three lanes as they were.
+- The even and odd transmit sums (512 x 40 each) each took two 512 x 36 tiles,
+  the second holding four bits. They are now one 512 x 80 memory, written
+  half at a time through its byte enables, in three tiles.
+
+Reads, latencies and contents are unchanged, so 150 DP16KD remain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Depth x width
+     - Addressed
+     - DP16KD
+   * - Filterbank buffers (``fb_buffer``, two links)
+     - 3 x 512 x 72 each
+     - 4 slots of 384 words x 72
+     - 6 + 6
+   * - Ring receive sums (``ring_deframer``)
+     - 1,024 x 64
+     - 4 slots of 249 pairs
+     - 4
+   * - Ring receive groups (``ring_deframer``)
+     - 512 x 64
+     - 4 slots of 126 pairs
+     - 2
+   * - Own history (``ring_composer``)
+     - 512 x 144
+     - 32 blocks of 8 issue rows and one history row of 91 bits
+     - 4
+   * - Transmit sums (``ring_tx``)
+     - 512 x 80
+     - 2 slots of 194 sum pairs and header words
+     - 3 (4 in release 1.2)
+   * - Transmit groups, even and odd (``ring_tx``)
+     - 512 x 32 each
+     - 2 slots of 133 words
+     - 1 + 1
+   * - Weights (``bf_lane``, six lanes)
+     - 1,024 x 32 each, two ports
+     - 2 banks x 2 polarizations x 192 slots
+     - 6 x 2
+   * - Local partial delay (``partial_delay``)
+     - 16 x 2,048 x 9
+     - 17 slots of 384 x 36 bits
+     - 16
+   * - Accumulators (``corr_cell``, twelve cells)
+     - 1,024 x 90 each
+     - 768 words
+     - 12 x 5
+   * - Own sample store (``own_store``)
+     - 256 x 144
+     - 32 blocks of 8 issue rows
+     - 4
+   * - Subband power (``subband_power``, six lanes)
+     - 1,024 x 47 each
+     - 2 banks x 384
+     - 6 x 3
+   * - Beamlet power (``beamlet_power``)
+     - 1,024 x 63
+     - 2 banks x 384
+     - 4
+   * - Packet buffers (``beamlet_packer``, two ports)
+     - 2,048 x 16 each
+     - 3 slots of 586 words
+     - 2 + 2
+   * - Scale codes (``grid_codes``)
+     - 512 x 36
+     - 2 banks x 192 slots, 22 bits in four lanes
+     - 1 (4 in release 1.2)
+   * - Request FIFO (``ctrl_port``)
+     - 512 x 36
+     - 512 words
+     - 1
+   * - Request data (``ctrl_port``)
+     - 256 x 32
+     - 256 words
+     - 1
+   * - Response memory (``ctrl_port``)
+     - 512 x 32
+     - up to 512 words
+     - 1
+   * - Flash page buffer (``flash_ctrl``)
+     - 64 x 32
+     - 64 words
+     - 1
+
+Every other memory is small enough for distributed RAM or flip-flops: the
+link pair FIFOs and training tracks, the deframer queues, the transmit line
+FIFO, the fan-out counts, the own store's block information, the register
+copies and the timebase edges.
+
+Two rows remain over their EBR budget, while the total is within it:
+
+- The link receivers take 18 EBR against 16. Each buffer holds four frames,
+  and every tile of the filterbank buffers and of the ring receive buffers is
+  full at that depth, so only fewer slots would save a tile.
+- The ring adder and transmitter take 9 EBR against 2. The transmitter keeps
+  two frame slots and reads two words a core cycle to stay ahead of the line,
+  so the sums need 80-bit and the groups 64-bit reads (five tiles). The
+  composer keeps 32 blocks of its own issue rows and reads a 144-bit row a
+  cycle (four tiles). These are the same rows that the own sample store
+  keeps for the correlator. A composer that read the own store instead would
+  save four tiles but needs a second read port or a share of the store's read
+  cycles, which the present schedule does not give.
+
+The control row holds 5 EBR against its 8 and the gigabit ports 4 against 12.
+The flash page buffer and the request data memory could move to distributed
+RAM to free two more tiles, at the cost of LUTs in the row that is furthest
+over its LUT budget.
 
 The delay buffer takes 16 EBRs as 2,048 x 9 slices rather than 13 as
 512 x 36, because a 13-way select behind the 5.05 ns EBR clock-to-output of
-speed 7 reached only 112.6 MHz. Unselected slices clear their outputs through
-the output reset, so the select is one LUT.
+speed 7 reached only 112.6 MHz. The select of a read follows the word through
+both EBR stages, and an AND-OR behind the output registers picks the slice.
 
-The scale codes take four EBRs in the core, exponents and mantissas of each
-polarization in memories of their own (512 x 4 and 512 x 7, both banks), read
-by the closing board's requantizer and by the host. The requantizer adds two
-MULT18X18D, one a component.
+The scale codes take one EBR in the core, read by the closing board's
+requantizer and by the host. The requantizer adds two MULT18X18D, one a
+component.
 
 The overflow and DC-offset counts hold 12 x (26 + 2 x 30) + 2 x 18 bits a
 bank with the DC slot and the weight-set numbers, about 2,200 flip-flops for

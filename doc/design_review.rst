@@ -17,12 +17,15 @@ Every architecture change since then gets the same review, and its serious
 findings are added here. Rows 47 to 52 and F1 to F4 come from the review of
 release 1.2 and from building it. Rows 47 to 50 are the faults found in the
 review of the fine-scale note, row 51 was found by a model test written from
-the specification, and row 52 by the board case ``jump_last_block``.
+the specification, and row 52 by the board case ``jump_last_block``. Release
+1.3 changes no part of the architecture. Rows 53 to 56 come from closing the
+eth clock on every seed (``runs/eth-timing.md``), and row 57 was found by the
+board case ``eth_resets``, written from the specification for that fix.
 
 The "Covered by" column names the test or run that covers each row today
-and its record in ``runs/``. Release 1.2 is commit 2916c0c. Release run G
+and its record in ``runs/``. Release 1.3 is commit fef8290. Release run H
 ran ``make release`` in a clean clone of it (``runs/release.md``). It ran all
-37 board cases in both clock modes, the ring cases ``base``, ``grid``,
+40 board cases in both clock modes, the ring cases ``base``, ``grid``,
 ``fine``, ``mode160``, ``ring_loss``, ``links_lost`` and ``quick``, the
 full-length seconds ``even``, ``odd``, ``slow``, ``limit`` and ``fine``, the
 coverage runs with the unit testbench cases and the link training bench, the
@@ -30,13 +33,13 @@ protocol models, the flash image, the four-state and netlist runs, and place
 and route of four seeds on each grade with their checks. The clean-clone CI
 run of the same commit (``runs/ci.md``) runs the model's tests, the pin and
 flow tests, the planted faults, every unit testbench case with the link
-training bench, 19 board cases, the ring case ``quick`` and the whole design
-on grade 8, seed 2. Below, "run G" and "the CI run" mean these two runs, and
-every check count given for them is taken from that run's log. Release run F
-ran the same RTL, cases and release scripts at e41456f with the same figures
-where both were read. A record of an earlier commit is cited only where
-neither run repeats it, and the row then names the commit whose RTL it ran
-on. A row without a covering test says so.
+training bench, 20 board cases, the ring case ``quick`` and the whole design
+on grade 8, seed 2. Below, "run H" and "the CI run" mean these two runs, and
+every check count given for them is taken from that run's log. Every board
+case of run H carries two more checks than in release 1.2, those of the flash
+model. A record of an earlier commit is cited only where neither run repeats
+it, and the row then names the commit whose RTL it ran on. A row without a
+covering test says so.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +61,7 @@ on. A row without a covering test says so.
      - Model ``test_timebase.py`` (B late by 0, 50 ns, a third of a block,
        corrupt B), in the model tests of the CI run (``runs/ci.md``). Board
        cases ``base`` (B 50 ns late, corrupt B frame), ``b_on_time`` and
-       ``b_late`` (0.3 block, B never used), 1,132, 527 and 518 checks in run G
+       ``b_late`` (0.3 block, B never used), 1,134, 529 and 520 checks in run H
        (``runs/release.md``) and in the CI run.
    * - 2
      - With every filterbank link down, boards ticking on ring frames timed
@@ -70,8 +73,8 @@ on. A row without a covering test says so.
        frames. Jumps only at a second boundary, that second disturbed.
      - Model ``test_timebase.py`` and ``test_flywheel.py`` free-run cases, in
        the model tests of the CI run (``runs/ci.md``). ``tb/unit`` timebase
-       case ``free_run``, in the CI run and the coverage runs of run G
-       (``runs/release.md``). Ring case ``links_lost`` in run G, release
+       case ``free_run``, in the CI run and the coverage runs of run H
+       (``runs/release.md``). Ring case ``links_lost`` in run H, release
        only: the ring kept running on free oscillators and every board
        rejoined at second 28 with banks equal to the model, with the
        free-running reads taken from the model, 9,938 checks
@@ -85,11 +88,11 @@ on. A row without a covering test says so.
        The tag was widened by row 14.
      - Model ``test_correlator.py`` tag cases, in the model tests of the CI run
        (``runs/ci.md``). ``tb/unit`` correlator groups ``reset_start`` and
-       ``reset_mid_stream``, in the CI run and the coverage runs of run G
+       ``reset_mid_stream``, in the CI run and the coverage runs of run H
        (``runs/release.md``). Board case ``port_resets`` (core reset across
-       (S, 0), bank of the next second read back bit for bit), 1,606 checks in
-       run G (``runs/release.md``) and in the CI run, and ``port_resets_160``
-       with 1,618 in run G.
+       (S, 0), bank of the next second read back bit for bit), 1,608 checks in
+       run H (``runs/release.md``) and in the CI run, and ``port_resets_160``
+       with 1,620 in run H.
    * - 4
      - A late or racing arm either never fired, blocking later loads, or
        fired late and mixed weight sets under a full contributor mask.
@@ -100,10 +103,10 @@ on. A row without a covering test says so.
      - Arm at 65, 64 and 63 blocks before and in the tick cycle: model
        ``test_ring.py`` (``test_weight_arm_and_swap``) in the model tests of
        the CI run (``runs/ci.md``), ``tb/unit`` timebase case ``arms`` in the
-       CI run and the coverage runs of run G (``runs/release.md``), and
-       board case ``base``, 1,132 checks in run G (``runs/release.md``) and in
-       the CI run. Late and racing arms: board case ``ctrl_arms``, 1,135 checks
-       in run G and in the CI run.
+       CI run and the coverage runs of run H (``runs/release.md``), and
+       board case ``base``, 1,134 checks in run H (``runs/release.md``) and in
+       the CI run. Late and racing arms: board case ``ctrl_arms``, 1,137 checks
+       in run H and in the CI run.
    * - 5
      - With the golden image at 0, every power cycle booted the golden image
        and a bad update had no fallback.
@@ -112,9 +115,9 @@ on. A row without a covering test says so.
        sector. Writes to the golden range and the last sector are refused.
      - ``tb/unit`` flash cases ``ranges`` (every boundary of the refused
        ranges, flash memory unchanged) and ``access``, in the CI run
-       (``runs/ci.md``) and the coverage runs of run G (``runs/release.md``).
+       (``runs/ci.md``) and the coverage runs of run H (``runs/release.md``).
        ``flow/check_flash_image.py`` with ``flow/tests/test_flash_image.py``,
-       in the pin and flow tests of the CI run. The flash image of run G passed
+       in the pin and flow tests of the CI run. The flash image of run H passed
        its check, with the update image at 000000, the golden image at 400000
        and the jump at FFFF00 (``runs/release.md``). Boot and fallback have not
        been tried on a board.
@@ -126,10 +129,10 @@ on. A row without a covering test says so.
      - Two header words a group. The frame is 751 of 768 words.
      - Model ``test_ring.py`` (wrapped group timestamps), in the model tests of
        the CI run (``runs/ci.md``). ``tb/unit`` ring path with short seconds,
-       in the CI run and the coverage runs of run G (``runs/release.md``).
+       in the CI run and the coverage runs of run H (``runs/release.md``).
        Ring case ``base``, release only (groups wrapped from position 7 to 0
        across the boundaries of seconds 21 to 24, banks of all eight boards
-       equal to the model), 7,590 checks in run G (``runs/release.md``).
+       equal to the model), 7,590 checks in run H (``runs/release.md``).
    * - 7
      - Groups used as soon as their frame arrived had 16 cycles of margin, so
        0.5 block of skew between boards made every upstream group invalid.
@@ -140,7 +143,7 @@ on. A row without a covering test says so.
      - Model ``test_ring.py``, in the model tests of the CI run
        (``runs/ci.md``). Ring cases ``base`` (0.5 block of skew between
        neighbouring boards) and ``ring_loss`` (board 5 0.5 block behind board
-       6), release only, 7,590 and 11,724 checks in run G
+       6), release only, 7,590 and 11,724 checks in run H
        (``runs/release.md``).
    * - 8
      - Ring TX needs nine true LVDS outputs and bank 2 has eight A/B pairs in
@@ -151,7 +154,7 @@ on. A row without a covering test says so.
      - ``flow/check_pins.py`` on ``constraints/board.lpf``
        (``flow/tests/test_pins.py``, in the pin and flow tests of the CI run,
        ``runs/ci.md``), and the whole design placed, routed and packed with the
-       full LPF on both grades in run G (``runs/release.md``).
+       full LPF on both grades in run H (``runs/release.md``).
    * - 9
      - The partial-sum range was derived only in 200 MHz mode and for
        abs(w) <= 1, while Q1.15 allows 1.414. In 160 MHz mode the tone leaves
@@ -161,7 +164,7 @@ on. A row without a covering test says so.
      - ``runs/model-tone-noise.md`` (model of cc7a21f), which neither run
        repeats. Board case ``ctrl_frames``, group ``weights`` (I^2 + Q^2 =
        2^30 accepted, the words just above it refused with ``RANGE`` and not
-       written), 1,506 checks in run G (``runs/release.md``) and in the CI run
+       written), 1,613 checks in run H (``runs/release.md``) and in the CI run
        (``runs/ci.md``).
    * - 10
      - A third above the clock cannot apply to 600 Mb/s capture. On grade 7
@@ -172,10 +175,8 @@ on. A row without a covering test says so.
        and block RAM clock against its grade's pulse-width limit.
      - ``flow/check_pulse_width.py``, seen to fail on a 400 MHz edge clock
        (``flow/tests/test_timing_checks.py``, in the pin and flow tests of the
-       CI run, ``runs/ci.md``). It passed 391 checks on all four grade-8 seeds
-       and on grade-7 seeds 1, 2 and 4 of run G (``runs/release.md``), and on
-       the grade-8 seed-2 build of the CI run. Grade-7 seed 3 of run G missed
-       the eth clock, so only its hold report was checked.
+       CI run, ``runs/ci.md``). It passed 383 checks on all eight seeds of run
+       H (``runs/release.md``) and on the grade-8 seed-2 build of the CI run.
    * - 11
      - A board that lost both filterbank links ticked on the PPS alone,
        at least 977 core cycles before boards ticking on CRC, leaving 523
@@ -189,7 +190,7 @@ on. A row without a covering test says so.
      - Model ``test_timebase.py`` (both links lost for 1 s at 50 ppm, compared
        with the PPS-only rule), in the model tests of the CI run
        (``runs/ci.md``). ``tb/unit`` timebase case ``free_run``, tick for tick
-       against the model, in the CI run and the coverage runs of run G
+       against the model, in the CI run and the coverage runs of run H
        (``runs/release.md``).
    * - 12
      - One bad frame on link B put tick T 128 cycles late, so tick T + 1 came
@@ -200,7 +201,7 @@ on. A row without a covering test says so.
        tick returns by 8 cycles a block.
      - Model ``test_timebase.py`` corrupt-B case, in the model tests of the CI
        run (``runs/ci.md``). ``tb/unit`` timebase case ``links``, in the CI run
-       and the coverage runs of run G (``runs/release.md``).
+       and the coverage runs of run H (``runs/release.md``).
    * - 13
      - A filterbank board restarted five seconds ahead presented valid frames
        that the plan would have used to jump the timebase, losing link A and
@@ -211,7 +212,7 @@ on. A row without a covering test says so.
        disagree with each other.
      - Model ``test_timebase.py`` restart cases, in the model tests of the CI
        run (``runs/ci.md``). ``tb/unit`` timebase case ``jump_reset``, in the
-       CI run and the coverage runs of run G (``runs/release.md``).
+       CI run and the coverage runs of run H (``runs/release.md``).
    * - 14
      - The 2-bit second tag aliased after a two-second jump (100, 103, 104
        added to 100) or a core reset from second 101 into 103, and second 104
@@ -224,9 +225,9 @@ on. A row without a covering test says so.
      - Model ``test_timebase.py`` epoch cases and ``test_correlator.py`` tag
        cases, in the model tests of the CI run (``runs/ci.md``). ``tb/unit``
        correlator group ``epoch_change`` (a tag of a new epoch writes instead
-       of adding), in the CI run and the coverage runs of run G
+       of adding), in the CI run and the coverage runs of run H
        (``runs/release.md``). Board case ``port_resets`` (core reset, epoch
-       read back, bank of the next second bit for bit), 1,606 checks in run G
+       read back, bank of the next second bit for bit), 1,608 checks in run H
        (``runs/release.md``) and in the CI run. The 16-event alias is not
        tested.
    * - 15
@@ -240,10 +241,9 @@ on. A row without a covering test says so.
        the total delay below the destination period.
      - Rule in ``clocks.rst``. ``flow/check_crossings.py``, seen to fail on a
        planted spread (``flow/tests/test_timing_checks.py``, in the pin and
-       flow tests of the CI run, ``runs/ci.md``). It passed on all four grade-8
-       seeds and on grade-7 seeds 1, 2 and 4 of run G, with 59 synchronizers of
-       119 bits and 12 data crossings of 502 paths (``runs/release.md``).
-       Grade-7 seed 3 missed the eth clock and was not checked.
+       flow tests of the CI run, ``runs/ci.md``). It passed on all eight seeds
+       of run H, with 59 synchronizers of 119 bits and 12 data crossings of
+       502 paths (``runs/release.md``).
    * - 16
      - Each side has two CLKDIVF. CLKDIV0 takes only edge clock 0 of either
        bank on the side and CLKDIV1 only edge clock 1, and nextpnr gives the
@@ -256,7 +256,7 @@ on. A row without a covering test says so.
        bank gets edge clock 1 and CLKDIV1. The left and right sides of the
        requirements are kept.
      - Whole design placed and routed on all four seeds of both grades in run
-       G, and packed on the seven seeds that met (``runs/release.md``). The
+       H, and packed on all eight (``runs/release.md``). The
        ports-only test top described in ``pins.rst`` has no record in
        ``runs/``.
    * - 17
@@ -273,16 +273,16 @@ on. A row without a covering test says so.
        finds each link's IDDRX2F with its own rate and the grade-7 limit in
        every order, and fails when link B runs at 400 MHz. A copy of the
        check that takes the rate from the ``$eclk6_N`` name failed it. Passed
-       at fff72c2 (``make pins-test``) and among the 154 pin and flow
-       tests of the CI run (``runs/ci.md``). The check passed on the seven seeds
-       of run G that met (``runs/release.md``).
+       at fff72c2 (``make pins-test``) and among the 162 pin and flow
+       tests of the CI run (``runs/ci.md``). The check passed on all eight seeds
+       of run H (``runs/release.md``).
    * - 18
      - Bank 3's edge clocks accept PLL outputs only from the right-side PLLs.
        With PLL0 on the upper-left site nextpnr stops: "Unable to route edge
        clock source to pin ECLKI using dedicated routing".
      - low
      - PLL0 carries ``BEL="X124/Y94/EHXPLL_LR"`` in the RTL.
-     - Whole design routed on all four seeds of both grades in run G
+     - Whole design routed on all four seeds of both grades in run H
        (``runs/release.md``) and in the grade-8 seed-2 build of the CI run
        (``runs/ci.md``).
    * - 19
@@ -317,11 +317,11 @@ on. A row without a covering test says so.
        13 idle words always gives. Ring gaps are 15 to 18 words at tick
        spacings of 511 to 513 cycles.
      - Board case ``link_resets`` (ring_rx reset in mid-traffic, retrained and
-       rejoined), 1,249 checks in run G (``runs/release.md``) and in the CI run
-       (``runs/ci.md``), and ``link_resets_160``, 1,017 checks in run G.
+       rejoined), 1,251 checks in run H (``runs/release.md``) and in the CI run
+       (``runs/ci.md``), and ``link_resets_160``, 1,019 checks in run H.
        ``tb/unit`` link cases ``ring_gap_15`` and ``ring_gap_17``, in ``make
        link-test`` of the CI run (10 checks each), and in the coverage runs
-       of run G, where the link training bench passed 14 of 14.
+       of run H, where the link training bench passed 14 of 14.
    * - 22
      - While ticks return to their phase at ``MIN_SPACING`` (504 cycles) in
        200 MHz mode, ring frames are 5 idle words apart, which marks no
@@ -340,8 +340,8 @@ on. A row without a covering test says so.
        ``return_middle``, ``return_late`` and ``late_frame``
        (``tb/unit/test_link_phy.py``), which fail on the single sweep of
        a2eaaa5 (``runs/link-training.md``) and passed in ``make link-test`` in
-       the CI run (``runs/ci.md``). Board case ``train_in_return``, 1,226
-       checks in run G (``runs/release.md``) and in the CI run. The traced copy
+       the CI run (``runs/ci.md``). Board case ``train_in_return``, 1,228
+       checks in run H (``runs/release.md``) and in the CI run. The traced copy
        that showed the split eye and the placed taps ran on the one-pass
        receiver of 3e6e20a only (``runs/tb-board.md``). Two returns one pass
        apart are not tested.
@@ -352,8 +352,8 @@ on. A row without a covering test says so.
      - low
      - ``IDLE_RUN`` now gives the number of equal nibbles, and the count stops
        two short of it.
-     - Board cases ``base`` and ``link_resets`` (training under traffic), 1,132
-       and 1,249 checks in run G (``runs/release.md``) and in the CI run
+     - Board cases ``base`` and ``link_resets`` (training under traffic), 1,134
+       and 1,251 checks in run H (``runs/release.md``) and in the CI run
        (``runs/ci.md``).
    * - 24
      - The specification set the step in the middle of the widest good
@@ -366,7 +366,7 @@ on. A row without a covering test says so.
        pair was placed at the middle of the wider run (53 or 54), inside the
        eye, and the link trained in the specified time and passed its stream
        check, 26 checks in ``make link-test`` of the CI run
-       (``runs/ci.md``). The case also ran in the coverage runs of run G. The logic that keeps
+       (``runs/ci.md``). The case also ran in the coverage runs of run H. The logic that keeps
        the first bounded run placed every pair at 25 or 26 and failed 8
        checks.
    * - 25
@@ -392,7 +392,7 @@ on. A row without a covering test says so.
      - The controller leaves reset polling the flash status and shows busy
        until the flash is idle (``doc/interface.rst``, Flash access).
      - ``tb/unit`` flash cases ``reset`` and ``reset_busy``, in the CI run
-       (``runs/ci.md``) and the coverage runs of run G (``runs/release.md``).
+       (``runs/ci.md``) and the coverage runs of run H (``runs/release.md``).
        No run of the bench before the fix is recorded.
    * - 27
      - The ctrl domain had no reset after power-on that the design or a
@@ -404,7 +404,7 @@ on. A row without a covering test says so.
        response to the write has left. The control port parses nothing
        between the write and the reset, and the pulse outlasts the emptying
        of a full request FIFO.
-     - Board case ``ctrl_reset_in_flight``, 891 checks in run G
+     - Board case ``ctrl_reset_in_flight``, 893 checks in run H
        (``runs/release.md``) and in the CI run (``runs/ci.md``).
    * - 28
      - The clock detectors of fb_a, fb_b, ring_rx and eth_rx were cleared by
@@ -414,7 +414,7 @@ on. A row without a covering test says so.
      - medium
      - The detectors are cleared by the power-on reset only.
      - ``ctrl_reset_in_flight`` (every ring frame and ``INPUT_STATE`` read
-       unchanged by nine ctrl resets), 891 checks in run G
+       unchanged by nine ctrl resets), 893 checks in run H
        (``runs/release.md``) and in the CI run (``runs/ci.md``). The run with
        the detectors cleared by the ctrl reset (231 failures at 7469fa9) is
        given only in the results table of ``protocol_models.rst``, and no
@@ -425,7 +425,7 @@ on. A row without a covering test says so.
      - low
      - The reboot state is cleared only at configuration.
      - ``tb/unit`` flash case ``reboot`` (an accepted reboot followed by a ctrl
-       reset), in the CI run (``runs/ci.md``) and the coverage runs of run G
+       reset), in the CI run (``runs/ci.md``) and the coverage runs of run H
        (``runs/release.md``). No run before the fix is recorded.
    * - 30
      - The session LFSR restarted at configuration, so across a reboot a
@@ -437,10 +437,10 @@ on. A row without a covering test says so.
        never take one tick. Before seating the draw is still the LFSR and
        the guarantee across a reboot is by timing only
        (``doc/interface.rst``, Replay).
-     - Board case ``session_reboot``, 257 checks in run G (``runs/release.md``)
+     - Board case ``session_reboot``, 259 checks in run H (``runs/release.md``)
        and in the CI run (``runs/ci.md``). The control model and its variants
        ``control_session_reused`` and ``control_session_same_tick``, which fail
-       as expected, in ``make model`` of run G.
+       as expected, in ``make model`` of run H.
    * - 31
      - During a ctrl reset, long frames arriving back to back fill the
        request FIFO at up to 31 million words a second, faster than its read
@@ -453,7 +453,7 @@ on. A row without a covering test says so.
        the FCS back to back at line rate behind the write, the first under way
        when the reset starts and the last from 3.1 us before its end to 9.1 us
        after. No frame was answered or executed, and the port answered
-       normally afterwards. Release only, 367 checks in run G
+       normally afterwards. Release only, 369 checks in run H
        (``runs/release.md``). The receiver without its ctrl reset
        synchronizer answered the last frame, an ARP request, and failed.
    * - 32
@@ -470,7 +470,7 @@ on. A row without a covering test says so.
        63 cycles after it. Every one of the nine words met a reset in its
        fetch cycle, and after every reset each eth copy equalled its register,
        1,609 checks in the unit tests of the CI run (``runs/ci.md``).
-       The case also ran in the coverage runs of run G. With a word marked as sent when
+       The case also ran in the coverage runs of run H. With a word marked as sent when
        fetched, 8 of the 64 resets left one word stale. The cycle still cannot
        be aimed at from the port, so no board case covers it.
    * - 33
@@ -486,11 +486,11 @@ on. A row without a covering test says so.
        rows 13 and 14 are unchanged.
      - Board case ``jump_back`` (``INPUT_STATE`` read at the jump tick), 659
        passed and 1 failed at 003e9ac before the fix
-       (``runs/tb-top-jumps.md``), and 661 checks in run G
+       (``runs/tb-top-jumps.md``), and 663 checks in run H
        (``runs/release.md``). ``tb/unit`` timebase case ``jump_reset`` (links
        in use across a jump), 40 checks failed before the fix
        (``runs/tb-top-jumps.md``), and passing in the CI run (``runs/ci.md``)
-       and the coverage runs of run G.
+       and the coverage runs of run H.
    * - 34
      - The control port executed a request in a frame of 1,519 bytes with
        its FCS, which ``interface.rst`` drops, because the receiver dropped
@@ -501,7 +501,7 @@ on. A row without a covering test says so.
        UDP checksum over the pseudo-header, header and payload is checked
        unless it is zero.
      - Board case ``ctrl_limits`` (a 1,519-byte frame, a wrong nonzero UDP
-       checksum), 239 checks in run G (``runs/release.md``). No run before the
+       checksum), 241 checks in run H (``runs/release.md``). No run before the
        fix is recorded.
    * - 35
      - An exponent latch addressed by block index modulo 32 loses old-set
@@ -517,8 +517,8 @@ on. A row without a covering test says so.
        written, so no later block can reach its row first.
      - ``tb/unit/test_ring_path.py`` case (7, short) (closing position, switch
        from grid 3 to 0 into second 3 after a 41-block second), in the CI run
-       (``runs/ci.md``) and the coverage runs of run G (``runs/release.md``).
-       Board case ``grid`` (3 to 0 at second 23), 1,497 checks in run G
+       (``runs/ci.md``) and the coverage runs of run H (``runs/release.md``).
+       Board case ``grid`` (3 to 0 at second 23), 1,499 checks in run H
        (``runs/release.md``) and in the CI run. No record shows the failure
        with the latch addressed by block index.
    * - 36
@@ -550,7 +550,7 @@ on. A row without a covering test says so.
        unknown grid zeroed), in the model tests of the CI run (``runs/ci.md``),
        and ``tb/unit/test_ring_path.py`` (upstream frames on the idle set and
        on an unknown set at positions 0, 3 and 7), in the CI run and the
-       coverage runs of run G (``runs/release.md``).
+       coverage runs of run H (``runs/release.md``).
    * - 38
      - The specification did not say which e the host divides beamlet power
        by. ``GRID_EXPONENT_ACTIVE`` already shows the next second's exponents
@@ -564,7 +564,7 @@ on. A row without a covering test says so.
        (7, 214), both beamlet power banks read and converted with the codes
        of the set that ``BEAMLET_POWER_SETS`` names: 1.6869 times the power a
        block, and 1.0028 if converted with one set's codes, within 1% of the
-       ratio the case expects from its weights), 1,813 checks in run G (``runs/release.md``). Since release 1.2 the host
+       ratio the case expects from its weights), 1,815 checks in run H (``runs/release.md``). Since release 1.2 the host
        converts with the code of the word's polarization.
    * - 39
      - The ``REQUANT_SHIFT`` row still said "bits dropped by the
@@ -576,7 +576,7 @@ on. A row without a covering test says so.
        read-only in the model.
      - ``model/tests/test_grid.py`` (register statuses), in the model tests of
        the CI run (``runs/ci.md``), and board case ``grid`` (refused writes to
-       ``GRID_EXPONENT_ACTIVE`` and ``GRID_EXPONENT``), 1,497 checks in run G
+       ``GRID_EXPONENT_ACTIVE`` and ``GRID_EXPONENT``), 1,499 checks in run H
        (``runs/release.md``) and in the CI run.
    * - 40
      - A locked receiver drops ``link_trained`` after 1,023 words in a row
@@ -598,7 +598,7 @@ on. A row without a covering test says so.
        link fell after 1,035 (ring) and 1,036 (filterbank) words, as on
        c57b52e (``runs/link-training.md``), where a simulation check in
        ``link_phy.v`` compares the flag with the count on every cycle. The
-       cases also ran in the coverage runs of run G.
+       cases also ran in the coverage runs of run H.
    * - 41
      - The specification gave about 500 core cycles of ring margin for tick
        skew, and no budget said what skew the station presents. The RTL
@@ -616,8 +616,8 @@ on. A row without a covering test says so.
      - Board cases ``ring_skew`` and ``ring_skew_160``: upstream frames two
        cycles inside the measured edge all used, ten frames two cycles beyond
        it lost and the ring input back at the next second, with the slack of
-       every frame counted at its tick decision, release only, 1,322 and
-       1,349 checks in run G (``runs/release.md``). With the two settings
+       every frame counted at its tick decision, release only, 1,324 and
+       1,351 checks in run H (``runs/release.md``). With the two settings
        exchanged they gave 466 failures on a12c185 (``runs/tb-top-skew.md``).
    * - 42
      - The closing board takes the grid of frames on its idle set from the
@@ -641,7 +641,7 @@ on. A row without a covering test says so.
        reads the codes at requantization instead of latching them, so a
        write in that window reaches every frame of the set and the window is
        closed (rows F2 and 51).
-     - Board case ``grid_hold``, release only, 1,580 checks in run G
+     - Board case ``grid_hold``, release only, 1,582 checks in run H
        (``runs/release.md``), and the hold tests of
        ``model/tests/test_grid.py``, in the model tests of the CI run
        (``runs/ci.md``). Both are described in ``runs/grid-hold.md``.
@@ -658,7 +658,7 @@ on. A row without a covering test says so.
      - ``model/tests/test_grid.py`` (hold kept over 40 ticks without an
        idle decision, set by a core reset), in the model tests of the CI run
        (``runs/ci.md``), and board case ``grid_hold`` (hold kept from the
-       swap to the new number, 25 ticks), 1,580 checks in run G
+       swap to the new number, 25 ticks), 1,582 checks in run H
        (``runs/release.md``). No run of the timer is recorded.
    * - 44
      - The proposed hold was logic of the armed state and the timer in
@@ -673,12 +673,13 @@ on. A row without a covering test says so.
        10 ns kept the two edges in order. Since release 1.2 code writes are
        judged in the core and the hold no longer crosses (row F2).
      - Board case ``grid_hold`` (``HELD`` two blocks after the swap, and
-       ``ARMED`` before ``HELD``), 1,580 checks in run G (``runs/release.md``).
+       ``ARMED`` before ``HELD``), 1,582 checks in run H (``runs/release.md``).
        Since release 1.2 ``registers.arm_sync`` has two bits, because the grid
        hold no longer crosses. The crossing check of the whole design passed
-       on the seven seeds of run G that met, with 59 synchronizers of 119 bits
-       and the two bits of ``registers.arm_sync`` 1.09 to 1.40 ns apart
-       against its 10 ns spread bound (``runs/release.md``).
+       on all eight seeds of run H, with 59 synchronizers of 119 bits, the
+       two bits of ``registers.arm_sync`` within its 10 ns spread bound
+       (``runs/release.md``). Release run G measured them 1.09 to 1.40 ns
+       apart, and run H did not extract the figure.
    * - 45
      - A new number cleared the hold at once, but the block in issue had
        latched the old idle number at its tick and latches its exponents
@@ -693,7 +694,7 @@ on. A row without a covering test says so.
        (row F1).
      - Board case ``grid_hold`` (exponent writes in the block of the number
        and two blocks later refused, one at (23, 44), after the release at
-       (23, 41), accepted), 1,580 checks in run G
+       (23, 41), accepted), 1,582 checks in run H
        (``runs/release.md``), and ``model/tests/test_grid.py``, in the model
        tests of the CI run (``runs/ci.md``).
    * - 46
@@ -706,7 +707,7 @@ on. A row without a covering test says so.
        present idle number.
      - Board case ``grid_hold`` (``ARM_STATUS`` read at (23, 44) with the
        hold clear and an exponent write accepted, after the idle fallback
-       ran until (23, 40)), 1,580 checks in run G
+       ran until (23, 40)), 1,582 checks in run H
        (``runs/release.md``). Without the number compare the case fails, and
        so do two model tests (``runs/grid-hold.md``), which passed in the
        model tests of the CI run.
@@ -720,12 +721,12 @@ on. A row without a covering test says so.
        nothing.
      - Board cases ``path_stats`` and ``path_stats_160`` (255 written in
        block 0 of second 20, so second 21 reads slot 255 with zero sums, and
-       offsets injected in the DC slot read back exactly), 2,481 and 2,511
-       checks in run G (``runs/release.md``), and ``path_stats`` with 2,481
-       in run G and in the CI run (``runs/ci.md``). Unit bench
+       offsets injected in the DC slot read back exactly), 2,483 and 2,513
+       checks in run H (``runs/release.md``), and ``path_stats`` with 2,483
+       in run H and in the CI run (``runs/ci.md``). Unit bench
        ``test_path_stats.py`` case ``dc_sums``, 562 checks in the CI
-       run, also in the coverage runs of run G. Ring case ``base`` (board 6
-       on 255), release only, 7,590 checks in run G with the counts of all
+       run, also in the coverage runs of run H. Ring case ``base`` (board 6
+       on 255), release only, 7,590 checks in run H with the counts of all
        eight boards against the model.
    * - S2
      - A bank of 1,068 count bits restarted by the tag compare of its first
@@ -738,13 +739,11 @@ on. A row without a covering test says so.
      - ``path_stats`` alone on grade 7 at 163.67 MHz against 133, on the RTL
        of release 1.2 in a clean clone of 7cc947f (``runs/ooc-units.md``).
        Unit bench case ``bank_restart``, 794 checks in the CI run
-       (``runs/ci.md``), also in the coverage runs of run G. The whole
-       design on both grades in run G (``runs/release.md``): the core met on
-       every grade-8 seed (128.06, 126.42, 121.64 and 135.87 MHz on seeds 1 to
-       4, seed 2 committed) and on every grade-7 seed (112.44, 111.32, 113.06
-       and 120.57 MHz). Grade-7 seed 3 missed only the eth clock, at 123.26
-       MHz on a path of the packer's port 1 reader, which release 1.2 did not
-       change.
+       (``runs/ci.md``), also in the coverage runs of run H. The whole
+       design on both grades in run H (``runs/release.md``): the core met on
+       every grade-8 seed (135.06, 122.58, 132.70 and 126.76 MHz on seeds 1 to
+       4, seed 2 committed) and on every grade-7 seed (110.00, 112.41, 117.12
+       and 110.82 MHz), and every other clock met on all eight seeds.
    * - S3
      - A core reset returned ``DC_SLOT`` to its reset value, so every later
        bank summed the wrong slot while the weights and select slots
@@ -755,11 +754,11 @@ on. A row without a covering test says so.
        reads slot 255 and no frame summed.
      - Board cases ``path_stats`` and ``path_stats_160`` (core reset in
        second 24, ``DC_SLOT`` read back after it, the reset second summed on
-       the kept slot and second 25 equal to the model), 2,481 and 2,511
-       checks in run G (``runs/release.md``), and ``path_stats`` with 2,481
-       in run G and in the CI run (``runs/ci.md``). Unit bench case
+       the kept slot and second 25 equal to the model), 2,483 and 2,513
+       checks in run H (``runs/release.md``), and ``path_stats`` with 2,483
+       in run H and in the CI run (``runs/ci.md``). Unit bench case
        ``core_reset``, 801 checks in the CI run, also in the
-       coverage runs of run G.
+       coverage runs of run H.
    * - S4
      - The plan asked every release seed to meet, while release 1.0 already
        missed grade-7 seed 4 on the ring receiver's training logic, which the
@@ -768,14 +767,11 @@ on. A row without a covering test says so.
      - Closure follows the release criterion of the requirements: the
        committed seed and at least one of three others on each grade, all
        four reported.
-     - All eight seeds of run G are reported (``runs/release.md``). Grade 8
-       met every clock on the committed seed 2 and on seeds 1, 3 and 4, and
-       grade 7 on the committed seed 2 and on seeds 1 and 4. Grade-7 seed 3
-       met the core at 113.06 MHz and missed the eth clock at 123.26 MHz on a
-       path of the packer's port 1 reader, which release 1.2 did not change.
-       The release criterion step of run G passed (grade 8 on the
-       committed seed and 3 other seeds, grade 7 on the committed seed and 2
-       other seeds), and every one of its 56 steps ended with exit code 0.
+     - All eight seeds of run H are reported (``runs/release.md``), and every
+       clock met with hold on all of them, the target of release 1.3 as well
+       as the criterion. The release criterion step of run H passed (grade 8
+       and grade 7 each on the committed seed and 3 other seeds). Of its
+       59 steps, only the board case ``eth_resets`` (row 57) failed.
    * - 47
      - The fine scale's mantissa was not held: with the hold of the idle
        exponents, a ``GRID_MANTISSA`` write to the closing board's idle bank
@@ -785,7 +781,7 @@ on. A row without a covering test says so.
      - The hold refuses every code write, exponent and mantissa, for both
        polarizations, and the interface lists the outcomes.
      - Board case ``fine`` (``HELD`` for exponent and mantissa writes while
-       the hold is set), 2,254 checks in run G (``runs/release.md``); unit
+       the hold is set), 2,256 checks in run H (``runs/release.md``); unit
        bench ``test_grid_codes.py``
        (every field and polarization against the hold), in the CI run;
        ``model/tests/test_code_registers.py``, in the model tests of the CI
@@ -797,11 +793,13 @@ on. A row without a covering test says so.
        5 = 4 stored U = 128, 4.09 dB low, while a read-back copy still showed
        205.
      - low
-     - Exponents and mantissas are four memories of their own (X and Y), in
-       the core, read back from the same memories that the requantizer uses.
+     - Each field of each polarization has a write enable of its own, in the
+       core, read back from the memory that the requantizer uses. Release 1.2
+       kept four memories, and release 1.3 keeps one 512 x 36 tile with a 9-bit
+       lane and enable for each.
      - Board cases ``fine`` and ``fine_160`` (slot 20 written mantissa first,
-       slot 21 exponent first, both fields read back in both banks), 2,254 and
-       2,300 checks in run G (``runs/release.md``); ``test_grid_codes.py``
+       slot 21 exponent first, both fields read back in both banks), 2,256 and
+       2,302 checks in run H (``runs/release.md``); ``test_grid_codes.py``
        (exponent and mantissa writes
        never disturb each other), in the CI run.
    * - 49
@@ -816,7 +814,7 @@ on. A row without a covering test says so.
        -3.13 dB, X at 1 with Y at 0.1 at -19.83 dB, the worst row -3.01 dB
        (``runs/model-tone-noise.md``). Board case ``fine`` (slot 1 with
        different X and Y codes) and ring case ``fine`` (codes per
-       polarization on every board), 2,254 and 14,022 checks in run G
+       polarization on every board), 2,256 and 14,022 checks in run H
        (``runs/release.md``).
    * - 50
      - Two board checks changed meaning with the fine scale: ``0x1D00``
@@ -827,7 +825,7 @@ on. A row without a covering test says so.
      - Both cases follow the new map: ``ctrl_frames`` reads ``1D00`` and
        ``2000`` against the model, and ``grid`` writes e = 4 to a slot without
        weights and expects ``OK``.
-     - Board cases ``ctrl_frames`` and ``grid``, 1,506 and 1,497 checks in run
+     - Board cases ``ctrl_frames`` and ``grid``, 1,613 and 1,499 checks in run
        G (``runs/release.md``), both also in the CI run.
    * - F1
      - Without the latch the codes are read 16 ticks after issue, but the hold
@@ -842,8 +840,8 @@ on. A row without a covering test says so.
        (2 + 2k + 1 with k = 7) after its write.
      - Board case ``fine_hold`` (code writes 1, 16 and 17 blocks after a new
        number, ``HELD``, ``HELD``, ``OK``, every old-set block equal to the
-       model, once with the closing board armed and once unarmed), 2,031
-       checks in run G (``runs/release.md``); unit bench ``test_arm_control.py`` (release at the
+       model, once with the closing board armed and once unarmed), 2,033
+       checks in run H (``runs/release.md``); unit bench ``test_arm_control.py`` (release at the
        17th tick, cancelled by a hold event), in the CI run;
        ``model/tests/test_weight_switch.py``, in the model tests of the CI run.
    * - F2
@@ -859,7 +857,7 @@ on. A row without a covering test says so.
      - Board case ``fine_decision`` (20 rounds of writes a core cycle apart
        across the hold release and the first idle decision, each answer
        consistent with every packet of the set, both answers seen),
-       4,542 checks in run G (``runs/release.md``); ``test_grid_codes.py`` (a write in the cycle of
+       4,544 checks in run H (``runs/release.md``); ``test_grid_codes.py`` (a write in the cycle of
        ``grid_hold_rise`` refused, one a cycle earlier written), in the CI
        run. No run of a copy with the late write of the plan is recorded
        in ``runs/``.
@@ -872,9 +870,9 @@ on. A row without a covering test says so.
        registers have ranges of their own, and a mantissa reads 128 until
        written.
      - Board cases ``grid`` and ``grid_hold`` and ring case ``grid`` on
-       U = 128 with their packets unchanged, 1,497, 1,580 and 9,100 checks in
-       run G (``runs/release.md``); board case ``fine`` (different X and Y
-       codes in slot 1), 2,254 checks in run G.
+       U = 128 with their packets unchanged, 1,499, 1,582 and 9,100 checks in
+       run H (``runs/release.md``); board case ``fine`` (different X and Y
+       codes in slot 1), 2,256 checks in run H.
    * - F4
      - Marking every bank at an epoch change made the first late product of
        second S restart bank(S) after a jump at its last block, so its
@@ -886,8 +884,8 @@ on. A row without a covering test says so.
        products carry no restart and add as before.
      - Board cases ``jump_last_block`` (a jump over (21, 59), the words of
        second 21 equal to the model) and ``core_resets`` (16 core resets that
-       bring second 24 onto the tag of second 20, no alias), 923 and 1,009
-       checks in run G (``runs/release.md``); unit cases ``test_correlator_restart``,
+       bring second 24 onto the tag of second 20, no alias), 925 and 1,011
+       checks in run H (``runs/release.md``); unit cases ``test_correlator_restart``,
        ``epoch_wrap`` and ``jump_last_block`` of the path statistics bench, in
        the CI run; ``model/tests/test_accumulator_restart.py``, in the model
        tests of the CI run.
@@ -905,8 +903,8 @@ on. A row without a covering test says so.
        before the first idle decision, ``HELD``, ``HELD``, ``OK``) and
        ``test_grid_hold.py`` (a clear hold set by a new number), in the model
        tests of the CI run; board case ``fine_hold`` (a new number on a clear
-       hold holds the codes, ``HELD`` at 16 blocks, ``OK`` at 17), 2,031
-       checks in run G (``runs/release.md``).
+       hold holds the codes, ``HELD`` at 16 blocks, ``OK`` at 17), 2,033
+       checks in run H (``runs/release.md``).
    * - 52
      - ``CORR_FLAGS`` bits 7:4 took the epoch at the completion tick, which
        after a jump is the new epoch, while the bank's words and the model
@@ -915,5 +913,63 @@ on. A row without a covering test says so.
      - low
      - The correlator reports the epoch of the second's last tick, and the
        interface says so.
-     - Board case ``jump_last_block``, 923 checks in run G
+     - Board case ``jump_last_block``, 925 checks in run H
        (``runs/release.md``).
+   * - 53
+     - The packet buffer tiles of a beamlet port sit wherever a block RAM row
+       has room, up to the far side of the device (grade-7 seed 3: port 1 at
+       x = 37 and 44 of row 22, its eth logic and pins at x = 53 to 103). The
+       reader's fetch decision and the state-decoded read address reached the
+       tiles through several LUTs and then the long route, so that seed
+       missed the eth clock at 123.26 MHz and grade-8 seed 1 met it by 3.6%
+       (release run G).
+     - medium
+     - Every signal to or from a packet buffer is a flip-flop with no logic
+       after its long route: the fetch, the load and the address are decided
+       a cycle ahead from the next state, and each word lands in a register
+       before the queue. Simulation checks tie each register to its
+       definition (``runs/eth-timing.md``).
+     - Eight seeds of run H, every clock met; the packer's simulation checks
+       in every board and ring case of run H, and the packets bit for bit in
+       ``end``, ``fine`` and the ring cases.
+   * - 54
+     - The first form of that fix took the next packet count into the header
+       address register, so the last-byte compare and the eth reset reached
+       its LSR: all four grade-7 seeds missed the eth clock at 119.36 to
+       122.85 MHz (attempt 1, ``runs/eth-timing.md``).
+     - medium
+     - Between fetches the address is word 1 of the slot that the stream
+       leaves behind, and the reader waits a cycle after each eth reset.
+     - Eight seeds of run H; board case ``eth_resets`` (ten eth resets across
+       the packets of the closing board, each cut, drop and resume as
+       predicted) in run H.
+   * - 55
+     - The control port's response read address took the framer's ready from
+       across the device into its enable and reset. It was the worst eth path
+       on five of the eight seeds of attempt 2, at 130.72 MHz on grade-7
+       seed 2.
+     - low
+     - The port counts the framer's fixed lead to the first payload byte (50
+       cycles, 8 for a raw frame). A simulation check compares it with the
+       framer's ready on every cycle of a response.
+     - Every board case of run H (each carries control port responses), and
+       the eight seeds of run H.
+   * - 56
+     - The grid hold compared the frame's weight-set number with the idle
+       number that the arm state had chosen, ten LUTs from
+       ``weight_arm_state`` to the code write verdict. Grade-7 seed 1 met the
+       core clock at 101.16 MHz in attempt 2.
+     - low
+     - Both compares run beside the arm state, which chooses last.
+     - Eight seeds of run H; board cases ``fine_hold``, ``fine_decision`` and
+       ``grid_hold`` in run H.
+   * - 57
+     - A packet already published and waiting for the line when an eth reset
+       starts is stepped over by the reader in reset and never sent, but
+       ``PACKET_DROPS`` counts a packet only when the writer drops it at its
+       publish. After the reset ``queued`` of ``eth_resets`` the register
+       read 24 where the interface gives 26.
+     - low
+     - None in release 1.3. The case stays in as a listed miss (README, known
+       issues).
+     - Board case ``eth_resets``, failing that one check in run H.

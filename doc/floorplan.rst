@@ -24,8 +24,7 @@ Units
 
 Each box holds the middle 90% of a unit's placed cells in each direction,
 from ``flow/placement_png.py --regions`` on the routed netlist of the
-committed seed 2 in release run G (commit 2916c0c, ``runs/release.md``,
-which gives the same table and pictures as run F of e41456f),
+committed seed 2 in release run H (commit fef8290, ``runs/release.md``),
 grade 8 first and grade 7 in parentheses where it differs by more than four
 tiles or in its block RAM or multiplier count.
 
@@ -39,64 +38,64 @@ tiles or in its block RAM or multiplier count.
      - Block RAM rows (count)
      - Multiplier rows (count)
    * - Link capture (``fb_a_phy``, ``fb_b_phy``, ``ring_rx_phy``)
-     - 6,278
-     - 3 to 122
-     - 55 to 86
+     - 6,281
+     - 4 to 123
+     - 54 to 86 (48 to 84)
      - none
      - none
    * - Deframers and buffers
-     - 6,796
-     - 20 to 100
-     - 45 to 84
-     - 46 (5), 70 (12), 82 (1), grade 7 46 (4), 70 (13), 82 (1)
+     - 6,716
+     - 28 to 100
+     - 48 to 81
+     - 46 (9), 70 (9), grade 7 46 (10), 70 (8)
      - none
    * - Timebase, arms, aligner and scale codes
-     - 3,990
-     - 37 to 81
-     - 45 to 86
-     - 46 (4)
+     - 4,025
+     - 45 to 75 (40 to 69)
+     - 47 to 84
+     - 46 (1)
      - none
    * - Beamformer lanes and partial delay
-     - 4,115
-     - 45 to 87 (40 to 83)
-     - 51 to 78
-     - 70 (10), 82 (18), grade 7 70 (9), 82 (19)
+     - 4,234
+     - 53 to 102 (54 to 97)
+     - 52 to 76 (53 to 81)
+     - 70 (24), 82 (4), grade 7 70 (17), 82 (11)
      - 58 (24)
    * - Ring composer and transmitter
-     - 6,313
-     - 72 to 121 (66 to 121)
-     - 57 to 87
-     - 70 (9), 82 (1)
+     - 6,256
+     - 56 to 121
+     - 55 to 85 (60 to 86)
+     - 70 (9)
      - none
    * - Correlator
-     - 14,125
-     - 17 to 83
-     - 11 to 50
-     - 22 (43), 46 (19), 70 (2)
-     - 10 (30), 34 (18)
+     - 14,116
+     - 15 to 78
+     - 13 to 59
+     - 22 (40), 46 (19), 70 (5), grade 7 22 (45), 46 (15), 70 (4)
+     - 10 (12), 34 (28), 58 (8), grade 7 10 (18), 34 (26), 58 (4)
    * - Power statistics
-     - 3,027
-     - 26 to 81
+     - 3,033
+     - 49 to 82 (39 to 80)
      - 35 to 57
-     - 22 (1), 46 (17), 70 (4), grade 7 22 (2), 46 (16), 70 (4)
-     - 34 (8), 58 (6)
+     - 22 (4), 46 (17), 70 (1), grade 7 22 (1), 46 (19), 70 (2)
+     - 34 (7), 58 (7), grade 7 34 (6), 58 (8)
    * - Overflow and DC-offset counts
-     - 5,711
-     - 73 to 105
-     - 36 to 54
+     - 5,716
+     - 74 to 106
+     - 35 to 53 (40 to 56)
      - none
      - none
    * - Beamlet ports
-     - 4,642
-     - 81 to 111
-     - 2 to 55
+     - 4,715
+     - 81 to 109 (76 to 108)
+     - 3 to 51
      - 22 (4)
      - 34 (2)
    * - Control port, registers and flash
-     - 8,401
-     - 53 to 102 (42 to 97)
-     - 5 to 56
-     - 22 (4), grade 7 22 (3), 70 (1)
+     - 8,423
+     - 33 to 90 (60 to 102)
+     - 5 to 59
+     - 22 (4), grade 7 22 (2), 46 (2)
      - none
 
 The layout follows the data flow:
@@ -110,16 +109,21 @@ The layout follows the data flow:
   codes sit with the timebase and the arms in row 46. The ring composer and
   transmitter run along the lower right, with their block RAMs in row 70,
   and the transmitter sits next to bank 3.
-- The correlator is the largest unit, with 64 of the 154 block RAMs and 48
+- The correlator is the largest unit, with 64 of the 150 block RAMs and 48
   of the 88 multipliers. It has no pins and takes the upper half of the
-  device, across rows 22 and 46 and the multiplier rows 10 and 34. Its
+  device, across rows 22 and 46 and the multiplier rows 10, 34 and 58. Its
   fan-out tree spreads the ring samples over the whole width.
 - The overflow and DC-offset counts (``path_statistics``) are registers and
   carry chains only. They sit in the middle of the device between the
   beamformer and the ring composer, next to the aligner that feeds them.
-- The beamlet packer and its packet buffers sit under bank 1, where ports 0
-  and 1 leave, with the requantizer's two multipliers in row 34, and the
-  control port under bank 0.
+- The beamlet packer sits under bank 1, where ports 0 and 1 leave, with the
+  requantizer's two multipliers in row 34, and the control port under bank 0.
+  Row 22 is nearly full of correlator tiles, so the four packet buffer tiles
+  take whatever room is left there or in rows 46 and 70, up to the far side
+  of the device (grade-8 seed 1 of release 1.2 put one tile of port 1 at
+  (19, 70) and the other at (120, 22)). Every signal to or from a packet
+  buffer is therefore registered at both ends, and so is the control port's
+  response memory address (``runs/eth-timing.md``).
 
 Placement pictures
 ------------------

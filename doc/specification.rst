@@ -1463,9 +1463,9 @@ Resources
 The estimates below are the budget against which synthesis results are
 recorded in ``runs/``. Beside each budget figure stands the count that
 ``flow/resources.py`` gives for the synthesized netlist (``runs/resources.md``).
-The counts are those of the RTL of release 1.2 (commit 2916c0c, unchanged at
-4e3d684) with the scale codes and the ring transmit sums in shared block RAM
-words, as described below. The generator places every cell of the flattened
+The counts are those of the release 1.3 RTL (commit fef8290, release run H),
+in which the scale codes and the ring transmit sums share block RAM words, as
+described below. The generator places every cell of the flattened
 netlist in a row by its instance path. The top level holds the clocks, resets,
 PPS input and LEDs, for which the budget has no row. A CCU2C takes two LUTs,
 so the LUT budget is compared with LUT4 plus twice CCU2C.
@@ -1486,7 +1486,7 @@ so the LUT budget is compared with LUT4 plus twice CCU2C.
    * - Link receiver, deframer, buffer (filterbank A, B, ring)
      - 3
      - 6,600
-     - 6,010
+     - 5,909
      - 303
      - 5,526
      - 16
@@ -1496,7 +1496,7 @@ so the LUT budget is compared with LUT4 plus twice CCU2C.
    * - Ring adder and transmitter
      - 1
      - 1,500
-     - 3,230
+     - 3,180
      - 128
      - 2,668
      - 2
@@ -1516,7 +1516,7 @@ so the LUT budget is compared with LUT4 plus twice CCU2C.
    * - Correlator cell
      - 12
      - 18,000
-     - 1,372
+     - 1,360
      - 835
      - 9,040
      - 60
@@ -1526,7 +1526,7 @@ so the LUT budget is compared with LUT4 plus twice CCU2C.
    * - Own sample store and fan-out
      - 1
      - 2,500
-     - 405
+     - 409
      - 28
      - 1,190
      - 4
@@ -1536,7 +1536,7 @@ so the LUT budget is compared with LUT4 plus twice CCU2C.
    * - Power statistics
      - 1
      - 3,000
-     - 628
+     - 635
      - 302
      - 1,744
      - 22
@@ -1546,7 +1546,7 @@ so the LUT budget is compared with LUT4 plus twice CCU2C.
    * - Overflow and DC-offset counts
      - 1
      - 2,500
-     - 1,920
+     - 1,927
      - 552
      - 2,611
      - 0
@@ -1556,9 +1556,9 @@ so the LUT budget is compared with LUT4 plus twice CCU2C.
    * - Gigabit port with UDP framing, requantizer
      - 3
      - 7,800
-     - 2,232
+     - 2,244
      - 386
-     - 2,845
+     - 2,906
      - 12
      - 4
      - 2
@@ -1566,9 +1566,9 @@ so the LUT budget is compared with LUT4 plus twice CCU2C.
    * - Control, timebase, register bus, flash, scale codes
      - 1
      - 2,500
-     - 4,486
-     - 785
-     - 4,632
+     - 4,563
+     - 792
+     - 4,639
      - 4 + 4
      - 5
      - 0
@@ -1576,7 +1576,7 @@ so the LUT budget is compared with LUT4 plus twice CCU2C.
    * - Top level (clocks, resets, PPS, LEDs)
      -
      -
-     - 124
+     - 129
      - 50
      - 181
      -
@@ -1586,9 +1586,9 @@ so the LUT budget is compared with LUT4 plus twice CCU2C.
    * - Total (device: 83,640 LUTs, 208 EBR, 156 multipliers)
      -
      - 52,800
-     - 20,728
-     - 3,739
-     - 33,531
+     - 20,677
+     - 3,746
+     - 33,599
      - 152
      - 150
      - 90
@@ -1606,11 +1606,10 @@ The rows hold these ``bf_top`` instances, each with its reset copies:
   ``core_regs``, ``flash_ctrl``, the timebase, ``arm_control``,
   ``grid_codes`` and both configuration crossings.
 
-Four rows are over their LUT budget: the ring adder and transmitter (3,486
-against 1,500), control (6,056 against 2,500), the overflow and DC-offset
-counts (3,024 against 2,500, of which 1,920 are LUT4) and the link receivers
-(6,616 against 6,600). The total of 28,206 is well inside the 52,800 of the
-budget. Distributed RAM (261 TRELLIS_DPR16X4) is not in the LUT counts.
+Three rows are over their LUT budget: the ring adder and transmitter (3,436
+against 1,500), control (6,147 against 2,500) and the overflow and DC-offset
+counts (3,031 against 2,500, of which 1,927 are LUT4). The total of 28,169 is
+well inside the 52,800 of the budget. Distributed RAM (261 TRELLIS_DPR16X4) is not in the LUT counts.
 
 Block RAM
 ~~~~~~~~~

@@ -1,6 +1,32 @@
 # Line coverage of the testbenches
 
 
+## Release run H (commit fef8290)
+
+Release run H (`runs/release.md`) ran `make coverage COVERAGE_JOBS=6` in its clean clone.
+Every case passed: the unit cases, the link training bench, the 35 board cases of
+`COVERAGE_TOP_CASES` (now with `flash_update` and `flash_interrupted`, whose flash model sits
+on the top's pins), and the ring cases `ring_loss`, `base`, `mode160`, `quick`, `grid` and
+`fine`. The case `eth_resets` is not among them, because it fails one check.
+
+```
+ALL TESTBENCHES
+total                         4374     4298      346    98.3%
+files below 90%: rtl/common/crc32.v 39.3%, rtl/common/crc32_next.v 0.0%
+RTL lines covered 98.3%, meets 90%
+
+TOP-LEVEL TESTBENCHES
+total                         4374     4277      254    97.8%
+rtl/ctrl/flash_ctrl.v          214      207        2    96.7%
+files below 90%: rtl/common/crc32.v 39.3%, rtl/common/crc32_next.v 0.0%
+RTL lines covered 97.8%, meets 90%
+```
+
+`flash_ctrl.v` was at 57.5% from the board and ring cases in run G, because every flash
+command at the top met a flash that read busy. The seven lines still missed at the top are
+the two flash-error paths (write-enable latch not seen, poll limit reached), which the unit
+bench covers. The CRC files are below 90% for the reason given under run G.
+
 ## Release run G (commit 2916c0c)
 
 Release run G (`runs/release.md`) ran `make coverage COVERAGE_JOBS=6` in its clean clone.

@@ -1,6 +1,21 @@
 # Full-length runs
 
 
+## Release run H (commit fef8290)
+
+Release run H (`runs/release.md`) ran the five full-length seconds on the RTL of release 1.3,
+whose packet reader now registers every signal to and from its buffer. Every count equals
+its stated value, every comparison with the model passed, and each figure below is that of
+run G except the simulation time:
+
+| Run | Mode | Second | Blocks | Ring frames | Packets p0 / p1 | Payload bytes p0 | Hop latency | Checks passed / failed | Simulation |
+|---|---|---|---|---|---|---|---|---|---|
+| even | 200 MHz | 22 | 195,313 | 195,313 | 65,105 / 65,105 | 76,302,292 | 16 ticks, 1,107 ns | 533,404 / 0 | 1,760 s |
+| odd | 200 MHz | 23 | 195,312 | 195,312 | 65,104 / 65,104 | 76,301,888 | 16 ticks, 1,107 ns | 533,402 / 0 | 1,762 s |
+| slow | 160 MHz | 22 | 156,250 | 156,250 | 52,084 / 52,084 | 61,041,680 | 16 ticks, 1,107 ns | 428,068 / 0 | 1,774 s |
+| limit | 200 MHz | 22 | 195,313 | 195,313 | 65,105 / 65,105 | 76,302,292 | 16 ticks, 1,107 ns | 533,411 / 0 | 1,766 s |
+| fine | 200 MHz | 22 | 195,313 | 195,313 | 65,105 / 65,105 | 76,302,292 | 16 ticks, 1,107 ns | 534,468 / 0 | 1,760 s |
+
 ## Release run G (commit 2916c0c)
 
 Release run G (`runs/release.md`) ran the five full-length seconds on the RTL of release 1.2,

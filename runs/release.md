@@ -378,3 +378,91 @@ Other steps of run G, each in its own log under `build/release`:
 
 Every step of the release passed, with one grade-7 seed of four missing timing, which the
 criterion allows. Release 1.2 is 2916c0c.
+
+## Release run H (commit fef8290, clean clone)
+
+Release 1.3 adds to release 1.2 the registered reader of the beamlet packets and of the
+control port's responses, the split hold compares (`runs/eth-timing.md`), the shared block
+RAM words of the scale codes and the ring transmit sums, the flash model at the top level
+with the cases `flash_update` and `flash_interrupted`, and the case `eth_resets`. Run H
+is `make release PYTHON=/usr/bin/python3` in a clean clone of fef8290 on the idle machine
+of 15 cores, with three board cases of the same RTL beside it for its first 15
+minutes. It ended after 5,063 s (1 hour 24 minutes) with one step failed:
+
+```
+release: grade 8 met on the committed seed 2 and on 3 other seeds
+release: grade 7 met on the committed seed 2 and on 3 other seeds
+release: 58 steps passed, 1 failed
+```
+
+The failed step is the board case `eth_resets`, a listed miss: 1,878 checks passed and one
+failed, the `PACKET_DROPS` read after the reset `queued`, which gave 24 where the
+interface gives 26 (README, known issues). `make release` therefore exited 2.
+
+Every clock met on all eight seeds, and every seed packed and passed its checks:
+
+| Grade | Seed | core | eth_rx | eth | fb_a | fb_b | ring_rx | ring_tx | ctrl | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 8 | 1 | 135.06 | 188.93 | 167.73 | 231.54 | 209.16 | 214.55 | 256.74 | 73.77 | met, packed, checks pass |
+| 8 | 2 (committed) | 122.58 | 225.12 | 182.25 | 227.32 | 200.68 | 180.64 | 219.01 | 70.03 | met, packed, checks pass |
+| 8 | 3 | 132.70 | 190.99 | 172.00 | 218.48 | 212.36 | 191.64 | 218.29 | 72.53 | met, packed, checks pass |
+| 8 | 4 | 126.76 | 238.10 | 173.16 | 228.89 | 216.45 | 203.75 | 232.61 | 70.46 | met, packed, checks pass |
+| 7 | 1 | 110.00 | 168.58 | 137.23 | 172.03 | 179.28 | 177.56 | 199.64 | 59.96 | met, packed, checks pass |
+| 7 | 2 (committed) | 112.41 | 202.72 | 132.66 | 185.53 | 189.57 | 172.92 | 206.57 | 61.52 | met, packed, checks pass |
+| 7 | 3 | 117.12 | 194.63 | 144.36 | 184.64 | 184.77 | 201.94 | 223.71 | 65.73 | met, packed, checks pass |
+| 7 | 4 | 110.82 | 194.89 | 138.66 | 184.16 | 198.33 | 184.88 | 203.54 | 60.39 | met, packed, checks pass |
+
+These are the figures of attempt 3 in `runs/eth-timing.md` to the hundredth of a MHz, so the
+BUILD_ID of the commit did not move the placement. The thinnest margins, against release 1.2
+(run G):
+
+| Grade | Clock | Thinnest | Seed | Margin | Release 1.2 |
+|---|---|---|---|---|---|
+| 8 | core | 122.58 | 2 | 22.6% | 21.6% |
+| 8 | eth | 167.73 | 1 | 34.2% | 3.6% |
+| 8 | eth_rx | 188.93 | 1 | 51.1% | 49.3% |
+| 8 | link SCLK | 180.64 (ring_rx) | 2 | 20.4% | 29.3% |
+| 8 | ctrl | 70.03 | 2 | 180% | 168% |
+| 7 | core | 110.00 | 1 | 10.0% | 11.3% |
+| 7 | eth | 132.66 | 2 | 6.1% | -1.4% (seed 3 missed) |
+| 7 | eth_rx | 168.58 | 1 | 34.9% | 28.7% |
+| 7 | link SCLK | 172.03 (fb_a) | 1 | 14.7% | 12.1% |
+| 7 | ctrl | 59.96 | 1 | 140% | 146% |
+
+The worst eth path of each seed is now inside the packer's reader, from the eth reset copy,
+the fetch count or the landed word into the registered fetch, 5.49 to 7.54 ns, with no path
+from or to a packet buffer among them:
+
+```
+grade 7 seed 2: 7.54 ns (1.71 logic, 5.83 routing) packer.ports[1].fetch_left_TRELLIS_FF_Q_6.Q -> packer.ports[1].fetch_TRELLIS_FF_Q.DI
+grade 7 seed 1: 7.29 ns (2.12 logic, 5.16 routing) packer_eth_copy.reset_copy_TRELLIS_FF_Q.Q -> packer.ports[0].fetch_TRELLIS_FF_Q.DI
+```
+
+On all eight seeds:
+
+```
+check_hold: PASS, no hold violation, 8 clocks in the routed report
+check_pulse_width: PASS, 383 checks
+check_crossings: PASS, 59 synchronizers with 119 bits, 12 data crossings with 502 paths, 30 table rows
+io_budget: PASS, 7 budgets
+```
+
+The pulse-width check has eight checks fewer than in run G, two clock pins of each of the four
+block RAMs that release 1.3 frees. Synthesis: 20,677 LUT4, 3,746 CCU2C, 33,599 flip-flops,
+150 DP16KD and 88 MULT18X18D, against 20,637, 3,742, 33,531, 154 and 88 in release 1.2. The
+per-unit table is `runs/resources.md`.
+
+Other steps of run H, each in its own log under `build/release`:
+
+| Step | Result |
+|---|---|
+| 40 board cases, both clock modes | 63,160 checks passed and 1 failed (b_late 520, b_on_time 529, base 1,134, base_160 1,160, core_resets 1,011, ctrl_arms 1,137, ctrl_fifo_full 352, ctrl_frames 1,613, ctrl_limits 241, ctrl_reset_flood 369, ctrl_reset_in_flight 893, end 1,269, end_160 1,319, eth_resets 1,878 passed and 1 failed, fine 2,256, fine_160 2,302, fine_decision 4,544, fine_hold 2,033, fine_power 1,815, flash_interrupted 4,118, flash_update 4,591, grid 1,499, grid_hold 1,582, jump_back 663, jump_forward 660, jump_last_block 925, link_resets 1,251, link_resets_160 1,019, mid_second_release 558, path_stats 2,483, path_stats_160 2,513, port_resets 1,608, port_resets_160 1,620, readout 3,514, readout_160 3,520, ring_skew 1,324, ring_skew_160 1,351, session_reboot 259, stale_entry 499, train_in_return 1,228). Each case carries two more checks than in run G, those of the flash model. |
+| Ring cases | `fine` 14,022, `base` 7,590, `grid` 9,100, `mode160` 6,298, `ring_loss` 11,724, `quick` 4,402 and `links_lost` 9,938 checks passed, the same counts as run G; `links_lost` 3,204 us in 4,313 s of simulation |
+| Full-length seconds `even`, `odd`, `slow`, `limit`, `fine` | every count at its stated value, the hop latency 16 ticks and 1,107 ns, 533,404, 533,402, 428,068, 533,411 and 534,468 checks passed, 0 failed, 1,760 to 1,774 s each (`runs/full-length.md`) |
+| Coverage | 97.8% of 4,374 lines by the board and ring cases, 98.3% with the unit cases; `flash_ctrl.v` at 96.7% from the board and ring cases (`runs/coverage.md`) |
+| Protocol models (`make model`) | ring 315,178 states in 14 s, control 2,856,728 states in 78 s, every one of the 22 broken variants fails as expected |
+| Flash image | `check_flash_image: PASS`, update image 000000 to 22B95C, golden image 400000 to 62B95C, jump at FFFF00 |
+| Four-state run, netlist smoke test with traffic | 40 and 29 checks passed |
+| Release criterion | passed: both grades on the committed seed 2 and on 3 other seeds |
+
+Release 1.3 is fef8290. Boot and fallback of its flash image have not been tried on a board.

@@ -194,3 +194,31 @@ read-only region taken from the model, and `path_stats` and `path_stats_160` 2,4
 2,511 (2,474 and 2,504), with the armed seconds read apart and the hold bit left out of the
 `ARM_STATUS` compare at the arm (README, known issue 1). Run F of e41456f gave the same
 counts.
+
+## Flash update and eth resets at the top level (release 1.3)
+
+The board testbench now carries a model of the configuration flash on the top's pins, with
+erase and program 1,000 times shorter than the assumed part (150 us and 0.7 us) and the
+status polling unchanged. Release run H (fef8290, `runs/release.md`) ran the three new cases:
+
+| Case | Checks passed | Failed | What it covers |
+|---|---|---|---|
+| `flash_update` | 4,591 | 0 | identification and image headers read, two sectors erased, a 928-byte image with a partial last page programmed and read back, golden-image erase and program refused with `RANGE`, a command on a busy flash refused with `BUSY`, `REBOOT` refused then taken, `reboot_n` low after 1000.080 us for 1000.080 us, no chip select after it |
+| `flash_interrupted` | 4,118 | 0 | a ctrl reset in a page program (cut inside a byte, page left erased) and in a sector erase (the flash finishes it), the first flash register access 82 and 85 ctrl cycles after each release, the update completed by a second attempt and read back |
+| `eth_resets` | 1,878 | 1 | ten eth resets across the packets of the closing board, every cut, drop and resume as predicted; the listed miss is `PACKET_DROPS` after the reset `queued`, 24 where the interface gives 26 |
+
+In a run of the same cases before the release, on the same RTL with the machine loaded by
+the release's first steps, `flash_update` took 441 s of simulation, `flash_interrupted` 389 s
+and `eth_resets` 169 s. The first flash access after a ctrl reset cannot come sooner than
+82 cycles, because every read or write is answered `BAD_SESSION` until a sync.
+
+Checks seen to fail on a bad input: a planted RTL copy (`REBOOT_DELAY` 24,990, the jump
+sector unguarded, commands taken after a reboot) failed `flash_update` on its statuses, the
+guarded-range log check, the reboot cycle count and the chip-select check after the reboot.
+A missing `flash.txt` or `flash_content.txt` failed the run. The after-run check of
+`eth_resets` failed on four planted faults in its packet logs (a missing resume packet, a
+stray cut frame, an untouched packet marked optional, a cut replaced by a whole packet).
+Not seen failing: the check that the `REBOOT` response leaves before `reboot_n` falls, the
+low-width count and the first-try sync after a ctrl reset. A ctrl reset while SCK is high,
+an eth reset in the four reader states between a publish and the frame start, and an eth
+reset from a loss of PLL1 lock are not run.

@@ -795,7 +795,7 @@ packets flow it drops at least one packet a port. It drops at most the
 packets with a block formed during the reset and one packet a port that waits
 for the line.
 
-The case is a listed miss. In a run before the release it passed 1,878 checks
+The case is a listed miss. In release run H it passed 1,878 checks
 and failed one. Every cut, drop and resume was as predicted, with no retry and
 no simulation check stopping the run. The failing check is the
 ``PACKET_DROPS`` read after ``queued``, which gives 24 where the interface

@@ -33,52 +33,53 @@ access, weight loads, readout and flash updates.
 | `make ooc` | out-of-context timing on grade 7 of the units that releases 1.2 and 1.3 changed, side by side |
 | `make flash-image` | the 16 MiB configuration flash image from the bitstream, with its layout check |
 | `python3 tb/top/run_xprop.py`, `python3 tb/top/run_netlist.py` | four-state run after reset, smoke test of the synthesized netlist |
-| `make release` | every full-size result from committed files, with the release criterion (1 hour 25 minutes for release run G on 15 cores) |
+| `make release` | every full-size result from committed files, with the release criterion (1 hour 24 minutes for release run H on 15 cores) |
+| `python3 flow/resources.py build/top` | resources per row of the specification's table from the synthesized netlist, with its budget |
 | `make coverage` | line coverage of the unit, board and ring testbenches together, and of the board and ring testbenches alone |
 | `make link-test` | the link training cases of the unit testbench |
-| `make full-length` | five full-length seconds of one board side by side (32 minutes each in release run G), judged against the stated rates and the stated path statistics |
+| `make full-length` | five full-length seconds of one board side by side (about 30 minutes each in release run H), judged against the stated rates and the stated path statistics |
 
 CI runs `.ci/run`, which installs what it uses and calls `make test PYTHON=/usr/bin/python3`.
 
 ## Status
 
-Release 1.2 is commit 2916c0c. It adds to release 1.1 (f9b006c) the fine scale of the partial
-sums with a code (e, U) per slot and polarization, the 17-tick hold after a new weight-set
-number, the accumulator restart at the first write of a new epoch, the subband power's squares
-on the multiplier's output register, and `READ_ONLY` answers in the model. `make release` in a
-clean clone of it (release run G, `runs/release.md`) and `.ci/run` in another (`runs/ci.md`)
-made the figures below, unless a row names another record. Release run F ran the same RTL,
-cases and release scripts at e41456f and gave the same figures where both were read; commit
-2916c0c adds the dry run of `flow/ooc_units.sh` that the CI run of e41456f found missing.
-Commits after 2916c0c change only documents and run records.
+Release 1.3 is commit fef8290. It adds to release 1.2 (2916c0c) a beamlet packet reader and a
+control port response path whose every signal to or from their block RAMs is registered, the
+grid-hold compares split ahead of the arm state's choice, the scale codes and the ring
+transmit sums in shared block RAM words (150 DP16KD, was 154), the per-unit resource table,
+and a configuration flash model on the top's pins with the board cases `flash_update`,
+`flash_interrupted` and `eth_resets`. `make release` in a clean clone of it (release run H,
+`runs/release.md`) and `.ci/run` in another (`runs/ci.md`) made the figures below, unless a
+row names another record. Commits after fef8290 change only documents and run records.
 
 | Item | State | Record |
 |---|---|---|
-| Specification, interface, clock, pin, budget, floorplan, review and verification documents | written, current with the RTL of 2916c0c | `doc/` |
-| Bit-exact model of a board and of the eight-board ring, 386 unit tests, those of the scale codes, the hold and the restart written from the specification apart from the model | passing in CI of 2916c0c | `model/tests`, `runs/ci.md` |
+| Specification, interface, clock, pin, budget, floorplan, review and verification documents | written, current with the RTL of fef8290 | `doc/` |
+| Bit-exact model of a board and of the eight-board ring, 386 unit tests, those of the scale codes, the hold and the restart written from the specification apart from the model | passing in CI of fef8290 | `model/tests`, `runs/ci.md` |
 | Ring rounding noise against input quantization, fine scale with a code per polarization, both clock modes: -19.83 to -15.72 dB for the four weight sets of release 1.1, -4.51 dB for one carrying path at 1 LSB rms and -3.01 dB at 4 LSB rms, -19.82 dB at abs(w) = 0.01, -19.76 dB at 0.001, -19.83 dB for X at 1 with Y at 0.1, -3.13 dB for one path with Y 1.45 times smaller | every row below the input quantization noise, in the model of cc7a21f | `runs/model-tone-noise.md` |
 | 40 dB tone through every stage and the requantizer at its shift, both clock modes | unclipped in the model of cc7a21f | `runs/model-tone-noise.md` |
-| Murphi models of ring join (315,178 states) and control replay (2,856,728 states); 22 broken variants fail | passing in run G (`make model`) | `doc/protocol_models.rst` |
+| Murphi models of ring join (315,178 states) and control replay (2,856,728 states); 22 broken variants fail | passing in run H (`make model`) | `doc/protocol_models.rst` |
 | Full-width RTL of every unit and the top level, lint-clean | passing in CI | `rtl/` |
-| Unit testbenches against the model or a reference written from the specification, among them the requantizer (59,065 sum pairs), the code memories and their verdicts, the hold release and the accumulator restart, and the flash controller against a flash model, 41 cases | passing in CI of 2916c0c and in the coverage step of run G | `tb/unit`, `runs/ci.md` |
-| Link training testbench (`link_phy` at bit level against an eye of known centre), 14 cases | passing in CI of 2916c0c | `runs/link-training.md` |
-| Single-board testbench, all 37 cases in both clock modes, among them the fine scale (`fine` 2,254, `fine_160` 2,300, `fine_power` 1,813, `fine_hold` 2,031, `fine_decision` 4,542 checks) and the restart (`jump_last_block` 923, `core_resets` 1,009) | every case passing in run G, 52,394 checks; 19 of them in CI | `runs/release.md`, `runs/ci.md` |
-| Eight-board ring testbench, `fine` (codes per polarization on every board across a swap, beamlets and beamlet power bit for bit against the model) 14,022 checks, `base` 7,590, `grid` 9,100, `mode160` 6,298, `ring_loss` 11,724, `quick` 4,402 | passing in run G; `quick` also in CI | `runs/tb-ring.md` |
-| Eight-board ring testbench, `links_lost` (free oscillators, every filterbank link lost and restored) | passing in run G, 9,938 checks, outside CI | `runs/tb-ring.md` |
+| Unit testbenches against the model or a reference written from the specification, among them the flash controller against a flash model, 41 cases | passing in CI of fef8290 and in the coverage step of run H | `tb/unit`, `runs/ci.md` |
+| Link training testbench (`link_phy` at bit level against an eye of known centre), 14 cases | passing in CI of fef8290 | `runs/link-training.md` |
+| Single-board testbench, 40 cases in both clock modes, among them `flash_update` (4,591 checks), `flash_interrupted` (4,118) and `eth_resets` (1,878 passed, 1 failed) | 39 cases passing in run H, 63,160 checks passed and 1 failed; `eth_resets` is a listed miss (known issue 19); 20 cases in CI | `runs/release.md`, `runs/tb-board.md`, `runs/ci.md` |
+| Remote update through the control port at the top level: identification, erase, program with a partial last page and read-back, golden image refused, busy flash refused, reboot 1 ms after the write for 1 ms, a ctrl reset in a program and in an erase, the update completed by a second attempt | passing in run H (`flash_update`, `flash_interrupted`); boot and fallback on a board not run | `runs/tb-board.md` |
+| Eight-board ring testbench, `fine` 14,022 checks, `base` 7,590, `grid` 9,100, `mode160` 6,298, `ring_loss` 11,724, `quick` 4,402, `links_lost` 9,938 | passing in run H; `quick` also in CI, `links_lost` outside CI | `runs/tb-ring.md`, `runs/release.md` |
 | Eight-board ring testbench, `matrix` case | not run (known issue 6) | |
-| Four-state Icarus run of the top after reset, 40 checks | passing in CI and in run G | `runs/smoke.md` |
-| Smoke test of the synthesized netlist with traffic at position 7, 29 checks | passing in CI and in run G | `runs/smoke.md` |
-| Flash image from `ecpmulti` with its layout check | passing in run G (`make flash-image`) | `doc/interface.rst` |
-| Full-length seconds of one board in Verilator (`even`, `odd`, `slow`, `limit` and `fine`, the last on codes with mantissas of 232 to 255 on both polarizations), every count at its stated rate, the hop latency unchanged, and every ring frame, packet and bank equal to the model | met in run G, 533,404, 533,402, 428,068, 533,411 and 534,468 checks, outside CI (known issue 14) | `runs/full-length.md` |
-| Whole design on grade 8, no allow-fail option | every clock met on all four seeds (core 128.06, 126.42, 121.64, 135.87 MHz), every seed packs and passes the hold, pulse-width (391), crossing (59 synchronizers with 119 bits, 12 data crossings) and interface-budget (7) checks; thinnest eth margin 3.6% (seed 1, 129.52 MHz) | `runs/release.md` |
-| Whole design on grade 7, no allow-fail option | every clock met and every check passing on seeds 1, 2 (committed) and 4 (core 112.44, 111.32, 120.57 MHz); seed 3 misses the eth clock at 123.26 MHz (known issue 2) | `runs/release.md` |
-| Release criterion (committed seed 2 and at least one other of four on each grade) | met on both grades in run G | `runs/release.md` |
-| Out-of-context timing on grade 7 of every unit that release 1.2 changed, at a third above its clock | met at 7cc947f (RTL of 19b949f); register bus 131.32 MHz before, 153.05 after | `runs/ooc-units.md` |
-| Resources against the specification's budget (52,800 LUTs, 152 EBR, 90 multipliers) | 20,637 LUT4 with 3,742 carry cells, 33,531 flip-flops, 154 DP16KD, 88 MULT18X18D in run G (known issue 5) | `runs/release.md` |
-| Line coverage of the RTL by the board and ring testbenches (90% required) | 95.8% (4,174 of 4,355 lines), 98.3% with the unit and link testbenches, in run G; below 90% at the top level: `crc32.v`, `crc32_next.v` and `flash_ctrl.v` (known issue 7) | `runs/coverage.md` |
-| Interface budgets from the routed design (`flow/io_budget.py`) | every margin positive on every seed that met, assumed figures marked | `doc/timing_budgets.rst` |
+| Four-state Icarus run of the top after reset, 40 checks | passing in CI and in run H | `runs/smoke.md` |
+| Smoke test of the synthesized netlist with traffic at position 7, 29 checks | passing in CI and in run H | `runs/smoke.md` |
+| Flash image from `ecpmulti` with its layout check | passing in run H (`make flash-image`) | `doc/interface.rst` |
+| Full-length seconds of one board in Verilator (`even`, `odd`, `slow`, `limit`, `fine`), every count at its stated rate, the hop latency 16 ticks and 1,107 ns, and every ring frame, packet and bank equal to the model | met in run H, 533,404, 533,402, 428,068, 533,411 and 534,468 checks, outside CI (known issue 14) | `runs/full-length.md` |
+| Whole design on grade 8, no allow-fail option | every clock met on all four seeds (core 135.06, 122.58, 132.70, 126.76 MHz; eth 167.73 to 182.25 MHz), every seed packs and passes the hold, pulse-width (383), crossing (59 synchronizers with 119 bits, 12 data crossings) and interface-budget (7) checks | `runs/release.md` |
+| Whole design on grade 7, no allow-fail option | every clock met on all four seeds (core 110.00, 112.41, 117.12, 110.82 MHz; eth 132.66 to 144.36 MHz), every seed packs and passes the same checks | `runs/release.md` |
+| Release criterion (committed seed 2 and at least one other of four on each grade), and this release's target of all four seeds | both met on both grades in run H | `runs/release.md` |
+| Eth clock on every seed: thinnest margin 34.2% on grade 8 (3.6% in release 1.2) and 6.1% on grade 7 (grade-7 seed 3 missed at 123.26 MHz in release 1.2); the eth paths and block RAM placement of all eight seeds before, three attempts after | met | `runs/eth-timing.md` |
+| Out-of-context timing on grade 7 of every unit that releases 1.2 and 1.3 changed, at a third above its clock | met on the RTL of cb47111 (same as fef8290); packer eth 209.51 MHz before, 202.39 after | `runs/ooc-units.md` |
+| Resources per unit against the specification's budget (52,800 LUTs, 152 EBR, 90 multipliers) | 20,677 LUT4 with 3,746 carry cells, 33,599 flip-flops, 150 DP16KD, 88 MULT18X18D in run H; rows over budget in known issue 5 | `runs/resources.md`, `doc/specification.rst` |
+| Line coverage of the RTL by the board and ring testbenches (90% required) | 97.8% (4,277 of 4,374 lines), 98.3% with the unit and link testbenches, `flash_ctrl.v` at 96.7% at the top level, in run H; `crc32.v` and `crc32_next.v` below 90% (known issue 7) | `runs/coverage.md` |
+| Interface budgets from the routed design (`flow/io_budget.py`) | every margin positive on every seed, assumed figures marked | `doc/timing_budgets.rst` |
 | Planted faults caught by the checks (4 rows, one of them in the LPF) | passing in CI | `tests/cases/planted_bugs.tsv` |
-| CI time, aimed at twenty minutes | 898 s (14 min 58 s) for the clean-clone run of 2916c0c on an idle machine, every step passing; the run of e41456f before it failed one flow test (no dry run for `flow/ooc_units.sh`), fixed in 2916c0c | `runs/ci.md` |
+| CI time, aimed at twenty minutes | 1,113 s (18 min 33 s) for the suite of the clean-clone run of fef8290 on an idle machine, every one of 33 steps passing, against 898 s for 2916c0c | `runs/ci.md` |
 
 ## Known issues
 
@@ -103,15 +104,16 @@ Commits after 2916c0c change only documents and run records.
      leaves its words with their old tags, which alias only when the epoch has moved by a
      multiple of 16 since they were written (specification, "Epoch and disturbed seconds"). No case
      reaches it.
-2. Timing: in run G, grade-7 seed 3 misses the eth clock at 123.26 MHz against 125, on the
-   beamlet packer's port 1 from its read state through the fetch into the LSR of the fetch
-   address, 1.86 ns of logic and 6.26 ns of routing (`runs/release.md`). The logic is that
-   of release 1.1; the core of that seed, which missed in release 1.1, now meets at
-   113.06 MHz. The thinnest margins of the seeds that met are 3.6% on eth (grade 8, seed 1,
-   129.52 MHz), 11.3% on the core (grade 7, seed 2, 111.32 MHz) and 15.3% on a link SCLK
-   (grade 7, seed 4, fb_b 172.98 MHz). Hold is checked by nextpnr's own min-delay
-   analysis, which gives the ECP5 global clock network no delay, so skew inside one clock
-   tree is not in the check.
+2. Timing: every clock meets on all eight seeds of run H. The thinnest margins are 6.1% on
+   eth (grade 7, seed 2, 132.66 MHz), 10.0% on the core (grade 7, seed 1, 110.00 MHz) and
+   14.7% on a link SCLK (grade 7, seed 1, fb_a 172.03 MHz). The grade-7 eth figure is now
+   limited inside the packer's reader (eth reset copy and fetch count into the registered
+   fetch, 7.29 to 7.54 ns); the packet buffers' placement, which cost seed 3 its eth clock in
+   release 1.2, no longer reaches a path with logic after its route (`runs/eth-timing.md`).
+   The eth fix took three attempts: the first moved the failure onto the header address and
+   missed on all four grade-7 seeds. Hold is checked by nextpnr's own min-delay analysis,
+   which gives the ECP5 global clock network no delay, so skew inside one clock tree is not
+   in the check.
 3. While ticks return to their phase at `MIN_SPACING` in 200 MHz mode, ring frames are only
    5 idle words apart, which marks no delay step good. The sweep makes two passes and ORs
    them, which covers one return or a seat's return followed by a late frame's (review row
@@ -119,21 +121,25 @@ Commits after 2916c0c change only documents and run records.
    hide a step from both passes, and the tap is then set in the widest part of the split
    eye, inside the true eye but nearer its edge (link case `split_eye`). The placement error
    of the sweep on even steps is one step. The board case `train_in_return` retrains the ring
-   input during a seat return and a late-frame return, and passes on the release RTL (1,226
-   checks, run G). On the one-pass receiver it also passed, and a traced run placed the taps
+   input during a seat return and a late-frame return, and passes on the release RTL (1,228
+   checks, run H). On the one-pass receiver it also passed, and a traced run placed the taps
    after the seat return 4 to 8 taps from the nearest bad tap, against 31 to 33
    (`runs/tb-board.md`).
-4. CI time: the clean-clone run of 2916c0c took 898 s on an idle machine, inside the twenty
-   minutes aimed at (`runs/ci.md`). A run beside other work takes longer: the run of f9b006c
-   beside release run D took 1,721 s. CI packs the design with `--timing-allow-fail`, which
-   it prints, so its bitstream does not prove timing.
-5. Resources: the design takes 154 DP16KD against the specification's budget of 152, and
-   88 MULT18X18D against 90 (run G). In release 1.1 the control, timebase, register bus and
-   flash units used about 3,900 LUTs against 2,500 and the ring transmitter 10 EBR against 2;
-   per-unit counts were not taken again for release 1.2, which adds one DP16KD and two
-   MULT18X18D to release 1.1. The release image synthesizes to 20,637 LUT4 with 3,742 carry
-   cells, 33,531 flip-flops, 154 DP16KD and 88 MULT18X18D (run G), against 20,424 LUT4,
-   3,696, 33,169, 153 and 86 in release 1.1 (run D).
+4. CI time: the suite of the clean-clone run of fef8290 took 1,113 s on an idle machine,
+   87 s inside the twenty minutes aimed at (`runs/ci.md`). Its longest chain is the build
+   check, whose place and route took 879 s against 701 s in the run of 2916c0c, for a reason
+   not found. A run beside other work takes longer: the run of f9b006c beside release run D
+   took 1,721 s. CI packs the design with `--timing-allow-fail`, which it prints, so its
+   bitstream does not prove timing.
+5. Resources: the design takes 150 DP16KD against the specification's budget of 152 and 88
+   MULT18X18D against 90 (run H, `runs/resources.md`). Per row, the link receivers take 18
+   EBR against 16 and the ring adder and transmitter 9 against 2, and three rows are over
+   their LUT budget: the ring adder and transmitter (3,436 LUTs, LUT4 plus two per carry
+   cell, against 1,500), control, timebase, register bus, flash and codes (6,147 against
+   2,500) and the overflow and DC-offset counts (3,031 against 2,500). The specification
+   gives the cause of each ("Resources"); the total of 28,169 LUTs is inside 52,800. The
+   flash page buffer and the request data memory could move to distributed RAM to free two
+   more tiles, which was not done.
 6. The ring testbench runs the station with locked oscillators of one phase, equal cable
    delays and no pair skew or jitter, because Verilator's scheduler time grows with the
    number of distinct event times (`doc/verification.rst`). Skew, jitter and drift are
@@ -143,11 +149,14 @@ Commits after 2916c0c change only documents and run records.
    is made by copying the banks from the cells. The `quick` case gives every board the same
    filterbank timing and trains its links with 128 words a delay step instead of 1,024.
 7. Release items not done or not whole: coverage is measured by line only, outside CI
-   (`make coverage`). At the top level `flash_ctrl.v` is at 57.5% in run G,
-   because most of it is driven by its unit testbench only, and the two CRC files are below
-   90% because their XOR sets are built in a constant function that Verilator evaluates at
-   elaboration, so those lines cannot be reached in simulation (`runs/coverage.md`). One ring case (`mode160`) and eight board cases (those named `_160`) run
-   in 160 MHz mode. Boot and fallback of the flash image have not been tried on a board.
+   (`make coverage`). The two CRC files are below 90% because their XOR sets are built in a
+   constant function that Verilator evaluates at elaboration, so those lines cannot be
+   reached in simulation (`runs/coverage.md`). One ring case (`mode160`) and eight board
+   cases (those named `_160`) run in 160 MHz mode. Boot and fallback of the flash image have
+   not been tried on a board. The flash model's erase and program times (150 ms and 0.7 ms
+   before the factor of 1,000) are assumed, because the specification names no part, and the
+   bench's host reads `FLASH_STATUS` once after each command's known time instead of polling.
+   The ring testbench still ties `flash_miso` high.
 8. nextpnr gives the ECP5 global clock network no delay and the Trellis data have no figure
    for it, so the crossing check's clock skew (0.5 ns a tree) is assumed, and the control
    port's receive budget holds only for up to 0.90 ns of `eth2_rxc` tree insertion
@@ -176,7 +185,7 @@ Commits after 2916c0c change only documents and run records.
 13. The board case `ctrl_fifo_full` fills the control port's request FIFO with writes of
     1,518 bytes behind a 64-word correlator read. The write that finds it full is dropped
     whole, the next, which starts while its closing word waits, is dropped too, and the read
-    and the first write are answered (350 checks in run G). It covers one timing only, and it
+    and the first write are answered (352 checks in run H). It covers one timing only, and it
     depends on how long correlator reads take.
 14. The full-length runs (`make full-length`) drive the links at word level with locked
     clocks, at ring position 7 only, with the upstream board's frames taken from the model,
@@ -186,7 +195,7 @@ Commits after 2916c0c change only documents and run records.
     read the overflow and DC-offset counts of their bank.
 15. The ring margin for tick skew between neighbors is 394 core cycles in 200 MHz mode
     and 649 in 160 MHz mode, measured by the board cases `ring_skew` and `ring_skew_160`
-    on a12c185 (`runs/tb-top-skew.md`), which pass in run G (1,322 and 1,349 checks). The
+    on a12c185 (`runs/tb-top-skew.md`), which pass in run H (1,324 and 1,351 checks). The
     specification gave about 500 before its section "Ring margin" derived the figure, and
     the earlier estimate of about 390 took the bench's 1.3 us as the transmit lead and left
     out the receive time. The RTL's lead is 1.140 to 1.147 us and the receive time 12.3 to
@@ -201,7 +210,7 @@ Commits after 2916c0c change only documents and run records.
     (`runs/tb-ring.md`). No ring case runs free run without a PPS, whose drift uses up the
     118 cycles in about 4.6 s.
 16. Review rows 17, 24, 31 and 32 have their cases since release 1.0, and each passed in
-    run G or the CI run of 2916c0c (`doc/design_review.rst`). Row 17 is shown on a two-link
+    run H or the CI run of fef8290 (`doc/design_review.rst`). Row 17 is shown on a two-link
     test design (`flow/tests/test_edge_clock_order.py`), not on the whole netlist. Row 24 is
     shown in the link training bench (`split_eye`), not at board level. Row 32 is shown in
     the register bus bench (`eth_copies`), because the cycle cannot be aimed at from the
@@ -218,21 +227,38 @@ Commits after 2916c0c change only documents and run records.
     inputs to a constant. The netlist smoke test and the whole-design runs use it this way;
     it has not been tried on a board.
 
+19. `PACKET_DROPS` misses a packet that is already published and waiting for the line when
+    its port's eth reset starts: the reader in reset steps over it, and the packer counts a
+    drop only when the writer drops a packet at its publish. The board case `eth_resets`
+    read 24 where the interface gives 26 after its reset `queued`, with a one-block packet
+    waiting behind the packet on the line. The case stays in as a listed miss and fails its
+    step of `make release` (run H), so `make release` exits 2. No fix is in release 1.3;
+    counting the skipped packets needs a count carried from eth to core.
+20. The flash and eth reset cases rest on measured offsets (the host's wait before a cut, the
+    reset's start after its request, the packet times from the tick), so a change of latency
+    in the control port or the packer makes them fail or refuse their schedule. They do not
+    reach a ctrl reset while SCK is high, an eth reset in the four reader states between a
+    publish and the frame start, an eth reset from a loss of PLL1 lock, or 160 MHz mode. A
+    flash access can reach the controller no sooner than 82 ctrl cycles after a ctrl reset,
+    because every request is answered `BAD_SESSION` until a sync; the cases make the first
+    one then.
+
 ## Earlier releases
 
 | Release | Commit | Release run | What it met and what it left open |
 |---|---|---|---|
+| 1.2 | 2916c0c | run G, `make release` in a clean clone, 56 steps passed in 5,112 s | adds the fine scale of the partial sums with a code per slot and polarization, the 17-tick hold after a new number and the accumulator restart; grade 8 met on all four seeds (eth 129.52 MHz at worst, 3.6%), grade 7 on seeds 1, 2 and 4 with seed 3 missing eth at 123.26 MHz; 37 board cases with 52,394 checks; 20,637 LUT4, 154 DP16KD, 88 MULT18X18D; coverage 95.8% with `flash_ctrl.v` at 57.5% at the top; CI 898 s on an idle machine |
 | 1.1 | f9b006c | run D, `make release` in a clean clone, 47 steps passed in 2 hours 1 minute | adds the per-path overflow and DC-offset counts with `DC_SLOT`, the weight-set numbers of each beamlet power bank, the grid hold and three grade-7 timing fixes; grade 8 met on all four seeds (core 117.19 to 130.57 MHz), grade 7 on seeds 1, 2 and 4 with seed 3 missing the core at 97.40 MHz; 30 board cases with 37,506 checks; 20,424 LUT4, 153 DP16KD, 86 MULT18X18D; coverage 95.6%; the 2-bit partial-sum grid missed the noise requirement for one carrying path (+2.77 dB at 4 LSB rms) and for equal weights below abs(w) = 0.0128 (+2.11 dB at 0.01); CI 1,268 s on an idle machine (66ce12b) |
 | 1.0 | 89f57a6 | run C, `make release` in a clean clone, 38 steps passed in 1 hour 59 minutes | grade 8 met on all four seeds, grade 7 on seeds 1, 2 and 3 with seed 4 missing the ring_rx SCLK at 142.98 MHz; 23 board cases with 27,560 checks; 18,278 LUT4, 153 DP16KD, 86 MULT18X18D; coverage 95.3% |
 
-The seed tables, log excerpts and step results of both are in `runs/release.md`, and their
+The seed tables, log excerpts and step results of each are in `runs/release.md`, and their
 CI runs in `runs/ci.md`.
 
 ## Tests in CI
 
 `make test` runs `flow/run_suite.py`, which runs side by side, each with its own log in
 `build/suite`: the model's unit tests, the pin, timing-check and flash-image tests, the
-planted faults, the lint of the whole RTL, the unit testbenches, the link training cases, nineteen cases of the
+planted faults, the lint of the whole RTL, the unit testbenches, the link training cases, twenty cases of the
 single-board testbench, the `quick` case of the eight-board ring testbench, the four-state run,
 and the whole-design synthesis with the netlist smoke test, place and route and pack with
 the pulse-width and hold checks. It ends on one line of passed and failed steps. Shortened seconds of 41 and 40 blocks (even and odd) in the ring testbench

@@ -260,3 +260,39 @@ The run is inside the twenty minutes aimed at, against 1,268 s for the idle run 
 a job slot behind the simulations (`flow/run_suite.py`), and its chain of synthesis, place
 and route, pack and checks (896 s) is the longest. The link training cases (602 s) come
 next.
+
+## Idle clean-clone run of fef8290 (release 1.3)
+
+`env -i PATH="$PATH" CI=true HOME=<empty folder> bash .ci/run` in a clean clone of fef8290,
+started after release run H had ended, with nothing else on the machine. It passed, 18 min
+35 s with the package install:
+
+```
+[   234 s] synth: passed in 234 s
+[   603 s] top-flash_interrupted: passed in 501 s
+[   669 s] link-test: passed in 669 s
+[   697 s] netlist: passed in 462 s
+[   746 s] ring-quick: passed in 292 s
+[  1113 s] build-check: passed in 879 s
+
+suite: 33 steps in 1113 s
+33 passed, 0 failed
+```
+
+| Step | Result |
+|---|---|
+| lint, plant (4 of 4 active rows caught) | passed |
+| model-test, pins-test | 386 and 162 tests passed |
+| unit-test, link-test | 41 and 14 cases passed |
+| xprop, netlist | 40 and 29 checks passed |
+| 20 board cases | passed, 0 failed: b_late 520, b_on_time 529, base 1,134, ctrl_arms 1,137, ctrl_frames 1,613, ctrl_reset_in_flight 893, end 1,269, end_160 1,319, fine 2,256, flash_interrupted 4,118, grid 1,499, jump_forward 660, link_resets 1,251, mid_second_release 558, path_stats 2,483, port_resets 1,608, readout 3,514, session_reboot 259, stale_entry 499, train_in_return 1,228 checks |
+| ring-quick | 4,402 checks passed, 0 failed |
+| build-check (grade 8, seed 2, `--timing-allow-fail`) | passed, every clock met (core 122.58 MHz, as seed 2 of run H), pulse width 383 checks, no hold violation |
+
+The run is inside the twenty minutes aimed at, by 87 s. `flash_interrupted` joined CI in
+this release and ended at 603 s, so it does not lengthen the run. The build check's chain is
+the longest: its place and route took 879 s against 701 s in the run of 2916c0c, and every
+other step had ended by 746 s. We did not find why the place and route took longer; the
+design now places a registered address and a landing register on each packet buffer and
+frees four block RAMs, and the machine ran every simulation step beside it for its first
+12 minutes in both runs.

@@ -126,8 +126,9 @@ row names another record. Commits after fef8290 change only documents and run re
    after the seat return 4 to 8 taps from the nearest bad tap, against 31 to 33
    (`runs/tb-board.md`).
 4. CI time: the suite of the clean-clone run of fef8290 took 1,113 s on an idle machine,
-   87 s inside the twenty minutes aimed at (`runs/ci.md`). Its longest chain is the build
-   check, whose place and route took 879 s against 701 s in the run of 2916c0c, for a reason
+   87 s inside the twenty minutes aimed at, and a second run on a6c7a62 (documents only
+   after fef8290) took 867 s (`runs/ci.md`). Its longest chain is the build check, whose
+   place and route took 879 s and 690 s in the two runs with the same result, for a reason
    not found. A run beside other work takes longer: the run of f9b006c beside release run D
    took 1,721 s. CI packs the design with `--timing-allow-fail`, which it prints, so its
    bitstream does not prove timing.

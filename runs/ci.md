@@ -296,3 +296,18 @@ other step had ended by 746 s. We did not find why the place and route took long
 design now places a registered address and a landing register on each packet buffer and
 frees four block RAMs, and the machine ran every simulation step beside it for its first
 12 minutes in both runs.
+
+## Idle clean-clone run of a6c7a62
+
+The same run on a6c7a62, which changes only documents and run records after fef8290, passed
+all 33 steps in 867 s, with the build check's place and route at 690 s:
+
+```
+[   867 s] build-check: passed in 690 s
+suite: 33 steps in 867 s
+33 passed, 0 failed
+```
+
+The same RTL and flow thus took 1,113 s and 867 s on the idle machine. The place and route of
+the build check, 879 s and 690 s, makes the difference; its routed result is the same
+(core 122.58 MHz on seed 2).

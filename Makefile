@@ -41,16 +41,29 @@ build-check:
 	$(PYTHON) flow/check_pulse_width.py $(TOP_RUN).json --log $(TOP_RUN).log
 	$(PYTHON) flow/check_hold.py $(TOP_RUN).log
 
-# Configuration flash contents from the packed bitstream. A golden image
-# built apart can be given as FLASH_GOLDEN, otherwise the same bitstream
-# fills both places.
-.PHONY: flash-image
+# Configuration flash contents of one grade: the update image at 0 and the
+# golden image, synthesized apart with IMAGE_KIND 2 and routed on the same
+# seed, at 400000. A golden bitstream of an earlier release can be given as
+# FLASH_GOLDEN. The check fails unless the two places hold kinds 1 and 2.
+.PHONY: flash-image golden golden-synth
 
-FLASH_GOLDEN ?= $(TOP_RUN).bit
+GOLDEN_BUILD = $(BUILD)/golden
+GOLDEN_RUN = $(GOLDEN_BUILD)/pnr_s$(TOP_SPEED)_seed$(TOP_SEED)
+FLASH_GOLDEN ?= $(GOLDEN_RUN).bit
 
-flash-image: $(TOP_RUN).bit
+flash-image: $(TOP_RUN).bit $(FLASH_GOLDEN)
 	flow/flash_image.sh $(TOP_RUN).bit $(FLASH_GOLDEN) $(TOP_RUN)_flash.bin
 	$(PYTHON) flow/check_flash_image.py $(TOP_RUN)_flash.bin
+
+golden: $(GOLDEN_RUN).bit
+
+ifneq ($(abspath $(TOP_BUILD)),$(abspath $(GOLDEN_BUILD)))
+$(GOLDEN_RUN).bit: $(TOP_SOURCES) flow/synth.sh constraints/board.lpf flow/pnr.sh flow/pack.sh
+	$(MAKE) pack TOP_BUILD=$(GOLDEN_BUILD) IMAGE_KIND=2
+endif
+
+golden-synth:
+	$(MAKE) synth TOP_BUILD=$(GOLDEN_BUILD) IMAGE_KIND=2
 
 timing-check: $(TOP_RUN).config
 	$(PYTHON) flow/check_hold.py $(TOP_RUN).log
@@ -70,8 +83,9 @@ model:
 	protocol/run_models.sh --expect-fail
 
 # Full-size results from committed files: four grade-8 seeds and four grade-7
-# seeds without any allow-fail option, their checks, the release criterion,
-# the flash image, the four-state run, the netlist smoke test, every board
+# seeds without any allow-fail option, their checks, the golden image of each
+# grade on the committed seed, the release criterion, the flash image of each
+# grade, the four-state run, the netlist smoke test, every board
 # case, the ring cases, line coverage, the full-length runs and the protocol
 # models. After the synthesis and the simulation builds, everything runs side
 # by side, RELEASE_JOBS at a time and the eight seeds beside them, longest first, each with its own log in
@@ -87,7 +101,7 @@ FULL_RUNS = even odd slow limit fine
 
 release:
 	rm -rf $(RELEASE_LOG) && mkdir -p $(RELEASE_LOG)
-	$(MAKE) synth
+	$(MAKE) -j2 synth golden-synth
 	$(PYTHON) tb/top/run_board.py --build-only $(RELEASE_BOARD_CASES)
 	TB_BUILD_JOBS=8 $(PYTHON) tb/ring/run_ring.py --build-only $(RELEASE_RING_CASES)
 	$(PYTHON) tb/full/run_full.py --build-only $(firstword $(FULL_RUNS))
@@ -97,11 +111,13 @@ release:
 	$(PYTHON) flow/release_summary.py $(RELEASE_LOG) $(RELEASE_NAMES) --top $(TOP_BUILD)
 
 RELEASE_NAMES = $(RELEASE_RING_CASES:%=ring-%) $(FULL_RUNS:%=full-%) coverage $(RELEASE_BOARD_CASES:%=board-%) \
-  model flash-image xprop netlist full-length-report criterion
+  model golden-8 golden-7 flash-image-8 flash-image-7 xprop netlist full-length-report criterion
 
-release-steps: release-grade-8 release-grade-7 release-ring-links_lost release-coverage $(FULL_RUNS:%=release-full-%) \
+release-steps: release-grade-8 release-grade-7 release-golden-8 release-golden-7 release-ring-links_lost \
+  release-coverage $(FULL_RUNS:%=release-full-%) \
   $(filter-out release-ring-links_lost,$(RELEASE_RING_CASES:%=release-ring-%)) \
-  $(RELEASE_BOARD_CASES:%=release-board-%) release-model release-flash release-xprop release-netlist
+  $(RELEASE_BOARD_CASES:%=release-board-%) release-model release-flash-8 release-flash-7 release-xprop \
+  release-netlist
 
 # One step of the release: its command's output in build/release/NAME.log and
 # its exit code in NAME.rc, which flow/release_summary.py reads.
@@ -122,8 +138,15 @@ release-coverage:
 release-model:
 	$(call release_step,$(MAKE) model,model)
 
-release-flash: release-grade-8
-	$(call release_step,$(MAKE) flash-image,flash-image)
+release-flash-%: release-grade-% release-golden-%
+	$(call release_step,$(MAKE) flash-image TOP_SPEED=$*,flash-image-$*)
+
+# The golden image of a grade on the committed seed, with the checks of a
+# seed, and its marker only when every step passed
+release-golden-%:
+	rm -f $(GOLDEN_BUILD)/pnr_s$*_seed$(TOP_SEED).checked
+	$(call release_step,$(MAKE) pnr pack timing-check TOP_BUILD=$(GOLDEN_BUILD) IMAGE_KIND=2 TOP_SPEED=$* && \
+	  touch $(GOLDEN_BUILD)/pnr_s$*_seed$(TOP_SEED).checked,golden-$*)
 
 release-xprop:
 	$(call release_step,$(PYTHON) tb/top/run_xprop.py,xprop)
@@ -151,11 +174,14 @@ full-length:
 full-length-%:
 	$(PYTHON) tb/full/run_full.py $*
 
-# Every clock met on the committed seed and on at least one other of four
+# Every clock met on the committed seed and on at least one other of four,
+# and by the golden image on the committed seed
 release-criterion:
 	@for speed in 8 7; do \
 	    test -f $(TOP_BUILD)/pnr_s$${speed}_seed$(TOP_SEED).checked || \
 	        { echo "release: committed seed $(TOP_SEED) misses on grade $$speed"; exit 1; }; \
+	    test -f $(GOLDEN_BUILD)/pnr_s$${speed}_seed$(TOP_SEED).checked || \
+	        { echo "release: the golden image misses on grade $$speed"; exit 1; }; \
 	    others=0; \
 	    for seed in 1 2 3 4; do \
 	        if [ $$seed != $(TOP_SEED) ] && [ -f $(TOP_BUILD)/pnr_s$${speed}_seed$$seed.checked ]; then others=$$((others + 1)); fi; \
@@ -169,8 +195,8 @@ release-seeds: release-seed-1 release-seed-2 release-seed-3 release-seed-4
 # A seed that misses timing has no routed netlist, so only its hold report is
 # checked, and the seed is still counted as failed.
 release-seed-%:
-	$(MAKE) pnr TOP_SEED=$* || { $(PYTHON) flow/check_hold.py $(TOP_BUILD)/pnr_s$(TOP_SPEED)_seed$*.log; exit 1; }
 	rm -f $(TOP_BUILD)/pnr_s$(TOP_SPEED)_seed$*.checked
+	$(MAKE) pnr TOP_SEED=$* || { $(PYTHON) flow/check_hold.py $(TOP_BUILD)/pnr_s$(TOP_SPEED)_seed$*.log; exit 1; }
 	$(MAKE) pack timing-check TOP_SEED=$*
 	touch $(TOP_BUILD)/pnr_s$(TOP_SPEED)_seed$*.checked
 

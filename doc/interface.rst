@@ -705,8 +705,10 @@ its bytes, and the later pages erased. The host cannot tell the two cases of
 the cut page apart from the status, so it erases the sector and writes every
 page again.
 
-The flash image is made by ``make flash-image`` from the packed bitstream with
-``ecpmulti``, and ``flow/check_flash_image.py`` checks its layout. ``ecpmulti``
+The flash image of each grade is made by ``make flash-image`` with
+``ecpmulti`` from the update bitstream and the golden bitstream, which is
+built with ``IMAGE_KIND`` 2. ``flow/check_flash_image.py`` checks the layout
+and the image kind that each bitstream's header names. ``ecpmulti``
 sets the update image's boot address to the golden image and the golden
 image's to 0, so a ``REBOOT`` from the update image is expected to load the
 golden image and a ``REBOOT`` from the golden image the update. This has not

@@ -1455,7 +1455,10 @@ higher, as ``ecpmulti`` lays them out.
 
 The update is written through USRMCLK. A failed update leaves a bad image at
 0, the device falls back to the golden image, and ``IMAGE_ID`` tells the host
-which one runs.
+which one runs. The golden image is synthesized apart with ``IMAGE_KIND`` 2 and
+placed and routed on the committed seed of each grade. The pack step writes
+each bitstream's kind and ``BUILD_ID`` into its header, and the flash image
+check fails unless the update place holds kind 1 and the golden place kind 2.
 
 Resources
 ---------

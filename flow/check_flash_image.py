@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 from pathlib import Path
 
 FLASH_SIZE = 16 * 1024 * 1024
 IMAGES = {"update": 0x000000, "golden": 0x400000}
+KINDS = {"update": 1, "golden": 2}
 IMAGE_SPACE = 0x400000
 UNUSED = (0x800000, 0xFF0000)
 JUMP_SECTOR = 0xFF0000
@@ -33,23 +35,31 @@ def erased(data, start, end):
     return None if not stripped else end - len(stripped)
 
 
+# written by flow/pack.sh from the netlist's IMAGE_KIND and BUILD_ID
+IMAGE_COMMENT = re.compile(r"Image: kind (\d+), build ([0-9a-f]{8})")
+
+
 def parse_bitstream(data, start, end):
-    """Walk the commands of one bitstream from its .bit header; return (end offset, problems)."""
+    """Walk the commands of one bitstream from its .bit header; return (end offset, problems, (kind, build))."""
     if data[start:start + 2] != b"\xff\x00":
-        return start, [f"no bitstream header at {start:06X}"]
+        return start, [f"no bitstream header at {start:06X}"], None
     position = start + 2
     comments = []
     while position < end and data[position] != 0xFF:
         terminator = data.find(b"\x00", position, end)
         if terminator < 0:
-            return position, [f"unterminated header comment at {position:06X}"]
+            return position, [f"unterminated header comment at {position:06X}"], None
         comments.append(data[position:terminator].decode("ascii", "replace"))
         position = terminator + 1
     position += 1
     if not any("LFE5U-85F" in comment for comment in comments):
-        return position, [f"header at {start:06X} names no LFE5U-85F part: {comments}"]
+        return position, [f"header at {start:06X} names no LFE5U-85F part: {comments}"], None
+    images = [match for match in map(IMAGE_COMMENT.fullmatch, comments) if match]
+    if len(images) != 1:
+        return position, [f"header at {start:06X} names no single image kind and build: {comments}"], None
+    image = int(images[0][1]), images[0][2]
     if data[position:position + 4] != PREAMBLE:
-        return position, [f"no preamble after the header at {position:06X}"]
+        return position, [f"no preamble after the header at {position:06X}"], None
     position += 4
 
     # Commands as Trellis writes them. Bit 7 of the first parameter byte
@@ -83,10 +93,10 @@ def parse_bitstream(data, start, end):
             position += 4
             if idcode != IDCODE:
                 problems.append(f"device ID {idcode if idcode is None else hex(idcode)}, not {IDCODE:#x}")
-            return position, problems
+            return position, problems, image
         else:
-            return position, problems + [f"unknown command {command:02X} at {position:06X}"]
-    return position, problems + [f"bitstream from {start:06X} has no DONE command before {end:06X}"]
+            return position, problems + [f"unknown command {command:02X} at {position:06X}"], image
+    return position, problems + [f"bitstream from {start:06X} has no DONE command before {end:06X}"], image
 
 
 def check(data):
@@ -101,14 +111,16 @@ def check(data):
         if stray is not None:
             problems.append(f"{name} image: byte {stray:06X} of the pad is not erased")
             continue
-        last, found = parse_bitstream(data, base + PAD, limit)
+        last, found, image = parse_bitstream(data, base + PAD, limit)
+        if image is not None and image[0] != KINDS[name]:
+            found = found + [f"kind {image[0]}, not {KINDS[name]}"]
         if found:
             problems += [f"{name} image: {problem}" for problem in found]
             continue
         stray = erased(data, last, limit)
         if stray is not None:
             problems.append(f"{name} image: data at {stray:06X} after its bitstream, which ends at {last:06X}")
-        summary.append(f"{name} image {base:06X} to {last - 1:06X}")
+        summary.append(f"{name} image {base:06X} to {last - 1:06X}, kind {image[0]}, build {image[1]}")
 
     stray = erased(data, *UNUSED)
     if stray is not None:

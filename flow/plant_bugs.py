@@ -1262,13 +1262,16 @@ class FlowRunner:
             stub.chmod(0o755)
         self.count = 0
 
-    def __call__(self, script, arguments, log="", fail=None, statuses="1"):
+    def __call__(self, script, arguments, log="", fail=None, statuses="1", files=None):
         self.count += 1
         folder = self.work / f"run{self.count}"
         folder.mkdir()
         for name in ("flow", "constraints", "rtl"):
             if (self.root / name).exists():
                 (folder / name).symlink_to(self.root / name)
+        for name, text in (files or {}).items():
+            (folder / name).parent.mkdir(parents=True, exist_ok=True)
+            (folder / name).write_text(text)
         record = folder / "calls.jsonl"
         environment = dict(os.environ, PATH=f"{self.stubs}{os.pathsep}{os.environ.get('PATH', '')}",
                            PLANT_STUB_RECORD=str(record), PLANT_STUB_LOG=log, PLANT_STUB_FAIL=fail or "",
@@ -1423,7 +1426,7 @@ def dry_run_ooc(run, root, problems):
 
 def dry_run_synth(run, root, problems):
     sources = sorted(path.relative_to(root).as_posix() for path in root.glob("rtl/*/*.v"))
-    for arguments, out in (([], "build/top"), (["outs"], "outs")):
+    for arguments, out, kind in (([], "build/top", 1), (["outs"], "outs", 1), (["outg", "2"], "outg", 2)):
         label = f"synth.sh {' '.join(arguments)}".strip()
         result = run("flow/synth.sh", arguments)
         expect_status(result, 0, label, problems)
@@ -1437,6 +1440,8 @@ def dry_run_synth(run, root, problems):
             problems.append(f"{label}: yosys does not read exactly rtl/*/*.v with -DSYNTHESIS")
         if not re.search(r"chparam -set BUILD_ID 32'h[0-9a-fA-F]+ bf_top;", script):
             problems.append(f"{label}: BUILD_ID is not set on bf_top")
+        if f"chparam -set IMAGE_KIND 8'd{kind} bf_top;" not in script:
+            problems.append(f"{label}: IMAGE_KIND is not set to {kind} on bf_top")
         for part in ("synth_ecp5", "-top bf_top", f"-json {out}/bf_top.json"):
             if part not in script:
                 problems.append(f"{label}: yosys script lacks {part!r}")
@@ -1444,18 +1449,35 @@ def dry_run_synth(run, root, problems):
     expect_status(run("flow/synth.sh", ["outf"], fail="yosys"), None, label, problems)
 
 
+def image_netlist(kind, build):
+    values = {"IMAGE_KIND": f"{kind:08b}", "BUILD_ID": f"{build:032b}"}
+    return json.dumps({"modules": {"bf_top": {"parameter_default_values": values}}})
+
+
 def dry_run_pack(run, root, problems):
     seed = committed_seed(root)
-    for arguments, grade, run_seed, out in (([], DEFAULT_GRADE, seed, "build/top"), (["7", "3", "outp"], "7", "3", "outp")):
+    for arguments, grade, run_seed, out, kind in (([], DEFAULT_GRADE, seed, "build/top", 1),
+                                                  (["7", "3", "outp"], "7", "3", "outp", 2)):
         label = f"pack.sh {' '.join(arguments)}".strip()
-        result = run("flow/pack.sh", arguments)
+        prefix = f"{out}/pnr_s{grade}_seed{run_seed}"
+        files = {f"{out}/bf_top.json": image_netlist(kind, 0x1234ABCD), f"{prefix}.config": ".device LFE5U-85F\n"}
+        result = run("flow/pack.sh", arguments, files=files)
         expect_status(result, 0, label, problems)
         call = tool_call(result, "ecppack", label, problems)
         if call is not None:
-            prefix = f"{out}/pnr_s{grade}_seed{run_seed}"
-            expect_flags(call, [("--input", f"{prefix}.config"), ("--bit", f"{prefix}.bit")], label, problems)
+            expect_flags(call, [("--input", f"{prefix}.image.config"), ("--bit", f"{prefix}.bit")], label, problems)
+        config = result.folder / f"{prefix}.image.config"
+        lines = config.read_text().splitlines() if config.is_file() else []
+        if lines != [".device LFE5U-85F", f".comment Image: kind {kind}, build 1234abcd"]:
+            problems.append(f"{label}: packed configuration {lines}, expected the image line after .device")
+    files = {"build/top/bf_top.json": image_netlist(1, 0), f"build/top/pnr_s{DEFAULT_GRADE}_seed{seed}.config": ""}
     label = "pack.sh with ecppack failing"
-    expect_status(run("flow/pack.sh", [], fail="ecppack"), None, label, problems)
+    expect_status(run("flow/pack.sh", [], fail="ecppack", files=files), None, label, problems)
+    label = "pack.sh without a netlist"
+    result = run("flow/pack.sh", [], files={f"build/top/pnr_s{DEFAULT_GRADE}_seed{seed}.config": ""})
+    expect_status(result, None, label, problems)
+    if any(call[0] == "ecppack" for call in result.calls):
+        problems.append(f"{label}: ecppack ran without the netlist's image kind")
 
 
 def dry_run_flash_image(run, root, problems):

@@ -5,6 +5,8 @@ TOP_SPEED ?= 8
 # seed 2 meets every clock on both grades (runs/pnr-grade7.md).
 TOP_SEED ?= 2
 TOP_RUN = $(TOP_BUILD)/pnr_s$(TOP_SPEED)_seed$(TOP_SEED)
+# IMAGE_ID kind: 1 for the update image, 2 for the golden image
+IMAGE_KIND ?= 1
 ECP5_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 # The yosys cell library has DP16KD only in its simulation models, so lint
@@ -20,7 +22,7 @@ lint:
 synth: $(TOP_BUILD)/bf_top.json
 
 $(TOP_BUILD)/bf_top.json: $(TOP_SOURCES) flow/synth.sh
-	flow/synth.sh $(TOP_BUILD)
+	flow/synth.sh $(TOP_BUILD) $(IMAGE_KIND)
 
 # A first run that must finish despite failing timing is made with
 # TOP_PNR_FLAGS=--timing-allow-fail, which pnr.sh writes into the log.

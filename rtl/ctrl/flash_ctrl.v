@@ -205,9 +205,10 @@ module flash_ctrl #(
     end
 
     // SPI BYTE ENGINE
-    // Mode 0 at a quarter of the ctrl clock: MOSI changes with SCK low, the
-    // flash samples on the rising edge, and MISO is taken near the end of
-    // the high half, well after the flash has driven it.
+    // Mode 0 at a quarter of the ctrl clock, with SCK high for one ctrl
+    // cycle and low for three. MOSI changes with SCK low, and MISO is
+    // registered at the edge that raises SCK, three ctrl cycles after the
+    // falling edge at which the flash drove it.
     reg        miso_sample;
     reg [7:0]  shift_out;
     reg [7:0]  shift_in;

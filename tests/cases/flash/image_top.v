@@ -1,7 +1,10 @@
 // Counter on one status LED, packed to make small images for the flash image check.
 `default_nettype none
 
-module image_top (
+module image_top #(
+    parameter [7:0]  IMAGE_KIND = 8'd1,
+    parameter [31:0] BUILD_ID   = 32'd0
+) (
     input  wire clk_osc,
     output wire led
 );

@@ -838,6 +838,7 @@ module ring_composer #(
     reg        group_link_b;
     reg        group_corr;                      // streamed to the correlator
     reg        group_tx;                        // written to the frame
+    reg        group_blank;                     // written as zeros
     reg        group_bank;
     reg [5:0]  group_tag;
     reg        group_restart;
@@ -846,6 +847,7 @@ module ring_composer #(
 
     wire        head_wrap   = next_group > own_position;
     wire        head_absent = {1'b0, next_group} > {1'b0, own_size_m1};
+    wire        head_blank  = next_group >= own_size_m1;
     wire [2:0]  head_source = source_of({1'b0, next_group});
     wire [31:0] head_second = head_wrap ? wrap_second : a_second;
     wire [17:0] head_block  = head_wrap ? wrap_block : a_block;
@@ -867,16 +869,14 @@ module ring_composer #(
                 group_link_b  <= a_valid_b;
                 group_corr    <= 1'b1;
                 group_tx      <= 1'b1;
+                group_blank   <= 1'b0;
                 group_bank    <= a_second[0];
                 group_tag     <= {a_epoch, a_second[1:0]};
                 group_restart <= a_restart;
                 group_store   <= a_slot;
                 group_select  <= a_select_set;
             end else begin
-                if (head_absent) begin
-                    group_header0 <= 32'd0;
-                    group_header1 <= 32'd0;
-                end else if (up_found) begin
+                if (up_found) begin
                     group_header0 <= head[63:32];
                     group_header1 <= head[31:0];
                 end else begin
@@ -890,6 +890,7 @@ module ring_composer #(
                 group_link_b  <= head[22];
                 group_corr    <= !head_absent;
                 group_tx      <= next_group != 3'd7;
+                group_blank   <= head_blank;
                 group_bank    <= head_second[0];
                 group_tag     <= {head_wrap ? wrap_epoch : a_epoch, head_second[1:0]};
                 group_restart <= head_wrap ? wrap_restart : a_restart;
@@ -937,6 +938,7 @@ module ring_composer #(
     reg [23:0] sample;
     reg        sample_corr;
     reg        sample_write;
+    reg        sample_blank;
     reg [1:0]  sample_kind;                     // 0 data, 1 first header word, 2 second
     reg [1:0]  sample_phase;
     reg [8:0]  sample_word;
@@ -958,6 +960,7 @@ module ring_composer #(
         sample_corr    <= form_active && !rst && !tick && group_corr;
         sample_write   <= form_active && !rst && !tick && group_tx &&
                           (form_n[1:0] != 2'd0 || form_n == 6'd0 || form_n == 6'd4);
+        sample_blank   <= group_blank;
         sample_kind    <= form_n == 6'd0 ? 2'd1 : form_n == 6'd4 ? 2'd2 : 2'd0;
         sample_phase   <= form_n[1:0];
         sample_word    <= form_n == 6'd0 ? form_base :
@@ -999,8 +1002,14 @@ module ring_composer #(
 
         tx_group_we   <= sample_write && frame_tx && tx_ready && !rst;
         tx_group_addr <= {tx_slot, sample_word};
-        tx_group_data <= sample_kind == 2'd1 ? sample_header0 :
-                         sample_kind == 2'd2 ? sample_header1 : packed_word;
+        // Outgoing groups above N - 2 are zero, header included, though
+        // upstream group N - 2 still reaches the correlator. The clear is a
+        // synchronous reset of the word, so it adds no logic level.
+        if (sample_blank)
+            tx_group_data <= 32'd0;
+        else
+            tx_group_data <= sample_kind == 2'd1 ? sample_header0 :
+                             sample_kind == 2'd2 ? sample_header1 : packed_word;
 
         corr_valid         <= sample_corr && !rst;
         corr_source        <= sample_source;

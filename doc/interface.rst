@@ -164,6 +164,9 @@ it executed and that request's stored response.
   case that response is sent again. It draws a new nonzero session number
   (below), sets the last sequence number to its own and returns the session
   in its one data word.
+- A sync that executes or gets the stored response also clears
+  ``DOMAIN_RESET`` bit 5, which ends a held eth reset, and its response is
+  sent once the eth domain is out of reset (Requests that meet).
 - A read or write whose session differs from the board's, or that arrives
   before any sync, gets status ``BAD_SESSION`` and changes nothing.
 - Otherwise, with ``d = (sequence - last) mod 2^32``: ``d = 0`` sends the
@@ -331,7 +334,8 @@ disabled.
        8 ctrl cycles (320 ns), and ``RESET_STATUS`` bit 6 is then set from
        the next ctrl cycle until 12 or 13 ctrl cycles after the write.
        Writing [7] as 1 resets ctrl for 1,024 ctrl cycles once the response
-       has left (Ctrl reset below).
+       has left (Ctrl reset below). A sync that the control port accepts
+       clears [5] (Replay).
    * - ``0006``
      - ``REBOOT``
      - W
@@ -726,6 +730,11 @@ stored response and starts no reset. The pulse is long enough for the request
 FIFO, which empties one word a ctrl cycle during the reset, to be empty at its
 end even when it was full.
 
+A write that sets bits 7 and 5 together holds the eth domain in reset, so its
+response is lost and the ctrl reset starts as soon as ctrl sees eth in reset.
+Bit 5 stays set through the ctrl reset, and the first sync after it clears
+the bit and is answered (Replay).
+
 .. list-table::
    :header-rows: 1
 
@@ -873,8 +882,21 @@ Requests that meet
    * - Accepted ``REBOOT`` and ctrl reset
      - The reboot goes ahead at its time.
    * - Write of ``DOMAIN_RESET`` bit 7 and its own response
-     - The response is sent first, unless the same write sets bit 5, and the
-       reset starts after it.
+     - The response is sent first and the reset starts after it. A write
+       that also sets bit 5 loses its response (Ctrl reset).
+   * - Write of ``DOMAIN_RESET`` bit 5 and its own response
+     - The response is lost to the eth reset. Reads and writes that arrive
+       while bit 5 is set are executed, and their responses and ARP replies
+       are lost.
+   * - Sync and a held eth reset (``DOMAIN_RESET`` bit 5)
+     - A sync that executes or gets the stored response clears bit 5 in the
+       ctrl cycle after the port decides on it. Its response waits until
+       ctrl sees eth out of reset and the eth copies of the address registers
+       are current, then leaves. Ctrl sees the release about 5 ctrl cycles
+       after the decision. The wait for it is cut 64 ctrl cycles (2.56 us)
+       after the decision, and a response sent then is lost if eth is still
+       held by the PLL1 lock. A read, write or ARP request does not end the
+       hold.
    * - Write of ``DOMAIN_RESET`` bit 7 and later requests
      - Every frame received after the write until the receiver sees the end
        of the reset is dropped without a response. The host repeats its

@@ -12,6 +12,8 @@ module ctrl_port #(
     input  wire [15:0] udp_port,
     input  wire        eth_in_reset,        // eth domain reset, synchronized to ctrl
     input  wire        eth_settled,         // eth copies of the address registers are current
+    input  wire        eth_held,            // DOMAIN_RESET bit 5 set
+    output reg         eth_release,         // an accepted sync clears DOMAIN_RESET bit 5
     input  wire        reset_pending,       // DOMAIN_RESET bit 7 written
     output wire        reset_start,         // starts the ctrl reset
     input  wire        time_valid,          // timebase seated and core out of reset
@@ -90,6 +92,7 @@ module ctrl_port #(
         tx_dest_ip        = 32'd0;
         tx_dest_port      = 16'd0;
         tx_payload_length = 11'd0;
+        eth_release       = 1'b0;
     end
 
     // RECEIVE SIDE (eth_rx)
@@ -457,6 +460,7 @@ module ctrl_port #(
     wire        op_sync  = opcode == OP_SYNC;
     wire [15:0] expected_length = op_write ? {count[13:0], 2'b00} + 16'd20 : 16'd20;
     wire        count_ok = op_sync ? count == 16'd1 : count != 16'd0 && count <= 16'd256;
+    wire        sync_accepted = udp_ok && !bad_request && op_sync;
 
     always @(posedge clk) begin
         arp_ok <= frame_good && !frame_long && is_arp && frame_length >= 11'd42 && frame_length <= MAX_FRAME &&
@@ -613,10 +617,34 @@ module ctrl_port #(
     // it has been handed over and its completion has come back.
     assign reset_start = !rst && reset_pending && state == S_PARSE && !send_busy;
 
+    // ETH HOLD RELEASE
+    // A sync that ends a held eth reset keeps its response until ctrl sees
+    // eth out of reset, because a response handed over earlier would be lost
+    // to the reset. The release comes back about 5 ctrl cycles after the
+    // decision, and the wait is cut at RELEASE_LIMIT so that an eth domain
+    // held by the PLL1 lock cannot stop the port.
+    localparam [6:0] RELEASE_LIMIT = 7'd64;
+
+    reg       release_wait;
+    reg [6:0] release_timer;
+
+    always @(posedge clk)
+        if (rst) begin
+            release_wait <= 1'b0;
+        end else if (state == S_DECIDE) begin
+            release_wait  <= sync_accepted && eth_held;
+            release_timer <= 7'd0;
+        end else if (release_wait) begin
+            release_timer <= release_timer + 7'd1;
+            if (!eth_in_reset || release_timer == RELEASE_LIMIT)
+                release_wait <= 1'b0;
+        end
+
     // MAIN STATE MACHINE
     always @(posedge clk) begin
         bus_valid      <= 1'b0;
         request_seen   <= 1'b0;
+        eth_release    <= 1'b0;
         response_write <= 1'b0;
 
         if (rst) begin
@@ -647,6 +675,7 @@ module ctrl_port #(
 
                 S_DECIDE: begin
                     request_seen <= udp_ok;
+                    eth_release  <= sync_accepted;
 
                     if (arp_ok)
                         action <= ACT_ARP;
@@ -775,7 +804,7 @@ module ctrl_port #(
                 // registers are current, so the answer to a write of
                 // IP_ADDRESS always comes from the new address.
                 S_SEND:
-                    if (send_ready && eth_settled)
+                    if (send_ready && eth_settled && !release_wait)
                         state <= S_PARSE;
 
                 default:
@@ -787,7 +816,7 @@ module ctrl_port #(
     // The handover to the transmitter carries a one-bit identity, and only
     // the matching completion frees the response memory. A send lost to an
     // eth reset is released by the reset or, failing that, the timer.
-    wire send_now = state == S_SEND && send_ready && eth_settled;
+    wire send_now = state == S_SEND && send_ready && eth_settled && !release_wait;
 
     always @(posedge clk) begin
         if (rst) begin

@@ -38,6 +38,7 @@ module regbus #(
     output wire        eth_in_reset,
     output reg         ctrl_reset_pending,      // DOMAIN_RESET bit 7 written, the ctrl reset follows
     output wire        eth_settled,             // eth copies hold every written address word
+    input  wire        eth_release,             // a sync clears DOMAIN_RESET bit 5
 
     // CORE REGISTERS
     output reg         core_req_valid,
@@ -725,6 +726,8 @@ module regbus #(
                 8'h49: enable       <= wdata[1:0];
                 default: ;
             endcase
+        else if (eth_release)
+            reset_hold[5] <= 1'b0;
 
     // ETH_RX RESET PULSE
     // Bit 6 of DOMAIN_RESET is never held, because a held eth_rx reset
@@ -791,7 +794,20 @@ module regbus #(
     wire copy_free = state == R_IDLE && !bus_valid && !local_write;
 
     assign eth_settled = eth_in_reset || (eth_dirty == 9'd0 && !eth_fetch && eth_ready);
-    wire eth_start = copy_free && strap_step == 3'd4 && !eth_fetch && eth_dirty != 9'd0 && eth_ready;
+
+    // The copy of DOMAIN_RESET follows a release by a sync in the next
+    // cycle in which the port is free.
+    reg  release_copy;
+    wire release_copy_write = copy_free && strap_step == 3'd4 && release_copy;
+    wire eth_start = copy_free && strap_step == 3'd4 && !release_copy && !eth_fetch && eth_dirty != 9'd0 && eth_ready;
+
+    initial release_copy = 1'b0;
+
+    always @(posedge clk)
+        if (eth_release && reset_hold[5])
+            release_copy <= 1'b1;
+        else if (release_copy_write)
+            release_copy <= 1'b0;
 
     always @(*) begin
         copy_write   = 1'b0;
@@ -815,6 +831,10 @@ module regbus #(
             endcase
         end else if (local_write) begin
             copy_write = 1'b1;
+        end else if (release_copy_write) begin
+            copy_write   = 1'b1;
+            copy_address = 5'h05;
+            copy_wdata   = {26'd0, reset_hold};
         end else if (eth_start) begin
             copy_address = {1'b1, eth_pick};
         end

@@ -1250,6 +1250,7 @@ module bf_top #(
     wire [15:0] udp_port;
     wire        eth_in_reset;
     wire        eth_settled;
+    wire        eth_release;
     wire        ctrl_reset_pending;
     wire        request_seen;
     wire        bus_valid;
@@ -1279,6 +1280,8 @@ module bf_top #(
         .udp_port          (udp_port),
         .eth_in_reset      (eth_in_reset),
         .eth_settled       (eth_settled),
+        .eth_held          (domain_reset[5]),
+        .eth_release       (eth_release),
         .reset_pending     (ctrl_reset_pending),
         .reset_start       (ctrl_reset_start),
         .time_valid        (session_time[50] && !core_in_reset),
@@ -1404,6 +1407,7 @@ module bf_top #(
         .eth_in_reset     (eth_in_reset),
         .ctrl_reset_pending (ctrl_reset_pending),
         .eth_settled      (eth_settled),
+        .eth_release      (eth_release),
         .core_req_valid   (core_req_valid),
         .core_req_ready   (core_req_ready),
         .core_req_tag     (core_req_tag),

@@ -101,7 +101,7 @@ module tb_regbus;
         .mac_address (), .ip_address (), .udp_port (), .ring_position (), .ring_size_m1 (), .mode200 (),
         .requant_shift (), .pps_offset (), .domain_reset (domain_reset), .output_enable (),
         .domain_in_reset (domain_in_reset), .core_in_reset (core_in_reset), .eth_in_reset (eth_in_reset),
-        .ctrl_reset_pending (ctrl_reset_pending), .eth_settled (eth_settled),
+        .ctrl_reset_pending (ctrl_reset_pending), .eth_settled (eth_settled), .eth_release (1'b0),
         .core_req_valid (core_req_valid), .core_req_ready (core_req_ready), .core_req_tag (core_req_tag),
         .core_req_write (core_req_write), .core_req_target (core_req_target), .core_req_bank (core_req_bank),
         .core_req_word (core_req_word), .core_req_index (core_req_index), .core_req_wdata (core_req_wdata),

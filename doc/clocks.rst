@@ -83,9 +83,9 @@ because a decode of several registers can glitch.
      - What a reset of this domain alone does
    * - fb_a, fb_b
      - clock-present detector, ``DOMAIN_RESET``, power-on
-     - The link retrains. The core sees no frames, so the link goes
-       Excluded, its six paths enter as zeros with their flags set, and it
-       rejoins at a later second after training.
+     - The link loses training and goes Down. Its six paths enter as zeros
+       with their flags set, and it rejoins at a later second after
+       training.
    * - ring_rx
      - clock-present detector, ``DOMAIN_RESET``, power-on
      - As above for the ring input. The board sends its own partial with
@@ -97,10 +97,12 @@ because a decode of several registers can glitch.
        release is sent whole.
    * - core
      - PLL0 lock, ``DOMAIN_RESET``, power-on
-     - Timebase unseated, pipelines and deframers cleared. Accumulator and
-       weight memories keep their contents. The epoch increments at release
-       and the seconds touched are disturbed. Core registers reached from
-       ctrl answer ``IN_RESET``.
+     - Timebase unseated, pipelines and deframers cleared. A ring frame
+       that is leaving is cut short, and the downstream board rejects it,
+       unless its last word pair has already crossed to ring_tx. Accumulator
+       and weight memories keep their contents. The epoch increments at
+       release and the seconds touched are disturbed. Core registers reached
+       from ctrl answer ``IN_RESET``.
    * - eth
      - PLL1 lock, ``DOMAIN_RESET``, power-on
      - Beamlet packets are dropped and counted. Control responses are lost,

@@ -63,7 +63,9 @@ Ports
    * - Status LEDs
      - out
      - ``led[3:0]``
-     - 0 timebase seated, 1 all inputs used, 2 control request seen, 3 PPS
+     - 0 timebase seated, 1 all inputs used, 2 lit for about 84 ms after
+       each control request, 3 lit for about 84 ms after each PPS rising
+       edge
 
 Control port
 ------------
@@ -270,7 +272,9 @@ Addresses count 32-bit words. Unused bits read as zero. Registers marked R
 are read-only, W write-only (reads return zero). An address with no register
 gives ``BAD_ADDRESS``, and a write to an R register or R region
 ``READ_ONLY``. Weight and code slots above 191 and weight paths above 11 have
-no register.
+no register. Values in code font are hexadecimal, the others decimal. Both
+banks of ``WEIGHT``, ``SELECT_SLOTS`` and the code ranges start with the reset
+values below, and the active and idle set numbers with 0.
 
 A write of ``MAC_HI``, ``MAC_LO``, ``IP_ADDRESS`` or ``CTRL_UDP_PORT``
 applies to every frame received after it. Its own response is sent from the
@@ -395,7 +399,8 @@ disabled.
      - ``PACKET_DROPS``
      - R
      -
-     - beamlet packets dropped while their port was in reset
+     - beamlet packets dropped while their port was in reset. A packet
+       formed around an ``OUTPUT_ENABLE`` write may be counted or not.
    * - ``0020``
      - ``WEIGHT_SET_NUMBER``
      - RW
@@ -559,39 +564,39 @@ disabled.
      - R
      -
      - [17:0] valid blocks, source position s, source half h, own half l
-   * - ``20000`` + 8000 bank + 4 (384 c + 96 j + m) + w
+   * - ``20000`` + ``8000`` bank + 4 (384 c + 96 j + m) + w
      - ``CORRELATION``
      - R
      -
      - cell c, subband j, column m; w 0 and 1 real part low and high, 2 and
        3 imaginary part low and high, high words sign-extended
-   * - ``40000`` + 2000 bank + 2 (192 path + slot) + w
+   * - ``40000`` + ``2000`` bank + 2 (192 path + slot) + w
      - ``SUBBAND_POWER``
      - R
      -
      - w 0 low, 1 high
-   * - ``48000`` + 800 bank + 2 i + w
+   * - ``48000`` + ``800`` bank + 2 i + w
      - ``BEAMLET_POWER``
      - R
      -
      - sum i = 2 slot + pol, w 0 low, 1 high, in grid units squared
-   * - ``4A000`` + 40 bank + 4 path + w
+   * - ``4A000`` + ``40`` bank + 4 path + w
      - ``PATH_STATS``
      - R
      -
      - path 0 to 11. w 0: [25:0] overflow count. w 1 and 2: DC-offset sum of
        I and of Q, 30 bits, sign-extended. w 3 has no register.
-   * - ``4A030`` + 40 bank
+   * - ``4A030`` + ``40`` bank
      - ``STATS_DC_SLOT``
      - R
      -
      - [7:0] slot that the bank's DC-offset sums took, 255 for none
-   * - ``4A031`` + 40 bank, ``4A032`` + 40 bank
+   * - ``4A031`` + ``40`` bank, ``4A032`` + ``40`` bank
      - ``BLOCKS_SUMMED_A``, ``_B``
      - R
      -
      - [17:0] blocks of the bank's second with link A (B) valid
-   * - ``4A033`` + 40 bank
+   * - ``4A033`` + ``40`` bank
      - ``BEAMLET_POWER_SETS``
      - R
      -
@@ -632,8 +637,9 @@ with ``HELD``. Code writes are judged in the core, ``ARMED`` first, then
 by a weight arm refused with ``LATE``, by a core reset, at the closing
 board by a frame that takes the block's other bank while the frame's number
 is the present idle number, and by a ``WEIGHT_SET_NUMBER`` write that changes
-the idle number. Configuration clears it, and afterwards only such a number
-write does, at the 17th tick after the write. A write of the same number leaves the hold set, and
+the idle number. Configuration clears it, and the power-on reset leaves it
+clear. Afterwards only such a number write clears it, at the 17th tick after
+the write. A write of the same number leaves the hold set, and
 any event that sets the hold before the 17th tick cancels the release. The
 host therefore writes the new number first and the codes at least 17 blocks
 later, or reads ``ARM_STATUS`` until bit 2 clears.

@@ -495,7 +495,7 @@ Codes are read up to ``2 + 2k`` ticks after the block was issued, so a bank
 must never be written while a frame that uses it can still be requantized.
 Every board therefore keeps a grid hold in the core, which is read as
 ``ARM_STATUS`` bit 2 and refuses code writes with ``HELD``. Configuration
-clears it, and it is set by:
+clears it, and the power-on reset leaves it clear. It is set by:
 
 - the weight swap, in the core cycle that swaps the banks, one cycle before
   the arm clears;
@@ -655,7 +655,9 @@ checked. ``CRC_ERRORS_A`` and ``_B`` count frames that are not accepted, not
 frames whose timestamp merely disagrees.
 
 A sync word starts a frame only directly after an idle word. A frame that
-stalls for 32 core cycles is ended and rejected.
+stalls for 32 core cycles is ended and rejected. A stall holds the forwarded
+clock and the data after a clock edge, and a frame goes on after a shorter
+stall.
 
 Training
 ~~~~~~~~
@@ -702,8 +704,13 @@ holds such a gap, and a step is watched for 1,024.
   spacing of 512 cycles in 200 MHz mode, 15 at 511 cycles and 209 in 160 MHz
   mode.
 - While ticks return to their phase at ``MIN_SPACING`` (see Block timebase),
-  a ring gap in 200 MHz mode is only 5 words, which marks no step good. This
-  lasts at most 63 blocks after a seat and 16 blocks after one late frame.
+  a block in 200 MHz mode has 756 SCLK cycles for a 751-word frame, and the
+  first word pair of a frame reaches ring_tx about as the frame before ends.
+  The ring gap is 5 words when the pair arrives after that end, and 2 words
+  when it is already waiting, because the ``PREFILL`` wait is then skipped.
+  The gap after a short one is 7 words. No gap of 2 to 7 words marks a step
+  good. This lasts at most 63 blocks after a seat and 16 blocks after one
+  late frame.
   The two watches of a step lie one pass apart, 88 blocks in 200 MHz mode, so
   one return, or a seat's return followed at once by a late frame's (79
   blocks), can hide the runs from only one of them. The second pass then
@@ -815,9 +822,10 @@ subband ``j`` (0 to 3) of the source's path ``p`` (0 to 11), 24 bits each as
 on the filterbank link, three words for four samples. Group ``g`` of the frame
 sent by position ``k`` carries source position ``(k - g) mod N``. Group 0 is
 the sender's own group for the frame's block and is always present, even with
-both links invalid. Groups with ``g > N - 2`` are all 38 words zero, header
-included, and issue no products. A placeholder for a missing upstream group
-has every data bit zero and select-set number 0.
+both links invalid, and carries zero samples for a link that is not valid for
+the block. Groups other than group 0 with ``g > N - 2`` are all 38 words zero,
+header included, and issue no products. A placeholder for a missing upstream
+group has every data bit zero and select-set number 0.
 
 Block timebase
 --------------
@@ -955,10 +963,10 @@ is 1 at the first tick after configuration, increments when a core reset ends
 and at each timestamp jump, and never changes at a seat. The disturbed
 seconds are the two seconds of a jump, the second of every seat and the second
 of the last tick before a core reset. The disturbed bit is set on every block
-of such a second from the disturbance onward. The accumulators of
-the correlator and the power statistics tag every word with the epoch and the
-second modulo 4. A product whose tag differs from the word's tag writes
-instead of adding.
+that the board ticks in such a second from the disturbance on, whatever its
+index. The accumulators of the correlator and the power statistics tag every
+word with the epoch and the second modulo 4. A product whose tag differs from
+the word's tag writes instead of adding.
 
 The epoch wraps after 16 changes, so a tag alone could match a word left from
 16 epochs earlier. Each bank (second parity) is therefore marked at
@@ -1011,18 +1019,20 @@ input that turns Candidate at block 0 is used from the first block of the
 next second. Losing training sends an input to Down from any state, and a
 core reset sends every input to Down. The ring input's second boundary is
 judged on the expected upstream timestamp (``T - 2N`` at position 0), and a
-frame from the wrong sender counts as disagreeing. A tick judges the ring
-frame that the receiver held at the previous tick and any frame completed
-since, and the input is good when one of them passes its CRC and carries the
-expected timestamp. A free-running board a block behind its upstream
-therefore still finds the expected frame held and keeps its ring input, while
-a board a block ahead finds the expected frame not yet complete and loses it. A loss takes effect in the block where it happens, and
-the input stays out until the first block of a later second, without a
-reload. A ring input also needs the frame's sender position to be
+frame from the wrong sender counts as disagreeing. A tick judges the latest
+ring frame completed before the previous tick, whether or not it passed its
+checks, and any frame completed since. The input is good when one of them
+passes its CRC and carries the expected timestamp. A free-running board a
+block behind its upstream therefore still finds the expected frame held and
+keeps its ring input, while a board a block ahead finds the expected frame not
+yet complete and loses it. When two frames pass their CRC with the expected
+timestamp, either may be used. A loss takes effect in the block where it
+happens, and the input stays out until the first block of a later second,
+without a reload. A ring input also needs the frame's sender position to be
 ``(k - 1) mod N``. Rejoining only at a second boundary keeps every second's
 integration either whole or flagged. Every receive buffer keeps the full
-second and block index with each frame and compares both, because a lost
-frame leaves an older frame in its slot.
+second and block index with each frame and compares both, because a lost frame
+leaves an older frame in its slot.
 
 Ring operation
 --------------

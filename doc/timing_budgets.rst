@@ -164,9 +164,14 @@ that amount less the margin, which costs setup margin one for one.
 SPI flash
 ---------
 
-The flash clock is ``clk_osc`` divided by 4, 6.25 MHz, a half period of
-80 ns, driven through USRMCLK in SPI mode 0. Data out of the flash are
-sampled on the next rising edge.
+The flash clock (SCK) is ``clk_osc`` divided by 4, 6.25 MHz, driven from a
+ctrl register through USRMCLK in SPI mode 0. A bit takes four ctrl cycles.
+MOSI changes at the first edge of the bit, SCK rises at its third and falls
+at its fourth. The first bit starts three ctrl cycles after chip select
+falls, and between bytes SCK stays low for six ctrl cycles instead of three.
+Within a byte SCK is therefore high for 40 ns and low for 120 ns. The flash
+changes MISO after a falling edge of SCK, and MISO is registered at the ctrl
+edge that raises SCK, 120 ns after that falling edge.
 
 .. list-table::
    :header-rows: 1
@@ -181,10 +186,10 @@ sampled on the next rising edge.
      - 2
    * - FPGA input setup (assumed)
      - 2
-   * - Sum against one 160 ns period
+   * - Sum against the 120 ns from the falling edge
      - 27
    * - Margin
-     - 133
+     - 93
 
 The slow clock costs nothing that matters, because an update is limited by
 the flash's own program and erase times.

@@ -2,8 +2,8 @@ import math
 from pathlib import Path
 
 import run_board
-from run_board import (ARM_STATUS, DOMAIN_RESET, DOMAINS, PACKET_DROPS, REQUIRED, RESET_STATUS, SCRATCH,
-                       base_bench, blocks_before, final_reads)
+from run_board import (ARM_STATUS, DOMAIN_RESET, DOMAINS, PACKET_DROPS, REQUIRED, RESET_STATUS, RING_CONFIG,
+                       SCRATCH, base_bench, blocks_before, final_reads)
 
 # PACKET TIMES
 # Offsets from the tick that sends a packet's last block, at position 7 in
@@ -113,9 +113,9 @@ class EthReset:
                 self.outcomes[(packet.second, packet.first, port)] = (outcome, packet)
 
     def dropped(self):
-        """Packets never sent on either port, which the interface counts as dropped while their port was
-        in reset."""
-        return sum(outcome != CUT for outcome, _ in self.outcomes.values())
+        """Packets on either port that the reset keeps from leaving whole, a cut one included, each of which
+        PACKET_DROPS counts."""
+        return len(self.outcomes)
 
 
 class ResetBench(run_board.Bench):
@@ -129,7 +129,7 @@ class ResetBench(run_board.Bench):
 def eth_reset(bench, reset, value):
     """Sets DOMAIN_RESET bit 5 with a write whose response is lost, and clears it with a write that must be
     answered, followed right behind by a SCRATCH write. Every packet that the reset reaches becomes
-    optional, and PACKET_DROPS must then hold every packet dropped so far."""
+    optional, and PACKET_DROPS must then hold every packet dropped or cut so far."""
     bench.group(f"eth_reset_{reset.label}")
     bench.at(reset.tick, reset.phase - EXECUTE_PS)
     bench.write_lost(DOMAIN_RESET, [1 << DOMAINS["eth"]])
@@ -262,7 +262,7 @@ def eth_resets_check(bench, workdir):
         check(placed == set(cut), f"port {port}: {len(cut)} cut frames, {len(placed)} of them placed at a reset")
 
     for reset in bench.eth_resets:
-        table.append(f"{reset.label}: {reset.dropped()} packets never sent on the two ports")
+        table.append(f"{reset.label}: {reset.dropped()} packets not sent whole on the two ports")
     (workdir / "eth_resets.txt").write_text("\n".join(table) + "\n")
     lines.append(f"group eth_resets: {passed} passed, {failed} failed")
     return passed, failed, lines
@@ -291,6 +291,98 @@ def scenario_eth_resets():
         reset.judge(bench.eth_packets)
         eth_reset(bench, reset, 0xE7E50000 + number)
     bench.after_run.append(lambda workdir: eth_resets_check(bench, workdir))
+
+    final_reads(bench, final)
+    return bench
+
+
+# PACKETS LOST TO ETH RESETS
+# Packet by its second and first block, and the phase from the tick that
+# requantizes its last block. Every reset is held 4 us.
+DROP_RESETS = [
+    ("before_publish", (20, 3), 3_200_000),
+    ("at_line_start", (20, 15), 5_000_000),
+    ("payload", (20, 27), 6_600_000),
+    ("late_payload", (21, 0), 8_000_000),
+    ("line_end", (21, 12), 9_600_000),
+    ("last", (21, 24), 10_200_000),
+]
+DROP_HOLD_PS = 3_280_000            # with the setting write, the domain is held about 4 us
+
+
+def drops_read(workdir):
+    """The PACKET_DROPS value of the host's last range read."""
+    values = [int(line.split()[4], 16) for line in (Path(workdir) / "host_seen.txt").read_text().splitlines()
+              if line.split()[1:4] == ["read", f"{PACKET_DROPS:08x}", "value"]]
+    return values[-1] if values else None
+
+
+def eth_drops_check(bench, workdir):
+    """Every packet that the model expects on an enabled port before the final read and that did not
+    arrive whole is a drop, a cut one included, and PACKET_DROPS must hold their number. Every lost packet
+    must lie at a reset, and the resets must lose some."""
+    workdir = Path(workdir)
+    passed, failed, lines = 0, 0, []
+
+    def check(ok, text):
+        nonlocal passed, failed
+        passed += ok
+        failed += not ok
+        if not ok:
+            lines.append(f"FAIL eth_drops: {text}")
+
+    reached = {key for reset in bench.eth_resets for key in reset.outcomes}
+    lost = []
+    for port in (0, 1):
+        modes, seen, _ = read_logs(workdir, port)
+        for (second, first) in modes:
+            packet = Packet(bench, second, first)
+            if packet.sent + 2 > bench.drops_tick or seen.get((second, first)):
+                continue
+            lost.append((second, first, port))
+            check((second, first, port) in reached, f"port {port} packet {packet.name()} lost away from every "
+                  "reset")
+    value = drops_read(workdir)
+    check(len(lost) > 0, "the resets lose no packet")
+    check(value == len(lost), f"PACKET_DROPS {value} after {len(lost)} packets that the model expects were not "
+          "sent whole")
+    lines.append(f"eth_drops: {len(lost)} packets lost, PACKET_DROPS {value}: "
+                 + ", ".join(f"({second}, {first}) port {port}" for second, first, port in sorted(lost)))
+    lines.append(f"group eth_drops: {passed} passed, {failed} failed")
+    return passed, failed, lines
+
+
+def scenario_eth_drops():
+    """The closing board of a ring of two with both beamlet ports sending and six eth resets of 4 us, each
+    3 to 11 us after the last block of a three-block packet is requantized. PACKET_DROPS must count every
+    packet meant for the line that did not leave whole, as counted at the port monitors."""
+    bench = base_bench("eth_drops", "board_k1_ring2.json", 1, station_ppb=80_000, ring_ppb=-20_000)
+    bench.__class__ = ResetBench
+    n = bench.n
+
+    bench.group("start")
+    bench.read(RING_CONFIG, words=[0x111])
+    bench.read(PACKET_DROPS, words=[0])
+
+    final = n(22, 12)
+    bench.end_at(final + 6)
+    bench.eth_packets = beamlet_packets(bench)
+    bench.eth_resets = [EthReset(bench, label, packet, phase, DROP_HOLD_PS) for label, packet, phase in DROP_RESETS]
+    for number, reset in enumerate(bench.eth_resets):
+        reset.judge(bench.eth_packets)
+        bench.group(f"eth_reset_{reset.label}")
+        bench.at(reset.tick, reset.phase - EXECUTE_PS)
+        bench.write_lost(DOMAIN_RESET, [1 << DOMAINS["eth"]])
+        bench.wait(reset.hold)
+        bench.release_then_access(SCRATCH, True, 0xD5050000 + number, 0)
+        for _, packet in reset.outcomes.values():
+            bench.packets_optional(packet.n_first, packet.n_last)
+
+    bench.group("drops")
+    bench.drops_tick = n(22, 3)
+    bench.at(bench.drops_tick)
+    bench.read_range(PACKET_DROPS, 0, 1000)
+    bench.after_run.append(lambda workdir: eth_drops_check(bench, workdir))
 
     final_reads(bench, final)
     return bench

@@ -308,6 +308,8 @@ module rgmii_host #(
     reg [63:0] response_end;                    // time the last response frame ended
 
     initial begin
+        low_nibble = 4'd0;
+        control_rise = 1'b0;
         active = 1'b0;
         responses = 0;
         frames_seen = 0;
@@ -1115,9 +1117,11 @@ module rgmii_host #(
                     end
                     if (tag == "M")
                         remembered = response_words[0];
-                    if (tag == "V" && status == OK)
+                    if (tag == "V" && status == OK) begin
                         check(response_words[0] >= low && response_words[0] <= high, "read value in range",
                               {low, high}, response_words[0]);
+                        $fdisplay(log_handle, "%0d read %08h value %08h", $time, address, response_words[0]);
+                    end
                     for (n = 0; n < count && tag == "R"; n = n + 1) begin
                         scanned = $fscanf(handle, " %h", value);
                         if (status == OK)
@@ -1267,6 +1271,23 @@ module rgmii_host #(
                     end
                 end
 
+                // RC <period ps> <count> <clear> sends a sync with session 0
+                // and an ARP request for the board every period, each after
+                // a write of DOMAIN_RESET = 0 if clear is set, and takes the
+                // session of every sync answered.
+                "RC": begin
+                    scanned = $fscanf(handle, " %d %d %d", target_time, count, is_write);
+                    recover;
+                end
+
+                // OS <back> sends once a sync whose sequence number is back
+                // below the host's last, as an old copy would arrive.
+                "OS": begin
+                    scanned = $fscanf(handle, " %d", n);
+                    build_request(OP_SYNC, 32'd0, sequence_number - n, 32'd0, 1);
+                    send_request;
+                end
+
                 "E": done = 1'b1;
 
                 default: begin
@@ -1307,6 +1328,89 @@ module rgmii_host #(
                 if (got && response_status == OK && response_opcode == OP_SYNC)
                     new_session(response_words[0]);
             end
+        end
+    endtask
+
+    // ARP request from the host for the board's address, into request.
+    task build_arp;
+        integer b;
+        reg [31:0] crc;
+        begin
+            for (b = 0; b < 7; b = b + 1)
+                request[b] = 8'h55;
+            request[7] = 8'hD5;
+            put16(8, 16'hFFFF);
+            put32(10, 32'hFFFFFFFF);
+            put16(14, host_mac[47:32]);
+            put32(16, host_mac[31:0]);
+            put16(20, 16'h0806);
+            put16(22, 16'h0001);
+            put16(24, 16'h0800);
+            put16(26, 16'h0604);
+            put16(28, 16'h0001);
+            put16(30, host_mac[47:32]);
+            put32(32, host_mac[31:0]);
+            put32(36, host_ip);
+            put16(40, 16'h0000);
+            put32(42, 32'd0);
+            put32(46, board_ip);
+            for (b = 50; b < 68; b = b + 1)
+                request[b] = 8'h00;
+            crc = 32'hFFFFFFFF;
+            for (b = 8; b < 68; b = b + 1)
+                crc = fcs_byte(crc, request[b]);
+            crc = ~crc;
+            request[68] = crc[7:0];
+            request[69] = crc[15:8];
+            request[70] = crc[23:16];
+            request[71] = crc[31:24];
+            request_length = 72;
+        end
+    endtask
+
+    task recover;
+        integer    k, seen, arp_before, synced;
+        reg [31:0] first_sequence;
+        reg [31:0] offset;
+        reg [63:0] deadline;
+        begin
+            arp_before = arp_replies;
+            synced = 0;
+            seen = responses;
+            first_sequence = sequence_number + 1;
+            for (k = 0; k < count; k = k + 1) begin
+                deadline = $time + target_time;
+                if (is_write) begin
+                    sequence_number = sequence_number + 1;
+                    request_data[0] = 32'd0;
+                    build_request(OP_WRITE, session, sequence_number, 32'h0005, 1);
+                    send_request;
+                end
+                sequence_number = sequence_number + 1;
+                build_request(OP_SYNC, 32'd0, sequence_number, 32'd0, 1);
+                keep_request(sequence_number);
+                send_request;
+                build_arp;
+                send_request;
+                while ($time < deadline) begin
+                    #(80000);
+                    if (responses != seen) begin
+                        seen = responses;
+                        offset = response_sequence - first_sequence;
+                        if (response_opcode == OP_SYNC && response_status == OK &&
+                            offset <= sequence_number - first_sequence) begin
+                            new_session(response_words[0]);
+                            session = response_words[0];
+                            keep_response;
+                            synced = synced + 1;
+                        end
+                    end
+                end
+            end
+            $fdisplay(log_handle, "%0d recovery: %0d syncs answered, %0d ARP replies", $time, synced,
+                      arp_replies - arp_before);
+            check(synced > 0, "a sync answered behind the held eth reset", 1, synced);
+            check(arp_replies > arp_before, "an ARP reply once the eth reset has ended", 1, arp_replies - arp_before);
         end
     endtask
 

@@ -112,6 +112,8 @@ module rgmii_monitor #(
     reg [63:0] frame_time;
 
     initial begin
+        low_nibble = 4'd0;
+        control_rise = 1'b0;
         active = 1'b0;
         length = 0;
         gap = 100;

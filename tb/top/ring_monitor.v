@@ -15,6 +15,9 @@ module ring_monitor #(
 );
 
     localparam WORDS      = 751;
+    localparam GROUP_BASE = 484;
+    localparam GROUP_WORDS = 38;
+    localparam GROUPS     = 7;
     localparam MAX_FRAMES = 2048;
     localparam MAX_WINDOWS = 32;
     localparam CLOCK_GAP  = 4000;       // ps without a forwarded clock edge that end a frame
@@ -229,7 +232,7 @@ module ring_monitor #(
     endtask
 
     task check_frame;
-        integer n, w, found, repeated, first_bad;
+        integer n, w, found, repeated, first_bad, zero_bad;
         reg [31:0] crc;
         reg [31:0] second;
         reg [17:0] block;
@@ -268,6 +271,21 @@ module ring_monitor #(
                 pass;
             end
 
+            // Groups past the last one that the ring fills, g > N - 2 and g >= 1, are zero.
+            zero_bad = -1;
+            for (w = GROUP_BASE + GROUP_WORDS; w < GROUP_BASE + GROUPS * GROUP_WORDS; w = w + 1)
+                if (zero_bad < 0 && (w - GROUP_BASE) / GROUP_WORDS > ring_size - 2 && frame[w] != 32'd0)
+                    zero_bad = w;
+            if (zero_bad >= 0) begin
+                failed = failed + 1;
+                if (failed <= SHOW)
+                    $display("FAIL %0t ring frame (%0d, %0d) group %0d of a ring of %0d not zero: word %0d is %08h",
+                             frame_time, second, block, (zero_bad - GROUP_BASE) / GROUP_WORDS, ring_size, zero_bad,
+                             frame[zero_bad]);
+            end else begin
+                pass;
+            end
+
             // model frame
             first_bad = -1;
             if (found < 0) begin
@@ -293,11 +311,11 @@ module ring_monitor #(
                     end
                 end
             end
-            $fdisplay(log_handle, "%0d %0d %0d crc=%0d model=%0s word=%0d expected=%08h got=%08h", frame_time,
-                      second, block, crc == frame[WORDS - 1], found < 0 ? "none" :
+            $fdisplay(log_handle, "%0d %0d %0d crc=%0d model=%0s word=%0d expected=%08h got=%08h zero=%0d",
+                      frame_time, second, block, crc == frame[WORDS - 1], found < 0 ? "none" :
                       expected_mode[found] == HEADER ? "header" : first_bad < 0 ? "match" : "differs", first_bad,
                       first_bad < 0 ? 32'd0 : expected_words[found * WORDS + first_bad],
-                      first_bad < 0 ? 32'd0 : frame[first_bad]);
+                      first_bad < 0 ? 32'd0 : frame[first_bad], zero_bad);
         end
     endtask
 

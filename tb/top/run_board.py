@@ -206,6 +206,8 @@ class Bench:
         self.flash_content = []         # (address, bytes) preset in the flash model
         self.flash_reboots = 0          # reboot_n pulses the bench allows
         self.flash_errors = 0           # commands that the flash model must refuse
+        self.seeds = []                 # one run each with every flop that has no initial value at random
+        self.plusargs = []              # simulator run-time options
 
     # TIMES
     def n(self, second, block=0):
@@ -316,6 +318,17 @@ class Bench:
 
     def release_straddled(self):
         self.steps.append(("line", "U"))
+
+    def recover(self, period_ps, count, clear=False):
+        """A sync with session 0 and an ARP request every period_ps, count times, each after a write of
+        DOMAIN_RESET = 0 with the host's session if clear is set. At least one sync and one ARP request must
+        be answered."""
+        self.steps.append(("line", f"RC {round(period_ps)} {count} {int(clear)}"))
+
+    def old_sync(self, back):
+        """A sync sent once with a sequence number back below the host's last, and no response awaited."""
+        self.steps.append(("line", f"OS {back}"))
+
     def read_partial(self, address, count, status, words, mask=0xFFFFFFFF):
         """A multi-word read that stops at its first refused word, with the words read before it."""
         self.steps.append(("line", f"P {address:x} {status} {len(words)} {count} {mask:x} "
@@ -687,6 +700,10 @@ class Bench:
                 busy += REQUEST_PS
             elif op == "O":
                 busy += REQUEST_PS + 60_000_000
+            elif op == "OS":
+                busy += REQUEST_PS
+            elif op == "RC":
+                busy += int(fields[1]) * int(fields[2])
             elif op == "Y":
                 busy += 3 * REQUEST_PS + 20_000_000
             elif op == "H":
@@ -827,12 +844,34 @@ def run(name, simulator="verilator", timeout=3600, t0=None, workdir=None):
     bench.prepare(workdir)
     prepared = time.time() - start
     run_command, built = build(bench.short, simulator)
-    passed, failed, elapsed, text = simulate(run_command, workdir, timeout)
-    for check_after in bench.after_run:
-        more_passed, more_failed, lines = check_after(workdir)
-        passed += more_passed
-        failed += more_failed
-        text += "".join(line + "\n" for line in lines)
+
+    # A case with seeds runs once a seed, each in its own folder with
+    # copies of the inputs, and the groups of every run are kept.
+    runs = [(workdir, bench.plusargs)]
+    if bench.seeds:
+        if simulator != "verilator":
+            raise RuntimeError(f"{name} needs the verilator build, because only it starts flops at random")
+        runs = []
+        for seed in bench.seeds:
+            folder = workdir / f"seed_{seed}"
+            folder.mkdir()
+            for path in workdir.glob("*.txt"):
+                shutil.copy(path, folder)
+            runs.append((folder, bench.plusargs + ["+verilator+rand+reset+2", f"+verilator+seed+{seed}"]))
+    passed, failed, elapsed, text = 0, 0, 0.0, ""
+    for folder, plusargs in runs:
+        run_passed, run_failed, run_elapsed, run_text = simulate(run_command + plusargs, folder, timeout)
+        for check_after in bench.after_run:
+            more_passed, more_failed, lines = check_after(folder)
+            run_passed += more_passed
+            run_failed += more_failed
+            run_text += "".join(line + "\n" for line in lines)
+        if bench.seeds:
+            run_text += f"group {folder.name}: {run_passed} passed, {run_failed} failed\n"
+        passed += run_passed
+        failed += run_failed
+        elapsed += run_elapsed
+        text += run_text
     summary = (f"{name}: model and files {prepared:.0f} s, build {built:.0f} s, simulation {elapsed:.0f} s, "
                f"{passed} passed, {failed} failed")
     (workdir / "summary.txt").write_text(summary + "\n")
@@ -1009,6 +1048,21 @@ def scenario_end(mode=200):
                         (CORRELATION + 0x8000 * (21 % 2) + 4 * (384 * 5 + 96 * 1 + 12 * 2), 16),
                         (CORRELATION + 0x8000 * (21 % 2) + 4 * (384 * 11 + 96 * 1 + 12 * k + 6), 8)])
     final_reads(bench, n(22, 57))
+    return bench
+
+
+def scenario_short_ring():
+    """Position 1 of a ring of 3 with both filterbank links and the ring input running from position 0.
+    Every frame sent is compared with the model, and the ring monitor checks that groups 2 to 6 are zero
+    from the first frame on, while the ring input is unused and once it is used."""
+    bench = base_bench("short_ring", "board_k1_ring3.json", 1, station_ppb=80_000, ring_ppb=-20_000)
+    n = bench.n
+
+    bench.group("inputs")
+    bench.read(RING_CONFIG, words=[0x121])
+    timed_read(bench, INPUT_STATE, 1, n(19, 30))
+    timed_read(bench, INPUT_STATE, 1, n(20, 3))
+    final_reads(bench, n(20, 10), pps=False)
     return bench
 
 
@@ -3356,9 +3410,31 @@ def scenario_eth_resets():
     return eth_cases.scenario_eth_resets()
 
 
+def scenario_eth_drops():
+    import eth_cases
+    return eth_cases.scenario_eth_drops()
+
+
+def scenario_power_up_random():
+    """Defined in quiet_cases.py, as are the other cases with quiet links."""
+    import quiet_cases
+    return quiet_cases.scenario_power_up_random()
+
+
+def scenario_eth_hold_ctrl_reset():
+    import quiet_cases
+    return quiet_cases.scenario_eth_hold_ctrl_reset()
+
+
+def scenario_eth_hold_old_sync():
+    import quiet_cases
+    return quiet_cases.scenario_eth_hold_old_sync()
+
+
 SCENARIOS = {
     "base": scenario_base,
     "end": scenario_end,
+    "short_ring": scenario_short_ring,
     "grid": scenario_grid,
     "grid_hold": scenario_grid_hold,
     "b_on_time": scenario_b_on_time,
@@ -3397,6 +3473,10 @@ SCENARIOS = {
     "flash_update": scenario_flash_update,
     "flash_interrupted": scenario_flash_interrupted,
     "eth_resets": scenario_eth_resets,
+    "eth_drops": scenario_eth_drops,
+    "power_up_random": scenario_power_up_random,
+    "eth_hold_ctrl_reset": scenario_eth_hold_ctrl_reset,
+    "eth_hold_old_sync": scenario_eth_hold_old_sync,
 }
 
 

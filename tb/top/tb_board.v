@@ -282,6 +282,27 @@ module tb_board #(
             $fdisplay(flash_log, "H %0t", $time);
         end
 
+    // WATCH START
+    // With flops at a random start the Ethernet transmitters can send a
+    // byte or two before the power-on reset reaches them, so a case can
+    // have the monitors look only from +watch_from on. pins_seen.txt keeps
+    // every frame start before that.
+    reg watched;
+
+    initial begin : watch
+        reg [63:0] from;
+        watched = 1'b1;
+        if ($value$plusargs("watch_from=%d", from)) begin
+            watched = 1'b0;
+            #(from);
+            watched = 1'b1;
+        end
+    end
+
+    wire eth2_tx_seen = eth2_tx_ctl && watched;
+    wire eth0_tx_seen = eth0_tx_ctl && watched;
+    wire eth1_tx_seen = eth1_tx_ctl && watched;
+
     // CHECKERS
     reg     finish;
     wire    host_done;
@@ -292,7 +313,7 @@ module tb_board #(
 
     rgmii_host #(.FILE("host.txt"), .LOG("host_seen.txt")) host (
         .rxc (eth2_rxc), .rx_ctl (eth2_rx_ctl), .rxd (eth2_rxd),
-        .txc (eth2_txc), .tx_ctl (eth2_tx_ctl), .txd (eth2_txd),
+        .txc (eth2_txc), .tx_ctl (eth2_tx_seen), .txd (eth2_txd),
         .done (host_done), .passed (host_passed), .failed (host_failed), .retries (host_retries));
 
     ring_monitor #(.FILE("ring_expect.txt"), .LOG("ring_seen.txt")) ring_check (
@@ -300,12 +321,12 @@ module tb_board #(
         .passed (ring_passed), .failed (ring_failed), .frames_seen (ring_frames), .frames_cut (ring_cut));
 
     rgmii_monitor #(.FILE("packets_p0.txt"), .LOG("packets_p0_seen.txt")) port0_check (
-        .txc (eth0_txc), .tx_ctl (eth0_tx_ctl), .txd (eth0_txd), .finish (finish),
+        .txc (eth0_txc), .tx_ctl (eth0_tx_seen), .txd (eth0_txd), .finish (finish),
         .passed (port0_passed), .failed (port0_failed), .frames_seen (port0_frames),
         .frames_truncated (port0_truncated));
 
     rgmii_monitor #(.FILE("packets_p1.txt"), .LOG("packets_p1_seen.txt")) port1_check (
-        .txc (eth1_txc), .tx_ctl (eth1_tx_ctl), .txd (eth1_txd), .finish (finish),
+        .txc (eth1_txc), .tx_ctl (eth1_tx_seen), .txd (eth1_txd), .finish (finish),
         .passed (port1_passed), .failed (port1_failed), .frames_seen (port1_frames),
         .frames_truncated (port1_truncated));
 
@@ -343,7 +364,8 @@ module tb_board #(
 
     // PIN RULES
     // The board must never pull reboot_n unless the case allows one pulse,
-    // and the PHYs leave reset once.
+    // and the PHYs leave reset once. The timebase must have seated, unless
+    // the case keeps the links quiet (+unseated).
     integer pins_passed, pins_failed;
     reg     reboot_seen;
 
@@ -356,6 +378,43 @@ module tb_board #(
     always @(negedge reboot_n)
         if ($time > 0)
             reboot_seen = 1'b1;
+
+    // LEDS AND RING CLOCK
+    // Every change of the LEDs and the last ring_tx_clk edge, for the
+    // power-up checks of run_board.py.
+    integer    pins_log;
+    reg [63:0] ring_tx_last;
+    integer    ring_tx_edges;
+
+    initial begin
+        pins_log = $fopen("pins_seen.txt", "w");
+        ring_tx_last = 0;
+        ring_tx_edges = 0;
+    end
+
+    always @(led)
+        $fdisplay(pins_log, "L %0t %b", $time, led);
+
+    always @(posedge eth0_tx_ctl or posedge eth1_tx_ctl or posedge eth2_tx_ctl)
+        if (!watched)
+            $fdisplay(pins_log, "E %0t %b", $time, {eth2_tx_ctl, eth1_tx_ctl, eth0_tx_ctl});
+
+    always @(ring_tx_clk) begin
+        ring_tx_last = $time;
+        ring_tx_edges = ring_tx_edges + 1;
+    end
+
+    // START PROBE
+    // A flop without an initial value, which a plusarg alone can load, so
+    // the log shows the start value that the simulator gave it.
+    reg [31:0] start_probe;
+    reg        probe_clear;
+
+    initial probe_clear = $test$plusargs("probe_clear");
+
+    always @(posedge clk_osc)
+        if (probe_clear)
+            start_probe <= 32'd0;
 
     // PROGRESS
     initial begin : progress
@@ -421,7 +480,7 @@ module tb_board #(
             pins_failed = pins_failed + 1;
         else
             pins_passed = pins_passed + 1;
-        if (phy_reset_n !== 1'b1 || led[0] !== 1'b1)
+        if (phy_reset_n !== 1'b1 || led[0] !== 1'b1 && !$test$plusargs("unseated"))
             pins_failed = pins_failed + 1;
         else
             pins_passed = pins_passed + 1;
@@ -463,6 +522,9 @@ module tb_board #(
         passed = host_passed + ring_passed + port0_passed + port1_passed + pins_passed + flash_passed;
         failed = host_failed + ring_failed + port0_failed + port1_failed + pins_failed + flash_failed + timed_out +
                  (fb_a_late + fb_b_late + ring_in_late > 0);
+        $fdisplay(pins_log, "R %0t %0d %0d", ring_tx_last, ring_tx_edges, ring_check.locked);
+        $fdisplay(pins_log, "P %h", start_probe);
+        $fclose(pins_log);
         $display("%0d passed, %0d failed", passed, failed);
         $fclose(timing_log);
         $fclose(flash_log);

@@ -4,8 +4,8 @@ import run_board
 
 FAST = ["base"]
 MISSES = {
-    "eth_resets": "a packet published and waiting for the line when an eth reset starts is dropped without a count "
-                  "in PACKET_DROPS",
+    "eth_resets": "a packet published and waiting for the line, or cut on it, when an eth reset starts is lost "
+                  "without a count in PACKET_DROPS",
 }
 SLOW = [pytest.param(name, marks=pytest.mark.xfail(strict=True, reason=MISSES[name])) if name in MISSES else name
         for name in run_board.SCENARIOS if name not in FAST]

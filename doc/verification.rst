@@ -785,9 +785,9 @@ equal to the model on both ports.
      - (22, 57) cut while the one-block packet of (22, 60) waits for the
        line, then (23, 0) refused its slot
 
-``PACKET_DROPS`` is read after each reset and must hold every packet never
-sent on either port since power-on. A packet cut on the line has been sent in
-part and is not counted. The expected figure is exact for each reset, because
+``PACKET_DROPS`` is read after each reset and must hold every packet not
+sent whole on either port since power-on, a packet cut on the line included.
+The expected figure is exact for each reset, because
 the schedule keeps every edge outside the margins. A looser bound follows from
 the timing alone. A reset through ``DOMAIN_RESET`` lasts at least 1.24 us,
 longer than the 1.15 us between a publish and the next claim, so while
@@ -795,14 +795,13 @@ packets flow it drops at least one packet a port. It drops at most the
 packets with a block formed during the reset and one packet a port that waits
 for the line.
 
-The case is a listed miss. In release run H it passed 1,878 checks
-and failed one. Every cut, drop and resume was as predicted, with no retry and
-no simulation check stopping the run. The failing check is the
-``PACKET_DROPS`` read after ``queued``, which gives 24 where the interface
-gives 26. The packer counts a drop only when a
-packet would have been published, so the one-block packet that was already
-published and was stepped over by the reader in reset is dropped without a
-count. The case stays in as a listed miss.
+The case is a listed miss. The packer counts a drop only when a packet
+would have been published, so a packet already published and stepped over by
+the reader in reset, or cut on the line, is lost without a count. In release
+run H, whose expectation still left cut packets out, the case passed 1,878
+checks and failed one. Every cut, drop and resume was as predicted, with no
+retry and no simulation check stopping the run. The failing check was the
+``PACKET_DROPS`` read after ``queued``, which gave 24 where 26 were expected.
 
 The case does not reach the reader states between a publish and the frame
 start (``READ_WAIT``, ``READ_LAND``, ``READ_COUNT`` and ``READ_START``, about
@@ -810,6 +809,51 @@ four eth cycles), the FCS bytes of a frame, an eth reset from a loss of PLL1
 lock, or 160 MHz mode. It depends on the measured offsets above, so a change
 of latency in the control port or the packer makes the runner refuse the
 schedule or the case fail.
+
+Power-up, held resets and short rings
+-------------------------------------
+
+These board cases check rules that need no long traffic, or a ring smaller
+than eight. The cases with quiet links (``tb/top/quiet_cases.py``) drive the
+board through the control port alone, with the links, the ring input and the
+PPS stopped, and end shortly after the host script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+   * - ``short_ring``
+     - position 1 of a ring of 3 (``RING_CONFIG`` = ``121``): every ring frame
+       equal to the model, and groups 2 to 6 all zero, header included, from
+       the first frame on
+   * - ``power_up_random``
+     - twelve power-ups with every flop that has no initial value at a random
+       start (Verilator ``+verilator+rand+reset+2``, one seed each): every
+       register with a reset value reads it, no domain is held, LEDs 2 and 3
+       stay dark before the first request and without a PPS, the ring
+       transmitter sends, and a start probe differs from seed to seed
+   * - ``eth_hold_ctrl_reset``
+     - ``DOMAIN_RESET`` = ``A0``, then a sync and an ARP request every 60 us
+       for 360 us: a sync and an ARP request are answered, ``DOMAIN_RESET``
+       reads bit 5 clear and the host writes with its new session
+   * - ``eth_hold_old_sync``
+     - ``DOMAIN_RESET`` = ``20`` and an old sync 1,000 sequence numbers back,
+       then writes of 0 with the old session, syncs and ARP requests for
+       360 us: the host regains the control port as above
+   * - ``eth_drops``
+     - the closing board of a ring of 2 (``board_k1_ring2.json``, seconds of
+       41 and 40 blocks) with six eth resets of 4 us, each 3 to 11 us after
+       the requantization of a three-block packet's last block:
+       ``PACKET_DROPS`` equals the packets that the model expects and that
+       did not arrive whole at the port monitors
+
+The ring monitor checks the zero groups (g >= 1 and g > N - 2) of every frame
+in every case, so ``eth_drops`` checks groups 1 to 6 of its ring of two as
+well. In ``power_up_random`` the monitors of the three Ethernet ports look
+only from 1 us on, because the transmitters can send a byte or two before the
+power-on reset reaches them. The runner logs these frame starts and does not
+fail them.
 
 Ring cases
 ----------
@@ -909,8 +953,10 @@ with its own log in ``build/suite``:
   The other cases, ``jump_back``, ``ctrl_limits``, ``ring_skew``,
   ``ring_skew_160``, ``ctrl_reset_flood``, ``ctrl_fifo_full``,
   ``path_stats_160``, ``fine_160``, ``fine_power``, ``fine_hold``,
-  ``fine_decision``, ``jump_last_block``, ``core_resets``, ``flash_update`` and
-  ``eth_resets`` (a listed miss), run with ``make top-test`` and in the release;
+  ``fine_decision``, ``jump_last_block``, ``core_resets``, ``flash_update``,
+  ``short_ring``, ``power_up_random``, ``eth_hold_ctrl_reset``,
+  ``eth_hold_old_sync``, ``eth_drops`` and ``eth_resets`` (a listed miss), run
+  with ``make top-test`` and in the release;
 - the ``quick`` case of the ring testbench;
 - the four-state run of the top after reset (``tb/top/run_xprop.py``) and the
   smoke test of the synthesized netlist (``tb/top/run_netlist.py``), which

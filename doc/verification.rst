@@ -121,8 +121,8 @@ Ring input trained during a return
 ----------------------------------
 
 While the ticks of a board return to their phase at ``MIN_SPACING``, its ring
-frames in 200 MHz mode are 5 idle words apart, which marks no delay step of the
-downstream receiver good (specification, Training). The board case
+frames in 200 MHz mode are 2 to 7 idle words apart, which marks no delay step
+of the downstream receiver good (specification, Training). The board case
 ``train_in_return`` (position 3, 200 MHz mode) resets ``ring_rx`` twice
 through ``DOMAIN_RESET`` and lets the upstream board return during each sweep:
 

@@ -115,7 +115,7 @@ row names another record. Commits after fef8290 change only documents and run re
    which gives the ECP5 global clock network no delay, so skew inside one clock tree is not
    in the check.
 3. While ticks return to their phase at `MIN_SPACING` in 200 MHz mode, ring frames are only
-   5 idle words apart, which marks no delay step good. The sweep makes two passes and ORs
+   2 to 7 idle words apart, which marks no delay step good. The sweep makes two passes and ORs
    them, which covers one return or a seat's return followed by a late frame's (review row
    22, `runs/link-training.md`). Two returns that start one pass (88 blocks) apart can still
    hide a step from both passes, and the tap is then set in the widest part of the split

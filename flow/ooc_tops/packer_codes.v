@@ -23,7 +23,7 @@ module packer_codes (
     input  wire [19:0]  sum_i,
     input  wire [19:0]  sum_q,
     input  wire         sum_saturated,
-    output wire         packet_drop,
+    output wire [2:0]   packet_drop,
 
     input  wire         active_bank,
     input  wire         weights_armed,

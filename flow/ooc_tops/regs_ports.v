@@ -67,7 +67,7 @@ module regs_ports (
     input  wire [31:0] crc_errors_b,
     input  wire [31:0] crc_errors_ring,
     input  wire        sat_event,
-    input  wire        packet_drop,
+    input  wire [2:0]  packet_drop,
     output wire        arm_req,
     output wire        arm_kind,
     output wire [31:0] arm_second,

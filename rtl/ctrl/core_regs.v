@@ -35,7 +35,7 @@ module core_regs (
     input  wire [31:0] crc_errors_b,
     input  wire [31:0] crc_errors_ring,
     input  wire        sat_event,
-    input  wire        packet_drop,
+    input  wire [2:0]  packet_drop,         // packets dropped this cycle
 
     // ARM CONTROL
     output reg         arm_req,
@@ -231,6 +231,8 @@ module core_regs (
     reg [31:0] packet_drops;
     reg        sat_clear;
 
+    wire [32:0] drops_sum = {1'b0, packet_drops} + {30'd0, packet_drop};
+
     always @(posedge clk) begin
         if (rst) begin
             time_second  <= 32'd0;
@@ -249,8 +251,7 @@ module core_regs (
             else if (sat_event && sat_count != 32'hFFFFFFFF)
                 sat_count <= sat_count + 32'd1;
 
-            if (packet_drop && packet_drops != 32'hFFFFFFFF)
-                packet_drops <= packet_drops + 32'd1;
+            packet_drops <= drops_sum[32] ? 32'hFFFFFFFF : drops_sum[31:0];
         end
     end
 

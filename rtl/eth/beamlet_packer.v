@@ -28,7 +28,7 @@ module beamlet_packer #(
     input  wire [19:0]  sum_i,
     input  wire [19:0]  sum_q,
     input  wire         sum_saturated,
-    output reg          packet_drop,
+    output reg  [2:0]   packet_drop,            // packets dropped this cycle
 
     // FINE-SCALE CODES
     output reg          code_rd_en,
@@ -86,6 +86,14 @@ module beamlet_packer #(
         input [2:0] code;
         begin
             count_step = {code[1:0], !code[2]};
+        end
+    endfunction
+
+    // Lost packets count modulo 8 in the same way.
+    function [3:0] lost_step;
+        input [3:0] code;
+        begin
+            lost_step = {code[2:0], !code[3]};
         end
     endfunction
 
@@ -441,6 +449,7 @@ module beamlet_packer #(
 
     // PORTS
     wire [1:0]  port_drop;
+    wire [1:0]  port_loss;
     wire [15:0] port_dest [0:1];
     wire [7:0]  port_data [0:1];
     wire [1:0]  port_en, port_er;
@@ -456,12 +465,17 @@ module beamlet_packer #(
 
             reg  [2:0]  written;                // Johnson counts, never reset
             reg  [2:0]  read_count;
+            reg  [3:0]  lost;
+            reg  [3:0]  lost_taken;
             wire [2:0]  written_seen;
             wire [2:0]  read_seen;
+            wire [3:0]  lost_seen;
 
             initial begin
                 written    = 3'b000;
                 read_count = 3'b000;
+                lost       = 4'b0000;
+                lost_taken = 4'b0000;
             end
 
             // WRITER, CORE DOMAIN
@@ -476,11 +490,11 @@ module beamlet_packer #(
             reg         drop;
 
             sync_bits #(
-                .WIDTH (3)
+                .WIDTH (7)
             ) read_sync (
                 .clk      (clk),
-                .bits_in  (read_count),
-                .bits_out (read_seen)
+                .bits_in  ({lost, read_count}),
+                .bits_out ({lost_seen, read_seen})
             );
 
             always @(posedge clk) begin
@@ -512,6 +526,18 @@ module beamlet_packer #(
             end
 
             assign port_drop[port] = drop;
+
+            // A loss that the reader counted is taken one a cycle, so a
+            // burst of them is counted whole.
+            reg         loss;
+
+            always @(posedge clk) begin
+                loss <= lost_taken != lost_seen;
+                if (lost_taken != lost_seen)
+                    lost_taken <= lost_step(lost_taken);
+            end
+
+            assign port_loss[port] = loss;
 
             wire write_ok = claimed && !reset_seen && !reader_reset;
 
@@ -740,6 +766,33 @@ module beamlet_packer #(
                             : last_byte)
                     read_count <= count_step(read_count);
 
+            // LOST PACKETS
+            // Every step of the count in reset loses a packet. So does a reset
+            // that starts while the frame of the last packet read is still in
+            // the framer or in the line register behind it, which takes its
+            // copy of the reset on the same edge. The tail's loss waits for a
+            // cycle without a step, so the count moves one step a cycle. A
+            // reset loses at most four packets, the tail and three slots, so
+            // the core's copy never falls a lap of eight behind.
+            reg         stepped;                // the reset stepped read_count
+            reg         tail;                   // payload read, frame not yet on the line
+            reg         tail_cut;               // tail cut by the reset, not yet counted
+            wire        framer_last;
+
+            initial begin
+                stepped  = 1'b0;
+                tail     = 1'b0;
+                tail_cut = 1'b0;
+            end
+
+            always @(posedge eth_clk) begin
+                stepped  <= eth_rst && read_count != written_seen;
+                tail     <= !eth_rst && (last_byte || tail && !framer_last);
+                tail_cut <= (eth_rst && !reset_ended && tail) || (tail_cut && stepped);
+                if (stepped || tail_cut)
+                    lost <= lost_step(lost);
+            end
+
             eth_tx framer (
                 .clk            (eth_clk),
                 .rst            (eth_rst),
@@ -758,15 +811,18 @@ module beamlet_packer #(
                 .payload_data   (queue_half ? queue_0[7:0] : queue_0[15:8]),
                 .tx_data        (port_data[port]),
                 .tx_en          (port_en[port]),
-                .tx_er          (port_er[port])
+                .tx_er          (port_er[port]),
+                .tx_last        (framer_last)
             );
         end
 
     endgenerate
 
     // DROPS
+    // A writer drop and a reader loss on each port can fall in one cycle.
     always @(posedge clk)
-        packet_drop <= !rst && port_drop != 2'b00;
+        packet_drop <= rst ? 3'd0 : {2'd0, port_drop[0]} + {2'd0, port_drop[1]} +
+                                    {2'd0, port_loss[0]} + {2'd0, port_loss[1]};
 
     assign port0_tx_data = port_data[0];
     assign port0_tx_en   = port_en[0];

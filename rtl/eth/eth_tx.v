@@ -25,7 +25,8 @@ module eth_tx (
     // BYTE STREAM TO THE PHY INTERFACE
     output reg  [7:0]  tx_data,
     output reg         tx_en,
-    output reg         tx_er
+    output reg         tx_er,
+    output reg         tx_last              // last FCS byte on tx_data
 );
 
     localparam [2:0] IDLE     = 3'd0;
@@ -264,6 +265,7 @@ module eth_tx (
         tx_en   <= !rst && a_en;
         tx_er   <= !rst && a_er;
         tx_data <= a_fcs ? fcs[8 * a_fcs_index +: 8] : a_data;
+        tx_last <= !rst && a_fcs && a_fcs_index == 2'd3;
     end
 
 endmodule

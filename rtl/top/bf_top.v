@@ -1123,7 +1123,7 @@ module bf_top #(
     );
 
     // BEAMLET PORTS
-    wire        packet_drop;
+    wire [2:0]  packet_drop;
     wire [47:0] eth_src_mac;
     wire [31:0] eth_src_ip;
     wire [47:0] eth_dest_mac;
@@ -1337,7 +1337,10 @@ module bf_top #(
         .payload_data   (ctrl_tx_payload_data),
         .tx_data        (port2_tx_data),
         .tx_en          (port2_tx_en),
-        .tx_er          (port2_tx_er)
+        .tx_er          (port2_tx_er),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .tx_last        ()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     rgmii_tx port2_rgmii (

@@ -113,9 +113,12 @@ class EthReset:
                 self.outcomes[(packet.second, packet.first, port)] = (outcome, packet)
 
     def dropped(self):
-        """Packets never sent on either port, which the interface counts as dropped while their port was
-        in reset."""
+        """Packets never sent on either port."""
         return sum(outcome != CUT for outcome, _ in self.outcomes.values())
+
+    def lost(self):
+        """Packets that the reset kept from leaving whole, a cut one included, which PACKET_DROPS counts."""
+        return len(self.outcomes)
 
 
 class ResetBench(run_board.Bench):
@@ -129,7 +132,7 @@ class ResetBench(run_board.Bench):
 def eth_reset(bench, reset, value):
     """Sets DOMAIN_RESET bit 5 with a write whose response is lost, and clears it with a write that must be
     answered, followed right behind by a SCRATCH write. Every packet that the reset reaches becomes
-    optional, and PACKET_DROPS must then hold every packet dropped so far."""
+    optional, and PACKET_DROPS must then hold every packet lost so far."""
     bench.group(f"eth_reset_{reset.label}")
     bench.at(reset.tick, reset.phase - EXECUTE_PS)
     bench.write_lost(DOMAIN_RESET, [1 << DOMAINS["eth"]])
@@ -143,7 +146,7 @@ def eth_reset(bench, reset, value):
     last = max([packet.publish for _, packet in reset.outcomes.values()] + [reset.end])
     ready = max(last + 2_000_000, reset.start - EXECUTE_PS + reset.hold + STEPS_PS)
     bench.at(math.ceil((ready - 600_000) / bench.block_ps))
-    bench.drops += reset.dropped()
+    bench.drops += reset.lost()
     bench.read(PACKET_DROPS, words=[bench.drops])
     for _, packet in reset.outcomes.values():
         bench.packets_optional(packet.n_first, packet.n_last)

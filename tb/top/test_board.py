@@ -3,10 +3,7 @@ import pytest
 import run_board
 
 FAST = ["base"]
-MISSES = {
-    "eth_resets": "a packet published and waiting for the line when an eth reset starts is dropped without a count "
-                  "in PACKET_DROPS",
-}
+MISSES = {}
 SLOW = [pytest.param(name, marks=pytest.mark.xfail(strict=True, reason=MISSES[name])) if name in MISSES else name
         for name in run_board.SCENARIOS if name not in FAST]
 

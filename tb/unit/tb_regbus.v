@@ -141,7 +141,7 @@ module tb_regbus;
         .resp_rdata (core_resp_rdata),
         .tick (1'b0), .tick_second (32'd0), .tick_block (18'd0), .seated (1'b0), .free_running (1'b0),
         .epoch (4'd0), .pps_cycles (32'd0), .input_states (6'd0), .crc_errors_a (32'd0), .crc_errors_b (32'd0),
-        .crc_errors_ring (32'd0), .sat_event (1'b0), .packet_drop (1'b0),
+        .crc_errors_ring (32'd0), .sat_event (1'b0), .packet_drop (3'd0),
         .arm_req (arm_req), .arm_kind (arm_kind), .arm_second (arm_second), .arm_done (arm_done),
         .arm_status (arm_status), .disarm_req (disarm_req), .disarm_kind (disarm_kind),
         .set_weight_number_en (set_weight_number_en), .set_weight_number (set_weight_number),

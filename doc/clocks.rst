@@ -105,8 +105,10 @@ because a decode of several registers can glitch.
        from ctrl answer ``IN_RESET``.
    * - eth
      - PLL1 lock, ``DOMAIN_RESET``, power-on
-     - Beamlet packets are dropped and counted. Control responses are lost,
-       the host repeats the request and gets the stored response.
+     - Beamlet packets that the reset keeps from leaving whole, a cut one
+       included, are dropped and counted in ``PACKET_DROPS``. Control
+       responses are lost, the host repeats the request and gets the stored
+       response.
    * - eth_rx
      - clock-present detector, ``DOMAIN_RESET``, power-on
      - Control requests are not received.
@@ -235,8 +237,8 @@ following group of domains, which the script expands as listed:
      - 8 ns, spread 10 ns
    * - eth
      - core
-     - packet read count
-     - Johnson count in ``sync_bits``
+     - packet read count and lost count
+     - Johnson counts modulo 6 and 8 in ``sync_bits``
      - ``packer.ports[0].read_sync``, ``packer.ports[1].read_sync``
      - 10 ns, spread 8 ns
    * - eth_rx

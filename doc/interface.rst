@@ -403,8 +403,10 @@ disabled.
      - ``PACKET_DROPS``
      - R
      -
-     - beamlet packets dropped while their port was in reset. A packet
-       formed around an ``OUTPUT_ENABLE`` write may be counted or not.
+     - beamlet packets meant for the line (their port enabled when they
+       were formed) that an eth reset kept from leaving whole, a packet cut
+       on the line included, saturating. A packet formed around an
+       ``OUTPUT_ENABLE`` write may be counted or not.
    * - ``0020``
      - ``WEIGHT_SET_NUMBER``
      - RW

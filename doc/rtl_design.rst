@@ -232,6 +232,14 @@ The header strobe is delayed by the seven cycles the code read and the new
 stages add, so packets and beamlet positions are those of release 1.1 at
 U = 128 and e <= 3.
 
+Each port's reader counts the packets that an eth reset loses: every step of
+its read count in reset, and a frame whose last byte has not reached the line
+register when the reset starts. The count is a Johnson code modulo 8 that
+crosses to the core in the read count's synchronizer, where one loss a cycle
+is taken from it. ``packet_drop`` carries up to four drops a cycle (a writer
+drop and a reader loss on each port), and ``core_regs`` adds them with
+saturation.
+
 Accumulator memory
 ------------------
 

@@ -795,13 +795,9 @@ packets flow it drops at least one packet a port. It drops at most the
 packets with a block formed during the reset and one packet a port that waits
 for the line.
 
-The case is a listed miss. The packer counts a drop only when a packet
-would have been published, so a packet already published and stepped over by
-the reader in reset, or cut on the line, is lost without a count. In release
-run H, whose expectation still left cut packets out, the case passed 1,878
-checks and failed one. Every cut, drop and resume was as predicted, with no
-retry and no simulation check stopping the run. The failing check was the
-``PACKET_DROPS`` read after ``queued``, which gave 24 where 26 were expected.
+The packer counts a packet that the writer drops at its publish, each packet
+that the reader steps over in reset, and a frame whose last byte had not
+reached the line register when the reset started.
 
 The case does not reach the reader states between a publish and the frame
 start (``READ_WAIT``, ``READ_LAND``, ``READ_COUNT`` and ``READ_START``, about

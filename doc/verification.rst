@@ -944,14 +944,15 @@ with its own log in ``build/suite``:
   ``port_resets``, ``readout``, ``link_resets``, ``stale_entry``,
   ``mid_second_release``, ``ctrl_frames``, ``ctrl_arms``, ``train_in_return``,
   ``jump_forward``, ``ctrl_reset_in_flight``, ``session_reboot``,
-  ``path_stats``, ``fine``, ``flash_interrupted`` and, in 160 MHz mode,
-  ``end_160``, the shortest case that carries ring frames and beamlet packets.
+  ``path_stats``, ``fine``, ``flash_interrupted``, ``eth_hold_ctrl_reset``
+  and, in 160 MHz mode, ``end_160``, the shortest case that carries ring
+  frames and beamlet packets.
   The other cases, ``jump_back``, ``ctrl_limits``, ``ring_skew``,
   ``ring_skew_160``, ``ctrl_reset_flood``, ``ctrl_fifo_full``,
   ``path_stats_160``, ``fine_160``, ``fine_power``, ``fine_hold``,
   ``fine_decision``, ``jump_last_block``, ``core_resets``, ``flash_update``,
-  ``short_ring``, ``power_up_random``, ``eth_hold_ctrl_reset``,
-  ``eth_hold_old_sync``, ``eth_drops`` and ``eth_resets`` (a listed miss), run
+  ``short_ring``, ``power_up_random``, ``eth_hold_old_sync``, ``eth_drops``
+  and ``eth_resets``, run
   with ``make top-test`` and in the release;
 - the ``quick`` case of the ring testbench;
 - the four-state run of the top after reset (``tb/top/run_xprop.py``) and the

@@ -21,7 +21,8 @@ ROOT = Path(__file__).resolve().parent.parent
 def steps(python):
     top_cases = ["base", "end", "grid", "b_on_time", "b_late", "port_resets", "readout", "link_resets",
                  "stale_entry", "mid_second_release", "ctrl_frames", "ctrl_arms", "end_160", "train_in_return",
-                 "jump_forward", "ctrl_reset_in_flight", "session_reboot", "path_stats", "fine", "flash_interrupted"]
+                 "jump_forward", "ctrl_reset_in_flight", "session_reboot", "path_stats", "fine", "flash_interrupted",
+                 "eth_hold_ctrl_reset"]
     ring_cases = ["quick"]
     make = ["make", f"PYTHON={python}"]
     table = [

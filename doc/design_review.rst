@@ -20,7 +20,11 @@ review of the fine-scale note, row 51 was found by a model test written from
 the specification, and row 52 by the board case ``jump_last_block``. Release
 1.3 changes no part of the architecture. Rows 53 to 56 come from closing the
 eth clock on every seed (``runs/eth-timing.md``), and row 57 was found by the
-board case ``eth_resets``, written from the specification for that fix.
+board case ``eth_resets``, written from the specification for that fix. Rows
+58 to 61 were found by simulating the top at its ports against the
+specification and the interface document, and rows 62 and 63 come from the
+review of their fixes in release 1.4, which changed how a held eth reset ends
+and what ``PACKET_DROPS`` counts.
 
 The "Covered by" column names the test or run that covers each row today
 and its record in ``runs/``. Release 1.3 is commit fef8290. Release run H
@@ -970,6 +974,60 @@ covering test says so.
        publish. After the reset ``queued`` of ``eth_resets`` the register
        read 24 where the interface gives 26.
      - low
-     - None in release 1.3. The case stays in as a listed miss (README, known
-       issues).
-     - Board case ``eth_resets``, failing that one check in run H.
+     - The reader counts every packet that it steps over in reset and a
+       frame whose last byte has not reached the line register, and the
+       count crosses to the core in the read count's synchronizer (row 61).
+     - Board case ``eth_resets``.
+   * - 58
+     - On a ring smaller than eight, outgoing group N - 1 of every ring frame
+       was formed from upstream group N - 2, the last group that the
+       correlator consumes, so it carried a copy of that group, or a
+       placeholder header before the ring input was used, where the
+       specification gives 38 zero words.
+     - low
+     - Groups other than group 0 with g > N - 2 are written as zeros, and the
+       correlator still takes upstream group N - 2.
+     - Board case ``short_ring`` (ring of 3), and the ring monitor's check
+       of the zero groups in every board case.
+   * - 59
+     - The register bus's local write strobe had no start value and ignored
+       the reset, so a random start wrote an arbitrary word into a
+       configuration register in about one power-up in five (for example
+       ``DOMAIN_RESET`` = ``1E``, which held four domains in reset). The
+       PPS synchronizer and the request flag had no start value either, and
+       could light LEDs 3 and 2 for 84 ms after power-up.
+     - medium
+     - Every flop whose start reaches state or an output has a start value.
+     - Board case ``power_up_random`` (twelve power-ups from a random start).
+   * - 60
+     - The eth domain could be held in reset through ``DOMAIN_RESET`` bit 5
+       without limit and across a ctrl reset, while every response and ARP
+       reply leaves through it. After a write of ``A0``, or of ``20`` and an
+       old duplicated sync that drew a new session, the board never answered
+       again.
+     - high
+     - A sync that the port accepts clears bit 5, and its response waits up
+       to 64 ctrl cycles for the eth domain to leave reset.
+     - Board cases ``eth_hold_ctrl_reset`` and ``eth_hold_old_sync``.
+   * - 61
+     - ``PACKET_DROPS`` missed every packet that an eth reset stepped over in
+       the reader or cut on the line. Six eth resets on the closing board of
+       a ring of two lost 24 packets and the register read 14.
+     - medium
+     - As row 57. ``packet_drop`` carries up to four drops a core cycle.
+     - Board cases ``eth_drops`` and ``eth_resets``.
+   * - 62
+     - A host that must resolve the board's address by ARP before it sends a
+       UDP datagram never reached the board behind a held eth reset, because
+       only a sync ended the hold and the ARP reply was lost to the reset.
+     - medium
+     - An ARP request for the board's address also ends the hold, and its
+       reply waits for the eth domain as a sync response does.
+     - Board case ``eth_hold_arp``.
+   * - 63
+     - The ``DOMAIN_RESET`` row said the ctrl reset starts once the response
+       has left, while the ctrl reset section gave the lost response of a
+       write that also sets bit 5.
+     - low
+     - The row names both.
+     - Documents only.

@@ -168,7 +168,8 @@ it executed and that request's stored response.
   in its one data word.
 - A sync that executes or gets the stored response also clears
   ``DOMAIN_RESET`` bit 5, which ends a held eth reset, and its response is
-  sent once the eth domain is out of reset (Requests that meet).
+  sent once the eth domain is out of reset (Requests that meet). An ARP
+  request for the board's address does the same.
 - A read or write whose session differs from the board's, or that arrives
   before any sync, gets status ``BAD_SESSION`` and changes nothing.
 - Otherwise, with ``d = (sequence - last) mod 2^32``: ``d = 0`` sends the
@@ -338,8 +339,9 @@ disabled.
        8 ctrl cycles (320 ns), and ``RESET_STATUS`` bit 6 is then set from
        the next ctrl cycle until 12 or 13 ctrl cycles after the write.
        Writing [7] as 1 resets ctrl for 1,024 ctrl cycles once the response
-       has left (Ctrl reset below). A sync that the control port accepts
-       clears [5] (Replay).
+       has left or was lost to a held eth reset (Ctrl reset below). A sync
+       that the control port accepts, or an ARP request for the board's
+       address, clears [5] (Replay).
    * - ``0006``
      - ``REBOOT``
      - W
@@ -898,15 +900,15 @@ Requests that meet
      - The response is lost to the eth reset. Reads and writes that arrive
        while bit 5 is set are executed, and their responses and ARP replies
        are lost.
-   * - Sync and a held eth reset (``DOMAIN_RESET`` bit 5)
-     - A sync that executes or gets the stored response clears bit 5 in the
-       ctrl cycle after the port decides on it. Its response waits until
+   * - Sync or ARP request and a held eth reset (``DOMAIN_RESET`` bit 5)
+     - A sync that executes or gets the stored response, or an ARP request
+       for the board's address, clears bit 5 in the ctrl cycle after the port
+       decides on it. Its response or reply waits until
        ctrl sees eth out of reset and the eth copies of the address registers
        are current, then leaves. Ctrl sees the release about 5 ctrl cycles
        after the decision. The wait for it is cut 64 ctrl cycles (2.56 us)
        after the decision, and a response sent then is lost if eth is still
-       held by the PLL1 lock. A read, write or ARP request does not end the
-       hold.
+       held by the PLL1 lock. A read or write does not end the hold.
    * - Write of ``DOMAIN_RESET`` bit 7 and later requests
      - Every frame received after the write until the receiver sees the end
        of the reset is dropped without a response. The host repeats its

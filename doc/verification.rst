@@ -837,6 +837,10 @@ PPS stopped, and end shortly after the host script.
      - ``DOMAIN_RESET`` = ``20`` and an old sync 1,000 sequence numbers back,
        then writes of 0 with the old session, syncs and ARP requests for
        360 us: the host regains the control port as above
+   * - ``eth_hold_arp``
+     - ``DOMAIN_RESET`` = ``20``, then a host that sends a sync only once its
+       ARP request has been answered, every 60 us for 360 us: the ARP
+       request ends the hold and the host regains the control port
    * - ``eth_drops``
      - the closing board of a ring of 2 (``board_k1_ring2.json``, seconds of
        41 and 40 blocks) with six eth resets of 4 us, each 3 to 11 us after
@@ -951,8 +955,8 @@ with its own log in ``build/suite``:
   ``ring_skew_160``, ``ctrl_reset_flood``, ``ctrl_fifo_full``,
   ``path_stats_160``, ``fine_160``, ``fine_power``, ``fine_hold``,
   ``fine_decision``, ``jump_last_block``, ``core_resets``, ``flash_update``,
-  ``short_ring``, ``power_up_random``, ``eth_hold_old_sync``, ``eth_drops``
-  and ``eth_resets``, run
+  ``short_ring``, ``power_up_random``, ``eth_hold_old_sync``,
+  ``eth_hold_arp``, ``eth_drops`` and ``eth_resets``, run
   with ``make top-test`` and in the release;
 - the ``quick`` case of the ring testbench;
 - the four-state run of the top after reset (``tb/top/run_xprop.py``) and the

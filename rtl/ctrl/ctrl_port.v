@@ -13,7 +13,7 @@ module ctrl_port #(
     input  wire        eth_in_reset,        // eth domain reset, synchronized to ctrl
     input  wire        eth_settled,         // eth copies of the address registers are current
     input  wire        eth_held,            // DOMAIN_RESET bit 5 set
-    output reg         eth_release,         // an accepted sync clears DOMAIN_RESET bit 5
+    output reg         eth_release,         // an accepted sync or ARP request clears DOMAIN_RESET bit 5
     input  wire        reset_pending,       // DOMAIN_RESET bit 7 written
     output wire        reset_start,         // starts the ctrl reset
     input  wire        time_valid,          // timebase seated and core out of reset
@@ -618,7 +618,9 @@ module ctrl_port #(
     assign reset_start = !rst && reset_pending && state == S_PARSE && !send_busy;
 
     // ETH HOLD RELEASE
-    // A sync that ends a held eth reset keeps its response until ctrl sees
+    // A sync or an ARP request for the board ends a held eth reset, because
+    // a host may have to resolve the board's address before it can sync.
+    // The request keeps its answer until ctrl sees
     // eth out of reset, because a response handed over earlier would be lost
     // to the reset. The release comes back about 5 ctrl cycles after the
     // decision, and the wait is cut at RELEASE_LIMIT so that an eth domain
@@ -632,7 +634,7 @@ module ctrl_port #(
         if (rst) begin
             release_wait <= 1'b0;
         end else if (state == S_DECIDE) begin
-            release_wait  <= sync_accepted && eth_held;
+            release_wait  <= (sync_accepted || arp_ok) && eth_held;
             release_timer <= 7'd0;
         end else if (release_wait) begin
             release_timer <= release_timer + 7'd1;
@@ -675,7 +677,7 @@ module ctrl_port #(
 
                 S_DECIDE: begin
                     request_seen <= udp_ok;
-                    eth_release  <= sync_accepted;
+                    eth_release  <= sync_accepted || arp_ok;
 
                     if (arp_ok)
                         action <= ACT_ARP;

@@ -38,7 +38,7 @@ module regbus #(
     output wire        eth_in_reset,
     output reg         ctrl_reset_pending,      // DOMAIN_RESET bit 7 written, the ctrl reset follows
     output wire        eth_settled,             // eth copies hold every written address word
-    input  wire        eth_release,             // a sync clears DOMAIN_RESET bit 5
+    input  wire        eth_release,             // a sync or ARP request clears DOMAIN_RESET bit 5
 
     // CORE REGISTERS
     output reg         core_req_valid,

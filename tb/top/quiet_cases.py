@@ -183,3 +183,17 @@ def scenario_eth_hold_old_sync():
     bench.recover(RECOVERY_PERIOD_PS, RECOVERY_COUNT, clear=True)
     regained(bench)
     return bench
+
+
+def scenario_eth_hold_arp():
+    """A held eth reset (DOMAIN_RESET = 20) met by a host that sends a sync only once the board has answered
+    its ARP request, every 60 us for 360 us: the ARP request ends the hold, and the host regains the control
+    port."""
+    bench = QuietBench("eth_hold_arp")
+    synced(bench)
+    bench.group("hold")
+    bench.write_lost(DOMAIN_RESET, [1 << DOMAINS["eth"]])
+    bench.wait(5_000_000)
+    bench.recover(RECOVERY_PERIOD_PS, RECOVERY_COUNT, arp_first=True)
+    regained(bench)
+    return bench

@@ -34,6 +34,7 @@ module rgmii_host #(
     // H <board MAC> <board IP> <board port> <host MAC> <host IP> <host port> <ppb>
     integer    handle;
     integer    scanned;
+    integer    arp_first;
     integer    line;
     reg [8*8-1:0]  tag;
     reg [8*48-1:0] group;
@@ -1271,12 +1272,14 @@ module rgmii_host #(
                     end
                 end
 
-                // RC <period ps> <count> <clear> sends a sync with session 0
-                // and an ARP request for the board every period, each after
-                // a write of DOMAIN_RESET = 0 if clear is set, and takes the
-                // session of every sync answered.
+                // RC <period ps> <count> <clear> <arp first> sends a sync
+                // with session 0 and an ARP request for the board every
+                // period, each after a write of DOMAIN_RESET = 0 if clear is
+                // set, and takes the session of every sync answered. With
+                // arp first set, a sync is sent only once an ARP request has
+                // been answered, as a host that must resolve the board does.
                 "RC": begin
-                    scanned = $fscanf(handle, " %d %d %d", target_time, count, is_write);
+                    scanned = $fscanf(handle, " %d %d %d %d", target_time, count, is_write, arp_first);
                     recover;
                 end
 
@@ -1386,10 +1389,12 @@ module rgmii_host #(
                     build_request(OP_WRITE, session, sequence_number, 32'h0005, 1);
                     send_request;
                 end
-                sequence_number = sequence_number + 1;
-                build_request(OP_SYNC, 32'd0, sequence_number, 32'd0, 1);
-                keep_request(sequence_number);
-                send_request;
+                if (!arp_first || arp_replies > arp_before) begin
+                    sequence_number = sequence_number + 1;
+                    build_request(OP_SYNC, 32'd0, sequence_number, 32'd0, 1);
+                    keep_request(sequence_number);
+                    send_request;
+                end
                 build_arp;
                 send_request;
                 while ($time < deadline) begin

@@ -319,11 +319,11 @@ class Bench:
     def release_straddled(self):
         self.steps.append(("line", "U"))
 
-    def recover(self, period_ps, count, clear=False):
+    def recover(self, period_ps, count, clear=False, arp_first=False):
         """A sync with session 0 and an ARP request every period_ps, count times, each after a write of
-        DOMAIN_RESET = 0 with the host's session if clear is set. At least one sync and one ARP request must
-        be answered."""
-        self.steps.append(("line", f"RC {round(period_ps)} {count} {int(clear)}"))
+        DOMAIN_RESET = 0 with the host's session if clear is set. With arp_first, syncs are sent only once an
+        ARP request has been answered. At least one sync and one ARP request must be answered."""
+        self.steps.append(("line", f"RC {round(period_ps)} {count} {int(clear)} {int(arp_first)}"))
 
     def old_sync(self, back):
         """A sync sent once with a sequence number back below the host's last, and no response awaited."""
@@ -3426,6 +3426,11 @@ def scenario_eth_hold_ctrl_reset():
     return quiet_cases.scenario_eth_hold_ctrl_reset()
 
 
+def scenario_eth_hold_arp():
+    import quiet_cases
+    return quiet_cases.scenario_eth_hold_arp()
+
+
 def scenario_eth_hold_old_sync():
     import quiet_cases
     return quiet_cases.scenario_eth_hold_old_sync()
@@ -3477,6 +3482,7 @@ SCENARIOS = {
     "power_up_random": scenario_power_up_random,
     "eth_hold_ctrl_reset": scenario_eth_hold_ctrl_reset,
     "eth_hold_old_sync": scenario_eth_hold_old_sync,
+    "eth_hold_arp": scenario_eth_hold_arp,
 }
 
 

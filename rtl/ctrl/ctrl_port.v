@@ -79,9 +79,11 @@ module ctrl_port #(
     localparam [8:0] DESCRIPTOR      = 9'd384;
 
     // POWER-UP VALUES
-    // Outputs that are only qualified by a valid or strobe still start
-    // defined, so no unknown leaves the unit after configuration.
+    // The strobes and the outputs that they qualify start defined, so no
+    // unknown leaves the unit after configuration.
     initial begin
+        request_seen      = 1'b0;
+        bus_valid         = 1'b0;
         bus_write         = 1'b0;
         bus_address       = 32'd0;
         bus_wdata         = 32'd0;

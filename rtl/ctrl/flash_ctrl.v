@@ -264,6 +264,14 @@ module flash_ctrl #(
     reg        engine_page_write;
     reg [5:0]  engine_page_address;
 
+    // The page buffer keeps its words across a ctrl reset, so the port
+    // must not write before the first reset edge.
+    initial begin
+        busy              = 1'b1;
+        page_request      = 1'b0;
+        engine_page_write = 1'b0;
+    end
+
     always @(*) begin
         page_address = reg_page_word;
         page_write   = page_request && page_request_write;

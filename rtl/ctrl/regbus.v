@@ -180,22 +180,26 @@ module regbus #(
     assign output_enable = enable;
 
     // POWER-UP VALUES
-    // Outputs that are only qualified by a valid or strobe still start
-    // defined, so no unknown leaves the unit after configuration.
+    // The strobes and the outputs that they qualify start defined, so no
+    // unknown leaves the unit after configuration.
     initial begin
+        bus_done        = 1'b0;
         bus_status      = 4'd0;
         bus_rdata       = 32'd0;
+        core_req_valid  = 1'b0;
         core_req_write  = 1'b0;
         core_req_target = 5'd0;
         core_req_bank   = 1'b0;
         core_req_word   = 2'd0;
         core_req_index  = 13'd0;
         core_req_wdata  = 32'd0;
+        wport_en        = 1'b0;
         wport_we        = 1'b0;
         wport_bank      = 1'b0;
         wport_path      = 4'd0;
         wport_slot      = 8'd0;
         wport_wdata     = 32'd0;
+        flash_valid     = 1'b0;
         flash_write     = 1'b0;
         flash_register  = 3'd0;
         flash_page_word = 6'd0;
@@ -485,7 +489,13 @@ module regbus #(
     reg        check_start;
     reg        ctrl_since_read;
 
-    initial ctrl_since_read = 1'b1;
+    // The local registers are written whatever rst, so their strobe must
+    // start clear.
+    initial begin
+        local_write     = 1'b0;
+        check_start     = 1'b0;
+        ctrl_since_read = 1'b1;
+    end
 
     wire check_done;
     wire check_ok;

@@ -322,6 +322,13 @@ module bf_top #(
     reg pps_last;
     reg pps_edge;
 
+    initial begin
+        pps_sync0 = 1'b0;
+        pps_sync1 = 1'b0;
+        pps_last  = 1'b0;
+        pps_edge  = 1'b0;
+    end
+
     always @(posedge core_clk) begin
         pps_sync0 <= pps_in;
         pps_sync1 <= pps_sync0;

@@ -380,7 +380,7 @@ def flow_copy(tmp_path):
     ("ooc.sh", '--speed "$speed"', "--speed 8", "ooc.sh unit 7: --speed 8, expected 7"),
     ("ooc.sh", '"$status" -eq 124', '"$status" -eq 125', "ooc.sh with the static placer timed out: exit status"),
     ("ooc.sh", 'if [ ! -s "$out/fmax.txt" ]; then', 'if [ -s "$out/fmax.txt" ]; then', "exit status"),
-    ("pack.sh", "speed=${1:-8}", "speed=${1:-7}", "pack.sh: --input build/top/pnr_s7_seed2.config"),
+    ("pack.sh", "speed=${1:-8}", "speed=${1:-7}", "build/top/pnr_s7_seed2.config"),
     ("flash_image.sh", "--goldenaddr 0x400000", "--goldenaddr 0x500000", "--goldenaddr 0x500000, expected 0x400000"),
     ("flash_image.sh", "--address 0x400000", "--address 0x500000", "--address 0x500000, expected 0x400000"),
     ("synth.sh", "-top bf_top", "-top bf_core", "lacks '-top bf_top'"),

@@ -71,7 +71,7 @@ timing-check: $(TOP_RUN).config
 	$(PYTHON) flow/check_crossings.py $(TOP_RUN).json
 	$(PYTHON) flow/io_budget.py $(TOP_RUN).json
 
-# Out-of-context timing of the units changed in releases 1.2 and 1.3, grade 7,
+# Out-of-context timing of the units changed in releases 1.2 to 1.4, grade 7,
 # side by side, each against a third above its clock
 .PHONY: ooc
 

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Out-of-context timing of the units that releases 1.2 and 1.3 changed: flow/ooc_units.sh SPEED OUTDIR
+# Out-of-context timing of the units that releases 1.2 to 1.4 changed: flow/ooc_units.sh SPEED OUTDIR
 # Exits 1 when any unit misses a clock or gives no frequency report.
 set -eu
 

@@ -30,7 +30,7 @@ access, weight loads, readout and flash updates.
 | `python3 tb/top/run_board.py CASE`, `python3 tb/ring/run_ring.py CASE` | one case of the board or ring testbench |
 | `make model` | both Murphi models and their broken variants with rumur, outside CI |
 | `make synth`, `make pnr`, `make pack` | whole-design synthesis, place and route (grade 8 and seed 2 by default, `TOP_SPEED=7`, `TOP_SEED=N`), bitstream |
-| `make ooc` | out-of-context timing on grade 7 of the units that releases 1.2 and 1.3 changed, side by side |
+| `make ooc` | out-of-context timing on grade 7 of the units that releases 1.2 to 1.4 changed, side by side |
 | `make flash-image` | the 16 MiB configuration flash image of one grade from the update and golden bitstreams, with its layout and image-kind check |
 | `python3 tb/top/run_xprop.py`, `python3 tb/top/run_netlist.py` | four-state run after reset, smoke test of the synthesized netlist |
 | `make release` | every full-size result from committed files, with the release criterion (1 hour 24 minutes for release run H on 15 cores) |

@@ -145,8 +145,8 @@ release-flash-%: release-grade-% release-golden-%
 # seed, and its marker only when every step passed
 release-golden-%:
 	rm -f $(GOLDEN_BUILD)/pnr_s$*_seed$(TOP_SEED).checked
-	$(call release_step,$(MAKE) pnr pack timing-check TOP_BUILD=$(GOLDEN_BUILD) IMAGE_KIND=2 TOP_SPEED=$* && \
-	  touch $(GOLDEN_BUILD)/pnr_s$*_seed$(TOP_SEED).checked,golden-$*)
+	$(call release_step,{ $(MAKE) pnr pack timing-check TOP_BUILD=$(GOLDEN_BUILD) IMAGE_KIND=2 TOP_SPEED=$* && \
+	  touch $(GOLDEN_BUILD)/pnr_s$*_seed$(TOP_SEED).checked; },golden-$*)
 
 release-xprop:
 	$(call release_step,$(PYTHON) tb/top/run_xprop.py,xprop)

@@ -1,6 +1,33 @@
 # Line coverage of the testbenches
 
 
+## Release run I (commit 756b779)
+
+Release run I (`runs/release.md`) ran `make coverage COVERAGE_JOBS=6` in its clean clone,
+with the same case lists as run H. Every case passed. The six board cases that release 1.4
+adds and `eth_resets` are not in `COVERAGE_TOP_CASES`, so the lines of the eth hold release
+and of the packer's loss count are counted only as far as the listed cases reach them.
+
+```
+ALL TESTBENCHES
+total                         4439     4352      350    98.0%
+files below 90%: rtl/common/crc32.v 39.3%, rtl/common/crc32_next.v 0.0%
+RTL lines covered 98.0%, meets 90%
+
+TOP-LEVEL TESTBENCHES
+rtl/ctrl/ctrl_port.v           396      390        5    98.5%
+rtl/ctrl/flash_ctrl.v          218      211        2    96.8%
+rtl/ctrl/regbus.v              444      429        5    96.6%
+rtl/eth/beamlet_packer.v       297      289      115    97.3%
+rtl/eth/eth_tx.v               125      119        3    95.2%
+rtl/ring/ring_composer.v       474      474       13   100.0%
+total                         4439     4331      258    97.6%
+files below 90%: rtl/common/crc32.v 39.3%, rtl/common/crc32_next.v 0.0%
+RTL lines covered 97.6%, meets 90%
+```
+
+The CRC files are below 90% for the reason given under run G.
+
 ## Release run H (commit fef8290)
 
 Release run H (`runs/release.md`) ran `make coverage COVERAGE_JOBS=6` in its clean clone.

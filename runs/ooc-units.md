@@ -701,3 +701,22 @@ arm_control. ring_tx out of context needs its
 ODDRX2F outputs replaced by fabric flops; with that copy it gave 151.15 MHz core and 251.70
 MHz SCLK on 4e3d684 and 162.34 and 247.46 with its new sum memory. That copy is not in
 `flow/ooc_units.sh`.
+
+## Release 1.4
+
+`flow/ooc_units.sh 7` in the clean clone of release run I (756b779), niced beside the
+release, passed with every unit at a third above its clock. Release 1.4 changed
+ring_composer (zero groups), beamlet_packer and eth_tx (the loss count and the frame's last
+byte), ctrl_port and regbus (the eth hold release), core_regs (the drop sum) and the start
+values of some control strobes:
+
+| Unit | Clock | Target | Speed 7, cb47111 (release 1.3) | Speed 7, 756b779 |
+|---|---|---|---|---|
+| beamlet_packer | eth / core | 167 / 133 | 202.39 / 158.45 | 196.08 / 157.11 |
+| packer_codes | eth / core | 167 / 133 | 195.47 / 163.56 | 191.64 / 157.75 |
+| ring_composer | core | 133 | 151.75 | 155.35 |
+| ctrl_port | eth / eth_rx / ctrl | 167 / 167 / 33 | 217.44 / 189.75 / 64.92 | 231.91 / 213.58 / 63.15 |
+| register_bus | eth / ctrl / core | 167 / 33 / 133 | 285.47 / 89.88 / 153.05 | 305.25 / 94.66 / 158.65 |
+| codes_ports, subband_power, path_stats, statistics, corr_cell, fanout, beamlet_power, timebase | core | 133 | 162.34, 155.35, 163.67, 159.54, 158.48, 185.53, 155.47, 143.80 | the same |
+
+The packer's worst eth path is still the fetch address increment, not the loss count.

@@ -466,3 +466,108 @@ Other steps of run H, each in its own log under `build/release`:
 | Release criterion | passed: both grades on the committed seed 2 and on 3 other seeds |
 
 Release 1.3 is fef8290. Boot and fallback of its flash image have not been tried on a board.
+
+## Release run I (commit 756b779, clean clone)
+
+Release 1.4 mends four faults found by simulating the top at its ports and two in the
+flow, with no new feature:
+
+- Ring frames of a ring smaller than eight carried a copy of upstream group N - 2 in
+  group N - 1. The composer now writes every group other than group 0 with g > N - 2 as
+  zeros, through the synchronous reset of the frame word register, and the correlator
+  still takes upstream group N - 2.
+- The register bus's local write strobe had no start value and ignored the reset, so a
+  random start wrote a configuration register in about one power-up in five. It and the
+  other strobes of the control path, the PPS synchronizer and the request flag now start
+  at 0, and the flash page buffer's strobes at their reset values.
+- A held eth reset (`DOMAIN_RESET` bit 5) could lock the control port out for good. A sync
+  that the port accepts, or an ARP request for the board's address, now clears bit 5, and
+  its answer waits up to 64 ctrl cycles for the eth domain to leave reset.
+- `PACKET_DROPS` now counts every packet that an eth reset keeps from leaving whole: the
+  reader's steps in reset and a frame cut in its tail, as a Johnson count that crosses
+  to the core in the read count's synchronizer (127 synchronized bits, was 119).
+- The release builds a golden image with `IMAGE_KIND` 2 on seed 2 of each grade and a
+  flash image of each grade, whose check reads the kind from each bitstream's header.
+- A seed's marker is removed before place and route, so a seed that misses can no longer
+  keep an earlier run's marker.
+
+Run I is `make release PYTHON=python3` in a clean clone of 756b779, with an empty HOME. The
+out-of-context run of `make ooc` (niced) ran beside its first half hour and the clean-clone
+CI run of 3418b5a beside its last 20 minutes. It ended after 7,744 s (2 hours 9 minutes),
+most of it the ring case `links_lost`, whose simulation took 6,736 s (4,313 s in run H):
+
+```
+release: grade 8 met on the committed seed 2 and on 3 other seeds
+release: grade 7 met on the committed seed 2 and on 3 other seeds
+release: 68 steps passed, 0 failed
+```
+
+Every clock met on all eight seeds, and every seed packed and passed its checks:
+
+| Grade | Seed | core | eth_rx | eth | fb_a | fb_b | ring_rx | ring_tx | ctrl | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 8 | 1 | 119.02 | 214.27 | 173.43 | 207.00 | 206.95 | 215.38 | 244.92 | 75.10 | met, packed, checks pass |
+| 8 | 2 (committed) | 121.65 | 200.28 | 168.78 | 228.57 | 211.33 | 217.16 | 233.05 | 74.61 | met, packed, checks pass |
+| 8 | 3 | 129.38 | 220.22 | 180.67 | 226.71 | 190.95 | 191.68 | 235.85 | 69.98 | met, packed, checks pass |
+| 8 | 4 | 135.30 | 195.96 | 167.00 | 233.15 | 221.14 | 213.49 | 236.85 | 71.54 | met, packed, checks pass |
+| 7 | 1 | 121.04 | 192.86 | 151.81 | 171.82 | 182.62 | 208.90 | 208.33 | 60.55 | met, packed, checks pass |
+| 7 | 2 (committed) | 106.21 | 171.47 | 144.78 | 194.29 | 191.50 | 200.72 | 198.14 | 64.91 | met, packed, checks pass |
+| 7 | 3 | 111.17 | 161.52 | 157.38 | 201.53 | 180.31 | 159.34 | 189.25 | 62.14 | met, packed, checks pass |
+| 7 | 4 | 113.68 | 165.81 | 159.06 | 190.26 | 190.73 | 195.27 | 202.14 | 59.56 | met, packed, checks pass |
+
+The golden images of seed 2 gave the same figures as the update images of seed 2 on both
+grades. Their configurations differ from the update's in two LUT initial values, the
+image kind in the register copy memory, and both passed the same checks.
+
+| Grade | Clock | Thinnest | Seed | Margin | Run H |
+|---|---|---|---|---|---|
+| 8 | core | 119.02 | 1 | 19.0% | 22.6% |
+| 8 | eth | 167.00 | 4 | 33.6% | 34.2% |
+| 8 | eth_rx | 195.96 | 4 | 56.8% | 51.1% |
+| 8 | link SCLK | 190.95 (fb_b) | 3 | 27.3% | 20.4% |
+| 8 | ctrl | 69.98 | 3 | 180% | 180% |
+| 7 | core | 106.21 | 2 | 6.2% | 10.0% |
+| 7 | eth | 144.78 | 2 | 15.8% | 6.1% |
+| 7 | eth_rx | 161.52 | 3 | 29.2% | 34.9% |
+| 7 | link SCLK | 159.34 (ring_rx) | 3 | 6.2% | 14.7% |
+| 7 | ctrl | 59.56 | 4 | 138% | 140% |
+
+The two thinnest grade-7 paths are in units that release 1.4 did not change, and each is
+long in routing rather than in logic:
+
+```
+grade 7 seed 2 core:    9.41 ns (3.96 logic, 5.46 routing) lanes.g_lane[3].lane.w_q -> lanes.g_lane[3].lane.product_qq (MULT18X18D input)
+grade 7 seed 3 ring_rx: 6.28 ns (1.71 logic, 4.57 routing) ring_rx_phy.pair_write -> ring_rx_phy.pair_fifo.full
+grade 7 seed 2 eth:     6.91 ns (1.92 logic, 4.99 routing) packer_eth_copy.reset_copy -> packer.ports[1].fetch
+```
+
+A trial of commit c86bd37, without the power-up values and the ARP release, placed the
+same seeds with grade-7 seed 2 at core 104.11 and eth_rx 129.35 MHz, the request FIFO's
+full flag, so these margins move by a few percent from one netlist to the next.
+
+On all eight seeds and both golden images:
+
+```
+check_hold: PASS, no hold violation, 8 clocks in the routed report
+check_pulse_width: PASS, 383 checks
+check_crossings: PASS, 59 synchronizers with 127 bits, 12 data crossings with 502 paths, 30 table rows
+io_budget: PASS, 7 budgets
+```
+
+The golden steps' own logs were empty, because the release step wrote only the marker's
+output there; their checks are in the release's output. Commit bd99f95 fixes the step.
+Synthesis: 20,623 LUT4, 3,750 CCU2C, 33,655 flip-flops, 150 DP16KD and 88 MULT18X18D.
+
+| Step | Result |
+|---|---|
+| 46 board cases, both clock modes | 84,816 checks passed, 0 failed. The 40 cases of run H carry more checks than there, mostly the ring monitor's check of the zero groups of every ring frame and the pins log. New cases: `short_ring` 424, `power_up_random` 5,124, `eth_hold_ctrl_reset` 113, `eth_hold_old_sync` 155, `eth_hold_arp` 114, `eth_drops` 930. `eth_resets` 2,150 passed, the listed miss of run H now met. |
+| Ring cases | `fine` 16,257, `base` 9,105, `grid` 10,615, `mode160` 7,814, `ring_loss` 15,512, `quick` 5,226 and `links_lost` 13,142 checks passed |
+| Full-length seconds | 533,404, 533,402, 428,068, 533,411 and 534,468 checks passed, 0 failed, the counts of run H; the report found 0 problems |
+| Coverage | 97.6% of 4,439 lines by the board and ring cases, 98.0% with the unit cases (`runs/coverage.md`) |
+| Protocol models | ring 315,178 states, control 2,856,728 states, every one of the 22 broken variants fails as expected |
+| Flash images | both grades `check_flash_image: PASS`, update image 000000 to 22B97A kind 1, golden image 400000 to 62B97A kind 2, build 756b779e, jump at FFFF00 |
+| Four-state run, netlist smoke test with traffic | 40 and 29 checks passed |
+| Release criterion | passed: both grades on the committed seed 2 and on 3 other seeds, and the golden image on seed 2 of both |
+
+Release 1.4 is 756b779. Boot and fallback of its flash images have not been tried on a
+board.

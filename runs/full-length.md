@@ -1,6 +1,21 @@
 # Full-length runs
 
 
+## Release run I (commit 756b779)
+
+Release run I (`runs/release.md`) ran the five full-length seconds on the RTL of release 1.4.
+Every count equals its stated value, every comparison with the model passed, and each
+figure is that of run H except the simulation time, which ran beside the other release
+steps and the out-of-context run:
+
+| Run | Mode | Second | Blocks | Ring frames | Packets p0 / p1 | Payload bytes p0 | Hop latency | Checks passed / failed | Simulation |
+|---|---|---|---|---|---|---|---|---|---|
+| even | 200 MHz | 22 | 195,313 | 195,313 | 65,105 / 65,105 | 76,302,292 | 16 ticks, 1,107 ns | 533,404 / 0 | 2,480 s |
+| odd | 200 MHz | 23 | 195,312 | 195,312 | 65,104 / 65,104 | 76,301,888 | 16 ticks, 1,107 ns | 533,402 / 0 | 2,465 s |
+| slow | 160 MHz | 22 | 156,250 | 156,250 | 52,084 / 52,084 | 61,041,680 | 16 ticks, 1,107 ns | 428,068 / 0 | 2,481 s |
+| limit | 200 MHz | 22 | 195,313 | 195,313 | 65,105 / 65,105 | 76,302,292 | 16 ticks, 1,107 ns | 533,411 / 0 | 2,500 s |
+| fine | 200 MHz | 22 | 195,313 | 195,313 | 65,105 / 65,105 | 76,302,292 | 16 ticks, 1,107 ns | 534,468 / 0 | 2,110 s |
+
 ## Release run H (commit fef8290)
 
 Release run H (`runs/release.md`) ran the five full-length seconds on the RTL of release 1.3,

@@ -222,3 +222,23 @@ Not seen failing: the check that the `REBOOT` response leaves before `reboot_n` 
 low-width count and the first-try sync after a ctrl reset. A ctrl reset while SCK is high,
 an eth reset in the four reader states between a publish and the frame start, and an eth
 reset from a loss of PLL1 lock are not run.
+
+## Short rings, power-up, eth hold and packet drops (release 1.4)
+
+Six board cases were written from the specification and the interface document for the
+faults that release 1.4 mends, and each was run on the RTL before its mend. On 8d650bf:
+
+| Case | Checks | Failed on 8d650bf | Failing line |
+|---|---|---|---|
+| `short_ring` | 424 | 162 of 244 | `ring frame (18, 50) group 2 of a ring of 3 not zero: word 560 is 00000012` |
+| `power_up_random` | 5,124 | 58, on 10 of 12 seeds | `LED 2 lit before the first request`, `LED 3 lit without a PPS`, `CTRL_UDP_PORT` and `DEST_UDP_PORT_0` overwritten |
+| `eth_hold_ctrl_reset` | 113 | 5 | `a sync answered behind the held eth reset expected 1 got 0` |
+| `eth_hold_old_sync` | 155 | 5 | the same |
+| `eth_drops` | 930 | `PACKET_DROPS` | `PACKET_DROPS 14 after 24 packets that the model expects were not sent whole` |
+
+`eth_hold_arp` was written for the review's finding that a host which resolves the board by
+ARP before it syncs could not get back. On the sync-only release (the RTL of 756b779's
+parent tree without the ARP release) it failed 5 of 50 checks: no ARP reply and no sync.
+The "Checks" column gives the counts of release run I, where every case passed. In
+`power_up_random` the three Ethernet transmitters can send a byte or two in the first
+microsecond, before the power-on reset reaches them, and the monitors look from 1 us on.

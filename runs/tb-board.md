@@ -237,8 +237,8 @@ faults that release 1.4 mends, and each was run on the RTL before its mend. On 8
 | `eth_drops` | 930 | `PACKET_DROPS` | `PACKET_DROPS 14 after 24 packets that the model expects were not sent whole` |
 
 `eth_hold_arp` was written for the review's finding that a host which resolves the board by
-ARP before it syncs could not get back. On the sync-only release (the RTL of 756b779's
-parent tree without the ARP release) it failed 5 of 50 checks: no ARP reply and no sync.
+ARP before it syncs could not get back. On the RTL of c86bd37, whose release took a sync
+alone, it failed 5 of 50 checks: no ARP reply and no sync.
 The "Checks" column gives the counts of release run I, where every case passed. In
 `power_up_random` the three Ethernet transmitters can send a byte or two in the first
 microsecond, before the power-on reset reaches them, and the monitors look from 1 us on.

@@ -43,43 +43,44 @@ CI runs `.ci/run`, which installs what it uses and calls `make test PYTHON=/usr/
 
 ## Status
 
-Release 1.3 is commit fef8290. It adds to release 1.2 (2916c0c) a beamlet packet reader and a
-control port response path whose every signal to or from their block RAMs is registered, the
-grid-hold compares split ahead of the arm state's choice, the scale codes and the ring
-transmit sums in shared block RAM words (150 DP16KD, was 154), the per-unit resource table,
-and a configuration flash model on the top's pins with the board cases `flash_update`,
-`flash_interrupted` and `eth_resets`. `make release` in a clean clone of it (release run H,
-`runs/release.md`) and `.ci/run` in another (`runs/ci.md`) made the figures below, unless a
-row names another record. Commits after fef8290 change only documents and run records.
+Release 1.4 is commit 756b779. It mends release 1.3 (fef8290) with no new feature: ring
+frames of a ring smaller than eight now carry zeros in every group above N - 2, every flop
+whose start reaches state or an output has a start value, a sync or an ARP request for the
+board ends a held eth reset so that the control port can always be reached again,
+`PACKET_DROPS` counts every packet that an eth reset keeps from leaving whole, the release
+builds a golden image with `IMAGE_KIND` 2 and a flash image of each grade, and a seed that
+misses can no longer be counted by an earlier run's marker. `make release` in a clean clone of
+it (release run I, `runs/release.md`) made the figures below, unless a row names another
+record. Commits after 756b779 change only documents, comments, run records and the golden
+step's log capture (bd99f95).
 
 | Item | State | Record |
 |---|---|---|
-| Specification, interface, clock, pin, budget, floorplan, review and verification documents | written, current with the RTL of fef8290 | `doc/` |
-| Bit-exact model of a board and of the eight-board ring, 386 unit tests, those of the scale codes, the hold and the restart written from the specification apart from the model | passing in CI of fef8290 | `model/tests`, `runs/ci.md` |
+| Specification, interface, clock, pin, budget, floorplan, review and verification documents | written, current with the RTL of 756b779 | `doc/` |
+| Bit-exact model of a board and of the eight-board ring, 386 unit tests, those of the scale codes, the hold and the restart written from the specification apart from the model | passing in CI | `model/tests`, `runs/ci.md` |
 | Ring rounding noise against input quantization, fine scale with a code per polarization, both clock modes: -19.83 to -15.72 dB for the four weight sets of release 1.1, -4.51 dB for one carrying path at 1 LSB rms and -3.01 dB at 4 LSB rms, -19.82 dB at abs(w) = 0.01, -19.76 dB at 0.001, -19.83 dB for X at 1 with Y at 0.1, -3.13 dB for one path with Y 1.45 times smaller | every row below the input quantization noise, in the model of cc7a21f | `runs/model-tone-noise.md` |
 | 40 dB tone through every stage and the requantizer at its shift, both clock modes | unclipped in the model of cc7a21f | `runs/model-tone-noise.md` |
-| Murphi models of ring join (315,178 states) and control replay (2,856,728 states); 22 broken variants fail | passing in run H (`make model`) | `doc/protocol_models.rst` |
+| Murphi models of ring join (315,178 states) and control replay (2,856,728 states); 22 broken variants fail | passing in run I (`make model`) | `doc/protocol_models.rst` |
 | Full-width RTL of every unit and the top level, lint-clean | passing in CI | `rtl/` |
-| Unit testbenches against the model or a reference written from the specification, among them the flash controller against a flash model, 41 cases | passing in CI of fef8290 and in the coverage step of run H | `tb/unit`, `runs/ci.md` |
-| Link training testbench (`link_phy` at bit level against an eye of known centre), 14 cases | passing in CI of fef8290 | `runs/link-training.md` |
-| Single-board testbench, 40 cases in both clock modes, among them `flash_update` (4,591 checks), `flash_interrupted` (4,118) and `eth_resets` (1,878 passed, 1 failed) | 39 cases passing in run H, 63,160 checks passed and 1 failed; `eth_resets` is a listed miss (known issue 19); 20 cases in CI | `runs/release.md`, `runs/tb-board.md`, `runs/ci.md` |
-| Remote update through the control port at the top level: identification, erase, program with a partial last page and read-back, golden image refused, busy flash refused, reboot 1 ms after the write for 1 ms, a ctrl reset in a program and in an erase, the update completed by a second attempt | passing in run H (`flash_update`, `flash_interrupted`); boot and fallback on a board not run | `runs/tb-board.md` |
-| Eight-board ring testbench, `fine` 14,022 checks, `base` 7,590, `grid` 9,100, `mode160` 6,298, `ring_loss` 11,724, `quick` 4,402, `links_lost` 9,938 | passing in run H; `quick` also in CI, `links_lost` outside CI | `runs/tb-ring.md`, `runs/release.md` |
+| Unit testbenches against the model or a reference written from the specification, among them the flash controller against a flash model, 41 cases | passing in CI and in the coverage step of run I | `tb/unit`, `runs/ci.md` |
+| Link training testbench (`link_phy` at bit level against an eye of known centre), 14 cases | passing in CI | `runs/link-training.md` |
+| Single-board testbench, 46 cases in both clock modes, among them `short_ring` (424 checks), `power_up_random` (twelve power-ups from a random start, 5,124), `eth_hold_ctrl_reset` (113), `eth_hold_old_sync` (155), `eth_hold_arp` (114), `eth_drops` (930) and `eth_resets` (2,150) | every case passing in run I, 84,816 checks passed and 0 failed; 21 cases in CI | `runs/release.md`, `runs/tb-board.md`, `runs/ci.md` |
+| Remote update through the control port at the top level: identification, erase, program with a partial last page and read-back, golden image refused, busy flash refused, reboot 1 ms after the write for 1 ms, a ctrl reset in a program and in an erase, the update completed by a second attempt | passing in run I (`flash_update` 6,210, `flash_interrupted` 5,495); boot and fallback on a board not run | `runs/tb-board.md` |
+| Eight-board ring testbench, `fine` 16,257 checks, `base` 9,105, `grid` 10,615, `mode160` 7,814, `ring_loss` 15,512, `quick` 5,226, `links_lost` 13,142 | passing in run I; `quick` also in CI, `links_lost` outside CI | `runs/release.md` |
 | Eight-board ring testbench, `matrix` case | not run (known issue 6) | |
-| Four-state Icarus run of the top after reset, 40 checks | passing in CI and in run H | `runs/smoke.md` |
-| Smoke test of the synthesized netlist with traffic at position 7, 29 checks | passing in CI and in run H | `runs/smoke.md` |
-| Flash image from `ecpmulti` with its layout check | passing in run H (`make flash-image`) | `doc/interface.rst` |
-| Full-length seconds of one board in Verilator (`even`, `odd`, `slow`, `limit`, `fine`), every count at its stated rate, the hop latency 16 ticks and 1,107 ns, and every ring frame, packet and bank equal to the model | met in run H, 533,404, 533,402, 428,068, 533,411 and 534,468 checks, outside CI (known issue 14) | `runs/full-length.md` |
-| Whole design on grade 8, no allow-fail option | every clock met on all four seeds (core 135.06, 122.58, 132.70, 126.76 MHz; eth 167.73 to 182.25 MHz), every seed packs and passes the hold, pulse-width (383), crossing (59 synchronizers with 119 bits, 12 data crossings) and interface-budget (7) checks | `runs/release.md` |
-| Whole design on grade 7, no allow-fail option | every clock met on all four seeds (core 110.00, 112.41, 117.12, 110.82 MHz; eth 132.66 to 144.36 MHz), every seed packs and passes the same checks | `runs/release.md` |
-| Release criterion (committed seed 2 and at least one other of four on each grade), and this release's target of all four seeds | both met on both grades in run H | `runs/release.md` |
-| Eth clock on every seed: thinnest margin 34.2% on grade 8 (3.6% in release 1.2) and 6.1% on grade 7 (grade-7 seed 3 missed at 123.26 MHz in release 1.2); the eth paths and block RAM placement of all eight seeds before, three attempts after | met | `runs/eth-timing.md` |
-| Out-of-context timing on grade 7 of every unit that releases 1.2 and 1.3 changed, at a third above its clock | met on the RTL of cb47111 (same as fef8290); packer eth 209.51 MHz before, 202.39 after | `runs/ooc-units.md` |
-| Resources per unit against the specification's budget (52,800 LUTs, 152 EBR, 90 multipliers) | 20,677 LUT4 with 3,746 carry cells, 33,599 flip-flops, 150 DP16KD, 88 MULT18X18D in run H; rows over budget in known issue 5 | `runs/resources.md`, `doc/specification.rst` |
-| Line coverage of the RTL by the board and ring testbenches (90% required) | 97.8% (4,277 of 4,374 lines), 98.3% with the unit and link testbenches, `flash_ctrl.v` at 96.7% at the top level, in run H; `crc32.v` and `crc32_next.v` below 90% (known issue 7) | `runs/coverage.md` |
+| Four-state Icarus run of the top after reset, 40 checks | passing in CI and in run I | `runs/smoke.md` |
+| Smoke test of the synthesized netlist with traffic at position 7, 29 checks | passing in CI and in run I | `runs/smoke.md` |
+| Flash image of each grade, the update image (kind 1) at 000000 and the golden image (`IMAGE_KIND` 2, routed on seed 2) at 400000, with the layout and image-kind check | passing on both grades in run I (`make flash-image`) | `runs/release.md`, `doc/interface.rst` |
+| Full-length seconds of one board in Verilator (`even`, `odd`, `slow`, `limit`, `fine`), every count at its stated rate, the hop latency 16 ticks and 1,107 ns, and every ring frame, packet and bank equal to the model | met in run I, 533,404, 533,402, 428,068, 533,411 and 534,468 checks, outside CI (known issue 14) | `runs/full-length.md` |
+| Whole design on grade 8, no allow-fail option | every clock met on all four seeds (core 119.02, 121.65, 129.38, 135.30 MHz; eth 167.00 to 180.67 MHz), every seed packs and passes the hold, pulse-width (383), crossing (59 synchronizers with 127 bits, 12 data crossings) and interface-budget (7) checks; the golden image on seed 2 the same | `runs/release.md` |
+| Whole design on grade 7, no allow-fail option | every clock met on all four seeds (core 121.04, 106.21, 111.17, 113.68 MHz; eth 144.78 to 159.06 MHz), every seed packs and passes the same checks; the golden image on seed 2 the same | `runs/release.md` |
+| Release criterion (committed seed 2 and at least one other of four on each grade, and the golden image on seed 2), and this release's target of all four seeds | both met on both grades in run I | `runs/release.md` |
+| Out-of-context timing on grade 7 of every unit that releases 1.2 to 1.4 changed, at a third above its clock | met on the RTL of 756b779; packer eth 196.08 MHz (202.39 in release 1.3) | `runs/ooc-units.md` |
+| Resources per unit against the specification's budget (52,800 LUTs, 152 EBR, 90 multipliers) | 20,623 LUT4 with 3,750 carry cells, 33,655 flip-flops, 150 DP16KD, 88 MULT18X18D in run I; rows over budget in known issue 5 | `runs/resources.md`, `doc/specification.rst` |
+| Line coverage of the RTL by the board and ring testbenches (90% required) | 97.6% (4,331 of 4,439 lines), 98.0% with the unit and link testbenches, in run I; `crc32.v` and `crc32_next.v` below 90% (known issue 7) | `runs/coverage.md` |
 | Interface budgets from the routed design (`flow/io_budget.py`) | every margin positive on every seed, assumed figures marked | `doc/timing_budgets.rst` |
 | Planted faults caught by the checks (4 rows, one of them in the LPF) | passing in CI | `tests/cases/planted_bugs.tsv` |
-| CI time, aimed at twenty minutes | 1,113 s (18 min 33 s) for the suite of the clean-clone run of fef8290 on an idle machine, every one of 33 steps passing, against 898 s for 2916c0c | `runs/ci.md` |
+| CI time, aimed at twenty minutes | CI_FIGURE | `runs/ci.md` |
 
 ## Known issues
 
@@ -104,16 +105,15 @@ row names another record. Commits after fef8290 change only documents and run re
      leaves its words with their old tags, which alias only when the epoch has moved by a
      multiple of 16 since they were written (specification, "Epoch and disturbed seconds"). No case
      reaches it.
-2. Timing: every clock meets on all eight seeds of run H. The thinnest margins are 6.1% on
-   eth (grade 7, seed 2, 132.66 MHz), 10.0% on the core (grade 7, seed 1, 110.00 MHz) and
-   14.7% on a link SCLK (grade 7, seed 1, fb_a 172.03 MHz). The grade-7 eth figure is now
-   limited inside the packer's reader (eth reset copy and fetch count into the registered
-   fetch, 7.29 to 7.54 ns); the packet buffers' placement, which cost seed 3 its eth clock in
-   release 1.2, no longer reaches a path with logic after its route (`runs/eth-timing.md`).
-   The eth fix took three attempts: the first moved the failure onto the header address and
-   missed on all four grade-7 seeds. Hold is checked by nextpnr's own min-delay analysis,
-   which gives the ECP5 global clock network no delay, so skew inside one clock tree is not
-   in the check.
+2. Timing: every clock meets on all eight seeds of run I and on both golden images. The
+   thinnest margins are 6.2% on the core (grade 7, seed 2, 106.21 MHz, a beamformer lane's
+   weight register into its multiplier, 5.46 ns of routing), 6.2% on a link SCLK (grade 7,
+   seed 3, ring_rx 159.34 MHz, the pair FIFO's full flag) and 15.8% on eth (grade 7, seed 2,
+   144.78 MHz). Neither unit changed in release 1.4. A trial of c86bd37 placed grade-7 seed 2
+   with 4.1% on the core and 3.5% on eth_rx, so these margins move by a few percent between
+   netlists that differ in a few LUTs (`runs/release.md`). Hold is checked by nextpnr's own
+   min-delay analysis, which gives the ECP5 global clock network no delay, so skew inside one
+   clock tree is not in the check.
 3. While ticks return to their phase at `MIN_SPACING` in 200 MHz mode, ring frames are only
    2 to 7 idle words apart, which marks no delay step good. The sweep makes two passes and ORs
    them, which covers one return or a seat's return followed by a late frame's (review row
@@ -133,12 +133,12 @@ row names another record. Commits after fef8290 change only documents and run re
    took 1,721 s. CI packs the design with `--timing-allow-fail`, which it prints, so its
    bitstream does not prove timing.
 5. Resources: the design takes 150 DP16KD against the specification's budget of 152 and 88
-   MULT18X18D against 90 (run H, `runs/resources.md`). Per row, the link receivers take 18
+   MULT18X18D against 90 (run I, `runs/resources.md`). Per row, the link receivers take 18
    EBR against 16 and the ring adder and transmitter 9 against 2, and three rows are over
-   their LUT budget: the ring adder and transmitter (3,436 LUTs, LUT4 plus two per carry
-   cell, against 1,500), control, timebase, register bus, flash and codes (6,147 against
+   their LUT budget: the ring adder and transmitter (3,450 LUTs, LUT4 plus two per carry
+   cell, against 1,500), control, timebase, register bus, flash and codes (6,122 against
    2,500) and the overflow and DC-offset counts (3,031 against 2,500). The specification
-   gives the cause of each ("Resources"); the total of 28,169 LUTs is inside 52,800. The
+   gives the cause of each ("Resources"); the total of 28,123 LUTs is inside 52,800. The
    flash page buffer and the request data memory could move to distributed RAM to free two
    more tiles, which was not done.
 6. The ring testbench runs the station with locked oscillators of one phase, equal cable
@@ -228,18 +228,24 @@ row names another record. Commits after fef8290 change only documents and run re
     inputs to a constant. The netlist smoke test and the whole-design runs use it this way;
     it has not been tried on a board.
 
-19. `PACKET_DROPS` misses a packet that is already published and waiting for the line when
-    its port's eth reset starts: the reader in reset steps over it, and the packer counts a
-    drop only when the writer drops a packet at its publish. The board case `eth_resets`
-    read 24 where the interface gives 26 after its reset `queued`, with a one-block packet
-    waiting behind the packet on the line. The case stays in as a listed miss and fails its
-    step of `make release` (run H), so `make release` exits 2. No fix is in release 1.3;
-    counting the skipped packets needs a count carried from eth to core.
+19. Power-up: every flop whose start reaches state or an output now has a start value, shown
+    by `power_up_random` (twelve random starts) and by a four-state run of the synthesized
+    netlist from unknown flops to 120 us without traffic. That run still showed unknown
+    writes at the first edge of the other clock domains into memories that are rewritten
+    before use (link training, deframer queues, correlator and statistics memories, packet
+    buffers), which start at 0 on the device; that each is rewritten before it is read was
+    not checked. The three Ethernet transmitters can send a byte or two in the first
+    microsecond from a random start, before the power-on reset reaches them, and the case
+    does not fail them. The four-state netlist run is not a project check.
 20. The flash and eth reset cases rest on measured offsets (the host's wait before a cut, the
     reset's start after its request, the packet times from the tick), so a change of latency
     in the control port or the packer makes them fail or refuse their schedule. They do not
     reach a ctrl reset while SCK is high, an eth reset in the four reader states between a
-    publish and the frame start, an eth reset from a loss of PLL1 lock, or 160 MHz mode. A
+    publish and the frame start, an eth reset from a loss of PLL1 lock, or 160 MHz mode.
+    The 64-cycle limit on the wait of a sync or ARP reply for a released eth domain is not
+    reached by any case, and a ring of one is not simulated, because the model takes ring
+    sizes of 2 to 8. The six cases that release 1.4 adds and `eth_resets` are not in the
+    coverage case list. A
     flash access can reach the controller no sooner than 82 ctrl cycles after a ctrl reset,
     because every request is answered `BAD_SESSION` until a sync; the cases make the first
     one then.

@@ -24,7 +24,7 @@ Units
 
 Each box holds the middle 90% of a unit's placed cells in each direction,
 from ``flow/placement_png.py --regions`` on the routed netlist of the
-committed seed 2 in release run H (commit fef8290, ``runs/release.md``),
+committed seed 2 in release run I (commit 756b779, ``runs/release.md``),
 grade 8 first and grade 7 in parentheses where it differs by more than four
 tiles or in its block RAM or multiplier count.
 
@@ -38,72 +38,72 @@ tiles or in its block RAM or multiplier count.
      - Block RAM rows (count)
      - Multiplier rows (count)
    * - Link capture (``fb_a_phy``, ``fb_b_phy``, ``ring_rx_phy``)
-     - 6,281
-     - 4 to 123
-     - 54 to 86 (48 to 84)
+     - 6,269
+     - 4 to 122
+     - 53 to 86
      - none
      - none
    * - Deframers and buffers
-     - 6,716
-     - 28 to 100
-     - 48 to 81
-     - 46 (9), 70 (9), grade 7 46 (10), 70 (8)
+     - 6,773
+     - 24 to 100
+     - 53 to 86
+     - 46 (6), 70 (6), 82 (6)
      - none
    * - Timebase, arms, aligner and scale codes
-     - 4,025
-     - 45 to 75 (40 to 69)
-     - 47 to 84
+     - 3,965
+     - 40 to 88
+     - 48 to 80
      - 46 (1)
      - none
    * - Beamformer lanes and partial delay
-     - 4,234
-     - 53 to 102 (54 to 97)
-     - 52 to 76 (53 to 81)
-     - 70 (24), 82 (4), grade 7 70 (17), 82 (11)
+     - 4,117
+     - 32 to 81 (40 to 88)
+     - 51 to 77
+     - 70 (18), 82 (10), grade 7 70 (8), 82 (20)
      - 58 (24)
    * - Ring composer and transmitter
-     - 6,256
-     - 56 to 121
-     - 55 to 85 (60 to 86)
+     - 6,272
+     - 73 to 122 (66 to 122)
+     - 59 to 86
      - 70 (9)
      - none
    * - Correlator
-     - 14,116
-     - 15 to 78
-     - 13 to 59
-     - 22 (40), 46 (19), 70 (5), grade 7 22 (45), 46 (15), 70 (4)
-     - 10 (12), 34 (28), 58 (8), grade 7 10 (18), 34 (26), 58 (4)
+     - 14,111
+     - 16 to 94
+     - 11 to 55
+     - 22 (46), 46 (17), 70 (1), grade 7 22 (45), 46 (19)
+     - 10 (25), 34 (23)
    * - Power statistics
-     - 3,033
-     - 49 to 82 (39 to 80)
-     - 35 to 57
-     - 22 (4), 46 (17), 70 (1), grade 7 22 (1), 46 (19), 70 (2)
-     - 34 (7), 58 (7), grade 7 34 (6), 58 (8)
+     - 3,038
+     - 23 to 90 (31 to 87)
+     - 40 to 60 (47 to 72)
+     - 22 (1), 46 (19), 70 (2), grade 7 46 (16), 70 (6)
+     - 34 (1), 58 (13), grade 7 34 (2), 58 (12)
    * - Overflow and DC-offset counts
      - 5,716
-     - 74 to 106
-     - 35 to 53 (40 to 56)
+     - 36 to 98 (32 to 93)
+     - 40 to 53
      - none
      - none
    * - Beamlet ports
-     - 4,715
-     - 81 to 109 (76 to 108)
-     - 3 to 51
-     - 22 (4)
+     - 4,845
+     - 84 to 109 (79 to 116)
+     - 3 to 56
+     - 22 (3), 46 (1), grade 7 22 (4)
      - 34 (2)
    * - Control port, registers and flash
-     - 8,423
-     - 33 to 90 (60 to 102)
-     - 5 to 59
-     - 22 (4), grade 7 22 (2), 46 (2)
+     - 8,419
+     - 52 to 96 (52 to 106)
+     - 6 to 59
+     - 22 (2), 46 (2), grade 7 22 (3), 46 (1)
      - none
 
 The layout follows the data flow:
 
 - Each link's capture logic sits at its pins, the filterbank links at the
   left edge and the ring receiver at the right. The receive FIFOs and the
-  deframers behind them use the block RAM rows 46 and 70 between the two
-  sides, because the aligned samples of both links meet in the core.
+  deframers behind them use the block RAM rows 46, 70 and 82 between the
+  two sides, because the aligned samples of both links meet in the core.
 - The beamformer sits in the middle of the device above them, with its
   block RAMs in rows 70 and 82 and its multipliers in row 58. The scale
   codes sit with the timebase and the arms in row 46. The ring composer and
@@ -111,11 +111,11 @@ The layout follows the data flow:
   and the transmitter sits next to bank 3.
 - The correlator is the largest unit, with 64 of the 150 block RAMs and 48
   of the 88 multipliers. It has no pins and takes the upper half of the
-  device, across rows 22 and 46 and the multiplier rows 10, 34 and 58. Its
+  device, across rows 22 and 46 and the multiplier rows 10 and 34. Its
   fan-out tree spreads the ring samples over the whole width.
 - The overflow and DC-offset counts (``path_statistics``) are registers and
-  carry chains only. They sit in the middle of the device between the
-  beamformer and the ring composer, next to the aligner that feeds them.
+  carry chains only. They sit in the middle of the device, just above the
+  beamformer and next to the aligner that feeds them.
 - The beamlet packer sits under bank 1, where ports 0 and 1 leave, with the
   requantizer's two multipliers in row 34, and the control port under bank 0.
   Row 22 is nearly full of correlator tiles, so the four packet buffer tiles

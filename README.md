@@ -33,11 +33,11 @@ access, weight loads, readout and flash updates.
 | `make ooc` | out-of-context timing on grade 7 of the units that releases 1.2 to 1.4 changed, side by side |
 | `make flash-image` | the 16 MiB configuration flash image of one grade from the update and golden bitstreams, with its layout and image-kind check |
 | `python3 tb/top/run_xprop.py`, `python3 tb/top/run_netlist.py` | four-state run after reset, smoke test of the synthesized netlist |
-| `make release` | every full-size result from committed files, with the release criterion (1 hour 24 minutes for release run H on 15 cores) |
+| `make release` | every full-size result from committed files, with the release criterion (2 hours 9 minutes for release run I on 15 cores, 1 hour 24 minutes for run H) |
 | `python3 flow/resources.py build/top` | resources per row of the specification's table from the synthesized netlist, with its budget |
 | `make coverage` | line coverage of the unit, board and ring testbenches together, and of the board and ring testbenches alone |
 | `make link-test` | the link training cases of the unit testbench |
-| `make full-length` | five full-length seconds of one board side by side (about 30 minutes each in release run H), judged against the stated rates and the stated path statistics |
+| `make full-length` | five full-length seconds of one board side by side (35 to 42 minutes each in release run I), judged against the stated rates and the stated path statistics |
 
 CI runs `.ci/run`, which installs what it uses and calls `make test PYTHON=/usr/bin/python3`.
 
@@ -80,7 +80,7 @@ step's log capture (bd99f95).
 | Line coverage of the RTL by the board and ring testbenches (90% required) | 97.6% (4,331 of 4,439 lines), 98.0% with the unit and link testbenches, in run I; `crc32.v` and `crc32_next.v` below 90% (known issue 7) | `runs/coverage.md` |
 | Interface budgets from the routed design (`flow/io_budget.py`) | every margin positive on every seed, assumed figures marked | `doc/timing_budgets.rst` |
 | Planted faults caught by the checks (4 rows, one of them in the LPF) | passing in CI | `tests/cases/planted_bugs.tsv` |
-| CI time, aimed at twenty minutes | CI_FIGURE | `runs/ci.md` |
+| CI time, aimed at twenty minutes | 930 s for the suite (932 s for `.ci/run`) of the clean-clone run of 3418b5a, every one of 34 steps passing | `runs/ci.md` |
 
 ## Known issues
 
@@ -121,17 +121,17 @@ step's log capture (bd99f95).
    hide a step from both passes, and the tap is then set in the widest part of the split
    eye, inside the true eye but nearer its edge (link case `split_eye`). The placement error
    of the sweep on even steps is one step. The board case `train_in_return` retrains the ring
-   input during a seat return and a late-frame return, and passes on the release RTL (1,228
-   checks, run H). On the one-pass receiver it also passed, and a traced run placed the taps
+   input during a seat return and a late-frame return, and passes on the release RTL (1,717
+   checks, run I). On the one-pass receiver it also passed, and a traced run placed the taps
    after the seat return 4 to 8 taps from the nearest bad tap, against 31 to 33
    (`runs/tb-board.md`).
-4. CI time: the suite of the clean-clone run of fef8290 took 1,113 s on an idle machine,
-   87 s inside the twenty minutes aimed at, and a second run on a6c7a62 (documents only
-   after fef8290) took 867 s (`runs/ci.md`). Its longest chain is the build check, whose
-   place and route took 879 s and 690 s in the two runs with the same result, for a reason
-   not found. A run beside other work takes longer: the run of f9b006c beside release run D
-   took 1,721 s. CI packs the design with `--timing-allow-fail`, which it prints, so its
-   bitstream does not prove timing.
+4. CI time: the suite of the clean-clone run of 3418b5a (release 1.4) took 930 s, with the
+   build check's place and route at 727 s and the same routed core figure as run I's seed 2
+   (121.65 MHz). Runs of the same flow on an idle machine took 867 s to 1,113 s in release
+   1.3, the spread coming from the build check's place and route for a reason not found. A
+   run beside other work takes longer: the run of f9b006c beside release run D took 1,721 s.
+   CI packs the design with `--timing-allow-fail`, which it prints, so its bitstream does
+   not prove timing.
 5. Resources: the design takes 150 DP16KD against the specification's budget of 152 and 88
    MULT18X18D against 90 (run I, `runs/resources.md`). Per row, the link receivers take 18
    EBR against 16 and the ring adder and transmitter 9 against 2, and three rows are over
@@ -186,7 +186,7 @@ step's log capture (bd99f95).
 13. The board case `ctrl_fifo_full` fills the control port's request FIFO with writes of
     1,518 bytes behind a 64-word correlator read. The write that finds it full is dropped
     whole, the next, which starts while its closing word waits, is dropped too, and the read
-    and the first write are answered (352 checks in run H). It covers one timing only, and it
+    and the first write are answered (424 checks in run I). It covers one timing only, and it
     depends on how long correlator reads take.
 14. The full-length runs (`make full-length`) drive the links at word level with locked
     clocks, at ring position 7 only, with the upstream board's frames taken from the model,
@@ -196,7 +196,7 @@ step's log capture (bd99f95).
     read the overflow and DC-offset counts of their bank.
 15. The ring margin for tick skew between neighbors is 394 core cycles in 200 MHz mode
     and 649 in 160 MHz mode, measured by the board cases `ring_skew` and `ring_skew_160`
-    on a12c185 (`runs/tb-top-skew.md`), which pass in run H (1,324 and 1,351 checks). The
+    on a12c185 (`runs/tb-top-skew.md`), which pass in run I (1,623 and 1,663 checks). The
     specification gave about 500 before its section "Ring margin" derived the figure, and
     the earlier estimate of about 390 took the bench's 1.3 us as the transmit lead and left
     out the receive time. The RTL's lead is 1.140 to 1.147 us and the receive time 12.3 to
@@ -211,7 +211,7 @@ step's log capture (bd99f95).
     (`runs/tb-ring.md`). No ring case runs free run without a PPS, whose drift uses up the
     118 cycles in about 4.6 s.
 16. Review rows 17, 24, 31 and 32 have their cases since release 1.0, and each passed in
-    run H or the CI run of fef8290 (`doc/design_review.rst`). Row 17 is shown on a two-link
+    run I or a CI run (`doc/design_review.rst`). Row 17 is shown on a two-link
     test design (`flow/tests/test_edge_clock_order.py`), not on the whole netlist. Row 24 is
     shown in the link training bench (`split_eye`), not at board level. Row 32 is shown in
     the register bus bench (`eth_copies`), because the cycle cannot be aimed at from the
@@ -254,6 +254,7 @@ step's log capture (bd99f95).
 
 | Release | Commit | Release run | What it met and what it left open |
 |---|---|---|---|
+| 1.3 | fef8290 | run H, `make release` in a clean clone, 58 of 59 steps passed in 5,063 s | adds the registered packet and response readers, shared block RAM words (150 DP16KD) and the flash model at the top level; every clock met on all eight seeds (grade-7 eth 132.66 MHz at worst, 6.1%); 40 board cases with 63,160 checks and one listed miss (`eth_resets`, `PACKET_DROPS` 24 where 26 were expected); coverage 97.8%; CI 1,113 s and 867 s on an idle machine |
 | 1.2 | 2916c0c | run G, `make release` in a clean clone, 56 steps passed in 5,112 s | adds the fine scale of the partial sums with a code per slot and polarization, the 17-tick hold after a new number and the accumulator restart; grade 8 met on all four seeds (eth 129.52 MHz at worst, 3.6%), grade 7 on seeds 1, 2 and 4 with seed 3 missing eth at 123.26 MHz; 37 board cases with 52,394 checks; 20,637 LUT4, 154 DP16KD, 88 MULT18X18D; coverage 95.8% with `flash_ctrl.v` at 57.5% at the top; CI 898 s on an idle machine |
 | 1.1 | f9b006c | run D, `make release` in a clean clone, 47 steps passed in 2 hours 1 minute | adds the per-path overflow and DC-offset counts with `DC_SLOT`, the weight-set numbers of each beamlet power bank, the grid hold and three grade-7 timing fixes; grade 8 met on all four seeds (core 117.19 to 130.57 MHz), grade 7 on seeds 1, 2 and 4 with seed 3 missing the core at 97.40 MHz; 30 board cases with 37,506 checks; 20,424 LUT4, 153 DP16KD, 86 MULT18X18D; coverage 95.6%; the 2-bit partial-sum grid missed the noise requirement for one carrying path (+2.77 dB at 4 LSB rms) and for equal weights below abs(w) = 0.0128 (+2.11 dB at 0.01); CI 1,268 s on an idle machine (66ce12b) |
 | 1.0 | 89f57a6 | run C, `make release` in a clean clone, 38 steps passed in 1 hour 59 minutes | grade 8 met on all four seeds, grade 7 on seeds 1, 2 and 3 with seed 4 missing the ring_rx SCLK at 142.98 MHz; 23 board cases with 27,560 checks; 18,278 LUT4, 153 DP16KD, 86 MULT18X18D; coverage 95.3% |
@@ -265,7 +266,7 @@ CI runs in `runs/ci.md`.
 
 `make test` runs `flow/run_suite.py`, which runs side by side, each with its own log in
 `build/suite`: the model's unit tests, the pin, timing-check and flash-image tests, the
-planted faults, the lint of the whole RTL, the unit testbenches, the link training cases, twenty cases of the
+planted faults, the lint of the whole RTL, the unit testbenches, the link training cases, twenty-one cases of the
 single-board testbench, the `quick` case of the eight-board ring testbench, the four-state run,
 and the whole-design synthesis with the netlist smoke test, place and route and pack with
 the pulse-width and hold checks. It ends on one line of passed and failed steps. Shortened seconds of 41 and 40 blocks (even and odd) in the ring testbench

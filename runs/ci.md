@@ -311,3 +311,16 @@ suite: 33 steps in 867 s
 The same RTL and flow thus took 1,113 s and 867 s on the idle machine. The place and route of
 the build check, 879 s and 690 s, makes the difference; its routed result is the same
 (core 122.58 MHz on seed 2).
+
+## Clean-clone run of 3418b5a (release 1.4)
+
+`.ci/run` with an empty HOME in a clean clone of 3418b5a, which adds comments to the RTL and
+flow of 756b779 (release 1.4), passed all 34 steps (the board case `eth_hold_ctrl_reset` is
+new) in 930 s for the suite and 932 s for the whole script. For its first four minutes it
+ran beside the ring case `links_lost` of release run I, and it was otherwise alone:
+
+```
+[   926 s] build-check: passed in 727 s
+suite: 34 steps in 930 s
+34 passed, 0 failed
+```

@@ -1476,7 +1476,7 @@ Resources
 The estimates below are the budget against which synthesis results are
 recorded in ``runs/``. Beside each budget figure stands the count that
 ``flow/resources.py`` gives for the synthesized netlist (``runs/resources.md``).
-The counts are those of the release 1.3 RTL (commit fef8290, release run H),
+The counts are those of the release 1.4 RTL (commit 756b779, release run I),
 in which the scale codes and the ring transmit sums share block RAM words, as
 described below. The generator places every cell of the flattened
 netlist in a row by its instance path. The top level holds the clocks, resets,
@@ -1499,7 +1499,7 @@ so the LUT budget is compared with LUT4 plus twice CCU2C.
    * - Link receiver, deframer, buffer (filterbank A, B, ring)
      - 3
      - 6,600
-     - 5,909
+     - 5,954
      - 303
      - 5,526
      - 16
@@ -1509,9 +1509,9 @@ so the LUT budget is compared with LUT4 plus twice CCU2C.
    * - Ring adder and transmitter
      - 1
      - 1,500
-     - 3,180
+     - 3,194
      - 128
-     - 2,668
+     - 2,670
      - 2
      - 9
      - 0
@@ -1519,7 +1519,7 @@ so the LUT budget is compared with LUT4 plus twice CCU2C.
    * - Beamformer lane and local partial delay buffer
      - 6
      - 8,400
-     - 321
+     - 204
      - 370
      - 3,094
      - 12 + 16
@@ -1529,7 +1529,7 @@ so the LUT budget is compared with LUT4 plus twice CCU2C.
    * - Correlator cell
      - 12
      - 18,000
-     - 1,360
+     - 1,363
      - 835
      - 9,040
      - 60
@@ -1539,7 +1539,7 @@ so the LUT budget is compared with LUT4 plus twice CCU2C.
    * - Own sample store and fan-out
      - 1
      - 2,500
-     - 409
+     - 401
      - 28
      - 1,190
      - 4
@@ -1549,7 +1549,7 @@ so the LUT budget is compared with LUT4 plus twice CCU2C.
    * - Power statistics
      - 1
      - 3,000
-     - 635
+     - 640
      - 302
      - 1,744
      - 22
@@ -1569,9 +1569,9 @@ so the LUT budget is compared with LUT4 plus twice CCU2C.
    * - Gigabit port with UDP framing, requantizer
      - 3
      - 7,800
-     - 2,244
+     - 2,281
      - 386
-     - 2,906
+     - 2,950
      - 12
      - 4
      - 2
@@ -1579,9 +1579,9 @@ so the LUT budget is compared with LUT4 plus twice CCU2C.
    * - Control, timebase, register bus, flash, scale codes
      - 1
      - 2,500
-     - 4,563
-     - 792
-     - 4,639
+     - 4,530
+     - 796
+     - 4,649
      - 4 + 4
      - 5
      - 0
@@ -1599,9 +1599,9 @@ so the LUT budget is compared with LUT4 plus twice CCU2C.
    * - Total (device: 83,640 LUTs, 208 EBR, 156 multipliers)
      -
      - 52,800
-     - 20,677
-     - 3,746
-     - 33,599
+     - 20,623
+     - 3,750
+     - 33,655
      - 152
      - 150
      - 90
@@ -1619,9 +1619,9 @@ The rows hold these ``bf_top`` instances, each with its reset copies:
   ``core_regs``, ``flash_ctrl``, the timebase, ``arm_control``,
   ``grid_codes`` and both configuration crossings.
 
-Three rows are over their LUT budget: the ring adder and transmitter (3,436
-against 1,500), control (6,147 against 2,500) and the overflow and DC-offset
-counts (3,031 against 2,500, of which 1,927 are LUT4). The total of 28,169 is
+Three rows are over their LUT budget: the ring adder and transmitter (3,450
+against 1,500), control (6,122 against 2,500) and the overflow and DC-offset
+counts (3,031 against 2,500, of which 1,927 are LUT4). The total of 28,123 is
 well inside the 52,800 of the budget. Distributed RAM (261 TRELLIS_DPR16X4) is not in the LUT counts.
 
 Block RAM

@@ -53,8 +53,8 @@ pin). The figures below are from run 10, seed 2, on both grades, read by
 ``python3 flow/io_budget.py build/top/pnr_s8_seed2.json`` (and ``s7``) at the
 commit that added the script. The same script on seed 2 of release runs C
 (commit 89f57a6), D (commit f9b006c), F (commit e41456f), G (commit
-2916c0c, release 1.2) and H (commit fef8290, release 1.3, ``runs/release.md``)
-gave the same figures on both grades.
+2916c0c, release 1.2), H (commit fef8290, release 1.3) and I (commit 756b779,
+release 1.4, ``runs/release.md``) gave the same figures on both grades.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +87,7 @@ clock on CLKOS. The control port PHY adds its own receive clock delay
 (assumed RGMII-ID mode), so data are centred on ``eth2_rxc``. The script
 reads the PLL phase from the routed netlist and the I/O paths from the routed
 delays and the Trellis timing data of the grade. Figures are from run 10,
-seed 2, read as above, and release runs C, D, F, G and H gave the same. Where the grades
+seed 2, read as above, and release runs C, D, F, G, H and I gave the same. Where the grades
 differ, grade 8 is given first.
 
 .. list-table:: Receive, ``eth2``

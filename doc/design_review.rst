@@ -27,23 +27,33 @@ review of their fixes in release 1.4, which changed how a held eth reset ends
 and what ``PACKET_DROPS`` counts.
 
 The "Covered by" column names the test or run that covers each row today
-and its record in ``runs/``. Release 1.3 is commit fef8290. Release run H
-ran ``make release`` in a clean clone of it (``runs/release.md``). It ran all
-40 board cases in both clock modes, the ring cases ``base``, ``grid``,
-``fine``, ``mode160``, ``ring_loss``, ``links_lost`` and ``quick``, the
-full-length seconds ``even``, ``odd``, ``slow``, ``limit`` and ``fine``, the
-coverage runs with the unit testbench cases and the link training bench, the
-protocol models, the flash image, the four-state and netlist runs, and place
-and route of four seeds on each grade with their checks. The clean-clone CI
-run of the same commit (``runs/ci.md``) runs the model's tests, the pin and
-flow tests, the planted faults, every unit testbench case with the link
-training bench, 20 board cases, the ring case ``quick`` and the whole design
-on grade 8, seed 2. Below, "run H" and "the CI run" mean these two runs, and
-every check count given for them is taken from that run's log. Every board
-case of run H carries two more checks than in release 1.2, those of the flash
-model. A record of an earlier commit is cited only where neither run repeats
-it, and the row then names the commit whose RTL it ran on. A row without a
-covering test says so.
+and its record in ``runs/``. Release 1.4 is commit 756b779. Release run I
+ran ``make release`` in a clean clone of it. It ran 46 board cases in both
+clock modes, the 40 of release 1.3 and ``short_ring``, ``power_up_random``,
+``eth_hold_ctrl_reset``, ``eth_hold_old_sync``, ``eth_hold_arp`` and
+``eth_drops``. It also ran the ring cases ``base``, ``grid``, ``fine``,
+``mode160``, ``ring_loss``, ``links_lost`` and ``quick``, the full-length
+seconds ``even``, ``odd``, ``slow``, ``limit`` and ``fine``, the coverage runs
+with the unit testbench cases and the link training bench, the protocol
+models, a flash image of each grade with the golden image (``IMAGE_KIND`` 2)
+routed on seed 2 of that grade, the four-state and netlist runs, and place
+and route of four seeds on each grade with their checks. Every step passed.
+Run I is not yet in ``runs/release.md``, which records run H of release 1.3,
+and its counts below are taken from its step logs. No CI run of 756b779 is
+recorded. The CI counts below come from the clean-clone CI run of fef8290,
+release 1.3 (``runs/ci.md``), which runs the model's tests, the pin and flow
+tests, the planted faults, every unit testbench case with the link training
+bench, 20 board cases, the ring case ``quick`` and the whole design on grade
+8, seed 2. Every reference to a CI run below names that commit.
+
+The board cases of run I carry more checks than those of run H because the
+ring monitor now checks the zero groups of every ring frame, one check a
+frame. In ``base``, for example, 245 ring frames raise the count from 1,134
+to 1,379, and in ``b_late`` 116 frames raise it from 520 to 636.
+The pins log that the board bench now writes is checked by
+``power_up_random``. A record of an earlier commit is cited only where
+neither run repeats it, and the row then names the commit whose RTL it ran
+on. A row without a covering test says so.
 
 .. list-table::
    :header-rows: 1
@@ -63,10 +73,10 @@ covering test says so.
      - Tick T waits for both frames T to pass their CRC, or 128 cycles after
        the first. A frame not complete by the tick is flagged for block T.
      - Model ``test_timebase.py`` (B late by 0, 50 ns, a third of a block,
-       corrupt B), in the model tests of the CI run (``runs/ci.md``). Board
+       corrupt B), in the model tests of the CI run of fef8290 (``runs/ci.md``). Board
        cases ``base`` (B 50 ns late, corrupt B frame), ``b_on_time`` and
-       ``b_late`` (0.3 block, B never used), 1,134, 529 and 520 checks in run H
-       (``runs/release.md``) and in the CI run.
+       ``b_late`` (0.3 block, B never used), 1,379, 645 and 636 checks in run I, and
+       1,134, 529 and 520 in the CI run of fef8290.
    * - 2
      - With every filterbank link down, boards ticking on ring frames timed
        themselves in a loop, drifting 1,500 blocks a second with nothing to
@@ -76,13 +86,13 @@ covering test says so.
        flywheel with a PPS-measured block length, never ticked by ring
        frames. Jumps only at a second boundary, that second disturbed.
      - Model ``test_timebase.py`` and ``test_flywheel.py`` free-run cases, in
-       the model tests of the CI run (``runs/ci.md``). ``tb/unit`` timebase
-       case ``free_run``, in the CI run and the coverage runs of run H
-       (``runs/release.md``). Ring case ``links_lost`` in run H, release
+       the model tests of the CI run of fef8290 (``runs/ci.md``). ``tb/unit`` timebase
+       case ``free_run``, in the CI run of fef8290 and the coverage runs of run I.
+       Ring case ``links_lost`` in run I, release
        only: the ring kept running on free oscillators and every board
        rejoined at second 28 with banks equal to the model, with the
-       free-running reads taken from the model, 9,938 checks
-       (``runs/release.md``, the case in ``runs/tb-ring.md``).
+       free-running reads taken from the model, 13,142 checks
+       in run I (the case in ``runs/tb-ring.md``).
    * - 3
      - A 10 us core reset across block (S, 0) left second S - 2 in the bank
        and doubled the correlations and powers of S with normal counts.
@@ -90,13 +100,13 @@ covering test says so.
      - Every accumulator word carries a tag. A product for another tag
        writes instead of adding, and a second touched by a reset is flagged.
        The tag was widened by row 14.
-     - Model ``test_correlator.py`` tag cases, in the model tests of the CI run
+     - Model ``test_correlator.py`` tag cases, in the model tests of the CI run of fef8290
        (``runs/ci.md``). ``tb/unit`` correlator groups ``reset_start`` and
-       ``reset_mid_stream``, in the CI run and the coverage runs of run H
-       (``runs/release.md``). Board case ``port_resets`` (core reset across
-       (S, 0), bank of the next second read back bit for bit), 1,608 checks in
-       run H (``runs/release.md``) and in the CI run, and ``port_resets_160``
-       with 1,620 in run H.
+       ``reset_mid_stream``, in the CI run of fef8290 and the coverage runs of run I.
+       Board case ``port_resets`` (core reset across
+       (S, 0), bank of the next second read back bit for bit), 2,009 checks in
+       run I and 1,608 in the CI run of fef8290, and ``port_resets_160``
+       with 2,027 in run I.
    * - 4
      - A late or racing arm either never fired, blocking later loads, or
        fired late and mixed weight sets under a full contributor mask.
@@ -106,11 +116,11 @@ covering test says so.
        headers and a mismatch is left out of the mask.
      - Arm at 65, 64 and 63 blocks before and in the tick cycle: model
        ``test_ring.py`` (``test_weight_arm_and_swap``) in the model tests of
-       the CI run (``runs/ci.md``), ``tb/unit`` timebase case ``arms`` in the
-       CI run and the coverage runs of run H (``runs/release.md``), and
-       board case ``base``, 1,134 checks in run H (``runs/release.md``) and in
-       the CI run. Late and racing arms: board case ``ctrl_arms``, 1,137 checks
-       in run H and in the CI run.
+       the CI run of fef8290 (``runs/ci.md``), ``tb/unit`` timebase case ``arms`` in the
+       CI run of fef8290 and the coverage runs of run I, and
+       board case ``base``, 1,379 checks in run I and 1,134 in the CI run of
+       fef8290. Late and racing arms: board case ``ctrl_arms``, 1,297 checks
+       in run I and 1,137 in the CI run of fef8290.
    * - 5
      - With the golden image at 0, every power cycle booted the golden image
        and a bad update had no fallback.
@@ -118,12 +128,12 @@ covering test says so.
      - Update image at 0, golden image at ``400000``, jump in the last
        sector. Writes to the golden range and the last sector are refused.
      - ``tb/unit`` flash cases ``ranges`` (every boundary of the refused
-       ranges, flash memory unchanged) and ``access``, in the CI run
-       (``runs/ci.md``) and the coverage runs of run H (``runs/release.md``).
+       ranges, flash memory unchanged) and ``access``, in the CI run of fef8290
+       (``runs/ci.md``) and the coverage runs of run I.
        ``flow/check_flash_image.py`` with ``flow/tests/test_flash_image.py``,
-       in the pin and flow tests of the CI run. The flash image of run H passed
-       its check, with the update image at 000000, the golden image at 400000
-       and the jump at FFFF00 (``runs/release.md``). Boot and fallback have not
+       in the pin and flow tests of the CI run of fef8290. The flash image of each grade in run I
+       passed its check, with the update image at 000000, the golden image
+       at 400000 and the jump at FFFF00. Boot and fallback have not
        been tried on a board.
    * - 6
      - A one-word group header could not hold the group's timestamp, so
@@ -132,11 +142,11 @@ covering test says so.
      - medium
      - Two header words a group. The frame is 751 of 768 words.
      - Model ``test_ring.py`` (wrapped group timestamps), in the model tests of
-       the CI run (``runs/ci.md``). ``tb/unit`` ring path with short seconds,
-       in the CI run and the coverage runs of run H (``runs/release.md``).
+       the CI run of fef8290 (``runs/ci.md``). ``tb/unit`` ring path with short seconds,
+       in the CI run of fef8290 and the coverage runs of run I.
        Ring case ``base``, release only (groups wrapped from position 7 to 0
        across the boundaries of seconds 21 to 24, banks of all eight boards
-       equal to the model), 7,590 checks in run H (``runs/release.md``).
+       equal to the model), 9,105 checks in run I.
    * - 7
      - Groups used as soon as their frame arrived had 16 cycles of margin, so
        0.5 block of skew between boards made every upstream group invalid.
@@ -144,11 +154,10 @@ covering test says so.
      - Groups are used in the slot of the frame's sums, from the complete,
        checked frame. Own samples are kept 32 blocks for the deepest use of
        30.
-     - Model ``test_ring.py``, in the model tests of the CI run
+     - Model ``test_ring.py``, in the model tests of the CI run of fef8290
        (``runs/ci.md``). Ring cases ``base`` (0.5 block of skew between
        neighbouring boards) and ``ring_loss`` (board 5 0.5 block behind board
-       6), release only, 7,590 and 11,724 checks in run H
-       (``runs/release.md``).
+       6), release only, 9,105 and 15,512 checks in run I.
    * - 8
      - Ring TX needs nine true LVDS outputs and bank 2 has eight A/B pairs in
        CABGA554.
@@ -156,9 +165,9 @@ covering test says so.
      - Ring TX on nine A/B pairs of bank 3. Row 16 later moved ring RX into
        bank 3 as well.
      - ``flow/check_pins.py`` on ``constraints/board.lpf``
-       (``flow/tests/test_pins.py``, in the pin and flow tests of the CI run,
+       (``flow/tests/test_pins.py``, in the pin and flow tests of the CI run of fef8290,
        ``runs/ci.md``), and the whole design placed, routed and packed with the
-       full LPF on both grades in run H (``runs/release.md``).
+       full LPF on both grades in run I.
    * - 9
      - The partial-sum range was derived only in 200 MHz mode and for
        abs(w) <= 1, while Q1.15 allows 1.414. In 160 MHz mode the tone leaves
@@ -168,8 +177,8 @@ covering test says so.
      - ``runs/model-tone-noise.md`` (model of cc7a21f), which neither run
        repeats. Board case ``ctrl_frames``, group ``weights`` (I^2 + Q^2 =
        2^30 accepted, the words just above it refused with ``RANGE`` and not
-       written), 1,613 checks in run H (``runs/release.md``) and in the CI run
-       (``runs/ci.md``).
+       written), 1,846 checks in run I and 1,613 in the CI run of fef8290
+       of fef8290 (``runs/ci.md``).
    * - 10
      - A third above the clock cannot apply to 600 Mb/s capture. On grade 7
        the edge-clock pulse widths (1,524 ps IDDRX2F, 1,425 ps ODDRX2F) leave
@@ -179,8 +188,8 @@ covering test says so.
        and block RAM clock against its grade's pulse-width limit.
      - ``flow/check_pulse_width.py``, seen to fail on a 400 MHz edge clock
        (``flow/tests/test_timing_checks.py``, in the pin and flow tests of the
-       CI run, ``runs/ci.md``). It passed 383 checks on all eight seeds of run
-       H (``runs/release.md``) and on the grade-8 seed-2 build of the CI run.
+       CI run of fef8290, ``runs/ci.md``). It passed 383 checks on all eight seeds of run
+       I and on the grade-8 seed-2 build of the CI run of fef8290.
    * - 11
      - A board that lost both filterbank links ticked on the PPS alone,
        at least 977 core cycles before boards ticking on CRC, leaving 523
@@ -192,10 +201,9 @@ covering test says so.
        between PPS edges and a PPS offset measured per second parity, and
        ticks 128 cycles after the prediction.
      - Model ``test_timebase.py`` (both links lost for 1 s at 50 ppm, compared
-       with the PPS-only rule), in the model tests of the CI run
+       with the PPS-only rule), in the model tests of the CI run of fef8290
        (``runs/ci.md``). ``tb/unit`` timebase case ``free_run``, tick for tick
-       against the model, in the CI run and the coverage runs of run H
-       (``runs/release.md``).
+       against the model, in the CI run of fef8290 and the coverage runs of run I.
    * - 12
      - One bad frame on link B put tick T 128 cycles late, so tick T + 1 came
        384 cycles later. The lanes, the cells and the 501-cycle ring frame all
@@ -203,9 +211,9 @@ covering test says so.
      - high
      - Ticks are at least ``MIN_SPACING`` (504, 632) cycles apart. A delayed
        tick returns by 8 cycles a block.
-     - Model ``test_timebase.py`` corrupt-B case, in the model tests of the CI
-       run (``runs/ci.md``). ``tb/unit`` timebase case ``links``, in the CI run
-       and the coverage runs of run H (``runs/release.md``).
+     - Model ``test_timebase.py`` corrupt-B case, in the model tests of the CI run of
+       fef8290 (``runs/ci.md``). ``tb/unit`` timebase case ``links``, in the CI run of fef8290
+       and the coverage runs of run I.
    * - 13
      - A filterbank board restarted five seconds ahead presented valid frames
        that the plan would have used to jump the timebase, losing link A and
@@ -214,9 +222,9 @@ covering test says so.
      - A jump needs a block-0 frame and no link agreeing with the timebase.
        A single disagreeing link is treated as lost. Link A wins when both
        disagree with each other.
-     - Model ``test_timebase.py`` restart cases, in the model tests of the CI
-       run (``runs/ci.md``). ``tb/unit`` timebase case ``jump_reset``, in the
-       CI run and the coverage runs of run H (``runs/release.md``).
+     - Model ``test_timebase.py`` restart cases, in the model tests of the CI run of
+       fef8290 (``runs/ci.md``). ``tb/unit`` timebase case ``jump_reset``, in the
+       CI run of fef8290 and the coverage runs of run I.
    * - 14
      - The 2-bit second tag aliased after a two-second jump (100, 103, 104
        added to 100) or a core reset from second 101 into 103, and second 104
@@ -227,12 +235,12 @@ covering test says so.
        Aliasing now needs 16 such events without a write to the bank, which
        stays listed.
      - Model ``test_timebase.py`` epoch cases and ``test_correlator.py`` tag
-       cases, in the model tests of the CI run (``runs/ci.md``). ``tb/unit``
+       cases, in the model tests of the CI run of fef8290 (``runs/ci.md``). ``tb/unit``
        correlator group ``epoch_change`` (a tag of a new epoch writes instead
-       of adding), in the CI run and the coverage runs of run H
-       (``runs/release.md``). Board case ``port_resets`` (core reset, epoch
-       read back, bank of the next second bit for bit), 1,608 checks in run H
-       (``runs/release.md``) and in the CI run. The 16-event alias is not
+       of adding), in the CI run of fef8290 and the coverage runs of run I.
+       Board case ``port_resets`` (core reset, epoch
+       read back, bank of the next second bit for bit), 2,009 checks in run I
+       and 1,608 in the CI run of fef8290. The 16-event alias is not
        tested.
    * - 15
      - A crossing check against the destination period alone passes a Gray
@@ -245,9 +253,9 @@ covering test says so.
        the total delay below the destination period.
      - Rule in ``clocks.rst``. ``flow/check_crossings.py``, seen to fail on a
        planted spread (``flow/tests/test_timing_checks.py``, in the pin and
-       flow tests of the CI run, ``runs/ci.md``). It passed on all eight seeds
-       of run H, with 59 synchronizers of 119 bits and 12 data crossings of
-       502 paths (``runs/release.md``).
+       flow tests of the CI run of fef8290, ``runs/ci.md``). It passed on all eight seeds
+       of run I, with 59 synchronizers of 127 bits and 12 data crossings of
+       502 paths.
    * - 16
      - Each side has two CLKDIVF. CLKDIV0 takes only edge clock 0 of either
        bank on the side and CLKDIV1 only edge clock 1, and nextpnr gives the
@@ -260,7 +268,7 @@ covering test says so.
        bank gets edge clock 1 and CLKDIV1. The left and right sides of the
        requirements are kept.
      - Whole design placed and routed on all four seeds of both grades in run
-       H, and packed on all eight (``runs/release.md``). The
+       I, and packed on all eight. The
        ports-only test top described in ``pins.rst`` has no record in
        ``runs/``.
    * - 17
@@ -278,16 +286,16 @@ covering test says so.
        every order, and fails when link B runs at 400 MHz. A copy of the
        check that takes the rate from the ``$eclk6_N`` name failed it. Passed
        at fff72c2 (``make pins-test``) and among the 162 pin and flow
-       tests of the CI run (``runs/ci.md``). The check passed on all eight seeds
-       of run H (``runs/release.md``).
+       tests of the CI run of fef8290 (``runs/ci.md``). The check passed on all eight seeds
+       of run I.
    * - 18
      - Bank 3's edge clocks accept PLL outputs only from the right-side PLLs.
        With PLL0 on the upper-left site nextpnr stops: "Unable to route edge
        clock source to pin ECLKI using dedicated routing".
      - low
      - PLL0 carries ``BEL="X124/Y94/EHXPLL_LR"`` in the RTL.
-     - Whole design routed on all four seeds of both grades in run H
-       (``runs/release.md``) and in the grade-8 seed-2 build of the CI run
+     - Whole design routed on all four seeds of both grades in run I
+       and in the grade-8 seed-2 build of the CI run of fef8290
        (``runs/ci.md``).
    * - 19
      - The pin check, the pin plan and several statements of the pin note
@@ -296,7 +304,7 @@ covering test says so.
      - Updated together with the LPF.
      - ``flow/tests/test_pins.py``, and planted fault P003 (the pin check's
        reading of the pin table), caught with the three other active rows in
-       the CI run (``runs/ci.md``).
+       the CI run of fef8290 (``runs/ci.md``).
    * - 20
      - Ring RX beside ring TX. With RX on the nearest C/D pairs, 12 of 18 RX
        balls touched a TX ball, and the crosstalk figure of the LVDS budget
@@ -306,7 +314,7 @@ covering test says so.
        crosstalk figure stays assumed.
      - ``flow/tests/test_pins.py`` counts the RX balls next to a TX ball in the
        pin table (at most 7, and 12 on the nearest C/D pairs), in the pin and
-       flow tests of the CI run (``runs/ci.md``). Planted fault P004
+       flow tests of the CI run of fef8290 (``runs/ci.md``). Planted fault P004
        (``ring_rx_data[4]`` moved from K26 to W25) was caught by
        ``flow/check_pins.py`` in the same run. The crosstalk figure stays
        assumed.
@@ -321,11 +329,11 @@ covering test says so.
        13 idle words always gives. Ring gaps are 15 to 18 words at tick
        spacings of 511 to 513 cycles.
      - Board case ``link_resets`` (ring_rx reset in mid-traffic, retrained and
-       rejoined), 1,251 checks in run H (``runs/release.md``) and in the CI run
-       (``runs/ci.md``), and ``link_resets_160``, 1,019 checks in run H.
+       rejoined), 1,740 checks in run I and 1,251 in the CI run of fef8290
+       (``runs/ci.md``), and ``link_resets_160``, 1,392 checks in run I.
        ``tb/unit`` link cases ``ring_gap_15`` and ``ring_gap_17``, in ``make
-       link-test`` of the CI run (10 checks each), and in the coverage runs
-       of run H, where the link training bench passed 14 of 14.
+       link-test`` of the CI run of fef8290 (10 checks each), and in the coverage runs
+       of run I, where the link training bench passed 14 of 14.
    * - 22
      - While ticks return to their phase at ``MIN_SPACING`` (504 cycles) in
        200 MHz mode, ring frames are 5 idle words apart, which marks no
@@ -344,8 +352,8 @@ covering test says so.
        ``return_middle``, ``return_late`` and ``late_frame``
        (``tb/unit/test_link_phy.py``), which fail on the single sweep of
        a2eaaa5 (``runs/link-training.md``) and passed in ``make link-test`` in
-       the CI run (``runs/ci.md``). Board case ``train_in_return``, 1,228
-       checks in run H (``runs/release.md``) and in the CI run. The traced copy
+       the CI run of fef8290 (``runs/ci.md``). Board case ``train_in_return``, 1,717
+       checks in run I and 1,228 in the CI run of fef8290. The traced copy
        that showed the split eye and the placed taps ran on the one-pass
        receiver of 3e6e20a only (``runs/tb-board.md``). Two returns one pass
        apart are not tested.
@@ -356,8 +364,8 @@ covering test says so.
      - low
      - ``IDLE_RUN`` now gives the number of equal nibbles, and the count stops
        two short of it.
-     - Board cases ``base`` and ``link_resets`` (training under traffic), 1,134
-       and 1,251 checks in run H (``runs/release.md``) and in the CI run
+     - Board cases ``base`` and ``link_resets`` (training under traffic), 1,379
+       and 1,740 checks in run I, and 1,134 and 1,251 in the CI run of fef8290
        (``runs/ci.md``).
    * - 24
      - The specification set the step in the middle of the widest good
@@ -369,8 +377,8 @@ covering test says so.
        the first from tap 20 or 22 and a wider one from 42 to 65 or 67. Every
        pair was placed at the middle of the wider run (53 or 54), inside the
        eye, and the link trained in the specified time and passed its stream
-       check, 26 checks in ``make link-test`` of the CI run
-       (``runs/ci.md``). The case also ran in the coverage runs of run H. The logic that keeps
+       check, 26 checks in ``make link-test`` of the CI run of fef8290
+       (``runs/ci.md``). The case also ran in the coverage runs of run I. The logic that keeps
        the first bounded run placed every pair at 25 or 26 and failed 8
        checks.
    * - 25
@@ -384,9 +392,9 @@ covering test says so.
      - Specification. The training times are checked by the ``tb/unit`` link
        cases ``idle``, ``fb_gap_71``, ``fb_gap_263``, ``ring_gap_17``,
        ``ring_gap_15`` and ``ring_gap_209``, which passed in ``make link-test``
-       in the CI run (``runs/ci.md``). They gave 137,512 and 137,254 words
+       in the CI run of fef8290 (``runs/ci.md``). They gave 137,512 and 137,254 words
        after the two-pass sweep of row 22 on be23116
-       (``runs/link-training.md``), and the same in the CI run.
+       (``runs/link-training.md``), and the same in the CI run of fef8290.
    * - 26
      - A ctrl reset during a flash erase or program left the flash busy,
        and the controller took the next command at once. A page read then
@@ -395,8 +403,8 @@ covering test says so.
      - medium
      - The controller leaves reset polling the flash status and shows busy
        until the flash is idle (``doc/interface.rst``, Flash access).
-     - ``tb/unit`` flash cases ``reset`` and ``reset_busy``, in the CI run
-       (``runs/ci.md``) and the coverage runs of run H (``runs/release.md``).
+     - ``tb/unit`` flash cases ``reset`` and ``reset_busy``, in the CI run of fef8290
+       (``runs/ci.md``) and the coverage runs of run I.
        No run of the bench before the fix is recorded.
    * - 27
      - The ctrl domain had no reset after power-on that the design or a
@@ -408,8 +416,8 @@ covering test says so.
        response to the write has left. The control port parses nothing
        between the write and the reset, and the pulse outlasts the emptying
        of a full request FIFO.
-     - Board case ``ctrl_reset_in_flight``, 893 checks in run H
-       (``runs/release.md``) and in the CI run (``runs/ci.md``).
+     - Board case ``ctrl_reset_in_flight``, 1,126 checks in run I
+       and 893 in the CI run of fef8290 (``runs/ci.md``).
    * - 28
      - The clock detectors of fb_a, fb_b, ring_rx and eth_rx were cleared by
        the ctrl reset. Once ctrl has a reset of its own, every detector then
@@ -418,8 +426,8 @@ covering test says so.
      - medium
      - The detectors are cleared by the power-on reset only.
      - ``ctrl_reset_in_flight`` (every ring frame and ``INPUT_STATE`` read
-       unchanged by nine ctrl resets), 893 checks in run H
-       (``runs/release.md``) and in the CI run (``runs/ci.md``). The run with
+       unchanged by nine ctrl resets), 1,126 checks in run I
+       and 893 in the CI run of fef8290 (``runs/ci.md``). The run with
        the detectors cleared by the ctrl reset (231 failures at 7469fa9) is
        given only in the results table of ``protocol_models.rst``, and no
        record in ``runs/`` shows it.
@@ -429,8 +437,8 @@ covering test says so.
      - low
      - The reboot state is cleared only at configuration.
      - ``tb/unit`` flash case ``reboot`` (an accepted reboot followed by a ctrl
-       reset), in the CI run (``runs/ci.md``) and the coverage runs of run H
-       (``runs/release.md``). No run before the fix is recorded.
+       reset), in the CI run of fef8290 (``runs/ci.md``) and the coverage runs of run I.
+       No run before the fix is recorded.
    * - 30
      - The session LFSR restarted at configuration, so across a reboot a
        stale sync executed at the same ctrl cycle after configuration as the
@@ -441,10 +449,10 @@ covering test says so.
        never take one tick. Before seating the draw is still the LFSR and
        the guarantee across a reboot is by timing only
        (``doc/interface.rst``, Replay).
-     - Board case ``session_reboot``, 259 checks in run H (``runs/release.md``)
-       and in the CI run (``runs/ci.md``). The control model and its variants
+     - Board case ``session_reboot``, 290 checks in run I
+       and 259 in the CI run of fef8290 (``runs/ci.md``). The control model and its variants
        ``control_session_reused`` and ``control_session_same_tick``, which fail
-       as expected, in ``make model`` of run H.
+       as expected, in ``make model`` of run I.
    * - 31
      - During a ctrl reset, long frames arriving back to back fill the
        request FIFO at up to 31 million words a second, faster than its read
@@ -457,8 +465,7 @@ covering test says so.
        the FCS back to back at line rate behind the write, the first under way
        when the reset starts and the last from 3.1 us before its end to 9.1 us
        after. No frame was answered or executed, and the port answered
-       normally afterwards. Release only, 369 checks in run H
-       (``runs/release.md``). The receiver without its ctrl reset
+       normally afterwards. Release only, 441 checks in run I. The receiver without its ctrl reset
        synchronizer answered the last frame, an ARP request, and failed.
    * - 32
      - A write that clears ``DOMAIN_RESET`` bit 5 and sets bit 7 releases eth
@@ -473,8 +480,8 @@ covering test says so.
        write that clears bit 5 and sets bit 7, and a ctrl reset started 0 to
        63 cycles after it. Every one of the nine words met a reset in its
        fetch cycle, and after every reset each eth copy equalled its register,
-       1,609 checks in the unit tests of the CI run (``runs/ci.md``).
-       The case also ran in the coverage runs of run H. With a word marked as sent when
+       1,609 checks in the unit tests of the CI run of fef8290 (``runs/ci.md``).
+       The case also ran in the coverage runs of run I. With a word marked as sent when
        fetched, 8 of the 64 resets left one word stale. The cycle still cannot
        be aimed at from the port, so no board case covers it.
    * - 33
@@ -490,11 +497,10 @@ covering test says so.
        rows 13 and 14 are unchanged.
      - Board case ``jump_back`` (``INPUT_STATE`` read at the jump tick), 659
        passed and 1 failed at 003e9ac before the fix
-       (``runs/tb-top-jumps.md``), and 663 checks in run H
-       (``runs/release.md``). ``tb/unit`` timebase case ``jump_reset`` (links
+       (``runs/tb-top-jumps.md``), and 857 checks in run I. ``tb/unit`` timebase case ``jump_reset`` (links
        in use across a jump), 40 checks failed before the fix
-       (``runs/tb-top-jumps.md``), and passing in the CI run (``runs/ci.md``)
-       and the coverage runs of run H.
+       (``runs/tb-top-jumps.md``), and passing in the CI run of fef8290 (``runs/ci.md``)
+       and the coverage runs of run I.
    * - 34
      - The control port executed a request in a frame of 1,519 bytes with
        its FCS, which ``interface.rst`` drops, because the receiver dropped
@@ -505,7 +511,7 @@ covering test says so.
        UDP checksum over the pseudo-header, header and payload is checked
        unless it is zero.
      - Board case ``ctrl_limits`` (a 1,519-byte frame, a wrong nonzero UDP
-       checksum), 241 checks in run H (``runs/release.md``). No run before the
+       checksum), 272 checks in run I. No run before the
        fix is recorded.
    * - 35
      - An exponent latch addressed by block index modulo 32 loses old-set
@@ -520,10 +526,10 @@ covering test says so.
        as the own store is. A block is read at most 16 ticks after it was
        written, so no later block can reach its row first.
      - ``tb/unit/test_ring_path.py`` case (7, short) (closing position, switch
-       from grid 3 to 0 into second 3 after a 41-block second), in the CI run
-       (``runs/ci.md``) and the coverage runs of run H (``runs/release.md``).
-       Board case ``grid`` (3 to 0 at second 23), 1,499 checks in run H
-       (``runs/release.md``) and in the CI run. No record shows the failure
+       from grid 3 to 0 into second 3 after a 41-block second), in the CI run of fef8290
+       (``runs/ci.md``) and the coverage runs of run I.
+       Board case ``grid`` (3 to 0 at second 23), 1,780 checks in run I
+       and 1,499 in the CI run of fef8290. No record shows the failure
        with the latch addressed by block index.
    * - 36
      - The grid rule admitted a weight word of +32,768. At w = 0.125 and
@@ -537,7 +543,7 @@ covering test says so.
        ``grid_exponent`` checks max(abs(I), abs(Q)) << e <= 32,767, and the
        threshold test now expects 4,096 to give e = 2.
      - ``model/tests/test_grid.py`` (thresholds, components, a ``grid: auto``
-       case at 0.125), in the model tests of the CI run, 386 tests passed
+       case at 0.125), in the model tests of the CI run of fef8290, 386 tests passed
        (``runs/ci.md``).
    * - 37
      - A closing board on a foreign weight set spoiled the whole block.
@@ -551,10 +557,10 @@ covering test says so.
        frame's, otherwise the idle bank when that matches, and only when
        neither does it send zeros and set bit 3.
      - ``model/tests/test_grid.py`` (closing board and position 0 left unarmed,
-       unknown grid zeroed), in the model tests of the CI run (``runs/ci.md``),
+       unknown grid zeroed), in the model tests of the CI run of fef8290 (``runs/ci.md``),
        and ``tb/unit/test_ring_path.py`` (upstream frames on the idle set and
-       on an unknown set at positions 0, 3 and 7), in the CI run and the
-       coverage runs of run H (``runs/release.md``).
+       on an unknown set at positions 0, 3 and 7), in the CI run of fef8290 and the
+       coverage runs of run I.
    * - 38
      - The specification did not say which e the host divides beamlet power
        by. ``GRID_EXPONENT_ACTIVE`` already shows the next second's exponents
@@ -568,7 +574,7 @@ covering test says so.
        (7, 214), both beamlet power banks read and converted with the codes
        of the set that ``BEAMLET_POWER_SETS`` names: 1.6869 times the power a
        block, and 1.0028 if converted with one set's codes, within 1% of the
-       ratio the case expects from its weights), 1,815 checks in run H (``runs/release.md``). Since release 1.2 the host
+       ratio the case expects from its weights), 2,166 checks in run I. Since release 1.2 the host
        converts with the code of the word's polarization.
    * - 39
      - The ``REQUANT_SHIFT`` row still said "bits dropped by the
@@ -579,9 +585,9 @@ covering test says so.
      - The row says ``REQUANT_SHIFT`` + e, and both active ranges are
        read-only in the model.
      - ``model/tests/test_grid.py`` (register statuses), in the model tests of
-       the CI run (``runs/ci.md``), and board case ``grid`` (refused writes to
-       ``GRID_EXPONENT_ACTIVE`` and ``GRID_EXPONENT``), 1,499 checks in run H
-       (``runs/release.md``) and in the CI run.
+       the CI run of fef8290 (``runs/ci.md``), and board case ``grid`` (refused writes to
+       ``GRID_EXPONENT_ACTIVE`` and ``GRID_EXPONENT``), 1,780 checks in run I
+       and 1,499 in the CI run of fef8290.
    * - 40
      - A locked receiver drops ``link_trained`` after 1,023 words in a row
        without an idle word, where the specification said 1,024, because
@@ -598,11 +604,11 @@ covering test says so.
        without an idle word keep the link, a longer run drops it within 16
        words of the 1,023rd, and the link retrains in exactly the specified
        time. A run of 1,023 words was seen to drop the link. In ``make
-       link-test`` of the CI run, 22 and 26 checks (``runs/ci.md``), the
+       link-test`` of the CI run of fef8290, 22 and 26 checks (``runs/ci.md``), the
        link fell after 1,035 (ring) and 1,036 (filterbank) words, as on
        c57b52e (``runs/link-training.md``), where a simulation check in
        ``link_phy.v`` compares the flag with the count on every cycle. The
-       cases also ran in the coverage runs of run H.
+       cases also ran in the coverage runs of run I.
    * - 41
      - The specification gave about 500 core cycles of ring margin for tick
        skew, and no budget said what skew the station presents. The RTL
@@ -620,8 +626,8 @@ covering test says so.
      - Board cases ``ring_skew`` and ``ring_skew_160``: upstream frames two
        cycles inside the measured edge all used, ten frames two cycles beyond
        it lost and the ring input back at the next second, with the slack of
-       every frame counted at its tick decision, release only, 1,324 and
-       1,351 checks in run H (``runs/release.md``). With the two settings
+       every frame counted at its tick decision, release only, 1,623 and
+       1,663 checks in run I. With the two settings
        exchanged they gave 466 failures on a12c185 (``runs/tb-top-skew.md``).
    * - 42
      - The closing board takes the grid of frames on its idle set from the
@@ -645,9 +651,8 @@ covering test says so.
        reads the codes at requantization instead of latching them, so a
        write in that window reaches every frame of the set and the window is
        closed (rows F2 and 51).
-     - Board case ``grid_hold``, release only, 1,582 checks in run H
-       (``runs/release.md``), and the hold tests of
-       ``model/tests/test_grid.py``, in the model tests of the CI run
+     - Board case ``grid_hold``, release only, 1,873 checks in run I, and the hold tests of
+       ``model/tests/test_grid.py``, in the model tests of the CI run of fef8290
        (``runs/ci.md``). Both are described in ``runs/grid-hold.md``.
    * - 43
      - The proposed hold was a timer of 32 ticks, reloaded by the swap, a
@@ -660,10 +665,9 @@ covering test says so.
      - The hold is sticky and only a changed ``WEIGHT_SET_NUMBER`` clears
        it. A core reset sets it and never clears it.
      - ``model/tests/test_grid.py`` (hold kept over 40 ticks without an
-       idle decision, set by a core reset), in the model tests of the CI run
+       idle decision, set by a core reset), in the model tests of the CI run of fef8290
        (``runs/ci.md``), and board case ``grid_hold`` (hold kept from the
-       swap to the new number, 25 ticks), 1,582 checks in run H
-       (``runs/release.md``). No run of the timer is recorded.
+       swap to the new number, 25 ticks), 1,873 checks in run I. No run of the timer is recorded.
    * - 44
      - The proposed hold was logic of the armed state and the timer in
        front of its synchronizer, and could glitch low at the swap edge.
@@ -677,13 +681,12 @@ covering test says so.
        10 ns kept the two edges in order. Since release 1.2 code writes are
        judged in the core and the hold no longer crosses (row F2).
      - Board case ``grid_hold`` (``HELD`` two blocks after the swap, and
-       ``ARMED`` before ``HELD``), 1,582 checks in run H (``runs/release.md``).
+       ``ARMED`` before ``HELD``), 1,873 checks in run I.
        Since release 1.2 ``registers.arm_sync`` has two bits, because the grid
        hold no longer crosses. The crossing check of the whole design passed
-       on all eight seeds of run H, with 59 synchronizers of 119 bits, the
-       two bits of ``registers.arm_sync`` within its 10 ns spread bound
-       (``runs/release.md``). Release run G measured them 1.09 to 1.40 ns
-       apart, and run H did not extract the figure.
+       on all eight seeds of run I, with 59 synchronizers of 127 bits, the
+       two bits of ``registers.arm_sync`` within its 10 ns spread bound (1.07 to 1.41 ns
+       apart).
    * - 45
      - A new number cleared the hold at once, but the block in issue had
        latched the old idle number at its tick and latches its exponents
@@ -698,9 +701,8 @@ covering test says so.
        (row F1).
      - Board case ``grid_hold`` (exponent writes in the block of the number
        and two blocks later refused, one at (23, 44), after the release at
-       (23, 41), accepted), 1,582 checks in run H
-       (``runs/release.md``), and ``model/tests/test_grid.py``, in the model
-       tests of the CI run (``runs/ci.md``).
+       (23, 41), accepted), 1,873 checks in run I, and ``model/tests/test_grid.py``, in the model
+       tests of the CI run of fef8290 (``runs/ci.md``).
    * - 46
      - Frames of blocks latched before a new number still reach the idle
        fallback of the closing board for up to 16 ticks. Set by every idle
@@ -711,10 +713,9 @@ covering test says so.
        present idle number.
      - Board case ``grid_hold`` (``ARM_STATUS`` read at (23, 44) with the
        hold clear and an exponent write accepted, after the idle fallback
-       ran until (23, 40)), 1,582 checks in run H
-       (``runs/release.md``). Without the number compare the case fails, and
+       ran until (23, 40)), 1,873 checks in run I. Without the number compare the case fails, and
        so do two model tests (``runs/grid-hold.md``), which passed in the
-       model tests of the CI run.
+       model tests of the CI run of fef8290.
    * - S1
      - A beam from 30 to 67.5 MHz in 200 MHz mode carries subbands 154 to
        345, so no slot holds subband 0, and a DC sum taken from a noise
@@ -725,12 +726,12 @@ covering test says so.
        nothing.
      - Board cases ``path_stats`` and ``path_stats_160`` (255 written in
        block 0 of second 20, so second 21 reads slot 255 with zero sums, and
-       offsets injected in the DC slot read back exactly), 2,483 and 2,513
-       checks in run H (``runs/release.md``), and ``path_stats`` with 2,483
-       in run H and in the CI run (``runs/ci.md``). Unit bench
-       ``test_path_stats.py`` case ``dc_sums``, 562 checks in the CI
-       run, also in the coverage runs of run H. Ring case ``base`` (board 6
-       on 255), release only, 7,590 checks in run H with the counts of all
+       offsets injected in the DC slot read back exactly), 2,956 and 3,001
+       checks in run I, and ``path_stats`` with 2,483
+       in the CI run of fef8290 (``runs/ci.md``). Unit bench
+       ``test_path_stats.py`` case ``dc_sums``, 562 checks in the CI run of
+       fef8290, also in the coverage runs of run I. Ring case ``base`` (board 6
+       on 255), release only, 9,105 checks in run I with the counts of all
        eight boards against the model.
    * - S2
      - A bank of 1,068 count bits restarted by the tag compare of its first
@@ -742,9 +743,9 @@ covering test says so.
        in the netlist.
      - ``path_stats`` alone on grade 7 at 163.67 MHz against 133, on the RTL
        of release 1.2 in a clean clone of 7cc947f (``runs/ooc-units.md``).
-       Unit bench case ``bank_restart``, 794 checks in the CI run
-       (``runs/ci.md``), also in the coverage runs of run H. The whole
-       design on both grades in run H (``runs/release.md``): the core met on
+       Unit bench case ``bank_restart``, 794 checks in the CI run of fef8290
+       (``runs/ci.md``), also in the coverage runs of run I. The whole
+       design on both grades in run I: the core met on
        every grade-8 seed (135.06, 122.58, 132.70 and 126.76 MHz on seeds 1 to
        4, seed 2 committed) and on every grade-7 seed (110.00, 112.41, 117.12
        and 110.82 MHz), and every other clock met on all eight seeds.
@@ -758,11 +759,11 @@ covering test says so.
        reads slot 255 and no frame summed.
      - Board cases ``path_stats`` and ``path_stats_160`` (core reset in
        second 24, ``DC_SLOT`` read back after it, the reset second summed on
-       the kept slot and second 25 equal to the model), 2,483 and 2,513
-       checks in run H (``runs/release.md``), and ``path_stats`` with 2,483
-       in run H and in the CI run (``runs/ci.md``). Unit bench case
-       ``core_reset``, 801 checks in the CI run, also in the
-       coverage runs of run H.
+       the kept slot and second 25 equal to the model), 2,956 and 3,001
+       checks in run I, and ``path_stats`` with 2,483
+       in the CI run of fef8290 (``runs/ci.md``). Unit bench case
+       ``core_reset``, 801 checks in the CI run of fef8290, also in the
+       coverage runs of run I.
    * - S4
      - The plan asked every release seed to meet, while release 1.0 already
        missed grade-7 seed 4 on the ring receiver's training logic, which the
@@ -771,11 +772,11 @@ covering test says so.
      - Closure follows the release criterion of the requirements: the
        committed seed and at least one of three others on each grade, all
        four reported.
-     - All eight seeds of run H are reported (``runs/release.md``), and every
-       clock met with hold on all of them, the target of release 1.3 as well
-       as the criterion. The release criterion step of run H passed (grade 8
-       and grade 7 each on the committed seed and 3 other seeds). Of its
-       59 steps, only the board case ``eth_resets`` (row 57) failed.
+     - All eight seeds of run I are reported, and every clock met with
+       hold on all of them, the target of release 1.4 as well as the
+       criterion. The release criterion step of run I passed (grade 8 and
+       grade 7 each on the committed seed and 3 other seeds), and every
+       other step of run I passed.
    * - 47
      - The fine scale's mantissa was not held: with the hold of the idle
        exponents, a ``GRID_MANTISSA`` write to the closing board's idle bank
@@ -785,11 +786,11 @@ covering test says so.
      - The hold refuses every code write, exponent and mantissa, for both
        polarizations, and the interface lists the outcomes.
      - Board case ``fine`` (``HELD`` for exponent and mantissa writes while
-       the hold is set), 2,256 checks in run H (``runs/release.md``); unit
+       the hold is set), 2,461 checks in run I; unit
        bench ``test_grid_codes.py``
-       (every field and polarization against the hold), in the CI run;
-       ``model/tests/test_code_registers.py``, in the model tests of the CI
-       run.
+       (every field and polarization against the hold), in the CI run of fef8290;
+       ``model/tests/test_code_registers.py``, in the model tests of the CI run of
+       fef8290.
    * - 48
      - The fine scale kept e and U in one memory word written by two
        registers. The block RAM has no byte enables, so each write cleared the
@@ -802,10 +803,10 @@ covering test says so.
        kept four memories, and release 1.3 keeps one 512 x 36 tile with a 9-bit
        lane and enable for each.
      - Board cases ``fine`` and ``fine_160`` (slot 20 written mantissa first,
-       slot 21 exponent first, both fields read back in both banks), 2,256 and
-       2,302 checks in run H (``runs/release.md``); ``test_grid_codes.py``
+       slot 21 exponent first, both fields read back in both banks), 2,461 and
+       2,520 checks in run I; ``test_grid_codes.py``
        (exponent and mantissa writes
-       never disturb each other), in the CI run.
+       never disturb each other), in the CI run of fef8290.
    * - 49
      - With one code for both polarizations of a slot, a polarization whose
        largest weight is smaller than the other's by more than 1.40 misses the
@@ -818,8 +819,7 @@ covering test says so.
        -3.13 dB, X at 1 with Y at 0.1 at -19.83 dB, the worst row -3.01 dB
        (``runs/model-tone-noise.md``). Board case ``fine`` (slot 1 with
        different X and Y codes) and ring case ``fine`` (codes per
-       polarization on every board), 2,256 and 14,022 checks in run H
-       (``runs/release.md``).
+       polarization on every board), 2,461 and 16,257 checks in run I.
    * - 50
      - Two board checks changed meaning with the fine scale: ``0x1D00``
        became ``GRID_MANTISSA`` where ``ctrl_frames`` expected
@@ -829,8 +829,8 @@ covering test says so.
      - Both cases follow the new map: ``ctrl_frames`` reads ``1D00`` and
        ``2000`` against the model, and ``grid`` writes e = 4 to a slot without
        weights and expects ``OK``.
-     - Board cases ``ctrl_frames`` and ``grid``, 1,613 and 1,499 checks in run
-       G (``runs/release.md``), both also in the CI run.
+     - Board cases ``ctrl_frames`` and ``grid``, 1,846 and 1,780 checks in run
+       I, and 1,613 and 1,499 in the CI run of fef8290.
    * - F1
      - Without the latch the codes are read 16 ticks after issue, but the hold
        released one tick after a number write. Set 5 in bank 0 (slot 10 X at
@@ -844,10 +844,10 @@ covering test says so.
        (2 + 2k + 1 with k = 7) after its write.
      - Board case ``fine_hold`` (code writes 1, 16 and 17 blocks after a new
        number, ``HELD``, ``HELD``, ``OK``, every old-set block equal to the
-       model, once with the closing board armed and once unarmed), 2,033
-       checks in run H (``runs/release.md``); unit bench ``test_arm_control.py`` (release at the
-       17th tick, cancelled by a hold event), in the CI run;
-       ``model/tests/test_weight_switch.py``, in the model tests of the CI run.
+       model, once with the closing board armed and once unarmed), 2,439
+       checks in run I; unit bench ``test_arm_control.py`` (release at the
+       17th tick, cancelled by a hold event), in the CI run of fef8290;
+       ``model/tests/test_weight_switch.py``, in the model tests of the CI run of fef8290.
    * - F2
      - The hold was judged in ctrl against a synchronized copy, and the write
        landed about 75 core cycles after the verdict. With the first idle
@@ -861,9 +861,9 @@ covering test says so.
      - Board case ``fine_decision`` (20 rounds of writes a core cycle apart
        across the hold release and the first idle decision, each answer
        consistent with every packet of the set, both answers seen),
-       4,544 checks in run H (``runs/release.md``); ``test_grid_codes.py`` (a write in the cycle of
-       ``grid_hold_rise`` refused, one a cycle earlier written), in the CI
-       run. No run of a copy with the late write of the plan is recorded
+       5,438 checks in run I; ``test_grid_codes.py`` (a write in the cycle of
+       ``grid_hold_rise`` refused, one a cycle earlier written), in the CI run of
+       fef8290. No run of a copy with the late write of the plan is recorded
        in ``runs/``.
    * - F3
      - With a code per polarization, a release 1.1 host's ``GRID_EXPONENT``
@@ -874,9 +874,9 @@ covering test says so.
        registers have ranges of their own, and a mantissa reads 128 until
        written.
      - Board cases ``grid`` and ``grid_hold`` and ring case ``grid`` on
-       U = 128 with their packets unchanged, 1,499, 1,582 and 9,100 checks in
-       run H (``runs/release.md``); board case ``fine`` (different X and Y
-       codes in slot 1), 2,256 checks in run H.
+       U = 128 with their packets unchanged, 1,780, 1,873 and 10,615 checks in
+       run I; board case ``fine`` (different X and Y
+       codes in slot 1), 2,461 checks in run I.
    * - F4
      - Marking every bank at an epoch change made the first late product of
        second S restart bank(S) after a jump at its last block, so its
@@ -888,11 +888,11 @@ covering test says so.
        products carry no restart and add as before.
      - Board cases ``jump_last_block`` (a jump over (21, 59), the words of
        second 21 equal to the model) and ``core_resets`` (16 core resets that
-       bring second 24 onto the tag of second 20, no alias), 925 and 1,011
-       checks in run H (``runs/release.md``); unit cases ``test_correlator_restart``,
+       bring second 24 onto the tag of second 20, no alias), 1,183 and 1,237
+       checks in run I; unit cases ``test_correlator_restart``,
        ``epoch_wrap`` and ``jump_last_block`` of the path statistics bench, in
-       the CI run; ``model/tests/test_accumulator_restart.py``, in the model
-       tests of the CI run.
+       the CI run of fef8290; ``model/tests/test_accumulator_restart.py``, in the model
+       tests of the CI run of fef8290.
    * - 51
      - A new number set no hold on a board whose hold was clear. At a
        closing board that never swapped, with the number written at (S, 1),
@@ -906,9 +906,9 @@ covering test says so.
      - ``model/tests/test_weight_switch.py`` (closing board unarmed, number
        before the first idle decision, ``HELD``, ``HELD``, ``OK``) and
        ``test_grid_hold.py`` (a clear hold set by a new number), in the model
-       tests of the CI run; board case ``fine_hold`` (a new number on a clear
-       hold holds the codes, ``HELD`` at 16 blocks, ``OK`` at 17), 2,033
-       checks in run H (``runs/release.md``).
+       tests of the CI run of fef8290; board case ``fine_hold`` (a new number on a clear
+       hold holds the codes, ``HELD`` at 16 blocks, ``OK`` at 17), 2,439
+       checks in run I.
    * - 52
      - ``CORR_FLAGS`` bits 7:4 took the epoch at the completion tick, which
        after a jump is the new epoch, while the bank's words and the model
@@ -917,8 +917,7 @@ covering test says so.
      - low
      - The correlator reports the epoch of the second's last tick, and the
        interface says so.
-     - Board case ``jump_last_block``, 925 checks in run H
-       (``runs/release.md``).
+     - Board case ``jump_last_block``, 1,183 checks in run I.
    * - 53
      - The packet buffer tiles of a beamlet port sit wherever a block RAM row
        has room, up to the far side of the device (grade-7 seed 3: port 1 at
@@ -933,8 +932,8 @@ covering test says so.
        a cycle ahead from the next state, and each word lands in a register
        before the queue. Simulation checks tie each register to its
        definition (``runs/eth-timing.md``).
-     - Eight seeds of run H, every clock met; the packer's simulation checks
-       in every board and ring case of run H, and the packets bit for bit in
+     - Eight seeds of run I, every clock met; the packer's simulation checks
+       in every board and ring case of run I, and the packets bit for bit in
        ``end``, ``fine`` and the ring cases.
    * - 54
      - The first form of that fix took the next packet count into the header
@@ -944,9 +943,9 @@ covering test says so.
      - medium
      - Between fetches the address is word 1 of the slot that the stream
        leaves behind, and the reader waits a cycle after each eth reset.
-     - Eight seeds of run H; board case ``eth_resets`` (ten eth resets across
+     - Eight seeds of run I; board case ``eth_resets`` (ten eth resets across
        the packets of the closing board, each cut, drop and resume as
-       predicted) in run H.
+       predicted) in run I.
    * - 55
      - The control port's response read address took the framer's ready from
        across the device into its enable and reset. It was the worst eth path
@@ -956,8 +955,8 @@ covering test says so.
      - The port counts the framer's fixed lead to the first payload byte (50
        cycles, 8 for a raw frame). A simulation check compares it with the
        framer's ready on every cycle of a response.
-     - Every board case of run H (each carries control port responses), and
-       the eight seeds of run H.
+     - Every board case of run I (each carries control port responses), and
+       the eight seeds of run I.
    * - 56
      - The grid hold compared the frame's weight-set number with the idle
        number that the arm state had chosen, ten LUTs from
@@ -965,8 +964,8 @@ covering test says so.
        core clock at 101.16 MHz in attempt 2.
      - low
      - Both compares run beside the arm state, which chooses last.
-     - Eight seeds of run H; board cases ``fine_hold``, ``fine_decision`` and
-       ``grid_hold`` in run H.
+     - Eight seeds of run I; board cases ``fine_hold``, ``fine_decision`` and
+       ``grid_hold`` in run I.
    * - 57
      - A packet already published and waiting for the line when an eth reset
        starts is stepped over by the reader in reset and never sent, but
@@ -977,7 +976,7 @@ covering test says so.
      - The reader counts every packet that it steps over in reset and a
        frame whose last byte has not reached the line register, and the
        count crosses to the core in the read count's synchronizer (row 61).
-     - Board case ``eth_resets``.
+     - Board case ``eth_resets``, 2,150 checks in run I.
    * - 58
      - On a ring smaller than eight, outgoing group N - 1 of every ring frame
        was formed from upstream group N - 2, the last group that the
@@ -987,7 +986,7 @@ covering test says so.
      - low
      - Groups other than group 0 with g > N - 2 are written as zeros, and the
        correlator still takes upstream group N - 2.
-     - Board case ``short_ring`` (ring of 3), and the ring monitor's check
+     - Board case ``short_ring`` (ring of 3), 424 checks in run I, and the ring monitor's check
        of the zero groups in every board case.
    * - 59
      - The register bus's local write strobe had no start value and ignored
@@ -998,7 +997,8 @@ covering test says so.
        could light LEDs 3 and 2 for 84 ms after power-up.
      - medium
      - Every flop whose start reaches state or an output has a start value.
-     - Board case ``power_up_random`` (twelve power-ups from a random start).
+     - Board case ``power_up_random`` (twelve power-ups from a random start), 5,124
+       checks in run I.
    * - 60
      - The eth domain could be held in reset through ``DOMAIN_RESET`` bit 5
        without limit and across a ctrl reset, while every response and ARP
@@ -1008,14 +1008,16 @@ covering test says so.
      - high
      - A sync that the port accepts clears bit 5, and its response waits up
        to 64 ctrl cycles for the eth domain to leave reset.
-     - Board cases ``eth_hold_ctrl_reset`` and ``eth_hold_old_sync``.
+     - Board cases ``eth_hold_ctrl_reset`` and ``eth_hold_old_sync``, 113 and
+       155 checks in run I.
    * - 61
      - ``PACKET_DROPS`` missed every packet that an eth reset stepped over in
        the reader or cut on the line. Six eth resets on the closing board of
        a ring of two lost 24 packets and the register read 14.
      - medium
      - As row 57. ``packet_drop`` carries up to four drops a core cycle.
-     - Board cases ``eth_drops`` and ``eth_resets``.
+     - Board cases ``eth_drops`` and ``eth_resets``, 930 and 2,150 checks in
+       run I.
    * - 62
      - A host that must resolve the board's address by ARP before it sends a
        UDP datagram never reached the board behind a held eth reset, because
@@ -1023,7 +1025,7 @@ covering test says so.
      - medium
      - An ARP request for the board's address also ends the hold, and its
        reply waits for the eth domain as a sync response does.
-     - Board case ``eth_hold_arp``.
+     - Board case ``eth_hold_arp``, 114 checks in run I.
    * - 63
      - The ``DOMAIN_RESET`` row said the ctrl reset starts once the response
        has left, while the ctrl reset section gave the lost response of a

@@ -38,10 +38,11 @@ with the unit testbench cases and the link training bench, the protocol
 models, a flash image of each grade with the golden image (``IMAGE_KIND`` 2)
 routed on seed 2 of that grade, the four-state and netlist runs, and place
 and route of four seeds on each grade with their checks. Every step passed.
-Run I is not yet in ``runs/release.md``, which records run H of release 1.3,
-and its counts below are taken from its step logs. No CI run of 756b779 is
-recorded. The CI counts below come from the clean-clone CI run of fef8290,
-release 1.3 (``runs/ci.md``), which runs the model's tests, the pin and flow
+Run I is recorded in ``runs/release.md``, and its counts below are taken from
+its step logs. A clean-clone CI run of 3418b5a, which adds only comments to
+756b779, passed every step (``runs/ci.md``), but its per-case counts were not
+carried into this table. The CI counts below come from the clean-clone CI run
+of fef8290, release 1.3 (``runs/ci.md``), which runs the model's tests, the pin and flow
 tests, the planted faults, every unit testbench case with the link training
 bench, 20 board cases, the ring case ``quick`` and the whole design on grade
 8, seed 2. Every reference to a CI run below names that commit.

@@ -324,3 +324,15 @@ ran beside the ring case `links_lost` of release run I, and it was otherwise alo
 suite: 34 steps in 930 s
 34 passed, 0 failed
 ```
+
+## Idle clean-clone run of b42c265
+
+The same run on b42c265, which changes documents, run records and the golden release step
+after 3418b5a, passed all 34 steps in 846 s for the suite on an idle machine, with the build check's place
+and route at 658 s:
+
+```
+[   846 s] build-check: passed in 658 s
+suite: 34 steps in 846 s
+34 passed, 0 failed
+```

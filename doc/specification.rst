@@ -902,10 +902,11 @@ PPS or the return of a filterbank link brings it back.
   arrival cycle kept.
 
 The two filterbank links of a board may arrive up to 128 cycles (1.28 us)
-apart. A link that is later than that is flagged on every block, because its
-frame never arrives before the tick. Ticks can trail their frames by up to
-about one block after a seat or jump, so each filterbank buffer holds four
-blocks, two more than the schedule needs.
+apart. A link that is later than that is flagged on every block once the
+ticks are at their phase. While ticks trail their frames after a seat or
+jump, its frames can count, and it can be used until the ticks return. Ticks
+can trail their frames by up to about one block after a seat or jump, so each
+filterbank buffer holds four blocks, two more than the schedule needs.
 
 Timestamps, seating and jumps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -336,3 +336,17 @@ and route at 658 s:
 suite: 34 steps in 846 s
 34 passed, 0 failed
 ```
+
+## Clean-clone run of 2da0922
+
+The same run on 2da0922, which changes one paragraph of the specification after c9ec7e5,
+passed all 34 steps in 1,155 s for the suite, with nothing else running on the machine. The
+build check's place and route took 930 s against 658 s for b42c265 with the same RTL and
+flow, so the spread comes from the machine, not the change. The suite stays under twenty
+minutes, with less room than before:
+
+```
+[  1155 s] build-check: passed in 930 s
+suite: 34 steps in 1155 s
+34 passed, 0 failed
+```

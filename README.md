@@ -80,7 +80,7 @@ step's log capture (bd99f95).
 | Line coverage of the RTL by the board and ring testbenches (90% required) | 97.6% (4,331 of 4,439 lines), 98.0% with the unit and link testbenches, in run I; `crc32.v` and `crc32_next.v` below 90% (known issue 7) | `runs/coverage.md` |
 | Interface budgets from the routed design (`flow/io_budget.py`) | every margin positive on every seed, assumed figures marked | `doc/timing_budgets.rst` |
 | Planted faults caught by the checks (4 rows, one of them in the LPF) | passing in CI | `tests/cases/planted_bugs.tsv` |
-| CI time, aimed at twenty minutes | 930 s for the suite of the clean-clone run of 3418b5a and 846 s for that of b42c265 on an idle machine, every one of 34 steps passing in both | `runs/ci.md` |
+| CI time, aimed at twenty minutes | 930 s for the suite of the clean-clone run of 3418b5a, 846 s for that of b42c265 and 1,155 s for that of 2da0922, the last two on an idle machine, every one of 34 steps passing in all three | `runs/ci.md` |
 
 ## Known issues
 
@@ -127,7 +127,8 @@ step's log capture (bd99f95).
    (`runs/tb-board.md`).
 4. CI time: the suite of the clean-clone run of 3418b5a (release 1.4) took 930 s, with the
    build check's place and route at 727 s and the same routed core figure as run I's seed 2
-   (121.65 MHz), and that of b42c265 took 846 s on an idle machine. Runs of the same flow on an idle machine took 867 s to 1,113 s in release
+   (121.65 MHz), that of b42c265 took 846 s and that of 2da0922 1,155 s, both on an idle
+   machine, the build check's place and route taking 658 s and 930 s. Runs of the same flow on an idle machine took 867 s to 1,113 s in release
    1.3, the spread coming from the build check's place and route for a reason not found. A
    run beside other work takes longer: the run of f9b006c beside release run D took 1,721 s.
    CI packs the design with `--timing-allow-fail`, which it prints, so its bitstream does
